@@ -1,0 +1,929 @@
+Quassia-RSE specification
+=========================
+
+Quassia-RSE is the capability revocation sweep engine of the server processor.
+After software frees heap memory, it marks the freed 16-byte granules in a
+shadow bitmap in DRAM, programs a range of physical pages and starts a sweep.
+The engine reads every 64-byte line of those pages, finds each tagged
+capability whose base lies in a freed granule, clears its tag and writes the
+line back. Lines in which no tag changed are never written.
+
+The engine is one top level (``rse_top``) with a central spine and four
+identical lane partitions (``rse_lane``) at its corners. The spine streams
+lines in over two AXI4 512-bit master ports, one line per port per cycle, and
+hands each line to a lane. A lane decodes the line's four capabilities, looks
+up each base in its own bitmap cache and returns the line. The spine writes a
+changed line back through the port it came in on. A 32-entry reservation table
+in the spine watches the store addresses that the coherence directory sends,
+so that a write-back never lands on top of a store made while the engine held
+the line.
+
+The engine runs at 1.067 GHz (``clk``, 937 ps) in ASAP7, and sweeps two lines
+per cycle, which matches the two 64-bit LPDDR5X-8533 channels behind the
+ports. It holds about 98,000 cells and 36 SRAM macros.
+
+The ports and registers are specified in :doc:`interface`, what the chip
+around the engine must guarantee in :doc:`integration`, and the review
+findings in :doc:`design_review`.
+
+
+A sweep
+-------
+
+Software writes the page range, the heap window and the bitmap base, then
+writes START. The page streamer issues one 64-beat AR burst per 4 KiB page,
+even pages on port 0 and odd pages on port 1 (the page index is address
+bit 12). Each burst holds a read tracker from its AR until its last beat.
+
+Every R beat is taken in the cycle it arrives, because ``RREADY`` is high at
+all times outside reset. In the next cycle the spine allocates a reservation
+table entry for the line and picks a lane. Port 0's lines alternate between
+lanes 0 and 1, port 1's between lanes 2 and 3, each going to a lane that has a
+free line slot. The entry number travels with the line through the lane and
+back.
+
+The lane decodes each tagged capability, and for every base inside the heap
+window reads one bit of the bitmap from its cache. A capability is revoked
+when that bit is 1. The lane clears the revoked tags and reports the line as
+changed (with its data and new tags) or unchanged (with no data). The spine
+releases the entry of an unchanged line at once. A changed line waits in its
+port's write-back queue until the table grants it the AW and W output
+register, which is the commit of that write-back. The line then moves from the
+table to the port's pending-write list, where it stays until its B response
+returns.
+
+When the lane misses in its bitmap cache, it parks the line, sends a fill
+request for the 64-byte bitmap line, and answers the parked capabilities from
+the fill data when it returns. Lines that hit pass parked lines, so lines of
+one lane can leave in any order.
+
+The sweep is done when every page has been read and every line has been
+released or its write-back has completed. STATUS.DONE is then set and
+``irq`` is raised if enabled.
+
+
+Units
+-----
+
+.. list-table:: Units of the top
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - job
+   * - port input registers
+     - Capture every fabric and snoop input in a flop before any logic.
+   * - page streamer
+     - Turns the programmed range into 64-beat AR bursts, even pages to port 0
+       and odd pages to port 1, and issues single-line re-reads.
+   * - read trackers
+     - Eight per port (ARID 0 to 7). Each holds the page address, first line
+       and length (64 for a page, 1 for a re-read), a beat counter, a mask of
+       lines still to come, a mask of lines marked by snoops and, for a
+       re-read, the line's drop count.
+   * - fill arbiter
+     - One per port. Merges the fill requests of the port's two lanes into
+       its AR channel. AR priority is fill, then re-read, then page burst.
+   * - read steering
+     - Sends each sweep beat to a lane of the port's pair by lane credit and
+       each fill beat to the lane named in its RID.
+   * - reservation table
+     - 32 entries, one per line between its allocation and its release or
+       commit. Compares each snoop address with all entries, all 16 trackers
+       and all 32 pending writes in one cycle.
+   * - write-back queues
+     - One per port, holding changed lines from the port's two lanes in
+       arrival order. The head requests the AW and W output register one
+       cycle ahead of its grant.
+   * - pending-write lists
+     - One per port, 16 slots indexed by AWID. A slot holds a committed
+       write-back's line address until its B response and ``snp_done``
+       message.
+   * - snoop unit
+     - The snoop input, response and output registers, the stations between
+       the west edge and the table, and the ``snp_done`` messages.
+   * - registers
+     - The AXI4-Lite slave on ``lite_clk`` and the status, counters and
+       interrupt on ``clk``.
+
+.. list-table:: Units of a lane
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - job
+   * - line slots
+     - Six slots (``LANE_SLOTS``) hold a line from arrival until its result
+       leaves or its data has moved to the park macro. The top starts with
+       six credits per lane and gets one back for each slot freed.
+   * - decoders
+     - ``DECODERS`` decoders (2 planned, 2 to 4 allowed) rebuild the base of
+       each tagged capability and test it against the heap window. A lane
+       takes one line every 4/``DECODERS`` cycles.
+   * - bitmap banks
+     - Four banks, each a 64x256 data macro and a 64x28 tag macro, with a
+       short queue in front. A bank serves every lookup to its current row
+       from one read and reads again only for another set or after a write.
+   * - miss queue
+     - 16 parked lines. Each owns two rows of a fifth 64x256 macro for its
+       512 data bits and keeps tags and per-capability state in flops. Each
+       distinct missed bitmap line gets one fill request, and later misses to
+       it wait on that fill.
+   * - fill path
+     - Four fill buffer slots (``FILL_ID_BITS`` = 2), one reserved at each
+       fill request. A fill beat writes its bank and answers every waiting
+       capability from the fill data itself.
+   * - result
+     - Clears the revoked tags and reports the line as changed, unchanged or
+       in error. A changed line uses one of four write-back credits
+       (``WB_SLOTS``).
+
+
+Pipeline and latency
+--------------------
+
+With every lookup hitting and no contention, a line goes from its R handshake
+at the pins to ``AWVALID`` at the pins in the cycles below. The south lanes
+have one extra register station each way on the spine.
+
+.. list-table:: Write-back latency, in ``clk`` cycles
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - north lanes
+     - south lanes
+   * - port input register
+     - 1
+     - 1
+   * - lane choice and table allocation
+     - 1
+     - 1
+   * - spine down to the lane input register
+     - 1
+     - 2
+   * - decode of words 0 and 1, then 2 and 3
+     - 2
+     - 2
+   * - macro read of the last pair
+     - 1
+     - 1
+   * - tag compare and bit select
+     - 1
+     - 1
+   * - tag clear and result register
+     - 1
+     - 1
+   * - spine up to the write-back queue
+     - 1
+     - 2
+   * - commit grant
+     - 1
+     - 1
+   * - AW and W output register
+     - 1
+     - 1
+   * - total
+     - 11
+     - 13
+
+The bound is 15 cycles for every lane, so the south lanes keep two cycles for
+stations that placed timing may still ask for.
+
+A snoop takes four cycles from its handshake to its response at the pins:
+input register at the west edge, table compare, response register and output
+register. The bound is six. Stations are added only where placed timing
+needs them.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - memory
+     - macro
+     - per lane
+     - total
+   * - bitmap data, banks 0 to 3
+     - ``fakeram7_64x256``
+     - 4
+     - 16
+   * - bitmap tags, banks 0 to 3
+     - ``fakeram7_64x28``
+     - 4
+     - 16
+   * - park rows of the miss queue
+     - ``fakeram7_64x256``
+     - 1
+     - 4
+   * - total
+     -
+     - 9
+     - 36
+
+Each macro sits behind a wrapper (``rse_sram_64x256``, ``rse_sram_64x28``).
+The macros are single-ported and read in one cycle, and their contents are
+undefined after power-up. A tag word holds a valid bit and a 27-bit tag. The
+lanes write every tag word invalid after ``rst_n`` and after FLUSH, which takes
+64 cycles, and hold their lookups until that walk ends.
+
+The kit has a typical timing view only for these macros, so timing through
+them carries a 10% derate, and figures that rest on them are estimates.
+
+
+Capability format
+-----------------
+
+A capability is a 128-bit word plus the tag bit that travels in ``ruser`` and
+``wuser``. We decode it as the 128-bit CHERI Concentrate encoding of the
+*CHERI Instruction-Set Architecture (Version 9)*, in its section on CHERI
+Concentrate compression. Bit ``128i`` to ``128i+127`` of a line is word ``i``,
+and its tag is bit ``i`` of ``ruser``.
+
+.. list-table:: Fields of word ``w``
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - field
+     - bits of ``w``
+     - use here
+   * - address ``a``
+     - 63:0
+     - upper bits of the base
+   * - ``B``
+     - 77:64
+     - base mantissa, and the low half of the exponent when IE = 1
+   * - ``T``
+     - 89:78
+     - only the high half of the exponent when IE = 1
+   * - IE
+     - 90
+     - internal exponent flag
+   * - otype
+     - 108:91
+     - not used
+   * - flag
+     - 109
+     - not used
+   * - reserved
+     - 111:110
+     - not used
+   * - permissions
+     - 127:112
+     - not used
+
+The base is rebuilt in four steps.
+
+1. With IE = 0 the exponent ``E`` is 0 and the mantissa ``Bm`` is ``B``. With
+   IE = 1, ``E`` is ``{T[2:0], B[2:0]}`` and ``Bm`` is ``{B[13:3], 000}``. An
+   exponent above 52 is taken as 52.
+2. Take ``a3 = a[E+13:E+11]`` (bits above 63 read as 0), ``B3 = Bm[13:11]`` and
+   ``R3 = B3 - 1`` modulo 8.
+3. The correction ``cb`` is ``(B3 < R3) - (a3 < R3)``, so it is -1, 0 or +1.
+4. ``base = (((a >> (E+14)) + cb) << (E+14)) | (Bm << E)``, kept to 64 bits.
+
+The correction is -1 when the address has moved past an aligned block
+boundary above the base, which happens with a pointer into the upper part of
+a large object. It is +1 only when ``B3`` is 0 and ``a3`` is 7, that is, when
+the pointer has moved below the base across a block boundary.
+
+The examples below use the heap window of the next section. Values are
+hexadecimal with leading zeros dropped. The metadata half ``w[127:64]`` has
+all permissions set and the unsealed otype.
+
+.. list-table:: Decode examples
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * -
+     - small heap object
+     - large heap object
+     - stack object
+   * - ``w[127:64]``
+     - ``FFFF1FFFF99435D0``
+     - ``FFFF1FFFFC803E04``
+     - ``FFFF1FFFFE02000A``
+   * - address ``a``
+     - ``8A3C7600``
+     - ``80180100``
+     - ``7FF0FFE0``
+   * - IE, ``E``
+     - 0, 0
+     - 1, 4
+     - 1, 2
+   * - ``B``, ``T``
+     - ``35D0``, ``650``
+     - ``3E04``, ``200``
+     - ``000A``, ``808``
+   * - ``Bm``
+     - ``35D0``
+     - ``3E00``
+     - ``0008``
+   * - ``a3``, ``B3``, ``R3``
+     - 6, 6, 5
+     - 0, 7, 6
+     - 7, 0, 7
+   * - ``cb``
+     - 0
+     - -1
+     - +1
+   * - base
+     - ``8A3C75D0``
+     - ``8017E000``
+     - ``7FF10020``
+   * - looked up
+     - yes
+     - yes
+     - no, below the heap base
+
+The first is a 128-byte object with the pointer 48 bytes in. The second is a
+16 KiB object that straddles the 256 KiB boundary at ``80180000``, with the
+pointer just past it, so the upper bits of the address are one block too high.
+The third points 64 bytes below an 8 KiB stack object whose base sits just
+above the 64 KiB boundary at ``7FF10000``, so the upper bits of the address
+are one block too low.
+
+
+Heap window and bitmap
+----------------------
+
+A word is looked up when its tag is set and its base lies in the heap window,
+``heap_base <= base < heap_limit``. Both limits are 48-bit byte addresses
+aligned to 16 bytes, so a base with any of bits 63 to 48 set is never looked
+up. The offset ``base - heap_base`` (47 bits) selects one bit of the bitmap.
+Bit 1 means that the granule of the base is freed, and the capability is
+revoked.
+
+.. list-table:: Offset fields
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - field
+     - offset bits
+     - meaning
+   * - granule
+     - 3:0
+     - byte within the 16-byte granule, not used
+   * - bit
+     - 11:4
+     - bit in the 256-bit bitmap line, one per granule of a 4 KiB region
+   * - bank
+     - 13:12
+     - bank of the lane's cache
+   * - set
+     - 19:14
+     - row of the bank's macros
+   * - tag
+     - 46:20
+     - compared with the tag word
+
+A bank line covers 4 KiB of heap, a bank 256 KiB and a lane's cache 1 MiB.
+Neighbouring 4 KiB regions fall in different banks, so the pointers of one
+object spread over the banks.
+
+A fill reads the 64-byte bitmap line at line address ``bitmap_base +
+offset[46:13]``. It holds the bitmap of 8 KiB of heap, and offset bit 12
+selects the half that is used (0 selects bits 255 to 0). Only that half is
+written into the bank.
+
+For example, take a heap window from ``0000_8000_0000`` to ``0001_0000_0000``
+with the bitmap at byte address ``0000_0400_0000`` (line address
+``10_0000``). The small heap object above has its base at ``8A3C75D0``, so its
+offset is ``0A3C75D0``. That gives bit 93, bank 3, set 49 and tag ``A3``. On
+a miss, the lane fetches bitmap line ``10_51E3`` (byte address
+``0000_0414_78C0``) and uses its upper half.
+
+
+Reservation table and read trackers
+-----------------------------------
+
+Each line is in the engine at most once. A re-read of a line is queued only
+after its earlier copy has been discarded or its lane has reported it, so two
+copies of one line are never in flight together.
+
+A read tracker covers a line from the AR of its burst until its beat is
+accepted. A table entry covers it from allocation, in the cycle after the
+port input register, until one of these:
+
+* the lane reports the line unchanged or in error (released),
+* the table grants its write-back the output register (committed, moves to the
+  pending-write list),
+* a snoop drops the write-back (released, and the line is re-read).
+
+An entry holds the line address, the lane, the port, its state (in the lane,
+queued, dropped), the line's drop count and a snooped flag. Only the snoop
+compare searches the table. Everything else finds an entry by its number,
+which travels with the line.
+
+
+Credits and the R and B channels
+--------------------------------
+
+Flow control across the spine uses credits, so the stations have no ready
+signal. The top holds six credits for each lane, one per line slot, and a lane
+holds four credits for its write-back queue slots. Each pool holds at least
+half its round trip in lines, so credits do not limit the rate while every
+lookup hits.
+
+``RREADY`` and ``BREADY`` are high at all times outside reset. A fill or a B
+response must never wait behind a sweep beat that only it can free, and
+this holds only if the engine never stalls either channel. A sweep beat that
+finds no free table entry, or no lane of its pair with a credit, is accepted
+and discarded, and its line is marked in its tracker for a single-line
+re-read. A fill beat needs neither, because its lane reserved a fill buffer
+slot when it sent the request. A lane accepts a beat in every cycle.
+
+
+Snoops and the commit rule
+--------------------------
+
+The directory sends the line address of every store before the home performs
+it. The table compares each snoop address with all entries, trackers and
+pending writes in one cycle and answers from the state in that cycle,
+including an allocation or a grant made in the same cycle.
+
+.. list-table:: Snoop outcome by the state of the line in the compare cycle
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - state of the line
+     - hit
+     - wb
+     - action
+   * - in a tracker, beat not yet accepted or in the port input register
+     - 1
+     - 0
+     - mark the line, discard its beat, re-read it, count one drop
+   * - entry in the lane
+     - 1
+     - 0
+     - set the snooped flag. If the lane reports the line changed, drop the
+       write-back, re-read and count one drop. If unchanged, release it.
+   * - entry queued, before its grant cycle
+     - 1
+     - 0
+     - drop the write-back, release the entry, re-read, count one drop
+   * - grant in this cycle
+     - 1
+     - 1
+     - commit goes ahead
+   * - pending write (committed, ``snp_done`` not yet sent)
+     - 1
+     - 1
+     - none
+   * - not in the engine
+     - 0
+     - 0
+     - none
+
+A write-back commits in the cycle that the table grants it the AW and W
+output register. The queue head requests the register one cycle ahead, and
+the grant needs the register to be free or freeing in that cycle, the entry
+not dropped, and a free slot in the port's pending-write list. AXI never lets
+a raised ``AWVALID`` fall, so nothing after the grant can recall the write.
+That is why the commit is the grant and not the AW handshake. A snoop compared
+in the request cycle drops the line, and the grant does not happen.
+
+On a response with ``snp_rsp_wb`` the directory holds the store until the
+``snp_done`` message for that line, so the engine's write is ordered ahead of
+the store.
+
+An unchanged line that was snooped in the lane is not re-read. The engine
+wrote nothing, so the store stands, and the content a store writes is the
+processor's own responsibility.
+
+
+Pending writes and snp_done
+---------------------------
+
+A committed write-back holds a slot of its port's pending-write list from the
+grant until its B response arrives and its ``snp_done`` message has left. The
+slot number is the write's AWID. ``snp_done`` carries the line address and
+leaves through the same number of registers as a snoop response, so it never
+precedes the response with ``snp_rsp_wb`` for the same write. The two can
+leave in the same cycle.
+
+Every committed write-back gets exactly one ``snp_done``, whether or not a
+snoop hit it. At most one message leaves per cycle. When B responses of both
+ports arrive together, one message waits a cycle, and its slot keeps
+answering ``snp_rsp_wb`` until the message has left.
+
+
+Drops and the locked read
+-------------------------
+
+A drop is a discarded beat of a snoop-marked line or a dropped write-back.
+Each re-read carries the line's drop count. A beat discarded for want of an
+entry or a credit is re-read too, but that is not a drop.
+
+A line whose drop count reaches three is read locked. The streamer lowers
+``snp_ready``, waits until every snoop already accepted has passed its
+compare, and then issues the single-line AR. ``snp_ready`` stays low until
+that line commits or is released, so no snoop can take the line away again.
+Only one locked read is outstanding at a time, and other lines that reach
+three drops wait for it.
+
+While a locked read is outstanding, the top keeps one table entry and one
+line slot of a lane of the line's port in reserve for it. A sweep beat that
+would take either is discarded and re-read instead, so the locked beat is
+always accepted. The stall that the lock causes is bounded in
+:doc:`integration`.
+
+
+Errors
+------
+
+Each AXI response code has a fixed outcome. The engine never issues an
+exclusive access, so EXOKAY is taken as OKAY wherever it appears.
+
+.. list-table:: Error responses of the fabric
+   :header-rows: 1
+   :widths: 20 80
+
+   * - channel
+     - SLVERR or DECERR
+   * - R, sweep beat
+     - The line goes to its lane with ``in_error``. The lane looks up
+       nothing and releases the line with ``out_error``, so it is never
+       written back. READ_ERRORS counts it, STATUS.READ_ERR is set, and
+       READ_ERR_ADDR keeps the first such line. A beat that is discarded is
+       re-read and counted only when a beat of that line is taken.
+   * - R, fill beat
+     - The lane writes nothing into its bank. Every capability waiting on
+       the fill stays unresolved, and its line is released with ``out_error``
+       and no write-back. FILL_ERRORS counts the beat, STATUS.FILL_ERR is set
+       and FILL_ERR_ADDR keeps the first bitmap line. A later lookup of the
+       same bitmap line misses and fills again.
+   * - B
+     - WRITE_ERRORS counts it, STATUS.WRITE_ERR is set and WRITE_ERR_ADDR keeps
+       the first line. The slot is freed and ``snp_done`` is sent as usual.
+       The write is not retried.
+
+A first-failing address is captured only while its status bit is clear, so
+clearing the bit arms it again. With CTRL.IRQ_EN set, ``irq`` is high while
+DONE or any error bit is set. An error never stops the sweep, which
+completes with its error bits set.
+
+
+Completion
+----------
+
+A sweep is complete when every page has been read, no tracker is busy, no
+re-read is waiting, the table, queues and pending-write lists are empty and
+every lane reports ``idle``. STATUS.DONE is then set and BUSY clears.
+A sweep with PAGE_COUNT = 0 completes at once. SWEEP_CYCLES counts the
+``clk`` cycles from START to DONE, and TABLE_PEAK the highest number of table
+entries in use.
+
+BUSY is also set while a FLUSH walk is running. A CMD write while BUSY is set
+has no effect, and in a CMD write with both bits set the flush runs and START
+is ignored. The walk after ``rst_n`` is not a FLUSH and does not set BUSY, so
+a START right after reset is taken, and the lanes hold its lookups until their
+walk ends.
+
+
+Occupancy budget
+----------------
+
+The 32 table entries bound the lines in flight. By Little's law the entries in
+use are the rate times the lifetime, summed over the kinds of line. The rate
+figure of the engine comes from the sustained workload below, and the
+testbench's workload run uses exactly these figures.
+
+.. list-table:: Sustained workload
+   :name: sustained-workload
+   :header-rows: 1
+   :widths: 60 40
+
+   * - parameter
+     - value
+   * - caches
+     - warm, every lane's cache loaded before the measurement
+   * - pointers
+     - both clustered (four bases in one 4 KiB region) and scattered
+   * - lookups per line
+     - 2 on average
+   * - lookups that miss
+     - 0.5%
+   * - lines changed
+     - 25%
+   * - read latency, AR handshake to first R beat
+     - 40 cycles
+   * - B latency, later of AW and W handshake to B
+     - 30 cycles
+   * - fill latency, AR handshake to R beat
+     - 60 cycles
+   * - snoops
+     - none
+   * - AR, AW and W ready
+     - always
+
+Fill beats share the R channels with the sweep, so each fill costs one line of
+rate. At 0.5% of two lookups, about 1% of lines park, which caps the rate at
+1.98 lines per cycle. At 3% of lookups the fills alone would cap it at 1.89,
+below the target of 1.95.
+
+An entry lives about 11 cycles for an unchanged line that hits everywhere.
+From a south lane the result is back at the spine 9 cycles after allocation,
+and the release and a short wait for a decoder make up the rest. A changed
+line waits one more cycle for its grant and then leaves the table. A parked line adds the 60-cycle fill latency and
+about 6 cycles for the request and the fill to cross the spine.
+
+.. list-table:: Table occupancy at 2 lines per cycle
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - line
+     - share
+     - lines per cycle
+     - lifetime (cycles)
+     - entries
+     - entries if held until B
+   * - unchanged, all hits
+     - 74%
+     - 1.49
+     - 11
+     - 16.3
+     - 16.3
+   * - changed, all hits
+     - 25%
+     - 0.50
+     - 12
+     - 5.9
+     - 21.8
+   * - parked
+     - 1%
+     - 0.02
+     - 77
+     - 1.5
+     - 1.5
+   * - total
+     - 100%
+     - 2.00
+     -
+     - 23.8
+     - 39.7
+
+On average 24 of the 32 entries are in use, which leaves eight for bursts of
+misses. Had a changed line held its entry until its B response (32 cycles
+from grant to B at the input register), the table would need 40 entries.
+
+A pending-write slot lives about 32 cycles, so at a quarter of a line per
+port and cycle a port uses 8 of its 16 slots. A page burst holds its tracker
+for about 105 cycles and a port starts one every 64 cycles, so a port uses
+about two of its eight trackers.
+
+With every line changed the pending-write lists set the rate. Two ports with
+16 slots of 32 cycles each commit at most one line per cycle in all, and the
+table then fills up behind the queues. The all-changed run reports this rate
+and the table's peak and has no rate bound.
+
+
+Clocks
+------
+
+``clk`` is the main clock at 937 ps. The AXI4-Lite clock ``lite_clk`` is
+made inside the top by a clock gate (``u_lite_gate``, a wrapper around the
+kit's ``ICGx1_ASAP7_75t_R``) on ``clk``, enabled by the input ``lite_clken``.
+The chip's clock controller drives ``lite_clken`` high in every second cycle,
+and ``lite_clk`` rises on the ``clk`` edge that ends each such cycle. The
+AXI4-Lite port's phase thus enters at the boundary and its flops sit in
+``clk``'s tree.
+
+The constraints define ``lite_clk`` on the gate's output as a generated clock
+of ``clk`` with edges 1, 2 and 5, a period of 1,874 ps and a high phase of one
+``clk`` high phase. Every path between the two clocks is synchronous, so the
+design has no synchronizer. A command written on ``lite_clk`` is taken on
+``clk`` only in the first ``clk`` cycle after the ``lite_clk`` edge, so it
+acts exactly once.
+
+In shift mode ``test_mode`` opens every clock gate, ``lite_clk`` included, so
+every flop sees the shift clock.
+
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``lite_rst_n`` the AXI4-Lite domain. Both
+are active low and synchronous to their clocks. Every flop has a synchronous
+reset or none, because the kit's scan flops have no asynchronous reset. The top
+registers ``rst_n`` once and each lane registers it again. ``lite_rst_n`` is
+registered once on ``lite_clk``. No port accepts a transfer while the logic
+behind it is in reset.
+
+``rst_n`` is also the reset of both fabric ports and the snoop link, as AXI
+requires of a master and its slave. The configuration of a sweep is copied
+into the main domain at START, and status, counters and completion live
+there, so either reset can be applied alone.
+
+.. list-table:: A reset applied alone in mid-traffic
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - reset
+     - clears
+     - keeps working
+     - first access after it
+   * - ``rst_n``
+     - The running sweep, trackers, table, queues, pending writes, lanes and
+       their caches, status, counters, first-failing addresses and ``irq``.
+       Every fabric VALID, ``RREADY``, ``BREADY``, ``snp_ready``,
+       ``snp_rsp_valid`` and ``snp_done_valid`` is low during the reset.
+     - The AXI4-Lite port and the configuration registers. Main-domain
+       registers read their reset values, and START, FLUSH and STATUS clears
+       have no effect.
+     - A snoop presented in the first cycle after is held by ``snp_ready``,
+       which rises within two cycles, and is then answered with hit = 0. A
+       START written in the first ``lite_clk`` cycle after is taken, and the
+       sweep's lookups wait for the lanes' tag walk.
+   * - ``lite_rst_n``
+     - The AXI4-Lite interface, including any transfer in progress, and the
+       configuration registers with CTRL.IRQ_EN, so ``irq`` falls.
+     - The running sweep with its own copy of the configuration, status,
+       counters and completion.
+     - The AXI4-Lite READY outputs stay low in the first ``lite_clk`` cycle
+       after and rise in the second. A STATUS read presented then is held
+       until accepted and returns BUSY = 1 while the sweep runs. The sweep
+       finishes with correct counts, and DONE can be polled.
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 937 ps, ``lite_clk`` at 1,874 ps
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 10 ns, every clock gate open
+
+Every flop is on a scan chain. Each lane has 16 chains (``LANE_CHAINS``),
+stitched by location inside the lane, and the spine has 24 of its own
+(``TOP_CHAINS``), 88 in all. No chain is longer than 1,000 flops, so a full
+shift takes at most 10 us. Lane ``k`` uses bits ``16k`` to ``16k+15`` of
+``scan_in`` and ``scan_out``, and the spine bits 64 to 87. The kit's scan
+flops have only an inverted output, so a chain may invert its data, which the
+scan shift test accounts for.
+
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle about 1.2 times as tall as wide, with a lane at each
+corner and the spine between the west and east pairs.
+
+.. list-table:: Lane placement
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - instance
+     - corner
+     - orientation
+     - pins facing
+   * - ``u_lane0``
+     - north-west
+     - R0
+     - east, the spine
+   * - ``u_lane1``
+     - south-west
+     - R0
+     - east, the spine
+   * - ``u_lane2``
+     - north-east
+     - MY
+     - west, the spine
+   * - ``u_lane3``
+     - south-east
+     - MY
+     - west, the spine
+
+All lane pins sit on the east edge of the lane's abstract, and the east pair
+uses the same abstract mirrored about the vertical axis, so one set of
+budgets holds in both orientations. Each lane is within 2 um of the die edges,
+and the channel between the north and south lane of a side is at most 10 um.
+The macros keep R0 or MY, since turning them would put their M4 pins across
+the track direction.
+
+Inside a lane the data macros stand in columns with their pin edges facing a
+bank-logic channel, each tag macro next to its data macro's pins. The park
+macro sits beside the miss queue, and the decoders, line slots and result
+logic sit along the spine-facing edge. In the spine, the port registers and
+write-back queues sit at the north end, and the table and snoop unit at the
+middle with the channels.
+
+First size estimate, to be redone from the first synthesis:
+
+.. list-table:: Size derivation
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - macros per lane (5 of 33.25 x 46.80 um, 4 of 14.63 x 6.00 um)
+     - 8,132 um2
+   * - standard cells per lane (20,000 cells)
+     - about 3,300 um2
+   * - lane area at 52% utilization of the area outside the macros
+     - about 14,500 um2, for example 95 x 160 um
+   * - die height, 2 + 160 + 10 + 160 + 2 um
+     - 334 um
+   * - die width, 2 + 95 + 90 + 95 + 2 um
+     - 284 um (1.18)
+
+The spine's width is set by its vertical buses. About 3,900 wires reach its
+north end (two 525-bit read distributions, about 2,100 bits of write-back from
+four lanes, fills and control), against about 5,300 vertical tracks in 90 um
+(2,500 on M3, 1,875 on M5 and 937 free M7 tracks). The bus plan counts the
+tracks and may run buses on M7 over the lanes' inner edges.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - edge
+     - signals
+     - pins
+   * - north
+     - ``f0_`` (west half) and ``f1_`` (east half), 1,167 each. ``lite_``,
+       ``lite_clken`` and ``lite_rst_n`` at the centre, 108.
+     - 2,442
+   * - west
+     - ``snp_``, at the channel between lanes 0 and 1
+     - 90
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out`` and ``irq``, at the centre
+     - 181
+
+The lanes route M1 to M5, so over a lane the top can only reach the north
+edge on M7. Every free M7 track over a lane and its edge gap gives about
+1,010 pins a side, and every second M5 track over half the spine adds about
+470, which covers a port's 1,167 pins. M3 over the spine takes the rest. The
+floorplan check script reports the count per layer and edge.
+
+The top routes M1 to M7. Every third M7 track across the whole outline is
+reserved for the chip's own routes, so the top places no shape on one, power
+included, and a check script reads the routed DEF to prove it. M8 and M9 carry
+the top's power mesh, which reaches each lane's M5 straps through stacked
+vias. The supply enters at VDD and VSS bumps, each rail on a 50 um grid. The
+static IR drop limit of 2.5% per rail is shared out as 0.8% inside a lane and
+1.7% in the top, with the macros drawing 3.5 mW (64x256) and 0.6 mW (64x28).
+
+The clock enters at the south edge on the spine's centre line. The top's tree
+runs up the spine and balances the lanes' clock pins against the lanes' own
+insertion delay, taken from their timing views.
+
+Inside a lane, the macros' clock pins are fed from a branch planned about
+60 ps earlier than the flops' leaves. Every macro input needs 50 ps of hold
+at every corner. With the capture clock early, the hold requirement at a macro
+input falls to about 50 + 8 - 60 = -2 ps, so the flop's own clock-to-output
+covers it, and the 1,464 macro inputs of a lane need no hold buffers. The
+early branch costs 60 ps of setup on paths into the macros and gives 60 ps to
+paths out of them, whose clock-to-output (about 240 ps with derate) is the
+longer side. Hold on paths out of the macros loses the same 60 ps, which that
+clock-to-output covers. Cell counts are taken as placed, hold buffers
+included.
+
+
+Changes after the first review
+------------------------------
+
+The design departs from the reviewed plan in five places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - change
+     - reason
+   * - ``fill_id`` is 2 bits
+     - A fill's ARID already carries the fill flag and the lane within the
+       pair, which leaves two bits for the fill buffer slot.
+   * - ``out_error`` added to the lane
+     - The top must tell an error release from a clean one to count it and
+       report it, and the plan's lane port had no pin for it.
+   * - ``snp_done`` added to the snoop port
+     - After ``snp_rsp_wb`` for a write whose B had already returned, the
+       directory had no event to release the store on (second review, S2).
+   * - pending-write lists
+     - A changed line leaves the table at commit instead of at its B
+       response, which takes the B latency out of the occupancy budget.
+   * - macro clock branch early
+     - The plan set it about 60 ps late, which raises the hold requirement
+       at the macro inputs to about 118 ps instead of removing it (second
+       review, S5).
+
+The review findings and how each is covered are in :doc:`design_review`.
