@@ -536,36 +536,18 @@ always accepted. The stall that the lock causes is bounded in
 Errors
 ------
 
-Each AXI response code has a fixed outcome. The engine never issues an
-exclusive access, so EXOKAY is taken as OKAY wherever it appears.
+A sweep beat with an error response goes to its lane with ``in_error``. The
+lane looks up nothing in it and releases it with ``out_error``, so the line is
+never written back and its tags stay as they were. A fill with an error
+response writes nothing into the bank, and every capability waiting on it
+stays unresolved, so its line is released with ``out_error`` too. A later
+lookup of that bitmap line misses and fills again. A B error is counted, and
+the write is not retried.
 
-.. list-table:: Error responses of the fabric
-   :header-rows: 1
-   :widths: 20 80
-
-   * - channel
-     - SLVERR or DECERR
-   * - R, sweep beat
-     - The line goes to its lane with ``in_error``. The lane looks up
-       nothing and releases the line with ``out_error``, so it is never
-       written back. READ_ERRORS counts it, STATUS.READ_ERR is set, and
-       READ_ERR_ADDR keeps the first such line. A beat that is discarded is
-       re-read and counted only when a beat of that line is taken.
-   * - R, fill beat
-     - The lane writes nothing into its bank. Every capability waiting on
-       the fill stays unresolved, and its line is released with ``out_error``
-       and no write-back. FILL_ERRORS counts the beat, STATUS.FILL_ERR is set
-       and FILL_ERR_ADDR keeps the first bitmap line. A later lookup of the
-       same bitmap line misses and fills again.
-   * - B
-     - WRITE_ERRORS counts it, STATUS.WRITE_ERR is set and WRITE_ERR_ADDR keeps
-       the first line. The slot is freed and ``snp_done`` is sent as usual.
-       The write is not retried.
-
-A first-failing address is captured only while its status bit is clear, so
-clearing the bit arms it again. With CTRL.IRQ_EN set, ``irq`` is high while
-DONE or any error bit is set. An error never stops the sweep, which
-completes with its error bits set.
+Each kind of error is counted, sets its status bit and keeps its first failing
+address, and ``irq`` reports it when enabled. The outcome of each response
+code on each channel is listed in :doc:`interface`. An error never stops the
+sweep, which completes with its error bits set.
 
 
 Completion
@@ -574,15 +556,11 @@ Completion
 A sweep is complete when every page has been read, no tracker is busy, no
 re-read is waiting, the table, queues and pending-write lists are empty and
 every lane reports ``idle``. STATUS.DONE is then set and BUSY clears.
-A sweep with PAGE_COUNT = 0 completes at once. SWEEP_CYCLES counts the
-``clk`` cycles from START to DONE, and TABLE_PEAK the highest number of table
-entries in use.
+A sweep with PAGE_COUNT = 0 completes at once.
 
-BUSY is also set while a FLUSH walk is running. A CMD write while BUSY is set
-has no effect, and in a CMD write with both bits set the flush runs and START
-is ignored. The walk after ``rst_n`` is not a FLUSH and does not set BUSY, so
-a START right after reset is taken, and the lanes hold its lookups until their
-walk ends.
+The tag walk after ``rst_n`` is not a FLUSH and does not set BUSY, so a START
+right after reset is taken, and the lanes hold its lookups until their walk
+ends.
 
 
 Occupancy budget
