@@ -751,10 +751,8 @@ Modes and scan
 Every flop is on a scan chain. Each lane has 16 chains (``LANE_CHAINS``),
 stitched by location inside the lane, and the spine has 24 of its own
 (``TOP_CHAINS``), 88 in all. No chain is longer than 1,000 flops, so a full
-shift takes at most 10 us. Lane ``k`` uses bits ``16k`` to ``16k+15`` of
-``scan_in`` and ``scan_out``, and the spine bits 64 to 87. The kit's scan
-flops have only an inverted output, so a chain may invert its data, which the
-scan shift test accounts for.
+shift takes at most 10 us. The order of the chains on the scan ports is given
+in :doc:`interface`.
 
 
 Floorplan and clocking
