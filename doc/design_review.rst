@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and the changes that followed were reviewed the same way (S1 to S5). Each
+row gives a case that failed, its severity, what changed, and the bench run or
+flow run that covers it. The bench runs are those of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With two input slots, a south lane's credit takes about 7 cycles to
+       come back, so each lane takes 0.29 lines per cycle and the engine
+       reaches only 1.0 to 1.4.
+     - high
+     - Six line slots per lane, holding each line until its result, and the
+       same rule for write-back credits.
+     - ``workload``
+   * - R2
+     - After a flush, parked lines fill the table, ``RREADY`` falls, and the
+       fills that would free entries wait behind a sweep beat that AXI keeps
+       at the head of R.
+     - high
+     - ``RREADY`` and ``BREADY`` never fall outside reset. A sweep beat with
+       no entry or credit is discarded and re-read, and fills land in fill
+       buffer slots reserved at the request.
+     - ``cold``, protocol cycle model
+   * - R3
+     - With ``AWREADY`` low, a snoop drops a write-back that already sits in
+       the output register, but ``AWVALID`` cannot fall, so the old data lands
+       after the store.
+     - high
+     - The commit is the grant of the output register. Snoops compared in or
+       after the grant cycle answer ``snp_rsp_wb``, earlier ones drop the
+       line.
+     - ``commit_race``, protocol models
+   * - R4
+     - A store's snoop arrives while the line's beat is still at the pins or
+       in the mesh stop, finds no entry, and the swept old data later
+       overwrites the store.
+     - high
+     - A read tracker per sweep read, compared with every snoop. A marked
+       line's beat is discarded and re-read.
+     - ``snoop_tracker``, protocol message model
+   * - R5
+     - A page of pointers into one 4 KiB region sends every lookup to one bank
+       and set, and the single-port macro caps the engine at one line per
+       cycle.
+     - high
+     - A bank serves every lookup to its current row from one read and reads
+       again only for another set or after a write.
+     - ``workload``, ``bank_conflict``
+   * - R6
+     - A fill returning SLVERR has no path into the lane, which then writes
+       garbage into its bank or hangs its parked lines. B errors pass as
+       success.
+     - high
+     - ``in_error`` into the lane and ``out_error`` back, error releases
+       without write-back, counters, first addresses, status bits and
+       ``irq``.
+     - ``errors``
+   * - R7
+     - ``rst_n`` alone leaves orphan beats and committed writes in the fabric,
+       and ``lite_rst_n`` alone clears the range that drives a running sweep.
+     - high
+     - ``rst_n`` also resets the fabric and snoop links, and the home drains
+       engine writes before the next snoop. The configuration is copied into
+       the main domain at START.
+     - ``reset_main``, ``reset_lite``
+   * - R8
+     - A line stored to every 10 cycles has its write-back dropped on every
+       pass, since each pass holds it for at least 11 cycles, so the sweep
+       never ends.
+     - high
+     - Only a dropped write-back causes a re-read, and after three drops the
+       next read is locked.
+     - ``hot_line``
+   * - R9
+     - An unchanged line holds its entry about 11 cycles, and a changed one
+       adds the B latency, so 30% changed lines with a 20-cycle B latency cap
+       the rate near 1.86.
+     - medium
+     - The occupancy budget in the specification, and committed writes leave
+       the table for the pending-write lists.
+     - ``workload``, ``all_changed``
+   * - R10
+     - Hold buffers on a lane's 1,464 macro inputs and scan hold repair add
+       about 8,400 cells, taking a lane to about 28,400 as placed.
+     - medium
+     - An early clock branch for the macros (see S5), and cell counts taken
+       as placed.
+     - first routed lane's run record
+   * - R11
+     - With 155 um lanes the channel came out at 21 um. The north edge needs
+       about 2,450 pins against about 1,930 reachable, and the spine's tracks
+       were not counted.
+     - medium
+     - The die follows from the lanes, a 10 um channel and 2 um gaps. The pin
+       plan uses M3, M5 and free M7 tracks, and the bus plan counts spine
+       tracks.
+     - floorplan check script and first top global route
+   * - S1
+     - A snoop finds nothing, the engine then issues a re-read of that line,
+       and the read reaches the home ahead of the store and sweeps the old
+       data.
+     - high
+     - Directory property 3: a read that reaches the home after a snoop of
+       its line was accepted waits for that snoop's store.
+     - ``snoop_tracker``
+   * - S2
+     - A snoop answers ``snp_rsp_wb`` for a write whose B has already
+       returned, and the home waits for a write that will never come again.
+     - high
+     - The ``snp_done`` message for every committed write-back, which the home
+       waits for before it performs the store.
+     - ``hot_line``
+   * - S3
+     - The locked read holds ``snp_ready`` low while the home holds the
+       engine's read behind a store whose snoop cannot be accepted, and
+       neither moves.
+     - high
+     - Directory property 4: a store whose snoop has not been accepted never
+       blocks an engine read, fill or write.
+     - ``hot_line``
+   * - S4
+     - A line stored to often has its beats discarded in the tracker on every
+       pass, which never counted as drops, and a lock starting at the R
+       handshake comes too late to protect the read.
+     - high
+     - Tracker discards count as drops, and the locked read lowers
+       ``snp_ready`` and drains the snoop pipeline before its AR.
+     - ``snoop_tracker``, ``hot_line``
+   * - S5
+     - A late macro clock raises the hold requirement at the macro inputs
+       to about 60 + 50 + 8 = 118 ps instead of removing it.
+     - medium
+     - The macros' clock branch is planned about 60 ps early, which costs
+       60 ps of setup on paths into the macros and gives 60 ps to paths out
+       of them.
+     - first routed lane's hold report
