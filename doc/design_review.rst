@@ -10,7 +10,7 @@ flow run that covers it. The bench runs are those of the top-level testbench.
    :header-rows: 1
    :widths: 5 35 8 32 20
 
-   * - #
+   * - case
      - failing case
      - severity
      - fix
