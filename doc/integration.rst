@@ -186,9 +186,10 @@ closing a loop.
 ``Lr`` is the latency of the locked read at the pins, including any beats of
 other reads that the fabric returns first. ``Lf`` is the fill latency and
 ``Lb`` the B latency. The locked read goes out behind waiting fills only,
-ahead of other re-reads and page bursts. The bound assumes that AR, AW and W are never held off; every cycle in
-which the fabric holds one of them off adds one. Each snoop station added on
-the west side adds one cycle to the first row. With the latencies of the
+ahead of other re-reads and page bursts. The bound assumes that AR, AW and W
+are never held off, and every cycle in which the fabric holds one of them off
+adds one. Each snoop station added on the west side adds one cycle to the
+first row. With the latencies of the
 sustained workload (40, 60 and 30 cycles) the stall is 56 cycles when the line
 hits and at most 245 cycles (230 ns). A line is locked at most once per sweep,
 and only one lock is outstanding at a time.

@@ -27,12 +27,12 @@ Clock, reset, test and interrupt
    * - ``rst_n``
      - in
      - 1
-     - main-domain reset, active low, synchronous to ``clk``; also the reset
+     - main-domain reset, active low, synchronous to ``clk``, and also the reset
        of both fabric ports and the snoop link
    * - ``lite_clken``
      - in
      - 1
-     - high in every second ``clk`` cycle; ``lite_clk`` rises on the
+     - high in every second ``clk`` cycle, and ``lite_clk`` rises on the
        ``clk`` edge that ends each such cycle
    * - ``lite_rst_n``
      - in
@@ -45,7 +45,7 @@ Clock, reset, test and interrupt
    * - ``test_mode``
      - in
      - 1
-     - 0 in ``func``, 1 in ``shift``; opens every clock gate
+     - 0 in ``func``, 1 in ``shift``, where it opens every clock gate
    * - ``scan_in``
      - in
      - 88
@@ -246,7 +246,7 @@ Snoop port
    * - ``snp_ready``
      - out
      - 1
-     - the snoop is accepted when both are high; low in reset and during a
+     - the snoop is accepted when both are high, low in reset and during a
        locked read
    * - ``snp_addr``
      - in
@@ -308,7 +308,7 @@ OKAY, and the engine itself returns only OKAY and SLVERR.
    * - B
      - slot freed, ``snp_done`` sent
      - slot freed, ``snp_done`` sent, counted in WRITE_ERRORS, WRITE_ERR
-       set, first line kept in WRITE_ERR_ADDR; not retried
+       set, first line kept in WRITE_ERR_ADDR, not retried
      - as SLVERR
    * - AXI4-Lite R
      - any mapped offset
@@ -359,7 +359,7 @@ each read on R.
    * - ``lite_wstrb``
      - in
      - 4
-     - byte strobes; CMD and STATUS act only when bit 0 is set
+     - byte strobes, and CMD and STATUS act only when bit 0 is set
    * - ``lite_bvalid``, ``lite_bready``
      - out, in
      - 1
@@ -677,7 +677,7 @@ range of 2 to 4.
    * - ``fill_valid``, ``fill_ready``
      - out, in
      - 1
-     - fill request handshake; ``fill_valid`` is held until ``fill_ready``
+     - fill request handshake, with ``fill_valid`` held until ``fill_ready``
    * - ``fill_addr``
      - out
      - 42
