@@ -114,8 +114,7 @@ Units
      - job
    * - line slots
      - Six slots (``LANE_SLOTS``) hold a line from arrival until its result
-       leaves or its data has moved to the park macro. The top starts with
-       six credits per lane and gets one back for each slot freed.
+       leaves or its data has moved to the park macro.
    * - decoders
      - ``DECODERS`` decoders (2 planned, 2 to 4 allowed) rebuild the base of
        each tagged capability and test it against the heap window. A lane
