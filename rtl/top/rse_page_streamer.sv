@@ -1,0 +1,45 @@
+// Page streamer: splits the programmed range into even pages for port 0 and odd pages for port 1
+module rse_page_streamer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               sweep_start,
+  input  logic [47:12]       cfg_page_base,
+  input  logic [31:0]        cfg_page_count,
+  input  logic [1:0]         page_take,
+  output logic [1:0]         page_valid,
+  output logic [1:0][47:12]  page_addr,
+  output logic               pages_issued
+);
+
+  logic [1:0][31:0] pages_left;
+  logic [31:0]      first_share;
+  logic [31:0]      second_share;
+
+  // The port that owns the base page gets the odd page of an odd count.
+  assign first_share = 32'((33'(cfg_page_count) + 33'd1) >> 1);
+  assign second_share = cfg_page_count >> 1;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      pages_left <= '0;
+    else
+      for (int port = 0; port < 2; port++)
+        if (sweep_start)
+          pages_left[port] <= (cfg_page_base[12] == port[0]) ? first_share : second_share;
+        else if (page_take[port])
+          pages_left[port] <= pages_left[port] - 32'd1;
+
+  always_ff @(posedge clk)
+    for (int port = 0; port < 2; port++)
+      if (sweep_start)
+        page_addr[port] <= (cfg_page_base[12] == port[0]) ? cfg_page_base : cfg_page_base + 36'd1;
+      else if (page_take[port])
+        page_addr[port] <= page_addr[port] + 36'd2;
+
+  always_comb
+    for (int port = 0; port < 2; port++)
+      page_valid[port] = pages_left[port] != 32'd0;
+
+  assign pages_issued = page_valid == 2'b00;
+
+endmodule

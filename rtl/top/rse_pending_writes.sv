@@ -1,0 +1,120 @@
+// Pending-write list of one fabric port.
+// A committed write-back holds a slot, whose number is its AWID, from its grant until its B
+// response has arrived and its snp_done message has left. The slots answer snoops with a hit
+// and wb. A B response normally offers its message at once; when the snoop port takes the
+// other port's message instead, the slot keeps the message until a later cycle.
+module rse_pending_writes (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // commit
+  input  logic        grant,
+  input  logic [41:0] grant_line,
+  output logic        slot_free,
+  output logic [3:0]  slot_index,
+
+  // B channel, from the port input register
+  input  logic        write_valid,
+  input  logic [3:0]  write_id,
+  input  logic        write_failed,
+
+  // snoop compare
+  input  logic        snoop_valid,
+  input  logic [41:0] snoop_line,
+  output logic        snoop_hit,
+
+  // snp_done
+  output logic        done_request,
+  output logic [41:0] done_line,
+  input  logic        done_grant,
+
+  output logic        write_error,
+  output logic [41:0] write_error_line,
+  output logic        empty
+);
+
+  localparam int SLOTS = 16;
+
+  logic [SLOTS-1:0]       busy;
+  logic [SLOTS-1:0]       waiting;
+  logic [SLOTS-1:0][41:0] lines;
+
+  // free slot, lowest first
+  always_comb begin
+    slot_index = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--)
+      if (!busy[slot])
+        slot_index = 4'(slot);
+  end
+
+  assign slot_free = busy != '1;
+
+  // slot lines
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [41:0] line_q;
+
+    rse_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (grant && slot_index == 4'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      line_q <= grant_line;
+
+    assign lines[slot] = line_q;
+  end
+
+  // done message: a waiting slot first, else the B of this cycle
+  logic       any_waiting;
+  logic [3:0] waiting_index;
+
+  always_comb begin
+    waiting_index = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--)
+      if (waiting[slot])
+        waiting_index = 4'(slot);
+  end
+
+  assign any_waiting = waiting != '0;
+  assign done_request = any_waiting || write_valid;
+  assign done_line = any_waiting ? lines[waiting_index] : lines[write_id];
+
+  // slot state
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      busy <= '0;
+      waiting <= '0;
+    end else
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (grant && slot_index == 4'(slot))
+          busy[slot] <= 1'b1;
+        else if (write_valid && write_id == 4'(slot) && !(done_grant && !any_waiting))
+          waiting[slot] <= 1'b1;
+        else if (write_valid && write_id == 4'(slot))
+          busy[slot] <= 1'b0;
+        else if (done_grant && any_waiting && waiting_index == 4'(slot)) begin
+          busy[slot] <= 1'b0;
+          waiting[slot] <= 1'b0;
+        end
+      end
+
+  // snoop compare over every busy slot
+  logic [SLOTS-1:0] match;
+
+  always_comb
+    for (int slot = 0; slot < SLOTS; slot++)
+      match[slot] = busy[slot] && lines[slot] == snoop_line;
+
+  assign snoop_hit = snoop_valid && match != '0;
+
+  // B errors
+  assign write_error = write_valid && write_failed;
+  assign write_error_line = lines[write_id];
+
+  assign empty = busy == '0;
+
+endmodule

@@ -1,0 +1,194 @@
+// Read steering and table allocation for one fabric port.
+// Each beat in the port input register is a bitmap fill, a page beat or a single-line re-read.
+// A sweep beat goes to the lane of the pair that holds a line credit, alternating when both do,
+// and a page beat also takes a free table entry. A beat whose line was snooped, or that finds
+// no entry or no credit, is dropped here and its line is left marked for a re-read. Fill beats
+// go to the lane named in their ID and need neither credit nor entry.
+module rse_read_steering
+  import rse_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+
+  // port input register
+  input  logic                    beat_valid,
+  input  logic [3:0]              beat_id,
+  input  logic [LINE_BITS-1:0]    beat_data,
+  input  logic [CAPS-1:0]         beat_user,
+  input  logic                    beat_error,
+
+  // read tracker of the beat
+  output logic                    sweep_beat,
+  output logic [2:0]              sweep_tracker,
+  input  logic                    tracker_single,
+  input  logic [41:0]             page_line,
+  input  logic                    page_marked,
+  output logic                    page_retry,
+
+  // single-line re-read, with its table entry
+  output logic                    reread_beat,
+  input  logic [ENTRY_BITS-1:0]   reread_entry,
+  input  logic                    reread_snooped,
+  input  logic                    reread_locked,
+  input  logic [41:0]             reread_line,
+  output logic                    reread_accept,
+
+  // one credit kept for a locked read
+  input  logic                    lock_reserve,
+
+  // tracker lines waiting for an entry
+  input  logic                    convert_valid,
+  input  logic [41:0]             convert_line,
+  input  logic [1:0]              convert_drops,
+  output logic                    convert_take,
+
+  // reservation table
+  output logic                    alloc_want,
+  output logic                    alloc_valid,
+  output logic                    alloc_read,
+  output logic [41:0]             alloc_line,
+  output logic [1:0]              alloc_drops,
+  input  logic                    alloc_ready,
+  input  logic [ENTRY_BITS-1:0]   alloc_entry,
+
+  // line credits returned by the lanes
+  input  logic                    credit_north,
+  input  logic                    credit_south,
+
+  // allocation register, towards the lanes
+  output logic                    north_valid,
+  output logic                    south_valid,
+  output logic                    line_fill,
+  output logic                    line_error,
+  output logic [LINE_BITS-1:0]    line_data,
+  output logic [CAPS-1:0]         line_tags,
+  output logic [ENTRY_BITS-1:0]   line_entry,
+  output logic [FILL_ID_BITS-1:0] line_fill_id,
+
+  // events
+  output logic                    line_sent,
+  output logic                    read_error,
+  output logic [41:0]             read_error_line,
+  output logic                    fill_error,
+  output logic [2:0]              fill_error_slot
+);
+
+  localparam int CREDIT_BITS = $clog2(LANE_SLOTS + 1);
+
+  // beat kinds
+  logic is_fill;
+  logic is_sweep;
+  logic is_reread;
+  logic is_page;
+
+  assign is_fill = beat_valid && beat_id[3];
+  assign is_sweep = beat_valid && !beat_id[3];
+  assign is_reread = is_sweep && tracker_single;
+  assign is_page = is_sweep && !tracker_single;
+
+  assign sweep_beat = is_sweep;
+  assign sweep_tracker = beat_id[2:0];
+
+  // lane choice
+  logic [CREDIT_BITS-1:0] credits_north;
+  logic [CREDIT_BITS-1:0] credits_south;
+  logic                   prefer_south;
+  logic                   has_north;
+  logic                   has_south;
+  logic                   has_two;
+  logic                   to_south;
+
+  assign has_north = credits_north != '0;
+  assign has_south = credits_south != '0;
+  assign has_two = (has_north && has_south) || credits_north > CREDIT_BITS'(1) || credits_south > CREDIT_BITS'(1);
+  assign to_south = has_south && (!has_north || prefer_south);
+
+  // send or drop
+  logic credit_ok;
+  logic page_send;
+  logic reread_send;
+  logic sweep_send;
+
+  // While a locked read is outstanding, only its own beat may take the last credit.
+  assign credit_ok = (lock_reserve && !(is_reread && reread_locked)) ? has_two : (has_north || has_south);
+  assign page_send = is_page && !page_marked && alloc_ready && credit_ok;
+  assign reread_send = is_reread && !reread_snooped && credit_ok;
+  assign sweep_send = page_send || reread_send;
+
+  assign page_retry = is_page && !page_send;
+  assign reread_beat = is_reread;
+  assign reread_accept = reread_send;
+
+  // The allocator serves tracker conversions only in cycles without a page beat.
+  assign convert_take = convert_valid && !is_page && alloc_ready;
+  assign alloc_want = is_page || convert_valid;
+  assign alloc_valid = page_send || convert_take;
+  assign alloc_read = !is_page;
+  assign alloc_line = is_page ? page_line : convert_line;
+  assign alloc_drops = is_page ? 2'd0 : convert_drops;
+
+  // credits
+  logic take_north;
+  logic take_south;
+
+  assign take_north = sweep_send && !to_south;
+  assign take_south = sweep_send && to_south;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      credits_north <= CREDIT_BITS'(LANE_SLOTS);
+      credits_south <= CREDIT_BITS'(LANE_SLOTS);
+      prefer_south <= 1'b0;
+    end else begin
+      credits_north <= credits_north - CREDIT_BITS'(take_north) + CREDIT_BITS'(credit_north);
+      credits_south <= credits_south - CREDIT_BITS'(take_south) + CREDIT_BITS'(credit_south);
+      if (sweep_send)
+        prefer_south <= !to_south;
+    end
+
+  // allocation register
+  logic north_next;
+  logic south_next;
+
+  assign north_next = take_north || (is_fill && !beat_id[2]);
+  assign south_next = take_south || (is_fill && beat_id[2]);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      north_valid <= 1'b0;
+      south_valid <= 1'b0;
+    end else begin
+      north_valid <= north_next;
+      south_valid <= south_next;
+    end
+
+  always_ff @(posedge clk)
+    if (north_next || south_next) begin
+      line_fill <= is_fill;
+      line_error <= beat_error;
+      line_tags <= beat_user;
+      line_entry <= is_page ? alloc_entry : reread_entry;
+      line_fill_id <= beat_id[FILL_ID_BITS-1:0];
+    end
+
+  logic data_clk;
+
+  rse_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (north_next || south_next),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk)
+    line_data <= beat_data;
+
+  // events
+  assign line_sent = sweep_send;
+  assign read_error = sweep_send && beat_error;
+  assign read_error_line = is_page ? page_line : reread_line;
+  assign fill_error = is_fill && beat_error;
+  assign fill_error_slot = beat_id[2:0];
+
+endmodule

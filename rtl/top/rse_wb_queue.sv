@@ -1,0 +1,219 @@
+// Write-back queue of one fabric port.
+// Changed lines from the port's two lanes wait in slots that each lane holds by credit, and
+// leave in arrival order. The oldest line is presented to the table one cycle before its
+// grant, and the grant loads it into the AW and W output register. A line whose write-back the
+// table has dropped leaves without a write, and either way its slot's credit goes back.
+module rse_wb_queue
+  import rse_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+
+  // results of the north and south lane
+  input  logic                  north_valid,
+  input  logic                  north_changed,
+  input  logic [LINE_BITS-1:0]  north_data,
+  input  logic [CAPS-1:0]       north_tags,
+  input  logic [ENTRY_BITS-1:0] north_entry,
+  input  logic                  south_valid,
+  input  logic                  south_changed,
+  input  logic [LINE_BITS-1:0]  south_data,
+  input  logic [CAPS-1:0]       south_tags,
+  input  logic [ENTRY_BITS-1:0] south_entry,
+  output logic                  north_credit,
+  output logic                  south_credit,
+
+  // commit request and grant
+  output logic                  request_valid,
+  output logic [ENTRY_BITS-1:0] request_entry,
+  output logic                  output_free,
+  input  logic                  grant,
+  input  logic                  drop,
+  input  logic [41:0]           grant_line,
+  input  logic [3:0]            grant_slot,
+
+  // AW and W pins
+  output logic                  awvalid,
+  output logic [3:0]            awid,
+  output logic [47:0]           awaddr,
+  input  logic                  awready,
+  output logic                  wvalid,
+  output logic [LINE_BITS-1:0]  wdata,
+  output logic [CAPS-1:0]       wuser,
+  input  logic                  wready,
+
+  output logic                  empty
+);
+
+  localparam int SLOTS = 2 * WB_SLOTS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+
+  // slot choice
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOT_BITS-1:0] north_slot;
+  logic [SLOT_BITS-1:0] south_slot;
+  logic north_push;
+  logic south_push;
+
+  assign north_push = north_valid && north_changed;
+  assign south_push = south_valid && south_changed;
+
+  // The north lane uses slots 0 to WB_SLOTS-1 and the south lane the rest.
+  always_comb begin
+    north_slot = '0;
+    south_slot = SLOT_BITS'(WB_SLOTS);
+    for (int slot = WB_SLOTS - 1; slot >= 0; slot--)
+      if (slot_free[slot])
+        north_slot = SLOT_BITS'(slot);
+    for (int slot = SLOTS - 1; slot >= WB_SLOTS; slot--)
+      if (slot_free[slot])
+        south_slot = SLOT_BITS'(slot);
+  end
+
+  // slot storage
+  logic [SLOTS-1:0][LINE_BITS-1:0]  slot_data;
+  logic [SLOTS-1:0][CAPS-1:0]       slot_tags;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] slot_entry;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic                  load;
+    logic                  slot_clk;
+    logic [LINE_BITS-1:0]  data_q;
+    logic [CAPS-1:0]       tags_q;
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    if (slot < WB_SLOTS) begin : g_north
+      assign load = north_push && north_slot == SLOT_BITS'(slot);
+
+      always_ff @(posedge slot_clk) begin
+        data_q <= north_data;
+        tags_q <= north_tags;
+        entry_q <= north_entry;
+      end
+    end else begin : g_south
+      assign load = south_push && south_slot == SLOT_BITS'(slot);
+
+      always_ff @(posedge slot_clk) begin
+        data_q <= south_data;
+        tags_q <= south_tags;
+        entry_q <= south_entry;
+      end
+    end
+
+    rse_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    assign slot_data[slot] = data_q;
+    assign slot_tags[slot] = tags_q;
+    assign slot_entry[slot] = entry_q;
+  end
+
+  // arrival order
+  logic [SLOTS-1:0][SLOT_BITS-1:0] order;
+  logic [SLOT_BITS-1:0]            order_write;
+  logic [SLOT_BITS-1:0]            order_read;
+  logic [COUNT_BITS-1:0]           order_count;
+  logic                            order_pop;
+
+  always_ff @(posedge clk)
+    if (north_push && south_push) begin
+      order[order_write] <= north_slot;
+      order[order_write + SLOT_BITS'(1)] <= south_slot;
+    end else if (north_push)
+      order[order_write] <= north_slot;
+    else if (south_push)
+      order[order_write] <= south_slot;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+    end else begin
+      order_write <= order_write + SLOT_BITS'(north_push) + SLOT_BITS'(south_push);
+      if (order_pop)
+        order_read <= order_read + SLOT_BITS'(1);
+      order_count <= order_count + COUNT_BITS'(north_push) + COUNT_BITS'(south_push)
+                     - COUNT_BITS'(order_pop);
+    end
+
+  // request register
+  logic [SLOT_BITS-1:0] request_slot;
+  logic                 request_done;
+
+  assign request_done = grant || drop;
+  assign order_pop = order_count != '0 && (!request_valid || request_done);
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      request_valid <= 1'b0;
+    else if (!request_valid || request_done)
+      request_valid <= order_count != '0;
+
+  always_ff @(posedge clk)
+    if (order_pop)
+      request_slot <= order[order_read];
+
+  assign request_entry = slot_entry[request_slot];
+
+  // slot release and credits
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      slot_free <= '1;
+      north_credit <= 1'b0;
+      south_credit <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (request_done && request_slot == SLOT_BITS'(slot))
+          slot_free[slot] <= 1'b1;
+        else if ((north_push && north_slot == SLOT_BITS'(slot)) || (south_push && south_slot == SLOT_BITS'(slot)))
+          slot_free[slot] <= 1'b0;
+      north_credit <= request_done && request_slot < SLOT_BITS'(WB_SLOTS);
+      south_credit <= request_done && request_slot >= SLOT_BITS'(WB_SLOTS);
+    end
+
+  // AW and W output register
+  assign output_free = (!awvalid || awready) && (!wvalid || wready);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+    end else if (grant) begin
+      awvalid <= 1'b1;
+      wvalid <= 1'b1;
+    end else begin
+      if (awready)
+        awvalid <= 1'b0;
+      if (wready)
+        wvalid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (grant) begin
+      awid <= grant_slot;
+      awaddr <= {grant_line, 6'b0};
+      wuser <= slot_tags[request_slot];
+    end
+
+  logic data_clk;
+
+  rse_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk)
+    wdata <= slot_data[request_slot];
+
+  assign empty = slot_free == '1 && !awvalid && !wvalid;
+
+endmodule
