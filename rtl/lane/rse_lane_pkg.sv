@@ -1,0 +1,54 @@
+// Sizes and records shared by the lane's units
+package rse_lane_pkg;
+
+  // line slots and miss queue
+  localparam int SLOTS = rse_pkg::LANE_SLOTS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int MISS_LINES = 16;
+  localparam int MISS_BITS = 4;
+  localparam int CONTEXTS = SLOTS + MISS_LINES;
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS);
+
+  // bitmap cache
+  localparam int BANKS = 4;
+  localparam int BANK_PORTS = 2;
+  localparam int BANK_DEPTH = 4;
+  localparam int RESULTS = BANKS * BANK_PORTS;
+  localparam int SET_BITS = 6;
+  localparam int TAG_BITS = 27;
+  localparam int GRANULE_BITS = 8;
+  localparam int OFFSET_BITS = 47;
+
+  // fill buffer
+  localparam int FILL_BITS = rse_pkg::FILL_ID_BITS;
+  localparam int FILL_SLOTS = 2 ** FILL_BITS;
+
+  // capability states
+  localparam logic [1:0] CAP_DONE = 2'd0;
+  localparam logic [1:0] CAP_LOOKUP = 2'd1;
+  localparam logic [1:0] CAP_WAIT = 2'd2;
+  localparam logic [1:0] CAP_FAIL = 2'd3;
+
+  typedef struct packed {
+    logic [SLOT_BITS-1:0]    slot;
+    logic [1:0]              word;
+    logic [GRANULE_BITS-1:0] granule;
+    logic [SET_BITS-1:0]     set;
+    logic [TAG_BITS-1:0]     tag;
+  } lookup_t;
+
+  typedef struct packed {
+    logic [1:0]              state;
+    logic                    revoke;
+    logic [FILL_BITS-1:0]    fill;
+    logic [GRANULE_BITS-1:0] granule;
+  } cap_t;
+
+  typedef struct packed {
+    logic [rse_pkg::ENTRY_BITS-1:0] entry;
+    logic [rse_pkg::CAPS-1:0]       tags;
+    logic                           error;
+    cap_t [rse_pkg::CAPS-1:0]       caps;
+  } line_t;
+
+endpackage

@@ -1,0 +1,176 @@
+// Line slots: the data, tags and table entry of each line from arrival until it leaves or
+// parks, and the state of each of its four capabilities. A capability waits for its decode
+// and lookup, then is done (with its revoke bit), waits on a fill slot, or has failed. The
+// next state is built here from every unit's results, so the result stage can send a line in
+// the cycle in which its last lookup resolves.
+module rse_line_table
+  import rse_lane_pkg::*;
+#(
+  parameter int DECODERS = 2
+) (
+  input  logic                                     clk,
+  input  logic                                     reset_n,
+  input  logic                                     test_mode,
+
+  // arrival
+  input  logic                                     arrive,
+  input  logic                                     arrive_error,
+  input  logic [rse_pkg::CAPS-1:0]                 arrive_tags,
+  input  logic [rse_pkg::ENTRY_BITS-1:0]           arrive_entry,
+  input  logic [rse_pkg::LINE_BITS-1:0]            arrive_data,
+  output logic [SLOT_BITS-1:0]                     arrive_slot,
+
+  // words outside the heap window
+  input  logic [DECODERS-1:0]                      skip_valid,
+  input  logic [DECODERS-1:0][SLOT_BITS-1:0]       skip_slot,
+  input  logic [DECODERS-1:0][1:0]                 skip_word,
+
+  // lookups leaving the banks
+  input  logic [RESULTS-1:0]                       result_apply,
+  input  logic [RESULTS-1:0]                       result_hit,
+  input  logic [RESULTS-1:0]                       result_revoke,
+  input  logic [RESULTS-1:0][FILL_BITS-1:0]        result_fill,
+  input  lookup_t [RESULTS-1:0]                    result_lookup,
+
+  // answers from fill data
+  input  logic                                     answer_valid,
+  input  logic [SLOT_BITS-1:0]                     answer_slot,
+  input  logic [rse_pkg::CAPS-1:0]                 answer_mask,
+  input  logic [rse_pkg::CAPS-1:0]                 answer_revoke,
+  input  logic                                     answer_fail,
+
+  // line leaving its slot
+  input  logic                                     release_valid,
+  input  logic [SLOT_BITS-1:0]                     release_slot,
+
+  output logic [SLOTS-1:0]                         line_valid,
+  output line_t [SLOTS-1:0]                        line,
+  output logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] line_data,
+  output logic [SLOTS-1:0]                         finishing,
+  output line_t [SLOTS-1:0]                        line_next,
+  output logic [SLOTS-1:0]                         parkable
+);
+
+  localparam int CAPS = rse_pkg::CAPS;
+
+  // free slot
+  always_comb begin
+    arrive_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (!line_valid[s])
+        arrive_slot = SLOT_BITS'(s);
+  end
+
+  // next capability states
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      line_next[s] = line[s];
+      for (int w = 0; w < CAPS; w++) begin
+        logic hit_select;
+        logic hit_revoke;
+        logic attach_select;
+        logic [FILL_BITS-1:0] attach_fill;
+        logic [GRANULE_BITS-1:0] attach_granule;
+        logic skip_select;
+        logic answer_select;
+
+        hit_select = 1'b0;
+        hit_revoke = 1'b0;
+        attach_select = 1'b0;
+        attach_fill = '0;
+        attach_granule = '0;
+        for (int r = 0; r < RESULTS; r++)
+          if (result_apply[r] && result_lookup[r].slot == SLOT_BITS'(s) && result_lookup[r].word == 2'(w)) begin
+            hit_select = hit_select | result_hit[r];
+            hit_revoke = hit_revoke | (result_hit[r] & result_revoke[r]);
+            attach_select = attach_select | !result_hit[r];
+            attach_fill = attach_fill | (result_hit[r] ? '0 : result_fill[r]);
+            attach_granule = attach_granule | (result_hit[r] ? '0 : result_lookup[r].granule);
+          end
+
+        skip_select = 1'b0;
+        for (int k = 0; k < DECODERS; k++)
+          if (skip_valid[k] && skip_slot[k] == SLOT_BITS'(s) && skip_word[k] == 2'(w))
+            skip_select = 1'b1;
+
+        answer_select = answer_valid && answer_slot == SLOT_BITS'(s) && answer_mask[w];
+
+        if (hit_select || skip_select) begin
+          line_next[s].caps[w].state = CAP_DONE;
+          line_next[s].caps[w].revoke = hit_revoke;
+        end else if (attach_select) begin
+          line_next[s].caps[w].state = CAP_WAIT;
+          line_next[s].caps[w].fill = attach_fill;
+          line_next[s].caps[w].granule = attach_granule;
+        end else if (answer_select) begin
+          line_next[s].caps[w].state = answer_fail ? CAP_FAIL : CAP_DONE;
+          line_next[s].caps[w].revoke = answer_revoke[w];
+        end
+      end
+    end
+
+  // finished lines and lines ready to park
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      logic all_resolved;
+      logic none_pending;
+      logic any_waiting;
+
+      all_resolved = 1'b1;
+      none_pending = 1'b1;
+      any_waiting = 1'b0;
+      for (int w = 0; w < CAPS; w++) begin
+        if (line_next[s].caps[w].state == CAP_LOOKUP || line_next[s].caps[w].state == CAP_WAIT)
+          all_resolved = 1'b0;
+        if (line[s].caps[w].state == CAP_LOOKUP)
+          none_pending = 1'b0;
+        if (line[s].caps[w].state == CAP_WAIT)
+          any_waiting = 1'b1;
+      end
+      finishing[s] = line_valid[s] && all_resolved;
+      parkable[s] = line_valid[s] && none_pending && any_waiting;
+    end
+
+  // slot state
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (!reset_n)
+        line_valid[s] <= 1'b0;
+      else if (release_valid && release_slot == SLOT_BITS'(s))
+        line_valid[s] <= 1'b0;
+      else if (arrive && arrive_slot == SLOT_BITS'(s))
+        line_valid[s] <= 1'b1;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (arrive && arrive_slot == SLOT_BITS'(s)) begin
+        line[s].entry <= arrive_entry;
+        line[s].tags <= arrive_tags;
+        line[s].error <= arrive_error;
+        for (int w = 0; w < CAPS; w++) begin
+          line[s].caps[w].state <= (arrive_tags[w] && !arrive_error) ? CAP_LOOKUP : CAP_DONE;
+          line[s].caps[w].revoke <= 1'b0;
+        end
+      end else
+        line[s] <= line_next[s];
+
+  // slot data
+  logic [SLOTS-1:0] data_clock;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_data
+    rse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive && arrive_slot == SLOT_BITS'(s)),
+      .test_enable (test_mode),
+      .gated_clk   (data_clock[s])
+    );
+
+    logic [rse_pkg::LINE_BITS-1:0] data;
+
+    always_ff @(posedge data_clock[s])
+      data <= arrive_data;
+
+    assign line_data[s] = data;
+  end
+
+endmodule

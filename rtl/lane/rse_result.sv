@@ -1,0 +1,276 @@
+// Result stage: sends finished lines to the top and moves lines between their slots and the
+// park macro. A finished line in a slot leaves from the result register in the next cycle.
+// A line that waits on fills parks through the same register, which the park macro then
+// writes as two rows, and a finished parked line comes back the same way. Finished lines in
+// slots go first, so hits pass parked misses. A changed line needs a write-back credit.
+module rse_result
+  import rse_lane_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     reset_n,
+
+  // lines in slots
+  input  line_t [SLOTS-1:0]                        slot_line,
+  input  logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] slot_data,
+  input  logic [SLOTS-1:0]                         slot_finishing,
+  input  line_t [SLOTS-1:0]                        slot_next,
+  input  logic [SLOTS-1:0]                         slot_parkable,
+  output logic                                     release_valid,
+  output logic [SLOT_BITS-1:0]                     release_slot,
+
+  // parked lines
+  input  line_t [MISS_LINES-1:0]                   parked_line,
+  input  logic [MISS_LINES-1:0]                    parked_finished,
+  input  logic                                     park_free,
+  input  logic [MISS_BITS-1:0]                     park_free_index,
+  output logic                                     park_valid,
+  output logic [MISS_BITS-1:0]                     park_index,
+  output line_t                                    park_line,
+  output logic                                     retire_valid,
+  output logic [MISS_BITS-1:0]                     retire_index,
+
+  // write-back credits
+  input  logic                                     credit_return,
+
+  output logic                                     out_valid,
+  output logic                                     out_changed,
+  output logic                                     out_error,
+  output logic [rse_pkg::LINE_BITS-1:0]            out_data,
+  output logic [rse_pkg::CAPS-1:0]                 out_tags,
+  output logic [rse_pkg::ENTRY_BITS-1:0]           out_entry,
+  output logic [2:0]                               out_revoked,
+  output logic                                     in_credit,
+  output logic                                     busy
+);
+
+  localparam int CAPS = rse_pkg::CAPS;
+  localparam int CREDIT_BITS = $clog2(rse_pkg::WB_SLOTS + 1);
+
+  typedef enum logic [2:0] {IDLE, PARK_LOW, PARK_HIGH, UNPARK_LOW, UNPARK_HIGH} phase_t;
+
+  phase_t               phase;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [MISS_BITS-1:0] row_pair;
+
+  // outcome of a line
+  function automatic logic line_error(line_t candidate);
+    line_error = candidate.error;
+    for (int w = 0; w < CAPS; w++)
+      if (candidate.caps[w].state == CAP_FAIL)
+        line_error = 1'b1;
+  endfunction
+
+  function automatic logic [CAPS-1:0] line_revoked(line_t candidate);
+    for (int w = 0; w < CAPS; w++)
+      line_revoked[w] = candidate.tags[w] && candidate.caps[w].revoke;
+  endfunction
+
+  function automatic logic [2:0] revoked_count(logic [CAPS-1:0] revoked);
+    revoked_count = 3'd0;
+    for (int w = 0; w < CAPS; w++)
+      revoked_count = revoked_count + 3'(revoked[w]);
+  endfunction
+
+  // slot line to send
+  logic [SLOTS-1:0]     slot_errors;
+  logic [SLOTS-1:0]     slot_changes;
+  logic                 send_any;
+  logic [SLOT_BITS-1:0] send_slot;
+  logic                 credit_available;
+
+  assign credit_available = credits != '0;
+
+  always_comb begin
+    send_any = 1'b0;
+    send_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      slot_errors[s] = line_error(slot_next[s]);
+      slot_changes[s] = !slot_errors[s] && line_revoked(slot_next[s]) != '0;
+      if (slot_finishing[s] && (credit_available || !slot_changes[s])) begin
+        send_any = 1'b1;
+        send_slot = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  // parked line to bring back
+  logic [MISS_LINES-1:0] parked_errors;
+  logic [MISS_LINES-1:0] parked_changes;
+  logic                  unpark_any;
+  logic [MISS_BITS-1:0]  unpark_index;
+
+  always_comb begin
+    unpark_any = 1'b0;
+    unpark_index = '0;
+    for (int m = MISS_LINES - 1; m >= 0; m--) begin
+      parked_errors[m] = line_error(parked_line[m]);
+      parked_changes[m] = !parked_errors[m] && line_revoked(parked_line[m]) != '0;
+      if (parked_finished[m] && (credit_available || !parked_changes[m])) begin
+        unpark_any = 1'b1;
+        unpark_index = MISS_BITS'(m);
+      end
+    end
+  end
+
+  // slot line to park
+  logic                 stow_any;
+  logic [SLOT_BITS-1:0] stow_slot;
+
+  always_comb begin
+    stow_any = 1'b0;
+    stow_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_parkable[s]) begin
+        stow_any = 1'b1;
+        stow_slot = SLOT_BITS'(s);
+      end
+  end
+
+  // choice
+  logic send;
+  logic unpark;
+  logic stow;
+  logic unpark_data;
+
+  assign send = phase == IDLE && send_any;
+  assign unpark = phase == IDLE && !send_any && unpark_any;
+  assign stow = phase == IDLE && !send_any && !unpark_any && stow_any && park_free;
+  assign unpark_data = parked_changes[unpark_index];
+
+  assign release_valid = send || stow;
+  assign release_slot = send ? send_slot : stow_slot;
+  assign park_valid = stow;
+  assign park_index = park_free_index;
+  assign park_line = slot_line[stow_slot];
+  assign retire_valid = unpark;
+  assign retire_index = unpark_index;
+
+  // park macro
+  logic         park_enable;
+  logic         park_write;
+  logic [5:0]   park_row;
+  logic [255:0] park_rdata;
+
+  always_comb begin
+    park_enable = 1'b0;
+    park_write = 1'b0;
+    park_row = {1'b0, unpark_index, 1'b0};
+    case (phase)
+      IDLE: park_enable = unpark && unpark_data;
+      PARK_LOW: begin
+        park_enable = 1'b1;
+        park_write = 1'b1;
+        park_row = {1'b0, row_pair, 1'b0};
+      end
+      PARK_HIGH: begin
+        park_enable = 1'b1;
+        park_write = 1'b1;
+        park_row = {1'b0, row_pair, 1'b1};
+      end
+      UNPARK_LOW: begin
+        park_enable = 1'b1;
+        park_row = {1'b0, row_pair, 1'b1};
+      end
+      default: ;
+    endcase
+  end
+
+  rse_sram_64x256 u_park (
+    .clk   (clk),
+    .ce    (park_enable),
+    .we    (park_write),
+    .addr  (park_row),
+    .wdata (phase == PARK_HIGH ? out_data[511:256] : out_data[255:0]),
+    .rdata (park_rdata)
+  );
+
+  // sequence
+  always_ff @(posedge clk)
+    if (!reset_n)
+      phase <= IDLE;
+    else
+      case (phase)
+        IDLE:
+          if (stow)
+            phase <= PARK_LOW;
+          else if (unpark && unpark_data)
+            phase <= UNPARK_LOW;
+        PARK_LOW: phase <= PARK_HIGH;
+        PARK_HIGH: phase <= IDLE;
+        UNPARK_LOW: phase <= UNPARK_HIGH;
+        default: phase <= IDLE;
+      endcase
+
+  always_ff @(posedge clk)
+    if (stow)
+      row_pair <= park_free_index;
+    else if (unpark)
+      row_pair <= unpark_index;
+
+  // credits
+  logic credit_take;
+
+  assign credit_take = (send && slot_changes[send_slot]) || (unpark && unpark_data);
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      credits <= CREDIT_BITS'(rse_pkg::WB_SLOTS);
+    else
+      credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(credit_take);
+
+  // result register
+  line_t           leaving;
+  logic            leaving_error;
+  logic            leaving_change;
+  logic [CAPS-1:0] leaving_revoked;
+
+  assign leaving = send ? slot_next[send_slot] : parked_line[unpark_index];
+  assign leaving_error = send ? slot_errors[send_slot] : parked_errors[unpark_index];
+  assign leaving_change = send ? slot_changes[send_slot] : parked_changes[unpark_index];
+  assign leaving_revoked = leaving_change ? line_revoked(leaving) : '0;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      in_credit <= 1'b0;
+    end else begin
+      out_valid <= send || (unpark && !unpark_data) || phase == UNPARK_HIGH;
+      in_credit <= release_valid;
+    end
+
+  always_ff @(posedge clk)
+    if (send || unpark) begin
+      out_changed <= leaving_change;
+      out_error <= leaving_error;
+      out_tags <= leaving.tags & ~leaving_revoked;
+      out_entry <= leaving.entry;
+    end
+
+  // revoke count, shown only with its line
+  logic [2:0] parked_revoked;
+
+  always_ff @(posedge clk)
+    if (unpark)
+      parked_revoked <= revoked_count(leaving_revoked);
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      out_revoked <= 3'd0;
+    else if (send || (unpark && !unpark_data))
+      out_revoked <= revoked_count(leaving_revoked);
+    else if (phase == UNPARK_HIGH)
+      out_revoked <= parked_revoked;
+    else
+      out_revoked <= 3'd0;
+
+  always_ff @(posedge clk)
+    if (send || stow)
+      out_data <= slot_data[release_slot];
+    else if (phase == UNPARK_LOW)
+      out_data[255:0] <= park_rdata;
+    else if (phase == UNPARK_HIGH)
+      out_data[511:256] <= park_rdata;
+
+  assign busy = phase != IDLE;
+
+endmodule

@@ -1,0 +1,464 @@
+// Lane partition: sweeps the lines that the top hands it and returns each one.
+// A line waits in a slot while its four capabilities are decoded and each base inside the
+// heap window is looked up in the bitmap cache. Hits resolve in place and the line leaves
+// with its revoked tags cleared. A line with a miss parks in the miss queue until the fill
+// buffer has answered it, and hits pass it meanwhile.
+module rse_lane
+  import rse_lane_pkg::*;
+#(
+  parameter int DECODERS = 2
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+  input  logic                                    test_mode,
+  input  logic [rse_pkg::LANE_CHAINS-1:0]         scan_in,
+  output logic [rse_pkg::LANE_CHAINS-1:0]         scan_out,
+
+  // lines and fill beats
+  input  logic                                    in_valid,
+  input  logic                                    in_fill,
+  input  logic                                    in_error,
+  input  logic [rse_pkg::LINE_BITS-1:0]           in_data,
+  input  logic [rse_pkg::CAPS-1:0]                in_tags,
+  input  logic [rse_pkg::ENTRY_BITS-1:0]          in_entry,
+  input  logic [rse_pkg::FILL_ID_BITS-1:0]        in_fill_id,
+  output logic                                    in_credit,
+
+  // results
+  output logic                                    out_valid,
+  output logic                                    out_changed,
+  output logic                                    out_error,
+  output logic [rse_pkg::LINE_BITS-1:0]           out_data,
+  output logic [rse_pkg::CAPS-1:0]                out_tags,
+  output logic [rse_pkg::ENTRY_BITS-1:0]          out_entry,
+  input  logic                                    out_credit,
+
+  // fill requests
+  output logic                                    fill_valid,
+  input  logic                                    fill_ready,
+  output logic [41:0]                             fill_addr,
+  output logic [rse_pkg::FILL_ID_BITS-1:0]        fill_id,
+
+  // configuration
+  input  logic [47:0]                             cfg_heap_base,
+  input  logic [47:0]                             cfg_heap_limit,
+  input  logic [41:0]                             cfg_bitmap_base,
+  input  logic                                    cfg_flush,
+
+  // events
+  output logic [2:0]                              evt_revoked,
+  output logic [2:0]                              evt_miss,
+  output logic                                    evt_fill,
+  output logic                                    evt_fill_error,
+  output logic                                    idle
+);
+
+  // Scan chains are stitched after placement.
+  assign scan_out = '0;
+
+  logic unused_scan;
+
+  assign unused_scan = scan_en ^ (^scan_in);
+
+  // reset
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
+  // input register
+  // The control bits follow the reset pin itself, so that a beat in the first cycle after
+  // reset is taken while the rest of the lane leaves reset one cycle later.
+  logic                              beat_valid;
+  logic                              beat_fill;
+  logic                              beat_error;
+  logic [rse_pkg::LINE_BITS-1:0]     beat_data;
+  logic [rse_pkg::CAPS-1:0]          beat_tags;
+  logic [rse_pkg::ENTRY_BITS-1:0]    beat_entry;
+  logic [FILL_BITS-1:0]              beat_fill_id;
+  logic                              credit_return;
+  logic                              flush;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      credit_return <= 1'b0;
+      flush <= 1'b0;
+    end else begin
+      beat_valid <= in_valid;
+      credit_return <= out_credit;
+      flush <= cfg_flush;
+    end
+
+  always_ff @(posedge clk) begin
+    beat_fill <= in_fill;
+    beat_error <= in_error;
+    beat_data <= in_data;
+    beat_tags <= in_tags;
+    beat_entry <= in_entry;
+    beat_fill_id <= in_fill_id;
+  end
+
+  // configuration
+  logic [47:0] heap_base;
+  logic [47:0] heap_limit;
+  logic [41:0] bitmap_base;
+
+  always_ff @(posedge clk) begin
+    heap_base <= cfg_heap_base;
+    heap_limit <= cfg_heap_limit;
+    bitmap_base <= cfg_bitmap_base;
+  end
+
+  // tag walk after reset and flush
+  logic                walk;
+  logic [SET_BITS-1:0] walk_row;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      walk <= 1'b1;
+      walk_row <= '0;
+    end else if (flush) begin
+      walk <= 1'b1;
+      walk_row <= '0;
+    end else if (walk) begin
+      walk <= walk_row != '1;
+      walk_row <= walk_row + 1'b1;
+    end
+
+  // line slots
+  logic                                     line_arrive;
+  logic [SLOT_BITS-1:0]                     arrive_slot;
+  logic [SLOTS-1:0]                         slot_valid;
+  line_t [SLOTS-1:0]                        slot_line;
+  logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] slot_data;
+  logic [SLOTS-1:0]                         slot_finishing;
+  line_t [SLOTS-1:0]                        slot_next;
+  logic [SLOTS-1:0]                         slot_parkable;
+
+  logic [DECODERS-1:0]                      skip_valid;
+  logic [DECODERS-1:0][SLOT_BITS-1:0]       skip_slot;
+  logic [DECODERS-1:0][1:0]                 skip_word;
+
+  logic [RESULTS-1:0]                       result_valid;
+  logic [RESULTS-1:0]                       result_hit;
+  logic [RESULTS-1:0]                       result_revoke;
+  lookup_t [RESULTS-1:0]                    result_lookup;
+  logic [RESULTS-1:0]                       result_done;
+  logic [RESULTS-1:0][FILL_BITS-1:0]        result_fill;
+
+  logic                                     answer_valid;
+  logic                                     answer_parked;
+  logic [CONTEXT_BITS-1:0]                  answer_index;
+  logic [rse_pkg::CAPS-1:0]                 answer_mask;
+  logic [rse_pkg::CAPS-1:0]                 answer_revoke;
+  logic                                     answer_fail;
+
+  logic                                     release_valid;
+  logic [SLOT_BITS-1:0]                     release_slot;
+
+  assign line_arrive = beat_valid && !beat_fill;
+
+  rse_line_table #(
+    .DECODERS (DECODERS)
+  ) u_line_table (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .test_mode     (test_mode),
+    .arrive        (line_arrive),
+    .arrive_error  (beat_error),
+    .arrive_tags   (beat_tags),
+    .arrive_entry  (beat_entry),
+    .arrive_data   (beat_data),
+    .arrive_slot   (arrive_slot),
+    .skip_valid    (skip_valid),
+    .skip_slot     (skip_slot),
+    .skip_word     (skip_word),
+    .result_apply  (result_done),
+    .result_hit    (result_hit),
+    .result_revoke (result_revoke),
+    .result_fill   (result_fill),
+    .result_lookup (result_lookup),
+    .answer_valid  (answer_valid && !answer_parked),
+    .answer_slot   (answer_index[SLOT_BITS-1:0]),
+    .answer_mask   (answer_mask),
+    .answer_revoke (answer_revoke),
+    .answer_fail   (answer_fail),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .line_valid    (slot_valid),
+    .line          (slot_line),
+    .line_data     (slot_data),
+    .finishing     (slot_finishing),
+    .line_next     (slot_next),
+    .parkable      (slot_parkable)
+  );
+
+  // decode
+  logic                               advance;
+  logic                               feed_busy;
+  logic [DECODERS-1:0]                word_valid;
+  logic [DECODERS-1:0][SLOT_BITS-1:0] word_slot;
+  logic [DECODERS-1:0][1:0]           word_index;
+  logic [DECODERS-1:0][127:0]         word;
+
+  rse_decode_feed #(
+    .DECODERS (DECODERS)
+  ) u_feed (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .advance        (advance),
+    .incoming_valid (line_arrive && !beat_error && beat_tags != '0),
+    .incoming_slot  (arrive_slot),
+    .incoming_data  (beat_data),
+    .incoming_tags  (beat_tags),
+    .slot_data      (slot_data),
+    .slot_line      (slot_line),
+    .busy           (feed_busy),
+    .word_valid     (word_valid),
+    .word_slot      (word_slot),
+    .word_index     (word_index),
+    .word           (word)
+  );
+
+  logic [DECODERS-1:0]                  decoder_busy;
+  logic [DECODERS-1:0]                  decoded_valid;
+  logic [DECODERS-1:0]                  decoded_lookup;
+  logic [DECODERS-1:0][SLOT_BITS-1:0]   decoded_slot;
+  logic [DECODERS-1:0][1:0]             decoded_word;
+  logic [DECODERS-1:0][OFFSET_BITS-1:0] decoded_offset;
+
+  for (genvar k = 0; k < DECODERS; k++) begin : g_decoder
+    rse_cap_decoder u_decoder (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .advance       (advance),
+      .word_valid    (word_valid[k]),
+      .word_slot     (word_slot[k]),
+      .word_index    (word_index[k]),
+      .word          (word[k]),
+      .heap_base     (heap_base),
+      .heap_limit    (heap_limit),
+      .busy          (decoder_busy[k]),
+      .result_valid  (decoded_valid[k]),
+      .result_lookup (decoded_lookup[k]),
+      .result_slot   (decoded_slot[k]),
+      .result_word   (decoded_word[k]),
+      .result_offset (decoded_offset[k])
+    );
+  end
+
+  // lookups by bank
+  lookup_t [DECODERS-1:0]       decoded;
+  logic [DECODERS-1:0][1:0]     decoded_bank;
+  logic [BANKS-1:0][DECODERS-1:0] bank_lookup;
+
+  always_comb
+    for (int k = 0; k < DECODERS; k++) begin
+      decoded[k].slot = decoded_slot[k];
+      decoded[k].word = decoded_word[k];
+      decoded[k].granule = decoded_offset[k][11:4];
+      decoded[k].set = decoded_offset[k][19:14];
+      decoded[k].tag = decoded_offset[k][46:20];
+      decoded_bank[k] = decoded_offset[k][13:12];
+      skip_valid[k] = advance && decoded_valid[k] && !decoded_lookup[k];
+      skip_slot[k] = decoded_slot[k];
+      skip_word[k] = decoded_word[k];
+      for (int b = 0; b < BANKS; b++)
+        bank_lookup[b][k] = decoded_valid[k] && decoded_lookup[k] && decoded_bank[k] == 2'(b);
+    end
+
+  // The decoders stop when a bank queue could overflow, counting its entries as they were at
+  // the start of the cycle.
+  localparam int QUEUE_BITS = $clog2(BANK_DEPTH + 1);
+
+  logic [BANKS-1:0][QUEUE_BITS-1:0] queue_count;
+
+  always_comb begin
+    advance = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      int incoming;
+
+      incoming = 0;
+      for (int k = 0; k < DECODERS; k++)
+        incoming = incoming + int'(bank_lookup[b][k]);
+      if (int'(queue_count[b]) + incoming > BANK_DEPTH)
+        advance = 1'b0;
+    end
+  end
+
+  // banks
+  logic [BANKS-1:0]        fill_write;
+  logic [SET_BITS-1:0]     fill_set;
+  logic [TAG_BITS-1:0]     fill_tag;
+  logic [255:0]            fill_data;
+  logic [BANKS-1:0][1:0]   bank_misses;
+  logic [BANKS-1:0]        bank_busy;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    rse_bank #(
+      .DECODERS (DECODERS)
+    ) u_bank (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .walk          (walk),
+      .walk_row      (walk_row),
+      .lookup_valid  (advance ? bank_lookup[b] : '0),
+      .lookup        (decoded),
+      .queue_count   (queue_count[b]),
+      .fill_write    (fill_write[b]),
+      .fill_set      (fill_set),
+      .fill_tag      (fill_tag),
+      .fill_data     (fill_data),
+      .result_done   (result_done[b * BANK_PORTS +: BANK_PORTS]),
+      .result_valid  (result_valid[b * BANK_PORTS +: BANK_PORTS]),
+      .result_hit    (result_hit[b * BANK_PORTS +: BANK_PORTS]),
+      .result_revoke (result_revoke[b * BANK_PORTS +: BANK_PORTS]),
+      .result_lookup (result_lookup[b * BANK_PORTS +: BANK_PORTS]),
+      .miss_count    (bank_misses[b]),
+      .busy          (bank_busy[b])
+    );
+  end
+
+  // fill buffer
+  logic [MISS_LINES-1:0]  parked_valid;
+  line_t [MISS_LINES-1:0] parked_line;
+  logic                   fill_busy;
+
+  rse_fill_buffer u_fill_buffer (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .test_mode     (test_mode),
+    .bitmap_base   (bitmap_base),
+    .result_valid  (result_valid),
+    .result_hit    (result_hit),
+    .result_lookup (result_lookup),
+    .result_done   (result_done),
+    .result_fill   (result_fill),
+    .fill_valid    (fill_valid),
+    .fill_addr     (fill_addr),
+    .fill_id       (fill_id),
+    .fill_ready    (fill_ready),
+    .beat_valid    (beat_valid && beat_fill),
+    .beat_id       (beat_fill_id),
+    .beat_error    (beat_error),
+    .beat_data     (beat_data),
+    .write_bank    (fill_write),
+    .write_set     (fill_set),
+    .write_tag     (fill_tag),
+    .write_data    (fill_data),
+    .slot_valid    (slot_valid),
+    .slot_line     (slot_line),
+    .parked_valid  (parked_valid),
+    .parked_line   (parked_line),
+    .answer_valid  (answer_valid),
+    .answer_parked (answer_parked),
+    .answer_index  (answer_index),
+    .answer_mask   (answer_mask),
+    .answer_revoke (answer_revoke),
+    .answer_fail   (answer_fail),
+    .busy          (fill_busy)
+  );
+
+  // miss queue
+  logic                   park_valid;
+  logic [MISS_BITS-1:0]   park_index;
+  line_t                  park_line;
+  logic                   retire_valid;
+  logic [MISS_BITS-1:0]   retire_index;
+  logic [MISS_LINES-1:0]  parked_finished;
+  logic                   park_free;
+  logic [MISS_BITS-1:0]   park_free_index;
+
+  rse_miss_queue u_miss_queue (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .test_mode     (test_mode),
+    .park_valid    (park_valid),
+    .park_index    (park_index),
+    .park_line     (park_line),
+    .answer_valid  (answer_valid && answer_parked),
+    .answer_index  (answer_index[MISS_BITS-1:0]),
+    .answer_mask   (answer_mask),
+    .answer_revoke (answer_revoke),
+    .answer_fail   (answer_fail),
+    .retire_valid  (retire_valid),
+    .retire_index  (retire_index),
+    .line_valid    (parked_valid),
+    .line          (parked_line),
+    .finished      (parked_finished),
+    .free_any      (park_free),
+    .free_index    (park_free_index)
+  );
+
+  // result
+  logic result_busy;
+
+  rse_result u_result (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .slot_line       (slot_line),
+    .slot_data       (slot_data),
+    .slot_finishing  (slot_finishing),
+    .slot_next       (slot_next),
+    .slot_parkable   (slot_parkable),
+    .release_valid   (release_valid),
+    .release_slot    (release_slot),
+    .parked_line     (parked_line),
+    .parked_finished (parked_finished),
+    .park_free       (park_free),
+    .park_free_index (park_free_index),
+    .park_valid      (park_valid),
+    .park_index      (park_index),
+    .park_line       (park_line),
+    .retire_valid    (retire_valid),
+    .retire_index    (retire_index),
+    .credit_return   (credit_return),
+    .out_valid       (out_valid),
+    .out_changed     (out_changed),
+    .out_error       (out_error),
+    .out_data        (out_data),
+    .out_tags        (out_tags),
+    .out_entry       (out_entry),
+    .out_revoked     (evt_revoked),
+    .in_credit       (in_credit),
+    .busy            (result_busy)
+  );
+
+  // events
+  // Up to two misses a bank can leave the compare stage in one cycle, more than the count
+  // output holds, so the excess is carried into the next cycles.
+  logic [4:0] miss_backlog;
+  logic [4:0] miss_total;
+  logic [4:0] miss_shown;
+
+  always_comb begin
+    miss_total = miss_backlog;
+    for (int b = 0; b < BANKS; b++)
+      miss_total = miss_total + 5'(bank_misses[b]);
+    miss_shown = (miss_total > 5'd7) ? 5'd7 : miss_total;
+  end
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      miss_backlog <= '0;
+      evt_miss <= '0;
+      evt_fill <= 1'b0;
+      evt_fill_error <= 1'b0;
+    end else begin
+      miss_backlog <= miss_total - miss_shown;
+      evt_miss <= miss_shown[2:0];
+      evt_fill <= fill_valid && fill_ready;
+      evt_fill_error <= beat_valid && beat_fill && beat_error;
+    end
+
+  // idle
+  always_ff @(posedge clk)
+    if (!reset_n)
+      idle <= 1'b0;
+    else
+      idle <= !walk && !beat_valid && slot_valid == '0 && parked_valid == '0 && !feed_busy
+              && decoder_busy == '0 && bank_busy == '0 && !fill_busy && !result_busy && miss_backlog == '0;
+
+endmodule
