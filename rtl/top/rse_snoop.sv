@@ -48,9 +48,9 @@ module rse_snoop (
 
   assign compare_valid = snoop_valid_q && ready_q;
 
-  // A lock may issue its read once snp_ready has been low for a cycle and the last snoop
-  // accepted before that has been compared.
-  assign drained = !ready_q && !snoop_valid_q;
+  // A lock may issue its read once snp_ready has been low for a cycle, because the last snoop
+  // accepted before that has then been compared.
+  assign drained = !ready_q;
 
   // response and output registers
   logic response_valid_q;
