@@ -19,7 +19,9 @@ The directory and the home must guarantee all four of these.
 2. On a response with ``snp_rsp_wb``, the home orders the engine's write to
    that line ahead of the store. It holds the store until the ``snp_done``
    message for that line, which can arrive in the same cycle as the response
-   or later.
+   or later. The directory takes a response before a ``snp_done`` of the same
+   cycle, so a message that arrives together with the response releases the
+   store.
 3. An engine read that reaches the home after a snoop of the same line was
    accepted is served only after that snoop's store has been performed.
 4. A store whose snoop has not yet been accepted never blocks an engine read,
@@ -39,7 +41,12 @@ each property by removing it.
 
 ``snp_done`` is sent for every committed write-back, including those that no
 snoop hit, so the directory must accept and ignore a message for a line that
-it holds no store for.
+it holds no store for. The protocol models assume that the directory has at
+most one store per line outstanding.
+
+The engine does not re-read a line that it found unchanged, even when a store
+hit it in the meantime. It relies on the processor never storing a
+capability into freed heap while a sweep runs.
 
 
 Reset
@@ -153,8 +160,8 @@ closing a loop.
      - all hits, idle
      - bound
    * - snoops already accepted pass their compare, AR register
-     - 3
-     - 3
+     - 2
+     - 2
    * - AR waits behind fills of the port's two lanes
      - 0
      - 8
@@ -180,8 +187,8 @@ closing a loop.
      - 1
      - 1
    * - total
-     - ``Lr + 16``
-     - ``Lr + 2Lf + Lb + 55``
+     - ``Lr + 15``
+     - ``Lr + 2Lf + Lb + 54``
 
 ``Lr`` is the latency of the locked read at the pins, including any beats of
 other reads that the fabric returns first. ``Lf`` is the fill latency and
@@ -190,8 +197,8 @@ ahead of other re-reads and page bursts. The bound assumes that AR, AW and W
 are never held off, and every cycle in which the fabric holds one of them off
 adds one. Each snoop station added on the west side adds one cycle to the
 first row. With the latencies of the
-sustained workload (40, 60 and 30 cycles) the stall is 56 cycles when the line
-hits and at most 245 cycles (230 ns). A line is locked at most once per sweep,
+sustained workload (40, 60 and 30 cycles) the stall is 55 cycles when the line
+hits and at most 244 cycles (229 ns). A line is locked at most once per sweep,
 and only one lock is outstanding at a time.
 
 

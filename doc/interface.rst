@@ -214,8 +214,8 @@ below.
    * - ID
      - meaning
    * - ARID ``0ttt``
-     - sweep read of read tracker ``ttt`` (0 to 7) of this port, a page burst
-       or a single-line re-read
+     - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 3)
+       or a single-line re-read (0 to 7)
    * - ARID ``1Lff``
      - bitmap fill of lane ``L`` of the port's pair (0 is lane 0 or 2, 1 is
        lane 1 or 3), fill buffer slot ``ff``
@@ -533,9 +533,10 @@ Where requests meet
 -------------------
 
 The table gives the outcome wherever two requests can meet on one address or
-resource. The pin offsets assume the planned four-cycle snoop path, whose
-compare is two cycles after the snoop's handshake, and the allocation two
-cycles after the R handshake.
+resource. The pin offsets hold for the three-cycle snoop path, whose compare
+is one cycle after the snoop's handshake, and count the allocation two cycles
+after the R handshake. A station on the snoop path moves every snoop offset
+one cycle earlier.
 
 .. list-table::
    :header-rows: 1
@@ -544,17 +545,19 @@ cycles after the R handshake.
    * - case
      - outcome
    * - A snoop and an R beat for one line in one cycle
-     - The compare sees the allocation in the same cycle. The response is
-       hit = 1, wb = 0. If the lane finds the line changed, its write-back is
-       dropped and the line re-read. If unchanged, it is released. A snoop
-       accepted earlier, while the beat is still on its way, marks the
-       tracker, the beat is discarded and the line re-read. Either way no
+     - The compare finds the beat in the port input register. The response is
+       hit = 1, wb = 0, the beat is discarded and the line re-read. A snoop
+       accepted earlier, while the beat is on its way, does the same. A snoop
+       accepted one cycle later meets the allocation, and one accepted later
+       still finds the line in its lane. Both answer hit = 1, wb = 0, and the
+       line is re-read only if the lane finds it changed. In every case no
        write of that copy reaches the fabric.
    * - A snoop in the commit-grant cycle
      - The grant goes ahead and the response is hit = 1, wb = 1. At the pins
-       this is a snoop accepted three cycles before the line's ``AWVALID``
+       this is a snoop accepted two cycles before the line's ``AWVALID``
        rises. A snoop accepted one cycle earlier than that drops the
-       write-back, which never appears at the pins.
+       write-back, which never appears at the pins, and every later one
+       answers wb = 1 until the line's ``snp_done`` has left.
    * - A snoop and a B response for one line in one cycle
      - Order free. The response is either hit = 1, wb = 1 with ``snp_done``
        in the same cycle or later, or hit = 0 with ``snp_done`` no later than
@@ -564,7 +567,9 @@ cycles after the R handshake.
        a drop the line is held nowhere until its re-read's AR, so a second
        snoop in between gets hit = 0.
    * - A snoop during a locked read
-     - Not accepted until ``snp_ready`` rises.
+     - Not accepted until ``snp_ready`` rises, the cycle after the locked line
+       is granted or released. A snoop of that line then answers wb = 1 if it
+       was granted.
    * - B responses of both ports in one cycle
      - Two ``snp_done`` messages in consecutive cycles, in either order.
    * - A fill and a lookup to one set of a bank

@@ -77,10 +77,10 @@ Units
      - Turns the programmed range into 64-beat AR bursts, even pages to port 0
        and odd pages to port 1, and issues single-line re-reads.
    * - read trackers
-     - Eight per port (ARID 0 to 7). Each holds the page address, first line
-       and length (64 for a page, 1 for a re-read), a beat counter, a mask of
-       lines still to come, a mask of lines marked by snoops and, for a
-       re-read, the line's drop count.
+     - Eight per port, numbered by ARID. Trackers 0 to 3 can follow a page
+       burst or a re-read, and 4 to 7 only single-line re-reads. Each holds
+       its page or line address, a beat counter, the lines still to come and
+       the lines marked by snoops.
    * - fill arbiter
      - One per port. Merges the fill requests of the port's two lanes into
        its AR channel. AR priority is fill, then re-read, then page burst.
@@ -189,10 +189,12 @@ have one extra register station each way on the spine.
 The bound is 15 cycles for every lane, so the south lanes keep two cycles for
 stations that placed timing may still ask for.
 
-A snoop takes four cycles from its handshake to its response at the pins:
-input register at the west edge, table compare, response register and output
-register. The bound is six. Stations are added only where placed timing
-needs them.
+A snoop takes three cycles from its handshake to its response at the pins.
+The input register at the west edge feeds the table compare, whose result goes
+into the response register and then the output register at the west edge. The
+bound is six. A station between the west edge and the table adds one cycle
+and is added only if placed timing needs it, and the bus plan records every
+station.
 
 
 Memories
@@ -403,19 +405,24 @@ Each line is in the engine at most once. A re-read of a line is queued only
 after its earlier copy has been discarded or its lane has reported it, so two
 copies of one line are never in flight together.
 
-A read tracker covers a line from the AR of its burst until its beat is
-accepted. A table entry covers it from allocation, in the cycle after the
-port input register, until one of these:
+A read tracker covers a line from the cycle after its AR is loaded into the
+AR output register until its beat is accepted. A table entry covers it from
+allocation, in the cycle after the port input register, until one of these:
 
 * the lane reports the line unchanged or in error (released),
 * the table grants its write-back the output register (committed, moves to the
   pending-write list),
-* a snoop drops the write-back (released, and the line is re-read).
+* a snoop drops its write-back, or its beat is discarded, and the line waits
+  for a single-line re-read.
 
-An entry holds the line address, the lane, the port, its state (in the lane,
-queued, dropped), the line's drop count and a snooped flag. Only the snoop
-compare searches the table. Everything else finds an entry by its number,
-which travels with the line.
+An entry holds the line address, the lane, the port, its state, the line's
+drop count and a snooped flag. Only the snoop compare searches the table.
+Everything else finds an entry by its number, which travels with the line.
+
+A line that waits for its re-read is held nowhere that a snoop can see, so a
+snoop of it answers hit = 0. Its re-read reaches the home after that snoop was
+accepted and is therefore served after the store (directory property 3 in
+:doc:`integration`).
 
 
 Credits and the R and B channels
@@ -452,16 +459,22 @@ including an allocation or a grant made in the same cycle.
      - hit
      - wb
      - action
-   * - in a tracker, beat not yet accepted or in the port input register
+   * - in a tracker, beat not yet accepted, at the pins or in the port input
+       register
      - 1
      - 0
      - mark the line, discard its beat, re-read it, count one drop
+   * - beat in the allocation stage
+     - 1
+     - 0
+     - the new entry starts with the snooped flag set
    * - entry in the lane
      - 1
      - 0
      - set the snooped flag. If the lane reports the line changed, drop the
-       write-back, re-read and count one drop. If unchanged, release it.
-   * - entry queued, before its grant cycle
+       write-back, re-read and count one drop. If unchanged, release it. A
+       result arriving in the compare cycle sees the flag.
+   * - entry queued and not granted in this cycle
      - 1
      - 0
      - drop the write-back, release the entry, re-read, count one drop
@@ -469,11 +482,11 @@ including an allocation or a grant made in the same cycle.
      - 1
      - 1
      - commit goes ahead
-   * - pending write (committed, ``snp_done`` not yet sent)
+   * - pending write, including one whose B is in the B input register
      - 1
      - 1
-     - none
-   * - not in the engine
+     - that B's ``snp_done`` leaves with this response
+   * - waiting for its re-read, or not in the engine
      - 0
      - 0
      - none
@@ -481,7 +494,9 @@ including an allocation or a grant made in the same cycle.
 A write-back commits in the cycle that the table grants it the AW and W
 output register. The queue head requests the register one cycle ahead, and
 the grant needs the register to be free or freeing in that cycle, the entry
-not dropped, and a free slot in the port's pending-write list. AXI never lets
+not dropped, and a slot of the port's pending-write list that is free at the
+start of the cycle. An entry or slot freed in a cycle is not reused in the
+same cycle. AXI never lets
 a raised ``AWVALID`` fall, so nothing after the grant can recall the write.
 That is why the commit is the grant and not the AW handshake. A snoop compared
 in the request cycle drops the line, and the grant does not happen.
@@ -491,8 +506,9 @@ On a response with ``snp_rsp_wb`` the directory holds the store until the
 the store.
 
 An unchanged line that was snooped in the lane is not re-read. The engine
-wrote nothing, so the store stands, and the content a store writes is the
-processor's own responsibility.
+wrote nothing, so the store stands. This is safe because a store made during a
+sweep never writes a capability into freed heap, which the integration notes
+require of the processor.
 
 
 Pending writes and snp_done
@@ -518,18 +534,21 @@ A drop is a discarded beat of a snoop-marked line or a dropped write-back.
 Each re-read carries the line's drop count. A beat discarded for want of an
 entry or a credit is re-read too, but that is not a drop.
 
-A line whose drop count reaches three is read locked. The streamer lowers
-``snp_ready``, waits until every snoop already accepted has passed its
-compare, and then issues the single-line AR. ``snp_ready`` stays low until
-that line commits or is released, so no snoop can take the line away again.
-Only one locked read is outstanding at a time, and other lines that reach
-three drops wait for it.
+A line whose drop count reaches three is read locked. ``snp_ready`` falls in
+the cycle after the lock is chosen. The single-line AR is loaded in the first
+cycle after one in which ``snp_ready`` was low, so the snoop input register is
+empty and every snoop accepted before has been compared. Its tracker starts
+with that AR. While the lock drains, page bursts and other re-reads wait, and
+fills still go ahead. ``snp_ready`` stays low until the locked line is
+granted or released and rises in the next cycle, so no snoop can take the
+line away again. A snoop presented in the grant cycle is accepted one cycle
+later and answers wb = 1. Only one locked read is outstanding at a time, and
+other lines that reach three drops wait for it.
 
-While a locked read is outstanding, the top keeps one table entry and one
-line slot of a lane of the line's port in reserve for it. A sweep beat that
-would take either is discarded and re-read instead, so the locked beat is
-always accepted. The stall that the lock causes is bounded in
-:doc:`integration`.
+The locked line keeps its table entry, and the top keeps one line slot of a
+lane of the line's port in reserve for its beat. A sweep beat that would take
+that slot is discarded and re-read instead, so the locked beat is always
+accepted. The stall that the lock causes is bounded in :doc:`integration`.
 
 
 Errors
@@ -651,7 +670,7 @@ from grant to B at the input register), the table would need 40 entries.
 A pending-write slot lives about 32 cycles, so at a quarter of a line per
 port and cycle a port uses 8 of its 16 slots. A page burst holds its tracker
 for about 105 cycles and a port starts one every 64 cycles, so a port uses
-about two of its eight trackers.
+about two of the four trackers that can follow a page.
 
 With every line changed the pending-write lists set the rate. Two ports with
 16 slots of 32 cycles each commit at most one line per cycle in all, and the
@@ -871,6 +890,81 @@ paths out of them, whose clock-to-output (about 240 ps with derate) is the
 longer side. Hold on paths out of the macros loses the same 60 ps, which that
 clock-to-output covers. Cell counts are taken as placed, hold buffers
 included.
+
+
+Protocol models
+---------------
+
+The table, the trackers, the write-back queue, the commit grant and the
+directory contract form a replay protocol, so two Murphi models check them at
+the smallest size at which requests collide. :doc:`protocol_models` gives
+their contents, sizes, run times and what they leave out.
+
+The message model has one port, two lines of one page, one tracker, two table
+entries, two pending-write slots and one fill slot, with AW and W accepted
+separately under back-pressure, R in order per ID and B in any order. The
+directory presents up to two stores, one per line, and the responses and
+``snp_done`` return to it on one ordered path. The cycle model has one rule
+per clock cycle of the port logic and every register on the path, with a lane
+that takes any number of cycles and a B latency of 0 to 3 cycles. Both check
+that no store is overwritten by stale engine data, that no message arrives in
+a state that does not expect it, that every line ends clean or reported, that
+a line has one live copy, that a locked read is never dropped, and that the
+sweep can always complete with every store performed. Both pass with the
+rules of this specification.
+
+Each rule was then removed in turn, and each removal gives a counterexample.
+The bench run in the last column repeats it on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - rule removed
+     - failure found
+     - bench run
+   * - directory property 1
+     - a write-back lands over a store performed before the response
+     - ``commit_race``
+   * - ``snp_done``, the store released at the next engine write
+     - the store waits for a write already performed
+     - ``hot_line``
+   * - ``snp_done``, the store performed at once if no write is held
+     - a committed write lands over the store
+     - ``hot_line``
+   * - ``snp_done`` at the response's pipeline depth
+     - the message overtakes its wb = 1 response, and the store waits forever
+     - ``hot_line``
+   * - directory property 3
+     - a re-read after a missed snoop sweeps the old data (S1)
+     - ``snoop_tracker``
+   * - directory property 4
+     - the locked read and a held store wait for each other (S3)
+     - ``hot_line``
+   * - the lock drains the snoops before its AR
+     - a snoop marks the locked read and its beat is discarded (S4)
+     - ``snoop_tracker``, ``hot_line``
+   * - tracker discards count as drops
+     - the line is re-read without end (S4)
+     - ``snoop_tracker``
+   * - the compare marks a beat in the port input register
+     - a write-back lands over the store
+     - ``snoop_tracker``
+   * - the compare sees an allocation in its cycle
+     - a write-back lands over the store
+     - ``snoop_tracker``
+   * - a lane result in the compare cycle sees the snooped flag
+     - a write-back lands over the store
+     - ``commit_race``
+   * - a compare in the grant cycle answers wb = 1
+     - a line is both pending and waiting for its re-read
+     - ``commit_race``
+
+The models settled these rules, which the sections above state: when a
+tracker becomes visible, that a waiting line answers hit = 0, when a drop is
+counted, the lock's drain and its end, the snoop in a locked line's grant
+cycle, the grant's use of slots freed in the same cycle, and the ``snp_done``
+sent after a B error.
 
 
 Changes after the first review
