@@ -12,4 +12,5 @@ integration notes what the chip around it must guarantee.
    spec
    interface
    integration
+   protocol_models
    design_review
