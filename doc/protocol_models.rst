@@ -171,9 +171,10 @@ the first cycle in which ``snp_ready`` is low and the snoop input register is
 empty, which is *d* + 2 at the earliest, and its tracker is allocated with it.
 Responses still in the response and output registers need not drain, because
 their stores wait for those responses and property 3 then holds the locked
-read behind them. While the lock drains, the page burst and other re-reads
-wait, but fills go ahead. Only one line is locked at a time, and a second line
-that reaches three drops waits on the re-read list.
+read behind them. In the models the page burst and other re-reads wait while
+the lock drains, and fills go ahead. The lock protects only its own line, so
+that order is free. Only one line is locked at a time, and a second line that
+reaches three drops waits for its read until the first lock has ended.
 
 The lock ends in the cycle that the locked line is granted or released, and
 ``snp_ready`` rises in the next cycle. A snoop of that line presented in the
