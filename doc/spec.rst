@@ -415,14 +415,17 @@ allocation, in the cycle after the port input register, until one of these:
 * a snoop drops its write-back, or its beat is discarded, and the line waits
   for a single-line re-read.
 
+A line that already has an entry keeps it while it waits and while its
+re-read is in flight, and the entry then covers the re-read.
+
 An entry holds the line address, the lane, the port, its state, the line's
 drop count and a snooped flag. Only the snoop compare searches the table.
 Everything else finds an entry by its number, which travels with the line.
 
-A line that waits for its re-read is held nowhere that a snoop can see, so a
-snoop of it answers hit = 0. Its re-read reaches the home after that snoop was
-accepted and is therefore served after the store (directory property 3 in
-:doc:`integration`).
+A snoop of a line that waits for its re-read answers hit = 0, even while the
+line keeps its entry, because the engine holds no data of it. The re-read
+reaches the home after that snoop was accepted and is therefore served after
+the store (directory property 3 in :doc:`integration`).
 
 
 Credits and the R and B channels
@@ -477,7 +480,7 @@ including an allocation or a grant made in the same cycle.
    * - entry queued and not granted in this cycle
      - 1
      - 0
-     - drop the write-back, release the entry, re-read, count one drop
+     - drop the write-back, re-read, count one drop
    * - grant in this cycle
      - 1
      - 1
@@ -496,9 +499,9 @@ output register. The queue head requests the register one cycle ahead, and
 the grant needs the register to be free or freeing in that cycle, the entry
 not dropped, and a slot of the port's pending-write list that is free at the
 start of the cycle. An entry or slot freed in a cycle is not reused in the
-same cycle. AXI never lets
-a raised ``AWVALID`` fall, so nothing after the grant can recall the write.
-That is why the commit is the grant and not the AW handshake. A snoop compared
+same cycle. AXI never lets a raised ``AWVALID`` fall, so nothing after the
+grant can recall the write. That is why the commit is the grant and not the
+AW handshake. A snoop compared
 in the request cycle drops the line, and the grant does not happen.
 
 On a response with ``snp_rsp_wb`` the directory holds the store until the
@@ -545,8 +548,8 @@ line away again. A snoop presented in the grant cycle is accepted one cycle
 later and answers wb = 1. Only one locked read is outstanding at a time, and
 other lines that reach three drops wait for it.
 
-The locked line keeps its table entry, and the top keeps one line slot of a
-lane of the line's port in reserve for its beat. A sweep beat that would take
+The top keeps one line slot of a lane of the locked line's port in reserve
+for its beat. A sweep beat that would take
 that slot is discarded and re-read instead, so the locked beat is always
 accepted. The stall that the lock causes is bounded in :doc:`integration`.
 
