@@ -602,9 +602,10 @@ testbench's workload run uses exactly these figures.
    * - caches
      - warm, every lane's cache loaded before the measurement
    * - pointers
-     - both clustered (four bases in one 4 KiB region) and scattered
+     - half the pages clustered (every base of a line in one 4 KiB region),
+       half scattered over the regions that the lanes hold
    * - lookups per line
-     - 2 on average
+     - 2 on average, each word a tagged heap capability with probability 1/2
    * - lookups that miss
      - 0.5%
    * - lines changed
@@ -628,8 +629,10 @@ below the target of 1.95.
 An entry lives about 11 cycles for an unchanged line that hits everywhere.
 From a south lane the result is back at the spine 9 cycles after allocation,
 and the release and a short wait for a decoder make up the rest. A changed
-line waits one more cycle for its grant and then leaves the table. A parked line adds the 60-cycle fill latency and
-about 6 cycles for the request and the fill to cross the spine.
+line waits one more cycle for its grant and then leaves the table. A parked
+line adds the 60-cycle fill latency and about 6 cycles for the request and the
+fill to cross the spine. A pending-write slot lives about 32 cycles, from the
+grant through the 30-cycle B latency to the B input register.
 
 .. list-table:: Table occupancy at 2 lines per cycle
    :header-rows: 1
@@ -667,16 +670,16 @@ about 6 cycles for the request and the fill to cross the spine.
      - 39.7
 
 On average 24 of the 32 entries are in use, which leaves eight for bursts of
-misses. Had a changed line held its entry until its B response (32 cycles
-from grant to B at the input register), the table would need 40 entries.
+misses. Had a changed line held its entry until its B response, the table
+would need 40 entries.
 
-A pending-write slot lives about 32 cycles, so at a quarter of a line per
-port and cycle a port uses 8 of its 16 slots. A page burst holds its tracker
+At a quarter of a line per port and cycle, a port uses 8 of its 16
+pending-write slots. A page burst holds its tracker
 for about 105 cycles and a port starts one every 64 cycles, so a port uses
 about two of the four trackers that can follow a page.
 
 With every line changed the pending-write lists set the rate. Two ports with
-16 slots of 32 cycles each commit at most one line per cycle in all, and the
+16 slots each commit at most one line per cycle in all, and the
 table then fills up behind the queues. The all-changed run reports this rate
 and the table's peak and has no rate bound.
 
