@@ -564,8 +564,8 @@ one cycle earlier.
        the response.
    * - Two snoops to one line
      - Answered in order, the second from the state that the first left. After
-       a drop the line is held nowhere until its re-read's AR, so a second
-       snoop in between gets hit = 0.
+       a drop the line answers hit = 0 until the cycle after its re-read's AR
+       has been loaded, so a second snoop in between gets hit = 0.
    * - A snoop during a locked read
      - Not accepted until ``snp_ready`` rises, the cycle after the locked line
        is granted or released. A snoop of that line then answers wb = 1 if it
