@@ -1,0 +1,36 @@
+# How each step is run: synthesis, place and route, simulation and equivalence.
+# Level makefiles name only the variables below.
+ifndef TOOLS_DIR
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis
+# $(SYNTH) TOP OUT_DIR SDC THREADS, with SYNTH_SOURCES, SYNTH_LIBERTY, SYNTH_DONT_USE,
+# SYNTH_BLACKBOXES and SYNTH_SDC_DIR in the environment. It writes OUT_DIR/TOP.v and the
+# stages that guide the equivalence check.
+SYNTH = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
+
+# Reference model of the RTL for the equivalence check
+# $(SYNTH_REFERENCE) --top TOP --lib LIB.. -o FILE [--remove-port PORT..] SOURCES..
+SYNTH_REFERENCE = $(SYNTH_TOOL) ref
+
+# Place and route
+# The flow's Makefile runs the router in place of OpenROAD; OpenROAD itself is kept for
+# pictures, since the router draws none.
+PNR_EXE := $(shell command -v $(PNR_TOOL))
+PNR = $(PNR_EXE) -exit
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui
+
+# Simulation
+# $(SIM) -f FILES.f --top TB --seed N
+SIM = $(SIM_TOOL) sim
+
+# Equivalence
+# $(EQUIV) WORK_DIR TOP REFERENCE NETLIST STAGES LIBS.., proves NETLIST against REFERENCE.
+EQUIV = $(TOOLS_DIR)/equiv.sh
+endif
