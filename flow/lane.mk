@@ -1,0 +1,102 @@
+# Lane partition: synthesis, floorplan and placement, with its checks.
+# Included by the top Makefile from the repository root; outputs go under build/rse_lane/.
+include tools/tools.mk
+
+LANE_BUILD := $(CURDIR)/build/rse_lane
+LANE_RESULTS := $(LANE_BUILD)/results/asap7/rse_lane/base
+LANE_LOGS := $(LANE_BUILD)/logs/asap7/rse_lane/base
+LANE_REPORTS := $(LANE_BUILD)/reports/asap7/rse_lane/base
+LANE_THREADS ?= 4
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+# Only what is committed is built.
+LANE_SOURCES := $(shell git ls-files 'rtl/common/*.sv' 'rtl/lane/*.sv')
+LANE_RTL := rtl/rse_pkg.sv $(filter %_pkg.sv,$(LANE_SOURCES)) $(filter-out %_pkg.sv,$(LANE_SOURCES)) rtl/rse_lane.sv
+LANE_SDC := constraints/rse_lane.func.sdc constraints/rse_lane.shift.sdc
+LANE_FLOW_FILES := $(shell git ls-files 'flow/lane/*')
+LANE_MACROS := fakeram7_64x256 fakeram7_64x28
+LANE_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
+
+# Slow corner for synthesis, in the thresholds that the layout uses.
+LANE_SYNTH_LIBS := $(foreach vt,LVT RVT,\
+  $(foreach kind,AO OA SIMPLE,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(LANE_MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, and the platform's own list is replaced from the command line.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LANE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE_BUILD) \
+  FLOW_VARIANT=base NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' \
+  -o $(LANE_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# Scripts of our own run with the flow's variables, as its steps do.
+LANE_VARS = set -a; . $(LANE_BUILD)/objects/asap7/rse_lane/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
+
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-ci lane-picture
+
+# Synthesis
+lane-synth: $(LANE_BUILD)/synth/rse_lane.v
+
+$(LANE_BUILD)/synth/rse_lane.v: $(LANE_RTL) constraints/rse_lane.func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_SOURCES='$(LANE_RTL)' SYNTH_LIBERTY='$(LANE_SYNTH_LIBS)' SYNTH_DONT_USE='$(LANE_DONT_USE)' \
+	SYNTH_BLACKBOXES='$(LANE_MACROS)' SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH) rse_lane $(@D) constraints/rse_lane.func.sdc $(LANE_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|SDC-00' $(@D)/synth.log || true
+
+# The flow starts from the synthesized netlist; its own synthesis step is never run.
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_BUILD)/synth/rse_lane.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LANE_RESULTS)/1_2_yosys.sdc: flow/lane/rse_lane.flow.sdc $(LANE_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Floorplan, macros, taps, power grid and the scan swap
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FLOW_FILES)
+	$(LANE_FLOW) floorplan
+
+# Global placement, scan stitching, repair and detailed placement, then timing repair
+lane-place: $(LANE_BUILD)/rse_lane.placed.def
+
+$(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/2_floorplan.odb
+	$(LANE_FLOW) place place_repair_timing
+
+$(LANE_BUILD)/rse_lane.placed.def: $(LANE_RESULTS)/3_6_place_repair_timing.odb flow/lane/report_place.tcl flow/lane/check_sdc.tcl $(LANE_SDC)
+	$(LANE_FLOW) vars > /dev/null
+	$(LANE_VARS) LANE_STAGE=3_6_place_repair_timing LANE_OUT=$(LANE_BUILD)/rse_lane.placed \
+	  $(PNR) flow/lane/report_place.tcl > $(LANE_LOGS)/lane_place_report.log 2>&1 \
+	  || { tail -30 $(LANE_LOGS)/lane_place_report.log; exit 1; }
+	grep -E '^lane ' $(LANE_LOGS)/lane_place_report.log
+	$(LANE_VARS) LANE_STAGE=3_6_place_repair_timing $(PNR) flow/lane/check_sdc.tcl > $(LANE_LOGS)/lane_check_sdc.log 2>&1 \
+	  || { rm -f $@; grep -E '^lane|ERROR' $(LANE_LOGS)/lane_check_sdc.log; exit 1; }
+	grep -E '^lane ' $(LANE_LOGS)/lane_check_sdc.log
+
+# Project checks of the placed lane
+lane-check: $(LANE_BUILD)/rse_lane.placed.def
+	python3 scripts/check_floorplan.py $< --config flow/lane/config.mk \
+	  --chains $(LANE_REPORTS)/scan_chains.txt
+
+# Equivalence of the placed netlist (scan stitched, taps left out) with the RTL
+lane-eqcheck: $(LANE_BUILD)/rse_lane.placed.def
+	mkdir -p $(LANE_BUILD)/equiv
+	$(SYNTH_REFERENCE) --top rse_lane $(foreach lib,$(LANE_SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(LANE_MACROS),--blackbox $(macro)) --remove-port scan_out \
+	  -o $(LANE_BUILD)/equiv/reference.v $(LANE_RTL)
+	$(EQUIV) $(LANE_BUILD)/equiv/run rse_lane $(LANE_BUILD)/equiv/reference.v \
+	  $(LANE_BUILD)/rse_lane.placed.v $(LANE_BUILD)/synth/stages $(LANE_SYNTH_LIBS)
+
+# Layout picture from the placed DEF
+lane-picture: $(LANE_BUILD)/rse_lane.placed.png
+
+$(LANE_BUILD)/rse_lane.placed.png: $(LANE_BUILD)/rse_lane.placed.def flow/lane/picture.tcl
+	LANE_DEF=$< LANE_PNG=$@ LANE_LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(LANE_MACROS),$(ASAP7)/lef/$(macro).lef)' \
+	  $(PICTURE) flow/lane/picture.tcl
+
+# What CI runs for the lane: placement with its checks, then equivalence
+lane-ci: lane-place lane-check lane-eqcheck

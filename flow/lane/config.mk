@@ -1,0 +1,49 @@
+# rse_lane on asap7, read by the flow's Makefile through DESIGN_CONFIG
+LANE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+LANE_ROOT := $(abspath $(LANE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = rse_lane
+export DESIGN_NICKNAME = rse_lane
+export PLATFORM = asap7
+
+# Netlist and constraints
+export VERILOG_FILES = $(WORK_HOME)/synth/rse_lane.v
+export SDC_FILE = $(LANE_FLOW_DIR)/rse_lane.flow.sdc
+export LANE_SDC_DIR = $(LANE_ROOT)/constraints
+
+# Libraries
+# Low threshold first, so flops and clock buffers are LVT; SLVT stays out of the lane.
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# Outline and channel are derived in the lane floorplan document.
+export DIE_AREA = 0 0 116.10 186.30
+export CORE_AREA = 0.54 0.54 115.56 185.76
+export LANE_BANK_CHANNEL ?= 14.0
+export LANE_MACRO_GAP = 1.08
+export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2.0 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/scan_swap.tcl
+export POST_TAPCELL_TCL = $(LANE_FLOW_DIR)/pockets.tcl
+
+# Power grid
+export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
+export LANE_STRAP_PITCH = 5.4
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,23 @@
+# Lane power grid: M1 and M2 rails, M5 straps that are the partition's supply pins
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell rails and straps
+# The top reaches the lane only through the M5 straps, from its M8 and M9 mesh by stacked
+# vias, so the straps run the full height of the lane, over the macros too.
+define_pdn_grid -name lane -voltage_domains CORE -pins M5
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_STRAP_PITCH) -offset 1.5 -extend_to_boundary
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+
+# SRAM supply pins
+# The macros' VDD and VSS pins are M4 bars across their full width, so each strap above a
+# macro lands on every bar it crosses.
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_64x28} -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
