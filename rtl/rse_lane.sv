@@ -134,7 +134,7 @@ module rse_lane
   line_t [SLOTS-1:0]                        slot_line;
   logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] slot_data;
   logic [SLOTS-1:0]                         slot_finishing;
-  line_t [SLOTS-1:0]                        slot_next;
+  line_t [SLOTS-1:0]                        slot_settled;
   logic [SLOTS-1:0]                         slot_parkable;
 
   logic [DECODERS-1:0]                      skip_valid;
@@ -146,13 +146,16 @@ module rse_lane
   logic [RESULTS-1:0]                       result_revoke;
   lookup_t [RESULTS-1:0]                    result_lookup;
   logic [RESULTS-1:0]                       result_done;
-  logic [RESULTS-1:0][FILL_BITS-1:0]        result_fill;
+
+  logic                                     attach_valid;
+  lookup_t                                  attach_lookup;
+  logic [FILL_BITS-1:0]                     attach_fill;
 
   logic                                     answer_valid;
-  logic                                     answer_parked;
-  logic [CONTEXT_BITS-1:0]                  answer_index;
-  logic [rse_pkg::CAPS-1:0]                 answer_mask;
-  logic [rse_pkg::CAPS-1:0]                 answer_revoke;
+  logic [CONTEXTS-1:0]                      answer_context;
+  logic [rse_pkg::CAPS-1:0]                 answer_word;
+  logic [FILL_BITS-1:0]                     answer_fill;
+  logic                                     answer_revoke;
   logic                                     answer_fail;
 
   logic                                     release_valid;
@@ -175,14 +178,16 @@ module rse_lane
     .skip_valid    (skip_valid),
     .skip_slot     (skip_slot),
     .skip_word     (skip_word),
-    .result_apply  (result_done),
-    .result_hit    (result_hit),
-    .result_revoke (result_revoke),
-    .result_fill   (result_fill),
-    .result_lookup (result_lookup),
-    .answer_valid  (answer_valid && !answer_parked),
-    .answer_slot   (answer_index[SLOT_BITS-1:0]),
-    .answer_mask   (answer_mask),
+    .hit_valid     (result_valid & result_hit),
+    .hit_revoke    (result_revoke),
+    .hit_lookup    (result_lookup),
+    .attach_valid  (attach_valid),
+    .attach_lookup (attach_lookup),
+    .attach_fill   (attach_fill),
+    .answer_valid  (answer_valid),
+    .answer_slot   (answer_context[SLOTS-1:0]),
+    .answer_word   (answer_word),
+    .answer_fill   (answer_fill),
     .answer_revoke (answer_revoke),
     .answer_fail   (answer_fail),
     .release_valid (release_valid),
@@ -191,7 +196,7 @@ module rse_lane
     .line          (slot_line),
     .line_data     (slot_data),
     .finishing     (slot_finishing),
-    .line_next     (slot_next),
+    .line_settled  (slot_settled),
     .parkable      (slot_parkable)
   );
 
@@ -269,23 +274,18 @@ module rse_lane
         bank_lookup[b][k] = decoded_valid[k] && decoded_lookup[k] && decoded_bank[k] == 2'(b);
     end
 
-  // The decoders stop when a bank queue could overflow, counting its entries as they were at
-  // the start of the cycle.
-  localparam int QUEUE_BITS = $clog2(BANK_DEPTH + 1);
+  // The decoders move on only while every bank queue has room for a full set of lookups,
+  // judged from the counts alone, so that the stall does not wait for the banks' decode.
+  localparam int QUEUE_DEPTH = DECODERS + 2;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic [BANKS-1:0][QUEUE_BITS-1:0] queue_count;
 
   always_comb begin
     advance = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      int incoming;
-
-      incoming = 0;
-      for (int k = 0; k < DECODERS; k++)
-        incoming = incoming + int'(bank_lookup[b][k]);
-      if (int'(queue_count[b]) + incoming > BANK_DEPTH)
+    for (int b = 0; b < BANKS; b++)
+      if (int'(queue_count[b]) > QUEUE_DEPTH - DECODERS)
         advance = 1'b0;
-    end
   end
 
   // banks
@@ -298,7 +298,8 @@ module rse_lane
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rse_bank #(
-      .DECODERS (DECODERS)
+      .DECODERS (DECODERS),
+      .DEPTH    (QUEUE_DEPTH)
     ) u_bank (
       .clk           (clk),
       .reset_n       (reset_n),
@@ -335,7 +336,9 @@ module rse_lane
     .result_hit    (result_hit),
     .result_lookup (result_lookup),
     .result_done   (result_done),
-    .result_fill   (result_fill),
+    .attach_valid  (attach_valid),
+    .attach_lookup (attach_lookup),
+    .attach_fill   (attach_fill),
     .fill_valid    (fill_valid),
     .fill_addr     (fill_addr),
     .fill_id       (fill_id),
@@ -353,9 +356,9 @@ module rse_lane
     .parked_valid  (parked_valid),
     .parked_line   (parked_line),
     .answer_valid  (answer_valid),
-    .answer_parked (answer_parked),
-    .answer_index  (answer_index),
-    .answer_mask   (answer_mask),
+    .answer_context (answer_context),
+    .answer_word   (answer_word),
+    .answer_fill   (answer_fill),
     .answer_revoke (answer_revoke),
     .answer_fail   (answer_fail),
     .busy          (fill_busy)
@@ -378,9 +381,10 @@ module rse_lane
     .park_valid    (park_valid),
     .park_index    (park_index),
     .park_line     (park_line),
-    .answer_valid  (answer_valid && answer_parked),
-    .answer_index  (answer_index[MISS_BITS-1:0]),
-    .answer_mask   (answer_mask),
+    .answer_valid  (answer_valid),
+    .answer_line   (answer_context[CONTEXTS-1:SLOTS]),
+    .answer_word   (answer_word),
+    .answer_fill   (answer_fill),
     .answer_revoke (answer_revoke),
     .answer_fail   (answer_fail),
     .retire_valid  (retire_valid),
@@ -398,10 +402,11 @@ module rse_lane
   rse_result u_result (
     .clk             (clk),
     .reset_n         (reset_n),
+    .test_mode       (test_mode),
     .slot_line       (slot_line),
     .slot_data       (slot_data),
     .slot_finishing  (slot_finishing),
-    .slot_next       (slot_next),
+    .slot_settled    (slot_settled),
     .slot_parkable   (slot_parkable),
     .release_valid   (release_valid),
     .release_slot    (release_slot),
@@ -427,26 +432,29 @@ module rse_lane
   );
 
   // events
-  // Up to two misses a bank can leave the compare stage in one cycle, more than the count
-  // output holds, so the excess is carried into the next cycles.
-  logic [4:0] miss_backlog;
-  logic [4:0] miss_total;
-  logic [4:0] miss_shown;
+  // Each bank can pass two misses a cycle, more than the count output holds, so the counts
+  // are registered, summed, and any excess is carried into the next cycles.
+  logic [BANKS-1:0][1:0] bank_misses_seen;
+  logic [4:0]            miss_backlog;
+  logic [4:0]            miss_total;
+  logic [4:0]            miss_shown;
 
   always_comb begin
     miss_total = miss_backlog;
     for (int b = 0; b < BANKS; b++)
-      miss_total = miss_total + 5'(bank_misses[b]);
+      miss_total = miss_total + 5'(bank_misses_seen[b]);
     miss_shown = (miss_total > 5'd7) ? 5'd7 : miss_total;
   end
 
   always_ff @(posedge clk)
     if (!reset_n) begin
+      bank_misses_seen <= '0;
       miss_backlog <= '0;
       evt_miss <= '0;
       evt_fill <= 1'b0;
       evt_fill_error <= 1'b0;
     end else begin
+      bank_misses_seen <= bank_misses;
       miss_backlog <= miss_total - miss_shown;
       evt_miss <= miss_shown[2:0];
       evt_fill <= fill_valid && fill_ready;
@@ -459,6 +467,7 @@ module rse_lane
       idle <= 1'b0;
     else
       idle <= !walk && !beat_valid && slot_valid == '0 && parked_valid == '0 && !feed_busy
-              && decoder_busy == '0 && bank_busy == '0 && !fill_busy && !result_busy && miss_backlog == '0;
+              && decoder_busy == '0 && bank_busy == '0 && !fill_busy && !result_busy && miss_backlog == '0
+              && bank_misses_seen == '0;
 
 endmodule

@@ -7,7 +7,8 @@
 module rse_bank
   import rse_lane_pkg::*;
 #(
-  parameter int DECODERS = 2
+  parameter int DECODERS = 2,
+  parameter int DEPTH = DECODERS + 2
 ) (
   input  logic                             clk,
   input  logic                             reset_n,
@@ -19,7 +20,7 @@ module rse_bank
   // lookups from the decoders
   input  logic [DECODERS-1:0]              lookup_valid,
   input  lookup_t [DECODERS-1:0]           lookup,
-  output logic [$clog2(BANK_DEPTH+1)-1:0]  queue_count,
+  output logic [$clog2(DEPTH+1)-1:0]  queue_count,
 
   // fill write
   input  logic                             fill_write,
@@ -38,18 +39,18 @@ module rse_bank
   output logic                             busy
 );
 
-  localparam int LIST = BANK_DEPTH + DECODERS;
-  localparam int COUNT_BITS = $clog2(BANK_DEPTH + 1);
+  localparam int LIST = DEPTH + DECODERS;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int LIST_BITS = $clog2(LIST + 1);
 
   // queue followed by this cycle's lookups
-  lookup_t [BANK_DEPTH-1:0] queue;
+  lookup_t [DEPTH-1:0] queue;
   lookup_t [LIST-1:0]       list;
   logic [LIST_BITS-1:0]     list_count;
 
   always_comb begin
     list = '0;
-    for (int i = 0; i < BANK_DEPTH; i++)
+    for (int i = 0; i < DEPTH; i++)
       list[i] = queue[i];
     list_count = LIST_BITS'(queue_count);
     for (int k = 0; k < DECODERS; k++)
@@ -98,7 +99,7 @@ module rse_bank
       queue_count <= COUNT_BITS'(list_count - removed);
 
   always_ff @(posedge clk)
-    for (int i = 0; i < BANK_DEPTH; i++)
+    for (int i = 0; i < DEPTH; i++)
       queue[i] <= list[LIST_BITS'(i) + removed];
 
   // held row

@@ -1,9 +1,9 @@
 // Capability decoder: rebuilds the base of one 128-bit word and forms its heap offset.
-// The first stage unpacks the exponent, picks the address's three bits above the base field
-// and turns the carry correction into an addend aligned to bit E+14. The second stage adds
-// the address's upper bits, the addend and the shifted base field, and subtracts the heap
-// base and limit in the same carry-save sum, so that the window test and the offset come out
-// of one adder depth.
+// The first stage unpacks the exponent, masks the address above bit E+14, shifts the base
+// field into place and picks the address's three bits above it. The second stage turns the
+// carry correction into an addend at bit E+14, then adds the three parts and subtracts the
+// heap base and limit in the same carry-save sums, so that the window test and the offset
+// come out of one adder depth.
 module rse_cap_decoder
   import rse_lane_pkg::*;
 (
@@ -53,56 +53,36 @@ module rse_cap_decoder
 
   assign base_bits = internal_exponent ? {base_field[13:3], 3'b000} : base_field;
 
-  // carry correction
+  // the address's bits above the base field
   logic [66:0] address_wide;
   logic [2:0]  address_top;
-  logic [2:0]  base_top;
-  logic [2:0]  region;
-  logic        address_high;
-  logic        base_high;
 
   assign address_wide = {3'b000, address};
   assign address_top = address_wide[{1'b0, exponent} + 7'd11 +: 3];
-  assign base_top = base_bits[13:11];
-  assign region = base_top - 3'd1;
-  assign address_high = address_top < region;
-  assign base_high = base_top < region;
 
-  // alignment masks at bit E+14
+  // address above bit E+14 and the shifted base field
   logic [6:0]  boundary;
   logic [63:0] upper_mask;
-  logic [63:0] boundary_bit;
+  logic [63:0] upper;
+  logic [79:0] shifted_base;
 
   assign boundary = {1'b0, exponent} + 7'd14;
 
   always_comb
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 64; i++)
       upper_mask[i] = 7'(i) >= boundary;
-      boundary_bit[i] = 7'(i) == boundary;
-    end
-
-  // operands of the base sum
-  logic [63:0] upper;
-  logic [63:0] addend;
-  logic [79:0] shifted_base;
 
   assign upper = address & upper_mask;
   assign shifted_base = {66'd0, base_bits} << exponent;
-
-  always_comb begin
-    addend = 64'd0;
-    if (base_high && !address_high)
-      addend = boundary_bit;
-    else if (address_high && !base_high)
-      addend = upper_mask;
-  end
 
   // first stage register
   logic                 stage1_valid;
   logic [SLOT_BITS-1:0] stage1_slot;
   logic [1:0]           stage1_word;
+  logic [5:0]           stage1_exponent;
+  logic [2:0]           stage1_address_top;
+  logic [2:0]           stage1_base_top;
   logic [63:14]         stage1_upper;
-  logic [63:14]         stage1_addend;
   logic [63:0]          stage1_low;
 
   always_ff @(posedge clk)
@@ -115,18 +95,70 @@ module rse_cap_decoder
     if (advance) begin
       stage1_slot <= word_slot;
       stage1_word <= word_index;
+      stage1_exponent <= exponent;
+      stage1_address_top <= address_top;
+      stage1_base_top <= base_bits[13:11];
       stage1_upper <= upper[63:14];
-      stage1_addend <= addend[63:14];
       stage1_low <= shifted_base[63:0];
     end
+
+  // carry correction as an addend at bit E+14
+  logic [6:0]   stage1_boundary;
+  logic [63:14] boundary_mask;
+  logic [63:14] boundary_bit;
+  logic [2:0]   region;
+  logic         address_high;
+  logic         base_high;
+  logic [63:14] addend;
+
+  assign stage1_boundary = {1'b0, stage1_exponent} + 7'd14;
+
+  always_comb
+    for (int i = 14; i < 64; i++) begin
+      boundary_mask[i] = 7'(i) >= stage1_boundary;
+      boundary_bit[i] = 7'(i) == stage1_boundary;
+    end
+
+  assign region = stage1_base_top - 3'd1;
+  assign address_high = stage1_address_top < region;
+  assign base_high = stage1_base_top < region;
+
+  always_comb begin
+    addend = '0;
+    if (base_high && !address_high)
+      addend = boundary_bit;
+    else if (address_high && !base_high)
+      addend = boundary_mask;
+  end
 
   // base less heap base and heap limit
   logic [63:0] from_base;
   logic [63:0] from_limit;
   logic        in_window;
 
-  assign from_base = {stage1_upper, 14'd0} + {stage1_addend, 14'd0} + stage1_low - {16'd0, heap_base};
-  assign from_limit = {stage1_upper, 14'd0} + {stage1_addend, 14'd0} + stage1_low - {16'd0, heap_limit};
+  // The three parts and the inverted bound are reduced in carry-save form, and the one of
+  // the two's complement goes in at bit 0 of the carry, so each result takes one adder.
+  function automatic logic [127:0] carry_save(logic [63:0] first, logic [63:0] second, logic [63:0] third);
+    logic [63:0] sum;
+    logic [63:0] carry;
+
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {sum, carry};
+  endfunction
+
+  logic [63:0] part_sum;
+  logic [63:0] part_carry;
+  logic [63:0] base_sum;
+  logic [63:0] base_carry;
+  logic [63:0] limit_sum;
+  logic [63:0] limit_carry;
+
+  assign {part_sum, part_carry} = carry_save({stage1_upper, 14'd0}, {addend, 14'd0}, stage1_low);
+  assign {base_sum, base_carry} = carry_save(part_sum, part_carry, ~{16'd0, heap_base});
+  assign {limit_sum, limit_carry} = carry_save(part_sum, part_carry, ~{16'd0, heap_limit});
+  assign from_base = base_sum + {base_carry[63:1], 1'b1};
+  assign from_limit = limit_sum + {limit_carry[63:1], 1'b1};
 
   // The base lies in the window when it is less than 2**48 above the heap base and below the
   // limit. With the first test passed, the second difference is small, so its sign decides.

@@ -8,23 +8,23 @@ module rse_decode_feed
 #(
   parameter int DECODERS = 2
 ) (
-  input  logic                                 clk,
-  input  logic                                 reset_n,
-  input  logic                                 advance,
+  input  logic                                     clk,
+  input  logic                                     reset_n,
+  input  logic                                     advance,
 
-  input  logic                                 incoming_valid,
-  input  logic [SLOT_BITS-1:0]                 incoming_slot,
-  input  logic [rse_pkg::LINE_BITS-1:0]        incoming_data,
-  input  logic [rse_pkg::CAPS-1:0]             incoming_tags,
+  input  logic                                     incoming_valid,
+  input  logic [SLOT_BITS-1:0]                     incoming_slot,
+  input  logic [rse_pkg::LINE_BITS-1:0]            incoming_data,
+  input  logic [rse_pkg::CAPS-1:0]                 incoming_tags,
 
   input  logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] slot_data,
-  input  line_t [SLOTS-1:0]                    slot_line,
+  input  line_t [SLOTS-1:0]                        slot_line,
 
-  output logic                                 busy,
-  output logic [DECODERS-1:0]                  word_valid,
-  output logic [DECODERS-1:0][SLOT_BITS-1:0]   word_slot,
-  output logic [DECODERS-1:0][1:0]             word_index,
-  output logic [DECODERS-1:0][127:0]           word
+  output logic                                     busy,
+  output logic [DECODERS-1:0]                      word_valid,
+  output logic [DECODERS-1:0][SLOT_BITS-1:0]       word_slot,
+  output logic [DECODERS-1:0][1:0]                 word_index,
+  output logic [DECODERS-1:0][127:0]               word
 );
 
   // With two or four decoders a line starts at word 0 in every cycle, so the pointer keeps
@@ -35,69 +35,78 @@ module rse_decode_feed
   logic [SLOTS-1:0][SLOT_BITS-1:0] queue_slot;
   logic [COUNT_BITS-1:0]           queue_count;
   logic [1:0]                      pointer;
-  logic [1:0]                      word_pointer;
+
+  // Each decoder's source and word are kept as one-hot selects, registered from the next
+  // queue state, because decoding them from the queue would take a third of the cycle before
+  // the decode. Source SLOTS is the input register. Words that a decoder can never take
+  // under the pointer mask get no select.
+  function automatic logic reachable(int k, int w);
+    reachable = 1'b0;
+    for (int p = 0; p < 4; p++)
+      if (((p & int'(POINTER_MASK)) + k) % 4 == w)
+        reachable = 1'b1;
+  endfunction
+
+  logic [DECODERS-1:0][SLOTS:0][3:0] select;
+  logic [DECODERS-1:0][SLOTS:0][3:0] select_next;
+  logic [1:0]                        word_pointer;
 
   assign word_pointer = pointer & POINTER_MASK;
 
-  // oldest two lines
-  logic [1:0]                 line_valid;
-  logic [1:0]                 line_incoming;
-  logic [1:0][SLOT_BITS-1:0]  line_slot;
-
-  always_comb
-    for (int j = 0; j < 2; j++) begin
-      line_incoming[j] = COUNT_BITS'(j) >= queue_count;
-      line_valid[j] = !line_incoming[j] || (COUNT_BITS'(j) == queue_count && incoming_valid);
-      line_slot[j] = line_incoming[j] ? incoming_slot : queue_slot[j];
-    end
-
-  // word selection
-  logic [DECODERS-1:0]       active;
-  logic [DECODERS-1:0]       from_line;
-  logic [DECODERS-1:0][2:0]  position;
-
   always_comb
     for (int k = 0; k < DECODERS; k++) begin
-      position[k] = {1'b0, word_pointer} + 3'(k);
-      from_line[k] = position[k][2];
-      active[k] = line_valid[from_line[k]];
-      word_slot[k] = line_slot[from_line[k]];
-      word_index[k] = position[k][1:0];
+      logic [2:0] position;
+
+      position = {1'b0, word_pointer} + 3'(k);
+      word_index[k] = position[1:0];
+      word_slot[k] = (select[k][SLOTS] != '0) ? incoming_slot : queue_slot[position[2]];
     end
 
   always_comb
     for (int k = 0; k < DECODERS; k++) begin
       word[k] = '0;
       word_valid[k] = 1'b0;
-      if (line_incoming[from_line[k]]) begin
-        word[k] = incoming_data[word_index[k] * 128 +: 128];
-        word_valid[k] = active[k] && incoming_tags[word_index[k]];
-      end else
-        for (int s = 0; s < SLOTS; s++)
-          if (word_slot[k] == SLOT_BITS'(s)) begin
-            word[k] = slot_data[s][word_index[k] * 128 +: 128];
-            word_valid[k] = active[k] && slot_line[s].tags[word_index[k]];
+      for (int w = 0; w < 4; w++)
+        if (reachable(k, w)) begin
+          if (select[k][SLOTS][w]) begin
+            word[k] = word[k] | incoming_data[w * 128 +: 128];
+            word_valid[k] = word_valid[k] | (incoming_valid && incoming_tags[w]);
           end
+          for (int s = 0; s < SLOTS; s++)
+            if (select[k][s][w]) begin
+              word[k] = word[k] | slot_data[s][w * 128 +: 128];
+              word_valid[k] = word_valid[k] | slot_line[s].tags[w];
+            end
+        end
     end
 
   // words taken
-  logic [2:0] taken;
-  logic [2:0] next_position;
-  logic       consumed;
+  logic [DECODERS-1:0] active;
+  logic [2:0]          taken;
+  logic [2:0]          next_position;
+  logic                consumed;
 
   always_comb begin
     taken = 3'd0;
-    if (advance)
-      for (int k = 0; k < DECODERS; k++)
+    for (int k = 0; k < DECODERS; k++) begin
+      active[k] = 1'b0;
+      for (int s = 0; s < SLOTS; s++)
+        active[k] = active[k] | (select[k][s] != '0);
+      active[k] = active[k] | (select[k][SLOTS] != '0 && incoming_valid);
+      if (advance)
         taken = taken + 3'(active[k]);
+    end
   end
 
   assign next_position = {1'b0, word_pointer} + taken;
   assign consumed = next_position[2];
 
-  // queue update
-  logic [SLOTS:0][SLOT_BITS-1:0] joined;
-  logic [COUNT_BITS:0]           joined_count;
+  // next queue state
+  logic [SLOTS:0][SLOT_BITS-1:0]   joined;
+  logic [COUNT_BITS:0]             joined_count;
+  logic [SLOTS-1:0][SLOT_BITS-1:0] next_slot;
+  logic [COUNT_BITS-1:0]           next_count;
+  logic [1:0]                      next_pointer;
 
   always_comb begin
     joined = '0;
@@ -105,6 +114,10 @@ module rse_decode_feed
       joined[i] = queue_slot[i];
     joined[queue_count] = incoming_slot;
     joined_count = {1'b0, queue_count} + (COUNT_BITS + 1)'(incoming_valid) - (COUNT_BITS + 1)'(consumed);
+    for (int i = 0; i < SLOTS; i++)
+      next_slot[i] = consumed ? joined[i + 1] : joined[i];
+    next_count = joined_count[COUNT_BITS-1:0];
+    next_pointer = next_position[1:0] & POINTER_MASK;
   end
 
   always_ff @(posedge clk)
@@ -112,13 +125,46 @@ module rse_decode_feed
       queue_count <= '0;
       pointer <= 2'd0;
     end else begin
-      queue_count <= joined_count[COUNT_BITS-1:0];
-      pointer <= next_position[1:0] & POINTER_MASK;
+      queue_count <= next_count;
+      pointer <= next_pointer;
     end
 
   always_ff @(posedge clk)
-    for (int i = 0; i < SLOTS; i++)
-      queue_slot[i] <= consumed ? joined[i + 1] : joined[i];
+    queue_slot <= next_slot;
+
+  // sources for the next cycle
+  always_comb
+    for (int k = 0; k < DECODERS; k++) begin
+      logic [2:0] position;
+      logic       line;
+
+      position = {1'b0, next_pointer} + 3'(k);
+      line = position[2];
+      select_next[k] = '0;
+      for (int w = 0; w < 4; w++)
+        if (reachable(k, w) && position[1:0] == 2'(w)) begin
+          for (int s = 0; s < SLOTS; s++)
+            select_next[k][s][w] = COUNT_BITS'(line) < next_count && next_slot[line] == SLOT_BITS'(s);
+          select_next[k][SLOTS][w] = COUNT_BITS'(line) == next_count;
+        end
+    end
+
+  for (genvar k = 0; k < DECODERS; k++) begin : g_select
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      if (reachable(k, w)) begin : g_reach
+        always_ff @(posedge clk)
+          for (int s = 0; s <= SLOTS; s++)
+            if (!reset_n)
+              select[k][s][w] <= s == SLOTS && k == w;
+            else
+              select[k][s][w] <= select_next[k][s][w];
+      end else begin : g_never
+        always_comb
+          for (int s = 0; s <= SLOTS; s++)
+            select[k][s][w] = 1'b0;
+      end
+    end
+  end
 
   assign busy = queue_count != '0;
 

@@ -1,9 +1,9 @@
 // Fill buffer: one slot for each bitmap line being fetched, reserved when its request is
-// made, so that a fill beat never needs a credit. A missed lookup joins the open slot of its
-// bitmap line, or opens a free slot, which then sends one request. The beat writes its bank
-// and is kept in the slot, and an answer engine resolves the waiting capabilities from it,
-// one line per cycle, whether the line is still in its slot or parked. A slot closes when no
-// capability waits on it any more.
+// made, so that a fill beat never needs a credit. Each cycle the oldest missed lookup in the
+// result registers joins the open slot of its bitmap line, or opens a free slot, which then
+// sends one request. The beat writes its bank and is kept in the slot, and an answer engine
+// resolves the waiting capabilities from it one at a time, whether their line is still in a
+// slot or parked. A slot closes when no capability waits on it any more.
 module rse_fill_buffer
   import rse_lane_pkg::*;
 (
@@ -18,7 +18,11 @@ module rse_fill_buffer
   input  logic [RESULTS-1:0]                    result_hit,
   input  lookup_t [RESULTS-1:0]                 result_lookup,
   output logic [RESULTS-1:0]                    result_done,
-  output logic [RESULTS-1:0][FILL_BITS-1:0]     result_fill,
+
+  // missed lookup joining a slot
+  output logic                                  attach_valid,
+  output lookup_t                               attach_lookup,
+  output logic [FILL_BITS-1:0]                  attach_fill,
 
   // request
   output logic                                  fill_valid,
@@ -46,10 +50,10 @@ module rse_fill_buffer
 
   // answers
   output logic                                  answer_valid,
-  output logic                                  answer_parked,
-  output logic [CONTEXT_BITS-1:0]               answer_index,
-  output logic [rse_pkg::CAPS-1:0]              answer_mask,
-  output logic [rse_pkg::CAPS-1:0]              answer_revoke,
+  output logic [CONTEXTS-1:0]                   answer_context,
+  output logic [rse_pkg::CAPS-1:0]              answer_word,
+  output logic [FILL_BITS-1:0]                  answer_fill,
+  output logic                                  answer_revoke,
   output logic                                  answer_fail,
 
   output logic                                  busy
@@ -68,105 +72,93 @@ module rse_fill_buffer
   logic [FILL_SLOTS-1:0][TAG_BITS-1:0]   fill_tag;
   logic [FILL_SLOTS-1:0][255:0]          fill_data;
 
-  // every line, slots first
-  logic [CONTEXTS-1:0] context_valid;
-  line_t [CONTEXTS-1:0] context_line;
+  // every capability, those of slots first
+  localparam int CAP_COUNT = CONTEXTS * CAPS;
+
+  logic [CAP_COUNT-1:0]                 cap_waiting;
+  cap_t [CAP_COUNT-1:0]                 cap;
 
   always_comb
     for (int c = 0; c < CONTEXTS; c++)
-      if (c < SLOTS) begin
-        context_valid[c] = slot_valid[c];
-        context_line[c] = slot_line[c];
-      end else begin
-        context_valid[c] = parked_valid[c - SLOTS];
-        context_line[c] = parked_line[c - SLOTS];
-      end
+      for (int w = 0; w < CAPS; w++)
+        if (c < SLOTS) begin
+          cap[c * CAPS + w] = slot_line[c].caps[w];
+          cap_waiting[c * CAPS + w] = slot_valid[c] && slot_line[c].caps[w].state == CAP_WAIT;
+        end else begin
+          cap[c * CAPS + w] = parked_line[c - SLOTS].caps[w];
+          cap_waiting[c * CAPS + w] = parked_valid[c - SLOTS] && parked_line[c - SLOTS].caps[w].state == CAP_WAIT;
+        end
 
-  // waiting capabilities
-  logic [FILL_SLOTS-1:0][CONTEXTS-1:0] waits_on;
-  logic [FILL_SLOTS-1:0]               waiting;
+  // slots still waited on
+  logic [FILL_SLOTS-1:0] waiting;
 
   always_comb
     for (int f = 0; f < FILL_SLOTS; f++) begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        waits_on[f][c] = 1'b0;
-        for (int w = 0; w < CAPS; w++)
-          if (context_line[c].caps[w].state == CAP_WAIT && context_line[c].caps[w].fill == FILL_BITS'(f))
-            waits_on[f][c] = context_valid[c];
-      end
-      waiting[f] = |waits_on[f];
+      waiting[f] = 1'b0;
+      for (int i = 0; i < CAP_COUNT; i++)
+        if (cap_waiting[i] && cap[i].fill == FILL_BITS'(f))
+          waiting[f] = 1'b1;
     end
 
-  // joining an open slot
-  logic [RESULTS-1:0]                 miss;
-  logic [RESULTS-1:0][FILL_SLOTS-1:0] match;
-  logic [RESULTS-1:0]                 matched;
-  logic [RESULTS-1:0][FILL_BITS-1:0]  matched_fill;
-  logic [FILL_SLOTS-1:0]              joined;
+  // oldest miss
+  logic                 miss_any;
+  logic [RESULTS-1:0]   miss_first;
+  logic [1:0]           miss_bank;
 
   always_comb begin
-    joined = '0;
-    for (int r = 0; r < RESULTS; r++) begin
-      miss[r] = result_valid[r] && !result_hit[r];
-      matched_fill[r] = '0;
-      for (int f = 0; f < FILL_SLOTS; f++) begin
-        match[r][f] = miss[r] && fill_state[f] != FILL_FREE && fill_bank[f] == 2'(r / BANK_PORTS)
-                      && fill_set[f] == result_lookup[r].set && fill_tag[f] == result_lookup[r].tag;
-        if (match[r][f])
-          matched_fill[r] = FILL_BITS'(f);
-      end
-      matched[r] = |match[r];
-      joined = joined | match[r];
-    end
-  end
-
-  // opening a slot for the first miss that found none
-  logic                    open_any;
-  logic [RESULTS-1:0]      open_first;
-  logic                    free_any;
-  logic [FILL_BITS-1:0]    free_slot;
-  logic                    open;
-  logic [1:0]              open_bank;
-  logic [SET_BITS-1:0]     open_set;
-  logic [TAG_BITS-1:0]     open_tag;
-
-  always_comb begin
-    open_any = 1'b0;
-    open_first = '0;
-    open_bank = '0;
-    open_set = '0;
-    open_tag = '0;
+    miss_any = 1'b0;
+    miss_first = '0;
+    miss_bank = '0;
+    attach_lookup = result_lookup[0];
     for (int r = 0; r < RESULTS; r++)
-      if (miss[r] && !matched[r] && !open_any) begin
-        open_any = 1'b1;
-        open_first[r] = 1'b1;
-        open_bank = 2'(r / BANK_PORTS);
-        open_set = result_lookup[r].set;
-        open_tag = result_lookup[r].tag;
+      if (result_valid[r] && !result_hit[r] && !miss_any) begin
+        miss_any = 1'b1;
+        miss_first[r] = 1'b1;
+        miss_bank = 2'(r / BANK_PORTS);
+        attach_lookup = result_lookup[r];
       end
   end
 
+  // its open slot, else a free one
+  logic [FILL_SLOTS-1:0] match;
+  logic                  matched;
+  logic [FILL_BITS-1:0]  matched_slot;
+  logic                  free_any;
+  logic [FILL_BITS-1:0]  free_slot;
+  logic                  open;
+
   always_comb begin
+    matched_slot = '0;
     free_any = 1'b0;
     free_slot = '0;
-    for (int f = FILL_SLOTS - 1; f >= 0; f--)
+    for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
+      match[f] = fill_state[f] != FILL_FREE && fill_bank[f] == miss_bank
+                 && fill_set[f] == attach_lookup.set && fill_tag[f] == attach_lookup.tag;
+      if (match[f])
+        matched_slot = FILL_BITS'(f);
       if (fill_state[f] == FILL_FREE) begin
         free_any = 1'b1;
         free_slot = FILL_BITS'(f);
       end
+    end
+    matched = |match;
   end
 
-  assign open = open_any && free_any;
+  assign open = miss_any && !matched && free_any;
+  assign attach_valid = miss_any && (matched || free_any);
+  assign attach_fill = matched ? matched_slot : free_slot;
 
   always_comb
-    for (int r = 0; r < RESULTS; r++) begin
-      result_done[r] = result_valid[r] && (result_hit[r] || matched[r] || (open && open_first[r]));
-      result_fill[r] = matched[r] ? matched_fill[r] : free_slot;
-    end
+    for (int r = 0; r < RESULTS; r++)
+      result_done[r] = result_valid[r] && (result_hit[r] || (miss_first[r] && attach_valid));
 
-  // request register
+  // request, staged so that the ready input meets only a load select
   logic                 ask_any;
   logic [FILL_BITS-1:0] ask_slot;
+  logic                 stage_valid;
+  logic [FILL_BITS-1:0] stage_id;
+  logic [41:0]          stage_addr;
+  logic                 stage_load;
   logic                 request_load;
 
   always_comb begin
@@ -179,20 +171,32 @@ module rse_fill_buffer
       end
   end
 
+  assign stage_load = !stage_valid && ask_any;
+
   // The ready input acts only as the load enable of the request register: a registered copy
   // would let the top take the same request twice.
   assign request_load = !fill_valid || fill_ready;
 
   always_ff @(posedge clk)
-    if (!reset_n)
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
       fill_valid <= 1'b0;
-    else if (request_load)
-      fill_valid <= ask_any;
+    end else begin
+      stage_valid <= stage_valid ? !request_load : ask_any;
+      if (request_load)
+        fill_valid <= stage_valid;
+    end
 
   always_ff @(posedge clk)
-    if (request_load && ask_any) begin
-      fill_id <= ask_slot;
-      fill_addr <= bitmap_base + {8'd0, fill_tag[ask_slot], fill_set[ask_slot], fill_bank[ask_slot][1]};
+    if (stage_load) begin
+      stage_id <= ask_slot;
+      stage_addr <= bitmap_base + {8'd0, fill_tag[ask_slot], fill_set[ask_slot], fill_bank[ask_slot][1]};
+    end
+
+  always_ff @(posedge clk)
+    if (request_load) begin
+      fill_id <= stage_id;
+      fill_addr <= stage_addr;
     end
 
   // beat
@@ -220,22 +224,22 @@ module rse_fill_buffer
             if (open && free_slot == FILL_BITS'(f))
               fill_state[f] <= FILL_ASK;
           FILL_ASK:
-            if (request_load && ask_slot == FILL_BITS'(f))
+            if (stage_load && ask_slot == FILL_BITS'(f))
               fill_state[f] <= FILL_SENT;
           FILL_SENT:
             if (beat_take && beat_id == FILL_BITS'(f))
               fill_state[f] <= FILL_HERE;
           default:
-            if (!waiting[f] && !joined[f])
+            if (!waiting[f] && !(attach_valid && attach_fill == FILL_BITS'(f)))
               fill_state[f] <= FILL_FREE;
         endcase
 
   always_ff @(posedge clk)
     for (int f = 0; f < FILL_SLOTS; f++) begin
       if (open && free_slot == FILL_BITS'(f)) begin
-        fill_bank[f] <= open_bank;
-        fill_set[f] <= open_set;
-        fill_tag[f] <= open_tag;
+        fill_bank[f] <= miss_bank;
+        fill_set[f] <= attach_lookup.set;
+        fill_tag[f] <= attach_lookup.tag;
       end
       if (beat_take && beat_id == FILL_BITS'(f))
         fill_error[f] <= beat_error;
@@ -261,32 +265,46 @@ module rse_fill_buffer
   end
 
   // answer engine, choice
-  logic                    choose_any;
-  logic [FILL_BITS-1:0]    choose_fill;
-  logic [CONTEXTS-1:0]     choose_lines;
-  logic [CONTEXT_BITS-1:0] choose_context;
-  logic                    engine_valid;
-  logic [FILL_BITS-1:0]    engine_fill;
-  logic [CONTEXT_BITS-1:0] engine_context;
+  // The capability answered now is left out, because its update shows only next cycle.
+  logic [CAP_COUNT-1:0]   candidate;
+  logic [CAP_COUNT-1:0]   chosen;
+  logic                   choose_any;
+  logic                   engine_valid;
+  logic [CAP_COUNT-1:0]   engine_chosen;
+  logic [CONTEXTS-1:0]    choose_context;
+  logic [3:0]             choose_word;
+  cap_t                   choose_cap;
+
+  always_comb
+    for (int i = 0; i < CAP_COUNT; i++)
+      candidate[i] = cap_waiting[i] && fill_state[cap[i].fill] == FILL_HERE && !(engine_valid && engine_chosen[i]);
+
+  rse_first_one #(
+    .WIDTH (CAP_COUNT)
+  ) u_choose (
+    .request (candidate),
+    .grant   (chosen),
+    .any     (choose_any)
+  );
 
   always_comb begin
-    choose_fill = '0;
-    for (int f = FILL_SLOTS - 1; f >= 0; f--)
-      if (fill_state[f] == FILL_HERE && waiting[f])
-        choose_fill = FILL_BITS'(f);
-    choose_lines = waits_on[choose_fill];
-    if (fill_state[choose_fill] != FILL_HERE)
-      choose_lines = '0;
-
-    // The line answered now would be chosen again before its update shows.
-    if (engine_valid)
-      choose_lines[engine_context] = 1'b0;
-    choose_any = |choose_lines;
-    choose_context = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--)
-      if (choose_lines[c])
-        choose_context = CONTEXT_BITS'(c);
+    choose_cap = '0;
+    choose_word = '0;
+    for (int i = 0; i < CAP_COUNT; i++)
+      if (chosen[i]) begin
+        choose_cap = choose_cap | cap[i];
+        choose_word[i % CAPS] = 1'b1;
+      end
+    for (int c = 0; c < CONTEXTS; c++)
+      choose_context[c] = chosen[c * CAPS +: CAPS] != '0;
   end
+
+  // answer engine, bit select
+  logic [CONTEXTS-1:0]     engine_context;
+  logic [3:0]              engine_word;
+  logic [FILL_BITS-1:0]    engine_fill;
+  logic [GRANULE_BITS-1:0] engine_granule;
+  logic [255:0]            engine_data;
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -296,28 +314,23 @@ module rse_fill_buffer
 
   always_ff @(posedge clk)
     if (choose_any) begin
-      engine_fill <= choose_fill;
+      engine_chosen <= chosen;
       engine_context <= choose_context;
+      engine_word <= choose_word;
+      engine_fill <= choose_cap.fill;
+      engine_granule <= choose_cap.granule;
     end
 
-  // answer engine, bit select
-  line_t        engine_line;
-  logic [255:0] engine_data;
-
-  assign engine_line = context_line[engine_context];
   assign engine_data = fill_data[engine_fill];
 
-  always_comb
-    for (int w = 0; w < CAPS; w++) begin
-      answer_mask[w] = engine_valid && context_valid[engine_context]
-                       && engine_line.caps[w].state == CAP_WAIT && engine_line.caps[w].fill == engine_fill;
-      answer_revoke[w] = !fill_error[engine_fill] && engine_data[engine_line.caps[w].granule];
-    end
-
-  assign answer_valid = |answer_mask;
+  // The line may have parked or left since the choice; the line table and the miss queue
+  // apply the answer only to a capability that still waits on this slot.
+  assign answer_valid = engine_valid;
+  assign answer_context = engine_context;
+  assign answer_word = engine_word;
+  assign answer_fill = engine_fill;
+  assign answer_revoke = !fill_error[engine_fill] && engine_data[engine_granule];
   assign answer_fail = fill_error[engine_fill];
-  assign answer_parked = engine_context >= CONTEXT_BITS'(SLOTS);
-  assign answer_index = answer_parked ? engine_context - CONTEXT_BITS'(SLOTS) : engine_context;
 
   always_comb begin
     busy = 1'b0;

@@ -1,8 +1,8 @@
 // Line slots: the data, tags and table entry of each line from arrival until it leaves or
 // parks, and the state of each of its four capabilities. A capability waits for its decode
 // and lookup, then is done (with its revoke bit), waits on a fill slot, or has failed. The
-// next state is built here from every unit's results, so the result stage can send a line in
-// the cycle in which its last lookup resolves.
+// hits and skipped words of the current cycle are folded into a settled view, so the result
+// stage can send a line in the cycle in which its last lookup resolves.
 module rse_line_table
   import rse_lane_pkg::*;
 #(
@@ -25,18 +25,22 @@ module rse_line_table
   input  logic [DECODERS-1:0][SLOT_BITS-1:0]       skip_slot,
   input  logic [DECODERS-1:0][1:0]                 skip_word,
 
-  // lookups leaving the banks
-  input  logic [RESULTS-1:0]                       result_apply,
-  input  logic [RESULTS-1:0]                       result_hit,
-  input  logic [RESULTS-1:0]                       result_revoke,
-  input  logic [RESULTS-1:0][FILL_BITS-1:0]        result_fill,
-  input  lookup_t [RESULTS-1:0]                    result_lookup,
+  // hits leaving the banks
+  input  logic [RESULTS-1:0]                       hit_valid,
+  input  logic [RESULTS-1:0]                       hit_revoke,
+  input  lookup_t [RESULTS-1:0]                    hit_lookup,
 
-  // answers from fill data
+  // miss joining a fill slot
+  input  logic                                     attach_valid,
+  input  lookup_t                                  attach_lookup,
+  input  logic [FILL_BITS-1:0]                     attach_fill,
+
+  // answer from fill data
   input  logic                                     answer_valid,
-  input  logic [SLOT_BITS-1:0]                     answer_slot,
-  input  logic [rse_pkg::CAPS-1:0]                 answer_mask,
-  input  logic [rse_pkg::CAPS-1:0]                 answer_revoke,
+  input  logic [SLOTS-1:0]                         answer_slot,
+  input  logic [rse_pkg::CAPS-1:0]                 answer_word,
+  input  logic [FILL_BITS-1:0]                     answer_fill,
+  input  logic                                     answer_revoke,
   input  logic                                     answer_fail,
 
   // line leaving its slot
@@ -47,7 +51,7 @@ module rse_line_table
   output line_t [SLOTS-1:0]                        line,
   output logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] line_data,
   output logic [SLOTS-1:0]                         finishing,
-  output line_t [SLOTS-1:0]                        line_next,
+  output line_t [SLOTS-1:0]                        line_settled,
   output logic [SLOTS-1:0]                         parkable
 );
 
@@ -61,52 +65,47 @@ module rse_line_table
         arrive_slot = SLOT_BITS'(s);
   end
 
-  // next capability states
+  // settled capability states
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      line_next[s] = line[s];
+      line_settled[s] = line[s];
       for (int w = 0; w < CAPS; w++) begin
-        logic hit_select;
-        logic hit_revoke;
-        logic attach_select;
-        logic [FILL_BITS-1:0] attach_fill;
-        logic [GRANULE_BITS-1:0] attach_granule;
-        logic skip_select;
-        logic answer_select;
+        logic done;
+        logic revoke;
 
-        hit_select = 1'b0;
-        hit_revoke = 1'b0;
-        attach_select = 1'b0;
-        attach_fill = '0;
-        attach_granule = '0;
+        done = 1'b0;
+        revoke = 1'b0;
         for (int r = 0; r < RESULTS; r++)
-          if (result_apply[r] && result_lookup[r].slot == SLOT_BITS'(s) && result_lookup[r].word == 2'(w)) begin
-            hit_select = hit_select | result_hit[r];
-            hit_revoke = hit_revoke | (result_hit[r] & result_revoke[r]);
-            attach_select = attach_select | !result_hit[r];
-            attach_fill = attach_fill | (result_hit[r] ? '0 : result_fill[r]);
-            attach_granule = attach_granule | (result_hit[r] ? '0 : result_lookup[r].granule);
+          if (hit_valid[r] && hit_lookup[r].slot == SLOT_BITS'(s) && hit_lookup[r].word == 2'(w)) begin
+            done = 1'b1;
+            revoke = revoke | hit_revoke[r];
           end
-
-        skip_select = 1'b0;
         for (int k = 0; k < DECODERS; k++)
           if (skip_valid[k] && skip_slot[k] == SLOT_BITS'(s) && skip_word[k] == 2'(w))
-            skip_select = 1'b1;
-
-        answer_select = answer_valid && answer_slot == SLOT_BITS'(s) && answer_mask[w];
-
-        if (hit_select || skip_select) begin
-          line_next[s].caps[w].state = CAP_DONE;
-          line_next[s].caps[w].revoke = hit_revoke;
-        end else if (attach_select) begin
-          line_next[s].caps[w].state = CAP_WAIT;
-          line_next[s].caps[w].fill = attach_fill;
-          line_next[s].caps[w].granule = attach_granule;
-        end else if (answer_select) begin
-          line_next[s].caps[w].state = answer_fail ? CAP_FAIL : CAP_DONE;
-          line_next[s].caps[w].revoke = answer_revoke[w];
+            done = 1'b1;
+        if (done) begin
+          line_settled[s].caps[w].state = CAP_DONE;
+          line_settled[s].caps[w].revoke = revoke;
         end
       end
+    end
+
+  // next capability states
+  line_t [SLOTS-1:0] line_next;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      line_next[s] = line_settled[s];
+      for (int w = 0; w < CAPS; w++)
+        if (attach_valid && attach_lookup.slot == SLOT_BITS'(s) && attach_lookup.word == 2'(w)) begin
+          line_next[s].caps[w].state = CAP_WAIT;
+          line_next[s].caps[w].fill = attach_fill;
+          line_next[s].caps[w].granule = attach_lookup.granule;
+        end else if (answer_valid && answer_slot[s] && answer_word[w] && line[s].caps[w].state == CAP_WAIT
+                     && line[s].caps[w].fill == answer_fill) begin
+          line_next[s].caps[w].state = answer_fail ? CAP_FAIL : CAP_DONE;
+          line_next[s].caps[w].revoke = answer_revoke;
+        end
     end
 
   // finished lines and lines ready to park
@@ -120,7 +119,7 @@ module rse_line_table
       none_pending = 1'b1;
       any_waiting = 1'b0;
       for (int w = 0; w < CAPS; w++) begin
-        if (line_next[s].caps[w].state == CAP_LOOKUP || line_next[s].caps[w].state == CAP_WAIT)
+        if (line_settled[s].caps[w].state == CAP_LOOKUP || line_settled[s].caps[w].state == CAP_WAIT)
           all_resolved = 1'b0;
         if (line[s].caps[w].state == CAP_LOOKUP)
           none_pending = 1'b0;

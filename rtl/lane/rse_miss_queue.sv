@@ -14,9 +14,10 @@ module rse_miss_queue
 
   // answers from fill data
   input  logic                        answer_valid,
-  input  logic [MISS_BITS-1:0]        answer_index,
-  input  logic [rse_pkg::CAPS-1:0]    answer_mask,
-  input  logic [rse_pkg::CAPS-1:0]    answer_revoke,
+  input  logic [MISS_LINES-1:0]       answer_line,
+  input  logic [rse_pkg::CAPS-1:0]    answer_word,
+  input  logic [FILL_BITS-1:0]        answer_fill,
+  input  logic                        answer_revoke,
   input  logic                        answer_fail,
 
   // line leaving
@@ -62,36 +63,69 @@ module rse_miss_queue
         line_valid[m] <= 1'b1;
 
   // entries
+  // What a parked line keeps is written once, when it parks. Only the capability states and
+  // revoke bits change afterwards, so they have a clock gate of their own.
   for (genvar m = 0; m < MISS_LINES; m++) begin : g_entry
-    logic  load;
-    logic  answer;
-    logic  entry_clock;
-    line_t answered;
-    line_t stored;
+    logic                                   load;
+    logic                                   answer;
+    logic                                   line_clock;
+    logic                                   state_clock;
+    logic [rse_pkg::ENTRY_BITS-1:0]         entry;
+    logic [CAPS-1:0]                        tags;
+    logic                                   error;
+    logic [CAPS-1:0][FILL_BITS-1:0]         fill;
+    logic [CAPS-1:0][GRANULE_BITS-1:0]      granule;
+    logic [CAPS-1:0][1:0]                   state;
+    logic [CAPS-1:0]                        revoke;
 
     assign load = park_valid && park_index == MISS_BITS'(m);
-    assign answer = answer_valid && answer_index == MISS_BITS'(m);
+    assign answer = answer_valid && answer_line[m];
 
-    always_comb begin
-      answered = stored;
-      for (int w = 0; w < CAPS; w++)
-        if (answer && answer_mask[w]) begin
-          answered.caps[w].state = answer_fail ? CAP_FAIL : CAP_DONE;
-          answered.caps[w].revoke = answer_revoke[w];
-        end
-    end
+    rse_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_mode),
+      .gated_clk   (line_clock)
+    );
 
-    rse_clock_gate u_gate (
+    rse_clock_gate u_state_gate (
       .clk         (clk),
       .enable      (load || answer),
       .test_enable (test_mode),
-      .gated_clk   (entry_clock)
+      .gated_clk   (state_clock)
     );
 
-    always_ff @(posedge entry_clock)
-      stored <= load ? park_line : answered;
+    always_ff @(posedge line_clock) begin
+      entry <= park_line.entry;
+      tags <= park_line.tags;
+      error <= park_line.error;
+      for (int w = 0; w < CAPS; w++) begin
+        fill[w] <= park_line.caps[w].fill;
+        granule[w] <= park_line.caps[w].granule;
+      end
+    end
 
-    assign line[m] = stored;
+    always_ff @(posedge state_clock)
+      for (int w = 0; w < CAPS; w++)
+        if (load) begin
+          state[w] <= park_line.caps[w].state;
+          revoke[w] <= park_line.caps[w].revoke;
+        end else if (answer && answer_word[w] && state[w] == CAP_WAIT && fill[w] == answer_fill) begin
+          state[w] <= answer_fail ? CAP_FAIL : CAP_DONE;
+          revoke[w] <= answer_revoke;
+        end
+
+    always_comb begin
+      line[m].entry = entry;
+      line[m].tags = tags;
+      line[m].error = error;
+      for (int w = 0; w < CAPS; w++) begin
+        line[m].caps[w].state = state[w];
+        line[m].caps[w].revoke = revoke[w];
+        line[m].caps[w].fill = fill[w];
+        line[m].caps[w].granule = granule[w];
+      end
+    end
   end
 
 endmodule

@@ -8,12 +8,13 @@ module rse_result
 (
   input  logic                                     clk,
   input  logic                                     reset_n,
+  input  logic                                     test_mode,
 
   // lines in slots
   input  line_t [SLOTS-1:0]                        slot_line,
   input  logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] slot_data,
   input  logic [SLOTS-1:0]                         slot_finishing,
-  input  line_t [SLOTS-1:0]                        slot_next,
+  input  line_t [SLOTS-1:0]                        slot_settled,
   input  logic [SLOTS-1:0]                         slot_parkable,
   output logic                                     release_valid,
   output logic [SLOT_BITS-1:0]                     release_slot,
@@ -84,8 +85,8 @@ module rse_result
     send_any = 1'b0;
     send_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      slot_errors[s] = line_error(slot_next[s]);
-      slot_changes[s] = !slot_errors[s] && line_revoked(slot_next[s]) != '0;
+      slot_errors[s] = line_error(slot_settled[s]);
+      slot_changes[s] = !slot_errors[s] && line_revoked(slot_settled[s]) != '0;
       if (slot_finishing[s] && (credit_available || !slot_changes[s])) begin
         send_any = 1'b1;
         send_slot = SLOT_BITS'(s);
@@ -224,7 +225,7 @@ module rse_result
   logic            leaving_change;
   logic [CAPS-1:0] leaving_revoked;
 
-  assign leaving = send ? slot_next[send_slot] : parked_line[unpark_index];
+  assign leaving = send ? slot_settled[send_slot] : parked_line[unpark_index];
   assign leaving_error = send ? slot_errors[send_slot] : parked_errors[unpark_index];
   assign leaving_change = send ? slot_changes[send_slot] : parked_changes[unpark_index];
   assign leaving_revoked = leaving_change ? line_revoked(leaving) : '0;
@@ -263,13 +264,33 @@ module rse_result
     else
       out_revoked <= 3'd0;
 
-  always_ff @(posedge clk)
-    if (send || stow)
-      out_data <= slot_data[release_slot];
-    else if (phase == UNPARK_LOW)
-      out_data[255:0] <= park_rdata;
-    else if (phase == UNPARK_HIGH)
-      out_data[511:256] <= park_rdata;
+  // line data, one clock gate for each half
+  logic [1:0] data_clock;
+
+  rse_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (send || stow || phase == UNPARK_LOW),
+    .test_enable (test_mode),
+    .gated_clk   (data_clock[0])
+  );
+
+  rse_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (send || stow || phase == UNPARK_HIGH),
+    .test_enable (test_mode),
+    .gated_clk   (data_clock[1])
+  );
+
+  logic [255:0] data_low;
+  logic [255:0] data_high;
+
+  always_ff @(posedge data_clock[0])
+    data_low <= (phase == UNPARK_LOW) ? park_rdata : slot_data[release_slot][255:0];
+
+  always_ff @(posedge data_clock[1])
+    data_high <= (phase == UNPARK_HIGH) ? park_rdata : slot_data[release_slot][511:256];
+
+  assign out_data = {data_high, data_low};
 
   assign busy = phase != IDLE;
 
