@@ -234,10 +234,17 @@ module rse_fill_buffer
               fill_state[f] <= FILL_FREE;
         endcase
 
+  // The bank has a reset because it steers the macros' write pins even while no beat comes.
+  always_ff @(posedge clk)
+    for (int f = 0; f < FILL_SLOTS; f++)
+      if (!reset_n)
+        fill_bank[f] <= '0;
+      else if (open && free_slot == FILL_BITS'(f))
+        fill_bank[f] <= miss_bank;
+
   always_ff @(posedge clk)
     for (int f = 0; f < FILL_SLOTS; f++) begin
       if (open && free_slot == FILL_BITS'(f)) begin
-        fill_bank[f] <= miss_bank;
         fill_set[f] <= attach_lookup.set;
         fill_tag[f] <= attach_lookup.tag;
       end

@@ -300,6 +300,22 @@ module rse_lane_tb;
       end
     end
 
+  // idle must mean that nothing is left in the lane
+  int last_send = 0;
+
+  always @(posedge clk)
+    if (rst_n && idle && cycle > last_send + 2) begin
+      if (sent != returned) begin
+        $error("idle with %0d lines still in the lane", sent - returned);
+        errors++;
+      end
+      for (int f = 0; f < 4; f++)
+        if (fills[f].busy) begin
+          $error("idle with fill %0d outstanding", f);
+          errors++;
+        end
+    end
+
   // drive one cycle of the input
   task automatic send_beat();
     in_valid <= 1'b0;
@@ -379,6 +395,7 @@ module rse_lane_tb;
     in_entry <= 5'(entry);
     lane_credits--;
     sent++;
+    last_send = cycle;
   endtask
 
   // one cycle: a fill beat if one is due, else a line if wanted and allowed
@@ -529,6 +546,20 @@ module rse_lane_tb;
       errors++;
     end
 
+    // slow fills after a flush, so that parked lines fill the miss queue
+    @(negedge clk);
+    cfg_flush <= 1'b1;
+    @(negedge clk);
+    cfg_flush <= 1'b0;
+    drain(200);
+    for (int c = 0; c < 4; c++)
+      clusters[c] = HEAP_BASE + 48'h0040_0000 + 48'(c * 3 * 4096);
+    fill_latency_min = 300;
+    fill_latency_max = 400;
+    burst(60, 3, 0);
+    drain(5000);
+    fill_latency_min = 4;
+
     // mixed traffic with random fill latency and errors
     fill_error_rate = 3;
     fill_latency_max = 60;
@@ -539,7 +570,43 @@ module rse_lane_tb;
     drain(5000);
     fill_error_rate = 0;
 
-    // counters
+    if (credit_pulses != sent) begin
+      $error("line credits returned %0d for %0d lines", credit_pulses, sent);
+      errors++;
+    end
+    $display("lines %0d, misses %0d, fills %0d, fill errors %0d, revoked %0d", sent, misses, fills_accepted,
+             fill_error_events, revoked_total);
+
+    // reset in mid-traffic, then a line in the first cycle after it
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    burst(30, 2, 0);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    in_valid <= 1'b0;
+    repeat (3) @(negedge clk);
+    for (int e = 0; e < 32; e++)
+      pending[e].busy = 1'b0;
+    for (int f = 0; f < 4; f++)
+      fills[f].busy = 1'b0;
+    wb_pending.delete();
+    lane_credits = rse_pkg::LANE_SLOTS;
+    credit_pulses = 0;
+    revoked_events = 0;
+    revoked_total = 0;
+    fill_events = 0;
+    fills_accepted = 0;
+    sent = 0;
+    returned = 0;
+    rst_n <= 1'b1;
+    step(1'b1, 3, 1'b0);
+    if (!line_now) begin
+      $error("no line sent in the first cycle after reset");
+      errors++;
+    end
+    drain(3000);
+
+    // counters since the reset
     if (revoked_events != revoked_total) begin
       $error("revoke events %0d, revoked tags in write-backs %0d", revoked_events, revoked_total);
       errors++;
@@ -552,8 +619,6 @@ module rse_lane_tb;
       $error("line credits returned %0d for %0d lines", credit_pulses, sent);
       errors++;
     end
-    $display("lines %0d, misses %0d, fills %0d, fill errors %0d, revoked %0d", sent, misses, fills_accepted,
-             fill_error_events, revoked_total);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -563,7 +628,7 @@ module rse_lane_tb;
 
   // watchdog
   initial begin
-    #200000;
+    #400000;
     $display("BENCH FAIL (watchdog)");
     $finish;
   end
