@@ -115,12 +115,14 @@ module rse_top
     .gated_clk   (lite_clk)
   );
 
-  // RREADY and BREADY follow the registered reset, so they fall in the same cycle as the
-  // logic behind them enters reset.
-  assign f0_rready = reset_n_q;
-  assign f1_rready = reset_n_q;
-  assign f0_bready = reset_n_q;
-  assign f1_bready = reset_n_q;
+  // RREADY and BREADY copy the registered reset, so they fall in the same cycle as the logic
+  // behind them enters reset. They have flops of their own to keep the reset tree off the pins.
+  always_ff @(posedge clk) begin
+    f0_rready <= rst_n;
+    f1_rready <= rst_n;
+    f0_bready <= rst_n;
+    f1_bready <= rst_n;
+  end
 
   // RLAST is not needed, because a tracker counts its beats, and the low bit of a response
   // code only tells EXOKAY from OKAY and DECERR from SLVERR.
@@ -334,21 +336,19 @@ module rse_top
   logic [1:0]                         sweep_beat;
   logic [1:0][2:0]                    sweep_tracker;
   logic [1:0]                         tracker_single;
-  logic [1:0][41:0]                   page_line;
+  logic [1:0][41:0]                   beat_line;
   logic [1:0]                         page_marked;
   logic [1:0]                         page_retry;
   logic [1:0]                         reread_beat;
   logic [1:0][ENTRY_BITS-1:0]         reread_entry;
   logic [1:0]                         reread_snooped;
   logic [1:0]                         reread_locked;
-  logic [1:0][41:0]                   reread_line;
   logic [1:0]                         reread_accept;
   logic [1:0]                         lock_reserve;
   logic [1:0]                         convert_valid;
   logic [1:0][41:0]                   convert_line;
   logic [1:0][1:0]                    convert_drops;
   logic [1:0]                         convert_take;
-  logic [1:0]                         alloc_want;
   logic [1:0]                         alloc_valid;
   logic [1:0]                         alloc_read;
   logic [1:0][41:0]                   alloc_line;
@@ -361,16 +361,17 @@ module rse_top
   logic [1:0][1:0][FILL_ID_BITS-1:0]  fill_head_id;
   logic [1:0][1:0]                    fill_take;
   logic [1:0]                         issue_valid;
-  logic [1:0][ENTRY_BITS-1:0]         issue_entry;
-  logic [1:0][41:0]                   issue_line;
+  logic [ENTRY_BITS-1:0]              issue_entry;
+  logic [41:0]                        issue_line;
   logic [1:0]                         reread_issue;
   logic [1:0]                         page_valid;
   logic [1:0][47:12]                  page_addr;
   logic [1:0]                         page_issue;
   logic                               pages_issued;
-  logic [1:0]                         tracker_free;
-  logic [1:0]                         tracker_spare;
-  logic [1:0][2:0]                    tracker_index;
+  logic [1:0]                         page_free;
+  logic [1:0][1:0]                    page_index;
+  logic [1:0]                         single_free;
+  logic [1:0][2:0]                    single_index;
   logic [1:0]                         trackers_idle;
   logic [1:0][2:0]                    fill_error_slot;
   logic [1:0][41:0]                   fill_error_line;
@@ -399,10 +400,15 @@ module rse_top
   logic [1:0]                         done_grant;
   logic                               table_empty;
   logic                               lock_drain;
+  logic [2**ENTRY_BITS-1:0]           entry_snooped;
 
   logic [1:0]                         line_sent;
   logic [1:0]                         read_error;
+  logic [1:0]                         read_error_reread;
+  logic [1:0][41:0]                   beat_error_line;
   logic [1:0][41:0]                   read_error_line;
+  logic [ENTRY_BITS-1:0]              error_entry;
+  logic [41:0]                        error_line;
   logic [1:0]                         fill_error;
   logic [1:0]                         write_error;
   logic [1:0][41:0]                   write_error_line;
@@ -453,17 +459,20 @@ module rse_top
       .test_mode      (test_mode),
       .page_issue     (page_issue[port]),
       .page_addr      (page_addr[port]),
+      .page_free      (page_free[port]),
+      .page_index     (page_index[port]),
       .reread_issue   (reread_issue[port]),
-      .reread_entry   (issue_entry[port]),
-      .tracker_free   (tracker_free[port]),
-      .tracker_spare  (tracker_spare[port]),
-      .tracker_index  (tracker_index[port]),
+      .reread_entry   (issue_entry),
+      .single_free    (single_free[port]),
+      .single_index   (single_index[port]),
       .beat_valid     (sweep_beat[port]),
       .beat_tracker   (sweep_tracker[port]),
       .beat_single    (tracker_single[port]),
       .beat_entry     (reread_entry[port]),
-      .beat_line      (page_line[port]),
+      .beat_line      (beat_line[port]),
       .beat_marked    (page_marked[port]),
+      .beat_snooped   (reread_snooped[port]),
+      .entry_snooped  (entry_snooped),
       .beat_retry     (page_retry[port]),
       .snoop_valid    (compare_valid),
       .snoop_line     (compare_line),
@@ -487,21 +496,19 @@ module rse_top
       .sweep_beat      (sweep_beat[port]),
       .sweep_tracker   (sweep_tracker[port]),
       .tracker_single  (tracker_single[port]),
-      .page_line       (page_line[port]),
+      .beat_line       (beat_line[port]),
       .page_marked     (page_marked[port]),
       .page_retry      (page_retry[port]),
       .reread_beat     (reread_beat[port]),
       .reread_entry    (reread_entry[port]),
       .reread_snooped  (reread_snooped[port]),
       .reread_locked   (reread_locked[port]),
-      .reread_line     (reread_line[port]),
       .reread_accept   (reread_accept[port]),
       .lock_reserve    (lock_reserve[port]),
       .convert_valid   (convert_valid[port]),
       .convert_line    (convert_line[port]),
       .convert_drops   (convert_drops[port]),
       .convert_take    (convert_take[port]),
-      .alloc_want      (alloc_want[port]),
       .alloc_valid     (alloc_valid[port]),
       .alloc_read      (alloc_read[port]),
       .alloc_line      (alloc_line[port]),
@@ -519,8 +526,9 @@ module rse_top
       .line_entry      (line_entry[port]),
       .line_fill_id    (line_fill_id[port]),
       .line_sent       (line_sent[port]),
-      .read_error      (read_error[port]),
-      .read_error_line (read_error_line[port]),
+      .read_error        (read_error[port]),
+      .read_error_reread (read_error_reread[port]),
+      .read_error_line   (beat_error_line[port]),
       .fill_error      (fill_error[port]),
       .fill_error_slot (fill_error_slot[port])
     );
@@ -529,7 +537,7 @@ module rse_top
     for (genvar side = 0; side < 2; side++) begin : g_fill
       logic [41+FILL_ID_BITS:0] head;
 
-      rse_skid_buffer #(
+      rse_hold_register #(
         .WIDTH (42 + FILL_ID_BITS)
       ) u_fill_slice (
         .clk         (clk),
@@ -558,14 +566,15 @@ module rse_top
       .south_fill_id    (fill_head_id[port][1]),
       .south_fill_take  (fill_take[port][1]),
       .reread_valid     (issue_valid[port]),
-      .reread_line      (issue_line[port]),
+      .reread_line      (issue_line),
       .reread_issue     (reread_issue[port]),
       .page_valid       (page_valid[port] && !lock_drain),
       .page_addr        (page_addr[port]),
       .page_issue       (page_issue[port]),
-      .tracker_free     (tracker_free[port]),
-      .tracker_spare    (tracker_spare[port]),
-      .tracker_index    (tracker_index[port]),
+      .page_free        (page_free[port]),
+      .page_index       (page_index[port]),
+      .single_free      (single_free[port]),
+      .single_index     (single_index[port]),
       .fill_slot        (fill_error_slot[port]),
       .fill_slot_line   (fill_error_line[port]),
       .arvalid          (port_arvalid[port]),
@@ -710,7 +719,7 @@ module rse_top
     assign {spine_in_credit[SOUTH], spine_evt_revoked[SOUTH], spine_evt_miss[SOUTH],
             spine_evt_fill[SOUTH], spine_evt_fill_error[SOUTH], spine_idle[SOUTH]} = events_q;
 
-    rse_skid_buffer #(
+    rse_hold_register #(
       .WIDTH (42 + FILL_ID_BITS)
     ) u_fill_station (
       .clk         (clk),
@@ -724,6 +733,14 @@ module rse_top
     );
   end
 
+  // A failed re-read beat finds its line in the table. Only one lookup is made per cycle, and
+  // port 0 wins when both ports fail together, as it does for the first failing address.
+  assign error_entry = read_error[0] && read_error_reread[0] ? reread_entry[0] : reread_entry[1];
+
+  always_comb
+    for (int port = 0; port < 2; port++)
+      read_error_line[port] = read_error_reread[port] ? error_line : beat_error_line[port];
+
   // An error release never writes back, whatever the changed flag says.
   assign spine_result_changed = spine_out_changed & ~spine_out_error;
 
@@ -732,7 +749,6 @@ module rse_top
     .clk            (clk),
     .rst_n          (reset_n_q),
     .test_mode      (test_mode),
-    .alloc_want     (alloc_want),
     .alloc_valid    (alloc_valid),
     .alloc_read     (alloc_read),
     .alloc_line     (alloc_line),
@@ -742,9 +758,8 @@ module rse_top
     .reread_beat    (reread_beat),
     .reread_entry   (reread_entry),
     .reread_accept  (reread_accept),
-    .reread_snooped (reread_snooped),
+    .entry_snooped  (entry_snooped),
     .reread_locked  (reread_locked),
-    .reread_line    (reread_line),
     .issue_valid    (issue_valid),
     .issue_entry    (issue_entry),
     .issue_line     (issue_line),
@@ -767,6 +782,9 @@ module rse_top
     .block          (snoop_block),
     .lock_drain     (lock_drain),
     .lock_reserve   (lock_reserve),
+    .error_valid    ((read_error & read_error_reread) != 2'b00),
+    .error_entry    (error_entry),
+    .error_line     (error_line),
     .count          (table_count),
     .empty          (table_empty)
   );

@@ -1,8 +1,8 @@
 // AR channel of one fabric port.
 // Bitmap fills from the port's two lanes go first, then single-line re-reads, then page
-// bursts. A sweep read takes a free read tracker, whose number is its ARID. A page burst
-// leaves one tracker free, so that a re-read never waits behind pages whose missed lines
-// wait in turn for table entries held by re-reads.
+// bursts. A sweep read takes a free read tracker, whose number is its ARID. Only trackers 0 to
+// 3 take page bursts, so that a re-read never waits behind pages whose discarded lines wait in
+// turn for table entries held by re-reads.
 module rse_fill_arbiter
   import rse_pkg::*;
 (
@@ -30,9 +30,10 @@ module rse_fill_arbiter
   output logic                    page_issue,
 
   // free read trackers
-  input  logic                    tracker_free,
-  input  logic                    tracker_spare,
-  input  logic [2:0]              tracker_index,
+  input  logic                    page_free,
+  input  logic [1:0]              page_index,
+  input  logic                    single_free,
+  input  logic [2:0]              single_index,
 
   // line of a fill, for the first failing address
   input  logic [2:0]              fill_slot,
@@ -57,8 +58,8 @@ module rse_fill_arbiter
   assign ar_free = !arvalid || arready;
   assign fill_any = north_fill_valid || south_fill_valid;
   assign fill_south = south_fill_valid && (!north_fill_valid || fill_prefer_south);
-  assign reread_go = !fill_any && reread_valid && tracker_free;
-  assign page_go = !fill_any && !reread_go && page_valid && tracker_spare;
+  assign reread_go = !fill_any && reread_valid && single_free;
+  assign page_go = !fill_any && !reread_go && page_valid && page_free;
 
   assign north_fill_take = ar_free && fill_any && !fill_south;
   assign south_fill_take = ar_free && fill_south;
@@ -85,23 +86,24 @@ module rse_fill_arbiter
         araddr <= {fill_south ? south_fill_line : north_fill_line, 6'b0};
         arlen <= 8'd0;
       end else if (reread_go) begin
-        arid <= {1'b0, tracker_index};
+        arid <= {1'b0, single_index};
         araddr <= {reread_line, 6'b0};
         arlen <= 8'd0;
       end else if (page_go) begin
-        arid <= {1'b0, tracker_index};
+        arid <= {2'b00, page_index};
         araddr <= {page_addr, 12'b0};
         arlen <= 8'd63;
       end
 
-  // fill lines by lane and fill slot
+  // Fill lines by lane and fill slot. A lane keeps a fill slot from its request until the
+  // beat, so the record may be written for as long as the request waits here.
   logic [7:0][41:0] fill_lines;
 
   always_ff @(posedge clk)
     for (int slot = 0; slot < 8; slot++) begin
-      if (north_fill_take && {1'b0, north_fill_id} == slot[2:0])
+      if (north_fill_valid && {1'b0, north_fill_id} == slot[2:0])
         fill_lines[slot] <= north_fill_line;
-      if (south_fill_take && {1'b1, south_fill_id} == slot[2:0])
+      if (south_fill_valid && {1'b1, south_fill_id} == slot[2:0])
         fill_lines[slot] <= south_fill_line;
     end
 

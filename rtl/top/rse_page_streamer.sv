@@ -14,6 +14,15 @@ module rse_page_streamer (
   logic [1:0][31:0] pages_left;
   logic [31:0]      first_share;
   logic [31:0]      second_share;
+  logic [1:0]       taken;
+
+  // A take moves the pointer a cycle later, which keeps ARREADY off the adders. The port sees
+  // no page in that cycle, so a page burst leaves at most every other cycle.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      taken <= 2'b00;
+    else
+      taken <= page_take;
 
   // The port that owns the base page gets the odd page of an odd count.
   assign first_share = 32'((33'(cfg_page_count) + 33'd1) >> 1);
@@ -26,20 +35,20 @@ module rse_page_streamer (
       for (int port = 0; port < 2; port++)
         if (sweep_start)
           pages_left[port] <= (cfg_page_base[12] == port[0]) ? first_share : second_share;
-        else if (page_take[port])
+        else if (taken[port])
           pages_left[port] <= pages_left[port] - 32'd1;
 
   always_ff @(posedge clk)
     for (int port = 0; port < 2; port++)
       if (sweep_start)
         page_addr[port] <= (cfg_page_base[12] == port[0]) ? cfg_page_base : cfg_page_base + 36'd1;
-      else if (page_take[port])
+      else if (taken[port])
         page_addr[port] <= page_addr[port] + 36'd2;
 
   always_comb
     for (int port = 0; port < 2; port++)
-      page_valid[port] = pages_left[port] != 32'd0;
+      page_valid[port] = pages_left[port] != 32'd0 && !taken[port];
 
-  assign pages_issued = page_valid == 2'b00;
+  assign pages_issued = pages_left == '0;
 
 endmodule

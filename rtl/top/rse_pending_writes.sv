@@ -2,7 +2,9 @@
 // A committed write-back holds a slot, whose number is its AWID, from its grant until its B
 // response has arrived and its snp_done message has left. The slots answer snoops with a hit
 // and wb. A B response normally offers its message at once; when the snoop port takes the
-// other port's message instead, the slot keeps the message until a later cycle.
+// other port's message instead, the slot keeps the message until a later cycle. A grant
+// fills its slot a cycle later, which keeps the AW and W READY inputs off the list; in that
+// cycle the table still answers snoops for the line.
 module rse_pending_writes (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,15 +42,36 @@ module rse_pending_writes (
   logic [SLOTS-1:0]       waiting;
   logic [SLOTS-1:0][41:0] lines;
 
+  // grant, one cycle late
+  logic        granted;
+  logic [3:0]  granted_slot;
+  logic [41:0] granted_line;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      granted <= 1'b0;
+    else
+      granted <= grant;
+
+  always_ff @(posedge clk) begin
+    granted_slot <= slot_index;
+    granted_line <= grant_line;
+  end
+
   // free slot, lowest first
+  logic [SLOTS-1:0] held;
+
   always_comb begin
+    held = busy;
+    if (granted)
+      held[granted_slot] = 1'b1;
     slot_index = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--)
-      if (!busy[slot])
+      if (!held[slot])
         slot_index = 4'(slot);
   end
 
-  assign slot_free = busy != '1;
+  assign slot_free = held != '1;
 
   // slot lines
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -57,20 +80,22 @@ module rse_pending_writes (
 
     rse_clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (grant && slot_index == 4'(slot)),
+      .enable      (granted && granted_slot == 4'(slot)),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk)
-      line_q <= grant_line;
+      line_q <= granted_line;
 
     assign lines[slot] = line_q;
   end
 
   // done message: a waiting slot first, else the B of this cycle
-  logic       any_waiting;
-  logic [3:0] waiting_index;
+  logic             any_waiting;
+  logic [3:0]       waiting_index;
+  logic [3:0]       done_index;
+  logic [SLOTS-1:0] failed;
 
   always_comb begin
     waiting_index = '0;
@@ -80,8 +105,17 @@ module rse_pending_writes (
   end
 
   assign any_waiting = waiting != '0;
+  assign done_index = any_waiting ? waiting_index : write_id;
   assign done_request = any_waiting || write_valid;
-  assign done_line = any_waiting ? lines[waiting_index] : lines[write_id];
+  assign done_line = lines[done_index];
+
+  // A B error is reported with the slot's snp_done, so that one lookup serves both.
+  assign write_error = done_grant && (any_waiting ? failed[waiting_index] : write_failed);
+  assign write_error_line = done_line;
+
+  always_ff @(posedge clk)
+    if (write_valid)
+      failed[write_id] <= write_failed;
 
   // slot state
   always_ff @(posedge clk)
@@ -90,7 +124,7 @@ module rse_pending_writes (
       waiting <= '0;
     end else
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (grant && slot_index == 4'(slot))
+        if (granted && granted_slot == 4'(slot))
           busy[slot] <= 1'b1;
         else if (write_valid && write_id == 4'(slot) && !(done_grant && !any_waiting))
           waiting[slot] <= 1'b1;
@@ -111,10 +145,6 @@ module rse_pending_writes (
 
   assign snoop_hit = snoop_valid && match != '0;
 
-  // B errors
-  assign write_error = write_valid && write_failed;
-  assign write_error_line = lines[write_id];
-
-  assign empty = busy == '0;
+  assign empty = held == '0;
 
 endmodule

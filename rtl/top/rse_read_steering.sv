@@ -22,7 +22,7 @@ module rse_read_steering
   output logic                    sweep_beat,
   output logic [2:0]              sweep_tracker,
   input  logic                    tracker_single,
-  input  logic [41:0]             page_line,
+  input  logic [41:0]             beat_line,
   input  logic                    page_marked,
   output logic                    page_retry,
 
@@ -31,7 +31,6 @@ module rse_read_steering
   input  logic [ENTRY_BITS-1:0]   reread_entry,
   input  logic                    reread_snooped,
   input  logic                    reread_locked,
-  input  logic [41:0]             reread_line,
   output logic                    reread_accept,
 
   // one credit kept for a locked read
@@ -44,7 +43,6 @@ module rse_read_steering
   output logic                    convert_take,
 
   // reservation table
-  output logic                    alloc_want,
   output logic                    alloc_valid,
   output logic                    alloc_read,
   output logic [41:0]             alloc_line,
@@ -69,6 +67,7 @@ module rse_read_steering
   // events
   output logic                    line_sent,
   output logic                    read_error,
+  output logic                    read_error_reread,
   output logic [41:0]             read_error_line,
   output logic                    fill_error,
   output logic [2:0]              fill_error_slot
@@ -91,17 +90,22 @@ module rse_read_steering
   assign sweep_tracker = beat_id[2:0];
 
   // lane choice
+  // A credit taken in one cycle leaves the count in the next, so that the send decision
+  // reads only registers.
   logic [CREDIT_BITS-1:0] credits_north;
   logic [CREDIT_BITS-1:0] credits_south;
+  logic                   took_north;
+  logic                   took_south;
   logic                   prefer_south;
   logic                   has_north;
   logic                   has_south;
   logic                   has_two;
   logic                   to_south;
 
-  assign has_north = credits_north != '0;
-  assign has_south = credits_south != '0;
-  assign has_two = (has_north && has_south) || credits_north > CREDIT_BITS'(1) || credits_south > CREDIT_BITS'(1);
+  assign has_north = credits_north > CREDIT_BITS'(took_north);
+  assign has_south = credits_south > CREDIT_BITS'(took_south);
+  assign has_two = (has_north && has_south) || credits_north > CREDIT_BITS'(took_north) + CREDIT_BITS'(1)
+                   || credits_south > CREDIT_BITS'(took_south) + CREDIT_BITS'(1);
   assign to_south = has_south && (!has_north || prefer_south);
 
   // send or drop
@@ -122,10 +126,9 @@ module rse_read_steering
 
   // The allocator serves tracker conversions only in cycles without a page beat.
   assign convert_take = convert_valid && !is_page && alloc_ready;
-  assign alloc_want = is_page || convert_valid;
   assign alloc_valid = page_send || convert_take;
   assign alloc_read = !is_page;
-  assign alloc_line = is_page ? page_line : convert_line;
+  assign alloc_line = is_page ? beat_line : convert_line;
   assign alloc_drops = is_page ? 2'd0 : convert_drops;
 
   // credits
@@ -139,10 +142,14 @@ module rse_read_steering
     if (!rst_n) begin
       credits_north <= CREDIT_BITS'(LANE_SLOTS);
       credits_south <= CREDIT_BITS'(LANE_SLOTS);
+      took_north <= 1'b0;
+      took_south <= 1'b0;
       prefer_south <= 1'b0;
     end else begin
-      credits_north <= credits_north - CREDIT_BITS'(take_north) + CREDIT_BITS'(credit_north);
-      credits_south <= credits_south - CREDIT_BITS'(take_south) + CREDIT_BITS'(credit_south);
+      credits_north <= credits_north - CREDIT_BITS'(took_north) + CREDIT_BITS'(credit_north);
+      credits_south <= credits_south - CREDIT_BITS'(took_south) + CREDIT_BITS'(credit_south);
+      took_north <= take_north;
+      took_south <= take_south;
       if (sweep_send)
         prefer_south <= !to_south;
     end
@@ -187,7 +194,8 @@ module rse_read_steering
   // events
   assign line_sent = sweep_send;
   assign read_error = sweep_send && beat_error;
-  assign read_error_line = is_page ? page_line : reread_line;
+  assign read_error_reread = is_reread;
+  assign read_error_line = beat_line;
   assign fill_error = is_fill && beat_error;
   assign fill_error_slot = beat_id[2:0];
 

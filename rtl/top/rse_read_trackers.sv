@@ -1,117 +1,184 @@
 // Read trackers of one fabric port.
 // A tracker is taken when a sweep AR is loaded into the AR register, and its number is the
-// ARID. A page tracker counts its 64 beats and covers every line still to come, so that a
-// snoop to such a line marks it and its beat is later discarded. Lines whose beats were
-// discarded wait in the tracker's retry mask until the table has an entry to re-read them
-// from. A single-line tracker only names the table entry that its re-read belongs to.
+// ARID. Trackers 0 to 2 follow a page burst or a re-read, and 3 to 7 only re-reads, which take
+// them first. The take reaches the tracker a cycle after the AR register loads, which keeps
+// ARREADY off the trackers, and a snoop compared in that cycle was accepted before the AR
+// handshake, so the read will see its store. A page tracker counts its 64 beats and covers
+// every line still to come, so that a snoop to such a line marks it and its beat is discarded
+// on arrival. Discarded lines wait in the tracker's retry mask until the table has an entry
+// to re-read them from. A single-line tracker names the table entry of its re-read.
 module rse_read_trackers
   import rse_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  test_mode,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_mode,
 
   // allocation at the AR register
-  input  logic                  page_issue,
-  input  logic [47:12]          page_addr,
-  input  logic                  reread_issue,
-  input  logic [ENTRY_BITS-1:0] reread_entry,
-  output logic                  tracker_free,
-  output logic                  tracker_spare,
-  output logic [2:0]            tracker_index,
+  input  logic                     page_issue,
+  input  logic [47:12]             page_addr,
+  output logic                     page_free,
+  output logic [1:0]               page_index,
+  input  logic                     reread_issue,
+  input  logic [ENTRY_BITS-1:0]    reread_entry,
+  output logic                     single_free,
+  output logic [2:0]               single_index,
 
   // beat in the port input register
-  input  logic                  beat_valid,
-  input  logic [2:0]            beat_tracker,
-  output logic                  beat_single,
-  output logic [ENTRY_BITS-1:0] beat_entry,
-  output logic [41:0]           beat_line,
-  output logic                  beat_marked,
-  input  logic                  beat_retry,
+  input  logic                     beat_valid,
+  input  logic [2:0]               beat_tracker,
+  output logic                     beat_single,
+  output logic [ENTRY_BITS-1:0]    beat_entry,
+  output logic [41:0]              beat_line,
+  output logic                     beat_marked,
+  output logic                     beat_snooped,
+  input  logic                     beat_retry,
+  input  logic [2**ENTRY_BITS-1:0] entry_snooped,
 
   // snoop compare
-  input  logic                  snoop_valid,
-  input  logic [41:0]           snoop_line,
-  output logic                  snoop_hit,
+  input  logic                     snoop_valid,
+  input  logic [41:0]              snoop_line,
+  output logic                     snoop_hit,
 
   // discarded lines towards the table
-  output logic                  convert_valid,
-  output logic [41:0]           convert_line,
-  output logic [1:0]            convert_drops,
-  input  logic                  convert_take,
+  output logic                     convert_valid,
+  output logic [41:0]              convert_line,
+  output logic [1:0]               convert_drops,
+  input  logic                     convert_take,
 
-  output logic                  idle
+  output logic                     idle
 );
 
+  localparam int PAGES = 3;
   localparam int TRACKERS = 8;
 
+  logic [PAGES-1:0]                    page_busy;
+  logic [PAGES-1:0][47:12]             page;
+  logic [PAGES-1:0][6:0]               count;
+  logic [PAGES-1:0][63:0]              mark;
+  logic [PAGES-1:0][63:0]              retry;
+  logic [TRACKERS-1:0]                 single_busy;
+  logic [TRACKERS-1:0][ENTRY_BITS-1:0] single_entry;
   logic [TRACKERS-1:0]                 busy;
-  logic [TRACKERS-1:0]                 single;
-  logic [TRACKERS-1:0][47:12]          page;
-  logic [TRACKERS-1:0][6:0]            count;
-  logic [TRACKERS-1:0][63:0]           mark;
-  logic [TRACKERS-1:0][63:0]           retry;
-  logic [TRACKERS-1:0][ENTRY_BITS-1:0] entry;
 
-  // free trackers
-  logic [3:0] free_count;
+  // takes, one cycle after the AR register loaded
+  logic                  page_taken;
+  logic [1:0]            page_taken_index;
+  logic [47:12]          page_taken_addr;
+  logic                  single_taken;
+  logic [2:0]            single_taken_index;
+  logic [ENTRY_BITS-1:0] single_taken_entry;
+  logic [TRACKERS-1:0]   taken;
 
-  always_comb begin
-    tracker_index = '0;
-    free_count = '0;
-    for (int tracker = TRACKERS - 1; tracker >= 0; tracker--)
-      if (!busy[tracker]) begin
-        tracker_index = 3'(tracker);
-        free_count = free_count + 4'd1;
-      end
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      page_taken <= 1'b0;
+      single_taken <= 1'b0;
+    end else begin
+      page_taken <= page_issue;
+      single_taken <= reread_issue;
+    end
+
+  always_ff @(posedge clk) begin
+    page_taken_index <= page_index;
+    page_taken_addr <= page_addr;
+    single_taken_index <= single_index;
+    single_taken_entry <= reread_entry;
   end
 
-  assign tracker_free = free_count != 4'd0;
-  assign tracker_spare = free_count > 4'd1;
+  always_comb begin
+    taken = '0;
+    if (page_taken)
+      taken[{1'b0, page_taken_index}] = 1'b1;
+    if (single_taken)
+      taken[single_taken_index] = 1'b1;
+  end
 
-  // beat lookup
-  logic [5:0] beat_index;
+  assign busy = single_busy | {{(TRACKERS - PAGES){1'b0}}, page_busy} | taken;
 
-  assign beat_index = count[beat_tracker][5:0];
-  assign beat_single = single[beat_tracker];
-  assign beat_entry = entry[beat_tracker];
-  assign beat_line = {page[beat_tracker], beat_index};
-  assign beat_marked = mark[beat_tracker][beat_index];
+  // free trackers: pages from the bottom, re-reads from the top
+  always_comb begin
+    page_index = '0;
+    for (int tracker = PAGES - 1; tracker >= 0; tracker--)
+      if (!busy[tracker])
+        page_index = 2'(tracker);
+    single_index = '0;
+    for (int tracker = 0; tracker < TRACKERS; tracker++)
+      if (!busy[tracker])
+        single_index = 3'(tracker);
+  end
+
+  assign page_free = busy[PAGES-1:0] != '1;
+  assign single_free = busy != '1;
+
+  // Beat lookup. Each tracker's answer is formed from its own registers first, so that the
+  // beat's ID only selects among eight of them.
+  logic [TRACKERS-1:0][41:0] next_line;
+  logic [TRACKERS-1:0]       next_marked;
+  logic [TRACKERS-1:0]       next_snooped;
+
+  always_comb
+    for (int tracker = 0; tracker < TRACKERS; tracker++) begin
+      next_line[tracker] = '0;
+      next_marked[tracker] = 1'b0;
+      if (tracker < PAGES) begin
+        next_line[tracker] = {page[tracker % PAGES], count[tracker % PAGES][5:0]};
+        next_marked[tracker] = mark[tracker % PAGES][count[tracker % PAGES][5:0]];
+      end
+      next_snooped[tracker] = entry_snooped[single_entry[tracker]];
+    end
+
+  assign beat_single = single_busy[beat_tracker];
+  assign beat_entry = single_entry[beat_tracker];
+  assign beat_line = next_line[beat_tracker];
+  assign beat_marked = !beat_single && next_marked[beat_tracker];
+  assign beat_snooped = next_snooped[beat_tracker];
 
   // Only lines still to come are covered. A discarded line waiting in the retry mask has no
   // copy in the engine, so its re-read will see the store.
-  logic [TRACKERS-1:0] match;
-  logic [5:0]          snoop_index;
+  logic [PAGES-1:0] match;
+  logic [5:0]       snoop_index;
+  logic [63:0]      snoop_select;
 
   assign snoop_index = snoop_line[5:0];
 
-  always_comb
-    for (int tracker = 0; tracker < TRACKERS; tracker++)
-      match[tracker] = snoop_valid && busy[tracker] && !single[tracker]
-                       && page[tracker] == snoop_line[41:6] && {1'b0, snoop_index} >= count[tracker];
+  always_comb begin
+    for (int tracker = 0; tracker < PAGES; tracker++)
+      match[tracker] = snoop_valid && page_busy[tracker] && page[tracker] == snoop_line[41:6]
+                       && {1'b0, snoop_index} >= count[tracker];
+    snoop_select = '0;
+    snoop_select[snoop_index] = 1'b1;
+  end
 
   assign snoop_hit = match != '0;
 
-  // conversion candidate, one line at a time
-  logic [TRACKERS-1:0] has_retry;
-  logic                pick_valid;
-  logic [2:0]          pick_tracker;
-  logic [5:0]          pick_index;
-  logic                candidate_valid;
-  logic [2:0]          candidate_tracker;
-  logic [5:0]          candidate_index;
+  // conversion candidate, one line every other cycle
+  logic [PAGES-1:0] has_retry;
+  logic             pick_valid;
+  logic [1:0]       pick_tracker;
+  logic [5:0]       pick_index;
+  logic [63:0]      pick_mask;
+  logic             candidate_valid;
+  logic [1:0]       candidate_tracker;
+  logic [5:0]       candidate_index;
+  logic [63:0]      candidate_select;
 
   always_comb begin
-    for (int tracker = 0; tracker < TRACKERS; tracker++)
-      has_retry[tracker] = busy[tracker] && !single[tracker] && retry[tracker] != '0;
+    for (int tracker = 0; tracker < PAGES; tracker++)
+      has_retry[tracker] = page_busy[tracker] && retry[tracker] != '0;
     pick_tracker = '0;
-    for (int tracker = TRACKERS - 1; tracker >= 0; tracker--)
-      if (has_retry[tracker])
-        pick_tracker = 3'(tracker);
+    pick_mask = retry[0];
+    for (int tracker = PAGES - 1; tracker >= 0; tracker--)
+      if (has_retry[tracker]) begin
+        pick_tracker = 2'(tracker);
+        pick_mask = retry[tracker];
+      end
     pick_index = '0;
     for (int line = 63; line >= 0; line--)
-      if (retry[pick_tracker][line])
+      if (pick_mask[line])
         pick_index = 6'(line);
+    candidate_select = '0;
+    candidate_select[candidate_index] = 1'b1;
   end
 
   assign pick_valid = has_retry != '0;
@@ -130,71 +197,99 @@ module rse_read_trackers
       candidate_index <= pick_index;
     end
 
-  assign convert_valid = candidate_valid;
-  assign convert_line = {page[candidate_tracker], candidate_index};
-  assign convert_drops = {1'b0, mark[candidate_tracker][candidate_index]};
+  logic [47:12] candidate_page;
+  logic [63:0]  candidate_marks;
 
-  // tracker state
-  for (genvar tracker = 0; tracker < TRACKERS; tracker++) begin : g_tracker
+  always_comb begin
+    candidate_page = page[0];
+    candidate_marks = mark[0];
+    for (int tracker = 1; tracker < PAGES; tracker++)
+      if (candidate_tracker == 2'(tracker)) begin
+        candidate_page = page[tracker];
+        candidate_marks = mark[tracker];
+      end
+  end
+
+  assign convert_valid = candidate_valid;
+  assign convert_line = {candidate_page, candidate_index};
+  assign convert_drops = {1'b0, candidate_marks[candidate_index]};
+
+  // page tracker state
+  logic [63:0] beat_select;
+
+  always_comb begin
+    beat_select = '0;
+    beat_select[next_line[beat_tracker][5:0]] = 1'b1;
+  end
+
+  for (genvar tracker = 0; tracker < PAGES; tracker++) begin : g_page
     logic         take;
     logic         beat;
+    logic         convert;
     logic         page_clk;
     logic [47:12] page_q;
 
-    assign take = (page_issue || reread_issue) && tracker_index == 3'(tracker);
-    assign beat = beat_valid && beat_tracker == 3'(tracker);
+    assign take = page_taken && page_taken_index == 2'(tracker);
+    assign beat = beat_valid && beat_tracker == 3'(tracker) && !single_busy[tracker];
+    assign convert = convert_take && candidate_tracker == 2'(tracker);
 
     rse_clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (take && page_issue),
+      .enable      (take),
       .test_enable (test_mode),
       .gated_clk   (page_clk)
     );
 
     always_ff @(posedge page_clk)
-      page_q <= page_addr;
+      page_q <= page_taken_addr;
 
     assign page[tracker] = page_q;
 
     always_ff @(posedge clk)
       if (!rst_n)
-        busy[tracker] <= 1'b0;
+        page_busy[tracker] <= 1'b0;
       else if (take)
-        busy[tracker] <= 1'b1;
-      else if (beat && single[tracker])
-        busy[tracker] <= 1'b0;
-      else if (!single[tracker] && count[tracker] == 7'd64 && retry[tracker] == '0)
-        busy[tracker] <= 1'b0;
-
-    always_ff @(posedge clk)
-      if (take) begin
-        single[tracker] <= reread_issue;
-        entry[tracker] <= reread_entry;
-      end
+        page_busy[tracker] <= 1'b1;
+      else if (count[tracker] == 7'd64 && retry[tracker] == '0)
+        page_busy[tracker] <= 1'b0;
 
     always_ff @(posedge clk)
       if (take)
         count[tracker] <= '0;
-      else if (beat && !single[tracker])
+      else if (beat)
         count[tracker] <= count[tracker] + 7'd1;
 
-    // A discarded beat keeps its mark as the line's drop; a taken beat clears it.
+    // A mark stays after its beat, where it tells a snoop drop from a discard for want of an
+    // entry or a credit. Only lines whose beats were discarded are re-read.
     always_ff @(posedge clk)
-      for (int line = 0; line < 64; line++)
-        if (take) begin
-          mark[tracker][line] <= 1'b0;
-          retry[tracker][line] <= 1'b0;
-        end else begin
-          if (beat && !single[tracker] && beat_index == 6'(line)) begin
-            retry[tracker][line] <= beat_retry;
-            mark[tracker][line] <= beat_retry && (mark[tracker][line] || match[tracker] && snoop_index == 6'(line));
-          end else if (match[tracker] && snoop_index == 6'(line))
-            mark[tracker][line] <= 1'b1;
-          if (convert_take && candidate_tracker == 3'(tracker) && candidate_index == 6'(line)) begin
-            retry[tracker][line] <= 1'b0;
-            mark[tracker][line] <= 1'b0;
-          end
-        end
+      if (take) begin
+        mark[tracker] <= '0;
+        retry[tracker] <= '0;
+      end else begin
+        if (match[tracker])
+          mark[tracker] <= mark[tracker] | snoop_select;
+        retry[tracker] <= (retry[tracker] | (beat && beat_retry ? beat_select : '0))
+                          & ~(convert ? candidate_select : '0);
+      end
+  end
+
+  // single-line tracker state
+  for (genvar tracker = 0; tracker < TRACKERS; tracker++) begin : g_single
+    logic take;
+
+    assign take = single_taken && single_taken_index == 3'(tracker);
+
+    always_ff @(posedge clk)
+      if (!rst_n)
+        single_busy[tracker] <= 1'b0;
+      else if (take)
+        single_busy[tracker] <= 1'b1;
+      else if (beat_valid && beat_tracker == 3'(tracker))
+        single_busy[tracker] <= 1'b0;
+
+    always_ff @(posedge clk)
+      if (take)
+        single_entry[tracker] <= single_taken_entry;
   end
 
   assign idle = busy == '0;

@@ -2,19 +2,21 @@
 // An entry holds one line from its allocation until its lane releases it or its write-back is
 // granted the AW and W register. The entry number travels with the line, so only the snoop
 // compare searches the table, and it answers from the state in the compare cycle, including a
-// grant in that cycle. A line that has to be read again keeps its entry, which then covers
+// grant in that cycle. A grant and a re-read AR act on the entry a cycle later, which keeps
+// the fabric's READY inputs off the table. A line that has to be read again keeps its entry, which then covers
 // the single-line re-read from its AR until its beat. After three drops a line is read under
 // a lock: snp_ready falls, the snoops already accepted are compared, and only then does its
 // AR leave. The lock ends when the line is granted or released.
 module rse_table
   import rse_pkg::*;
-(
+#(
+  localparam int ENTRIES = 2 ** ENTRY_BITS
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        test_mode,
 
-  // allocation, port 0 from the bottom and port 1 from the top
-  input  logic [1:0]                  alloc_want,
+  // allocation
   input  logic [1:0]                  alloc_valid,
   input  logic [1:0]                  alloc_read,
   input  logic [1:0][41:0]            alloc_line,
@@ -26,14 +28,13 @@ module rse_table
   input  logic [1:0]                  reread_beat,
   input  logic [1:0][ENTRY_BITS-1:0]  reread_entry,
   input  logic [1:0]                  reread_accept,
-  output logic [1:0]                  reread_snooped,
+  output logic [ENTRIES-1:0]          entry_snooped,
   output logic [1:0]                  reread_locked,
-  output logic [1:0][41:0]            reread_line,
 
-  // re-read ARs
+  // re-read AR, offered to one port at a time
   output logic [1:0]                  issue_valid,
-  output logic [1:0][ENTRY_BITS-1:0]  issue_entry,
-  output logic [1:0][41:0]            issue_line,
+  output logic [ENTRY_BITS-1:0]       issue_entry,
+  output logic [41:0]                 issue_line,
   input  logic [1:0]                  issue_take,
 
   // lane results
@@ -62,11 +63,14 @@ module rse_table
   output logic                        lock_drain,
   output logic [1:0]                  lock_reserve,
 
+  // line of a failed re-read beat
+  input  logic                        error_valid,
+  input  logic [ENTRY_BITS-1:0]       error_entry,
+  output logic [41:0]                 error_line,
+
   output logic [5:0]                  count,
   output logic                        empty
 );
-
-  localparam int ENTRIES = 2 ** ENTRY_BITS;
 
   typedef enum logic [2:0] {
     FREE,
@@ -90,32 +94,53 @@ module rse_table
   lock_t                      lock_state;
   logic [ENTRY_BITS-1:0]      lock_entry;
 
-  // free entries
+  assign entry_snooped = snooped;
+
+  // Each port holds one free entry ready for its next allocation, so that the allocation
+  // stage reads a register and not a search of the table. Port 0 refills from the bottom and
+  // port 1 from the top, and a port whose entry was taken refills in the same cycle.
   logic [ENTRIES-1:0]    free;
-  logic [ENTRY_BITS-1:0] free_low;
-  logic [ENTRY_BITS-1:0] free_high;
+  logic [ENTRIES-1:0]    spare;
+  logic [ENTRY_BITS-1:0] spare_low;
+  logic [ENTRY_BITS-1:0] spare_high;
+  logic [1:0]            refill;
 
   always_comb begin
-    free_low = '0;
-    free_high = '0;
-    for (int index = 0; index < ENTRIES; index++)
+    for (int index = 0; index < ENTRIES; index++) begin
       free[index] = state[index] == FREE;
+      spare[index] = free[index]
+                     && !(alloc_ready[0] && alloc_entry[0] == ENTRY_BITS'(index))
+                     && !(alloc_ready[1] && alloc_entry[1] == ENTRY_BITS'(index));
+    end
+    spare_low = '0;
     for (int index = ENTRIES - 1; index >= 0; index--)
-      if (free[index])
-        free_low = ENTRY_BITS'(index);
+      if (spare[index])
+        spare_low = ENTRY_BITS'(index);
+    spare_high = '0;
     for (int index = 0; index < ENTRIES; index++)
-      if (free[index])
-        free_high = ENTRY_BITS'(index);
+      if (spare[index])
+        spare_high = ENTRY_BITS'(index);
   end
 
-  // Port 1 yields when a single entry is left and port 0 wants it.
-  logic unused_want;
+  assign refill[0] = alloc_valid[0] || !alloc_ready[0];
+  assign refill[1] = alloc_valid[1] || !alloc_ready[1];
 
-  assign unused_want = alloc_want[1];
-  assign alloc_ready[0] = free != '0;
-  assign alloc_ready[1] = free != '0 && (!alloc_want[0] || free_low != free_high);
-  assign alloc_entry[0] = free_low;
-  assign alloc_entry[1] = free_high;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      alloc_ready <= 2'b00;
+    else begin
+      if (refill[0])
+        alloc_ready[0] <= spare != '0;
+      if (refill[1])
+        alloc_ready[1] <= spare != '0 && !(refill[0] && spare_low == spare_high);
+    end
+
+  always_ff @(posedge clk) begin
+    if (refill[0])
+      alloc_entry[0] <= spare_low;
+    if (refill[1])
+      alloc_entry[1] <= spare_high;
+  end
 
   // snoop compare
   logic [ENTRIES-1:0] match;
@@ -130,6 +155,24 @@ module rse_table
   assign alloc_snooped[0] = snoop_valid && snoop_line == alloc_line[0];
   assign alloc_snooped[1] = snoop_valid && snoop_line == alloc_line[1];
 
+  // Grants and re-read takes depend on the fabric's READY inputs, so their effect on the
+  // entries is registered. A granted entry stays QUEUED for one more cycle and answers wb.
+  logic [1:0]                 granted;
+  logic [1:0][ENTRY_BITS-1:0] granted_entry;
+  logic [1:0]                 taken;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      granted <= 2'b00;
+      taken <= 2'b00;
+    end else begin
+      granted <= grant;
+      taken <= issue_take;
+    end
+
+  always_ff @(posedge clk)
+    granted_entry <= request_entry;
+
   // commit
   for (genvar port = 0; port < 2; port++) begin : g_commit
     state_t request_state;
@@ -142,8 +185,8 @@ module rse_table
 
   logic [1:0] grant_match;
 
-  assign grant_match[0] = grant[0] && match[request_entry[0]];
-  assign grant_match[1] = grant[1] && match[request_entry[1]];
+  assign grant_match[0] = (grant[0] && match[request_entry[0]]) || (granted[0] && match[granted_entry[0]]);
+  assign grant_match[1] = (grant[1] && match[request_entry[1]]) || (granted[1] && match[granted_entry[1]]);
 
   always_comb begin
     snoop_hit = 1'b0;
@@ -155,55 +198,90 @@ module rse_table
   assign snoop_wb = grant_match != 2'b00;
 
   // re-read beats
-  for (genvar port = 0; port < 2; port++) begin : g_reread
-    assign reread_snooped[port] = snooped[reread_entry[port]];
-    assign reread_locked[port] = lock_state == LOCK_HOLD && reread_entry[port] == lock_entry;
-    assign reread_line[port] = line[reread_entry[port]];
-  end
+  assign reread_locked[0] = lock_state == LOCK_HOLD && reread_entry[0] == lock_entry;
+  assign reread_locked[1] = lock_state == LOCK_HOLD && reread_entry[1] == lock_entry;
 
-  // re-read issue: lines at three drops wait for the lock, and nothing issues while it drains
-  logic [1:0][ENTRIES-1:0] issue_ready;
+  // Re-read issue: lines at three drops wait for the lock, and nothing issues while it drains.
+  // The offer is registered, and the ports take turns at first choice. After a take the offer
+  // is empty for a cycle, so that the next pick sees the entry in READ. The offer shares its
+  // line read-out with the address of a failed re-read beat, and waits a cycle for it.
+  logic [1:0][ENTRIES-1:0]    issue_ready;
+  logic [1:0][ENTRY_BITS-1:0] issue_pick;
+  logic                       issue_turn;
+  logic                       pick_port;
+  logic                       offer_valid;
+  logic                       offer_port;
 
-  always_comb
+  always_comb begin
     for (int port = 0; port < 2; port++) begin
-      issue_entry[port] = '0;
+      issue_pick[port] = '0;
       for (int index = 0; index < ENTRIES; index++)
         issue_ready[port][index] = state[index] == WAIT && line[index][6] == port[0]
+                                   && !(taken != 2'b00 && issue_entry == ENTRY_BITS'(index))
                                    && (drops[index] != 2'd3
                                        || (lock_state == LOCK_HOLD && lock_entry == ENTRY_BITS'(index)));
       for (int index = ENTRIES - 1; index >= 0; index--)
         if (issue_ready[port][index])
-          issue_entry[port] = ENTRY_BITS'(index);
-      issue_valid[port] = issue_ready[port] != '0 && lock_state != LOCK_DRAIN;
-      issue_line[port] = line[issue_entry[port]];
+          issue_pick[port] = ENTRY_BITS'(index);
+    end
+    pick_port = issue_ready[issue_turn] != '0 ? issue_turn : !issue_turn;
+  end
+
+  logic [ENTRY_BITS-1:0] read_out_entry;
+  logic [41:0]           read_out_line;
+
+  assign read_out_entry = error_valid ? error_entry : issue_pick[pick_port];
+  assign read_out_line = line[read_out_entry];
+  assign error_line = read_out_line;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      issue_turn <= 1'b0;
+    end else begin
+      offer_valid <= offer_valid ? issue_take == 2'b00 : issue_ready != '0 && !error_valid;
+      issue_turn <= !issue_turn;
     end
 
-  // entry state
-  state_t [ENTRIES-1:0] state_next;
+  always_ff @(posedge clk)
+    if (!offer_valid) begin
+      offer_port <= pick_port;
+      issue_entry <= issue_pick[pick_port];
+      issue_line <= read_out_line;
+    end
 
+  assign issue_valid[0] = offer_valid && !offer_port && lock_state != LOCK_DRAIN;
+  assign issue_valid[1] = offer_valid && offer_port && lock_state != LOCK_DRAIN;
+
+  // entry state
   function automatic logic [1:0] one_more(input logic [1:0] value);
     one_more = value == 2'd3 ? 2'd3 : value + 2'd1;
   endfunction
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    logic [1:0] allocate;
-    logic [1:0] issue;
-    logic [1:0] beat;
-    logic [3:0] result;
-    logic [1:0] request;
-    logic       port;
-    logic       changed;
-    logic       accepted;
-    logic       line_clk;
+    logic [1:0]  allocate;
+    logic [1:0]  issue;
+    logic [1:0]  beat;
+    logic [3:0]  result;
+    logic [1:0]  request;
+    logic        commit;
+    logic        port;
+    logic        changed;
+    logic        accepted;
+    state_t      state_next;
+    logic        line_clk;
     logic [41:0] line_q;
 
     always_comb
       for (int side = 0; side < 2; side++) begin
         allocate[side] = alloc_valid[side] && alloc_entry[side] == ENTRY_BITS'(index);
-        issue[side] = issue_take[side] && issue_entry[side] == ENTRY_BITS'(index);
+        issue[side] = taken[side] && issue_entry == ENTRY_BITS'(index);
         beat[side] = reread_beat[side] && reread_entry[side] == ENTRY_BITS'(index);
         request[side] = request_valid[side] && request_entry[side] == ENTRY_BITS'(index);
       end
+
+    assign commit = (granted[0] && granted_entry[0] == ENTRY_BITS'(index))
+                    || (granted[1] && granted_entry[1] == ENTRY_BITS'(index));
 
     always_comb
       for (int lane = 0; lane < 4; lane++)
@@ -214,30 +292,30 @@ module rse_table
     assign accepted = (beat & reread_accept) != '0;
 
     always_comb begin
-      state_next[index] = state[index];
+      state_next = state[index];
       case (state[index])
         FREE:
           if (allocate != '0)
-            state_next[index] = alloc_read[port] ? WAIT : LANE;
+            state_next = alloc_read[port] ? WAIT : LANE;
         WAIT:
           if (issue != '0)
-            state_next[index] = READ;
+            state_next = READ;
         READ:
           if (beat != '0)
-            state_next[index] = accepted ? LANE : WAIT;
+            state_next = accepted ? LANE : WAIT;
         LANE:
           if (result != '0)
-            state_next[index] = !changed ? FREE : (snooped[index] || match[index]) ? DROPPED : QUEUED;
+            state_next = !changed ? FREE : (snooped[index] || match[index]) ? DROPPED : QUEUED;
         QUEUED:
-          if ((grant & request) != '0)
-            state_next[index] = FREE;
-          else if (match[index])
-            state_next[index] = DROPPED;
+          if (commit)
+            state_next = FREE;
+          else if (match[index] && (grant & request) == '0)
+            state_next = DROPPED;
         DROPPED:
           if ((drop & request) != '0)
-            state_next[index] = WAIT;
+            state_next = WAIT;
         default:
-          state_next[index] = FREE;
+          state_next = FREE;
       endcase
     end
 
@@ -245,7 +323,7 @@ module rse_table
       if (!rst_n)
         state[index] <= FREE;
       else
-        state[index] <= state_next[index];
+        state[index] <= state_next;
 
     // drop count and snooped flag
     always_ff @(posedge clk)
@@ -259,7 +337,7 @@ module rse_table
       end else if (state[index] == LANE && result != '0 && changed && (snooped[index] || match[index])) begin
         drops[index] <= one_more(drops[index]);
         snooped[index] <= 1'b0;
-      end else if (state[index] == QUEUED && state_next[index] == DROPPED)
+      end else if (state[index] == QUEUED && state_next == DROPPED)
         drops[index] <= one_more(drops[index]);
       else if ((state[index] == READ || state[index] == LANE) && match[index])
         snooped[index] <= 1'b1;
@@ -279,6 +357,7 @@ module rse_table
   end
 
   // lock
+  logic                  lock_done;
   logic [ENTRIES-1:0]    lock_ready;
   logic [ENTRY_BITS-1:0] lock_pick;
   lock_t                 lock_next;
@@ -293,6 +372,18 @@ module rse_table
         lock_pick = ENTRY_BITS'(index);
   end
 
+  // No snoop reaches the locked line, so it ends by a grant or by a release from its lane.
+  always_comb begin
+    lock_done = 1'b0;
+    for (int port = 0; port < 2; port++)
+      if (granted[port] && granted_entry[port] == lock_entry)
+        lock_done = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      if (result_valid[lane] && !result_changed[lane] && result_entry[lane] == lock_entry
+          && state[lock_entry] == LANE)
+        lock_done = 1'b1;
+  end
+
   always_comb begin
     lock_next = lock_state;
     case (lock_state)
@@ -303,7 +394,7 @@ module rse_table
         if (drained)
           lock_next = LOCK_HOLD;
       LOCK_HOLD:
-        if (state_next[lock_entry] == FREE)
+        if (lock_done)
           lock_next = LOCK_IDLE;
       default:
         lock_next = LOCK_IDLE;

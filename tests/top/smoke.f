@@ -7,7 +7,7 @@ rtl/common/rse_clock_gate.sv
 rtl/common/rse_sram_64x256.sv
 rtl/common/rse_sram_64x28.sv
 rtl/top/rse_station.sv
-rtl/top/rse_skid_buffer.sv
+rtl/top/rse_hold_register.sv
 rtl/top/rse_port_in.sv
 rtl/top/rse_page_streamer.sv
 rtl/top/rse_read_trackers.sv
