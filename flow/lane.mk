@@ -9,9 +9,13 @@ LANE_REPORTS := $(LANE_BUILD)/reports/asap7/rse_lane/base
 LANE_THREADS ?= 4
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-# Only what is committed is built.
-LANE_SOURCES := $(shell git ls-files 'rtl/common/*.sv' 'rtl/lane/*.sv')
-LANE_RTL := rtl/rse_pkg.sv $(filter %_pkg.sv,$(LANE_SOURCES)) $(filter-out %_pkg.sv,$(LANE_SOURCES)) rtl/rse_lane.sv
+# Only what is committed is built: the RTL is taken from the last commit into the build folder,
+# so edits in progress in the work tree do not reach the netlist.
+LANE_RTL_TREE := $(shell git rev-parse HEAD:rtl)
+LANE_SOURCE_DIR := $(LANE_BUILD)/source
+LANE_SOURCES := $(shell git ls-tree -r --name-only HEAD rtl/common rtl/lane | grep '\.sv$$')
+LANE_RTL := $(addprefix $(LANE_SOURCE_DIR)/,rtl/rse_pkg.sv $(filter %_pkg.sv,$(LANE_SOURCES)) \
+  $(filter-out %_pkg.sv,$(LANE_SOURCES)) rtl/rse_lane.sv)
 LANE_SDC := constraints/rse_lane.func.sdc constraints/rse_lane.shift.sdc
 LANE_FLOW_FILES := $(shell git ls-files 'flow/lane/*')
 LANE_MACROS := fakeram7_64x256 fakeram7_64x28
@@ -38,6 +42,14 @@ LANE_VARS = set -a; . $(LANE_BUILD)/objects/asap7/rse_lane/base/vars.sh; SCRIPTS
 # Synthesis
 lane-synth: $(LANE_BUILD)/synth/rse_lane.v
 
+$(LANE_SOURCE_DIR)/$(LANE_RTL_TREE):
+	rm -rf $(LANE_SOURCE_DIR)
+	mkdir -p $(LANE_SOURCE_DIR)
+	git archive HEAD rtl | tar -x -C $(LANE_SOURCE_DIR)
+	touch $@
+
+$(LANE_RTL): $(LANE_SOURCE_DIR)/$(LANE_RTL_TREE)
+
 $(LANE_BUILD)/synth/rse_lane.v: $(LANE_RTL) constraints/rse_lane.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	SYNTH_SOURCES='$(LANE_RTL)' SYNTH_LIBERTY='$(LANE_SYNTH_LIBS)' SYNTH_DONT_USE='$(LANE_DONT_USE)' \
@@ -55,16 +67,26 @@ $(LANE_RESULTS)/1_2_yosys.sdc: flow/lane/rse_lane.flow.sdc $(LANE_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
+# The flow's own rules know its scripts but not our settings and hooks: a stage whose hook
+# changed is removed, so that the flow runs again from there.
+LANE_HOOKS := 2_1_floorplan:flow/lane/config.mk 2_1_floorplan:flow/lane/pins.tcl \
+  2_1_floorplan:flow/lane/scan_swap.tcl 2_3_floorplan_tapcell:flow/lane/pockets.tcl \
+  3_1_place_gp_skip_io:flow/lane/scan_stitch.tcl
+LANE_STALE = for hook in $(LANE_HOOKS); do \
+  stage=$(LANE_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
+
 # Floorplan, macros, taps, power grid and the scan swap
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FLOW_FILES)
+	$(LANE_STALE)
 	$(LANE_FLOW) floorplan
 
 # Global placement, scan stitching, repair and detailed placement, then timing repair
 lane-place: $(LANE_BUILD)/rse_lane.placed.def
 
-$(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/2_floorplan.odb
+$(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_FLOW_FILES)
+	$(LANE_STALE)
 	$(LANE_FLOW) place place_repair_timing
 
 $(LANE_BUILD)/rse_lane.placed.def: $(LANE_RESULTS)/3_6_place_repair_timing.odb flow/lane/report_place.tcl flow/lane/check_sdc.tcl $(LANE_SDC)
@@ -79,8 +101,8 @@ $(LANE_BUILD)/rse_lane.placed.def: $(LANE_RESULTS)/3_6_place_repair_timing.odb f
 
 # Project checks of the placed lane
 lane-check: $(LANE_BUILD)/rse_lane.placed.def
-	python3 scripts/check_floorplan.py $< --config flow/lane/config.mk \
-	  --chains $(LANE_REPORTS)/scan_chains.txt
+	python3 scripts/check_floorplan.py $< --config flow/lane/config.mk --chains 16 \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef))
 
 # Equivalence of the placed netlist (scan stitched, taps left out) with the RTL
 lane-eqcheck: $(LANE_BUILD)/rse_lane.placed.def
@@ -91,11 +113,14 @@ lane-eqcheck: $(LANE_BUILD)/rse_lane.placed.def
 	$(EQUIV) $(LANE_BUILD)/equiv/run rse_lane $(LANE_BUILD)/equiv/reference.v \
 	  $(LANE_BUILD)/rse_lane.placed.v $(LANE_BUILD)/synth/stages $(LANE_SYNTH_LIBS)
 
+LANE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(LANE_MACROS),$(ASAP7)/lef/$(macro).lef)
+
 # Layout picture from the placed DEF
 lane-picture: $(LANE_BUILD)/rse_lane.placed.png
 
 $(LANE_BUILD)/rse_lane.placed.png: $(LANE_BUILD)/rse_lane.placed.def flow/lane/picture.tcl
-	LANE_DEF=$< LANE_PNG=$@ LANE_LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(LANE_MACROS),$(ASAP7)/lef/$(macro).lef)' \
+	LANE_DEF=$< LANE_PNG=$@ LANE_LEFS='$(LANE_LEFS)' \
 	  $(PICTURE) flow/lane/picture.tcl
 
 # What CI runs for the lane: placement with its checks, then equivalence

@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Outline and channel are derived in the lane floorplan document.
-export DIE_AREA = 0 0 116.10 186.30
-export CORE_AREA = 0.54 0.54 115.56 185.76
+export DIE_AREA = 0 0 110.43 181.98
+export CORE_AREA = 0.54 0.54 109.89 181.44
 export LANE_BANK_CHANNEL ?= 14.0
 export LANE_MACRO_GAP = 1.08
 export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/pins.tcl
@@ -40,7 +40,7 @@ export LANE_STRAP_PITCH = 5.4
 
 # Placement
 export PLACE_DENSITY ?= 0.62
-export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
 # Routing layers

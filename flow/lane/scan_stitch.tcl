@@ -3,6 +3,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# The pins are fixed, so the flow skips its placement without them. A quick one stands in, so
+# that the chains follow the cells' places, and the timing-driven placement that follows sees
+# the chains and buffers the scan ports with the others.
+global_placement -density [place_density_with_lb_addon] -overflow 0.3
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
