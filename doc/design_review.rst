@@ -115,8 +115,10 @@ flow run that covers it. The bench runs are those of the top-level testbench.
        its line was accepted waits for that snoop's store.
      - ``snoop_tracker``
    * - S2
-     - A snoop answers ``snp_rsp_wb`` for a write whose B has already
-       returned, and the home waits for a write that will never come again.
+     - The home has already performed the engine's write, but its B has not
+       yet reached the engine, so a snoop in that window answers
+       ``snp_rsp_wb`` and the home waits for a write that will never come
+       again.
      - high
      - The ``snp_done`` message for every committed write-back, which the home
        waits for before it performs the store.
