@@ -432,18 +432,19 @@ module rse_lane
   );
 
   // events
-  // Each bank can pass two misses a cycle, more than the count output holds, so the counts
-  // are registered, summed, and any excess is carried into the next cycles.
+  // Each bank can pass two misses a cycle, more than the decoders deliver on average, so
+  // the counts are registered, summed, and shown at most DECODERS a cycle. The excess is
+  // carried, and it never exceeds the 32 lookups that the banks can hold.
   logic [BANKS-1:0][1:0] bank_misses_seen;
-  logic [4:0]            miss_backlog;
-  logic [4:0]            miss_total;
-  logic [4:0]            miss_shown;
+  logic [5:0]            miss_backlog;
+  logic [5:0]            miss_total;
+  logic [5:0]            miss_shown;
 
   always_comb begin
     miss_total = miss_backlog;
     for (int b = 0; b < BANKS; b++)
-      miss_total = miss_total + 5'(bank_misses_seen[b]);
-    miss_shown = (miss_total > 5'd7) ? 5'd7 : miss_total;
+      miss_total = miss_total + 6'(bank_misses_seen[b]);
+    miss_shown = (miss_total > 6'(DECODERS)) ? 6'(DECODERS) : miss_total;
   end
 
   always_ff @(posedge clk)

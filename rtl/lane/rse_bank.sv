@@ -73,7 +73,9 @@ module rse_bank
 
   assign head_set = list[0].set;
   assign miss_pending = |(result_valid & ~result_hit);
-  assign need_read = !held_valid || held_set != head_set;
+  // A fill written to the held row this cycle goes first, so the lookup waits and reads the
+  // filled line.
+  assign need_read = !held_valid || held_set != head_set || (fill_write && fill_set == held_set);
   assign issue = list_count != '0 && !walk && !miss_pending && !(need_read && fill_write);
   assign read = issue && need_read;
 

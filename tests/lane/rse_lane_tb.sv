@@ -248,6 +248,10 @@ module rse_lane_tb;
       if (evt_fill_error)
         fill_error_events++;
       misses += int'(evt_miss);
+      if (int'(evt_miss) > DECODERS) begin
+        $error("%0d misses shown in one cycle", evt_miss);
+        errors++;
+      end
       revoked_events += int'(evt_revoked);
 
       out_credit <= 1'b0;
