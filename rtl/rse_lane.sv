@@ -148,7 +148,9 @@ module rse_lane
   logic [RESULTS-1:0]                       result_done;
 
   logic                                     attach_valid;
-  lookup_t                                  attach_lookup;
+  logic [SLOT_BITS-1:0]                     attach_slot;
+  logic [1:0]                               attach_word;
+  logic [GRANULE_BITS-1:0]                  attach_granule;
   logic [FILL_BITS-1:0]                     attach_fill;
 
   logic                                     answer_valid;
@@ -181,9 +183,11 @@ module rse_lane
     .hit_valid     (result_valid & result_hit),
     .hit_revoke    (result_revoke),
     .hit_lookup    (result_lookup),
-    .attach_valid  (attach_valid),
-    .attach_lookup (attach_lookup),
-    .attach_fill   (attach_fill),
+    .attach_valid   (attach_valid),
+    .attach_slot    (attach_slot),
+    .attach_word    (attach_word),
+    .attach_granule (attach_granule),
+    .attach_fill    (attach_fill),
     .answer_valid  (answer_valid),
     .answer_slot   (answer_context[SLOTS-1:0]),
     .answer_word   (answer_word),
@@ -206,7 +210,7 @@ module rse_lane
   logic [DECODERS-1:0]                word_valid;
   logic [DECODERS-1:0][SLOT_BITS-1:0] word_slot;
   logic [DECODERS-1:0][1:0]           word_index;
-  logic [DECODERS-1:0][127:0]         word;
+  logic [DECODERS-1:0][WORD_BITS-1:0] word;
 
   rse_decode_feed #(
     .DECODERS (DECODERS)
@@ -336,9 +340,11 @@ module rse_lane
     .result_hit    (result_hit),
     .result_lookup (result_lookup),
     .result_done   (result_done),
-    .attach_valid  (attach_valid),
-    .attach_lookup (attach_lookup),
-    .attach_fill   (attach_fill),
+    .attach_valid   (attach_valid),
+    .attach_slot    (attach_slot),
+    .attach_word    (attach_word),
+    .attach_granule (attach_granule),
+    .attach_fill    (attach_fill),
     .fill_valid    (fill_valid),
     .fill_addr     (fill_addr),
     .fill_id       (fill_id),

@@ -14,7 +14,7 @@ module rse_cap_decoder
   input  logic                   word_valid,
   input  logic [SLOT_BITS-1:0]   word_slot,
   input  logic [1:0]             word_index,
-  input  logic [127:0]           word,
+  input  logic [WORD_BITS-1:0]   word,
 
   input  logic [47:0]            heap_base,
   input  logic [47:0]            heap_limit,
@@ -30,20 +30,20 @@ module rse_cap_decoder
   // fields
   logic [63:0] address;
   logic [13:0] base_field;
-  logic [11:0] top_field;
+  logic [2:0]  top_low;
   logic        internal_exponent;
 
   assign address = word[63:0];
   assign base_field = word[77:64];
-  assign top_field = word[89:78];
-  assign internal_exponent = word[90];
+  assign top_low = word[80:78];
+  assign internal_exponent = word[81];
 
   // exponent and base bits
   logic [5:0]  exponent_field;
   logic [5:0]  exponent;
   logic [13:0] base_bits;
 
-  assign exponent_field = {top_field[2:0], base_field[2:0]};
+  assign exponent_field = {top_low, base_field[2:0]};
 
   always_comb begin
     exponent = 6'd0;
@@ -62,18 +62,18 @@ module rse_cap_decoder
 
   // address above bit E+14 and the shifted base field
   logic [6:0]  boundary;
-  logic [63:0] upper_mask;
-  logic [63:0] upper;
-  logic [79:0] shifted_base;
+  logic [63:14] upper_mask;
+  logic [63:14] upper;
+  logic [63:0]  shifted_base;
 
   assign boundary = {1'b0, exponent} + 7'd14;
 
   always_comb
-    for (int i = 0; i < 64; i++)
+    for (int i = 14; i < 64; i++)
       upper_mask[i] = 7'(i) >= boundary;
 
-  assign upper = address & upper_mask;
-  assign shifted_base = {66'd0, base_bits} << exponent;
+  assign upper = address[63:14] & upper_mask;
+  assign shifted_base = {50'd0, base_bits} << exponent;
 
   // first stage register
   logic                 stage1_valid;
@@ -98,8 +98,8 @@ module rse_cap_decoder
       stage1_exponent <= exponent;
       stage1_address_top <= address_top;
       stage1_base_top <= base_bits[13:11];
-      stage1_upper <= upper[63:14];
-      stage1_low <= shifted_base[63:0];
+      stage1_upper <= upper;
+      stage1_low <= shifted_base;
     end
 
   // carry correction as an addend at bit E+14
@@ -138,27 +138,25 @@ module rse_cap_decoder
 
   // The three parts and the inverted bound are reduced in carry-save form, and the one of
   // the two's complement goes in at bit 0 of the carry, so each result takes one adder.
-  function automatic logic [127:0] carry_save(logic [63:0] first, logic [63:0] second, logic [63:0] third);
-    logic [63:0] sum;
-    logic [63:0] carry;
+  function automatic logic [126:0] carry_save(logic [63:0] first, logic [63:0] second, logic [63:0] third);
+    logic [62:0] majority;
 
-    sum = first ^ second ^ third;
-    carry = ((first & second) | (first & third) | (second & third)) << 1;
-    return {sum, carry};
+    majority = (first[62:0] & second[62:0]) | (first[62:0] & third[62:0]) | (second[62:0] & third[62:0]);
+    return {first ^ second ^ third, majority};
   endfunction
 
   logic [63:0] part_sum;
-  logic [63:0] part_carry;
+  logic [63:1] part_carry;
   logic [63:0] base_sum;
-  logic [63:0] base_carry;
+  logic [63:1] base_carry;
   logic [63:0] limit_sum;
-  logic [63:0] limit_carry;
+  logic [63:1] limit_carry;
 
   assign {part_sum, part_carry} = carry_save({stage1_upper, 14'd0}, {addend, 14'd0}, stage1_low);
-  assign {base_sum, base_carry} = carry_save(part_sum, part_carry, ~{16'd0, heap_base});
-  assign {limit_sum, limit_carry} = carry_save(part_sum, part_carry, ~{16'd0, heap_limit});
-  assign from_base = base_sum + {base_carry[63:1], 1'b1};
-  assign from_limit = limit_sum + {limit_carry[63:1], 1'b1};
+  assign {base_sum, base_carry} = carry_save(part_sum, {part_carry, 1'b0}, ~{16'd0, heap_base});
+  assign {limit_sum, limit_carry} = carry_save(part_sum, {part_carry, 1'b0}, ~{16'd0, heap_limit});
+  assign from_base = base_sum + {base_carry, 1'b1};
+  assign from_limit = limit_sum + {limit_carry, 1'b1};
 
   // The base lies in the window when it is less than 2**48 above the heap base and below the
   // limit. With the first test passed, the second difference is small, so its sign decides.

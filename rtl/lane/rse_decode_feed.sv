@@ -24,7 +24,7 @@ module rse_decode_feed
   output logic [DECODERS-1:0]                      word_valid,
   output logic [DECODERS-1:0][SLOT_BITS-1:0]       word_slot,
   output logic [DECODERS-1:0][1:0]                 word_index,
-  output logic [DECODERS-1:0][127:0]               word
+  output logic [DECODERS-1:0][WORD_BITS-1:0]       word
 );
 
   // With two or four decoders a line starts at word 0 in every cycle, so the pointer keeps
@@ -69,12 +69,12 @@ module rse_decode_feed
       for (int w = 0; w < 4; w++)
         if (reachable(k, w)) begin
           if (select[k][SLOTS][w]) begin
-            word[k] = word[k] | incoming_data[w * 128 +: 128];
+            word[k] = word[k] | base_fields(incoming_data[w * 128 +: 128]);
             word_valid[k] = word_valid[k] | (incoming_valid && incoming_tags[w]);
           end
           for (int s = 0; s < SLOTS; s++)
             if (select[k][s][w]) begin
-              word[k] = word[k] | slot_data[s][w * 128 +: 128];
+              word[k] = word[k] | base_fields(slot_data[s][w * 128 +: 128]);
               word_valid[k] = word_valid[k] | slot_line[s].tags[w];
             end
         end
@@ -103,7 +103,7 @@ module rse_decode_feed
 
   // next queue state
   logic [SLOTS:0][SLOT_BITS-1:0]   joined;
-  logic [COUNT_BITS:0]             joined_count;
+
   logic [SLOTS-1:0][SLOT_BITS-1:0] next_slot;
   logic [COUNT_BITS-1:0]           next_count;
   logic [1:0]                      next_pointer;
@@ -113,10 +113,9 @@ module rse_decode_feed
     for (int i = 0; i < SLOTS; i++)
       joined[i] = queue_slot[i];
     joined[queue_count] = incoming_slot;
-    joined_count = {1'b0, queue_count} + (COUNT_BITS + 1)'(incoming_valid) - (COUNT_BITS + 1)'(consumed);
     for (int i = 0; i < SLOTS; i++)
       next_slot[i] = consumed ? joined[i + 1] : joined[i];
-    next_count = joined_count[COUNT_BITS-1:0];
+    next_count = queue_count + COUNT_BITS'(incoming_valid) - COUNT_BITS'(consumed);
     next_pointer = next_position[1:0] & POINTER_MASK;
   end
 

@@ -21,7 +21,9 @@ module rse_fill_buffer
 
   // missed lookup joining a slot
   output logic                                  attach_valid,
-  output lookup_t                               attach_lookup,
+  output logic [SLOT_BITS-1:0]                  attach_slot,
+  output logic [1:0]                            attach_word,
+  output logic [GRANULE_BITS-1:0]               attach_granule,
   output logic [FILL_BITS-1:0]                  attach_fill,
 
   // request
@@ -104,18 +106,19 @@ module rse_fill_buffer
   logic                 miss_any;
   logic [RESULTS-1:0]   miss_first;
   logic [1:0]           miss_bank;
+  lookup_t              miss_lookup;
 
   always_comb begin
     miss_any = 1'b0;
     miss_first = '0;
     miss_bank = '0;
-    attach_lookup = result_lookup[0];
+    miss_lookup = result_lookup[0];
     for (int r = 0; r < RESULTS; r++)
       if (result_valid[r] && !result_hit[r] && !miss_any) begin
         miss_any = 1'b1;
         miss_first[r] = 1'b1;
         miss_bank = 2'(r / BANK_PORTS);
-        attach_lookup = result_lookup[r];
+        miss_lookup = result_lookup[r];
       end
   end
 
@@ -133,7 +136,7 @@ module rse_fill_buffer
     free_slot = '0;
     for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
       match[f] = fill_state[f] != FILL_FREE && fill_bank[f] == miss_bank
-                 && fill_set[f] == attach_lookup.set && fill_tag[f] == attach_lookup.tag;
+                 && fill_set[f] == miss_lookup.set && fill_tag[f] == miss_lookup.tag;
       if (match[f])
         matched_slot = FILL_BITS'(f);
       if (fill_state[f] == FILL_FREE) begin
@@ -147,6 +150,9 @@ module rse_fill_buffer
   assign open = miss_any && !matched && free_any;
   assign attach_valid = miss_any && (matched || free_any);
   assign attach_fill = matched ? matched_slot : free_slot;
+  assign attach_slot = miss_lookup.slot;
+  assign attach_word = miss_lookup.word;
+  assign attach_granule = miss_lookup.granule;
 
   always_comb
     for (int r = 0; r < RESULTS; r++)
@@ -245,8 +251,8 @@ module rse_fill_buffer
   always_ff @(posedge clk)
     for (int f = 0; f < FILL_SLOTS; f++) begin
       if (open && free_slot == FILL_BITS'(f)) begin
-        fill_set[f] <= attach_lookup.set;
-        fill_tag[f] <= attach_lookup.tag;
+        fill_set[f] <= miss_lookup.set;
+        fill_tag[f] <= miss_lookup.tag;
       end
       if (beat_take && beat_id == FILL_BITS'(f))
         fill_error[f] <= beat_error;

@@ -7,7 +7,6 @@ package rse_lane_pkg;
   localparam int MISS_LINES = 16;
   localparam int MISS_BITS = 4;
   localparam int CONTEXTS = SLOTS + MISS_LINES;
-  localparam int CONTEXT_BITS = $clog2(CONTEXTS);
 
   // bitmap cache
   localparam int BANKS = 4;
@@ -17,6 +16,14 @@ package rse_lane_pkg;
   localparam int TAG_BITS = 27;
   localparam int GRANULE_BITS = 8;
   localparam int OFFSET_BITS = 47;
+
+  // The base depends only on the address, the base field, the low three bits of the top
+  // field and the exponent flag, so the decoders see these 82 bits of each 128-bit word.
+  localparam int WORD_BITS = 82;
+
+  function automatic logic [WORD_BITS-1:0] base_fields(logic [127:0] word);
+    return {word[90], word[80:78], word[77:64], word[63:0]};
+  endfunction
 
   // fill buffer
   localparam int FILL_BITS = rse_pkg::FILL_ID_BITS;

@@ -32,7 +32,9 @@ module rse_line_table
 
   // miss joining a fill slot
   input  logic                                     attach_valid,
-  input  lookup_t                                  attach_lookup,
+  input  logic [SLOT_BITS-1:0]                     attach_slot,
+  input  logic [1:0]                               attach_word,
+  input  logic [GRANULE_BITS-1:0]                  attach_granule,
   input  logic [FILL_BITS-1:0]                     attach_fill,
 
   // answer from fill data
@@ -97,10 +99,10 @@ module rse_line_table
     for (int s = 0; s < SLOTS; s++) begin
       line_next[s] = line_settled[s];
       for (int w = 0; w < CAPS; w++)
-        if (attach_valid && attach_lookup.slot == SLOT_BITS'(s) && attach_lookup.word == 2'(w)) begin
+        if (attach_valid && attach_slot == SLOT_BITS'(s) && attach_word == 2'(w)) begin
           line_next[s].caps[w].state = CAP_WAIT;
           line_next[s].caps[w].fill = attach_fill;
-          line_next[s].caps[w].granule = attach_lookup.granule;
+          line_next[s].caps[w].granule = attach_granule;
         end else if (answer_valid && answer_slot[s] && answer_word[w] && line[s].caps[w].state == CAP_WAIT
                      && line[s].caps[w].fill == answer_fill) begin
           line_next[s].caps[w].state = answer_fail ? CAP_FAIL : CAP_DONE;

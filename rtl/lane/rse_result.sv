@@ -53,27 +53,36 @@ module rse_result
   logic [CREDIT_BITS-1:0] credits;
   logic [MISS_BITS-1:0] row_pair;
 
-  // outcome of a line
-  function automatic logic line_error(line_t candidate);
-    line_error = candidate.error;
-    for (int w = 0; w < CAPS; w++)
-      if (candidate.caps[w].state == CAP_FAIL)
-        line_error = 1'b1;
-  endfunction
-
-  function automatic logic [CAPS-1:0] line_revoked(line_t candidate);
-    for (int w = 0; w < CAPS; w++)
-      line_revoked[w] = candidate.tags[w] && candidate.caps[w].revoke;
-  endfunction
-
   function automatic logic [2:0] revoked_count(logic [CAPS-1:0] revoked);
     revoked_count = 3'd0;
     for (int w = 0; w < CAPS; w++)
       revoked_count = revoked_count + 3'(revoked[w]);
   endfunction
 
+  // outcome of each line: an error, and the tags that its lookups clear
+  logic [SLOTS-1:0]                slot_errors;
+  logic [SLOTS-1:0][CAPS-1:0]      slot_revoked;
+  logic [MISS_LINES-1:0]           parked_errors;
+  logic [MISS_LINES-1:0][CAPS-1:0] parked_revoked;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_errors[s] = slot_settled[s].error;
+      for (int w = 0; w < CAPS; w++) begin
+        slot_errors[s] = slot_errors[s] | (slot_settled[s].caps[w].state == CAP_FAIL);
+        slot_revoked[s][w] = slot_settled[s].tags[w] && slot_settled[s].caps[w].revoke;
+      end
+    end
+    for (int m = 0; m < MISS_LINES; m++) begin
+      parked_errors[m] = parked_line[m].error;
+      for (int w = 0; w < CAPS; w++) begin
+        parked_errors[m] = parked_errors[m] | (parked_line[m].caps[w].state == CAP_FAIL);
+        parked_revoked[m][w] = parked_line[m].tags[w] && parked_line[m].caps[w].revoke;
+      end
+    end
+  end
+
   // slot line to send
-  logic [SLOTS-1:0]     slot_errors;
   logic [SLOTS-1:0]     slot_changes;
   logic                 send_any;
   logic [SLOT_BITS-1:0] send_slot;
@@ -85,8 +94,7 @@ module rse_result
     send_any = 1'b0;
     send_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      slot_errors[s] = line_error(slot_settled[s]);
-      slot_changes[s] = !slot_errors[s] && line_revoked(slot_settled[s]) != '0;
+      slot_changes[s] = !slot_errors[s] && slot_revoked[s] != '0;
       if (slot_finishing[s] && (credit_available || !slot_changes[s])) begin
         send_any = 1'b1;
         send_slot = SLOT_BITS'(s);
@@ -95,7 +103,6 @@ module rse_result
   end
 
   // parked line to bring back
-  logic [MISS_LINES-1:0] parked_errors;
   logic [MISS_LINES-1:0] parked_changes;
   logic                  unpark_any;
   logic [MISS_BITS-1:0]  unpark_index;
@@ -104,8 +111,7 @@ module rse_result
     unpark_any = 1'b0;
     unpark_index = '0;
     for (int m = MISS_LINES - 1; m >= 0; m--) begin
-      parked_errors[m] = line_error(parked_line[m]);
-      parked_changes[m] = !parked_errors[m] && line_revoked(parked_line[m]) != '0;
+      parked_changes[m] = !parked_errors[m] && parked_revoked[m] != '0;
       if (parked_finished[m] && (credit_available || !parked_changes[m])) begin
         unpark_any = 1'b1;
         unpark_index = MISS_BITS'(m);
@@ -220,15 +226,17 @@ module rse_result
       credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(credit_take);
 
   // result register
-  line_t           leaving;
+  logic [CAPS-1:0] leaving_tags;
+  logic [rse_pkg::ENTRY_BITS-1:0] leaving_entry;
   logic            leaving_error;
   logic            leaving_change;
   logic [CAPS-1:0] leaving_revoked;
 
-  assign leaving = send ? slot_settled[send_slot] : parked_line[unpark_index];
+  assign leaving_tags = send ? slot_settled[send_slot].tags : parked_line[unpark_index].tags;
+  assign leaving_entry = send ? slot_settled[send_slot].entry : parked_line[unpark_index].entry;
   assign leaving_error = send ? slot_errors[send_slot] : parked_errors[unpark_index];
   assign leaving_change = send ? slot_changes[send_slot] : parked_changes[unpark_index];
-  assign leaving_revoked = leaving_change ? line_revoked(leaving) : '0;
+  assign leaving_revoked = !leaving_change ? '0 : send ? slot_revoked[send_slot] : parked_revoked[unpark_index];
 
   always_ff @(posedge clk)
     if (!reset_n) begin
@@ -243,16 +251,16 @@ module rse_result
     if (send || unpark) begin
       out_changed <= leaving_change;
       out_error <= leaving_error;
-      out_tags <= leaving.tags & ~leaving_revoked;
-      out_entry <= leaving.entry;
+      out_tags <= leaving_tags & ~leaving_revoked;
+      out_entry <= leaving_entry;
     end
 
   // revoke count, shown only with its line
-  logic [2:0] parked_revoked;
+  logic [2:0] parked_count;
 
   always_ff @(posedge clk)
     if (unpark)
-      parked_revoked <= revoked_count(leaving_revoked);
+      parked_count <= revoked_count(leaving_revoked);
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -260,7 +268,7 @@ module rse_result
     else if (send || (unpark && !unpark_data))
       out_revoked <= revoked_count(leaving_revoked);
     else if (phase == UNPARK_HIGH)
-      out_revoked <= parked_revoked;
+      out_revoked <= parked_count;
     else
       out_revoked <= 3'd0;
 
