@@ -330,11 +330,16 @@ module rse_lane
   logic [MISS_LINES-1:0]  parked_valid;
   line_t [MISS_LINES-1:0] parked_line;
   logic                   fill_busy;
+  logic                   keep_beat;
+  logic                   view_request;
+  logic [FILL_BITS-1:0]   view_slot;
+  logic                   view_valid;
+  logic [FILL_BITS-1:0]   view_fill;
+  logic [255:0]           view_data;
 
   rse_fill_buffer u_fill_buffer (
     .clk           (clk),
     .reset_n       (reset_n),
-    .test_mode     (test_mode),
     .bitmap_base   (bitmap_base),
     .result_valid  (result_valid),
     .result_hit    (result_hit),
@@ -357,6 +362,12 @@ module rse_lane
     .write_set     (fill_set),
     .write_tag     (fill_tag),
     .write_data    (fill_data),
+    .keep_beat     (keep_beat),
+    .view_request  (view_request),
+    .view_slot     (view_slot),
+    .view_valid    (view_valid),
+    .view_fill     (view_fill),
+    .view_data     (view_data),
     .slot_valid    (slot_valid),
     .slot_line     (slot_line),
     .parked_valid  (parked_valid),
@@ -426,6 +437,14 @@ module rse_lane
     .retire_valid    (retire_valid),
     .retire_index    (retire_index),
     .credit_return   (credit_return),
+    .beat_write      (keep_beat),
+    .beat_slot       (beat_fill_id),
+    .beat_data       (fill_data),
+    .view_request    (view_request),
+    .view_slot       (view_slot),
+    .view_valid      (view_valid),
+    .view_fill       (view_fill),
+    .park_rdata      (view_data),
     .out_valid       (out_valid),
     .out_changed     (out_changed),
     .out_error       (out_error),

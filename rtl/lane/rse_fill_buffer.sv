@@ -1,15 +1,14 @@
 // Fill buffer: one slot for each bitmap line being fetched, reserved when its request is
 // made, so that a fill beat never needs a credit. Each cycle the oldest missed lookup in the
 // result registers joins the open slot of its bitmap line, or opens a free slot, which then
-// sends one request. The beat writes its bank and is kept in the slot, and an answer engine
-// resolves the waiting capabilities from it one at a time, whether their line is still in a
-// slot or parked. A slot closes when no capability waits on it any more.
+// sends one request. The beat writes its bank and is kept in the park macro, and an answer
+// engine resolves the waiting capabilities from it one at a time, whether their line is
+// still in a slot or parked. A slot closes when no capability waits on it any more.
 module rse_fill_buffer
   import rse_lane_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  reset_n,
-  input  logic                                  test_mode,
 
   input  logic [41:0]                           bitmap_base,
 
@@ -38,11 +37,17 @@ module rse_fill_buffer
   input  logic                                  beat_error,
   input  logic [rse_pkg::LINE_BITS-1:0]         beat_data,
 
-  // bank write
+  // bank write, and the beat kept in the park macro
   output logic [BANKS-1:0]                      write_bank,
   output logic [SET_BITS-1:0]                   write_set,
   output logic [TAG_BITS-1:0]                   write_tag,
   output logic [255:0]                          write_data,
+  output logic                                  keep_beat,
+  output logic                                  view_request,
+  output logic [FILL_BITS-1:0]                  view_slot,
+  input  logic                                  view_valid,
+  input  logic [FILL_BITS-1:0]                  view_fill,
+  input  logic [255:0]                          view_data,
 
   // lines that may wait on fills
   input  logic [SLOTS-1:0]                      slot_valid,
@@ -72,7 +77,6 @@ module rse_fill_buffer
   logic [FILL_SLOTS-1:0][1:0]            fill_bank;
   logic [FILL_SLOTS-1:0][SET_BITS-1:0]   fill_set;
   logic [FILL_SLOTS-1:0][TAG_BITS-1:0]   fill_tag;
-  logic [FILL_SLOTS-1:0][255:0]          fill_data;
 
   // every capability, those of slots first
   localparam int CAP_COUNT = CONTEXTS * CAPS;
@@ -219,6 +223,8 @@ module rse_fill_buffer
     for (int b = 0; b < BANKS; b++)
       write_bank[b] = beat_take && !beat_error && beat_bank == 2'(b);
 
+  assign keep_beat = beat_take && !beat_error;
+
   // slot state
   always_ff @(posedge clk)
     for (int f = 0; f < FILL_SLOTS; f++)
@@ -258,27 +264,46 @@ module rse_fill_buffer
         fill_error[f] <= beat_error;
     end
 
-  // beat data
-  logic [FILL_SLOTS-1:0] data_clock;
+  // answer engine, slot
+  // The engine serves one slot at a time and asks for its beat to be read from the park
+  // macro whenever the macro's outputs show another row.
+  logic [FILL_SLOTS-1:0] serve;
+  logic                  serve_any;
+  logic [FILL_BITS-1:0]  serve_next;
+  logic                  engine_busy;
+  logic [FILL_BITS-1:0]  engine_slot;
+  logic                  engine_view;
 
-  for (genvar f = 0; f < FILL_SLOTS; f++) begin : g_data
-    rse_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (beat_take && beat_id == FILL_BITS'(f)),
-      .test_enable (test_mode),
-      .gated_clk   (data_clock[f])
-    );
-
-    logic [255:0] data;
-
-    always_ff @(posedge data_clock[f])
-      data <= write_data;
-
-    assign fill_data[f] = data;
+  always_comb begin
+    serve_any = 1'b0;
+    serve_next = '0;
+    for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
+      serve[f] = fill_state[f] == FILL_HERE && waiting[f] && !fill_error[f];
+      if (serve[f]) begin
+        serve_any = 1'b1;
+        serve_next = FILL_BITS'(f);
+      end
+    end
   end
 
+  always_ff @(posedge clk)
+    if (!reset_n)
+      engine_busy <= 1'b0;
+    else if (!engine_busy || !serve[engine_slot])
+      engine_busy <= serve_any;
+
+  always_ff @(posedge clk)
+    if (!engine_busy || !serve[engine_slot])
+      engine_slot <= serve_next;
+
+  assign engine_view = view_valid && view_fill == engine_slot;
+  assign view_request = engine_busy && serve[engine_slot] && !engine_view;
+  assign view_slot = engine_slot;
+
   // answer engine, choice
-  // The capability answered now is left out, because its update shows only next cycle.
+  // A capability on a failed fill is answered at once, without data. Otherwise it waits on
+  // the slot served, whose beat shows on the macro's outputs. The capability answered now is
+  // left out, because its update shows only next cycle.
   logic [CAP_COUNT-1:0]   candidate;
   logic [CAP_COUNT-1:0]   chosen;
   logic                   choose_any;
@@ -290,7 +315,9 @@ module rse_fill_buffer
 
   always_comb
     for (int i = 0; i < CAP_COUNT; i++)
-      candidate[i] = cap_waiting[i] && fill_state[cap[i].fill] == FILL_HERE && !(engine_valid && engine_chosen[i]);
+      candidate[i] = cap_waiting[i] && fill_state[cap[i].fill] == FILL_HERE
+                     && (fill_error[cap[i].fill] || (engine_view && cap[i].fill == engine_slot))
+                     && !(engine_valid && engine_chosen[i]);
 
   rse_first_one #(
     .WIDTH (CAP_COUNT)
@@ -317,7 +344,6 @@ module rse_fill_buffer
   logic [3:0]              engine_word;
   logic [FILL_BITS-1:0]    engine_fill;
   logic [GRANULE_BITS-1:0] engine_granule;
-  logic [255:0]            engine_data;
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -334,15 +360,14 @@ module rse_fill_buffer
       engine_granule <= choose_cap.granule;
     end
 
-  assign engine_data = fill_data[engine_fill];
-
-  // The line may have parked or left since the choice; the line table and the miss queue
-  // apply the answer only to a capability that still waits on this slot.
-  assign answer_valid = engine_valid;
+  // The macro may have read another row since the choice; the answer then waits for a later
+  // one. The line table and the miss queue apply an answer only to a capability that still
+  // waits on this slot, since its line may have parked or left.
+  assign answer_valid = engine_valid && (fill_error[engine_fill] || (view_valid && view_fill == engine_fill));
   assign answer_context = engine_context;
   assign answer_word = engine_word;
   assign answer_fill = engine_fill;
-  assign answer_revoke = !fill_error[engine_fill] && engine_data[engine_granule];
+  assign answer_revoke = !fill_error[engine_fill] && view_data[engine_granule];
   assign answer_fail = fill_error[engine_fill];
 
   always_comb begin

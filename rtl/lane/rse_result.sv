@@ -3,6 +3,9 @@
 // A line that waits on fills parks through the same register, which the park macro then
 // writes as two rows, and a finished parked line comes back the same way. Finished lines in
 // slots go first, so hits pass parked misses. A changed line needs a write-back credit.
+// Rows 32 and up of the park macro hold the fill buffer's beats: a beat is written in the
+// cycle it arrives, ahead of the park sequence, and the fill buffer reads a beat back in a
+// cycle that the sequence leaves free.
 module rse_result
   import rse_lane_pkg::*;
 (
@@ -32,6 +35,16 @@ module rse_result
 
   // write-back credits
   input  logic                                     credit_return,
+
+  // fill beats kept in the park macro
+  input  logic                                     beat_write,
+  input  logic [FILL_BITS-1:0]                     beat_slot,
+  input  logic [255:0]                             beat_data,
+  input  logic                                     view_request,
+  input  logic [FILL_BITS-1:0]                     view_slot,
+  output logic                                     view_valid,
+  output logic [FILL_BITS-1:0]                     view_fill,
+  output logic [255:0]                             park_rdata,
 
   output logic                                     out_valid,
   output logic                                     out_changed,
@@ -139,9 +152,19 @@ module rse_result
   logic stow;
   logic unpark_data;
 
+  // A parked line whose data must be read waits while a beat or the fill buffer takes the
+  // macro.
+  logic unpark_pick;
+  logic sequence_port;
+  logic view_read;
+
+  assign sequence_port = phase == PARK_LOW || phase == PARK_HIGH || phase == UNPARK_LOW;
+  assign view_read = view_request && !beat_write && !sequence_port;
+
   assign send = phase == IDLE && send_any;
-  assign unpark = phase == IDLE && !send_any && unpark_any;
-  assign stow = phase == IDLE && !send_any && !unpark_any && stow_any && park_free;
+  assign unpark_pick = phase == IDLE && !send_any && unpark_any;
+  assign unpark = unpark_pick && !(unpark_data && (beat_write || view_read));
+  assign stow = phase == IDLE && !send_any && !unpark_pick && stow_any && park_free;
   assign unpark_data = parked_changes[unpark_index];
 
   assign release_valid = send || stow;
@@ -153,16 +176,30 @@ module rse_result
   assign retire_index = unpark_index;
 
   // park macro
+  localparam logic [5:0] BEAT_ROWS = 6'd32;
+
   logic         park_enable;
   logic         park_write;
   logic [5:0]   park_row;
-  logic [255:0] park_rdata;
+  logic [255:0] park_wdata;
+  logic [5:0]   view_row;
+  logic         view_held;
 
   always_comb begin
     park_enable = 1'b0;
     park_write = 1'b0;
     park_row = {1'b0, unpark_index, 1'b0};
-    case (phase)
+    park_wdata = (phase == PARK_HIGH) ? out_data[511:256] : out_data[255:0];
+    if (beat_write) begin
+      park_enable = 1'b1;
+      park_write = 1'b1;
+      park_row = BEAT_ROWS + 6'(beat_slot);
+      park_wdata = beat_data;
+    end else if (view_read) begin
+      park_enable = 1'b1;
+      park_row = BEAT_ROWS + 6'(view_slot);
+    end else
+      case (phase)
       IDLE: park_enable = unpark && unpark_data;
       PARK_LOW: begin
         park_enable = 1'b1;
@@ -179,7 +216,7 @@ module rse_result
         park_row = {1'b0, row_pair, 1'b1};
       end
       default: ;
-    endcase
+      endcase
   end
 
   rse_sram_64x256 u_park (
@@ -187,9 +224,25 @@ module rse_result
     .ce    (park_enable),
     .we    (park_write),
     .addr  (park_row),
-    .wdata (phase == PARK_HIGH ? out_data[511:256] : out_data[255:0]),
+    .wdata (park_wdata),
     .rdata (park_rdata)
   );
+
+  // row on the macro's outputs, which hold until the next read
+  always_ff @(posedge clk)
+    if (!reset_n)
+      view_held <= 1'b0;
+    else if (park_enable && !park_write)
+      view_held <= 1'b1;
+    else if (park_enable && park_row == view_row)
+      view_held <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (park_enable && !park_write)
+      view_row <= park_row;
+
+  assign view_valid = view_held && view_row[5:FILL_BITS] == BEAT_ROWS[5:FILL_BITS];
+  assign view_fill = view_row[FILL_BITS-1:0];
 
   // sequence
   always_ff @(posedge clk)
@@ -202,9 +255,15 @@ module rse_result
             phase <= PARK_LOW;
           else if (unpark && unpark_data)
             phase <= UNPARK_LOW;
-        PARK_LOW: phase <= PARK_HIGH;
-        PARK_HIGH: phase <= IDLE;
-        UNPARK_LOW: phase <= UNPARK_HIGH;
+        PARK_LOW:
+          if (!beat_write)
+            phase <= PARK_HIGH;
+        PARK_HIGH:
+          if (!beat_write)
+            phase <= IDLE;
+        UNPARK_LOW:
+          if (!beat_write)
+            phase <= UNPARK_HIGH;
         default: phase <= IDLE;
       endcase
 
