@@ -20,5 +20,5 @@ foreach layer {M1 M2 V1 V2 M3 V3} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 700 $::env(LANE_PNG)
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 480 $::env(LANE_PNG)
 exit
