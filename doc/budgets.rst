@@ -1,0 +1,120 @@
+Lane outline and partition budgets
+==================================
+
+The lane is hardened once and placed four times, twice as drawn (R0) and twice mirrored about
+the vertical axis (MY), so its outline, its pins and its port budgets must serve every corner
+of the die. This note derives the outline from the first placements of the lane and the port
+budgets from the top's floorplan. The lane's flow settings (``flow/lane/config.mk``) and
+constraints (``constraints/rse_lane.func.sdc`` and ``rse_lane.shift.sdc``) carry the results.
+
+Outline
+-------
+
+The lane holds nine SRAM macros and its standard cells. We size the core so that the cells,
+with their tap cells, fill 52% of the core less the macros, which is the utilization that the
+plan sets for RTL freeze.
+
+=================================== ======== ===============
+Item                                Count    Area (um2)
+=================================== ======== ===============
+fakeram7_64x256 (33.25 by 46.80 um) 5        7,780.5
+fakeram7_64x28 (14.63 by 6.00 um)   4        351.1
+Cells and taps, placed              36,800   6,183
+=================================== ======== ===============
+
+The cell figure is that of run rse_lane-03, after the scan flops were swapped in, the ports
+buffered and the timing repaired at placement. The first synthesis of the lane gave 38,700
+cells and the one of that run 31,400, against the plan's first estimate of 20,000 cells and
+3,300 um2, so the estimate of 95 by 160 um no longer holds. The cells need
+6,183 / 0.52 = 11,890 um2 of free core, and with the macros the core comes to 20,020 um2.
+
+The top's outline fixes the lane's aspect. With lanes of width *w* and height *h*, a spine
+of 90 um, lanes within 2 um of the die edges and a 10 um channel between the north and south
+lanes of a side, the die is 2\ *w* + 94 um wide and 2\ *h* + 14 um tall. A die 1.2 times as
+tall as wide then needs *h* = 1.2\ *w* + 49.4 um. The core is inset by 0.54 um on every side,
+so (*w* - 1.08)(1.2\ *w* + 48.3) = 20,020 um2, which gives *w* = 110.4 um and
+*h* = 182.0 um. On the site grid (0.054 um) and the row grid (0.27 um) the lane is
+110.43 by 181.98 um, and the die 314.9 by 378.0 um (1.200). If the spine width changes, *h*
+follows the same relation with 1.2 times the new spine width in place of 108.
+
+The macros fit this outline with room to spare. The west column stacks two banks, each a data
+macro with its tag macro on top, and the park macro, which takes
+2 (46.80 + 6.00 + 1.08) + 46.80 = 154.6 um of the 180.9 um core height. Two columns of data
+macros and the 14 um bank-logic channel between them take 80.5 um of the width and leave a
+29 um strip along the east edge for the line table, decoders and result logic.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the east edge, where every pin is, to the banks and
+back.
+
+- The west column is mirrored (MY), so its pins face east into the bank-logic channel, and the
+  east column keeps R0 with its pins facing west into the same channel. Each tag macro stands on
+  its data macro with the pin edges in line. The scripts pair each tag macro with its data macro
+  by instance name, so they place whatever the RTL calls them.
+- The park macro sits at the south end of the west column, facing the miss queue in the free
+  corner under the east column.
+- The tag macros of the west column leave a pocket between themselves and the west edge, walled
+  in by data macros. Its rows are removed, so no cell is stranded there.
+- Every macro keeps 2 um of free rows on its sides and 1 um above and below.
+- The 1,282 signal pins lie on every second M4 track of the east edge, in the order of the
+  spine's buses: configuration at the north end, then each bit of ``in_data`` beside the same
+  bit of ``out_data``, the handshakes, the fill request and the events. ``clk``, ``rst_n`` and
+  the test controls sit at the middle of the edge, and the scan ports are spread evenly, one pair
+  for each band of flops.
+- The supply straps run on M5 over the full height, over the macros too, and are the lane's
+  supply pins. The top reaches them through stacked vias from its M8 and M9 mesh.
+
+In the mirrored lanes the east edge becomes the west edge, which faces the spine there too, and
+the pin heights are unchanged, so the spine sees the same pin order from both sides.
+
+Port budgets
+------------
+
+Every lane input is captured in a register before any logic, and every lane output comes
+straight from a register. On the other side of the edge the top drives each input from a spine
+station register and captures each output in one, so each port path is one register to
+register path cut in two at the lane edge. We give each side half of the period.
+
+The top's side of an input path is the clock-to-output delay of the spine register, about
+75 ps at the slow corner with the late derate, about 100 um of buffered wire across the spine
+and along the lane edge, about 70 ps, and up to 30 ps of skew between the spine's registers and
+the lane's. That is about 175 ps of the 468 ps that the top gets. The lane's side, from the pin
+through the port buffer to a register within 100 um, needs about 120 ps including setup, of the
+439 ps that remain after the setup uncertainty. Outputs are the mirror image. The earliest an
+input can change is the fast-corner clock-to-output delay of a lightly loaded spine register,
+34 ps, so the early input delay is 30 ps. Outputs have an early delay of 0, since the spine
+register's hold is covered by the lane's own clock-to-output delay.
+
+In shift mode the top's scan ports get 3 ns of the 10 ns period, and the lane's ports take the
+same 3 ns on both sides. The early delays stay as in the functional mode, because hold does
+not scale with the period.
+
+=================== ================ ==================== ===================
+Ports               Direction        Functional (ps)      Shift (ps)
+=================== ================ ==================== ===================
+All inputs          late, early      468, 30              3,000, 30
+All outputs         late, early      468, 0               3,000, 0
+=================== ================ ==================== ===================
+
+The delays count from the mean clock arrival at the lane's registers (``at_mean_arrival``),
+so they hold whatever insertion delay the lane's own tree has. They hold in both orientations,
+because mirroring changes neither the distance from a pin to the spine nor the pin order.
+
+Each input is driven by a BUFx4_ASAP7_75t_R, as the spine's repeaters are, and each output
+drives 5 fF, about 20 um of spine wire and one repeater input. The timing views for the top are
+written without the driving cell (the constraints skip it when ``rse_view_sdc`` is set),
+because the view writer would count it into every arc.
+
+Macro clock
+-----------
+
+Every SRAM input must hold 50 ps after the clock at every corner. The clock tree will drive
+the SRAMs' clock pins about 60 ps ahead of the registers, so that hold at their 1,464 inputs
+is met by skew and not by buffers. The early branch takes 60 ps from setup into the macros and
+gives it to the paths out of them, which start from a 240 ps clock-to-output delay. Until the
+tree is built, the functional constraints give the macro clock pins a latency of -60 ps, and
+the propagated clock replaces it afterwards. At placement (run rse_lane-03) the worst setup
+slack into a macro was 116 ps, out of one 145 ps, and the worst hold slack at a macro input at
+the fast corner 72 ps with the offset.
