@@ -167,7 +167,7 @@ module rse_fill_buffer
   logic [FILL_BITS-1:0] ask_slot;
   logic                 stage_valid;
   logic [FILL_BITS-1:0] stage_id;
-  logic [41:0]          stage_addr;
+  logic [33:0]          stage_line;
   logic                 stage_load;
   logic                 request_load;
 
@@ -200,13 +200,13 @@ module rse_fill_buffer
   always_ff @(posedge clk)
     if (stage_load) begin
       stage_id <= ask_slot;
-      stage_addr <= bitmap_base + {8'd0, fill_tag[ask_slot], fill_set[ask_slot], fill_bank[ask_slot][1]};
+      stage_line <= {fill_tag[ask_slot], fill_set[ask_slot], fill_bank[ask_slot][1]};
     end
 
   always_ff @(posedge clk)
     if (request_load) begin
       fill_id <= stage_id;
-      fill_addr <= stage_addr;
+      fill_addr <= bitmap_base + {8'd0, stage_line};
     end
 
   // beat
@@ -278,7 +278,7 @@ module rse_fill_buffer
     serve_any = 1'b0;
     serve_next = '0;
     for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
-      serve[f] = fill_state[f] == FILL_HERE && waiting[f] && !fill_error[f];
+      serve[f] = fill_state[f] == FILL_HERE && waiting[f];
       if (serve[f]) begin
         serve_any = 1'b1;
         serve_next = FILL_BITS'(f);
@@ -297,26 +297,28 @@ module rse_fill_buffer
       engine_slot <= serve_next;
 
   assign engine_view = view_valid && view_fill == engine_slot;
-  assign view_request = engine_busy && serve[engine_slot] && !engine_view;
+  assign view_request = engine_busy && serve[engine_slot] && !engine_view && !fill_error[engine_slot];
   assign view_slot = engine_slot;
 
   // answer engine, choice
-  // A capability on a failed fill is answered at once, without data. Otherwise it waits on
-  // the slot served, whose beat shows on the macro's outputs. The capability answered now is
-  // left out, because its update shows only next cycle.
-  logic [CAP_COUNT-1:0]   candidate;
-  logic [CAP_COUNT-1:0]   chosen;
-  logic                   choose_any;
-  logic                   engine_valid;
-  logic [CAP_COUNT-1:0]   engine_chosen;
-  logic [CONTEXTS-1:0]    choose_context;
-  logic [3:0]             choose_word;
-  cap_t                   choose_cap;
+  // The engine answers the capabilities that wait on the slot served, once its beat shows on
+  // the macro's outputs, or at once and without data when the fill failed. The capability
+  // answered now is left out, because its update shows only next cycle.
+  logic                    engine_ready;
+  logic [CAP_COUNT-1:0]    candidate;
+  logic [CAP_COUNT-1:0]    chosen;
+  logic                    choose_any;
+  logic                    engine_valid;
+  logic [CAP_COUNT-1:0]    engine_chosen;
+  logic [CONTEXTS-1:0]     choose_context;
+  logic [3:0]              choose_word;
+  logic [GRANULE_BITS-1:0] choose_granule;
+
+  assign engine_ready = engine_busy && serve[engine_slot] && (engine_view || fill_error[engine_slot]);
 
   always_comb
     for (int i = 0; i < CAP_COUNT; i++)
-      candidate[i] = cap_waiting[i] && fill_state[cap[i].fill] == FILL_HERE
-                     && (fill_error[cap[i].fill] || (engine_view && cap[i].fill == engine_slot))
+      candidate[i] = engine_ready && cap_waiting[i] && cap[i].fill == engine_slot
                      && !(engine_valid && engine_chosen[i]);
 
   rse_first_one #(
@@ -328,11 +330,11 @@ module rse_fill_buffer
   );
 
   always_comb begin
-    choose_cap = '0;
+    choose_granule = '0;
     choose_word = '0;
     for (int i = 0; i < CAP_COUNT; i++)
       if (chosen[i]) begin
-        choose_cap = choose_cap | cap[i];
+        choose_granule = choose_granule | cap[i].granule;
         choose_word[i % CAPS] = 1'b1;
       end
     for (int c = 0; c < CONTEXTS; c++)
@@ -356,8 +358,8 @@ module rse_fill_buffer
       engine_chosen <= chosen;
       engine_context <= choose_context;
       engine_word <= choose_word;
-      engine_fill <= choose_cap.fill;
-      engine_granule <= choose_cap.granule;
+      engine_fill <= engine_slot;
+      engine_granule <= choose_granule;
     end
 
   // The macro may have read another row since the choice; the answer then waits for a later
