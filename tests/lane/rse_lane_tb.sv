@@ -451,6 +451,10 @@ module rse_lane_tb;
       clusters[c] = HEAP_BASE + 48'($urandom_range(4095) * 4096);
 
     repeat (4) @(negedge clk);
+    if ($isunknown({in_credit, out_valid, fill_valid, idle, evt_revoked, evt_miss, evt_fill, evt_fill_error})) begin
+      $error("a control output is unknown after reset");
+      errors++;
+    end
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     if (idle) begin
