@@ -70,7 +70,7 @@ $(LANE_RESULTS)/1_2_yosys.sdc: flow/lane/rse_lane.flow.sdc $(LANE_SDC)
 # The flow's own rules know its scripts but not our settings and hooks: a stage whose hook
 # changed is removed, so that the flow runs again from there.
 LANE_HOOKS := 2_1_floorplan:flow/lane/config.mk 2_1_floorplan:flow/lane/pins.tcl \
-  2_1_floorplan:flow/lane/scan_swap.tcl 2_3_floorplan_tapcell:flow/lane/pockets.tcl \
+  2_1_floorplan:flow/lane/dont_use.tcl 2_1_floorplan:flow/lane/scan_swap.tcl 2_3_floorplan_tapcell:flow/lane/pockets.tcl \
   3_1_place_gp_skip_io:flow/lane/scan_stitch.tcl
 LANE_STALE = for hook in $(LANE_HOOKS); do \
   stage=$(LANE_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done

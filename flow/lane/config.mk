@@ -31,6 +31,7 @@ export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2.0 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.0
+export PRE_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/scan_swap.tcl
 export POST_TAPCELL_TCL = $(LANE_FLOW_DIR)/pockets.tcl
 
@@ -42,6 +43,7 @@ export LANE_STRAP_PITCH = 5.4
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LANE_FLOW_DIR)/dont_use.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
