@@ -7,7 +7,7 @@ import sys
 
 EDGE_TOLERANCE = 0.5
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
-INVERTER = re.compile(r"^INV\w*_ASAP7")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
