@@ -324,13 +324,16 @@ module rse_fill_buffer
       candidate[i] = engine_ready && cap_waiting[i] && cap[i].fill == engine_slot
                      && !(engine_valid && engine_chosen[i]);
 
-  rse_first_one #(
-    .WIDTH (CAP_COUNT)
-  ) u_choose (
-    .request (candidate),
-    .grant   (chosen),
-    .any     (choose_any)
-  );
+  // lowest candidate, by a prefix OR of logarithmic depth
+  always_comb begin
+    logic [CAP_COUNT-1:0] below;
+
+    below = candidate << 1;
+    for (int distance = 1; distance < CAP_COUNT; distance = distance * 2)
+      below = below | (below << distance);
+    chosen = candidate & ~below;
+    choose_any = candidate != '0;
+  end
 
   always_comb begin
     choose_granule = '0;

@@ -6,7 +6,6 @@ rtl/lane/rse_lane_pkg.sv
 rtl/common/rse_clock_gate.sv
 rtl/common/rse_sram_64x256.sv
 rtl/common/rse_sram_64x28.sv
-rtl/lane/rse_first_one.sv
 rtl/lane/rse_cap_decoder.sv
 rtl/lane/rse_decode_feed.sv
 rtl/lane/rse_line_table.sv
