@@ -361,6 +361,9 @@ module rse_top
   logic [1:0][1:0][FILL_ID_BITS-1:0]  fill_head_id;
   logic [1:0][1:0]                    fill_take;
   logic [1:0]                         issue_valid;
+  logic [1:0]                         issue_waiting;
+  logic [1:0]                         retrying;
+  logic [1:0]                         page_hold;
   logic [ENTRY_BITS-1:0]              issue_entry;
   logic [41:0]                        issue_line;
   logic [1:0]                         reread_issue;
@@ -481,6 +484,7 @@ module rse_top
       .convert_line   (convert_line[port]),
       .convert_drops  (convert_drops[port]),
       .convert_take   (convert_take[port]),
+      .retrying       (retrying[port]),
       .idle           (trackers_idle[port])
     );
 
@@ -554,6 +558,11 @@ module rse_top
       assign fill_head_id[port][side] = head[FILL_ID_BITS-1:0];
     end
 
+    // A port reads no new page while it has lines to read again, so that a full table is
+    // drained by its re-reads and not refilled by page beats that would only be discarded.
+    // No page leaves either while a lock drains the snoop pipeline.
+    assign page_hold[port] = lock_drain || issue_waiting[port] || retrying[port];
+
     rse_fill_arbiter u_fill_arbiter (
       .clk              (clk),
       .rst_n            (reset_n_q),
@@ -568,7 +577,7 @@ module rse_top
       .reread_valid     (issue_valid[port]),
       .reread_line      (issue_line),
       .reread_issue     (reread_issue[port]),
-      .page_valid       (page_valid[port] && !lock_drain),
+      .page_valid       (page_valid[port] && !page_hold[port]),
       .page_addr        (page_addr[port]),
       .page_issue       (page_issue[port]),
       .page_free        (page_free[port]),
@@ -761,6 +770,7 @@ module rse_top
     .entry_snooped  (entry_snooped),
     .reread_locked  (reread_locked),
     .issue_valid    (issue_valid),
+    .issue_waiting  (issue_waiting),
     .issue_entry    (issue_entry),
     .issue_line     (issue_line),
     .issue_take     (reread_issue),

@@ -46,6 +46,7 @@ module rse_read_trackers
   output logic [1:0]               convert_drops,
   input  logic                     convert_take,
 
+  output logic                     retrying,
   output logic                     idle
 );
 
@@ -182,6 +183,7 @@ module rse_read_trackers
   end
 
   assign pick_valid = has_retry != '0;
+  assign retrying = pick_valid || candidate_valid;
 
   always_ff @(posedge clk)
     if (!rst_n)

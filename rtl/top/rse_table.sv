@@ -33,6 +33,7 @@ module rse_table
 
   // re-read AR, offered to one port at a time
   output logic [1:0]                  issue_valid,
+  output logic [1:0]                  issue_waiting,
   output logic [ENTRY_BITS-1:0]       issue_entry,
   output logic [41:0]                 issue_line,
   input  logic [1:0]                  issue_take,
@@ -250,6 +251,8 @@ module rse_table
       issue_line <= read_out_line;
     end
 
+  assign issue_waiting[0] = issue_ready[0] != '0 || (offer_valid && !offer_port);
+  assign issue_waiting[1] = issue_ready[1] != '0 || (offer_valid && offer_port);
   assign issue_valid[0] = offer_valid && !offer_port && lock_state != LOCK_DRAIN;
   assign issue_valid[1] = offer_valid && offer_port && lock_state != LOCK_DRAIN;
 
