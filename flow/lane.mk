@@ -99,9 +99,11 @@ $(LANE_BUILD)/rse_lane.placed.def: $(LANE_RESULTS)/3_6_place_repair_timing.odb f
 	  || { rm -f $@; grep -E '^lane|ERROR' $(LANE_LOGS)/lane_check_sdc.log; exit 1; }
 	grep -E '^lane ' $(LANE_LOGS)/lane_check_sdc.log
 
-# Project checks of the placed lane
+# Project checks of the placed lane, with the chain count of the shared package
+LANE_CHAINS := $(shell git show HEAD:rtl/rse_pkg.sv | sed -n 's/.*LANE_CHAINS *= *\([0-9]*\).*/\1/p')
+
 lane-check: $(LANE_BUILD)/rse_lane.placed.def
-	python3 scripts/check_floorplan.py $< --config flow/lane/config.mk --chains 16 \
+	python3 scripts/check_floorplan.py $< --config flow/lane/config.mk --chains $(LANE_CHAINS) \
 	  $(foreach lef,$(LANE_LEFS),--lef $(lef))
 
 # Equivalence of the placed netlist (scan stitched, taps left out) with the RTL
