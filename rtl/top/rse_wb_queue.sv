@@ -156,11 +156,12 @@ module rse_wb_queue
     else if (!request_valid || request_done)
       request_valid <= order_count != '0;
 
+  // The entry is registered with the slot, so that the grant starts from flops.
   always_ff @(posedge clk)
-    if (order_pop)
+    if (order_pop) begin
       request_slot <= order[order_read];
-
-  assign request_entry = slot_entry[request_slot];
+      request_entry <= slot_entry[order[order_read]];
+    end
 
   // slot release and credits
   always_ff @(posedge clk)
