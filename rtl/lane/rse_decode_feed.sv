@@ -47,8 +47,16 @@ module rse_decode_feed
         reachable = 1'b1;
   endfunction
 
-  logic [DECODERS-1:0][SLOTS:0][3:0] select;
-  logic [DECODERS-1:0][SLOTS:0][3:0] select_next;
+  logic [SLOTS:0]                    select [DECODERS][4];
+  logic [DECODERS-1:0][3:0][SLOTS:0] select_next;
+  logic [DECODERS-1:0]               select_incoming;
+
+  always_comb
+    for (int k = 0; k < DECODERS; k++) begin
+      select_incoming[k] = 1'b0;
+      for (int w = 0; w < 4; w++)
+        select_incoming[k] = select_incoming[k] | select[k][w][SLOTS];
+    end
   logic [1:0]                        word_pointer;
 
   assign word_pointer = pointer & POINTER_MASK;
@@ -59,7 +67,7 @@ module rse_decode_feed
 
       position = {1'b0, word_pointer} + 3'(k);
       word_index[k] = position[1:0];
-      word_slot[k] = (select[k][SLOTS] != '0) ? incoming_slot : queue_slot[position[2]];
+      word_slot[k] = select_incoming[k] ? incoming_slot : queue_slot[position[2]];
     end
 
   always_comb
@@ -68,12 +76,12 @@ module rse_decode_feed
       word_valid[k] = 1'b0;
       for (int w = 0; w < 4; w++)
         if (reachable(k, w)) begin
-          if (select[k][SLOTS][w]) begin
+          if (select[k][w][SLOTS]) begin
             word[k] = word[k] | base_fields(incoming_data[w * 128 +: 128]);
             word_valid[k] = word_valid[k] | (incoming_valid && incoming_tags[w]);
           end
           for (int s = 0; s < SLOTS; s++)
-            if (select[k][s][w]) begin
+            if (select[k][w][s]) begin
               word[k] = word[k] | base_fields(slot_data[s][w * 128 +: 128]);
               word_valid[k] = word_valid[k] | slot_line[s].tags[w];
             end
@@ -89,10 +97,10 @@ module rse_decode_feed
   always_comb begin
     taken = 3'd0;
     for (int k = 0; k < DECODERS; k++) begin
-      active[k] = 1'b0;
-      for (int s = 0; s < SLOTS; s++)
-        active[k] = active[k] | (select[k][s] != '0);
-      active[k] = active[k] | (select[k][SLOTS] != '0 && incoming_valid);
+      active[k] = select_incoming[k] && incoming_valid;
+      for (int w = 0; w < 4; w++)
+        for (int s = 0; s < SLOTS; s++)
+          active[k] = active[k] | select[k][w][s];
       if (advance)
         taken = taken + 3'(active[k]);
     end
@@ -143,24 +151,25 @@ module rse_decode_feed
       for (int w = 0; w < 4; w++)
         if (reachable(k, w) && position[1:0] == 2'(w)) begin
           for (int s = 0; s < SLOTS; s++)
-            select_next[k][s][w] = COUNT_BITS'(line) < next_count && next_slot[line] == SLOT_BITS'(s);
-          select_next[k][SLOTS][w] = COUNT_BITS'(line) == next_count;
+            select_next[k][w][s] = COUNT_BITS'(line) < next_count && next_slot[line] == SLOT_BITS'(s);
+          select_next[k][w][SLOTS] = COUNT_BITS'(line) == next_count;
         end
     end
 
   for (genvar k = 0; k < DECODERS; k++) begin : g_select
     for (genvar w = 0; w < 4; w++) begin : g_word
       if (reachable(k, w)) begin : g_reach
+        logic [SLOTS:0] word_select;
+
         always_ff @(posedge clk)
-          for (int s = 0; s <= SLOTS; s++)
-            if (!reset_n)
-              select[k][s][w] <= s == SLOTS && k == w;
-            else
-              select[k][s][w] <= select_next[k][s][w];
+          if (!reset_n)
+            word_select <= (k == w) ? (SLOTS + 1)'(1) << SLOTS : '0;
+          else
+            word_select <= select_next[k][w];
+
+        assign select[k][w] = word_select;
       end else begin : g_never
-        always_comb
-          for (int s = 0; s <= SLOTS; s++)
-            select[k][s][w] = 1'b0;
+        assign select[k][w] = '0;
       end
     end
   end
