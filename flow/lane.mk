@@ -9,9 +9,10 @@ LANE_REPORTS := $(LANE_BUILD)/reports/asap7/rse_lane/base
 LANE_THREADS ?= 4
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-# Only what is committed is built: the RTL is taken from the last commit into the build folder,
-# so edits in progress in the work tree do not reach the netlist.
-LANE_RTL_TREE := $(shell git rev-parse HEAD:rtl)
+# Only what is committed is built: the lane's RTL is taken from the last commit into the build
+# folder, so edits in progress in the work tree do not reach the netlist.
+LANE_RTL_PATHS := rtl/rse_pkg.sv rtl/rse_lane.sv rtl/common rtl/lane
+LANE_RTL_TREE := $(shell git ls-tree HEAD $(LANE_RTL_PATHS) | git hash-object --stdin)
 LANE_SOURCE_DIR := $(LANE_BUILD)/source
 LANE_SOURCES := $(shell git ls-tree -r --name-only HEAD rtl/common rtl/lane | grep '\.sv$$')
 LANE_RTL := $(addprefix $(LANE_SOURCE_DIR)/,rtl/rse_pkg.sv $(filter %_pkg.sv,$(LANE_SOURCES)) \
@@ -45,7 +46,7 @@ lane-synth: $(LANE_BUILD)/synth/rse_lane.v
 $(LANE_SOURCE_DIR)/$(LANE_RTL_TREE):
 	rm -rf $(LANE_SOURCE_DIR)
 	mkdir -p $(LANE_SOURCE_DIR)
-	git archive HEAD rtl | tar -x -C $(LANE_SOURCE_DIR)
+	git archive HEAD $(LANE_RTL_PATHS) | tar -x -C $(LANE_SOURCE_DIR)
 	touch $@
 
 $(LANE_RTL): $(LANE_SOURCE_DIR)/$(LANE_RTL_TREE)

@@ -17,11 +17,14 @@ report_checks -path_delay max -corner slow -group_path_count 200 -format end -di
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 
 # Constraints: no endpoint may go untimed
+# check_setup reports its findings as lines that start with "Warning:", and a timing update
+# may add library notes to the same file, which are passed over.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out.check_setup.txt
-set gaps [string trim [read [set file [open $out.check_setup.txt]]]]
+set file [open $out.check_setup.txt]
+set gaps [lsearch -all -inline -glob [split [read $file] "\n"] "Warning:*"]
 close $file
-if {$gaps ne ""} {
-  puts $gaps
+if {[llength $gaps]} {
+  puts [join $gaps "\n"]
   lappend failures "check_setup reports untimed or unclocked points"
 }
 
