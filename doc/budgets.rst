@@ -37,6 +37,10 @@ so (*w* - 1.08)(1.2\ *w* + 48.3) = 20,020 um2, which gives *w* = 110.4 um and
 110.43 by 181.98 um, and the die 314.9 by 378.0 um (1.200). If the spine width changes, *h*
 follows the same relation with 1.2 times the new spine width in place of 108.
 
+The RTL has moved since. In run rse_lane-04 the cells and taps took 5,758 um2, which fills
+49.4% of this outline. That is inside the floorplan check's band of 5 points around the plan,
+so the outline stays, and it is derived once more from the frozen RTL.
+
 The macros fit this outline with room to spare. The west column stacks two banks, each a data
 macro with its tag macro on top, and the park macro, which takes
 2 (46.80 + 6.00 + 1.08) + 46.80 = 154.6 um of the 180.9 um core height. Two columns of data

@@ -37,5 +37,5 @@ Hold WNS, slow / fast (ps)  n/a              44.4 / 17.5
 Synthesis of this RTL gave 28,857 cells with 8,020 registers, and the placed netlist is
 equivalent to the RTL. The early sign-off run on the placed DEF passed lock, placement,
 exceptions, constrained and sdc (SIGNOFF PARTIAL) in 2 minutes 30 seconds. The lane's later
-commits up to 949a1e6 synthesize to the same netlist. Utilization is 49.4%, within the band of the floorplan check, so the
+commits up to 949a1e6 give the same cell count and slack. Utilization is 49.4%, within the band of the floorplan check, so the
 outline stays until the RTL is frozen.
