@@ -35,7 +35,7 @@ if {![info exists ::rse_view_sdc]} {
 
 # Partition budgets
 # Inputs leave spine registers and outputs end in spine registers, so each side of the lane
-# edge gets half the period; see the budget derivation in the design documents.
+# edge gets half the period, in both orientations of the lane.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_late 468
