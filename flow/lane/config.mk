@@ -21,7 +21,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Outline and channel are derived in the lane floorplan document.
+# Outline and bank channel as the lane outline note derives them
 export DIE_AREA = 0 0 110.43 181.98
 export CORE_AREA = 0.54 0.54 109.89 181.44
 export LANE_BANK_CHANNEL ?= 14.0
