@@ -1,9 +1,9 @@
 // Sweep engine top level.
-// The spine streams pages in over two fabric ports, steers each line to one of the four lanes
-// and writes changed lines back through the port that read them. A 32-entry reservation table
-// with the read trackers and the pending-write lists answers the directory's snoops, so that no
-// write-back lands on a store made while the engine held the line. Lanes 0 and 1 serve port 0
-// and lanes 2 and 3 port 1. The south lanes sit one register station further away, down and up.
+// The spine streams pages in over two fabric ports, steers each line to a lane of the port's
+// pair and writes changed lines back through the same port. The reservation table, the read
+// trackers and the pending-write lists answer the directory's snoops, so that no write-back
+// lands on a store made while the engine held the line. The south lanes sit one register
+// station further away, down and up.
 module rse_top
   import rse_pkg::*;
 (
@@ -537,7 +537,7 @@ module rse_top
       .fill_error_slot (fill_error_slot[port])
     );
 
-    // fill requests wait at the spine in a register slice per lane
+    // fill requests wait at the spine in a holding register per lane
     for (genvar side = 0; side < 2; side++) begin : g_fill
       logic [41+FILL_ID_BITS:0] head;
 

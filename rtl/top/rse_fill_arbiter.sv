@@ -1,8 +1,6 @@
 // AR channel of one fabric port.
 // Bitmap fills from the port's two lanes go first, then single-line re-reads, then page
-// bursts. A sweep read takes a free read tracker, whose number is its ARID. Only trackers 0 to
-// 3 take page bursts, so that a re-read never waits behind pages whose discarded lines wait in
-// turn for table entries held by re-reads.
+// bursts, and every sweep read takes a free read tracker whose number is its ARID.
 module rse_fill_arbiter
   import rse_pkg::*;
 (

@@ -1,10 +1,8 @@
 // Pending-write list of one fabric port.
 // A committed write-back holds a slot, whose number is its AWID, from its grant until its B
-// response has arrived and its snp_done message has left. The slots answer snoops with a hit
-// and wb. A B response normally offers its message at once; when the snoop port takes the
-// other port's message instead, the slot keeps the message until a later cycle. A grant
-// fills its slot a cycle later, which keeps the AW and W READY inputs off the list; in that
-// cycle the table still answers snoops for the line.
+// response has arrived and its snp_done message has left, and every busy slot answers a snoop
+// with hit and wb. When both ports' B responses arrive together, the slot that loses keeps its
+// message for a later cycle.
 module rse_pending_writes (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,7 +40,8 @@ module rse_pending_writes (
   logic [SLOTS-1:0]       waiting;
   logic [SLOTS-1:0][41:0] lines;
 
-  // grant, one cycle late
+  // A grant fills its slot a cycle later, which keeps the AW and W READY inputs off the list.
+  // The table still answers snoops for the line in that cycle.
   logic        granted;
   logic [3:0]  granted_slot;
   logic [41:0] granted_line;

@@ -1,5 +1,4 @@
-// Input register of one fabric port's R and B channels. Only the upper bit of a response code
-// is kept, because EXOKAY is taken as OKAY and SLVERR and DECERR have the same outcome.
+// Input register of one fabric port's R and B channels
 module rse_port_in (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,7 +23,8 @@ module rse_port_in (
   output logic         write_error
 );
 
-  // R channel
+  // R channel. Only the upper bit of a response code is kept, because EXOKAY is taken as OKAY
+  // and SLVERR and DECERR have the same outcome.
   always_ff @(posedge clk)
     if (!rst_n)
       beat_valid <= 1'b0;

@@ -1,9 +1,9 @@
 // Read steering and table allocation for one fabric port.
-// Each beat in the port input register is a bitmap fill, a page beat or a single-line re-read.
-// A sweep beat goes to the lane of the pair that holds a line credit, alternating when both do,
-// and a page beat also takes a free table entry. A beat whose line was snooped, or that finds
-// no entry or no credit, is dropped here and its line is left marked for a re-read. Fill beats
-// go to the lane named in their ID and need neither credit nor entry.
+// A beat in the port input register is a bitmap fill, a page beat or a single-line re-read.
+// A sweep beat goes to the lane of the pair that holds a line credit, alternating when both
+// do, and a page beat also takes a table entry. A beat whose line was snooped, or that finds
+// no entry or credit, is dropped and its line marked for a re-read, while fill beats go to
+// the lane named in their ID and need neither.
 module rse_read_steering
   import rse_pkg::*;
 (

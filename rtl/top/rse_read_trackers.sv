@@ -1,12 +1,9 @@
 // Read trackers of one fabric port.
-// A tracker is taken when a sweep AR is loaded into the AR register, and its number is the
-// ARID. Trackers 0 to 2 follow a page burst or a re-read, and 3 to 7 only re-reads, which take
-// them first. The take reaches the tracker a cycle after the AR register loads, which keeps
-// ARREADY off the trackers, and a snoop compared in that cycle was accepted before the AR
-// handshake, so the read will see its store. A page tracker counts its 64 beats and covers
-// every line still to come, so that a snoop to such a line marks it and its beat is discarded
-// on arrival. Discarded lines wait in the tracker's retry mask until the table has an entry
-// to re-read them from. A single-line tracker names the table entry of its re-read.
+// A tracker is taken when a sweep AR enters the AR register, and its number is the ARID.
+// Trackers 0 to 2 follow a page burst or a re-read and 3 to 7 only re-reads. A page tracker
+// counts its 64 beats and covers every line still to come, so that a snoop to such a line
+// marks it and its beat is discarded on arrival, and discarded lines wait in a retry mask
+// until the table has an entry to re-read them from.
 module rse_read_trackers
   import rse_pkg::*;
 (
@@ -62,7 +59,9 @@ module rse_read_trackers
   logic [TRACKERS-1:0][ENTRY_BITS-1:0] single_entry;
   logic [TRACKERS-1:0]                 busy;
 
-  // takes, one cycle after the AR register loaded
+  // A take reaches the trackers a cycle after the AR register loads, which keeps ARREADY off
+  // them. A snoop compared in that cycle was accepted before the AR handshake, so the read
+  // will see its store.
   logic                  page_taken;
   logic [1:0]            page_taken_index;
   logic [47:12]          page_taken_addr;

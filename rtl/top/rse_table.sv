@@ -1,12 +1,9 @@
 // Reservation table of the sweep engine.
 // An entry holds one line from its allocation until its lane releases it or its write-back is
-// granted the AW and W register. The entry number travels with the line, so only the snoop
-// compare searches the table, and it answers from the state in the compare cycle, including a
-// grant in that cycle. A grant and a re-read AR act on the entry a cycle later, which keeps
-// the fabric's READY inputs off the table. A line that has to be read again keeps its entry, which then covers
-// the single-line re-read from its AR until its beat. After three drops a line is read under
-// a lock: snp_ready falls, the snoops already accepted are compared, and only then does its
-// AR leave. The lock ends when the line is granted or released.
+// granted the AW and W register, and the entry number travels with the line, so only the
+// snoop compare searches the table. A line that has to be read again keeps its entry, which
+// covers the single-line re-read from its AR to its beat. After three drops a line is read
+// under a lock, with snp_ready low from before its AR until the line is granted or released.
 module rse_table
   import rse_pkg::*;
 #(

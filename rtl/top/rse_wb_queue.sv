@@ -1,8 +1,8 @@
 // Write-back queue of one fabric port.
 // Changed lines from the port's two lanes wait in slots that each lane holds by credit, and
 // leave in arrival order. The oldest line is presented to the table one cycle before its
-// grant, and the grant loads it into the AW and W output register. A line whose write-back the
-// table has dropped leaves without a write, and either way its slot's credit goes back.
+// grant, which loads it into the AW and W output register. A line whose write-back was
+// dropped leaves without a write, and either way its slot's credit goes back.
 module rse_wb_queue
   import rse_pkg::*;
 (
