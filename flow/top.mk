@@ -1,0 +1,146 @@
+# Top level: synthesis, floorplan and placement, with its checks.
+# Included by the top Makefile from the repository root; outputs go under build/rse_top/.
+include tools/tools.mk
+
+TOP_BUILD := $(CURDIR)/build/rse_top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/rse_top/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/rse_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/rse_top/base
+TOP_THREADS ?= 6
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+# Only what is committed is built: synthesis reads the RTL of the last commit, unpacked under the
+# build folder, whatever the working tree holds. The lane's RTL is read only to declare its ports.
+TOP_COMMIT ?= $(shell git rev-parse HEAD)
+TOP_SNAPSHOT := $(TOP_BUILD)/rtl_commit
+TOP_RTL_FILES := rtl/rse_pkg.sv rtl/lane/rse_lane_pkg.sv \
+  $(filter %.sv,$(shell git ls-tree -r --name-only $(TOP_COMMIT) rtl/common rtl/top)) \
+  rtl/rse_lane.sv rtl/rse_top.sv
+TOP_RTL := $(addprefix $(TOP_SNAPSHOT)/,$(TOP_RTL_FILES))
+TOP_SDC := constraints/rse_top.func.sdc constraints/rse_top.shift.sdc
+TOP_FLOW_FILES := $(shell git ls-files 'flow/top/*') flow/lane/scan_swap.tcl flow/lane/dont_use.tcl
+
+# Lane views: the lane's own once it is routed, else an early abstract made here from the
+# lane's latest database.
+TOP_LANE_VIEW ?= $(TOP_BUILD)/lane_view
+TOP_LANE_RESULTS := $(CURDIR)/build/rse_lane/results/asap7/rse_lane/base
+TOP_LANE_SOURCE ?= $(firstword $(wildcard $(TOP_LANE_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/2_floorplan.odb))
+TOP_LANE_MACROS := $(foreach macro,fakeram7_64x256 fakeram7_64x28,$(ASAP7)/lib/NLDM/$(macro).lib)
+
+# Cell libraries of each corner, in the thresholds that the layout uses.
+top_libs = $(foreach vt,LVT RVT,\
+  $(foreach kind,AO OA SIMPLE,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+TOP_SLOW_LIBS := $(call top_libs,SS)
+TOP_FAST_LIBS := $(call top_libs,FF)
+
+# DFFHQx4 has no scan twin, and the platform's own list is replaced from the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) \
+  FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  LANE_VIEW_DIR=$(TOP_LANE_VIEW) -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# Scripts of our own run with the flow's variables, as its steps do.
+TOP_VARS = set -a; . $(TOP_BUILD)/objects/asap7/rse_top/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
+
+TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_LANE_VIEW)/rse_lane.lef
+
+.PHONY: top-lane-view top-synth top-floorplan top-place top-check top-picture top-ci
+
+# Early lane abstract
+top-lane-view: $(TOP_BUILD)/lane_view/rse_lane.lef
+
+$(TOP_BUILD)/lane_view/rse_lane.lef: $(TOP_LANE_SOURCE) constraints/rse_lane.func.sdc flow/top/lane_abstract.tcl
+	mkdir -p $(@D)
+	LANE_ABSTRACT_DB=$(TOP_LANE_SOURCE) LANE_ABSTRACT_SDC=constraints/rse_lane.func.sdc \
+	  LANE_ABSTRACT_OUT=$(@D) LANE_ABSTRACT_CORNER=fast PLATFORM_DIR=$(ASAP7) \
+	  LANE_ABSTRACT_LIBS='$(TOP_FAST_LIBS) $(TOP_LANE_MACROS)' \
+	  $(PNR) flow/top/lane_abstract.tcl > $(@D)/fast.log 2>&1 || { tail -20 $(@D)/fast.log; exit 1; }
+	LANE_ABSTRACT_DB=$(TOP_LANE_SOURCE) LANE_ABSTRACT_SDC=constraints/rse_lane.func.sdc \
+	  LANE_ABSTRACT_OUT=$(@D) LANE_ABSTRACT_CORNER=slow PLATFORM_DIR=$(ASAP7) \
+	  LANE_ABSTRACT_LIBS='$(TOP_SLOW_LIBS) $(TOP_LANE_MACROS)' \
+	  $(PNR) flow/top/lane_abstract.tcl > $(@D)/slow.log 2>&1 || { tail -20 $(@D)/slow.log; exit 1; }
+	echo "$(TOP_LANE_SOURCE)" > $(@D)/source.txt
+
+$(TOP_BUILD)/lane_view/rse_lane_slow.lib $(TOP_BUILD)/lane_view/rse_lane_fast.lib: $(TOP_BUILD)/lane_view/rse_lane.lef
+
+# RTL of the last commit. Each new commit unpacks it again, which costs one synthesis.
+$(TOP_SNAPSHOT)/$(TOP_COMMIT):
+	rm -rf $(TOP_SNAPSHOT)
+	mkdir -p $(TOP_SNAPSHOT)
+	git archive $(TOP_COMMIT) rtl | tar -x -C $(TOP_SNAPSHOT)
+	touch $@
+
+$(TOP_RTL): $(TOP_SNAPSHOT)/$(TOP_COMMIT)
+
+# Synthesis, with each lane a black box timed by its slow view
+top-synth: $(TOP_BUILD)/synth/rse_top.v
+
+$(TOP_BUILD)/synth/rse_top.v: $(TOP_RTL) constraints/rse_top.func.sdc tools/synth.tcl $(TOP_LANE_VIEW)/rse_lane_slow.lib
+	mkdir -p $(@D)
+	SYNTH_SOURCES='$(TOP_RTL)' \
+	SYNTH_LIBERTY='$(TOP_SLOW_LIBS) $(TOP_LANE_VIEW)/rse_lane_slow.lib' SYNTH_DONT_USE='$(TOP_DONT_USE)' \
+	SYNTH_BLACKBOXES='rse_lane' SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH) rse_top $(@D) constraints/rse_top.func.sdc $(TOP_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|SDC-00' $(@D)/synth.log || true
+
+# The flow starts from the synthesized netlist; its own synthesis step is never run.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/rse_top.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: flow/top/rse_top.flow.sdc $(TOP_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The flow's own rules know its scripts but not our settings and hooks, so a stage whose
+# hook is newer than its database is removed, and the flow runs again from there.
+TOP_HOOKS := 2_1_floorplan:flow/top/config.mk 2_1_floorplan:flow/top/pins.tcl \
+  2_1_floorplan:flow/top/tracks.tcl 2_1_floorplan:flow/lane/dont_use.tcl \
+  2_1_floorplan:flow/lane/scan_swap.tcl 2_2_floorplan_macro:flow/top/lanes.tcl \
+  2_4_floorplan_pdn:flow/top/pdn.tcl 2_4_floorplan_pdn:flow/top/power_stacks.tcl \
+  3_3_place_gp:flow/top/scan_stitch.tcl
+TOP_STALE = for hook in $(TOP_HOOKS); do \
+  stage=$(TOP_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
+
+# Floorplan: tracks, pins, lanes, taps, power grid and the scan swap
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_FLOW_FILES)
+	$(TOP_STALE)
+	$(TOP_FLOW) floorplan
+
+# Global placement, scan stitching, repair and detailed placement, then timing repair
+top-place: $(TOP_BUILD)/rse_top.placed.def
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES)
+	$(TOP_STALE)
+	$(TOP_FLOW) place place_repair_timing
+
+$(TOP_BUILD)/rse_top.placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/report_place.tcl flow/top/check_sdc.tcl $(TOP_SDC)
+	$(TOP_FLOW) vars > /dev/null
+	$(TOP_VARS) TOP_STAGE=3_6_place_repair_timing TOP_OUT=$(TOP_BUILD)/rse_top.placed \
+	  $(PNR) flow/top/report_place.tcl > $(TOP_LOGS)/top_place_report.log 2>&1 \
+	  || { tail -30 $(TOP_LOGS)/top_place_report.log; exit 1; }
+	grep -E '^top ' $(TOP_LOGS)/top_place_report.log
+	$(TOP_VARS) TOP_STAGE=3_6_place_repair_timing $(PNR) flow/top/check_sdc.tcl > $(TOP_LOGS)/top_check_sdc.log 2>&1 \
+	  || { rm -f $@; grep -E '^top|ERROR' $(TOP_LOGS)/top_check_sdc.log; exit 1; }
+	grep -E '^top ' $(TOP_LOGS)/top_check_sdc.log
+
+# Project checks of the placed top: reserved M7 tracks, channels and edge gaps
+top-check: $(TOP_BUILD)/rse_top.placed.def
+	openroad -python -exit scripts/check_m7_tracks.py $< $(foreach lef,$(TOP_LEFS),--lef $(lef))
+	python3 scripts/check_channels.py $< --lef $(TOP_LANE_VIEW)/rse_lane.lef
+
+# Layout picture from the placed DEF
+top-picture: $(TOP_BUILD)/rse_top.placed.png
+
+$(TOP_BUILD)/rse_top.placed.png: $(TOP_BUILD)/rse_top.placed.def flow/top/picture.tcl
+	TOP_DEF=$< TOP_PNG=$@ TOP_LEFS='$(TOP_LEFS)' $(PICTURE) flow/top/picture.tcl
+
+# What CI runs for the top: placement with its checks
+top-ci: top-place top-check

@@ -1,0 +1,74 @@
+# rse_top on asap7, read by the flow's Makefile through DESIGN_CONFIG
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = rse_top
+export DESIGN_NICKNAME = rse_top
+export PLATFORM = asap7
+
+# Netlist and constraints
+export VERILOG_FILES = $(WORK_HOME)/synth/rse_top.v
+export SDC_FILE = $(TOP_FLOW_DIR)/rse_top.flow.sdc
+export TOP_SDC_DIR = $(TOP_ROOT)/constraints
+
+# Libraries
+# The lanes are hardened blocks, read through their abstract and one timing view a corner.
+export ASAP7_USE_VT = LVT RVT
+export LANE_VIEW_DIR ?= $(WORK_HOME)/lane_view
+export ADDITIONAL_LEFS = $(LANE_VIEW_DIR)/rse_lane.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEW_DIR)/rse_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEW_DIR)/rse_lane_fast.lib
+
+# Outline
+# The die follows from the lane outline: two lanes and the channel in height, two lanes and
+# the spine in width, each lane within the edge gap of both die edges. Height is rounded up
+# to whole rows and width to whole sites. The specification derives the sizes under
+# Floorplan and clocking.
+export LANE_EDGE_GAP = 1.0
+export LANE_CHANNEL = 9.5
+export SPINE_WIDTH = 90.0
+LANE_SIZE := $(shell awk '/^ *SIZE / { print $$2, $$4; exit }' $(LANE_VIEW_DIR)/rse_lane.lef 2>/dev/null)
+DIE_WIDTH := $(shell echo $(LANE_SIZE) | awk '{ w = 2 * $(LANE_EDGE_GAP) + 2 * $$1 + $(SPINE_WIDTH); printf "%.3f", 0.054 * int(w / 0.054 + 0.999) }')
+DIE_HEIGHT := $(shell echo $(LANE_SIZE) | awk '{ h = 2 * $(LANE_EDGE_GAP) + 2 * $$2 + $(LANE_CHANNEL); printf "%.3f", 0.27 * int(h / 0.27 + 0.999) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0.54 0.54 $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - 0.54, $(DIE_HEIGHT) - 0.54 }')
+
+# Floorplan
+# The flow's floorplan and post-placement repairs do not apply the dont-use list by
+# themselves, so the lane's hook sets it before both.
+export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/dont_use.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export LITE_PIN_SPAN = 8.0
+export CONTROL_PIN_SPAN = 12.0
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/lanes.tcl
+export MACRO_PLACE_HALO = 2.0 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+# Every flop becomes a scan flop as in the lane.
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/scan_swap.tcl
+
+# Power grid
+# A rail's bump sites lie on a 50 um grid. The M8 bars cross every lane strap, and each crossing
+# gets a via stack every fourth M6 track.
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_stacks.tcl
+export BUMP_PITCH = 50.0
+export BUMP_EDGE = 15.0
+export M8_STRAP_WIDTH = 1.6
+export M8_STRAP_PITCH = 10.8
+export M8_STRAP_OFFSET = 2.0
+export M9_STRAP_WIDTH = 2.0
+export M9_STRAP_OFFSET = 6.0
+export POWER_STACK_ROW_STEP = 4
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_ROOT)/flow/lane/dont_use.tcl
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

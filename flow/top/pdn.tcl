@@ -1,0 +1,39 @@
+# Power grid of the top. Standard cells in the spine and the channels take the usual M1 and M2
+# rails and M5 straps. Above them a mesh of M8 and M9 spans the whole outline and is fed at the
+# bumps. M6 and M7 carry no straps, because M7 loses every third track to the chip and both
+# layers are needed for the buses over the lanes. The mesh reaches the spine's M5 straps and the
+# lanes' M5 straps through via stacks, which power_stacks.tcl adds after this grid.
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M9 straps are the top's supply pins, on which the bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+
+# rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# spine straps
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# mesh
+# A rail's M9 straps are 25 um apart and alternate with the other rail's, so that a bump site
+# on each rail's 50 um grid lands on every second strap of its rail.
+set m9_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
+add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH) \
+    -spacing [expr {$::env(M8_STRAP_PITCH) / 2.0 - $::env(M8_STRAP_WIDTH)}] \
+    -pitch $::env(M8_STRAP_PITCH) -offset $::env(M8_STRAP_OFFSET)
+add_pdn_stripe -grid top -layer M9 -width $::env(M9_STRAP_WIDTH) \
+    -spacing [expr {$m9_pitch / 2.0 - $::env(M9_STRAP_WIDTH)}] \
+    -pitch $m9_pitch -offset $::env(M9_STRAP_OFFSET)
+
+# connections
+# The M8 to M9 vias keep a cut pitch of 0.114 um, since the generated arrays break the cut
+# spacing rule otherwise.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -1,0 +1,11 @@
+# rse_top constraints for place and route
+source $::env(TOP_SDC_DIR)/rse_top.func.sdc
+
+# Test controls stay free in the flow, so that scan paths are timed at the functional clock
+# and get their hold repair. Sign-off holds them by mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Sign-off holds both test inputs constant in every mode, so the flow leaves out their setup at
+# the functional clock. Their hold and their buffer trees are still repaired.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
