@@ -119,6 +119,8 @@ the SRAMs' clock pins about 60 ps ahead of the registers, so that hold at their 
 is met by skew and not by buffers. The early branch takes 60 ps from setup into the macros and
 gives it to the paths out of them, which start from a 240 ps clock-to-output delay. Until the
 tree is built, the functional constraints give the macro clock pins a latency of -60 ps, and
-the propagated clock replaces it afterwards. At placement (run rse_lane-03) the worst setup
+the tree builder turns that latency into skew (``-latency_as_skew``) and removes it. In run
+rse_lane-05 the SRAMs came 53 to 59 ps ahead of the registers at the slow corner and about
+30 ps ahead at the fast one, since the offset is built in cells. At placement (run rse_lane-03) the worst setup
 slack into a macro was 116 ps, out of one 145 ps, and the worst hold slack at a macro input at
 the fast corner 72 ps with the offset.
