@@ -112,19 +112,32 @@ module rse_lane
   end
 
   // tag walk after reset and flush
+  // Each bank keeps its own copy of the walk registers, loaded from the same next state, to
+  // spare one register a fan-out over all macro pins.
   logic                walk;
   logic [SET_BITS-1:0] walk_row;
+  logic                walk_next;
+  logic [SET_BITS-1:0] walk_row_next;
+
+  always_comb begin
+    walk_next = walk;
+    walk_row_next = walk_row;
+    if (flush) begin
+      walk_next = 1'b1;
+      walk_row_next = '0;
+    end else if (walk) begin
+      walk_next = walk_row != '1;
+      walk_row_next = walk_row + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk)
     if (!reset_n) begin
       walk <= 1'b1;
       walk_row <= '0;
-    end else if (flush) begin
-      walk <= 1'b1;
-      walk_row <= '0;
-    end else if (walk) begin
-      walk <= walk_row != '1;
-      walk_row <= walk_row + 1'b1;
+    end else begin
+      walk <= walk_next;
+      walk_row <= walk_row_next;
     end
 
   // line slots
@@ -307,8 +320,8 @@ module rse_lane
     ) u_bank (
       .clk           (clk),
       .reset_n       (reset_n),
-      .walk          (walk),
-      .walk_row      (walk_row),
+      .walk_next     (walk_next),
+      .walk_row_next (walk_row_next),
       .lookup_valid  (advance ? bank_lookup[b] : '0),
       .lookup        (decoded),
       .queue_count   (queue_count[b]),

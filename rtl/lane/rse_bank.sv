@@ -13,9 +13,9 @@ module rse_bank
   input  logic                             clk,
   input  logic                             reset_n,
 
-  // tag walk
-  input  logic                             walk,
-  input  logic [SET_BITS-1:0]              walk_row,
+  // tag walk, next state
+  input  logic                             walk_next,
+  input  logic [SET_BITS-1:0]              walk_row_next,
 
   // lookups from the decoders
   input  logic [DECODERS-1:0]              lookup_valid,
@@ -40,6 +40,20 @@ module rse_bank
 );
 
   localparam int LIST = DEPTH + DECODERS;
+
+  // tag walk
+  logic                walk;
+  logic [SET_BITS-1:0] walk_row;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      walk <= 1'b1;
+      walk_row <= '0;
+    end else begin
+      walk <= walk_next;
+      walk_row <= walk_row_next;
+    end
+
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int LIST_BITS = $clog2(LIST + 1);
 

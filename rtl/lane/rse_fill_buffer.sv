@@ -269,7 +269,9 @@ module rse_fill_buffer
 
   // answer engine, slot
   // The engine serves one slot at a time and asks for its beat to be read from the park
-  // macro whenever the macro's outputs show another row.
+  // macro whenever the macro's outputs show another row. It goes by a registered copy of
+  // which slots are waited on, which may lag a cycle, since a stale choice costs only a cycle.
+  logic [FILL_SLOTS-1:0] waiting_seen;
   logic [FILL_SLOTS-1:0] serve;
   logic                  serve_any;
   logic [FILL_BITS-1:0]  serve_next;
@@ -281,13 +283,19 @@ module rse_fill_buffer
     serve_any = 1'b0;
     serve_next = '0;
     for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
-      serve[f] = fill_state[f] == FILL_HERE && waiting[f];
+      serve[f] = fill_state[f] == FILL_HERE && waiting_seen[f];
       if (serve[f]) begin
         serve_any = 1'b1;
         serve_next = FILL_BITS'(f);
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      waiting_seen <= '0;
+    else
+      waiting_seen <= waiting;
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -315,7 +323,6 @@ module rse_fill_buffer
   logic [CAP_COUNT-1:0]    engine_chosen;
   logic [CONTEXTS-1:0]     choose_context;
   logic [3:0]              choose_word;
-  logic [GRANULE_BITS-1:0] choose_granule;
 
   assign engine_ready = engine_busy && serve[engine_slot] && (engine_view || fill_error[engine_slot]);
 
@@ -336,13 +343,10 @@ module rse_fill_buffer
   end
 
   always_comb begin
-    choose_granule = '0;
     choose_word = '0;
     for (int i = 0; i < CAP_COUNT; i++)
-      if (chosen[i]) begin
-        choose_granule = choose_granule | cap[i].granule;
+      if (chosen[i])
         choose_word[i % CAPS] = 1'b1;
-      end
     for (int c = 0; c < CONTEXTS; c++)
       choose_context[c] = chosen[c * CAPS +: CAPS] != '0;
   end
@@ -365,8 +369,15 @@ module rse_fill_buffer
       engine_context <= choose_context;
       engine_word <= choose_word;
       engine_fill <= engine_slot;
-      engine_granule <= choose_granule;
     end
+
+  // The granule is picked after the register, to keep the choice within a cycle.
+  always_comb begin
+    engine_granule = '0;
+    for (int i = 0; i < CAP_COUNT; i++)
+      if (engine_chosen[i])
+        engine_granule = engine_granule | cap[i].granule;
+  end
 
   // The macro may have read another row since the choice; the answer then waits for a later
   // one. The line table and the miss queue apply an answer only to a capability that still
