@@ -199,10 +199,11 @@ module rse_table
   assign reread_locked[0] = lock_state == LOCK_HOLD && reread_entry[0] == lock_entry;
   assign reread_locked[1] = lock_state == LOCK_HOLD && reread_entry[1] == lock_entry;
 
-  // Re-read issue: lines at three drops wait for the lock, and nothing issues while it drains.
-  // The offer is registered, and the ports take turns at first choice. After a take the offer
-  // is empty for a cycle, so that the next pick sees the entry in READ. The offer shares its
-  // line read-out with the address of a failed re-read beat, and waits a cycle for it.
+  // Re-read issue: lines at three drops wait for the lock, nothing issues while it drains, and
+  // the locked line then goes ahead of the others. The offer is registered, and the ports take
+  // turns at first choice. After a take the offer is empty for a cycle, so that the next pick
+  // sees the entry in READ. The offer shares its line read-out with the address of a failed
+  // re-read beat, and waits a cycle for it.
   logic [1:0][ENTRIES-1:0]    issue_ready;
   logic [1:0][ENTRY_BITS-1:0] issue_pick;
   logic                       issue_turn;
@@ -210,14 +211,18 @@ module rse_table
   logic                       offer_valid;
   logic                       offer_port;
 
+  logic lock_first;
+
+  assign lock_first = lock_state == LOCK_HOLD && state[lock_entry] == WAIT;
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       issue_pick[port] = '0;
       for (int index = 0; index < ENTRIES; index++)
         issue_ready[port][index] = state[index] == WAIT && line[index][6] == port[0]
                                    && !(taken != 2'b00 && issue_entry == ENTRY_BITS'(index))
-                                   && (drops[index] != 2'd3
-                                       || (lock_state == LOCK_HOLD && lock_entry == ENTRY_BITS'(index)));
+                                   && ((lock_state == LOCK_HOLD && lock_entry == ENTRY_BITS'(index))
+                                       || (drops[index] != 2'd3 && !lock_first));
       for (int index = ENTRIES - 1; index >= 0; index--)
         if (issue_ready[port][index])
           issue_pick[port] = ENTRY_BITS'(index);
@@ -237,7 +242,10 @@ module rse_table
       offer_valid <= 1'b0;
       issue_turn <= 1'b0;
     end else begin
-      offer_valid <= offer_valid ? issue_take == 2'b00 : issue_ready != '0 && !error_valid;
+      if (lock_state == LOCK_DRAIN)
+        offer_valid <= 1'b0;
+      else
+        offer_valid <= offer_valid ? issue_take == 2'b00 : issue_ready != '0 && !error_valid;
       issue_turn <= !issue_turn;
     end
 
@@ -376,7 +384,7 @@ module rse_table
   always_comb begin
     lock_done = 1'b0;
     for (int port = 0; port < 2; port++)
-      if (granted[port] && granted_entry[port] == lock_entry)
+      if (grant[port] && request_entry[port] == lock_entry)
         lock_done = 1'b1;
     for (int lane = 0; lane < 4; lane++)
       if (result_valid[lane] && !result_changed[lane] && result_entry[lane] == lock_entry
