@@ -116,21 +116,50 @@ module rse_result
   end
 
   // parked line to bring back
+  // It is chosen a cycle ahead and held until it leaves, since a finished parked line stays
+  // as it is. The line held now is left out of the next choice.
   logic [MISS_LINES-1:0] parked_changes;
-  logic                  unpark_any;
+  logic                  choice_any;
+  logic [MISS_BITS-1:0]  choice_index;
+  logic                  unpark_ready;
   logic [MISS_BITS-1:0]  unpark_index;
+  logic                  unpark_changed;
+  logic                  unpark_error;
+  logic [CAPS-1:0]       unpark_revoked;
+  logic [CAPS-1:0]       unpark_tags;
+  logic [rse_pkg::ENTRY_BITS-1:0] unpark_entry;
+  logic                  unpark_any;
 
   always_comb begin
-    unpark_any = 1'b0;
-    unpark_index = '0;
+    choice_any = 1'b0;
+    choice_index = '0;
     for (int m = MISS_LINES - 1; m >= 0; m--) begin
       parked_changes[m] = !parked_errors[m] && parked_revoked[m] != '0;
-      if (parked_finished[m] && (credit_available || !parked_changes[m])) begin
-        unpark_any = 1'b1;
-        unpark_index = MISS_BITS'(m);
+      if (parked_finished[m] && (credit_available || !parked_changes[m])
+          && !(unpark_ready && unpark_index == MISS_BITS'(m))) begin
+        choice_any = 1'b1;
+        choice_index = MISS_BITS'(m);
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      unpark_ready <= 1'b0;
+    else if (!unpark_ready || unpark)
+      unpark_ready <= choice_any;
+
+  always_ff @(posedge clk)
+    if ((!unpark_ready || unpark) && choice_any) begin
+      unpark_index <= choice_index;
+      unpark_changed <= parked_changes[choice_index];
+      unpark_error <= parked_errors[choice_index];
+      unpark_revoked <= parked_revoked[choice_index];
+      unpark_tags <= parked_line[choice_index].tags;
+      unpark_entry <= parked_line[choice_index].entry;
+    end
+
+  assign unpark_any = unpark_ready && (credit_available || !unpark_changed);
 
   // slot line to park
   logic                 stow_any;
@@ -165,7 +194,7 @@ module rse_result
   assign unpark_pick = phase == IDLE && !send_any && unpark_any;
   assign unpark = unpark_pick && !(unpark_data && (beat_write || view_read));
   assign stow = phase == IDLE && !send_any && !unpark_pick && stow_any && park_free;
-  assign unpark_data = parked_changes[unpark_index];
+  assign unpark_data = unpark_changed;
 
   assign release_valid = send || stow;
   assign release_slot = send ? send_slot : stow_slot;
@@ -291,11 +320,11 @@ module rse_result
   logic            leaving_change;
   logic [CAPS-1:0] leaving_revoked;
 
-  assign leaving_tags = send ? slot_settled[send_slot].tags : parked_line[unpark_index].tags;
-  assign leaving_entry = send ? slot_settled[send_slot].entry : parked_line[unpark_index].entry;
-  assign leaving_error = send ? slot_errors[send_slot] : parked_errors[unpark_index];
-  assign leaving_change = send ? slot_changes[send_slot] : parked_changes[unpark_index];
-  assign leaving_revoked = !leaving_change ? '0 : send ? slot_revoked[send_slot] : parked_revoked[unpark_index];
+  assign leaving_tags = send ? slot_settled[send_slot].tags : unpark_tags;
+  assign leaving_entry = send ? slot_settled[send_slot].entry : unpark_entry;
+  assign leaving_error = send ? slot_errors[send_slot] : unpark_error;
+  assign leaving_change = send ? slot_changes[send_slot] : unpark_changed;
+  assign leaving_revoked = !leaving_change ? '0 : send ? slot_revoked[send_slot] : unpark_revoked;
 
   always_ff @(posedge clk)
     if (!reset_n) begin
