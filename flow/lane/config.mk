@@ -12,7 +12,7 @@ export SDC_FILE = $(LANE_FLOW_DIR)/rse_lane.flow.sdc
 export LANE_SDC_DIR = $(LANE_ROOT)/constraints
 
 # Libraries
-# Low threshold first, so flops and clock buffers are LVT; SLVT stays out of the lane.
+# Low threshold first, so flops and clock buffers are LVT. The lane uses no SLVT cells.
 export ASAP7_USE_VT = LVT RVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
