@@ -1,7 +1,7 @@
 // Fill buffer: one slot for each bitmap line being fetched, reserved when its request is
-// made, so that a fill beat never needs a credit. Each cycle the oldest missed lookup in the
-// result registers joins the open slot of its bitmap line, or opens a free slot, which then
-// sends one request. The beat writes its bank and is kept in the park macro, and an answer
+// made, so that a fill beat never needs a credit. Each cycle one missed lookup in the result
+// registers, taken from the banks in turn, joins the open slot of its bitmap line, or opens
+// a free slot, which then sends one request. The beat writes its bank and is kept in the park macro, and an answer
 // engine resolves the waiting capabilities from it one at a time, whether their line is
 // still in a slot or parked. A slot closes when no capability waits on it any more.
 module rse_fill_buffer
@@ -106,25 +106,40 @@ module rse_fill_buffer
           waiting[f] = 1'b1;
     end
 
-  // oldest miss
+  // miss to take, the banks in turn
   logic                 miss_any;
   logic [RESULTS-1:0]   miss_first;
   logic [1:0]           miss_bank;
   lookup_t              miss_lookup;
+  logic [1:0]           miss_turn;
 
+  // Misses of the bank in turn and above come first, then the others.
   always_comb begin
-    miss_any = 1'b0;
-    miss_first = '0;
+    logic [RESULTS-1:0] missing;
+    logic [RESULTS-1:0] upper;
+
+    for (int r = 0; r < RESULTS; r++) begin
+      missing[r] = result_valid[r] && !result_hit[r];
+      upper[r] = missing[r] && r / BANK_PORTS >= int'(miss_turn);
+    end
+    if (upper == '0)
+      upper = missing;
+    miss_first = upper & ~(upper - 1'b1);
+    miss_any = missing != '0;
     miss_bank = '0;
-    miss_lookup = result_lookup[0];
+    miss_lookup = '0;
     for (int r = 0; r < RESULTS; r++)
-      if (result_valid[r] && !result_hit[r] && !miss_any) begin
-        miss_any = 1'b1;
-        miss_first[r] = 1'b1;
-        miss_bank = 2'(r / BANK_PORTS);
-        miss_lookup = result_lookup[r];
+      if (miss_first[r]) begin
+        miss_bank = miss_bank | 2'(r / BANK_PORTS);
+        miss_lookup = miss_lookup | result_lookup[r];
       end
   end
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      miss_turn <= 2'd0;
+    else if (attach_valid)
+      miss_turn <= miss_bank + 2'd1;
 
   // its open slot, else a free one
   logic [FILL_SLOTS-1:0] match;
