@@ -45,8 +45,8 @@ TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BU
 # Scripts of our own run with the flow's variables, as its steps do.
 TOP_VARS = set -a; . $(TOP_BUILD)/objects/asap7/rse_top/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
 
-TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_LANE_VIEW)/rse_lane.lef
+TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LANE_VIEW)/rse_lane.lef
 
 .PHONY: top-lane-view top-synth top-floorplan top-place top-check top-picture top-ci
 

@@ -13,7 +13,9 @@ export TOP_SDC_DIR = $(TOP_ROOT)/constraints
 
 # Libraries
 # The lanes are hardened blocks, read through their abstract and one timing view a corner.
-export ASAP7_USE_VT = LVT RVT
+# Synthesis maps to LVT and RVT. SLVT is left to the repair steps, which take it on the longest
+# paths only.
+export ASAP7_USE_VT = LVT RVT SLVT
 export LANE_VIEW_DIR ?= $(WORK_HOME)/lane_view
 export ADDITIONAL_LEFS = $(LANE_VIEW_DIR)/rse_lane.lef
 export CORNERS = slow fast
