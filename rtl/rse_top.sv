@@ -362,7 +362,6 @@ module rse_top
   logic [1:0][1:0]                    fill_take;
   logic [1:0]                         issue_valid;
   logic [1:0]                         issue_waiting;
-  logic [1:0]                         retrying;
   logic [1:0]                         page_hold;
   logic [ENTRY_BITS-1:0]              issue_entry;
   logic [41:0]                        issue_line;
@@ -372,7 +371,7 @@ module rse_top
   logic [1:0]                         page_issue;
   logic                               pages_issued;
   logic [1:0]                         page_free;
-  logic [1:0][1:0]                    page_index;
+  logic [1:0][2:0]                    page_index;
   logic [1:0]                         single_free;
   logic [1:0][2:0]                    single_index;
   logic [1:0]                         trackers_idle;
@@ -388,6 +387,7 @@ module rse_top
   logic [1:0]                         slot_free;
   logic [1:0][3:0]                    slot_index;
   logic [1:0]                         queues_empty;
+  logic [1:0]                         backlog;
   logic [1:0]                         pending_empty;
 
   logic                               compare_valid;
@@ -484,7 +484,6 @@ module rse_top
       .convert_line   (convert_line[port]),
       .convert_drops  (convert_drops[port]),
       .convert_take   (convert_take[port]),
-      .retrying       (retrying[port]),
       .idle           (trackers_idle[port])
     );
 
@@ -558,10 +557,10 @@ module rse_top
       assign fill_head_id[port][side] = head[FILL_ID_BITS-1:0];
     end
 
-    // A port reads no new page while it has lines to read again, so that a full table is
-    // drained by its re-reads and not refilled by page beats that would only be discarded.
-    // No page leaves either while a lock drains the snoop pipeline.
-    assign page_hold[port] = lock_drain || issue_waiting[port] || retrying[port];
+    // A port reads no new page while it has lines to read again or its write-backs back up,
+    // so that a full table is drained and not refilled by page beats that would only be
+    // discarded. No page leaves either while a lock drains the snoop pipeline.
+    assign page_hold[port] = lock_drain || issue_waiting[port] || backlog[port];
 
     rse_fill_arbiter u_fill_arbiter (
       .clk              (clk),
@@ -624,6 +623,7 @@ module rse_top
       .wdata         (port_wdata[port]),
       .wuser         (port_wuser[port]),
       .wready        (port_wready[port]),
+      .backlog       (backlog[port]),
       .empty         (queues_empty[port])
     );
 

@@ -29,7 +29,7 @@ module rse_fill_arbiter
 
   // free read trackers
   input  logic                    page_free,
-  input  logic [1:0]              page_index,
+  input  logic [2:0]              page_index,
   input  logic                    single_free,
   input  logic [2:0]              single_index,
 
@@ -88,7 +88,7 @@ module rse_fill_arbiter
         araddr <= {reread_line, 6'b0};
         arlen <= 8'd0;
       end else if (page_go) begin
-        arid <= {2'b00, page_index};
+        arid <= {1'b0, page_index};
         araddr <= {page_addr, 12'b0};
         arlen <= 8'd63;
       end

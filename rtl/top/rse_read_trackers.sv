@@ -6,7 +6,9 @@
 // until the table has an entry to re-read them from.
 module rse_read_trackers
   import rse_pkg::*;
-(
+#(
+  parameter int PAGES = 3
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_mode,
@@ -15,7 +17,7 @@ module rse_read_trackers
   input  logic                     page_issue,
   input  logic [47:12]             page_addr,
   output logic                     page_free,
-  output logic [1:0]               page_index,
+  output logic [2:0]               page_index,
   input  logic                     reread_issue,
   input  logic [ENTRY_BITS-1:0]    reread_entry,
   output logic                     single_free,
@@ -43,11 +45,9 @@ module rse_read_trackers
   output logic [1:0]               convert_drops,
   input  logic                     convert_take,
 
-  output logic                     retrying,
   output logic                     idle
 );
 
-  localparam int PAGES = 3;
   localparam int TRACKERS = 8;
 
   logic [PAGES-1:0]                    page_busy;
@@ -63,7 +63,7 @@ module rse_read_trackers
   // them. A snoop compared in that cycle was accepted before the AR handshake, so the read
   // will see its store.
   logic                  page_taken;
-  logic [1:0]            page_taken_index;
+  logic [2:0]            page_taken_index;
   logic [47:12]          page_taken_addr;
   logic                  single_taken;
   logic [2:0]            single_taken_index;
@@ -89,7 +89,7 @@ module rse_read_trackers
   always_comb begin
     taken = '0;
     if (page_taken)
-      taken[{1'b0, page_taken_index}] = 1'b1;
+      taken[page_taken_index] = 1'b1;
     if (single_taken)
       taken[single_taken_index] = 1'b1;
   end
@@ -101,7 +101,7 @@ module rse_read_trackers
     page_index = '0;
     for (int tracker = PAGES - 1; tracker >= 0; tracker--)
       if (!busy[tracker])
-        page_index = 2'(tracker);
+        page_index = 3'(tracker);
     single_index = '0;
     for (int tracker = 0; tracker < TRACKERS; tracker++)
       if (!busy[tracker])
@@ -155,11 +155,11 @@ module rse_read_trackers
   // conversion candidate, one line every other cycle
   logic [PAGES-1:0] has_retry;
   logic             pick_valid;
-  logic [1:0]       pick_tracker;
+  logic [2:0]       pick_tracker;
   logic [5:0]       pick_index;
   logic [63:0]      pick_mask;
   logic             candidate_valid;
-  logic [1:0]       candidate_tracker;
+  logic [2:0]       candidate_tracker;
   logic [5:0]       candidate_index;
   logic [63:0]      candidate_select;
 
@@ -170,7 +170,7 @@ module rse_read_trackers
     pick_mask = retry[0];
     for (int tracker = PAGES - 1; tracker >= 0; tracker--)
       if (has_retry[tracker]) begin
-        pick_tracker = 2'(tracker);
+        pick_tracker = 3'(tracker);
         pick_mask = retry[tracker];
       end
     pick_index = '0;
@@ -182,7 +182,6 @@ module rse_read_trackers
   end
 
   assign pick_valid = has_retry != '0;
-  assign retrying = pick_valid || candidate_valid;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -205,7 +204,7 @@ module rse_read_trackers
     candidate_page = page[0];
     candidate_marks = mark[0];
     for (int tracker = 1; tracker < PAGES; tracker++)
-      if (candidate_tracker == 2'(tracker)) begin
+      if (candidate_tracker == 3'(tracker)) begin
         candidate_page = page[tracker];
         candidate_marks = mark[tracker];
       end
@@ -230,9 +229,9 @@ module rse_read_trackers
     logic         page_clk;
     logic [47:12] page_q;
 
-    assign take = page_taken && page_taken_index == 2'(tracker);
+    assign take = page_taken && page_taken_index == 3'(tracker);
     assign beat = beat_valid && beat_tracker == 3'(tracker) && !single_busy[tracker];
-    assign convert = convert_take && candidate_tracker == 2'(tracker);
+    assign convert = convert_take && candidate_tracker == 3'(tracker);
 
     rse_clock_gate u_page_gate (
       .clk         (clk),

@@ -43,6 +43,7 @@ module rse_wb_queue
   output logic [CAPS-1:0]       wuser,
   input  logic                  wready,
 
+  output logic                  backlog,
   output logic                  empty
 );
 
@@ -114,6 +115,14 @@ module rse_wb_queue
     assign slot_entry[slot] = entry_q;
   end
 
+  // A line that finds the queue empty and the request register free goes straight into the
+  // request register, so that it is granted in the cycle after its arrival.
+  logic                 request_load;
+  logic                 bypass_north;
+  logic                 bypass_south;
+  logic                 north_order;
+  logic                 south_order;
+
   // arrival order
   logic [SLOTS-1:0][SLOT_BITS-1:0] order;
   logic [SLOT_BITS-1:0]            order_write;
@@ -121,13 +130,18 @@ module rse_wb_queue
   logic [COUNT_BITS-1:0]           order_count;
   logic                            order_pop;
 
+  assign bypass_north = request_load && order_count == '0 && north_push;
+  assign bypass_south = request_load && order_count == '0 && !north_push && south_push;
+  assign north_order = north_push && !bypass_north;
+  assign south_order = south_push && !bypass_south;
+
   always_ff @(posedge clk)
-    if (north_push && south_push) begin
+    if (north_order && south_order) begin
       order[order_write] <= north_slot;
       order[order_write + SLOT_BITS'(1)] <= south_slot;
-    end else if (north_push)
+    end else if (north_order)
       order[order_write] <= north_slot;
-    else if (south_push)
+    else if (south_order)
       order[order_write] <= south_slot;
 
   always_ff @(posedge clk)
@@ -136,10 +150,10 @@ module rse_wb_queue
       order_read <= '0;
       order_count <= '0;
     end else begin
-      order_write <= order_write + SLOT_BITS'(north_push) + SLOT_BITS'(south_push);
+      order_write <= order_write + SLOT_BITS'(north_order) + SLOT_BITS'(south_order);
       if (order_pop)
         order_read <= order_read + SLOT_BITS'(1);
-      order_count <= order_count + COUNT_BITS'(north_push) + COUNT_BITS'(south_push)
+      order_count <= order_count + COUNT_BITS'(north_order) + COUNT_BITS'(south_order)
                      - COUNT_BITS'(order_pop);
     end
 
@@ -148,20 +162,30 @@ module rse_wb_queue
   logic                 request_done;
 
   assign request_done = grant || drop;
-  assign order_pop = order_count != '0 && (!request_valid || request_done);
+  assign request_load = !request_valid || request_done;
+  assign order_pop = order_count != '0 && request_load;
 
   always_ff @(posedge clk)
     if (!rst_n)
       request_valid <= 1'b0;
-    else if (!request_valid || request_done)
-      request_valid <= order_count != '0;
+    else if (request_load)
+      request_valid <= order_count != '0 || north_push || south_push;
 
   // The entry is registered with the slot, so that the grant starts from flops.
   always_ff @(posedge clk)
     if (order_pop) begin
       request_slot <= order[order_read];
       request_entry <= slot_entry[order[order_read]];
+    end else if (bypass_north) begin
+      request_slot <= north_slot;
+      request_entry <= north_entry;
+    end else if (bypass_south) begin
+      request_slot <= south_slot;
+      request_entry <= south_entry;
     end
+
+  // Lines waiting for their grant, against which the port holds back new page bursts.
+  assign backlog = COUNT_BITS'(order_count) + COUNT_BITS'(request_valid) >= COUNT_BITS'(SLOTS - 2);
 
   // slot release and credits
   always_ff @(posedge clk)
