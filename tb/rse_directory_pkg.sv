@@ -1,0 +1,482 @@
+// Directory and home model behind the snoop port. Every store is snooped and held until its
+// response, a store answered with wb waits for its line's snp_done, and a store whose snoop is
+// not yet accepted blocks nothing. The fabric model keeps the fourth rule, that a read reaching
+// the home after a snoop of its line was accepted waits for that store.
+package rse_directory_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rse_tb_pkg::*;
+  import rse_model_pkg::*;
+  import rse_fabric_pkg::*;
+
+  typedef struct packed {
+    logic        ready;
+    logic        response_valid;
+    logic        response_hit;
+    logic        response_wb;
+    logic        done_valid;
+    logic [41:0] done_address;
+  } snoop_outputs_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [41:0] address;
+  } snoop_inputs_t;
+
+  // stores started by the fabric's traffic
+  typedef enum int {
+    TRIGGER_SERVE,
+    TRIGGER_READ
+  } trigger_kind_t;
+
+  typedef struct {
+    trigger_kind_t kind;
+    line_address_t watch;
+    line_address_t target;
+    int            delay;
+    int            interval;
+    int            remaining;
+    bit            expect_hit;
+  } trigger_t;
+
+  typedef struct {
+    int     write;
+    longint response_cycle;
+  } watch_t;
+
+  trigger_t triggers [$];
+  watch_t   wb_watch [$];
+  int       response_queue [$];
+  int       offered;
+  int       perform_delay;
+  int       background_per_mille;
+  line_address_t periodic_line;
+  int       periodic_interval;
+  longint   periodic_next;
+
+  // snp_ready low outside reset is a locked read
+  typedef struct {
+    longint        since;
+    longint        last_accept;
+    longint        read_cycle;
+    longint        beat_cycle;
+    line_address_t line;
+    bit            read_seen;
+    int            holdoff_cycles;
+    int            fill_beats_at_open;
+    bit            fill_with_store_waiting;
+  } lock_t;
+
+  bit     lock_open;
+  lock_t  lock;
+  int     lock_count;
+  longint lock_longest;
+  longint last_accept_cycle;
+  longint ready_since_reset;
+  int     fill_latency_bound;
+  int     b_latency_bound;
+
+  // coverage of the directory cases
+  int missed_then_read;
+  int suspect_misses [$];
+  int read_after_snoop [$];
+  int wb_then_done;
+  int fills_past_held_store;
+
+  class directory;
+
+    static function void directory_reset();
+      int index;
+      foreach (active_stores[position]) begin
+        index = active_stores[position];
+        case (stores[index].state)
+          STORE_OFFERED:
+            stores[index].state = STORE_WAITING;
+          STORE_ACCEPTED, STORE_HELD, STORE_RELEASED:
+            perform_store(index);
+          default: ;
+        endcase
+      end
+      compact_stores();
+      offered = -1;
+      response_queue.delete();
+      wb_watch.delete();
+      lock_open = 0;
+      ready_since_reset = 0;
+    endfunction
+
+    static function void directory_clear();
+      triggers.delete();
+      wb_watch.delete();
+      response_queue.delete();
+      offered = -1;
+      perform_delay = 0;
+      background_per_mille = 0;
+      periodic_interval = 0;
+      periodic_next = 0;
+      periodic_line = '0;
+      lock_open = 0;
+      lock_count = 0;
+      lock_longest = 0;
+      last_accept_cycle = -100;
+      ready_since_reset = 0;
+      fill_latency_bound = 0;
+      b_latency_bound = 0;
+      missed_then_read = 0;
+      read_after_snoop.delete();
+      suspect_misses.delete();
+      wb_then_done = 0;
+      fills_past_held_store = 0;
+    endfunction
+
+    static function int new_store(line_address_t line, longint not_before, bit expect_hit);
+      store_t store;
+      store.line = line;
+      store.value = model::make_store_value();
+      store.state = STORE_WAITING;
+      store.not_before = not_before;
+      store.accept_cycle = 0;
+      store.accept_index = 0;
+      store.response_cycle = 0;
+      store.perform_at = 0;
+      store.expect_hit = expect_hit;
+      store.idle_at_accept = 0;
+      store.hit = 0;
+      store.wb = 0;
+      stores.push_back(store);
+      active_stores.push_back(stores.size() - 1);
+      return stores.size() - 1;
+    endfunction
+
+    static function void perform_store(int index);
+      line_address_t line;
+      line = stores[index].line;
+      memory[line] = stores[index].value;
+      stored[line] = 1;
+      stored_value[line] = stores[index].value;
+      stores[index].state = STORE_PERFORMED;
+      if (open_store.exists(line) && open_store[line] == stores[index].accept_index)
+        open_store.delete(line);
+      released_store.delete(line);
+    endfunction
+
+    static function void compact_stores();
+      int kept [$];
+      foreach (active_stores[position])
+        if (stores[active_stores[position]].state != STORE_PERFORMED)
+          kept.push_back(active_stores[position]);
+      active_stores = kept;
+    endfunction
+
+    static function void release_store(int index);
+      stores[index].state = STORE_RELEASED;
+      stores[index].perform_at = cycle + perform_delay;
+      released_store[stores[index].line] = 1;
+    endfunction
+
+    static function int open_write_of(line_address_t line, longint presented_by);
+      foreach (open_writes[position])
+        if (writes[open_writes[position]].line == line && writes[open_writes[position]].present_cycle <= presented_by)
+          return open_writes[position];
+      return -1;
+    endfunction
+
+    static function void take_response(bit hit, bit wb);
+      int            index;
+      int            latency;
+      line_address_t line;
+      if (response_queue.size() == 0) begin
+        bench::fail("snoop response with no snoop outstanding");
+        return;
+      end
+      index = response_queue.pop_front();
+      line = stores[index].line;
+      latency = int'(cycle - stores[index].accept_cycle);
+      if (latency > snoop_latency_worst)
+        snoop_latency_worst = latency;
+      if (beat_lane.exists(line)) begin
+        snoop_latency_count[beat_lane[line]]++;
+        if (latency > snoop_latency_max[beat_lane[line]])
+          snoop_latency_max[beat_lane[line]] = latency;
+      end
+      bench::trace_line($sformatf("snoop response line %h hit %0d wb %0d", line, hit, wb));
+      stores[index].hit = hit;
+      stores[index].wb = wb;
+      stores[index].response_cycle = cycle;
+      if (wb && !hit)
+        bench::fail($sformatf("snoop of %h answered wb = 1 with hit = 0", line));
+      if (hit && stores[index].idle_at_accept)
+        bench::fail($sformatf("snoop of %h accepted while the engine was idle answered hit = 1", line));
+      if (hit && !bench::line_in_sweep(line) && open_write_of(line, cycle) < 0)
+        bench::fail($sformatf("snoop of %h, outside the sweep, answered hit = 1", line));
+      if (stores[index].expect_hit && stores[index].accept_cycle == stores[index].not_before && !hit)
+        suspect_misses.push_back(index);
+      if (wb) begin
+        if (open_write_of(line, cycle) < 0)
+          bench::fail($sformatf("snoop of %h answered wb = 1 with no write-back of the line committed", line));
+        observed.wb_responses++;
+        stores[index].state = STORE_HELD;
+        return;
+      end
+
+      // A write-back is granted in the cycle before its AWVALID, and the response leaves two
+      // registers after its compare. A write presented by the cycle before the response was
+      // therefore committed by the compare, so the response must carry wb unless that write's
+      // snp_done leaves no later than the response.
+      foreach (open_writes[position])
+        if (writes[open_writes[position]].line == line && writes[open_writes[position]].present_cycle <= cycle - 1)
+          wb_watch.push_back('{write: open_writes[position], response_cycle: cycle});
+      if (hit) begin
+        observed.hit_responses++;
+        if (snoop_drops.exists(line))
+          snoop_drops[line]++;
+        else
+          snoop_drops[line] = 1;
+      end
+      release_store(index);
+    endfunction
+
+    static function void take_done(line_address_t line);
+      int found;
+      int index;
+      bench::trace_line($sformatf("snp_done line %h", line));
+      found = -1;
+      foreach (open_writes[position]) begin
+        index = open_writes[position];
+        if (found < 0 && writes[index].line == line && writes[index].b_seen && writes[index].b_cycle < cycle)
+          found = position;
+      end
+      if (found < 0) begin
+        bench::fail($sformatf("snp_done for %h with no completed write-back of the line", line));
+        return;
+      end
+      index = open_writes[found];
+      writes[index].done_seen = 1;
+      open_writes.delete(found);
+      for (int position = wb_watch.size() - 1; position >= 0; position--)
+        if (wb_watch[position].write == index) begin
+          if (cycle > wb_watch[position].response_cycle)
+            bench::fail($sformatf("snoop of %h answered wb = 0 while its committed write-back was pending", line));
+          wb_watch.delete(position);
+        end
+      foreach (active_stores[position]) begin
+        index = active_stores[position];
+        if (stores[index].line == line && stores[index].state == STORE_HELD && stores[index].response_cycle <= cycle) begin
+          wb_then_done++;
+          release_store(index);
+        end
+      end
+    endfunction
+
+    // snp_done leaves through as many registers as a response and one message leaves per cycle,
+    // so the messages may wait for each other but never while none leaves.
+    static function void check_done_flow(bit done_valid);
+      foreach (open_writes[position])
+        if (!done_valid && writes[open_writes[position]].b_seen && !writes[open_writes[position]].late
+            && cycle - writes[open_writes[position]].b_cycle > 5) begin
+          bench::fail($sformatf("no snp_done in a cycle while the B of %h waits since %0d cycles for one",
+                                writes[open_writes[position]].line, cycle - writes[open_writes[position]].b_cycle));
+          writes[open_writes[position]].late = 1;
+        end
+    endfunction
+
+    static function void create_stores();
+      int page;
+      int line;
+      foreach (serve_events[event_index])
+        foreach (triggers[trigger_index])
+          if (triggers[trigger_index].kind == TRIGGER_SERVE && triggers[trigger_index].remaining > 0
+              && triggers[trigger_index].watch == serve_events[event_index].line) begin
+            void'(new_store(triggers[trigger_index].target, serve_events[event_index].cycle + triggers[trigger_index].delay,
+                            triggers[trigger_index].expect_hit));
+            triggers[trigger_index].remaining--;
+
+            // a trigger with an interval starts all its stores at once, one every interval cycles
+            for (int store = 1; triggers[trigger_index].interval > 0 && triggers[trigger_index].remaining > 0; store++) begin
+              void'(new_store(triggers[trigger_index].target, serve_events[event_index].cycle + triggers[trigger_index].delay
+                              + longint'(triggers[trigger_index].interval * store), triggers[trigger_index].expect_hit));
+              triggers[trigger_index].remaining--;
+            end
+          end
+      foreach (read_events[event_index]) begin
+        if (lock_open && !lock.read_seen && read_events[event_index].single) begin
+          lock.read_seen = 1;
+          lock.read_cycle = read_events[event_index].cycle;
+          lock.line = read_events[event_index].line;
+        end
+        if (read_events[event_index].single)
+          foreach (stores[index])
+            if (stores[index].line == read_events[event_index].line && stores[index].state != STORE_WAITING
+                && stores[index].state != STORE_OFFERED
+                && read_events[event_index].cycle > stores[index].accept_cycle
+                && read_events[event_index].cycle <= stores[index].accept_cycle + 10)
+              read_after_snoop.push_back(index);
+        foreach (triggers[trigger_index])
+          if (triggers[trigger_index].kind == TRIGGER_READ && triggers[trigger_index].remaining > 0
+              && triggers[trigger_index].watch == read_events[event_index].line) begin
+            void'(new_store(triggers[trigger_index].target, read_events[event_index].cycle + triggers[trigger_index].delay,
+                            triggers[trigger_index].expect_hit));
+            triggers[trigger_index].remaining--;
+          end
+      end
+      serve_events.delete();
+      read_events.delete();
+      if (background_per_mille > 0 && sweep_active && page_count > 0 && bench::random_below(1000) < background_per_mille) begin
+        page = bench::random_below(page_count);
+        line = bench::random_below(64);
+        void'(new_store(bench::sweep_line(page, line), cycle, 0));
+      end
+      if (periodic_interval > 0 && cycle >= periodic_next) begin
+        void'(new_store(periodic_line, cycle, 0));
+        periodic_next = cycle + periodic_interval;
+      end
+    endfunction
+
+    // The locked read must leave after every snoop accepted before snp_ready fell has passed its
+    // compare. The stall is bounded by Lr + 2 Lf + Lb + 54 cycles, with Lr the locked read's own
+    // latency at the pins, plus one for every cycle that the fabric holds AR, AW or W off.
+    static function void close_lock();
+      longint length;
+      longint bound;
+      length = cycle - lock.since;
+      lock_count++;
+      if (lock.fill_with_store_waiting)
+        fills_past_held_store++;
+      if (length > lock_longest)
+        lock_longest = length;
+      if (!lock.read_seen) begin
+        bench::fail($sformatf("snp_ready low for %0d cycles outside reset with no locked read", length));
+        return;
+      end
+      if (!snoop_drops.exists(lock.line) || snoop_drops[lock.line] < 3)
+        bench::fail($sformatf("locked read of %h after %0d snoop hits, fewer than three drops", lock.line,
+                       snoop_drops.exists(lock.line) ? snoop_drops[lock.line] : 0));
+      if (lock.read_cycle < lock.last_accept + 3)
+        bench::fail($sformatf("locked read of %h issued %0d cycles after the last snoop accepted, before its compare",
+                       lock.line, lock.read_cycle - lock.last_accept));
+      if (!beat_cycle.exists(lock.line) || beat_cycle[lock.line] < lock.read_cycle) begin
+        bench::fail($sformatf("lock of %h ended before its read's beat", lock.line));
+        return;
+      end
+      bound = (beat_cycle[lock.line] - lock.read_cycle) + 2 * fill_latency_bound + b_latency_bound + 54
+              + lock.holdoff_cycles;
+      bench::note($sformatf("locked read of %h: snp_ready low for %0d cycles, bound %0d", lock.line, length, bound));
+      if (length > bound)
+        bench::fail($sformatf("snp_ready low for %0d cycles, above the bound of %0d", length, bound));
+    endfunction
+
+    static function void watch_ready(bit ready);
+      ready_since_reset++;
+      if (ready_since_reset <= 3)
+        return;
+      if (!ready) begin
+        if (!lock_open) begin
+          lock_open = 1;
+          lock.since = cycle;
+          lock.last_accept = last_accept_cycle;
+          lock.read_seen = 0;
+          lock.read_cycle = 0;
+          lock.beat_cycle = 0;
+          lock.line = '0;
+          lock.holdoff_cycles = 0;
+          lock.fill_beats_at_open = observed.fill_beats;
+          lock.fill_with_store_waiting = 0;
+        end
+        if (holdoff)
+          lock.holdoff_cycles++;
+        if (offered >= 0 && observed.fill_beats > lock.fill_beats_at_open)
+          lock.fill_with_store_waiting = 1;
+      end else if (lock_open) begin
+        lock_open = 0;
+        close_lock();
+      end
+    endfunction
+
+    static function void directory_step(snoop_outputs_t pins, inout snoop_inputs_t drive);
+      int            index;
+      line_address_t line;
+
+      // snp_ready must be high within three cycles of the reset's release
+      if (ready_since_reset == 3 && !pins.ready)
+        bench::fail("snp_ready still low three cycles after rst_n was released");
+
+      if (pins.response_valid)
+        take_response(pins.response_hit, pins.response_wb);
+      if (pins.done_valid)
+        take_done(pins.done_address);
+      check_done_flow(pins.done_valid);
+
+      // released stores are performed after the home's delay
+      foreach (active_stores[position]) begin
+        index = active_stores[position];
+        if (stores[index].state == STORE_RELEASED && stores[index].perform_at <= cycle)
+          perform_store(index);
+      end
+      compact_stores();
+
+      create_stores();
+
+      // offer the oldest store whose line has no earlier store in progress
+      if (offered < 0) begin
+        bit busy [line_address_t];
+        foreach (active_stores[position]) begin
+          index = active_stores[position];
+          line = stores[index].line;
+          if (offered < 0 && !busy.exists(line) && stores[index].state == STORE_WAITING
+              && stores[index].not_before <= cycle)
+            offered = index;
+          busy[line] = 1;
+        end
+      end
+      if (offered >= 0) begin
+        stores[offered].state = STORE_OFFERED;
+        drive.valid = 1'b1;
+        drive.address = stores[offered].line;
+        if (pins.ready) begin
+          bench::trace_line($sformatf("snoop accepted line %h", stores[offered].line));
+          stores[offered].state = STORE_ACCEPTED;
+          stores[offered].accept_cycle = cycle;
+          snoops_accepted++;
+          stores[offered].accept_index = snoops_accepted;
+          stores[offered].idle_at_accept = bench::engine_quiet();
+          open_store[stores[offered].line] = snoops_accepted;
+          response_queue.push_back(offered);
+          last_accept_cycle = cycle;
+          offered = -1;
+        end
+      end else begin
+        drive.valid = 1'b0;
+        drive.address = 42'(bench::random64());
+      end
+      watch_ready(pins.ready);
+    endfunction
+
+    // A snoop of a line whose beat has just arrived may miss only if the beat was discarded for
+    // want of an entry or a credit, and such a line is read again later.
+    static function void check_suspect_misses();
+      line_address_t line;
+      foreach (suspect_misses[position]) begin
+        line = stores[suspect_misses[position]].line;
+        if (!reread_cycle.exists(line) || reread_cycle[line] < stores[suspect_misses[position]].accept_cycle)
+          bench::fail($sformatf("snoop of %h, whose line is in the engine, answered hit = 0", line));
+      end
+      suspect_misses.delete();
+    endfunction
+
+    static function int count_missed_then_read();
+      missed_then_read = 0;
+      foreach (read_after_snoop[position])
+        if (stores[read_after_snoop[position]].response_cycle != 0 && !stores[read_after_snoop[position]].hit)
+          missed_then_read++;
+      return missed_then_read;
+    endfunction
+
+    static function bit directory_idle();
+      return active_stores.size() == 0 && response_queue.size() == 0;
+    endfunction
+
+  endclass
+
+endpackage
