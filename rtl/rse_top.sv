@@ -565,6 +565,7 @@ module rse_top
     rse_fill_arbiter u_fill_arbiter (
       .clk              (clk),
       .rst_n            (reset_n_q),
+      .test_mode        (test_mode),
       .north_fill_valid (fill_head_valid[port][0]),
       .north_fill_line  (fill_head_line[port][0]),
       .north_fill_id    (fill_head_id[port][0]),

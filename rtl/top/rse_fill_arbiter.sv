@@ -6,6 +6,7 @@ module rse_fill_arbiter
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // fill requests of the north and south lane
   input  logic                    north_fill_valid,
@@ -77,21 +78,31 @@ module rse_fill_arbiter
     else if (ar_free)
       arvalid <= fill_any || reread_go || page_go;
 
-  always_ff @(posedge clk)
-    if (ar_free)
-      if (fill_any) begin
-        arid <= {1'b1, fill_south, fill_south ? south_fill_id : north_fill_id};
-        araddr <= {fill_south ? south_fill_line : north_fill_line, 6'b0};
-        arlen <= 8'd0;
-      end else if (reread_go) begin
-        arid <= {1'b0, single_index};
-        araddr <= {reread_line, 6'b0};
-        arlen <= 8'd0;
-      end else if (page_go) begin
-        arid <= {1'b0, page_index};
-        araddr <= {page_addr, 12'b0};
-        arlen <= 8'd63;
-      end
+  // The payload is clocked through a gate, so that ARREADY drives one enable and not the
+  // payload's sixty.
+  logic payload_clk;
+
+  rse_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (ar_free && (fill_any || reread_go || page_go)),
+    .test_enable (test_mode),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk)
+    if (fill_any) begin
+      arid <= {1'b1, fill_south, fill_south ? south_fill_id : north_fill_id};
+      araddr <= {fill_south ? south_fill_line : north_fill_line, 6'b0};
+      arlen <= 8'd0;
+    end else if (reread_go) begin
+      arid <= {1'b0, single_index};
+      araddr <= {reread_line, 6'b0};
+      arlen <= 8'd0;
+    end else if (page_go) begin
+      arid <= {1'b0, page_index};
+      araddr <= {page_addr, 12'b0};
+      arlen <= 8'd63;
+    end
 
   // Fill lines by lane and fill slot. A lane keeps a fill slot from its request until the
   // beat, so the record may be written for as long as the request waits here.

@@ -60,8 +60,7 @@ module rse_read_trackers
   logic [TRACKERS-1:0]                 busy;
 
   // A take reaches the trackers a cycle after the AR register loads, which keeps ARREADY off
-  // them. A snoop compared in that cycle was accepted before the AR handshake, so the read
-  // will see its store.
+  // them. In that cycle the compare looks at the take itself.
   logic                  page_taken;
   logic [2:0]            page_taken_index;
   logic [47:12]          page_taken_addr;
@@ -150,7 +149,11 @@ module rse_read_trackers
     snoop_select[snoop_index] = 1'b1;
   end
 
-  assign snoop_hit = match != '0;
+  // A burst whose take is still on its way is covered too, from its first cycle at the pins.
+  logic taken_match;
+
+  assign taken_match = snoop_valid && page_taken && page_taken_addr == snoop_line[41:6];
+  assign snoop_hit = match != '0 || taken_match;
 
   // conversion candidate, one line every other cycle
   logic [PAGES-1:0] has_retry;
@@ -263,7 +266,7 @@ module rse_read_trackers
     // entry or a credit. Only lines whose beats were discarded are re-read.
     always_ff @(posedge clk)
       if (take) begin
-        mark[tracker] <= '0;
+        mark[tracker] <= taken_match ? snoop_select : '0;
         retry[tracker] <= '0;
       end else begin
         if (match[tracker])

@@ -186,10 +186,17 @@ module rse_table
   assign grant_match[0] = (grant[0] && match[request_entry[0]]) || (granted[0] && match[granted_entry[0]]);
   assign grant_match[1] = (grant[1] && match[request_entry[1]]) || (granted[1] && match[granted_entry[1]]);
 
+  // An entry whose re-read AR left in the previous cycle is still WAIT, and counts as READ.
+  logic [ENTRIES-1:0] issued;
+
+  always_comb
+    for (int index = 0; index < ENTRIES; index++)
+      issued[index] = taken != 2'b00 && issue_entry == ENTRY_BITS'(index);
+
   always_comb begin
     snoop_hit = 1'b0;
     for (int index = 0; index < ENTRIES; index++)
-      if (match[index] && state[index] != FREE && state[index] != WAIT)
+      if (match[index] && state[index] != FREE && (state[index] != WAIT || issued[index]))
         snoop_hit = 1'b1;
   end
 
@@ -211,9 +218,14 @@ module rse_table
   logic                       offer_valid;
   logic                       offer_port;
 
+  // Registered, and already set while the lock drains, so that the pick starts from flops.
   logic lock_first;
 
-  assign lock_first = lock_state == LOCK_HOLD && state[lock_entry] == WAIT;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      lock_first <= 1'b0;
+    else
+      lock_first <= lock_state != LOCK_IDLE && state[lock_entry] == WAIT;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
@@ -347,7 +359,8 @@ module rse_table
         snooped[index] <= 1'b0;
       end else if (state[index] == QUEUED && state_next == DROPPED)
         drops[index] <= one_more(drops[index]);
-      else if ((state[index] == READ || state[index] == LANE) && match[index])
+      else if ((state[index] == READ || state[index] == LANE || (state[index] == WAIT && issued[index]))
+               && match[index])
         snooped[index] <= 1'b1;
 
     // line address
