@@ -31,6 +31,7 @@
   "bench": {
     "top": "rse_tb",
     "files": [
+      "rtl/top/rse_hold_register.sv",
       "rtl/top/rse_port_in.sv",
       "rtl/top/rse_page_streamer.sv",
       "rtl/top/rse_read_trackers.sv",
@@ -67,7 +68,8 @@
       "+test=reset_lite",
       "+test=hot_line",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/rse_model_pkg.sv",

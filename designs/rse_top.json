@@ -14,6 +14,7 @@
     "rtl/lane/rse_fill_buffer.sv",
     "rtl/lane/rse_result.sv",
     "rtl/rse_lane.sv",
+    "rtl/top/rse_hold_register.sv",
     "rtl/top/rse_port_in.sv",
     "rtl/top/rse_page_streamer.sv",
     "rtl/top/rse_read_trackers.sv",
@@ -73,7 +74,8 @@
       "+test=reset_lite",
       "+test=hot_line",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/rse_model_pkg.sv",
