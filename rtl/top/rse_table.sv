@@ -207,14 +207,18 @@ module rse_table
   assign reread_locked[1] = lock_state == LOCK_HOLD && reread_entry[1] == lock_entry;
 
   // Re-read issue: lines at three drops wait for the lock, nothing issues while it drains, and
-  // the locked line then goes ahead of the others. The offer is registered, and the ports take
-  // turns at first choice. After a take the offer is empty for a cycle, so that the next pick
-  // sees the entry in READ. The offer shares its line read-out with the address of a failed
-  // re-read beat, and waits a cycle for it.
+  // the locked line then goes ahead of the others. The pick and the offer are registered one
+  // after the other, and a new pick waits until the last take has reached the entries. The
+  // offer shares its line read-out with the address of a failed re-read beat.
   logic [1:0][ENTRIES-1:0]    issue_ready;
   logic [1:0][ENTRY_BITS-1:0] issue_pick;
   logic                       issue_turn;
   logic                       pick_port;
+  logic                       pick_load;
+  logic                       pick_valid;
+  logic                       picked_port;
+  logic [ENTRY_BITS-1:0]      picked_entry;
+  logic                       offer_load;
   logic                       offer_valid;
   logic                       offer_port;
 
@@ -232,7 +236,6 @@ module rse_table
       issue_pick[port] = '0;
       for (int index = 0; index < ENTRIES; index++)
         issue_ready[port][index] = state[index] == WAIT && line[index][6] == port[0]
-                                   && !(taken != 2'b00 && issue_entry == ENTRY_BITS'(index))
                                    && ((lock_state == LOCK_HOLD && lock_entry == ENTRY_BITS'(index))
                                        || (drops[index] != 2'd3 && !lock_first));
       for (int index = ENTRIES - 1; index >= 0; index--)
@@ -242,34 +245,53 @@ module rse_table
     pick_port = issue_ready[issue_turn] != '0 ? issue_turn : !issue_turn;
   end
 
+  assign pick_load = !pick_valid && !offer_valid && taken == 2'b00;
+  assign offer_load = pick_valid && !offer_valid && !error_valid;
+
   logic [ENTRY_BITS-1:0] read_out_entry;
   logic [41:0]           read_out_line;
 
-  assign read_out_entry = error_valid ? error_entry : issue_pick[pick_port];
+  assign read_out_entry = error_valid ? error_entry : picked_entry;
   assign read_out_line = line[read_out_entry];
   assign error_line = read_out_line;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
+      pick_valid <= 1'b0;
       offer_valid <= 1'b0;
       issue_turn <= 1'b0;
     end else begin
-      if (lock_state == LOCK_DRAIN)
+      if (lock_state == LOCK_DRAIN) begin
+        pick_valid <= 1'b0;
         offer_valid <= 1'b0;
-      else
-        offer_valid <= offer_valid ? issue_take == 2'b00 : issue_ready != '0 && !error_valid;
+      end else begin
+        if (pick_load)
+          pick_valid <= issue_ready != '0;
+        else if (offer_load)
+          pick_valid <= 1'b0;
+        if (offer_valid)
+          offer_valid <= issue_take == 2'b00;
+        else
+          offer_valid <= offer_load;
+      end
       issue_turn <= !issue_turn;
     end
 
   always_ff @(posedge clk)
-    if (!offer_valid) begin
-      offer_port <= pick_port;
-      issue_entry <= issue_pick[pick_port];
+    if (pick_load) begin
+      picked_port <= pick_port;
+      picked_entry <= issue_pick[pick_port];
+    end
+
+  always_ff @(posedge clk)
+    if (offer_load) begin
+      offer_port <= picked_port;
+      issue_entry <= picked_entry;
       issue_line <= read_out_line;
     end
 
-  assign issue_waiting[0] = issue_ready[0] != '0 || (offer_valid && !offer_port);
-  assign issue_waiting[1] = issue_ready[1] != '0 || (offer_valid && offer_port);
+  assign issue_waiting[0] = issue_ready[0] != '0 || (pick_valid && !picked_port) || (offer_valid && !offer_port);
+  assign issue_waiting[1] = issue_ready[1] != '0 || (pick_valid && picked_port) || (offer_valid && offer_port);
   assign issue_valid[0] = offer_valid && !offer_port && lock_state != LOCK_DRAIN;
   assign issue_valid[1] = offer_valid && offer_port && lock_state != LOCK_DRAIN;
 

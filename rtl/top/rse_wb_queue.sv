@@ -115,13 +115,13 @@ module rse_wb_queue
     assign slot_entry[slot] = entry_q;
   end
 
-  // A line that finds the queue empty and the request register free goes straight into the
-  // request register, so that it is granted in the cycle after its arrival.
+  // A line that finds the queue empty while the request register is free or freeing goes
+  // straight into the request register, so that it is granted in the cycle after its arrival.
+  // It is written into the order list as well and read past at once, so that the list's
+  // contents never wait for the grant, which follows the AW and W READY inputs.
   logic                 request_load;
   logic                 bypass_north;
   logic                 bypass_south;
-  logic                 north_order;
-  logic                 south_order;
 
   // arrival order
   logic [SLOTS-1:0][SLOT_BITS-1:0] order;
@@ -132,16 +132,14 @@ module rse_wb_queue
 
   assign bypass_north = request_load && order_count == '0 && north_push;
   assign bypass_south = request_load && order_count == '0 && !north_push && south_push;
-  assign north_order = north_push && !bypass_north;
-  assign south_order = south_push && !bypass_south;
 
   always_ff @(posedge clk)
-    if (north_order && south_order) begin
+    if (north_push && south_push) begin
       order[order_write] <= north_slot;
       order[order_write + SLOT_BITS'(1)] <= south_slot;
-    end else if (north_order)
+    end else if (north_push)
       order[order_write] <= north_slot;
-    else if (south_order)
+    else if (south_push)
       order[order_write] <= south_slot;
 
   always_ff @(posedge clk)
@@ -150,11 +148,11 @@ module rse_wb_queue
       order_read <= '0;
       order_count <= '0;
     end else begin
-      order_write <= order_write + SLOT_BITS'(north_order) + SLOT_BITS'(south_order);
-      if (order_pop)
+      order_write <= order_write + SLOT_BITS'(north_push) + SLOT_BITS'(south_push);
+      if (order_pop || bypass_north || bypass_south)
         order_read <= order_read + SLOT_BITS'(1);
-      order_count <= order_count + COUNT_BITS'(north_order) + COUNT_BITS'(south_order)
-                     - COUNT_BITS'(order_pop);
+      order_count <= order_count + COUNT_BITS'(north_push) + COUNT_BITS'(south_push)
+                     - COUNT_BITS'(order_pop || bypass_north || bypass_south);
     end
 
   // request register
@@ -169,7 +167,7 @@ module rse_wb_queue
     if (!rst_n)
       request_valid <= 1'b0;
     else if (request_load)
-      request_valid <= order_count != '0 || north_push || south_push;
+      request_valid <= order_count != '0 || bypass_north || bypass_south;
 
   // The entry is registered with the slot, so that the grant starts from flops.
   always_ff @(posedge clk)
