@@ -771,7 +771,6 @@ module rse_tb;
     settings.fill_latency = 20;
     settings.b_latency = 10;
     settings.transit = 2;
-    settings.order = IN_ORDER;
     settings.serve_every = 8;
     set_fabric(settings);
     program_window(HEAP_ALIGNED, 16, BITMAP_ADDRESS);
@@ -784,12 +783,15 @@ module rse_tb;
 
     // One beat every eight cycles keeps the lanes free of contention, so each port's lines
     // alternate strictly between its two lanes, starting with the lower one after reset. The
-    // first lines of each lane miss and fill, and are left out.
+    // first lines of each lane miss and fill, and are left out. Fills go ahead of the slow
+    // page bursts, so that no line waits long for one.
     bench::clear_latencies();
     for (int page = 0; page < 2; page++)
       for (int line = 16; line < 64; line++)
         latency_lines[page_line(page, line)] = 1;
     sweep(0, 2, 4000);
+    if (observed.rereads != 0)
+      bench::fail($sformatf("%0d beats discarded while the latencies were measured", observed.rereads));
 
     // snoops of lines that sit in their lanes, two cycles after their beats
     program_range(2, 2);
