@@ -322,6 +322,8 @@ module rse_table
         request[side] = request_valid[side] && request_entry[side] == ENTRY_BITS'(index);
       end
 
+    // In QUEUED, a request for this entry is granted exactly when its port's register and a
+    // pending slot are free, so the entry needs no look at the table-wide grant.
     assign commit = (granted[0] && granted_entry[0] == ENTRY_BITS'(index))
                     || (granted[1] && granted_entry[1] == ENTRY_BITS'(index));
 
@@ -351,7 +353,7 @@ module rse_table
         QUEUED:
           if (commit)
             state_next = FREE;
-          else if (match[index] && (grant & request) == '0)
+          else if (match[index] && (request & output_free & slot_free) == '0)
             state_next = DROPPED;
         DROPPED:
           if ((drop & request) != '0)
