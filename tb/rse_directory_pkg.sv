@@ -25,16 +25,15 @@ package rse_directory_pkg;
     logic [41:0] address;
   } snoop_inputs_t;
 
-  // stores started by the fabric's traffic
-  typedef enum int {
-    TRIGGER_SERVE,
-    TRIGGER_READ
-  } trigger_kind_t;
-
+  // Stores started by the fabric's traffic: a beat of the watched line leaving the home, an AR
+  // of it, a fill beat of it leaving the home, or its write-back presented. A trigger with a
+  // null target stores to the bitmap line of the watched line's first heap pointer, with the
+  // value that line already holds.
   typedef struct {
-    trigger_kind_t kind;
+    event_kind_t   kind;
     line_address_t watch;
     line_address_t target;
+    bit            bitmap_target;
     int            delay;
     int            interval;
     int            remaining;
@@ -282,47 +281,60 @@ package rse_directory_pkg;
         end
     endfunction
 
-    static function void create_stores();
-      int page;
-      int line;
-      foreach (serve_events[event_index])
-        foreach (triggers[trigger_index])
-          if (triggers[trigger_index].kind == TRIGGER_SERVE && triggers[trigger_index].remaining > 0
-              && triggers[trigger_index].watch == serve_events[event_index].line) begin
-            void'(new_store(triggers[trigger_index].target, serve_events[event_index].cycle + triggers[trigger_index].delay,
-                            triggers[trigger_index].expect_hit));
-            triggers[trigger_index].remaining--;
-
-            // a trigger with an interval starts all its stores at once, one every interval cycles
-            for (int store = 1; triggers[trigger_index].interval > 0 && triggers[trigger_index].remaining > 0; store++) begin
-              void'(new_store(triggers[trigger_index].target, serve_events[event_index].cycle + triggers[trigger_index].delay
-                              + longint'(triggers[trigger_index].interval * store), triggers[trigger_index].expect_hit));
-              triggers[trigger_index].remaining--;
-            end
-          end
-      foreach (read_events[event_index]) begin
-        if (lock_open && !lock.read_seen && read_events[event_index].single) begin
-          lock.read_seen = 1;
-          lock.read_cycle = read_events[event_index].cycle;
-          lock.line = read_events[event_index].line;
-        end
-        if (read_events[event_index].single)
-          foreach (stores[index])
-            if (stores[index].line == read_events[event_index].line && stores[index].state != STORE_WAITING
-                && stores[index].state != STORE_OFFERED
-                && read_events[event_index].cycle > stores[index].accept_cycle
-                && read_events[event_index].cycle <= stores[index].accept_cycle + 10)
-              read_after_snoop.push_back(index);
-        foreach (triggers[trigger_index])
-          if (triggers[trigger_index].kind == TRIGGER_READ && triggers[trigger_index].remaining > 0
-              && triggers[trigger_index].watch == read_events[event_index].line) begin
-            void'(new_store(triggers[trigger_index].target, read_events[event_index].cycle + triggers[trigger_index].delay,
-                            triggers[trigger_index].expect_hit));
-            triggers[trigger_index].remaining--;
-          end
+    static function void fire(int trigger_index, longint event_cycle);
+      line_address_t target;
+      line_t         value;
+      logic [46:0]   offset;
+      int            store;
+      target = triggers[trigger_index].target;
+      if (triggers[trigger_index].bitmap_target) begin
+        value = bench::memory_read(triggers[trigger_index].watch);
+        target = '0;
+        for (int word = 3; word >= 0; word--)
+          if (model::lookup_offset(value.data[128*word +: 128], value.tags[word], offset))
+            target = model::fill_line(offset);
+        if (target == '0)
+          return;
+        store = new_store(target, event_cycle + triggers[trigger_index].delay, 0);
+        stores[store].value = bench::memory_read(target);
+        triggers[trigger_index].remaining--;
+        return;
       end
-      serve_events.delete();
-      read_events.delete();
+      void'(new_store(target, event_cycle + triggers[trigger_index].delay, triggers[trigger_index].expect_hit));
+      triggers[trigger_index].remaining--;
+
+      // a trigger with an interval starts all its stores at once, one every interval cycles
+      for (int later = 1; triggers[trigger_index].interval > 0 && triggers[trigger_index].remaining > 0; later++) begin
+        void'(new_store(target, event_cycle + triggers[trigger_index].delay + longint'(triggers[trigger_index].interval * later),
+                        triggers[trigger_index].expect_hit));
+        triggers[trigger_index].remaining--;
+      end
+    endfunction
+
+    static function void create_stores();
+      int            page;
+      int            line;
+      fabric_event_t fabric_event;
+      foreach (fabric_events[event_index]) begin
+        fabric_event = fabric_events[event_index];
+        if (fabric_event.kind == EVENT_READ && fabric_event.single) begin
+          if (lock_open && !lock.read_seen) begin
+            lock.read_seen = 1;
+            lock.read_cycle = fabric_event.cycle;
+            lock.line = fabric_event.line;
+          end
+          foreach (stores[index])
+            if (stores[index].line == fabric_event.line && stores[index].state != STORE_WAITING
+                && stores[index].state != STORE_OFFERED && fabric_event.cycle > stores[index].accept_cycle
+                && fabric_event.cycle <= stores[index].accept_cycle + 10)
+              read_after_snoop.push_back(index);
+        end
+        foreach (triggers[trigger_index])
+          if (triggers[trigger_index].kind == fabric_event.kind && triggers[trigger_index].remaining > 0
+              && triggers[trigger_index].watch == fabric_event.line)
+            fire(trigger_index, fabric_event.cycle);
+      end
+      fabric_events.delete();
       if (background_per_mille > 0 && sweep_active && page_count > 0 && bench::random_below(1000) < background_per_mille) begin
         page = bench::random_below(page_count);
         line = bench::random_below(64);
@@ -340,6 +352,7 @@ package rse_directory_pkg;
     static function void close_lock();
       longint length;
       longint bound;
+      line_t  value;
       length = cycle - lock.since;
       lock_count++;
       if (lock.fill_with_store_waiting)
@@ -360,6 +373,9 @@ package rse_directory_pkg;
         bench::fail($sformatf("lock of %h ended before its read's beat", lock.line));
         return;
       end
+      value = bench::memory_read(lock.line);
+      if (model::swept(value) != value && open_write_of(lock.line, cycle) < 0)
+        bench::fail($sformatf("snp_ready rose before the locked line %h, which the sweep changes, was granted", lock.line));
       bound = (beat_cycle[lock.line] - lock.read_cycle) + 2 * fill_latency_bound + b_latency_bound + 54
               + lock.holdoff_cycles;
       bench::note($sformatf("locked read of %h: snp_ready low for %0d cycles, bound %0d", lock.line, length, bound));

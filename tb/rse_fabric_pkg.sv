@@ -167,8 +167,7 @@ package rse_fabric_pkg;
       // The home completes or drops every engine write at the reset, so no B and no snp_done
       // follows for a write still open.
       open_writes.delete();
-      serve_events.delete();
-      read_events.delete();
+      fabric_events.delete();
       sweep_active = 0;
     endfunction
 
@@ -217,7 +216,7 @@ package rse_fabric_pkg;
           bench::fail($sformatf("port %0d: sweep read with ARLEN %0d", port, pins.arlen));
         end
         latency = settings.read_latency;
-        read_events.push_back('{line: line, cycle: cycle, single: pins.arlen == 8'd0});
+        fabric_events.push_back('{kind: EVENT_READ, line: line, cycle: cycle, single: pins.arlen == 8'd0});
       end else begin
         if (pins.arlen != 8'd0)
           bench::fail($sformatf("port %0d: fill with ARLEN %0d", port, pins.arlen));
@@ -291,8 +290,8 @@ package rse_fabric_pkg;
         beat.value.data = bench::random_line_data();
         beat.value.tags = 4'(bench::random64());
       end
-      if (!read.fill)
-        serve_events.push_back('{line: line, cycle: cycle, single: read.beats == 1});
+      fabric_events.push_back('{kind: read.fill ? EVENT_FILL : EVENT_SERVE, line: line, cycle: cycle,
+                                single: read.beats == 1});
       beat.due = cycle + settings.transit;
       beats[port].push_back(beat);
       reads[port][chosen].next++;
@@ -382,6 +381,7 @@ package rse_fabric_pkg;
       write.bresp = OKAY;
       writes.push_back(write);
       open_writes.push_back(writes.size() - 1);
+      fabric_events.push_back('{kind: EVENT_WRITE, line: line, cycle: cycle, single: 1});
       observed.writes++;
       observed.last_activity = cycle;
       if (latency_lines.exists(line) && beat_cycle.exists(line)) begin

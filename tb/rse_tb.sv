@@ -797,9 +797,9 @@ module rse_tb;
     program_range(2, 2);
     for (int page = 0; page < 2; page++)
       for (int line = 20; line < 24; line++)
-        triggers.push_back('{kind: TRIGGER_SERVE, watch: bench::sweep_line(page, line), target: bench::sweep_line(page, line),
+        triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: bench::sweep_line(page, line), target: bench::sweep_line(page, line),
                              delay: settings.transit + 2, interval: 0, remaining: 1, expect_hit: 1});
-    triggers.push_back('{kind: TRIGGER_SERVE, watch: bench::sweep_line(0, 30), target: page_line(9, 3), delay: 0, interval: 0,
+    triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: bench::sweep_line(0, 30), target: page_line(9, 3), delay: 0, interval: 0,
                          remaining: 1, expect_hit: 0});
     start_sweep();
     wait_done(4000);
@@ -901,6 +901,8 @@ module rse_tb;
     longint         deadline;
     longint         write_b;
     int             compare_delay;
+    int             dropped;
+    int             committed;
     settings = fabric::default_fabric();
     settings.read_latency = 20;
     settings.fill_latency = 20;
@@ -908,7 +910,7 @@ module rse_tb;
     settings.transit = 2;
     settings.order = IN_ORDER;
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 16, BITMAP_ADDRESS);
+    program_window(HEAP_ALIGNED, 64, BITMAP_ADDRESS);
     set_regions(0, 1, warm_regions);
     set_regions(1, 15, store_regions);
     reg_write(CTRL, 32'h1);
@@ -983,6 +985,35 @@ module rse_tb;
       end
       fabric_config[port].hold_write_until = 0;
     end
+
+    // A line parked on its own fill, with a snoop from the fill beat leaving the home to a few
+    // cycles after the lane's result reaches the queue. Early snoops drop the write-back, late
+    // ones find it granted.
+    perform_delay = 0;
+    for (int line = 0; line < 128; line++)
+      memory[page_line(40 + line / 64, line % 64)] = plain_line();
+    program_range(40, 2);
+    for (int index = 0; index < 24; index++) begin
+      line_a = bench::sweep_line(index / 12, 2 + 4 * (index % 12));
+      memory[line_a] = region_line(16 + 2 * index, 1);
+      triggers.push_back('{kind: EVENT_FILL, bitmap_target: 0, watch: model::fill_line(47'(16 + 2 * index) * 47'd4096),
+                           target: line_a, delay: index, interval: 0, remaining: 1, expect_hit: 0});
+    end
+    start_sweep();
+    wait_done(4000);
+    finish_sweep();
+    dropped = 0;
+    committed = 0;
+    foreach (stores[index])
+      if (stores[index].accept_cycle >= start_write_cycle && bench::line_in_sweep(stores[index].line)) begin
+        if (stores[index].hit && !stores[index].wb)
+          dropped++;
+        if (stores[index].wb)
+          committed++;
+      end
+    $display("snoops around the lane's result: %0d dropped the write-back, %0d found it granted", dropped, committed);
+    if (dropped == 0 || committed == 0)
+      bench::fail("the snoops around the lane's result did not meet both the queued and the granted write-back");
   endtask
 
   task automatic run_snoop_tracker();
@@ -1012,7 +1043,7 @@ module rse_tb;
     // a snoop from six cycles before the beat reaches the pins to three after
     for (int index = 0; index < 20; index++) begin
       line = bench::sweep_line(index % 8, 4 + 2 * index);
-      triggers.push_back('{kind: TRIGGER_SERVE, watch: line, target: line, delay: index % 10, interval: 0, remaining: 1,
+      triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: index % 10, interval: 0, remaining: 1,
                            expect_hit: 1});
     end
 
@@ -1021,13 +1052,13 @@ module rse_tb;
     // must then wait in the home for that store.
     for (int index = 0; index < 6; index++) begin
       line = bench::sweep_line(index, 50);
-      triggers.push_back('{kind: TRIGGER_SERVE, watch: line, target: line, delay: 1, interval: 6, remaining: 30,
+      triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: 1, interval: 6, remaining: 30,
                            expect_hit: 0});
     end
 
     // every read of one line discarded in its tracker, until the line is read locked
     line = bench::sweep_line(5, 60);
-    triggers.push_back('{kind: TRIGGER_SERVE, watch: line, target: line, delay: 2, interval: 0, remaining: 12, expect_hit: 0});
+    triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: 2, interval: 0, remaining: 12, expect_hit: 0});
 
     start_sweep();
     wait_done(20000);
@@ -1300,7 +1331,9 @@ module rse_tb;
     fabric_config_t settings;
     mix_t           mix;
     line_address_t  hot;
+    line_address_t  line;
     int             wb_count;
+    int             missed;
     settings = fabric::default_fabric();
     set_fabric(settings);
     program_window(HEAP_ALIGNED, 128, BITMAP_ADDRESS);
@@ -1314,11 +1347,15 @@ module rse_tb;
     hot = bench::sweep_line(1, 17);
     memory[hot] = model::make_store_value();
 
-    // a store to the hot line every eight cycles for the whole sweep
+    // A store to the hot line every eight cycles for the whole sweep. Each single-line read of
+    // it also brings a store to the bitmap line that its lane fills from, which waits unaccepted
+    // while the read is locked.
     perform_delay = 0;
     periodic_line = hot;
     periodic_interval = 8;
     periodic_next = cycle;
+    triggers.push_back('{kind: EVENT_READ, bitmap_target: 1, watch: hot, target: '0, delay: 1, interval: 0,
+                         remaining: 16, expect_hit: 0});
     start_sweep();
     wait_done(20000);
     periodic_interval = 0;
@@ -1337,6 +1374,34 @@ module rse_tb;
       bench::fail("the hot line was never written back");
     if (fills_past_held_store == 0)
       bench::fail("no fill was served while a store waited for snp_ready");
+
+    // B one cycle after the write, with snoops from the AW to seven cycles after it, so that
+    // compares meet the B in the port input register and the snp_done on its way
+    settings.b_latency = 1;
+    set_fabric(settings);
+    mix.changed = 100;
+    fill_pages(10, 2, mix);
+    program_range(10, 2);
+    for (int index = 0; index < 32; index++) begin
+      line = bench::sweep_line(index / 16, 3 + 4 * (index % 16));
+      triggers.push_back('{kind: EVENT_WRITE, bitmap_target: 0, watch: line, target: line, delay: index % 8,
+                           interval: 0, remaining: 1, expect_hit: 0});
+    end
+    start_sweep();
+    wait_done(6000);
+    finish_sweep();
+    wb_count = 0;
+    missed = 0;
+    foreach (stores[index])
+      if (stores[index].accept_cycle >= start_write_cycle && bench::line_in_sweep(stores[index].line)) begin
+        if (stores[index].wb)
+          wb_count++;
+        else if (!stores[index].hit)
+          missed++;
+      end
+    $display("snoops around a short B: %0d answered wb, %0d found the write-back completed", wb_count, missed);
+    if (wb_count == 0 || missed == 0)
+      bench::fail("the snoops around a short B did not meet both the pending and the completed write-back");
   endtask
 
   task automatic run_registers();

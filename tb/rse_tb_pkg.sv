@@ -92,14 +92,21 @@ package rse_tb_pkg;
   int     open_writes [$];
 
   // events for stores triggered by the fabric's traffic
+  typedef enum int {
+    EVENT_SERVE,
+    EVENT_READ,
+    EVENT_FILL,
+    EVENT_WRITE
+  } event_kind_t;
+
   typedef struct {
+    event_kind_t   kind;
     line_address_t line;
     longint        cycle;
     bit            single;
   } fabric_event_t;
 
-  fabric_event_t serve_events [$];
-  fabric_event_t read_events [$];
+  fabric_event_t fabric_events [$];
 
   // records of the running sweep
   bit            sweep_active;
@@ -273,8 +280,7 @@ package rse_tb_pkg;
       released_store.delete();
       writes.delete();
       open_writes.delete();
-      serve_events.delete();
-      read_events.delete();
+      fabric_events.delete();
       read_error.delete();
       fill_error.delete();
       write_error.delete();
