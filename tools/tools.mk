@@ -26,6 +26,11 @@ PNR = $(PNR_EXE) -exit
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui
 
+# Hold repair
+# laypnr also pads ends that meet the hold margin narrowly, which put some 1,400 buffers on lane
+# scan links that needed none; this keeps it to the ends that miss, as OpenROAD's repair does.
+PNR_HOLD_ARGS := -hold_missed_only
+
 # Simulation
 # $(SIM) -f FILES.f --top TB --seed N
 SIM = $(SIM_TOOL) sim
