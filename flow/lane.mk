@@ -2,11 +2,12 @@
 # Included by the top Makefile from the repository root; outputs go under build/rse_lane/.
 include tools/tools.mk
 
-LANE_BUILD := $(CURDIR)/build/rse_lane
+LANE_BUILD ?= $(CURDIR)/build/rse_lane
 LANE_RESULTS := $(LANE_BUILD)/results/asap7/rse_lane/base
 LANE_LOGS := $(LANE_BUILD)/logs/asap7/rse_lane/base
 LANE_REPORTS := $(LANE_BUILD)/reports/asap7/rse_lane/base
-LANE_THREADS ?= 4
+# Results depend on the thread count, so it is fixed.
+LANE_THREADS := 8
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 # Only what is committed is built: the lane's RTL is taken from the last commit into the build
@@ -18,7 +19,6 @@ LANE_SOURCES := $(shell git ls-tree -r --name-only HEAD rtl/common rtl/lane | gr
 LANE_RTL := $(addprefix $(LANE_SOURCE_DIR)/,rtl/rse_pkg.sv $(filter %_pkg.sv,$(LANE_SOURCES)) \
   $(filter-out %_pkg.sv,$(LANE_SOURCES)) rtl/rse_lane.sv)
 LANE_SDC := constraints/rse_lane.func.sdc constraints/rse_lane.shift.sdc
-LANE_FLOW_FILES := $(shell git ls-files 'flow/lane/*')
 LANE_MACROS := fakeram7_64x256 fakeram7_64x28
 LANE_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
 
@@ -33,7 +33,7 @@ LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LANE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE_BUILD) \
   FLOW_VARIANT=base NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' \
-  -o $(LANE_RESULTS)/1_1_yosys_canonicalize.rtlil
+  LANE_HOLD_ARGS='$(PNR_HOLD_ARGS)' -o $(LANE_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # Scripts of our own run with the flow's variables, as its steps do.
 LANE_VARS = set -a; . $(LANE_BUILD)/objects/asap7/rse_lane/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
@@ -71,24 +71,32 @@ $(LANE_RESULTS)/1_2_yosys.sdc: flow/lane/rse_lane.flow.sdc $(LANE_SDC)
 # The flow's own rules know its scripts but not our settings and hooks: a stage whose hook
 # changed is removed, so that the flow runs again from there.
 LANE_HOOKS := 2_1_floorplan:flow/lane/config.mk 2_1_floorplan:flow/lane/pins.tcl \
-  2_1_floorplan:flow/lane/dont_use.tcl 2_1_floorplan:flow/lane/scan_swap.tcl 2_3_floorplan_tapcell:flow/lane/pockets.tcl \
-  3_1_place_gp_skip_io:flow/lane/scan_stitch.tcl
+  2_1_floorplan:flow/lane/dont_use.tcl 2_1_floorplan:flow/lane/scan_swap.tcl \
+  2_2_floorplan_macro:flow/lane/macros.tcl 2_3_floorplan_tapcell:flow/lane/pockets.tcl \
+  2_4_floorplan_pdn:flow/lane/pdn.tcl 3_1_place_gp_skip_io:flow/lane/scan_stitch.tcl \
+  4_1_cts:flow/lane/cts.mk 4_1_cts:flow/lane/cts_repair.tcl \
+  5_1_grt:flow/lane/route.mk 5_1_grt:flow/lane/grt_repair.tcl
 LANE_STALE = for hook in $(LANE_HOOKS); do \
   stage=$(LANE_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
+LANE_PLACE_FILES := flow/lane/config.mk flow/lane/pins.tcl flow/lane/dont_use.tcl flow/lane/scan_swap.tcl \
+  flow/lane/macros.tcl flow/lane/pockets.tcl flow/lane/pdn.tcl flow/lane/scan_stitch.tcl
 
 # Floorplan, macros, taps, power grid and the scan swap
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
-$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FLOW_FILES)
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_PLACE_FILES)
 	$(LANE_STALE)
 	$(LANE_FLOW) floorplan
 
 # Global placement, scan stitching, repair and detailed placement, then timing repair
 lane-place: $(LANE_BUILD)/rse_lane.placed.def
 
-$(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_FLOW_FILES)
+# The clock tree step reads 3_place.odb, which the flow copies from the detailed placement
+# ahead of the timing repair; the repaired placement is put there instead.
+$(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_FILES)
 	$(LANE_STALE)
 	$(LANE_FLOW) place place_repair_timing
+	cp $@ $(LANE_RESULTS)/3_place.odb
 
 $(LANE_BUILD)/rse_lane.placed.def: $(LANE_RESULTS)/3_6_place_repair_timing.odb flow/lane/report_place.tcl flow/lane/check_sdc.tcl $(LANE_SDC)
 	$(LANE_FLOW) vars > /dev/null
@@ -99,6 +107,74 @@ $(LANE_BUILD)/rse_lane.placed.def: $(LANE_RESULTS)/3_6_place_repair_timing.odb f
 	$(LANE_VARS) LANE_STAGE=3_6_place_repair_timing $(PNR) flow/lane/check_sdc.tcl > $(LANE_LOGS)/lane_check_sdc.log 2>&1 \
 	  || { rm -f $@; grep -E '^lane|ERROR' $(LANE_LOGS)/lane_check_sdc.log; exit 1; }
 	grep -E '^lane ' $(LANE_LOGS)/lane_check_sdc.log
+
+# Timing, sizes and clock arrivals of a stage after the tree: $(call lane_report,STAGE,SDC,PARASITICS)
+lane_report = $(LANE_VARS) LANE_STAGE=$(1) LANE_STAGE_SDC=$(2) LANE_PARASITICS=$(3) \
+  $(PNR) flow/lane/report_timing.tcl > $(LANE_LOGS)/lane_$(1)_report.log 2>&1 \
+  || { tail -30 $(LANE_LOGS)/lane_$(1)_report.log; exit 1; }; \
+  grep -E '^lane ' $(LANE_LOGS)/lane_$(1)_report.log | tee $@
+
+.PHONY: lane-cts lane-grt lane-route lane-gds lane-views lane-final
+
+# Clock tree, the constraints read again on it, and repair at both corners
+lane-cts: $(LANE_BUILD)/rse_lane.cts.txt
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_6_place_repair_timing.odb flow/lane/cts.mk flow/lane/cts_repair.tcl \
+  flow/lane/rse_lane.flow.sdc $(LANE_SDC)
+	$(LANE_STALE)
+	$(LANE_FLOW) cts
+
+$(LANE_BUILD)/rse_lane.cts.txt: $(LANE_RESULTS)/4_cts.odb flow/lane/report_timing.tcl
+	$(LANE_FLOW) vars > /dev/null
+	$(call lane_report,4_cts,4_cts.sdc,placement)
+
+# Global route with its repair, judged before the detailed route starts
+lane-grt: $(LANE_BUILD)/rse_lane.grt.txt
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/lane/route.mk flow/lane/grt_repair.tcl
+	$(LANE_STALE)
+	$(LANE_FLOW) grt
+
+$(LANE_BUILD)/rse_lane.grt.txt: $(LANE_RESULTS)/5_1_grt.odb flow/lane/report_timing.tcl
+	$(LANE_FLOW) vars > /dev/null
+	$(call lane_report,5_1_grt,5_1_grt.sdc,global_routing)
+
+# Detailed route, antenna repair and fill, timed on extracted parasitics
+lane-route: $(LANE_BUILD)/rse_lane.route.txt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_FLOW) route
+
+$(LANE_BUILD)/rse_lane.route.txt: $(LANE_RESULTS)/5_route.odb flow/lane/report_timing.tcl
+	$(LANE_FLOW) vars > /dev/null
+	$(call lane_report,5_route,5_route.sdc,extracted)
+
+# Final database, netlist, parasitics and the merged GDS
+lane-gds: $(LANE_BUILD)/rse_lane.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW) finish
+
+$(LANE_BUILD)/rse_lane.gds: $(LANE_RESULTS)/6_final.gds
+	cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/rse_lane.final.def
+	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/rse_lane.final.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_BUILD)/rse_lane.spef
+	cp $< $@
+
+# Views for the top: the abstract and a timing view for each corner, each corner in a session
+# of its own so that no view takes another corner's delays
+LANE_VIEWS := $(foreach corner,slow typical fast,$(LANE_BUILD)/rse_lane_$(corner).lib)
+lane-views: $(LANE_VIEWS) $(LANE_BUILD)/rse_lane.lef
+
+$(LANE_BUILD)/rse_lane_%.lib: $(LANE_BUILD)/rse_lane.gds flow/lane/views.tcl flow/lane/rse_lane.flow.sdc $(LANE_SDC)
+	$(LANE_VARS) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_BUILD) \
+	  $(PNR) flow/lane/views.tcl > $(LANE_LOGS)/lane_view_$*.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/lane_view_$*.log; exit 1; }
+
+$(LANE_BUILD)/rse_lane.lef: $(LANE_BUILD)/rse_lane_slow.lib
+
+# Everything from the tree to the views
+lane-final: lane-cts lane-grt lane-route lane-gds lane-views
 
 # Project checks of the placed lane, with the chain count of the shared package
 LANE_CHAINS := $(shell git show HEAD:rtl/rse_pkg.sv | sed -n 's/.*LANE_CHAINS *= *\([0-9]*\).*/\1/p')

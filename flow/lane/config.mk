@@ -45,12 +45,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LANE_FLOW_DIR)/dont_use.tcl
 
-# Clock tree
-# The constraints give the SRAM clock pins -60 ps of ideal latency, and the tree builds that
-# as skew, so the macros are clocked early and their 50 ps input hold needs no buffers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -latency_as_skew
-
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+
+# Later stages keep their settings in files of their own, so that a change there reruns the
+# flow from that stage and not from the floorplan.
+include $(LANE_FLOW_DIR)/cts.mk
+include $(LANE_FLOW_DIR)/route.mk

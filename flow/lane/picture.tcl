@@ -17,6 +17,12 @@ foreach layer {M1 M2 V1 V2 M3 V3} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
+# A routed lane shows its signal wires on M4 and M5 as well
+if {[info exists ::env(LANE_ROUTED)]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
