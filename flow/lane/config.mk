@@ -24,8 +24,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Outline and bank channel as the lane outline note derives them
 export DIE_AREA = 0 0 110.43 181.98
 export CORE_AREA = 0.54 0.54 109.89 181.44
-export LANE_BANK_CHANNEL ?= 14.0
+export LANE_BANK_CHANNEL ?= 20.0
 export LANE_MACRO_GAP = 1.08
+export LANE_EDGE_GAP = 5.4
 export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2.0 2.0
@@ -40,7 +41,7 @@ export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 export LANE_STRAP_PITCH = 5.4
 
 # Placement
-export PLACE_DENSITY ?= 0.62
+export PLACE_DENSITY ?= 0.56
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LANE_FLOW_DIR)/dont_use.tcl

@@ -1,4 +1,4 @@
-# SRAM placement: two columns of banks facing the bank-logic channel, park macro below
+# SRAM placement: two groups of banks, each around its own channel, and the park macro between them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -48,41 +48,47 @@ set data_height [expr {[[[lindex $banks 0 0] getMaster] getHeight] / double($dbu
 set tag_width [expr {[[[lindex $banks 0 1] getMaster] getWidth] / double($dbu)}]
 set tag_height [expr {[[[lindex $banks 0 1] getMaster] getHeight] / double($dbu)}]
 
-# The west column is mirrored so that its pins face east into the channel, the east column
-# keeps R0 with its pins facing west. Each tag macro stands on its data macro with the pin
-# edges in line, so both macros of a bank are reached from the same stretch of channel.
+# The banks stand in two groups of two, one against the north edge and one against the south
+# edge. In each group the west bank is mirrored so that the pins of both face a channel
+# between them, and that channel opens onto the middle of the lane, where the decoders, line
+# table and result logic sit. A single channel between two columns of four banks had only
+# its ends to let wires out, and overflowed there.
 set channel $::env(LANE_BANK_CHANNEL)
 set gap $::env(LANE_MACRO_GAP)
 set columns [list $left [expr {$left + $data_width + $channel}]]
 set orients {MY R0}
-set pitch [expr {$data_height + $tag_height + $gap}]
+
+# The groups stand off the north and south edges, so that each channel also opens along the
+# die edge, over the top of the east bank, towards the pins.
+set edge_gap $::env(LANE_EDGE_GAP)
 set index 0
 foreach bank $banks {
   lassign $bank data_macro tag_macro
   set column [expr {$index / 2}]
-  set row [expr {$index % 2}]
+  set north [expr {$index % 2 == 0}]
   set x [lindex $columns $column]
   set orient [lindex $orients $column]
-  set tag_top [expr {$top - $row * $pitch}]
-  set tag_y [expr {$tag_top - $tag_height}]
-  set data_y [expr {$tag_y - $data_height}]
+
+  # Each tag macro stands on the open side of its data macro, with the pin edges in line, so
+  # both macros of a bank are reached from the same channel.
+  if {$north} {
+    set data_y [expr {$top - $edge_gap - $data_height}]
+    set tag_y [expr {$data_y - $gap - $tag_height}]
+  } else {
+    set data_y [expr {$bottom + $edge_gap}]
+    set tag_y [expr {$data_y + $data_height + $gap}]
+  }
   set tag_x [expr {$orient eq "MY" ? $x + $data_width - $tag_width : $x}]
   place_macro -macro_name [$data_macro getName] -location [list $x $data_y] -orientation $orient
   place_macro -macro_name [$tag_macro getName] -location [list $tag_x $tag_y] -orientation $orient
-
-  # In the west column the tag macro leaves a pocket between itself and the die edge, walled in
-  # by data macros above and below; cells there would be far from all they talk to.
-  if {$orient eq "MY"} {
-    set pocket_top [expr {$row == 0 ? $top : $tag_top + $gap}]
-    odb::dbBlockage_create $block [expr {round(($left - 0.54) * $dbu)}] [expr {round($tag_y * $dbu)}] \
-      [expr {round($tag_x * $dbu)}] [expr {round($pocket_top * $dbu)}]
-  }
   incr index
 }
 
-# The park macro sits at the south end of the west column, facing the miss queue in the
-# free corner under the east column.
-place_macro -macro_name [$park getName] -location [list $left $bottom] -orientation MY
+# The park macro stands against the west edge between the two groups, mirrored so that its
+# pins face the miss queue and the result logic in the middle of the lane.
+set middle [expr {($top + $bottom) / 2.0}]
+set park_y [expr {round(($middle - $data_height / 2.0 - $bottom) / 0.27) * 0.27 + $bottom}]
+place_macro -macro_name [$park getName] -location [list $left $park_y] -orientation MY
 
 foreach inst [concat {*}$banks $park] {
   $inst setPlacementStatus FIRM
