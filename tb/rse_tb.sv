@@ -201,18 +201,24 @@ module rse_tb;
     .lite_rresp     (lite_rresp)
   );
 
-  // clock
+  // clock, in whole picoseconds
   real period_ns;
+  int  period_ps;
+  real high_ns;
+  real low_ns;
   bit  clock_started = 1'b0;
 
   initial begin
     period_ns = 0.937;
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(period_ns / 2.0);
+      #(low_ns);
       clk = 1'b1;
       clock_started = 1'b1;
-      #(period_ns / 2.0);
+      #(high_ns);
       clk = 1'b0;
     end
   end
@@ -228,10 +234,8 @@ module rse_tb;
   longint cycles_since_release;
   bit     lite_reset_request;
   int     lite_reset_points;
-  int     lite_points_since_release;
   bit     irq_seen;
   bit     irq_enable;
-  longint holdoff_cycles;
 
   function automatic port_outputs_t port_pins(int port);
     port_outputs_t pins;
@@ -273,13 +277,15 @@ module rse_tb;
       cycles_since_release++;
       if (cycles_since_release > 4 && !(f0_rready && f1_rready && f0_bready && f1_bready))
         bench::fail("RREADY or BREADY low outside reset");
+      if (cycles_since_release > 4 && $isunknown({f0_arvalid, f1_arvalid, f0_awvalid, f1_awvalid, f0_wvalid, f1_wvalid,
+                                                 f0_rready, f1_rready, f0_bready, f1_bready, snp_ready, snp_rsp_valid,
+                                                 snp_done_valid, irq}))
+        bench::fail("a control output is unknown after reset");
       fabric::fabric_step(0, port_pins(0), port_drive[0]);
       fabric::fabric_step(1, port_pins(1), port_drive[1]);
       snoop_pins = '{ready: snp_ready, response_valid: snp_rsp_valid, response_hit: snp_rsp_hit,
                      response_wb: snp_rsp_wb, done_valid: snp_done_valid, done_address: snp_done_addr};
       directory::directory_step(snoop_pins, snoop_drive);
-      if (holdoff)
-        holdoff_cycles++;
     end
     if (irq !== irq_seen)
       bench::trace_line($sformatf("irq %0d", irq));
@@ -413,7 +419,6 @@ module rse_tb;
     lite_rst_n = !lite_reset_request;
     if (!lite_rst_n) begin
       lite_reset_points++;
-      lite_points_since_release = 0;
       if (lite_state != LITE_IDLE) begin
         lite_aborted = 1;
         lite_complete = 1;
@@ -427,7 +432,6 @@ module rse_tb;
         bench::fail("an AXI4-Lite READY or VALID is high during lite_rst_n");
     end else begin
       lite_reset_points = 0;
-      lite_points_since_release++;
       lite_step();
     end
   endfunction
@@ -1584,10 +1588,8 @@ module rse_tb;
     cycles_since_release = 0;
     lite_reset_request = 1;
     lite_reset_points = 0;
-    lite_points_since_release = 0;
     irq_seen = 0;
     irq_enable = 0;
-    holdoff_cycles = 0;
     lite_state = LITE_IDLE;
     lite_request = 0;
     lite_complete = 0;

@@ -110,7 +110,6 @@ package rse_tb_pkg;
 
   // records of the running sweep
   bit            sweep_active;
-  longint        start_cycle;
   line_t         start_value [line_address_t];
   int            write_count [line_address_t];
   bit            stored [line_address_t];
@@ -270,7 +269,6 @@ package rse_tb_pkg;
         for (int line = 0; line < 64; line++)
           start_value[sweep_line(page, line)] = memory_read(sweep_line(page, line));
       sweep_active = 1;
-      start_cycle = cycle;
     endfunction
 
     static function void clear_records();
