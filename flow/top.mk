@@ -17,8 +17,8 @@ TOP_RTL_FILES := rtl/rse_pkg.sv rtl/lane/rse_lane_pkg.sv \
   $(filter %.sv,$(shell git ls-tree -r --name-only $(TOP_COMMIT) rtl/common rtl/top)) \
   rtl/rse_lane.sv rtl/rse_top.sv
 TOP_RTL := $(addprefix $(TOP_SNAPSHOT)/,$(TOP_RTL_FILES))
+TOP_RTL_KEY := $(shell git ls-tree $(TOP_COMMIT) -- $(TOP_RTL_FILES) | sha1sum | cut -c1-12)
 TOP_SDC := constraints/rse_top.func.sdc constraints/rse_top.shift.sdc
-TOP_FLOW_FILES := $(shell git ls-files 'flow/top/*') flow/lane/scan_swap.tcl flow/lane/dont_use.tcl
 
 # Lane views: the lane's own once it is routed, else an early abstract made here from the
 # lane's latest database.
@@ -67,19 +67,18 @@ $(TOP_BUILD)/lane_view/rse_lane.lef: $(TOP_LANE_SOURCE) constraints/rse_lane.fun
 
 $(TOP_BUILD)/lane_view/rse_lane_slow.lib $(TOP_BUILD)/lane_view/rse_lane_fast.lib: $(TOP_BUILD)/lane_view/rse_lane.lef
 
-# RTL of the last commit. Each new commit unpacks it again, which costs one synthesis.
-$(TOP_SNAPSHOT)/$(TOP_COMMIT):
+# RTL of the last commit, unpacked again only when one of the top's files has changed, so that
+# commits elsewhere cost no synthesis.
+$(TOP_SNAPSHOT)/$(TOP_RTL_KEY).key:
 	rm -rf $(TOP_SNAPSHOT)
 	mkdir -p $(TOP_SNAPSHOT)
 	git archive $(TOP_COMMIT) rtl | tar -x -C $(TOP_SNAPSHOT)
 	touch $@
 
-$(TOP_RTL): $(TOP_SNAPSHOT)/$(TOP_COMMIT)
-
 # Synthesis, with each lane a black box timed by its slow view
 top-synth: $(TOP_BUILD)/synth/rse_top.v
 
-$(TOP_BUILD)/synth/rse_top.v: $(TOP_RTL) constraints/rse_top.func.sdc tools/synth.tcl $(TOP_LANE_VIEW)/rse_lane_slow.lib
+$(TOP_BUILD)/synth/rse_top.v: $(TOP_SNAPSHOT)/$(TOP_RTL_KEY).key constraints/rse_top.func.sdc tools/synth.tcl $(TOP_LANE_VIEW)/rse_lane_slow.lib
 	mkdir -p $(@D)
 	SYNTH_SOURCES='$(TOP_RTL)' \
 	SYNTH_LIBERTY='$(TOP_SLOW_LIBS) $(TOP_LANE_VIEW)/rse_lane_slow.lib' SYNTH_DONT_USE='$(TOP_DONT_USE)' \
@@ -104,6 +103,7 @@ TOP_HOOKS := 2_1_floorplan:flow/top/config.mk 2_1_floorplan:flow/top/pins.tcl \
   2_1_floorplan:flow/lane/scan_swap.tcl 2_2_floorplan_macro:flow/top/lanes.tcl \
   2_4_floorplan_pdn:flow/top/pdn.tcl 2_4_floorplan_pdn:flow/top/power_stacks.tcl \
   3_3_place_gp:flow/top/scan_stitch.tcl
+TOP_FLOW_FILES := $(sort $(foreach hook,$(TOP_HOOKS),$(lastword $(subst :, ,$(hook))))) flow/top/rse_top.flow.sdc
 TOP_STALE = for hook in $(TOP_HOOKS); do \
   stage=$(TOP_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
 
@@ -139,8 +139,11 @@ top-check: $(TOP_BUILD)/rse_top.placed.def
 # Layout picture from the placed DEF
 top-picture: $(TOP_BUILD)/rse_top.placed.png
 
+# The viewer leaves out cells smaller than a pixel, so the layout is drawn 1280 pixels wide and
+# scaled down to 640 with a small palette.
 $(TOP_BUILD)/rse_top.placed.png: $(TOP_BUILD)/rse_top.placed.def flow/top/picture.tcl
-	TOP_DEF=$< TOP_PNG=$@ TOP_LEFS='$(TOP_LEFS)' $(PICTURE) flow/top/picture.tcl
+	TOP_DEF=$< TOP_PNG=$(TOP_BUILD)/rse_top.placed.full.png TOP_LEFS='$(TOP_LEFS)' $(PICTURE) flow/top/picture.tcl
+	convert $(TOP_BUILD)/rse_top.placed.full.png -resize 640x -colors 32 PNG8:$@
 
 # What CI runs for the top: placement with its checks
 top-ci: top-place top-check

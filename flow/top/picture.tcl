@@ -1,11 +1,25 @@
-# Picture of the top layout from its DEF: lanes, cells and pins, with the M8 and M9 mesh left out
+# Picture of the top layout from its DEF
 foreach lef $::env(TOP_LEFS) {
     read_lef $lef
 }
 read_def $::env(TOP_DEF)
 
-set hidden {}
-foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
-    lappend hidden -display_option [list Layers/$layer false]
+# Lanes, cells and pins with the spine's M5 straps; no rails, tracks, signal wires or mesh
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+foreach layer {M1 M2 V1 V2 M3 V3 M6 V6 M7 V7 M8 V8 M9} {
+    gui::set_display_controls "Layers/$layer" visible false
 }
-save_image -resolution 0.15 {*}$hidden -display_option {Nets/Signal false} $::env(TOP_PNG)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -width 1280 $::env(TOP_PNG)
+exit

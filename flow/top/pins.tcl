@@ -111,7 +111,9 @@ set ::pin_count [dict create]
 
 # North edge, west to east: fabric port 0, AXI4-Lite, fabric port 1. Each port brings its
 # read data in over the free M7 tracks above its lane and takes its write data out over the
-# spine, beside the port registers.
+# spine, beside the port registers. Over the lane the handshakes come nearest to the spine,
+# since the ready inputs reach the grant and AR logic in their first cycle, then the read data
+# and the address channels.
 set lite_half [expr {round($::env(LITE_PIN_SPAN) * $dbu / 2)}]
 set lite_left [expr {$spine_centre - $lite_half}]
 set lite_right [expr {$spine_centre + $lite_half}]
@@ -120,10 +122,15 @@ set spine_layers {M3 M5}
 foreach {port lane_low lane_high spine_low spine_high} [list \
     f0 [$die xMin] $west_lane_right $west_lane_right $lite_left \
     f1 $east_lane_left [$die xMax] $lite_right $east_lane_left] {
-    set over_lane [ports_of [list ${port}_b* ${port}_aw* ${port}_ar* ${port}_r*]]
+    set handshakes [lmap name {awready arready awvalid arvalid bvalid bready rvalid rready rlast} {
+        string cat ${port}_ $name
+    }]
+    set outward [ports_of [concat $handshakes [list ${port}_r* ${port}_ar* ${port}_aw* ${port}_b*]]]
     set over_spine [ports_of [list ${port}_w*]]
-    if {$port eq "f1"} {
-        set over_lane [lreverse $over_lane]
+    if {$port eq "f0"} {
+        set over_lane [lreverse $outward]
+    } else {
+        set over_lane $outward
     }
     place_group $over_lane north $lane_low $lane_high M7
     place_group $over_spine north $spine_low $spine_high $spine_layers
