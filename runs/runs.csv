@@ -4,3 +4,8 @@ rse_lane-02,2026-12-21,rse_lane,place,52.8,0.0,13.0,,,6065,35751,32bc656,outline
 rse_lane-03,2026-12-21,rse_lane,place,50.2,0.0,13.2,,,6183,36800,e622911,whole CI target with its checks; placed netlist equivalent; early sign-off passed
 rse_lane-04,2026-12-21,rse_lane,place,39.0,0.0,17.5,,,5758,34347,d42228a,dont-use list before floorplan and post-placement repair; chains traced through clock inverters
 rse_lane-05,2026-12-21,rse_lane,cts,,,,,,5758,34347,d42228a,tree probe only; SRAM clock 53 to 59 ps early at slow with -latency_as_skew; slacks not valid before the constraints are re-read
+rse_top-01,2026-12-21,rse_top,place,-308.3,-361687.0,14.1,,,14260,84814,f28bfac,first top RTL on an early lane abstract; fabric ready inputs reach grant and AR logic unregistered
+rse_top-02,2026-12-21,rse_top,place,-426.6,-798937.6,0.2,,,16324,109559,f28bfac,spine units held in placement regions; dropped (without regions -239.5 ps)
+rse_top-03,2026-12-21,rse_top,place,,,,,,14261,86161,f28bfac,M7 grid rebuilt after the platform's track script; M7 and channel checks pass and fail on bad inputs
+rse_top-04,2026-12-21,rse_top,place,-104.2,-9297.3,15.3,,,12492,70691,aef17d5,SLVT allowed in the repairs (3.8% of cells); without it -101.3 ps and -11.0 ns
+rse_top-05,2026-12-21,rse_top,place,-64.8,-4107.4,7.2,,,12594,71571,ed69a7e,handshake pins nearest the spine; three draws give -64.8 -32.3 -52.3 ps; rest is RTL depth
