@@ -68,7 +68,6 @@ package rse_directory_pkg;
     bit            fill_with_store_waiting;
   } lock_t;
 
-  bit     lock_open;
   lock_t  lock;
   int     lock_count;
   longint lock_longest;
@@ -228,6 +227,7 @@ package rse_directory_pkg;
         if (writes[open_writes[position]].line == line && writes[open_writes[position]].present_cycle <= cycle - 1)
           wb_watch.push_back('{write: open_writes[position], response_cycle: cycle});
       if (hit) begin
+        hit_log.push_back('{line: line, accept_cycle: stores[index].accept_cycle});
         observed.hit_responses++;
         if (snoop_drops.exists(line))
           snoop_drops[line]++;
@@ -479,6 +479,36 @@ package rse_directory_pkg;
           bench::fail($sformatf("snoop of %h, whose line is in the engine, answered hit = 0", line));
       end
       suspect_misses.delete();
+    endfunction
+
+    // A re-read follows a drop when a snoop hit the line's copy since its previous read, and
+    // the re-read after the third drop must go out under a lock. No line is dropped a fourth time.
+    static function void check_drops();
+      int     drops [line_address_t];
+      longint previous;
+      bit     dropped;
+      foreach (reread_log[position]) begin
+        previous = page_read_cycle.exists(longint'(reread_log[position].line[41:6]))
+                   ? page_read_cycle[longint'(reread_log[position].line[41:6])] : 0;
+        for (int earlier = 0; earlier < position; earlier++)
+          if (reread_log[earlier].line == reread_log[position].line)
+            previous = reread_log[earlier].cycle;
+        dropped = 0;
+        foreach (hit_log[hit])
+          if (hit_log[hit].line == reread_log[position].line && hit_log[hit].accept_cycle >= previous - 1
+              && hit_log[hit].accept_cycle < reread_log[position].cycle)
+            dropped = 1;
+        if (!dropped)
+          continue;
+        if (drops.exists(reread_log[position].line))
+          drops[reread_log[position].line]++;
+        else
+          drops[reread_log[position].line] = 1;
+        if (drops[reread_log[position].line] == 3 && !reread_log[position].locked)
+          bench::fail($sformatf("re-read of %h after its third drop not locked", reread_log[position].line));
+        if (drops[reread_log[position].line] > 3)
+          bench::fail($sformatf("line %h dropped a fourth time", reread_log[position].line));
+      end
     endfunction
 
     static function int count_missed_then_read();

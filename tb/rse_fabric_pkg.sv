@@ -206,12 +206,14 @@ package rse_fabric_pkg;
           if (line[5:0] != 6'd0)
             bench::fail($sformatf("port %0d: page burst at %h not 4 KiB aligned", port, pins.araddr));
           observed.page_reads++;
+          page_read_cycle[longint'(line[41:6])] = cycle;
           if (page_bursts.exists(longint'(line[41:6])))
             bench::fail($sformatf("port %0d: page %h read twice in one sweep", port, line[41:6]));
           page_bursts[longint'(line[41:6])] = 1;
         end else if (pins.arlen == 8'd0) begin
           observed.rereads++;
           reread_cycle[line] = cycle;
+          reread_log.push_back('{line: line, cycle: cycle, locked: lock_open});
         end else begin
           bench::fail($sformatf("port %0d: sweep read with ARLEN %0d", port, pins.arlen));
         end

@@ -191,31 +191,44 @@ package rse_model_pkg;
       return 64;
     endfunction
 
-    // Any encoding that decodes to the wanted base will do. Random address offsets and exponents
-    // give the carry correction all three values, and a failed attempt falls back to IE = 0 with
-    // the address at the base, which always decodes exactly.
+    // Any encoding that decodes to the wanted base will do. The address is put in the base's own
+    // block, in the next block (carry correction -1) or in the block below (+1), the last two
+    // only where the base's top three mantissa bits allow it. A failed attempt falls back to
+    // IE = 0 with the address at the base, which always decodes exactly.
     static function logic [127:0] make_capability(logic [63:0] base);
       logic [63:0]  metadata;
       logic [63:0]  address;
+      logic [63:0]  block;
       logic [127:0] word;
+      logic [2:0]   top;
       int           exponent;
       int           largest;
       for (int attempt = 0; attempt < 6; attempt++) begin
         metadata = bench::random64();
         largest = trailing_zeros(base) - 3;
-        if (largest > 20)
-          largest = 20;
-        if (largest >= 1 && bench::chance(50)) begin
+        if (largest > 49)
+          largest = 49;
+        if (largest >= 1 && bench::chance(60)) begin
           exponent = 1 + bench::random_below(largest);
           metadata[26] = 1'b1;
           metadata[13:0] = {base[exponent+3 +: 11], 3'(exponent)};
           metadata[16:14] = 3'(exponent >> 3);
-          address = base + (bench::random64() % (64'd1 << (exponent + 11))) - (64'd1 << (exponent + 8));
         end else begin
+          exponent = 0;
           metadata[26] = 1'b0;
           metadata[13:0] = base[13:0];
-          address = base + (bench::random64() % 64'd4096) - 64'd256;
         end
+        top = 3'(base >> (exponent + 11));
+        block = base >> (exponent + 14);
+        address = base + (bench::random64() % (64'd1 << (exponent + 11)));
+        case (bench::random_below(3))
+          1: if (top >= 3'd2)
+            address = ((block + 64'd1) << (exponent + 14)) | (bench::random64() % (64'(top - 3'd1) << (exponent + 11)));
+          2: if (top == 3'd0)
+            address = ((block - 64'd1) << (exponent + 14)) | (64'd7 << (exponent + 11))
+                      | (bench::random64() % (64'd1 << (exponent + 11)));
+          default: ;
+        endcase
         word = {metadata, address};
         if (capability_base(word) == base)
           return word;
@@ -226,14 +239,53 @@ package rse_model_pkg;
       return {metadata, base};
     endfunction
 
+    // An encoding with a given exponent and carry correction (-1, 0 or +1), for a base that
+    // allows it. The result is checked against the decode, with the plain encoding as fallback.
+    static function logic [127:0] capability_with(logic [63:0] base, int exponent, int correction);
+      logic [63:0]  metadata;
+      logic [63:0]  address;
+      logic [63:0]  block;
+      logic [2:0]   top;
+      logic [127:0] word;
+      metadata = bench::random64();
+      metadata[26] = exponent != 0;
+      if (exponent != 0) begin
+        metadata[13:0] = {base[exponent+3 +: 11], 3'(exponent)};
+        metadata[16:14] = 3'(exponent >> 3);
+      end else begin
+        metadata[13:0] = base[13:0];
+      end
+      top = 3'(base >> (exponent + 11));
+      block = base >> (exponent + 14);
+      address = base + (bench::random64() % (64'd1 << (exponent + 11)));
+      if (correction < 0 && top >= 3'd2)
+        address = ((block + 64'd1) << (exponent + 14)) | (bench::random64() % (64'(top - 3'd1) << (exponent + 11)));
+      if (correction > 0 && top == 3'd0)
+        address = ((block - 64'd1) << (exponent + 14)) | (64'd7 << (exponent + 11))
+                  | (bench::random64() % (64'd1 << (exponent + 11)));
+      word = {metadata, address};
+      if (capability_base(word) == base)
+        return word;
+      return make_capability(base);
+    endfunction
+
     static function logic [63:0] granule_base(int region, int granule);
       return 64'(heap_base) + 64'(region) * 64'd4096 + 64'(granule) * 64'd16;
     endfunction
 
+    // A third of the picks try a granule at an aligned offset first, whose base allows a large
+    // exponent.
     static function int pick_granule(int region, bit freed);
       logic [46:0] offset;
       int          start;
       int          granule;
+      if (bench::chance(33))
+        for (int step = 256; step >= 1; step = step / 2) begin
+          granule = (step == 256) ? 0 : step;
+          offset = 47'(region) * 47'd4096 + 47'(granule) * 47'd16;
+          if (bitmap_bit(offset) == freed)
+            return granule;
+        end
       start = bench::random_below(256);
       for (int step = 0; step < 256; step++) begin
         granule = (start + step) % 256;

@@ -46,12 +46,30 @@ module rse_tb;
   localparam logic [31:0] BUSY = 32'h1;
   localparam logic [31:0] DONE = 32'h2;
 
-  // address plan
-  localparam logic [47:0] SWEEP_BASE = 48'h5A3C_0010_0000;
-  localparam logic [47:0] HEAP_ALIGNED = 48'h2468_0000_0000;
-  localparam logic [47:0] HEAP_UNALIGNED = 48'h2468_0004_1230;
-  localparam logic [47:0] BITMAP_ADDRESS = 48'h0001_7700_0000;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Address plan. Half of the runs use addresses with most bits inverted, so that every bit
+  // of the address paths is seen both ways. The sweep base is an even page, so that page k goes
+  // to port k mod 2, and the aligned heap base is 1 MiB aligned, so that region r of the window
+  // falls in set r / 4 and bank r mod 4 of every lane.
+  logic [47:0] sweep_base;
+  logic [47:0] heap_aligned;
+  logic [47:0] heap_unaligned;
+  logic [47:0] bitmap_address;
+
+  function automatic void choose_addresses(bit inverted);
+    if (!inverted) begin
+      sweep_base = 48'h5A3C_0010_0000;
+      heap_aligned = 48'h2468_0000_0000;
+      heap_unaligned = 48'h2468_0004_1230;
+      bitmap_address = 48'h0001_7700_0000;
+    end else begin
+      sweep_base = 48'hA5C3_FFE0_0000;
+      heap_aligned = 48'hDB97_FFF0_0000;
+      heap_unaligned = 48'hDB97_FFE3_3C50;
+      bitmap_address = 48'hFE88_FFFF_C000;
+    end
+  endfunction
 
   // pins
   logic clk = 1'b0;
@@ -521,7 +539,7 @@ module rse_tb;
   endfunction
 
   task automatic program_range(int first_page, int count);
-    page_base = SWEEP_BASE + 48'(first_page) * 48'd4096;
+    page_base = sweep_base + 48'(first_page) * 48'd4096;
     page_count = count;
     reg_write(PAGE_BASE_LO, page_base[31:0]);
     reg_write(PAGE_BASE_HI, {16'd0, page_base[47:32]});
@@ -641,6 +659,7 @@ module rse_tb;
     int changed;
     wait_quiet(400);
     directory::check_suspect_misses();
+    directory::check_drops();
     changed = model::check_sweep_memory();
     check_counters();
     check_status();
@@ -672,7 +691,7 @@ module rse_tb;
   endfunction
 
   function automatic line_address_t page_line(int page, int line);
-    return line_address_t'(SWEEP_BASE[47:12] + 36'(page)) * 64 + line_address_t'(line);
+    return line_address_t'(sweep_base[47:12] + 36'(page)) * 64 + line_address_t'(line);
   endfunction
 
   function automatic void fill_pages(int first_page, int count, mix_t mix);
@@ -698,6 +717,54 @@ module rse_tb;
           else
             region = warm_regions[(4 * group + word) % warm_regions.size()];
           value.data[128*word +: 128] = model::pointer_into(region, 0);
+        end
+        memory[page_line(page, line)] = value;
+      end
+  endfunction
+
+  task automatic decode_window();
+    heap_base = 48'h0;
+    heap_limit = 48'h8000_0000_0000;
+    bitmap_base = 42'h100_0000;
+    reg_write(HEAP_BASE_LO, 32'h0);
+    reg_write(HEAP_BASE_HI, 32'h0);
+    reg_write(HEAP_LIMIT_LO, 32'h0);
+    reg_write(HEAP_LIMIT_HI, 32'h8000);
+    reg_write(BITMAP_BASE_LO, 32'h4000_0000);
+    reg_write(BITMAP_BASE_HI, 32'h0);
+  endtask
+
+  // Bases are random below 2^47, aligned for their exponent, with the top three mantissa bits
+  // chosen for the carry correction wanted.
+  function automatic void fill_decode_pages(int first_page, int count);
+    line_t         value;
+    line_t         bitmap;
+    logic [63:0]   base;
+    line_address_t bitmap_line;
+    int            exponent;
+    int            correction;
+    int            serial;
+    serial = 0;
+    for (int page = first_page; page < first_page + count; page++)
+      for (int line = 0; line < 64; line++) begin
+        value.data = bench::random_line_data();
+        value.tags = 4'hF;
+        for (int word = 0; word < 4; word++) begin
+          exponent = serial % 50;
+          correction = (serial / 50) % 3 - 1;
+          serial++;
+          base = bench::random64() & 64'h0000_7FFF_FFFF_FFF0;
+          base = base & ~((64'd1 << (exponent == 0 ? 4 : exponent + 3)) - 64'd1);
+          if (exponent + 13 <= 46) begin
+            base[exponent+11 +: 3] = correction < 0 ? 3'(2 + bench::random_below(6)) : correction > 0 ? 3'd0 : base[exponent+11 +: 3];
+          end
+          bitmap_line = model::fill_line(47'(base));
+          if (!memory.exists(bitmap_line)) begin
+            bitmap.tags = '0;
+            bitmap.data = bench::random_line_data();
+            memory[bitmap_line] = bitmap;
+          end
+          value.data[128*word +: 128] = model::capability_with(base, exponent, correction);
         end
         memory[page_line(page, line)] = value;
       end
@@ -731,7 +798,7 @@ module rse_tb;
     int             lines;
     settings = fabric::default_fabric();
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 128, BITMAP_ADDRESS);
+    program_window(heap_aligned, 128, bitmap_address);
     set_regions(0, 64, warm_regions);
     set_regions(64, 64, cold_regions);
     reg_write(CTRL, 32'h1);
@@ -777,7 +844,7 @@ module rse_tb;
     settings.transit = 2;
     settings.serve_every = 8;
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 16, BITMAP_ADDRESS);
+    program_window(heap_aligned, 16, bitmap_address);
     set_regions(0, 16, warm_regions);
     set_regions(0, 16, store_regions);
     reg_write(CTRL, 32'h1);
@@ -836,7 +903,7 @@ module rse_tb;
     real            rate;
     settings = fabric::default_fabric();
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 128, BITMAP_ADDRESS);
+    program_window(heap_aligned, 128, bitmap_address);
     set_regions(0, 64, warm_regions);
     set_regions(64, 64, cold_regions);
     reg_write(CTRL, 32'h1);
@@ -870,7 +937,7 @@ module rse_tb;
     settings.b_latency = 40;
     settings.b_jitter = 40;
     set_fabric(settings);
-    program_window(HEAP_UNALIGNED, 256, BITMAP_ADDRESS);
+    program_window(heap_unaligned, 256, bitmap_address);
     set_regions(0, 256, warm_regions);
     cold_regions.delete();
     reg_write(CTRL, 32'h1);
@@ -890,6 +957,13 @@ module rse_tb;
              observed.fills, observed.rereads, observed.interleaved_beats);
     if (observed.interleaved_beats == 0)
       bench::fail("no R beats of different IDs interleaved");
+
+    // Every exponent from 0 to 49 with each carry correction, in a window of the lower half
+    // of the address space, whose bitmap lines are made only where a base points.
+    decode_window();
+    fill_decode_pages(9, 2);
+    flush_cache();
+    sweep(9, 2, 20000);
   endtask
 
   task automatic run_commit_race();
@@ -914,7 +988,7 @@ module rse_tb;
     settings.transit = 2;
     settings.order = IN_ORDER;
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 64, BITMAP_ADDRESS);
+    program_window(heap_aligned, 64, bitmap_address);
     set_regions(0, 1, warm_regions);
     set_regions(1, 15, store_regions);
     reg_write(CTRL, 32'h1);
@@ -1031,7 +1105,7 @@ module rse_tb;
     settings.transit = 6;
     settings.order = IN_ORDER;
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 64, BITMAP_ADDRESS);
+    program_window(heap_aligned, 64, bitmap_address);
     set_regions(0, 64, warm_regions);
     set_regions(0, 64, store_regions);
     reg_write(CTRL, 32'h1);
@@ -1083,7 +1157,7 @@ module rse_tb;
     int             region;
     settings = fabric::default_fabric();
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 512, BITMAP_ADDRESS);
+    program_window(heap_aligned, 512, bitmap_address);
     set_regions(0, 16, warm_regions);
     reg_write(CTRL, 32'h1);
     fill_warm_pages(0, 2, 4);
@@ -1135,7 +1209,7 @@ module rse_tb;
     settings.serve_percent = 70;
     settings.exokay_percent = 10;
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 64, BITMAP_ADDRESS);
+    program_window(heap_aligned, 64, bitmap_address);
     set_regions(0, 48, warm_regions);
     cold_regions.delete();
     reg_write(CTRL, 32'h1);
@@ -1224,7 +1298,7 @@ module rse_tb;
     settings.b_latency = 60;
     settings.b_jitter = 30;
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 64, BITMAP_ADDRESS);
+    program_window(heap_aligned, 64, bitmap_address);
     set_regions(0, 64, warm_regions);
     set_regions(0, 64, store_regions);
     reg_write(CTRL, 32'h1);
@@ -1286,7 +1360,7 @@ module rse_tb;
     settings = fabric::default_fabric();
     settings.serve_percent = 50;
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 64, BITMAP_ADDRESS);
+    program_window(heap_aligned, 64, bitmap_address);
     set_regions(0, 64, warm_regions);
     reg_write(CTRL, 32'h1);
     mix = '{pointers: 50, outside: 5, garbage: 0, changed: 40, clustered: 50, cold_per_mille: 0, revoke_each: 0};
@@ -1340,7 +1414,7 @@ module rse_tb;
     int             missed;
     settings = fabric::default_fabric();
     set_fabric(settings);
-    program_window(HEAP_ALIGNED, 128, BITMAP_ADDRESS);
+    program_window(heap_aligned, 128, bitmap_address);
     set_regions(0, 64, warm_regions);
     set_regions(64, 64, store_regions);
     reg_write(CTRL, 32'h1);
@@ -1465,7 +1539,7 @@ module rse_tb;
 
     // a sweep with IRQ_EN clear, and START, FLUSH and configuration writes while it runs
     set_fabric(fabric::default_fabric());
-    program_window(HEAP_ALIGNED, 8, BITMAP_ADDRESS);
+    program_window(heap_aligned, 8, bitmap_address);
     set_regions(0, 2, warm_regions);
     mix = '{pointers: 75, outside: 0, garbage: 0, changed: 50, clustered: 0, cold_per_mille: 0, revoke_each: 0};
     fill_pages(0, 6, mix);
@@ -1632,6 +1706,8 @@ module rse_tb;
     lite_reset_request = 0;
     wait_cycles(8);
 
+    choose_addresses(test == "all_changed" || test == "cold" || test == "errors" || test == "reset_lite"
+                     || test == "hot_line" || test == "registers");
     case (test)
       "workload": run_workload();
       "latency": run_latency();

@@ -116,6 +116,22 @@ package rse_tb_pkg;
   line_t         stored_value [line_address_t];
   longint        beat_cycle [line_address_t];
   longint        reread_cycle [line_address_t];
+  longint        page_read_cycle [longint];
+  bit            lock_open;
+
+  typedef struct {
+    line_address_t line;
+    longint        cycle;
+    bit            locked;
+  } reread_t;
+
+  typedef struct {
+    line_address_t line;
+    longint        accept_cycle;
+  } snoop_hit_t;
+
+  reread_t       reread_log [$];
+  snoop_hit_t    hit_log [$];
   int            beat_lane [line_address_t];
   int            snoop_drops [line_address_t];
   int            page_bursts [longint];
@@ -262,6 +278,9 @@ package rse_tb_pkg;
       stored_value.delete();
       beat_cycle.delete();
       reread_cycle.delete();
+      page_read_cycle.delete();
+      reread_log.delete();
+      hit_log.delete();
       beat_lane.delete();
       snoop_drops.delete();
       page_bursts.delete();
