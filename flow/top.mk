@@ -22,7 +22,12 @@ TOP_SDC := constraints/rse_top.func.sdc constraints/rse_top.shift.sdc
 
 # Lane views: the lane's own once it is routed, else an early abstract made here from the
 # lane's latest database.
-TOP_LANE_VIEW ?= $(TOP_BUILD)/lane_view
+TOP_LANE_VIEW ?= $(if $(wildcard $(CURDIR)/build/rse_lane/rse_lane.lef),$(CURDIR)/build/rse_lane,$(TOP_BUILD)/lane_view)
+
+# The file names the views in use, and is rewritten when they change, so that synthesis and the
+# layout follow a switch between the two.
+TOP_LANE_STAMP := $(TOP_BUILD)/lane_view.path
+$(shell mkdir -p $(TOP_BUILD); [ "$$(cat $(TOP_LANE_STAMP) 2>/dev/null)" = "$(TOP_LANE_VIEW)" ] || echo "$(TOP_LANE_VIEW)" > $(TOP_LANE_STAMP))
 TOP_LANE_RESULTS := $(CURDIR)/build/rse_lane/results/asap7/rse_lane/base
 TOP_LANE_SOURCE ?= $(firstword $(wildcard $(TOP_LANE_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/2_floorplan.odb))
 TOP_LANE_MACROS := $(foreach macro,fakeram7_64x256 fakeram7_64x28,$(ASAP7)/lib/NLDM/$(macro).lib)
@@ -78,7 +83,8 @@ $(TOP_SNAPSHOT)/$(TOP_RTL_KEY).key:
 # Synthesis, with each lane a black box timed by its slow view
 top-synth: $(TOP_BUILD)/synth/rse_top.v
 
-$(TOP_BUILD)/synth/rse_top.v: $(TOP_SNAPSHOT)/$(TOP_RTL_KEY).key constraints/rse_top.func.sdc tools/synth.tcl $(TOP_LANE_VIEW)/rse_lane_slow.lib
+$(TOP_BUILD)/synth/rse_top.v: $(TOP_SNAPSHOT)/$(TOP_RTL_KEY).key constraints/rse_top.func.sdc tools/synth.tcl \
+  $(TOP_LANE_VIEW)/rse_lane_slow.lib $(TOP_LANE_STAMP)
 	mkdir -p $(@D)
 	SYNTH_SOURCES='$(TOP_RTL)' \
 	SYNTH_LIBERTY='$(TOP_SLOW_LIBS) $(TOP_LANE_VIEW)/rse_lane_slow.lib' SYNTH_DONT_USE='$(TOP_DONT_USE)' \
