@@ -123,7 +123,14 @@ module rse_wb_queue
   logic                 bypass_north;
   logic                 bypass_south;
 
-  // arrival order
+  // Arrival order. The list is a ring of SLOTS places, and its pointers wrap at SLOTS, which
+  // is not a power of two when WB_SLOTS is 3.
+  function automatic logic [SLOT_BITS-1:0] advance(input logic [SLOT_BITS-1:0] place, input int step);
+    int next;
+    next = int'(place) + step;
+    advance = SLOT_BITS'(next >= SLOTS ? next - SLOTS : next);
+  endfunction
+
   logic [SLOTS-1:0][SLOT_BITS-1:0] order;
   logic [SLOT_BITS-1:0]            order_write;
   logic [SLOT_BITS-1:0]            order_read;
@@ -136,7 +143,7 @@ module rse_wb_queue
   always_ff @(posedge clk)
     if (north_push && south_push) begin
       order[order_write] <= north_slot;
-      order[order_write + SLOT_BITS'(1)] <= south_slot;
+      order[advance(order_write, 1)] <= south_slot;
     end else if (north_push)
       order[order_write] <= north_slot;
     else if (south_push)
@@ -148,9 +155,9 @@ module rse_wb_queue
       order_read <= '0;
       order_count <= '0;
     end else begin
-      order_write <= order_write + SLOT_BITS'(north_push) + SLOT_BITS'(south_push);
+      order_write <= advance(order_write, int'(north_push) + int'(south_push));
       if (order_pop || bypass_north || bypass_south)
-        order_read <= order_read + SLOT_BITS'(1);
+        order_read <= advance(order_read, 1);
       order_count <= order_count + COUNT_BITS'(north_push) + COUNT_BITS'(south_push)
                      - COUNT_BITS'(order_pop || bypass_north || bypass_south);
     end

@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // Smoke test of the top: two pages swept twice against a small memory model, with write-backs,
 // snoops and snp_done messages, and the fabric-to-write-back and snoop latencies printed
 module rse_top_smoke_tb;
