@@ -1064,6 +1064,29 @@ module rse_tb;
       fabric_config[port].hold_write_until = 0;
     end
 
+    // Three drops of a queued write-back behind one held at the pins, so that the line's fourth
+    // read is locked, and the lock lasts until the output register frees and the line is granted
+    for (int line = 0; line < 64; line++)
+      memory[page_line(44, line)] = plain_line();
+    memory[page_line(44, 5)] = region_line(0, 1);
+    memory[page_line(44, 40)] = region_line(0, 1);
+    program_range(44, 1);
+    line_a = bench::sweep_line(0, 5);
+    line_b = bench::sweep_line(0, 40);
+    triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line_b, target: line_b, delay: 80, interval: 0,
+                         remaining: 3, expect_hit: 1});
+    fabric_config[0].hold_write_until = NEVER;
+    start_sweep();
+    deadline = cycle + 4000;
+    while (cycle < deadline && lock_count == 0 && !lock_open)
+      @(posedge clk);
+    wait_cycles(100);
+    fabric_config[0].hold_write_until = 0;
+    wait_done(4000);
+    finish_sweep();
+    if (lock_count == 0)
+      bench::fail("no locked read after three drops of a queued write-back");
+
     // A line parked on its own fill, with a snoop from the fill beat leaving the home to a few
     // cycles after the lane's result reaches the queue. Early snoops drop the write-back, late
     // ones find it granted.
