@@ -385,7 +385,7 @@ package rse_directory_pkg;
 
     static function void watch_ready(bit ready);
       ready_since_reset++;
-      if (ready_since_reset <= 3)
+      if (ready_since_reset <= 2)
         return;
       if (!ready) begin
         if (!lock_open) begin
@@ -414,9 +414,9 @@ package rse_directory_pkg;
       int            index;
       line_address_t line;
 
-      // snp_ready must be high within three cycles of the reset's release
-      if (ready_since_reset == 3 && !pins.ready)
-        bench::fail("snp_ready still low three cycles after rst_n was released");
+      // rst_n is high from this cycle's end on, and snp_ready must rise within two cycles after
+      if (ready_since_reset == 2 && !pins.ready)
+        bench::fail("snp_ready still low two cycles after rst_n was released");
 
       if (pins.response_valid)
         take_response(pins.response_hit, pins.response_wb);
