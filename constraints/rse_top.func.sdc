@@ -16,8 +16,7 @@ set_clock_uncertainty -hold 8 [get_clocks lite_clk]
 
 # mode
 # Scan is off in functional mode, so both test inputs are held low.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

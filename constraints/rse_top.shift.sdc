@@ -8,8 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # mode
 # Shift holds both test inputs high. test_mode opens every clock gate, the AXI4-Lite one
 # included, so the lite registers shift on clk and lite_clk is not defined here.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
