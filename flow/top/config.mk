@@ -51,18 +51,20 @@ export MACRO_ROWS_HALO_Y = 2.0
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/scan_swap.tcl
 
 # Power grid
-# A rail's bump sites lie on a 50 um grid. The M8 bars cross every lane strap, and each crossing
-# gets a via stack every fourth M6 track.
+# A rail's bump sites lie on a 50 um grid. The M8 bars cross every lane strap and every spine
+# strap, and each crossing gets a via stack every second M6 track. The spine's M5 straps stand
+# twice as close as the lane's, because the spine's rows draw more current than the M2 rails
+# carry over 5.4 um.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_stacks.tcl
+export SPINE_STRAP_PITCH = 2.7
 export BUMP_PITCH = 50.0
 export BUMP_EDGE = 15.0
-export M8_STRAP_WIDTH = 1.6
-export M8_STRAP_PITCH = 10.8
-export M8_STRAP_OFFSET = 2.0
-export M9_STRAP_WIDTH = 2.0
+export M8_STRAP_WIDTH = 1.0
+export M8_STRAP_PITCH = 5.4
+export M9_STRAP_WIDTH = 4.0
 export M9_STRAP_OFFSET = 6.0
-export POWER_STACK_ROW_STEP = 4
+export POWER_STACK_ROW_STEP = 2
 
 # Placement
 export PLACE_DENSITY ?= 0.60

@@ -18,15 +18,45 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # spine straps
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SPINE_STRAP_PITCH) -offset 0.3
 
-# mesh
+# channels between the lanes
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set channel_low [$die yMin]
+set channel_high [$die yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] < [$die yMin] + [$die yMax]} {
+        set channel_low [expr {max($channel_low, [$box yMax])}]
+    } else {
+        set channel_high [expr {min($channel_high, [$box yMin])}]
+    }
+}
+set channel_middle [expr {($channel_low + $channel_high) / 2.0 / $dbu}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# M8 bars
+# One bar of each rail runs along the middle of the channels, a quarter pitch to either side.
+# The offset places a bar's centre, measured from the core's edge.
+# The spine's M5 straps in a channel are only as long as the channel less the lanes' halos, and
+# a bar that missed them would leave the channel's rows fed through their M2 rails alone.
+set m8_pitch $::env(M8_STRAP_PITCH)
+foreach net {VDD VSS} side {-1 1} {
+    set centre [expr {$channel_middle + $side * $m8_pitch / 4.0}]
+    add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH) -pitch $m8_pitch -nets $net \
+        -offset [format %.3f [expr {fmod($centre - $core_bottom, $m8_pitch)}]]
+}
+
+# M9 straps
 # A rail's M9 straps are 25 um apart and alternate with the other rail's, so that a bump site
 # on each rail's 50 um grid lands on every second strap of its rail.
 set m9_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
-add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH) \
-    -spacing [expr {$::env(M8_STRAP_PITCH) / 2.0 - $::env(M8_STRAP_WIDTH)}] \
-    -pitch $::env(M8_STRAP_PITCH) -offset $::env(M8_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M9 -width $::env(M9_STRAP_WIDTH) \
     -spacing [expr {$m9_pitch / 2.0 - $::env(M9_STRAP_WIDTH)}] \
     -pitch $m9_pitch -offset $::env(M9_STRAP_OFFSET)
