@@ -13,6 +13,25 @@ define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_STRAP_PITCH) -offset 1.5 -extend_to_boundary
+
+# A tag macro is only 14.6 um wide, so the regular straps can miss its middle by 2.7 um, and
+# its supply then runs that far along its own thin M4 bars: 0.9% of drop, against 0.8% for the
+# whole lane. Each tag macro gets a strap pair of its own over its middle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+    set box [$inst getBBox]
+    lappend middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+foreach middle [lsort -real -unique $middles] {
+  add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_STRAP_PITCH) \
+    -offset [expr {$middle - $core_left - 0.096}] -number_of_straps 1 -extend_to_boundary
+}
+
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 
