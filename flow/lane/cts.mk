@@ -11,4 +11,7 @@ export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_repair.tcl
 export LANE_FLOW_SDC = $(LANE_FLOW_DIR)/rse_lane.flow.sdc
 
 # Repair margins
-export HOLD_SLACK_MARGIN = 5
+# The estimates after the tree and after global routing read hold at the fast corner up to
+# 5 ps better than the extracted routed lane does, on links between gated branches of the
+# tree, so hold is repaired to 8 ps. It holds for the repair after global routing too.
+export HOLD_SLACK_MARGIN = 8

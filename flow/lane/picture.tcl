@@ -17,10 +17,15 @@ foreach layer {M1 M2 V1 V2 M3 V3} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
-# A routed lane shows its signal wires on M4 and M5 as well
+# A routed lane shows its signal and clock wires on every layer instead of the straps
 if {[info exists ::env(LANE_ROUTED)]} {
+  foreach layer {M2 V2 M3 V3} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
 }
 
 set block [ord::get_db_block]
