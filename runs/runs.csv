@@ -10,3 +10,4 @@ rse_top-03,2026-12-21,rse_top,place,,,,,,14261,86161,f28bfac,M7 grid rebuilt aft
 rse_top-04,2026-12-21,rse_top,place,-104.2,-9297.3,15.3,,,12492,70691,aef17d5,SLVT allowed in the repairs (3.8% of cells); without it -101.3 ps and -11.0 ns
 rse_top-05,2026-12-21,rse_top,place,-64.8,-4107.4,7.2,,,12594,71571,ed69a7e,handshake pins nearest the spine; three draws give -64.8 -32.3 -52.3 ps; rest is RTL depth
 rse_top-06,2026-12-21,rse_top,place,-48.4,-210.4,6.4,,,12611,71869,c5c105c,timed against the routed lane's own views; 6 of 9 failing ends are lane scan outputs in func mode; early sign-off passes
+rse_top-07,2026-12-21,rse_top,place,-60.9,-717.0,6.9,,,12601,71765,1178e70,M8 bars along the channels and 2.7 um spine straps; estimated static drop 9.02 to 1.84% VDD and 3.79 to 2.18% VSS
