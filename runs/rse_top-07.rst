@@ -42,8 +42,8 @@ Figure                              Before       Channel bars All changes
 =================================== ============ ============ ============
 Static drop, VDD                    9.02%        3.13%        1.84%
 Static drop, VSS                    3.79%        3.24%        2.18%
-Via stacks, VDD / VSS               11,352 /     13,668 /     34,782 /
-                                    11,976       14,760       36,180
+Via stacks, VDD / VSS               not kept     13,668 /     34,782 /
+                                                 14,760       36,180
 M7 shapes checked, reserved tracks  64,044, pass n/a          212,886, pass
 Setup WNS at placement, slow (ps)   -48.4        -71.7        -60.9
 =================================== ============ ============ ============
