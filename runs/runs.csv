@@ -11,3 +11,7 @@ rse_top-04,2026-12-21,rse_top,place,-104.2,-9297.3,15.3,,,12492,70691,aef17d5,SL
 rse_top-05,2026-12-21,rse_top,place,-64.8,-4107.4,7.2,,,12594,71571,ed69a7e,handshake pins nearest the spine; three draws give -64.8 -32.3 -52.3 ps; rest is RTL depth
 rse_top-06,2026-12-21,rse_top,place,-48.4,-210.4,6.4,,,12611,71869,c5c105c,timed against the routed lane's own views; 6 of 9 failing ends are lane scan outputs in func mode; early sign-off passes
 rse_top-07,2026-12-21,rse_top,place,-60.9,-717.0,6.9,,,12601,71765,1178e70,M8 bars along the channels and 2.7 um spine straps; estimated static drop 9.02 to 1.84% VDD and 3.79 to 2.18% VSS
+rse_lane-06,2026-12-21,rse_lane,cts,28.1,0.0,2.3,,,5924,35758,55f0816,tree with the constraints read again; hold repair kept to the ends that miss: 983 hold buffers instead of 3382; none before SRAM inputs
+rse_lane-07,2026-12-21,rse_lane,route,31.8,0.0,-0.5,808,0,6192,38383,7308976,banks in two groups around 20 um channels; one 14 um channel had overflowed by 17539 tracks; detailed route clean
+rse_lane-08,2026-12-21,rse_lane,signoff,45.0,0.0,2.6,805,0,6151,37991,7308976,sign-off timing; hold margin 2 ps missed by 1.4 ps on scan links between gated branches; 5 ps passed
+rse_lane-09,2026-12-21,rse_lane,signoff,45.0,0.0,2.6,805,0,6151,37991,7308976,first whole sign-off: ir 0.9% on the west tag macros; mutants 80% (bench); no record row
