@@ -195,11 +195,15 @@ lane-eqcheck: $(LANE_BUILD)/rse_lane.placed.def
 LANE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(LANE_MACROS),$(ASAP7)/lef/$(macro).lef)
 
-# Layout picture from the placed DEF
-lane-picture: $(LANE_BUILD)/rse_lane.placed.png
+# Layout pictures from the placed and the final DEF
+lane-picture: $(LANE_BUILD)/rse_lane.placed.png $(LANE_BUILD)/rse_lane.routed.png
 
 $(LANE_BUILD)/rse_lane.placed.png: $(LANE_BUILD)/rse_lane.placed.def flow/lane/picture.tcl
 	LANE_DEF=$< LANE_PNG=$@ LANE_LEFS='$(LANE_LEFS)' \
+	  $(PICTURE) flow/lane/picture.tcl
+
+$(LANE_BUILD)/rse_lane.routed.png: $(LANE_BUILD)/rse_lane.gds flow/lane/picture.tcl
+	LANE_DEF=$(LANE_BUILD)/rse_lane.final.def LANE_PNG=$@ LANE_LEFS='$(LANE_LEFS)' LANE_ROUTED=1 \
 	  $(PICTURE) flow/lane/picture.tcl
 
 # What CI runs for the lane: placement with its checks, then equivalence
