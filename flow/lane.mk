@@ -1,4 +1,4 @@
-# Lane partition: synthesis, floorplan and placement, with its checks.
+# Lane partition: synthesis, layout to GDS, the views for the top, and the checks.
 # Included by the top Makefile from the repository root; outputs go under build/rse_lane/.
 include tools/tools.mk
 
