@@ -19,4 +19,14 @@ set out $::env(LANE_VIEW_DIR)
 write_timing_model -library_name rse_lane_$corner -cell_name rse_lane $out/rse_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/rse_lane.lef
+
+  # The east lanes place the same abstract mirrored about the vertical axis (MY), which the
+  # LEF has to allow.
+  set file [open $out/rse_lane.lef]
+  set text [read $file]
+  close $file
+  regsub {(\n  SIZE [^\n]*\n)} $text "\\1  SYMMETRY Y ;\n" text
+  set file [open $out/rse_lane.lef w]
+  puts -nonewline $file $text
+  close $file
 }
