@@ -77,8 +77,8 @@ Units
      - Turns the programmed range into 64-beat AR bursts, even pages to port 0
        and odd pages to port 1, and issues single-line re-reads.
    * - read trackers
-     - Eight per port, numbered by ARID. Trackers 0 to 3 can follow a page
-       burst or a re-read, and 4 to 7 only single-line re-reads. Each holds
+     - Eight per port, numbered by ARID. Trackers 0 to 2 can follow a page
+       burst or a re-read, and 3 to 7 only single-line re-reads. Each holds
        its page or line address, a beat counter, the lines still to come and
        the lines marked by snoops.
    * - fill arbiter
@@ -134,7 +134,7 @@ Units
        capability from the fill data itself.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
-       in error. A changed line uses one of four write-back credits
+       in error. A changed line uses one of three write-back credits
        (``WB_SLOTS``).
 
 
@@ -433,9 +433,16 @@ Credits and the R and B channels
 
 Flow control across the spine uses credits, so the stations have no ready
 signal. The top holds six credits for each lane, one per line slot, and a lane
-holds four credits for its write-back queue slots. Each pool holds at least
+holds three credits for its write-back queue slots. Each pool holds at least
 half its round trip in lines, so credits do not limit the rate while every
 lookup hits.
+
+A write-back credit is spent when the lane's result register loads a changed
+line and can be spent again five cycles later in a north lane and six in a
+south lane. The queue returns it from its own register in the line's grant
+cycle, and the wire to a south lane has no station, which keeps that lane's
+round trip at six cycles. At one line every two cycles a lane thus needs
+three credits.
 
 ``RREADY`` and ``BREADY`` are high at all times outside reset. A fill or a B
 response must never wait behind a sweep beat that only it can free, and
@@ -676,7 +683,7 @@ would need 40 entries.
 At a quarter of a line per port and cycle, a port uses 8 of its 16
 pending-write slots. A page burst holds its tracker
 for about 105 cycles and a port starts one every 64 cycles, so a port uses
-about two of the four trackers that can follow a page.
+about two of the three trackers that can follow a page.
 
 With every line changed the pending-write lists set the rate. Two ports with
 16 slots each commit at most one line per cycle in all, and the

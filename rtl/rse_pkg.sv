@@ -10,7 +10,7 @@ package rse_pkg;
 
   // credit pools
   localparam int LANE_SLOTS = 6;
-  localparam int WB_SLOTS = 4;
+  localparam int WB_SLOTS = 3;
 
   // scan chains
   localparam int LANE_CHAINS = 16;

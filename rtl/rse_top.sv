@@ -696,11 +696,9 @@ module rse_top
                      lane_in_tags[SOUTH], lane_in_entry[SOUTH], lane_in_fill_id[SOUTH]})
     );
 
-    always_ff @(posedge clk)
-      if (!reset_n_q)
-        lane_out_credit[SOUTH] <= 1'b0;
-      else
-        lane_out_credit[SOUTH] <= south_out_credit[port];
+    // The write-back credit comes straight from the queue's flop, without a station, which
+    // keeps the south lane's credit round trip at six cycles, so that three credits cover it.
+    assign lane_out_credit[SOUTH] = south_out_credit[port];
 
     rse_station #(
       .WIDTH (UP_WIDTH)
