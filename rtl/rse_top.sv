@@ -545,6 +545,7 @@ module rse_top
       ) u_fill_slice (
         .clk         (clk),
         .rst_n       (reset_n_q),
+        .test_mode   (test_mode),
         .in_valid    (spine_fill_valid[NORTH + side]),
         .in_ready    (spine_fill_ready[NORTH + side]),
         .in_payload  ({spine_fill_addr[NORTH + side], spine_fill_id[NORTH + side]}),
@@ -732,6 +733,7 @@ module rse_top
     ) u_fill_station (
       .clk         (clk),
       .rst_n       (reset_n_q),
+      .test_mode   (test_mode),
       .in_valid    (lane_fill_valid[SOUTH]),
       .in_ready    (lane_fill_ready[SOUTH]),
       .in_payload  ({lane_fill_addr[SOUTH], lane_fill_id[SOUTH]}),
@@ -802,6 +804,7 @@ module rse_top
   rse_snoop u_snoop (
     .clk            (clk),
     .rst_n          (reset_n_q),
+    .test_mode      (test_mode),
     .snp_valid      (snp_valid),
     .snp_ready      (snp_ready),
     .snp_addr       (snp_addr),
@@ -825,6 +828,7 @@ module rse_top
   rse_completion u_completion (
     .clk               (clk),
     .rst_n             (reset_n_q),
+    .test_mode         (test_mode),
     .sweep_start       (sweep_start),
     .cache_flush       (cache_flush),
     .busy              (busy),

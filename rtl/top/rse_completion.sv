@@ -2,6 +2,7 @@
 module rse_completion (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   input  logic            sweep_start,
   input  logic            cache_flush,
@@ -131,13 +132,38 @@ module rse_completion (
       write_error_pulse <= write_error != 2'b00;
     end
 
-  always_ff @(posedge clk) begin
-    if (read_error != 2'b00)
-      read_error_addr <= read_error[0] ? read_error_line[0] : read_error_line[1];
-    if (fill_error != 2'b00)
-      fill_error_addr <= fill_error[0] ? fill_error_line[0] : fill_error_line[1];
-    if (write_error != 2'b00)
-      write_error_addr <= write_error[0] ? write_error_line[0] : write_error_line[1];
-  end
+  logic read_error_clk;
+  logic fill_error_clk;
+  logic write_error_clk;
+
+  rse_clock_gate u_read_error_gate (
+    .clk         (clk),
+    .enable      (read_error != 2'b00),
+    .test_enable (test_mode),
+    .gated_clk   (read_error_clk)
+  );
+
+  rse_clock_gate u_fill_error_gate (
+    .clk         (clk),
+    .enable      (fill_error != 2'b00),
+    .test_enable (test_mode),
+    .gated_clk   (fill_error_clk)
+  );
+
+  rse_clock_gate u_write_error_gate (
+    .clk         (clk),
+    .enable      (write_error != 2'b00),
+    .test_enable (test_mode),
+    .gated_clk   (write_error_clk)
+  );
+
+  always_ff @(posedge read_error_clk)
+    read_error_addr <= read_error[0] ? read_error_line[0] : read_error_line[1];
+
+  always_ff @(posedge fill_error_clk)
+    fill_error_addr <= fill_error[0] ? fill_error_line[0] : fill_error_line[1];
+
+  always_ff @(posedge write_error_clk)
+    write_error_addr <= write_error[0] ? write_error_line[0] : write_error_line[1];
 
 endmodule

@@ -89,32 +89,63 @@ module rse_fill_arbiter
     .gated_clk   (payload_clk)
   );
 
+  // The payload is held inverted, so that each flop's inverted output drives its pin directly.
+  logic [3:0]  arid_n;
+  logic [47:0] araddr_n;
+  logic [7:0]  arlen_n;
+
   always_ff @(posedge payload_clk)
     if (fill_any) begin
-      arid <= {1'b1, fill_south, fill_south ? south_fill_id : north_fill_id};
-      araddr <= {fill_south ? south_fill_line : north_fill_line, 6'b0};
-      arlen <= 8'd0;
+      arid_n <= ~{1'b1, fill_south, fill_south ? south_fill_id : north_fill_id};
+      araddr_n <= ~{fill_south ? south_fill_line : north_fill_line, 6'b0};
+      arlen_n <= ~8'd0;
     end else if (reread_go) begin
-      arid <= {1'b0, single_index};
-      araddr <= {reread_line, 6'b0};
-      arlen <= 8'd0;
-    end else if (page_go) begin
-      arid <= {1'b0, page_index};
-      araddr <= {page_addr, 12'b0};
-      arlen <= 8'd63;
+      arid_n <= ~{1'b0, single_index};
+      araddr_n <= ~{reread_line, 6'b0};
+      arlen_n <= ~8'd0;
+    end else begin
+      arid_n <= ~{1'b0, page_index};
+      araddr_n <= ~{page_addr, 12'b0};
+      arlen_n <= ~8'd63;
     end
 
-  // Fill lines by lane and fill slot. A lane keeps a fill slot from its request until the
-  // beat, so the record may be written for as long as the request waits here.
-  logic [7:0][41:0] fill_lines;
+  assign arid = ~arid_n;
+  assign araddr = ~araddr_n;
+  assign arlen = ~arlen_n;
 
-  always_ff @(posedge clk)
-    for (int slot = 0; slot < 8; slot++) begin
-      if (north_fill_valid && {1'b0, north_fill_id} == slot[2:0])
-        fill_lines[slot] <= north_fill_line;
-      if (south_fill_valid && {1'b1, south_fill_id} == slot[2:0])
-        fill_lines[slot] <= south_fill_line;
+  // Fill lines by lane and fill slot, the north lane's slots first. A lane keeps a fill slot
+  // from its request until the beat, so the record may be written for as long as the request
+  // waits here.
+  localparam int LANE_FILLS = 2 ** FILL_ID_BITS;
+
+  logic [2*LANE_FILLS-1:0][41:0] fill_lines;
+
+  for (genvar slot = 0; slot < 2 * LANE_FILLS; slot++) begin : g_fill_line
+    logic        write;
+    logic        line_clk;
+    logic [41:0] line_q;
+
+    if (slot < LANE_FILLS) begin : g_north
+      assign write = north_fill_valid && north_fill_id == FILL_ID_BITS'(slot);
+
+      always_ff @(posedge line_clk)
+        line_q <= north_fill_line;
+    end else begin : g_south
+      assign write = south_fill_valid && south_fill_id == FILL_ID_BITS'(slot - LANE_FILLS);
+
+      always_ff @(posedge line_clk)
+        line_q <= south_fill_line;
     end
+
+    rse_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (test_mode),
+      .gated_clk   (line_clk)
+    );
+
+    assign fill_lines[slot] = line_q;
+  end
 
   assign fill_slot_line = fill_lines[fill_slot];
 

@@ -4,6 +4,7 @@ module rse_hold_register #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -29,8 +30,16 @@ module rse_hold_register #(
       in_ready <= !in_take && (!out_valid || out_ready);
     end
 
-  always_ff @(posedge clk)
-    if (in_take)
-      out_payload <= in_payload;
+  logic payload_clk;
+
+  rse_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (in_take),
+    .test_enable (test_mode),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk)
+    out_payload <= in_payload;
 
 endmodule

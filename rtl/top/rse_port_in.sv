@@ -31,13 +31,6 @@ module rse_port_in (
     else
       beat_valid <= rvalid;
 
-  always_ff @(posedge clk)
-    if (rvalid) begin
-      beat_id <= rid;
-      beat_user <= ruser;
-      beat_error <= rerror;
-    end
-
   logic data_clk;
 
   rse_clock_gate u_data_gate (
@@ -47,8 +40,12 @@ module rse_port_in (
     .gated_clk   (data_clk)
   );
 
-  always_ff @(posedge data_clk)
+  always_ff @(posedge data_clk) begin
+    beat_id <= rid;
+    beat_user <= ruser;
+    beat_error <= rerror;
     beat_data <= rdata;
+  end
 
   // B channel
   always_ff @(posedge clk)

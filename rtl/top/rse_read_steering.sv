@@ -170,15 +170,6 @@ module rse_read_steering
       south_valid <= south_next;
     end
 
-  always_ff @(posedge clk)
-    if (north_next || south_next) begin
-      line_fill <= is_fill;
-      line_error <= beat_error;
-      line_tags <= beat_user;
-      line_entry <= is_page ? alloc_entry : reread_entry;
-      line_fill_id <= beat_id[FILL_ID_BITS-1:0];
-    end
-
   logic data_clk;
 
   rse_clock_gate u_data_gate (
@@ -188,8 +179,22 @@ module rse_read_steering
     .gated_clk   (data_clk)
   );
 
+  always_ff @(posedge data_clk) begin
+    line_fill <= is_fill;
+    line_error <= beat_error;
+    line_tags <= beat_user;
+    line_entry <= is_page ? alloc_entry : reread_entry;
+    line_fill_id <= beat_id[FILL_ID_BITS-1:0];
+  end
+
+  // The kit's flops have only an inverted output, so the line is held inverted, which lets
+  // the port register's output feed it and its own output drive the lanes without inverters.
+  logic [LINE_BITS-1:0] line_data_n;
+
   always_ff @(posedge data_clk)
-    line_data <= beat_data;
+    line_data_n <= ~beat_data;
+
+  assign line_data = ~line_data_n;
 
   // events
   assign line_sent = sweep_send;

@@ -2,6 +2,7 @@
 module rse_snoop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // pins
   input  logic        snp_valid,
@@ -42,9 +43,17 @@ module rse_snoop (
       snp_ready <= !block;
     end
 
-  always_ff @(posedge clk)
-    if (snp_valid)
-      compare_line <= snp_addr;
+  logic line_clk;
+
+  rse_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (snp_valid),
+    .test_enable (test_mode),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk)
+    compare_line <= snp_addr;
 
   assign compare_valid = snoop_valid_q && ready_q;
 
@@ -94,11 +103,32 @@ module rse_snoop (
       snp_done_valid <= done_valid_q;
     end
 
-  always_ff @(posedge clk) begin
-    if (done_request != 2'b00)
-      done_line_q <= done_grant[1] ? done_line[1] : done_line[0];
-    if (done_valid_q)
-      snp_done_addr <= done_line_q;
-  end
+  logic done_clk;
+  logic done_out_clk;
+
+  rse_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_request != 2'b00),
+    .test_enable (test_mode),
+    .gated_clk   (done_clk)
+  );
+
+  rse_clock_gate u_done_out_gate (
+    .clk         (clk),
+    .enable      (done_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (done_out_clk)
+  );
+
+  always_ff @(posedge done_clk)
+    done_line_q <= done_grant[1] ? done_line[1] : done_line[0];
+
+  // Held inverted, so that the flop's inverted output drives the pins directly.
+  logic [41:0] done_addr_n;
+
+  always_ff @(posedge done_out_clk)
+    done_addr_n <= ~done_line_q;
+
+  assign snp_done_addr = ~done_addr_n;
 
 endmodule

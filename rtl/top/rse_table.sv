@@ -283,12 +283,20 @@ module rse_table
       picked_entry <= issue_pick[pick_port];
     end
 
-  always_ff @(posedge clk)
-    if (offer_load) begin
-      offer_port <= picked_port;
-      issue_entry <= picked_entry;
-      issue_line <= read_out_line;
-    end
+  logic offer_clk;
+
+  rse_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (offer_load),
+    .test_enable (test_mode),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_port <= picked_port;
+    issue_entry <= picked_entry;
+    issue_line <= read_out_line;
+  end
 
   assign issue_waiting[0] = issue_ready[0] != '0 || (pick_valid && !picked_port) || (offer_valid && !offer_port);
   assign issue_waiting[1] = issue_ready[1] != '0 || (pick_valid && picked_port) || (offer_valid && offer_port);

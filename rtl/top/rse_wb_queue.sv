@@ -225,13 +225,6 @@ module rse_wb_queue
         wvalid <= 1'b0;
     end
 
-  always_ff @(posedge clk)
-    if (grant) begin
-      awid <= grant_slot;
-      awaddr <= {grant_line, 6'b0};
-      wuser <= slot_tags[request_slot];
-    end
-
   logic data_clk;
 
   rse_clock_gate u_data_gate (
@@ -241,8 +234,23 @@ module rse_wb_queue
     .gated_clk   (data_clk)
   );
 
-  always_ff @(posedge data_clk)
-    wdata <= slot_data[request_slot];
+  // The payload is held inverted, so that each flop's inverted output drives its pin directly.
+  logic [3:0]           awid_n;
+  logic [47:0]          awaddr_n;
+  logic [CAPS-1:0]      wuser_n;
+  logic [LINE_BITS-1:0] wdata_n;
+
+  always_ff @(posedge data_clk) begin
+    awid_n <= ~grant_slot;
+    awaddr_n <= ~{grant_line, 6'b0};
+    wuser_n <= ~slot_tags[request_slot];
+    wdata_n <= ~slot_data[request_slot];
+  end
+
+  assign awid = ~awid_n;
+  assign awaddr = ~awaddr_n;
+  assign wuser = ~wuser_n;
+  assign wdata = ~wdata_n;
 
   assign empty = slot_free == '1 && !awvalid && !wvalid;
 
