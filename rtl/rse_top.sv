@@ -353,6 +353,7 @@ module rse_top
   logic [1:0]                         alloc_read;
   logic [1:0][41:0]                   alloc_line;
   logic [1:0][1:0]                    alloc_drops;
+  logic [1:0]                         alloc_snooped;
   logic [1:0]                         alloc_ready;
   logic [1:0][ENTRY_BITS-1:0]         alloc_entry;
 
@@ -407,9 +408,6 @@ module rse_top
 
   logic [1:0]                         line_sent;
   logic [1:0]                         read_error;
-  logic [1:0]                         read_error_reread;
-  logic [1:0][41:0]                   beat_error_line;
-  logic [1:0][41:0]                   read_error_line;
   logic [ENTRY_BITS-1:0]              error_entry;
   logic [41:0]                        error_line;
   logic [1:0]                         fill_error;
@@ -475,6 +473,7 @@ module rse_top
       .beat_line      (beat_line[port]),
       .beat_marked    (page_marked[port]),
       .beat_snooped   (reread_snooped[port]),
+      .beat_compared  (alloc_snooped[port]),
       .entry_snooped  (entry_snooped),
       .beat_retry     (page_retry[port]),
       .snoop_valid    (compare_valid),
@@ -529,9 +528,6 @@ module rse_top
       .line_entry      (line_entry[port]),
       .line_fill_id    (line_fill_id[port]),
       .line_sent       (line_sent[port]),
-      .read_error        (read_error[port]),
-      .read_error_reread (read_error_reread[port]),
-      .read_error_line   (beat_error_line[port]),
       .fill_error      (fill_error[port]),
       .fill_error_slot (fill_error_slot[port])
     );
@@ -743,13 +739,14 @@ module rse_top
     );
   end
 
-  // A failed re-read beat finds its line in the table. Only one lookup is made per cycle, and
-  // port 0 wins when both ports fail together, as it does for the first failing address.
-  assign error_entry = read_error[0] && read_error_reread[0] ? reread_entry[0] : reread_entry[1];
-
+  // A sweep line sent with an error is found in the allocation register a cycle later, and its
+  // address is read from the table by its entry. Only one lookup is made per cycle, and port 0
+  // wins when both ports fail together, as it does for the first failing address.
   always_comb
     for (int port = 0; port < 2; port++)
-      read_error_line[port] = read_error_reread[port] ? error_line : beat_error_line[port];
+      read_error[port] = (north_valid[port] || south_valid[port]) && !line_fill[port] && line_error[port];
+
+  assign error_entry = read_error[0] ? line_entry[0] : line_entry[1];
 
   // An error release never writes back, whatever the changed flag says.
   assign spine_result_changed = spine_out_changed & ~spine_out_error;
@@ -763,6 +760,7 @@ module rse_top
     .alloc_read     (alloc_read),
     .alloc_line     (alloc_line),
     .alloc_drops    (alloc_drops),
+    .alloc_snooped  (alloc_snooped),
     .alloc_ready    (alloc_ready),
     .alloc_entry    (alloc_entry),
     .reread_beat    (reread_beat),
@@ -793,7 +791,7 @@ module rse_top
     .block          (snoop_block),
     .lock_drain     (lock_drain),
     .lock_reserve   (lock_reserve),
-    .error_valid    ((read_error & read_error_reread) != 2'b00),
+    .error_valid    (read_error != 2'b00),
     .error_entry    (error_entry),
     .error_line     (error_line),
     .count          (table_count),
@@ -844,7 +842,7 @@ module rse_top
     .line_written      (grant),
     .reread_issued     (reread_issue),
     .read_error        (read_error),
-    .read_error_line   (read_error_line),
+    .read_error_line   (error_line),
     .fill_error        (fill_error),
     .fill_error_line   (fill_error_line),
     .write_error       (write_error),
@@ -871,13 +869,15 @@ module rse_top
   );
 
   // lanes
+  logic [4*LANE_CHAINS-1:0] lane_scan_out;
+
   rse_lane u_lane0 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out        (scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
     .in_valid        (lane_in_valid[0]),
     .in_fill         (lane_in_fill[0]),
     .in_error        (lane_in_error[0]),
@@ -914,7 +914,7 @@ module rse_top
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out        (scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
     .in_valid        (lane_in_valid[1]),
     .in_fill         (lane_in_fill[1]),
     .in_error        (lane_in_error[1]),
@@ -951,7 +951,7 @@ module rse_top
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out        (scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
     .in_valid        (lane_in_valid[2]),
     .in_fill         (lane_in_fill[2]),
     .in_error        (lane_in_error[2]),
@@ -988,7 +988,7 @@ module rse_top
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
-    .scan_out        (scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
     .in_valid        (lane_in_valid[3]),
     .in_fill         (lane_in_fill[3]),
     .in_error        (lane_in_error[3]),
@@ -1019,7 +1019,10 @@ module rse_top
     .idle            (lane_idle[3])
   );
 
-  // The spine's own chains are stitched after synthesis.
+  // Lane chains reach the scan pins through a gate on scan_en, which holds the pins low in
+  // functional mode, so that no lane output path runs to a top port there. The spine's own
+  // chains are stitched after synthesis.
+  assign scan_out[4*LANE_CHAINS-1:0] = lane_scan_out & {4*LANE_CHAINS{scan_en}};
   assign scan_out[SCAN_CHAINS-1:4*LANE_CHAINS] = '0;
 
   logic unused_spine_scan;

@@ -23,7 +23,7 @@ module rse_completion (
   input  logic [1:0]      line_written,
   input  logic [1:0]      reread_issued,
   input  logic [1:0]      read_error,
-  input  logic [1:0][41:0] read_error_line,
+  input  logic [41:0]     read_error_line,
   input  logic [1:0]      fill_error,
   input  logic [1:0][41:0] fill_error_line,
   input  logic [1:0]      write_error,
@@ -132,6 +132,7 @@ module rse_completion (
       write_error_pulse <= write_error != 2'b00;
     end
 
+  // The line of a read error comes from the table, already chosen between the ports.
   logic read_error_clk;
   logic fill_error_clk;
   logic write_error_clk;
@@ -158,7 +159,7 @@ module rse_completion (
   );
 
   always_ff @(posedge read_error_clk)
-    read_error_addr <= read_error[0] ? read_error_line[0] : read_error_line[1];
+    read_error_addr <= read_error_line;
 
   always_ff @(posedge fill_error_clk)
     fill_error_addr <= fill_error[0] ? fill_error_line[0] : fill_error_line[1];

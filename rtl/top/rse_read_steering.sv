@@ -66,9 +66,6 @@ module rse_read_steering
 
   // events
   output logic                    line_sent,
-  output logic                    read_error,
-  output logic                    read_error_reread,
-  output logic [41:0]             read_error_line,
   output logic                    fill_error,
   output logic [2:0]              fill_error_slot
 );
@@ -198,9 +195,6 @@ module rse_read_steering
 
   // events
   assign line_sent = sweep_send;
-  assign read_error = sweep_send && beat_error;
-  assign read_error_reread = is_reread;
-  assign read_error_line = beat_line;
   assign fill_error = is_fill && beat_error;
   assign fill_error_slot = beat_id[2:0];
 

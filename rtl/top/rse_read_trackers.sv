@@ -31,6 +31,7 @@ module rse_read_trackers
   output logic [41:0]              beat_line,
   output logic                     beat_marked,
   output logic                     beat_snooped,
+  output logic                     beat_compared,
   input  logic                     beat_retry,
   input  logic [2**ENTRY_BITS-1:0] entry_snooped,
 
@@ -110,19 +111,42 @@ module rse_read_trackers
   assign page_free = busy[PAGES-1:0] != '1;
   assign single_free = busy != '1;
 
+  // Snoop compare. Only lines still to come are covered. A discarded line waiting in the retry
+  // mask has no copy in the engine, so its re-read will see the store.
+  logic [PAGES-1:0] page_match;
+  logic [PAGES-1:0] match;
+  logic [5:0]       snoop_index;
+  logic [63:0]      snoop_select;
+
+  assign snoop_index = snoop_line[5:0];
+
+  always_comb begin
+    for (int tracker = 0; tracker < PAGES; tracker++) begin
+      page_match[tracker] = snoop_valid && page_busy[tracker] && page[tracker] == snoop_line[41:6];
+      match[tracker] = page_match[tracker] && {1'b0, snoop_index} >= count[tracker];
+    end
+    snoop_select = '0;
+    snoop_select[snoop_index] = 1'b1;
+  end
+
   // Beat lookup. Each tracker's answer is formed from its own registers first, so that the
-  // beat's ID only selects among eight of them.
+  // beat's ID only selects among eight of them. The mark of each page's next line is kept in
+  // a register of its own (next_mark), formed a cycle ahead from the mark and count updates.
   logic [TRACKERS-1:0][41:0] next_line;
   logic [TRACKERS-1:0]       next_marked;
   logic [TRACKERS-1:0]       next_snooped;
+  logic [TRACKERS-1:0]       next_compared;
+  logic [PAGES-1:0]          next_mark;
 
   always_comb
     for (int tracker = 0; tracker < TRACKERS; tracker++) begin
       next_line[tracker] = '0;
       next_marked[tracker] = 1'b0;
+      next_compared[tracker] = 1'b0;
       if (tracker < PAGES) begin
         next_line[tracker] = {page[tracker % PAGES], count[tracker % PAGES][5:0]};
-        next_marked[tracker] = mark[tracker % PAGES][count[tracker % PAGES][5:0]];
+        next_marked[tracker] = next_mark[tracker % PAGES];
+        next_compared[tracker] = page_match[tracker % PAGES] && snoop_index == count[tracker % PAGES][5:0];
       end
       next_snooped[tracker] = entry_snooped[single_entry[tracker]];
     end
@@ -132,22 +156,7 @@ module rse_read_trackers
   assign beat_line = next_line[beat_tracker];
   assign beat_marked = !beat_single && next_marked[beat_tracker];
   assign beat_snooped = next_snooped[beat_tracker];
-
-  // Only lines still to come are covered. A discarded line waiting in the retry mask has no
-  // copy in the engine, so its re-read will see the store.
-  logic [PAGES-1:0] match;
-  logic [5:0]       snoop_index;
-  logic [63:0]      snoop_select;
-
-  assign snoop_index = snoop_line[5:0];
-
-  always_comb begin
-    for (int tracker = 0; tracker < PAGES; tracker++)
-      match[tracker] = snoop_valid && page_busy[tracker] && page[tracker] == snoop_line[41:6]
-                       && {1'b0, snoop_index} >= count[tracker];
-    snoop_select = '0;
-    snoop_select[snoop_index] = 1'b1;
-  end
+  assign beat_compared = next_compared[beat_tracker];
 
   // A burst whose take is still on its way is covered too, from its first cycle at the pins.
   logic taken_match;
@@ -155,10 +164,14 @@ module rse_read_trackers
   assign taken_match = snoop_valid && page_taken && page_taken_addr == snoop_line[41:6];
   assign snoop_hit = match != '0 || taken_match;
 
-  // conversion candidate, one line every other cycle
+  // Conversion candidate, one line every other cycle. The tracker is chosen a cycle ahead of
+  // the line. Since a retry mask loses only the candidate's own bit, the line is picked from
+  // the chosen tracker's mask as it stands then, and no pick is made if that mask is empty.
   logic [PAGES-1:0] has_retry;
+  logic [2:0]       first_retry;
+  logic             chosen_valid;
+  logic [2:0]       chosen_tracker;
   logic             pick_valid;
-  logic [2:0]       pick_tracker;
   logic [5:0]       pick_index;
   logic [63:0]      pick_mask;
   logic             candidate_valid;
@@ -169,13 +182,26 @@ module rse_read_trackers
   always_comb begin
     for (int tracker = 0; tracker < PAGES; tracker++)
       has_retry[tracker] = page_busy[tracker] && retry[tracker] != '0;
-    pick_tracker = '0;
-    pick_mask = retry[0];
+    first_retry = '0;
     for (int tracker = PAGES - 1; tracker >= 0; tracker--)
-      if (has_retry[tracker]) begin
-        pick_tracker = 3'(tracker);
+      if (has_retry[tracker])
+        first_retry = 3'(tracker);
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      chosen_valid <= 1'b0;
+    else
+      chosen_valid <= has_retry != '0;
+
+  always_ff @(posedge clk)
+    chosen_tracker <= first_retry;
+
+  always_comb begin
+    pick_mask = retry[0];
+    for (int tracker = 1; tracker < PAGES; tracker++)
+      if (chosen_tracker == 3'(tracker))
         pick_mask = retry[tracker];
-      end
     pick_index = '0;
     for (int line = 63; line >= 0; line--)
       if (pick_mask[line])
@@ -184,7 +210,7 @@ module rse_read_trackers
     candidate_select[candidate_index] = 1'b1;
   end
 
-  assign pick_valid = has_retry != '0;
+  assign pick_valid = chosen_valid && pick_mask != '0;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -196,7 +222,7 @@ module rse_read_trackers
 
   always_ff @(posedge clk)
     if (!candidate_valid) begin
-      candidate_tracker <= pick_tracker;
+      candidate_tracker <= chosen_tracker;
       candidate_index <= pick_index;
     end
 
@@ -261,6 +287,18 @@ module rse_read_trackers
         count[tracker] <= '0;
       else if (beat)
         count[tracker] <= count[tracker] + 7'd1;
+
+    logic [5:0] following;
+
+    assign following = count[tracker][5:0] + 6'd1;
+
+    always_ff @(posedge clk)
+      if (take)
+        next_mark[tracker] <= taken_match && snoop_index == 6'd0;
+      else if (beat)
+        next_mark[tracker] <= mark[tracker][following] || (match[tracker] && snoop_index == following);
+      else
+        next_mark[tracker] <= next_mark[tracker] || (match[tracker] && snoop_index == count[tracker][5:0]);
 
     // A mark stays after its beat, where it tells a snoop drop from a discard for want of an
     // entry or a credit. Only lines whose beats were discarded are re-read.

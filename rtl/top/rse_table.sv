@@ -18,6 +18,7 @@ module rse_table
   input  logic [1:0]                  alloc_read,
   input  logic [1:0][41:0]            alloc_line,
   input  logic [1:0][1:0]             alloc_drops,
+  input  logic [1:0]                  alloc_snooped,
   output logic [1:0]                  alloc_ready,
   output logic [1:0][ENTRY_BITS-1:0]  alloc_entry,
 
@@ -61,7 +62,7 @@ module rse_table
   output logic                        lock_drain,
   output logic [1:0]                  lock_reserve,
 
-  // line of a failed re-read beat
+  // line of a sweep line sent with an error
   input  logic                        error_valid,
   input  logic [ENTRY_BITS-1:0]       error_entry,
   output logic [41:0]                 error_line,
@@ -147,14 +148,9 @@ module rse_table
     for (int index = 0; index < ENTRIES; index++)
       match[index] = snoop_valid && line[index] == snoop_line;
 
-  // A page line allocated in the compare cycle starts out snooped.
-  logic [1:0] alloc_snooped;
-
-  assign alloc_snooped[0] = snoop_valid && snoop_line == alloc_line[0];
-  assign alloc_snooped[1] = snoop_valid && snoop_line == alloc_line[1];
-
   // Grants and re-read takes depend on the fabric's READY inputs, so their effect on the
-  // entries is registered. A granted entry stays QUEUED for one more cycle and answers wb.
+  // entries is registered. A granted entry stays QUEUED, or DROPPED if a snoop matched it in
+  // the grant cycle, for one more cycle and answers wb.
   logic [1:0]                 granted;
   logic [1:0][ENTRY_BITS-1:0] granted_entry;
   logic [1:0]                 taken;
@@ -330,8 +326,9 @@ module rse_table
         request[side] = request_valid[side] && request_entry[side] == ENTRY_BITS'(index);
       end
 
-    // In QUEUED, a request for this entry is granted exactly when its port's register and a
-    // pending slot are free, so the entry needs no look at the table-wide grant.
+    // A snoop that matches a queued entry moves it to DROPPED even in its grant cycle, where
+    // the compare answers wb. The commit a cycle later then frees it from either state, which
+    // keeps the fabric's READY inputs off the entries.
     assign commit = (granted[0] && granted_entry[0] == ENTRY_BITS'(index))
                     || (granted[1] && granted_entry[1] == ENTRY_BITS'(index));
 
@@ -361,10 +358,12 @@ module rse_table
         QUEUED:
           if (commit)
             state_next = FREE;
-          else if (match[index] && (request & output_free & slot_free) == '0)
+          else if (match[index])
             state_next = DROPPED;
         DROPPED:
-          if ((drop & request) != '0)
+          if (commit)
+            state_next = FREE;
+          else if ((drop & request) != '0)
             state_next = WAIT;
         default:
           state_next = FREE;
@@ -468,11 +467,16 @@ module rse_table
   assign lock_drain = lock_state == LOCK_DRAIN;
   assign lock_port = line[lock_entry][6];
 
-  // One line credit of the locked line's port stays free until its beat is taken.
-  always_comb
-    for (int port = 0; port < 2; port++)
-      lock_reserve[port] = lock_state != LOCK_IDLE && lock_port == port[0]
-                           && (state[lock_entry] == WAIT || state[lock_entry] == READ);
+  // One line credit of the locked line's port stays free until its beat is taken. The reserve
+  // is registered, so it starts a cycle into the drain, long before the locked AR can leave,
+  // and ends a cycle after the beat.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      lock_reserve <= 2'b00;
+    else
+      for (int port = 0; port < 2; port++)
+        lock_reserve[port] <= lock_state != LOCK_IDLE && lock_port == port[0]
+                              && (state[lock_entry] == WAIT || state[lock_entry] == READ);
 
   // occupancy
   logic [5:0] used;

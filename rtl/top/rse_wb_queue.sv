@@ -115,14 +115,6 @@ module rse_wb_queue
     assign slot_entry[slot] = entry_q;
   end
 
-  // A line that finds the queue empty while the request register is free or freeing goes
-  // straight into the request register, so that it is granted in the cycle after its arrival.
-  // It is written into the order list as well and read past at once, so that the list's
-  // contents never wait for the grant, which follows the AW and W READY inputs.
-  logic                 request_load;
-  logic                 bypass_north;
-  logic                 bypass_south;
-
   // Arrival order. The list is a ring of SLOTS places, and its pointers wrap at SLOTS, which
   // is not a power of two when WB_SLOTS is 3.
   function automatic logic [SLOT_BITS-1:0] advance(input logic [SLOT_BITS-1:0] place, input int step);
@@ -135,10 +127,6 @@ module rse_wb_queue
   logic [SLOT_BITS-1:0]            order_write;
   logic [SLOT_BITS-1:0]            order_read;
   logic [COUNT_BITS-1:0]           order_count;
-  logic                            order_pop;
-
-  assign bypass_north = request_load && order_count == '0 && north_push;
-  assign bypass_south = request_load && order_count == '0 && !north_push && south_push;
 
   always_ff @(posedge clk)
     if (north_push && south_push) begin
@@ -149,44 +137,57 @@ module rse_wb_queue
     else if (south_push)
       order[order_write] <= south_slot;
 
+  // Queue head. A line that finds the list empty is the head in its arrival cycle, so that it
+  // can be granted in the next one. It is written into the list as well and read past at once.
+  logic                  head_valid;
+  logic [SLOT_BITS-1:0]  head_slot;
+  logic [ENTRY_BITS-1:0] head_entry;
+
+  assign head_valid = order_count != '0 || north_push || south_push;
+
+  always_comb
+    if (order_count != '0) begin
+      head_slot = order[order_read];
+      head_entry = slot_entry[order[order_read]];
+    end else if (north_push) begin
+      head_slot = north_slot;
+      head_entry = north_entry;
+    end else begin
+      head_slot = south_slot;
+      head_entry = south_entry;
+    end
+
+  // Request register. The grant follows the AW and W READY inputs, so it only decides whether
+  // the head is taken, and every value that the head brings is formed beforehand.
+  logic [SLOT_BITS-1:0]  request_slot;
+  logic                  request_done;
+  logic                  head_take;
+  logic [COUNT_BITS-1:0] count_pushed;
+
+  assign request_done = grant || drop;
+  assign head_take = (!request_valid || request_done) && head_valid;
+  assign count_pushed = order_count + COUNT_BITS'(north_push) + COUNT_BITS'(south_push);
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
+      request_valid <= 1'b0;
     end else begin
       order_write <= advance(order_write, int'(north_push) + int'(south_push));
-      if (order_pop || bypass_north || bypass_south)
+      if (head_take)
         order_read <= advance(order_read, 1);
-      order_count <= order_count + COUNT_BITS'(north_push) + COUNT_BITS'(south_push)
-                     - COUNT_BITS'(order_pop || bypass_north || bypass_south);
+      order_count <= head_take ? count_pushed - COUNT_BITS'(1) : count_pushed;
+      if (!request_valid || request_done)
+        request_valid <= head_valid;
     end
-
-  // request register
-  logic [SLOT_BITS-1:0] request_slot;
-  logic                 request_done;
-
-  assign request_done = grant || drop;
-  assign request_load = !request_valid || request_done;
-  assign order_pop = order_count != '0 && request_load;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      request_valid <= 1'b0;
-    else if (request_load)
-      request_valid <= order_count != '0 || bypass_north || bypass_south;
 
   // The entry is registered with the slot, so that the grant starts from flops.
   always_ff @(posedge clk)
-    if (order_pop) begin
-      request_slot <= order[order_read];
-      request_entry <= slot_entry[order[order_read]];
-    end else if (bypass_north) begin
-      request_slot <= north_slot;
-      request_entry <= north_entry;
-    end else if (bypass_south) begin
-      request_slot <= south_slot;
-      request_entry <= south_entry;
+    if (head_take) begin
+      request_slot <= head_slot;
+      request_entry <= head_entry;
     end
 
   // Lines waiting for their grant, against which the port holds back new page bursts.
