@@ -214,7 +214,7 @@ below.
    * - ID
      - meaning
    * - ARID ``0ttt``
-     - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 3)
+     - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 2)
        or a single-line re-read (0 to 7)
    * - ARID ``1Lff``
      - bitmap fill of lane ``L`` of the port's pair (0 is lane 0 or 2, 1 is
