@@ -9,3 +9,8 @@ unset_case_analysis [get_ports test_mode]
 # Sign-off holds both test inputs constant in every mode, so the flow leaves out their setup at
 # the functional clock. Their hold and their buffer trees are still repaired.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# Lane chains reach their scan pins through an AND with scan_en. Sign-off's func mode holds the
+# gate closed, and only shift mode at 10 ns times these paths, so their setup at the functional
+# clock is left out. Their hold to the ports is still repaired.
+set_false_path -setup -through [get_pins u_lane*/scan_out*]
