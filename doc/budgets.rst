@@ -37,15 +37,16 @@ so (*w* - 1.08)(1.2\ *w* + 48.3) = 20,020 um2, which gives *w* = 110.4 um and
 110.43 by 181.98 um, and the die 314.9 by 378.0 um (1.200). If the spine width changes, *h*
 follows the same relation with 1.2 times the new spine width in place of 108.
 
-The RTL has moved since. In run rse_lane-04 the cells and taps took 5,758 um2, which fills
-49.4% of this outline. That is inside the floorplan check's band of 5 points around the plan,
-so the outline stays, and it is derived once more from the frozen RTL.
+The RTL has moved since. In run rse_lane-10 the placed cells and taps took 5,719 um2, which
+fills 49.1% of this outline, and 52.1% once the clock tree and the repairs after it are in.
+That is inside the floorplan check's band of 5 points around the plan, so the outline stays,
+and it is derived once more from the frozen RTL.
 
-The macros fit this outline with room to spare. The west column stacks two banks, each a data
-macro with its tag macro on top, and the park macro, which takes
-2 (46.80 + 6.00 + 1.08) + 46.80 = 154.6 um of the 180.9 um core height. Two columns of data
-macros and the 14 um bank-logic channel between them take 80.5 um of the width and leave a
-29 um strip along the east edge for the line table, decoders and result logic.
+The macros fit this outline as two groups of banks with the park macro between them. Against
+the west edge they stack up to 2 (5.40 + 46.80 + 1.08 + 6.00) + 46.80 = 165.4 um of the
+180.9 um core height. Two data macros and the 20 um channel between them take 86.5 um of the
+width, which leaves a 22.9 um strip along the east edge beside each group, and between the
+groups a band 62 um tall runs across the whole lane east of the park macro.
 
 Floorplan
 ---------
@@ -53,14 +54,17 @@ Floorplan
 The floorplan follows the data flow from the east edge, where every pin is, to the banks and
 back.
 
-- The west column is mirrored (MY), so its pins face east into the bank-logic channel, and the
-  east column keeps R0 with its pins facing west into the same channel. Each tag macro stands on
-  its data macro with the pin edges in line. The scripts pair each tag macro with its data macro
-  by instance name, so they place whatever the RTL calls them.
-- The park macro sits at the south end of the west column, facing the miss queue in the free
-  corner under the east column.
-- The tag macros of the west column leave a pocket between themselves and the west edge, walled
-  in by data macros. Its rows are removed, so no cell is stranded there.
+- The banks stand in two groups of two, one 5.4 um below the north edge and one 5.4 um above
+  the south edge. In each group the west bank is mirrored (MY) and the east bank keeps R0, so
+  the pins of both face a 20 um channel between them. The bank logic (bit select and tag
+  compare) sits in the channel, and the channel opens onto the middle band, where the
+  decoders, line table and result logic are. Each tag macro stands on the open side of its
+  data macro with the pin edges in line. The scripts pair each tag macro with its data macro by
+  instance name, so they place whatever the RTL calls them.
+- The park macro stands against the west edge in the middle of the lane, mirrored so that its
+  pins face the miss queue and the result logic.
+- The gap between each group and the die edge lets the channel's wires also leave along the
+  edge, over the top of the east bank, towards the pins.
 - Every macro keeps 2 um of free rows on its sides and 1 um above and below.
 - The 1,282 signal pins lie on every second M4 track of the east edge, in the order of the
   spine's buses: configuration at the north end, then each bit of ``in_data`` beside the same
@@ -69,6 +73,10 @@ back.
   for each band of flops.
 - The supply straps run on M5 over the full height, over the macros too, and are the lane's
   supply pins. The top reaches them through stacked vias from its M8 and M9 mesh.
+
+A first floorplan had all four banks in two columns facing one 14 um channel. Every wire into
+that channel had to leave through its south end, and global routing overflowed by 17,500
+tracks (run rse_lane-07). The two groups route without violations.
 
 In the mirrored lanes the east edge becomes the west edge, which faces the spine there too, and
 the pin heights are unchanged, so the spine sees the same pin order from both sides.
@@ -114,13 +122,52 @@ because the view writer would count it into every arc.
 Macro clock
 -----------
 
-Every SRAM input must hold 50 ps after the clock at every corner. The clock tree will drive
-the SRAMs' clock pins about 60 ps ahead of the registers, so that hold at their 1,464 inputs
-is met by skew and not by buffers. The early branch takes 60 ps from setup into the macros and
-gives it to the paths out of them, which start from a 240 ps clock-to-output delay. Until the
-tree is built, the functional constraints give the macro clock pins a latency of -60 ps, and
-the tree builder turns that latency into skew (``-latency_as_skew``) and removes it. In run
-rse_lane-05 the SRAMs came 53 to 59 ps ahead of the registers at the slow corner and about
-30 ps ahead at the fast one, since the offset is built in cells. At placement (run rse_lane-03) the worst setup
-slack into a macro was 116 ps, out of one 145 ps, and the worst hold slack at a macro input at
-the fast corner 72 ps with the offset.
+Every SRAM input must hold 50 ps after the clock at every corner. The clock tree drives the
+SRAMs' clock pins ahead of the registers, so that hold at their 1,464 inputs is met by skew and
+not by buffers. The early branch takes that time from setup into the macros and gives it to the
+paths out of them, which start from a 240 ps clock-to-output delay. Until the tree is built, the
+functional constraints give the macro clock pins a latency of -60 ps, and the tree builder
+turns that latency into skew (``-latency_as_skew``) and removes it. The offset is built in
+cells, so it shrinks with the corner:
+
+=============================== ===================== =====================
+Routed lane (run rse_lane-10)   Slow corner           Fast corner
+=============================== ===================== =====================
+Register clock pins, mean       343 ps                187 ps
+SRAM clock pins                 282 to 298 ps         154 to 170 ps
+SRAM offset                     45 to 61 ps early     17 to 33 ps early
+Worst hold at an SRAM input     +111 ps               +18 ps
+Worst setup into an SRAM        +69 ps                +342 ps
+=============================== ===================== =====================
+
+No hold buffer stands before an SRAM input.
+
+Hold repair
+-----------
+
+The tree and the repairs after it leave 1,292 hold buffers in the lane, 3.5% of its cells.
+Of these, 1,125 delay lane inputs on their way to the first register. An input's early budget
+of 30 ps counts from a reference register whose clock path is derated early, while the
+capturing register's is derated late, and that gap is a tenth of the 340 ps insertion delay at
+the slow corner, so such an input needs some 20 ps of delay there.
+
+Another 166 delay scan links between flops. A scan flop's QN drives the next flop's SI
+directly. A link between two flops on one clock branch mostly holds by 20 ps or more, while a
+link between the branches of two clock gates can miss by the skew between them. Inside each
+band the stitching therefore finishes a clock gate's group before it moves to the next, which
+cut the links between groups from 4,061 to 237, and the hold buffers before scan inputs from
+1,608 to 202 (those on the scan_in ports included).
+
+The repairs after the tree and after global routing aim at 8 ps of hold, since their
+estimated parasitics read hold at the fast corner up to 5 ps better than the extracted routed
+lane does.
+
+Power grid
+----------
+
+The lane's share of the static drop is 0.8% of the supply on each rail. The M5 straps, 0.12 um
+wide in VDD and VSS pairs every 5.4 um, are fed from the top along their whole length. A tag
+macro is only 14.6 um wide, and with the regular straps alone its middle could lie 2.7 um from
+the nearest one, so its supply ran that far along its own M4 bars, and it dropped 0.9%. Each
+tag macro now has a strap pair over its middle, and the worst drop is 0.56% on VDD and 0.47%
+on VSS, at a power of 58 mW in the bench's workload with the SRAMs' estimated 3.5 and 0.6 mW.

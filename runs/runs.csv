@@ -16,3 +16,4 @@ rse_lane-07,2026-12-21,rse_lane,route,31.8,0.0,-0.5,808,0,6192,38383,7308976,ban
 rse_lane-08,2026-12-21,rse_lane,signoff,45.0,0.0,2.6,805,0,6151,37991,7308976,sign-off timing; hold margin 2 ps missed by 1.4 ps on scan links between gated branches; 5 ps passed
 rse_lane-09,2026-12-21,rse_lane,signoff,45.0,0.0,2.6,805,0,6151,37991,7308976,first whole sign-off: ir 0.9% on the west tag macros; mutants 80% (bench); no record row
 rse_top-08,2026-12-21,rse_top,place,53.9,0.0,7.0,,,11146,60045,554cf61,shortened spine RTL; lane scan outputs' setup left out of the flow's constraints (false path through the lanes' scan_out pins); every path meets
+rse_lane-10,2026-12-21,rse_lane,signoff,36.5,0.0,3.8,1068,0,6069,37082,dc9ce70,scan stitched by clock gate group: 1292 hold buffers from 2508; tag macro straps: drop 0.56%; whole sign-off PASS
