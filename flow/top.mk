@@ -24,10 +24,13 @@ TOP_SDC := constraints/rse_top.func.sdc constraints/rse_top.shift.sdc
 # lane's latest database.
 TOP_LANE_VIEW ?= $(if $(wildcard $(CURDIR)/build/rse_lane/rse_lane.lef),$(CURDIR)/build/rse_lane,$(TOP_BUILD)/lane_view)
 
-# The file names the views in use, and is rewritten when they change, so that synthesis and the
-# layout follow a switch between the two.
+# The file names the views in use with their checksums, and is rewritten when either changes, so
+# that synthesis and the layout follow a switch between the two or a new set of views. The top
+# never builds the lane's own views: their rules rerun the lane from its RTL.
 TOP_LANE_STAMP := $(TOP_BUILD)/lane_view.path
-$(shell mkdir -p $(TOP_BUILD); [ "$$(cat $(TOP_LANE_STAMP) 2>/dev/null)" = "$(TOP_LANE_VIEW)" ] || echo "$(TOP_LANE_VIEW)" > $(TOP_LANE_STAMP))
+TOP_LANE_SUMS = echo "$(TOP_LANE_VIEW)"; cd $(TOP_LANE_VIEW) 2>/dev/null && md5sum rse_lane.lef rse_lane_*.lib 2>/dev/null
+$(shell mkdir -p $(TOP_BUILD); [ "$$($(TOP_LANE_SUMS))" = "$$(cat $(TOP_LANE_STAMP) 2>/dev/null)" ] || { $(TOP_LANE_SUMS); } > $(TOP_LANE_STAMP))
+TOP_LANE_BUILT := $(if $(filter $(TOP_BUILD)/lane_view,$(TOP_LANE_VIEW)),$(TOP_LANE_VIEW)/rse_lane_slow.lib)
 TOP_LANE_RESULTS := $(CURDIR)/build/rse_lane/results/asap7/rse_lane/base
 TOP_LANE_SOURCE ?= $(firstword $(wildcard $(TOP_LANE_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/2_floorplan.odb))
 TOP_LANE_MACROS := $(foreach macro,fakeram7_64x256 fakeram7_64x28,$(ASAP7)/lib/NLDM/$(macro).lib)
@@ -45,7 +48,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) \
   FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  LANE_VIEW_DIR=$(TOP_LANE_VIEW) -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
+  LANE_VIEW_DIR=$(TOP_LANE_VIEW) TOP_HOLD_ARGS='$(PNR_HOLD_ARGS)' -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # Scripts of our own run with the flow's variables, as its steps do.
 TOP_VARS = set -a; . $(TOP_BUILD)/objects/asap7/rse_top/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
@@ -53,7 +56,7 @@ TOP_VARS = set -a; . $(TOP_BUILD)/objects/asap7/rse_top/base/vars.sh; SCRIPTS_DI
 TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LANE_VIEW)/rse_lane.lef
 
-.PHONY: top-lane-view top-synth top-floorplan top-place top-check top-picture top-ci
+.PHONY: top-lane-view top-synth top-floorplan top-place top-check top-picture top-picture-routed top-ci
 
 # Early lane abstract
 top-lane-view: $(TOP_BUILD)/lane_view/rse_lane.lef
@@ -84,7 +87,7 @@ $(TOP_SNAPSHOT)/$(TOP_RTL_KEY).key:
 top-synth: $(TOP_BUILD)/synth/rse_top.v
 
 $(TOP_BUILD)/synth/rse_top.v: $(TOP_SNAPSHOT)/$(TOP_RTL_KEY).key constraints/rse_top.func.sdc tools/synth.tcl \
-  $(TOP_LANE_VIEW)/rse_lane_slow.lib $(TOP_LANE_STAMP)
+  $(TOP_LANE_BUILT) $(TOP_LANE_STAMP)
 	mkdir -p $(@D)
 	SYNTH_SOURCES='$(TOP_RTL)' \
 	SYNTH_LIBERTY='$(TOP_SLOW_LIBS) $(TOP_LANE_VIEW)/rse_lane_slow.lib' SYNTH_DONT_USE='$(TOP_DONT_USE)' \
@@ -110,7 +113,9 @@ TOP_HOOKS := 2_1_floorplan:flow/top/config.mk 2_1_floorplan:flow/top/pins.tcl \
   2_4_floorplan_pdn:flow/top/pdn.tcl 2_4_floorplan_pdn:flow/top/power_stacks.tcl \
   3_3_place_gp:flow/top/scan_stitch.tcl
 TOP_FLOW_FILES := $(sort $(foreach hook,$(TOP_HOOKS),$(lastword $(subst :, ,$(hook))))) flow/top/rse_top.flow.sdc
-TOP_STALE = for hook in $(TOP_HOOKS); do \
+TOP_LATE_HOOKS := 4_1_cts:flow/top/cts.mk 4_1_cts:flow/top/cts_repair.tcl \
+  5_1_grt:flow/top/route.mk 5_1_grt:flow/top/grt_repair.tcl
+TOP_STALE = for hook in $(TOP_HOOKS) $(TOP_LATE_HOOKS); do \
   stage=$(TOP_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
 
 # Floorplan: tracks, pins, lanes, taps, power grid and the scan swap
@@ -123,9 +128,12 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yo
 # Global placement, scan stitching, repair and detailed placement, then timing repair
 top-place: $(TOP_BUILD)/rse_top.placed.def
 
+# The clock tree step reads 3_place.odb, which the flow copies from the detailed placement
+# ahead of the timing repair; the repaired placement is put there instead.
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES)
 	$(TOP_STALE)
 	$(TOP_FLOW) place place_repair_timing
+	cp $@ $(TOP_RESULTS)/3_place.odb
 
 $(TOP_BUILD)/rse_top.placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/report_place.tcl flow/top/check_sdc.tcl $(TOP_SDC)
 	$(TOP_FLOW) vars > /dev/null
@@ -142,8 +150,9 @@ top-check: $(TOP_BUILD)/rse_top.placed.def
 	openroad -python -exit scripts/check_m7_tracks.py $< $(foreach lef,$(TOP_LEFS),--lef $(lef))
 	python3 scripts/check_channels.py $< --lef $(TOP_LANE_VIEW)/rse_lane.lef
 
-# Layout picture from the placed DEF
+# Layout pictures from the placed and the final DEF
 top-picture: $(TOP_BUILD)/rse_top.placed.png
+top-picture-routed: $(TOP_BUILD)/rse_top.routed.png
 
 # The viewer leaves out cells smaller than a pixel, so the layout is drawn 1280 pixels wide and
 # scaled down to 640 with a small palette.
@@ -153,3 +162,63 @@ $(TOP_BUILD)/rse_top.placed.png: $(TOP_BUILD)/rse_top.placed.def flow/top/pictur
 
 # What CI runs for the top: placement with its checks
 top-ci: top-place top-check
+
+# Timing, sizes and clock arrivals of a stage after the tree: $(call top_report,STAGE,SDC,PARASITICS)
+top_report = $(TOP_VARS) TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) TOP_PARASITICS=$(3) \
+  $(PNR) flow/top/report_timing.tcl > $(TOP_LOGS)/top_$(1)_report.log 2>&1 \
+  || { tail -30 $(TOP_LOGS)/top_$(1)_report.log; exit 1; }; \
+  grep -E '^top ' $(TOP_LOGS)/top_$(1)_report.log | tee $@
+
+.PHONY: top-cts top-grt top-route top-gds top-final
+
+# Clock tree, the constraints read again on it, and repair at both corners
+top-cts: $(TOP_BUILD)/rse_top.cts.txt
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/cts.mk flow/top/cts_repair.tcl
+	$(TOP_STALE)
+	$(TOP_FLOW) cts
+
+$(TOP_BUILD)/rse_top.cts.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_timing.tcl
+	$(TOP_FLOW) vars > /dev/null
+	$(call top_report,4_cts,4_cts.sdc,placement)
+
+# Global route with its repair, judged before the detailed route starts
+top-grt: $(TOP_BUILD)/rse_top.grt.txt
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/grt_repair.tcl
+	$(TOP_STALE)
+	$(TOP_FLOW) grt
+
+$(TOP_BUILD)/rse_top.grt.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_timing.tcl
+	$(TOP_FLOW) vars > /dev/null
+	$(call top_report,5_1_grt,5_1_grt.sdc,global_routing)
+
+# Detailed route and filler cells, timed on extracted parasitics
+top-route: $(TOP_BUILD)/rse_top.route.txt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) route
+
+$(TOP_BUILD)/rse_top.route.txt: $(TOP_RESULTS)/5_route.odb flow/top/report_timing.tcl
+	$(TOP_FLOW) vars > /dev/null
+	$(call top_report,5_route,5_route.sdc,extracted)
+
+# Final database, netlist and parasitics, and the GDS with the lanes' merged in
+top-gds: $(TOP_BUILD)/rse_top.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/top/final_rc.tcl
+	$(TOP_FLOW) finish
+
+$(TOP_BUILD)/rse_top.gds: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/rse_top.final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/rse_top.final.v
+	cp $< $@
+
+# Reserved M7 tracks on the routed wires
+top-final: top-cts top-grt top-route top-gds
+	openroad -python -exit scripts/check_m7_tracks.py $(TOP_BUILD)/rse_top.final.def $(foreach lef,$(TOP_LEFS),--lef $(lef))
+
+$(TOP_BUILD)/rse_top.routed.png: $(TOP_BUILD)/rse_top.gds flow/top/picture.tcl
+	TOP_DEF=$(TOP_BUILD)/rse_top.final.def TOP_PNG=$(TOP_BUILD)/rse_top.routed.full.png TOP_LEFS='$(TOP_LEFS)' TOP_ROUTED=1 \
+	  $(PICTURE) flow/top/picture.tcl
+	convert $(TOP_BUILD)/rse_top.routed.full.png -resize 640x -colors 32 PNG8:$@
