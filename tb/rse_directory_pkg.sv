@@ -140,6 +140,7 @@ package rse_directory_pkg;
       store.response_cycle = 0;
       store.perform_at = 0;
       store.expect_hit = expect_hit;
+      store.expect_miss = 0;
       store.idle_at_accept = 0;
       store.hit = 0;
       store.wb = 0;
@@ -181,6 +182,15 @@ package rse_directory_pkg;
       return -1;
     endfunction
 
+    // A line that the sweep leaves unchanged needs no write-back credit, so once its beat and
+    // its bitmap have arrived it leaves its lane even while the write channel is held. Only a
+    // read of the line since the cut-off may still hold it.
+    static function bit read_lately(line_address_t line, longint cutoff);
+      if (beat_cycle.exists(line) && beat_cycle[line] >= cutoff)
+        return 1;
+      return reread_cycle.exists(line) && (!beat_cycle.exists(line) || reread_cycle[line] > beat_cycle[line]);
+    endfunction
+
     static function void take_response(bit hit, bit wb);
       int            index;
       int            latency;
@@ -211,6 +221,9 @@ package rse_directory_pkg;
         bench::fail($sformatf("snoop of %h, outside the sweep, answered hit = 1", line));
       if (stores[index].expect_hit && stores[index].accept_cycle == stores[index].not_before && !hit)
         suspect_misses.push_back(index);
+      if (stores[index].expect_miss && hit && !read_lately(line, stores[index].accept_cycle - 100))
+        bench::fail($sformatf("snoop of %h, an unchanged line whose bitmap had arrived, answered hit = 1 while the write channel was held",
+                              line));
       if (wb) begin
         if (open_write_of(line, cycle) < 0)
           bench::fail($sformatf("snoop of %h answered wb = 1 with no write-back of the line committed", line));

@@ -184,6 +184,16 @@ package rse_model_pkg;
       end
     endfunction
 
+    // Bit i of this bitmap line is the parity of i's low eight bits, so that a lookup that
+    // takes any one granule bit wrongly gets the other answer.
+    static function void parity_bitmap(int region);
+      line_t bitmap;
+      bitmap.tags = '0;
+      for (int index = 0; index < 512; index++)
+        bitmap.data[index] = ^8'(index);
+      memory[fill_line(47'(region) * 47'd4096)] = bitmap;
+    endfunction
+
     static function int trailing_zeros(logic [63:0] value);
       for (int bit_index = 0; bit_index < 64; bit_index++)
         if (value[bit_index])
@@ -239,30 +249,33 @@ package rse_model_pkg;
       return {metadata, base};
     endfunction
 
-    // An encoding with a given exponent and carry correction (-1, 0 or +1), for a base that
-    // allows it. The result is checked against the decode, with the plain encoding as fallback.
+    // An encoding with a given exponent field and carry correction (-1, 0 or +1), for a base
+    // that allows it. A field above 52 decodes as 52. The result is checked against the decode,
+    // with the plain encoding as fallback.
     static function logic [127:0] capability_with(logic [63:0] base, int exponent, int correction);
       logic [63:0]  metadata;
       logic [63:0]  address;
       logic [63:0]  block;
       logic [2:0]   top;
       logic [127:0] word;
+      int           shift;
+      shift = exponent > 52 ? 52 : exponent;
       metadata = bench::random64();
       metadata[26] = exponent != 0;
       if (exponent != 0) begin
-        metadata[13:0] = {base[exponent+3 +: 11], 3'(exponent)};
+        metadata[13:0] = {base[shift+3 +: 11], 3'(exponent)};
         metadata[16:14] = 3'(exponent >> 3);
       end else begin
         metadata[13:0] = base[13:0];
       end
-      top = 3'(base >> (exponent + 11));
-      block = base >> (exponent + 14);
-      address = base + (bench::random64() % (64'd1 << (exponent + 11)));
+      top = 3'(base >> (shift + 11));
+      block = base >> (shift + 14);
+      address = base + (bench::random64() % (64'd1 << (shift + 11)));
       if (correction < 0 && top >= 3'd2)
-        address = ((block + 64'd1) << (exponent + 14)) | (bench::random64() % (64'(top - 3'd1) << (exponent + 11)));
+        address = ((block + 64'd1) << (shift + 14)) | (bench::random64() % (64'(top - 3'd1) << (shift + 11)));
       if (correction > 0 && top == 3'd0)
-        address = ((block - 64'd1) << (exponent + 14)) | (64'd7 << (exponent + 11))
-                  | (bench::random64() % (64'd1 << (exponent + 11)));
+        address = ((block - 64'd1) << (shift + 14)) | (64'd7 << (shift + 11))
+                  | (bench::random64() % (64'd1 << (shift + 11)));
       word = {metadata, address};
       if (capability_base(word) == base)
         return word;

@@ -734,38 +734,42 @@ module rse_tb;
     reg_write(BITMAP_BASE_HI, 32'h0);
   endtask
 
-  // Bases are random below 2^47, aligned for their exponent, with the top three mantissa bits
-  // chosen for the carry correction wanted.
+  // Each exponent from 0 to 55 with each carry correction fills two neighbouring lines of a
+  // port's stream, so that both lanes of the pair decode it, and all four words of a line carry
+  // it, so that both decoders do. The 169 pairs repeat with an odd period, which swaps the lanes
+  // on the second round. A line's words share one base, random below 2^47 and aligned for the
+  // exponent, with the top three mantissa bits chosen for the correction.
   function automatic void fill_decode_pages(int first_page, int count);
     line_t         value;
     line_t         bitmap;
     logic [63:0]   base;
     line_address_t bitmap_line;
+    int            stream;
+    int            pair;
     int            exponent;
     int            correction;
-    int            serial;
-    serial = 0;
     for (int page = first_page; page < first_page + count; page++)
       for (int line = 0; line < 64; line++) begin
+        stream = (page - first_page) / 2 * 64 + line;
+        pair = (stream / 2) % 169;
+        exponent = pair % 56;
+        correction = pair < 168 ? pair / 56 - 1 : 0;
+        base = bench::random64() & 64'h0000_7FFF_FFFF_FFF0;
+        base = base & ~((64'd1 << (exponent == 0 ? 4 : exponent + 3)) - 64'd1);
+        if (correction > 0 && exponent + 13 <= 46)
+          base[exponent+11 +: 3] = 3'd0;
+        if (correction < 0 && exponent + 13 <= 46)
+          base[exponent+11 +: 3] = 3'(2 + bench::random_below(6));
+        bitmap_line = model::fill_line(47'(base));
+        if (!memory.exists(bitmap_line)) begin
+          bitmap.tags = '0;
+          bitmap.data = bench::random_line_data();
+          memory[bitmap_line] = bitmap;
+        end
         value.data = bench::random_line_data();
         value.tags = 4'hF;
-        for (int word = 0; word < 4; word++) begin
-          exponent = serial % 50;
-          correction = (serial / 50) % 3 - 1;
-          serial++;
-          base = bench::random64() & 64'h0000_7FFF_FFFF_FFF0;
-          base = base & ~((64'd1 << (exponent == 0 ? 4 : exponent + 3)) - 64'd1);
-          if (exponent + 13 <= 46) begin
-            base[exponent+11 +: 3] = correction < 0 ? 3'(2 + bench::random_below(6)) : correction > 0 ? 3'd0 : base[exponent+11 +: 3];
-          end
-          bitmap_line = model::fill_line(47'(base));
-          if (!memory.exists(bitmap_line)) begin
-            bitmap.tags = '0;
-            bitmap.data = bench::random_line_data();
-            memory[bitmap_line] = bitmap;
-          end
+        for (int word = 0; word < 4; word++)
           value.data[128*word +: 128] = model::capability_with(base, exponent, correction);
-        end
         memory[page_line(page, line)] = value;
       end
   endfunction
@@ -925,13 +929,17 @@ module rse_tb;
   task automatic run_cold();
     fabric_config_t settings;
     mix_t           mix;
+    line_t          value;
+    longint         deadline;
+    int             store;
+    int             checked;
     settings = fabric::default_fabric();
     settings.read_latency = 100;
     settings.fill_latency = 100;
     settings.latency_jitter = 20;
     settings.transit = 6;
     settings.order = ANY_ORDER;
-    settings.arready_percent = 80;
+    settings.arready_percent = 40;
     settings.awready_percent = 80;
     settings.wready_percent = 80;
     settings.b_latency = 40;
@@ -958,12 +966,76 @@ module rse_tb;
     if (observed.interleaved_beats == 0)
       bench::fail("no R beats of different IDs interleaved");
 
-    // Every exponent from 0 to 49 with each carry correction, in a window of the lower half
-    // of the address space, whose bitmap lines are made only where a base points.
+    // Every exponent field from 0 to 55 with each carry correction, in a window of the lower
+    // half of the address space, whose bitmap lines are made only where a base points. One
+    // beat every four cycles keeps every lane with free slots, so the lanes of a pair take
+    // lines in turn.
+    settings = fabric::default_fabric();
+    settings.fill_latency = 20;
+    settings.serve_every = 4;
+    set_fabric(settings);
     decode_window();
-    fill_decode_pages(9, 2);
+    fill_decode_pages(10, 12);
     flush_cache();
-    sweep(9, 2, 20000);
+    sweep(10, 12, 20000);
+
+    // A page of port 0 whose every pointer falls in one region, with fills slow enough that
+    // both lanes of the pair park a line for each table entry before the bitmap arrives. The
+    // bitmap line's bits follow the parity of the granule number.
+    settings = fabric::default_fabric();
+    settings.fill_latency = 300;
+    set_fabric(settings);
+    program_window(heap_aligned, 64, bitmap_address);
+    set_regions(20, 1, store_regions);
+    flush_cache();
+    model::parity_bitmap(20);
+    model::parity_bitmap(22);
+    for (int line = 0; line < 64; line++) begin
+      value.data = bench::random_line_data();
+      value.tags = 4'hF;
+      for (int word = 0; word < 4; word++)
+        value.data[128*word +: 128] = model::pointer_into(20, bench::chance(20));
+      memory[page_line(30, line)] = value;
+    end
+    sweep(30, 1, 8000);
+
+    // The same with the write channel held. The first ten lines hit region 20 and change,
+    // which takes every write-back credit of both lanes. Every second line after them stays
+    // unchanged and parks on region 22, and the lines between have no tags, so that the lane
+    // given them keeps its slots free and the other lane's miss queue fills. The parked lines
+    // must leave their lanes once the bitmap has arrived.
+    for (int line = 0; line < 64; line++) begin
+      value = plain_line();
+      if (line < 10) begin
+        value = region_line(20, 1);
+      end else if (line % 2 == 0) begin
+        value.data[127:0] = model::pointer_into(22, 0);
+        value.tags[0] = 1'b1;
+      end
+      memory[page_line(32, line)] = value;
+    end
+    fabric_config[0].hold_write_until = NEVER;
+    program_range(32, 1);
+    start_sweep();
+    deadline = cycle + 4000;
+    while (cycle < deadline && observed.fill_beats < 2)
+      @(posedge clk);
+    wait_cycles(150);
+    checked = 0;
+    for (int line = 10; line < 64; line += 2) begin
+      store = directory::new_store(page_line(32, line), cycle, 0);
+      stores[store].expect_miss = 1;
+    end
+    wait_cycles(200);
+    foreach (stores[index])
+      if (stores[index].expect_miss && stores[index].response_cycle != 0
+          && !directory::read_lately(stores[index].line, stores[index].accept_cycle - 100))
+        checked++;
+    if (observed.writes > 1 || checked < 8)
+      bench::fail($sformatf("held write channel: %0d write-backs presented, %0d parked lines snooped", observed.writes, checked));
+    fabric_config[0].hold_write_until = 0;
+    wait_done(8000);
+    finish_sweep();
   endtask
 
   task automatic run_commit_race();

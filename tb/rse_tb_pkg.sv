@@ -61,6 +61,7 @@ package rse_tb_pkg;
     longint        response_cycle;
     longint        perform_at;
     bit            expect_hit;
+    bit            expect_miss;
     bit            idle_at_accept;
     bit            hit;
     bit            wb;
