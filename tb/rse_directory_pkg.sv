@@ -266,6 +266,7 @@ package rse_directory_pkg;
       end
       index = open_writes[found];
       writes[index].done_seen = 1;
+      writes[index].done_cycle = cycle;
       open_writes.delete(found);
       for (int position = wb_watch.size() - 1; position >= 0; position--)
         if (wb_watch[position].write == index) begin

@@ -58,6 +58,7 @@ package rse_fabric_pkg;
     int     awready_percent;
     int     wready_percent;
     longint hold_write_until;
+    longint hold_b_until;
     int     b_latency;
     int     b_jitter;
     int     exokay_percent;
@@ -128,6 +129,7 @@ package rse_fabric_pkg;
       settings.awready_percent = 100;
       settings.wready_percent = 100;
       settings.hold_write_until = 0;
+      settings.hold_b_until = 0;
       settings.b_latency = 30;
       settings.b_jitter = 0;
       settings.exokay_percent = 0;
@@ -379,6 +381,7 @@ package rse_fabric_pkg;
       write.performed = 0;
       write.b_seen = 0;
       write.done_seen = 0;
+      write.done_cycle = 0;
       write.late = 0;
       write.bresp = OKAY;
       writes.push_back(write);
@@ -555,7 +558,7 @@ package rse_fabric_pkg;
         perform_write(port, aw_accepted[port].pop_front(), w_accepted[port].pop_front(), settings);
 
       // write response, earliest due first, so that B can return out of order
-      if (b_presented[port] < 0) begin
+      if (b_presented[port] < 0 && cycle >= settings.hold_b_until) begin
         best = -1;
         for (int index = 0; index < b_queue[port].size(); index++)
           if (writes[b_queue[port][index]].b_due <= cycle)

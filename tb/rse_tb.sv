@@ -1575,6 +1575,60 @@ module rse_tb;
     $display("snoops around a short B: %0d answered wb, %0d found the write-back completed", wb_count, missed);
     if (wb_count == 0 || missed == 0)
       bench::fail("the snoops around a short B did not meet both the pending and the completed write-back");
+
+    // B responses of both ports in one cycle, once with port 1 and once with port 0 returning
+    // three more in the cycles after
+    settings.b_latency = 30;
+    set_fabric(settings);
+    done_pair(20, 1);
+    done_pair(22, 0);
+  endtask
+
+  // One port has a single write-back and the other four. Their B responses are held and then
+  // returned from one cycle on, one a cycle on each port. The first snp_done of each port must
+  // leave in consecutive cycles, in either order, although the busier port goes on asking.
+  task automatic done_pair(int page, int busy_port);
+    longint return_cycle;
+    longint deadline;
+    int     single;
+    int     first;
+    for (int line = 0; line < 128; line++)
+      memory[page_line(page + line / 64, line % 64)] = plain_line();
+    for (int index = 0; index < 4; index++)
+      memory[page_line(page + busy_port, 8 + 8 * index)] = region_line(0, 1);
+    memory[page_line(page + 1 - busy_port, 8)] = region_line(0, 1);
+    fabric_config[0].hold_b_until = NEVER;
+    fabric_config[1].hold_b_until = NEVER;
+    program_range(page, 2);
+    start_sweep();
+    deadline = cycle + 4000;
+    while (cycle < deadline && b_queue[0].size() + b_queue[1].size() < 5)
+      @(posedge clk);
+    return_cycle = cycle + 2;
+    for (int port = 0; port < 2; port++)
+      foreach (b_queue[port][position])
+        if (writes[b_queue[port][position]].b_due >= return_cycle)
+          return_cycle = writes[b_queue[port][position]].b_due + 1;
+    fabric_config[0].hold_b_until = return_cycle;
+    fabric_config[1].hold_b_until = return_cycle;
+    wait_done(4000);
+    finish_sweep();
+    single = -1;
+    first = -1;
+    foreach (writes[index])
+      if (writes[index].b_seen && writes[index].b_cycle == return_cycle) begin
+        if (writes[index].port == busy_port)
+          first = index;
+        else
+          single = index;
+      end
+    if (single < 0 || first < 0)
+      bench::fail($sformatf("B responses of both ports not returned in cycle %0d", return_cycle));
+    else if (writes[single].done_cycle - writes[first].done_cycle != 1
+             && writes[first].done_cycle - writes[single].done_cycle != 1)
+      bench::fail($sformatf("B of both ports in one cycle: snp_done of port %0d at +%0d and of port %0d at +%0d",
+                            1 - busy_port, writes[single].done_cycle - return_cycle, busy_port,
+                            writes[first].done_cycle - return_cycle));
   endtask
 
   task automatic run_registers();

@@ -85,6 +85,7 @@ package rse_tb_pkg;
     bit            performed;
     bit            b_seen;
     bit            done_seen;
+    longint        done_cycle;
     bit            late;
     logic [1:0]    bresp;
   } write_t;
