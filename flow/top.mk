@@ -48,7 +48,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) \
   FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  LANE_VIEW_DIR=$(TOP_LANE_VIEW) TOP_HOLD_ARGS='$(PNR_HOLD_ARGS)' -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
+  LANE_VIEW_DIR=$(TOP_LANE_VIEW) TOP_HOLD_ARGS='$(PNR_HOLD_ARGS)' \
+  TOP_REPAIR_SETTINGS=$(TOOLS_DIR)/top_repair.tcl -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # Scripts of our own run with the flow's variables, as its steps do.
 TOP_VARS = set -a; . $(TOP_BUILD)/objects/asap7/rse_top/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
@@ -114,7 +115,8 @@ TOP_HOOKS := 2_1_floorplan:flow/top/config.mk 2_1_floorplan:flow/top/pins.tcl \
   3_3_place_gp:flow/top/scan_stitch.tcl
 TOP_FLOW_FILES := $(sort $(foreach hook,$(TOP_HOOKS),$(lastword $(subst :, ,$(hook))))) flow/top/rse_top.flow.sdc
 TOP_LATE_HOOKS := 4_1_cts:flow/top/cts.mk 4_1_cts:flow/top/cts_repair.tcl \
-  5_1_grt:flow/top/route.mk 5_1_grt:flow/top/grt_repair.tcl
+  4_1_cts:tools/top_repair.tcl 5_1_grt:flow/top/route.mk 5_1_grt:flow/top/grt_repair.tcl \
+  5_1_grt:flow/top/grt_layers.tcl
 TOP_STALE = for hook in $(TOP_HOOKS) $(TOP_LATE_HOOKS); do \
   stage=$(TOP_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
 
@@ -174,7 +176,8 @@ top_report = $(TOP_VARS) TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) TOP_PARASITICS=$(3) \
 # Clock tree, the constraints read again on it, and repair at both corners
 top-cts: $(TOP_BUILD)/rse_top.cts.txt
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/cts.mk flow/top/cts_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/cts.mk flow/top/cts_repair.tcl \
+  tools/top_repair.tcl
 	$(TOP_STALE)
 	$(TOP_FLOW) cts
 
@@ -185,7 +188,7 @@ $(TOP_BUILD)/rse_top.cts.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_timing.tc
 # Global route with its repair, judged before the detailed route starts
 top-grt: $(TOP_BUILD)/rse_top.grt.txt
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/grt_repair.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/grt_repair.tcl flow/top/grt_layers.tcl
 	$(TOP_STALE)
 	$(TOP_FLOW) grt
 

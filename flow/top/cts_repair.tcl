@@ -1,4 +1,5 @@
 # Constraints on the built tree, then setup and hold repair at both corners
+source $::env(TOP_REPAIR_SETTINGS)
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,4 +1,5 @@
 # Repair on global-route parasitics at both corners, each round routed again where cells moved
+source $::env(TOP_REPAIR_SETTINGS)
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental

@@ -1,6 +1,8 @@
 # rse_top routing and finishing
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+
 # The flow's repair on global-route parasitics gives its hold repair no options, so it is
 # skipped and our hook repairs with those of the tree step.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -8,7 +8,8 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
     }
 }
 
@@ -33,26 +34,44 @@ if {$longest > 1000} {
     utl::error FLW 942 "$count scan flops in $chains chains would make chains of $longest"
 }
 
-# Bands of equal count from north to south, one chain each. Inside a band the chain snakes
-# through stripes of five rows.
-set stripe [expr {5 * 0.27 * [$block getDbUnitsPerMicron]}]
+# Bands of equal count from north to south, one chain each. Inside a band the chain starts at
+# the flop nearest the south edge, where the scan pins are, and each step goes to the nearest
+# flop not yet taken. A step to a flop on another clock net counts 20 um longer than it is,
+# because such a link crosses between gated branches of the tree, whose skew costs hold
+# buffers, so the walk finishes a clock gate's group where it can.
+set penalty [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set crossings 0
 set by_height [lsort -integer -decreasing -index 2 $flops]
 set bands {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $by_height [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-    set stripes [dict create]
-    foreach flop $band {
-        dict lappend stripes [expr {int([lindex $flop 2] / $stripe)}] $flop
-    }
-    set order {}
-    set east_first 0
-    foreach key [lsort -integer -decreasing [dict keys $stripes]] {
-        set row [lsort -integer -index 1 [dict get $stripes $key]]
-        if {$east_first} {
-            set row [lreverse $row]
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set remaining [lsort -integer -increasing -index 2 [lrange $by_height $first $last]]
+    set current [lindex $remaining 0]
+    set remaining [lrange $remaining 1 end]
+    set order [list $current]
+    while {[llength $remaining]} {
+        lassign $current inst x y clock
+        set best 0
+        set best_cost Inf
+        set index 0
+        foreach flop $remaining {
+            set cost [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {[lindex $flop 3] ne $clock} {
+                set cost [expr {$cost + $penalty}]
+            }
+            if {$cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
         }
-        lappend order {*}$row
-        set east_first [expr {!$east_first}]
+        set current [lindex $remaining $best]
+        set remaining [lreplace $remaining $best $best]
+        if {[lindex $current 3] ne $clock} {
+            incr crossings
+        }
+        lappend order $current
     }
     lappend bands $order
 }
@@ -140,4 +159,4 @@ while {[llength $freed]} {
     }
 }
 global_connect
-utl::info FLW 943 "$count scan flops in $chains spine chains of at most $longest, $removed idle ties and buffers removed"
+utl::info FLW 943 "$count scan flops in $chains spine chains of at most $longest, $crossings links between clock nets; $removed idle ties and buffers removed"
