@@ -1,8 +1,10 @@
 rse_top-10: clock tree and global route with the walked scan chains
 ===================================================================
 
-Same RTL and floorplan as rse_top-08, with the three fixes of rse_top-09. Placement moved
-little (slow setup +51.4 ps, 60,075 cells). After the tree and after global routing::
+Same RTL and floorplan as rse_top-08, with the three fixes of rse_top-09. The lane had just
+been routed again from the current RTL, with three write-back credits, and its new views (same
+abstract, new timing views) made synthesis run again: 48,241 cells. Placement moved little
+(slow setup +51.4 ps, 60,075 cells). After the tree and after global routing::
 
   4_cts   top timing slow: setup wns 3.9 ps, tns 0.0 ps, hold wns 11.2 ps, tns 0.0 ps
           top timing fast: setup wns 199.5 ps, tns 0.0 ps, hold wns 8.0 ps, tns 0.0 ps
