@@ -37,8 +37,8 @@ so (*w* - 1.08)(1.2\ *w* + 48.3) = 20,020 um2, which gives *w* = 110.4 um and
 110.43 by 181.98 um, and the die 314.9 by 378.0 um (1.200). If the spine width changes, *h*
 follows the same relation with 1.2 times the new spine width in place of 108.
 
-The RTL has moved since. In run rse_lane-10 the placed cells and taps took 5,719 um2, which
-fills 49.1% of this outline, and 52.1% once the clock tree and the repairs after it are in.
+The RTL has moved since. In run rse_lane-11 the placed cells and taps took 5,677 um2, which
+fills 48.7% of this outline, and 51.7% once the clock tree and the repairs after it are in.
 That is inside the floorplan check's band of 5 points around the plan, so the outline stays,
 and it is derived once more from the frozen RTL.
 
@@ -131,13 +131,13 @@ turns that latency into skew (``-latency_as_skew``) and removes it. The offset i
 cells, so it shrinks with the corner:
 
 =============================== ===================== =====================
-Routed lane (run rse_lane-10)   Slow corner           Fast corner
+Routed lane (run rse_lane-11)   Slow corner           Fast corner
 =============================== ===================== =====================
-Register clock pins, mean       343 ps                187 ps
-SRAM clock pins                 282 to 298 ps         154 to 170 ps
-SRAM offset                     45 to 61 ps early     17 to 33 ps early
-Worst hold at an SRAM input     +111 ps               +18 ps
-Worst setup into an SRAM        +69 ps                +342 ps
+Register clock pins, mean       317 ps                174 ps
+SRAM clock pins                 259 to 270 ps         143 to 153 ps
+SRAM offset                     47 to 58 ps early     22 to 32 ps early
+Worst hold at an SRAM input     +81 ps                +22 ps
+Worst setup into an SRAM        +63 ps                +395 ps
 =============================== ===================== =====================
 
 No hold buffer stands before an SRAM input.
@@ -145,18 +145,18 @@ No hold buffer stands before an SRAM input.
 Hold repair
 -----------
 
-The tree and the repairs after it leave 1,292 hold buffers in the lane, 3.5% of its cells.
-Of these, 1,125 delay lane inputs on their way to the first register. An input's early budget
+The tree and the repairs after it leave 881 hold buffers in the lane, 2.4% of its cells (run
+rse_lane-11). Of these, 754 delay lane inputs on their way to the first register. An input's early budget
 of 30 ps counts from a reference register whose clock path is derated early, while the
 capturing register's is derated late, and that gap is a tenth of the 340 ps insertion delay at
 the slow corner, so such an input needs some 20 ps of delay there.
 
-Another 166 delay scan links between flops. A scan flop's QN drives the next flop's SI
+The other 127 delay scan links between flops. A scan flop's QN drives the next flop's SI
 directly. A link between two flops on one clock branch mostly holds by 20 ps or more, while a
 link between the branches of two clock gates can miss by the skew between them. Inside each
 band the stitching therefore finishes a clock gate's group before it moves to the next, which
-cut the links between groups from 4,061 to 237, and the hold buffers before scan inputs from
-1,608 to 202 (those on the scan_in ports included).
+cut the links between groups from 4,061 to about 200, and the hold buffers before scan inputs
+from 1,608 to 155 (those on the scan_in ports included).
 
 The repairs after the tree and after global routing aim at 8 ps of hold, since their
 estimated parasitics read hold at the fast corner up to 5 ps better than the extracted routed
@@ -169,5 +169,5 @@ The lane's share of the static drop is 0.8% of the supply on each rail. The M5 s
 wide in VDD and VSS pairs every 5.4 um, are fed from the top along their whole length. A tag
 macro is only 14.6 um wide, and with the regular straps alone its middle could lie 2.7 um from
 the nearest one, so its supply ran that far along its own M4 bars, and it dropped 0.9%. Each
-tag macro now has a strap pair over its middle, and the worst drop is 0.56% on VDD and 0.47%
+tag macro now has a strap pair over its middle, and the worst drop is 0.56% on VDD and 0.46%
 on VSS, at a power of 58 mW in the bench's workload with the SRAMs' estimated 3.5 and 0.6 mW.
