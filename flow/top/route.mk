@@ -8,6 +8,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_close.tcl
+
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis on
 # the top's mesh, so the hook sets the extraction rules' values first.
