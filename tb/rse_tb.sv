@@ -1329,13 +1329,16 @@ module rse_tb;
     memory[line] = model::make_line(mix);
     read_error[line] = DECERR;
 
-    // fills that fail, with several lines waiting on each
+    // Fills that fail, with several lines waiting on each. The lines waiting on the first also
+    // hold a revoked pointer that hits, so that each would be written back but for the failure.
     offset = 47'(48) * 47'd4096;
     fill_error[model::fill_line(offset)] = SLVERR;
-    for (int index = 5; index < 11; index++)
+    for (int index = 5; index < 21; index++) begin
       memory[bench::sweep_line(1, index)].data[127:0] = model::pointer_into(48, index % 2);
-    for (int index = 5; index < 11; index++)
+      memory[bench::sweep_line(1, index)].data[383:256] = model::pointer_into(index, 1);
       memory[bench::sweep_line(1, index)].tags[0] = 1'b1;
+      memory[bench::sweep_line(1, index)].tags[2] = 1'b1;
+    end
     offset = 47'(50) * 47'd4096;
     fill_error[model::fill_line(offset)] = DECERR;
     for (int index = 30; index < 34; index++) begin
