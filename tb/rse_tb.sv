@@ -1243,6 +1243,26 @@ module rse_tb;
       bench::fail("no locked read after repeated tracker discards");
     if (missed_then_read == 0)
       bench::fail("no re-read issued just after a snoop that found nothing");
+
+    // Every line of an odd page changes and is snooped while it sits in its lane, at each of
+    // its first three reads, with one beat every four cycles and re-reads served as soon as
+    // they are ready. The lines that wait for a lock hold their entries meanwhile, so that the
+    // drops fall on many of port 1's entries.
+    background_per_mille = 0;
+    fabric_config[1].serve_every = 4;
+    fabric_config[1].order = ANY_ORDER;
+    mix.changed = 100;
+    fill_pages(11, 1, mix);
+    program_range(11, 1);
+    for (int index = 0; index < 64; index++) begin
+      line = bench::sweep_line(0, index);
+      triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: settings.transit + 3,
+                           interval: 0, remaining: 3, expect_hit: 1});
+    end
+    start_sweep();
+    wait_done(20000);
+    finish_sweep();
+    $display("snoops in the lanes: %0d snoops hit, %0d re-reads", observed.hit_responses, observed.rereads);
   endtask
 
   task automatic run_bank_conflict();
