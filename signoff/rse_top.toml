@@ -35,3 +35,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["f0_rresp[0]", "f1_rresp[0]", "f0_bresp[0]", "f1_bresp[0]", "f0_rlast", "f1_rlast"]
+reason = "EXOKAY is taken as OKAY, so bit 1 alone of RRESP and BRESP marks an error; each read tracker counts its own beats, so RLAST adds nothing"
