@@ -981,51 +981,58 @@ module rse_tb;
 
     // A page of port 0 whose every pointer falls in one region, with fills slow enough that
     // both lanes of the pair park a line for each table entry before the bitmap arrives. The
-    // bitmap line's bits follow the parity of the granule number.
+    // bitmap line's bits follow the parity of the granule number. Every pointer is revoked in
+    // the first sweep and live in the second, after a flush.
     settings = fabric::default_fabric();
     settings.fill_latency = 300;
     set_fabric(settings);
     program_window(heap_aligned, 64, bitmap_address);
     set_regions(20, 1, store_regions);
-    flush_cache();
     model::parity_bitmap(20);
     model::parity_bitmap(22);
-    for (int line = 0; line < 64; line++) begin
-      value.data = bench::random_line_data();
-      value.tags = 4'hF;
-      for (int word = 0; word < 4; word++)
-        value.data[128*word +: 128] = model::pointer_into(20, bench::chance(20));
-      memory[page_line(30, line)] = value;
+    for (int page = 28; page <= 30; page += 2) begin
+      for (int line = 0; line < 64; line++) begin
+        value.data = bench::random_line_data();
+        value.tags = 4'hF;
+        for (int word = 0; word < 4; word++)
+          value.data[128*word +: 128] = model::pointer_into(20, page == 28);
+        memory[page_line(page, line)] = value;
+      end
+      flush_cache();
+      sweep(page, 1, 8000);
     end
-    sweep(30, 1, 8000);
 
-    // The same with the write channel held. The first ten lines hit region 20 and change,
-    // which takes every write-back credit of both lanes. Every second line after them stays
-    // unchanged and parks on region 22, and the lines between have no tags, so that the lane
-    // given them keeps its slots free and the other lane's miss queue fills. The parked lines
-    // must leave their lanes once the bitmap has arrived.
-    for (int line = 0; line < 64; line++) begin
+    // The same with the write channel held, over pages 32 and 34 of port 0 and a plain page
+    // 33 between them. The first ten lines hit region 20 and change, which takes every
+    // write-back credit of both lanes. After them every fourth line stays unchanged and parks
+    // on region 22, and the lines between have no tags. The lanes then keep free slots and
+    // take lines in turn, so the parked lines gather in one lane and fill its miss queue. They
+    // must leave their lane once the bitmap has arrived.
+    for (int line = 0; line < 192; line++) begin
       value = plain_line();
       if (line < 10) begin
         value = region_line(20, 1);
-      end else if (line % 2 == 0) begin
-        value.data[127:0] = model::pointer_into(22, 0);
-        value.tags[0] = 1'b1;
+      end else if (line < 64 || line >= 128) begin
+        if (line % 4 == 2) begin
+          value.data[127:0] = model::pointer_into(22, 0);
+          value.tags[0] = 1'b1;
+        end
       end
-      memory[page_line(32, line)] = value;
+      memory[page_line(32 + line / 64, line % 64)] = value;
     end
     fabric_config[0].hold_write_until = NEVER;
-    program_range(32, 1);
+    program_range(32, 3);
     start_sweep();
     deadline = cycle + 4000;
     while (cycle < deadline && observed.fill_beats < 2)
       @(posedge clk);
     wait_cycles(150);
     checked = 0;
-    for (int line = 10; line < 64; line += 2) begin
-      store = directory::new_store(page_line(32, line), cycle, 0);
-      stores[store].expect_miss = 1;
-    end
+    for (int line = 10; line < 192; line++)
+      if ((line < 64 || line >= 128) && line % 4 == 2) begin
+        store = directory::new_store(page_line(32 + line / 64, line % 64), cycle, 0);
+        stores[store].expect_miss = 1;
+      end
     wait_cycles(200);
     foreach (stores[index])
       if (stores[index].expect_miss && stores[index].response_cycle != 0
