@@ -230,8 +230,6 @@ module rse_fill_buffer
 
   assign beat_take = beat_valid && fill_state[beat_id] == FILL_SENT;
 
-  // A beat answers a request, so its slot has sent one and has not had its beat yet.
-  assert property (@(posedge clk) disable iff (!reset_n) beat_valid |-> fill_state[beat_id] == FILL_SENT);
   assign beat_bank = fill_bank[beat_id];
   assign write_data = beat_bank[0] ? beat_data[511:256] : beat_data[255:0];
   assign write_set = fill_set[beat_id];

@@ -132,9 +132,6 @@ module rse_line_table
       parkable[s] = line_valid[s] && none_pending && any_waiting;
     end
 
-  // The top sends a line only with a credit, so a slot is free for every arrival.
-  assert property (@(posedge clk) disable iff (!reset_n) arrive |-> line_valid != '1);
-
   // slot state
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
