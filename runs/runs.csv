@@ -24,3 +24,4 @@ rse_lane-11,2026-12-21,rse_lane,signoff,21.0,0.0,6.0,1328,0,6025,36895,563825b,h
 rse_top-12,2026-12-21,rse_top,route,19.7,0.0,2.9,,0,11668,65151,468b6fc,repair on extracted wires after the route closes: hold -5.1 to +5.2 ps by the repair's reading; router report empty
 rse_top-13,2026-12-21,rse_top,signoff,14.6,0.0,0.1,,0,11669,65162,2ed3840,inputs left without a buffer get one after the routed repair; sign-off slack and electrical pass; hold +0.1 ps on f1_rdata in shift at fast
 rse_top-14,2026-12-21,rse_top,signoff,14.5,0.0,3.7,,0,11676,65261,fdc81eb,hold repaired to 10 ps on extracted wires; sign-off slack and electrical pass with hold +3.7 ps (from +0.1)
+rse_top-15,2026-12-21,rse_top,signoff,,,,,,,,2746172,whole sign-off stopped after ir; structure fixed by allow list; gatesim lane assertions removed; ir 2.18% VDD over M9 pins
