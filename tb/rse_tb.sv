@@ -982,7 +982,8 @@ module rse_tb;
     // A page of port 0 whose every pointer falls in one region, with fills slow enough that
     // both lanes of the pair park a line for each table entry before the bitmap arrives. The
     // bitmap line's bits follow the parity of the granule number. Every pointer is revoked in
-    // the first sweep and live in the second, after a flush.
+    // the first sweep and live in the second, after a flush. In the third the fill fails, and
+    // the lines that found the miss queue full are answered in their slots.
     settings = fabric::default_fabric();
     settings.fill_latency = 300;
     set_fabric(settings);
@@ -990,16 +991,19 @@ module rse_tb;
     set_regions(20, 1, store_regions);
     model::parity_bitmap(20);
     model::parity_bitmap(22);
-    for (int page = 28; page <= 30; page += 2) begin
+    for (int page = 26; page <= 30; page += 2) begin
       for (int line = 0; line < 64; line++) begin
         value.data = bench::random_line_data();
         value.tags = 4'hF;
         for (int word = 0; word < 4; word++)
-          value.data[128*word +: 128] = model::pointer_into(20, page == 28);
+          value.data[128*word +: 128] = model::pointer_into(20, page != 30);
         memory[page_line(page, line)] = value;
       end
+      if (page == 26)
+        fill_error[model::fill_line(47'(20) * 47'd4096)] = SLVERR;
       flush_cache();
       sweep(page, 1, 8000);
+      fill_error.delete();
     end
 
     // The same with the write channel held, over pages 32 and 34 of port 0 and a plain page
