@@ -340,6 +340,7 @@ package rse_fabric_pkg;
         sweep_id_busy[port][beat.id[2:0]] = 0;
       if (beat.resp[1]) begin
         observed.read_error_beats++;
+        read_error_lines[beat.line] = 1;
         if (!observed.read_error_seen) begin
           observed.read_error_seen = 1;
           observed.first_read_error = beat.line;

@@ -624,6 +624,8 @@ module rse_tb;
     reg_read(READ_ERR_ADDR_HI, high);
     if (observed.read_error_seen && observed.rereads == 0 && {high[15:0], value} != {observed.first_read_error, 6'd0})
       bench::fail($sformatf("READ_ERR_ADDR %h%h, first failing line %h", high, value, observed.first_read_error));
+    if (observed.read_error_seen && (value[5:0] != 6'd0 || !read_error_lines.exists({high[15:0], value[31:6]})))
+      bench::fail($sformatf("READ_ERR_ADDR %h%h, a line with no failing beat", high, value));
     if (!observed.read_error_seen && {high, value} != '0)
       bench::fail("READ_ERR_ADDR set with no read error");
     reg_read(FILL_ERR_ADDR_LO, value);
@@ -1352,10 +1354,17 @@ module rse_tb;
     mix.changed = 100;
     program_range(0, 6);
 
-    // SLVERR and DECERR on sweep beats of changed lines
+    // SLVERR and DECERR on sweep beats of changed lines. The first is snooped on its way, so
+    // that the error is taken from its re-read, and so are lines after it, whose re-reads go
+    // out before that beat returns.
     line = bench::sweep_line(0, 10);
     memory[line] = model::make_line(mix);
     read_error[line] = SLVERR;
+    for (int index = 10; index < 42; index += 4) begin
+      line = bench::sweep_line(0, index);
+      triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: 0, interval: 0,
+                           remaining: 1, expect_hit: 1});
+    end
     line = bench::sweep_line(3, 20);
     memory[line] = model::make_line(mix);
     read_error[line] = DECERR;

@@ -136,6 +136,7 @@ package rse_tb_pkg;
   snoop_hit_t    hit_log [$];
   int            beat_lane [line_address_t];
   int            snoop_drops [line_address_t];
+  bit            read_error_lines [line_address_t];
   int            page_bursts [longint];
 
   typedef struct {
@@ -283,6 +284,7 @@ package rse_tb_pkg;
       page_read_cycle.delete();
       reread_log.delete();
       hit_log.delete();
+      read_error_lines.delete();
       beat_lane.delete();
       snoop_drops.delete();
       page_bursts.delete();
