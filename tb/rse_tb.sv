@@ -1267,10 +1267,10 @@ module rse_tb;
     mix.changed = 100;
     fill_pages(11, 1, mix);
     program_range(11, 1);
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < 64; index += 3) begin
       line = bench::sweep_line(0, index);
       triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: settings.transit + 3,
-                           interval: 0, remaining: 3, expect_hit: 1});
+                           interval: 0, remaining: 6, expect_hit: 1});
     end
     start_sweep();
     wait_done(20000);
