@@ -1257,10 +1257,10 @@ module rse_tb;
     if (missed_then_read == 0)
       bench::fail("no re-read issued just after a snoop that found nothing");
 
-    // Every line of an odd page changes and is snooped while it sits in its lane, at each of
-    // its first three reads, with one beat every four cycles and re-reads served as soon as
-    // they are ready. The lines that wait for a lock hold their entries meanwhile, so that the
-    // drops fall on many of port 1's entries.
+    // Every line of an odd page changes, and every third one is snooped while it sits in its
+    // lane at each read until it is read locked, with one beat every four cycles and re-reads
+    // served as soon as they are ready. The lines that wait for a lock hold their entries
+    // meanwhile, so that the drops fall on many of port 1's entries.
     background_per_mille = 0;
     fabric_config[1].serve_every = 4;
     fabric_config[1].order = ANY_ORDER;
