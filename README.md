@@ -42,7 +42,8 @@ kit's typical-only macro views, so they are estimates.
 
 ## Status
 
-Closed at the lane: the RTL, the bench (twelve runs, about 5 s in Verilator), the lane's layout
+Closed at the lane: the RTL, the bench (twelve runs, about 5 s in Verilator, with sign-off's
+mutant check passing at both levels at commit a840674), the lane's layout
 to GDS with its hand-off views, and its whole sign-off (PASS, 27 checks). At the top: the spine
 RTL, constraints, floorplan, pins, power grid, clock tree and routing to GDS with the lanes
 merged, and the sign-off slack and electrical checks on the routed top.
