@@ -935,6 +935,7 @@ module rse_tb;
     longint         deadline;
     int             store;
     int             checked;
+    int             first;
     settings = fabric::default_fabric();
     settings.read_latency = 100;
     settings.fill_latency = 100;
@@ -1006,6 +1007,26 @@ module rse_tb;
       flush_cache();
       sweep(page, 1, 8000);
       fill_error.delete();
+    end
+
+    // Revoked lines again, now every fourth line over two pages of one port, with plain lines
+    // between. The lanes then take lines in turn, so one lane gets every parked line and fills
+    // its whole miss queue. Each port gets two such sweeps with the parked lines one line
+    // apart, and which lane takes them follows from the turn left by the lines before, which
+    // the bench does not see.
+    for (int trial = 0; trial < 4; trial++) begin
+      first = 36 + 4 * trial + trial / 2;
+      for (int line = 0; line < 192; line++) begin
+        value = plain_line();
+        if ((line < 64 || line >= 128) && line % 4 == 2 + (trial == 1 || trial == 2))
+          for (int word = 0; word < 4; word++) begin
+            value.data[128*word +: 128] = model::pointer_into(20, 1);
+            value.tags[word] = 1'b1;
+          end
+        memory[page_line(first + line / 64, line % 64)] = value;
+      end
+      flush_cache();
+      sweep(first, 3, 8000);
     end
 
     // The same with the write channel held, over pages 32 and 34 of port 0 and a plain page
@@ -1245,6 +1266,11 @@ module rse_tb;
     // every read of one line discarded in its tracker, until the line is read locked
     line = bench::sweep_line(5, 60);
     triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: 2, interval: 0, remaining: 12, expect_hit: 0});
+
+    // a store a cycle to the first page's first lines from START on, so that one of them is
+    // compared in the cycle in which that page's AR is taken
+    for (int index = 0; index < 32; index++)
+      void'(directory::new_store(bench::sweep_line(0, index % 8), cycle + index, 0));
 
     start_sweep();
     wait_done(20000);
