@@ -882,6 +882,11 @@ module rse_tb;
     wait_done(4000);
     finish_sweep();
 
+    // With no contention a line is read again only after a snoop dropped it.
+    if (observed.rereads != observed.hit_responses)
+      bench::fail($sformatf("%0d re-reads for %0d snoop drops with free slots and entries", observed.rereads,
+                            observed.hit_responses));
+
     worst_wb = 0;
     worst_snoop = snoop_latency_worst;
     for (int lane = 0; lane < 4; lane++) begin
