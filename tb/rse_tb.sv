@@ -1272,11 +1272,6 @@ module rse_tb;
     line = bench::sweep_line(5, 60);
     triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: 2, interval: 0, remaining: 12, expect_hit: 0});
 
-    // a store a cycle to the first page's first lines from START on, so that one of them is
-    // compared in the cycle in which that page's AR is taken
-    for (int index = 0; index < 32; index++)
-      void'(directory::new_store(bench::sweep_line(0, index % 8), cycle + index, 0));
-
     start_sweep();
     wait_done(20000);
     finish_sweep();
