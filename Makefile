@@ -6,6 +6,11 @@ include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
 
+# Checks across the levels: flat timing and level figures, gate-level benches, bus plan figures
+-include flow/flat.mk
+-include tests/gate.mk
+-include flow/bus.mk
+
 .PHONY: lane-check-refuses help ci model sim signoff signoff-lane signoff-top early-lane early-top xcheck
 
 help:
