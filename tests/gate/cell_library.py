@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write one simulation library of the ASAP7 cells that the netlists use.
-
-The kit models only its RVT cells. The LVT and SLVT cells have the same function, so each is
-written as a copy of its RVT model under its own name. Cells that the project models itself
-(the clock gate) are left out, and each primitive is written once.
-"""
+"""One simulation library of the ASAP7 cells that the netlists use."""
 import argparse
 import pathlib
 import re
@@ -29,6 +24,8 @@ def main():
     for path in options.own:
         own.update(name for kind, name, _ in BLOCK.findall(pathlib.Path(path).read_text()) if kind == "module")
 
+    # The kit models its RVT cells only. LVT and SLVT cells have the same function, so each is
+    # written as its RVT model under its own name. The project's own models take precedence.
     models = {}
     primitives = {}
     for path in sorted(pathlib.Path(options.kit).glob("asap7sc7p5t_*.v")):

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Trace every scan chain of the flat design from its scan_in bit to its scan_out bit.
-
-The walk follows buffers, inverters and the lane boundary from each scan input to the SI pin
-of the next scan flop, and from that flop's QN onwards, so each chain's length and polarity
-come from the netlists themselves. The result is checked against the stitching reports and
-written as a package for the shift bench.
-"""
+"""Scan chains of the flat design, traced through the routed netlists."""
 import argparse
 import sys
 
@@ -111,7 +105,12 @@ class Trace:
                     self.reach(path, passed[0], parity ^ passed[1], entry, found, seen)
 
     def chain(self, start):
-        """Flops of the chain from top input bit start, with the output bit and polarity."""
+        """Flops of the chain from top input bit start, with the output bit and polarity.
+
+        Each step follows buffers, inverters, open gates and the lane boundary from the last
+        net to the one SI pin or scan output that it drives, so length and polarity come from
+        the netlists alone. SDFH has QN only, so every flop inverts.
+        """
         flops = []
         entries = []
         on_chain = set()
