@@ -11,7 +11,8 @@ GATE_WB_BOUND ?= 15
 GATE_SNOOP_BOUND ?= 6
 GATE_SCAN_LIMIT ?= 1000
 
-GATE_ENV = SIM='$(SIM)' KIT_MODELS=$(GATE_KIT_MODELS) WB_BOUND=$(GATE_WB_BOUND) \
+# SIM_THREADS, from the tool settings, caps the threads of a simulation run
+GATE_ENV = SIM='$(SIM) $(SIM_THREADS)' KIT_MODELS=$(GATE_KIT_MODELS) WB_BOUND=$(GATE_WB_BOUND) \
   SNOOP_BOUND=$(GATE_SNOOP_BOUND) SCAN_LIMIT=$(GATE_SCAN_LIMIT)
 
 .PHONY: flat-latency scan-shift gate-refuses
