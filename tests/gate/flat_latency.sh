@@ -6,8 +6,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$1
-top_netlist=$(realpath "$2")
-lane_netlist=$(realpath "$3")
+top_netlist=$2
+lane_netlist=$3
 seed=${SEED:-1}
 
 if [ -z "${SIM:-}" ]; then
@@ -21,6 +21,8 @@ for input in "$top_netlist" "$lane_netlist" "$KIT_MODELS"; do
   fi
 done
 mkdir -p "$work"
+top_netlist=$(realpath "$top_netlist")
+lane_netlist=$(realpath "$lane_netlist")
 
 # cell models, then the netlists under the bench
 python3 "$root/tests/gate/cell_library.py" --kit "$KIT_MODELS" --netlist "$top_netlist" --netlist "$lane_netlist" \

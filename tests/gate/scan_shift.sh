@@ -7,8 +7,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$1
-top_netlist=$(realpath "$2")
-lane_netlist=$(realpath "$3")
+top_netlist=$2
+lane_netlist=$3
 
 if [ -z "${SIM:-}" ]; then
   echo "scan_shift: FAIL, no simulator command (SIM)"
@@ -21,6 +21,8 @@ for input in "$top_netlist" "$lane_netlist" "$4" "$5" "$KIT_MODELS"; do
   fi
 done
 mkdir -p "$work"
+top_netlist=$(realpath "$top_netlist")
+lane_netlist=$(realpath "$lane_netlist")
 
 # chains from scan_in to scan_out, against the stitching reports
 package=${CHAINS_PACKAGE:-$work/rse_scan_chains_pkg.sv}

@@ -44,6 +44,10 @@ class Trace:
             return self.shift_value(parent_path, upper[offset]) if offset < len(upper) else None
         for instance, pin, _, _ in module.nets.get(net, []):
             cell, pins = module.instances[instance]
+            if cell.startswith("TIEHI") and pin == "H":
+                return 1
+            if cell.startswith("TIELO") and pin == "L":
+                return 0
             if pin != "Y" or not pins.get("A"):
                 continue
             if cell.startswith(BUFFERS):
