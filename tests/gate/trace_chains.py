@@ -70,7 +70,7 @@ class Trace:
         return None
 
     def reach(self, path, net, parity, entry, found, seen):
-        """Scan ends (SI pins, scan outputs) that net drives through buffers and inverters."""
+        """Scan ends (SI pins, scan outputs) that net drives through buffers, inverters and open gates."""
         if net is None or (path, net) in seen:
             return
         seen.add((path, net))
