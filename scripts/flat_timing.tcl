@@ -4,22 +4,40 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set report $::env(FLAT_REPORT)
 set failed 0
 
-# Setup and hold
+# Setup and hold, over all paths and over those that cross a lane's edge or meet a macro
+set lane_inputs [get_pins -filter "direction == input" u_lane*/*]
+set lane_outputs [get_pins -filter "direction == output" u_lane*/*]
+
+# The SRAM macros have a typical view alone, so slack on their paths is an estimate.
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram7_*" *]
+if {[llength $macros] != 36} {
+    flat_fail "[llength $macros] SRAM macros found, 36 expected"
+}
 foreach {check side} {setup max hold min} {
-    set worst [worst_slack -$side]
-    set total [total_negative_slack -$side]
     set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
     if {![llength $paths]} {
         flat_fail "no $check path"
     }
-    set path [lindex $paths 0]
-    set from [get_full_name [get_property $path startpoint]]
-    set to [get_full_name [get_property $path endpoint]]
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
     puts [format "flat %s %s %s WNS %+.1f ps TNS %.1f ps endpoints %d" $mode $corner $check $worst $total \
         [sta::endpoint_count]]
-    puts "flat $mode $corner $check worst $from -> $to"
+    set path [lindex $paths 0]
+    puts "flat $mode $corner $check worst [get_full_name [get_property $path startpoint]] ->\
+        [get_full_name [get_property $path endpoint]]"
     if {$worst < 0} {
         incr failed
+    }
+
+    set crossings [list "into lanes" [list -through $lane_inputs] "out of lanes" [list -through $lane_outputs] \
+        "from macros" [list -from $macros] "into macros" [list -to $macros]]
+    foreach {crossing selection} $crossings {
+        set path [lindex [find_timing_paths {*}$selection -path_delay $side -sort_by_slack -group_path_count 1] 0]
+        if {$path eq ""} {
+            flat_fail "no $check path $crossing"
+        }
+        puts [format "flat %s %s %s %s %+.1f ps %s -> %s" $mode $corner $check $crossing [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
 
