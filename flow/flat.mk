@@ -35,7 +35,11 @@ flat_libs = $(foreach vt,LVT RVT SLVT,\
   $(FLAT_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,$(FLAT_MACROS),$(FLAT_PLATFORM)/lib/NLDM/$(macro).lib)
 
-.PHONY: flat-parasitics flat-timing flat-skew level-figures level-figures-synth flat-refuses
+.PHONY: flat-checks flat-parasitics flat-timing flat-skew level-figures level-figures-synth flat-refuses
+
+# Every check here on the final layouts, each run whatever the others give
+flat-checks:
+	$(MAKE) --no-print-directory -k flat-timing flat-skew level-figures
 
 # Parasitics
 # Each level's final layout is extracted once for each corner, in a session of its own, by

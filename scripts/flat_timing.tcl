@@ -4,15 +4,19 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set report $::env(FLAT_REPORT)
 set failed 0
 
-# Setup and hold, over all paths and over those that cross a lane's edge or meet a macro
+# Path groups
 set lane_inputs [get_pins -filter "direction == input" u_lane*/*]
 set lane_outputs [get_pins -filter "direction == output" u_lane*/*]
+set lane_registers [get_cells [lsearch -all -inline -glob [lmap cell [all_registers -cells] {get_full_name $cell}] u_lane*]]
 
 # The SRAM macros have a typical view alone, so slack on their paths is an estimate.
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram7_*" *]
 if {[llength $macros] != 36} {
     flat_fail "[llength $macros] SRAM macros found, 36 expected"
 }
+
+# Setup and hold, over all paths, then over those inside the lanes, across a lane's edge and at
+# the macros
 foreach {check side} {setup max hold min} {
     set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
     if {![llength $paths]} {
@@ -29,7 +33,8 @@ foreach {check side} {setup max hold min} {
         incr failed
     }
 
-    set crossings [list "into lanes" [list -through $lane_inputs] "out of lanes" [list -through $lane_outputs] \
+    set crossings [list "within lanes" [list -from $lane_registers -to $lane_registers] \
+        "into lanes" [list -through $lane_inputs] "out of lanes" [list -through $lane_outputs] \
         "from macros" [list -from $macros] "into macros" [list -to $macros]]
     foreach {crossing selection} $crossings {
         set path [lindex [find_timing_paths {*}$selection -path_delay $side -sort_by_slack -group_path_count 1] 0]
