@@ -42,7 +42,11 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
         if {![llength $times($part,registers)] && ![llength $times($part,macros)]} {
             continue
         }
-        puts "flat $mode $corner clock $clock $part registers [summary $times($part,registers)],\
+        set entry ""
+        if {$part ne "top"} {
+            set entry [format "clock pin %.1f ps, " [arrival [get_pins $part/clk]]]
+        }
+        puts "flat $mode $corner clock $clock $part ${entry}registers [summary $times($part,registers)],\
             macros [summary $times($part,macros)]"
     }
 
