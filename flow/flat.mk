@@ -105,7 +105,9 @@ $(FLAT_BUILD)/skew/%.txt: $(FLAT_SPEFS) $(FLAT_INPUTS) $(FLAT_SCRIPTS) $(FLAT_SD
 
 # Level figures
 # SLVT share of each level and the lane's utilization, from the final layouts. The RTL freeze
-# figure takes the lane's synthesized netlist in the outline and halos of its flow settings.
+# figure takes a synthesized lane netlist, by default the latest, in the outline and halos of
+# the lane's flow settings.
+LEVEL_SYNTH_NETLIST ?= $(FLAT_LANE_DIR)/synth/rse_lane.v
 LEVEL_SLVT_LIMIT := 28
 LEVEL_UTILIZATION_PLAN := 52
 LEVEL_LANE_CORE := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/lane/config.mk)
@@ -126,7 +128,7 @@ level-figures:
 level-figures-synth:
 	mkdir -p $(FLAT_BUILD)/levels
 	LEVEL_NAME=rse_lane LEVEL_SOURCE=netlist LEVEL_SLVT_LIMIT=$(LEVEL_SLVT_LIMIT) LEVEL_LEFS='$(FLAT_LANE_LEFS)' \
-	  LEVEL_FILE=$(FLAT_LANE_DIR)/synth/rse_lane.v LEVEL_UTILIZATION_PLAN=$(LEVEL_UTILIZATION_PLAN) \
+	  LEVEL_FILE=$(LEVEL_SYNTH_NETLIST) LEVEL_UTILIZATION_PLAN=$(LEVEL_UTILIZATION_PLAN) \
 	  LEVEL_CORE_AREA='$(LEVEL_LANE_CORE)' LEVEL_HALO='$(LEVEL_LANE_HALO)' \
 	  $(LEVEL_FIGURES) > $(FLAT_BUILD)/levels/rse_lane_synth.log 2>&1; status=$$?; \
 	  grep '^level ' $(FLAT_BUILD)/levels/rse_lane_synth.log || tail -5 $(FLAT_BUILD)/levels/rse_lane_synth.log; exit $$status
