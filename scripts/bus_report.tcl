@@ -762,6 +762,29 @@ foreach axis {y x} {
 }
 close $profile
 
+# Peak of the spine's three vertical layers together
+set best -1
+foreach y $cuts_y index [lsort -integer [lmap y $cuts_y {expr {($y - [lindex $cuts_y 0]) / $cut_step}}]] {
+    set used 0
+    set carried 0
+    foreach layer {M3 M5 M7} {
+        set key [list all $layer spine y $index]
+        incr used [expr {[dict exists $crossings $key] ? [dict get $crossings $key] : 0}]
+        foreach bus $buses {
+            set key [list $bus $layer spine y $index]
+            incr carried [expr {[dict exists $crossings $key] ? [dict get $crossings $key] : 0}]
+        }
+    }
+    if {$used > $best} {
+        set best $used
+        set best_cut $y
+        set best_carried $carried
+    }
+}
+set supply [tcl::mathop::+ {*}[lmap layer {M3 M5 M7} {track_supply $layer y spine $best_cut}]]
+say [format "cut y spine        M3+M5+M7 peak at y = %7s um  used %5d of %5d  buses %d" [um $best_cut] $best \
+    $supply $best_carried]
+
 # Peak use of each bus alone, wherever it falls
 say ""
 foreach bus $buses {
