@@ -1,5 +1,5 @@
 # rse_top: the spine and the assembly of the four lanes
-include = "signoff/rse_top.limits.toml"
+include = ["signoff/rse_top.limits.toml", "signoff/rse_top.bumps.toml"]
 design = "designs/rse_top.json"
 patience = 3
 

@@ -43,6 +43,9 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # M8 bars
 # One bar of each rail runs along the middle of the channels, a quarter pitch to either side.
+# The bars run to the die edges. Trimmed to the outermost M9 straps, they missed the three
+# supply straps along each lane's outer edge, over the bank macros, which then took their
+# current sideways through the lane's rails.
 # The offset places a bar's centre, measured from the core's edge.
 # The spine's M5 straps in a channel are only as long as the channel less the lanes' halos, and
 # a bar that missed them would leave the channel's rows fed through their M2 rails alone.
@@ -50,7 +53,7 @@ set m8_pitch $::env(M8_STRAP_PITCH)
 foreach net {VDD VSS} side {-1 1} {
     set centre [expr {$channel_middle + $side * $m8_pitch / 4.0}]
     add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH) -pitch $m8_pitch -nets $net \
-        -offset [format %.3f [expr {fmod($centre - $core_bottom, $m8_pitch)}]]
+        -offset [format %.3f [expr {fmod($centre - $core_bottom, $m8_pitch)}]] -extend_to_boundary
 }
 
 # M9 straps
