@@ -34,6 +34,9 @@ PNR_HOLD_ARGS := -hold_missed_only
 # Simulation
 # $(SIM) -f FILES.f --top TB --seed N
 SIM = $(SIM_TOOL) sim
+# Threads for a run and for its compile, so that gate-level runs beside a layout job do not take
+# the whole machine
+SIM_THREADS := --threads 4 --build-threads 4
 
 # Equivalence
 # $(EQUIV) WORK_DIR TOP REFERENCE NETLIST STAGES LIBS.., proves NETLIST against REFERENCE.
