@@ -43,6 +43,27 @@ set channel_low [lindex [dict get $lane_box u_lane1] 3]
 set channel_high [lindex [dict get $lane_box u_lane0] 1]
 say "spine x [um $spine_low] to [um $spine_high], channels y [um $channel_low] to [um $channel_high]"
 
+# Regions: the lane columns and the spine across, the north half, the channels' level and the
+# south half along. The spine at the channels' level is its middle.
+proc x_region {x} {
+    if {$x < $::spine_low} {
+        return west
+    } elseif {$x > $::spine_high} {
+        return east
+    }
+    return spine
+}
+
+proc region_of {x y} {
+    set column [x_region $x]
+    if {$y >= $::channel_low && $y <= $::channel_high} {
+        return [expr {$column eq "spine" ? "spine-middle" : "$column-channel"}]
+    } elseif {$y > $::channel_high} {
+        return $column-north
+    }
+    return $column-south
+}
+
 # Cell kinds
 set kinds [dict create]
 proc kind_of {inst} {
@@ -370,8 +391,8 @@ foreach goal $snoop_goals {
     foreach net $chain {
         dict set nets $net 1
     }
-    dict lappend results snoop [list west [lindex $goal 1] $cost \
-        [lmap station [lreverse $stations] {register_of $station}] snp_rsp_hit [lreverse $stations]]
+    dict lappend results snoop [list west [lindex $goal 1] $cost [lmap station $stations {register_of $station}] \
+        snp_rsp_hit $stations]
 }
 foreach pair [bits {snp_done_addr[%d]} 42] {
     set pin [lindex $pair 0]
@@ -383,8 +404,8 @@ foreach pair [bits {snp_done_addr[%d]} 42] {
     foreach net $chain {
         dict set nets $net 1
     }
-    dict lappend results snoop [list west $pin $cost [lmap station [lreverse $stations] {register_of $station}] \
-        [register_of $last] [lreverse $stations]]
+    dict lappend results snoop [list west $pin $cost [lmap station $stations {register_of $station}] \
+        [register_of $last] $stations]
 }
 lappend buses snoop
 dict set bus_nets snoop [dict keys $nets]
@@ -403,28 +424,34 @@ foreach bus $buses {
         set costs [lsort -integer [lmap row $rows {lindex $row 2}]]
         set paths [lsort -unique [lmap row $rows {regsub -all {g_slot\[\d+\]} [join [lindex $row 3] " > "] {g_slot[*]}}]]
         set ends [lsort -unique [lmap row $rows {regsub {\[\d+\]$} [regsub -all {g_slot\[\d+\]} [lindex $row 4] {g_slot[*]}] {}}]]
-        set places {}
+        set places [dict create]
         foreach row $rows {
             set index 0
             foreach station [lindex $row 5] {
                 set box [$station getBBox]
-                dict lappend places $index [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                dict set places $index [plain_name $station] \
+                    [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
                 incr index
             }
         }
         set where {}
-        dict for {index points} $places {
-            set xs [lmap point $points {lindex $point 0}]
-            set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-            set mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-            lappend where "x [um $mean] y [um [lindex $ys 0]]..[um [lindex $ys end]]"
+        dict for {index flops} $places {
+            set counts [dict create]
+            foreach region [dict values $flops] {
+                dict incr counts $region
+            }
+            set parts {}
+            foreach {region count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+                lappend parts "$region $count"
+            }
+            lappend where [join $parts " "]
         }
         if {[llength $paths] == 1 && [lindex $paths 0] eq ""} {
             set paths {none}
         }
         say [format "stations %-10s %-7s %-16s bits %3d  stations %d..%d  ends %s  via %s  at %s" \
             $bus $lane $field [llength $rows] [lindex $costs 0] [lindex $costs end] \
-            [join $ends ,] [join $paths " | "] [join $where " "]]
+            [join $ends ,] [join $paths " | "] [join $where ", "]]
     }
 }
 
@@ -443,25 +470,6 @@ foreach lane {u_lane0 u_lane2} {
     for {set x [expr {$x_low + 2 * $cut_step}]} {$x < $x_high - $cut_step} {incr x [expr {2 * $cut_step}]} {
         lappend cuts_x $x
     }
-}
-
-proc x_region {x} {
-    if {$x < $::spine_low} {
-        return west
-    } elseif {$x > $::spine_high} {
-        return east
-    }
-    return spine
-}
-
-proc y_region {x y} {
-    set column [x_region $x]
-    if {$y >= $::channel_low && $y <= $::channel_high} {
-        return $column-channel
-    } elseif {$y > $::channel_high} {
-        return $column-north
-    }
-    return $column-south
 }
 
 proc overlap {low high from to} {
@@ -553,7 +561,7 @@ foreach net [$block getNets] {
                 set index 0
                 foreach x $cuts_x {
                     if {$x > $x_low && $x < $x_high} {
-                        set region [y_region $x [expr {($y_low + $y_high) / 2}]]
+                        set region [region_of $x [expr {($y_low + $y_high) / 2}]]
                         foreach owner $owners {
                             dict incr crossings [list $owner $layer $region x $index]
                         }
