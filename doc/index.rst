@@ -12,5 +12,6 @@ integration notes what the chip around it must guarantee.
    spec
    interface
    integration
+   bus_plan
    protocol_models
    design_review

@@ -1,0 +1,238 @@
+Bus plan
+========
+
+The spine carries every long bus of the top. Each fabric port's read data enters at the north
+edge, passes the port input register and the allocation register, and runs down the spine to
+the ``in_`` pins of the port's two lanes. Each lane's results run back up from its ``out_`` pins
+to the write-back queue of its port and leave through the AW and W output register at the north
+edge. Fill requests go up the same way to the AR output register, the register block feeds every
+lane's configuration, and the snoop port on the west edge reaches the reservation table through
+the channel between lanes 0 and 1. Flow control across the spine uses credits, so the stations
+on the read and write-back buses have no ready signal and each costs one cycle. Fill requests
+keep a valid and ready handshake through holding registers.
+
+The north lanes take their lines straight from the allocation register and report straight to
+their queue. The south lanes sit at the far end of the spine, so each of their buses has one
+station more: a down station for the lines, an up station for the results, a fill station for
+the fill requests, and one register for the line credit, the events and ``idle``. The
+write-back credit to a south lane has no station, because three credits cover a six-cycle round
+trip only without one (:doc:`spec`, Credits and the R and B channels).
+
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-14,
+except the latency, which comes from the flat-netlist testbench of run gate-01 on the same
+layout. The report traces every bit of every bus through the routed netlist and reads the
+routed wires of the DEF. It is a report and judges nothing. Its output is
+``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``.
+
+Buses
+-----
+
+A lane has 1,246 bus pins on its spine-facing edge. The four lanes' write-back buses together
+carry 2,096 wires up the spine, and each read distribution carries 526 wires to each of its
+two lanes.
+
+================= =========================================== ================================== ============
+Bus               From                                        To                                 Wires a lane
+================= =========================================== ================================== ============
+Read distribution R channel pins (``fN_rdata``, ``fN_ruser``) ``in_`` pins of the port's lanes   526
+Write-back        ``out_`` pins                               W pins of the lane's port          524
+Fill request      ``fill_`` pins                              AR pins of the lane's port         46
+Line credits      read steering and write-back queue          ``in_credit``, ``out_credit``      2
+Configuration     register block                              ``cfg_`` pins of all four lanes    139
+Events            ``evt_`` pins and ``idle``                  completion unit                    9
+Snoop             ``snp_`` pins, west edge                    table compare and back to the pins 90 pins
+================= =========================================== ================================== ============
+
+The read distribution is ``in_data``, ``in_tags``, ``in_entry``, ``in_fill_id``, ``in_valid``,
+``in_fill`` and ``in_error``. The write-back bus is ``out_data``, ``out_tags``, ``out_entry``,
+``out_valid``, ``out_changed`` and ``out_error``, and its AW address comes from the table, not
+from the lane. The fill request counts ``fill_ready``, which runs the other way.
+
+Stations
+--------
+
+We count the flops that a bit passes between the two ends of its bus. The lane's own input and
+result registers are not counted. The report traces each bit of each lane separately through the
+routed netlist, and every bit of a bus has the same count, equal to the RTL's.
+
+========================= ===== ===== ==========================================================
+Bus                       North South Registers, in signal order
+========================= ===== ===== ==========================================================
+Read distribution         2     3     port input register (``u_port_in``), allocation register
+                                      (``u_steering``), down station (``u_down_station``, south)
+Write-back                2     3     up station (``u_up_station``, south), queue slot
+                                      (``u_wb_queue``), AW and W output register
+Fill request              2     3     fill station (``u_fill_station``, south), fill holding
+                                      register (``g_fill``), AR output register
+``in_credit``, events     0     1     event register (``events_q``, south)
+``out_credit``            0     0
+Configuration             0     0
+Snoop, ``snp_addr``       3     3     input register (``compare_line``), response register,
+                                      output register
+Snoop, ``snp_done``       2     2     completion register, output register (both in ``u_snoop``)
+========================= ===== ===== ==========================================================
+
+The placer did not keep the south stations halfway down the spine. The table gives where the
+flops of the data bits ended up. The spine's north half lies beside the north lanes, its middle
+faces the channels, and a channel is the 9.6 um gap between a north and a south lane, which has
+standard-cell rows of its own.
+
+======================== =========== ============ =========== ===========
+Station (data bits)      Spine north Spine middle Spine south In a channel
+======================== =========== ============ =========== ===========
+Port 0 down station      210         10           105         187
+Port 1 down station      323         4            180         5
+Port 0 up station        111         188          170         43
+Port 1 up station        230         2            246         34
+======================== =========== ============ =========== ===========
+
+Over a third of port 0's down station sits in the west channel, where the snoop wires also
+pass. The port input registers, allocation registers, queue slots and output registers of both
+ports lie in the spine's north half, apart from at most 9 flops of each in a channel. The fill
+stations sit at the middle and in the south half.
+
+Latency
+-------
+
+A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins,
+with all lookups hitting and no contention. The stations above add the two cycles of the south
+lanes. The flat-netlist testbench runs the bench's latency test on the routed top with the
+routed lane under every lane instance, 24 lines and two snoops in each lane.
+
+==== ========== ==================== =============== =============== ========== ======
+Lane Corner     Write-back, netlists Write-back, RTL Snoop, netlists Snoop, RTL Bounds
+==== ========== ==================== =============== =============== ========== ======
+0    north-west 11                   11              3               3          15, 6
+1    south-west 13                   13              3               3          15, 6
+2    north-east 11                   11              3               3          15, 6
+3    south-east 13                   13              3               3          15, 6
+==== ========== ==================== =============== =============== ========== ======
+
+The 11 cycles of a north lane are the port input register, the allocation register, the lane's
+input register, five cycles of the lane's pipeline up to its result register, the spine up to
+the queue, the commit grant and the AW and W output register, as the specification's latency
+table has them. A south lane adds the down and up stations. The snoop answer takes its three
+stations. The south lanes keep two cycles of the write-back bound and every lane three of the
+snoop bound, so a south lane could take one more station each way, and the snoop path up to
+three. None has been needed, because the routed top meets setup at every corner (+14.5 ps at
+the slow corner in sign-off).
+
+Layers
+------
+
+The top routes M2 to M7. Signals reach a lane's pins on M4 at its spine-facing edge and run
+along the spine on M3, M5 and the free M7 tracks. Over a lane the top may only use M6 and M7,
+because the lane owns M1 to M5 beneath it.
+
+================== ====== ======= ======= ======= ======= ======= =========
+Bus (um)           M2     M3      M4      M5      M6      M7      Total
+================== ====== ======= ======= ======= ======= ======= =========
+Read, port 0       7,174  46,488  16,852  45,660  41,663  64,216  222,051
+Read, port 1       9,209  52,675  22,836  52,575  49,301  59,168  245,765
+Write-back, port 0 6,938  53,697  23,734  67,973  15,233  33,442  201,018
+Write-back, port 1 7,932  53,302  26,388  62,896  20,266  38,255  209,040
+Fill, both ports   3,464  8,106   9,748   16,189  13,254  12,859  63,620
+Configuration      5,143  5,377   10,137  13,761  11,618  8,867   54,902
+Snoop              2,866  3,985   8,650   4,591   7,634   3,753   31,478
+All top nets       99,568 336,484 192,422 330,591 195,201 276,128 1,430,394
+================== ====== ======= ======= ======= ======= ======= =========
+
+The credits and events add about 6,400 um. The buses thus hold about 72% of the top's wire. A
+bus's length includes every branch of the repeater trees on it, so a configuration bit counts
+its whole fan-out to four lanes.
+
+Feedthroughs
+------------
+
+The R, AR, AW and B pins of each fabric port sit over its north lane on the free M7 tracks,
+because the spine's share of the north edge takes only the W channels' pins. The read data and
+the fill address therefore run over the north lanes by design. They come down on M7 from the
+north edge and turn onto M6 towards the spine.
+
+============== ================ ================ ================ ================
+Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
+============== ================ ================ ================ ================
+Read           24,898 / 26,896  5,383 / 11,777   29,457 / 23,004  3,504 / 7,163
+Write-back     459 / 521        2,087 / 4,501    1,197 / 2,014    1,997 / 4,899
+Fill           3,344 / 574                       3,969 / 2,269    289 / 619
+Snoop                           2,852 / 1,372
+All top nets   34,549 / 31,313  10,847 / 18,316  36,769 / 30,429  6,377 / 13,670
+============== ================ ================ ================ ================
+
+Away from the pin field the buses keep close to the lanes' inner edges. Measured from a lane's
+spine-facing edge, 90% of the write-back wire over the lanes lies within 35 um, of the snoop
+wire within 70 um and of the configuration wire within 20 um. The read and fill wires reach
+across the whole lane, since their pins are spread over it.
+
+The snoop bus was planned to cross the west lanes through their channel only. It does cross the
+channel, on M4 (58 wires at the west edge) and M6 (24 wires), but the snoop unit's registers were
+placed in the spine's south half, about 85 um below the channel, so 68 of its wires leave the
+channel over lane 1 and reach the spine on M6 and M7. The output register of ``snp_done_addr``
+sits in the west channel itself (41 of 42 flops). The path still takes three cycles.
+
+Tracks
+------
+
+The spine is 90 um wide. Its vertical tracks are 2,500 on M3, 1,875 on M5, of which the spine's
+power straps take 240, and 937 free tracks on M7, so 5,072 in all. The report counts the
+wires that cross a horizontal line across the spine every 2.5 um, on each layer. The plan
+expected about 3,900 wires at the spine's north end. The busiest line of the routed top is at
+y = 160 um, in the south half beside lane 1's upper pins.
+
+============================ ======= ================ ===============
+Cut                          Tracks  Used, all nets   Used by buses
+============================ ======= ================ ===============
+Spine, M3, y = 150 um        2,500   1,464            836
+Spine, M5, y = 157.5 um      1,635   1,216            874
+Spine, M7, y = 170 um        937     686              492
+Spine, all three, y = 160 um 5,072   3,307            2,155
+============================ ======= ================ ===============
+
+At most 65% of the spine's tracks are used at any line, and the buses use 42%. M5 is the
+fullest layer at 74%. Fewer wires reach the spine's north end than the plan expected (2,281 at
+y = 365 um), because the port registers and write-back queues spread over the spine's whole
+north half beside the north lanes' pins, and part of each read distribution comes in over the
+north lane.
+
+The lane columns and the channels have room to spare. The lines below are vertical lines across
+a lane column, every 5 um, for the horizontal layers, and horizontal lines over the column for
+M7.
+
+================================== ======= ================ ===============
+Cut                                Tracks  Used, all nets   Used by buses
+================================== ======= ================ ===============
+West column, M7, y = 375 um        1,160   545              472
+East column, M7, y = 372.5 um      1,161   592              571
+Over lane 0, M6, x = 106 um        2,858   959              839
+Over lane 2, M6, x = 206.45 um     2,858   1,200            1,105
+Over lane 1, M6, x = 106 um        2,859   567              545
+Over lane 3, M6, x = 206.45 um     2,859   496              470
+West channel, M2, x = 91 um        228     24               14
+West channel, M4, x = 96 um        200     71               68
+West channel, M6, x = 91 um        150     43               34
+East channel, M2, x = 216.45 um    228     31               7
+East channel, M4, x = 206.45 um    200     100              63
+East channel, M6, x = 206.45 um    150     62               35
+================================== ======= ================ ===============
+
+The M7 columns are the pin fields at the north edge, where the wires from the pins use about
+half of the free M7 tracks over each north lane. The east channel's M4 is the fullest channel
+layer at half its tracks. No top shape sits on a reserved M7 track, as the reserved-track check
+on the same routed DEF shows (run rse_top-14).
+
+What the figures leave out
+--------------------------
+
+A crossing is a wire shape that crosses the line, so a net that crosses a line twice counts
+twice. The supply is the layer's tracks in the region less those that a power shape covers at
+the line, and M7 counts only the free tracks, since the top's M7 grid leaves out the reserved
+ones. Cell pins and vias are not taken off, so the M3 supply in the spine is somewhat
+optimistic. A wire's length is the long side of its shape less its width, and vias are not
+counted. Between two stations the report follows one path for each bit, so logic that a bit
+passes on its way (the queue's slot select, for example) counts only on that path. The lanes'
+own wiring is not included.
+
+The report does not compare the station counts with the RTL by itself. This page does, from the
+RTL of ``rse_top`` and its station modules. The latency figures are from a functional
+simulation at zero delay, with one seed. All figures belong to run rse_top-14, and the report
+must be run again whenever the top is routed again.
