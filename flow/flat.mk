@@ -112,7 +112,7 @@ LEVEL_SLVT_LIMIT := 28
 LEVEL_UTILIZATION_PLAN := 52
 LEVEL_LANE_CORE := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/lane/config.mk)
 LEVEL_LANE_HALO := $(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' flow/lane/config.mk)
-LEVEL_FIGURES = $(PNR) scripts/level_figures.tcl
+LEVEL_FIGURES = $(PNR) -threads $(FLAT_THREADS) scripts/level_figures.tcl
 
 level-figures:
 	mkdir -p $(FLAT_BUILD)/levels
