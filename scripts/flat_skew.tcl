@@ -1,7 +1,7 @@
 # Clock arrival at the registers and macros of the top and of each lane, at one mode and corner
 source [file join [file dirname [info script]] flat_load.tcl]
 
-# Pin groups
+# Arrivals
 # A pin's arrival is taken midway between its early and late arrival of the rising edge, so
 # that the derates do not count as skew.
 proc arrival {pin} {
@@ -17,6 +17,7 @@ proc summary {times} {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean
 }
 
+# Registers and macros of each level, by clock
 set lanes [lsort [lmap lane [get_cells -filter "ref_name == rse_lane" *] {get_full_name $lane}]]
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     array unset times
@@ -37,7 +38,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
         lappend times($part,$kind) [arrival $pin]
     }
 
-    # Arrivals
+    # Arrivals by level
     foreach part [concat top $lanes] {
         if {![llength $times($part,registers)] && ![llength $times($part,macros)]} {
             continue

@@ -9,6 +9,7 @@ proc level_fail {text} {
     exit 1
 }
 
+# Inputs
 set inputs [concat $::env(LEVEL_LEFS) $::env(LEVEL_FILE)]
 if {$source eq "layout"} {
     lappend inputs $::env(LEVEL_NETLIST)
