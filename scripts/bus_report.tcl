@@ -276,71 +276,63 @@ proc connect {bus lane direction pin far} {
     dict lappend ::connections $bus [list $lane $direction $pin $far]
 }
 
-proc bits {pattern count {offset 0}} {
+proc bits {name count} {
     set names {}
     for {set bit 0} {$bit < $count} {incr bit} {
-        lappend names [list [format $pattern $bit] [expr {$bit + $offset}]]
+        lappend names "$name\[$bit\]"
     }
     return $names
 }
 
 foreach port {0 1} {
+    set steering "g_port\[$port\].u_steering"
+    set queue "g_port\[$port\].u_wb_queue"
     foreach lane [list u_lane[expr {2 * $port}] u_lane[expr {2 * $port + 1}]] {
-        set steering "g_port\[$port\].u_steering"
-        set queue "g_port\[$port\].u_wb_queue"
 
         # read distribution
-        foreach pair [bits {in_data[%d]} 512] {
-            lassign $pair pin bit
-            connect read$port $lane back $pin [list port f${port}_rdata\[$bit\]]
+        for {set bit 0} {$bit < 512} {incr bit} {
+            connect read$port $lane back in_data\[$bit\] [list port f${port}_rdata\[$bit\]]
         }
-        foreach pair [bits {in_tags[%d]} 4] {
-            lassign $pair pin bit
-            connect read$port $lane back $pin [list port f${port}_ruser\[$bit\]]
+        for {set bit 0} {$bit < 4} {incr bit} {
+            connect read$port $lane back in_tags\[$bit\] [list port f${port}_ruser\[$bit\]]
         }
-        foreach pin [concat {in_valid in_fill in_error} [lmap pair [bits {in_entry[%d]} 5] {lindex $pair 0}] \
-            [lmap pair [bits {in_fill_id[%d]} 2] {lindex $pair 0}]] {
+        foreach pin [concat in_valid in_fill in_error [bits in_entry 5] [bits in_fill_id 2]] {
             connect read$port $lane back $pin [list unit $steering]
         }
 
         # write-back
-        foreach pair [bits {out_data[%d]} 512] {
-            lassign $pair pin bit
-            connect writeback$port $lane forward $pin [list port f${port}_wdata\[$bit\]]
+        for {set bit 0} {$bit < 512} {incr bit} {
+            connect writeback$port $lane forward out_data\[$bit\] [list port f${port}_wdata\[$bit\]]
         }
-        foreach pair [bits {out_tags[%d]} 4] {
-            lassign $pair pin bit
-            connect writeback$port $lane forward $pin [list port f${port}_wuser\[$bit\]]
+        for {set bit 0} {$bit < 4} {incr bit} {
+            connect writeback$port $lane forward out_tags\[$bit\] [list port f${port}_wuser\[$bit\]]
         }
-        foreach pin [concat {out_valid out_changed out_error} [lmap pair [bits {out_entry[%d]} 5] {lindex $pair 0}]] {
+        foreach pin [concat out_valid out_changed out_error [bits out_entry 5]] {
             connect writeback$port $lane forward $pin [list unit $queue]
         }
 
-        # fill requests and credits
-        foreach pair [bits {fill_addr[%d]} 42 6] {
-            lassign $pair pin bit
-            connect fill$port $lane forward $pin [list port f${port}_araddr\[$bit\]]
+        # fill requests, whose line address is byte address bits 47 to 6
+        for {set bit 0} {$bit < 42} {incr bit} {
+            connect fill$port $lane forward fill_addr\[$bit\] [list port f${port}_araddr\[[expr {$bit + 6}]\]]
         }
-        foreach pair [bits {fill_id[%d]} 2] {
-            lassign $pair pin bit
-            connect fill$port $lane forward $pin [list port f${port}_arid\[$bit\]]
+        for {set bit 0} {$bit < 2} {incr bit} {
+            connect fill$port $lane forward fill_id\[$bit\] [list port f${port}_arid\[$bit\]]
         }
         connect fill$port $lane forward fill_valid [list port f${port}_arvalid]
         connect fill$port $lane back fill_ready [list unit g_port\[$port\]]
+
+        # credits
         connect credit$port $lane forward in_credit [list unit $steering]
         connect credit$port $lane back out_credit [list unit $queue]
     }
 }
 
+# configuration and events
 foreach lane [dict keys $lanes] {
-    foreach {field width} {cfg_heap_base 48 cfg_heap_limit 48 cfg_bitmap_base 42} {
-        foreach pair [bits "$field\[%d\]" $width] {
-            connect config $lane back [lindex $pair 0] {unit u_regs}
-        }
+    foreach pin [concat [bits cfg_heap_base 48] [bits cfg_heap_limit 48] [bits cfg_bitmap_base 42] cfg_flush] {
+        connect config $lane back $pin {unit u_regs}
     }
-    connect config $lane back cfg_flush {unit u_regs}
-    foreach pin [concat [lmap pair [bits {evt_revoked[%d]} 3] {lindex $pair 0}] \
-        [lmap pair [bits {evt_miss[%d]} 3] {lindex $pair 0}] {evt_fill evt_fill_error idle}] {
+    foreach pin [concat [bits evt_revoked 3] [bits evt_miss 3] evt_fill evt_fill_error idle] {
         connect events $lane forward $pin {unit u_completion}
     }
 }
@@ -379,7 +371,7 @@ foreach bus $buses {
 }
 
 # Snoop path, west pins to the table compare and back
-set snoop_goals [lmap pair [bits {snp_addr[%d]} 42] {list port [lindex $pair 0]}]
+set snoop_goals [lmap pin [bits snp_addr 42] {list port $pin}]
 lappend snoop_goals {port snp_valid}
 set snoop_response [trace back [[$block findBTerm snp_rsp_hit] getNet] $snoop_goals]
 set nets [dict create]
@@ -394,8 +386,7 @@ foreach goal $snoop_goals {
     dict lappend results snoop [list west [lindex $goal 1] $cost [lmap station $stations {register_of $station}] \
         snp_rsp_hit $stations]
 }
-foreach pair [bits {snp_done_addr[%d]} 42] {
-    set pin [lindex $pair 0]
+foreach pin [bits snp_done_addr 42] {
     set found [trace back [[$block findBTerm $pin] getNet] {{unit g_port}}]
     if {![dict exists $found {unit g_port}]} {
         error "no path from the pending writes to $pin"
@@ -410,7 +401,8 @@ foreach pair [bits {snp_done_addr[%d]} 42] {
 lappend buses snoop
 dict set bus_nets snoop [dict keys $nets]
 
-# Stations per bus and lane, with the spread over the bits and the stations' mean place
+# Stations per bus, lane and field, with the spread over the bits and where each station's flops
+# were placed
 say ""
 foreach bus $buses {
     set groups [dict create]
