@@ -538,7 +538,7 @@ foreach net [$block getNets] {
                     }
                 }
             }
-            if {$layer in $::vertical_layers && $y_high - $y_low > $x_high - $x_low} {
+            if {$layer in $vertical_layers && $y_high - $y_low > $x_high - $x_low} {
                 set region [x_region [expr {($x_low + $x_high) / 2}]]
                 set index 0
                 foreach y $cuts_y {
@@ -549,7 +549,7 @@ foreach net [$block getNets] {
                     }
                     incr index
                 }
-            } elseif {$layer ni $::vertical_layers && $x_high - $x_low > $y_high - $y_low} {
+            } elseif {$layer ni $vertical_layers && $x_high - $x_low > $y_high - $y_low} {
                 set index 0
                 foreach x $cuts_x {
                     if {$x > $x_low && $x < $x_high} {
