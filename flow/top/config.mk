@@ -56,15 +56,15 @@ export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/scan_swap.tcl
 # on a 16 um pad. The M8 bars cross every lane strap and every spine strap, and each crossing
 # gets a via stack every second M6 track. The spine's M5 straps stand twice as close as the
 # lane's, because the spine's rows draw more current than the M2 rails carry over 5.4 um. M8
-# and M9 carry nothing but the mesh, so their straps are wide (1.6 and 8 um). An M8 bar of 2 um
-# would stand 0.7 um from the other rail's, under the 1 um that long wide wires need.
+# and M9 carry nothing but the mesh. The M9 straps are 8 um wide. The M8 bars stay at 1 um,
+# since the grid generator left out every bar and strap of the ground net when they were wider.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_stacks.tcl
 export SPINE_STRAP_PITCH = 2.7
 export BUMP_PITCH = 50.0
 export BUMP_EDGE = 12.5
 export BUMP_PAD = 16.0
-export M8_STRAP_WIDTH = 1.6
+export M8_STRAP_WIDTH = 1.0
 export M8_STRAP_PITCH = 5.4
 export M9_STRAP_WIDTH = 8.0
 export M9_STRAP_OFFSET = 6.0
