@@ -22,7 +22,8 @@ Every figure on this page comes from ``make bus-report`` on the routed top of ru
 except the latency, which comes from the flat-netlist testbench of run gate-01 on the same
 layout. The report traces every bit of every bus through the routed netlist and reads the
 routed wires of the DEF. It is a report and judges nothing. Its output is
-``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``.
+``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``, and
+the sums over buses on this page are added up from those two files.
 
 Buses
 -----
