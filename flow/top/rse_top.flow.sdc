@@ -14,3 +14,12 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # gate closed, and only shift mode at 10 ns times these paths, so their setup at the functional
 # clock is left out. Their hold to the ports is still repaired.
 set_false_path -setup -through [get_pins u_lane*/scan_out*]
+
+# In the flat design the lanes' registers, clocked about 28 ps after the spine's at the slow
+# corner, move the mean arrival that the port budgets count from 17.4 ps later (run flat-01).
+# The flow therefore times the main clock's inputs 20 ps later than their budgets, so that
+# their paths close flat as well as at this level.
+set_input_delay {*}$outside -max 420 $fabric_in
+set_input_delay {*}$outside -max 520 $snoop_in
+set_input_delay {*}$outside -max 420 [get_ports lite_clken]
+set_input_delay {*}$outside -max 420 $misc_in
