@@ -93,8 +93,8 @@ paths across the lanes' edges. It read -2.8 ps setup, +17.1 ps hold and 109,684 
 fewer than the router's timer, and took 5.5 minutes against 10 s. The router's timer counts 21
 full-adder outputs that drive nothing (``CON`` of five top and four lane cells) as endpoints,
 and OpenSTA's timer counts the AXI4-Lite clock gate's clock pin, which the router's does not.
-With the crossing reports added, OpenSTA's timer stopped with a segmentation
-fault after the first line, so the router's timer is the only one that runs the script as it
-stands. Removing the ``when`` conditions from the clock gate's Liberty arcs changed no figure of
-the router's timer in either mode at the slow corner, nor OpenSTA's setup line. Crosstalk is
-not timed, as in sign-off.
+With the crossing reports added, OpenSTA's timer stopped with a segmentation fault after the
+first line, so the router's timer is the only one that runs the script as it stands. Removing
+the ``when`` conditions from the clock gate's Liberty arcs changed no figure of the router's
+timer in either mode at the slow corner, nor OpenSTA's setup line. Crosstalk is not timed, as in
+sign-off.
