@@ -39,8 +39,30 @@ follows the same relation with 1.2 times the new spine width in place of 108.
 
 The RTL has moved since. In run rse_lane-11 the placed cells and taps took 5,677 um2, which
 fills 48.7% of this outline, and 51.7% once the clock tree and the repairs after it are in.
-That is inside the floorplan check's band of 5 points around the plan, so the outline stays,
-and it is derived once more from the frozen RTL.
+That is inside the floorplan check's band of 5 points around the plan, so the outline stays.
+
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit b93b4f9 (run record rtl-freeze). Its lane, placed as in run
+rse_lane-11, holds 33,954 cells whose area with the taps is 5,677 um2 (the placement report of
+that run). A rebuild of the lane from a clean checkout of the frozen RTL gave the same final
+netlist, views and parasitics, byte for byte. The same
+derivation as above, with the layout's own gaps (1.0 um to the die edges, a 9.64 um channel
+and a 90 um spine, so *h* = 1.2\ *w* + 49.38 um), gives the outline at 52%:
+
+=========================== ====================== ============ =====================
+Basis                       Lane (um)              Lane (um2)   Die (um, um2)
+=========================== ====================== ============ =====================
+Placed cells and taps       108.108 by 179.280     19,382       308.216 by 370.200, 114,102
+Routed cells and taps       110.268 by 181.710     20,037       312.536 by 375.060, 117,220
+Outline in use              110.430 by 181.980     20,096       312.876 by 375.570, 117,507
+=========================== ====================== ============ =====================
+
+The placed basis is the plan's, so the outline for the limits is the first row, a die of
+114,102 um2 (1.201 tall to wide). The outline in use is 0.16 um wider and 0.27 um taller than
+the routed basis asks for, and we keep it, because it is the one that every layout and
+sign-off run so far was made on.
 
 The macros fit this outline as two groups of banks with the park macro between them. Against
 the west edge they stack up to 2 (5.40 + 46.80 + 1.08 + 6.00) + 46.80 = 165.4 um of the

@@ -25,3 +25,6 @@ rse_top-12,2026-12-21,rse_top,route,19.7,0.0,2.9,,0,11668,65151,468b6fc,repair o
 rse_top-13,2026-12-21,rse_top,signoff,14.6,0.0,0.1,,0,11669,65162,2ed3840,inputs left without a buffer get one after the routed repair; sign-off slack and electrical pass; hold +0.1 ps on f1_rdata in shift at fast
 rse_top-14,2026-12-21,rse_top,signoff,14.5,0.0,3.7,,0,11676,65261,fdc81eb,hold repaired to 10 ps on extracted wires; sign-off slack and electrical pass with hold +3.7 ps (from +0.1)
 rse_top-15,2026-12-21,rse_top,signoff,,,,,,,,2746172,whole sign-off stopped after ir; structure fixed by allow list; gatesim lane assertions removed; ir 2.18% VDD over M9 pins
+flat-01,2026-12-21,flat,flat,-2.9,-3.6,5.0,,,35776,212841,ee5ba0a,first flat timing of top and four lanes on extracted parasitics; func setup misses 2.9 ps at slow on two ready inputs into clock gate enables; the lanes' registers clocked 24 to 33 ps after the top's move the port budgets' reference; all else passes
+gate-01,2026-12-21,flat,gatesim,,,,,,,212841,ac41a77,routed top of rse_top-14 with four lanes of rse_lane-11: write-back latency 11/13/11/13 cycles and snoop latency 3 in every lane (bounds 15 and 6); 88 scan chains of 504 to 783 flops traced as stitched and shifting
+rse_lane-12,2026-12-21,rse_lane,signoff,21.0,0.0,6.0,1328,0,6025,36895,ab241a8,release rebuild from a clean checkout at RTL freeze; same netlist views and SPEF as rse_lane-11; whole sign-off PASS
