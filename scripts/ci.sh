@@ -30,9 +30,9 @@ signoff_step() {
     grep -E '^(PASS|FAIL|OPEN|N/A) ' "$log_dir/$name.log" | sed 's/^/      /'
 }
 
-# Function: lock, design, bench and mutants at both levels
-signoff_step top-function signoff/rse_top.toml --only lock,design,bench,mutants
-signoff_step lane-function signoff/rse_lane.toml --only lock,design,bench,mutants
+# Function: lock, design, bench, mutants and coverage at both levels (coverage from RTL freeze on)
+signoff_step top-function signoff/rse_top.toml --only lock,design,bench,mutants,coverage
+signoff_step lane-function signoff/rse_lane.toml --only lock,design,bench,mutants,coverage
 
 # Lane through global placement, its floorplan check and equivalence
 step lane-place make lane-place
