@@ -38,7 +38,7 @@ LANE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE
 # Scripts of our own run with the flow's variables, as its steps do.
 LANE_VARS = set -a; . $(LANE_BUILD)/objects/asap7/rse_lane/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-ci lane-picture
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-equiv lane-ci lane-picture
 
 # Synthesis
 lane-synth: $(LANE_BUILD)/synth/rse_lane.v
@@ -184,7 +184,7 @@ lane-check: $(LANE_BUILD)/rse_lane.placed.def
 	  $(foreach lef,$(LANE_LEFS),--lef $(lef))
 
 # Equivalence of the placed netlist (scan stitched, taps left out) with the RTL
-lane-eqcheck: $(LANE_BUILD)/rse_lane.placed.def
+lane-equiv: $(LANE_BUILD)/rse_lane.placed.def
 	mkdir -p $(LANE_BUILD)/equiv
 	$(SYNTH_REFERENCE) --top rse_lane $(foreach lib,$(LANE_SYNTH_LIBS),--lib $(lib)) \
 	  $(foreach macro,$(LANE_MACROS),--blackbox $(macro)) --remove-port scan_out \
@@ -207,4 +207,4 @@ $(LANE_BUILD)/rse_lane.routed.png: $(LANE_BUILD)/rse_lane.gds flow/lane/picture.
 	  $(PICTURE) flow/lane/picture.tcl
 
 # What CI runs for the lane: placement with its checks, then equivalence
-lane-ci: lane-place lane-check lane-eqcheck
+lane-ci: lane-place lane-check lane-equiv

@@ -13,7 +13,9 @@ placed netlist with the RTL, and the early sign-off checks on the placed DEF.
   lane size: 36800 cells, 0 SLVT (0.0%), cell area with taps 6183 um2, macros 8132 um2
   lane utilization: 53.1% of the core less the macros
   lane constraints: every name matches
-  [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+
+The equivalence check of the placed netlist against the RTL proved them equal with scan_en
+held at 0.
 
 The early sign-off run on ``build/rse_lane/rse_lane.placed.def`` passed lock, placement (taps),
 exceptions, constrained and sdc, and ended SIGNOFF PARTIAL as an early run does. It took

@@ -37,7 +37,7 @@ signoff_step lane-function signoff/rse_lane.toml --only lock,design,bench,mutant
 # Lane through global placement, its floorplan check and equivalence
 step lane-place make lane-place
 step lane-check make lane-check
-step lane-eqcheck make lane-eqcheck
+step lane-equiv make lane-equiv
 
 # Constraints and taps before routing, at every level
 signoff_step lane-early signoff/rse_lane.toml --early build/rse_lane/rse_lane.placed.def
