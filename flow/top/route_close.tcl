@@ -24,7 +24,9 @@ source $::env(TOP_ROUTED_REPAIR)
 # Sign-off asks for a buffer at every port that switches, and the repairs take out port
 # buffers that do not pay for themselves, which left three inputs driving logic directly
 # (f0_wready, f1_rvalid, lite_wdata[4]). Each such input gets a buffer back, and its net is
-# routed again.
+# routed again. No repair runs after this, so the buffer is sized for the longest of these
+# nets: a BUFx2 on f0_arready (28 fF up the spine to the fill arbiter's clock gate) left that
+# enable 18.6 ps short at sign-off.
 set block [ord::get_db_block]
 set direct {}
 foreach term [$block getBTerms] {
@@ -48,7 +50,7 @@ if {[llength $direct]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
+        insert_buffer -net $name -buffer_cell BUFx6f_ASAP7_75t_R -buffer_name port_buffer
     }
     detailed_placement
     global_route -end_incremental
