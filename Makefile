@@ -11,14 +11,14 @@ include flow/top.mk
 -include tests/gate.mk
 -include flow/bus.mk
 
-.PHONY: lane-check-refuses help ci model sim signoff signoff-lane signoff-top early-lane early-top xcheck
+.PHONY: lane-check-refuses help ci model sim signoff signoff-lane signoff-top own-checks early-lane early-top xcheck
 
 help:
 	@echo "make ci           what CI runs (see README)"
 	@echo "make model        Murphi models of the replay protocol (outside CI)"
 	@echo "make sim          the bench in the project simulator"
 	@echo "make lane-place   lane through placement; top-place likewise"
-	@echo "make signoff      every level through sign-off (outside CI)"
+	@echo "make signoff      every level to GDS, sign-off and the own checks (outside CI)"
 
 # Protocol models
 model:
@@ -28,14 +28,26 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of each level, lane first
-signoff-lane:
+# Sign-off of each level, lane first, on layouts rebuilt from this checkout
+signoff-lane: lane-final
 	signoff run signoff/rse_lane.toml --out build/signoff/rse_lane
 
-signoff-top: signoff-lane
+signoff-top: signoff-lane top-place top-check top-final
 	signoff run signoff/rse_top.toml --out build/signoff/rse_top
 
-signoff: signoff-top
+# The project's own checks across the levels, each run whatever the others give, and each
+# shown refusing a bad input
+OWN_CHECKS := flat-checks flat-latency scan-shift top-drop bus-report
+OWN_REFUSALS := flat-refuses gate-refuses top-drop-refuses lane-check-refuses
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_REFUSALS)
+
+# Everything from a clean checkout: both levels to GDS, sign-off of each, then the own checks.
+# A failing sign-off does not stop the own checks; the target fails if either failed.
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # Own checks shown failing on a bad input
 lane-check-refuses: $(LANE_BUILD)/rse_lane.placed.def
