@@ -18,8 +18,8 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (:doc:`spec`, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-14,
-except the latency, which comes from the flat-netlist testbench of run gate-01 on the same
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-16,
+except the latency, which comes from the flat-netlist testbench of run gate-02 on the same
 layout. The report traces every bit of every bus through the routed netlist and reads the
 routed wires of the DEF. It is a report and judges nothing. Its output is
 ``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``, and
@@ -81,15 +81,15 @@ standard-cell rows of its own.
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      210         10           105         187
-Port 1 down station      323         4            180         5
-Port 0 up station        111         188          170         43
-Port 1 up station        230         2            246         34
+Port 0 down station      217         22           89          184
+Port 1 down station      320         5            183         4
+Port 0 up station        124         186          167         35
+Port 1 up station        230         0            245         37
 ======================== =========== ============ =========== ===========
 
 Over a third of port 0's down station sits in the west channel, where the snoop wires also
 pass. The port input registers, allocation registers, queue slots and output registers of both
-ports lie in the spine's north half, apart from at most 9 flops of each in a channel. The fill
+ports lie in the spine's north half, apart from at most 14 flops of each in a channel. The fill
 stations sit at the middle and in the south half.
 
 Latency
@@ -115,8 +115,8 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been needed, because the routed top meets setup at every corner (+14.5 ps at
-the slow corner in sign-off).
+three. None has been needed, because the routed top meets setup at every corner (+18.6 ps at
+the slow corner in sign-off's slack check).
 
 Layers
 ------
@@ -128,17 +128,17 @@ because the lane owns M1 to M5 beneath it.
 ================== ====== ======= ======= ======= ======= ======= =========
 Bus (um)           M2     M3      M4      M5      M6      M7      Total
 ================== ====== ======= ======= ======= ======= ======= =========
-Read, port 0       7,174  46,488  16,852  45,660  41,663  64,216  222,051
-Read, port 1       9,209  52,675  22,836  52,575  49,301  59,168  245,765
-Write-back, port 0 6,938  53,697  23,734  67,973  15,233  33,442  201,018
-Write-back, port 1 7,932  53,302  26,388  62,896  20,266  38,255  209,040
-Fill, both ports   3,464  8,106   9,748   16,189  13,254  12,859  63,620
-Configuration      5,143  5,377   10,137  13,761  11,618  8,867   54,902
-Snoop              2,866  3,985   8,650   4,591   7,634   3,753   31,478
-All top nets       99,568 336,484 192,422 330,591 195,201 276,128 1,430,394
+Read, port 0       6,564  44,004  17,980  45,210  46,111  69,271  229,140
+Read, port 1       9,381  52,654  25,185  52,496  55,734  62,429  257,878
+Write-back, port 0 6,797  51,635  22,854  68,556  16,744  35,931  202,517
+Write-back, port 1 8,465  53,851  27,795  61,087  22,091  40,035  213,324
+Fill, both ports   3,001  8,283   9,535   15,421  14,612  13,517  64,368
+Configuration      5,708  5,563   11,098  12,940  10,167  9,505   54,982
+Snoop              2,768  3,698   8,780   4,687   8,034   3,873   31,839
+All top nets       98,750 331,597 196,429 329,140 209,698 285,896 1,451,509
 ================== ====== ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,400 um. The buses thus hold about 72% of the top's wire. A
+The credits and events add about 6,300 um. The buses thus hold about 73% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -153,23 +153,24 @@ north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           24,898 / 26,896  5,383 / 11,777   29,457 / 23,004  3,504 / 7,163
-Write-back     459 / 521        2,087 / 4,501    1,197 / 2,014    1,997 / 4,899
-Fill           3,344 / 574                       3,969 / 2,269    289 / 619
-Snoop                           2,852 / 1,372
-All top nets   34,549 / 31,313  10,847 / 18,316  36,769 / 30,429  6,377 / 13,670
+Read           25,999 / 28,597  5,797 / 13,377   30,755 / 23,280  4,626 / 8,191
+Write-back     666 / 529        1,837 / 3,481    1,524 / 2,303    1,706 / 4,109
+Fill           3,634 / 827                       4,876 / 2,728    164 / 226
+Snoop                           2,504 / 1,258
+All top nets   36,110 / 31,990  10,584 / 18,569  39,255 / 31,222  7,043 / 13,635
 ============== ================ ================ ================ ================
 
 Away from the pin field the buses keep close to the lanes' inner edges. Measured from a lane's
-spine-facing edge, 90% of the write-back wire over the lanes lies within 35 um, of the snoop
-wire within 70 um and of the configuration wire within 20 um. The read and fill wires reach
+spine-facing edge, 90% of the write-back wire over the lanes lies within 40 um, of the snoop
+wire within 65 um and of the configuration wire within 15 um. The read and fill wires reach
 across the whole lane, since their pins are spread over it.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (58 wires at the west edge) and M6 (24 wires), but the snoop unit's registers were
-placed in the spine's south half, about 85 um below the channel, so 68 of its wires leave the
-channel over lane 1 and reach the spine on M6 and M7. The output register of ``snp_done_addr``
-sits in the west channel itself (41 of 42 flops). The path still takes three cycles.
+channel, on M4 (57 wires at the west edge) and M6 (25 wires), but the snoop unit's registers were
+placed in the spine's south half, its response and output registers 60 to 75 um below the
+channel, so 65 of its wires leave the channel over lane 1 and reach the spine on M6 and M7. The
+output register of ``snp_done_addr`` sits in the west channel itself (40 of 42 flops). The path
+still takes three cycles.
 
 Tracks
 ------
@@ -183,17 +184,18 @@ y = 160 um, in the south half beside lane 1's upper pins.
 ============================ ======= ================ ===============
 Cut                          Tracks  Used, all nets   Used by buses
 ============================ ======= ================ ===============
-Spine, M3, y = 150 um        2,500   1,464            836
-Spine, M5, y = 157.5 um      1,635   1,216            874
-Spine, M7, y = 170 um        937     686              492
-Spine, all three, y = 160 um 5,072   3,307            2,155
+Spine, M3, y = 152.5 um      2,500   1,440            854
+Spine, M5, y = 162.5 um      1,635   1,222            884
+Spine, M7, y = 172.5 um      905     708              540
+Spine, all three, y = 160 um 5,072   3,330            2,155
 ============================ ======= ================ ===============
 
-At most 65% of the spine's tracks are used at any line, and the buses use 42%. M5 is the
-fullest layer at 74%. Fewer wires reach the spine's north end than the plan expected (2,281 at
-y = 365 um), because the port registers and write-back queues spread over the spine's whole
-north half beside the north lanes' pins, and part of each read distribution comes in over the
-north lane.
+At most 66% of the spine's tracks are used at any line, and the buses use 42%. M7 is the
+fullest layer at 78%, with 708 wires on the 905 free tracks that the power shapes leave at
+y = 172.5 um, and M5 follows at 75%. Fewer wires reach the spine's north end than the plan
+expected (2,365 at y = 365 um), because the port registers and write-back queues spread over
+the spine's whole north half beside the north lanes' pins, and part of each read distribution
+comes in over the north lane.
 
 The lane columns and the channels have room to spare. The lines below are vertical lines across
 a lane column, every 5 um, for the horizontal layers, and horizontal lines over the column for
@@ -202,24 +204,24 @@ M7.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 375 um        1,160   545              472
-East column, M7, y = 372.5 um      1,161   592              571
-Over lane 0, M6, x = 106 um        2,858   959              839
-Over lane 2, M6, x = 206.45 um     2,858   1,200            1,105
-Over lane 1, M6, x = 106 um        2,859   567              545
-Over lane 3, M6, x = 206.45 um     2,859   496              470
-West channel, M2, x = 91 um        228     24               14
-West channel, M4, x = 96 um        200     71               68
-West channel, M6, x = 91 um        150     43               34
-East channel, M2, x = 216.45 um    228     31               7
-East channel, M4, x = 206.45 um    200     100              63
-East channel, M6, x = 206.45 um    150     62               35
+West column, M7, y = 372.5 um      1,160   578              478
+East column, M7, y = 372.5 um      1,161   609              582
+Over lane 0, M6, x = 106 um        2,858   1,073            980
+Over lane 2, M6, x = 206.45 um     2,858   1,336            1,244
+Over lane 1, M6, x = 106 um        2,859   550              539
+Over lane 3, M6, x = 206.45 um     2,859   539              510
+West channel, M2, x = 91 um        228     20               11
+West channel, M4, x = 96 um        200     81               79
+West channel, M6, x = 91 um        150     41               31
+East channel, M2, x = 206.45 um    228     31               24
+East channel, M4, x = 206.45 um    200     104              69
+East channel, M6, x = 206.45 um    150     70               41
 ================================== ======= ================ ===============
 
 The M7 columns are the pin fields at the north edge, where the wires from the pins use about
 half of the free M7 tracks over each north lane. The east channel's M4 is the fullest channel
 layer at half its tracks. No top shape sits on a reserved M7 track, as the reserved-track check
-on the same routed DEF shows (run rse_top-14).
+on the same routed DEF shows (run rse_top-16).
 
 What the figures leave out
 --------------------------
@@ -235,5 +237,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-14, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-16, and the report
 must be run again whenever the top is routed again.
