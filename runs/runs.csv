@@ -28,3 +28,5 @@ rse_top-15,2026-12-21,rse_top,signoff,,,,,,,,2746172,whole sign-off stopped afte
 flat-01,2026-12-21,flat,flat,-2.9,-3.6,5.0,,,35776,212841,ee5ba0a,first flat timing of top and four lanes on extracted parasitics; func setup misses 2.9 ps at slow on two ready inputs into clock gate enables; the lanes' registers clocked 24 to 33 ps after the top's move the port budgets' reference; all else passes
 gate-01,2026-12-21,flat,gatesim,,,,,,,212841,ac41a77,routed top of rse_top-14 with four lanes of rse_lane-11: write-back latency 11/13/11/13 cycles and snoop latency 3 in every lane (bounds 15 and 6); 88 scan chains of 504 to 783 flops traced as stitched and shifting
 rse_lane-12,2026-12-21,rse_lane,signoff,21.0,0.0,6.0,1328,0,6025,36895,ab241a8,release rebuild from a clean checkout at RTL freeze; same netlist views and SPEF as rse_lane-11; whole sign-off PASS
+flat-02,2026-12-21,flat,flat,14.4,0.0,2.4,,,,212841,7bd7b7a,flat timing of rse_top-16 with four lanes of rse_lane-12; every mode and corner passes; lanes 5 to 17 ps after the top's registers
+gate-02,2026-12-21,flat,gatesim,,,,,,,213246,7bd7b7a,flat netlists of rse_top-16 and rse_lane-12: write-back 11/13/11/13 and snoop 3 cycles; 88 chains shift
