@@ -51,23 +51,26 @@ export MACRO_ROWS_HALO_Y = 2.0
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/scan_swap.tcl
 
 # Power grid
-# A rail's bump sites lie on a 50 um grid, placed so that the supply rows end 12.5 um from the
-# north and south edges, where the port registers and the clock entry are, and each bump lands
-# on a 16 um pad. The M8 bars cross every lane strap and every spine strap, and each crossing
-# gets a via stack every second M6 track. The spine's M5 straps stand twice as close as the
-# lane's, because the spine's rows draw more current than the M2 rails carry over 5.4 um. M8
-# and M9 carry nothing but the mesh. The M9 straps are 8 um wide. The M8 bars stay at 1 um,
-# since the grid generator left out every bar and strap of the ground net when they were wider.
+# Each rail's bumps stand on a 50 um grid, the ground grid offset half a pitch both ways from
+# the supply grid, centred on the die, with the rows ending 12.5 um from the north and south
+# edges, where the port registers and the clock entry are. A bump lands on a 16 um pad. M9
+# carries straps of 1.8 um, under the layer's 2 um width limit, the rails alternating every
+# 3.125 um. M8 bars of 1 um, 5.4 um apart for each rail, cross every lane strap and every spine
+# strap, and each crossing gets a via stack every second M6 track. The generator left out every
+# ground bar and strap when the M8 bars were wider. The spine's M5 straps stand twice as close as
+# the lane's, because the spine's rows draw more current than the M2 rails carry over 5.4 um.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_stacks.tcl
 export SPINE_STRAP_PITCH = 2.7
 export BUMP_PITCH = 50.0
 export BUMP_EDGE = 12.5
+export BUMP_EDGE_X = 6.4
 export BUMP_PAD = 16.0
 export M8_STRAP_WIDTH = 1.0
 export M8_STRAP_PITCH = 5.4
-export M9_STRAP_WIDTH = 8.0
-export M9_STRAP_OFFSET = 6.0
+export M9_STRAP_WIDTH = 1.8
+export M9_STRAP_PITCH = 6.25
+export M9_STRAP_OFFSET = 1.0
 export POWER_STACK_ROW_STEP = 2
 
 # Placement

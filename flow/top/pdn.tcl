@@ -57,9 +57,10 @@ foreach net {VDD VSS} side {-1 1} {
 }
 
 # M9 straps
-# A rail's M9 straps are 25 um apart and alternate with the other rail's, so that a bump site
-# on each rail's 50 um grid lands on every second strap of its rail.
-set m9_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
+# M9 wires may be at most 2 um wide, so the mesh is many narrow straps, the two rails
+# alternating, rather than a few wide ones. Every bump pad then covers two or three straps of
+# its own rail.
+set m9_pitch $::env(M9_STRAP_PITCH)
 add_pdn_stripe -grid top -layer M9 -width $::env(M9_STRAP_WIDTH) \
     -spacing [expr {$m9_pitch / 2.0 - $::env(M9_STRAP_WIDTH)}] \
     -pitch $m9_pitch -offset $::env(M9_STRAP_OFFSET)
