@@ -18,8 +18,8 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (:doc:`spec`, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-16,
-except the latency, which comes from the flat-netlist testbench of run gate-02 on the same
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-17,
+except the latency, which comes from the flat-netlist testbench of run gate-03 on the same
 layout. The report traces every bit of every bus through the routed netlist and reads the
 routed wires of the DEF. It is a report and judges nothing. Its output is
 ``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``, and
@@ -115,7 +115,7 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been needed, because the routed top meets setup at every corner (+18.6 ps at
+three. None has been needed, because the routed top meets setup at every corner (+18.8 ps at
 the slow corner in sign-off's slack check).
 
 Layers
@@ -128,14 +128,14 @@ because the lane owns M1 to M5 beneath it.
 ================== ====== ======= ======= ======= ======= ======= =========
 Bus (um)           M2     M3      M4      M5      M6      M7      Total
 ================== ====== ======= ======= ======= ======= ======= =========
-Read, port 0       6,564  44,004  17,980  45,210  46,111  69,271  229,140
-Read, port 1       9,381  52,654  25,185  52,496  55,734  62,429  257,878
-Write-back, port 0 6,797  51,635  22,854  68,556  16,744  35,931  202,517
-Write-back, port 1 8,465  53,851  27,795  61,087  22,091  40,035  213,324
-Fill, both ports   3,001  8,283   9,535   15,421  14,612  13,517  64,368
-Configuration      5,708  5,563   11,098  12,940  10,167  9,505   54,982
+Read, port 0       6,564  44,004  17,981  45,209  46,110  69,271  229,139
+Read, port 1       9,381  52,655  25,186  52,496  55,733  62,428  257,878
+Write-back, port 0 6,798  51,636  22,853  68,556  16,744  35,931  202,517
+Write-back, port 1 8,466  53,850  27,794  61,087  22,091  40,036  213,324
+Fill, both ports   2,999  8,283   9,534   15,421  14,612  13,517  64,366
+Configuration      5,709  5,563   11,097  12,941  10,167  9,505   54,982
 Snoop              2,768  3,698   8,780   4,687   8,034   3,873   31,839
-All top nets       98,750 331,597 196,429 329,140 209,698 285,896 1,451,509
+All top nets       98,750 331,592 196,430 329,132 209,694 285,907 1,451,504
 ================== ====== ======= ======= ======= ======= ======= =========
 
 The credits and events add about 6,300 um. The buses thus hold about 73% of the top's wire. A
@@ -221,7 +221,7 @@ East channel, M6, x = 206.45 um    150     70               41
 The M7 columns are the pin fields at the north edge, where the wires from the pins use about
 half of the free M7 tracks over each north lane. The east channel's M4 is the fullest channel
 layer at half its tracks. No top shape sits on a reserved M7 track, as the reserved-track check
-on the same routed DEF shows (run rse_top-16).
+on the same routed DEF shows (run rse_top-17).
 
 What the figures leave out
 --------------------------
@@ -237,5 +237,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-16, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-17, and the report
 must be run again whenever the top is routed again.
