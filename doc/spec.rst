@@ -889,15 +889,15 @@ vias. The supply enters at VDD and VSS bumps, each rail on a 50 um grid. The
 static IR drop limit of 2.5% per rail is shared out as 0.8% inside a lane and
 1.7% in the top, with the macros drawing 3.5 mW (64x256) and 0.6 mW (64x28).
 
-The mesh is built for the lanes, which draw about 82 mA each of the block's 354 mA. Each rail
-has an 8 um M9 strap every 25 um, and a bump lands on every second one on a 16 um pad, so the
-bumps of a rail stand 50 um apart both ways and the rows end 12.5 um from the north and south
-edges. Horizontal M8 bars, 1 um wide and 5.4 um apart for each rail, run from die edge to die
+The mesh is built for the lanes, which draw about 82 mA each of the block's 354 mA. M9 wires
+may be at most 2 um wide, so M9 carries 1.8 um straps with the two rails alternating every
+3.125 um. The bumps of a rail stand 50 um apart both ways, the ground grid offset half a pitch
+from the supply grid, and each bump's 16 um pad covers two or three straps of its rail. Horizontal M8 bars, 1 um wide and 5.4 um apart for each rail, run from die edge to die
 edge, so they cross every M5 strap of the spine and of the lanes, and each crossing gets a via
 stack down to M5. Sign-off's analysis puts a lane's whole current on one node near its centre,
-where this mesh reads 2.35% on VDD, so the top's share is also checked with each lane's
-current spread along its straps (``make top-drop``). That gives 1.06% on VDD, and with the
-lane's own 0.56% the two levels add to 1.62% (runs rse_lane-12 and rse_top-16).
+where this mesh reads 2.08% on VDD, so the top's share is also checked with each lane's
+current spread along its straps (``make top-drop``). That gives 0.59% on VDD, and with the
+lane's own 0.56% the two levels add to 1.15% (runs rse_lane-12, rse_top-17 and flat-03).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own

@@ -45,3 +45,19 @@ again::
 
 Sign-off's slack check then passed (setup +18.6 ps at the slow corner, hold +4.2 ps at the
 fast one), and flat timing passed in every mode and corner (run flat-02).
+
+Whole sign-off
+--------------
+
+The whole sign-off of this layout failed two checks and left the drop open::
+
+  FAIL  drc          3 of 4 items passed
+          fail rule/M9.W.5: 20 of 'Max. width of M9 : 2000nm' at (156.54, 187.78) in rse_top ...
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for rse_top: run once with --record, and commit it
+  OPEN  ir           0 of 2 items passed
+  SIGNOFF FAIL rse_top (not signed off): 26 passed; failed: drc, record; open: ir
+
+M9 wires may be at most 2 um wide, so the 8 um straps of this run, and the 4 um straps of every
+run before it, break the deck's rule. The next run (rse_top-17) builds M9 from narrow straps.
+The record check wants one run with ``--record``, which the next whole run makes.

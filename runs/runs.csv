@@ -30,3 +30,7 @@ gate-01,2026-12-21,flat,gatesim,,,,,,,212841,ac41a77,routed top of rse_top-14 wi
 rse_lane-12,2026-12-21,rse_lane,signoff,21.0,0.0,6.0,1328,0,6025,36895,ab241a8,release rebuild from a clean checkout at RTL freeze; same netlist views and SPEF as rse_lane-11; whole sign-off PASS
 flat-02,2026-12-21,flat,flat,14.4,0.0,2.4,,,,212841,7bd7b7a,flat timing of rse_top-16 with four lanes of rse_lane-12; every mode and corner passes; lanes 5 to 17 ps after the top's registers
 gate-02,2026-12-21,flat,gatesim,,,,,,,213246,7bd7b7a,flat netlists of rse_top-16 and rse_lane-12: write-back 11/13/11/13 and snoop 3 cycles; 88 chains shift
+flat-03,2026-12-21,flat,flat,12.9,0.0,2.6,,,,213244,a3f4ffa,flat timing of rse_top-17 with four lanes of rse_lane-12; every mode and corner passes; own drop check 0.59% VDD 0.68% VSS
+gate-03,2026-12-21,flat,gatesim,,,,,,,213244,a3f4ffa,flat netlists of rse_top-17 and rse_lane-12: write-back 11/13/11/13 and snoop 3 cycles; 88 chains shift
+rse_top-16,2026-12-21,rse_top,signoff,18.6,0.0,4.2,,20,11765,65666,7bd7b7a,release rebuild: bump-fed mesh with M8 to the die edges and 8 um M9 straps; input margin; BUFx6f port buffers; whole sign-off failed drc (M9 wider than 2 um) and record; ir open 2.35%/1.97%
+rse_top-17,2026-12-21,rse_top,signoff,18.8,0.0,4.0,,0,11765,65664,a3f4ffa,M9 mesh of 1.8 um straps; whole sign-off OPEN with only ir (tool row: lumped lane current 2.08%/1.97%; own spread check 0.59%/0.68%)

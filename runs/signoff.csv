@@ -17,3 +17,21 @@ rse_lane,setup_slack_ns,0.021009
 rse_lane,synth_cells,28895
 rse_lane,timed_endpoints,36456
 rse_lane,wire_length_um,429315
+rse_top,bench_all_changed_lines_per_cycle,0.268
+rse_top,bench_all_changed_table_peak_entries,32
+rse_top,bench_lines_per_cycle,1.984
+rse_top,bench_snoop_latency_cycles,3
+rse_top,bench_table_peak_entries,28
+rse_top,bench_wb_latency_cycles,13
+rse_top,cell_area_um2,11620.5
+rse_top,core_area_um2,116764
+rse_top,die_area_um2,117507
+rse_top,excepted_endpoints,0
+rse_top,exceptions,2
+rse_top,hold_slack_ns,0.003988
+rse_top,period_ns,0.937
+rse_top,power_mw,248.08
+rse_top,setup_slack_ns,0.018775
+rse_top,synth_cells,48237
+rse_top,timed_endpoints,83638
+rse_top,wire_length_um,1.4515e+06
