@@ -40,6 +40,8 @@ under its ``tool:`` row (``rse_top-17.signoff.txt``)::
   SIGNOFF OPEN rse_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The design rule check ran on a sample of 244 of the die's 1,216 windows, as sign-off draws
-them, and the other windows were not checked in this run. The lock check was not applicable,
+them. Two more draws of the same layout (``--only drc --seed 2`` and ``--seed 3``) passed as
+well, each on 244 windows. The draws may overlap, so at most 732 windows were checked, and the
+windows that no draw took were not checked. The lock check was not applicable,
 because the checkout stood where the locked limits are not reachable; CI runs it. The figures of
 this run are in ``runs/signoff.csv``.
