@@ -20,4 +20,6 @@ Sign-off passed whole (``rse_lane-12.signoff.txt``)::
 Coverage of the lane from the top's bench is 100% of lines (710) and branches (274). The lock
 check was not applicable in this run, because the checkout stood where the locked limits are
 not reachable; the limits files are the locked ones unchanged, and CI runs the lock check.
-The layout, figures and views are those given for rse_lane-11.
+The layout, figures and views are those given for rse_lane-11. The design rule check runs on
+46 of the lane's 228 windows; four more draws (``--only drc --seed 2`` to ``--seed 5``) passed
+as well, and the draws may overlap.

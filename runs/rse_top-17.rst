@@ -40,8 +40,10 @@ under its ``tool:`` row (``rse_top-17.signoff.txt``)::
   SIGNOFF OPEN rse_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The design rule check ran on a sample of 244 of the die's 1,216 windows, as sign-off draws
-them. Two more draws of the same layout (``--only drc --seed 2`` and ``--seed 3``) passed as
-well, each on 244 windows. The draws may overlap, so at most 732 windows were checked, and the
-windows that no draw took were not checked. The lock check was not applicable,
+them. Four more draws of the same layout (``--only drc --seed 2`` to ``--seed 5``) passed as
+well, each on 244 windows. The draws may overlap, and we did not work out which windows they
+share, so how many of the 1,216 windows were checked is known only to be between 244 and all of
+them. Two further draws (seeds 6 and 7) were stopped unfinished, because six deck runs at once
+overloaded the machine. The lock check was not applicable,
 because the checkout stood where the locked limits are not reachable; CI runs it. The figures of
 this run are in ``runs/signoff.csv``.

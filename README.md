@@ -64,9 +64,9 @@ Open (the drop and the sizes are also rows of `signoff/pending`):
   crossing with the M8 bars. `make top-drop` (scripts/top_drop.tcl) analyses the same layout,
   supply points and power with each lane's current spread along its straps, and reads 0.59%
   and 0.68%. This own check stands in until the analysis can take a block's current as spread.
-- Sign-off's design rule check of the top runs on a sample of 244 of the die's 1,216 windows.
-  Three draws (the whole run and seeds 2 and 3) passed; windows that no draw took are
-  unchecked.
+- Sign-off's design rule check runs on a sample of windows: 244 of the top's 1,216 and 46 of
+  the lane's 228. Five draws at each level (the whole run and seeds 2 to 5) passed. The draws
+  may overlap, so some windows may not have been checked.
 - The lane and the top are larger than the specification's estimates (see the table). The
   lane's DECODERS is at its floor of 2; the storage that the plan requires takes most of it.
   The locked limits plan twice the estimates.
