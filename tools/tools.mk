@@ -18,6 +18,12 @@ SYNTH = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
 # $(SYNTH_REFERENCE) --top TOP --lib LIB.. -o FILE [--remove-port PORT..] SOURCES..
 SYNTH_REFERENCE = $(SYNTH_TOOL) ref
 
+# Synthesis with every module kept as a level, for the size report by unit
+# $(SYNTH_UNITS) TOP OUT_DIR SDC THREADS joint|apart, with the SYNTH_* lists of $(SYNTH). It
+# writes the hierarchical netlist OUT_DIR/TOP.v, with logic optimised across the units (joint)
+# or each unit built on its own (apart).
+SYNTH_UNITS = $(SYNTH_TOOL) $(TOOLS_DIR)/unit_synth.tcl
+
 # Place and route
 # The flow's Makefile runs the router in place of OpenROAD; OpenROAD itself is kept for
 # pictures, since the router draws none.
