@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
+include flow/sizes.mk
 
 # Checks across the levels: flat timing and level figures, gate-level benches, bus plan figures
 -include flow/flat.mk
