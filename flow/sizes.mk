@@ -15,7 +15,7 @@ TOP_UNITS := --unit 'registers=u_regs' --unit 'page streamer=u_streamer' \
   --unit 'write-back queues=g_port[*].u_wb_queue' --unit 'pending-write lists=g_port[*].u_pending' \
   --unit 'south stations=g_port[*].u_down_station,g_port[*].u_up_station,g_port[*].u_fill_station' \
   --unit 'reservation table=u_table' --unit 'snoop unit=u_snoop' \
-  --unit 'completion and counters=u_completion' --unit 'AXI4-Lite clock gate=u_lite_gate'
+  --unit 'completion and counters=u_completion'
 SIZES_CELLS := --register 'DFF*' --macro 'fakeram7_*' --macro rse_lane
 
 .PHONY: unit-sizes
