@@ -20,7 +20,8 @@ the line.
 
 The engine runs at 1.067 GHz (``clk``, 937 ps) in ASAP7, and sweeps two lines
 per cycle, which matches the two 64-bit LPDDR5X-8533 channels behind the
-ports. It holds about 98,000 cells and 36 SRAM macros.
+ports. It holds 36 SRAM macros and, as placed, 213,244 standard cells (runs
+rse_lane-12 and rse_top-17).
 
 The ports and registers are specified in :doc:`interface`, what the chip
 around the engine must guarantee in :doc:`integration`, and the review
@@ -786,6 +787,248 @@ shift takes at most 10 us. The order of the chains on the scan ports is given
 in :doc:`interface`.
 
 
+Size
+----
+
+The locked limits plan 58,000 cells for a lane and 96,000 for the top, as
+placed, which makes 328,000 for the whole block. The first estimate was 20,000
+and 18,000. The first synthesis at ``DECODERS`` = 2, the floor of its range,
+came out well above it, and the plan was corrected to the measured sizes.
+Each further decoder would add about 2,000 cells to a lane, so ``DECODERS``
+stays at 2.
+
+.. list-table:: Size by level, in standard cells without macros, fill, decap and tap cells
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - level
+     - planned
+     - synthesized
+     - placed
+     - placed share of plan
+   * - lane (rse_lane-12)
+     - 58,000
+     - 28,895
+     - 36,895
+     - 64%
+   * - top (rse_top-17)
+     - 96,000
+     - 48,237
+     - 65,664
+     - 68%
+   * - whole block, top and four lanes
+     - 328,000
+     - 163,817
+     - 213,244
+     - 65%
+
+The layout adds buffers to the synthesized logic. The split below counts the
+cells of the final DEF of each run by the name prefixes that the flow gives
+the cells it inserts (``rebuffer``, ``load_slew`` and ``max_length`` for
+repair, ``input`` and ``output``, ``hold``, ``clkbuf`` and ``clkload``).
+
+.. list-table:: Placed cells by kind
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - kind
+     - lane (rse_lane-12)
+     - top (rse_top-17)
+   * - logic from synthesis, some of it remapped in the flow
+     - 29,027
+     - 48,326
+   * - repair buffers
+     - 5,047
+     - 10,915
+   * - port buffers
+     - 1,281
+     - 1,755
+   * - hold buffers
+     - 881
+     - 3,636
+   * - clock tree
+     - 659
+     - 1,032
+   * - total
+     - 36,895
+     - 65,664
+
+The production synthesis is flat, and only registers keep the names of their
+units. To see where the cells go, ``make unit-sizes`` synthesizes each level
+again with every unit kept as a level of hierarchy, with the same libraries,
+dont-use list and constraints, and counts cells and registers by instance. It
+does so in two ways. In the joint build, logic is optimised across the units
+as in the flat synthesis and then grouped back into them, and logic that the
+optimiser merged across a border is counted in the level itself (rest). In the
+build apart, each unit is synthesized on its own, so its count is what the
+unit costs alone. The figures below come from ``make unit-sizes`` on the RTL
+as frozen at b93b4f9, with the lane's slow timing view of rse_lane-12 in the
+top's synthesis. Registers are those of the joint build, which has exactly
+the registers of the flat synthesis. Macros are not counted, and a lane's
+nine sit in its banks (two each) and its result unit (the park macro).
+
+.. list-table:: Lane units
+   :header-rows: 1
+   :widths: 22 26 16 18 18
+
+   * - unit
+     - instances
+     - registers
+     - cells, joint
+     - cells, apart
+   * - line slots
+     - ``u_line_table``
+     - 3,450
+     - 4,439
+     - 8,611
+   * - decode feed
+     - ``u_feed``
+     - 50
+     - 164
+     - 1,212
+   * - decoders
+     - ``g_decoder[0..1]``
+     - 364
+     - 4,073
+     - 3,414
+   * - bank logic
+     - ``g_bank[0..3]``
+     - 1,572
+     - 6,809
+     - 8,212
+   * - fill buffer
+     - ``u_fill_buffer``
+     - 360
+     - 2,268
+     - 4,409
+   * - miss queue
+     - ``u_miss_queue``
+     - 1,008
+     - 2,207
+     - 2,813
+   * - result
+     - ``u_result``
+     - 567
+     - 3,558
+     - 4,197
+   * - rest: input register, configuration, tag walk, lookup routing to the
+       banks, event counts
+     - ``rse_lane``
+     - 694
+     - 5,356
+     - 1,519
+   * - sum
+     -
+     - 8,065
+     - 28,874
+     - 34,387
+
+.. list-table:: Spine units
+   :header-rows: 1
+   :widths: 22 26 16 18 18
+
+   * - unit
+     - instances
+     - registers
+     - cells, joint
+     - cells, apart
+   * - registers
+     - ``u_regs``
+     - 980
+     - 3,636
+     - 4,051
+   * - page streamer
+     - ``u_streamer``
+     - 275
+     - 1,097
+     - 1,263
+   * - port input registers
+     - ``g_port[*].u_port_in``
+     - 1,056
+     - 1,074
+     - 2,130
+   * - read trackers
+     - ``g_port[*].u_trackers``
+     - 1,260
+     - 4,887
+     - 7,524
+   * - read steering
+     - ``g_port[*].u_steering``
+     - 1,072
+     - 1,143
+     - 2,413
+   * - fill arbiters and their holding registers
+     - ``g_port[*].u_fill_arbiter``, ``g_port[*].g_fill[*]``
+     - 980
+     - 1,479
+     - 1,892
+   * - write-back queues
+     - ``g_port[*].u_wb_queue``
+     - 7,480
+     - 12,087
+     - 11,195
+   * - pending-write lists
+     - ``g_port[*].u_pending``
+     - 1,534
+     - 2,119
+     - 5,430
+   * - south stations, down, up and fill
+     - ``g_port[*].u_down_station``, ``u_up_station``, ``u_fill_station``
+     - 2,192
+     - 2,211
+     - 4,406
+   * - reservation table
+     - ``u_table``
+     - 1,635
+     - 6,043
+     - 11,083
+   * - snoop unit
+     - ``u_snoop``
+     - 138
+     - 2,489
+     - 254
+   * - completion and counters
+     - ``u_completion``
+     - 165
+     - 762
+     - 524
+   * - rest: registered resets, ``RREADY`` and ``BREADY``, south lane
+       events, error lookup, scan gating, AXI4-Lite clock gate
+     - ``rse_top``
+     - 25
+     - 9,210
+     - 230
+   * - sum
+     -
+     - 18,792
+     - 48,237
+     - 52,395
+
+The joint build of the top gives 48,237 cells, the count of the flat synthesis
+of rse_top-17, with the same area. For the lane it gives 28,874, 21 fewer than
+the flat synthesis of rse_lane-12 (28,895), because the size run cannot find
+the macros' clock pins behind the kept SRAM wrappers and times the macro paths
+without their early clock. Built apart, the units add up to 34,387 cells in a
+lane, 19% more than flat, and 52,395 in the top, 9% more. The difference is
+what optimisation across unit borders saves. Built alone, a unit cannot share
+logic with its neighbours or absorb the inverter that each of its registered
+outputs needs, since the kit's flops have an inverted output only. The south
+stations show this best: they are 2,192 flops and 19 other cells in the joint
+build, and need 4,406 cells apart.
+
+Which unit receives logic that the optimiser merged across a border is its own
+choice, so single units can differ a lot between the two builds. The snoop
+unit gets 2,489 cells jointly but needs only 254 alone, and the top's rest
+holds 9,210 cells jointly against 230 of its own logic. The column apart is
+therefore the better guide to what a unit costs, and the joint column to how
+the flat netlist divides.
+
+Registers make up 28% of a lane's synthesized cells and 39% of the top's. The
+largest items are the storage that the plan asks for: six 512-bit line slots
+in each lane (3,450 registers with their tags and state) and the two
+write-back queues (7,480).
+
+
 Floorplan and clocking
 ----------------------
 
@@ -831,9 +1074,13 @@ logic sit along the spine-facing edge. In the spine, the port registers and
 write-back queues sit at the north end, and the table and snoop unit at the
 middle with the channels.
 
-First size estimate, to be redone from the first synthesis:
+The outline follows from the placed size at 52% utilization, which
+:doc:`budgets` derives from the frozen netlist. The layouts up to rse_lane-12
+and rse_top-17 were made on a slightly larger outline (lane 110.430 x
+181.980 um, die 312.876 x 375.570 um), and the layout is being rebuilt on the
+outline below.
 
-.. list-table:: Size derivation
+.. list-table:: Outline derivation
    :header-rows: 1
    :widths: 60 40
 
@@ -841,14 +1088,17 @@ First size estimate, to be redone from the first synthesis:
      - value
    * - macros per lane (5 of 33.25 x 46.80 um, 4 of 14.63 x 6.00 um)
      - 8,132 um2
-   * - standard cells per lane (20,000 cells)
-     - about 3,300 um2
-   * - lane area at 52% utilization of the area outside the macros
-     - about 14,500 um2, for example 95 x 160 um
-   * - die height, 2 + 160 + 10 + 160 + 2 um
-     - 334 um
-   * - die width, 2 + 95 + 90 + 95 + 2 um
-     - 284 um (1.18)
+   * - placed cells and taps per lane (rse_lane-11)
+     - 5,677 um2
+   * - lane core, 5,677 / 0.52 + 8,132 um2
+     - about 19,050 um2
+   * - lane at a height of 1.2 times its width plus 49.38 um, on the site
+       and row grids
+     - 108.108 x 179.280 um
+   * - die height, 1.0 + 179.280 + 9.64 + 179.280 + 1.0 um
+     - 370.200 um
+   * - die width, 1.0 + 108.108 + 90 + 108.108 + 1.0 um
+     - 308.216 um (1.201)
 
 The spine's width is set by its vertical buses. About 3,900 wires reach its
 north end (two 525-bit read distributions, about 2,100 bits of write-back from
