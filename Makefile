@@ -11,6 +11,7 @@ include flow/sizes.mk
 -include flow/flat.mk
 -include tests/gate.mk
 -include flow/bus.mk
+include flow/handoff.mk
 
 .PHONY: lane-check-refuses help ci model sim signoff signoff-lane signoff-top own-checks early-lane early-top xcheck
 
@@ -20,6 +21,7 @@ help:
 	@echo "make sim          the bench in the project simulator"
 	@echo "make lane-place   lane through placement; top-place likewise"
 	@echo "make signoff      every level to GDS, sign-off and the own checks (outside CI)"
+	@echo "make handoff      hand-off views of both levels in build/handoff (LANE_RUN=rse_lane-N TOP_RUN=rse_top-N)"
 
 # Protocol models
 model:
