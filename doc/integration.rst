@@ -489,3 +489,161 @@ shifted every chain of the flat netlist as traced. The chip's test controller
 drives ``scan_en`` and ``test_mode`` and supplies the shift clock on ``clk``.
 A chain may return its data inverted, since the kit's scan flops have an
 inverted output only.
+
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels into ``build/handoff/`` and
+writes a manifest beside them. It only reads the levels' final layouts and
+never starts a flow, so it can run in the checkout that built them. The layout
+runs are named on the command line, because the manifest traces every file to
+its run::
+
+   make handoff LANE_RUN=rse_lane-12 TOP_RUN=rse_top-17
+
+Without both names the target stops before it makes anything, and an input
+that is missing or empty stops it too, so no view is ever written empty. The
+corners are slow (SS), typical (TT) and fast (FF). On the views of rse_lane-12
+and rse_top-17, from an empty folder and with the parasitics still to extract,
+the target took 3 min 37 s, most of it in the six extractions. Run again with
+nothing changed, it rewrites only the manifest.
+
+.. list-table:: Views in ``build/handoff/``
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - file
+     - view
+     - made by
+   * - ``rse_lane.gds``
+     - lane layout
+     - copy of the lane flow's GDS
+   * - ``rse_lane.lef``
+     - lane abstract, one for R0 and MY
+     - copy of the abstract that the lane flow writes
+   * - ``rse_lane_slow.lib``, ``rse_lane_typical.lib``, ``rse_lane_fast.lib``
+     - lane timing views
+     - copies of the lane flow's views, each written in a session of its own
+       from constraints without ``set_driving_cell``
+   * - ``rse_lane.v``
+     - lane final netlist
+     - copy
+   * - ``rse_lane_slow.spef``, ``rse_lane_typical.spef``,
+       ``rse_lane_fast.spef``
+     - lane parasitics
+     - OpenROAD's extractor on the lane's final DEF, by the rule that flat
+       timing uses (``flow/flat.mk``)
+   * - ``rse_lane.func.sdc``, ``rse_lane.shift.sdc``
+     - lane constraints of each mode
+     - ``constraints/rse_lane.func.sdc`` and ``.shift.sdc`` read by the timer
+       on the routed lane and written out again (``flow/handoff/sdc.tcl``)
+   * - ``rse_top.gds``
+     - top layout with the four lanes merged in
+     - copy of the top flow's GDS
+   * - ``rse_top.lef``
+     - abstract of the whole block
+     - ``flow/handoff/top_abstract.tcl`` on the top's final database
+   * - ``rse_top_slow.lib``, ``rse_top_typical.lib``, ``rse_top_fast.lib``
+     - timing views of the whole block, lanes included
+     - ``write_timing_model`` on the routed top with its parasitics and the
+       lanes' views of the same corner, one corner a session
+       (``flow/handoff/top_liberty.tcl``)
+   * - ``rse_top.v``
+     - top final netlist, with the lanes as ``rse_lane`` instances
+     - copy
+   * - ``rse_top_slow.spef``, ``rse_top_typical.spef``, ``rse_top_fast.spef``
+     - top parasitics, up to the lanes' pins
+     - as for the lane
+   * - ``rse_top.func.sdc``, ``rse_top.shift.sdc``
+     - top constraints of each mode
+     - as for the lane, on the top with the lanes read as blocks
+   * - ``manifest.txt``
+     - name, sha256, size, layout run and commit of every view
+     - ``flow/handoff/manifest.tcl``, with the commit of the checkout that
+       ran the target
+
+The top's abstract keeps each signal pin on its edge and layer, as listed
+under Outline and pins. M1 to M6 are blocked over the whole outline. On M7 the blockage
+leaves a 96 nm opening centred on every reserved track, which is room for a
+wire of the least width (32 nm) with its spacing (32 nm) on both sides, so the
+chip sees all 1,630 reserved tracks as free across the block. The M8 bars and
+M9 straps of each rail are the shapes of its pin (``VDD`` and ``VSS``, 69 bars
+and 50 straps each), and M8 and M9 are not blocked otherwise.
+
+The block's timing views are written from the top's functional constraints
+with ``set_driving_cell`` taken out, because the writer would count the
+driver into every arc. ``scan_en`` and ``test_mode`` are left free, so the
+views keep the shift paths, as the lanes' views do. Every arc includes the
+top's clock insertion (the ``max_clock_tree_path`` of ``clk`` starts at 497 ps
+at the slow corner), which the chip's tree must make up as described under
+Clocks. The AXI4-Lite ports are timed against ``clk`` in the views, because
+``lite_clk`` is made inside the block, so the chip's constraints must give
+those ports the 1,874 ps of ``lite_clk``. The views rest on the SRAMs' typical
+timing, so they are estimates like the lanes' views.
+
+The constraint files need none of the project's scripts. The committed
+constraints count the port budgets from the mean clock arrival at the
+registers, and the timer turns that into a ``-reference_pin`` on one register
+clock pin of the layout, found at the slow corner. The top's files take that
+pin from the top alone, with the lanes as blocks
+(``g_port[1].u_trackers.mark[120]$_DFF_P_/CLK`` for ``clk``), while flat
+timing finds it over the flat design with the lanes' registers, which moves
+it later. The three corners' parasitics hold the same values, because the
+platform's extraction rules have a single process model, and the files differ
+only in their date line.
+
+The views of rse_lane-12 (commit ab241a8) and rse_top-17 (commit a3f4ffa)
+were read back once, each in a fresh session, as an integrator would read
+them. This is not kept as a check, and the lanes' Liberty, the typical and
+fast files of the top, and the shift-mode constraints were not read back.
+
+.. list-table:: Read-back of the views of rse_lane-12 and rse_top-17
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - views
+     - read by
+     - result
+   * - ``rse_lane.lef``, ``rse_top.lef``
+     - OpenROAD, ``read_lef`` after the kit's technology LEF
+     - ``rse_lane`` 110.43 x 181.98 um, class BLOCK, ``SYMMETRY Y``, 1,282
+       signal pins, all on the east edge on M4. ``rse_top`` 312.876 x
+       375.570 um, 2,713 signal pins: north 572 on M3, 572 on M5 and 1,298
+       on M7, south 90 on M3 and 91 on M5, west 45 on M4 and 45 on M6.
+       ``VDD`` and ``VSS`` each 69 shapes on M8 and 50 on M9. The M7
+       blockage has 1,630 pieces and leaves 1,629 openings of 96 nm and one
+       of 64 nm at the west edge, and no M7 pin is centred on a reserved
+       track.
+   * - ``rse_lane.gds``, ``rse_top.gds``
+     - KLayout, from Python
+     - ``rse_lane.gds`` has the one top cell ``rse_lane``, 110.43 x 181.98
+       um, with five ``fakeram7_64x256`` and four ``fakeram7_64x28``.
+       ``rse_top.gds`` has the one top cell ``rse_top``, 312.876 x 375.570
+       um, with four ``rse_lane`` instances, R0 at (1.000, 192.624) and
+       (1.000, 1.008) and MY at (311.876, 192.624) and (311.876, 1.008).
+   * - ``rse_top_slow.lib``
+     - OpenROAD's ``sta``, the block under a wrapper, ``clk`` at 937 ps,
+       400 ps on the fabric ports
+     - ``f0_rvalid`` needs 110.3 ps of setup and 305.7 ps of hold at the
+       ``clk`` pin, and ``f0_awvalid`` leaves 772.2 ps after it. With the
+       clock ideal at the pin, that output reads 235.2 ps short of its
+       budget, which is the insertion that the chip's tree must make up.
+   * - ``rse_top.v`` with ``rse_lane.v``, ``rse_top_slow.spef`` and
+       ``rse_lane_slow.spef`` (``read_spef -path`` for each lane),
+       ``rse_top.func.sdc``
+     - OpenROAD's ``sta``, slow corner libraries
+     - Setup WNS +20.9 ps (``f1_wready`` to the clock gate of port 1's
+       write-back data), TNS 0. Hold worst +14.8 ps (``snp_addr[16]`` to
+       ``u_snoop.compare_line[16]``). 62 drivers have no parasitics, and all
+       of them drive nothing (six unused top inputs and 56 unused full-adder
+       outputs). The session took 2 min 23 s and 4.8 GB.
+
+The flat setup path is the one that flat-03 reports at +12.9 ps. Its data and
+capture times agree within 0.1 ps, and the difference comes from the input
+budget's reference, whose clock arrives at 517.6 ps with the hand-off
+constraints and at 525.7 ps in flat-03. In ``rse_top.gds`` each of the 177
+standard cells that the lanes use holds its shapes twice (``AND2x2_ASAP7_75t_L`` has 160
+against 80 in ``rse_lane.gds``), since the merge joins the lane's copy of the
+cell with the platform's. The repeated shapes are exact copies, so the
+geometry is the same.
