@@ -22,11 +22,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Outline and bank channel as the lane outline note derives them
-export DIE_AREA = 0 0 110.43 181.98
-export CORE_AREA = 0.54 0.54 109.89 181.44
+export DIE_AREA = 0 0 108.108 179.28
+export CORE_AREA = 0.54 0.54 107.568 178.74
 export LANE_BANK_CHANNEL ?= 20.0
-export LANE_MACRO_GAP = 1.08
-export LANE_EDGE_GAP = 5.4
+# The gap between a data macro and its tag macro is a short corridor from the channel into the
+# middle band, and at 1.08 um its mouth overflowed.
+export LANE_MACRO_GAP = 2.16
+export LANE_EDGE_GAP = 2.7
 export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2.0 2.0
@@ -41,7 +43,9 @@ export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 export LANE_STRAP_PITCH = 5.4
 
 # Placement
-export PLACE_DENSITY ?= 0.56
+# The edge strips and the pockets take 1,400 um2 from the rows, so the density target is a little
+# above the planned utilization.
+export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LANE_FLOW_DIR)/dont_use.tcl

@@ -93,3 +93,29 @@ place_macro -macro_name [$park getName] -location [list $left $park_y] -orientat
 foreach inst [concat {*}$banks $park] {
   $inst setPlacementStatus FIRM
 }
+
+# The strips between the groups and the north and south edges stay free of cells. The bit
+# select behind each data macro's read port is large, and the placer had moved part of it into
+# these strips, under the macros, where only M2 and M4 run across; global routing then
+# overflowed along both edges. Kept empty, each strip is a wiring corridor from its channel to
+# the pins.
+set right [expr {[$core xMax] / double($dbu)}]
+set strip_south [expr {$bottom + $edge_gap}]
+set strip_north [expr {$top - $edge_gap}]
+foreach box [list [list $left $bottom $right $strip_south] [list $left $strip_north $right $top]] {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# West of each channel, between a group and the park macro, lies a pocket that opens only onto
+# the channel's mouth. The placer had filled it with logic of other banks, whose wires then all
+# crossed the mouth. It is kept free of cells.
+set channel_west [expr {$left + $data_width}]
+set park_top [expr {$park_y + $data_height}]
+foreach box [list [list $left [expr {$bottom + $edge_gap + $data_height}] $channel_west $park_y] \
+    [list $left $park_top $channel_west [expr {$top - $edge_gap - $data_height}]]] {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}

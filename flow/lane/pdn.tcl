@@ -33,7 +33,10 @@ foreach middle [lsort -real -unique $middles] {
 }
 
 add_pdn_connect -grid lane -layers {M1 M2}
-add_pdn_connect -grid lane -layers {M2 M5}
+# Each strap meets a rail every 0.54 um, and a stack whose M3 and M4 pads lie off the tracks
+# takes two of them, so the pads are put on the tracks. Across every strap column the
+# horizontal M4 tracks were the first to overflow.
+add_pdn_connect -grid lane -layers {M2 M5} -ongrid {M3 M4}
 
 # SRAM supply pins
 # The macros' VDD and VSS pins are M4 bars across their full width, so each strap above a

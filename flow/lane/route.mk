@@ -5,3 +5,4 @@
 # skipped and our hook repairs with those of the tree step.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_layers.tcl
