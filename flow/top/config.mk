@@ -72,9 +72,13 @@ export M9_STRAP_WIDTH = 1.8
 export M9_STRAP_PITCH = 6.25
 export M9_STRAP_OFFSET = 1.0
 export POWER_STACK_ROW_STEP = 2
+export POWER_STACK_INNER_KEEPOUT = 5.0
 
 # Placement
-export PLACE_DENSITY ?= 0.60
+# The spine's cells fill a third of it, but the port registers crowd into its north corners,
+# where the read data arrives from over the lanes, and global routing overflowed there at a
+# target of 0.60. A lower target spreads them towards the spine's centre line.
+export PLACE_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_ROOT)/flow/lane/dont_use.tcl
 export TNS_END_PERCENT = 100

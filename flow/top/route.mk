@@ -2,6 +2,9 @@
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
+# The overflow at the spine's north corners was still falling when the stock 30 rounds of
+# rip-up and reroute ended, so the router gets more.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # The flow's repair on global-route parasitics gives its hold repair no options, so it is
 # skipped and our hook repairs with those of the tree step.
