@@ -56,19 +56,20 @@ Basis                       Lane (um)              Lane (um2)   Die (um, um2)
 =========================== ====================== ============ =====================
 Placed cells and taps       108.108 by 179.280     19,382       308.216 by 370.200, 114,102
 Routed cells and taps       110.268 by 181.710     20,037       312.536 by 375.060, 117,220
-Outline in use              110.430 by 181.980     20,096       312.876 by 375.570, 117,507
+Outline in use              108.108 by 179.280     19,382       308.232 by 370.170, 114,098
 =========================== ====================== ============ =====================
 
 The placed basis is the plan's, so the outline for the limits is the first row, a die of
-114,102 um2 (1.201 tall to wide). The outline in use is 0.16 um wider and 0.27 um taller than
-the routed basis asks for, and we keep it, because it is the one that every layout and
-sign-off run so far was made on.
+114,102 um2 (1.201 tall to wide). The layouts from run rse_lane-13 and rse_top-18 on use it.
+The top's flow rounds the die up to whole sites and rows, to 308.232 by 370.170 um, which is
+114,098 um2 and leaves the channel between the lanes at 9.61 um. Runs up to rse_lane-12 and
+rse_top-17 used the lane outline of 110.43 by 181.98 um (die 312.876 by 375.570 um).
 
 The macros fit this outline as two groups of banks with the park macro between them. Against
-the west edge they stack up to 2 (5.40 + 46.80 + 1.08 + 6.00) + 46.80 = 165.4 um of the
-180.9 um core height. Two data macros and the 20 um channel between them take 86.5 um of the
-width, which leaves a 22.9 um strip along the east edge beside each group, and between the
-groups a band 62 um tall runs across the whole lane east of the park macro.
+the west edge they stack up to 2 (2.70 + 46.80 + 2.16 + 6.00) + 46.80 = 162.1 um of the
+178.2 um core height. Two data macros and the 20 um channel between them take 86.5 um of the
+width, which leaves a 20.5 um strip along the east edge beside each group, and between the
+groups a band 59 um tall runs across the whole lane east of the park macro.
 
 Floorplan
 ---------
@@ -76,7 +77,7 @@ Floorplan
 The floorplan follows the data flow from the east edge, where every pin is, to the banks and
 back.
 
-- The banks stand in two groups of two, one 5.4 um below the north edge and one 5.4 um above
+- The banks stand in two groups of two, one 2.7 um below the north edge and one 2.7 um above
   the south edge. In each group the west bank is mirrored (MY) and the east bank keeps R0, so
   the pins of both face a 20 um channel between them. The bank logic (bit select and tag
   compare) sits in the channel, and the channel opens onto the middle band, where the
@@ -85,8 +86,15 @@ back.
   instance name, so they place whatever the RTL calls them.
 - The park macro stands against the west edge in the middle of the lane, mirrored so that its
   pins face the miss queue and the result logic.
-- The gap between each group and the die edge lets the channel's wires also leave along the
-  edge, over the top of the east bank, towards the pins.
+- The strip between each group and the die edge holds no cells, so the channel's wires can
+  also leave along the edge, over the top of the east bank, towards the pins. With cells
+  allowed there, the placer had put part of the bit select under the macros, where only M2
+  and M4 cross, and global routing overflowed along both edges.
+- The pockets west of the channels, between each group and the park macro, hold no cells
+  either. They open only onto a channel's mouth, and the placer had filled them with logic of
+  other banks, whose wires then crossed the mouth.
+- Each tag macro stands 2.16 um from its data macro, so the gap between them is a corridor
+  from the channel into the middle band.
 - Every macro keeps 2 um of free rows on its sides and 1 um above and below.
 - The 1,282 signal pins lie on every second M4 track of the east edge, in the order of the
   spine's buses: configuration at the north end, then each bit of ``in_data`` beside the same
@@ -98,7 +106,10 @@ back.
 
 A first floorplan had all four banks in two columns facing one 14 um channel. Every wire into
 that channel had to leave through its south end, and global routing overflowed by 17,500
-tracks (run rse_lane-07). The two groups route without violations.
+tracks (run rse_lane-07). The two groups route without violations. On the 52% outline the
+cell-free strips and pockets, supply via stacks with their pads on the routing tracks, the
+wider corridor beside each tag macro and a smaller router reserve on M3 to M5 took the global
+route's overflow from 1,269 tracks to 7 (run rse_lane-13).
 
 In the mirrored lanes the east edge becomes the west edge, which faces the spine there too, and
 the pin heights are unchanged, so the spine sees the same pin order from both sides.

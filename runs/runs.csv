@@ -34,3 +34,27 @@ flat-03,2026-12-21,flat,flat,12.9,0.0,2.6,,,,213244,a3f4ffa,flat timing of rse_t
 gate-03,2026-12-21,flat,gatesim,,,,,,,213244,a3f4ffa,flat netlists of rse_top-17 and rse_lane-12: write-back 11/13/11/13 and snoop 3 cycles; 88 chains shift
 rse_top-16,2026-12-21,rse_top,signoff,18.6,0.0,4.2,,20,11765,65666,7bd7b7a,release rebuild: bump-fed mesh with M8 to the die edges and 8 um M9 straps; input margin; BUFx6f port buffers; whole sign-off failed drc (M9 wider than 2 um) and record; ir open 2.35%/1.97%
 rse_top-17,2026-12-21,rse_top,signoff,18.8,0.0,4.0,,0,11765,65664,a3f4ffa,M9 mesh of 1.8 um straps; whole sign-off OPEN with only ir (tool row: lumped lane current 2.08%/1.97%; own spread check 0.59%/0.68%)
+rse_top-17-grt,2026-12-21,rse_top,grt,,,,471,,,,a3f4ffa,global route overflow of the release layout rse_top-17 read from its log (the table had left it out): 471 tracks at the spine's north corners
+rse_lane-13-t01,2026-12-22,rse_lane,grt,-101.3,-7849.9,8.1,1269,,6059,37359,39c697e,52% outline 108.108 x 179.28 um; edge strips 2.7 um free of cells; density 0.60; 8 threads
+rse_lane-13-t02,2026-12-22,rse_lane,grt,-105.2,-270.3,8.0,4294,,5983,36278,39c697e,trial: pins of both bank columns facing east; 18 um channel; density 0.58
+rse_lane-13-t03,2026-12-22,rse_lane,grt,-28.8,-56.5,8.1,2446,,6097,37490,39c697e,trial: no cells in the channel mouths (soft blockage); 22 um channel
+rse_lane-13-t04,2026-12-22,rse_lane,grt,-14.6,-579.6,8.3,1927,,6047,37075,39c697e,trial: no cells in the channel mouths; 20 um channel
+rse_lane-13-t05,2026-12-22,rse_lane,grt,-2.0,-2.0,7.6,1103,,5955,36143,39c697e,trial D: edge strips and the pockets beside the park macro free of cells
+rse_lane-13-t06,2026-12-22,rse_lane,grt,-40.7,-2045.8,8.6,1139,,5942,35844,39c697e,trial: D with density 0.64
+rse_lane-13-t07,2026-12-22,rse_lane,grt,-6.7,-10.9,6.3,1758,,6017,36707,39c697e,trial: D with a 22 um channel
+rse_lane-13-t08,2026-12-22,rse_lane,grt,,,,3894,,,,39c697e,trial: D with the tag macros on the edge side of their banks
+rse_lane-13-t09,2026-12-22,rse_lane,grt,-2.6,-2.6,7.7,109,,5964,36213,39c697e,trial: D with a router reserve of 0.15 on M2 to M5
+rse_lane-13-t10,2026-12-22,rse_lane,grt,3.0,0.0,8.2,57,,5907,35345,39c697e,trial I: D with reserve 0.25 on M2 and 0.10 on M3 to M5
+rse_lane-13-t11,2026-12-22,rse_lane,grt,18.0,0.0,10.7,27,,5991,36225,39c697e,trial J: I with the supply via stacks' M3 and M4 pads on the tracks
+rse_lane-13-t12,2026-12-22,rse_lane,grt,16.7,0.0,10.1,14,,5997,36268,39c697e,trial K: J with reserve 0.20 on M2
+rse_lane-13-t13,2026-12-22,rse_lane,grt,-2.8,-2.8,9.2,28,,5861,34703,39c697e,trial: J with M5 straps every 6.48 um
+rse_lane-13-t14,2026-12-22,rse_lane,grt,6.4,0.0,8.8,7,,5861,34725,39c697e,trial M: K with 2.16 um between data and tag macro; 8 threads; kept
+rse_lane-13-t15,2026-12-22,rse_lane,grt,6.4,0.0,8.8,7,,5861,34725,39c697e,trial: M with 100 rounds of rip-up and reroute; no change
+rse_lane-13-t16,2026-12-22,rse_lane,grt,3.6,0.0,7.3,10,,5851,34725,39c697e,trial: M with reserve 0.15 on M2
+rse_lane-13-t17,2026-12-22,rse_lane,grt,9.8,0.0,8.4,29,,5945,35738,39c697e,trial: M with 3.24 um between data and tag macro
+rse_top-18-t1,2026-12-22,rse_top,grt,,,,107,,,,39c697e,top on the new outline with the lane views of rse_lane-13-t01; stock settings of rse_top-17
+rse_top-18-t2,2026-12-22,rse_top,grt,-4.0,-4.0,14.2,75,,11889,67467,39c697e,trial: power stacks every third M6 track; 4 threads
+rse_top-18-t3,2026-12-22,rse_top,grt,5.9,0.0,3.5,616,,11664,64829,39c697e,trial: no power stack on the lane strap next to each lane's inner edge; overflow in the spine's north corners
+rse_top-18-t4,2026-12-22,rse_top,grt,-10.0,-25.7,12.8,91,,11800,67230,39c697e,trial: placement density 0.45
+rse_top-18-t5,2026-12-22,rse_top,grt,-29.1,-74.2,10.1,49,,11793,66461,39c697e,trial: density 0.45 and no stack on the inner lane strap
+rse_lane-13,2026-12-22,rse_lane,signoff,24.3,0.0,6.2,7,0,5792,34725,0c4a31d,lane on the 52% outline (trial M); whole sign-off PASS 28 incl. die area goal; drop 0.60%/0.70%; 591 hold buffers
