@@ -155,11 +155,12 @@ lane-gds: $(LANE_BUILD)/rse_lane.gds
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(LANE_FLOW) finish
 
-$(LANE_BUILD)/rse_lane.gds: $(LANE_RESULTS)/6_final.gds
+$(LANE_BUILD)/rse_lane.gds: $(LANE_RESULTS)/6_final.gds flow/lane/gds_names.py
 	cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/rse_lane.final.def
 	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/rse_lane.final.v
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_BUILD)/rse_lane.spef
-	cp $< $@
+	klayout -zz -r flow/lane/gds_names.py -rd source=$< -rd target=$(@:.gds=.part.gds)
+	mv $(@:.gds=.part.gds) $@
 
 # Views for the top: the abstract and a timing view for each corner, each corner in a session
 # of its own so that no view takes another corner's delays

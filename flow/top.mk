@@ -211,7 +211,7 @@ $(TOP_BUILD)/rse_top.route.txt: $(TOP_RESULTS)/5_route.odb flow/top/report_timin
 # Final database, netlist and parasitics, and the GDS with the lanes' merged in
 top-gds: $(TOP_BUILD)/rse_top.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/top/final_rc.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/top/final_rc.tcl $(wildcard $(TOP_LANE_VIEW)/rse_lane.gds)
 	$(TOP_FLOW) finish
 
 $(TOP_BUILD)/rse_top.gds: $(TOP_RESULTS)/6_final.gds
