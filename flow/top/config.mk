@@ -72,7 +72,6 @@ export M9_STRAP_WIDTH = 1.8
 export M9_STRAP_PITCH = 6.25
 export M9_STRAP_OFFSET = 1.0
 export POWER_STACK_ROW_STEP = 2
-export POWER_STACK_INNER_KEEPOUT = 5.0
 
 # Placement
 # The spine's cells fill a third of it, but the port registers crowd into its north corners,

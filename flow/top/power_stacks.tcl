@@ -25,12 +25,6 @@ set half_m7 [expr {[$m7 getWidth] / 2}]
 set pad_reach [expr {round(0.035 * $dbu)}]
 set row_step $::env(POWER_STACK_ROW_STEP)
 
-# Every wire between the spine and the pins over a lane crosses the lane's inner edge on M6, and
-# a stack on the strap next to that edge takes every second M6 track across it, where global
-# routing overflowed. That strap gets no stack and is fed through the lane's rails from its
-# neighbour.
-set ::inner_keepout [expr {round($::env(POWER_STACK_INNER_KEEPOUT) * $dbu)}]
-
 # M5 shapes of a rail: the spine's straps and the lanes' supply pins.
 proc rail_m5_boxes {net m5} {
     set boxes {}
@@ -57,19 +51,14 @@ proc rail_m5_boxes {net m5} {
                     R0 {
                         set x_low [expr {[$outline xMin] + [$shape xMin]}]
                         set x_high [expr {[$outline xMin] + [$shape xMax]}]
-                        set from_spine [expr {[$outline xMax] - $x_high}]
                     }
                     MY {
                         set x_low [expr {[$outline xMax] - [$shape xMax]}]
                         set x_high [expr {[$outline xMax] - [$shape xMin]}]
-                        set from_spine [expr {$x_low - [$outline xMin]}]
                     }
                     default {
                         error "[$inst getName] is placed $orientation, only R0 and MY are expected"
                     }
-                }
-                if {$from_spine < $::inner_keepout} {
-                    continue
                 }
                 lappend boxes [list $x_low [expr {[$outline yMin] + [$shape yMin]}] \
                     $x_high [expr {[$outline yMin] + [$shape yMax]}]]
