@@ -108,8 +108,14 @@ def box_of(component, masters):
     return [x, y, x + width, y + height]
 
 
+# Boxes that only touch do not overlap; coordinates are sums of floats, so a nanometre is
+# allowed for their rounding.
+ROUNDING = 1e-3
+
+
 def overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return (a[0] < b[2] - ROUNDING and b[0] < a[2] - ROUNDING
+            and a[1] < b[3] - ROUNDING and b[1] < a[3] - ROUNDING)
 
 
 def inside(a, b):

@@ -110,12 +110,15 @@ foreach box [list [list $left $bottom $right $strip_south] [list $left $strip_no
 
 # West of each channel, between a group and the park macro, lies a pocket that opens only onto
 # the channel's mouth. The placer had filled it with logic of other banks, whose wires then all
-# crossed the mouth. It is kept free of cells.
+# crossed the mouth. It is kept free of logic by a soft blockage, under which the rows keep
+# their taps and supply rails. Those rails alone tie the straps over the west column of macros
+# to the rest of the grid.
 set channel_west [expr {$left + $data_width}]
 set park_top [expr {$park_y + $data_height}]
 foreach box [list [list $left [expr {$bottom + $edge_gap + $data_height}] $channel_west $park_y] \
     [list $left $park_top $channel_west [expr {$top - $edge_gap - $data_height}]]] {
   lassign $box x0 y0 x1 y1
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
 }

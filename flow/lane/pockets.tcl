@@ -1,5 +1,5 @@
-# Rows and tap cells are taken out of the pockets that the macro placement blocked and of the
-# strips along the edges, since the detailed placer refuses fixed cells under a blockage.
+# Rows and tap cells are taken out of the pockets that the macro placement blocked, since the
+# detailed placer refuses fixed cells under a blockage.
 set block [ord::get_db_block]
 set pockets {}
 foreach blockage [$block getBlockages] {
