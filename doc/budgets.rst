@@ -90,9 +90,10 @@ back.
   also leave along the edge, over the top of the east bank, towards the pins. With cells
   allowed there, the placer had put part of the bit select under the macros, where only M2
   and M4 cross, and global routing overflowed along both edges.
-- The pockets west of the channels, between each group and the park macro, hold no cells
+- The pockets west of the channels, between each group and the park macro, hold no logic
   either. They open only onto a channel's mouth, and the placer had filled them with logic of
-  other banks, whose wires then crossed the mouth.
+  other banks, whose wires then crossed the mouth. Their blockages are soft, so the rows keep
+  their taps and the supply rails that tie the straps over the west column to the grid.
 - Each tag macro stands 2.16 um from its data macro, so the gap between them is a corridor
   from the channel into the middle band.
 - Every macro keeps 2 um of free rows on its sides and 1 um above and below.
@@ -109,7 +110,7 @@ that channel had to leave through its south end, and global routing overflowed b
 tracks (run rse_lane-07). The two groups route without violations. On the 52% outline the
 cell-free strips and pockets, supply via stacks with their pads on the routing tracks, the
 wider corridor beside each tag macro and a smaller router reserve on M3 to M5 took the global
-route's overflow from 1,269 tracks to 7 (run rse_lane-13).
+route's overflow from 1,269 tracks to 7 (runs rse_lane-13 and rse_lane-14).
 
 In the mirrored lanes the east edge becomes the west edge, which faces the spine there too, and
 the pin heights are unchanged, so the spine sees the same pin order from both sides.

@@ -58,3 +58,6 @@ rse_top-18-t3,2026-12-22,rse_top,grt,5.9,0.0,3.5,616,,11664,64829,39c697e,trial:
 rse_top-18-t4,2026-12-22,rse_top,grt,-10.0,-25.7,12.8,91,,11800,67230,39c697e,trial: placement density 0.45
 rse_top-18-t5,2026-12-22,rse_top,grt,-29.1,-74.2,10.1,49,,11793,66461,39c697e,trial: density 0.45 and no stack on the inner lane strap
 rse_lane-13,2026-12-22,rse_lane,signoff,24.3,0.0,6.2,7,0,5792,34725,0c4a31d,lane on the 52% outline (trial M); whole sign-off PASS 28 incl. die area goal; drop 0.60%/0.70%; 591 hold buffers
+rse_lane-13-t18,2026-12-22,rse_lane,grt,,,,14,,5894,35088,0c4a31d,trial: rows trimmed at the pocket edges; grid connectivity failed at the final report (west column's straps cut off)
+rse_lane-13-t19,2026-12-22,rse_lane,grt,,,,46,,5986,36465,0c4a31d,trial: soft blockages over the strips and the pockets; 1085 hold buffers
+rse_lane-14,2026-12-22,rse_lane,signoff,34.3,0.0,6.6,7,0,5957,36563,6c9e9dc,soft blockages over the pockets (rows keep taps and rails); early and floorplan checks pass; whole sign-off PASS 28 incl. die area goal; drop 0.61%/0.56%
