@@ -18,9 +18,9 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (:doc:`spec`, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-17,
-except the latency, which comes from the flat-netlist testbench of run gate-03 on the same
-layout. The report traces every bit of every bus through the routed netlist and reads the
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-18 with
+the lanes of rse_lane-13, except the latency, which comes from the flat-netlist testbench of run
+gate-04 on the same layouts. The report traces every bit of every bus through the routed netlist and reads the
 routed wires of the DEF. It is a report and judges nothing. Its output is
 ``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``, and
 the sums over buses on this page are added up from those two files.
@@ -81,16 +81,16 @@ standard-cell rows of its own.
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      217         22           89          184
-Port 1 down station      320         5            183         4
-Port 0 up station        124         186          167         35
-Port 1 up station        230         0            245         37
+Port 0 down station      243         6            93          170
+Port 1 down station      227         4            191         90
+Port 0 up station        139         123          193         57
+Port 1 up station        182         3            319         8
 ======================== =========== ============ =========== ===========
 
-Over a third of port 0's down station sits in the west channel, where the snoop wires also
-pass. The port input registers, allocation registers, queue slots and output registers of both
-ports lie in the spine's north half, apart from at most 14 flops of each in a channel. The fill
-stations sit at the middle and in the south half.
+A third of port 0's down station sits in the west channel, where the snoop wires also pass, and
+port 1's has 90 flops in the east channel. The port input registers, allocation registers,
+queue slots and output registers of both ports lie in the spine's north half, apart from at most
+20 flops of each in a channel. The fill stations sit in the spine's south half.
 
 Latency
 -------
@@ -125,20 +125,20 @@ The top routes M2 to M7. Signals reach a lane's pins on M4 at its spine-facing e
 along the spine on M3, M5 and the free M7 tracks. Over a lane the top may only use M6 and M7,
 because the lane owns M1 to M5 beneath it.
 
-================== ====== ======= ======= ======= ======= ======= =========
-Bus (um)           M2     M3      M4      M5      M6      M7      Total
-================== ====== ======= ======= ======= ======= ======= =========
-Read, port 0       6,564  44,004  17,981  45,209  46,110  69,271  229,139
-Read, port 1       9,381  52,655  25,186  52,496  55,733  62,428  257,878
-Write-back, port 0 6,798  51,636  22,853  68,556  16,744  35,931  202,517
-Write-back, port 1 8,466  53,850  27,794  61,087  22,091  40,036  213,324
-Fill, both ports   2,999  8,283   9,534   15,421  14,612  13,517  64,366
-Configuration      5,709  5,563   11,097  12,941  10,167  9,505   54,982
-Snoop              2,768  3,698   8,780   4,687   8,034   3,873   31,839
-All top nets       98,750 331,592 196,430 329,132 209,694 285,907 1,451,504
-================== ====== ======= ======= ======= ======= ======= =========
+================== ======= ======= ======= ======= ======= ======= =========
+Bus (um)           M2      M3      M4      M5      M6      M7      Total
+================== ======= ======= ======= ======= ======= ======= =========
+Read, port 0       8,099   51,037  18,371  45,155  41,567  59,002  223,231
+Read, port 1       8,872   51,424  19,520  49,021  46,836  58,667  234,341
+Write-back, port 0 7,795   49,820  25,144  71,419  16,262  32,835  203,275
+Write-back, port 1 8,052   55,619  26,640  67,097  17,335  31,587  206,329
+Fill, both ports   3,059   9,915   9,455   15,071  11,758  12,152  61,409
+Configuration      4,617   5,233   8,798   13,847  12,990  8,152   53,636
+Snoop              3,587   4,754   8,922   3,773   7,150   2,338   30,525
+All top nets       105,337 343,320 194,704 337,775 190,952 265,619 1,437,708
+================== ======= ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,300 um. The buses thus hold about 73% of the top's wire. A
+The credits and events add about 6,300 um. The buses thus hold about 71% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -153,24 +153,24 @@ north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           25,999 / 28,597  5,797 / 13,377   30,755 / 23,280  4,626 / 8,191
-Write-back     666 / 529        1,837 / 3,481    1,524 / 2,303    1,706 / 4,109
-Fill           3,634 / 827                       4,876 / 2,728    164 / 226
-Snoop                           2,504 / 1,258
-All top nets   36,110 / 31,990  10,584 / 18,569  39,255 / 31,222  7,043 / 13,635
+Read           24,380 / 23,422  5,588 / 11,107   29,871 / 24,212  3,914 / 9,168
+Write-back     517 / 541        2,480 / 4,599    331 / 482        1,177 / 2,076
+Fill           2,953 / 980                       2,954 / 2,981    212 / 57
+Snoop                           2,512 / 1,571
+All top nets   35,066 / 29,051  11,011 / 18,048  34,573 / 30,204  5,912 / 12,693
 ============== ================ ================ ================ ================
 
 Away from the pin field the buses keep close to the lanes' inner edges. Measured from a lane's
-spine-facing edge, 90% of the write-back wire over the lanes lies within 40 um, of the snoop
-wire within 65 um and of the configuration wire within 15 um. The read and fill wires reach
+spine-facing edge, 90% of the write-back wire over the lanes lies within 35 um, of the snoop
+wire within 60 um and of the configuration wire within 25 um. The read and fill wires reach
 across the whole lane, since their pins are spread over it.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (57 wires at the west edge) and M6 (25 wires), but the snoop unit's registers were
-placed in the spine's south half, its response and output registers 60 to 75 um below the
-channel, so 65 of its wires leave the channel over lane 1 and reach the spine on M6 and M7. The
-output register of ``snp_done_addr`` sits in the west channel itself (40 of 42 flops). The path
-still takes three cycles.
+channel, on M4 (54 wires near the west edge) and M6 (27 wires), but the snoop unit was placed in
+the spine's south half beside lane 1, its cells' median 13 um below the channel, and its input,
+response and output registers all lie there. So 66 of its wires leave the channel over lane 1
+and reach the spine on M6 and M7. The output register of ``snp_done_addr`` sits in the west
+channel itself (34 of 42 flops). The path still takes three cycles.
 
 Tracks
 ------
@@ -178,50 +178,51 @@ Tracks
 The spine is 90 um wide. Its vertical tracks are 2,500 on M3, 1,875 on M5, of which the spine's
 power straps take 240, and 937 free tracks on M7, so 5,072 in all. The report counts the
 wires that cross a horizontal line across the spine every 2.5 um, on each layer. The plan
-expected about 3,900 wires at the spine's north end. The busiest line of the routed top is at
-y = 160 um, in the south half beside lane 1's upper pins.
+expected about 3,900 wires at the spine's north end. The table gives the busiest line of each
+layer. The busiest line over all three is at y = 140 um, in the south half beside lane 1's
+upper pins.
 
 ============================ ======= ================ ===============
 Cut                          Tracks  Used, all nets   Used by buses
 ============================ ======= ================ ===============
-Spine, M3, y = 152.5 um      2,500   1,440            854
-Spine, M5, y = 162.5 um      1,635   1,222            884
-Spine, M7, y = 172.5 um      905     708              540
-Spine, all three, y = 160 um 5,072   3,330            2,155
+Spine, M3, y = 140 um        2,500   1,407            852
+Spine, M5, y = 212.5 um      1,634   1,188            1,036
+Spine, M7, y = 295 um        938     658              522
+Spine, all three, y = 140 um 5,072   3,158            2,067
 ============================ ======= ================ ===============
 
-At most 66% of the spine's tracks are used at any line, and the buses use 42%. M7 is the
-fullest layer at 78%, with 708 wires on the 905 free tracks that the power shapes leave at
-y = 172.5 um, and M5 follows at 75%. Fewer wires reach the spine's north end than the plan
-expected (2,365 at y = 365 um), because the port registers and write-back queues spread over
+At most 62% of the spine's tracks are used at any line, and the buses use 41%. M5 is the
+fullest layer at 73%, with 1,188 wires on the 1,634 tracks that the power straps leave at
+y = 212.5 um, and M7 follows at 70%. Fewer wires reach the spine's north end than the plan
+expected (2,121 at y = 365 um), because the port registers and write-back queues spread over
 the spine's whole north half beside the north lanes' pins, and part of each read distribution
 comes in over the north lane.
 
-The lane columns and the channels have room to spare. The lines below are vertical lines across
+The lane columns and the channels have room to spare. The lines there are vertical lines across
 a lane column, every 5 um, for the horizontal layers, and horizontal lines over the column for
-M7.
+M7. The table gives the busiest line of each region and layer.
 
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 372.5 um      1,160   578              478
-East column, M7, y = 372.5 um      1,161   609              582
-Over lane 0, M6, x = 106 um        2,858   1,073            980
-Over lane 2, M6, x = 206.45 um     2,858   1,336            1,244
-Over lane 1, M6, x = 106 um        2,859   550              539
-Over lane 3, M6, x = 206.45 um     2,859   539              510
-West channel, M2, x = 91 um        228     20               11
-West channel, M4, x = 96 um        200     81               79
-West channel, M6, x = 91 um        150     41               31
-East channel, M2, x = 206.45 um    228     31               24
-East channel, M4, x = 206.45 um    200     104              69
-East channel, M6, x = 206.45 um    150     70               41
+West column, M7, y = 370 um        1,136   571              488
+East column, M7, y = 370 um        1,136   571              553
+Over lane 0, M6, x = 106 um        2,816   1,071            906
+Over lane 2, M6, x = 204.12 um     2,816   1,048            984
+Over lane 1, M6, x = 106 um        2,817   630              601
+Over lane 3, M6, x = 204.12 um     2,817   434              383
+West channel, M2, x = 56 um        229     33               29
+West channel, M4, x = 96 um        201     97               92
+West channel, M6, x = 91 um        151     55               44
+East channel, M2, x = 209.12 um    229     15               8
+East channel, M4, x = 209.12 um    201     50               47
+East channel, M6, x = 209.12 um    151     35               31
 ================================== ======= ================ ===============
 
-The M7 columns are the pin fields at the north edge, where the wires from the pins use about
-half of the free M7 tracks over each north lane. The east channel's M4 is the fullest channel
-layer at half its tracks. No top shape sits on a reserved M7 track, as the reserved-track check
-on the same routed DEF shows (run rse_top-17).
+The M7 columns are the pin fields at the north edge, where the wires from the pins use half of
+the free M7 tracks over each north lane. The west channel's M4 is the fullest channel layer at
+about half its tracks. No top shape sits on a reserved M7 track, as the reserved-track check on
+the same routed DEF shows (run rse_top-18).
 
 What the figures leave out
 --------------------------
@@ -237,5 +238,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-17, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-18, and the report
 must be run again whenever the top is routed again.

@@ -55,12 +55,9 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the layout is being rebuilt on it. The current layouts,
-rse_lane-12 and rse_top-17, still stand on the earlier outline of 312.876 x
-375.570 um, and the pin counts and positions in the second table come from
-rse_top-17. The pin script places them by the same rules on the new outline,
-so the count per edge stays, while the positions and the split between layers
-can shift with the narrower lanes.
+rtl-freeze), and the final layouts rse_lane-13 and rse_top-18 are built on it.
+The pin counts and positions in the second table are those of rse_top-18, as
+its abstract gives them.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -69,13 +66,14 @@ can shift with the narrower lanes.
    * - item
      - value
    * - die
-     - 308.216 x 370.200 um (114,102 um2), tall side north to south
+     - 308.232 x 370.170 um (114,098 um2), tall side north to south
    * - lanes
      - 108.108 x 179.280 um, one at each corner, 1.0 um from the die edges
+       (0.954 um from the north edge)
    * - spine between the west and east lanes
-     - 90 um
+     - 90.016 um
    * - channel between the north and south lane of a side
-     - 9.64 um
+     - 9.648 um
    * - routing layers of the top
      - M1 to M7, with every third M7 track left to the chip
    * - routing layers of the lanes
@@ -85,7 +83,7 @@ can shift with the narrower lanes.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-17, die 312.876 x 375.570 um)
+.. list-table:: Pins by edge and layer (rse_top-18)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -100,7 +98,7 @@ can shift with the narrower lanes.
      - pins
    * - north
      - ``f0_``
-     - x = 0.1 to 152.4 um
+     - x = 0.1 to 150.1 um
      - 259
      -
      - 259
@@ -109,7 +107,7 @@ can shift with the narrower lanes.
      - 1,167
    * - north
      - ``lite_``, ``lite_clken``, ``lite_rst_n``
-     - x = 152.5 to 160.4 um
+     - x = 150.2 to 158.0 um
      - 54
      -
      - 54
@@ -118,7 +116,7 @@ can shift with the narrower lanes.
      - 108
    * - north
      - ``f1_``
-     - x = 160.5 to 312.8 um
+     - x = 158.2 to 308.0 um
      - 259
      -
      - 259
@@ -127,7 +125,7 @@ can shift with the narrower lanes.
      - 1,167
    * - west
      - ``snp_``
-     - y = 183.0 to 192.5 um, at the channel between lanes 0 and 1
+     - y = 180.3 to 189.8 um, in the channel between lanes 0 and 1
      -
      - 45
      -
@@ -136,7 +134,7 @@ can shift with the narrower lanes.
      - 90
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``irq``
-     - x = 150.5 to 162.4 um
+     - x = 148.2 to 160.1 um
      - 2
      -
      - 3
@@ -145,7 +143,7 @@ can shift with the narrower lanes.
      - 5
    * - south
      - ``scan_in``, ``scan_out``
-     - x = 111.5 to 201.4 um
+     - x = 109.2 to 199.1 um
      - 88
      -
      - 88
@@ -163,9 +161,9 @@ can shift with the narrower lanes.
      - 2,713
 
 The east edge has no pin. Each fabric port takes M7 over its north lane,
-where the top can reach the edge only on M7, and over the outer part of the
-spine, and M3 and M5 over the inner part of the spine (x = 111.5 to 152.4 um
-for ``f0_``).
+where the top can reach the edge only on M7, and over the outer 15 um of the
+spine (568 and 81 pins). Its M3 and M5 pins lie over the rest of its half of
+the spine (x = 109.2 to 150.1 um for ``f0_``).
 
 
 Reserved M7 tracks
@@ -182,8 +180,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-17 it found 1,630 reserved tracks across the die and passed
-over 1,298 pin shapes, 141,150 wire shapes and 234,558 special shapes. The
+DEF of rse_top-18 it found 1,606 reserved tracks across the die and passed
+over 1,298 pin shapes, 106,772 wire shapes and 223,500 special shapes. The
 lanes route no higher than M5, so they never reach M7.
 
 
@@ -197,7 +195,9 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-17 there are 56 VDD and 42 VSS sites.
+package feeds every site. On rse_top-18 each rail has 42 sites in six columns
+and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
+y = 337.5 um.
 
 M9 carries vertical straps 1.8 um wide, the two rails alternating every
 3.125 um. M8 carries horizontal bars 1 um wide, 5.4 um apart for each rail,
@@ -215,11 +215,11 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - 248.1 mW, 354 mA at 0.7 V
      - rse_top-17 sign-off
    * - power of one lane, bench workload
-     - 57.7 mW, of it 47.0 mW in the SRAM macros
-     - rse_lane-12 sign-off
+     - 57.4 mW, of it 46.9 mW in the SRAM macros
+     - rse_lane-13 sign-off
    * - drop inside a lane (limit 0.8%)
-     - 0.56% VDD, 0.46% VSS
-     - rse_lane-12 sign-off
+     - 0.60% VDD, 0.70% VSS
+     - rse_lane-13 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
      - 0.59% VDD, 0.68% VSS
@@ -243,10 +243,12 @@ balances the lanes' clock pins against the lanes' own insertion delay.
 The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
-the neighbours' registers by the insertion delay in the table. The lanes'
-registers are clocked 5 to 17 ps after the top's at the slow corner and 5 to
-14 ps after at the fast one (flat-03), and the flat timing of the top with its
-lanes passes in every mode and corner with that offset.
+the neighbours' registers by the insertion delay in the table. On average a
+lane's registers are clocked 14 to 30 ps after the top's at the slow corner
+and 18 to 31 ps after at the fast one, the north lanes latest (flat-04). The
+flat timing of the top with its lanes passes in every mode and corner with
+that offset (flat-04, func mode at the slow corner +17.0 ps setup and +21.4 ps
+hold, worst hold +6.2 ps at the fast corner).
 
 .. list-table:: Insertion delay from the ``clk`` pin to the top's registers (rse_top-17 sign-off)
    :header-rows: 1
@@ -325,8 +327,8 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in rse_top-17's sign-off and in the flat timing of
-flat-03.
+is met at every corner in rse_top-18's sign-off and in the flat timing of
+flat-04.
 
 
 Reset
@@ -451,10 +453,9 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The pin counts, pin positions and bump sites
-above come from rse_top-17 on the earlier outline. The top's drop of 0.59%
-and 0.68% is the project's own analysis, while sign-off's analysis reads
-2.08% and 1.97% with each lane's current drawn at one node.
+workload draws another current. The top's drop of 0.59% and 0.68% is the
+project's own analysis of rse_top-17 (flat-03), while sign-off's analysis of
+rse_top-18 reads 3.01% and 2.28% with each lane's current drawn at one node.
 
 
 Scan
@@ -462,9 +463,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(51,052 flops in gate-03).
+(51,052 flops in gate-04).
 
-.. list-table:: Scan chains (gate-03)
+.. list-table:: Scan chains (gate-04)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -484,9 +485,10 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
 10 ns, and every clock gate is open, so the longest chain loads in 7.83 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-03
-shifted every chain of the flat netlist as traced. The chip's test controller
-drives ``scan_en`` and ``test_mode`` and supplies the shift clock on ``clk``.
+bits of ``scan_out`` low. The scan shift simulation of gate-04 shifted every
+chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
+test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
+clock on ``clk``.
 A chain may return its data inverted, since the kit's scan flops have an
 inverted output only.
 
@@ -500,7 +502,7 @@ never starts a flow, so it can run in the checkout that built them. The layout
 runs are named on the command line, because the manifest traces every file to
 its run::
 
-   make handoff LANE_RUN=rse_lane-12 TOP_RUN=rse_top-17
+   make handoff LANE_RUN=rse_lane-13 TOP_RUN=rse_top-18
 
 Without both names the target stops before it makes anything, and an input
 that is missing or empty stops it too, so no view is ever written empty. The
@@ -567,19 +569,22 @@ The top's abstract keeps each signal pin on its edge and layer, as listed
 under Outline and pins. M1 to M6 are blocked over the whole outline. On M7 the blockage
 leaves a 96 nm opening centred on every reserved track, which is room for a
 wire of the least width (32 nm) with its spacing (32 nm) on both sides, so the
-chip sees all 1,630 reserved tracks as free across the block. The M8 bars and
-M9 straps of each rail are the shapes of its pin (``VDD`` and ``VSS``, 69 bars
-and 50 straps each), and M8 and M9 are not blocked otherwise.
+chip sees all 1,606 reserved tracks as free across the block. The M8 bars and
+M9 straps of each rail are the shapes of its pin (``VDD`` and ``VSS``, 68 bars
+and 49 straps each), and M8 and M9 are not blocked otherwise.
 
 The block's timing views are written from the top's functional constraints
 with ``set_driving_cell`` taken out, because the writer would count the
 driver into every arc. ``scan_en`` and ``test_mode`` are left free, so the
 views keep the shift paths, as the lanes' views do. Every arc includes the
-top's clock insertion (the ``max_clock_tree_path`` of ``clk`` starts at 497 ps
-at the slow corner), which the chip's tree must make up as described under
-Clocks. The AXI4-Lite ports are timed against ``clk`` in the views, because
-``lite_clk`` is made inside the block, so the chip's constraints must give
-those ports the 1,874 ps of ``lite_clk``. The views rest on the SRAMs' typical
+top's clock insertion (the ``max_clock_tree_path`` of ``clk`` starts at
+481 ps at the slow corner, 356 ps at the typical and 286 ps at the fast one,
+rse_top-18), which the chip's tree must make up as described under Clocks.
+Note that the timer takes that insertion off the arcs while the clock is
+ideal, as it treats the chip's own registers, and uses the arcs as written
+once the clock is propagated. The AXI4-Lite ports are timed against ``clk``
+in the views, because ``lite_clk`` is made inside the block, so the chip's
+constraints must give those ports the 1,874 ps of ``lite_clk``. The views rest on the SRAMs' typical
 timing, so they are estimates like the lanes' views.
 
 The constraint files need none of the project's scripts. The committed
@@ -587,18 +592,28 @@ constraints count the port budgets from the mean clock arrival at the
 registers, and the timer turns that into a ``-reference_pin`` on one register
 clock pin of the layout, found at the slow corner. The top's files take that
 pin from the top alone, with the lanes as blocks
-(``g_port[1].u_trackers.mark[120]$_DFF_P_/CLK`` for ``clk``), while flat
-timing finds it over the flat design with the lanes' registers, which moves
-it later. The three corners' parasitics hold the same values, because the
-platform's extraction rules have a single process model, and the files differ
-only in their date line.
+(``g_port[0].u_wb_queue.g_slot[4].data_q[273]$_DFF_P_/CLK`` for ``clk`` in
+functional mode and ``u_regs.read_addr_q[3]$_DFFE_PP_/CLK`` for
+``lite_clk``), while flat timing finds it over the flat design with the lanes'
+registers, which moves it later. The three corners' parasitics hold the same
+values, because the platform's extraction rules have a single process model,
+and the files differ only in their date line.
 
-The views of rse_lane-12 (commit ab241a8) and rse_top-17 (commit a3f4ffa)
-were read back once, each in a fresh session, as an integrator would read
-them. This is not kept as a check, and the lanes' Liberty, the typical and
-fast files of the top, and the shift-mode constraints were not read back.
+The top's constraint files carry no derate for the SRAM macros, because the
+macros are not loaded when the top is read with the lanes as blocks. A flat
+session must therefore add the four ``set_timing_derate`` lines for the two
+macros from ``rse_lane.func.sdc``, as the project's flat timing does, or the
+macros' arcs are timed with 5% instead of 10%.
 
-.. list-table:: Read-back of the views of rse_lane-12 and rse_top-17
+The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
+commit f525533), made by ``make handoff`` in a checkout at 97d747b as the
+manifest records, were read back once, each in a fresh session, as an
+integrator would read them. This is not kept as a check. The lanes' Liberty
+files, all four constraint files other than ``rse_top.func.sdc``, and the
+typical and fast parasitics were not read back, and the GDS files were not
+checked for DRC or LVS here.
+
+.. list-table:: Read-back of the views of rse_lane-13 and rse_top-18
    :header-rows: 1
    :widths: 24 26 50
 
@@ -607,43 +622,76 @@ fast files of the top, and the shift-mode constraints were not read back.
      - result
    * - ``rse_lane.lef``, ``rse_top.lef``
      - OpenROAD, ``read_lef`` after the kit's technology LEF
-     - ``rse_lane`` 110.43 x 181.98 um, class BLOCK, ``SYMMETRY Y``, 1,282
-       signal pins, all on the east edge on M4. ``rse_top`` 312.876 x
-       375.570 um, 2,713 signal pins: north 572 on M3, 572 on M5 and 1,298
-       on M7, south 90 on M3 and 91 on M5, west 45 on M4 and 45 on M6.
-       ``VDD`` and ``VSS`` each 69 shapes on M8 and 50 on M9. The M7
-       blockage has 1,630 pieces and leaves 1,629 openings of 96 nm and one
-       of 64 nm at the west edge, and no M7 pin is centred on a reserved
-       track.
+     - ``rse_lane`` 108.108 x 179.280 um, class BLOCK, ``SYMMETRY Y``, 1,282
+       signal pins, all on the east edge on M4 (y = 28.1 to 151.1 um).
+       ``VDD`` has 63 and ``VSS`` 66 shapes on M5. ``rse_top`` 308.232 x
+       370.170 um, class BLOCK, 2,713 signal pins: north 572 on M3, 572 on M5
+       and 1,298 on M7, south 90 on M3 and 91 on M5, west 45 on M4 and 45 on
+       M6. ``VDD`` and ``VSS`` each 68 shapes on M8 and 49 on M9. M1 to M6
+       are each one blockage over the outline. The M7 blockage has 1,606
+       pieces and leaves 1,605 openings of 96 nm and one of 64 nm at the west
+       edge, each centred on a reserved track, and no M7 pin is centred on a
+       reserved track.
    * - ``rse_lane.gds``, ``rse_top.gds``
      - KLayout, from Python
-     - ``rse_lane.gds`` has the one top cell ``rse_lane``, 110.43 x 181.98
+     - ``rse_lane.gds`` has the one top cell ``rse_lane``, 108.108 x 179.280
        um, with five ``fakeram7_64x256`` and four ``fakeram7_64x28``.
-       ``rse_top.gds`` has the one top cell ``rse_top``, 312.876 x 375.570
-       um, with four ``rse_lane`` instances, R0 at (1.000, 192.624) and
-       (1.000, 1.008) and MY at (311.876, 192.624) and (311.876, 1.008).
-   * - ``rse_top_slow.lib``
-     - OpenROAD's ``sta``, the block under a wrapper, ``clk`` at 937 ps,
-       400 ps on the fabric ports
-     - ``f0_rvalid`` needs 110.3 ps of setup and 305.7 ps of hold at the
-       ``clk`` pin, and ``f0_awvalid`` leaves 772.2 ps after it. With the
-       clock ideal at the pin, that output reads 235.2 ps short of its
-       budget, which is the insertion that the chip's tree must make up.
+       ``rse_top.gds`` has the one top cell ``rse_top``, 308.232 x 370.170
+       um, with four ``rse_lane`` instances, R0 at (1.000, 189.936) and
+       (1.000, 1.008) and MY at (307.232, 189.936) and (307.232, 1.008), and
+       20 and 16 macro instances below them. Its via cell
+       ``VIA_VIA45_1_2_58_58`` holds two different M4 pads, the top's and the
+       lane's larger one.
+   * - ``rse_top_slow.lib``, ``rse_top_typical.lib``, ``rse_top_fast.lib``
+     - OpenROAD's ``sta``, the block under a wrapper, ``clk`` at 937 ps and
+       propagated from the pin, 400 ps on the fabric ports, 500 ps on the
+       snoop port
+     - At the slow corner ``f0_rvalid`` needs -66.3 ps of setup and 301.7 ps
+       of hold at the ``clk`` pin, and ``f0_awvalid`` leaves 744.7 ps after
+       it, 207.7 ps short of its budget. The worst outputs are
+       ``f1_awaddr[7]`` (290.6 ps short) and ``snp_ready`` (268.0 ps short),
+       and the inputs meet their budgets. At the typical corner the outputs
+       are at most 70.6 ps short, and at the fast corner every port meets
+       its budget (+45.2 ps). With the clock ideal at the pin every port
+       meets its budget at every corner (+159.4 ps at the slow one).
    * - ``rse_top.v`` with ``rse_lane.v``, ``rse_top_slow.spef`` and
        ``rse_lane_slow.spef`` (``read_spef -path`` for each lane),
        ``rse_top.func.sdc``
      - OpenROAD's ``sta``, slow corner libraries
-     - Setup WNS +20.9 ps (``f1_wready`` to the clock gate of port 1's
-       write-back data), TNS 0. Hold worst +14.8 ps (``snp_addr[16]`` to
-       ``u_snoop.compare_line[16]``). 62 drivers have no parasitics, and all
-       of them drive nothing (six unused top inputs and 56 unused full-adder
-       outputs). The session took 2 min 23 s and 4.8 GB.
+     - Setup WNS +24.3 ps (``u_lane0/g_decoder[1].u_decoder.stage1_exponent[3]``
+       to ``result_offset[32]``), TNS 0. Hold worst +16.5 ps (``snp_addr[32]``
+       to ``u_snoop.compare_line[32]``). 70 drivers have no parasitics, and
+       all of them drive nothing (six unused top inputs and 64 unused
+       full-adder outputs, four in the top and 15 in each lane). The session
+       took 2 min 24 s and 4.6 GB.
 
-The flat setup path is the one that flat-03 reports at +12.9 ps. Its data and
-capture times agree within 0.1 ps, and the difference comes from the input
-budget's reference, whose clock arrives at 517.6 ps with the hand-off
-constraints and at 525.7 ps in flat-03. In ``rse_top.gds`` each of the 177
-standard cells that the lanes use holds its shapes twice (``AND2x2_ASAP7_75t_L`` has 160
-against 80 in ``rse_lane.gds``), since the merge joins the lane's copy of the
-cell with the platform's. The repeated shapes are exact copies, so the
-geometry is the same.
+The shortfall of the outputs with the clock at the pin is the top's clock
+insertion, which the view's arcs include and the chip's tree must make up.
+With it made up (the ideal clock above), ``f0_awvalid`` has 273.3 ps to spare.
+
+The flat setup path is the one that flat-04 reports at +23.9 ps within the
+lanes, and the two agree within 0.4 ps. Flat-04's worst path, from
+``f0_wready`` to the clock gate of port 0's write-back data at +17.0 ps, is
+not the worst in the read-back, so it has at least +24.3 ps there. Its input
+budget counts from the hand-off constraints' reference pin, found over the top
+alone, and not from the one that flat-04 finds over the flat design, whose
+clock arrives at 502.6 ps. In ``rse_top.gds`` each of the
+177 standard cells that the lanes use holds its shapes twice
+(``AND2x2_ASAP7_75t_L`` has 160 against 80 in ``rse_lane.gds``), since the
+merge joins the lane's copy of the cell with the platform's. The repeated
+shapes are exact copies, so the geometry is the same. Both GDS files name the
+two SRAM cells but hold no shapes for them, because the kit has no layout for
+its SRAM macros, so the chip's GDS merge must supply them.
+
+The via cell with two pads is a fault of those views. The merge joined the
+lane's via cells with the top's cells of the same name, and four of the five
+came out as exact copies, but the lane's ``VIA_VIA45_1_2_58_58`` has a larger
+M4 pad than the top's, so every top via of that name took both pads. That is
+the short between VDD, VSS and two signals that sign-off's LVS found in the
+first GDS of rse_top-18. The lane's GDS
+now names its via cells with the prefix ``rse_lane_``, and the top's GDS was
+merged again from it. Read the same way, the flow's GDS of both levels after
+that merge have the same top cells and lane placements as above, and no cell
+of one name differs between them apart from the exact copies of the standard
+cells. The GDS views in ``build/handoff/`` must be made again from these
+before they are handed over.
