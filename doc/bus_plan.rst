@@ -115,8 +115,8 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been needed, because the routed top meets setup at every corner (+18.8 ps at
-the slow corner in sign-off's slack check).
+three. None has been needed, because the routed top meets setup at every corner (+17.0 ps at
+the slow corner in the flat timing of flat-04, and sign-off's slack check of rse_top-18 passes).
 
 Layers
 ------

@@ -226,8 +226,8 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - flat-03, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
-     - 2.08% VDD, 1.97% VSS, open as a fault of the analysis
-     - rse_top-17 sign-off
+     - 3.01% VDD, 2.28% VSS, open as a fault of the analysis
+     - rse_top-18 sign-off
    * - both levels (limit 2.5%)
      - 1.15% VDD, 1.14% VSS
      - rse_lane-12 and flat-03
@@ -250,25 +250,38 @@ flat timing of the top with its lanes passes in every mode and corner with
 that offset (flat-04, func mode at the slow corner +17.0 ps setup and +21.4 ps
 hold, worst hold +6.2 ps at the fast corner).
 
-.. list-table:: Insertion delay from the ``clk`` pin to the top's registers (rse_top-17 sign-off)
+.. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
-   * - clock
-     - slow
-     - typical
-     - fast
-   * - ``clk``
-     - 481.6 ps
-     - 347.7 ps
-     - 271.0 ps
-   * - ``lite_clk``
-     - 470.4 ps
-     - 344.0 ps
-     - 271.0 ps
+   * - clock pins
+     - slow, rse_top-18
+     - slow, flat-04
+     - fast, rse_top-18
+     - fast, flat-04
+   * - top's registers on ``clk``
+     - 430.7 to 474.3 ps, mean 445.8
+     - 441.5 to 482.8 ps, mean 455.8
+     - 229.6 to 264.0 ps, mean 242.2
+     - 236.0 to 272.2 ps, mean 248.9
+   * - top's registers on ``lite_clk``
+     -
+     - 448.5 to 454.3 ps, mean 450.8
+     -
+     - 243.7 to 250.6 ps, mean 247.1
+   * - lanes' ``clk`` pins
+     - 174.0 to 187.0 ps
+     - 177.1 to 192.6 ps
+     - 102.2 to 113.7 ps
+     - 103.6 to 116.6 ps
 
-The skew among the top's registers is 42 ps, and no port register is more
-than 18.4 ps from the mean (rse_top-17).
+The rse_top-18 columns are the router's own report after routing, and the
+flat-04 columns come from the flat timing with extracted parasitics of both
+levels. In both the south lanes' pins are reached first. The top's registers
+lie within 43.6 ps of each other on rse_top-18. No port register was more
+than 18.4 ps from the mean on rse_top-17, and sign-off's figures of rse_top-18
+for the typical corner and the port registers are not given here because its
+run had not finished.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
