@@ -57,5 +57,26 @@ if {[llength $direct]} {
     detailed_route {*}$::all_args
 }
 
+# A clock gate stands at the root of its branch, about 200 ps ahead of the registers whose
+# mean arrival the port budgets count from, so an enable that comes from an input has little
+# time. Where the repair leaves such an enable short of setup (f1_wready into port 1's write
+# data gate missed by 9.2 ps in run rse_top-18, and by 8.5 ps in flat timing), the gate takes
+# the LVT flavour of its cell, whose enable setup is about 15 ps shorter at the slow corner.
+# The flavours share one footprint and pin layout, so nothing is placed or routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set swapped {}
+foreach pin [get_pins -hierarchical *u_icg/ENA] {
+    if {[get_property $pin slack_max] >= 0} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set faster [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+    if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        lappend swapped [$inst getName]
+    }
+}
+puts "top route: [llength $swapped] clock gates moved to LVT: $swapped"
+
 # The route is closed again where the repair or the buffers left markers.
 close_route
