@@ -33,13 +33,14 @@ foreach middle [lsort -real -unique $middles] {
 }
 
 add_pdn_connect -grid lane -layers {M1 M2}
-# Each strap meets a rail every 0.54 um, and a stack whose M3 and M4 pads lie off the tracks
-# takes two of them, so the pads are put on the tracks. Across every strap column the
-# horizontal M4 tracks were the first to overflow.
-add_pdn_connect -grid lane -layers {M2 M5} -ongrid {M3 M4}
+add_pdn_connect -grid lane -layers {M2 M5}
 
 # SRAM supply pins
 # The macros' VDD and VSS pins are M4 bars across their full width, so each strap above a
 # macro lands on every bar it crosses.
+# These vias share their definition with the stacks above, whose M4 pads are one width tall.
+# With the stacks' pads put on the tracks, the macro vias got a definition of their own, as
+# tall as the bar (four widths), and the top's design rule check, which sees the macros without
+# their bars, read each of them as an M4.W.3 fault (run rse_top-18).
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_64x28} -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
