@@ -61,3 +61,5 @@ rse_lane-13,2026-12-22,rse_lane,signoff,24.3,0.0,6.2,7,0,5792,34725,0c4a31d,lane
 rse_lane-13-t18,2026-12-22,rse_lane,grt,,,,14,,5894,35088,0c4a31d,trial: rows trimmed at the pocket edges; grid connectivity failed at the final report (west column's straps cut off)
 rse_lane-13-t19,2026-12-22,rse_lane,grt,,,,46,,5986,36465,0c4a31d,trial: soft blockages over the strips and the pockets; 1085 hold buffers
 rse_lane-14,2026-12-22,rse_lane,signoff,34.3,0.0,6.6,7,0,5957,36563,6c9e9dc,soft blockages over the pockets (rows keep taps and rails); early and floorplan checks pass; whole sign-off PASS 28 incl. die area goal; drop 0.61%/0.56%
+rse_top-18-t6,2026-12-22,rse_top,signoff,15.2,0.0,9.7,58,,11706,65814,f525533,density 0.45 with no stack on the inner lane strap (lanes of rse_lane-13); LVS short from merged via cells of one name; own drop check 13.1% on the unfed strap; dropped
+rse_top-18,2026-12-22,rse_top,signoff,6.1,0.0,2.6,110,644,11672,65962,6c9e9dc,top on the 52% outline with lanes of rse_lane-14; whole sign-off FAIL on drc (M4.W.3 at lane macro vias) and OPEN on ir (2.85%/2.19%; own check 1.59%/0.73%); flat setup -8.5 ps at f1_wready
