@@ -75,7 +75,8 @@ LANE_HOOKS := 2_1_floorplan:flow/lane/config.mk 2_1_floorplan:flow/lane/pins.tcl
   2_2_floorplan_macro:flow/lane/macros.tcl 2_3_floorplan_tapcell:flow/lane/pockets.tcl \
   2_4_floorplan_pdn:flow/lane/pdn.tcl 3_1_place_gp_skip_io:flow/lane/scan_stitch.tcl \
   4_1_cts:flow/lane/cts.mk 4_1_cts:flow/lane/cts_repair.tcl \
-  5_1_grt:flow/lane/route.mk 5_1_grt:flow/lane/grt_repair.tcl 5_1_grt:flow/lane/grt_layers.tcl
+  5_1_grt:flow/lane/route.mk 5_1_grt:flow/lane/grt_repair.tcl 5_1_grt:flow/lane/grt_layers.tcl \
+  5_2_route:flow/lane/route_close.tcl
 LANE_STALE = for hook in $(LANE_HOOKS); do \
   stage=$(LANE_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
 LANE_PLACE_FILES := flow/lane/config.mk flow/lane/pins.tcl flow/lane/dont_use.tcl flow/lane/scan_swap.tcl \
@@ -142,7 +143,8 @@ $(LANE_BUILD)/rse_lane.grt.txt: $(LANE_RESULTS)/5_1_grt.odb flow/lane/report_tim
 # Detailed route, antenna repair and fill, timed on extracted parasitics
 lane-route: $(LANE_BUILD)/rse_lane.route.txt
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/lane/route_close.tcl
+	$(LANE_STALE)
 	$(LANE_FLOW) route
 
 $(LANE_BUILD)/rse_lane.route.txt: $(LANE_RESULTS)/5_route.odb flow/lane/report_timing.tcl

@@ -6,3 +6,6 @@
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_layers.tcl
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(LANE_FLOW_DIR)/route_close.tcl
