@@ -215,11 +215,11 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - 248.1 mW, 354 mA at 0.7 V
      - rse_top-17 sign-off
    * - power of one lane, bench workload
-     - 57.4 mW, of it 46.9 mW in the SRAM macros
-     - rse_lane-13 sign-off
+     - 57.7 mW, of it 46.9 mW in the SRAM macros
+     - rse_lane-15 sign-off
    * - drop inside a lane (limit 0.8%)
-     - 0.60% VDD, 0.70% VSS
-     - rse_lane-13 sign-off
+     - 0.56% VDD, 0.50% VSS
+     - rse_lane-15 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
      - 0.59% VDD, 0.68% VSS

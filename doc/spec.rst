@@ -806,11 +806,11 @@ stays at 2.
      - synthesized
      - placed
      - placed share of plan
-   * - lane (rse_lane-12)
+   * - lane (rse_lane-15)
      - 58,000
      - 28,895
-     - 36,895
-     - 64%
+     - 36,105
+     - 62%
    * - top (rse_top-17)
      - 96,000
      - 48,237
@@ -826,31 +826,35 @@ The layout adds buffers to the synthesized logic. The split below counts the
 cells of the final DEF of each run by the name prefixes that the flow gives
 the cells it inserts (``rebuffer``, ``load_slew`` and ``max_length`` for
 repair, ``input`` and ``output``, ``hold``, ``clkbuf`` and ``clkload``).
+Fill, decap and tap cells and the macros are left out. For the release
+layouts we counted the final DEFs again by this rule with a one-off command,
+which is not kept in the repository, and its totals equal the placed counts
+that sign-off reports.
 
 .. list-table:: Placed cells by kind
    :header-rows: 1
    :widths: 50 25 25
 
    * - kind
-     - lane (rse_lane-12)
+     - lane (rse_lane-15)
      - top (rse_top-17)
    * - logic from synthesis, some of it remapped in the flow
-     - 29,027
+     - 28,759
      - 48,326
    * - repair buffers
-     - 5,047
+     - 4,670
      - 10,915
    * - port buffers
      - 1,281
      - 1,755
    * - hold buffers
-     - 881
+     - 894
      - 3,636
    * - clock tree
-     - 659
+     - 501
      - 1,032
    * - total
-     - 36,895
+     - 36,105
      - 65,664
 
 The production synthesis is flat, and only registers keep the names of their
