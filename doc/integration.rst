@@ -55,9 +55,9 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the final layouts rse_lane-13 and rse_top-18 are built on it.
-The pin counts and positions in the second table are those of rse_top-18, as
-its abstract gives them.
+rtl-freeze), and the release layouts rse_lane-15 and rse_top-19 are built on
+it, as the top's floorplan check reports. The pin counts and positions in the
+second table are those of the final DEF of rse_top-19.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -83,7 +83,7 @@ its abstract gives them.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-18)
+.. list-table:: Pins by edge and layer (rse_top-19)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -180,8 +180,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-18 it found 1,606 reserved tracks across the die and passed
-over 1,298 pin shapes, 106,772 wire shapes and 223,500 special shapes. The
+DEF of rse_top-19 it found 1,606 reserved tracks across the die and passed
+over 1,298 pin shapes, 115,593 wire shapes and 229,434 special shapes. The
 lanes route no higher than M5, so they never reach M7.
 
 
@@ -195,7 +195,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-18 each rail has 42 sites in six columns
+package feeds every site. On rse_top-19 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -212,8 +212,8 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - value
      - run
    * - power of the top with its four lanes, bench workload
-     - 248.1 mW, 354 mA at 0.7 V
-     - rse_top-17 sign-off
+     - 247.8 mW, 354 mA at 0.7 V
+     - rse_top-19 sign-off
    * - power of one lane, bench workload
      - 57.7 mW, of it 46.9 mW in the SRAM macros
      - rse_lane-15 sign-off
@@ -226,8 +226,8 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - flat-03, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
-     - 3.01% VDD, 2.28% VSS, open as a fault of the analysis
-     - rse_top-18 sign-off
+     - 2.86% VDD, 2.19% VSS, open as a fault of the analysis
+     - rse_top-19 sign-off
    * - both levels (limit 2.5%)
      - 1.15% VDD, 1.14% VSS
      - rse_lane-12 and flat-03
@@ -255,14 +255,14 @@ hold, worst hold +6.2 ps at the fast corner).
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-18
+     - slow, rse_top-19
      - slow, flat-04
-     - fast, rse_top-18
+     - fast, rse_top-19
      - fast, flat-04
    * - top's registers on ``clk``
-     - 430.7 to 474.3 ps, mean 445.8
+     - 454.6 to 511.4 ps, mean 474.1
      - 441.5 to 482.8 ps, mean 455.8
-     - 229.6 to 264.0 ps, mean 242.2
+     - 247.8 to 291.2 ps, mean 263.1
      - 236.0 to 272.2 ps, mean 248.9
    * - top's registers on ``lite_clk``
      -
@@ -270,18 +270,20 @@ hold, worst hold +6.2 ps at the fast corner).
      -
      - 243.7 to 250.6 ps, mean 247.1
    * - lanes' ``clk`` pins
-     - 174.0 to 187.0 ps
+     - 161.2 to 172.8 ps
      - 177.1 to 192.6 ps
-     - 102.2 to 113.7 ps
+     - 92.7 to 103.3 ps
      - 103.6 to 116.6 ps
 
-The rse_top-18 columns are the router's own report after routing, and the
+The rse_top-19 columns are the router's own report after routing, and the
 flat-04 columns come from the flat timing with extracted parasitics of both
 levels. In both the south lanes' pins are reached first. The top's registers
-lie within 43.6 ps of each other on rse_top-18. No port register was more
-than 18.4 ps from the mean on rse_top-17, and sign-off's figures of rse_top-18
-for the typical corner and the port registers are not given here because its
-run had not finished.
+lie within 56.8 ps of each other on rse_top-19. Sign-off's timing of
+rse_top-19 puts the mean arrival at the top's ``clk`` registers at 483.1 ps
+at the slow corner, 347.5 ps at the typical and 269.7 ps at the fast one.
+No port register on ``clk`` is more than 33.4 ps from that mean at any
+corner (sign-off's limit is 46.85 ps), and none on ``lite_clk`` more than
+6.7 ps.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -339,9 +341,12 @@ Port budgets
      - 400 ps, 3 ns in shift
 
 The delays are the share of the period that the outside takes, 937 ps on
-``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in rse_top-18's sign-off and in the flat timing of
-flat-04.
+``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. In
+rse_top-19's sign-off every budget is met at every corner but one. The input
+``f1_awready`` misses setup by 7.1 ps at the slow corner in functional mode,
+into the enable of port 1's write data clock gate
+(``g_port[1].u_wb_queue.u_data_gate``), and meets it at the typical and
+fast corners. Every budget is met in the flat timing of flat-04.
 
 
 Reset
@@ -468,7 +473,7 @@ the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
 workload draws another current. The top's drop of 0.59% and 0.68% is the
 project's own analysis of rse_top-17 (flat-03), while sign-off's analysis of
-rse_top-18 reads 3.01% and 2.28% with each lane's current drawn at one node.
+rse_top-19 reads 2.86% and 2.19% with each lane's current drawn at one node.
 
 
 Scan
@@ -617,6 +622,11 @@ macros are not loaded when the top is read with the lanes as blocks. A flat
 session must therefore add the four ``set_timing_derate`` lines for the two
 macros from ``rse_lane.func.sdc``, as the project's flat timing does, or the
 macros' arcs are timed with 5% instead of 10%.
+
+The release views are rebuilt from rse_lane-15 and rse_top-19 with
+``make handoff LANE_RUN=rse_lane-15 TOP_RUN=rse_top-19``, and
+``build/handoff/manifest.txt`` traces each of them to its run and commit,
+while the read-back below belongs to the earlier views.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
 commit f525533), made by ``make handoff`` in a checkout at 97d747b as the

@@ -20,8 +20,8 @@ the line.
 
 The engine runs at 1.067 GHz (``clk``, 937 ps) in ASAP7, and sweeps two lines
 per cycle, which matches the two 64-bit LPDDR5X-8533 channels behind the
-ports. It holds 36 SRAM macros and, as placed, 213,244 standard cells (runs
-rse_lane-12 and rse_top-17).
+ports. It holds 36 SRAM macros and, as placed, 209,887 standard cells (runs
+rse_lane-15 and rse_top-19).
 
 The ports and registers are specified in :doc:`interface`, what the chip
 around the engine must guarantee in :doc:`integration`, and the review
@@ -811,16 +811,16 @@ stays at 2.
      - 28,895
      - 36,105
      - 62%
-   * - top (rse_top-17)
+   * - top (rse_top-19)
      - 96,000
-     - 48,237
-     - 65,664
+     - 48,083
+     - 65,467
      - 68%
    * - whole block, top and four lanes
      - 328,000
-     - 163,817
-     - 213,244
-     - 65%
+     - 163,663
+     - 209,887
+     - 64%
 
 The layout adds buffers to the synthesized logic. The split below counts the
 cells of the final DEF of each run by the name prefixes that the flow gives
@@ -837,25 +837,25 @@ that sign-off reports.
 
    * - kind
      - lane (rse_lane-15)
-     - top (rse_top-17)
+     - top (rse_top-19)
    * - logic from synthesis, some of it remapped in the flow
      - 28,759
-     - 48,326
+     - 48,135
    * - repair buffers
      - 4,670
-     - 10,915
+     - 10,665
    * - port buffers
      - 1,281
-     - 1,755
+     - 1,865
    * - hold buffers
      - 894
-     - 3,636
+     - 3,527
    * - clock tree
      - 501
-     - 1,032
+     - 1,275
    * - total
      - 36,105
-     - 65,664
+     - 65,467
 
 The production synthesis is flat, and only registers keep the names of their
 units. To see where the cells go, ``make unit-sizes`` synthesizes each level
@@ -1081,8 +1081,9 @@ middle with the channels.
 The outline follows from the placed size at 52% utilization, which
 :doc:`budgets` derives from the frozen netlist. The layouts up to rse_lane-12
 and rse_top-17 were made on a slightly larger outline (lane 110.430 x
-181.980 um, die 312.876 x 375.570 um), and the layout is being rebuilt on the
-outline below.
+181.980 um, die 312.876 x 375.570 um). The release layouts rse_lane-15 and
+rse_top-19 are built on the outline below, which the flow puts on whole sites
+and rows as a die of 308.232 x 370.170 um.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -1143,13 +1144,13 @@ vias. The supply enters at VDD and VSS bumps, each rail on a 50 um grid. The
 static IR drop limit of 2.5% per rail is shared out as 0.8% inside a lane and
 1.7% in the top, with the macros drawing 3.5 mW (64x256) and 0.6 mW (64x28).
 
-The mesh is built for the lanes, which draw about 82 mA each of the block's 354 mA. M9 wires
+The mesh is built for the lanes, which draw about 82 mA each of the block's 354 mA (rse_lane-15 and rse_top-19 sign-off). M9 wires
 may be at most 2 um wide, so M9 carries 1.8 um straps with the two rails alternating every
 3.125 um. The bumps of a rail stand 50 um apart both ways, the ground grid offset half a pitch
 from the supply grid, and each bump's 16 um pad covers two or three straps of its rail. Horizontal M8 bars, 1 um wide and 5.4 um apart for each rail, run from die edge to die
 edge, so they cross every M5 strap of the spine and of the lanes, and each crossing gets a via
 stack down to M5. Sign-off's analysis puts a lane's whole current on one node near its centre,
-where this mesh reads 2.08% on VDD, so the top's share is also checked with each lane's
+where this mesh reads 2.86% on VDD (rse_top-19), so the top's share is also checked with each lane's
 current spread along its straps (``make top-drop``). That gives 0.59% on VDD, and with the
 lane's own 0.56% the two levels add to 1.15% (runs rse_lane-12, rse_top-17 and flat-03).
 
