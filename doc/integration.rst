@@ -222,15 +222,15 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - rse_lane-15 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
-     - 0.59% VDD, 0.68% VSS
-     - flat-03, ``make top-drop``
+     - 1.60% VDD, 0.93% VSS
+     - flat-05, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
      - 2.86% VDD, 2.19% VSS, open as a fault of the analysis
      - rse_top-19 sign-off
    * - both levels (limit 2.5%)
-     - 1.15% VDD, 1.14% VSS
-     - rse_lane-12 and flat-03
+     - 2.16% VDD, 1.43% VSS
+     - rse_lane-15 and flat-05
 
 Clocks
 ------
@@ -244,11 +244,13 @@ The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
 the neighbours' registers by the insertion delay in the table. On average a
-lane's registers are clocked 14 to 30 ps after the top's at the slow corner
-and 18 to 31 ps after at the fast one, the north lanes latest (flat-04). The
-flat timing of the top with its lanes passes in every mode and corner with
-that offset (flat-04, func mode at the slow corner +17.0 ps setup and +21.4 ps
-hold, worst hold +6.2 ps at the fast corner).
+lane's registers are clocked 4 to 19 ps after the top's at the slow corner
+and 3 to 16 ps after at the fast one, the north lanes latest (flat-05). With
+that offset the flat timing of the top with its lanes (flat-05) passes in
+every mode and corner but one. In func mode at the slow corner two ready
+inputs miss setup at the write data clock gates of the ports, ``f1_awready``
+by 14.9 ps and ``f0_wready`` by 5.9 ps, while hold there has +17.2 ps. The
+worst hold is +6.2 ps at the fast corner.
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
@@ -256,27 +258,27 @@ hold, worst hold +6.2 ps at the fast corner).
 
    * - clock pins
      - slow, rse_top-19
-     - slow, flat-04
+     - slow, flat-05
      - fast, rse_top-19
-     - fast, flat-04
+     - fast, flat-05
    * - top's registers on ``clk``
      - 454.6 to 511.4 ps, mean 474.1
-     - 441.5 to 482.8 ps, mean 455.8
+     - 465.8 to 516.4 ps, mean 483.1
      - 247.8 to 291.2 ps, mean 263.1
-     - 236.0 to 272.2 ps, mean 248.9
+     - 253.3 to 300.4 ps, mean 269.8
    * - top's registers on ``lite_clk``
      -
-     - 448.5 to 454.3 ps, mean 450.8
+     - 472.0 to 484.1 ps, mean 477.4
      -
-     - 243.7 to 250.6 ps, mean 247.1
+     - 257.8 to 263.7 ps, mean 261.7
    * - lanes' ``clk`` pins
      - 161.2 to 172.8 ps
-     - 177.1 to 192.6 ps
+     - 166.7 to 181.5 ps
      - 92.7 to 103.3 ps
-     - 103.6 to 116.6 ps
+     - 97.0 to 109.9 ps
 
 The rse_top-19 columns are the router's own report after routing, and the
-flat-04 columns come from the flat timing with extracted parasitics of both
+flat-05 columns come from the flat timing with extracted parasitics of both
 levels. In both the south lanes' pins are reached first. The top's registers
 lie within 56.8 ps of each other on rse_top-19. Sign-off's timing of
 rse_top-19 puts the mean arrival at the top's ``clk`` registers at 483.1 ps
@@ -346,7 +348,9 @@ rse_top-19's sign-off every budget is met at every corner but one. The input
 ``f1_awready`` misses setup by 7.1 ps at the slow corner in functional mode,
 into the enable of port 1's write data clock gate
 (``g_port[1].u_wb_queue.u_data_gate``), and meets it at the typical and
-fast corners. Every budget is met in the flat timing of flat-04.
+fast corners. The flat timing of flat-05 finds that path 14.9 ps short and
+``f0_wready`` into port 0's write data clock gate 5.9 ps short, and meets every
+other budget.
 
 
 Reset
@@ -471,8 +475,8 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The top's drop of 0.59% and 0.68% is the
-project's own analysis of rse_top-17 (flat-03), while sign-off's analysis of
+workload draws another current. The top's drop of 1.60% and 0.93% is the
+project's own analysis of rse_top-19 (flat-05), while sign-off's analysis of
 rse_top-19 reads 2.86% and 2.19% with each lane's current drawn at one node.
 
 
@@ -481,9 +485,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(51,052 flops in gate-04).
+(51,052 flops in gate-05).
 
-.. list-table:: Scan chains (gate-04)
+.. list-table:: Scan chains (gate-05)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -503,7 +507,7 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
 10 ns, and every clock gate is open, so the longest chain loads in 7.83 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-04 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-05 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.

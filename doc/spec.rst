@@ -1151,8 +1151,9 @@ from the supply grid, and each bump's 16 um pad covers two or three straps of it
 edge, so they cross every M5 strap of the spine and of the lanes, and each crossing gets a via
 stack down to M5. Sign-off's analysis puts a lane's whole current on one node near its centre,
 where this mesh reads 2.86% on VDD (rse_top-19), so the top's share is also checked with each lane's
-current spread along its straps (``make top-drop``). That gives 0.59% on VDD, and with the
-lane's own 0.56% the two levels add to 1.15% (runs rse_lane-12, rse_top-17 and flat-03).
+current spread along its straps (``make top-drop``). That gives 1.60% on VDD, worst on lane 2's
+outer strap near the north-east corner, and with the lane's own 0.56% the two levels add to
+2.16% (runs rse_lane-15, rse_top-19 and flat-05).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own
