@@ -18,9 +18,9 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (:doc:`spec`, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-18 with
-the lanes of rse_lane-13, except the latency, which comes from the flat-netlist testbench of run
-gate-04 on the same layouts. The report traces every bit of every bus through the routed netlist and reads the
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-19 with
+the lanes of rse_lane-15, both built at commit 2e878c5, except the latency, which comes from the
+flat-netlist testbench of run gate-05 on the same layouts. The report traces every bit of every bus through the routed netlist and reads the
 routed wires of the DEF. It is a report and judges nothing. Its output is
 ``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``, and
 the sums over buses on this page are added up from those two files.
@@ -81,14 +81,14 @@ standard-cell rows of its own.
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      243         6            93          170
-Port 1 down station      227         4            191         90
-Port 0 up station        139         123          193         57
-Port 1 up station        182         3            319         8
+Port 0 down station      217         11           83          201
+Port 1 down station      224         10           193         85
+Port 0 up station        110         142          205         55
+Port 1 up station        165         15           330         2
 ======================== =========== ============ =========== ===========
 
-A third of port 0's down station sits in the west channel, where the snoop wires also pass, and
-port 1's has 90 flops in the east channel. The port input registers, allocation registers,
+Two fifths of port 0's down station sits in the west channel, where the snoop wires also pass,
+and port 1's has 85 flops in the east channel. The port input registers, allocation registers,
 queue slots and output registers of both ports lie in the spine's north half, apart from at most
 20 flops of each in a channel. The fill stations sit in the spine's south half.
 
@@ -115,8 +115,11 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been needed, because the routed top meets setup at every corner (+17.0 ps at
-the slow corner in the flat timing of flat-04, and sign-off's slack check of rse_top-18 passes).
+three. None has been added. The routed top misses setup at the slow corner on one path in
+sign-off's slack check of rse_top-19 (-7.1 ps) and on two in the flat timing of flat-05 (-14.9
+and -5.9 ps), from ``f1_awready`` and ``f0_wready`` to the clock gate of that port's write data.
+These run from a ready input at the north edge, not between the stations of a bus, and every
+other path meets setup.
 
 Layers
 ------
@@ -128,17 +131,17 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       8,099   51,037  18,371  45,155  41,567  59,002  223,231
-Read, port 1       8,872   51,424  19,520  49,021  46,836  58,667  234,341
-Write-back, port 0 7,795   49,820  25,144  71,419  16,262  32,835  203,275
-Write-back, port 1 8,052   55,619  26,640  67,097  17,335  31,587  206,329
-Fill, both ports   3,059   9,915   9,455   15,071  11,758  12,152  61,409
-Configuration      4,617   5,233   8,798   13,847  12,990  8,152   53,636
-Snoop              3,587   4,754   8,922   3,773   7,150   2,338   30,525
-All top nets       105,337 343,320 194,704 337,775 190,952 265,619 1,437,708
+Read, port 0       8,983   56,238  19,291  43,085  42,718  57,478  227,793
+Read, port 1       12,246  61,595  23,285  47,638  46,552  54,220  245,536
+Write-back, port 0 8,358   55,487  25,650  69,103  15,784  31,015  205,398
+Write-back, port 1 11,144  64,665  29,687  63,870  14,324  25,588  209,278
+Fill, both ports   2,550   10,080  8,805   12,556  11,877  13,884  59,752
+Configuration      5,275   7,650   9,325   13,354  12,065  6,391   54,061
+Snoop              2,697   3,188   6,567   3,665   10,890  4,994   32,002
+All top nets       112,664 373,930 194,036 317,731 194,032 269,146 1,461,540
 ================== ======= ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,300 um. The buses thus hold about 71% of the top's wire. A
+The credits and events add about 6,500 um. The buses thus hold about 71% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -153,24 +156,25 @@ north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           24,380 / 23,422  5,588 / 11,107   29,871 / 24,212  3,914 / 9,168
-Write-back     517 / 541        2,480 / 4,599    331 / 482        1,177 / 2,076
-Fill           2,953 / 980                       2,954 / 2,981    212 / 57
-Snoop                           2,512 / 1,571
-All top nets   35,066 / 29,051  11,011 / 18,048  34,573 / 30,204  5,912 / 12,693
+Read           27,095 / 28,098  6,300 / 13,056   30,192 / 25,809  4,683 / 9,507
+Write-back     396 / 376        2,605 / 4,297    565 / 954        1,066 / 1,980
+Fill           3,074 / 548      1 / 6            2,942 / 960      72 / 21
+Snoop                           2,491 / 1,352
+All top nets   36,712 / 31,122  11,651 / 19,152  35,181 / 30,138  6,259 / 12,472
 ============== ================ ================ ================ ================
 
 Away from the pin field the buses keep close to the lanes' inner edges. Measured from a lane's
-spine-facing edge, 90% of the write-back wire over the lanes lies within 35 um, of the snoop
-wire within 60 um and of the configuration wire within 25 um. The read and fill wires reach
+spine-facing edge, 90% of the write-back wire over the lanes lies within 40 um, of the snoop
+wire within 60 um and of the configuration wire within 30 um, on M6 and M7 alike. The read and fill wires reach
 across the whole lane, since their pins are spread over it.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (54 wires near the west edge) and M6 (27 wires), but the snoop unit was placed in
-the spine's south half beside lane 1, its cells' median 13 um below the channel, and its input,
-response and output registers all lie there. So 66 of its wires leave the channel over lane 1
-and reach the spine on M6 and M7. The output register of ``snp_done_addr`` sits in the west
-channel itself (34 of 42 flops). The path still takes three cycles.
+channel, on M4 (41 wires near the west edge) and M6 (44 wires), but the snoop unit was placed in
+the spine's south half beside lane 1, its cells' median 14 um below the channel, and its input,
+response and output registers all lie there. So its wires leave the channel over lane 1 and
+reach the spine on M6 and M7, 68 of them across M6 at x = 106 um. The output register of
+``snp_done_addr`` sits mostly in the west channel itself (30 of 42 flops). The path still takes
+three cycles.
 
 Tracks
 ------
@@ -179,22 +183,22 @@ The spine is 90 um wide. Its vertical tracks are 2,500 on M3, 1,875 on M5, of wh
 power straps take 240, and 937 free tracks on M7, so 5,072 in all. The report counts the
 wires that cross a horizontal line across the spine every 2.5 um, on each layer. The plan
 expected about 3,900 wires at the spine's north end. The table gives the busiest line of each
-layer. The busiest line over all three is at y = 140 um, in the south half beside lane 1's
+layer. The busiest line over all three is at y = 150 um, in the south half beside lane 1's
 upper pins.
 
 ============================ ======= ================ ===============
 Cut                          Tracks  Used, all nets   Used by buses
 ============================ ======= ================ ===============
-Spine, M3, y = 140 um        2,500   1,407            852
-Spine, M5, y = 212.5 um      1,634   1,188            1,036
-Spine, M7, y = 295 um        938     658              522
-Spine, all three, y = 140 um 5,072   3,158            2,067
+Spine, M3, y = 150 um        2,500   1,481            941
+Spine, M5, y = 275 um        1,634   1,121            982
+Spine, M7, y = 150 um        938     668              377
+Spine, all three, y = 150 um 5,072   3,263            2,145
 ============================ ======= ================ ===============
 
-At most 62% of the spine's tracks are used at any line, and the buses use 41%. M5 is the
-fullest layer at 73%, with 1,188 wires on the 1,634 tracks that the power straps leave at
-y = 212.5 um, and M7 follows at 70%. Fewer wires reach the spine's north end than the plan
-expected (2,121 at y = 365 um), because the port registers and write-back queues spread over
+At most 64% of the spine's tracks are used at any line, and the buses use 42%. M7 is the
+fullest layer at 71%, with 668 wires on its 938 free tracks at y = 150 um, and M5 follows at
+69%, with 1,121 wires on the 1,634 tracks that the power straps leave at y = 275 um. Fewer
+wires reach the spine's north end than the plan expected (2,214 at y = 365 um), because the port registers and write-back queues spread over
 the spine's whole north half beside the north lanes' pins, and part of each read distribution
 comes in over the north lane.
 
@@ -205,24 +209,24 @@ M7. The table gives the busiest line of each region and layer.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 370 um        1,136   571              488
-East column, M7, y = 370 um        1,136   571              553
-Over lane 0, M6, x = 106 um        2,816   1,071            906
-Over lane 2, M6, x = 204.12 um     2,816   1,048            984
-Over lane 1, M6, x = 106 um        2,817   630              601
-Over lane 3, M6, x = 204.12 um     2,817   434              383
-West channel, M2, x = 56 um        229     33               29
-West channel, M4, x = 96 um        201     97               92
-West channel, M6, x = 91 um        151     55               44
-East channel, M2, x = 209.12 um    229     15               8
-East channel, M4, x = 209.12 um    201     50               47
-East channel, M6, x = 209.12 um    151     35               31
+West column, M7, y = 370 um        1,136   578              490
+East column, M7, y = 370 um        1,136   577              554
+Over lane 0, M6, x = 106 um        2,816   1,164            1,066
+Over lane 2, M6, x = 204.12 um     2,816   1,110            1,044
+Over lane 1, M6, x = 106 um        2,817   660              645
+Over lane 3, M6, x = 204.12 um     2,817   483              457
+West channel, M2, x = 76 um        229     37               26
+West channel, M4, x = 96 um        201     95               93
+West channel, M6, x = 71 um        143     50               40
+East channel, M2, x = 204.12 um    229     17               11
+East channel, M4, x = 204.12 um    201     61               58
+East channel, M6, x = 204.12 um    151     34               31
 ================================== ======= ================ ===============
 
 The M7 columns are the pin fields at the north edge, where the wires from the pins use half of
 the free M7 tracks over each north lane. The west channel's M4 is the fullest channel layer at
 about half its tracks. No top shape sits on a reserved M7 track, as the reserved-track check on
-the same routed DEF shows (run rse_top-18).
+the same routed DEF shows (run rse_top-19).
 
 What the figures leave out
 --------------------------
@@ -238,5 +242,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-18, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-19, and the report
 must be run again whenever the top is routed again.
