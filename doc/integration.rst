@@ -246,8 +246,8 @@ registers, at the mean arrival of the top's tree, and not from the edge at the
 the neighbours' registers by the insertion delay in the table. On average a
 lane's registers are clocked 4 to 19 ps after the top's at the slow corner
 and 3 to 16 ps after at the fast one, the north lanes latest (flat-05). With
-that offset the flat timing of the top with its lanes (flat-05) passes in
-every mode and corner but one. In func mode at the slow corner two ready
+that offset the flat timing of the top with its lanes passes in every mode
+and corner but one. In func mode at the slow corner two ready
 inputs miss setup at the write data clock gates of the ports, ``f1_awready``
 by 14.9 ps and ``f0_wready`` by 5.9 ps, while hold there has +17.2 ps. The
 worst hold is +6.2 ps at the fast corner.
@@ -344,7 +344,8 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. In
-rse_top-19's sign-off every budget is met at every corner but one. The input
+rse_top-19's sign-off every budget is met at every corner, with one
+exception. The input
 ``f1_awready`` misses setup by 7.1 ps at the slow corner in functional mode,
 into the enable of port 1's write data clock gate
 (``g_port[1].u_wb_queue.u_data_gate``), and meets it at the typical and
