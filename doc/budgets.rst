@@ -108,9 +108,11 @@ back.
 A first floorplan had all four banks in two columns facing one 14 um channel. Every wire into
 that channel had to leave through its south end, and global routing overflowed by 17,500
 tracks (run rse_lane-07). The two groups route without violations. On the 52% outline the
-cell-free strips and pockets, supply via stacks with their pads on the routing tracks, the
-wider corridor beside each tag macro and a smaller router reserve on M3 to M5 took the global
-route's overflow from 1,269 tracks to 7 (runs rse_lane-13 and rse_lane-14).
+cell-free strips and pockets, the wider corridor beside each tag macro and a smaller router
+reserve on M3 to M5 took the global route's overflow from 1,269 tracks to 20 (release layout
+rse_lane-15). Supply via stacks with their pads on the routing tracks brought it to 7 (runs
+rse_lane-13 and rse_lane-14), but were given up, because the macro vias then broke the top's
+M4.W.3 rule.
 
 In the mirrored lanes the east edge becomes the west edge, which faces the spine there too, and
 the pin heights are unchanged, so the spine sees the same pin order from both sides.

@@ -628,10 +628,23 @@ session must therefore add the four ``set_timing_derate`` lines for the two
 macros from ``rse_lane.func.sdc``, as the project's flat timing does, or the
 macros' arcs are timed with 5% instead of 10%.
 
-The release views are rebuilt from rse_lane-15 and rse_top-19 with
-``make handoff LANE_RUN=rse_lane-15 TOP_RUN=rse_top-19``, and
-``build/handoff/manifest.txt`` traces each of them to its run and commit,
-while the read-back below belongs to the earlier views.
+The release views were rebuilt from rse_lane-15 and rse_top-19 with
+``make handoff LANE_RUN=rse_lane-15 TOP_RUN=rse_top-19`` in the release
+checkout (commit 2e878c5), in 25 seconds once the release's own checks had
+extracted the parasitics, and ``build/handoff/manifest.txt`` traces each of
+the 22 files to its run and commit. They were read back once, with the same
+scratch scripts as the earlier views below. The lane abstract is 108.108 by
+179.280 um with ``SYMMETRY Y`` and its 1,282 signal pins on the east edge on
+M4; the top abstract is 308.232 by 370.170 um with 2,713 signal pins, and its
+M7 obstruction leaves 1,606 openings, 1,605 of them 96 nm wide on the
+reserved tracks. The lane GDS holds the nine macro instances and via cells
+named with the ``rse_lane_`` prefix, and the top GDS the four lanes (two R0,
+two MY). Both netlists with the SPEF of both levels at the slow corner and the
+hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
+-8.4 ps on ``f1_awready`` into port 1's write data clock gate, the miss that
+sign-off reports, and worst hold +14.8 ps. The top's Liberty views of the
+release were not read back. The read-back below belongs to the earlier
+views.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
 commit f525533), made by ``make handoff`` in a checkout at 97d747b as the

@@ -63,3 +63,7 @@ rse_lane-13-t19,2026-12-22,rse_lane,grt,,,,46,,5986,36465,0c4a31d,trial: soft bl
 rse_lane-14,2026-12-22,rse_lane,signoff,34.3,0.0,6.6,7,0,5957,36563,6c9e9dc,soft blockages over the pockets (rows keep taps and rails); early and floorplan checks pass; whole sign-off PASS 28 incl. die area goal; drop 0.61%/0.56%
 rse_top-18-t6,2026-12-22,rse_top,signoff,15.2,0.0,9.7,58,,11706,65814,f525533,density 0.45 with no stack on the inner lane strap (lanes of rse_lane-13); LVS short from merged via cells of one name; own drop check 13.1% on the unfed strap; dropped
 rse_top-18,2026-12-22,rse_top,signoff,6.1,0.0,2.6,110,644,11672,65962,6c9e9dc,top on the 52% outline with lanes of rse_lane-14; whole sign-off FAIL on drc (M4.W.3 at lane macro vias) and OPEN on ir (2.85%/2.19%; own check 1.59%/0.73%); flat setup -8.5 ps at f1_wready
+rse_lane-15,2026-12-22,rse_lane,signoff,34.2,0.0,6.2,20,0,5898,36105,2e878c5,release 1.0 build from a clean checkout beside the locked limits; stack pads off the tracks again; route markers rerouted by net; whole sign-off PASS 29 incl. lock and record
+rse_top-19,2026-12-22,rse_top,signoff,-7.1,-7.1,5.7,333,0,11540,65467,2e878c5,release 1.0 build; both write data clock gates in LVT; DRC clean on sampled windows; whole sign-off FAIL on one setup endpoint (f1_awready into a clock gate enable) and OPEN on ir (2.86%/2.19%; own check 1.60%/0.93%)
+flat-05,2026-12-22,flat,flat,-14.9,-20.9,6.2,,,,209927,2e878c5,release 1.0 build: flat setup misses at the slow corner on f1_awready (-14.9 ps) and f0_wready (-5.9 ps) into the write data clock gates; every other mode and corner passes; lanes 3 to 19 ps after the top's registers
+gate-05,2026-12-22,flat,gatesim,,,,,,,209927,2e878c5,release 1.0 build: write-back latency 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops shift as traced
