@@ -14,8 +14,8 @@ The die is 308.232 by 370.170 um.
 
 <img src="doc/images/rse_top_routed.png" width="320" alt="rse_top routed: the spine's wiring between the four lanes, which stand at the corners">
 
-**Release 1.0** is commit 2e878c5, built and signed off from a clean checkout with `make signoff`
-(`runs/release-1.0.rst`). The block is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS). The top's ends SIGNOFF FAIL on one setup endpoint, the enable of port 1's write data clock gate from `f1_awready`, which misses by 7.1 ps, and its static drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. Flat timing misses on the same two clock gate enables; the flat-netlist latency and scan shift runs, the spread-current drop check and every other own check pass.
+**Release 1.0** is commit 2e878c5, built from a clean checkout and run through sign-off with `make signoff`
+(`runs/release-1.0.rst`). The block is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS). The top's sign-off ends SIGNOFF FAIL on one setup endpoint, the enable of port 1's write data clock gate from `f1_awready`, which misses by 7.1 ps, and its static drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. Flat timing misses on the same two clock gate enables; the flat-netlist latency and scan shift runs, the spread-current drop check and every other own check pass.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ they are estimates.
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
 | static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.56% VDD, 0.50% VSS | own check 1.60% VDD, 0.93% VSS (flat-05); sign-off's lumped-lane analysis 2.86%, 2.19% | 2.16% VDD, 1.43% VSS (sum of the levels) |
-| global route overflow | none (issue target) | 20 tracks, none a whole track short | 333 tracks, none a whole track short | |
+| global route overflow | none before detailed routing | 20 tracks, none a whole track short | 333 tracks, none a whole track short | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload) | |
 | fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-05) |
 | snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-05) |
