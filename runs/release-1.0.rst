@@ -27,6 +27,15 @@ block is **not signed off**: the top misses setup on one endpoint by 7.1 ps, and
 open under its ``tool:`` row. The lane is signed off. The runs are recorded as rse_lane-15,
 rse_top-19, flat-05 and gate-05.
 
+After the release, the setup miss was entered in the pending list (row
+``rse_top:slack:setup/func/SS``, with its figure, its cause and the three measures tried), and
+the top's whole sign-off was run once more on the release database, in the release checkout
+at commit 88414c7, with nothing rebuilt::
+
+  SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults
+
+Both open rows are true misses of the release layout.
+
 Figures against the README
 --------------------------
 
@@ -82,5 +91,5 @@ Not run or not checked
 Sign-off's design rule check ran on a sample of windows (lane 40 of 198, top 236 of 1,178). The
 top's Liberty views of the release were not read back; the other views were read once
 (integration notes, Hand-off views). Figures that rest on the SRAM macros' typical-only views,
-power among them, are estimates. CI ran separately on commit 2301fb2, whose CI steps are the
-same as the release's (10 of 10 passed in 658 s).
+power among them, are estimates. CI ran separately on commit 2301fb2 (10 of 10 steps in 658 s) and on commit 88414c7,
+which holds this record (10 of 10 in 882 s, beside the second top sign-off).

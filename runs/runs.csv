@@ -67,3 +67,4 @@ rse_lane-15,2026-12-22,rse_lane,signoff,34.2,0.0,6.2,20,0,5898,36105,2e878c5,rel
 rse_top-19,2026-12-22,rse_top,signoff,-7.1,-7.1,5.7,333,0,11540,65467,2e878c5,release 1.0 build; both write data clock gates in LVT; DRC clean on sampled windows; whole sign-off FAIL on one setup endpoint (f1_awready into a clock gate enable) and OPEN on ir (2.86%/2.19%; own check 1.60%/0.93%)
 flat-05,2026-12-22,flat,flat,-14.9,-20.9,6.2,,,,209927,2e878c5,release 1.0 build: flat setup misses at the slow corner on f1_awready (-14.9 ps) and f0_wready (-5.9 ps) into the write data clock gates; every other mode and corner passes; lanes 3 to 19 ps after the top's registers
 gate-05,2026-12-22,flat,gatesim,,,,,,,209927,2e878c5,release 1.0 build: write-back latency 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops shift as traced
+rse_top-19-open,2026-12-22,rse_top,signoff,-7.1,-7.1,5.7,333,0,11540,65467,88414c7,whole sign-off of the release database again with the setup miss in the pending list: SIGNOFF OPEN (open: ir and slack)

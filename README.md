@@ -15,7 +15,7 @@ The die is 308.232 by 370.170 um.
 <img src="doc/images/rse_top_routed.png" width="320" alt="rse_top routed: the spine's wiring between the four lanes, which stand at the corners">
 
 **Release 1.0** is commit 2e878c5, built from a clean checkout and run through sign-off with `make signoff`
-(`runs/release-1.0.rst`). The block is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS). The top's sign-off ends SIGNOFF FAIL on one setup endpoint, the enable of port 1's write data clock gate from `f1_awready`, which misses by 7.1 ps, and its static drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. Flat timing misses on the same two clock gate enables; the flat-netlist latency and scan shift runs, the spread-current drop check and every other own check pass.
+(`runs/release-1.0.rst`). The block is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS). The top's sign-off ends SIGNOFF FAIL on one setup endpoint, the enable of port 1's write data clock gate from `f1_awready`, which misses by 7.1 ps, and its static drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. With the setup miss entered in `signoff/pending`, the top's sign-off of the same database reads SIGNOFF OPEN (open: ir, slack). Flat timing misses on the same two clock gate enables; the flat-netlist latency and scan shift runs, the spread-current drop check and every other own check pass.
 
 ## Targets and results
 
@@ -114,7 +114,7 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, mutant and coverage checks at both levels, the lane through
 global placement with the floorplan check and an equivalence proof of the placed netlist
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
-check, and a bad-input case of the floorplan check. CI passed 10 of 10 steps in 658 s on a clean checkout of commit 2301fb2, whose CI steps are those of the release. Other targets:
+check, and a bad-input case of the floorplan check. CI passed 10 of 10 steps on clean checkouts of commit 2301fb2 (658 s) and 88414c7 (882 s, with a sign-off run beside it). Other targets:
 
 | target | what it does |
 |---|---|
