@@ -114,7 +114,7 @@ TOP_HOOKS := 2_1_floorplan:flow/top/config.mk 2_1_floorplan:flow/top/pins.tcl \
   2_4_floorplan_pdn:flow/top/pdn.tcl 2_4_floorplan_pdn:flow/top/power_stacks.tcl \
   3_3_place_gp:flow/top/scan_stitch.tcl
 TOP_FLOW_FILES := $(sort $(foreach hook,$(TOP_HOOKS),$(lastword $(subst :, ,$(hook))))) flow/top/rse_top.flow.sdc
-TOP_LATE_HOOKS := 4_1_cts:flow/top/cts.mk 4_1_cts:flow/top/cts_repair.tcl \
+TOP_LATE_HOOKS := 4_1_cts:flow/top/cts.mk 4_1_cts:flow/top/gate_split.tcl 4_1_cts:flow/top/cts_repair.tcl \
   4_1_cts:tools/top_repair.tcl 5_1_grt:flow/top/route.mk 5_1_grt:flow/top/grt_repair.tcl \
   5_1_grt:flow/top/grt_layers.tcl 5_2_route:flow/top/route_close.tcl \
   5_2_route:tools/top_routed_repair.tcl
@@ -177,7 +177,7 @@ top_report = $(TOP_VARS) TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) TOP_PARASITICS=$(3) \
 # Clock tree, the constraints read again on it, and repair at both corners
 top-cts: $(TOP_BUILD)/rse_top.cts.txt
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/cts.mk flow/top/cts_repair.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/cts.mk flow/top/gate_split.tcl flow/top/cts_repair.tcl \
   tools/top_repair.tcl
 	$(TOP_STALE)
 	$(TOP_FLOW) cts

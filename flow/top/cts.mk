@@ -5,6 +5,12 @@
 # ahead of the spine's registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 
+# The port-side gates of the fabric ports, each with about 520 registers spread down the spine,
+# are split into copies of at most 64 registers each (two levels of buffers below a copy), so
+# that their enables from the fabric inputs are not timed against an edge 250 ps early.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/gate_split.tcl
+export GATE_SPLIT_SINKS = 64
+
 # Port budgets count from the built tree's mean arrival, so the repair after the tree runs in
 # our own hook, once the constraints have been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
