@@ -56,9 +56,15 @@ export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/scan_swap.tcl
 # edges, where the port registers and the clock entry are. A bump lands on a 16 um pad. M9
 # carries straps of 1.8 um, under the layer's 2 um width limit, the rails alternating every
 # 3.125 um. M8 bars of 1 um, 5.4 um apart for each rail, cross every lane strap and every spine
-# strap, and each crossing gets a via stack every second M6 track. The generator left out every
-# ground bar and strap when the M8 bars were wider. The spine's M5 straps stand twice as close as
-# the lane's, because the spine's rows draw more current than the M2 rails carry over 5.4 um.
+# strap. The generator left out every ground bar and strap when the M8 bars were wider. The
+# spine's M5 straps stand twice as close as the lane's, because the spine's rows draw more
+# current than the M2 rails carry over 5.4 um.
+# Each crossing of a lane strap gets a via stack on every second M6 track under the bar, and
+# each crossing of a spine strap one stack at the bar's middle. The stacks' M6 jogs block M6,
+# the only layer on which the fabric ports' wires run across the lanes into the spine. The
+# spine's own cells draw about 24 mA in all, over more than 2,000 crossings for each rail, so
+# its stacks were thinned first. A stack on every fourth track over the lanes cut the top's
+# overflow further but raised the drop on VDD to 1.71% (trial rse_top-20), past the top's share.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_stacks.tcl
 export SPINE_STRAP_PITCH = 2.7
@@ -72,6 +78,7 @@ export M9_STRAP_WIDTH = 1.8
 export M9_STRAP_PITCH = 6.25
 export M9_STRAP_OFFSET = 1.0
 export POWER_STACK_ROW_STEP = 2
+export SPINE_STACK_ROW_STEP = 16
 
 # Placement
 # The spine's cells fill a third of it, but the port registers crowd into its north corners,

@@ -23,15 +23,17 @@ set m7_free [lsort -integer [$m7_tracks getGridX]]
 set half_m6 [expr {[$m6 getWidth] / 2}]
 set half_m7 [expr {[$m7 getWidth] / 2}]
 set pad_reach [expr {round(0.035 * $dbu)}]
-set row_step $::env(POWER_STACK_ROW_STEP)
+set lane_step $::env(POWER_STACK_ROW_STEP)
+set spine_step $::env(SPINE_STACK_ROW_STEP)
 
-# M5 shapes of a rail: the spine's straps and the lanes' supply pins.
-proc rail_m5_boxes {net m5} {
+# M5 shapes of a rail, each with the M6 row step of its stacks: the spine's straps and the
+# lanes' supply pins.
+proc rail_m5_boxes {net m5 spine_step lane_step} {
     set boxes {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $m5} {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $spine_step]
             }
         }
     }
@@ -61,7 +63,7 @@ proc rail_m5_boxes {net m5} {
                     }
                 }
                 lappend boxes [list $x_low [expr {[$outline yMin] + [$shape yMin]}] \
-                    $x_high [expr {[$outline yMin] + [$shape yMax]}]]
+                    $x_high [expr {[$outline yMin] + [$shape yMax]}] $lane_step]
             }
         }
     }
@@ -102,8 +104,8 @@ foreach net_name {VDD VSS} {
     set swire [odb::dbSWire_create $net ROUTED]
     set m8_boxes [rail_m8_boxes $net $m8]
     set stacks 0
-    foreach strap [rail_m5_boxes $net $m5] {
-        lassign $strap x5_low y5_low x5_high y5_high
+    foreach strap [rail_m5_boxes $net $m5 $spine_step $lane_step] {
+        lassign $strap x5_low y5_low x5_high y5_high row_step
         set x5 [expr {($x5_low + $x5_high) / 2}]
         set x7 [nearest_free_track $x5 $m7_free]
         foreach bar $m8_boxes {
