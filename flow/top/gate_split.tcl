@@ -7,6 +7,7 @@
 # a shallow branch and is clocked later.
 set block [ord::get_db_block]
 set group_limit $::env(GATE_SPLIT_SINKS)
+set gate_master [[ord::get_db] findMaster $::env(GATE_SPLIT_CELL)]
 
 # Walk back from the enable through logic, stopping at registers and ports
 proc port_enabled {gate} {
@@ -100,6 +101,7 @@ foreach gate [$block getInsts] {
   }
 
   set groups [split_sinks $sinks $group_limit]
+  $gate swapMaster $gate_master
   set index 0
   foreach group $groups {
     set x 0
@@ -118,7 +120,7 @@ foreach gate [$block getInsts] {
       incr index
       continue
     }
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split$index"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
