@@ -23,3 +23,16 @@ set_input_delay {*}$outside -max 420 $fabric_in
 set_input_delay {*}$outside -max 520 $snoop_in
 set_input_delay {*}$outside -max 420 [get_ports lite_clken]
 set_input_delay {*}$outside -max 420 $misc_in
+
+# The fabric ports' data clock gates are split by location before the tree (gate_split.tcl),
+# and each copy is then clocked 130 to 150 ps ahead of its registers, where ideal clocks time
+# the enable against the registers' own edge. Placement and its repair see an early edge here,
+# so that they keep each enable's path from its ready input short. At the copies' own lead the
+# routed top kept 5.6 ps of setup, and at the unsplit gate's lead of 250 ps 21.2 ps (trials
+# rse_top-20-t7 and -t6). The tree's own arrivals replace it once the tree is built.
+set early_gates [get_pins {g_port*.u_wb_queue.u_data_gate.u_icg/CLK g_port*.u_port_in.u_data_gate.u_icg/CLK}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $early_gates
+} else {
+    set_clock_latency -250 $early_gates
+}
