@@ -68,3 +68,13 @@ rse_top-19,2026-12-22,rse_top,signoff,-7.1,-7.1,5.7,333,0,11540,65467,2e878c5,re
 flat-05,2026-12-22,flat,flat,-14.9,-20.9,6.2,,,,209927,2e878c5,release 1.0 build: flat setup misses at the slow corner on f1_awready (-14.9 ps) and f0_wready (-5.9 ps) into the write data clock gates; every other mode and corner passes; lanes 3 to 19 ps after the top's registers
 gate-05,2026-12-22,flat,gatesim,,,,,,,209927,2e878c5,release 1.0 build: write-back latency 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops shift as traced
 rse_top-19-open,2026-12-22,rse_top,signoff,-7.1,-7.1,5.7,333,0,11540,65467,88414c7,whole sign-off of the release database again with the setup miss in the pending list: SIGNOFF OPEN (open: ir and slack)
+rse_top-20-t0,2026-12-22,rse_top,route,13.1,0.0,,296,,,,c771105,release placement with the data clock gates split into copies of 64 registers; first global route 329 tracks; setup -12.3 ps after global routing; sign-off --only slack clocks electrical sdc on the routed top: setup +24.1 ps and every item passes
+rse_top-20-t1,2026-12-22,rse_top,grt,-71.0,-822.8,-0.3,52,,,,c771105,one via stack per spine strap crossing and M3-M5 reserve 0.10 (later 8271eaa); first global route 62 tracks; write data gate enables 71 ps short
+rse_top-20-t2,2026-12-22,rse_top,grt,-70.9,-484.9,6.9,74,,,,c771105,t1 with lane strap stacks on every fourth M6 track; first global route 16 tracks
+rse_top-20-t3,2026-12-22,rse_top,grt,-4.3,-16.8,1.8,67,,,,c771105,t2 with copies of 24 registers in the SLVT gate (later 83dce79); first route 20 tracks and 67 after the incremental routes; a full route of its repaired database left 11
+rse_top-20,2026-12-22,rse_top,signoff,47.7,0.0,4.1,28,0,11662,66533,c771105,t3 with a full route after the repairs; whole sign-off --record SIGNOFF OPEN (open: ir 3.25%/2.49%); own drop check VDD 1.71% fails the 1.7% share with lane stacks on every fourth track; lanes of rse_lane-15
+flat-06,2026-12-22,flat,flat,32.7,0.0,4.1,,,,,c771105,flat timing on rse_top-20 with lanes of rse_lane-15: every mode and corner passes; slow setup +32.7 ps inside a lane; SLVT 4.6% top and 0% lane
+rse_top-20-t4,2026-12-22,rse_top,grt,-78.6,-2236.0,-9.1,64,,,,c771105,t3 with lane stacks back on every second track and a full route without slack weights; first route 71 tracks (66 on M6)
+rse_top-20-t5,2026-12-22,rse_top,grt,-136.7,,-8.3,25,,,,c771105,lane stacks on every third track; first route 19; f1_wready to its gate 175 ps from pin to logic and 150 ps of clock distribution
+rse_top-20-t6,2026-12-22,rse_top,route,21.2,0.0,9.8,53,,,,c771105,t4 with the split gates' clock pins timed 250 ps early before the tree (later ab69d90); setup -41.2 ps after global routing and +21.2 ps routed
+rse_top-20-t7,2026-12-22,rse_top,route,5.6,0.0,9.4,225,,,,c771105,t6 with 140 ps in place of 250; setup -111.1 ps after global routing and +5.6 ps routed
