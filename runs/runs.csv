@@ -78,3 +78,5 @@ rse_top-20-t4,2026-12-22,rse_top,grt,-78.6,-2236.0,-9.1,64,,,,c771105,t3 with la
 rse_top-20-t5,2026-12-22,rse_top,grt,-136.7,,-8.3,25,,,,c771105,lane stacks on every third track; first route 19; f1_wready to its gate 175 ps from pin to logic and 150 ps of clock distribution
 rse_top-20-t6,2026-12-22,rse_top,route,21.2,0.0,9.8,53,,,,c771105,t4 with the split gates' clock pins timed 250 ps early before the tree (later ab69d90); setup -41.2 ps after global routing and +21.2 ps routed
 rse_top-20-t7,2026-12-22,rse_top,route,5.6,0.0,9.4,225,,,,c771105,t6 with 140 ps in place of 250; setup -111.1 ps after global routing and +5.6 ps routed
+rse_lane-16,2026-12-22,rse_lane,signoff,33.4,0.0,6.5,25,0,5898,36105,a6ba4b0,whole lane routed again at the end of global routing: 25 tracks of overflow at the end against 56 in rse_lane-15 (12 after the first route); whole sign-off --record PASS 28; drop 0.56%/0.50%
+rse_top-21-pre,2026-12-22,rse_top,signoff,33.8,0.0,-7.0,51,,11849,68711,a6ba4b0,t6 settings on lanes of rse_lane-16; first route 53 tracks; sign-off --only slack: hold -7.0 ps from f0_rdata[310] at FF (32 endpoints in shift; 25 in func) with a routed hold margin of 10 ps; setup +33.8 ps
