@@ -17,6 +17,19 @@ The die is 308.232 by 370.170 um.
 **Release 1.0** is commit 2e878c5, built from a clean checkout and run through sign-off with `make signoff`
 (`runs/release-1.0.rst`). The block is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS). The top's sign-off ends SIGNOFF FAIL on one setup endpoint, the enable of port 1's write data clock gate from `f1_awready`, which misses by 7.1 ps, and its static drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. With the setup miss entered in `signoff/pending`, the top's sign-off of the same database reads SIGNOFF OPEN (open: ir, slack). Flat timing misses on the same two clock gate enables; the flat-netlist latency and scan shift runs, the spread-current drop check and every other own check pass.
 
+## Since the release
+
+The work after release 1.0 (commits 8271eaa to 912e8ed, records `runs/rse_top-20.rst` and
+`runs/rse_lane-16.rst`) closes the top's setup miss at its cause: the fabric ports' data clock
+gates are split by location into copies of 24 registers in the SLVT gate, and placement sees
+their clock pins early until the tree is built. The lane is routed again after its repairs and
+passes its whole sign-off (rse_lane-16: setup +33.4 ps, hold +6.5 ps, 25 tracks of global route
+overflow against 56). On those lanes the top rse_top-21 passed slack (setup +33.8 ps) and every
+check that had finished when this was written (lock to LVS and power); its drop and design rule
+results are not in this file. Flat timing on rse_top-21 passes in every mode and corner
+(flat-07: setup +27.7 ps, hold +6.5 ps). Global routing still ends with overflow at both levels
+(lane 25, top 51 tracks), listed in `signoff/pending`. The table below still gives the release.
+
 ## Targets and results
 
 Every figure comes from the release build of commit 2e878c5: the lane is run rse_lane-15, the top
