@@ -81,3 +81,4 @@ rse_top-20-t7,2026-12-22,rse_top,route,5.6,0.0,9.4,225,,,,c771105,t6 with 140 ps
 rse_lane-16,2026-12-22,rse_lane,signoff,33.4,0.0,6.5,25,0,5898,36105,a6ba4b0,whole lane routed again at the end of global routing: 25 tracks of overflow at the end against 56 in rse_lane-15 (12 after the first route); whole sign-off --record PASS 28; drop 0.56%/0.50%
 rse_top-21-pre,2026-12-22,rse_top,signoff,33.8,0.0,-7.0,51,,11849,68711,a6ba4b0,t6 settings on lanes of rse_lane-16; first route 53 tracks; sign-off --only slack: hold -7.0 ps from f0_rdata[310] at FF (32 endpoints in shift; 25 in func) with a routed hold margin of 10 ps; setup +33.8 ps
 flat-07,2026-12-22,flat,flat,27.7,0.0,6.5,,,,,912e8ed,flat timing on rse_top-21 with lanes of rse_lane-16: every mode and corner passes; slow setup +27.7 ps at the top's write error gate; hold +6.5 ps at FF; unconstrained 0; SLVT 7.1% top and 0% lane; lane utilization 57.6%
+rse_top-21,2026-12-22,rse_top,signoff,33.8,0.0,7.9,51,0,11887,68711,912e8ed,t6 settings on lanes of rse_lane-16 with the routed hold margin at 25 ps; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.86%/2.19% under its tool row); power 247.9 mW; own drop check not run on this layout

@@ -24,9 +24,10 @@ The work after release 1.0 (commits 8271eaa to 912e8ed, records `runs/rse_top-20
 gates are split by location into copies of 24 registers in the SLVT gate, and placement sees
 their clock pins early until the tree is built. The lane is routed again after its repairs and
 passes its whole sign-off (rse_lane-16: setup +33.4 ps, hold +6.5 ps, 25 tracks of global route
-overflow against 56). On those lanes the top rse_top-21 passed slack (setup +33.8 ps) and every
-check that had finished when this was written (lock to LVS and power); its drop and design rule
-results are not in this file. Flat timing on rse_top-21 passes in every mode and corner
+overflow against 56). On those lanes the top's whole sign-off (rse_top-21, `runs/rse_top-21.signoff.txt`) reads
+SIGNOFF OPEN with 28 checks passed and only the drop open under its `tool:` row (2.86% VDD,
+2.19% VSS by sign-off's lumped-lane analysis): setup +33.8 ps, hold +7.9 ps, DRC and LVS pass.
+The project's spread-current drop check has not been run on this layout. Flat timing on rse_top-21 passes in every mode and corner
 (flat-07: setup +27.7 ps, hold +6.5 ps). Global routing still ends with overflow at both levels
 (lane 25, top 51 tracks), listed in `signoff/pending`. The table below still gives the release.
 
