@@ -12,7 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_STRAP_PITCH) -offset 1.5 -extend_to_boundary
+# The VSS straps stand half a pitch from the VDD straps rather than beside them. The stacks
+# down to the rails take M2 and M4 tracks, and with both rails' stacks in one column the
+# horizontal wires across the middle of the lane overflowed there (run rse_lane-16).
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing [expr {$::env(LANE_STRAP_PITCH) / 2 - 0.12}] \
+  -pitch $::env(LANE_STRAP_PITCH) -offset 1.5 -extend_to_boundary
 
 # A tag macro is only 14.6 um wide, so the regular straps can miss its middle by 2.7 um, and
 # its supply then runs that far along its own thin M4 bars: 0.9% of drop, against 0.8% for the
