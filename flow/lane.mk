@@ -33,7 +33,8 @@ LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LANE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE_BUILD) \
   FLOW_VARIANT=base NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' \
-  LANE_HOLD_ARGS='$(PNR_HOLD_ARGS)' -o $(LANE_RESULTS)/1_1_yosys_canonicalize.rtlil
+  LANE_HOLD_ARGS='$(PNR_HOLD_ARGS)' LANE_ROUTED_REPAIR=$(TOOLS_DIR)/lane_routed_repair.tcl \
+  -o $(LANE_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # Scripts of our own run with the flow's variables, as its steps do.
 LANE_VARS = set -a; . $(LANE_BUILD)/objects/asap7/rse_lane/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
@@ -76,7 +77,7 @@ LANE_HOOKS := 2_1_floorplan:flow/lane/config.mk 2_1_floorplan:flow/lane/pins.tcl
   2_4_floorplan_pdn:flow/lane/pdn.tcl 3_1_place_gp_skip_io:flow/lane/scan_stitch.tcl \
   4_1_cts:flow/lane/cts.mk 4_1_cts:flow/lane/cts_repair.tcl \
   5_1_grt:flow/lane/route.mk 5_1_grt:flow/lane/grt_repair.tcl 5_1_grt:flow/lane/grt_layers.tcl \
-  5_2_route:flow/lane/route_close.tcl
+  5_2_route:flow/lane/route_close.tcl 5_2_route:tools/lane_routed_repair.tcl
 LANE_STALE = for hook in $(LANE_HOOKS); do \
   stage=$(LANE_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
 LANE_PLACE_FILES := flow/lane/config.mk flow/lane/pins.tcl flow/lane/dont_use.tcl flow/lane/scan_swap.tcl \
@@ -143,7 +144,7 @@ $(LANE_BUILD)/rse_lane.grt.txt: $(LANE_RESULTS)/5_1_grt.odb flow/lane/report_tim
 # Detailed route, antenna repair and fill, timed on extracted parasitics
 lane-route: $(LANE_BUILD)/rse_lane.route.txt
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/lane/route_close.tcl
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/lane/route_close.tcl tools/lane_routed_repair.tcl
 	$(LANE_STALE)
 	$(LANE_FLOW) route
 
