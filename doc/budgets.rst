@@ -112,7 +112,11 @@ cell-free strips and pockets, the wider corridor beside each tag macro and a sma
 reserve on M3 to M5 took the global route's overflow from 1,269 tracks to 20 (release layout
 rse_lane-15). Supply via stacks with their pads on the routing tracks brought it to 7 (runs
 rse_lane-13 and rse_lane-14), but were given up, because the macro vias then broke the top's
-M4.W.3 rule.
+M4.W.3 rule. The overflow that was left sat on the strap columns in the middle of the lane,
+where the stacks of both rails stood side by side and took the M2 and M4 tracks that the
+horizontal wires cross on. With the VSS straps moved half a pitch from the VDD straps, each
+column holds one rail's stacks, and the overflow at the end of global routing fell from 25
+tracks to 8 (runs rse_lane-16 and rse_lane-17).
 
 In the mirrored lanes the east edge becomes the west edge, which faces the spine there too, and
 the pin heights are unchanged, so the spine sees the same pin order from both sides.
@@ -196,13 +200,17 @@ from 1,608 to 155 (those on the scan_in ports included).
 
 The repairs after the tree and after global routing aim at 8 ps of hold, since their
 estimated parasitics read hold at the fast corner up to 5 ps better than the extracted routed
-lane does.
+lane does. That was not always enough: in rse_lane-17 one bank queue register read -2.0 ps
+once routed. The route stage therefore repairs hold again on the extracted wires, to 12 ps,
+because flat timing reads hold inside a lane up to 6 ps worse than the lane alone. In
+rse_lane-17 that took 72 buffers.
 
 Power grid
 ----------
 
 The lane's share of the static drop is 0.8% of the supply on each rail. The M5 straps, 0.12 um
-wide in VDD and VSS pairs every 5.4 um, are fed from the top along their whole length. A tag
+wide, stand every 5.4 um for each rail, the VSS straps half a pitch from the VDD straps, and are
+fed from the top along their whole length. A tag
 macro is only 14.6 um wide, and with the regular straps alone its middle could lie 2.7 um from
 the nearest one, so its supply ran that far along its own M4 bars, and it dropped 0.9%. Each
 tag macro now has a strap pair over its middle, and the worst drop is 0.56% on VDD and 0.46%

@@ -15,15 +15,22 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The VSS straps stand half a pitch from the VDD straps rather than beside them. The stacks
 # down to the rails take M2 and M4 tracks, and with both rails' stacks in one column the
 # horizontal wires across the middle of the lane overflowed there (run rse_lane-16).
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing [expr {$::env(LANE_STRAP_PITCH) / 2 - 0.12}] \
-  -pitch $::env(LANE_STRAP_PITCH) -offset 1.5 -extend_to_boundary
+set pitch $::env(LANE_STRAP_PITCH)
+set strap_offset 1.5
+set strap_width 0.12
+add_pdn_stripe -grid lane -layer M5 -width $strap_width -spacing [expr {$pitch / 2 - $strap_width}] \
+  -pitch $pitch -offset $strap_offset -extend_to_boundary
 
-# A tag macro is only 14.6 um wide, so the regular straps can miss its middle by 2.7 um, and
-# its supply then runs that far along its own thin M4 bars: 0.9% of drop, against 0.8% for the
-# whole lane. Each tag macro gets a strap pair of its own over its middle.
+# A tag macro is only 14.6 um wide, so the straps of one rail can miss its middle by 2.7 um,
+# and its supply then runs that far along its own thin M4 bars: 0.9% of drop, against 0.8% for
+# the whole lane. Each rail whose straps miss a tag macro's middle by more than 1 um gets one
+# more strap there, at the middle or beside the other rail's strap. A pair over the middle, as
+# before the straps were spread, overlapped a regular strap and the grid lost straps over two
+# tag macros (run rse_lane-17: 0.89% of drop).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set middles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
@@ -31,9 +38,63 @@ foreach inst [$block getInsts] {
     lappend middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   }
 }
+
+# Positions are strap centres. The grid puts the ground strap at the offset and the supply
+# strap half a pitch further.
+set straps [dict create VDD {} VSS {}]
+foreach net {VSS VDD} first [list $strap_offset [expr {$strap_offset + $pitch / 2}]] {
+  for {set x [expr {$core_left + $first}]} {$x + $strap_width / 2 <= $core_right} {set x [expr {$x + $pitch}]} {
+    dict lappend straps $net $x
+  }
+}
+
+# The grid drops an added strap that stands closer than about 0.24 um to the other rail's
+# strap (0.14 um was dropped and 0.24 um kept), so the added straps keep 0.25 um clear.
+set strap_gap 0.25
+
+proc strap_is_clear {x straps width gap} {
+  foreach other [concat {*}[dict values $straps]] {
+    if {abs($x - $other) < $width + $gap} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc nearest_strap {middle xs} {
+  set best {}
+  foreach x $xs {
+    if {$best eq {} || abs($x - $middle) < abs($best - $middle)} {
+      set best $x
+    }
+  }
+  return $best
+}
+
 foreach middle [lsort -real -unique $middles] {
-  add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_STRAP_PITCH) \
-    -offset [expr {$middle - $core_left - 0.096}] -number_of_straps 1 -extend_to_boundary
+  foreach net {VDD VSS} {
+    if {abs([nearest_strap $middle [dict get $straps $net]] - $middle) <= 1.0} {
+      continue
+    }
+    set other [nearest_strap $middle [concat {*}[dict values $straps]]]
+    set toward [expr {$other < $middle ? 1 : -1}]
+    set step [expr {$strap_width + $strap_gap + 0.005}]
+    set candidates [list $middle [expr {$other + $toward * $step}] [expr {$other - $toward * $step}]]
+    set placed 0
+    foreach x $candidates {
+      if {[strap_is_clear $x $straps $strap_width $strap_gap]} {
+        add_pdn_stripe -grid lane -layer M5 -width $strap_width -pitch $pitch -nets $net \
+          -offset [expr {$x - $core_left}] -number_of_straps 1 -extend_to_boundary
+        puts "lane grid: $net strap at x = [format %.3f $x] um over the tag macro at [format %.3f $middle] um"
+        dict lappend straps $net $x
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 912 "no room for a $net strap over the tag macro at x = $middle um"
+    }
+  }
 }
 
 add_pdn_connect -grid lane -layers {M1 M2}
