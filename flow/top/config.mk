@@ -79,6 +79,8 @@ export M9_STRAP_PITCH = 6.25
 export M9_STRAP_OFFSET = 1.0
 export POWER_STACK_ROW_STEP = 2
 export SPINE_STACK_ROW_STEP = 16
+export PORT_BAND_HEIGHT = 40.0
+export PORT_BAND_LANE_EDGE = 16.2
 
 # Placement
 # The spine's cells fill a third of it, but the port registers crowd into its north corners,

@@ -26,6 +26,15 @@ set pad_reach [expr {round(0.035 * $dbu)}]
 set lane_step $::env(POWER_STACK_ROW_STEP)
 set spine_step $::env(SPINE_STACK_ROW_STEP)
 
+# Port band
+# Every wire of a fabric port that lands over a north lane runs on M6 into the spine, across
+# the lane's inner strap columns near the north edge, and global routing overflowed on M6 at
+# the innermost column (run rse_top-21). The lane straps there get no stacks, and take their
+# current from the stacks further south along the straps.
+set die_top [[$block getDieArea] yMax]
+set band_bottom [expr {$die_top - round($::env(PORT_BAND_HEIGHT) * $dbu)}]
+set band_reach [expr {round($::env(PORT_BAND_LANE_EDGE) * $dbu)}]
+
 # M5 shapes of a rail, each with the M6 row step of its stacks: the spine's straps and the
 # lanes' supply pins.
 proc rail_m5_boxes {net m5 spine_step lane_step} {
@@ -33,7 +42,7 @@ proc rail_m5_boxes {net m5 spine_step lane_step} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $m5} {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $spine_step]
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $spine_step {}]
             }
         }
     }
@@ -62,8 +71,10 @@ proc rail_m5_boxes {net m5 spine_step lane_step} {
                         error "[$inst getName] is placed $orientation, only R0 and MY are expected"
                     }
                 }
+                set spine_edge [expr {$orientation eq "R0" ? [$outline xMax] : [$outline xMin]}]
+                set to_spine [expr {min(abs($x_low - $spine_edge), abs($x_high - $spine_edge))}]
                 lappend boxes [list $x_low [expr {[$outline yMin] + [$shape yMin]}] \
-                    $x_high [expr {[$outline yMin] + [$shape yMax]}] $lane_step]
+                    $x_high [expr {[$outline yMin] + [$shape yMax]}] $lane_step $to_spine]
             }
         }
     }
@@ -105,7 +116,8 @@ foreach net_name {VDD VSS} {
     set m8_boxes [rail_m8_boxes $net $m8]
     set stacks 0
     foreach strap [rail_m5_boxes $net $m5 $spine_step $lane_step] {
-        lassign $strap x5_low y5_low x5_high y5_high row_step
+        lassign $strap x5_low y5_low x5_high y5_high row_step to_spine
+        set in_band [expr {$to_spine ne {} && $to_spine < $band_reach}]
         set x5 [expr {($x5_low + $x5_high) / 2}]
         set x7 [nearest_free_track $x5 $m7_free]
         foreach bar $m8_boxes {
@@ -121,6 +133,9 @@ foreach net_name {VDD VSS} {
             }
             for {set i [expr {[llength $rows] % $row_step / 2}]} {$i < [llength $rows]} {incr i $row_step} {
                 set y [lindex $rows $i]
+                if {$in_band && $y > $band_bottom} {
+                    continue
+                }
                 odb::dbSBox_create $swire $via56 $x5 $y STRIPE
                 odb::dbSBox_create $swire $m6 [expr {min($x5, $x7) - $pad_reach}] [expr {$y - $half_m6}] \
                     [expr {max($x5, $x7) + $pad_reach}] [expr {$y + $half_m6}] STRIPE
