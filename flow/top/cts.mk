@@ -5,15 +5,14 @@
 # ahead of the spine's registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 
-# A clock gate whose enable starts at an input port, or that clocks more than 256 registers, is
-# split by location before the tree, so that each copy drives at most 24 registers. The data
-# gates of the fabric ports each clock about 520 registers spread down the spine, and the tree
-# below one gate was about 250 ps deep, so that its clock pin saw the edge that much ahead of
-# the registers' mean, from which the port budgets count. The copies are the stronger SLVT cell, whose enable setup is 25 ps shorter at
+# A clock gate whose enable starts at an input port is split by location before the tree, so
+# that each copy drives at most 24 registers. The data gates of the fabric ports each clock about
+# 520 registers spread down the spine, and the tree below one gate was about 250 ps deep, so
+# that its clock pin saw the edge that much ahead of the registers' mean, from which the port
+# budgets count. The copies are the stronger SLVT cell, whose enable setup is 25 ps shorter at
 # the slow corner than the RVT one's, and whose registers are clocked sooner after its own pin.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/gate_split.tcl
 export GATE_SPLIT_SINKS = 24
-export GATE_SPLIT_WIDE = 256
 export GATE_SPLIT_CELL = ICGx2_ASAP7_75t_SL
 
 # Port budgets count from the built tree's mean arrival, so the repair after the tree runs in

@@ -5,12 +5,8 @@
 # tree below one gate is about 250 ps deep, so its clock pin sees the edge that much ahead of
 # the mean. We give each group of nearby registers a copy of the gate, so that each copy drives
 # a shallow branch and is clocked later.
-# A gate of more registers than GATE_SPLIT_WIDE is split whatever drives its enable: the read
-# data gate of each port's steering clocks its registers all down the spine, and its enable
-# from the port's beat register missed setup by 80 ps after the tree (run rse_top-22).
 set block [ord::get_db_block]
 set group_limit $::env(GATE_SPLIT_SINKS)
-set wide_limit $::env(GATE_SPLIT_WIDE)
 set gate_master [[ord::get_db] findMaster $::env(GATE_SPLIT_CELL)]
 
 # Walk back from the enable through logic, stopping at registers and ports
@@ -100,7 +96,7 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= $group_limit || ([llength $sinks] <= $wide_limit && ![port_enabled $gate])} {
+  if {[llength $sinks] <= $group_limit || ![port_enabled $gate]} {
     continue
   }
 

@@ -30,9 +30,10 @@ set_input_delay {*}$outside -max 420 $misc_in
 # so that they keep each enable's path from its ready input short. At the copies' own lead the
 # routed top kept 5.6 ps of setup, and at the unsplit gate's lead of 250 ps 21.2 ps (trials
 # rse_top-20-t7 and -t6). The tree's own arrivals replace it once the tree is built.
-# The steering's read data gates are split too, as gates of more than 256 registers, and
-# their enables from the ports' beat registers missed by 80 ps after the tree when placement
-# saw them on the registers' edge (run rse_top-22).
+# The steering's read data gates are not split, since their enables come from the ports'
+# beat registers, but they stand at the root of as deep a branch. Their enables missed by 80 ps
+# after the tree when placement saw them on the registers' edge (run rse_top-22), and splitting
+# every gate of more than 256 registers made the whole tree 65 ps deeper (run rse_top-23).
 set early_gates [get_pins {g_port*.u_wb_queue.u_data_gate.u_icg/CLK g_port*.u_port_in.u_data_gate.u_icg/CLK
     g_port*.u_steering.u_data_gate.u_icg/CLK}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
