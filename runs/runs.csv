@@ -82,3 +82,7 @@ rse_lane-16,2026-12-22,rse_lane,signoff,33.4,0.0,6.5,25,0,5898,36105,a6ba4b0,who
 rse_top-21-pre,2026-12-22,rse_top,signoff,33.8,0.0,-7.0,51,,11849,68711,a6ba4b0,t6 settings on lanes of rse_lane-16; first route 53 tracks; sign-off --only slack: hold -7.0 ps from f0_rdata[310] at FF (32 endpoints in shift; 25 in func) with a routed hold margin of 10 ps; setup +33.8 ps
 flat-07,2026-12-22,flat,flat,27.7,0.0,6.5,,,,,912e8ed,flat timing on rse_top-21 with lanes of rse_lane-16: every mode and corner passes; slow setup +27.7 ps at the top's write error gate; hold +6.5 ps at FF; unconstrained 0; SLVT 7.1% top and 0% lane; lane utilization 57.6%
 rse_top-21,2026-12-22,rse_top,signoff,33.8,0.0,7.9,51,0,11887,68711,912e8ed,t6 settings on lanes of rse_lane-16 with the routed hold margin at 25 ps; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.86%/2.19% under its tool row); power 247.9 mW; own drop check not run on this layout
+rse_lane-17,2026-12-22,rse_lane,route,19.1,0.0,12.1,8,0,5964,35892,ea74b50,VSS straps half a pitch from the VDD straps: overflow 25 to 8 (5 after the first route); routed hold repair to 12 ps (72 buffers); sign-off stopped after ir failed at 0.89%/0.90% (tag macro strap pairs dropped by the grid; 24 checks before it passed); flow figures
+rse_lane-18,2026-12-22,rse_lane,signoff,42.1,0.0,10.9,15,0,5884,35481,421b5fd,one added strap per rail over each tag macro; whole sign-off --record PASS 28; drop 0.50%/0.51%; overflow 15 at the east macros' corners (10 M2 and 5 M4)
+rse_top-22,2026-12-22,rse_top,route,-10.2,-10.2,21.9,6,0,12578,78050,e9eb8a6,no lane stacks within 16.2 um of the spine in the north 40 um on lanes of rse_lane-17: overflow 51 to 6; steering data gate enable -10.2 ps routed (-79.8 after the tree); 14729 hold buffers; flow figures; not signed off
+rse_top-23,2026-12-22,rse_top,route,-5.2,-5.2,12.5,7,0,12922,80587,5e91f47,every gate of more than 256 registers split (25 gates) on lanes of rse_lane-18: tree 65 ps deeper; f1_awready into awvalid -5.2 ps; 16909 hold buffers; flow figures; not signed off
