@@ -78,5 +78,57 @@ foreach pin [get_pins -hierarchical *u_icg/ENA] {
 }
 puts "top route: [llength $swapped] clock gates moved to LVT: $swapped"
 
+# Late inputs into early registers
+# A register near the clock root is clocked up to 60 ps before the registers' mean arrival,
+# from which the port budgets count, and an input from the far side of the die can then reach
+# it late: f1_awready into the snoop unit's ready register read -11.4 ps here and -18.5 ps in
+# flat timing (run rse_top-24), and the routed repair left it at -1 ps. Such a register gets
+# delay buffers before its clock pin, one for each 18 ps that its path lacks of the target,
+# where its hold and its own outputs have that much and 15 ps more to spare. The target is above
+# zero because flat timing reads these inputs later than this level does.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set target 15
+set skewed {}
+set edits {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -slack_max $target \
+        -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    if {![string match *DF* [get_property $cell ref_name]]} {
+        continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set need [expr {$target - [get_property $path slack]}]
+    set hold [get_property $pin slack_min]
+    set launch [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+    if {$hold < $need + 15 || $launch < $need + 15} {
+        puts "top route: [get_full_name $cell] needs $need ps of clock delay, hold $hold ps, launch $launch ps: left"
+        continue
+    }
+    dict set edits [get_full_name $clock_pin] [expr {int(ceil($need / 18.0))}]
+}
+if {[dict size $edits] > 0} {
+    global_route -start_incremental
+    dict for {name count} $edits {
+        set db_pin [sta::sta_to_db_pin [get_pins $name]]
+        set net [$db_pin getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+                -buffer_name skew_buffer -net_name skew_net
+            [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
+        }
+        lappend skewed "$name ($count)"
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+puts "top route: [llength $skewed] registers given a later clock: $skewed"
+puts "top route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps after the clock delays"
+
 # The route is closed again where the repair or the buffers left markers.
 close_route
