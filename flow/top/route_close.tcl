@@ -78,6 +78,25 @@ foreach pin [get_pins -hierarchical *u_icg/ENA] {
 }
 puts "top route: [llength $swapped] clock gates moved to LVT: $swapped"
 
+# Inputs as flat timing counts them
+# Flat timing counts the port budgets from the mean arrival of every register, the lanes'
+# among them, and reads the main clock's inputs about 28 ps later than this level does, where
+# the constraints allow 20 ps (f1_awready into port 1's write data gate: +15 ps here at its
+# budget and -13.0 ps flat, runs rse_top-25 and flat-09). For one more repair on the extracted
+# wires these inputs are timed 20 ps later again, and their constraints are then set back.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set outside [at_mean_arrival clk]
+set fabric_in [get_ports -filter "direction == input" {f0_* f1_*}]
+set snoop_in [get_ports -filter "direction == input" snp_*]
+set_input_delay {*}$outside -max 440 $fabric_in
+set_input_delay {*}$outside -max 540 $snoop_in
+set_input_delay {*}$outside -max 440 [get_ports lite_clken]
+source $::env(TOP_INPUT_REPAIR)
+set_input_delay {*}$outside -max 420 $fabric_in
+set_input_delay {*}$outside -max 520 $snoop_in
+set_input_delay {*}$outside -max 420 [get_ports lite_clken]
+
 # Late inputs into early registers
 # A register near the clock root is clocked up to 60 ps before the registers' mean arrival,
 # from which the port budgets count, and an input from the far side of the die can then reach
