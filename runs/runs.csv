@@ -86,3 +86,9 @@ rse_lane-17,2026-12-22,rse_lane,route,19.1,0.0,12.1,8,0,5964,35892,ea74b50,VSS s
 rse_lane-18,2026-12-22,rse_lane,signoff,42.1,0.0,10.9,15,0,5884,35481,421b5fd,one added strap per rail over each tag macro; whole sign-off --record PASS 28; drop 0.50%/0.51%; overflow 15 at the east macros' corners (10 M2 and 5 M4)
 rse_top-22,2026-12-22,rse_top,route,-10.2,-10.2,21.9,6,0,12578,78050,e9eb8a6,no lane stacks within 16.2 um of the spine in the north 40 um on lanes of rse_lane-17: overflow 51 to 6; steering data gate enable -10.2 ps routed (-79.8 after the tree); 14729 hold buffers; flow figures; not signed off
 rse_top-23,2026-12-22,rse_top,route,-5.2,-5.2,12.5,7,0,12922,80587,5e91f47,every gate of more than 256 registers split (25 gates) on lanes of rse_lane-18: tree 65 ps deeper; f1_awready into awvalid -5.2 ps; 16909 hold buffers; flow figures; not signed off
+rse_top-24,2026-12-22,rse_top,route,-11.4,-30.3,8.6,4,0,12248,73256,12602e2,port band and port-driven gate split on lanes of rse_lane-18; overflow 4 (3 M2 and 1 M6) above the north lanes' inner corners; f1_awready into the snoop ready register -11.4 ps (flow); sign-off stopped at 1909 s with every check so far passing (slack 36 of 36)
+flat-08,2026-12-22,flat,flat,-18.5,-151.5,8.0,,,,,12602e2,flat timing on rse_top-24 with lanes of rse_lane-18: func slow setup -18.5 ps f1_awready into u_snoop.snp_ready; every other mode and corner passes; hold +8.0 ps FF; unconstrained 0
+gate-06,2026-12-22,flat,gatesim,,,,,,,,12602e2,flat netlists of rse_top-24 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced
+rse_top-25,2026-12-22,rse_top,route,-5.0,-7.4,3.3,4,0,12248,73264,52399ae,clock delay buffers before 8 late input registers; f1_awready into port 1's write data gate -5.0 ps (flow); GDS merged in a second checkout misplaced the mirrored lanes and sign-off failed LVS on it (slack 36 of 36 passed); stopped
+flat-09,2026-12-22,flat,flat,-13.0,-96.6,3.2,,,,,52399ae,flat timing on rse_top-25: func slow setup -13.0 ps f1_awready into port 1's write data gate; every other mode and corner passes; hold +3.2 ps FF; SLVT 8.2% top and 0% lane; lane utilization 57.5%
+gate-07,2026-12-22,flat,gatesim,,,,,,,,52399ae,flat netlists of rse_top-25 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains shift as traced
