@@ -45,6 +45,15 @@ rse_top-22's change left no via stacks, and the lanes' current there ran 40 um a
 straps. The check had read 1.60% on rse_top-19, before the band. The next run keeps a stack on
 every fourth row there, and only on the straps within 5.4 um of the spine.
 
-The whole sign-off with --record passed every check up to LVS and power (slack 36 of 36 items,
-LVS on the GDS written again in the main build folder) and was stopped before it ended, to
-free the build folder for rse_top-27.
+The whole sign-off with --record passed slack (36 of 36 items), LVS on the GDS written again
+in the main build folder, routing and power, and read the drop with each lane's current at one
+node, as before, under the ``tool:`` row of the pending list::
+
+  fail drop/VDD: 2.8136 % (at most 1.7), 19.7 mV at u_lane2 (250.952, 279.576)
+  fail drop/VSS: 2.2524 % (at most 1.7), 15.8 mV at u_lane1 (53.072, 90.648)
+
+The run ended (``rse_top-26.signoff.txt``)::
+
+  SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup at +12.1 ps and hold at +8.0 ps at the fast corner, DRC and LVS passing.

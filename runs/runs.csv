@@ -92,7 +92,7 @@ gate-06,2026-12-22,flat,gatesim,,,,,,,,12602e2,flat netlists of rse_top-24 and r
 rse_top-25,2026-12-22,rse_top,route,-5.0,-7.4,3.3,4,0,12248,73264,52399ae,clock delay buffers before 8 late input registers; f1_awready into port 1's write data gate -5.0 ps (flow); GDS merged in a second checkout misplaced the mirrored lanes and sign-off failed LVS on it (slack 36 of 36 passed); stopped
 flat-09,2026-12-22,flat,flat,-13.0,-96.6,3.2,,,,,52399ae,flat timing on rse_top-25: func slow setup -13.0 ps f1_awready into port 1's write data gate; every other mode and corner passes; hold +3.2 ps FF; SLVT 8.2% top and 0% lane; lane utilization 57.5%
 gate-07,2026-12-22,flat,gatesim,,,,,,,,52399ae,flat netlists of rse_top-25 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains shift as traced
-rse_top-26,2026-12-22,rse_top,signoff,6.1,0.0,8.6,4,0,12249,73256,26f190c,route-stage repair with the inputs 40 ps late; flow setup +6.1 ps; sign-off --record: slack 36 of 36, LVS, routing and power pass, ir 2.81%/2.25% under its tool row; own drop check FAIL 3.02%/3.09% next to the spine in the port band; run not finished in the session
+rse_top-26,2026-12-22,rse_top,signoff,12.1,0.0,8.0,4,0,12249,73256,26f190c,route-stage repair with the inputs 40 ps late (flow setup +6.1 ps); whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.81%/2.25% under its tool row); DRC and LVS pass; own drop check FAIL 3.02%/3.09% next to the spine in the port band
 flat-10,2026-12-22,flat,flat,-3.6,-4.6,8.0,,,,,26f190c,flat timing on rse_top-26 with lanes of rse_lane-18: func slow setup -3.6 ps f0_arready into a fill arbiter gate copy and -0.9 ps f0_wready into wvalid; every other mode and corner passes; hold +8.0 ps FF; unconstrained 0; SLVT 8.2% top and 0% lane; lane utilization 57.5%
 gate-08,2026-12-22,flat,gatesim,,,,,,,,26f190c,flat netlists of rse_top-26 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced
 rse_top-27,2026-12-22,rse_top,route,-13.3,-13.3,22.9,15,0,,,5fde89d,trial not committed: port band narrowed to 5.4 um with a stack on every fourth row; steering data gate -13.3 ps routed (flow); not signed off

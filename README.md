@@ -19,46 +19,46 @@ The die is 308.232 by 370.170 um.
 
 ## Since the release
 
-The work after release 1.0 (commits 8271eaa to 912e8ed, records `runs/rse_top-20.rst` and
-`runs/rse_lane-16.rst`) closes the top's setup miss at its cause: the fabric ports' data clock
-gates are split by location into copies of 24 registers in the SLVT gate, and placement sees
-their clock pins early until the tree is built. The lane is routed again after its repairs and
-passes its whole sign-off (rse_lane-16: setup +33.4 ps, hold +6.5 ps, 25 tracks of global route
-overflow against 56). On those lanes the top's whole sign-off (rse_top-21, `runs/rse_top-21.signoff.txt`) reads
-SIGNOFF OPEN with 28 checks passed and only the drop open under its `tool:` row (2.86% VDD,
-2.19% VSS by sign-off's lumped-lane analysis): setup +33.8 ps, hold +7.9 ps, DRC and LVS pass.
-The project's spread-current drop check has not been run on this layout. Flat timing on rse_top-21 passes in every mode and corner
-(flat-07: setup +27.7 ps, hold +6.5 ps). Global routing still ends with overflow at both levels
-(lane 25, top 51 tracks), listed in `signoff/pending`. The table below still gives the release.
+The work after release 1.0 closed the top's setup miss at its cause, by splitting the fabric
+ports' data clock gates by location (`runs/rse_top-20.rst`), and then took on the global route
+overflow of both levels. In the lane the VSS supply straps now stand half a pitch from the VDD
+straps, so that the stacks of only one rail stand in each column, and the route stage repairs
+hold once more on the extracted wires (`runs/rse_lane-17.rst`, `runs/rse_lane-18.rst`). In the
+top the lanes' straps carry no via stacks where the fabric ports' wires cross them on M6 near the
+north edge (`runs/rse_top-22.rst`), and the route stage ends with a repair and clock delays aimed
+at the input budgets as flat timing counts them (`runs/rse_top-25.rst`, `runs/rse_top-26.rst`).
+The current layouts are rse_lane-18 (commit 421b5fd) and rse_top-26 (commit 26f190c).
+
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-18, SIGNOFF PASS). The top's whole sign-off of rse_top-26 (`runs/rse_top-26.signoff.txt`) reads SIGNOFF OPEN with 28 checks passed: setup +12.1 ps, hold +8.0 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, and the project's spread-current drop check now fails too, at 3.02% on VDD, next to the spine where the port band left the north lanes' straps without via stacks. Flat timing misses setup by 3.6 ps on one input path at the slow corner (flat-10), and global routing still ends with overflow at both levels (lane 15, top 4 tracks). The flat-netlist latency and scan shift runs pass (gate-08).
 
 ## Targets and results
 
-Every figure comes from the release build of commit 2e878c5: the lane is run rse_lane-15, the top
-run rse_top-19, flat timing and level figures run flat-05 and the flat-netlist benches run
-gate-05 (records in `runs/`, the run table in `runs/runs.csv`). Bench figures come from the
-sign-off runs of the same build. SRAM figures rest on the kit's typical-only macro views, so
-they are estimates.
+Lane figures come from run rse_lane-18, top figures from run rse_top-26 with those lanes, flat
+timing and level figures from run flat-10 and the flat-netlist benches from run gate-08 (records
+in `runs/`, the run table in `runs/runs.csv`). Bench figures come from the sign-off runs. SRAM
+figures rest on the kit's typical-only macro views, so they are estimates. The release's own
+figures are in `runs/release-1.0.rst`.
 
-| target (specification) | limit | lane (`rse_lane`, rse_lane-15) | top (`rse_top`, rse_top-19) | flat (top with four lanes) |
+| target (specification) | limit | lane (`rse_lane`, rse_lane-18) | top (`rse_top`, rse_top-26) | flat (top with four lanes) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks | **FAIL**: 28 pass, slack fails on one endpoint, ir open under a `tool:` row | |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +34.2 ps | **-7.1 ps**, `f1_awready` into a clock gate enable, 1 of 40,408 endpoints | **-14.9 ps** (same path; -5.9 ps on `f0_wready`), flat-05 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +6.2 ps at FF | +5.7 ps at FF, shift | +6.2 ps at FF, flat-05 |
-| shift mode, 10 ns | >= 0 | met | +6.14 ns setup | +6.1 ns setup, flat-05 |
-| port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met but the one input above | see setup |
+| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **OPEN**: 28 pass, ir open under a `tool:` row | |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +42.1 ps | +12.1 ps (func, SS) | **-3.6 ps**, `f0_arready` into a fill arbiter clock gate copy (flat-10) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.9 ps at FF | +8.0 ps at FF | +8.0 ps at FF (flat-10) |
+| shift mode, 10 ns | >= 0 | met | met | +6.1 ns setup (flat-10) |
+| port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met (slack above) | see setup |
 | die area (locked goal) | lane <= 19,382 um2, top <= 114,102 um2 | 19,382 um2 (108.108 x 179.280 um) | 114,098 um2 (308.232 x 370.170 um) | |
-| SLVT share | <= 28% | 0% (flat-05) | 5.0% (flat-05) | |
-| lane utilization at RTL freeze | 52% | 52% outline; 54.6% of the core less the macros after routing | | |
+| SLVT share | <= 28% | 0% (flat-10) | 8.2% (flat-10) | |
+| lane utilization at RTL freeze | 52% | 52% outline; 57.5% of the core less the macros after routing (flat-10) | | |
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
-| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.56% VDD, 0.50% VSS | own check 1.60% VDD, 0.93% VSS (flat-05); sign-off's lumped-lane analysis 2.86%, 2.19% | 2.16% VDD, 1.43% VSS (sum of the levels) |
-| global route overflow | none before detailed routing | 20 tracks, none a whole track short | 333 tracks, none a whole track short | |
+| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.50% VDD, 0.51% VSS | **own check 3.02% VDD, 3.09% VSS**; sign-off's lumped-lane analysis 2.81%, 2.25% | 3.52% VDD, 3.60% VSS (sum of the levels' own figures) |
+| global route overflow | none before detailed routing | **15 tracks**, none a whole track short | **4 tracks**, none a whole track short | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload) | |
-| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-05) |
-| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-05) |
-| scan chains | <= 1,000 flops, every chain shifts | 16 chains of 504 or 505 | 24 chains of 783 | 88 chains, 51,052 flops, all shift (gate-05) |
-| cells (locked plan) | <= 58,000 lane, 96,000 top | 28,895 synthesized, 36,105 placed | 48,083 synthesized, 65,467 placed | 209,887 placed |
-| power, sustained workload | | 57.7 mW | 247.8 mW with the lanes | |
+| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-08) |
+| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-08) |
+| scan chains | <= 1,000 flops, every chain shifts | 16 chains of 504 or 505 | 24 chains of 783 | 88 chains, 51,052 flops, all shift (gate-08) |
+| cells (locked plan) | <= 58,000 lane, 96,000 top | 28,895 synthesized, 35,481 placed | 47,984 synthesized, 73,256 placed (flow report) | |
+| power, sustained workload | | 57.5 mW | 247.9 mW with the lanes | |
 
 ## Status
 
@@ -66,27 +66,29 @@ RTL is frozen at commit b93b4f9 (`runs/rtl-freeze.rst`), with coverage of 100% o
 branches in the lane and 99.76% and 99.41% in the top. Both levels are laid out on the outline
 that the frozen netlist gives at 52% utilization and meet their die area goals; the top's GDS
 holds the four lanes merged; the hand-off views are built by `make handoff` with a manifest;
-the bus plan is in `doc/bus_plan.rst` and the integration notes in `doc/integration.rst`.
+the bus plan is in `doc/bus_plan.rst` and the integration notes in `doc/integration.rst`. The
+integration notes and the bus plan still give the release layouts' figures.
 
-Closed: the lane's whole sign-off; the die area goals and the corrected planned sizes; the
-merge of the lanes into the top's GDS, which now passes design rule check and LVS;
-flat latency and scan shift; the drop by the project's spread-current check; hold everywhere.
+Closed: the lane's whole sign-off (rse_lane-18); the top's setup and hold at both corners in its
+own sign-off (rse_top-26); the die area goals and the corrected planned sizes; the merge of the
+lanes into the top's GDS, which passes design rule check and LVS; flat latency and scan shift
+(gate-08); hold everywhere, flat too.
 
 Open (each is a row of `signoff/pending` with its figure and cause):
 
-- One setup endpoint of the top: the enable of port 1's write data clock gate from
-  `f1_awready` misses by 7.1 ps at the slow corner (rse_top-19), and by 14.9 ps flat, where the
-  same gate of port 0 also misses by 5.9 ps (flat-05). The gate stands at the root of its branch,
-  about 200 ps ahead of the registers from whose mean the port budget counts. An input margin in
-  the flow, a buffer on every bare input and an LVT gate have not closed it.
-- The top's static drop by sign-off's analysis, 2.86% VDD and 2.19% VSS against the top's 1.7%
-  share: the analysis draws each lane's whole current (83 mA) at one node of a strap near the
-  lane's centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with
-  each lane's current spread along its straps and reads 1.60% and 0.93%; beside that node it
-  reads 0.77%. This own check stands in until the analysis can take a block's current as spread.
-- Global routing leaves overflow that detailed routing clears: 20 tracks in the lane (from
-  1,269 on this outline before the floorplan work, `runs/rse_lane-13.rst`) and 333 in the top,
-  none of them a whole track short.
+- The top's static drop by sign-off's analysis, 2.81% VDD and 2.25% VSS (rse_top-26) against the top's 1.7% share: the
+  analysis draws each lane's whole current at one node of a strap near the lane's centre.
+  `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with each lane's
+  current spread along its straps and reads 3.02% and 3.09% on rse_top-26. That check read 1.60% on the release layout; the port band that took the top's overflow from 51 to 4 tracks left the north lanes' straps next to the spine without via stacks, and the drop rose there (`runs/rse_top-26.rst`). A thinner band (trial rse_top-27) was routed but missed setup and was not checked. This own check stands in until the
+  analysis can take a block's current as spread.
+- Flat timing misses setup by 3.6 ps at the slow corner on `f0_arready` into a copy of port 0's
+  fill arbiter clock gate, and by 0.9 ps on `f0_wready` (flat-10). Flat timing counts the port
+  budgets from the mean clock arrival of all registers, and the lanes' registers are clocked 35
+  to 38 ps after the spine's at the slow corner. The top's own sign-off meets these budgets.
+- Global routing leaves overflow that detailed routing clears: 15 tracks in the lane, at the
+  corners of the east bank macros (from 1,269 on this outline before the floorplan work,
+  `runs/rse_lane-13.rst`, and 8 in rse_lane-17), and 4 in the top, above the north lanes' inner
+  corners (from 333 at the release), none of them a whole track short.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198, top 236 of 1,178).
 - With every line changed the engine sweeps only about 0.27 lines per cycle, because a full
   table turns beats into single-line re-reads; no target binds this case. The sustained rate
@@ -128,7 +130,7 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, mutant and coverage checks at both levels, the lane through
 global placement with the floorplan check and an equivalence proof of the placed netlist
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
-check, and a bad-input case of the floorplan check. CI passed 10 of 10 steps on clean checkouts of commit 2301fb2 (658 s) and 88414c7 (882 s, with a sign-off run beside it). Other targets:
+check, and a bad-input case of the floorplan check. CI passed 10 of 10 steps on clean checkouts of commit 2301fb2 (658 s), 88414c7 (882 s, with a sign-off run beside it) and 5fde89d (1,781 s, with a sign-off and a layout run beside it, past the 20-minute aim). Other targets:
 
 | target | what it does |
 |---|---|
