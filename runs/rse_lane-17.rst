@@ -26,11 +26,8 @@ and beside the north-east tag macro (85.5, 124 um).
 Hold missed by 2.0 ps at the fast corner on one bank queue register
 (``g_bank[2].u_bank.queue[61]``) once the lane was extracted, where the repairs before detailed
 routing had left it at their 8 ps margin. The route stage now repairs hold on the extracted
-wires, to 12 ps (commits 6b92d89 and ea74b50), which took 72 buffers::
-
-  [INFO RCX-0910] Routed: setup slack 19.086, total 0.000, hold slack -1.968, pins at or over limits 0.
-  [INFO RSZ-0032] Inserted 72 hold buffers.
-  [INFO RCX-0911] Round 1 kept: setup slack 19.096, total 0.000, hold slack 12.086, pins at or over limits 0.
+wires, to 12 ps (commits 6b92d89 and ea74b50), which took 72 buffers and left hold at
++12.1 ps and setup at +19.1 ps (the repair's log lines are in the tools folder's notes).
 
 Sign-off, run whole with --record, failed the drop and was stopped before its timing checks
 ended, since the lane was rebuilt under it::

@@ -9,7 +9,7 @@ north-east corner through about 400 ps of logic and wire. Flat timing counts the
 the mean of all registers, the lanes' among them, which the slow corner clocks about 40 ps after
 the top's, so input paths read about 27 ps worse flat than at this level.
 
-A second routed repair with a setup margin of 10 ps and laypnr's option to move the clocks of
+A second routed repair with a setup margin of 10 ps and the router's option to move the clocks of
 late registers (trial on the same database) ended its rounds at -1.2 ps, no better than the
 plain repair (-1.0 ps), and was not kept. The route stage now ends with a scripted ECO
 (commit 52399ae): each register that an input reaches with less than 15 ps of setup, and

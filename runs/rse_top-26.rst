@@ -21,10 +21,8 @@ Flat hold, FF                       +3.2 ps        +8.0 ps
 Cells (flow)                        73,264         73,256
 =================================== ============== ==============
 
-The repair with the inputs 40 ps late ended at -1.7 ps, from -31.2 ps::
-
-  [INFO RCX-0910] Routed: setup slack -31.177, total -498.788, hold slack 8.562, pins at or over limits 0.
-  [INFO RCX-0911] Round 1 kept: setup slack -1.678, total -1.678, hold slack 8.562, pins at or over limits 0.
+The repair with the inputs 40 ps late took the worst setup slack in that view from -31.2 ps
+to -1.7 ps in one kept round (its log lines are in the tools folder's notes).
 
 With the inputs set back, no register was short of the clock-delay target of 15 ps. The layout
 was routed in a second checkout, and its GDS was written again in the main build folder.
