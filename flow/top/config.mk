@@ -65,6 +65,8 @@ export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/scan_swap.tcl
 # spine's own cells draw about 24 mA in all, over more than 2,000 crossings for each rail, so
 # its stacks were thinned first. A stack on every fourth track over the lanes cut the top's
 # overflow further but raised the drop on VDD to 1.71% (trial rse_top-20), past the top's share.
+# In the port band (the north 40 um, within 16.2 um of the spine) the lane straps get only one
+# stack at each bar's middle, as the spine's straps do, to leave M6 to the fabric ports' wires.
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_stacks.tcl
 export SPINE_STRAP_PITCH = 2.7

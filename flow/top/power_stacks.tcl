@@ -29,8 +29,9 @@ set spine_step $::env(SPINE_STACK_ROW_STEP)
 # Port band
 # Every wire of a fabric port that lands over a north lane runs on M6 into the spine, across
 # the lane's inner strap columns near the north edge, and global routing overflowed on M6 at
-# the innermost column (run rse_top-21). The lane straps there get no stacks, and take their
-# current from the stacks further south along the straps.
+# the innermost column (run rse_top-21). The lane straps there get one stack at the middle of
+# each bar, as the spine's straps do. With no stacks there at all (rse_top-22 to rse_top-26),
+# those straps carried their current up to 40 um and the drop next to the spine reached 3.1%.
 set die_top [[$block getDieArea] yMax]
 set band_bottom [expr {$die_top - round($::env(PORT_BAND_HEIGHT) * $dbu)}]
 set band_reach [expr {round($::env(PORT_BAND_LANE_EDGE) * $dbu)}]
@@ -131,11 +132,12 @@ foreach net_name {VDD VSS} {
                     lappend rows $y
                 }
             }
-            for {set i [expr {[llength $rows] % $row_step / 2}]} {$i < [llength $rows]} {incr i $row_step} {
+            set step $row_step
+            if {$in_band && $y8_high > $band_bottom} {
+                set step $spine_step
+            }
+            for {set i [expr {[llength $rows] % $step / 2}]} {$i < [llength $rows]} {incr i $step} {
                 set y [lindex $rows $i]
-                if {$in_band && $y > $band_bottom} {
-                    continue
-                }
                 odb::dbSBox_create $swire $via56 $x5 $y STRIPE
                 odb::dbSBox_create $swire $m6 [expr {min($x5, $x7) - $pad_reach}] [expr {$y - $half_m6}] \
                     [expr {max($x5, $x7) + $pad_reach}] [expr {$y + $half_m6}] STRIPE

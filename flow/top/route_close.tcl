@@ -16,6 +16,23 @@ proc close_route {} {
 }
 close_route
 
+# Inputs as flat timing counts them
+# Flat timing counts the port budgets from the mean arrival of every register, the lanes'
+# among them, and reads the main clock's inputs about 28 to 38 ps later than this level does,
+# where the constraints allow 20 ps (f1_awready into port 1's write data gate: +15 ps here at
+# its budget and -13.0 ps flat, runs rse_top-25 and flat-09). The repairs on extracted wires
+# below therefore see these inputs 20 ps later again, and their constraints are set back
+# before the clock delays. The hold repair sees them too: in rse_top-26 it put a hold buffer
+# at f0_arready, which left the fill arbiter's gate enable 3.6 ps short in flat timing.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set outside [at_mean_arrival clk]
+set fabric_in [get_ports -filter "direction == input" {f0_* f1_*}]
+set snoop_in [get_ports -filter "direction == input" snp_*]
+set_input_delay {*}$outside -max 440 $fabric_in
+set_input_delay {*}$outside -max 540 $snoop_in
+set_input_delay {*}$outside -max 440 [get_ports lite_clken]
+
 # Repair on extracted wires. The detailed route step applies no dont-use list, and without it
 # the repair took the barred hold buffers (HB1xp67, HB2xp67), so the list is set first.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -78,20 +95,7 @@ foreach pin [get_pins -hierarchical *u_icg/ENA] {
 }
 puts "top route: [llength $swapped] clock gates moved to LVT: $swapped"
 
-# Inputs as flat timing counts them
-# Flat timing counts the port budgets from the mean arrival of every register, the lanes'
-# among them, and reads the main clock's inputs about 28 ps later than this level does, where
-# the constraints allow 20 ps (f1_awready into port 1's write data gate: +15 ps here at its
-# budget and -13.0 ps flat, runs rse_top-25 and flat-09). For one more repair on the extracted
-# wires these inputs are timed 20 ps later again, and their constraints are then set back.
-set ::clock_tree_built 1
-source $::env(TOP_FLOW_SDC)
-set outside [at_mean_arrival clk]
-set fabric_in [get_ports -filter "direction == input" {f0_* f1_*}]
-set snoop_in [get_ports -filter "direction == input" snp_*]
-set_input_delay {*}$outside -max 440 $fabric_in
-set_input_delay {*}$outside -max 540 $snoop_in
-set_input_delay {*}$outside -max 440 [get_ports lite_clken]
+# One more repair of the inputs by sizing and threshold swaps, and their constraints back
 source $::env(TOP_INPUT_REPAIR)
 set_input_delay {*}$outside -max 420 $fabric_in
 set_input_delay {*}$outside -max 520 $snoop_in
