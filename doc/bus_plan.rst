@@ -18,12 +18,13 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (:doc:`spec`, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-19 with
-the lanes of rse_lane-15, both built at commit 2e878c5, except the latency, which comes from the
-flat-netlist testbench of run gate-05 on the same layouts. The report traces every bit of every bus through the routed netlist and reads the
-routed wires of the DEF. It is a report and judges nothing. Its output is
-``build/bus/bus_report.txt``, with the track use at every cut in ``build/bus/bus_cuts.csv``, and
-the sums over buses on this page are added up from those two files.
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-28
+(commit 796b6e2) with the lanes of run rse_lane-18 (commit 421b5fd), except the latency, which
+comes from the flat-netlist testbench of run gate-09 on the same layouts. The report traces every
+bit of every bus through the routed netlist and reads the routed wires of the DEF. It is a report
+and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut
+in ``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
+files.
 
 Buses
 -----
@@ -75,22 +76,24 @@ Snoop, ``snp_done``       2     2     completion register, output register (both
 
 The placer did not keep the south stations halfway down the spine. The table gives where the
 flops of the data bits ended up. The spine's north half lies beside the north lanes, its middle
-faces the channels, and a channel is the 9.6 um gap between a north and a south lane, which has
+faces the channels, and a channel is the 9.65 um gap between a north and a south lane, which has
 standard-cell rows of its own.
 
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      217         11           83          201
-Port 1 down station      224         10           193         85
-Port 0 up station        110         142          205         55
-Port 1 up station        165         15           330         2
+Port 0 down station      218         4            95          195
+Port 1 down station      242         13           192         65
+Port 0 up station        107         83           285         37
+Port 1 up station        164         14           334         0
 ======================== =========== ============ =========== ===========
 
 Two fifths of port 0's down station sits in the west channel, where the snoop wires also pass,
-and port 1's has 85 flops in the east channel. The port input registers, allocation registers,
-queue slots and output registers of both ports lie in the spine's north half, apart from at most
-20 flops of each in a channel. The fill stations sit in the spine's south half.
+and port 1's has 65 flops in the east channel. The port input registers, allocation registers,
+queue slots and AW and W output registers of both ports lie in the spine's north half, apart from
+at most 23 flops of each in a channel. The AR output registers lie there too, except 18 of port
+1's 42 address flops, which sit in the spine's middle and the east channel. The fill stations sit
+in the spine's south half.
 
 Latency
 -------
@@ -115,11 +118,10 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been added. The routed top misses setup at the slow corner on one path in
-sign-off's slack check of rse_top-19 (-7.1 ps) and on two in the flat timing of flat-05 (-14.9
-and -5.9 ps), from ``f1_awready`` and ``f0_wready`` to the clock gate of that port's write data.
-These run from a ready input at the north edge, not between the stations of a bus, and every
-other path meets setup.
+three. None has been added. Sign-off's slack check of rse_top-28 passed all 36 items, and the
+flat timing of run flat-11 on these layouts passes in every mode and corner, with +16.2 ps of
+setup slack in the functional mode at the slow corner and +10.9 ps of hold slack at the fast
+corner.
 
 Layers
 ------
@@ -131,17 +133,17 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       8,983   56,238  19,291  43,085  42,718  57,478  227,793
-Read, port 1       12,246  61,595  23,285  47,638  46,552  54,220  245,536
-Write-back, port 0 8,358   55,487  25,650  69,103  15,784  31,015  205,398
-Write-back, port 1 11,144  64,665  29,687  63,870  14,324  25,588  209,278
-Fill, both ports   2,550   10,080  8,805   12,556  11,877  13,884  59,752
-Configuration      5,275   7,650   9,325   13,354  12,065  6,391   54,061
-Snoop              2,697   3,188   6,567   3,665   10,890  4,994   32,002
-All top nets       112,664 373,930 194,036 317,731 194,032 269,146 1,461,540
+Read, port 0       11,957  58,156  22,678  46,841  41,921  52,885  234,437
+Read, port 1       12,633  60,682  24,751  50,656  50,544  53,098  252,365
+Write-back, port 0 8,554   52,520  25,551  67,702  13,758  32,512  200,597
+Write-back, port 1 10,057  56,839  26,719  62,754  16,248  33,497  206,114
+Fill, both ports   2,576   10,479  8,176   11,909  11,657  14,113  58,911
+Configuration      5,069   6,852   9,185   13,291  12,215  7,204   53,816
+Snoop              3,415   3,634   6,413   3,898   9,904   5,003   32,268
+All top nets       117,406 365,230 193,366 321,065 196,846 272,474 1,466,387
 ================== ======= ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,500 um. The buses thus hold about 71% of the top's wire. A
+The credits and events add about 6,600 um. The buses thus hold about 71% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -156,51 +158,51 @@ north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           27,095 / 28,098  6,300 / 13,056   30,192 / 25,809  4,683 / 9,507
-Write-back     396 / 376        2,605 / 4,297    565 / 954        1,066 / 1,980
-Fill           3,074 / 548      1 / 6            2,942 / 960      72 / 21
-Snoop                           2,491 / 1,352
-All top nets   36,712 / 31,122  11,651 / 19,152  35,181 / 30,138  6,259 / 12,472
+Read           23,544 / 23,464  5,700 / 11,310   30,544 / 23,087  4,472 / 9,390
+Write-back     136 / 171        1,596 / 3,386    678 / 1,055      1,287 / 2,073
+Fill           3,588 / 792                       2,668 / 1,056    3 / 13
+Snoop                           2,446 / 1,537
+All top nets   34,453 / 26,674  10,047 / 16,643  35,400 / 27,166  6,044 / 12,097
 ============== ================ ================ ================ ================
 
 Away from the pin field the buses keep close to the lanes' inner edges. Measured from a lane's
-spine-facing edge, 90% of the write-back wire over the lanes lies within 40 um, of the snoop
-wire within 60 um and of the configuration wire within 30 um, on M6 and M7 alike. The read and fill wires reach
-across the whole lane, since their pins are spread over it.
+spine-facing edge, 90% of the write-back wire over the lanes lies within 20 um, of the snoop
+wire within 55 um and of the configuration wire within 10 um, on M6 and M7 alike. The read and
+fill wires cover most of the lane's 108 um width, since their pins are spread over it.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (41 wires near the west edge) and M6 (44 wires), but the snoop unit was placed in
-the spine's south half beside lane 1, its cells' median 14 um below the channel, and its input,
+channel, on M4 (40 wires near the west edge) and M6 (40 wires), but the snoop unit was placed in
+the spine's south half beside lane 1, its cells' median 17 um below the channel in the placement report, and its input,
 response and output registers all lie there. So its wires leave the channel over lane 1 and
-reach the spine on M6 and M7, 68 of them across M6 at x = 106 um. The output register of
-``snp_done_addr`` sits mostly in the west channel itself (30 of 42 flops). The path still takes
+reach the spine on M6 and M7, 70 of them across M6 at x = 106 um. The output register of
+``snp_done_addr`` sits mostly in the west channel itself (27 of 42 flops). The path still takes
 three cycles.
 
 Tracks
 ------
 
-The spine is 90 um wide. Its vertical tracks are 2,500 on M3, 1,875 on M5, of which the spine's
-power straps take 240, and 937 free tracks on M7, so 5,072 in all. The report counts the
-wires that cross a horizontal line across the spine every 2.5 um, on each layer. The plan
-expected about 3,900 wires at the spine's north end. The table gives the busiest line of each
-layer. The busiest line over all three is at y = 150 um, in the south half beside lane 1's
-upper pins.
+The spine is 90 um wide. Its vertical tracks are 2,500 on M3, 1,634 on M5 that the power straps
+leave free, and 938 free tracks on M7, so 5,072 in all. At some lines a power shape covers 128 of
+the M3 tracks, which leaves 2,372. The report counts the wires that cross a horizontal line
+across the spine every 2.5 um, on each layer. The plan expected about 3,900 wires at the spine's
+north end. The table gives the busiest line of each layer. The busiest line over all three is at
+y = 135 um, in the south half beside lane 1's upper pins.
 
 ============================ ======= ================ ===============
 Cut                          Tracks  Used, all nets   Used by buses
 ============================ ======= ================ ===============
-Spine, M3, y = 150 um        2,500   1,481            941
-Spine, M5, y = 275 um        1,634   1,121            982
-Spine, M7, y = 150 um        938     668              377
-Spine, all three, y = 150 um 5,072   3,263            2,145
+Spine, M3, y = 135 um        2,372   1,518            925
+Spine, M5, y = 320 um        1,634   1,146            1,034
+Spine, M7, y = 140 um        938     681              360
+Spine, all three, y = 135 um 4,944   3,266            2,026
 ============================ ======= ================ ===============
 
-At most 64% of the spine's tracks are used at any line, and the buses use 42%. M7 is the
-fullest layer at 71%, with 668 wires on its 938 free tracks at y = 150 um, and M5 follows at
-69%, with 1,121 wires on the 1,634 tracks that the power straps leave at y = 275 um. Fewer
-wires reach the spine's north end than the plan expected (2,214 at y = 365 um), because the port registers and write-back queues spread over
-the spine's whole north half beside the north lanes' pins, and part of each read distribution
-comes in over the north lane.
+At most 66% of the spine's tracks are used at any line, and the buses use 41%. M7 is the
+fullest layer at 73%, with 681 wires on its 938 free tracks at y = 140 um, and M5 follows at
+70%, with 1,146 wires on its 1,634 tracks at y = 320 um. Fewer wires reach the spine's north
+end than the plan expected (1,879 at y = 365 um), because the port registers and write-back
+queues spread over the spine's whole north half beside the north lanes' pins, and part of each
+read distribution comes in over the north lane.
 
 The lane columns and the channels have room to spare. The lines there are vertical lines across
 a lane column, every 5 um, for the horizontal layers, and horizontal lines over the column for
@@ -209,24 +211,25 @@ M7. The table gives the busiest line of each region and layer.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 370 um        1,136   578              490
-East column, M7, y = 370 um        1,136   577              554
-Over lane 0, M6, x = 106 um        2,816   1,164            1,066
-Over lane 2, M6, x = 204.12 um     2,816   1,110            1,044
-Over lane 1, M6, x = 106 um        2,817   660              645
-Over lane 3, M6, x = 204.12 um     2,817   483              457
-West channel, M2, x = 76 um        229     37               26
-West channel, M4, x = 96 um        201     95               93
-West channel, M6, x = 71 um        143     50               40
-East channel, M2, x = 204.12 um    229     17               11
-East channel, M4, x = 204.12 um    201     61               58
-East channel, M6, x = 204.12 um    151     34               31
+West column, M7, y = 370 um        1,136   578              494
+East column, M7, y = 370 um        1,136   580              562
+Over lane 0, M6, x = 106 um        2,816   1,026            926
+Over lane 2, M6, x = 204.12 um     2,816   1,081            1,032
+Over lane 1, M6, x = 106 um        2,817   622              600
+Over lane 3, M6, x = 204.12 um     2,817   492              470
+West channel, M2, x = 76 um        229     47               43
+West channel, M4, x = 96 um        201     92               88
+West channel, M6, x = 96 um        151     60               54
+East channel, M2, x = 204.12 um    229     23               14
+East channel, M4, x = 204.12 um    201     73               67
+East channel, M6, x = 204.12 um    151     50               47
 ================================== ======= ================ ===============
 
 The M7 columns are the pin fields at the north edge, where the wires from the pins use half of
 the free M7 tracks over each north lane. The west channel's M4 is the fullest channel layer at
-about half its tracks. No top shape sits on a reserved M7 track, as the reserved-track check on
-the same routed DEF shows (run rse_top-19).
+about half its tracks. No top shape sits on a reserved M7 track. The reserved-track check read
+the same routed DEF and passed on 1,606 reserved tracks, with 1,298 pin, 121,461 wire and
+136,542 supply shapes on M7 (run rse_top-28).
 
 What the figures leave out
 --------------------------
@@ -242,5 +245,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-19, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-28, and the report
 must be run again whenever the top is routed again.

@@ -1154,10 +1154,13 @@ where this mesh reads 2.86% on VDD (rse_top-19), so the top's share is also chec
 current spread along its straps (``make top-drop``). That gives 1.60% on VDD, worst on lane 2's
 outer strap near the north-east corner, and with the lane's own 0.56% the two levels add to
 2.16% (runs rse_lane-15, rse_top-19 and flat-05).
-On the later layout rse_top-26 the same check reads 3.02% on VDD and 3.09% on VSS. To cut the
-global route overflow on M6, that layout leaves the north lanes' straps next to the spine
-without via stacks in the north 40 um, and the lanes' current there runs along their M5
-straps. This miss is listed in the pending list.
+Near the north edge the fabric ports' wires cross the north lanes' inner straps on M6, which
+the stacks' jogs also use. There, in the north 40 um and within 16.2 um of the spine, a lane
+strap gets one stack at each bar's middle in place of one on every second M6 row. Leaving
+those straps without stacks (rse_top-22 to rse_top-26) cut the M6 overflow but raised the
+check to 3.02% on VDD, because the straps then carried their current up to 40 um. With one
+stack per bar the check reads 1.42% on VDD and 0.84% on VSS, and with the lane's own 0.50%
+and 0.51% the levels add to 1.92% and 1.35% (runs rse_lane-18 and rse_top-28).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own

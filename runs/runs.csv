@@ -96,3 +96,6 @@ rse_top-26,2026-12-22,rse_top,signoff,12.1,0.0,8.0,4,0,12249,73256,26f190c,route
 flat-10,2026-12-22,flat,flat,-3.6,-4.6,8.0,,,,,26f190c,flat timing on rse_top-26 with lanes of rse_lane-18: func slow setup -3.6 ps f0_arready into a fill arbiter gate copy and -0.9 ps f0_wready into wvalid; every other mode and corner passes; hold +8.0 ps FF; unconstrained 0; SLVT 8.2% top and 0% lane; lane utilization 57.5%
 gate-08,2026-12-22,flat,gatesim,,,,,,,,26f190c,flat netlists of rse_top-26 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced
 rse_top-27,2026-12-22,rse_top,route,-13.3,-13.3,22.9,15,0,,,5fde89d,trial not committed: port band narrowed to 5.4 um with a stack on every fourth row; steering data gate -13.3 ps routed (flow); not signed off
+rse_top-28,2026-12-22,rse_top,signoff,26.7,0.0,16.5,17,0,12635,78787,796b6e2,one via stack per M8 bar on the lane straps of the port band; routed repairs with the inputs 40 ps late; overflow 17 (9 M2 1 M3 1 M4 6 M6); own drop check PASS 1.42%/0.84%; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.78%/2.25% under its tool row); 15874 hold buffers; power 247.8 mW
+flat-11,2026-12-22,flat,flat,16.2,0.0,10.9,,,,,796b6e2,flat timing on rse_top-28 with lanes of rse_lane-18: every mode and corner passes; func slow setup +16.2 ps f0_wready into port 0's write-back queue; hold +10.9 ps FF; unconstrained 0; lanes' registers 34.5 to 41.6 ps after the spine's at SS; SLVT 6.3% top and 0% lane; lane utilization 57.5%
+gate-09,2026-12-22,flat,gatesim,,,,,,,,796b6e2,flat netlists of rse_top-28 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced; bus report rerun for the bus plan

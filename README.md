@@ -25,40 +25,42 @@ overflow of both levels. In the lane the VSS supply straps now stand half a pitc
 straps, so that the stacks of only one rail stand in each column, and the route stage repairs
 hold once more on the extracted wires (`runs/rse_lane-17.rst`, `runs/rse_lane-18.rst`). In the
 top the lanes' straps carry no via stacks where the fabric ports' wires cross them on M6 near the
-north edge (`runs/rse_top-22.rst`), and the route stage ends with a repair and clock delays aimed
-at the input budgets as flat timing counts them (`runs/rse_top-25.rst`, `runs/rse_top-26.rst`).
-The current layouts are rse_lane-18 (commit 421b5fd) and rse_top-26 (commit 26f190c).
+north edge (`runs/rse_top-22.rst`), but that raised the drop next to the spine, so those straps
+now get one stack per M8 bar (`runs/rse_top-28.rst`). The route stage repairs with the inputs
+timed as flat timing counts them (`runs/rse_top-25.rst`, `runs/rse_top-26.rst`,
+`runs/rse_top-28.rst`). The current layouts are rse_lane-18 (commit 421b5fd) and rse_top-28
+(commit 796b6e2).
 
-The block is **not signed off**. The lane passes its whole sign-off (rse_lane-18, SIGNOFF PASS). The top's whole sign-off of rse_top-26 (`runs/rse_top-26.signoff.txt`) reads SIGNOFF OPEN with 28 checks passed: setup +12.1 ps, hold +8.0 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, and the project's spread-current drop check now fails too, at 3.02% on VDD, next to the spine where the port band left the north lanes' straps without via stacks. Flat timing misses setup by 3.6 ps on one input path at the slow corner (flat-10), and global routing still ends with overflow at both levels (lane 15, top 4 tracks). The flat-netlist latency and scan shift runs pass (gate-08).
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-18, SIGNOFF PASS). The top's whole sign-off of rse_top-28 (`runs/rse_top-28.signoff.txt`) reads SIGNOFF OPEN with 28 checks passed: setup +26.7 ps, hold +16.5 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node; the project's spread-current drop check passes at 1.42% on VDD and 0.84% on VSS. Flat timing passes in every mode and corner (flat-11), and the flat-netlist latency and scan shift runs pass (gate-09). Global routing still ends with overflow at both levels (lane 15, top 17 tracks), which detailed routing clears.
 
 ## Targets and results
 
-Lane figures come from run rse_lane-18, top figures from run rse_top-26 with those lanes, flat
-timing and level figures from run flat-10 and the flat-netlist benches from run gate-08 (records
+Lane figures come from run rse_lane-18, top figures from run rse_top-28 with those lanes, flat
+timing and level figures from run flat-11 and the flat-netlist benches from run gate-09 (records
 in `runs/`, the run table in `runs/runs.csv`). Bench figures come from the sign-off runs. SRAM
 figures rest on the kit's typical-only macro views, so they are estimates. The release's own
 figures are in `runs/release-1.0.rst`.
 
-| target (specification) | limit | lane (`rse_lane`, rse_lane-18) | top (`rse_top`, rse_top-26) | flat (top with four lanes) |
+| target (specification) | limit | lane (`rse_lane`, rse_lane-18) | top (`rse_top`, rse_top-28) | flat (top with four lanes) |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **OPEN**: 28 pass, ir open under a `tool:` row | |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +42.1 ps | +12.1 ps (func, SS) | **-3.6 ps**, `f0_arready` into a fill arbiter clock gate copy (flat-10) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.9 ps at FF | +8.0 ps at FF | +8.0 ps at FF (flat-10) |
-| shift mode, 10 ns | >= 0 | met | met | +6.1 ns setup (flat-10) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +42.1 ps | +26.7 ps (func, SS) | +16.2 ps (flat-11) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.9 ps at FF | +16.5 ps at FF | +10.9 ps at FF (flat-11) |
+| shift mode, 10 ns | >= 0 | met | met | +6.1 ns setup (flat-11) |
 | port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met (slack above) | see setup |
 | die area (locked goal) | lane <= 19,382 um2, top <= 114,102 um2 | 19,382 um2 (108.108 x 179.280 um) | 114,098 um2 (308.232 x 370.170 um) | |
-| SLVT share | <= 28% | 0% (flat-10) | 8.2% (flat-10) | |
-| lane utilization at RTL freeze | 52% | 52% outline; 57.5% of the core less the macros after routing (flat-10) | | |
+| SLVT share | <= 28% | 0% (flat-11) | 6.3% (flat-11) | |
+| lane utilization at RTL freeze | 52% | 52% outline; 57.5% of the core less the macros after routing (flat-11) | | |
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
-| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.50% VDD, 0.51% VSS | **own check 3.02% VDD, 3.09% VSS**; sign-off's lumped-lane analysis 2.81%, 2.25% | 3.52% VDD, 3.60% VSS (sum of the levels' own figures) |
-| global route overflow | none before detailed routing | **15 tracks**, none a whole track short | **4 tracks**, none a whole track short | |
+| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.50% VDD, 0.51% VSS | own check 1.42% VDD, 0.84% VSS; **sign-off's lumped-lane analysis 2.78%, 2.25%** (`tool:` row) | 1.92% VDD, 1.35% VSS (sum of the levels' own figures) |
+| global route overflow | none before detailed routing | **15 tracks**, none a whole track short | **17 tracks**, none a whole track short | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload) | |
-| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-08) |
-| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-08) |
-| scan chains | <= 1,000 flops, every chain shifts | 16 chains of 504 or 505 | 24 chains of 783 | 88 chains, 51,052 flops, all shift (gate-08) |
-| cells (locked plan) | <= 58,000 lane, 96,000 top | 28,895 synthesized, 35,481 placed | 47,984 synthesized, 73,256 placed (flow report) | |
-| power, sustained workload | | 57.5 mW | 247.9 mW with the lanes | |
+| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-09) |
+| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-09) |
+| scan chains | <= 1,000 flops, every chain shifts | 16 chains of 504 or 505 | 24 chains of 783 | 88 chains, 51,052 flops, all shift (gate-09) |
+| cells (locked plan) | <= 58,000 lane, 96,000 top | 28,895 synthesized, 35,481 placed | 47,984 synthesized, 78,787 placed (flow report) | |
+| power, sustained workload | | 57.5 mW | 247.8 mW with the lanes | |
 
 ## Status
 
@@ -70,25 +72,28 @@ the bus plan is in `doc/bus_plan.rst` and the integration notes in `doc/integrat
 integration notes and the bus plan still give the release layouts' figures.
 
 Closed: the lane's whole sign-off (rse_lane-18); the top's setup and hold at both corners in its
-own sign-off (rse_top-26); the die area goals and the corrected planned sizes; the merge of the
+own sign-off (rse_top-28); flat timing in every mode and corner (flat-11); the spread-current
+drop check (rse_top-28); the die area goals and the corrected planned sizes; the merge of the
 lanes into the top's GDS, which passes design rule check and LVS; flat latency and scan shift
-(gate-08); hold everywhere, flat too.
+(gate-09).
 
 Open (each is a row of `signoff/pending` with its figure and cause):
 
-- The top's static drop by sign-off's analysis, 2.81% VDD and 2.25% VSS (rse_top-26) against the top's 1.7% share: the
-  analysis draws each lane's whole current at one node of a strap near the lane's centre.
-  `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with each lane's
-  current spread along its straps and reads 3.02% and 3.09% on rse_top-26. That check read 1.60% on the release layout; the port band that took the top's overflow from 51 to 4 tracks left the north lanes' straps next to the spine without via stacks, and the drop rose there (`runs/rse_top-26.rst`). A thinner band (trial rse_top-27) was routed but missed setup and was not checked. This own check stands in until the
-  analysis can take a block's current as spread.
-- Flat timing misses setup by 3.6 ps at the slow corner on `f0_arready` into a copy of port 0's
-  fill arbiter clock gate, and by 0.9 ps on `f0_wready` (flat-10). Flat timing counts the port
-  budgets from the mean clock arrival of all registers, and the lanes' registers are clocked 35
-  to 38 ps after the spine's at the slow corner. The top's own sign-off meets these budgets.
+- The top's static drop by sign-off's analysis, 2.78% VDD and 2.25% VSS (rse_top-28) against the
+  top's 1.7% share: the analysis draws each lane's whole current at one node of a strap near the
+  lane's centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with
+  each lane's current spread along its straps and reads 1.42% and 0.84% on rse_top-28, and
+  0.70% within 2 um of sign-off's VDD node (`runs/rse_top-28.rst`). This own check stands in
+  until the analysis can take a block's current as spread.
 - Global routing leaves overflow that detailed routing clears: 15 tracks in the lane, at the
   corners of the east bank macros (from 1,269 on this outline before the floorplan work,
-  `runs/rse_lane-13.rst`, and 8 in rse_lane-17), and 4 in the top, above the north lanes' inner
-  corners (from 333 at the release), none of them a whole track short.
+  `runs/rse_lane-13.rst`, and 8 in rse_lane-17), and 17 in the top, where the fabric ports'
+  wires cross from the north lanes into the spine on M6 (from 333 at the release; 4 in
+  rse_top-26, whose straps there had no via stacks and failed the drop), none of them a whole
+  track short.
+- The lanes' registers are clocked 35 to 42 ps after the spine's at the slow corner (flat-11).
+  The top's tree places the lanes' clock pins from their timing views, and the route stage
+  times the inputs 40 ps late to cover the difference that flat timing sees.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198, top 236 of 1,178).
 - With every line changed the engine sweeps only about 0.27 lines per cycle, because a full
   table turns beats into single-line re-reads; no target binds this case. The sustained rate
