@@ -68,8 +68,8 @@ RTL is frozen at commit b93b4f9 (`runs/rtl-freeze.rst`), with coverage of 100% o
 branches in the lane and 99.76% and 99.41% in the top. Both levels are laid out on the outline
 that the frozen netlist gives at 52% utilization and meet their die area goals; the top's GDS
 holds the four lanes merged; the hand-off views are built by `make handoff` with a manifest;
-the bus plan is in `doc/bus_plan.rst` and the integration notes in `doc/integration.rst`. The
-integration notes and the bus plan still give the release layouts' figures.
+the bus plan is in `doc/bus_plan.rst` (figures of rse_top-28) and the integration notes in
+`doc/integration.rst`, which still give the release layouts' figures.
 
 Closed: the lane's whole sign-off (rse_lane-18); the top's setup and hold at both corners in its
 own sign-off (rse_top-28); flat timing in every mode and corner (flat-11); the spread-current
