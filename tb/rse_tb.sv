@@ -1092,6 +1092,8 @@ module rse_tb;
     int             compare_delay;
     int             dropped;
     int             committed;
+    int             locks_before;
+    int             parked_counts [7];
     settings = fabric::default_fabric();
     settings.read_latency = 20;
     settings.fill_latency = 20;
@@ -1226,6 +1228,48 @@ module rse_tb;
     $display("snoops around the lane's result: %0d dropped the write-back, %0d found it granted", dropped, committed);
     if (dropped == 0 || committed == 0)
       bench::fail("the snoops around the lane's result did not meet both the queued and the granted write-back");
+
+    // The same three drops of a queued write-back, now on entries above the lowest. Lines parked
+    // on a slow fill hold the entries below, and one beat every sixteen cycles lets each plain
+    // line leave before the next arrives. Port 0 allocates from the bottom, so A and then B take
+    // the entry just above the parked lines.
+    settings = fabric::default_fabric();
+    settings.read_latency = 20;
+    settings.fill_latency = 800;
+    settings.b_latency = 10;
+    settings.transit = 2;
+    settings.serve_every = 16;
+    set_fabric(settings);
+    parked_counts = '{3, 9, 10, 11, 12, 19, 27};
+    foreach (parked_counts[trial]) begin
+      page = 46 + 2 * trial;
+      for (int line = 0; line < 64; line++)
+        memory[page_line(page, line)] = plain_line();
+      for (int line = 4; line < 4 + parked_counts[trial]; line++) begin
+        memory[page_line(page, line)].data[127:0] = model::pointer_into(17 + 2 * trial, 0);
+        memory[page_line(page, line)].tags[0] = 1'b1;
+      end
+      line_a = page_line(page, 4 + parked_counts[trial]);
+      line_b = page_line(page, 6 + parked_counts[trial]);
+      memory[line_a] = region_line(0, 1);
+      memory[line_b] = region_line(0, 1);
+      program_range(page, 1);
+      triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line_b, target: line_b, delay: 80, interval: 0,
+                           remaining: 3, expect_hit: 1});
+      locks_before = lock_count;
+      fabric_config[0].hold_write_until = NEVER;
+      start_sweep();
+      deadline = cycle + 6000;
+      while (cycle < deadline && lock_count == locks_before && !lock_open)
+        @(posedge clk);
+      wait_cycles(100);
+      fabric_config[0].hold_write_until = 0;
+      wait_done(4000);
+      finish_sweep();
+      if (lock_count == locks_before)
+        bench::fail($sformatf("no locked read after three drops of a queued write-back above %0d parked lines",
+                              parked_counts[trial]));
+    end
   endtask
 
   task automatic run_snoop_tracker();
@@ -1347,6 +1391,90 @@ module rse_tb;
       end
     sweep(18, 4, 20000);
     $display("fills between lookups of one set: %0d fills, %0d lookups", observed.fills, observed.lookups);
+
+    // Words 0, 1 and 3 of every line in region 5 and word 2 in region 1, both in bank 1. Word 2
+    // then issues alone, and word 3 shares its row with word 0 of the lane's next line, which
+    // takes the bank's second port.
+    for (int page = 22; page < 24; page++)
+      for (int line = 0; line < 64; line++) begin
+        value.data = bench::random_line_data();
+        value.tags = 4'hF;
+        for (int word = 0; word < 4; word++)
+          value.data[128*word +: 128] = model::pointer_into(word == 2 ? 1 : 5, bench::chance(25));
+        memory[page_line(page, line)] = value;
+      end
+    sweep(22, 2, 20000);
+    $display("rows shared across lines: %0d re-reads, %0d fills", observed.rereads, observed.fills);
+  endtask
+
+  task automatic run_parked();
+    fabric_config_t settings;
+    line_t          value;
+    longint         deadline;
+    int             parity;
+    int             pair;
+    settings = fabric::default_fabric();
+    set_fabric(settings);
+    program_window(heap_aligned, 64, bitmap_address);
+    set_regions(0, 1, warm_regions);
+    reg_write(CTRL, 32'h1);
+    fill_warm_pages(0, 2, 4);
+    sweep(0, 2, 4000);
+
+    // One pair of lines in every four parks on one fill, changed and unchanged in turn, so that
+    // each lane holds seven parked lines of both kinds. The fill returns while plain lines still
+    // stream through the slots, and the parked lines then leave between them.
+    for (int line = 0; line < 192; line++) begin
+      value = plain_line();
+      pair = line / 2;
+      if (line >= 8 && line < 64 && pair % 4 == 0) begin
+        value.data[127:0] = model::pointer_into(40, pair % 8 == 4);
+        value.tags[0] = 1'b1;
+      end
+      memory[page_line(2 + line / 64, line % 64)] = value;
+    end
+    sweep(2, 3, 4000);
+
+    // With the write channel held, five changed lines take every write-back credit of one lane,
+    // and fourteen more in that lane park on one fill and stay parked once it has answered them.
+    // A later line whose only lookup is word 1 misses on another region, so its fill gets the
+    // freed fill slot and its line the next miss queue entry, and it must still leave. Every
+    // second line carries the pattern, and the two sweeps give it to each lane of port 0 in turn.
+    settings.serve_every = 2;
+    settings.fill_latency = 100;
+    set_fabric(settings);
+    for (parity = 0; parity < 2; parity++) begin
+      for (int line = 0; line < 64; line++)
+        memory[page_line(7, line)] = plain_line();
+      for (int line = 0; line < 128; line++) begin
+        value = plain_line();
+        pair = line / 2;
+        if (line % 2 == parity) begin
+          if (pair < 5) begin
+            value = region_line(0, 1);
+          end else if (pair < 19) begin
+            value.data[127:0] = model::pointer_into(41 + 2 * parity, 1);
+            value.tags[0] = 1'b1;
+          end else if (pair == 60) begin
+            value.data[255:128] = model::pointer_into(42 + 2 * parity, 0);
+            value.tags[1] = 1'b1;
+          end
+        end
+        memory[page_line(6 + 2 * (line / 64), line % 64)] = value;
+      end
+      fabric_config[0].hold_write_until = NEVER;
+      program_range(6, 3);
+      start_sweep();
+      deadline = cycle + 4000;
+      while (cycle < deadline && !beat_cycle.exists(page_line(8, 63)))
+        @(posedge clk);
+      wait_cycles(300);
+      if (observed.writes > 1)
+        bench::fail($sformatf("held write channel: %0d write-backs presented", observed.writes));
+      fabric_config[0].hold_write_until = 0;
+      wait_done(8000);
+      finish_sweep();
+    end
   endtask
 
   task automatic run_errors();
@@ -1934,6 +2062,7 @@ module rse_tb;
       "commit_race": run_commit_race();
       "snoop_tracker": run_snoop_tracker();
       "bank_conflict": run_bank_conflict();
+      "parked": run_parked();
       "errors": run_errors();
       "reset_main": run_reset_main();
       "reset_lite": run_reset_lite();
