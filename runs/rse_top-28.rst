@@ -97,4 +97,4 @@ VSS         2.25% at (53.072, 90.648),    0.31% to 0.32%    0.13% to 0.41%    0.
 
 The mutant check passed at its bars with four survivors listed in the excerpt (two in lane 1's
 result and line table, one in the page streamer's page count and one in the table's drop
-count). They have no better test yet.
+count). Two of them have tests now, and the other two can't show at the ports (``bench-01.rst``).

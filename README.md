@@ -94,6 +94,10 @@ Open (each is a row of `signoff/pending` with its figure and cause):
 - The lanes' registers are clocked 35 to 42 ps after the spine's at the slow corner (flat-11).
   The top's tree places the lanes' clock pins from their timing views, and the route stage
   times the inputs 40 ps late to cover the difference that flat timing sees.
+- The mutant checks pass at their bars with three survivors that no test can catch: one changes
+  only the free order in which a lane's parked lines leave, one needs a range of 2^32 - 1 pages
+  and changes no output even then, and one is always overwritten before it is read
+  (`runs/bench-01.rst`). The other three survivors of rse_top-28's sign-off now have tests.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198, top 236 of 1,178).
 - With every line changed the engine sweeps only about 0.27 lines per cycle, because a full
   table turns beats into single-line re-reads; no target binds this case. The sustained rate
@@ -109,7 +113,7 @@ Open (each is a row of `signoff/pending` with its figure and cause):
 | `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), integration notes, bus plan, review table, protocol models, outline and budgets |
 | `rtl/` | SystemVerilog, one module per file: `rse_top.sv` and the spine units in `rtl/top/`, `rse_lane.sv` and its units in `rtl/lane/`, wrappers in `rtl/common/` |
 | `models/` | simulation models of the two SRAM macros and the clock-gate cell |
-| `tb/` | self-checking top-level testbench and reference model (twelve runs) |
+| `tb/` | self-checking top-level testbench and reference model (thirteen runs) |
 | `tests/` | unit benches (lane, registers, top smoke test), the four-state reset check, the gate-level runs on the flat netlist (`tests/gate/`), bad-input cases for the project's own checks |
 | `model/` | Murphi models of the replay protocol (`make model`, outside CI) |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
