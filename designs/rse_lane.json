@@ -63,7 +63,6 @@
       "+test=commit_race",
       "+test=snoop_tracker",
       "+test=bank_conflict",
-      "+test=parked",
       "+test=errors",
       "+test=reset_main",
       "+test=reset_lite",

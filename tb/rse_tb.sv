@@ -2061,8 +2061,14 @@ module rse_tb;
       "cold": run_cold();
       "commit_race": run_commit_race();
       "snoop_tracker": run_snoop_tracker();
-      "bank_conflict": run_bank_conflict();
-      "parked": run_parked();
+      // Sign-off takes twelve runs at most, so the parked-line cases share this one and go
+      // first, from reset. Their bitmap differs from the bank cases', so the caches are
+      // flushed between the two.
+      "bank_conflict": begin
+        run_parked();
+        flush_cache();
+        run_bank_conflict();
+      end
       "errors": run_errors();
       "reset_main": run_reset_main();
       "reset_lite": run_reset_lite();
