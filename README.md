@@ -113,7 +113,7 @@ Open (each is a row of `signoff/pending` with its figure and cause):
 | `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), integration notes, bus plan, review table, protocol models, outline and budgets |
 | `rtl/` | SystemVerilog, one module per file: `rse_top.sv` and the spine units in `rtl/top/`, `rse_lane.sv` and its units in `rtl/lane/`, wrappers in `rtl/common/` |
 | `models/` | simulation models of the two SRAM macros and the clock-gate cell |
-| `tb/` | self-checking top-level testbench and reference model (thirteen runs) |
+| `tb/` | self-checking top-level testbench and reference model (twelve runs) |
 | `tests/` | unit benches (lane, registers, top smoke test), the four-state reset check, the gate-level runs on the flat netlist (`tests/gate/`), bad-input cases for the project's own checks |
 | `model/` | Murphi models of the replay protocol (`make model`, outside CI) |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
