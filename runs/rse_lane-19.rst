@@ -1,5 +1,5 @@
 rse_lane-19: the slot between each tag macro and its data macro (trials, not kept)
-================================================================================
+==================================================================================
 
 rse_lane-18's global routing ended with 15 tracks of overflow around the east bank macros. A
 global route of its routed netlist outside the flow, with the flow's layer settings, put the

@@ -100,3 +100,4 @@ rse_top-28,2026-12-22,rse_top,signoff,26.7,0.0,16.5,17,0,12635,78787,796b6e2,one
 flat-11,2026-12-22,flat,flat,16.2,0.0,10.9,,,,,796b6e2,flat timing on rse_top-28 with lanes of rse_lane-18: every mode and corner passes; func slow setup +16.2 ps f0_wready into port 0's write-back queue; hold +10.9 ps FF; unconstrained 0; lanes' registers 34.5 to 41.6 ps after the spine's at SS; SLVT 6.3% top and 0% lane; lane utilization 57.5%
 gate-09,2026-12-22,flat,gatesim,,,,,,,,796b6e2,flat netlists of rse_top-28 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced; bus report rerun for the bus plan
 rse_lane-19,2026-12-23,rse_lane,grt,2.2,0.0,-1.3,9,,5969,35966,1b611b7,trial not committed: slot between tag and data macro 4.32 um (2.16 in rse_lane-18); overflow 9 at the same slot mouths; 0 um gave 157 (setup -68.0 ps) and 6.48 um gave 10 (setup -54.7 ps); flow figures at global routing
+rse_top-29,2026-12-23,rse_top,route,0.6,0.0,13.9,9,0,12231,73856,9d70f42,trial not committed: innermost lane straps (within 5.4 um of the spine) without stacks in the north 15 um; overflow 9 (5 M2 4 M6); drop estimate 1.50%/0.96% on rse_top-28's database; flow figures; not signed off
