@@ -27,8 +27,10 @@ Cells                               78,787         73,856
 Own drop check, VDD (estimate)      1.42%          1.50%
 =================================== ============== ==============
 
-The 9 tracks lie 5 on M2 and 4 on M6. The layout was routed in the second checkout and was not
-written to GDS or signed off, since a GDS from a second checkout places the mirrored lanes
-wrongly (rse_top-25) and the whole chain of sign-off, flat timing and the drop check did not fit
-in the session. Its settings are the starting point for the next top run. The drop figure
-above comes from rse_top-28's power on rse_top-28's placement and is an estimate.
+The 9 tracks lie 5 on M2 and 4 on M6. The layout was routed in the second checkout, and its
+final stage was run again in the main build folder, since a GDS written in a second checkout
+places the mirrored lanes wrongly (rse_top-25). The reserved M7 track check passed on that
+DEF. Sign-off, flat timing and the drop check on this layout were not run, because they did not
+fit in the session, so rse_top-28 stays the layout of record. These settings are the starting
+point for the next top run. The drop figure above comes from rse_top-28's power on rse_top-28's
+placement and is an estimate.
