@@ -83,6 +83,8 @@ export POWER_STACK_ROW_STEP = 2
 export SPINE_STACK_ROW_STEP = 16
 export PORT_BAND_HEIGHT = 40.0
 export PORT_BAND_LANE_EDGE = 16.2
+export PORT_BAND_INNER_EDGE = 5.4
+export PORT_BAND_INNER_HEIGHT = 15.0
 
 # Placement
 # The spine's cells fill a third of it, but the port registers crowd into its north corners,

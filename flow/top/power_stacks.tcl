@@ -36,6 +36,13 @@ set die_top [[$block getDieArea] yMax]
 set band_bottom [expr {$die_top - round($::env(PORT_BAND_HEIGHT) * $dbu)}]
 set band_reach [expr {round($::env(PORT_BAND_LANE_EDGE) * $dbu)}]
 
+# Next to the spine the M6 demand is highest, since every wire from a pin further out crosses
+# there, and the stacks' jogs still left 17 tracks of overflow (rse_top-28). The innermost
+# strap of each rail takes no stacks in the north 15 um; it is fed from the bars below, as the
+# drop check allows (rse_top-29).
+set inner_reach [expr {round($::env(PORT_BAND_INNER_EDGE) * $dbu)}]
+set inner_top [expr {$die_top - round($::env(PORT_BAND_INNER_HEIGHT) * $dbu)}]
+
 # M5 shapes of a rail, each with the M6 row step of its stacks: the spine's straps and the
 # lanes' supply pins.
 proc rail_m5_boxes {net m5 spine_step lane_step} {
@@ -134,6 +141,9 @@ foreach net_name {VDD VSS} {
             }
             set step $row_step
             if {$in_band && $y8_high > $band_bottom} {
+                if {$to_spine < $inner_reach && $y8_low > $inner_top} {
+                    continue
+                }
                 set step $spine_step
             }
             for {set i [expr {[llength $rows] % $step / 2}]} {$i < [llength $rows]} {incr i $step} {
