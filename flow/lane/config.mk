@@ -46,6 +46,10 @@ export LANE_STRAP_PITCH = 5.4
 # The edge strips and the pockets take 1,400 um2 from the rows, so the density target is a little
 # above the planned utilization.
 export PLACE_DENSITY ?= 0.60
+# The placer spreads cells until the routes it estimates use the whole capacity, and global
+# routing then ended 15 tracks over at the east slot mouths (rse_lane-18). Aiming at 90% leaves
+# the router that margin.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LANE_FLOW_DIR)/dont_use.tcl
