@@ -101,3 +101,5 @@ flat-11,2026-12-22,flat,flat,16.2,0.0,10.9,,,,,796b6e2,flat timing on rse_top-28
 gate-09,2026-12-22,flat,gatesim,,,,,,,,796b6e2,flat netlists of rse_top-28 and rse_lane-18: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced; bus report rerun for the bus plan
 rse_lane-19,2026-12-23,rse_lane,grt,2.2,0.0,-1.3,9,,5969,35966,1b611b7,trial not committed: slot between tag and data macro 4.32 um (2.16 in rse_lane-18); overflow 9 at the same slot mouths; 0 um gave 157 (setup -68.0 ps) and 6.48 um gave 10 (setup -54.7 ps); flow figures at global routing
 rse_top-29,2026-12-23,rse_top,route,0.6,0.0,13.9,9,0,12231,73856,9d70f42,trial not committed: innermost lane straps (within 5.4 um of the spine) without stacks in the north 15 um; overflow 9 (5 M2 4 M6); drop estimate 1.50%/0.96% on rse_top-28's database; flow figures; not signed off
+rse_lane-20,2026-12-23,rse_lane,signoff,24.0,0.0,11.0,9,0,5886,35951,1623785,placement routability target 0.9; overflow 9 (6 M2 3 M4) at the south-east slot mouth; whole sign-off --record PASS 28; drop 0.52%/0.51%; 712 hold buffers; trials at global routing: 4.32 um slot gave 8 and tags at the die edge 1935
+rse_top-31,2026-12-23,rse_top,route,-12.0,-12.0,22.4,8,0,12854,81128,1623785,trial not committed: top placement routability target 0.9; overflow 8 (5 M2 3 M6); routed setup -12.0 ps port 0 beat_id into the steering data gate; flow figures; not signed off

@@ -5,18 +5,18 @@ rse_lane,bench_lines_per_cycle,1.984
 rse_lane,bench_snoop_latency_cycles,3
 rse_lane,bench_table_peak_entries,28
 rse_lane,bench_wb_latency_cycles,13
-rse_lane,cell_area_um2,5884.49
+rse_lane,cell_area_um2,5886.3
 rse_lane,core_area_um2,18494.4
 rse_lane,die_area_um2,19381.6
 rse_lane,excepted_endpoints,0
 rse_lane,exceptions,4
-rse_lane,hold_slack_ns,0.010926
+rse_lane,hold_slack_ns,0.011005
 rse_lane,period_ns,0.937
-rse_lane,power_mw,57.4572
-rse_lane,setup_slack_ns,0.042116
+rse_lane,power_mw,57.4149
+rse_lane,setup_slack_ns,0.024019
 rse_lane,synth_cells,28895
 rse_lane,timed_endpoints,36456
-rse_lane,wire_length_um,385456
+rse_lane,wire_length_um,391405
 rse_top,bench_all_changed_lines_per_cycle,0.268
 rse_top,bench_all_changed_table_peak_entries,32
 rse_top,bench_lines_per_cycle,1.984

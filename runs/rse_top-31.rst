@@ -1,0 +1,32 @@
+rse_top-31: placement aimed at 90% of the routing capacity at the top (trial, not kept)
+========================================================================================
+
+rse_top-30 ended global routing 34 tracks over the adjusted capacity, most of them on M2 in
+the spine's north-east corner beside lane 2 (x = 189 to 201 um, y = 355 to 370 um), where
+port 1's input registers crowd against the north edge. The placer's routing estimate put the
+top 1% of the die at 1.41 of its target, yet it never raised the density target. This trial
+(a second checkout of commit 1623785, lanes of rse_lane-20) gives the top the lane's setting
+of rse_lane-20, a routability target of 90% of the capacity, and changes nothing else.
+
+=================================== ============== ==============
+Figure (flow)                       rse_top-30     rse_top-31
+=================================== ============== ==============
+Overflow at the end of global route 34 tracks      8 tracks
+Overflow by layer                   20 M2, 3 M3,   5 M2, 3 M6
+                                    5 M4, 4 M6,
+                                    2 M7
+Setup at global routing, SS         -100.5 ps      -149.7 ps
+Setup, SS (routed)                  +5.1 ps        -12.0 ps
+Hold, FF (routed)                   +24.3 ps       +22.4 ps
+Hold buffers                        16,297         17,990
+Cells                               80,358         81,128
+=================================== ============== ==============
+
+The overflow fell to 8 tracks, at the north lanes' inner edges next to the die's top edge
+(x = 107.2 to 108.9 um and 198.4 to 198.9 um, y = 361 to 370 um), the place that rse_top-28
+and rse_top-29 showed. The corner crowd in the spine was gone. The routed layout missed setup
+on one endpoint, the clock gate of port 0's steering data gate, from
+``g_port[0].u_port_in.beat_id[1]``: the path starts with a 25 ps hold buffer and ten
+repeaters from the port registers at the north edge down to the steering logic. The routed
+repair could not recover it, and no ECO stage was tried on it in this session, so rse_top-30
+is the layout taken to sign-off and this setting is not in the flow.
