@@ -80,10 +80,14 @@ if {[llength $direct]} {
 # data gate missed by 9.2 ps in run rse_top-18, and by 8.5 ps in flat timing), the gate takes
 # the LVT flavour of its cell, whose enable setup is about 15 ps shorter at the slow corner.
 # The flavours share one footprint and pin layout, so nothing is placed or routed again.
+# Sign-off's extraction reads such a path up to 10 ps slower than the router's (port 1's
+# steering data gate from its beat register: +5.1 ps here and -4.6 ps in flat timing, run
+# rse_top-30), so a gate within 15 ps of its setup is moved as well.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set gate_margin 15
 set swapped {}
 foreach pin [get_pins -hierarchical *u_icg/ENA] {
-    if {[get_property $pin slack_max] >= 0} {
+    if {[get_property $pin slack_max] >= $gate_margin} {
         continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
