@@ -16,11 +16,11 @@ their queue. The south lanes sit at the far end of the spine, so each of their b
 station more: a down station for the lines, an up station for the results, a fill station for
 the fill requests, and one register for the line credit, the events and ``idle``. The
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
-trip only without one (:doc:`spec`, Credits and the R and B channels).
+trip only without one (Quassia-RSE specification, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-28
-(commit 796b6e2) with the lanes of run rse_lane-18 (commit 421b5fd), except the latency, which
-comes from the flat-netlist testbench of run gate-09 on the same layouts. The report traces every
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-32
+(commit 077ec0d) with the lanes of run rse_lane-20 (commit 1623785), except the latency, which
+comes from the flat-netlist testbench of run gate-10 on the same layouts. The report traces every
 bit of every bus through the routed netlist and reads the routed wires of the DEF. It is a report
 and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut
 in ``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
@@ -82,26 +82,27 @@ standard-cell rows of its own.
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      218         4            95          195
-Port 1 down station      242         13           192         65
-Port 0 up station        107         83           285         37
-Port 1 up station        164         14           334         0
+Port 0 down station      326         24           162         0
+Port 1 down station      260         12           240         0
+Port 0 up station        113         94           305         0
+Port 1 up station        180         10           322         0
 ======================== =========== ============ =========== ===========
 
-Two fifths of port 0's down station sits in the west channel, where the snoop wires also pass,
-and port 1's has 65 flops in the east channel. The port input registers, allocation registers,
-queue slots and AW and W output registers of both ports lie in the spine's north half, apart from
-at most 23 flops of each in a channel. The AR output registers lie there too, except 18 of port
-1's 42 address flops, which sit in the spine's middle and the east channel. The fill stations sit
-in the spine's south half.
+No station flop sits in a channel. Port 0's down station lies mostly in the spine's north half
+(326 of 512 flops), and port 1's is split almost evenly between the two halves. The up stations
+lie mostly in the south half. The port input registers, allocation registers, queue slots and AW
+and W output registers of both ports lie in the spine's north half, apart from 2 flops of port
+1's port input register in the east channel. The AR output registers lie there too, except 11 of
+port 0's 42 address flops, which sit in the spine's middle, and 4 of port 1's, three in the
+middle and one in the south half. The fill stations sit in the spine's south half.
 
 Latency
 -------
 
 A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins,
 with all lookups hitting and no contention. The stations above add the two cycles of the south
-lanes. The flat-netlist testbench runs the bench's latency test on the routed top with the
-routed lane under every lane instance, 24 lines and two snoops in each lane.
+lanes. The flat-netlist testbench of run gate-10 runs the bench's latency test on the routed top
+with the routed lane under every lane instance, 24 lines and two snoops in each lane.
 
 ==== ========== ==================== =============== =============== ========== ======
 Lane Corner     Write-back, netlists Write-back, RTL Snoop, netlists Snoop, RTL Bounds
@@ -118,9 +119,9 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been added. Sign-off's slack check of rse_top-28 passed all 36 items, and the
-flat timing of run flat-11 on these layouts passes in every mode and corner, with +16.2 ps of
-setup slack in the functional mode at the slow corner and +10.9 ps of hold slack at the fast
+three. None has been added. Sign-off's slack check of rse_top-32 passed all 36 items, and the
+flat timing of run flat-13 on these layouts passes in every mode and corner, with +13.6 ps of
+setup slack in the functional mode at the slow corner and +11.6 ps of hold slack at the fast
 corner.
 
 Layers
@@ -133,14 +134,14 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       11,957  58,156  22,678  46,841  41,921  52,885  234,437
-Read, port 1       12,633  60,682  24,751  50,656  50,544  53,098  252,365
-Write-back, port 0 8,554   52,520  25,551  67,702  13,758  32,512  200,597
-Write-back, port 1 10,057  56,839  26,719  62,754  16,248  33,497  206,114
-Fill, both ports   2,576   10,479  8,176   11,909  11,657  14,113  58,911
-Configuration      5,069   6,852   9,185   13,291  12,215  7,204   53,816
-Snoop              3,415   3,634   6,413   3,898   9,904   5,003   32,268
-All top nets       117,406 365,230 193,366 321,065 196,846 272,474 1,466,387
+Read, port 0       11,251  63,181  20,699  49,478  34,498  43,280  222,387
+Read, port 1       15,228  66,534  25,439  49,042  48,756  48,324  253,324
+Write-back, port 0 8,769   51,757  24,842  69,601  14,264  32,211  201,443
+Write-back, port 1 12,268  58,470  29,340  63,661  15,656  31,000  210,396
+Fill, both ports   3,058   10,332  7,838   11,747  12,496  15,227  60,695
+Configuration      4,825   6,736   10,257  14,701  11,741  6,029   54,288
+Snoop              2,566   3,542   6,608   3,549   10,821  4,734   31,819
+All top nets       121,924 377,543 198,228 325,721 193,849 257,918 1,475,184
 ================== ======= ======= ======= ======= ======= ======= =========
 
 The credits and events add about 6,600 um. The buses thus hold about 71% of the top's wire. A
@@ -158,25 +159,25 @@ north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           23,544 / 23,464  5,700 / 11,310   30,544 / 23,087  4,472 / 9,390
-Write-back     136 / 171        1,596 / 3,386    678 / 1,055      1,287 / 2,073
-Fill           3,588 / 792                       2,668 / 1,056    3 / 13
-Snoop                           2,446 / 1,537
-All top nets   34,453 / 26,674  10,047 / 16,643  35,400 / 27,166  6,044 / 12,097
+Read           20,858 / 17,052  3,275 / 7,930    29,633 / 22,349  3,874 / 8,498
+Write-back     63 / 50          459 / 793        613 / 963        922 / 1,868
+Fill           3,472 / 917                       3,437 / 1,477    15 / 15
+Snoop                           1,992 / 1,387
+All top nets   30,757 / 20,384  5,979 / 10,714   35,517 / 27,158  5,062 / 10,957
 ============== ================ ================ ================ ================
 
 Away from the pin field the buses keep close to the lanes' inner edges. Measured from a lane's
-spine-facing edge, 90% of the write-back wire over the lanes lies within 20 um, of the snoop
-wire within 55 um and of the configuration wire within 10 um, on M6 and M7 alike. The read and
+spine-facing edge, 90% of the write-back wire over the lanes lies within 15 um, of the snoop
+wire within 60 um and of the configuration wire within 15 um, on M6 and M7 alike. The read and
 fill wires cover most of the lane's 108 um width, since their pins are spread over it.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (40 wires near the west edge) and M6 (40 wires), but the snoop unit was placed in
-the spine's south half beside lane 1, its cells' median 17 um below the channel in the placement report, and its input,
-response and output registers all lie there. So its wires leave the channel over lane 1 and
-reach the spine on M6 and M7, 70 of them across M6 at x = 106 um. The output register of
-``snp_done_addr`` sits mostly in the west channel itself (27 of 42 flops). The path still takes
-three cycles.
+channel, on M4 (37 wires near the west edge) and M6 (49 wires), but the snoop unit was placed in
+the spine's south half beside lane 1, its cells' median 24 um below the channel in the placement
+report, and its input, response and output registers all lie there. So its wires leave the
+channel over lane 1 and reach the spine on M6 and M7, 66 of them across M6 at x = 106 um. The
+completion and output registers of ``snp_done_addr`` lie in the spine's south half as well (all
+42 flops of each). The path still takes three cycles.
 
 Tracks
 ------
@@ -186,23 +187,23 @@ leave free, and 938 free tracks on M7, so 5,072 in all. At some lines a power sh
 the M3 tracks, which leaves 2,372. The report counts the wires that cross a horizontal line
 across the spine every 2.5 um, on each layer. The plan expected about 3,900 wires at the spine's
 north end. The table gives the busiest line of each layer. The busiest line over all three is at
-y = 135 um, in the south half beside lane 1's upper pins.
+y = 175 um, in the south half just below the channels.
 
 ============================ ======= ================ ===============
 Cut                          Tracks  Used, all nets   Used by buses
 ============================ ======= ================ ===============
-Spine, M3, y = 135 um        2,372   1,518            925
-Spine, M5, y = 320 um        1,634   1,146            1,034
-Spine, M7, y = 140 um        938     681              360
-Spine, all three, y = 135 um 4,944   3,266            2,026
+Spine, M3, y = 145 um        2,372   1,402            1,042
+Spine, M5, y = 225 um        1,634   1,127            994
+Spine, M7, y = 107.5 um      938     644              315
+Spine, all three, y = 175 um 5,072   3,090            2,268
 ============================ ======= ================ ===============
 
-At most 66% of the spine's tracks are used at any line, and the buses use 41%. M7 is the
-fullest layer at 73%, with 681 wires on its 938 free tracks at y = 140 um, and M5 follows at
-70%, with 1,146 wires on its 1,634 tracks at y = 320 um. Fewer wires reach the spine's north
-end than the plan expected (1,879 at y = 365 um), because the port registers and write-back
-queues spread over the spine's whole north half beside the north lanes' pins, and part of each
-read distribution comes in over the north lane.
+At most 61% of the spine's tracks are used at any line, and the buses use 45% at that line. M5
+is the fullest layer at 69%, with 1,127 wires on its 1,634 tracks at y = 225 um, and M7 is
+barely behind, with 644 wires on its 938 free tracks at y = 107.5 um. Fewer wires reach
+the spine's north end than the plan expected (2,034 at y = 365 um), because the port registers
+and write-back queues spread over the spine's whole north half beside the north lanes' pins, and
+part of each read distribution comes in over the north lane.
 
 The lane columns and the channels have room to spare. The lines there are vertical lines across
 a lane column, every 5 um, for the horizontal layers, and horizontal lines over the column for
@@ -211,25 +212,25 @@ M7. The table gives the busiest line of each region and layer.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 370 um        1,136   578              494
-East column, M7, y = 370 um        1,136   580              562
-Over lane 0, M6, x = 106 um        2,816   1,026            926
-Over lane 2, M6, x = 204.12 um     2,816   1,081            1,032
-Over lane 1, M6, x = 106 um        2,817   622              600
-Over lane 3, M6, x = 204.12 um     2,817   492              470
-West channel, M2, x = 76 um        229     47               43
-West channel, M4, x = 96 um        201     92               88
-West channel, M6, x = 96 um        151     60               54
-East channel, M2, x = 204.12 um    229     23               14
-East channel, M4, x = 204.12 um    201     73               67
-East channel, M6, x = 204.12 um    151     50               47
+West column, M7, y = 370 um        1,136   580              495
+East column, M7, y = 370 um        1,136   577              558
+Over lane 0, M6, x = 106 um        2,816   906              797
+Over lane 2, M6, x = 204.12 um     2,816   1,203            1,148
+Over lane 1, M6, x = 106 um        2,817   491              474
+Over lane 3, M6, x = 204.12 um     2,817   438              432
+West channel, M2, x = 51 um        229     14               14
+West channel, M4, x = 106 um       201     43               43
+West channel, M6, x = 6 um         151     52               49
+East channel, M2, x = 204.12 um    229     3                3
+East channel, M4, x = 204.12 um    201     39               38
+East channel, M6, x = 204.12 um    151     26               25
 ================================== ======= ================ ===============
 
 The M7 columns are the pin fields at the north edge, where the wires from the pins use half of
-the free M7 tracks over each north lane. The west channel's M4 is the fullest channel layer at
-about half its tracks. No top shape sits on a reserved M7 track. The reserved-track check read
-the same routed DEF and passed on 1,606 reserved tracks, with 1,298 pin, 121,461 wire and
-136,542 supply shapes on M7 (run rse_top-28).
+the free M7 tracks over each north lane. The west channel's M6 is the fullest channel layer at
+about a third of its tracks. No top shape sits on a reserved M7 track. The reserved-track check
+read the same routed DEF and passed on 1,606 reserved tracks, with 1,298 pin, 122,647 wire and
+136,512 supply shapes on M7 checked and no instance shapes (run rse_top-32).
 
 What the figures leave out
 --------------------------
@@ -245,5 +246,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-28, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-32, and the report
 must be run again whenever the top is routed again.
