@@ -1159,8 +1159,11 @@ the stacks' jogs also use. There, in the north 40 um and within 16.2 um of the s
 strap gets one stack at each bar's middle in place of one on every second M6 row. Leaving
 those straps without stacks (rse_top-22 to rse_top-26) cut the M6 overflow but raised the
 check to 3.02% on VDD, because the straps then carried their current up to 40 um. With one
-stack per bar the check reads 1.42% on VDD and 0.84% on VSS, and with the lane's own 0.50%
-and 0.51% the levels add to 1.92% and 1.35% (runs rse_lane-18 and rse_top-28).
+stack per bar the check read 1.42% on VDD (rse_top-28). The innermost strap of each rail,
+within 5.4 um of the spine, takes no stacks in the north 15 um, where every crossing wire
+passes it, and is fed from the bars below. The check then reads 1.50% on VDD and 1.02% on
+VSS, and with the lane's own 0.52% and 0.51% the levels add to 2.02% and 1.53% (runs
+rse_lane-20 and rse_top-32).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own

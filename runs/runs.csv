@@ -103,3 +103,8 @@ rse_lane-19,2026-12-23,rse_lane,grt,2.2,0.0,-1.3,9,,5969,35966,1b611b7,trial not
 rse_top-29,2026-12-23,rse_top,route,0.6,0.0,13.9,9,0,12231,73856,9d70f42,trial not committed: innermost lane straps (within 5.4 um of the spine) without stacks in the north 15 um; overflow 9 (5 M2 4 M6); drop estimate 1.50%/0.96% on rse_top-28's database; flow figures; not signed off
 rse_lane-20,2026-12-23,rse_lane,signoff,24.0,0.0,11.0,9,0,5886,35951,1623785,placement routability target 0.9; overflow 9 (6 M2 3 M4) at the south-east slot mouth; whole sign-off --record PASS 28; drop 0.52%/0.51%; 712 hold buffers; trials at global routing: 4.32 um slot gave 8 and tags at the die edge 1935
 rse_top-31,2026-12-23,rse_top,route,-12.0,-12.0,22.4,8,0,12854,81128,1623785,trial not committed: top placement routability target 0.9; overflow 8 (5 M2 3 M6); routed setup -12.0 ps port 0 beat_id into the steering data gate; flow figures; not signed off
+rse_top-30,2026-12-23,rse_top,route,5.1,0.0,24.3,34,0,12733,80358,1623785,lanes of rse_lane-20 and the grid of trial rse_top-29; overflow 34 (20 M2 3 M3 5 M4 4 M6 2 M7) mostly in the spine's north-east corner; flow figures; sign-off stopped after its slack check failed at -4.8 ps on port 1's steering data gate enable
+flat-12,2026-12-23,flat,flat,-4.6,-4.6,11.6,,,,,1623785,flat timing on rse_top-30 with lanes of rse_lane-20: func slow setup -4.6 ps g_port[1].u_port_in.beat_id[1] into the steering data gate enable; every other mode and corner passes; hold +11.6 ps FF; unconstrained 0
+flat-13,2026-12-23,flat,flat,13.6,0.0,11.6,,,,,077ec0d,flat timing on rse_top-32 with lanes of rse_lane-20: every mode and corner passes; func slow setup +13.6 ps on the same gate enable; hold +11.6 ps FF; unconstrained 0; lanes' registers 37.2 to 42.9 ps after the spine's at SS; SLVT 6.1% top and 0% lane; lane utilization 57.5%
+gate-10,2026-12-23,flat,gatesim,,,,,,,,077ec0d,flat netlists of rse_top-32 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced; bus report rerun for the bus plan
+rse_top-32,2026-12-23,rse_top,signoff,13.4,0.0,17.8,34,0,12590,80358,077ec0d,route stage moves clock gates within 15 ps of enable setup to LVT (both steering data gates); whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/1.02%; overflow 34; 16297 hold buffers; power 247.3 mW
