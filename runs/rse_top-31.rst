@@ -30,3 +30,16 @@ on one endpoint, the clock gate of port 0's steering data gate, from
 repeaters from the port registers at the north edge down to the steering logic. The routed
 repair could not recover it, and no ECO stage was tried on it in this session, so rse_top-30
 is the layout taken to sign-off and this setting is not in the flow.
+
+The same placement was run once more with the route stage of commit 077ec0d, which moves a
+clock gate within 15 ps of its setup to LVT (rse_top-32). It came out the same, -12.0 ps on
+the same path, 81,128 cells and 8 tracks of overflow, because the old rule had already moved
+this gate, which missed outright. Read in full, the path's first two cells are the hold buffer
+``hold20407`` (25 ps) and ``spine_chain_0_out``, the inverter that the scan stitching puts
+ahead of ``scan_out[0]`` at the end of the chain. The beat register is the last flop of that
+chain, and the repairs had merged its scan-out net and its functional fan-out into one
+repeater chain behind that inverter (the inverter drives only the next repeater in the routed
+database), so a hold buffer at the head of the chain delays the functional path too. Keeping the
+chain's output cell off the functional net (for example a don't-touch on it from the
+stitching on), or moving that hold buffer onto the scan branch in a scripted ECO, is the next
+step before this placement target can go into the top's flow.

@@ -102,7 +102,7 @@ gate-09,2026-12-22,flat,gatesim,,,,,,,,796b6e2,flat netlists of rse_top-28 and r
 rse_lane-19,2026-12-23,rse_lane,grt,2.2,0.0,-1.3,9,,5969,35966,1b611b7,trial not committed: slot between tag and data macro 4.32 um (2.16 in rse_lane-18); overflow 9 at the same slot mouths; 0 um gave 157 (setup -68.0 ps) and 6.48 um gave 10 (setup -54.7 ps); flow figures at global routing
 rse_top-29,2026-12-23,rse_top,route,0.6,0.0,13.9,9,0,12231,73856,9d70f42,trial not committed: innermost lane straps (within 5.4 um of the spine) without stacks in the north 15 um; overflow 9 (5 M2 4 M6); drop estimate 1.50%/0.96% on rse_top-28's database; flow figures; not signed off
 rse_lane-20,2026-12-23,rse_lane,signoff,24.0,0.0,11.0,9,0,5886,35951,1623785,placement routability target 0.9; overflow 9 (6 M2 3 M4) at the south-east slot mouth; whole sign-off --record PASS 28; drop 0.52%/0.51%; 712 hold buffers; trials at global routing: 4.32 um slot gave 8 and tags at the die edge 1935
-rse_top-31,2026-12-23,rse_top,route,-12.0,-12.0,22.4,8,0,12854,81128,1623785,trial not committed: top placement routability target 0.9; overflow 8 (5 M2 3 M6); routed setup -12.0 ps port 0 beat_id into the steering data gate; flow figures; not signed off
+rse_top-31,2026-12-23,rse_top,route,-12.0,-12.0,22.4,8,0,12854,81128,1623785,trial not committed: top placement routability target 0.9; overflow 8 (5 M2 3 M6); routed setup -12.0 ps port 0 beat_id into the steering data gate; flow figures; not signed off; run again with the route stage of 077ec0d on af19ce8 with the same figures (gate already LVT; a 25 ps hold buffer heads the shared scan-out and functional repeater chain)
 rse_top-30,2026-12-23,rse_top,route,5.1,0.0,24.3,34,0,12733,80358,1623785,lanes of rse_lane-20 and the grid of trial rse_top-29; overflow 34 (20 M2 3 M3 5 M4 4 M6 2 M7) mostly in the spine's north-east corner; flow figures; sign-off stopped after its slack check failed at -4.8 ps on port 1's steering data gate enable
 flat-12,2026-12-23,flat,flat,-4.6,-4.6,11.6,,,,,1623785,flat timing on rse_top-30 with lanes of rse_lane-20: func slow setup -4.6 ps g_port[1].u_port_in.beat_id[1] into the steering data gate enable; every other mode and corner passes; hold +11.6 ps FF; unconstrained 0
 flat-13,2026-12-23,flat,flat,13.6,0.0,11.6,,,,,077ec0d,flat timing on rse_top-32 with lanes of rse_lane-20: every mode and corner passes; func slow setup +13.6 ps on the same gate enable; hold +11.6 ps FF; unconstrained 0; lanes' registers 37.2 to 42.9 ps after the spine's at SS; SLVT 6.1% top and 0% lane; lane utilization 57.5%
