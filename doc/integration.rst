@@ -55,9 +55,10 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the release layouts rse_lane-15 and rse_top-19 are built on
-it, as the top's floorplan check reports. The pin counts and positions in the
-second table are those of the final DEF of rse_top-19.
+rtl-freeze), and the current layouts rse_lane-20 and rse_top-32 are built on
+it. The final DEF of rse_top-32 has this die and places the four lanes as
+listed, and the pin counts and positions in the second table are taken from
+that DEF.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -83,7 +84,7 @@ second table are those of the final DEF of rse_top-19.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-19)
+.. list-table:: Pins by edge and layer (rse_top-32)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -180,9 +181,10 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-19 it found 1,606 reserved tracks across the die and passed
-over 1,298 pin shapes, 115,593 wire shapes and 229,434 special shapes. The
-lanes route no higher than M5, so they never reach M7.
+DEF of rse_top-32 it found 1,606 reserved tracks across the die and passed
+over the 1,298 pin shapes, 122,647 wire shapes and 136,512 special (supply)
+shapes on M7. No cell has a shape on M7, and the lanes route no higher than
+M5, so they never reach it.
 
 
 Power and bumps
@@ -195,7 +197,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-19 each rail has 42 sites in six columns
+package feeds every site. On rse_top-32 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -212,25 +214,25 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - value
      - run
    * - power of the top with its four lanes, bench workload
-     - 247.8 mW, 354 mA at 0.7 V
-     - rse_top-19 sign-off
+     - 247.3 mW, 353 mA at 0.7 V
+     - rse_top-32 sign-off
    * - power of one lane, bench workload
-     - 57.7 mW, of it 46.9 mW in the SRAM macros
-     - rse_lane-15 sign-off
+     - 57.4 mW, of it 46.9 mW in the SRAM macros
+     - rse_lane-20 sign-off
    * - drop inside a lane (limit 0.8%)
-     - 0.56% VDD, 0.50% VSS
-     - rse_lane-15 sign-off
+     - 0.52% VDD, 0.51% VSS
+     - rse_lane-20 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
-     - 1.60% VDD, 0.93% VSS
-     - flat-05, ``make top-drop``
+     - 1.50% VDD (10.5 mV), 1.02% VSS (7.1 mV)
+     - rse_top-32, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
-     - 2.86% VDD, 2.19% VSS, open as a fault of the analysis
-     - rse_top-19 sign-off
+     - 2.79% VDD, 2.25% VSS, open as a fault of the analysis
+     - rse_top-32 sign-off
    * - both levels (limit 2.5%)
-     - 2.16% VDD, 1.43% VSS
-     - rse_lane-15 and flat-05
+     - 2.02% VDD, 1.53% VSS
+     - rse_lane-20 and rse_top-32
 
 Clocks
 ------
@@ -244,48 +246,50 @@ The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
 the neighbours' registers by the insertion delay in the table. On average a
-lane's registers are clocked 4 to 19 ps after the top's at the slow corner
-and 3 to 16 ps after at the fast one, the north lanes latest (flat-05). With
-that offset the flat timing of the top with its lanes passes in every mode
-and corner but one. In func mode at the slow corner two ready
-inputs miss setup at the write data clock gates of the ports, ``f1_awready``
-by 14.9 ps and ``f0_wready`` by 5.9 ps, while hold there has +17.2 ps. The
-worst hold is +6.2 ps at the fast corner.
+lane's registers are clocked 37.2 to 42.9 ps after the top's at the slow
+corner and 3.6 to 12.2 ps after at the fast one (flat-13). The north lanes
+are the latest, ``u_lane0`` by 42.4 ps and ``u_lane2`` by 42.9 ps at the slow
+corner and by 11.8 and 12.2 ps at the fast one. With that offset the flat
+timing of the top with its lanes passes in every mode and corner. Its worst
+setup is +13.6 ps in functional mode at the slow corner, from port 1's beat
+register to the enable of port 1's steering data clock gate
+(``g_port[1].u_steering.u_data_gate``), and hold there has +34.1 ps. The
+worst hold is +11.6 ps at the fast corner.
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-19
-     - slow, flat-05
-     - fast, rse_top-19
-     - fast, flat-05
+     - slow, rse_top-32
+     - slow, flat-13
+     - fast, rse_top-32
+     - fast, flat-13
    * - top's registers on ``clk``
-     - 454.6 to 511.4 ps, mean 474.1
-     - 465.8 to 516.4 ps, mean 483.1
-     - 247.8 to 291.2 ps, mean 263.1
-     - 253.3 to 300.4 ps, mean 269.8
+     - 380.0 to 418.0 ps, mean 392.1
+     - 385.3 to 427.0 ps, mean 398.4
+     - 237.0 to 270.1 ps, mean 249.4
+     - 241.8 to 278.8 ps, mean 255.3
    * - top's registers on ``lite_clk``
      -
-     - 472.0 to 484.1 ps, mean 477.4
+     - 391.1 to 401.6 ps, mean 395.5
      -
-     - 257.8 to 263.7 ps, mean 261.7
+     - 247.1 to 255.4 ps, mean 252.7
    * - lanes' ``clk`` pins
-     - 161.2 to 172.8 ps
-     - 166.7 to 181.5 ps
-     - 92.7 to 103.3 ps
-     - 97.0 to 109.9 ps
+     - 123.0 to 124.5 ps
+     - 126.2 to 132.2 ps
+     - 84.3 to 88.6 ps
+     - 87.1 to 95.6 ps
 
-The rse_top-19 columns are the router's own report after routing, and the
-flat-05 columns come from the flat timing with extracted parasitics of both
+The rse_top-32 columns are the router's own report after routing, and the
+flat-13 columns come from the flat timing with extracted parasitics of both
 levels. In both the south lanes' pins are reached first. The top's registers
-lie within 56.8 ps of each other on rse_top-19. Sign-off's timing of
-rse_top-19 puts the mean arrival at the top's ``clk`` registers at 483.1 ps
-at the slow corner, 347.5 ps at the typical and 269.7 ps at the fast one.
-No port register on ``clk`` is more than 33.4 ps from that mean at any
-corner (sign-off's limit is 46.85 ps), and none on ``lite_clk`` more than
-6.7 ps.
+lie within 38.0 ps of each other on rse_top-32. Sign-off's timing of
+rse_top-32 puts the mean arrival at the top's ``clk`` registers at 398.4 ps
+at the slow corner, 306.0 ps at the typical and 255.3 ps at the fast one.
+In functional mode no port register on ``clk`` is more than 19.6 ps from
+that mean at any corner (sign-off's limit is 46.85 ps), and none on
+``lite_clk`` more than 6.1 ps.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -343,15 +347,9 @@ Port budgets
      - 400 ps, 3 ns in shift
 
 The delays are the share of the period that the outside takes, 937 ps on
-``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. In
-rse_top-19's sign-off every budget is met at every corner, with one
-exception. The input
-``f1_awready`` misses setup by 7.1 ps at the slow corner in functional mode,
-into the enable of port 1's write data clock gate
-(``g_port[1].u_wb_queue.u_data_gate``), and meets it at the typical and
-fast corners. The flat timing of flat-05 finds that path 14.9 ps short and
-``f0_wready`` into port 0's write data clock gate 5.9 ps short, and meets every
-other budget.
+``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
+is met at every corner in both modes, in rse_top-32's sign-off and in the
+flat timing of flat-13.
 
 
 Reset
@@ -476,9 +474,9 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The top's drop of 1.60% and 0.93% is the
-project's own analysis of rse_top-19 (flat-05), while sign-off's analysis of
-rse_top-19 reads 2.86% and 2.19% with each lane's current drawn at one node.
+workload draws another current. The top's drop of 1.50% and 1.02% is the
+project's own analysis of rse_top-32, while sign-off's analysis of rse_top-32
+reads 2.79% and 2.25% with each lane's current drawn at one node.
 
 
 Scan
@@ -486,9 +484,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(51,052 flops in gate-05).
+(51,052 flops in gate-10).
 
-.. list-table:: Scan chains (gate-05)
+.. list-table:: Scan chains (gate-10)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -508,7 +506,7 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
 10 ns, and every clock gate is open, so the longest chain loads in 7.83 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-05 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-10 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.
@@ -614,8 +612,8 @@ The constraint files need none of the project's scripts. The committed
 constraints count the port budgets from the mean clock arrival at the
 registers, and the timer turns that into a ``-reference_pin`` on one register
 clock pin of the layout, found at the slow corner. The top's files take that
-pin from the top alone, with the lanes as blocks
-(``g_port[0].u_wb_queue.g_slot[4].data_q[273]$_DFF_P_/CLK`` for ``clk`` in
+pin from the top alone, with the lanes as blocks (in the views of rse_top-18,
+``g_port[0].u_wb_queue.g_slot[4].data_q[273]$_DFF_P_/CLK`` for ``clk`` in
 functional mode and ``u_regs.read_addr_q[3]$_DFFE_PP_/CLK`` for
 ``lite_clk``), while flat timing finds it over the flat design with the lanes'
 registers, which moves it later. The three corners' parasitics hold the same
@@ -642,9 +640,11 @@ named with the ``rse_lane_`` prefix, and the top GDS the four lanes (two R0,
 two MY). Both netlists with the SPEF of both levels at the slow corner and the
 hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 -8.4 ps on ``f1_awready`` into port 1's write data clock gate, the miss that
-sign-off reports, and worst hold +14.8 ps. The top's Liberty views of the
-release were not read back. The read-back below belongs to the earlier
-views.
+rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
+views of the release were not read back. The read-back below belongs to the
+earlier views. The views of the current layouts are made the same way, with
+``LANE_RUN=rse_lane-20 TOP_RUN=rse_top-32``, and no figure of them is given
+here.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
 commit f525533), made by ``make handoff`` in a checkout at 97d747b as the
