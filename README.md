@@ -72,7 +72,7 @@ branches in the lane and 99.76% and 99.41% in the top. Both levels are laid out 
 that the frozen netlist gives at 52% utilization and meet their die area goals; the top's GDS
 holds the four lanes merged; the hand-off views are built by `make handoff` with a manifest;
 the bus plan is in `doc/bus_plan.rst` (figures of rse_top-32) and the integration notes in
-`doc/integration.rst`, which still give the release layouts' figures.
+`doc/integration.rst` (figures of rse_lane-20 and rse_top-32, and of the release for the hand-off views).
 
 Closed: the lane's whole sign-off (rse_lane-20); the top's setup and hold at both corners in its
 own sign-off (rse_top-32); flat timing in every mode and corner (flat-13); the spread-current
