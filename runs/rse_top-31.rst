@@ -43,3 +43,11 @@ database), so a hold buffer at the head of the chain delays the functional path 
 chain's output cell off the functional net (for example a don't-touch on it from the
 stitching on), or moving that hold buffer onto the scan branch in a scripted ECO, is the next
 step before this placement target can go into the top's flow.
+
+A first try of the first of those (trial rse_top-33, a second checkout of commit 11994c8 with
+the 90% target) marked each chain's output cell don't-touch as the stitching creates it. The
+placement then came out different and worse. Global routing ended 56 tracks over, and the
+routed layout missed setup by 50.1 ps on port 1's steering data gate and by 40.7 ps on port
+0's. ``scan_out[65]`` missed by 27.2 ps as well, because the repairs could no longer size the
+cell that drives it. The setting was not kept, and a don't-touch on the whole cell is not the
+way to keep the scan output apart.

@@ -108,3 +108,4 @@ flat-12,2026-12-23,flat,flat,-4.6,-4.6,11.6,,,,,1623785,flat timing on rse_top-3
 flat-13,2026-12-23,flat,flat,13.6,0.0,11.6,,,,,077ec0d,flat timing on rse_top-32 with lanes of rse_lane-20: every mode and corner passes; func slow setup +13.6 ps on the same gate enable; hold +11.6 ps FF; unconstrained 0; lanes' registers 37.2 to 42.9 ps after the spine's at SS; SLVT 6.1% top and 0% lane; lane utilization 57.5%
 gate-10,2026-12-23,flat,gatesim,,,,,,,,077ec0d,flat netlists of rse_top-32 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced; bus report rerun for the bus plan
 rse_top-32,2026-12-23,rse_top,signoff,13.4,0.0,17.8,34,0,12590,80358,077ec0d,route stage moves clock gates within 15 ps of enable setup to LVT (both steering data gates); whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/1.02%; overflow 34; 16297 hold buffers; power 247.3 mW
+rse_top-33,2026-12-23,rse_top,route,-50.1,-161.7,21.7,56,0,12667,78630,11994c8,trial not committed: top placement routability target 0.9 and every scan chain's output cell don't-touch; overflow 56; routed setup -50.1 ps port 1 steering data gate and -27.2 ps scan_out[65]; flow figures; not signed off
