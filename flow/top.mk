@@ -50,7 +50,8 @@ TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BU
   FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   LANE_VIEW_DIR=$(TOP_LANE_VIEW) TOP_HOLD_ARGS='$(PNR_HOLD_ARGS)' \
   TOP_REPAIR_SETTINGS=$(TOOLS_DIR)/top_repair.tcl TOP_ROUTED_REPAIR=$(TOOLS_DIR)/top_routed_repair.tcl \
-  TOP_INPUT_REPAIR=$(TOOLS_DIR)/top_input_repair.tcl -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
+  TOP_INPUT_REPAIR=$(TOOLS_DIR)/top_input_repair.tcl TOP_LATE_REPAIR=$(TOOLS_DIR)/top_late_repair.tcl \
+  -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # Scripts of our own run with the flow's variables, as its steps do.
 TOP_VARS = set -a; . $(TOP_BUILD)/objects/asap7/rse_top/base/vars.sh; SCRIPTS_DIR=$(FLOW_HOME)/scripts; set +a;
@@ -118,7 +119,8 @@ TOP_FLOW_FILES := $(sort $(foreach hook,$(TOP_HOOKS),$(lastword $(subst :, ,$(ho
 TOP_LATE_HOOKS := 4_1_cts:flow/top/cts.mk 4_1_cts:flow/top/gate_split.tcl 4_1_cts:flow/top/cts_repair.tcl \
   4_1_cts:tools/top_repair.tcl 5_1_grt:flow/top/route.mk 5_1_grt:flow/top/grt_repair.tcl \
   5_1_grt:flow/top/grt_layers.tcl 5_2_route:flow/top/route_close.tcl \
-  5_2_route:tools/top_routed_repair.tcl 5_2_route:tools/top_input_repair.tcl
+  5_2_route:tools/top_routed_repair.tcl 5_2_route:tools/top_input_repair.tcl \
+  5_2_route:tools/top_late_repair.tcl
 TOP_STALE = for hook in $(TOP_HOOKS) $(TOP_LATE_HOOKS); do \
   stage=$(TOP_RESULTS)/$${hook%%:*}.odb; [ -f $$stage ] && [ $${hook\#*:} -nt $$stage ] && rm -f $$stage; true; done
 
@@ -202,7 +204,7 @@ $(TOP_BUILD)/rse_top.grt.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_timing.
 top-route: $(TOP_BUILD)/rse_top.route.txt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_close.tcl tools/top_routed_repair.tcl \
-  tools/top_input_repair.tcl
+  tools/top_input_repair.tcl tools/top_late_repair.tcl
 	$(TOP_STALE)
 	$(TOP_FLOW) route
 

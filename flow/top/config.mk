@@ -91,6 +91,10 @@ export PORT_BAND_INNER_HEIGHT = 15.0
 # where the read data arrives from over the lanes, and global routing overflowed there at a
 # target of 0.60. A lower target spreads them towards the spine's centre line.
 export PLACE_DENSITY ?= 0.45
+# The placer spreads cells until the routes it estimates fill the whole capacity, and global
+# routing then ended 34 tracks over, most of them in the spine's north-east corner (rse_top-30).
+# Aiming at 90%, as the lane does, took that crowd away (trial rse_top-31).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_ROOT)/flow/lane/dont_use.tcl
 export TNS_END_PERCENT = 100
