@@ -109,3 +109,7 @@ flat-13,2026-12-23,flat,flat,13.6,0.0,11.6,,,,,077ec0d,flat timing on rse_top-32
 gate-10,2026-12-23,flat,gatesim,,,,,,,,077ec0d,flat netlists of rse_top-32 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains of up to 783 flops (51052) shift as traced; bus report rerun for the bus plan
 rse_top-32,2026-12-23,rse_top,signoff,13.4,0.0,17.8,34,0,12590,80358,077ec0d,route stage moves clock gates within 15 ps of enable setup to LVT (both steering data gates); whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/1.02%; overflow 34; 16297 hold buffers; power 247.3 mW
 rse_top-33,2026-12-23,rse_top,route,-50.1,-161.7,21.7,56,0,12667,78630,11994c8,trial not committed: top placement routability target 0.9 and every scan chain's output cell don't-touch; overflow 56; routed setup -50.1 ps port 1 steering data gate and -27.2 ps scan_out[65]; flow figures; not signed off
+rse_top-35,2026-12-23,rse_top,grt,,,,16,,,,734cce2,trial not committed: the flow of 734cce2 with the north lanes 1.914 um from the north edge (0.954 um) and a channel of 8.688 um (9.648 um); overflow 16 (9 M2 4 M4 3 M6) at the north lanes' inner corners and in the new strip; stopped after global route with no timing report
+rse_top-34,2026-12-23,rse_top,signoff,1.5,0.0,19.0,8,0,12714,81169,734cce2,placement target 0.9 and the route stage's move of late-path scan flops to LVT (beat_id[1] of both ports); overflow 8 (5 M2 3 M6) where the fabric ports' wires cross from the north lanes into the spine; flow setup +13.2 ps; whole sign-off (without --record) SIGNOFF OPEN 29 passed (open: ir 2.79%/2.25% under its tool row); worst setup g_port[0] beat_id[1] into the steering data gate enable; 18031 hold buffers; SLVT 7.1%; power 247.2 mW
+flat-14,2026-12-23,flat,flat,1.4,0.0,11.6,,,,,734cce2,flat timing on rse_top-34 with lanes of rse_lane-20: every mode and corner passes; func slow setup +1.4 ps g_port[0] beat_id[1] into the steering data gate enable; hold +11.6 ps FF; unconstrained 0; lanes' registers 30.7 to 42.2 ps after the spine's at SS (means)
+gate-11,2026-12-23,flat,gatesim,,,,,,,,734cce2,flat netlists of rse_top-34 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun
