@@ -104,26 +104,32 @@ puts "top route: [llength $swapped] clock gates moved to LVT: $swapped"
 # RVT scan flop, drove the steering data gate's enable 12.0 ps short of setup once placed for
 # 90% of the routing capacity (trial rse_top-31). Its path starts at the north edge and runs
 # down the spine through ten repeaters, and the repairs do not size or swap scan flops, since
-# the scan swap chose them. A scan flop that starts a path within the margin of setup, on any
-# path to an end and not only the worst, takes the LVT flavour of its cell, about 20 ps faster
-# from clock to output at the slow corner and on the same footprint, so nothing is placed or
-# routed again. Its outputs then reach their ends sooner, and the hold repair after it puts
-# back delay only where an end misses hold and setup has room for it.
-# The flavour also changes the loads and so the slack of paths that start at other registers,
-# so the search is made again after each repair, three times at most.
+# the scan swap chose them. A scan flop that starts a path within a margin of setup, on any
+# path to an end and not only the worst, takes the next faster flavour of its cell, LVT for
+# RVT and SLVT for LVT, each about 20 ps and 10 ps faster from clock to output at the slow
+# corner and on the same footprint, so nothing is placed or routed again. Its outputs then
+# reach their ends sooner, and the hold repair after it puts back delay only where an end
+# misses hold and setup has room for it. Sign-off's extraction and flat timing read such a
+# path 10 to 12 ps slower than the router's (+13.2 ps in the flow, +1.5 ps at sign-off and +1.4 ps
+# flat in run rse_top-34, with a margin of 15 ps and LVT only), so the margin is 25 ps. The
+# flavour also changes the loads and so the slack of paths that start at other registers, so
+# the search is made again after each repair, three times at most.
+set launch_margin 25
 set moved {}
 for {set round 0} {$round < 3} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_2_late.spef
     read_spef $::env(RESULTS_DIR)/5_2_late.spef
     set launchers [dict create]
-    foreach path [find_timing_paths -path_delay max -slack_max $gate_margin -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay max -slack_max $launch_margin -group_path_count 1000 \
             -endpoint_path_count 50 -unique_paths_to_endpoint] {
         set start [get_property $path startpoint]
         if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} {
             continue
         }
-        if {[string match SDF*_R [get_property $cell ref_name]] && ![dict exists $launchers [get_full_name $cell]]} {
+        set ref [get_property $cell ref_name]
+        if {([string match SDF*_R $ref] || [string match SDF*_L $ref]) \
+                && ![dict exists $launchers [get_full_name $cell]]} {
             dict set launchers [get_full_name $cell] [list [sta::sta_to_db_inst $cell] [format "%s at %.1f ps" \
                 [get_full_name [get_property $path endpoint]] [get_property $path slack]]]
         }
@@ -132,7 +138,12 @@ for {set round 0} {$round < 3} {incr round} {
     set count [llength $moved]
     dict for {name start} $launchers {
         lassign $start inst path
-        set faster [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+        set master [[$inst getMaster] getName]
+        if {[string match *_L $master]} {
+            set faster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+        } else {
+            set faster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+        }
         if {$faster ne "NULL"} {
             puts "top route: $name starts $path"
             $inst swapMaster $faster
@@ -144,7 +155,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     source $::env(TOP_LATE_REPAIR)
 }
-puts "top route: [llength $moved] registers that start late paths moved to LVT: $moved"
+puts "top route: [llength $moved] moves of registers that start late paths to a faster flavour: $moved"
 
 # One more repair of the inputs by sizing and threshold swaps, and their constraints back
 source $::env(TOP_INPUT_REPAIR)
