@@ -81,8 +81,8 @@ every mode and corner, at +1.4 ps on the same path and +11.6 ps of hold at the f
 lanes' registers are clocked 30.7 to 42.2 ps after the spine's at the slow corner (means). The
 flat-netlist benches (gate-11) give write-back latencies of 11, 13, 11 and 13 cycles and a
 snoop latency of 3 cycles, and all 88 scan chains (51,052 flops) shift as traced. The project's
-drop check read 1.50% on VDD. Its VSS half was stopped once rse_top-36 replaced this layout,
-so no VSS figure of this run is given.
+drop check read 1.50% on VDD. Its VSS half ran on after the main build folder had been
+switched to rse_top-36's database, so its figure is not counted for this run.
 
 The margin of 1.5 ps at sign-off was too thin to keep. Run rse_top-36 therefore raises the
 register move's margin to 25 ps and lets an LVT register that still falls within it take SLVT.

@@ -113,3 +113,6 @@ rse_top-35,2026-12-23,rse_top,grt,,,,16,,,,734cce2,trial not committed: the flow
 rse_top-34,2026-12-23,rse_top,signoff,1.5,0.0,19.0,8,0,12714,81169,734cce2,placement target 0.9 and the route stage's move of late-path scan flops to LVT (beat_id[1] of both ports); overflow 8 (5 M2 3 M6) where the fabric ports' wires cross from the north lanes into the spine; flow setup +13.2 ps; whole sign-off (without --record) SIGNOFF OPEN 29 passed (open: ir 2.79%/2.25% under its tool row); worst setup g_port[0] beat_id[1] into the steering data gate enable; 18031 hold buffers; SLVT 7.1%; power 247.2 mW
 flat-14,2026-12-23,flat,flat,1.4,0.0,11.6,,,,,734cce2,flat timing on rse_top-34 with lanes of rse_lane-20: every mode and corner passes; func slow setup +1.4 ps g_port[0] beat_id[1] into the steering data gate enable; hold +11.6 ps FF; unconstrained 0; lanes' registers 30.7 to 42.2 ps after the spine's at SS (means)
 gate-11,2026-12-23,flat,gatesim,,,,,,,,734cce2,flat netlists of rse_top-34 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun
+rse_top-36,2026-12-23,rse_top,signoff,15.9,0.0,19.0,8,0,12714,81170,0a505a4,route stage moves scan flops that start paths within 25 ps of setup to LVT and LVT ones to SLVT (six moves); placement and global route of rse_top-34; flow setup +27.8 ps; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/0.96%; 18032 hold buffers; SLVT 7.1%; power 247.2 mW
+flat-15,2026-12-23,flat,flat,15.8,0.0,11.6,,,,,0a505a4,flat timing on rse_top-36 with lanes of rse_lane-20: every mode and corner passes; func slow setup +15.8 ps g_port[0] beat_id[1] into the steering data gate enable; hold +11.6 ps FF; unconstrained 0; lanes' registers 30.7 to 42.2 ps after the spine's at SS (means); SLVT 7.1% top and 0% lane; lane utilization 57.5%
+gate-12,2026-12-23,flat,gatesim,,,,,,,,0a505a4,flat netlists of rse_top-36 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun for the bus plan
