@@ -18,9 +18,9 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (Quassia-RSE specification, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-32
-(commit 077ec0d) with the lanes of run rse_lane-20 (commit 1623785), except the latency, which
-comes from the flat-netlist testbench of run gate-10 on the same layouts. The report traces every
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-36
+(commit 0a505a4) with the lanes of run rse_lane-20 (commit 1623785), except the latency, which
+comes from the flat-netlist testbench of run gate-12 on the same layouts. The report traces every
 bit of every bus through the routed netlist and reads the routed wires of the DEF. It is a report
 and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut
 in ``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
@@ -82,26 +82,26 @@ standard-cell rows of its own.
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      326         24           162         0
-Port 1 down station      260         12           240         0
-Port 0 up station        113         94           305         0
-Port 1 up station        180         10           322         0
+Port 0 down station      288         43           181         0
+Port 1 down station      257         4            251         0
+Port 0 up station        93          64           355         0
+Port 1 up station        178         7            327         0
 ======================== =========== ============ =========== ===========
 
 No station flop sits in a channel. Port 0's down station lies mostly in the spine's north half
-(326 of 512 flops), and port 1's is split almost evenly between the two halves. The up stations
+(288 of 512 flops), and port 1's is split almost evenly between the two halves. The up stations
 lie mostly in the south half. The port input registers, allocation registers, queue slots and AW
-and W output registers of both ports lie in the spine's north half, apart from 2 flops of port
-1's port input register in the east channel. The AR output registers lie there too, except 11 of
-port 0's 42 address flops, which sit in the spine's middle, and 4 of port 1's, three in the
-middle and one in the south half. The fill stations sit in the spine's south half.
+and W output registers of both ports lie in the spine's north half. So do the address flops of
+the AR output registers, except 11 of port 0's 42, which sit in the spine's middle, and 10 of
+port 1's, nine in the middle and one in the south half. The AR valid flops of both ports and the
+AR ID flops of port 1 sit in the south half. The fill stations sit in the spine's south half.
 
 Latency
 -------
 
 A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins,
 with all lookups hitting and no contention. The stations above add the two cycles of the south
-lanes. The flat-netlist testbench of run gate-10 runs the bench's latency test on the routed top
+lanes. The flat-netlist testbench of run gate-12 runs the bench's latency test on the routed top
 with the routed lane under every lane instance, 24 lines and two snoops in each lane.
 
 ==== ========== ==================== =============== =============== ========== ======
@@ -119,8 +119,8 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been added. Sign-off's slack check of rse_top-32 passed all 36 items, and the
-flat timing of run flat-13 on these layouts passes in every mode and corner, with +13.6 ps of
+three. None has been added. Sign-off's slack check of rse_top-36 passed all 36 items, and the
+flat timing of run flat-15 on these layouts passes in every mode and corner, with +15.8 ps of
 setup slack in the functional mode at the slow corner and +11.6 ps of hold slack at the fast
 corner.
 
@@ -134,17 +134,17 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       11,251  63,181  20,699  49,478  34,498  43,280  222,387
-Read, port 1       15,228  66,534  25,439  49,042  48,756  48,324  253,324
-Write-back, port 0 8,769   51,757  24,842  69,601  14,264  32,211  201,443
-Write-back, port 1 12,268  58,470  29,340  63,661  15,656  31,000  210,396
-Fill, both ports   3,058   10,332  7,838   11,747  12,496  15,227  60,695
-Configuration      4,825   6,736   10,257  14,701  11,741  6,029   54,288
-Snoop              2,566   3,542   6,608   3,549   10,821  4,734   31,819
-All top nets       121,924 377,543 198,228 325,721 193,849 257,918 1,475,184
+Read, port 0       9,334   63,172  18,847  51,313  30,688  43,708  217,062
+Read, port 1       11,630  67,668  23,456  51,716  40,102  41,229  235,801
+Write-back, port 0 7,964   50,891  21,154  71,824  15,542  35,832  203,207
+Write-back, port 1 9,130   55,776  25,731  68,805  19,191  33,667  212,299
+Fill, both ports   2,948   9,871   7,968   13,825  11,425  13,497  59,531
+Configuration      3,952   8,208   9,814   13,062  12,861  6,667   54,563
+Snoop              2,553   3,894   7,738   4,200   10,386  6,278   35,049
+All top nets       110,626 377,507 189,286 348,905 187,097 261,191 1,474,613
 ================== ======= ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,600 um. The buses thus hold about 71% of the top's wire. A
+The credits and events add about 6,600 um. The buses thus hold about 69% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -159,25 +159,27 @@ north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           20,858 / 17,052  3,275 / 7,930    29,633 / 22,349  3,874 / 8,498
-Write-back     63 / 50          459 / 793        613 / 963        922 / 1,868
-Fill           3,472 / 917                       3,437 / 1,477    15 / 15
-Snoop                           1,992 / 1,387
-All top nets   30,757 / 20,384  5,979 / 10,714   35,517 / 27,158  5,062 / 10,957
+Read           19,789 / 16,233  1,688 / 5,031    26,564 / 17,430  1,630 / 4,995
+Write-back     110 / 173        153 / 400        398 / 1,041      394 / 1,208
+Fill           3,132 / 779                       2,819 / 1,308    21 / 82
+Snoop                           2,098 / 2,279
+All top nets   29,508 / 19,167  4,208 / 8,290    31,142 / 21,571  2,340 / 7,286
 ============== ================ ================ ================ ================
 
 Away from the pin field the buses keep close to the lanes' inner edges. Measured from a lane's
-spine-facing edge, 90% of the write-back wire over the lanes lies within 15 um, of the snoop
-wire within 60 um and of the configuration wire within 15 um, on M6 and M7 alike. The read and
-fill wires cover most of the lane's 108 um width, since their pins are spread over it.
+spine-facing edge, 90% of the write-back and configuration wire over the lanes lies within
+10 um on M6 and M7 alike, and 90% of the snoop wire lies within 55 um on M6 and 50 um on M7.
+The read and fill wires cover most of the lane's 108 um width, since their pins are spread over
+it.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (37 wires near the west edge) and M6 (49 wires), but the snoop unit was placed in
-the spine's south half beside lane 1, its cells' median 24 um below the channel in the placement
-report, and its input, response and output registers all lie there. So its wires leave the
-channel over lane 1 and reach the spine on M6 and M7, 66 of them across M6 at x = 106 um. The
-completion and output registers of ``snp_done_addr`` lie in the spine's south half as well (all
-42 flops of each). The path still takes three cycles.
+channel, on M4 (41 wires near the west edge) and M6 (43 wires), but the snoop unit was placed in
+the spine's south half beside lane 1, its cells' median about 35 um below the channel in the
+placement report (rse_top-34's placement, which rse_top-36 keeps), and its input, response and
+output registers all lie there. So its wires leave the channel over lane 1 and reach the spine
+on M6 and M7, 74 of them across M6 at x = 106 um. The completion and output registers of
+``snp_done_addr`` lie in the spine's south half as well (all 42 flops of each). The path still
+takes three cycles.
 
 Tracks
 ------
@@ -192,16 +194,16 @@ y = 175 um, in the south half just below the channels.
 ============================ ======= ================ ===============
 Cut                          Tracks  Used, all nets   Used by buses
 ============================ ======= ================ ===============
-Spine, M3, y = 145 um        2,372   1,402            1,042
-Spine, M5, y = 225 um        1,634   1,127            994
-Spine, M7, y = 107.5 um      938     644              315
-Spine, all three, y = 175 um 5,072   3,090            2,268
+Spine, M3, y = 175 um        2,500   1,304            971
+Spine, M5, y = 302.5 um      1,634   1,185            1,047
+Spine, M7, y = 285 um        938     688              495
+Spine, all three, y = 175 um 5,072   3,132            2,343
 ============================ ======= ================ ===============
 
-At most 61% of the spine's tracks are used at any line, and the buses use 45% at that line. M5
-is the fullest layer at 69%, with 1,127 wires on its 1,634 tracks at y = 225 um, and M7 is
-barely behind, with 644 wires on its 938 free tracks at y = 107.5 um. Fewer wires reach
-the spine's north end than the plan expected (2,034 at y = 365 um), because the port registers
+At most 62% of the spine's tracks are used at any line, and the buses use 46% at that line. M7
+is the fullest layer at 73%, with 688 wires on its 938 free tracks at y = 285 um, and M5 is
+barely behind, with 1,185 wires on its 1,634 tracks at y = 302.5 um. Fewer wires reach
+the spine's north end than the plan expected (2,105 at y = 365 um), because the port registers
 and write-back queues spread over the spine's whole north half beside the north lanes' pins, and
 part of each read distribution comes in over the north lane.
 
@@ -212,25 +214,25 @@ M7. The table gives the busiest line of each region and layer.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 370 um        1,136   580              495
-East column, M7, y = 370 um        1,136   577              558
-Over lane 0, M6, x = 106 um        2,816   906              797
-Over lane 2, M6, x = 204.12 um     2,816   1,203            1,148
-Over lane 1, M6, x = 106 um        2,817   491              474
-Over lane 3, M6, x = 204.12 um     2,817   438              432
-West channel, M2, x = 51 um        229     14               14
-West channel, M4, x = 106 um       201     43               43
-West channel, M6, x = 6 um         151     52               49
-East channel, M2, x = 204.12 um    229     3                3
-East channel, M4, x = 204.12 um    201     39               38
-East channel, M6, x = 204.12 um    151     26               25
+West column, M7, y = 370 um        1,136   579              497
+East column, M7, y = 370 um        1,136   577              559
+Over lane 0, M6, x = 106 um        2,816   813              720
+Over lane 2, M6, x = 204.12 um     2,816   831              788
+Over lane 1, M6, x = 106 um        2,817   338              325
+Over lane 3, M6, x = 204.12 um     2,817   221              192
+West channel, M2, x = 61 um        229     8                8
+West channel, M4, x = 16 um        201     42               41
+West channel, M6, x = 6 um         151     47               43
+East channel, M2, x = 6 um         229     0                0
+East channel, M4, x = 204.12 um    201     12               12
+East channel, M6, x = 204.12 um    151     19               18
 ================================== ======= ================ ===============
 
 The M7 columns are the pin fields at the north edge, where the wires from the pins use half of
 the free M7 tracks over each north lane. The west channel's M6 is the fullest channel layer at
 about a third of its tracks. No top shape sits on a reserved M7 track. The reserved-track check
-read the same routed DEF and passed on 1,606 reserved tracks, with 1,298 pin, 122,647 wire and
-136,512 supply shapes on M7 checked and no instance shapes (run rse_top-32).
+read the same routed DEF and passed on 1,606 reserved tracks, with 1,298 pin, 109,182 wire and
+136,512 supply shapes on M7 checked and no instance shapes (run rse_top-36).
 
 What the figures leave out
 --------------------------
@@ -246,5 +248,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-32, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-36, and the report
 must be run again whenever the top is routed again.

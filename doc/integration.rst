@@ -55,8 +55,8 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the current layouts rse_lane-20 and rse_top-32 are built on
-it. The final DEF of rse_top-32 has this die and places the four lanes as
+rtl-freeze), and the current layouts rse_lane-20 and rse_top-36 are built on
+it. The final DEF of rse_top-36 has this die and places the four lanes as
 listed, and the pin counts and positions in the second table are taken from
 that DEF.
 
@@ -84,7 +84,7 @@ that DEF.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-32)
+.. list-table:: Pins by edge and layer (rse_top-36)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -181,8 +181,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-32 it found 1,606 reserved tracks across the die and passed
-over the 1,298 pin shapes, 122,647 wire shapes and 136,512 special (supply)
+DEF of rse_top-36 it found 1,606 reserved tracks across the die and passed
+over the 1,298 pin shapes, 109,182 wire shapes and 136,512 special (supply)
 shapes on M7. No cell has a shape on M7, and the lanes route no higher than
 M5, so they never reach it.
 
@@ -197,7 +197,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-32 each rail has 42 sites in six columns
+package feeds every site. On rse_top-36 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -214,8 +214,8 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - value
      - run
    * - power of the top with its four lanes, bench workload
-     - 247.3 mW, 353 mA at 0.7 V
-     - rse_top-32 sign-off
+     - 247.2 mW, 353 mA at 0.7 V
+     - rse_top-36 sign-off
    * - power of one lane, bench workload
      - 57.4 mW, of it 46.9 mW in the SRAM macros
      - rse_lane-20 sign-off
@@ -224,15 +224,15 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - rse_lane-20 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
-     - 1.50% VDD (10.5 mV), 1.02% VSS (7.1 mV)
-     - rse_top-32, ``make top-drop``
+     - 1.50% VDD (10.5 mV), 0.96% VSS (6.7 mV)
+     - rse_top-36, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
      - 2.79% VDD, 2.25% VSS, open as a fault of the analysis
-     - rse_top-32 sign-off
+     - rse_top-36 sign-off
    * - both levels (limit 2.5%)
-     - 2.02% VDD, 1.53% VSS
-     - rse_lane-20 and rse_top-32
+     - 2.02% VDD, 1.47% VSS
+     - rse_lane-20 and rse_top-36
 
 Clocks
 ------
@@ -246,50 +246,51 @@ The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
 the neighbours' registers by the insertion delay in the table. On average a
-lane's registers are clocked 37.2 to 42.9 ps after the top's at the slow
-corner and 3.6 to 12.2 ps after at the fast one (flat-13). The north lanes
-are the latest, ``u_lane0`` by 42.4 ps and ``u_lane2`` by 42.9 ps at the slow
-corner and by 11.8 and 12.2 ps at the fast one. With that offset the flat
-timing of the top with its lanes passes in every mode and corner. Its worst
-setup is +13.6 ps in functional mode at the slow corner, from port 1's beat
-register to the enable of port 1's steering data clock gate
-(``g_port[1].u_steering.u_data_gate``), and hold there has +34.1 ps. The
-worst hold is +11.6 ps at the fast corner.
+lane's registers are clocked 30.7 to 42.2 ps after the top's at the slow
+corner (flat-15). At the fast corner the north lanes' registers are clocked
+10.1 and 10.2 ps after the top's, and the south lanes' 3.1 and 3.4 ps before
+them. The north lanes are the latest, ``u_lane0`` by 42.0 ps and ``u_lane2``
+by 42.2 ps at the slow corner. With that offset the flat timing of the top
+with its lanes passes in every mode and corner. Its worst setup is +15.8 ps
+in functional mode at the slow corner, from port 0's beat register
+(``g_port[0].u_port_in.beat_id[1]``) to the enable of port 0's steering
+data clock gate (``g_port[0].u_steering.u_data_gate``), and hold there
+has +34.1 ps. The worst hold is +11.6 ps at the fast corner.
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-32
-     - slow, flat-13
-     - fast, rse_top-32
-     - fast, flat-13
+     - slow, rse_top-36
+     - slow, flat-15
+     - fast, rse_top-36
+     - fast, flat-15
    * - top's registers on ``clk``
-     - 380.0 to 418.0 ps, mean 392.1
-     - 385.3 to 427.0 ps, mean 398.4
-     - 237.0 to 270.1 ps, mean 249.4
-     - 241.8 to 278.8 ps, mean 255.3
+     - 381.3 to 425.2 ps, mean 394.9
+     - 385.9 to 432.6 ps, mean 399.5
+     - 237.7 to 270.1 ps, mean 250.8
+     - 242.5 to 275.3 ps, mean 255.4
    * - top's registers on ``lite_clk``
      -
-     - 391.1 to 401.6 ps, mean 395.5
+     - 392.5 to 404.2 ps, mean 398.0
      -
-     - 247.1 to 255.4 ps, mean 252.7
+     - 246.7 to 256.4 ps, mean 250.7
    * - lanes' ``clk`` pins
-     - 123.0 to 124.5 ps
-     - 126.2 to 132.2 ps
-     - 84.3 to 88.6 ps
-     - 87.1 to 95.6 ps
+     - 117.0 to 121.7 ps
+     - 120.7 to 132.4 ps
+     - 76.8 to 84.1 ps
+     - 80.1 to 93.7 ps
 
-The rse_top-32 columns are the router's own report after routing, and the
-flat-13 columns come from the flat timing with extracted parasitics of both
+The rse_top-36 columns are the router's own report after routing, and the
+flat-15 columns come from the flat timing with extracted parasitics of both
 levels. In both the south lanes' pins are reached first. The top's registers
-lie within 38.0 ps of each other on rse_top-32. Sign-off's timing of
-rse_top-32 puts the mean arrival at the top's ``clk`` registers at 398.4 ps
-at the slow corner, 306.0 ps at the typical and 255.3 ps at the fast one.
-In functional mode no port register on ``clk`` is more than 19.6 ps from
+lie within 43.9 ps of each other on rse_top-36. Sign-off's timing of
+rse_top-36 puts the mean arrival at the top's ``clk`` registers at 399.4 ps
+at the slow corner, 306.0 ps at the typical and 255.4 ps at the fast one.
+In functional mode no port register on ``clk`` is more than 33.2 ps from
 that mean at any corner (sign-off's limit is 46.85 ps), and none on
-``lite_clk`` more than 6.1 ps.
+``lite_clk`` more than 6.3 ps.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -348,8 +349,8 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in both modes, in rse_top-32's sign-off and in the
-flat timing of flat-13.
+is met at every corner in both modes, in rse_top-36's sign-off and in the
+flat timing of flat-15.
 
 
 Reset
@@ -474,8 +475,8 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The top's drop of 1.50% and 1.02% is the
-project's own analysis of rse_top-32, while sign-off's analysis of rse_top-32
+workload draws another current. The top's drop of 1.50% and 0.96% is the
+project's own analysis of rse_top-36, while sign-off's analysis of rse_top-36
 reads 2.79% and 2.25% with each lane's current drawn at one node.
 
 
@@ -484,9 +485,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(51,052 flops in gate-10).
+(51,052 flops in gate-12).
 
-.. list-table:: Scan chains (gate-10)
+.. list-table:: Scan chains (gate-12)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -506,7 +507,7 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
 10 ns, and every clock gate is open, so the longest chain loads in 7.83 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-10 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-12 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.
@@ -643,7 +644,7 @@ hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
 views of the release were not read back. The read-back below belongs to the
 earlier views. The views of the current layouts are made the same way, with
-``LANE_RUN=rse_lane-20 TOP_RUN=rse_top-32``, and no figure of them is given
+``LANE_RUN=rse_lane-20 TOP_RUN=rse_top-36``, and no figure of them is given
 here.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
