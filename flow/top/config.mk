@@ -42,6 +42,10 @@ export CORE_AREA = 0.54 0.54 $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDT
 export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/lane/dont_use.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export LITE_PIN_SPAN = 8.0
+# Outward pins of each fabric port placed over the spine instead of the lane. Trials with 250,
+# 300 and 350 left 2, 29 and 1 tracks of global-route overflow (rse_top-38, 41 and 42), the
+# 29 in the middle of the spine, away from the pins.
+export PORT_SPINE_PINS = 350
 export CONTROL_PIN_SPAN = 12.0
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/lanes.tcl
 export MACRO_PLACE_HALO = 2.0 2.0

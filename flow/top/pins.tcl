@@ -80,6 +80,12 @@ proc place_group {names edge low high layers} {
         set layer [[ord::get_db_tech] findLayer $layer_name]
         set width [expr {double([$layer getWidth]) / $dbu}]
         set centres [tracks_between $layer_name $low $high]
+        # The free M7 tracks come in pairs, and two pins on one pair are closer than the pin
+        # placer allows, so it had pushed port 0's pins 15 um past the end of their stretch
+        # (rse_top-36). Each reserved period takes one pin.
+        if {$layer_name eq "M7"} {
+            set centres [lmap {first second} $centres {set first}]
+        }
         set count [llength $members]
         if {$count > [llength $centres]} {
             error "[llength $centres] $layer_name tracks for $count pins on the $edge edge"
@@ -109,15 +115,19 @@ proc place_group {names edge low high layers} {
 
 set ::pin_count [dict create]
 
-# North edge, west to east: fabric port 0, AXI4-Lite, fabric port 1. Each port brings its
-# read data in over the free M7 tracks above its lane and takes its write data out over the
-# spine, beside the port registers. Over the lane the handshakes come nearest to the spine,
-# since the ready inputs reach the grant and AR logic in their first cycle, then the read data
-# and the address channels.
+# North edge, west to east: fabric port 0, AXI4-Lite, fabric port 1. Over its north lane a
+# port can only use M7, and every wire from a pin there crosses the lane's inner edge on M6, at
+# about 14 tracks a micron, to reach the port registers at the spine's north end. With R, AR,
+# AW and B all over the lane (568 wires a port) the crossings filled the north 40 um and global
+# routing overflowed there (rse_top-36). So the handshakes and the first PORT_SPINE_PINS outward
+# pins sit over the spine beside the write channel, on M3, M5 and M7 in the ratio 2:2:1, and the
+# rest of the read data and the address channels over the lane. The handshakes are always in
+# the spine's share, since the ready inputs reach the grant and AR logic in their first cycle.
 set lite_half [expr {round($::env(LITE_PIN_SPAN) * $dbu / 2)}]
 set lite_left [expr {$spine_centre - $lite_half}]
 set lite_right [expr {$spine_centre + $lite_half}]
 set spine_layers {M3 M5}
+set port_spine_layers {M3 M5 M7 M3 M5}
 
 foreach {port lane_low lane_high spine_low spine_high} [list \
     f0 [$die xMin] $west_lane_right $west_lane_right $lite_left \
@@ -126,14 +136,16 @@ foreach {port lane_low lane_high spine_low spine_high} [list \
         string cat ${port}_ $name
     }]
     set outward [ports_of [concat $handshakes [list ${port}_r* ${port}_ar* ${port}_aw* ${port}_b*]]]
-    set over_spine [ports_of [list ${port}_w*]]
+    set writes [ports_of [list ${port}_w*]]
+    set near [lrange $outward 0 [expr {$::env(PORT_SPINE_PINS) - 1}]]
+    set far [lrange $outward $::env(PORT_SPINE_PINS) end]
     if {$port eq "f0"} {
-        set over_lane [lreverse $outward]
+        place_group [lreverse $far] north $lane_low $lane_high M7
+        place_group [concat [lreverse $near] $writes] north $spine_low $spine_high $port_spine_layers
     } else {
-        set over_lane $outward
+        place_group $far north $lane_low $lane_high M7
+        place_group [concat $writes $near] north $spine_low $spine_high $port_spine_layers
     }
-    place_group $over_lane north $lane_low $lane_high M7
-    place_group $over_spine north $spine_low $spine_high $spine_layers
 }
 place_group [ports_of {lite_clken lite_rst_n lite_aw* lite_w* lite_b* lite_ar* lite_r*}] \
     north $lite_left $lite_right $spine_layers
