@@ -116,3 +116,8 @@ gate-11,2026-12-23,flat,gatesim,,,,,,,,734cce2,flat netlists of rse_top-34 and r
 rse_top-36,2026-12-23,rse_top,signoff,15.9,0.0,19.0,8,0,12714,81170,0a505a4,route stage moves scan flops that start paths within 25 ps of setup to LVT and LVT ones to SLVT (six moves); placement and global route of rse_top-34; flow setup +27.8 ps; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/0.96%; 18032 hold buffers; SLVT 7.1%; power 247.2 mW
 flat-15,2026-12-23,flat,flat,15.8,0.0,11.6,,,,,0a505a4,flat timing on rse_top-36 with lanes of rse_lane-20: every mode and corner passes; func slow setup +15.8 ps g_port[0] beat_id[1] into the steering data gate enable; hold +11.6 ps FF; unconstrained 0; lanes' registers 30.7 to 42.2 ps after the spine's at SS (means); SLVT 7.1% top and 0% lane; lane utilization 57.5%
 gate-12,2026-12-23,flat,gatesim,,,,,,,,0a505a4,flat netlists of rse_top-36 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun for the bus plan
+rse_top-37,2026-12-23,rse_top,grt,-123.6,-350.8,17.2,6,,12023,70326,d33c7ea,trial not committed: one pin to each pair of free M7 tracks and each port's R AR AW and B pins spread over its lane and its half of the spine (472 over the lane); overflow 6 (3 M2 3 M6) in the spine's gcell column beside lane 2's inner edge near the north edge; global-route figures before the route stage's repair
+rse_top-38,2026-12-23,rse_top,grt,-27.9,-418.3,8.0,2,,12075,71487,d33c7ea,trial not committed: 250 outward pins of each port over the spine on M3 M5 and M7 (2:2:1) and 399 over the lane; overflow 2 at the north lanes' inner edges (108.3 362.5 and 198.4 368.8 um); global-route figures
+rse_top-39,2026-12-23,rse_top,grt,-55.1,-811.4,18.6,16,,12072,71727,d33c7ea,trial not committed: rse_top-38 with the east lanes 0.162 um further east (edge gap 0.838 um) so that their inner edge stops short of its gcell's middle; overflow 16: 12 in the spine's east half and at the east lanes' inner edges between y = 134 and 288 um, 2 beside lane 0 at y = 218 um and 2 at the north edge; global-route figures
+rse_top-40,2026-12-23,rse_top,grt,-44.2,-309.1,20.4,33,,12125,71417,d33c7ea,trial not committed: 300 outward pins over the spine and the east lanes' edge gap of 0.838 um; overflow 33, most in the spine's east half between y = 126 and 285 um; global-route figures
+rse_top-41,2026-12-23,rse_top,grt,-42.4,-260.6,22.6,29,,12084,71225,d33c7ea,trial not committed: 300 outward pins over the spine; overflow 29 in the spine's east half between y = 139 and 190 um and one at (198.4 368.8 um); global-route figures
