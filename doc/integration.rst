@@ -84,7 +84,7 @@ that DEF.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-36)
+.. list-table:: Pins by edge and layer (rse_top-42)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -100,11 +100,11 @@ that DEF.
    * - north
      - ``f0_``
      - x = 0.1 to 150.1 um
-     - 259
+     - 347
      -
-     - 259
+     - 347
      -
-     - 649
+     - 473
      - 1,167
    * - north
      - ``lite_``, ``lite_clken``, ``lite_rst_n``
@@ -118,11 +118,11 @@ that DEF.
    * - north
      - ``f1_``
      - x = 158.2 to 308.0 um
-     - 259
+     - 347
      -
-     - 259
+     - 347
      -
-     - 649
+     - 473
      - 1,167
    * - west
      - ``snp_``
@@ -154,17 +154,18 @@ that DEF.
    * - all
      -
      -
-     - 662
+     - 838
      - 45
-     - 663
+     - 839
      - 45
-     - 1,298
+     - 946
      - 2,713
 
-The east edge has no pin. Each fabric port takes M7 over its north lane,
-where the top can reach the edge only on M7, and over the outer 15 um of the
-spine (568 and 81 pins). Its M3 and M5 pins lie over the rest of its half of
-the spine (x = 109.2 to 150.1 um for ``f0_``).
+The east edge has no pin. Each fabric port has 299 pins on M7 over its north
+lane (``rdata[511:341]``, ``rid``, ``rresp``, ``ruser``, AR, AW and B), where
+the top can reach the edge only on M7. The other 868, the handshakes,
+``rdata[340:0]`` and the W channel, lie over its half of the spine (x = 109.2
+to 150.1 um for ``f0_``), 347 each on M3 and M5 and 174 on M7.
 
 
 Reserved M7 tracks

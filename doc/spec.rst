@@ -1131,10 +1131,17 @@ tracks and may run buses on M7 over the lanes' inner edges.
      - 181
 
 The lanes route M1 to M5, so over a lane the top can only reach the north
-edge on M7. Every free M7 track over a lane and its edge gap gives about
-1,010 pins a side, and every second M5 track over half the spine adds about
-470, which covers a port's 1,167 pins. M3 over the spine takes the rest. The
-floorplan check script reports the count per layer and edge.
+edge on M7, with one pin to each pair of free M7 tracks (every 0.192 um),
+about 560 pins a lane. The edge is not what limits them. Every wire from a pin
+over a north lane turns onto M6 and crosses the lane's inner edge to reach the
+port registers, and M6 gives about 14 tracks a micron there. When a port's
+R, AR, AW and B pins (649) were planned over its lane, 568 of them fitted
+there, their crossings filled the north 40 um of the edge, and global routing
+overflowed (rse_top-36). Each port therefore puts only 299 pins over its
+lane (``rdata[511:341]``, ``rid``, ``rresp``, ``ruser``, AR, AW and B) and 868
+over its half of the spine (the handshakes, ``rdata[340:0]`` and the W
+channel), on M3, M5 and M7 in the ratio 2:2:1. The floorplan check script
+reports the count per layer and edge.
 
 The top routes M1 to M7. Every third M7 track across the whole outline is
 reserved for the chip's own routes, so the top places no shape on one, power
