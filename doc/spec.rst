@@ -1168,9 +1168,9 @@ those straps without stacks (rse_top-22 to rse_top-26) cut the M6 overflow but r
 check to 3.02% on VDD, because the straps then carried their current up to 40 um. With one
 stack per bar the check read 1.42% on VDD (rse_top-28). The innermost strap of each rail,
 within 5.4 um of the spine, takes no stacks in the north 15 um, where every crossing wire
-passes it, and is fed from the bars below. The check then reads 1.50% on VDD and 0.96% on
-VSS, and with the lane's own 0.52% and 0.51% the levels add to 2.02% and 1.47% (runs
-rse_lane-20 and rse_top-36).
+passes it, and is fed from the bars below. The check then reads 1.50% on VDD and 0.95% on
+VSS, and with the lane's own 0.52% and 0.51% the levels add to 2.02% and 1.46% (runs
+rse_lane-20 and rse_top-42).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own

@@ -118,6 +118,10 @@ flat-15,2026-12-23,flat,flat,15.8,0.0,11.6,,,,,0a505a4,flat timing on rse_top-36
 gate-12,2026-12-23,flat,gatesim,,,,,,,,0a505a4,flat netlists of rse_top-36 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun for the bus plan
 rse_top-37,2026-12-23,rse_top,grt,-123.6,-350.8,17.2,6,,12023,70326,d33c7ea,trial not committed: one pin to each pair of free M7 tracks and each port's R AR AW and B pins spread over its lane and its half of the spine (472 over the lane); overflow 6 (3 M2 3 M6) in the spine's gcell column beside lane 2's inner edge near the north edge; global-route figures before the route stage's repair
 rse_top-38,2026-12-23,rse_top,grt,-27.9,-418.3,8.0,2,,12075,71487,d33c7ea,trial not committed: 250 outward pins of each port over the spine on M3 M5 and M7 (2:2:1) and 399 over the lane; overflow 2 at the north lanes' inner edges (108.3 362.5 and 198.4 368.8 um); global-route figures
-rse_top-39,2026-12-23,rse_top,grt,-55.1,-811.4,18.6,16,,12072,71727,d33c7ea,trial not committed: rse_top-38 with the east lanes 0.162 um further east (edge gap 0.838 um) so that their inner edge stops short of its gcell's middle; overflow 16: 12 in the spine's east half and at the east lanes' inner edges between y = 134 and 288 um, 2 beside lane 0 at y = 218 um and 2 at the north edge; global-route figures
-rse_top-40,2026-12-23,rse_top,grt,-44.2,-309.1,20.4,33,,12125,71417,d33c7ea,trial not committed: 300 outward pins over the spine and the east lanes' edge gap of 0.838 um; overflow 33, most in the spine's east half between y = 126 and 285 um; global-route figures
+rse_top-39,2026-12-23,rse_top,grt,-55.1,-811.4,18.6,16,,12072,71727,d33c7ea,trial not committed: rse_top-38 with the east lanes 0.162 um further east (edge gap 0.838 um) so that their inner edge stops short of its gcell's middle; overflow 16: 12 in the spine's east half and at the east lanes' inner edges between y = 134 and 288 um; 2 beside lane 0 at y = 218 um and 2 at the north edge; global-route figures
+rse_top-40,2026-12-23,rse_top,grt,-44.2,-309.1,20.4,33,,12125,71417,d33c7ea,trial not committed: 300 outward pins over the spine and the east lanes' edge gap of 0.838 um; overflow 33; most in the spine's east half between y = 126 and 285 um; global-route figures
 rse_top-41,2026-12-23,rse_top,grt,-42.4,-260.6,22.6,29,,12084,71225,d33c7ea,trial not committed: 300 outward pins over the spine; overflow 29 in the spine's east half between y = 139 and 190 um and one at (198.4 368.8 um); global-route figures
+rse_top-42,2026-12-23,rse_top,signoff,38.9,0.0,17.3,1,0,12770,81650,30a5ae9,each fabric port puts its first 350 outward pins (handshakes and rdata[340:0]) over the spine beside the W channel on M3 M5 M7 and 299 over its north lane on M7 one pin per pair of free tracks; overflow 1 (vertical M3 at 111.72 137.37 um) from 8; flow setup +28.8 ps hold +24.1 ps; 17965 hold buffers; SLVT 7.1%; rebuilt from a clean build folder at 367203a with the same figures; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/0.95%; power 247.8 mW; a first run before the lane's own run failed levels and counted the lanes at 0 mW
+rse_lane-20-rerun,2026-12-23,rse_lane,signoff,24.0,0.0,11.0,9,0,5886,35951,367203a,rse_lane-20 rebuilt from a clean build folder with the same figures; whole sign-off --record PASS 28; drop 0.52%/0.51%
+flat-16,2026-12-23,flat,flat,3.3,0.0,2.2,,,,,367203a,flat timing on rse_top-42 with lanes of rse_lane-20: every mode and corner passes; func slow setup +3.3 ps g_port[1] awaddr_n[40] -> f1_awaddr[40]; hold +2.2 ps FF f1_rdata[497] into the port input register; unconstrained 0; lanes' registers 19.4 to 29.2 ps before the spine's at SS (means) where flat-15 had them after; SLVT 7.1% top and 0% lane; lane utilization 57.5%
+gate-13,2026-12-23,flat,gatesim,,,,,,,,367203a,flat netlists of rse_top-42 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun for the bus plan
