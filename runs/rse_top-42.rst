@@ -132,9 +132,12 @@ for rse_top-36), and flat-16 has the lanes' registers 19 to 29 ps before the spi
 slow corner and 29 to 36 ps before at the fast one, where flat-15 had them 31 to 42 ps after.
 Flat timing counts the port budgets from the mean arrival of every register, so an earlier lane
 mean moves the fabric ports' setup and hold in flat timing. rse_top-36 rebuilt from its own
-commit 0a505a4 with the tools installed now reads a mean of 487.6 ps after the tree (the
-router's report), against 489.8 ps for rse_top-42 after routing, so the later arrivals come
-with the rebuild and not with the pin plan. What changed in the rebuild was not found.
+commit 0a505a4 reads a mean of 411.5 ps at global routing (the router's report), against
+513.5 ps for rse_top-42 at the same stage, so the later arrivals come with rse_top-42's
+placement and not with the rebuild. The tree builder made two more levels (path depth 5 to 18
+against 3 to 16), 1,617 clock buffers against 1,512, and latencies of 165.8 to 507.5 ps against
+128.1 to 443.5 ps, from the same ``clk`` pin and the same 18,796 sinks. Why it went deeper was
+not analysed. Sign-off's clock checks pass on it.
 
 The flat-netlist benches (gate-13) give write-back latencies of 11, 13, 11 and 13 cycles for
 lanes 0 to 3 and a snoop latency of 3 cycles, and all 88 scan chains (51,052 flops, longest
@@ -142,5 +145,5 @@ lanes 0 to 3 and a snoop latency of 3 cycles, and all 88 scan chains (51,052 flo
 SLVT, and the lane's utilization is 57.5% of the core less the macros.
 
 Not closed: the global-route overflow of the top (1 track) and of the lane (9 tracks, run
-rse_lane-20), and the drop under the ``tool:`` row, all in ``signoff/pending``. The cause of
-the later clock arrivals of this build is not known.
+rse_lane-20), and the drop under the ``tool:`` row, all in ``signoff/pending``. The deeper
+clock tree of this placement was not analysed.
