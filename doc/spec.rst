@@ -1068,7 +1068,11 @@ All lane pins sit on the east edge of the lane's abstract, and the east pair
 uses the same abstract mirrored about the vertical axis, so one set of
 budgets holds in both orientations. Each lane is within 2 um of the die edges,
 and the channel between the north and south lane of a side is at most 10 um.
-The macros keep R0 or MY, since turning them would put their M4 pins across
+The channels are kept for wires. A soft placement blockage keeps the global
+placer's logic out of them, and only buffers that the repairs legalize there
+remain, because registers placed there pulled the clock tree out along the
+channels and made every arrival about 90 ps later (rse_top-42 against
+rse_top-43). The macros keep R0 or MY, since turning them would put their M4 pins across
 the track direction.
 
 Inside a lane the data macros stand in columns with their pin edges facing a
@@ -1168,9 +1172,9 @@ those straps without stacks (rse_top-22 to rse_top-26) cut the M6 overflow but r
 check to 3.02% on VDD, because the straps then carried their current up to 40 um. With one
 stack per bar the check read 1.42% on VDD (rse_top-28). The innermost strap of each rail,
 within 5.4 um of the spine, takes no stacks in the north 15 um, where every crossing wire
-passes it, and is fed from the bars below. The check then reads 1.50% on VDD and 0.95% on
-VSS, and with the lane's own 0.52% and 0.51% the levels add to 2.02% and 1.46% (runs
-rse_lane-20 and rse_top-42).
+passes it, and is fed from the bars below. The check then reads 1.50% on VDD and 0.96% on
+VSS, and with the lane's own 0.52% and 0.51% the levels add to 2.02% and 1.47% (runs
+rse_lane-20 and rse_top-43).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own

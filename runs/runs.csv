@@ -125,3 +125,6 @@ rse_top-42,2026-12-23,rse_top,signoff,38.9,0.0,17.3,1,0,12770,81650,30a5ae9,each
 rse_lane-20-rerun,2026-12-23,rse_lane,signoff,24.0,0.0,11.0,9,0,5886,35951,367203a,rse_lane-20 rebuilt from a clean build folder with the same figures; whole sign-off --record PASS 28; drop 0.52%/0.51%
 flat-16,2026-12-23,flat,flat,3.3,0.0,2.2,,,,,367203a,flat timing on rse_top-42 with lanes of rse_lane-20: every mode and corner passes; func slow setup +3.3 ps g_port[1] awaddr_n[40] -> f1_awaddr[40]; hold +2.2 ps FF f1_rdata[497] into the port input register; unconstrained 0; lanes' registers 19.4 to 29.2 ps before the spine's at SS (means) where flat-15 had them after; SLVT 7.1% top and 0% lane; lane utilization 57.5%
 gate-13,2026-12-23,flat,gatesim,,,,,,,,367203a,flat netlists of rse_top-42 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun for the bus plan
+flat-17,2026-12-23,flat,flat,23.6,0.0,11.6,,,,,56ad3d7,flat timing on rse_top-43 with lanes of rse_lane-20: every mode and corner passes; func slow setup +23.6 ps inside lane 2 (bank result_hit into result data_high); hold +11.6 ps FF inside lane 1 (scan link); unconstrained 0; lanes' registers 20.8 to 36.0 ps after the spine's at SS (means); SLVT 7.3% top and 0% lane; lane utilization 57.5%
+gate-14,2026-12-23,flat,gatesim,,,,,,,,56ad3d7,flat netlists of rse_top-43 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun for the bus plan
+rse_top-43,2026-12-23,rse_top,signoff,40.6,0.0,18.0,0,0,12590,79537,56ad3d7,soft placement blockage over each channel between the lanes (rse_top-42 had 557 top registers there and a clock tree two levels deeper); no register in a channel; clock mean at the top's registers 398.8 ps SS after routing (489.8); overflow 0; flow setup +34.2 ps hold +25.0 ps; 16249 hold buffers; SLVT 7.3%; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/0.96%; power 247.4 mW; a first sign-off in a second checkout did not find the lane's run and was stopped

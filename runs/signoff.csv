@@ -23,15 +23,15 @@ rse_top,bench_lines_per_cycle,1.984
 rse_top,bench_snoop_latency_cycles,3
 rse_top,bench_table_peak_entries,28
 rse_top,bench_wb_latency_cycles,13
-rse_top,cell_area_um2,12769.8
+rse_top,cell_area_um2,12590.2
 rse_top,core_area_um2,113367
 rse_top,die_area_um2,114098
 rse_top,excepted_endpoints,0
 rse_top,exceptions,2
-rse_top,hold_slack_ns,0.017285
+rse_top,hold_slack_ns,0.017951
 rse_top,period_ns,0.937
-rse_top,power_mw,247.794
-rse_top,setup_slack_ns,0.038894
+rse_top,power_mw,247.381
+rse_top,setup_slack_ns,0.040596
 rse_top,synth_cells,48311
 rse_top,timed_endpoints,83824
-rse_top,wire_length_um,1.41564e+06
+rse_top,wire_length_um,1.41933e+06
