@@ -18,9 +18,9 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (Quassia-RSE specification, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-42
-(commit 30a5ae9) with the lanes of run rse_lane-20 (commit 1623785), except the latency, which
-comes from the flat-netlist testbench of run gate-13 on the same layouts. The report traces every
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-43
+(commit 56ad3d7) with the lanes of run rse_lane-20 (commit 1623785), except the latency, which
+comes from the flat-netlist testbench of run gate-14 on the same layouts. The report traces every
 bit of every bus through the routed netlist and reads the routed wires of the DEF. It is a report
 and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut
 in ``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
@@ -77,34 +77,35 @@ Snoop, ``snp_done``       2     2     completion register, output register (both
 The placer did not keep the south stations halfway down the spine. The table gives where the
 flops of the data bits ended up. The spine's north half lies beside the north lanes, its middle
 faces the channels, and a channel is the 9.65 um gap between a north and a south lane, which has
-standard-cell rows of its own.
+standard-cell rows of its own. The floorplan puts a soft placement blockage over each channel,
+from the die edge to the lanes' inner edge. Without it the placer filled the channels with
+station and port registers, and the clock tree grew two levels deeper to reach them. Repair
+buffers can still be legalized on the channels' rows.
 
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      272         12           31          197
-Port 1 down station      282         0            130         100
-Port 0 up station        106         62           283         61
-Port 1 up station        161         0            322         29
+Port 0 down station      333         69           110         0
+Port 1 down station      306         25           181         0
+Port 0 up station        206         34           272         0
+Port 1 up station        193         10           309         0
 ======================== =========== ============ =========== ===========
 
-Port 0's down station is split between the spine's north half (272 of 512 flops) and the west
-channel (197). Port 1's lies mostly in the north half (282), with 130 flops in the south half and
-100 in the east channel. The up stations lie mostly in the south half, and 61 and 29 of their
-flops sit in the channels. The queue slots and the AW and W output registers of both ports lie in
-the spine's north half. So do the port input and allocation registers, apart from a few data
-flops in the channels (9 and 4 of port 0's, 5 and 4 of port 1's). Port 0's AR output register
-lies in the north half too, except its valid flop, which sits in the spine's middle. Port 1's AR
-output register sits in the east channel (41 of its 42 address flops and both ID flops), with
-one address flop and the valid flop in the south half. The fill stations sit in the spine's
-south half.
+Both down stations lie mostly in the spine's north half (333 and 306 of their 512 flops), with
+110 and 181 flops in the south half. The up stations lie mostly in the south half (272 and 309),
+with 206 and 193 flops in the north half. The queue slots and the AW and W output registers of
+both ports lie in the spine's north half, and so do the port input and allocation registers.
+Port 0's AR output register lies in the north half too. Port 1's is spread along the spine, with
+31 of its 42 address flops in the north half, 9 in the middle and 2 in the south half, both ID
+flops in the south half and the valid flop in the middle. The fill stations sit in the spine's
+south half. None of these registers has a flop in a channel.
 
 Latency
 -------
 
 A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins,
 with all lookups hitting and no contention. The stations above add the two cycles of the south
-lanes. The flat-netlist testbench of run gate-13 runs the bench's latency test on the routed top
+lanes. The flat-netlist testbench of run gate-14 runs the bench's latency test on the routed top
 with the routed lane under every lane instance, 24 lines and two snoops in each lane.
 
 ==== ========== ==================== =============== =============== ========== ======
@@ -122,10 +123,10 @@ the queue, the commit grant and the AW and W output register, as the specificati
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
 stations. The south lanes keep two cycles of the write-back bound and every lane three of the
 snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been added. Sign-off's slack check of rse_top-42 passed all 36 items, and the
-flat timing of run flat-16 on these layouts passes in every mode and corner, with +3.3 ps of
-setup slack in the functional mode at the slow corner and +2.2 ps of hold slack in the functional
-mode at the fast corner (+1.8 ps in shift mode).
+three. None has been added. Sign-off's slack check of rse_top-43 passed all 36 items, and the
+flat timing of run flat-17 on these layouts passes in every mode and corner, with +23.6 ps of
+setup slack in the functional mode at the slow corner and +11.6 ps of hold slack at the fast
+corner in both modes.
 
 Layers
 ------
@@ -137,17 +138,17 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       7,787   51,282  15,987  45,514  26,573  56,531  203,673
-Read, port 1       8,561   56,429  16,185  49,449  21,149  47,058  198,832
-Write-back, port 0 7,788   43,779  23,445  70,147  19,220  42,075  206,454
-Write-back, port 1 7,288   46,284  22,913  69,772  17,309  38,664  202,230
-Fill, both ports   3,597   11,039  9,582   12,614  12,658  12,233  61,722
-Configuration      3,817   6,669   8,948   13,315  13,622  7,172   53,543
-Snoop              3,040   4,580   8,176   3,983   8,438   3,219   31,436
-All top nets       107,417 340,317 189,919 343,917 162,691 271,382 1,415,643
+Read, port 0       9,433   62,942  19,733  51,521  19,342  36,977  199,949
+Read, port 1       9,577   63,194  18,748  51,744  19,669  37,225  200,158
+Write-back, port 0 7,778   56,189  23,444  68,695  13,542  34,774  204,422
+Write-back, port 1 8,146   56,094  25,307  68,086  15,150  34,009  206,792
+Fill, both ports   2,737   11,856  8,455   14,898  9,807   9,920   57,673
+Configuration      3,627   8,047   9,392   12,558  13,107  6,759   53,491
+Snoop              2,906   4,745   7,269   3,401   10,034  5,591   33,945
+All top nets       107,318 377,976 190,078 343,647 150,134 250,175 1,419,329
 ================== ======= ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,200 um. The buses thus hold about 68% of the top's wire. A
+The credits and events add about 6,500 um. The buses thus hold about 68% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -163,28 +164,27 @@ on M7 from the north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           11,318 / 19,165  5,041 / 12,129   8,870 / 14,160   2,758 / 7,587
-Write-back     990 / 1,066      2,838 / 4,352    691 / 389        1,293 / 2,028
-Fill           2,323 / 523                       4,229 / 2,809    690 / 1,182
-Snoop                           2,850 / 944
-All top nets   19,408 / 22,375  11,040 / 17,830  18,743 / 19,419  4,967 / 11,437
+Read           7,766 / 9,915    3,208 / 7,323    8,132 / 10,674   3,031 / 6,509
+Write-back     108 / 148        383 / 749        148 / 266        297 / 953
+Fill           2,743 / 697      1 / 18           2,903 / 1,174
+Snoop                           1,869 / 2,085
+All top nets   15,692 / 12,976  5,949 / 11,286   16,081 / 14,266  3,551 / 8,131
 ============== ================ ================ ================ ================
 
 Measured from a lane's spine-facing edge, 90% of the configuration wire over the lanes lies
-within 15 um on M6 and 10 um on M7. The write-back wire over the lanes lies mostly over the south
-lanes, and 90% of it lies within 55 um on M6 and 50 um on M7 for port 0 and within 40 um on both
-for port 1. For the read wire the figures are 55 um on M6 and 40 to 45 um on M7, and for the
-snoop wire 70 um and 65 um. The fill wire reaches furthest, 75 to 80 um on M6, because the AR
-pins lie over the outer part of the north lanes.
+within 15 um on both M6 and M7. The write-back wire over the lanes lies mostly over the south
+lanes, and 90% of it lies within 15 um on both layers for either port. For the read wire the
+figures are 55 um on M6 and 25 to 40 um on M7, and for the snoop wire 50 um and 45 um. The fill
+wire reaches furthest, 80 to 85 um on M6, because the AR pins lie over the outer part of the
+north lanes.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (56 wires near the west edge) and M6 (28 wires), but the snoop unit was placed in
+channel, on M4 (37 wires near the west edge) and M6 (49 wires), but the snoop unit was placed in
 the spine's south half beside lane 1 (in rse_top-34's placement report its cells' median lay
 about 35 um below the channel), and its input, response and output registers all lie there. So
 its wires leave the channel over lane 1 and reach the spine on M6 and M7, 70 of them across M6
-at x = 101 um. The completion register of ``snp_done_addr`` lies in the spine's south half as
-well (all 42 flops), while its output register sits mostly in the west channel (29 of 42 flops).
-The path still takes three cycles.
+at x = 106 um. The completion and output registers of ``snp_done_addr`` lie in the spine's south
+half as well (all 42 flops of each). The path still takes three cycles.
 
 Tracks
 ------
@@ -194,21 +194,21 @@ leave free, and 938 free tracks on M7, so 5,072 in all. At some lines a power sh
 the M3 tracks, which leaves 2,372. The report counts the wires that cross a horizontal line
 across the spine every 2.5 um, on each layer. The plan expected about 3,900 wires at the spine's
 north end. The table gives the busiest line of each layer. The busiest line over all three is at
-y = 312.5 um, in the north half.
+y = 310 um, in the north half.
 
 =============================== ======= ================ ===============
 Cut                             Tracks  Used, all nets   Used by buses
 =============================== ======= ================ ===============
-Spine, M3, y = 147.5 um         2,500   1,236            881
-Spine, M5, y = 320 um           1,634   1,221            1,078
-Spine, M7, y = 285 um           938     699              541
-Spine, all three, y = 312.5 um  5,072   3,070            2,459
+Spine, M3, y = 135 um           2,372   1,326            957
+Spine, M5, y = 307.5 um         1,634   1,206            1,057
+Spine, M7, y = 317.5 um         938     733              550
+Spine, all three, y = 310 um    5,072   3,127            2,528
 =============================== ======= ================ ===============
 
-At most 61% of the spine's tracks are used at any line, and the buses use 48% at that line. M5
-and M7 are the fullest layers at 75%, with 1,221 wires on the 1,634 tracks of M5 at y = 320 um
-and 699 wires on the 938 free tracks of M7 at y = 285 um. Fewer wires reach
-the spine's north end than the plan expected (2,412 at y = 365 um), because the port registers
+At most 62% of the spine's tracks are used at any line, and the buses use 50% at that line. M7
+is the fullest layer at 78%, with 733 wires on its 938 free tracks at y = 317.5 um, and M5
+follows at 74%, with 1,206 wires on its 1,634 tracks at y = 307.5 um. Fewer wires reach
+the spine's north end than the plan expected (2,339 at y = 365 um), because the port registers
 and write-back queues spread over the spine's whole north half beside the north lanes' pins, and
 part of each read distribution comes in over the north lane.
 
@@ -219,27 +219,27 @@ M7. The table gives the busiest line of each region and layer.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 180 um        1,136   328              322
-East column, M7, y = 370 um        1,136   306              224
-Over lane 0, M6, x = 106 um        2,816   749              662
-Over lane 2, M6, x = 204.12 um     2,816   594              515
-Over lane 1, M6, x = 106 um        2,817   614              598
-Over lane 3, M6, x = 204.12 um     2,817   331              323
-West channel, M2, x = 91 um        229     34               26
-West channel, M4, x = 76 um        201     91               90
-West channel, M6, x = 71 um        150     63               54
-East channel, M2, x = 204.12 um    229     31               20
-East channel, M4, x = 204.12 um    201     91               73
-East channel, M6, x = 204.12 um    151     50               33
+West column, M7, y = 367.5 um      1,136   350              227
+East column, M7, y = 367.5 um      1,136   321              229
+Over lane 0, M6, x = 106 um        2,816   660              539
+Over lane 2, M6, x = 204.12 um     2,816   536              443
+Over lane 1, M6, x = 106 um        2,817   540              499
+Over lane 3, M6, x = 204.12 um     2,817   333              320
+West channel, M2, x = 61 um        229     11               11
+West channel, M4, x = 106 um       201     42               41
+West channel, M6, x = 16 um        151     52               49
+East channel, M2, every line       229     0                0
+East channel, M4, x = 204.12 um    201     18               18
+East channel, M6, x = 204.12 um    151     24               18
 ================================== ======= ================ ===============
 
-No line over a lane column uses more than 29% of its free M7 tracks. The east column is busiest
-at the north edge, where port 1's pins over lane 2 come in, and the west column at y = 180 um,
-at the top of lane 1 just below the channel, where it carries read, write-back and snoop wires.
-M4 is the fullest channel layer, with 91 of its 201 tracks used in either channel. No top shape
-sits on a reserved M7 track. The reserved-track check read the same routed DEF and passed on
-1,606 reserved tracks, with 946 pin, 92,219 wire and 136,512 supply shapes on M7 checked and no
-instance shapes (run rse_top-42).
+No line over a lane column uses more than 31% of its free M7 tracks. Both columns are busiest
+near the north edge, where each port's pins over its north lane come in with read and fill
+wires. The fullest channel layer is M6 in the west channel, with 52 of its 151 tracks used,
+nearly all by the snoop bus. The east channel carries wires only within 15 um of the lanes'
+inner edge. No top shape sits on a reserved M7 track. The reserved-track check read the same
+routed DEF and passed on 1,606 reserved tracks, with 946 pin, 94,246 wire and 136,512 supply
+shapes on M7 checked and no instance shapes (run rse_top-43).
 
 What the figures leave out
 --------------------------
@@ -255,5 +255,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-42, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-43, and the report
 must be run again whenever the top is routed again.

@@ -55,8 +55,8 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the current layouts rse_lane-20 and rse_top-42 are built on
-it. The final DEF of rse_top-42 has this die and places the four lanes as
+rtl-freeze), and the current layouts rse_lane-20 and rse_top-43 are built on
+it. The final DEF of rse_top-43 has this die and places the four lanes as
 listed, and the pin counts and positions in the second table are taken from
 that DEF.
 
@@ -84,7 +84,7 @@ that DEF.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-42)
+.. list-table:: Pins by edge and layer (rse_top-43)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -182,8 +182,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-42 it found 1,606 reserved tracks across the die and passed
-over the 946 pin shapes, 92,219 wire shapes and 136,512 special (supply)
+DEF of rse_top-43 it found 1,606 reserved tracks across the die and passed
+over the 946 pin shapes, 94,246 wire shapes and 136,512 special (supply)
 shapes on M7. No cell has a shape on M7, and the lanes route no higher than
 M5, so they never reach it.
 
@@ -198,7 +198,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-42 each rail has 42 sites in six columns
+package feeds every site. On rse_top-43 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -215,8 +215,8 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - value
      - run
    * - power of the top with its four lanes, bench workload
-     - 247.8 mW, 354 mA at 0.7 V
-     - rse_top-42 sign-off
+     - 247.4 mW, 353 mA at 0.7 V
+     - rse_top-43 sign-off
    * - power of one lane, bench workload
      - 57.4 mW, of it 46.9 mW in the SRAM macros
      - rse_lane-20 sign-off
@@ -225,15 +225,15 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - rse_lane-20 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
-     - 1.50% VDD (10.5 mV), 0.95% VSS (6.7 mV)
-     - rse_top-42, ``make top-drop``
+     - 1.50% VDD (10.5 mV), 0.96% VSS (6.7 mV)
+     - rse_top-43, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
      - 2.79% VDD, 2.25% VSS, open as a fault of the analysis
-     - rse_top-42 sign-off
+     - rse_top-43 sign-off
    * - both levels (limit 2.5%)
-     - 2.02% VDD, 1.46% VSS
-     - rse_lane-20 and rse_top-42
+     - 2.02% VDD, 1.47% VSS
+     - rse_lane-20 and rse_top-43
 
 Both analyses of the top feed the grid at the bump sites and take the
 power above, the top's own cells and each lane at the 57.4 mW of its own
@@ -241,10 +241,10 @@ sign-off. They differ in where a lane draws its current. Sign-off's analysis
 draws a lane's whole current at one node of one M5 strap, while the lane
 draws it along all of its M5 straps, so its figures are left open as a fault
 of the analysis. The drop check is the only one left open in the whole
-sign-off of rse_top-42. The project's own check (``make top-drop``) spreads each
+sign-off of rse_top-43. The project's own check (``make top-drop``) spreads each
 lane's current along the lane's straps, and it is the figure that the top's
 share of 1.7% is held to. Its refusal case, a supply fed at one bump, fails
-as it must (94.11% on VDD). The drop inside a lane adds to the top's, so the
+as it must (93.95% on VDD). The drop inside a lane adds to the top's, so the
 two levels together are held to 2.5%.
 
 Clocks
@@ -259,57 +259,52 @@ The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
 the neighbours' registers by the insertion delay in the table. On average a
-lane's registers are clocked 19.4 to 29.2 ps before the top's at the slow
-corner and 29.1 to 36.1 ps before them at the fast corner (flat-16). At the
-slow corner ``u_lane0`` is the latest and ``u_lane2`` the earliest, and at the
-fast corner the north lanes lead the top by 29.1 and 30.9 ps and the south
-lanes by 35.5 and 36.1 ps. With that offset the flat timing of the top with
-its lanes passes in every mode and corner. Its worst setup is +3.3 ps in
-functional mode at the slow corner, from port 1's AW address output register
-(``g_port[1].u_wb_queue.awaddr_n[40]``) to its pin ``f1_awaddr[40]``, and
-hold there has +23.5 ps. The worst hold at the fast corner is +2.2 ps in
-functional mode, from ``f1_rdata[497]`` into port 1's beat register
-(``g_port[1].u_port_in.beat_data[497]``), and +1.8 ps in shift mode, from
-``lite_araddr[5]`` into ``u_regs.read_addr_q[5]``.
+lane's registers are clocked 20.8 to 36.0 ps after the top's at the slow
+corner (flat-17), the north lanes' by 36.0 ps and the south lanes' by 20.8
+and 20.9 ps. At the fast corner the north lanes' registers are clocked 5.2 ps
+after the top's and the south lanes' 11.5 and 11.6 ps before them. With that
+offset the flat timing of the top with its lanes passes in every mode and
+corner. Its worst setup is +23.6 ps in functional mode at the slow corner, on
+a path inside ``u_lane2`` (``g_bank[2].u_bank.result_hit[0]`` to
+``u_result.data_high[207]``), and hold there has +34.1 ps. The worst hold at
+the fast corner is +11.6 ps in both modes, also inside the lanes, from
+``u_result.data_high[113]`` into the scan input of ``u_result.data_high[115]``
+in ``u_lane1``.
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-42
-     - slow, flat-16
-     - fast, rse_top-42
-     - fast, flat-16
+     - slow, rse_top-43
+     - slow, flat-17
+     - fast, rse_top-43
+     - fast, flat-17
    * - top's registers on ``clk``
-     - 474.0 to 513.6 ps, mean 489.8
-     - 483.3 to 519.4 ps, mean 495.9
-     - 293.6 to 331.0 ps, mean 307.9
-     - 298.7 to 337.8 ps, mean 314.2
+     - 384.9 to 433.7 ps, mean 398.8
+     - 389.8 to 443.0 ps, mean 404.2
+     - 241.9 to 273.8 ps, mean 254.9
+     - 248.6 to 279.4 ps, mean 259.8
    * - top's registers on ``lite_clk``
      -
-     - 495.5 to 502.6 ps, mean 498.4
+     - 397.2 to 411.0 ps, mean 400.3
      -
-     - 311.4 to 316.9 ps, mean 314.5
+     - 250.9 to 260.9 ps, mean 253.3
    * - lanes' ``clk`` pins
-     - 157.5 to 165.8 ps
-     - 161.0 to 169.2 ps
-     - 106.2 to 110.8 ps
-     - 104.7 to 114.9 ps
+     - 112.8 to 121.1 ps
+     - 115.8 to 130.8 ps
+     - 73.8 to 84.2 ps
+     - 76.4 to 92.7 ps
 
-The rse_top-42 columns are the router's own report after routing, and the
-flat-16 columns come from the flat timing with extracted parasitics of both
-levels. In both, the south lanes' pins are reached first at the fast corner
-and ``u_lane2``'s at the slow corner. The top's registers lie within 39.6 ps
-of each other on rse_top-42. Sign-off's timing of rse_top-42 puts the mean
-arrival at the top's ``clk`` registers at 496.0 ps at the slow corner,
-378.6 ps at the typical and 314.2 ps at the fast one. In functional mode no
-port register on ``clk`` is more than 20.5 ps from that mean at any corner
-(sign-off's limit is 46.85 ps), and none on ``lite_clk`` more than 4.3 ps.
-The arrivals moved by 95 to 97 ps at the top's registers with the placement
-of rse_top-42 (sign-off's mean at the slow corner was 399.4 ps on
-rse_top-36), whose clock tree has two more levels, and the lanes' registers,
-which were clocked 31 to 42 ps after the top's, now lead them.
+The rse_top-43 columns are the router's own report after routing, and the
+flat-17 columns come from the flat timing with extracted parasitics of both
+levels. In both, the south lanes' pins are reached first at either corner. The
+top's registers lie within 48.8 ps of each other on rse_top-43. Sign-off's
+timing of rse_top-43 puts the mean arrival at the top's ``clk`` registers at
+404.2 ps at the slow corner, 310.2 ps at the typical and 259.7 ps at the fast
+one. In functional mode no port register on ``clk`` is more than 19.2 ps from
+that mean at any corner (sign-off's limit is 46.85 ps), and none on
+``lite_clk`` more than 10.7 ps.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -368,8 +363,8 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in both modes, in rse_top-42's sign-off and in the
-flat timing of flat-16.
+is met at every corner in both modes, in rse_top-43's sign-off and in the
+flat timing of flat-17.
 
 
 Reset
@@ -494,8 +489,8 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The top's drop of 1.50% and 0.95% is the
-project's own analysis of rse_top-42, while sign-off's analysis of rse_top-42
+workload draws another current. The top's drop of 1.50% and 0.96% is the
+project's own analysis of rse_top-43, while sign-off's analysis of rse_top-43
 reads 2.79% and 2.25% with each lane's current drawn at one node.
 
 
@@ -504,9 +499,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(51,052 flops in gate-13).
+(51,052 flops in gate-14).
 
-.. list-table:: Scan chains (gate-13)
+.. list-table:: Scan chains (gate-14)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -526,7 +521,7 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
 10 ns, and every clock gate is open, so the longest chain loads in 7.83 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-13 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-14 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.
@@ -663,8 +658,8 @@ hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
 views of the release were not read back. The read-back below belongs to the
 earlier views. Views of the current layouts would be made the same way, with
-``LANE_RUN=rse_lane-20 TOP_RUN=rse_top-42``, but none have been made from
-rse_top-42 yet.
+``LANE_RUN=rse_lane-20 TOP_RUN=rse_top-43``, but none have been made from
+rse_top-43 yet.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
 commit f525533), made by ``make handoff`` in a checkout at 97d747b as the

@@ -37,39 +37,41 @@ north-east corner, and the route stage moves a scan flop that starts a path with
 setup to a faster flavour (`runs/rse_top-34.rst`, `runs/rse_top-36.rst`). Each fabric port now
 puts 868 of its 1,167 pins over the spine and only 299 over its north lane, because every wire
 from a pin over a lane crosses the lane's inner edge on M6 and those crossings had filled the
-edge near the north (`runs/rse_top-42.rst`). The current layouts are rse_lane-20 (commit
-1623785) and rse_top-42 (commit 30a5ae9).
+edge near the north (`runs/rse_top-42.rst`). A soft blockage keeps logic out of the channels
+between the lanes, where the placer had put 557 registers and the clock tree had grown two
+levels to reach them (`runs/rse_top-43.rst`). The current layouts are rse_lane-20 (commit
+1623785) and rse_top-43 (commit 56ad3d7).
 
-The block is **not signed off**. The lane passes its whole sign-off (rse_lane-20, SIGNOFF PASS, `runs/rse_lane-20.signoff.txt`, and again on the same layout rebuilt from commit 30a5ae9). The top's whole sign-off of rse_top-42 (`runs/rse_top-42.signoff.txt`) reads SIGNOFF OPEN with 28 checks passed: setup +38.9 ps, hold +17.3 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. The project's spread-current drop check passes at 1.50% on VDD and 0.95% on VSS. Flat timing passes in every mode and corner (flat-16), and the flat-netlist latency and scan shift runs pass (gate-13). Global routing still ends with overflow at both levels (lane 9 tracks, top 1 track), which detailed routing clears.
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-20, SIGNOFF PASS, `runs/rse_lane-20.signoff.txt`, and again on the same layout rebuilt from commit 30a5ae9). The top's whole sign-off of rse_top-43 (`runs/rse_top-43.signoff.txt`) reads SIGNOFF OPEN with 28 checks passed: setup +40.6 ps, hold +18.0 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. The project's spread-current drop check passes at 1.50% on VDD and 0.96% on VSS. Flat timing passes in every mode and corner (flat-17), and the flat-netlist latency and scan shift runs pass (gate-14). Global routing of the top ends with no overflow. The lane's still ends with 9 tracks, which detailed routing clears.
 
 ## Targets and results
 
-Lane figures come from run rse_lane-20, top figures from run rse_top-42 with those lanes, flat
-timing and level figures from run flat-16 and the flat-netlist benches from run gate-13 (records
+Lane figures come from run rse_lane-20, top figures from run rse_top-43 with those lanes, flat
+timing and level figures from run flat-17 and the flat-netlist benches from run gate-14 (records
 in `runs/`, the run table in `runs/runs.csv`). Bench figures come from the sign-off runs. SRAM
 figures rest on the kit's typical-only macro views, so they are estimates. The release's own
 figures are in `runs/release-1.0.rst`.
 
-| target (specification) | limit | lane (`rse_lane`, rse_lane-20) | top (`rse_top`, rse_top-42) | flat (top with four lanes) |
+| target (specification) | limit | lane (`rse_lane`, rse_lane-20) | top (`rse_top`, rse_top-43) | flat (top with four lanes) |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **OPEN**: 28 pass, ir open under a `tool:` row | |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +24.0 ps | +38.9 ps (func, SS) | +3.3 ps (flat-16) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +11.0 ps at FF | +17.3 ps at FF | +2.2 ps at FF (flat-16) |
-| shift mode, 10 ns | >= 0 | met | met | +6.1 ns setup (flat-16) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +24.0 ps | +40.6 ps (func, SS) | +23.6 ps (flat-17) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +11.0 ps at FF | +18.0 ps at FF | +11.6 ps at FF (flat-17) |
+| shift mode, 10 ns | >= 0 | met | met | +6.0 ns setup (flat-17) |
 | port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met (slack above) | see setup |
 | die area (locked goal) | lane <= 19,382 um2, top <= 114,102 um2 | 19,382 um2 (108.108 x 179.280 um) | 114,098 um2 (308.232 x 370.170 um) | |
-| SLVT share | <= 28% | 0% (flat-16) | 7.1% (flat-16) | |
-| lane utilization at RTL freeze | 52% | 52% outline; 57.5% of the core less the macros after routing (flat-16) | | |
+| SLVT share | <= 28% | 0% (flat-17) | 7.3% (flat-17) | |
+| lane utilization at RTL freeze | 52% | 52% outline; 57.5% of the core less the macros after routing (flat-17) | | |
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
-| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.52% VDD, 0.51% VSS | own check 1.50% VDD, 0.95% VSS; **sign-off's lumped-lane analysis 2.79%, 2.25%** (`tool:` row) | 2.02% VDD, 1.46% VSS (sum of the levels' own figures) |
-| global route overflow | none before detailed routing | **9 tracks**, none a whole track short | **1 track**, not a whole track short | |
+| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.52% VDD, 0.51% VSS | own check 1.50% VDD, 0.96% VSS; **sign-off's lumped-lane analysis 2.79%, 2.25%** (`tool:` row) | 2.02% VDD, 1.47% VSS (sum of the levels' own figures) |
+| global route overflow | none before detailed routing | **9 tracks**, none a whole track short | none | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload) | |
-| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-13) |
-| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-13) |
-| scan chains | <= 1,000 flops, every chain shifts | 16 chains of 504 or 505 | 24 chains of 783 | 88 chains, 51,052 flops, all shift (gate-13) |
-| cells (locked plan) | <= 58,000 lane, 96,000 top | 28,895 synthesized, 35,951 placed | 48,311 synthesized, 81,650 placed (flow report) | |
-| power, sustained workload | | 57.4 mW | 247.8 mW with the lanes | |
+| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-14) |
+| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-14) |
+| scan chains | <= 1,000 flops, every chain shifts | 16 chains of 504 or 505 | 24 chains of 783 | 88 chains, 51,052 flops, all shift (gate-14) |
+| cells (locked plan) | <= 58,000 lane, 96,000 top | 28,895 synthesized, 35,951 placed | 48,311 synthesized, 79,537 placed (flow report) | |
+| power, sustained workload | | 57.4 mW | 247.4 mW with the lanes | |
 
 ## Status
 
@@ -77,48 +79,37 @@ RTL is frozen at commit b93b4f9 (`runs/rtl-freeze.rst`), with coverage of 100% o
 branches in the lane and 99.76% and 99.41% in the top. Both levels are laid out on the outline
 that the frozen netlist gives at 52% utilization and meet their die area goals; the top's GDS
 holds the four lanes merged; the hand-off views are built by `make handoff` with a manifest;
-the bus plan is in `doc/bus_plan.rst` (figures of rse_top-42) and the integration notes in
-`doc/integration.rst` (figures of rse_lane-20 and rse_top-42, and of the release for the hand-off views).
+the bus plan is in `doc/bus_plan.rst` (figures of rse_top-43) and the integration notes in
+`doc/integration.rst` (figures of rse_lane-20 and rse_top-43, and of the release for the hand-off views).
 
 Closed: the lane's whole sign-off (rse_lane-20); the top's setup and hold at both corners in its
-own sign-off (rse_top-42); flat timing in every mode and corner (flat-16); the spread-current
-drop check (rse_top-42); the die area goals and the corrected planned sizes; the merge of the
+own sign-off (rse_top-43); flat timing in every mode and corner (flat-17); the spread-current
+drop check (rse_top-43); the top's global routing without overflow (rse_top-43); the die area goals and the corrected planned sizes; the merge of the
 lanes into the top's GDS, which passes design rule check and LVS; flat latency and scan shift
-(gate-13).
+(gate-14).
 
 Open (each is a row of `signoff/pending` with its figure and cause):
 
-- The top's static drop by sign-off's analysis, 2.79% VDD and 2.25% VSS (rse_top-42) against the
+- The top's static drop by sign-off's analysis, 2.79% VDD and 2.25% VSS (rse_top-43) against the
   top's 1.7% share: the analysis draws each lane's whole current at one node of a strap near the
   lane's centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with
-  each lane's current spread along its straps and reads 1.50% and 0.95% on rse_top-42, and
-  0.71% within 2 um of sign-off's VDD point (`runs/rse_top-42.rst`). This own check stands in
+  each lane's current spread along its straps and reads 1.50% and 0.96% on rse_top-43, and
+  0.71% within 2 um of sign-off's VDD point (`runs/rse_top-43.rst`). This own check stands in
   until the analysis can take a block's current as spread.
-- Global routing leaves overflow that detailed routing clears, none of it a whole track short.
-  In the lane 9 tracks remain at the mouth of the slot between the south-east tag macro and its
+- The lane's global routing leaves 9 tracks of overflow that detailed routing clears, none of
+  it a whole track short, at the mouth of the slot between the south-east tag macro and its
   data macro (from 1,269 on this outline before the floorplan work, `runs/rse_lane-13.rst`, and
-  15 in rse_lane-18). In the top 1 track remains, on vertical M3 in the spine beside lane 1's
-  pin field (from 333 at the release, 34 in rse_top-32 and 8 in rse_top-36). The 8 of rse_top-36
-  sat where the fabric ports' wires cross from the north lanes into the spine on M6, and the
-  pin plan of rse_top-42 cleared them. The trials of that pin plan (rse_top-37 to rse_top-41)
-  show the last crowded gcells moving with the placement of the port registers
-  (`runs/rse_top-42.rst`).
-- The lanes' registers are clocked 19 to 29 ps before the spine's at the slow corner and 29 to
-  36 ps before at the fast corner (flat-16), where flat-15 had them 31 to 42 ps after. Every
-  clock arrival of this build is about 95 ps later than in rse_top-36's records (sign-off's mean
-  at the top's registers 496.0 ps against 399.4 ps). rse_top-36 rebuilt from its own commit
-  reads a mean of 411.5 ps at global routing against 513.5 ps for rse_top-42, so the later
-  arrivals come with rse_top-42's placement, whose tree has two more levels (path depth 5 to 18
-  against 3 to 16, 1,617 clock buffers against 1,512). Why the tree builder went deeper was not
-  analysed. Flat timing counts the port
-  budgets from the mean arrival of all registers, so it now reads the fabric inputs' hold
-  tighter: +2.2 ps at `f1_rdata[497]` at the fast corner, against +17.3 ps in the top's own
-  sign-off.
+  15 in rse_lane-18). The top's went from 333 tracks at the release through 8 in rse_top-36
+  (the fabric ports' crossings of the north lanes' inner edges, cleared by the pin plan of
+  rse_top-42) and 1 in rse_top-42 to none in rse_top-43.
+- The lanes' registers are clocked 20.8 to 36.0 ps after the spine's at the slow corner
+  (flat-17). The top's tree places the lanes' clock pins from their timing views, and the route
+  stage times the inputs 40 ps late to cover the difference that flat timing sees.
 - The mutant checks pass at their bars with three survivors that no test can catch: one changes
   only the free order in which a lane's parked lines leave, one needs a range of 2^32 - 1 pages
   and changes no output even then, and one is always overwritten before it is read
   (`runs/bench-01.rst`). The other three survivors of rse_top-28's sign-off now have tests, and
-  the whole sign-offs of rse_lane-20 and rse_top-42 ran on that testbench.
+  the whole sign-offs of rse_lane-20 and rse_top-43 ran on that testbench.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198, top 236 of 1,178).
 - With every line changed the engine sweeps only about 0.27 lines per cycle, because a full
   table turns beats into single-line re-reads; no target binds this case. The sustained rate
