@@ -656,10 +656,21 @@ two MY). Both netlists with the SPEF of both levels at the slow corner and the
 hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 -8.4 ps on ``f1_awready`` into port 1's write data clock gate, the miss that
 rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
-views of the release were not read back. The read-back below belongs to the
-earlier views. Views of the current layouts would be made the same way, with
-``LANE_RUN=rse_lane-20 TOP_RUN=rse_top-43``, but none have been made from
-rse_top-43 yet.
+views of the release were not read back.
+
+Views of the current layouts were made with ``make handoff
+LANE_RUN=rse_lane-20 TOP_RUN=rse_top-43`` at commit 9480e2f, and the manifest
+lists the same 22 files. Each Liberty view was written in a session with its
+own corner loaded, and the fast views carry the fast delays (a lane output's
+clock-to-output starts at 224 ps in ``rse_lane_fast.lib`` against 418 ps in
+``rse_lane_slow.lib``). Both netlists with both levels' SPEF and the hand-off
+``rse_top.func.sdc``, with the four SRAM derate lines added, read in sta at
+setup +24.0 ps and hold +34.1 ps at the slow corner and setup +209.2 ps and
+hold +11.6 ps at the fast corner. Flat-17 reads setup +23.6 ps at the slow
+corner and the same hold of +11.6 ps at the fast one. All six Liberty views
+of both levels read in sta, with 1,298 pins on the lane and 2,750 on the top.
+The abstracts, the GDS files and the shift constraints of these views were not
+read back. The read-back below belongs to the earlier views.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
 commit f525533), made by ``make handoff`` in a checkout at 97d747b as the

@@ -89,5 +89,15 @@ lane's own sign-off run, since that run had been made in the main checkout, and 
 took the lanes' power from Liberty alone. It was stopped, and the layout was rebuilt in the
 main checkout, with the same figures, for the run above.
 
+The power and ir checks were run once more on this layout (sign-off 1.6d, ``--only
+power,ir`` into a folder of their own), with the lane's whole run in place, to try the
+``tool:`` row again. The result did not change::
+
+  PASS  power        3 of 3 items passed, 389 s
+          note: each rse_lane counts with the 57.41 mW of its own run
+  OPEN  ir           0 of 2 items passed, 676 s
+          fail drop/VDD: 2.7881 % (at most 1.7), 19.5 mV at u_lane2 (250.952, 279.576)
+          fail drop/VSS: 2.2514 % (at most 1.7), 15.8 mV at u_lane1 (53.072, 90.648)
+
 Not closed: the lane's global-route overflow (9 tracks, run rse_lane-20) and the drop under the
 ``tool:`` row, both in ``signoff/pending``.

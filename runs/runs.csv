@@ -128,3 +128,17 @@ gate-13,2026-12-23,flat,gatesim,,,,,,,,367203a,flat netlists of rse_top-42 and r
 flat-17,2026-12-23,flat,flat,23.6,0.0,11.6,,,,,56ad3d7,flat timing on rse_top-43 with lanes of rse_lane-20: every mode and corner passes; func slow setup +23.6 ps inside lane 2 (bank result_hit into result data_high); hold +11.6 ps FF inside lane 1 (scan link); unconstrained 0; lanes' registers 20.8 to 36.0 ps after the spine's at SS (means); SLVT 7.3% top and 0% lane; lane utilization 57.5%
 gate-14,2026-12-23,flat,gatesim,,,,,,,,56ad3d7,flat netlists of rse_top-43 and rse_lane-20: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (51052 flops; longest 783) shift as traced; bus report rerun for the bus plan
 rse_top-43,2026-12-23,rse_top,signoff,40.6,0.0,18.0,0,0,12590,79537,56ad3d7,soft placement blockage over each channel between the lanes (rse_top-42 had 557 top registers there and a clock tree two levels deeper); no register in a channel; clock mean at the top's registers 398.8 ps SS after routing (489.8); overflow 0; flow setup +34.2 ps hold +25.0 ps; 16249 hold buffers; SLVT 7.3%; whole sign-off --record SIGNOFF OPEN 28 passed (open: ir 2.79%/2.25% under its tool row); own drop check PASS 1.50%/0.96%; power 247.4 mW; a first sign-off in a second checkout did not find the lane's run and was stopped
+rse_lane-21,2026-12-23,rse_lane,grt,-29.2,-1194.0,-17.7,1,,6052,36846,9480e2f,trial not committed: east tag macros at the east end of their data macro away from the channel; overflow 1 on the south-east slot east mouth (86.1 51.3 um); first route 102; flow figures at global routing
+rse_lane-21-seed2,2026-12-23,rse_lane,grt,-59.0,-3178.9,-5.9,26,,5945,35741,9480e2f,trial not committed: as rse_lane-21 with placement seed 2; overflow 26 along the east end of the south-east tag and slot (x 86 um); flow figures at global routing
+rse_lane-21-seed3,2026-12-23,rse_lane,grt,-47.9,-429.7,-2.3,26,,5898,34978,9480e2f,trial not committed: as rse_lane-21 with placement seed 3; overflow 26 at both ends of the south-east slot and along y 58 um from x 87 to 104 um; flow figures at global routing
+rse_lane-21-seed4,2026-12-23,rse_lane,grt,-65.8,-192.6,-8.1,49,,5998,36747,9480e2f,trial not committed: as rse_lane-21 with placement seed 4; overflow 49 along x 83 to 87 um and y 50 to 79 um; flow figures at global routing
+rse_lane-21-shift,2026-12-23,rse_lane,grt,6.3,0.0,-4.3,164,,6009,36331,9480e2f,trial not committed: east tag macros 4.32 um east of the channel edge; overflow 164; flow figures at global routing
+rse_lane-21-south,2026-12-23,rse_lane,grt,-18.6,-26.8,-3.4,62,,6037,36932,9480e2f,trial not committed: south-east tag macro alone at the east end of its data macro; overflow 62; flow figures at global routing
+rse_lane-21-gap,2026-12-23,rse_lane,grt,-51.8,-3430.5,-24.2,53,,6017,36652,9480e2f,trial not committed: as rse_lane-21 with a 2.40 um slot (gcell rows whole); overflow 53 at the east end of the south-east slot and tag; flow figures at global routing
+rse_lane-21-back,2026-12-23,rse_lane,grt,-39.9,-128.0,-4.4,16,,6051,37108,9480e2f,trial not committed: as rse_lane-21 with the east tag macros 2.16 um back from the data macro east edge; overflow 16; flow figures at global routing
+rse_lane-21-gapback,2026-12-23,rse_lane,grt,4.8,0.0,-5.8,58,,5947,35687,9480e2f,trial not committed: both changes of rse_lane-21-gap and rse_lane-21-back; overflow 58; flow figures at global routing
+rse_lane-21-target,2026-12-23,rse_lane,grt,-77.6,-4596.0,-5.2,61,,5958,36360,9480e2f,trial not committed: as rse_lane-21 with placement routability target 0.85; overflow 61; flow figures at global routing
+rse_lane-20-seed2,2026-12-23,rse_lane,grt,-10.2,-30.4,-2.0,15,,5990,36179,9480e2f,trial not committed: floorplan of rse_lane-20 with placement seed 2; overflow 15 at the south-east slot west mouth and in the middle band and the north channel; flow figures at global routing
+rse_lane-20-seed3,2026-12-23,rse_lane,grt,-48.1,-223.7,-4.7,22,,5920,35389,9480e2f,trial not committed: floorplan of rse_lane-20 with placement seed 3; overflow 22 (7 of them at the south-east slot west mouth); flow figures at global routing
+rse_lane-20-seed4,2026-12-23,rse_lane,grt,-32.7,-329.4,0.7,13,,6003,36247,9480e2f,trial not committed: floorplan of rse_lane-20 with placement seed 4; overflow 13 at the south-east slot west mouth and the north-east tag corner; flow figures at global routing
+rse_lane-21-route,2026-12-23,rse_lane,route,23.4,0.0,12.0,1,0,6059,36933,9480e2f,trial not committed: rse_lane-21 routed with eight threads; no router violation; 1120 hold buffers (rse_lane-20: 712); registers clocked 343.4 ps mean at SS (311.3); flow figures; not signed off

@@ -42,7 +42,7 @@ between the lanes, where the placer had put 557 registers and the clock tree had
 levels to reach them (`runs/rse_top-43.rst`). The current layouts are rse_lane-20 (commit
 1623785) and rse_top-43 (commit 56ad3d7).
 
-The block is **not signed off**. The lane passes its whole sign-off (rse_lane-20, SIGNOFF PASS, `runs/rse_lane-20.signoff.txt`, and again on the same layout rebuilt from commit 30a5ae9). The top's whole sign-off of rse_top-43 (`runs/rse_top-43.signoff.txt`) reads SIGNOFF OPEN with 28 checks passed: setup +40.6 ps, hold +18.0 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. The project's spread-current drop check passes at 1.50% on VDD and 0.96% on VSS. Flat timing passes in every mode and corner (flat-17), and the flat-netlist latency and scan shift runs pass (gate-14). Global routing of the top ends with no overflow. The lane's still ends with 9 tracks, which detailed routing clears.
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-20, SIGNOFF PASS, `runs/rse_lane-20.signoff.txt`, and again on the same layout rebuilt from commit 30a5ae9). The top's whole sign-off of rse_top-43 (`runs/rse_top-43.signoff.txt`) reads SIGNOFF OPEN with 28 checks passed: setup +40.6 ps, hold +18.0 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node (run once more on rse_top-43 with the same figures). The project's spread-current drop check passes at 1.50% on VDD and 0.96% on VSS. Flat timing passes in every mode and corner (flat-17), and the flat-netlist latency and scan shift runs pass (gate-14). Global routing of the top ends with no overflow. The lane's still ends with 9 tracks, which detailed routing clears.
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ branches in the lane and 99.76% and 99.41% in the top. Both levels are laid out 
 that the frozen netlist gives at 52% utilization and meet their die area goals; the top's GDS
 holds the four lanes merged; the hand-off views are built by `make handoff` with a manifest;
 the bus plan is in `doc/bus_plan.rst` (figures of rse_top-43) and the integration notes in
-`doc/integration.rst` (figures of rse_lane-20 and rse_top-43, and of the release for the hand-off views).
+`doc/integration.rst` (figures of rse_lane-20 and rse_top-43, with the hand-off views of those runs made at commit 9480e2f and read back in part).
 
 Closed: the lane's whole sign-off (rse_lane-20); the top's setup and hold at both corners in its
 own sign-off (rse_top-43); flat timing in every mode and corner (flat-17); the spread-current
@@ -99,7 +99,9 @@ Open (each is a row of `signoff/pending` with its figure and cause):
 - The lane's global routing leaves 9 tracks of overflow that detailed routing clears, none of
   it a whole track short, at the mouth of the slot between the south-east tag macro and its
   data macro (from 1,269 on this outline before the floorplan work, `runs/rse_lane-13.rst`, and
-  15 in rse_lane-18). The top's went from 333 tracks at the release through 8 in rse_top-36
+  15 in rse_lane-18). Over four draws of the placer this floorplan gives 9 to 22 tracks. Tag
+  macros moved to the far end of the east data macros gave 1 track on one draw and 26 to 49
+  on the other three (`runs/rse_lane-21.rst`), so that floorplan was not kept. The top's went from 333 tracks at the release through 8 in rse_top-36
   (the fabric ports' crossings of the north lanes' inner edges, cleared by the pin plan of
   rse_top-42) and 1 in rse_top-42 to none in rse_top-43.
 - The lanes' registers are clocked 20.8 to 36.0 ps after the spine's at the slow corner
