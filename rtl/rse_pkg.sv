@@ -8,9 +8,18 @@ package rse_pkg;
   localparam int ENTRY_BITS = 5;
   localparam int FILL_ID_BITS = 2;
 
-  // credit pools
-  localparam int LANE_SLOTS = 6;
-  localparam int WB_SLOTS = 3;
+  // Credit pools. Each pool holds half its credit round trip of about 12 cycles in lines, at
+  // the lane's rate of DECODERS/4 lines per cycle.
+  function automatic int lane_slots(int decoders);
+    return 3 * decoders;
+  endfunction
+
+  function automatic int wb_slots(int decoders);
+    return (3 * decoders + 1) / 2;
+  endfunction
+
+  localparam int LANE_SLOTS = lane_slots(2);
+  localparam int WB_SLOTS = wb_slots(2);
 
   // scan chains
   localparam int LANE_CHAINS = 16;
