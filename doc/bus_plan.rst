@@ -121,9 +121,10 @@ The 11 cycles of a north lane are the port input register, the allocation regist
 input register, five cycles of the lane's pipeline up to its result register, the spine up to
 the queue, the commit grant and the AW and W output register, as the specification's latency
 table has them. A south lane adds the down and up stations. The snoop answer takes its three
-stations. The south lanes keep two cycles of the write-back bound and every lane three of the
-snoop bound, so a south lane could take one more station each way, and the snoop path up to
-three. None has been added. Sign-off's slack check of rse_top-43 passed all 36 items, and the
+stations. When no bank is asked for two rows, the south lanes keep two cycles of the
+write-back bound, and every lane keeps three of the snoop bound, so a south lane could take one
+more station each way, and the snoop path up to three. A line whose lookups ask one bank for
+several rows takes up to two cycles more, so a south lane can reach the bound of 15. None has been added. Sign-off's slack check of rse_top-43 passed all 36 items, and the
 flat timing of run flat-17 on these layouts passes in every mode and corner, with +23.6 ps of
 setup slack in the functional mode at the slow corner and +11.6 ps of hold slack at the fast
 corner in both modes.

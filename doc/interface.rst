@@ -321,7 +321,7 @@ OKAY, and the engine itself returns only OKAY and SLVERR.
 
 A sweep beat with an error that is discarded (snoop mark, no free entry or
 credit) is re-read, and only a beat that is taken is counted. An error never
-stops the sweep.
+stops the sweep. An AXI4-Lite offset that is not a multiple of 4 is unmapped.
 
 
 AXI4-Lite slave
@@ -457,7 +457,7 @@ Registers
    * - 0x040
      - LINES_READ
      - RO
-     - sweep lines allocated a table entry
+     - sweep beats passed to a lane, so a line swept again counts again
    * - 0x044
      - LINES_WRITTEN
      - RO
@@ -465,7 +465,8 @@ Registers
    * - 0x048
      - CAPS_REVOKED
      - RO
-     - tags cleared
+     - tags cleared in lane results, counted again when a dropped line is
+       swept again
    * - 0x04C
      - LOOKUP_MISSES
      - RO
@@ -511,6 +512,10 @@ Registers
      - RO
      - byte address of the first failing write-back
 
+Every register other than ID resets to 0, and bits not listed read 0. The
+page range and the bitmap must lie below 2^48, and HEAP_LIMIT - HEAP_BASE
+must not exceed 2^47.
+
 The counters are 32 bits wide and wrap. Counters, first-failing addresses,
 TABLE_PEAK, SWEEP_CYCLES and the DONE and error bits clear at START and at
 ``rst_n``. A first-failing address is captured when its error occurs while
@@ -534,7 +539,7 @@ Where requests meet
 
 The table gives the outcome wherever two requests can meet on one address or
 resource. The pin offsets hold for the three-cycle snoop path, whose compare
-is one cycle after the snoop's handshake, and count the allocation two cycles
+is one cycle after the snoop's handshake, and count the allocation one cycle
 after the R handshake. A station on the snoop path moves every snoop offset
 one cycle earlier.
 
@@ -545,13 +550,15 @@ one cycle earlier.
    * - case
      - outcome
    * - A snoop and an R beat for one line in one cycle
-     - The compare finds the beat in the port input register. The response is
-       hit = 1, wb = 0, the beat is discarded and the line re-read. A snoop
-       accepted earlier, while the beat is on its way, does the same. A snoop
-       accepted one cycle later meets the allocation, and one accepted later
-       still finds the line in its lane. Both answer hit = 1, wb = 0, and the
-       line is re-read only if the lane finds it changed. In every case no
-       write of that copy reaches the fabric.
+     - The compare finds the beat in the port input register, which allocates
+       the line's entry, so the new entry starts with its snooped flag set.
+       The response is hit = 1, wb = 0. A changed line is dropped and read
+       again with its drop counted, and an unchanged line is released, as for
+       a snoop one cycle later, which meets the allocation, or later still,
+       which finds the line in its lane. A snoop accepted earlier, while the
+       beat is on its way, still marks it, and the beat is discarded and the
+       line re-read. The same holds for a single-line re-read, whose entry the
+       compare finds. In every case no write of that copy reaches the fabric.
    * - A snoop in the commit-grant cycle
      - The grant goes ahead and the response is hit = 1, wb = 1. At the pins
        this is a snoop accepted two cycles before the line's ``AWVALID``
@@ -726,8 +733,9 @@ range of 2 to 4.
    * - ``idle``
      - out
      - 1
-     - no line in a slot, the miss queue or the pipeline, and no fill
-       outstanding
+     - no line in a slot, the miss queue or the pipeline, no fill
+       outstanding, and no tag walk running (64 cycles after ``rst_n`` and
+       after ``cfg_flush``)
 
 The top may send a beat in every cycle. Line slots are reserved by credit and
 fill buffer slots by the fill request, so the lane never refuses one.

@@ -127,8 +127,9 @@ Units
    * - miss queue
      - 16 parked lines. Each owns two rows of a fifth 64x256 macro for its
        512 data bits and keeps tags and per-capability state in flops. Each
-       distinct missed bitmap line gets one fill request, and later misses to
-       it wait on that fill.
+       missed 256-bit bank line gets one fill request, so the two halves of
+       one 64-byte bitmap line can have a request each outstanding. Later
+       misses to a bank line wait on its fill.
    * - fill path
      - Four fill buffer slots (``FILL_ID_BITS`` = 2), one reserved at each
        fill request. A fill beat writes its bank and answers every waiting
@@ -187,8 +188,12 @@ have one extra register station each way on the spine.
      - 11
      - 13
 
-The bound is 15 cycles for every lane, so the south lanes keep two cycles for
-stations that placed timing may still ask for.
+A line with no lookup in words 2 and 3 takes one cycle less. Lookups that ask
+one bank for several rows add cycles, two banks of two rows each one and four
+rows of one bank two, so 13 and 15 at most.
+
+The bound is 15 cycles for every lane. When no bank is asked for two rows, the
+south lanes keep two cycles for stations that placed timing may still ask for.
 
 A snoop takes three cycles from its handshake to its response at the pins.
 The input register at the west edge feeds the table compare, whose result goes
@@ -470,15 +475,16 @@ including an allocation or a grant made in the same cycle.
      - hit
      - wb
      - action
-   * - in a tracker, beat not yet accepted, at the pins or in the port input
-       register
+   * - in a tracker, beat up to its R handshake
      - 1
      - 0
      - mark the line, discard its beat, re-read it, count one drop
-   * - beat in the allocation stage
+   * - beat in the port input register or the allocation stage
      - 1
      - 0
-     - the new entry starts with the snooped flag set
+     - the new entry starts with the snooped flag set. A changed line is
+       dropped and re-read with its drop counted, an unchanged line is
+       released.
    * - entry in the lane
      - 1
      - 0
@@ -501,6 +507,10 @@ including an allocation or a grant made in the same cycle.
      - 0
      - 0
      - none
+
+A snoop accepted before the R handshake, while the beat is on its way, still
+marks the line, and the beat is discarded when it arrives. The same holds for
+a single-line re-read, whose entry the compare finds.
 
 A write-back commits in the cycle that the table grants it the AW and W
 output register. The queue head requests the register one cycle ahead, and
@@ -535,7 +545,9 @@ leave in the same cycle.
 Every committed write-back gets exactly one ``snp_done``, whether or not a
 snoop hit it. At most one message leaves per cycle. When B responses of both
 ports arrive together, one message waits a cycle, and its slot keeps
-answering ``snp_rsp_wb`` until the message has left.
+answering ``snp_rsp_wb`` until the message has left. Waiting messages leave in
+no fixed order, so a message can wait behind messages of later B responses,
+and its store with it.
 
 
 Drops and the locked read
@@ -1247,7 +1259,7 @@ The bench run in the last column repeats it on the RTL.
    * - tracker discards count as drops
      - the line is re-read without end (S4)
      - ``snoop_tracker``
-   * - the compare marks a beat in the port input register
+   * - the compare sees a beat in the port input register
      - a write-back lands over the store
      - ``snoop_tracker``
    * - the compare sees an allocation in its cycle
