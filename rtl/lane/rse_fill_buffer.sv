@@ -230,6 +230,19 @@ module rse_fill_buffer
 
   assign beat_take = beat_valid && fill_state[beat_id] == FILL_SENT;
 
+  // The check waits until the registered reset has been seen low, since a random power-up
+  // state of the slots can trip it at the first edges. The flag has no reader in the logic,
+  // so synthesis drops it along with the assertion.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+
+  fill_beat_requested: assert property (@(posedge clk) disable iff (!reset_seen || !reset_n)
+    beat_valid |-> fill_state[beat_id] == FILL_SENT)
+    else $error("fill_beat_requested: fill beat for slot %0d, which has no request out", beat_id);
+
   assign beat_bank = fill_bank[beat_id];
   assign write_data = beat_bank[0] ? beat_data[511:256] : beat_data[255:0];
   assign write_set = fill_set[beat_id];

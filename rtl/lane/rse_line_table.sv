@@ -132,6 +132,19 @@ module rse_line_table
       parkable[s] = line_valid[s] && none_pending && any_waiting;
     end
 
+  // The check waits until the registered reset has been seen low, since a random power-up
+  // state of the slots can trip it at the first edges. The flag has no reader in the logic,
+  // so synthesis drops it along with the assertion.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+
+  line_slot_free: assert property (@(posedge clk) disable iff (!reset_seen || !reset_n)
+    arrive |-> line_valid != '1)
+    else $error("line_slot_free: line arrived while every slot was full");
+
   // slot state
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
