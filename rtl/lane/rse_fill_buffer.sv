@@ -142,6 +142,8 @@ module rse_fill_buffer
       miss_turn <= miss_bank + 2'd1;
 
   // its open slot, else a free one
+  // A slot whose beat failed stays open until each of its waiters has been failed, but a new
+  // miss must not join it, so that its lookup fills again.
   logic [FILL_SLOTS-1:0] match;
   logic                  matched;
   logic [FILL_BITS-1:0]  matched_slot;
@@ -154,7 +156,8 @@ module rse_fill_buffer
     free_any = 1'b0;
     free_slot = '0;
     for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
-      match[f] = fill_state[f] != FILL_FREE && fill_bank[f] == miss_bank
+      match[f] = fill_state[f] != FILL_FREE && !(fill_state[f] == FILL_HERE && fill_error[f])
+                 && fill_bank[f] == miss_bank
                  && fill_set[f] == miss_lookup.set && fill_tag[f] == miss_lookup.tag;
       if (match[f])
         matched_slot = FILL_BITS'(f);
