@@ -20,8 +20,9 @@ flow run that covers it. The bench runs are those of the top-level testbench.
        come back, so each lane takes 0.29 lines per cycle and the engine
        reaches only 1.0 to 1.4.
      - high
-     - Six line slots per lane, holding each line until its result, and the
-       same rule for write-back credits.
+     - Three line slots per decoder in each lane (six at two decoders),
+       holding each line until its result, and the same rule for write-back
+       credits.
      - ``workload``
    * - R2
      - After a flush, parked lines fill the table, ``RREADY`` falls, and the

@@ -299,8 +299,8 @@ What the models leave out
 Both models have one port, two lines and one tracker. The second port, the
 other trackers and the other 30 table entries repeat the same logic for other
 addresses and are left out. The lane credits are left out, because two entries
-can never use up six line slots, and so are resets, the AXI4-Lite registers
-and the counters. The re-read bound of three is checked only where the table
+can never use up a lane's six or more line slots, and so are resets, the
+AXI4-Lite registers and the counters. The re-read bound of three is checked only where the table
 has an entry for every line, because a full table discards beats without a
 limit for as long as the lane holds its entries.
 

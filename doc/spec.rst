@@ -114,8 +114,9 @@ Units
    * - unit
      - job
    * - line slots
-     - Six slots (``LANE_SLOTS``) hold a line from arrival until its result
-       leaves or its data has moved to the park macro.
+     - Three slots per decoder (``lane_slots``), six at two decoders, hold a
+       line from arrival until its result leaves or its data has moved to the
+       park macro.
    * - decoders
      - ``DECODERS`` decoders (2 planned, 2 to 4 allowed) rebuild the base of
        each tagged capability and test it against the heap window. A lane
@@ -135,8 +136,9 @@ Units
        capability from the fill data itself.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
-       in error. A changed line uses one of three write-back credits
-       (``WB_SLOTS``).
+       in error. A changed line uses one of (3 x ``DECODERS`` + 1) / 2
+       write-back credits (``wb_slots``), three at two decoders and six at
+       four.
 
 
 Pipeline and latency
@@ -433,17 +435,19 @@ Credits and the R and B channels
 --------------------------------
 
 Flow control across the spine uses credits, so the stations have no ready
-signal. The top holds six credits for each lane, one per line slot, and a lane
-holds three credits for its write-back queue slots. Each pool holds at least
-half its round trip in lines, so credits do not limit the rate while every
-lookup hits.
+signal. The top holds a credit for each line slot of a lane, and a lane holds
+one for each of its write-back queue slots. Each pool holds at least the lines
+that arrive in its credit round trip at the lane's rate of ``DECODERS``/4 lines
+per cycle, so credits do not limit the rate while every lookup hits. A line
+slot's credit comes back about 12 cycles after it is spent, which gives three
+slots per decoder, six at two decoders and twelve at four.
 
 A write-back credit is spent when the lane's result register loads a changed
 line and can be spent again five cycles later in a north lane and six in a
 south lane. The queue returns it from its own register in the line's grant
 cycle, and the wire to a south lane has no station, which keeps that lane's
 round trip at six cycles. At one line every two cycles a lane thus needs
-three credits.
+three credits, and at one line per cycle (four decoders) six.
 
 ``RREADY`` and ``BREADY`` are high at all times outside reset. A fill or a B
 response must never wait behind a sweep beat that only it can free, and
@@ -794,8 +798,9 @@ The locked limits plan 58,000 cells for a lane and 96,000 for the top, as
 placed, which makes 328,000 for the whole block. The first estimate was 20,000
 and 18,000. The first synthesis at ``DECODERS`` = 2, the floor of its range,
 came out well above it, and the plan was corrected to the measured sizes.
-Each further decoder would add about 2,000 cells to a lane, so ``DECODERS``
-stays at 2.
+The line slots and write-back credits grow with the decoders, so a lane
+synthesizes to about 39,300 cells at three decoders and 44,300 at four,
+against 28,900 at two, and ``DECODERS`` stays at 2.
 
 .. list-table:: Size by level, in standard cells without macros, fill, decap and tap cells
    :header-rows: 1

@@ -54,6 +54,20 @@ module rse_lane
   output logic                                    idle
 );
 
+  // line slots and write-back credits
+  localparam int SLOTS = rse_pkg::lane_slots(DECODERS);
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int CONTEXTS = SLOTS + MISS_LINES;
+  localparam int WB_SLOTS = rse_pkg::wb_slots(DECODERS);
+
+  typedef struct packed {
+    logic [SLOT_BITS-1:0]    slot;
+    logic [1:0]              word;
+    logic [GRANULE_BITS-1:0] granule;
+    logic [SET_BITS-1:0]     set;
+    logic [TAG_BITS-1:0]     tag;
+  } lookup_t;
+
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
@@ -179,7 +193,9 @@ module rse_lane
   assign line_arrive = beat_valid && !beat_fill;
 
   rse_line_table #(
-    .DECODERS (DECODERS)
+    .DECODERS (DECODERS),
+    .SLOTS    (SLOTS),
+    .lookup_t (lookup_t)
   ) u_line_table (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -226,7 +242,8 @@ module rse_lane
   logic [DECODERS-1:0][WORD_BITS-1:0] word;
 
   rse_decode_feed #(
-    .DECODERS (DECODERS)
+    .DECODERS (DECODERS),
+    .SLOTS    (SLOTS)
   ) u_feed (
     .clk            (clk),
     .reset_n        (reset_n),
@@ -252,7 +269,9 @@ module rse_lane
   logic [DECODERS-1:0][OFFSET_BITS-1:0] decoded_offset;
 
   for (genvar k = 0; k < DECODERS; k++) begin : g_decoder
-    rse_cap_decoder u_decoder (
+    rse_cap_decoder #(
+      .SLOTS (SLOTS)
+    ) u_decoder (
       .clk           (clk),
       .reset_n       (reset_n),
       .advance       (advance),
@@ -316,7 +335,8 @@ module rse_lane
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rse_bank #(
       .DECODERS (DECODERS),
-      .DEPTH    (QUEUE_DEPTH)
+      .DEPTH    (QUEUE_DEPTH),
+      .lookup_t (lookup_t)
     ) u_bank (
       .clk           (clk),
       .reset_n       (reset_n),
@@ -350,7 +370,10 @@ module rse_lane
   logic [FILL_BITS-1:0]   view_fill;
   logic [255:0]           view_data;
 
-  rse_fill_buffer u_fill_buffer (
+  rse_fill_buffer #(
+    .SLOTS    (SLOTS),
+    .lookup_t (lookup_t)
+  ) u_fill_buffer (
     .clk           (clk),
     .reset_n       (reset_n),
     .bitmap_base   (bitmap_base),
@@ -429,7 +452,10 @@ module rse_lane
   // result
   logic result_busy;
 
-  rse_result u_result (
+  rse_result #(
+    .SLOTS    (SLOTS),
+    .WB_SLOTS (WB_SLOTS)
+  ) u_result (
     .clk             (clk),
     .reset_n         (reset_n),
     .test_mode       (test_mode),

@@ -8,7 +8,8 @@ module rse_bank
   import rse_lane_pkg::*;
 #(
   parameter int DECODERS = 2,
-  parameter int DEPTH = DECODERS + 2
+  parameter int DEPTH = DECODERS + 2,
+  parameter type lookup_t
 ) (
   input  logic                             clk,
   input  logic                             reset_n,

@@ -6,7 +6,10 @@
 // come out of one adder depth.
 module rse_cap_decoder
   import rse_lane_pkg::*;
-(
+#(
+  parameter int SLOTS,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   advance,

@@ -6,7 +6,9 @@
 module rse_decode_feed
   import rse_lane_pkg::*;
 #(
-  parameter int DECODERS = 2
+  parameter int DECODERS = 2,
+  parameter int SLOTS,
+  localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic                                     clk,
   input  logic                                     reset_n,

@@ -6,7 +6,12 @@
 // still in a slot or parked. A slot closes when no capability waits on it any more.
 module rse_fill_buffer
   import rse_lane_pkg::*;
-(
+#(
+  parameter int SLOTS,
+  parameter type lookup_t,
+  localparam int SLOT_BITS = $clog2(SLOTS),
+  localparam int CONTEXTS = SLOTS + MISS_LINES
+) (
   input  logic                                  clk,
   input  logic                                  reset_n,
 

@@ -1,12 +1,9 @@
 // Sizes and records shared by the lane's units
 package rse_lane_pkg;
 
-  // line slots and miss queue
-  localparam int SLOTS = rse_pkg::LANE_SLOTS;
-  localparam int SLOT_BITS = $clog2(SLOTS);
+  // miss queue
   localparam int MISS_LINES = 16;
   localparam int MISS_BITS = 4;
-  localparam int CONTEXTS = SLOTS + MISS_LINES;
 
   // bitmap cache
   localparam int BANKS = 4;
@@ -34,14 +31,6 @@ package rse_lane_pkg;
   localparam logic [1:0] CAP_LOOKUP = 2'd1;
   localparam logic [1:0] CAP_WAIT = 2'd2;
   localparam logic [1:0] CAP_FAIL = 2'd3;
-
-  typedef struct packed {
-    logic [SLOT_BITS-1:0]    slot;
-    logic [1:0]              word;
-    logic [GRANULE_BITS-1:0] granule;
-    logic [SET_BITS-1:0]     set;
-    logic [TAG_BITS-1:0]     tag;
-  } lookup_t;
 
   typedef struct packed {
     logic [1:0]              state;

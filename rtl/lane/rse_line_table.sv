@@ -6,7 +6,10 @@
 module rse_line_table
   import rse_lane_pkg::*;
 #(
-  parameter int DECODERS = 2
+  parameter int DECODERS = 2,
+  parameter int SLOTS,
+  parameter type lookup_t,
+  localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic                                     clk,
   input  logic                                     reset_n,

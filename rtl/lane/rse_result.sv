@@ -8,7 +8,11 @@
 // cycle that the sequence leaves free.
 module rse_result
   import rse_lane_pkg::*;
-(
+#(
+  parameter int SLOTS,
+  parameter int WB_SLOTS,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic                                     clk,
   input  logic                                     reset_n,
   input  logic                                     test_mode,
@@ -58,7 +62,7 @@ module rse_result
 );
 
   localparam int CAPS = rse_pkg::CAPS;
-  localparam int CREDIT_BITS = $clog2(rse_pkg::WB_SLOTS + 1);
+  localparam int CREDIT_BITS = $clog2(WB_SLOTS + 1);
 
   typedef enum logic [2:0] {IDLE, PARK_LOW, PARK_HIGH, UNPARK_LOW, UNPARK_HIGH} phase_t;
 
@@ -309,7 +313,7 @@ module rse_result
 
   always_ff @(posedge clk)
     if (!reset_n)
-      credits <= CREDIT_BITS'(rse_pkg::WB_SLOTS);
+      credits <= CREDIT_BITS'(WB_SLOTS);
     else
       credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(credit_take);
 
