@@ -247,39 +247,55 @@ A capability is a 128-bit word plus the tag bit that travels in ``ruser`` and
 Concentrate compression. Bit ``128i`` to ``128i+127`` of a line is word ``i``,
 and its tag is bit ``i`` of ``ruser``.
 
-.. list-table:: Fields of word ``w``
+The words are read as a processor stores them. The section "In-Memory
+Representation" of the same document requires NULL to be all zeroes in
+memory, so the metadata half ``w[127:64]`` is stored XORed with the encoding
+of the NULL capability, ``00001FFFFC018004``, and the address half as it is.
+The lane undoes the XOR before it decodes the fields. Of the fields that the
+base needs, that inverts IE, bits 2 and 1 of ``T`` and bit 2 of ``B``.
+
+.. list-table:: Fields of word ``w`` as stored in memory
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 22 16 22 40
 
    * - field
      - bits of ``w``
+     - stored as
      - use here
    * - address ``a``
      - 63:0
+     - ``a``
      - upper bits of the base
    * - ``B``
      - 77:64
+     - ``B`` XOR ``0004``
      - base mantissa, and the low half of the exponent when IE = 1
    * - ``T``
      - 89:78
+     - ``T`` XOR ``006``
      - only the high half of the exponent when IE = 1
    * - IE
      - 90
+     - inverted
      - internal exponent flag
    * - otype
      - 108:91
+     - ``otype`` XOR ``3FFFF``
      - not used
    * - flag
      - 109
+     - as is
      - not used
    * - reserved
      - 111:110
+     - as is
      - not used
    * - permissions
      - 127:112
+     - as is
      - not used
 
-The base is rebuilt in four steps.
+The base is rebuilt from the fields after the XOR in four steps.
 
 1. With IE = 0 the exponent ``E`` is 0 and the mantissa ``Bm`` is ``B``. With
    IE = 1, ``E`` is ``{T[2:0], B[2:0]}`` and ``Bm`` is ``{B[13:3], 000}``. An
@@ -295,8 +311,8 @@ a large object. It is +1 only when ``B3`` is 0 and ``a3`` is 7, that is, when
 the pointer has moved below the base across a block boundary.
 
 The examples below use the heap window of the next section. Values are
-hexadecimal with leading zeros dropped. The metadata half ``w[127:64]`` has
-all permissions set and the unsealed otype.
+hexadecimal with leading zeros dropped. Each capability has all permissions
+set and the unsealed otype, which is stored as zeroes.
 
 .. list-table:: Decode examples
    :header-rows: 1
@@ -306,7 +322,11 @@ all permissions set and the unsealed otype.
      - small heap object
      - large heap object
      - stack object
-   * - ``w[127:64]``
+   * - ``w[127:64]`` in memory
+     - ``FFFF00000595B5D4``
+     - ``FFFF00000081BE00``
+     - ``FFFF00000203800E``
+   * - after the XOR
      - ``FFFF1FFFF99435D0``
      - ``FFFF1FFFFC803E04``
      - ``FFFF1FFFFE02000A``

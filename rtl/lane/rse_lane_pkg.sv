@@ -18,8 +18,15 @@ package rse_lane_pkg;
   // field and the exponent flag, so the decoders see these 82 bits of each 128-bit word.
   localparam int WORD_BITS = 82;
 
+  // Memory holds the metadata half XORed with the null capability's encoding, so that NULL
+  // is all zeroes there. Undoing it inverts the exponent flag, T[2:1] and B[2].
+  localparam logic [63:0] NULL_METADATA = 64'h0000_1FFF_FC01_8004;
+
   function automatic logic [WORD_BITS-1:0] base_fields(logic [127:0] word);
-    return {word[90], word[80:78], word[77:64], word[63:0]};
+    logic [127:0] plain;
+
+    plain = word ^ {NULL_METADATA, 64'd0};
+    return {plain[90], plain[80:78], plain[77:64], plain[63:0]};
   endfunction
 
   // fill buffer

@@ -117,8 +117,6 @@ Open (each is a row of `signoff/pending` with its figure and cause):
   table turns beats into single-line re-reads; no target binds this case. The sustained rate
   of 1.95 depends on the fabric returning page bursts back to back (1.87 with beats of
   different IDs interleaved at random in the bench).
-- The capability decode reads the stored fields as they are. A processor that stores
-  capabilities XORed with the null capability's encoding would need that XOR undone first.
 
 ## Layout of the repository
 
