@@ -114,8 +114,9 @@ Units
    * - unit
      - job
    * - line slots
-     - Six slots (``LANE_SLOTS``) hold a line from arrival until its result
-       leaves or its data has moved to the park macro.
+     - Three slots per decoder (``lane_slots``), six at two decoders, hold a
+       line from arrival until its result leaves or its data has moved to the
+       park macro.
    * - decoders
      - ``DECODERS`` decoders (2 planned, 2 to 4 allowed) rebuild the base of
        each tagged capability and test it against the heap window. A lane
@@ -136,8 +137,9 @@ Units
        capability from the fill data itself.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
-       in error. A changed line uses one of three write-back credits
-       (``WB_SLOTS``).
+       in error. A changed line uses one of (3 x ``DECODERS`` + 1) / 2
+       write-back credits (``wb_slots``), three at two decoders and six at
+       four.
 
 
 Pipeline and latency
@@ -250,39 +252,55 @@ A capability is a 128-bit word plus the tag bit that travels in ``ruser`` and
 Concentrate compression. Bit ``128i`` to ``128i+127`` of a line is word ``i``,
 and its tag is bit ``i`` of ``ruser``.
 
-.. list-table:: Fields of word ``w``
+The words are read as a processor stores them. The section "In-Memory
+Representation" of the same document requires NULL to be all zeroes in
+memory, so the metadata half ``w[127:64]`` is stored XORed with the encoding
+of the NULL capability, ``00001FFFFC018004``, and the address half as it is.
+The lane undoes the XOR before it decodes the fields. Of the fields that the
+base needs, that inverts IE, bits 2 and 1 of ``T`` and bit 2 of ``B``.
+
+.. list-table:: Fields of word ``w`` as stored in memory
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 22 16 22 40
 
    * - field
      - bits of ``w``
+     - stored as
      - use here
    * - address ``a``
      - 63:0
+     - ``a``
      - upper bits of the base
    * - ``B``
      - 77:64
+     - ``B`` XOR ``0004``
      - base mantissa, and the low half of the exponent when IE = 1
    * - ``T``
      - 89:78
+     - ``T`` XOR ``006``
      - only the high half of the exponent when IE = 1
    * - IE
      - 90
+     - inverted
      - internal exponent flag
    * - otype
      - 108:91
+     - ``otype`` XOR ``3FFFF``
      - not used
    * - flag
      - 109
+     - as is
      - not used
    * - reserved
      - 111:110
+     - as is
      - not used
    * - permissions
      - 127:112
+     - as is
      - not used
 
-The base is rebuilt in four steps.
+The base is rebuilt from the fields after the XOR in four steps.
 
 1. With IE = 0 the exponent ``E`` is 0 and the mantissa ``Bm`` is ``B``. With
    IE = 1, ``E`` is ``{T[2:0], B[2:0]}`` and ``Bm`` is ``{B[13:3], 000}``. An
@@ -298,8 +316,8 @@ a large object. It is +1 only when ``B3`` is 0 and ``a3`` is 7, that is, when
 the pointer has moved below the base across a block boundary.
 
 The examples below use the heap window of the next section. Values are
-hexadecimal with leading zeros dropped. The metadata half ``w[127:64]`` has
-all permissions set and the unsealed otype.
+hexadecimal with leading zeros dropped. Each capability has all permissions
+set and the unsealed otype, which is stored as zeroes.
 
 .. list-table:: Decode examples
    :header-rows: 1
@@ -309,7 +327,11 @@ all permissions set and the unsealed otype.
      - small heap object
      - large heap object
      - stack object
-   * - ``w[127:64]``
+   * - ``w[127:64]`` in memory
+     - ``FFFF00000595B5D4``
+     - ``FFFF00000081BE00``
+     - ``FFFF00000203800E``
+   * - after the XOR
      - ``FFFF1FFFF99435D0``
      - ``FFFF1FFFFC803E04``
      - ``FFFF1FFFFE02000A``
@@ -438,17 +460,19 @@ Credits and the R and B channels
 --------------------------------
 
 Flow control across the spine uses credits, so the stations have no ready
-signal. The top holds six credits for each lane, one per line slot, and a lane
-holds three credits for its write-back queue slots. Each pool holds at least
-half its round trip in lines, so credits do not limit the rate while every
-lookup hits.
+signal. The top holds a credit for each line slot of a lane, and a lane holds
+one for each of its write-back queue slots. Each pool holds at least the lines
+that arrive in its credit round trip at the lane's rate of ``DECODERS``/4 lines
+per cycle, so credits do not limit the rate while every lookup hits. A line
+slot's credit comes back about 12 cycles after it is spent, which gives three
+slots per decoder, six at two decoders and twelve at four.
 
 A write-back credit is spent when the lane's result register loads a changed
 line and can be spent again five cycles later in a north lane and six in a
 south lane. The queue returns it from its own register in the line's grant
 cycle, and the wire to a south lane has no station, which keeps that lane's
 round trip at six cycles. At one line every two cycles a lane thus needs
-three credits.
+three credits, and at one line per cycle (four decoders) six.
 
 ``RREADY`` and ``BREADY`` are high at all times outside reset. A fill or a B
 response must never wait behind a sweep beat that only it can free, and
@@ -806,8 +830,9 @@ The locked limits plan 58,000 cells for a lane and 96,000 for the top, as
 placed, which makes 328,000 for the whole block. The first estimate was 20,000
 and 18,000. The first synthesis at ``DECODERS`` = 2, the floor of its range,
 came out well above it, and the plan was corrected to the measured sizes.
-Each further decoder would add about 2,000 cells to a lane, so ``DECODERS``
-stays at 2.
+The line slots and write-back credits grow with the decoders, so a lane
+synthesizes to about 39,300 cells at three decoders and 44,300 at four,
+against 28,900 at two, and ``DECODERS`` stays at 2.
 
 .. list-table:: Size by level, in standard cells without macros, fill, decap and tap cells
    :header-rows: 1

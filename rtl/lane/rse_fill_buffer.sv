@@ -6,7 +6,12 @@
 // still in a slot or parked. A slot closes when no capability waits on it any more.
 module rse_fill_buffer
   import rse_lane_pkg::*;
-(
+#(
+  parameter int SLOTS,
+  parameter type lookup_t,
+  localparam int SLOT_BITS = $clog2(SLOTS),
+  localparam int CONTEXTS = SLOTS + MISS_LINES
+) (
   input  logic                                  clk,
   input  logic                                  reset_n,
 
@@ -142,6 +147,8 @@ module rse_fill_buffer
       miss_turn <= miss_bank + 2'd1;
 
   // its open slot, else a free one
+  // A slot whose beat failed stays open until each of its waiters has been failed, but a new
+  // miss must not join it, so that its lookup fills again.
   logic [FILL_SLOTS-1:0] match;
   logic                  matched;
   logic [FILL_BITS-1:0]  matched_slot;
@@ -154,7 +161,8 @@ module rse_fill_buffer
     free_any = 1'b0;
     free_slot = '0;
     for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
-      match[f] = fill_state[f] != FILL_FREE && fill_bank[f] == miss_bank
+      match[f] = fill_state[f] != FILL_FREE && !(fill_state[f] == FILL_HERE && fill_error[f])
+                 && fill_bank[f] == miss_bank
                  && fill_set[f] == miss_lookup.set && fill_tag[f] == miss_lookup.tag;
       if (match[f])
         matched_slot = FILL_BITS'(f);
@@ -229,6 +237,19 @@ module rse_fill_buffer
   logic [1:0] beat_bank;
 
   assign beat_take = beat_valid && fill_state[beat_id] == FILL_SENT;
+
+  // The check waits until the registered reset has been seen low, since a random power-up
+  // state of the slots can trip it at the first edges. The flag has no reader in the logic,
+  // so synthesis drops it along with the assertion.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+
+  fill_beat_requested: assert property (@(posedge clk) disable iff (!reset_seen || !reset_n)
+    beat_valid |-> fill_state[beat_id] == FILL_SENT)
+    else $error("fill_beat_requested: fill beat for slot %0d, which has no request out", beat_id);
 
   assign beat_bank = fill_bank[beat_id];
   assign write_data = beat_bank[0] ? beat_data[511:256] : beat_data[255:0];

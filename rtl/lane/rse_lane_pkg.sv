@@ -1,12 +1,9 @@
 // Sizes and records shared by the lane's units
 package rse_lane_pkg;
 
-  // line slots and miss queue
-  localparam int SLOTS = rse_pkg::LANE_SLOTS;
-  localparam int SLOT_BITS = $clog2(SLOTS);
+  // miss queue
   localparam int MISS_LINES = 16;
   localparam int MISS_BITS = 4;
-  localparam int CONTEXTS = SLOTS + MISS_LINES;
 
   // bitmap cache
   localparam int BANKS = 4;
@@ -21,8 +18,15 @@ package rse_lane_pkg;
   // field and the exponent flag, so the decoders see these 82 bits of each 128-bit word.
   localparam int WORD_BITS = 82;
 
+  // Memory holds the metadata half XORed with the null capability's encoding, so that NULL
+  // is all zeroes there. Undoing it inverts the exponent flag, T[2:1] and B[2].
+  localparam logic [63:0] NULL_METADATA = 64'h0000_1FFF_FC01_8004;
+
   function automatic logic [WORD_BITS-1:0] base_fields(logic [127:0] word);
-    return {word[90], word[80:78], word[77:64], word[63:0]};
+    logic [127:0] plain;
+
+    plain = word ^ {NULL_METADATA, 64'd0};
+    return {plain[90], plain[80:78], plain[77:64], plain[63:0]};
   endfunction
 
   // fill buffer
@@ -34,14 +38,6 @@ package rse_lane_pkg;
   localparam logic [1:0] CAP_LOOKUP = 2'd1;
   localparam logic [1:0] CAP_WAIT = 2'd2;
   localparam logic [1:0] CAP_FAIL = 2'd3;
-
-  typedef struct packed {
-    logic [SLOT_BITS-1:0]    slot;
-    logic [1:0]              word;
-    logic [GRANULE_BITS-1:0] granule;
-    logic [SET_BITS-1:0]     set;
-    logic [TAG_BITS-1:0]     tag;
-  } lookup_t;
 
   typedef struct packed {
     logic [1:0]              state;
