@@ -366,6 +366,7 @@ module rse_top
   logic [1:0]                         page_hold;
   logic [ENTRY_BITS-1:0]              issue_entry;
   logic [41:0]                        issue_line;
+  logic                               issue_locked;
   logic [1:0]                         reread_issue;
   logic [1:0]                         page_valid;
   logic [1:0][47:12]                  page_addr;
@@ -464,6 +465,7 @@ module rse_top
       .page_index     (page_index[port]),
       .reread_issue   (reread_issue[port]),
       .reread_entry   (issue_entry),
+      .reread_locked  (issue_locked),
       .single_free    (single_free[port]),
       .single_index   (single_index[port]),
       .beat_valid     (sweep_beat[port]),
@@ -772,6 +774,7 @@ module rse_top
     .issue_waiting  (issue_waiting),
     .issue_entry    (issue_entry),
     .issue_line     (issue_line),
+    .issue_locked   (issue_locked),
     .issue_take     (reread_issue),
     .result_valid   (spine_out_valid),
     .result_changed (spine_result_changed),

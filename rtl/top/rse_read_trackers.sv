@@ -1,6 +1,7 @@
 // Read trackers of one fabric port.
 // A tracker is taken when a sweep AR enters the AR register, and its number is the ARID.
-// Trackers 0 to 2 follow a page burst or a re-read and 3 to 7 only re-reads. A page tracker
+// Trackers 0 to 2 follow a page burst or a re-read, 3 to 6 only re-reads, and 7 only the locked
+// read, so that a lock never waits for another read's beat. A page tracker
 // counts its 64 beats and covers every line still to come, so that a snoop to such a line
 // marks it and its beat is discarded on arrival, and discarded lines wait in a retry mask
 // until the table has an entry to re-read them from.
@@ -20,6 +21,7 @@ module rse_read_trackers
   output logic [2:0]               page_index,
   input  logic                     reread_issue,
   input  logic [ENTRY_BITS-1:0]    reread_entry,
+  input  logic                     reread_locked,
   output logic                     single_free,
   output logic [2:0]               single_index,
 
@@ -50,6 +52,7 @@ module rse_read_trackers
 );
 
   localparam int TRACKERS = 8;
+  localparam int LOCK_TRACKER = TRACKERS - 1;
 
   logic [PAGES-1:0]                    page_busy;
   logic [PAGES-1:0][47:12]             page;
@@ -96,20 +99,23 @@ module rse_read_trackers
 
   assign busy = single_busy | {{(TRACKERS - PAGES){1'b0}}, page_busy} | taken;
 
-  // free trackers: pages from the bottom, re-reads from the top
+  // free trackers: pages from the bottom, re-reads from the top, the locked read its own
+  logic [2:0] reread_index;
+
   always_comb begin
     page_index = '0;
     for (int tracker = PAGES - 1; tracker >= 0; tracker--)
       if (!busy[tracker])
         page_index = 3'(tracker);
-    single_index = '0;
-    for (int tracker = 0; tracker < TRACKERS; tracker++)
+    reread_index = '0;
+    for (int tracker = 0; tracker < LOCK_TRACKER; tracker++)
       if (!busy[tracker])
-        single_index = 3'(tracker);
+        reread_index = 3'(tracker);
   end
 
   assign page_free = busy[PAGES-1:0] != '1;
-  assign single_free = busy != '1;
+  assign single_free = reread_locked ? !busy[LOCK_TRACKER] : busy[LOCK_TRACKER-1:0] != '1;
+  assign single_index = reread_locked ? 3'(LOCK_TRACKER) : reread_index;
 
   // Snoop compare. Only lines still to come are covered. A discarded line waiting in the retry
   // mask has no copy in the engine, so its re-read will see the store.

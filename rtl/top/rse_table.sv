@@ -34,6 +34,7 @@ module rse_table
   output logic [1:0]                  issue_waiting,
   output logic [ENTRY_BITS-1:0]       issue_entry,
   output logic [41:0]                 issue_line,
+  output logic                        issue_locked,
   input  logic [1:0]                  issue_take,
 
   // lane results
@@ -296,6 +297,7 @@ module rse_table
 
   assign issue_waiting[0] = issue_ready[0] != '0 || (pick_valid && !picked_port) || (offer_valid && !offer_port);
   assign issue_waiting[1] = issue_ready[1] != '0 || (pick_valid && picked_port) || (offer_valid && offer_port);
+  assign issue_locked = lock_state == LOCK_HOLD && issue_entry == lock_entry;
   assign issue_valid[0] = offer_valid && !offer_port && lock_state != LOCK_DRAIN;
   assign issue_valid[1] = offer_valid && offer_port && lock_state != LOCK_DRAIN;
 
