@@ -19,6 +19,7 @@ module rse_lane
   input  logic                                    in_valid,
   input  logic                                    in_fill,
   input  logic                                    in_error,
+  input  logic                                    in_locked,
   input  logic [rse_pkg::LINE_BITS-1:0]           in_data,
   input  logic [rse_pkg::CAPS-1:0]                in_tags,
   input  logic [rse_pkg::ENTRY_BITS-1:0]          in_entry,
@@ -73,6 +74,7 @@ module rse_lane
   logic                              beat_valid;
   logic                              beat_fill;
   logic                              beat_error;
+  logic                              beat_locked;
   logic [rse_pkg::LINE_BITS-1:0]     beat_data;
   logic [rse_pkg::CAPS-1:0]          beat_tags;
   logic [rse_pkg::ENTRY_BITS-1:0]    beat_entry;
@@ -94,6 +96,7 @@ module rse_lane
   always_ff @(posedge clk) begin
     beat_fill <= in_fill;
     beat_error <= in_error;
+    beat_locked <= in_locked;
     beat_data <= in_data;
     beat_tags <= in_tags;
     beat_entry <= in_entry;
@@ -175,6 +178,12 @@ module rse_lane
 
   logic                                     release_valid;
   logic [SLOT_BITS-1:0]                     release_slot;
+
+  logic                                     locked_slot_valid;
+  logic [SLOT_BITS-1:0]                     locked_slot;
+  logic                                     locked_parked_valid;
+  logic [MISS_BITS-1:0]                     locked_park;
+  logic                                     locked_leaves;
 
   assign line_arrive = beat_valid && !beat_fill;
 
@@ -383,6 +392,8 @@ module rse_lane
     .view_data     (view_data),
     .slot_valid    (slot_valid),
     .slot_line     (slot_line),
+    .locked_valid  (locked_slot_valid),
+    .locked_slot   (locked_slot),
     .parked_valid  (parked_valid),
     .parked_line   (parked_line),
     .answer_valid  (answer_valid),
@@ -426,6 +437,33 @@ module rse_lane
     .free_index    (park_free_index)
   );
 
+  // locked line
+  // The top sends at most one locked line at a time, so its slot, and its miss queue entry
+  // once it parks, are kept here rather than in every slot and entry.
+  assign locked_leaves = locked_slot_valid && release_valid && release_slot == locked_slot;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      locked_slot_valid <= 1'b0;
+      locked_parked_valid <= 1'b0;
+    end else begin
+      if (line_arrive && beat_locked)
+        locked_slot_valid <= 1'b1;
+      else if (locked_leaves)
+        locked_slot_valid <= 1'b0;
+      if (locked_leaves && park_valid)
+        locked_parked_valid <= 1'b1;
+      else if (locked_parked_valid && retire_valid && retire_index == locked_park)
+        locked_parked_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (line_arrive && beat_locked)
+      locked_slot <= arrive_slot;
+    if (locked_leaves && park_valid)
+      locked_park <= park_index;
+  end
+
   // result
   logic result_busy;
 
@@ -438,6 +476,10 @@ module rse_lane
     .slot_finishing  (slot_finishing),
     .slot_settled    (slot_settled),
     .slot_parkable   (slot_parkable),
+    .locked_slot_valid   (locked_slot_valid),
+    .locked_slot         (locked_slot),
+    .locked_parked_valid (locked_parked_valid),
+    .locked_park         (locked_park),
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .parked_line     (parked_line),

@@ -271,6 +271,7 @@ module rse_top
   logic [3:0]                         lane_in_valid;
   logic [3:0]                         lane_in_fill;
   logic [3:0]                         lane_in_error;
+  logic [3:0]                         lane_in_locked;
   logic [3:0][LINE_BITS-1:0]          lane_in_data;
   logic [3:0][CAPS-1:0]               lane_in_tags;
   logic [3:0][ENTRY_BITS-1:0]         lane_in_entry;
@@ -326,6 +327,7 @@ module rse_top
   logic [1:0]                         south_valid;
   logic [1:0]                         line_fill;
   logic [1:0]                         line_error;
+  logic [1:0]                         line_locked;
   logic [1:0][LINE_BITS-1:0]          line_data;
   logic [1:0][CAPS-1:0]               line_tags;
   logic [1:0][ENTRY_BITS-1:0]         line_entry;
@@ -525,6 +527,7 @@ module rse_top
       .south_valid     (south_valid[port]),
       .line_fill       (line_fill[port]),
       .line_error      (line_error[port]),
+      .line_locked     (line_locked[port]),
       .line_data       (line_data[port]),
       .line_tags       (line_tags[port]),
       .line_entry      (line_entry[port]),
@@ -653,6 +656,7 @@ module rse_top
     assign lane_in_valid[NORTH] = north_valid[port];
     assign lane_in_fill[NORTH] = line_fill[port];
     assign lane_in_error[NORTH] = line_error[port];
+    assign lane_in_locked[NORTH] = line_locked[port];
     assign lane_in_data[NORTH] = line_data[port];
     assign lane_in_tags[NORTH] = line_tags[port];
     assign lane_in_entry[NORTH] = line_entry[port];
@@ -677,7 +681,7 @@ module rse_top
     assign spine_idle[NORTH] = lane_idle[NORTH];
 
     // south lane, one station down and one up
-    localparam int DOWN_WIDTH = 2 + LINE_BITS + CAPS + ENTRY_BITS + FILL_ID_BITS;
+    localparam int DOWN_WIDTH = 3 + LINE_BITS + CAPS + ENTRY_BITS + FILL_ID_BITS;
     localparam int UP_WIDTH = 2 + LINE_BITS + CAPS + ENTRY_BITS;
     localparam int EVENT_WIDTH = 3 + 3 + 1 + 1 + 1 + 1;
 
@@ -688,11 +692,12 @@ module rse_top
       .rst_n       (reset_n_q),
       .test_mode   (test_mode),
       .in_valid    (south_valid[port]),
-      .in_payload  ({line_fill[port], line_error[port], line_data[port], line_tags[port],
-                     line_entry[port], line_fill_id[port]}),
+      .in_payload  ({line_fill[port], line_error[port], line_locked[port], line_data[port],
+                     line_tags[port], line_entry[port], line_fill_id[port]}),
       .out_valid   (lane_in_valid[SOUTH]),
-      .out_payload ({lane_in_fill[SOUTH], lane_in_error[SOUTH], lane_in_data[SOUTH],
-                     lane_in_tags[SOUTH], lane_in_entry[SOUTH], lane_in_fill_id[SOUTH]})
+      .out_payload ({lane_in_fill[SOUTH], lane_in_error[SOUTH], lane_in_locked[SOUTH],
+                     lane_in_data[SOUTH], lane_in_tags[SOUTH], lane_in_entry[SOUTH],
+                     lane_in_fill_id[SOUTH]})
     );
 
     // The write-back credit comes straight from the queue's flop, without a station, which
@@ -884,6 +889,7 @@ module rse_top
     .in_valid        (lane_in_valid[0]),
     .in_fill         (lane_in_fill[0]),
     .in_error        (lane_in_error[0]),
+    .in_locked       (lane_in_locked[0]),
     .in_data         (lane_in_data[0]),
     .in_tags         (lane_in_tags[0]),
     .in_entry        (lane_in_entry[0]),
@@ -921,6 +927,7 @@ module rse_top
     .in_valid        (lane_in_valid[1]),
     .in_fill         (lane_in_fill[1]),
     .in_error        (lane_in_error[1]),
+    .in_locked       (lane_in_locked[1]),
     .in_data         (lane_in_data[1]),
     .in_tags         (lane_in_tags[1]),
     .in_entry        (lane_in_entry[1]),
@@ -958,6 +965,7 @@ module rse_top
     .in_valid        (lane_in_valid[2]),
     .in_fill         (lane_in_fill[2]),
     .in_error        (lane_in_error[2]),
+    .in_locked       (lane_in_locked[2]),
     .in_data         (lane_in_data[2]),
     .in_tags         (lane_in_tags[2]),
     .in_entry        (lane_in_entry[2]),
@@ -995,6 +1003,7 @@ module rse_top
     .in_valid        (lane_in_valid[3]),
     .in_fill         (lane_in_fill[3]),
     .in_error        (lane_in_error[3]),
+    .in_locked       (lane_in_locked[3]),
     .in_data         (lane_in_data[3]),
     .in_tags         (lane_in_tags[3]),
     .in_entry        (lane_in_entry[3]),

@@ -52,6 +52,8 @@ module rse_fill_buffer
   // lines that may wait on fills
   input  logic [SLOTS-1:0]                      slot_valid,
   input  line_t [SLOTS-1:0]                     slot_line,
+  input  logic                                  locked_valid,
+  input  logic [SLOT_BITS-1:0]                  locked_slot,
   input  logic [MISS_LINES-1:0]                 parked_valid,
   input  line_t [MISS_LINES-1:0]                parked_line,
 
@@ -113,16 +115,21 @@ module rse_fill_buffer
   lookup_t              miss_lookup;
   logic [1:0]           miss_turn;
 
-  // Misses of the bank in turn and above come first, then the others.
+  // Misses of the locked line come first, so that it takes the next free slots. Otherwise the
+  // misses of the bank in turn and above come first, then the others.
   always_comb begin
     logic [RESULTS-1:0] missing;
     logic [RESULTS-1:0] upper;
+    logic [RESULTS-1:0] locked;
 
     for (int r = 0; r < RESULTS; r++) begin
       missing[r] = result_valid[r] && !result_hit[r];
       upper[r] = missing[r] && r / BANK_PORTS >= int'(miss_turn);
+      locked[r] = missing[r] && locked_valid && result_lookup[r].slot == locked_slot;
     end
-    if (upper == '0)
+    if (locked != '0)
+      upper = locked;
+    else if (upper == '0)
       upper = missing;
     miss_first = upper & ~(upper - 1'b1);
     miss_any = missing != '0;

@@ -59,6 +59,7 @@ module rse_read_steering
   output logic                    south_valid,
   output logic                    line_fill,
   output logic                    line_error,
+  output logic                    line_locked,
   output logic [LINE_BITS-1:0]    line_data,
   output logic [CAPS-1:0]         line_tags,
   output logic [ENTRY_BITS-1:0]   line_entry,
@@ -179,6 +180,7 @@ module rse_read_steering
   always_ff @(posedge data_clk) begin
     line_fill <= is_fill;
     line_error <= beat_error;
+    line_locked <= is_reread && reread_locked;
     line_tags <= beat_user;
     line_entry <= is_page ? alloc_entry : reread_entry;
     line_fill_id <= beat_id[FILL_ID_BITS-1:0];
