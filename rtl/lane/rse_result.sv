@@ -19,6 +19,10 @@ module rse_result
   input  logic [SLOTS-1:0]                         slot_finishing,
   input  line_t [SLOTS-1:0]                        slot_settled,
   input  logic [SLOTS-1:0]                         slot_parkable,
+  input  logic                                     locked_slot_valid,
+  input  logic [SLOT_BITS-1:0]                     locked_slot,
+  input  logic                                     locked_parked_valid,
+  input  logic [MISS_BITS-1:0]                     locked_park,
   output logic                                     release_valid,
   output logic [SLOT_BITS-1:0]                     release_slot,
 
@@ -95,29 +99,64 @@ module rse_result
     end
   end
 
-  // slot line to send
+  // Write-back credit order. While the lane holds the locked line, only that line may take a
+  // credit, so one is free by the time it finishes. Otherwise the slots take credits in
+  // rotation, the parked lines likewise, and the two groups alternate whenever both wait.
+  logic lock_present;
+  logic credit_available;
+  logic credit_turn;
+  logic slot_wants;
+  logic parked_wants;
+  logic slot_credit;
+  logic parked_credit;
+
+  assign lock_present = locked_slot_valid || locked_parked_valid;
+  assign credit_available = credits != '0;
+  assign slot_credit = credit_available && !lock_present && (!parked_wants || !credit_turn);
+
+  // slot line to send: unchanged lines lowest slot first, changed lines from the slot after
+  // the last one that took a credit
   logic [SLOTS-1:0]     slot_changes;
+  logic [SLOTS-1:0]     slot_free_send;
+  logic [SLOTS-1:0]     slot_credit_send;
+  logic [SLOTS-1:0]     slot_upper;
+  logic [SLOT_BITS-1:0] slot_pointer;
+  logic                 free_any;
+  logic [SLOT_BITS-1:0] free_slot;
+  logic                 changed_any;
+  logic [SLOT_BITS-1:0] changed_slot;
   logic                 send_any;
   logic [SLOT_BITS-1:0] send_slot;
-  logic                 credit_available;
-
-  assign credit_available = credits != '0;
 
   always_comb begin
-    send_any = 1'b0;
-    send_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
+    for (int s = 0; s < SLOTS; s++) begin
       slot_changes[s] = !slot_errors[s] && slot_revoked[s] != '0;
-      if (slot_finishing[s] && (credit_available || !slot_changes[s])) begin
-        send_any = 1'b1;
-        send_slot = SLOT_BITS'(s);
-      end
+      slot_free_send[s] = slot_finishing[s] && !slot_changes[s];
+      slot_credit_send[s] = slot_finishing[s] && slot_changes[s]
+                            && (slot_credit || (credit_available && locked_slot_valid && locked_slot == SLOT_BITS'(s)));
+      slot_upper[s] = slot_credit_send[s] && SLOT_BITS'(s) >= slot_pointer;
     end
+    if (slot_upper == '0)
+      slot_upper = slot_credit_send;
+    free_any = slot_free_send != '0;
+    free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_free_send[s])
+        free_slot = SLOT_BITS'(s);
+    changed_any = slot_upper != '0;
+    changed_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_upper[s])
+        changed_slot = SLOT_BITS'(s);
+    slot_wants = (slot_finishing & slot_changes) != '0;
   end
 
+  assign send_any = free_any || changed_any;
+  assign send_slot = free_any ? free_slot : changed_slot;
+
   // parked line to bring back
-  // It is chosen a cycle ahead and held until it leaves, since a finished parked line stays
-  // as it is. The line held now is left out of the next choice.
+  // It is chosen a cycle ahead, since a finished parked line stays as it is, and the line held
+  // now is left out of the next choice.
   logic [MISS_LINES-1:0] parked_changes;
   logic                  choice_any;
   logic [MISS_BITS-1:0]  choice_index;
@@ -130,27 +169,45 @@ module rse_result
   logic [rse_pkg::ENTRY_BITS-1:0] unpark_entry;
   logic                  unpark_any;
 
+  // The choice goes round the entries from the one after the last chosen. A changed line held
+  // while the lane has the locked line gives way, since it can take no credit until then.
+  logic [MISS_LINES-1:0] choice_ready;
+  logic [MISS_LINES-1:0] choice_upper;
+  logic [MISS_BITS-1:0]  choice_pointer;
+  logic                  choice_load;
+
   always_comb begin
-    choice_any = 1'b0;
-    choice_index = '0;
-    for (int m = MISS_LINES - 1; m >= 0; m--) begin
+    for (int m = 0; m < MISS_LINES; m++) begin
       parked_changes[m] = !parked_errors[m] && parked_revoked[m] != '0;
-      if (parked_finished[m] && (credit_available || !parked_changes[m])
-          && !(unpark_ready && unpark_index == MISS_BITS'(m))) begin
-        choice_any = 1'b1;
-        choice_index = MISS_BITS'(m);
-      end
+      choice_ready[m] = parked_finished[m] && !(unpark_ready && unpark_index == MISS_BITS'(m))
+                        && (!parked_changes[m] || (credit_available && (!lock_present
+                            || (locked_parked_valid && locked_park == MISS_BITS'(m)))));
+      choice_upper[m] = choice_ready[m] && MISS_BITS'(m) >= choice_pointer;
     end
+    if (choice_upper == '0)
+      choice_upper = choice_ready;
+    choice_any = choice_upper != '0;
+    choice_index = '0;
+    for (int m = MISS_LINES - 1; m >= 0; m--)
+      if (choice_upper[m])
+        choice_index = MISS_BITS'(m);
   end
 
-  always_ff @(posedge clk)
-    if (!reset_n)
-      unpark_ready <= 1'b0;
-    else if (!unpark_ready || unpark)
-      unpark_ready <= choice_any;
+  assign choice_load = !unpark_ready || unpark
+                       || (unpark_changed && lock_present && !(locked_parked_valid && unpark_index == locked_park));
 
   always_ff @(posedge clk)
-    if ((!unpark_ready || unpark) && choice_any) begin
+    if (!reset_n) begin
+      unpark_ready <= 1'b0;
+      choice_pointer <= '0;
+    end else if (choice_load) begin
+      unpark_ready <= choice_any;
+      if (choice_any)
+        choice_pointer <= choice_index + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (choice_load && choice_any) begin
       unpark_index <= choice_index;
       unpark_changed <= parked_changes[choice_index];
       unpark_error <= parked_errors[choice_index];
@@ -159,7 +216,10 @@ module rse_result
       unpark_entry <= parked_line[choice_index].entry;
     end
 
-  assign unpark_any = unpark_ready && (credit_available || !unpark_changed);
+  assign parked_credit = credit_available && (lock_present ? locked_parked_valid && unpark_index == locked_park
+                                                           : !slot_wants || credit_turn);
+  assign unpark_any = unpark_ready && (parked_credit || !unpark_changed);
+  assign parked_wants = unpark_ready && unpark_changed;
 
   // slot line to park
   logic                 stow_any;
@@ -312,6 +372,16 @@ module rse_result
       credits <= CREDIT_BITS'(rse_pkg::WB_SLOTS);
     else
       credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(credit_take);
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      credit_turn <= 1'b0;
+      slot_pointer <= '0;
+    end else if (send && slot_changes[send_slot]) begin
+      credit_turn <= 1'b1;
+      slot_pointer <= send_slot == SLOT_BITS'(SLOTS - 1) ? '0 : send_slot + 1'b1;
+    end else if (unpark && unpark_data)
+      credit_turn <= 1'b0;
 
   // result register
   logic [CAPS-1:0] leaving_tags;
