@@ -214,8 +214,8 @@ below.
    * - ID
      - meaning
    * - ARID ``0ttt``
-     - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 2)
-       or a single-line re-read (0 to 7)
+     - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 2),
+       a single-line re-read (0 to 6) or the locked read (7)
    * - ARID ``1Lff``
      - bitmap fill of lane ``L`` of the port's pair (0 is lane 0 or 2, 1 is
        lane 1 or 3), fill buffer slot ``ff``
@@ -631,6 +631,10 @@ range of 2 to 4.
      - in
      - 1
      - the beat's RRESP was SLVERR or DECERR
+   * - ``in_locked``
+     - in
+     - 1
+     - 1 on the sweep beat of the locked read's line, 0 on every other beat and on fills
    * - ``in_data``
      - in
      - 512

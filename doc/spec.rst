@@ -79,7 +79,8 @@ Units
        and odd pages to port 1, and issues single-line re-reads.
    * - read trackers
      - Eight per port, numbered by ARID. Trackers 0 to 2 can follow a page
-       burst or a re-read, and 3 to 7 only single-line re-reads. Each holds
+       burst or a re-read, 3 to 6 only single-line re-reads, and 7 only the
+       locked read. Each holds
        its page or line address, a beat counter, the lines still to come and
        the lines marked by snoops.
    * - fill arbiter
@@ -131,12 +132,14 @@ Units
        it wait on that fill.
    * - fill path
      - Four fill buffer slots (``FILL_ID_BITS`` = 2), one reserved at each
-       fill request. A fill beat writes its bank and answers every waiting
-       capability from the fill data itself.
+       fill request. Misses take free slots with the banks in turn, except
+       that the locked line's misses go first. A fill beat writes its bank and
+       answers every waiting capability from the fill data itself.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
        in error. A changed line uses one of three write-back credits
-       (``WB_SLOTS``).
+       (``WB_SLOTS``), in the order given under "Credits and the R and B
+       channels".
 
 
 Pipeline and latency
@@ -445,6 +448,14 @@ cycle, and the wire to a south lane has no station, which keeps that lane's
 round trip at six cycles. At one line every two cycles a lane thus needs
 three credits.
 
+When credits are short, a lane hands them out in rotation so that no changed
+line waits behind younger ones for long. The line slots take them in turn from
+the slot after the last one served, and the miss queue likewise from the entry
+after the last one chosen. Slots and parked lines alternate whenever both have
+a changed line waiting. Unchanged lines need no credit and leave first. While
+the lane holds the locked line, in a slot or parked, no other line takes a
+credit, so the locked line finds one free when it finishes.
+
 ``RREADY`` and ``BREADY`` are high at all times outside reset. A fill or a B
 response must never wait behind a sweep beat that only it can free, and
 this holds only if the engine never stalls either channel. A sweep beat that
@@ -548,8 +559,9 @@ entry or a credit is re-read too, but that is not a drop.
 A line whose drop count reaches three is read locked. ``snp_ready`` falls in
 the cycle after the lock is chosen. The single-line AR is loaded in the first
 cycle after one in which ``snp_ready`` was low, so the snoop input register is
-empty and every snoop accepted before has been compared. Its tracker starts
-with that AR. While the lock drains, page bursts and other re-reads wait, and
+empty and every snoop accepted before has been compared. It takes tracker 7
+of its port, which no other read uses, so it never waits for another read's
+beat, and the tracker starts with that AR. While the lock drains, page bursts and other re-reads wait, and
 fills still go ahead. ``snp_ready`` stays low until the locked line is
 granted or released and rises in the next cycle, so no snoop can take the
 line away again. A snoop presented in the grant cycle is accepted one cycle
@@ -559,7 +571,12 @@ other lines that reach three drops wait for it.
 The top keeps one line slot of a lane of the locked line's port in reserve
 for its beat. A sweep beat that would take
 that slot is discarded and re-read instead, so the locked beat is always
-accepted. The stall that the lock causes is bounded in :doc:`integration`.
+accepted. The beat reaches its lane with ``in_locked`` set, and the lane keeps
+which slot, and later which miss queue entry, holds the line. Its misses take
+the next free fill buffer slots ahead of every other miss waiting in the bank
+result registers, and it takes the next write-back credit ahead of every other
+changed line. The stall that the lock causes is bounded in
+:doc:`integration`.
 
 
 Errors

@@ -20,7 +20,7 @@ foreach name [bits in_data*] {
 foreach name [bits in_tags*] {
   lappend order $name [string map {in_tags out_tags} $name]
 }
-lappend order in_valid in_fill in_error {*}[bits in_entry*] {*}[bits in_fill_id*] in_credit
+lappend order in_valid in_fill in_error in_locked {*}[bits in_entry*] {*}[bits in_fill_id*] in_credit
 lappend order out_valid out_changed out_error {*}[bits out_entry*] out_credit
 lappend order {*}[bits fill_*] {*}[bits evt_*] idle
 
