@@ -152,6 +152,7 @@ module rse_lane
   logic [SLOTS-1:0]                         slot_finishing;
   line_t [SLOTS-1:0]                        slot_settled;
   logic [SLOTS-1:0]                         slot_parkable;
+  logic [SLOTS-1:0][rse_pkg::CAPS-1:0]      slot_feed;
 
   logic [DECODERS-1:0]                      skip_valid;
   logic [DECODERS-1:0][SLOT_BITS-1:0]       skip_slot;
@@ -162,6 +163,7 @@ module rse_lane
   logic [RESULTS-1:0]                       result_revoke;
   lookup_t [RESULTS-1:0]                    result_lookup;
   logic [RESULTS-1:0]                       result_done;
+  logic [RESULTS-1:0]                       result_bounce;
 
   logic                                     attach_valid;
   logic [SLOT_BITS-1:0]                     attach_slot;
@@ -184,6 +186,16 @@ module rse_lane
   logic                                     locked_parked_valid;
   logic [MISS_BITS-1:0]                     locked_park;
   logic                                     locked_leaves;
+  logic                                     locked_reserve;
+
+  // words taken by the decoders
+  logic                               advance;
+  logic [DECODERS-1:0]                word_valid;
+  logic [DECODERS-1:0][SLOT_BITS-1:0] word_slot;
+  logic [DECODERS-1:0][1:0]           word_index;
+  logic [DECODERS-1:0]                take_valid;
+
+  assign take_valid = advance ? word_valid : '0;
 
   assign line_arrive = beat_valid && !beat_fill;
 
@@ -199,12 +211,16 @@ module rse_lane
     .arrive_entry  (beat_entry),
     .arrive_data   (beat_data),
     .arrive_slot   (arrive_slot),
+    .take_valid    (take_valid),
+    .take_slot     (word_slot),
+    .take_word     (word_index),
     .skip_valid    (skip_valid),
     .skip_slot     (skip_slot),
     .skip_word     (skip_word),
     .hit_valid     (result_valid & result_hit),
     .hit_revoke    (result_revoke),
-    .hit_lookup    (result_lookup),
+    .bounce_valid  (result_bounce),
+    .result_lookup (result_lookup),
     .attach_valid   (attach_valid),
     .attach_slot    (attach_slot),
     .attach_word    (attach_word),
@@ -220,6 +236,7 @@ module rse_lane
     .release_slot  (release_slot),
     .line_valid    (slot_valid),
     .line          (slot_line),
+    .line_feed     (slot_feed),
     .line_data     (slot_data),
     .finishing     (slot_finishing),
     .line_settled  (slot_settled),
@@ -227,12 +244,16 @@ module rse_lane
   );
 
   // decode
-  logic                               advance;
+  // A line with bounced misses is decoded again once a fill slot is free for it, which while
+  // the locked line has lookups to resolve means only the locked line.
   logic                               feed_busy;
-  logic [DECODERS-1:0]                word_valid;
-  logic [DECODERS-1:0][SLOT_BITS-1:0] word_slot;
-  logic [DECODERS-1:0][1:0]           word_index;
   logic [DECODERS-1:0][WORD_BITS-1:0] word;
+  logic                               slot_free;
+  logic [SLOTS-1:0]                   retry_open;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      retry_open[s] = slot_free && (!locked_reserve || locked_slot == SLOT_BITS'(s));
 
   rse_decode_feed #(
     .DECODERS (DECODERS)
@@ -245,7 +266,10 @@ module rse_lane
     .incoming_data  (beat_data),
     .incoming_tags  (beat_tags),
     .slot_data      (slot_data),
-    .slot_line      (slot_line),
+    .slot_feed      (slot_feed),
+    .retry_open     (retry_open),
+    .lead_valid     (locked_slot_valid),
+    .lead_slot      (locked_slot),
     .busy           (feed_busy),
     .word_valid     (word_valid),
     .word_slot      (word_slot),
@@ -319,7 +343,6 @@ module rse_lane
   logic [SET_BITS-1:0]     fill_set;
   logic [TAG_BITS-1:0]     fill_tag;
   logic [255:0]            fill_data;
-  logic [BANKS-1:0][1:0]   bank_misses;
   logic [BANKS-1:0]        bank_busy;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -343,7 +366,6 @@ module rse_lane
       .result_hit    (result_hit[b * BANK_PORTS +: BANK_PORTS]),
       .result_revoke (result_revoke[b * BANK_PORTS +: BANK_PORTS]),
       .result_lookup (result_lookup[b * BANK_PORTS +: BANK_PORTS]),
-      .miss_count    (bank_misses[b]),
       .busy          (bank_busy[b])
     );
   end
@@ -367,6 +389,7 @@ module rse_lane
     .result_hit    (result_hit),
     .result_lookup (result_lookup),
     .result_done   (result_done),
+    .result_bounce (result_bounce),
     .attach_valid   (attach_valid),
     .attach_slot    (attach_slot),
     .attach_word    (attach_word),
@@ -394,6 +417,8 @@ module rse_lane
     .slot_line     (slot_line),
     .locked_valid  (locked_slot_valid),
     .locked_slot   (locked_slot),
+    .locked_reserve (locked_reserve),
+    .slot_free     (slot_free),
     .parked_valid  (parked_valid),
     .parked_line   (parked_line),
     .answer_valid  (answer_valid),
@@ -457,6 +482,17 @@ module rse_lane
         locked_parked_valid <= 1'b0;
     end
 
+  // The locked line keeps the free fill slots while any of its lookups is unresolved.
+  always_ff @(posedge clk)
+    if (!reset_n)
+      locked_reserve <= 1'b0;
+    else begin
+      locked_reserve <= 1'b0;
+      for (int w = 0; w < rse_pkg::CAPS; w++)
+        if (locked_slot_valid && slot_line[locked_slot].caps[w].state == CAP_LOOKUP)
+          locked_reserve <= 1'b1;
+    end
+
   always_ff @(posedge clk) begin
     if (line_arrive && beat_locked)
       locked_slot <= arrive_slot;
@@ -512,32 +548,15 @@ module rse_lane
   );
 
   // events
-  // Each bank can pass two misses a cycle, more than the decoders deliver on average, so
-  // the counts are registered, summed, and shown at most DECODERS a cycle. The excess is
-  // carried, and it never exceeds the 32 lookups that the banks can hold.
-  logic [BANKS-1:0][1:0] bank_misses_seen;
-  logic [5:0]            miss_backlog;
-  logic [5:0]            miss_total;
-  logic [5:0]            miss_shown;
-
-  always_comb begin
-    miss_total = miss_backlog;
-    for (int b = 0; b < BANKS; b++)
-      miss_total = miss_total + 6'(bank_misses_seen[b]);
-    miss_shown = (miss_total > 6'(DECODERS)) ? 6'(DECODERS) : miss_total;
-  end
-
+  // A miss is counted when it joins a fill slot, which each capability does at most once,
+  // so that a bounced lookup is not counted again.
   always_ff @(posedge clk)
     if (!reset_n) begin
-      bank_misses_seen <= '0;
-      miss_backlog <= '0;
       evt_miss <= '0;
       evt_fill <= 1'b0;
       evt_fill_error <= 1'b0;
     end else begin
-      bank_misses_seen <= bank_misses;
-      miss_backlog <= miss_total - miss_shown;
-      evt_miss <= miss_shown[2:0];
+      evt_miss <= 3'(attach_valid);
       evt_fill <= fill_valid && fill_ready;
       evt_fill_error <= beat_valid && beat_fill && beat_error;
     end
@@ -548,7 +567,6 @@ module rse_lane
       idle <= 1'b0;
     else
       idle <= !walk && !beat_valid && slot_valid == '0 && parked_valid == '0 && !feed_busy
-              && decoder_busy == '0 && bank_busy == '0 && !fill_busy && !result_busy && miss_backlog == '0
-              && bank_misses_seen == '0;
+              && decoder_busy == '0 && bank_busy == '0 && !fill_busy && !result_busy;
 
 endmodule

@@ -2,8 +2,9 @@
 // compare and result registers. Each cycle the bank takes the oldest lookup's set and issues
 // up to BANK_PORTS leading lookups to that set together. The macros' outputs hold the last
 // row read, so a lookup to that row needs no new read. A fill beat writes the bank in the
-// cycle it arrives and blocks a read in that cycle; a result register that holds a miss
-// keeps the bank from issuing until the fill buffer has taken the miss.
+// cycle it arrives and blocks a read in that cycle. A result register that holds a miss
+// keeps the bank from issuing until the fill buffer has taken or bounced the miss, which it
+// does within a few cycles, never waiting for a fill.
 module rse_bank
   import rse_lane_pkg::*;
 #(
@@ -35,7 +36,6 @@ module rse_bank
   output logic [BANK_PORTS-1:0]            result_revoke,
   output lookup_t [BANK_PORTS-1:0]         result_lookup,
 
-  output logic [1:0]                       miss_count,
   output logic                             busy
 );
 
@@ -198,13 +198,6 @@ module rse_bank
       result_revoke <= revoke;
       result_lookup <= compare_lookup;
     end
-
-  always_comb begin
-    miss_count = 2'd0;
-    if (result_accept)
-      for (int p = 0; p < BANK_PORTS; p++)
-        miss_count = miss_count + 2'(compare_valid[p] && !hit[p]);
-  end
 
   assign busy = queue_count != '0 || compare_valid != '0 || result_valid != '0;
 

@@ -2,7 +2,9 @@
 // A queue holds the slots of lines still to be decoded and a pointer marks the next word of
 // the oldest one. Decoder k takes the word k places after the pointer, which with three
 // decoders may belong to the next line. A line in the input register is read from there in
-// its first cycle, so its first words are decoded while its slot is being written.
+// its first cycle, so its first words are decoded while its slot is being written. A line
+// with bounced misses joins the queue again once a fill slot is free for it, and only its
+// marked words are decoded.
 module rse_decode_feed
   import rse_lane_pkg::*;
 #(
@@ -18,7 +20,12 @@ module rse_decode_feed
   input  logic [rse_pkg::CAPS-1:0]                 incoming_tags,
 
   input  logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] slot_data,
-  input  line_t [SLOTS-1:0]                        slot_line,
+  input  logic [SLOTS-1:0][rse_pkg::CAPS-1:0]      slot_feed,
+
+  // lines to decode again
+  input  logic [SLOTS-1:0]                         retry_open,
+  input  logic                                     lead_valid,
+  input  logic [SLOT_BITS-1:0]                     lead_slot,
 
   output logic                                     busy,
   output logic [DECODERS-1:0]                      word_valid,
@@ -83,7 +90,7 @@ module rse_decode_feed
           for (int s = 0; s < SLOTS; s++)
             if (select[k][w][s]) begin
               word[k] = word[k] | base_fields(slot_data[s][w * 128 +: 128]);
-              word_valid[k] = word_valid[k] | slot_line[s].tags[w];
+              word_valid[k] = word_valid[k] | slot_feed[s][w];
             end
         end
     end
@@ -109,6 +116,57 @@ module rse_decode_feed
   assign next_position = {1'b0, word_pointer} + taken;
   assign consumed = next_position[2];
 
+  // lines to decode again
+  // A line waits while it is queued and until a fill slot is free for it, which arms it. The
+  // choice is registered, the lead line first and the others in turn, and joins the queue
+  // behind the incoming line of its cycle.
+  logic [SLOTS-1:0]     queued;
+  logic [SLOTS-1:0]     armed;
+  logic [SLOTS-1:0]     again_waiting;
+  logic [SLOTS-1:0]     again_ready;
+  logic [SLOTS-1:0]     again_join;
+  logic [SLOTS-1:0]     again_upper;
+  logic                 again_any;
+  logic [SLOT_BITS-1:0] again_pick;
+  logic [SLOT_BITS-1:0] again_pointer;
+  logic                 again_valid;
+  logic [SLOT_BITS-1:0] again_slot;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      again_join[s] = again_valid && again_slot == SLOT_BITS'(s);
+      again_waiting[s] = slot_feed[s] != '0 && !queued[s] && !again_join[s];
+      again_ready[s] = again_waiting[s] && (armed[s] || retry_open[s]);
+      again_upper[s] = again_ready[s] && SLOT_BITS'(s) >= again_pointer;
+    end
+    if (again_upper == '0)
+      again_upper = again_ready;
+    again_any = again_ready != '0;
+    again_pick = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (again_upper[s])
+        again_pick = SLOT_BITS'(s);
+    if (lead_valid && again_ready[lead_slot])
+      again_pick = lead_slot;
+  end
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      armed <= '0;
+      again_valid <= 1'b0;
+      again_pointer <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++)
+        armed[s] <= again_ready[s] && !(again_any && again_pick == SLOT_BITS'(s));
+      again_valid <= again_any;
+      if (again_any)
+        again_pointer <= again_pick == SLOT_BITS'(SLOTS - 1) ? '0 : again_pick + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (again_any)
+      again_slot <= again_pick;
+
   // next queue state
   logic [SLOTS:0][SLOT_BITS-1:0]   joined;
 
@@ -121,9 +179,11 @@ module rse_decode_feed
     for (int i = 0; i < SLOTS; i++)
       joined[i] = queue_slot[i];
     joined[queue_count] = incoming_slot;
+    if (again_valid)
+      joined[queue_count + COUNT_BITS'(incoming_valid)] = again_slot;
     for (int i = 0; i < SLOTS; i++)
       next_slot[i] = consumed ? joined[i + 1] : joined[i];
-    next_count = queue_count + COUNT_BITS'(incoming_valid) - COUNT_BITS'(consumed);
+    next_count = queue_count + COUNT_BITS'(incoming_valid) + COUNT_BITS'(again_valid) - COUNT_BITS'(consumed);
     next_pointer = next_position[1:0] & POINTER_MASK;
   end
 
@@ -138,6 +198,15 @@ module rse_decode_feed
 
   always_ff @(posedge clk)
     queue_slot <= next_slot;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (!reset_n)
+        queued[s] <= 1'b0;
+      else if (consumed && joined[0] == SLOT_BITS'(s))
+        queued[s] <= 1'b0;
+      else if ((incoming_valid && incoming_slot == SLOT_BITS'(s)) || again_join[s])
+        queued[s] <= 1'b1;
 
   // sources for the next cycle
   always_comb

@@ -1,9 +1,11 @@
 // Fill buffer: one slot for each bitmap line being fetched, reserved when its request is
 // made, so that a fill beat never needs a credit. Each cycle one missed lookup in the result
 // registers, taken from the banks in turn, joins the open slot of its bitmap line, or opens
-// a free slot, which then sends one request. The beat writes its bank and is kept in the park macro, and an answer
-// engine resolves the waiting capabilities from it one at a time, whether their line is
-// still in a slot or parked. A slot closes when no capability waits on it any more.
+// a free slot, which then sends one request. A miss that can do neither is bounced back to
+// its line for another lookup later, so the banks never wait for a fill. The beat writes its
+// bank and is kept in the park macro, and an answer engine resolves the waiting capabilities
+// from it one at a time, whether their line is still in a slot or parked. A slot closes when
+// no capability waits on it any more.
 module rse_fill_buffer
   import rse_lane_pkg::*;
 (
@@ -17,6 +19,7 @@ module rse_fill_buffer
   input  logic [RESULTS-1:0]                    result_hit,
   input  lookup_t [RESULTS-1:0]                 result_lookup,
   output logic [RESULTS-1:0]                    result_done,
+  output logic [RESULTS-1:0]                    result_bounce,
 
   // missed lookup joining a slot
   output logic                                  attach_valid,
@@ -54,6 +57,8 @@ module rse_fill_buffer
   input  line_t [SLOTS-1:0]                     slot_line,
   input  logic                                  locked_valid,
   input  logic [SLOT_BITS-1:0]                  locked_slot,
+  input  logic                                  locked_reserve,
+  output logic                                  slot_free,
   input  logic [MISS_LINES-1:0]                 parked_valid,
   input  line_t [MISS_LINES-1:0]                parked_line,
 
@@ -114,13 +119,14 @@ module rse_fill_buffer
   logic [1:0]           miss_bank;
   lookup_t              miss_lookup;
   logic [1:0]           miss_turn;
+  logic [RESULTS-1:0]   missing;
+  logic [RESULTS-1:0]   locked;
+  logic                 locked_any;
 
   // Misses of the locked line come first, so that it takes the next free slots. Otherwise the
   // misses of the bank in turn and above come first, then the others.
   always_comb begin
-    logic [RESULTS-1:0] missing;
     logic [RESULTS-1:0] upper;
-    logic [RESULTS-1:0] locked;
 
     for (int r = 0; r < RESULTS; r++) begin
       missing[r] = result_valid[r] && !result_hit[r];
@@ -133,6 +139,7 @@ module rse_fill_buffer
       upper = missing;
     miss_first = upper & ~(upper - 1'b1);
     miss_any = missing != '0;
+    locked_any = locked != '0;
     miss_bank = '0;
     miss_lookup = '0;
     for (int r = 0; r < RESULTS; r++)
@@ -145,15 +152,17 @@ module rse_fill_buffer
   always_ff @(posedge clk)
     if (!reset_n)
       miss_turn <= 2'd0;
-    else if (attach_valid)
+    else if (miss_any)
       miss_turn <= miss_bank + 2'd1;
 
   // its open slot, else a free one
+  // While the locked line has lookups to resolve, free slots are kept for its misses.
   logic [FILL_SLOTS-1:0] match;
   logic                  matched;
   logic [FILL_BITS-1:0]  matched_slot;
   logic                  free_any;
   logic [FILL_BITS-1:0]  free_slot;
+  logic                  free_usable;
   logic                  open;
 
   always_comb begin
@@ -173,16 +182,34 @@ module rse_fill_buffer
     matched = |match;
   end
 
-  assign open = miss_any && !matched && free_any;
-  assign attach_valid = miss_any && (matched || free_any);
+  assign free_usable = free_any && (!locked_reserve || locked_any);
+  assign open = miss_any && !matched && free_usable;
+  assign attach_valid = miss_any && (matched || free_usable);
   assign attach_fill = matched ? matched_slot : free_slot;
   assign attach_slot = miss_lookup.slot;
   assign attach_word = miss_lookup.word;
   assign attach_granule = miss_lookup.granule;
 
+  assign slot_free = free_any;
+
+  // bounce
+  // The miss taken is bounced when it cannot attach. Any other miss is bounced when no slot
+  // is free for it and no open slot has its bank and set; one that may join waits its turn,
+  // which keeps the test to a set compare.
+  logic [RESULTS-1:0] may_join;
+  logic [RESULTS-1:0] may_open;
+
   always_comb
-    for (int r = 0; r < RESULTS; r++)
-      result_done[r] = result_valid[r] && (result_hit[r] || (miss_first[r] && attach_valid));
+    for (int r = 0; r < RESULTS; r++) begin
+      may_join[r] = 1'b0;
+      for (int f = 0; f < FILL_SLOTS; f++)
+        if (fill_state[f] != FILL_FREE && !(fill_state[f] == FILL_HERE && fill_error[f])
+            && fill_bank[f] == 2'(r / BANK_PORTS) && fill_set[f] == result_lookup[r].set)
+          may_join[r] = 1'b1;
+      may_open[r] = free_any && (!locked_reserve || locked[r]);
+      result_bounce[r] = missing[r] && (miss_first[r] ? !attach_valid : !may_join[r] && !may_open[r]);
+      result_done[r] = result_valid[r] && (result_hit[r] || (miss_first[r] && attach_valid) || result_bounce[r]);
+    end
 
   // request, staged so that the ready input meets only a load select
   logic                 ask_any;

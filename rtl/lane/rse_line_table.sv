@@ -1,8 +1,9 @@
 // Line slots: the data, tags and table entry of each line from arrival until it leaves or
 // parks, and the state of each of its four capabilities. A capability waits for its decode
-// and lookup, then is done (with its revoke bit), waits on a fill slot, or has failed. The
-// hits and skipped words of the current cycle are folded into a settled view, so the result
-// stage can send a line in the cycle in which its last lookup resolves.
+// and lookup, then is done (with its revoke bit), waits on a fill slot, or has failed. A word
+// whose miss was bounced is marked to be decoded again. The hits and skipped words of the
+// current cycle are folded into a settled view, so the result stage can send a line in the
+// cycle in which its last lookup resolves.
 module rse_line_table
   import rse_lane_pkg::*;
 #(
@@ -20,15 +21,21 @@ module rse_line_table
   input  logic [rse_pkg::LINE_BITS-1:0]            arrive_data,
   output logic [SLOT_BITS-1:0]                     arrive_slot,
 
+  // words handed to the decoders
+  input  logic [DECODERS-1:0]                      take_valid,
+  input  logic [DECODERS-1:0][SLOT_BITS-1:0]       take_slot,
+  input  logic [DECODERS-1:0][1:0]                 take_word,
+
   // words outside the heap window
   input  logic [DECODERS-1:0]                      skip_valid,
   input  logic [DECODERS-1:0][SLOT_BITS-1:0]       skip_slot,
   input  logic [DECODERS-1:0][1:0]                 skip_word,
 
-  // hits leaving the banks
+  // hits and bounced misses leaving the banks
   input  logic [RESULTS-1:0]                       hit_valid,
   input  logic [RESULTS-1:0]                       hit_revoke,
-  input  lookup_t [RESULTS-1:0]                    hit_lookup,
+  input  logic [RESULTS-1:0]                       bounce_valid,
+  input  lookup_t [RESULTS-1:0]                    result_lookup,
 
   // miss joining a fill slot
   input  logic                                     attach_valid,
@@ -51,6 +58,7 @@ module rse_line_table
 
   output logic [SLOTS-1:0]                         line_valid,
   output line_t [SLOTS-1:0]                        line,
+  output logic [SLOTS-1:0][rse_pkg::CAPS-1:0]      line_feed,
   output logic [SLOTS-1:0][rse_pkg::LINE_BITS-1:0] line_data,
   output logic [SLOTS-1:0]                         finishing,
   output line_t [SLOTS-1:0]                        line_settled,
@@ -78,7 +86,7 @@ module rse_line_table
         done = 1'b0;
         revoke = 1'b0;
         for (int r = 0; r < RESULTS; r++)
-          if (hit_valid[r] && hit_lookup[r].slot == SLOT_BITS'(s) && hit_lookup[r].word == 2'(w)) begin
+          if (hit_valid[r] && result_lookup[r].slot == SLOT_BITS'(s) && result_lookup[r].word == 2'(w)) begin
             done = 1'b1;
             revoke = revoke | hit_revoke[r];
           end
@@ -154,6 +162,32 @@ module rse_line_table
         end
       end else
         line[s] <= line_next[s];
+
+  // words still to be decoded
+  logic [SLOTS-1:0][CAPS-1:0] taken;
+  logic [SLOTS-1:0][CAPS-1:0] bounced;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      for (int w = 0; w < CAPS; w++) begin
+        taken[s][w] = 1'b0;
+        bounced[s][w] = 1'b0;
+        for (int k = 0; k < DECODERS; k++)
+          if (take_valid[k] && take_slot[k] == SLOT_BITS'(s) && take_word[k] == 2'(w))
+            taken[s][w] = 1'b1;
+        for (int r = 0; r < RESULTS; r++)
+          if (bounce_valid[r] && result_lookup[r].slot == SLOT_BITS'(s) && result_lookup[r].word == 2'(w))
+            bounced[s][w] = 1'b1;
+      end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (!reset_n)
+        line_feed[s] <= '0;
+      else if (arrive && arrive_slot == SLOT_BITS'(s))
+        line_feed[s] <= arrive_error ? '0 : arrive_tags & ~taken[s];
+      else
+        line_feed[s] <= (line_feed[s] & ~taken[s]) | bounced[s];
 
   // slot data
   logic [SLOTS-1:0] data_clock;
