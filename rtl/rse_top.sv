@@ -347,6 +347,8 @@ module rse_top
   logic [1:0]                         reread_locked;
   logic [1:0]                         reread_accept;
   logic [1:0]                         lock_reserve;
+  logic [1:0]                         credit_held;
+  logic [1:0]                         reread_free;
   logic [1:0]                         convert_valid;
   logic [1:0][41:0]                   convert_line;
   logic [1:0][1:0]                    convert_drops;
@@ -511,6 +513,7 @@ module rse_top
       .reread_locked   (reread_locked[port]),
       .reread_accept   (reread_accept[port]),
       .lock_reserve    (lock_reserve[port]),
+      .credit_held     (credit_held[port]),
       .convert_valid   (convert_valid[port]),
       .convert_line    (convert_line[port]),
       .convert_drops   (convert_drops[port]),
@@ -564,6 +567,10 @@ module rse_top
     // discarded. No page leaves either while a lock drains the snoop pipeline.
     assign page_hold[port] = lock_drain || issue_waiting[port] || backlog[port];
 
+    // The locked AR waits until the port holds a lane credit, which the reserve then keeps
+    // for its beat, so that the beat is never discarded.
+    assign reread_free[port] = single_free[port] && (credit_held[port] || !issue_locked);
+
     rse_fill_arbiter u_fill_arbiter (
       .clk              (clk),
       .rst_n            (reset_n_q),
@@ -584,7 +591,7 @@ module rse_top
       .page_issue       (page_issue[port]),
       .page_free        (page_free[port]),
       .page_index       (page_index[port]),
-      .single_free      (single_free[port]),
+      .single_free      (reread_free[port]),
       .single_index     (single_index[port]),
       .fill_slot        (fill_error_slot[port]),
       .fill_slot_line   (fill_error_line[port]),

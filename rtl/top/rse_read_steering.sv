@@ -33,8 +33,9 @@ module rse_read_steering
   input  logic                    reread_locked,
   output logic                    reread_accept,
 
-  // one credit kept for a locked read
+  // one credit kept for a locked read, which leaves only once the credit is held
   input  logic                    lock_reserve,
+  output logic                    credit_held,
 
   // tracker lines waiting for an entry
   input  logic                    convert_valid,
@@ -105,6 +106,7 @@ module rse_read_steering
   assign has_two = (has_north && has_south) || credits_north > CREDIT_BITS'(took_north) + CREDIT_BITS'(1)
                    || credits_south > CREDIT_BITS'(took_south) + CREDIT_BITS'(1);
   assign to_south = has_south && (!has_north || prefer_south);
+  assign credit_held = has_north || has_south;
 
   // send or drop
   logic credit_ok;
