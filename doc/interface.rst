@@ -469,7 +469,7 @@ Registers
    * - 0x04C
      - LOOKUP_MISSES
      - RO
-     - bitmap lookups that missed
+     - bitmap lookups that waited on a fill, each capability counted once
    * - 0x050
      - FILLS
      - RO
@@ -718,7 +718,7 @@ range of 2 to 4.
    * - ``evt_miss``
      - out
      - 3
-     - lookups that missed this cycle, 0 to ``DECODERS``
+     - a lookup joined a fill slot this cycle, 0 or 1
    * - ``evt_fill``
      - out
      - 1

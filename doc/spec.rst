@@ -56,7 +56,9 @@ returns.
 When the lane misses in its bitmap cache, it parks the line, sends a fill
 request for the 64-byte bitmap line, and answers the parked capabilities from
 the fill data when it returns. Lines that hit pass parked lines, so lines of
-one lane can leave in any order.
+one lane can leave in any order. When every fill slot is busy, a miss that
+cannot join one is bounced back to its line, which stays in its slot and is
+decoded again later. The banks and decoders therefore never wait for a fill.
 
 The sweep is done when every page has been read and every line has been
 released or its write-back has completed. STATUS.DONE is then set and
@@ -125,16 +127,26 @@ Units
      - Four banks, each a 64x256 data macro and a 64x28 tag macro, with a
        short queue in front. A bank serves every lookup to its current row
        from one read and reads again only for another set or after a write.
+       A bank holds its next read while its result register holds a miss that
+       the fill buffer has not yet taken or bounced, which never waits for a
+       fill.
    * - miss queue
      - 16 parked lines. Each owns two rows of a fifth 64x256 macro for its
-       512 data bits and keeps tags and per-capability state in flops. Each
-       distinct missed bitmap line gets one fill request, and later misses to
-       it wait on that fill.
+       512 data bits and keeps tags and per-capability state in flops. A line
+       parks once each of its misses waits on a fill slot. Each distinct missed
+       bitmap line gets one fill request, and later misses to it wait on that
+       fill.
    * - fill path
      - Four fill buffer slots (``FILL_ID_BITS`` = 2), one reserved at each
-       fill request. Misses take free slots with the banks in turn, except
-       that the locked line's misses go first. A fill beat writes its bank and
-       answers every waiting capability from the fill data itself.
+       fill request. Each cycle one miss from the bank result registers, the
+       locked line's first and otherwise with the banks in turn, joins the
+       open slot of its bitmap line or opens a free slot. A miss that can do
+       neither is bounced, and so is any other miss for which no slot is free
+       and no open slot has its bank and set. A bounced word is decoded again,
+       with the other bounced words of its line, once a fill slot is free for
+       that line. While the locked line has lookups to resolve, free slots and
+       re-decodes are kept for it. A fill beat writes its bank and answers
+       every waiting capability from the fill data itself.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
        in error. A changed line uses one of three write-back credits
@@ -568,13 +580,14 @@ line away again. A snoop presented in the grant cycle is accepted one cycle
 later and answers wb = 1. Only one locked read is outstanding at a time, and
 other lines that reach three drops wait for it.
 
-The top keeps one line slot of a lane of the locked line's port in reserve
-for its beat. A sweep beat that would take
-that slot is discarded and re-read instead, so the locked beat is always
-accepted. The beat reaches its lane with ``in_locked`` set, and the lane keeps
-which slot, and later which miss queue entry, holds the line. Its misses take
-the next free fill buffer slots ahead of every other miss waiting in the bank
-result registers, and it takes the next write-back credit ahead of every other
+From the drain on, no other sweep beat of the locked line's port may take the
+last line credit of its lane pair. Such a beat is discarded and re-read
+instead. The locked AR leaves only once the port holds a line credit, which is
+then kept for its beat, so the locked beat is always accepted. The beat
+reaches its lane with ``in_locked`` set, and the lane keeps which slot, and
+later which miss queue entry, holds the line. While it has lookups to resolve,
+free fill buffer slots go only to its misses and its re-decode goes ahead of
+those of other lines. It takes the next write-back credit ahead of every other
 changed line. The stall that the lock causes is bounded in
 :doc:`integration`.
 
