@@ -56,7 +56,9 @@ returns.
 When the lane misses in its bitmap cache, it parks the line, sends a fill
 request for the 64-byte bitmap line, and answers the parked capabilities from
 the fill data when it returns. Lines that hit pass parked lines, so lines of
-one lane can leave in any order.
+one lane can leave in any order. When every fill slot is busy, a miss that
+cannot join one is bounced back to its line, which stays in its slot and is
+decoded again later. The banks and decoders therefore never wait for a fill.
 
 The sweep is done when every page has been read and every line has been
 released or its write-back has completed. STATUS.DONE is then set and
@@ -79,7 +81,8 @@ Units
        and odd pages to port 1, and issues single-line re-reads.
    * - read trackers
      - Eight per port, numbered by ARID. Trackers 0 to 2 can follow a page
-       burst or a re-read, and 3 to 7 only single-line re-reads. Each holds
+       burst or a re-read, 3 to 6 only single-line re-reads, and 7 only the
+       locked read. Each holds
        its page or line address, a beat counter, the lines still to come and
        the lines marked by snoops.
    * - fill arbiter
@@ -125,21 +128,32 @@ Units
      - Four banks, each a 64x256 data macro and a 64x28 tag macro, with a
        short queue in front. A bank serves every lookup to its current row
        from one read and reads again only for another set or after a write.
+       A bank holds its next read while its result register holds a miss that
+       the fill buffer has not yet taken or bounced, which never waits for a
+       fill.
    * - miss queue
      - 16 parked lines. Each owns two rows of a fifth 64x256 macro for its
-       512 data bits and keeps tags and per-capability state in flops. Each
-       missed 256-bit bank line gets one fill request, so the two halves of
-       one 64-byte bitmap line can have a request each outstanding. Later
-       misses to a bank line wait on its fill.
+       512 data bits and keeps tags and per-capability state in flops. A line
+       parks once each of its misses waits on a fill slot. Each missed 256-bit
+       bank line gets one fill request, so the two halves of one 64-byte
+       bitmap line can have a request each outstanding. Later misses to a bank
+       line wait on its fill.
    * - fill path
      - Four fill buffer slots (``FILL_ID_BITS`` = 2), one reserved at each
-       fill request. A fill beat writes its bank and answers every waiting
-       capability from the fill data itself.
+       fill request. Each cycle one miss from the bank result registers, the
+       locked line's first and otherwise with the banks in turn, joins the
+       open slot of its bitmap line or opens a free slot. A miss that can do
+       neither is bounced, and so is any other miss for which no slot is free
+       and no open slot has its bank and set. A bounced word is decoded again,
+       with the other bounced words of its line, once a fill slot is free for
+       that line. While the locked line has lookups to resolve, free slots and
+       re-decodes are kept for it. A fill beat writes its bank and answers
+       every waiting capability from the fill data itself.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
        in error. A changed line uses one of (3 x ``DECODERS`` + 1) / 2
        write-back credits (``wb_slots``), three at two decoders and six at
-       four.
+       four, in the order given under "Credits and the R and B channels".
 
 
 Pipeline and latency
@@ -474,6 +488,14 @@ cycle, and the wire to a south lane has no station, which keeps that lane's
 round trip at six cycles. At one line every two cycles a lane thus needs
 three credits, and at one line per cycle (four decoders) six.
 
+When credits are short, a lane hands them out in rotation so that no changed
+line waits behind younger ones for long. The line slots take them in turn from
+the slot after the last one served, and the miss queue likewise from the entry
+after the last one chosen. Slots and parked lines alternate whenever both have
+a changed line waiting. Unchanged lines need no credit and leave first. While
+the lane holds the locked line, in a slot or parked, no other line takes a
+credit, so the locked line finds one free when it finishes.
+
 ``RREADY`` and ``BREADY`` are high at all times outside reset. A fill or a B
 response must never wait behind a sweep beat that only it can free, and
 this holds only if the engine never stalls either channel. A sweep beat that
@@ -584,18 +606,25 @@ entry or a credit is re-read too, but that is not a drop.
 A line whose drop count reaches three is read locked. ``snp_ready`` falls in
 the cycle after the lock is chosen. The single-line AR is loaded in the first
 cycle after one in which ``snp_ready`` was low, so the snoop input register is
-empty and every snoop accepted before has been compared. Its tracker starts
-with that AR. While the lock drains, page bursts and other re-reads wait, and
+empty and every snoop accepted before has been compared. It takes tracker 7
+of its port, which no other read uses, so it never waits for another read's
+beat, and the tracker starts with that AR. While the lock drains, page bursts and other re-reads wait, and
 fills still go ahead. ``snp_ready`` stays low until the locked line is
 granted or released and rises in the next cycle, so no snoop can take the
 line away again. A snoop presented in the grant cycle is accepted one cycle
 later and answers wb = 1. Only one locked read is outstanding at a time, and
 other lines that reach three drops wait for it.
 
-The top keeps one line slot of a lane of the locked line's port in reserve
-for its beat. A sweep beat that would take
-that slot is discarded and re-read instead, so the locked beat is always
-accepted. The stall that the lock causes is bounded in :doc:`integration`.
+From the drain on, no other sweep beat of the locked line's port may take the
+last line credit of its lane pair. Such a beat is discarded and re-read
+instead. The locked AR leaves only once the port holds a line credit, which is
+then kept for its beat, so the locked beat is always accepted. The beat
+reaches its lane with ``in_locked`` set, and the lane keeps which slot, and
+later which miss queue entry, holds the line. While it has lookups to resolve,
+free fill buffer slots go only to its misses and its re-decode goes ahead of
+those of other lines. It takes the next write-back credit ahead of every other
+changed line. The stall that the lock causes is bounded in
+:doc:`integration`.
 
 
 Errors

@@ -19,6 +19,7 @@ module rse_lane
   input  logic                                    in_valid,
   input  logic                                    in_fill,
   input  logic                                    in_error,
+  input  logic                                    in_locked,
   input  logic [rse_pkg::LINE_BITS-1:0]           in_data,
   input  logic [rse_pkg::CAPS-1:0]                in_tags,
   input  logic [rse_pkg::ENTRY_BITS-1:0]          in_entry,
@@ -87,6 +88,7 @@ module rse_lane
   logic                              beat_valid;
   logic                              beat_fill;
   logic                              beat_error;
+  logic                              beat_locked;
   logic [rse_pkg::LINE_BITS-1:0]     beat_data;
   logic [rse_pkg::CAPS-1:0]          beat_tags;
   logic [rse_pkg::ENTRY_BITS-1:0]    beat_entry;
@@ -108,6 +110,7 @@ module rse_lane
   always_ff @(posedge clk) begin
     beat_fill <= in_fill;
     beat_error <= in_error;
+    beat_locked <= in_locked;
     beat_data <= in_data;
     beat_tags <= in_tags;
     beat_entry <= in_entry;
@@ -163,6 +166,7 @@ module rse_lane
   logic [SLOTS-1:0]                         slot_finishing;
   line_t [SLOTS-1:0]                        slot_settled;
   logic [SLOTS-1:0]                         slot_parkable;
+  logic [SLOTS-1:0][rse_pkg::CAPS-1:0]      slot_feed;
 
   logic [DECODERS-1:0]                      skip_valid;
   logic [DECODERS-1:0][SLOT_BITS-1:0]       skip_slot;
@@ -173,6 +177,7 @@ module rse_lane
   logic [RESULTS-1:0]                       result_revoke;
   lookup_t [RESULTS-1:0]                    result_lookup;
   logic [RESULTS-1:0]                       result_done;
+  logic [RESULTS-1:0]                       result_bounce;
 
   logic                                     attach_valid;
   logic [SLOT_BITS-1:0]                     attach_slot;
@@ -190,6 +195,22 @@ module rse_lane
   logic                                     release_valid;
   logic [SLOT_BITS-1:0]                     release_slot;
 
+  logic                                     locked_slot_valid;
+  logic [SLOT_BITS-1:0]                     locked_slot;
+  logic                                     locked_parked_valid;
+  logic [MISS_BITS-1:0]                     locked_park;
+  logic                                     locked_leaves;
+  logic                                     locked_reserve;
+
+  // words taken by the decoders
+  logic                               advance;
+  logic [DECODERS-1:0]                word_valid;
+  logic [DECODERS-1:0][SLOT_BITS-1:0] word_slot;
+  logic [DECODERS-1:0][1:0]           word_index;
+  logic [DECODERS-1:0]                take_valid;
+
+  assign take_valid = advance ? word_valid : '0;
+
   assign line_arrive = beat_valid && !beat_fill;
 
   rse_line_table #(
@@ -206,12 +227,16 @@ module rse_lane
     .arrive_entry  (beat_entry),
     .arrive_data   (beat_data),
     .arrive_slot   (arrive_slot),
+    .take_valid    (take_valid),
+    .take_slot     (word_slot),
+    .take_word     (word_index),
     .skip_valid    (skip_valid),
     .skip_slot     (skip_slot),
     .skip_word     (skip_word),
     .hit_valid     (result_valid & result_hit),
     .hit_revoke    (result_revoke),
-    .hit_lookup    (result_lookup),
+    .bounce_valid  (result_bounce),
+    .result_lookup (result_lookup),
     .attach_valid   (attach_valid),
     .attach_slot    (attach_slot),
     .attach_word    (attach_word),
@@ -227,6 +252,7 @@ module rse_lane
     .release_slot  (release_slot),
     .line_valid    (slot_valid),
     .line          (slot_line),
+    .line_feed     (slot_feed),
     .line_data     (slot_data),
     .finishing     (slot_finishing),
     .line_settled  (slot_settled),
@@ -234,12 +260,16 @@ module rse_lane
   );
 
   // decode
-  logic                               advance;
+  // A line with bounced misses is decoded again once a fill slot is free for it, which while
+  // the locked line has lookups to resolve means only the locked line.
   logic                               feed_busy;
-  logic [DECODERS-1:0]                word_valid;
-  logic [DECODERS-1:0][SLOT_BITS-1:0] word_slot;
-  logic [DECODERS-1:0][1:0]           word_index;
   logic [DECODERS-1:0][WORD_BITS-1:0] word;
+  logic                               slot_free;
+  logic [SLOTS-1:0]                   retry_open;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      retry_open[s] = slot_free && (!locked_reserve || locked_slot == SLOT_BITS'(s));
 
   rse_decode_feed #(
     .DECODERS (DECODERS),
@@ -253,7 +283,10 @@ module rse_lane
     .incoming_data  (beat_data),
     .incoming_tags  (beat_tags),
     .slot_data      (slot_data),
-    .slot_line      (slot_line),
+    .slot_feed      (slot_feed),
+    .retry_open     (retry_open),
+    .lead_valid     (locked_slot_valid),
+    .lead_slot      (locked_slot),
     .busy           (feed_busy),
     .word_valid     (word_valid),
     .word_slot      (word_slot),
@@ -329,7 +362,6 @@ module rse_lane
   logic [SET_BITS-1:0]     fill_set;
   logic [TAG_BITS-1:0]     fill_tag;
   logic [255:0]            fill_data;
-  logic [BANKS-1:0][1:0]   bank_misses;
   logic [BANKS-1:0]        bank_busy;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -354,7 +386,6 @@ module rse_lane
       .result_hit    (result_hit[b * BANK_PORTS +: BANK_PORTS]),
       .result_revoke (result_revoke[b * BANK_PORTS +: BANK_PORTS]),
       .result_lookup (result_lookup[b * BANK_PORTS +: BANK_PORTS]),
-      .miss_count    (bank_misses[b]),
       .busy          (bank_busy[b])
     );
   end
@@ -381,6 +412,7 @@ module rse_lane
     .result_hit    (result_hit),
     .result_lookup (result_lookup),
     .result_done   (result_done),
+    .result_bounce (result_bounce),
     .attach_valid   (attach_valid),
     .attach_slot    (attach_slot),
     .attach_word    (attach_word),
@@ -406,6 +438,10 @@ module rse_lane
     .view_data     (view_data),
     .slot_valid    (slot_valid),
     .slot_line     (slot_line),
+    .locked_valid  (locked_slot_valid),
+    .locked_slot   (locked_slot),
+    .locked_reserve (locked_reserve),
+    .slot_free     (slot_free),
     .parked_valid  (parked_valid),
     .parked_line   (parked_line),
     .answer_valid  (answer_valid),
@@ -449,6 +485,44 @@ module rse_lane
     .free_index    (park_free_index)
   );
 
+  // locked line
+  // The top sends at most one locked line at a time, so its slot, and its miss queue entry
+  // once it parks, are kept here rather than in every slot and entry.
+  assign locked_leaves = locked_slot_valid && release_valid && release_slot == locked_slot;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      locked_slot_valid <= 1'b0;
+      locked_parked_valid <= 1'b0;
+    end else begin
+      if (line_arrive && beat_locked)
+        locked_slot_valid <= 1'b1;
+      else if (locked_leaves)
+        locked_slot_valid <= 1'b0;
+      if (locked_leaves && park_valid)
+        locked_parked_valid <= 1'b1;
+      else if (locked_parked_valid && retire_valid && retire_index == locked_park)
+        locked_parked_valid <= 1'b0;
+    end
+
+  // The locked line keeps the free fill slots while any of its lookups is unresolved.
+  always_ff @(posedge clk)
+    if (!reset_n)
+      locked_reserve <= 1'b0;
+    else begin
+      locked_reserve <= 1'b0;
+      for (int w = 0; w < rse_pkg::CAPS; w++)
+        if (locked_slot_valid && slot_line[locked_slot].caps[w].state == CAP_LOOKUP)
+          locked_reserve <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (line_arrive && beat_locked)
+      locked_slot <= arrive_slot;
+    if (locked_leaves && park_valid)
+      locked_park <= park_index;
+  end
+
   // result
   logic result_busy;
 
@@ -464,6 +538,10 @@ module rse_lane
     .slot_finishing  (slot_finishing),
     .slot_settled    (slot_settled),
     .slot_parkable   (slot_parkable),
+    .locked_slot_valid   (locked_slot_valid),
+    .locked_slot         (locked_slot),
+    .locked_parked_valid (locked_parked_valid),
+    .locked_park         (locked_park),
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .parked_line     (parked_line),
@@ -496,32 +574,15 @@ module rse_lane
   );
 
   // events
-  // Each bank can pass two misses a cycle, more than the decoders deliver on average, so
-  // the counts are registered, summed, and shown at most DECODERS a cycle. The excess is
-  // carried, and it never exceeds the 32 lookups that the banks can hold.
-  logic [BANKS-1:0][1:0] bank_misses_seen;
-  logic [5:0]            miss_backlog;
-  logic [5:0]            miss_total;
-  logic [5:0]            miss_shown;
-
-  always_comb begin
-    miss_total = miss_backlog;
-    for (int b = 0; b < BANKS; b++)
-      miss_total = miss_total + 6'(bank_misses_seen[b]);
-    miss_shown = (miss_total > 6'(DECODERS)) ? 6'(DECODERS) : miss_total;
-  end
-
+  // A miss is counted when it joins a fill slot, which each capability does at most once,
+  // so that a bounced lookup is not counted again.
   always_ff @(posedge clk)
     if (!reset_n) begin
-      bank_misses_seen <= '0;
-      miss_backlog <= '0;
       evt_miss <= '0;
       evt_fill <= 1'b0;
       evt_fill_error <= 1'b0;
     end else begin
-      bank_misses_seen <= bank_misses;
-      miss_backlog <= miss_total - miss_shown;
-      evt_miss <= miss_shown[2:0];
+      evt_miss <= 3'(attach_valid);
       evt_fill <= fill_valid && fill_ready;
       evt_fill_error <= beat_valid && beat_fill && beat_error;
     end
@@ -532,7 +593,6 @@ module rse_lane
       idle <= 1'b0;
     else
       idle <= !walk && !beat_valid && slot_valid == '0 && parked_valid == '0 && !feed_busy
-              && decoder_busy == '0 && bank_busy == '0 && !fill_busy && !result_busy && miss_backlog == '0
-              && bank_misses_seen == '0;
+              && decoder_busy == '0 && bank_busy == '0 && !fill_busy && !result_busy;
 
 endmodule

@@ -271,6 +271,7 @@ module rse_top
   logic [3:0]                         lane_in_valid;
   logic [3:0]                         lane_in_fill;
   logic [3:0]                         lane_in_error;
+  logic [3:0]                         lane_in_locked;
   logic [3:0][LINE_BITS-1:0]          lane_in_data;
   logic [3:0][CAPS-1:0]               lane_in_tags;
   logic [3:0][ENTRY_BITS-1:0]         lane_in_entry;
@@ -326,6 +327,7 @@ module rse_top
   logic [1:0]                         south_valid;
   logic [1:0]                         line_fill;
   logic [1:0]                         line_error;
+  logic [1:0]                         line_locked;
   logic [1:0][LINE_BITS-1:0]          line_data;
   logic [1:0][CAPS-1:0]               line_tags;
   logic [1:0][ENTRY_BITS-1:0]         line_entry;
@@ -345,6 +347,8 @@ module rse_top
   logic [1:0]                         reread_locked;
   logic [1:0]                         reread_accept;
   logic [1:0]                         lock_reserve;
+  logic [1:0]                         credit_held;
+  logic [1:0]                         reread_free;
   logic [1:0]                         convert_valid;
   logic [1:0][41:0]                   convert_line;
   logic [1:0][1:0]                    convert_drops;
@@ -366,6 +370,7 @@ module rse_top
   logic [1:0]                         page_hold;
   logic [ENTRY_BITS-1:0]              issue_entry;
   logic [41:0]                        issue_line;
+  logic                               issue_locked;
   logic [1:0]                         reread_issue;
   logic [1:0]                         page_valid;
   logic [1:0][47:12]                  page_addr;
@@ -464,6 +469,7 @@ module rse_top
       .page_index     (page_index[port]),
       .reread_issue   (reread_issue[port]),
       .reread_entry   (issue_entry),
+      .reread_locked  (issue_locked),
       .single_free    (single_free[port]),
       .single_index   (single_index[port]),
       .beat_valid     (sweep_beat[port]),
@@ -507,6 +513,7 @@ module rse_top
       .reread_locked   (reread_locked[port]),
       .reread_accept   (reread_accept[port]),
       .lock_reserve    (lock_reserve[port]),
+      .credit_held     (credit_held[port]),
       .convert_valid   (convert_valid[port]),
       .convert_line    (convert_line[port]),
       .convert_drops   (convert_drops[port]),
@@ -523,6 +530,7 @@ module rse_top
       .south_valid     (south_valid[port]),
       .line_fill       (line_fill[port]),
       .line_error      (line_error[port]),
+      .line_locked     (line_locked[port]),
       .line_data       (line_data[port]),
       .line_tags       (line_tags[port]),
       .line_entry      (line_entry[port]),
@@ -559,6 +567,10 @@ module rse_top
     // discarded. No page leaves either while a lock drains the snoop pipeline.
     assign page_hold[port] = lock_drain || issue_waiting[port] || backlog[port];
 
+    // The locked AR waits until the port holds a lane credit, which the reserve then keeps
+    // for its beat, so that the beat is never discarded.
+    assign reread_free[port] = single_free[port] && (credit_held[port] || !issue_locked);
+
     rse_fill_arbiter u_fill_arbiter (
       .clk              (clk),
       .rst_n            (reset_n_q),
@@ -579,7 +591,7 @@ module rse_top
       .page_issue       (page_issue[port]),
       .page_free        (page_free[port]),
       .page_index       (page_index[port]),
-      .single_free      (single_free[port]),
+      .single_free      (reread_free[port]),
       .single_index     (single_index[port]),
       .fill_slot        (fill_error_slot[port]),
       .fill_slot_line   (fill_error_line[port]),
@@ -651,6 +663,7 @@ module rse_top
     assign lane_in_valid[NORTH] = north_valid[port];
     assign lane_in_fill[NORTH] = line_fill[port];
     assign lane_in_error[NORTH] = line_error[port];
+    assign lane_in_locked[NORTH] = line_locked[port];
     assign lane_in_data[NORTH] = line_data[port];
     assign lane_in_tags[NORTH] = line_tags[port];
     assign lane_in_entry[NORTH] = line_entry[port];
@@ -675,7 +688,7 @@ module rse_top
     assign spine_idle[NORTH] = lane_idle[NORTH];
 
     // south lane, one station down and one up
-    localparam int DOWN_WIDTH = 2 + LINE_BITS + CAPS + ENTRY_BITS + FILL_ID_BITS;
+    localparam int DOWN_WIDTH = 3 + LINE_BITS + CAPS + ENTRY_BITS + FILL_ID_BITS;
     localparam int UP_WIDTH = 2 + LINE_BITS + CAPS + ENTRY_BITS;
     localparam int EVENT_WIDTH = 3 + 3 + 1 + 1 + 1 + 1;
 
@@ -686,11 +699,12 @@ module rse_top
       .rst_n       (reset_n_q),
       .test_mode   (test_mode),
       .in_valid    (south_valid[port]),
-      .in_payload  ({line_fill[port], line_error[port], line_data[port], line_tags[port],
-                     line_entry[port], line_fill_id[port]}),
+      .in_payload  ({line_fill[port], line_error[port], line_locked[port], line_data[port],
+                     line_tags[port], line_entry[port], line_fill_id[port]}),
       .out_valid   (lane_in_valid[SOUTH]),
-      .out_payload ({lane_in_fill[SOUTH], lane_in_error[SOUTH], lane_in_data[SOUTH],
-                     lane_in_tags[SOUTH], lane_in_entry[SOUTH], lane_in_fill_id[SOUTH]})
+      .out_payload ({lane_in_fill[SOUTH], lane_in_error[SOUTH], lane_in_locked[SOUTH],
+                     lane_in_data[SOUTH], lane_in_tags[SOUTH], lane_in_entry[SOUTH],
+                     lane_in_fill_id[SOUTH]})
     );
 
     // The write-back credit comes straight from the queue's flop, without a station, which
@@ -772,6 +786,7 @@ module rse_top
     .issue_waiting  (issue_waiting),
     .issue_entry    (issue_entry),
     .issue_line     (issue_line),
+    .issue_locked   (issue_locked),
     .issue_take     (reread_issue),
     .result_valid   (spine_out_valid),
     .result_changed (spine_result_changed),
@@ -881,6 +896,7 @@ module rse_top
     .in_valid        (lane_in_valid[0]),
     .in_fill         (lane_in_fill[0]),
     .in_error        (lane_in_error[0]),
+    .in_locked       (lane_in_locked[0]),
     .in_data         (lane_in_data[0]),
     .in_tags         (lane_in_tags[0]),
     .in_entry        (lane_in_entry[0]),
@@ -918,6 +934,7 @@ module rse_top
     .in_valid        (lane_in_valid[1]),
     .in_fill         (lane_in_fill[1]),
     .in_error        (lane_in_error[1]),
+    .in_locked       (lane_in_locked[1]),
     .in_data         (lane_in_data[1]),
     .in_tags         (lane_in_tags[1]),
     .in_entry        (lane_in_entry[1]),
@@ -955,6 +972,7 @@ module rse_top
     .in_valid        (lane_in_valid[2]),
     .in_fill         (lane_in_fill[2]),
     .in_error        (lane_in_error[2]),
+    .in_locked       (lane_in_locked[2]),
     .in_data         (lane_in_data[2]),
     .in_tags         (lane_in_tags[2]),
     .in_entry        (lane_in_entry[2]),
@@ -992,6 +1010,7 @@ module rse_top
     .in_valid        (lane_in_valid[3]),
     .in_fill         (lane_in_fill[3]),
     .in_error        (lane_in_error[3]),
+    .in_locked       (lane_in_locked[3]),
     .in_data         (lane_in_data[3]),
     .in_tags         (lane_in_tags[3]),
     .in_entry        (lane_in_entry[3]),

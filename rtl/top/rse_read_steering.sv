@@ -33,8 +33,9 @@ module rse_read_steering
   input  logic                    reread_locked,
   output logic                    reread_accept,
 
-  // one credit kept for a locked read
+  // one credit kept for a locked read, which leaves only once the credit is held
   input  logic                    lock_reserve,
+  output logic                    credit_held,
 
   // tracker lines waiting for an entry
   input  logic                    convert_valid,
@@ -59,6 +60,7 @@ module rse_read_steering
   output logic                    south_valid,
   output logic                    line_fill,
   output logic                    line_error,
+  output logic                    line_locked,
   output logic [LINE_BITS-1:0]    line_data,
   output logic [CAPS-1:0]         line_tags,
   output logic [ENTRY_BITS-1:0]   line_entry,
@@ -104,6 +106,7 @@ module rse_read_steering
   assign has_two = (has_north && has_south) || credits_north > CREDIT_BITS'(took_north) + CREDIT_BITS'(1)
                    || credits_south > CREDIT_BITS'(took_south) + CREDIT_BITS'(1);
   assign to_south = has_south && (!has_north || prefer_south);
+  assign credit_held = has_north || has_south;
 
   // send or drop
   logic credit_ok;
@@ -179,6 +182,7 @@ module rse_read_steering
   always_ff @(posedge data_clk) begin
     line_fill <= is_fill;
     line_error <= beat_error;
+    line_locked <= is_reread && reread_locked;
     line_tags <= beat_user;
     line_entry <= is_page ? alloc_entry : reread_entry;
     line_fill_id <= beat_id[FILL_ID_BITS-1:0];
