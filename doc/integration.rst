@@ -472,11 +472,10 @@ closing a loop.
 ``Lr`` is the latency of the locked read at the pins, including any beats of
 other reads that the fabric returns first. ``Lf`` is the fill latency and
 ``Lb`` the B latency. The locked read has a read tracker of its own and goes
-out behind waiting fills only, ahead of other re-reads and page bursts, once
-its port holds a line credit for its beat. The rows above do not cover a wait
-for that credit. It is short while lines leave the lane pair's slots, but in a
-cold cache, with every line slot of the pair waiting for fill slots, it can
-last about one fill round. The bound assumes that AR, AW and W
+out behind waiting fills only, ahead of other re-reads and page bursts. The
+engine keeps a line credit of the port for the locked beat before it lowers
+``snp_ready``, so a wait for that credit comes before the stall and is not
+part of it. The bound assumes that AR, AW and W
 are never held off, and every cycle in which the fabric holds one of them off
 adds one. Each snoop station added on the west side adds one cycle to the
 first row. With the latencies of the

@@ -603,8 +603,12 @@ A drop is a discarded beat of a snoop-marked line or a dropped write-back.
 Each re-read carries the line's drop count. A beat discarded for want of an
 entry or a credit is re-read too, but that is not a drop.
 
-A line whose drop count reaches three is read locked. ``snp_ready`` falls in
-the cycle after the lock is chosen. The single-line AR is loaded in the first
+A line whose drop count reaches three is read locked. From the cycle after
+the lock is chosen, no other sweep beat of the locked line's port may take the
+last line credit of its lane pair. Such a beat is discarded and re-read
+instead. ``snp_ready`` falls two cycles after the port is first seen holding a
+line credit, which is then kept for the locked beat, so the locked beat is
+always accepted and the wait for a credit comes before the stall. The single-line AR is loaded in the first
 cycle after one in which ``snp_ready`` was low, so the snoop input register is
 empty and every snoop accepted before has been compared. It takes tracker 7
 of its port, which no other read uses, so it never waits for another read's
@@ -615,11 +619,7 @@ line away again. A snoop presented in the grant cycle is accepted one cycle
 later and answers wb = 1. Only one locked read is outstanding at a time, and
 other lines that reach three drops wait for it.
 
-From the drain on, no other sweep beat of the locked line's port may take the
-last line credit of its lane pair. Such a beat is discarded and re-read
-instead. The locked AR leaves only once the port holds a line credit, which is
-then kept for its beat, so the locked beat is always accepted. The beat
-reaches its lane with ``in_locked`` set, and the lane keeps which slot, and
+The locked beat reaches its lane with ``in_locked`` set, and the lane keeps which slot, and
 later which miss queue entry, holds the line. While it has lookups to resolve,
 free fill buffer slots go only to its misses and its re-decode goes ahead of
 those of other lines. It takes the next write-back credit ahead of every other

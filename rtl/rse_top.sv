@@ -802,6 +802,7 @@ module rse_top
     .snoop_line     (compare_line),
     .snoop_hit      (table_hit),
     .snoop_wb       (table_wb),
+    .credit_held    (credit_held),
     .drained        (snoop_drained),
     .block          (snoop_block),
     .lock_drain     (lock_drain),

@@ -58,6 +58,7 @@ module rse_table
   output logic                        snoop_wb,
 
   // locked read
+  input  logic [1:0]                  credit_held,
   input  logic                        drained,
   output logic                        block,
   output logic                        lock_drain,
@@ -83,6 +84,7 @@ module rse_table
 
   typedef enum logic [1:0] {
     LOCK_IDLE,
+    LOCK_CREDIT,
     LOCK_DRAIN,
     LOCK_HOLD
   } lock_t;
@@ -92,6 +94,7 @@ module rse_table
   logic [ENTRIES-1:0][1:0]    drops;
   logic [ENTRIES-1:0]         snooped;
   lock_t                      lock_state;
+  logic                       credit_seen;
   logic [ENTRY_BITS-1:0]      lock_entry;
 
   assign entry_snooped = snooped;
@@ -443,6 +446,9 @@ module rse_table
     case (lock_state)
       LOCK_IDLE:
         if (lock_ready != '0)
+          lock_next = LOCK_CREDIT;
+      LOCK_CREDIT:
+        if (credit_seen)
           lock_next = LOCK_DRAIN;
       LOCK_DRAIN:
         if (drained)
@@ -461,11 +467,20 @@ module rse_table
     else
       lock_state <= lock_next;
 
+  // A credit seen while the reserve is on stays held for the locked beat.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      credit_seen <= 1'b0;
+    else
+      credit_seen <= lock_state == LOCK_CREDIT && lock_reserve[lock_port] && credit_held[lock_port];
+
   always_ff @(posedge clk)
     if (lock_state == LOCK_IDLE)
       lock_entry <= lock_pick;
 
-  assign block = lock_next != LOCK_IDLE;
+  // The reserve holds the port's last line credit from the start of the lock, and snoops are
+  // held off only once a credit is held, so the wait for a credit never counts in the stall.
+  assign block = lock_next == LOCK_DRAIN || lock_next == LOCK_HOLD;
   assign lock_drain = lock_state == LOCK_DRAIN;
   assign lock_port = line[lock_entry][6];
 
