@@ -37,6 +37,7 @@ module rse_read_steering
   input  logic                    lock_reserve,
 
   // tracker lines waiting for an entry
+  input  logic                    issue_waiting,
   input  logic                    convert_valid,
   input  logic [41:0]             convert_line,
   input  logic [1:0]              convert_drops,
@@ -121,8 +122,19 @@ module rse_read_steering
   assign reread_beat = is_reread;
   assign reread_accept = reread_send;
 
-  // The allocator serves tracker conversions only in cycles without a page beat.
-  assign convert_take = convert_valid && !is_page && alloc_ready;
+  // The allocator serves tracker conversions only in cycles without a page beat, and only
+  // while none of the port's entries waits for its re-read AR. A converted line holds its
+  // entry until its re-read beat has been through a lane, so converting faster than the
+  // trackers can issue only fills the table against the other port's bursts.
+  logic reread_pending;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reread_pending <= 1'b0;
+    else
+      reread_pending <= issue_waiting;
+
+  assign convert_take = convert_valid && !is_page && alloc_ready && !reread_pending;
   assign alloc_valid = page_send || convert_take;
   assign alloc_read = !is_page;
   assign alloc_line = is_page ? beat_line : convert_line;
