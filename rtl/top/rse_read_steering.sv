@@ -38,6 +38,7 @@ module rse_read_steering
 
   // tracker lines waiting for an entry
   input  logic                    issue_waiting,
+  input  logic [5:0]              table_count,
   input  logic                    convert_valid,
   input  logic [41:0]             convert_line,
   input  logic [1:0]              convert_drops,
@@ -122,19 +123,20 @@ module rse_read_steering
   assign reread_beat = is_reread;
   assign reread_accept = reread_send;
 
-  // The allocator serves tracker conversions only in cycles without a page beat, and only
-  // while none of the port's entries waits for its re-read AR. A converted line holds its
-  // entry until its re-read beat has been through a lane, so converting faster than the
-  // trackers can issue only fills the table against the other port's bursts.
-  logic reread_pending;
+  // The allocator serves tracker conversions only in cycles without a page beat. Once half
+  // the table is in use it converts only while none of the port's entries waits for its
+  // re-read AR. A converted line holds its entry until its re-read beat has been through a
+  // lane, so converting faster than the trackers can issue only fills the table against the
+  // page beats of both ports.
+  logic convert_hold;
 
   always_ff @(posedge clk)
     if (!rst_n)
-      reread_pending <= 1'b0;
+      convert_hold <= 1'b0;
     else
-      reread_pending <= issue_waiting;
+      convert_hold <= issue_waiting && table_count >= 6'd16;
 
-  assign convert_take = convert_valid && !is_page && alloc_ready && !reread_pending;
+  assign convert_take = convert_valid && !is_page && alloc_ready && !convert_hold;
   assign alloc_valid = page_send || convert_take;
   assign alloc_read = !is_page;
   assign alloc_line = is_page ? beat_line : convert_line;
