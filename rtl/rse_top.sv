@@ -6,7 +6,9 @@
 // station further away, down and up.
 module rse_top
   import rse_pkg::*;
-(
+#(
+  parameter int DECODERS = 2
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   lite_rst_n,
@@ -486,7 +488,9 @@ module rse_top
       .idle           (trackers_idle[port])
     );
 
-    rse_read_steering u_steering (
+    rse_read_steering #(
+      .DECODERS (DECODERS)
+    ) u_steering (
       .clk             (clk),
       .rst_n           (reset_n_q),
       .test_mode       (test_mode),
@@ -592,7 +596,9 @@ module rse_top
       .arready          (port_arready[port])
     );
 
-    rse_wb_queue u_wb_queue (
+    rse_wb_queue #(
+      .DECODERS (DECODERS)
+    ) u_wb_queue (
       .clk           (clk),
       .rst_n         (reset_n_q),
       .test_mode     (test_mode),
@@ -873,7 +879,9 @@ module rse_top
   // lanes
   logic [4*LANE_CHAINS-1:0] lane_scan_out;
 
-  rse_lane u_lane0 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane0 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -910,7 +918,9 @@ module rse_top
     .idle            (lane_idle[0])
   );
 
-  rse_lane u_lane1 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane1 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -947,7 +957,9 @@ module rse_top
     .idle            (lane_idle[1])
   );
 
-  rse_lane u_lane2 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane2 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -984,7 +996,9 @@ module rse_top
     .idle            (lane_idle[2])
   );
 
-  rse_lane u_lane3 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane3 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),

@@ -6,7 +6,9 @@
 // the lane named in their ID and need neither.
 module rse_read_steering
   import rse_pkg::*;
-(
+#(
+  parameter int DECODERS = 2
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
@@ -72,7 +74,8 @@ module rse_read_steering
   output logic [2:0]              fill_error_slot
 );
 
-  localparam int CREDIT_BITS = $clog2(LANE_SLOTS + 1);
+  localparam int LANE_CREDITS = lane_slots(DECODERS);
+  localparam int CREDIT_BITS = $clog2(LANE_CREDITS + 1);
 
   // beat kinds
   logic is_fill;
@@ -151,8 +154,8 @@ module rse_read_steering
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      credits_north <= CREDIT_BITS'(LANE_SLOTS);
-      credits_south <= CREDIT_BITS'(LANE_SLOTS);
+      credits_north <= CREDIT_BITS'(LANE_CREDITS);
+      credits_south <= CREDIT_BITS'(LANE_CREDITS);
       took_north <= 1'b0;
       took_south <= 1'b0;
       prefer_south <= 1'b0;

@@ -5,7 +5,9 @@
 // dropped leaves without a write, and either way its slot's credit goes back.
 module rse_wb_queue
   import rse_pkg::*;
-(
+#(
+  parameter int DECODERS = 2
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
@@ -47,7 +49,8 @@ module rse_wb_queue
   output logic                  empty
 );
 
-  localparam int SLOTS = 2 * WB_SLOTS;
+  localparam int LANE_WB_SLOTS = wb_slots(DECODERS);
+  localparam int SLOTS = 2 * LANE_WB_SLOTS;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
@@ -61,14 +64,14 @@ module rse_wb_queue
   assign north_push = north_valid && north_changed;
   assign south_push = south_valid && south_changed;
 
-  // The north lane uses slots 0 to WB_SLOTS-1 and the south lane the rest.
+  // The north lane uses slots 0 to LANE_WB_SLOTS-1 and the south lane the rest.
   always_comb begin
     north_slot = '0;
-    south_slot = SLOT_BITS'(WB_SLOTS);
-    for (int slot = WB_SLOTS - 1; slot >= 0; slot--)
+    south_slot = SLOT_BITS'(LANE_WB_SLOTS);
+    for (int slot = LANE_WB_SLOTS - 1; slot >= 0; slot--)
       if (slot_free[slot])
         north_slot = SLOT_BITS'(slot);
-    for (int slot = SLOTS - 1; slot >= WB_SLOTS; slot--)
+    for (int slot = SLOTS - 1; slot >= LANE_WB_SLOTS; slot--)
       if (slot_free[slot])
         south_slot = SLOT_BITS'(slot);
   end
@@ -85,7 +88,7 @@ module rse_wb_queue
     logic [CAPS-1:0]       tags_q;
     logic [ENTRY_BITS-1:0] entry_q;
 
-    if (slot < WB_SLOTS) begin : g_north
+    if (slot < LANE_WB_SLOTS) begin : g_north
       assign load = north_push && north_slot == SLOT_BITS'(slot);
 
       always_ff @(posedge slot_clk) begin
@@ -116,7 +119,7 @@ module rse_wb_queue
   end
 
   // Arrival order. The list is a ring of SLOTS places, and its pointers wrap at SLOTS, which
-  // is not a power of two when WB_SLOTS is 3.
+  // is not a power of two for any DECODERS from 2 to 4.
   function automatic logic [SLOT_BITS-1:0] advance(input logic [SLOT_BITS-1:0] place, input int step);
     int next;
     next = int'(place) + step;
@@ -205,8 +208,8 @@ module rse_wb_queue
           slot_free[slot] <= 1'b1;
         else if ((north_push && north_slot == SLOT_BITS'(slot)) || (south_push && south_slot == SLOT_BITS'(slot)))
           slot_free[slot] <= 1'b0;
-      north_credit <= request_done && request_slot < SLOT_BITS'(WB_SLOTS);
-      south_credit <= request_done && request_slot >= SLOT_BITS'(WB_SLOTS);
+      north_credit <= request_done && request_slot < SLOT_BITS'(LANE_WB_SLOTS);
+      south_credit <= request_done && request_slot >= SLOT_BITS'(LANE_WB_SLOTS);
     end
 
   // AW and W output register
