@@ -433,10 +433,34 @@ Credits and the R and B channels
 --------------------------------
 
 Flow control across the spine uses credits, so the stations have no ready
-signal. The top holds six credits for each lane, one per line slot, and a lane
-holds three credits for its write-back queue slots. Each pool holds at least
-half its round trip in lines, so credits do not limit the rate while every
-lookup hits.
+signal. The top holds one credit for each line slot of a lane, and a lane
+holds one credit for each of its write-back queue slots. Both pools are sized
+from ``DECODERS`` (the ``rse_top`` parameter, which the top passes to its
+lanes) by the functions ``lane_slots`` and ``wb_slots`` of ``rse_pkg``. Each
+pool holds at least half its round trip of about 12 cycles in lines at the
+lane's rate of ``DECODERS``/4 lines per cycle, so credits do not limit the
+rate while every lookup hits.
+
+.. list-table:: Credit pools by decoders per lane
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``DECODERS``
+     - line credits per lane
+     - write-back credits per lane
+     - write-back queue slots per port
+   * - 2
+     - 6
+     - 3
+     - 6
+   * - 3
+     - 9
+     - 5
+     - 10
+   * - 4
+     - 12
+     - 6
+     - 12
 
 A write-back credit is spent when the lane's result register loads a changed
 line and can be spent again five cycles later in a north lane and six in a
@@ -452,6 +476,16 @@ finds no free table entry, or no lane of its pair with a credit, is accepted
 and discarded, and its line is marked in its tracker for a single-line
 re-read. A fill beat needs neither, because its lane reserved a fill buffer
 slot when it sent the request. A lane accepts a beat in every cycle.
+
+A discarded line waits in its tracker's retry mask until the port's allocator
+converts it into a table entry, which then covers its single-line re-read.
+The allocator converts a line only in a cycle without a page beat. Once 16 or
+more entries are in use, it converts only while none of the port's entries
+waits for its re-read AR. A converted line keeps its entry until its re-read
+has been through a lane, so entries converted faster than the trackers can
+issue them would take the entries that the page beats of both ports need.
+A port sends no new page burst while one of its entries waits for its re-read
+AR, while its write-back queue backs up, or while a lock drains.
 
 
 Snoops and the commit rule
@@ -680,6 +714,16 @@ grant through the 30-cycle B latency to the B input register.
 On average 24 of the 32 entries are in use, which leaves eight for bursts of
 misses. Had a changed line held its entry until its B response, the table
 would need 40 entries.
+
+A burst of misses costs more than its entries when a lane has more distinct
+missed bitmap lines than its four fill buffer slots. The lane then stops
+taking lines until its first fill returns, and for about one fill latency the
+beats of its port find no credit and are discarded. Every discarded line is
+read again as a single line, and a port has eight read trackers with a round
+trip of about 46 cycles each, so it re-reads at most about one line every six
+cycles. For example, 12 consecutive lines of port 0 with one lookup each into
+a region that no lane holds discard about 60 lines, and port 0 needs several
+hundred cycles to read them again while port 1 stays near its page rate.
 
 At a quarter of a line per port and cycle, a port uses 8 of its 16
 pending-write slots. A page burst holds its tracker
