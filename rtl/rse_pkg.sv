@@ -18,9 +18,6 @@ package rse_pkg;
     return (3 * decoders + 1) / 2;
   endfunction
 
-  localparam int LANE_SLOTS = lane_slots(2);
-  localparam int WB_SLOTS = wb_slots(2);
-
   // scan chains
   localparam int LANE_CHAINS = 16;
   localparam int TOP_CHAINS = 24;

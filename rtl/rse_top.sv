@@ -6,7 +6,9 @@
 // station further away, down and up.
 module rse_top
   import rse_pkg::*;
-(
+#(
+  parameter int DECODERS = 2
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   lite_rst_n,
@@ -492,7 +494,9 @@ module rse_top
       .idle           (trackers_idle[port])
     );
 
-    rse_read_steering u_steering (
+    rse_read_steering #(
+      .DECODERS (DECODERS)
+    ) u_steering (
       .clk             (clk),
       .rst_n           (reset_n_q),
       .test_mode       (test_mode),
@@ -514,6 +518,8 @@ module rse_top
       .reread_accept   (reread_accept[port]),
       .lock_reserve    (lock_reserve[port]),
       .credit_held     (credit_held[port]),
+      .issue_waiting   (issue_waiting[port]),
+      .table_count     (table_count),
       .convert_valid   (convert_valid[port]),
       .convert_line    (convert_line[port]),
       .convert_drops   (convert_drops[port]),
@@ -602,7 +608,9 @@ module rse_top
       .arready          (port_arready[port])
     );
 
-    rse_wb_queue u_wb_queue (
+    rse_wb_queue #(
+      .DECODERS (DECODERS)
+    ) u_wb_queue (
       .clk           (clk),
       .rst_n         (reset_n_q),
       .test_mode     (test_mode),
@@ -887,7 +895,9 @@ module rse_top
   // lanes
   logic [4*LANE_CHAINS-1:0] lane_scan_out;
 
-  rse_lane u_lane0 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane0 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -925,7 +935,9 @@ module rse_top
     .idle            (lane_idle[0])
   );
 
-  rse_lane u_lane1 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane1 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -963,7 +975,9 @@ module rse_top
     .idle            (lane_idle[1])
   );
 
-  rse_lane u_lane2 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane2 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -1001,7 +1015,9 @@ module rse_top
     .idle            (lane_idle[2])
   );
 
-  rse_lane u_lane3 (
+  rse_lane #(
+    .DECODERS (DECODERS)
+  ) u_lane3 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),

@@ -6,7 +6,9 @@
 // the lane named in their ID and need neither.
 module rse_read_steering
   import rse_pkg::*;
-(
+#(
+  parameter int DECODERS = 2
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
@@ -38,6 +40,8 @@ module rse_read_steering
   output logic                    credit_held,
 
   // tracker lines waiting for an entry
+  input  logic                    issue_waiting,
+  input  logic [5:0]              table_count,
   input  logic                    convert_valid,
   input  logic [41:0]             convert_line,
   input  logic [1:0]              convert_drops,
@@ -72,7 +76,8 @@ module rse_read_steering
   output logic [2:0]              fill_error_slot
 );
 
-  localparam int CREDIT_BITS = $clog2(LANE_SLOTS + 1);
+  localparam int LANE_CREDITS = lane_slots(DECODERS);
+  localparam int CREDIT_BITS = $clog2(LANE_CREDITS + 1);
 
   // beat kinds
   logic is_fill;
@@ -124,8 +129,20 @@ module rse_read_steering
   assign reread_beat = is_reread;
   assign reread_accept = reread_send;
 
-  // The allocator serves tracker conversions only in cycles without a page beat.
-  assign convert_take = convert_valid && !is_page && alloc_ready;
+  // The allocator serves tracker conversions only in cycles without a page beat. Once half
+  // the table is in use it converts only while none of the port's entries waits for its
+  // re-read AR. A converted line holds its entry until its re-read beat has been through a
+  // lane, so converting faster than the trackers can issue only fills the table against the
+  // page beats of both ports.
+  logic convert_hold;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      convert_hold <= 1'b0;
+    else
+      convert_hold <= issue_waiting && table_count >= 6'd16;
+
+  assign convert_take = convert_valid && !is_page && alloc_ready && !convert_hold;
   assign alloc_valid = page_send || convert_take;
   assign alloc_read = !is_page;
   assign alloc_line = is_page ? beat_line : convert_line;
@@ -140,8 +157,8 @@ module rse_read_steering
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      credits_north <= CREDIT_BITS'(LANE_SLOTS);
-      credits_south <= CREDIT_BITS'(LANE_SLOTS);
+      credits_north <= CREDIT_BITS'(LANE_CREDITS);
+      credits_south <= CREDIT_BITS'(LANE_CREDITS);
       took_north <= 1'b0;
       took_south <= 1'b0;
       prefer_south <= 1'b0;
