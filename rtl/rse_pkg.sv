@@ -8,7 +8,7 @@ package rse_pkg;
   localparam int ENTRY_BITS = 5;
   localparam int FILL_ID_BITS = 2;
 
-  // Credit pools. Each pool holds half its credit round trip of about 12 cycles in lines, at
+  // Credit pools. Each pool holds the lines of its credit round trip of about 12 cycles at
   // the lane's rate of DECODERS/4 lines per cycle.
   function automatic int lane_slots(int decoders);
     return 3 * decoders;
