@@ -48,8 +48,8 @@ set_output_delay {*}$outside -max $output_late [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_early [get_ports {scan_out[*]}]
 
 # Line input
-set_input_delay {*}$outside -max $input_late [get_ports {in_valid in_fill in_error in_data[*] in_tags[*] in_entry[*] in_fill_id[*]}]
-set_input_delay {*}$outside -min $input_early [get_ports {in_valid in_fill in_error in_data[*] in_tags[*] in_entry[*] in_fill_id[*]}]
+set_input_delay {*}$outside -max $input_late [get_ports {in_valid in_fill in_error in_locked in_data[*] in_tags[*] in_entry[*] in_fill_id[*]}]
+set_input_delay {*}$outside -min $input_early [get_ports {in_valid in_fill in_error in_locked in_data[*] in_tags[*] in_entry[*] in_fill_id[*]}]
 set_output_delay {*}$outside -max $output_late [get_ports in_credit]
 set_output_delay {*}$outside -min $output_early [get_ports in_credit]
 

@@ -296,7 +296,7 @@ foreach port {0 1} {
         for {set bit 0} {$bit < 4} {incr bit} {
             connect read$port $lane back in_tags\[$bit\] [list port f${port}_ruser\[$bit\]]
         }
-        foreach pin [concat in_valid in_fill in_error [bits in_entry 5] [bits in_fill_id 2]] {
+        foreach pin [concat in_valid in_fill in_error in_locked [bits in_entry 5] [bits in_fill_id 2]] {
             connect read$port $lane back $pin [list unit $steering]
         }
 
