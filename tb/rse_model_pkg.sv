@@ -28,10 +28,20 @@ package rse_model_pkg;
   int store_regions [$];
   int store_next;
 
+  // A conforming processor stores a capability with its metadata half XORed with the NULL
+  // capability's encoding, so that NULL is all zeroes in memory. Every word that the bench puts
+  // in memory is in that form, and the decode takes it back first.
+  localparam logic [63:0] NULL_METADATA = 64'h0000_1FFF_FC01_8004;
+
   class model;
 
-    // capability decode
-    static function logic [63:0] capability_base(logic [127:0] word);
+    static function logic [127:0] memory_form(logic [127:0] word);
+      return word ^ {NULL_METADATA, 64'd0};
+    endfunction
+
+    // capability decode, of a word as memory holds it
+    static function logic [63:0] capability_base(logic [127:0] stored_word);
+      logic [127:0] word;
       logic [63:0] address;
       logic [63:0] metadata;
       logic [13:0] b_field;
@@ -43,6 +53,7 @@ package rse_model_pkg;
       logic [63:0] upper;
       int          exponent;
       int          correction;
+      word = memory_form(stored_word);
       address = word[63:0];
       metadata = word[127:64];
       b_field = metadata[13:0];
@@ -206,6 +217,10 @@ package rse_model_pkg;
     // only where the base's top three mantissa bits allow it. A failed attempt falls back to
     // IE = 0 with the address at the base, which always decodes exactly.
     static function logic [127:0] make_capability(logic [63:0] base);
+      return memory_form(encode_capability(base));
+    endfunction
+
+    static function logic [127:0] encode_capability(logic [63:0] base);
       logic [63:0]  metadata;
       logic [63:0]  address;
       logic [63:0]  block;
@@ -240,7 +255,7 @@ package rse_model_pkg;
           default: ;
         endcase
         word = {metadata, address};
-        if (capability_base(word) == base)
+        if (capability_base(memory_form(word)) == base)
           return word;
       end
       metadata = bench::random64();
@@ -253,6 +268,10 @@ package rse_model_pkg;
     // that allows it. A field above 52 decodes as 52. The result is checked against the decode,
     // with the plain encoding as fallback.
     static function logic [127:0] capability_with(logic [63:0] base, int exponent, int correction);
+      return memory_form(encode_with(base, exponent, correction));
+    endfunction
+
+    static function logic [127:0] encode_with(logic [63:0] base, int exponent, int correction);
       logic [63:0]  metadata;
       logic [63:0]  address;
       logic [63:0]  block;
@@ -277,9 +296,9 @@ package rse_model_pkg;
         address = ((block - 64'd1) << (shift + 14)) | (64'd7 << (shift + 11))
                   | (bench::random64() % (64'd1 << (shift + 11)));
       word = {metadata, address};
-      if (capability_base(word) == base)
+      if (capability_base(memory_form(word)) == base)
         return word;
-      return make_capability(base);
+      return encode_capability(base);
     endfunction
 
     static function logic [63:0] granule_base(int region, int granule);

@@ -518,12 +518,17 @@ module rse_tb;
   endfunction
 
   task automatic program_window(logic [47:0] base, int regions, logic [47:0] bitmap_address);
-    logic [47:0] limit;
-    limit = base + 48'(regions) * 48'd4096;
+    heap_base = base;
+    heap_limit = base + 48'(regions) * 48'd4096;
+    bitmap_base = bitmap_address[47:6];
+    model::fill_bitmap();
+    write_window(base, heap_limit, bitmap_address);
+  endtask
+
+  task automatic write_window(logic [47:0] base, logic [47:0] limit, logic [47:0] bitmap_address);
     heap_base = base;
     heap_limit = limit;
     bitmap_base = bitmap_address[47:6];
-    model::fill_bitmap();
     reg_write(HEAP_BASE_LO, base[31:0]);
     reg_write(HEAP_BASE_HI, {16'd0, base[47:32]});
     reg_write(HEAP_LIMIT_LO, limit[31:0]);
@@ -794,6 +799,115 @@ module rse_tb;
   endfunction
 
   // the runs
+
+  // The decode examples of the specification, stored as a conforming processor stores them,
+  // first in the window of its bitmap example and then in a 1 MiB window under it that holds the
+  // stack object. Each stated base is freed, and the granule that a decode of the stored bits as
+  // they stand would give is left live, so a wrong decode shows as a missing or extra write-back.
+  task automatic run_stored_examples();
+    logic [127:0]  example [3];
+    logic [63:0]   stated [3];
+    logic [63:0]   unconverted [3];
+    logic [46:0]   offset;
+    line_address_t line;
+    line_t         bitmap;
+    line_address_t checked [$];
+    logic [3:0]    expected_tags [$];
+    bit            expected_write [$];
+    int            window;
+    example = '{{64'hFFFF_0000_0595_B5D4, 64'h0000_0000_8A3C_7600},
+                {64'hFFFF_0000_0081_BE00, 64'h0000_0000_8018_0100},
+                {64'hFFFF_0000_0203_800E, 64'h0000_0000_7FF0_FFE0}};
+    stated = '{64'h8A3C_75D0, 64'h8017_E000, 64'h7FF1_0020};
+    unconverted = '{64'h5D00_0000_0000_0000, 64'h8017_FE00, 64'h7FF1_000E};
+    set_fabric(fabric::default_fabric());
+    for (int index = 0; index < 3; index++)
+      if (model::capability_base(example[index]) != stated[index])
+        bench::fail($sformatf("reference model decodes example %0d to %h, stated %h", index,
+                              model::capability_base(example[index]), stated[index]));
+
+    for (window = 0; window < 2; window++) begin
+      if (window == 0)
+        write_window(48'h0000_8000_0000, 48'h0001_0000_0000, 48'h0000_0400_0000);
+      else
+        write_window(48'h0000_7FF0_0000, 48'h0000_8000_0000, 48'h0000_0400_0000);
+      for (int index = 0; index < 3; index++) begin
+        if (stated[index] >= 64'(heap_base) && stated[index] < 64'(heap_limit)) begin
+          offset = 47'(stated[index] - 64'(heap_base));
+          line = model::fill_line(offset);
+          if (!memory.exists(line)) begin
+            bitmap.tags = '0;
+            bitmap.data = bench::random_line_data();
+            memory[line] = bitmap;
+          end
+          memory[line].data[{offset[12], offset[11:4]}] = 1'b1;
+        end
+        if (unconverted[index] >= 64'(heap_base) && unconverted[index] < 64'(heap_limit)) begin
+          offset = 47'(unconverted[index] - 64'(heap_base));
+          memory[model::fill_line(offset)].data[{offset[12], offset[11:4]}] = 1'b0;
+        end
+      end
+
+      // window 0: small object alone, large object alone, all three, stack alone
+      // window 1: stack alone, stack with the small object
+      for (int page = 60 + 2 * window; page < 62 + 2 * window; page++)
+        for (int index = 0; index < 64; index++)
+          memory[page_line(page, index)] = plain_line();
+      checked.delete();
+      expected_tags.delete();
+      expected_write.delete();
+      if (window == 0) begin
+        line = page_line(60, 5);
+        memory[line].data[127:0] = example[0];
+        memory[line].tags = 4'b0001;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0000);
+        expected_write.push_back(1);
+        line = page_line(60, 9);
+        memory[line].data[255:128] = example[1];
+        memory[line].tags = 4'b0010;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0000);
+        expected_write.push_back(1);
+        line = page_line(61, 5);
+        for (int index = 0; index < 3; index++)
+          memory[line].data[128*index +: 128] = example[index];
+        memory[line].tags = 4'b0111;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0100);
+        expected_write.push_back(1);
+        line = page_line(61, 9);
+        memory[line].data[511:384] = example[2];
+        memory[line].tags = 4'b1000;
+        checked.push_back(line);
+        expected_tags.push_back(4'b1000);
+        expected_write.push_back(0);
+      end else begin
+        line = page_line(62, 5);
+        memory[line].data[511:384] = example[2];
+        memory[line].tags = 4'b1000;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0000);
+        expected_write.push_back(1);
+        line = page_line(63, 9);
+        memory[line].data[127:0] = example[0];
+        memory[line].data[383:256] = example[2];
+        memory[line].tags = 4'b0101;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0001);
+        expected_write.push_back(1);
+      end
+      flush_cache();
+      sweep(60 + 2 * window, 2, 4000);
+      foreach (checked[index]) begin
+        line = checked[index];
+        if (memory[line].tags != expected_tags[index] || write_count.exists(line) != expected_write[index])
+          bench::fail($sformatf("stored decode example, line %h: tags %b and %0d write-backs, expected tags %b and %0d",
+                                line, memory[line].tags, write_count.exists(line) ? write_count[line] : 0,
+                                expected_tags[index], expected_write[index]));
+      end
+    end
+  endtask
 
   task automatic run_workload();
     fabric_config_t settings;
@@ -2058,7 +2172,10 @@ module rse_tb;
       "workload": run_workload();
       "latency": run_latency();
       "all_changed": run_all_changed();
-      "cold": run_cold();
+      "cold": begin
+        run_cold();
+        run_stored_examples();
+      end
       "commit_race": run_commit_race();
       "snoop_tracker": run_snoop_tracker();
       // Sign-off takes twelve runs at most, so the parked-line cases share this one and go

@@ -78,8 +78,17 @@ module rse_lane_tb;
     .idle            (idle)
   );
 
+  // Memory holds a capability's metadata XORed with the NULL capability's, as a conforming
+  // processor stores it. The same XOR takes it back.
+  localparam logic [63:0] NULL_METADATA = 64'h0000_1FFF_FC01_8004;
+
+  function automatic logic [127:0] memory_form(logic [127:0] word);
+    return word ^ {NULL_METADATA, 64'd0};
+  endfunction
+
   // reference decode, written from the capability format
-  function automatic logic [63:0] reference_base(logic [127:0] word);
+  function automatic logic [63:0] reference_base(logic [127:0] stored_word);
+    logic [127:0] word;
     logic [63:0]  address;
     logic [63:0]  meta;
     int           exponent;
@@ -91,6 +100,7 @@ module rse_lane_tb;
     logic [127:0] upper;
     logic [127:0] base;
 
+    word = memory_form(stored_word);
     address = word[63:0];
     meta = word[127:64];
     if (meta[26]) begin
@@ -149,7 +159,7 @@ module rse_lane_tb;
       address = {16'd0, clusters[$urandom_range(cluster_count - 1)]} + 64'($urandom_range(255) * 16);
       meta[26] = 1'b0;
       meta[13:0] = address[13:0];
-      return {meta, address};
+      return memory_form({meta, address});
     end
 
     case (kind)
@@ -172,7 +182,7 @@ module rse_lane_tb;
       if ($urandom_range(7) == 0)
         meta[13:11] = 3'($urandom_range(7));
     end
-    return {meta, address};
+    return memory_form({meta, address});
   endfunction
 
   // expected results by table entry

@@ -183,9 +183,10 @@ module rse_top_smoke_tb;
   logic [511:0] memory_data [logic [41:0]];
   logic [3:0]   memory_tags [logic [41:0]];
 
+  // IE = 0 and B = address[13:0], so the base is the address itself. Memory holds the metadata
+  // XORed with the NULL capability's, as a conforming processor stores it.
   function automatic logic [127:0] capability(input logic [63:0] address);
-    // IE = 0 and B = address[13:0], so the base is the address itself
-    capability = {50'b0, address[13:0], address};
+    capability = {50'b0, address[13:0], address} ^ {64'h0000_1FFF_FC01_8004, 64'd0};
   endfunction
 
   // Lines 0 and 1 of every four point into a revoked granule (cap 0) and a live one (cap 1),
