@@ -334,6 +334,8 @@ package rse_fabric_pkg;
         port_first_beat[port] = cycle;
       port_last_beat[port] = cycle;
       beat_cycle[beat.line] = cycle;
+      if (!first_beat_cycle.exists(beat.line))
+        first_beat_cycle[beat.line] = cycle;
       beat_lane[beat.line] = 2 * port + lane_turn[port];
       lane_turn[port] = 1 - lane_turn[port];
       if (beat.last)

@@ -951,6 +951,90 @@ module rse_tb;
     $display("FIGURE table_peak_entries %0d", peak);
     if (rate < 1.95)
       bench::fail($sformatf("sustained rate %0.3f lines per cycle, below 1.95", rate));
+    workload_transients();
+  endtask
+
+  // Lines per cycle from a given cycle to the end of the sweep, each port over its own span,
+  // summed. A line counts by its last beat, so a line discarded before the cycle and read again
+  // after it counts once, and every beat discarded after the cycle costs rate.
+  function automatic real rate_after(longint from_cycle);
+    int     lines [2];
+    longint last [2];
+    real    rate;
+    lines = '{0, 0};
+    last = '{from_cycle, from_cycle};
+    foreach (beat_cycle[line])
+      if (beat_cycle[line] >= from_cycle) begin
+        lines[line[6]]++;
+        if (beat_cycle[line] > last[line[6]])
+          last[line[6]] = beat_cycle[line];
+      end
+    rate = 0.0;
+    for (int port = 0; port < 2; port++)
+      rate += line_rate(lines[port], from_cycle, last[port]);
+    return rate;
+  endfunction
+
+  // The workload again after the measured sweep, with the caches still warm. First every lookup
+  // hits but one in each of 12 consecutive lines of port 0 in page 10, each into its own region
+  // that no lane holds, and the rate after the dip must be back at 1.95. We take the dip to end
+  // two fill latencies after the first beat of those lines. Then seven more draws of the
+  // workload, with its misses at random places, each of which must reach 1.95 on its own. The window grows to 256 regions, and
+  // every missed region is used once and lies below 1 MiB, so it evicts no warm region.
+  task automatic workload_transients();
+    mix_t        mix;
+    line_t       bitmap;
+    logic [31:0] peak;
+    longint      dip_end;
+    real         rate;
+    real         lowest;
+    int          below;
+    for (line_address_t line = model::fill_line(47'(128) * 47'd4096); line <= model::fill_line(47'(255) * 47'd4096); line++)
+      if (!memory.exists(line)) begin
+        bitmap.tags = '0;
+        bitmap.data = bench::random_line_data();
+        memory[line] = bitmap;
+      end
+    write_window(heap_base, heap_base + 48'(256) * 48'd4096, {bitmap_base, 6'd0});
+    set_regions(96, 160, cold_regions);
+    cold_next = 0;
+
+    // a burst of misses
+    mix = '{pointers: 50, outside: 0, garbage: 0, changed: 25, clustered: 50, cold_per_mille: 0, revoke_each: 0};
+    fill_pages(2, 24, mix);
+    for (int line = 20; line < 32; line++) begin
+      memory[page_line(12, line)].data[127:0] = model::pointer_into(cold_regions[cold_next], 0);
+      memory[page_line(12, line)].tags[0] = 1'b1;
+      cold_next++;
+    end
+    sweep(2, 24, 20000);
+    dip_end = first_beat_cycle[page_line(12, 20)] + 2 * fabric_config[0].fill_latency;
+    rate = rate_after(dip_end);
+    reg_read(TABLE_PEAK, peak);
+    $display("burst of 12 misses on port 0: %0.3f lines per cycle over the sweep, %0d re-reads, table peak %0d",
+             line_rate(24 * 64, observed.first_beat, observed.last_beat), observed.rereads, peak);
+    $display("FIGURE burst_lines_per_cycle_after_dip %0.3f", rate);
+    if (rate < 1.95)
+      bench::fail($sformatf("rate %0.3f lines per cycle after the dip of a burst of misses, below 1.95", rate));
+
+    // more draws of the workload
+    mix.cold_per_mille = 5;
+    lowest = 2.0;
+    below = 0;
+    for (int draw = 2; draw <= 8; draw++) begin
+      fill_pages(2, 24, mix);
+      sweep(2, 24, 20000);
+      rate = line_rate(24 * 64, observed.first_beat, observed.last_beat);
+      $display("workload draw %0d: %0.3f lines per cycle, %0d fills, %0d re-reads", draw, rate, observed.fills,
+               observed.rereads);
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 1.95)
+        below++;
+    end
+    $display("FIGURE workload_draws_min_lines_per_cycle %0.3f", lowest);
+    if (below != 0)
+      bench::fail($sformatf("%0d of 7 more draws of the workload below 1.95 lines per cycle, lowest %0.3f", below, lowest));
   endtask
 
   task automatic run_latency();
