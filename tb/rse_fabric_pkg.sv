@@ -286,6 +286,11 @@ package rse_fabric_pkg;
       beat.resp = OKAY;
       if (read.fill && fill_error.exists(line))
         beat.resp = fill_error[line];
+      if (read.fill && fill_error_once.exists(line)) begin
+        beat.resp = fill_error_once[line];
+        fill_error_once.delete(line);
+        fill_failed_once[line] = cycle + settings.transit;
+      end
       if (!read.fill && read_error.exists(line))
         beat.resp = read_error[line];
       if (beat.resp == OKAY && bench::chance(settings.exokay_percent))

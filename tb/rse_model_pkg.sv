@@ -144,6 +144,16 @@ package rse_model_pkg;
       return 0;
     endfunction
 
+    // A fill error injected once lets a line that waited on that fill end either way.
+    static function bit needs_once_failed_fill(line_t value);
+      logic [46:0] offset;
+      for (int word = 0; word < 4; word++)
+        if (lookup_offset(value.data[128*word +: 128], value.tags[word], offset))
+          if (fill_failed_once.exists(fill_line(offset)))
+            return 1;
+      return 0;
+    endfunction
+
     // Final memory of every line of the sweep. A line that no store reached holds its swept
     // start value, or its start value where an error stopped it. A line that a store reached holds
     // the last store's value, either as written or swept.
@@ -170,10 +180,12 @@ package rse_model_pkg;
             expected = swept(start);
           if (expected != start && write_error.exists(line))
             expected = start;
+          if (needs_once_failed_fill(start) && now == start)
+            expected = start;
           if (now != expected)
             bench::fail($sformatf("line %h: final tags %b, expected %b (start %b), data %s", line, now.tags,
                            expected.tags, start.tags, now.data == start.data ? "unchanged" : "changed"));
-          if (swept(start) != start && !read_error.exists(line) && !needs_failed_fill(start)) begin
+          if (swept(start) != start && !read_error.exists(line) && !needs_failed_fill(start) && now != start) begin
             changed++;
             if (!write_count.exists(line) || write_count[line] != 1)
               bench::fail($sformatf("line %h: changed line written back %0d times", line,

@@ -610,7 +610,7 @@ module rse_tb;
       bench::fail($sformatf("LINES_READ %0d, expected %0d to %0d", value, lines, lines + observed.hit_responses));
     reg_read(CAPS_REVOKED, value);
     slack = 4 * observed.hit_responses;
-    if (fill_error.num() != 0)
+    if (fill_error.num() != 0 || fill_failed_once.num() != 0)
       slack += 4 * lines;
     if (value < 32'(observed.revoked) || value > 32'(observed.revoked + slack))
       bench::fail($sformatf("CAPS_REVOKED %0d, tags cleared in write-backs %0d", value, observed.revoked));
@@ -1775,6 +1775,43 @@ module rse_tb;
     wait_cycles(4);
     if (status != 32'h0 || irq_seen)
       bench::fail($sformatf("STATUS %h and irq %0d after clearing every bit", status, irq_seen));
+
+    // One fill of region 60's bitmap line fails, while lines that look up that region keep
+    // arriving. Lines 2 and 3 of page 8 start a fill in each lane of port 0, and lines 16 to 45
+    // each hold a revoked pointer into the region and a live one into a loaded region. A line
+    // whose beat reaches the pins after the failed beat looks up after the failure, so it must
+    // miss, fill again and be swept. Lines that waited on the failed fill may end either way.
+    settings = fabric::default_fabric();
+    settings.fill_latency = 20;
+    set_fabric(settings);
+    for (int page = 8; page < 11; page++)
+      for (int index = 0; index < 64; index++)
+        memory[page_line(page, index)] = plain_line();
+    for (int index = 2; index < 46; index++) begin
+      if (index >= 4 && index < 16)
+        continue;
+      line = page_line(8, index);
+      memory[line].data[127:0] = model::pointer_into(60, 1);
+      memory[line].data[255:128] = model::pointer_into(index, 0);
+      memory[line].tags = 4'b0011;
+    end
+    offset = 47'(60) * 47'd4096;
+    fill_error_once[model::fill_line(offset)] = DECERR;
+    program_range(8, 3);
+    start_sweep();
+    wait_done(8000);
+    finish_sweep();
+    if (!fill_failed_once.exists(model::fill_line(offset)))
+      bench::fail("the fill of region 60 never failed");
+    else
+      for (int index = 16; index < 46; index++) begin
+        line = page_line(8, index);
+        if (beat_cycle[line] > fill_failed_once[model::fill_line(offset)]
+            && (memory[line] != model::swept(start_value[line]) || !write_count.exists(line)))
+          bench::fail($sformatf("line %h, whose beat came %0d cycles after the failed fill of its bitmap line, was not swept",
+                                line, beat_cycle[line] - fill_failed_once[model::fill_line(offset)]));
+      end
+    reg_write(STATUS, 32'h1E);
   endtask
 
   task automatic run_reset_main();

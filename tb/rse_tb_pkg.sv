@@ -39,6 +39,8 @@ package rse_tb_pkg;
   // error injection, by line address
   logic [1:0] read_error [line_address_t];
   logic [1:0] fill_error [line_address_t];
+  logic [1:0] fill_error_once [line_address_t];
+  longint     fill_failed_once [line_address_t];
   logic [1:0] write_error [line_address_t];
 
   // stores of the directory model
@@ -306,6 +308,8 @@ package rse_tb_pkg;
       fabric_events.delete();
       read_error.delete();
       fill_error.delete();
+      fill_error_once.delete();
+      fill_failed_once.delete();
       write_error.delete();
       snoops_accepted = 0;
       sweep_active = 0;
