@@ -45,9 +45,11 @@ package rse_fabric_pkg;
   localparam int FILLS_FIRST = 2;
 
   // Latencies count from the AR handshake to the beat at the pins and from the later of the AW
-  // and W handshakes to the B at the pins. A served beat spends transit cycles on its way.
+  // and W handshakes to the B at the pins. A served beat spends transit cycles on its way. A
+  // re-read latency, where set, applies to single-line reads issued while no read is locked.
   typedef struct {
     int     read_latency;
+    int     reread_latency;
     int     fill_latency;
     int     latency_jitter;
     int     transit;
@@ -119,6 +121,7 @@ package rse_fabric_pkg;
     static function fabric_config_t default_fabric();
       fabric_config_t settings;
       settings.read_latency = 40;
+      settings.reread_latency = 0;
       settings.fill_latency = 60;
       settings.latency_jitter = 0;
       settings.transit = 4;
@@ -220,6 +223,8 @@ package rse_fabric_pkg;
           bench::fail($sformatf("port %0d: sweep read with ARLEN %0d", port, pins.arlen));
         end
         latency = settings.read_latency;
+        if (pins.arlen == 8'd0 && !lock_open && settings.reread_latency != 0)
+          latency = settings.reread_latency;
         fabric_events.push_back('{kind: EVENT_READ, line: line, cycle: cycle, single: pins.arlen == 8'd0});
       end else begin
         if (pins.arlen != 8'd0)

@@ -1546,6 +1546,106 @@ module rse_tb;
     $display("snoops in the lanes: %0d snoops hit, %0d re-reads", observed.hit_responses, observed.rereads);
   endtask
 
+  // A line snooped in its read tracker at each of its first reads, as its beat leaves the home
+  // four cycles from the pins, so that each beat is discarded and the third drop locks the next
+  // read
+  function automatic void snoop_reads(line_address_t line, int reads);
+    triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: 0,
+                         interval: 0, remaining: reads, expect_hit: 1});
+  endfunction
+
+  // The three ways in which a locked read has been seen to hold snp_ready low past the bound of
+  // the integration notes, each with AR, AW and W always ready. The directory model checks every
+  // lock against the bound from the run's own latencies.
+  task automatic run_lock_bounds();
+    fabric_config_t settings;
+    line_t          value;
+    line_address_t  line;
+    int             locks_before;
+    int             region;
+
+    // Every tracker of port 0 busy with a slow re-read when the lock is chosen. Line 2 of the
+    // page is dropped three times and the 48 lines after it twice, and single-line reads other
+    // than the locked one take 300 cycles.
+    settings = fabric::default_fabric();
+    settings.read_latency = 10;
+    settings.reread_latency = 300;
+    settings.fill_latency = 52;
+    settings.b_latency = 10;
+    set_fabric(settings);
+    program_window(heap_aligned, 512, bitmap_address);
+    set_regions(0, 16, warm_regions);
+    set_regions(300, 64, store_regions);
+    store_next = 0;
+    reg_write(CTRL, 32'h1);
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    for (int index = 0; index < 64; index++)
+      memory[page_line(22, index)] = plain_line();
+    for (int index = 2; index < 52; index++) begin
+      if (index == 3)
+        continue;
+      line = page_line(22, index);
+      memory[line] = region_line(index % 16, 1);
+      snoop_reads(line, index == 2 ? 3 : 2);
+    end
+    locks_before = lock_count;
+    sweep(22, 1, 8000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("trackers busy with slow re-reads: no locked read");
+
+    // A cold cache with every lookup of every line in a region of its own. The locked line's
+    // last store points into regions that no lane holds, so its locked read misses behind the
+    // lines parked in its lane.
+    settings = fabric::default_fabric();
+    settings.read_latency = 30;
+    settings.fill_latency = 60;
+    settings.b_latency = 30;
+    set_fabric(settings);
+    flush_cache();
+    region = 0;
+    for (int index = 0; index < 64; index++) begin
+      value.data = bench::random_line_data();
+      value.tags = 4'hF;
+      for (int word = 0; word < 4; word++) begin
+        value.data[128*word +: 128] = model::pointer_into(region, word == 0);
+        region++;
+      end
+      memory[page_line(24, index)] = value;
+    end
+    snoop_reads(page_line(24, 6), 3);
+    locks_before = lock_count;
+    sweep(24, 1, 20000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("locked line parked behind cold lines: no locked read");
+
+    // Every line changed and every lookup hitting, with B 250 cycles after the write, so that the
+    // pending-write lists stay full and the lanes' write-back credits come back slowly. Eight
+    // lines of port 1 are locked in turn.
+    settings = fabric::default_fabric();
+    settings.read_latency = 40;
+    settings.b_latency = 250;
+    set_fabric(settings);
+    set_regions(0, 16, store_regions);
+    store_next = 0;
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    for (int page = 26; page < 32; page++)
+      for (int index = 0; index < 64; index++)
+        memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+    for (int index = 0; index < 8; index++)
+      snoop_reads(page_line(27 + 2 * (index % 3), 5 + 7 * index), 3);
+    locks_before = lock_count;
+    sweep(26, 6, 40000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("write-back credits held by younger lines: no locked read");
+  endtask
+
   task automatic run_bank_conflict();
     fabric_config_t settings;
     line_t          value;
@@ -2298,7 +2398,10 @@ module rse_tb;
         run_stored_examples();
       end
       "commit_race": run_commit_race();
-      "snoop_tracker": run_snoop_tracker();
+      "snoop_tracker": begin
+        run_snoop_tracker();
+        run_lock_bounds();
+      end
       // Sign-off takes twelve runs at most, so the parked-line cases share this one and go
       // first, from reset. Their bitmap differs from the bank cases', so the caches are
       // flushed between the two.
