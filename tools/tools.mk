@@ -43,6 +43,10 @@ SIM = $(SIM_TOOL) sim
 # Threads for a run and for its compile, so that gate-level runs beside a layout job do not take
 # the whole machine
 SIM_THREADS := --threads 4 --build-threads 4
+# $(call SIM_PARAMETER,NAME,VALUE) overrides a parameter of the bench's top
+SIM_PARAMETER = -G$(1)=$(2)
+# $(call SIM_RANDOM_START,SEED) starts every register from a value drawn from SEED
+SIM_RANDOM_START = -initreg random:$(1)
 
 # Equivalence
 # $(EQUIV) WORK_DIR TOP REFERENCE NETLIST STAGES LIBS.., proves NETLIST against REFERENCE.
