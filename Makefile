@@ -10,6 +10,7 @@ include flow/sizes.mk
 # Checks across the levels: flat timing and level figures, gate-level benches, bus plan figures
 -include flow/flat.mk
 -include tests/gate.mk
+include tests/lane.mk
 -include flow/bus.mk
 include flow/handoff.mk
 
@@ -19,6 +20,7 @@ help:
 	@echo "make ci           what CI runs (see README)"
 	@echo "make model        Murphi models of the replay protocol (outside CI)"
 	@echo "make sim          the bench in the project simulator"
+	@echo "make lane-bench   the lane unit bench at two and four decoders"
 	@echo "make lane-place   lane through placement; top-place likewise"
 	@echo "make signoff      every level to GDS, sign-off and the own checks (outside CI)"
 	@echo "make handoff      hand-off views of both levels in build/handoff (LANE_RUN=rse_lane-N TOP_RUN=rse_top-N)"

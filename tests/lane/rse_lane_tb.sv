@@ -9,7 +9,8 @@ module rse_lane_tb;
   localparam logic [41:0] BITMAP_BASE = 42'h000_0040_0000;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n;
+  logic         armed = 1'b0;
   logic         in_valid = 1'b0;
   logic         in_fill = 1'b0;
   logic         in_error = 1'b0;
@@ -30,6 +31,7 @@ module rse_lane_tb;
   logic [41:0]  fill_addr;
   logic [1:0]   fill_id;
   logic         cfg_flush = 1'b0;
+  logic         in_locked = 1'b0;
   logic [2:0]   evt_revoked;
   logic [2:0]   evt_miss;
   logic         evt_fill;
@@ -148,15 +150,19 @@ module rse_lane_tb;
   int cluster_count = 4;
   logic [47:0] clusters [8];
 
+  int line_cluster = -1;
+
   function automatic logic [127:0] make_word(int kind);
     logic [63:0] address;
     logic [63:0] meta;
+    int          cluster;
 
     meta = {$urandom, $urandom};
 
     // exact base in a cluster, decoded without exponent or correction
     if (kind == 4) begin
-      address = {16'd0, clusters[$urandom_range(cluster_count - 1)]} + 64'($urandom_range(255) * 16);
+      cluster = line_cluster >= 0 ? line_cluster : $urandom_range(cluster_count - 1);
+      address = {16'd0, clusters[cluster]} + 64'($urandom_range(255) * 16);
       meta[26] = 1'b0;
       meta[13:0] = address[13:0];
       return memory_form({meta, address});
@@ -198,7 +204,7 @@ module rse_lane_tb;
 
   pending_t pending [32];
   int cycle = 0;
-  int lane_credits = rse_pkg::LANE_SLOTS;
+  int lane_credits = rse_pkg::lane_slots(DECODERS);
   int sent = 0;
   int returned = 0;
   int errors = 0;
@@ -213,6 +219,11 @@ module rse_lane_tb;
   int fill_latency_min = 4;
   int fill_latency_max = 30;
   int fill_error_rate = 0;
+  int wb_delay_min = 1;
+  int wb_delay_max = 4;
+  logic fill_hold = 1'b0;
+  logic [41:0] watched_fill = '1;
+  int watched_fills = 0;
   logic fail_region_active = 1'b0;
   logic [41:0] fail_region;
 
@@ -230,7 +241,7 @@ module rse_lane_tb;
   logic  line_now;
 
   always @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && armed) begin
       if (fill_valid && fill_ready) begin
         if (fills[fill_id].busy) begin
           $error("fill id %0d requested again while outstanding", fill_id);
@@ -240,6 +251,8 @@ module rse_lane_tb;
         fills[fill_id].address <= fill_addr;
         fills[fill_id].due <= cycle + $urandom_range(fill_latency_max, fill_latency_min);
         fills_accepted++;
+        if (fill_addr == watched_fill)
+          watched_fills++;
       end
       fill_ready <= ($urandom_range(3) != 0);
     end
@@ -248,7 +261,7 @@ module rse_lane_tb;
   int wb_pending [$];
 
   always @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && armed) begin
       if (in_credit) begin
         lane_credits++;
         credit_pulses++;
@@ -263,12 +276,6 @@ module rse_lane_tb;
         errors++;
       end
       revoked_events += int'(evt_revoked);
-
-      out_credit <= 1'b0;
-      if (wb_pending.size() > 0 && wb_pending[0] <= cycle) begin
-        void'(wb_pending.pop_front());
-        out_credit <= 1'b1;
-      end
 
       if (out_valid) begin
         pending_t expect_line;
@@ -306,11 +313,18 @@ module rse_lane_tb;
           end
           if (out_changed) begin
             revoked_total += $countones(expect_line.tags & expect_line.revoke);
-            wb_pending.push_back(cycle + $urandom_range(4, 1));
+            wb_pending.push_back(cycle + $urandom_range(wb_delay_max, wb_delay_min));
           end
         end
         pending[out_entry].busy = 1'b0;
         returned++;
+      end
+
+      // a credit pushed with no delay goes back in the next cycle
+      out_credit <= 1'b0;
+      if (wb_pending.size() > 0 && wb_pending[0] <= cycle) begin
+        void'(wb_pending.pop_front());
+        out_credit <= 1'b1;
       end
     end
 
@@ -318,7 +332,7 @@ module rse_lane_tb;
   int last_send = 0;
 
   always @(posedge clk)
-    if (rst_n && idle && cycle > last_send + 2) begin
+    if (rst_n && armed && idle && cycle > last_send + 2) begin
       if (sent != returned) begin
         $error("idle with %0d lines still in the lane", sent - returned);
         errors++;
@@ -337,7 +351,7 @@ module rse_lane_tb;
     in_error <= 1'b0;
     beat_now = 1'b0;
     for (int f = 0; f < 4; f++)
-      if (!beat_now && fills[f].busy && fills[f].due <= cycle) begin
+      if (!beat_now && !fill_hold && fills[f].busy && fills[f].due <= cycle) begin
         logic failing;
 
         failing = ($urandom_range(99) < fill_error_rate)
@@ -372,16 +386,17 @@ module rse_lane_tb;
 
     entry = free_entry();
     may_fail = 1'b0;
+    line_cluster = kind_mix == 4 ? $urandom_range(cluster_count - 1) : -1;
     for (int w = 0; w < 4; w++) begin
       logic [127:0] word;
       int kind;
 
-      kind = (kind_mix == 0) ? 0 : (kind_mix == 3) ? 4 : $urandom_range(3);
+      kind = (kind_mix == 0) ? 0 : (kind_mix >= 3) ? 4 : $urandom_range(3);
       if (kind_mix == 1 && $urandom_range(1) == 0)
         kind = 0;
       word = repeat_line ? last_data[w * 128 +: 128] : make_word(kind);
       data[w * 128 +: 128] = word;
-      tags[w] = repeat_line ? last_tags[w] : (kind_mix == 0 || kind_mix == 3) ? 1'b1 : ($urandom_range(4) != 0);
+      tags[w] = repeat_line ? last_tags[w] : (kind_mix == 0 || kind_mix >= 3) ? 1'b1 : ($urandom_range(4) != 0);
       revoke[w] = revoked(word, tags[w]);
       if (fail_region_active && tags[w]) begin
         logic [63:0] base;
@@ -447,32 +462,12 @@ module rse_lane_tb;
     end
   endtask
 
-  initial begin
+  task automatic run_smoke();
     int start_cycle;
     int start_sent;
     int start_misses;
     int latency_worst;
 
-    for (int e = 0; e < 32; e++)
-      pending[e].busy = 1'b0;
-    for (int f = 0; f < 4; f++)
-      fills[f].busy = 1'b0;
-    for (int c = 0; c < 8; c++)
-      clusters[c] = HEAP_BASE + 48'($urandom_range(4095) * 4096);
-
-    repeat (4) @(negedge clk);
-    if ($isunknown({in_credit, out_valid, fill_valid, idle, evt_revoked, evt_miss, evt_fill, evt_fill_error})) begin
-      $error("a control output is unknown after reset");
-      errors++;
-    end
-    rst_n = 1'b1;
-    repeat (2) @(negedge clk);
-    if (idle) begin
-      $error("idle during the tag walk");
-      errors++;
-    end
-    drain(200);
-    $display("walk done at cycle %0d", cycle);
 
     // cold then warm, clustered pointers
     burst(60, 0, 0);
@@ -608,7 +603,7 @@ module rse_lane_tb;
     for (int f = 0; f < 4; f++)
       fills[f].busy = 1'b0;
     wb_pending.delete();
-    lane_credits = rse_pkg::LANE_SLOTS;
+    lane_credits = rse_pkg::lane_slots(DECODERS);
     credit_pulses = 0;
     revoked_events = 0;
     revoked_total = 0;
@@ -637,6 +632,206 @@ module rse_lane_tb;
       $error("line credits returned %0d for %0d lines", credit_pulses, sent);
       errors++;
     end
+  endtask
+
+  // Four clusters in different banks, each line's four words in one of them, warm, with
+  // every credit answered as soon as the pins allow and a line sent whenever a credit is held.
+  // A lane takes one line every 4/DECODERS cycles.
+  task automatic run_rate();
+    int  start_cycle;
+    int  start_sent;
+    real rate;
+
+    for (int c = 0; c < 4; c++)
+      clusters[c] = HEAP_BASE + 48'(c * 5 * 4096);
+    cluster_count = 4;
+    burst(40, 4, 0);
+    drain(3000);
+    wb_delay_min = 0;
+    wb_delay_max = 0;
+    burst(40, 4, 0);
+    start_cycle = cycle;
+    start_sent = sent;
+    burst(400, 4, 0);
+    rate = real'(sent - start_sent) / real'(cycle - start_cycle);
+    $display("FIGURE lane_full_credit_lines_per_cycle %0.3f", rate);
+    drain(3000);
+    if (rate < 0.97 * real'(DECODERS) / 4.0) begin
+      $error("%0.3f lines per cycle with every lookup hitting, below 0.97 of %0.2f", rate, real'(DECODERS) / 4.0);
+      errors++;
+    end
+  endtask
+
+  // Lines that look up one region wait on its fill, whose beat comes back with an error. Lines
+  // sent 4 and 11 cycles after that beat, while the waiting lines are still in the lane, must
+  // miss, fill again and be swept.
+  task automatic run_refill();
+    int error_cycle;
+    int waiting;
+    int fill_slot;
+
+    clusters[0] = HEAP_BASE + 48'h0020_0000;
+    cluster_count = 1;
+    watched_fill = BITMAP_BASE + 42'((clusters[0] - HEAP_BASE) >> 13);
+    fail_region = watched_fill;
+    fail_region_active = 1'b1;
+    fill_hold = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      step(1'b1, 4, 1'b0);
+      step(1'b0, 0, 1'b0);
+    end
+    fill_slot = -1;
+    for (int i = 0; i < 100 && fill_slot < 0; i++) begin
+      step(1'b0, 0, 1'b0);
+      for (int f = 0; f < 4; f++)
+        if (fills[f].busy && fills[f].address == watched_fill)
+          fill_slot = f;
+    end
+    repeat (10) step(1'b0, 0, 1'b0);
+    waiting = sent - returned;
+    if (fill_slot < 0 || waiting < 2) begin
+      $error("refill case: fill slot %0d with %0d lines waiting", fill_slot, waiting);
+      errors++;
+      return;
+    end
+
+    @(negedge clk);
+    in_valid <= 1'b1;
+    in_fill <= 1'b1;
+    in_fill_id <= 2'(fill_slot);
+    in_error <= 1'b1;
+    in_data <= {16{$urandom}};
+    fills[fill_slot].busy = 1'b0;
+    error_cycle = cycle;
+    fail_region_active = 1'b0;
+    fill_hold = 1'b0;
+    while (cycle < error_cycle + 11) begin
+      step(cycle == error_cycle + 3 || cycle == error_cycle + 10, 4, 1'b0);
+      if (line_now)
+        $display("refill case: line sent %0d cycles after the error beat, %0d lines in the lane", cycle - error_cycle,
+                 sent - returned - 1);
+    end
+    drain(3000);
+    $display("refill case: %0d fill requests for the failed bitmap line", watched_fills);
+    if (watched_fills < 2) begin
+      $error("no new fill request after the failed fill");
+      errors++;
+    end
+  endtask
+
+  // bad inputs, each of which must fail the run with its assertion's label
+  task automatic run_unrequested_fill();
+    int free_slot;
+
+    free_slot = -1;
+    for (int f = 3; f >= 0; f--)
+      if (!fills[f].busy)
+        free_slot = f;
+    @(negedge clk);
+    in_valid <= 1'b1;
+    in_fill <= 1'b1;
+    in_fill_id <= 2'(free_slot);
+    in_error <= 1'b0;
+    in_data <= {16{$urandom}};
+    @(negedge clk);
+    in_valid <= 1'b0;
+    in_fill <= 1'b0;
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic run_slot_overrun();
+    int quiet;
+
+    clusters[0] = HEAP_BASE + 48'h0030_0000;
+    cluster_count = 1;
+    bitmap[BITMAP_BASE + 42'((clusters[0] - HEAP_BASE) >> 13)] = '1;
+    wb_delay_min = 1000000;
+    wb_delay_max = 1000000;
+    quiet = 0;
+    while (quiet < 40) begin
+      step(1'b1, 4, 1'b0);
+      quiet = (lane_credits == 0 && !line_now) ? quiet + 1 : 0;
+    end
+    $display("slot overrun case: %0d lines held in the lane, one more sent without a credit", sent - returned);
+    @(negedge clk);
+    send_line(4, 1'b0);
+    @(negedge clk);
+    in_valid <= 1'b0;
+    repeat (20) @(negedge clk);
+  endtask
+
+  // Before the first reset the lane's state is whatever power-up left, and the inputs are
+  // driven at random. Nothing may fire until the reset has been seen.
+  task automatic power_up();
+    repeat (8) begin
+      @(negedge clk);
+      in_valid <= 1'($urandom);
+      in_fill <= 1'($urandom);
+      in_error <= 1'($urandom);
+      in_fill_id <= 2'($urandom);
+      in_entry <= 5'($urandom);
+      in_tags <= 4'($urandom);
+      in_data <= {16{$urandom}};
+      out_credit <= 1'($urandom);
+      fill_ready <= 1'($urandom);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    in_valid <= 1'b0;
+    in_fill <= 1'b0;
+    in_error <= 1'b0;
+    out_credit <= 1'b0;
+    fill_ready <= 1'b0;
+  endtask
+
+  initial begin
+    string test;
+
+    if (!$value$plusargs("case=%s", test))
+      test = "smoke";
+    rst_n = test == "powerup";
+    for (int e = 0; e < 32; e++)
+      pending[e].busy = 1'b0;
+    for (int f = 0; f < 4; f++)
+      fills[f].busy = 1'b0;
+    for (int c = 0; c < 8; c++)
+      clusters[c] = HEAP_BASE + 48'($urandom_range(4095) * 4096);
+    if (test == "powerup")
+      power_up();
+
+    repeat (4) @(negedge clk);
+    if ($isunknown({in_credit, out_valid, fill_valid, idle, evt_revoked, evt_miss, evt_fill, evt_fill_error})) begin
+      $error("a control output is unknown after reset");
+      errors++;
+    end
+    rst_n = 1'b1;
+    armed = 1'b1;
+    repeat (2) @(negedge clk);
+    if (idle) begin
+      $error("idle during the tag walk");
+      errors++;
+    end
+    drain(200);
+    $display("case %s, %0d decoders, %0d line slots: walk done at cycle %0d", test, DECODERS,
+             rse_pkg::lane_slots(DECODERS), cycle);
+
+    case (test)
+      "smoke": run_smoke();
+      "powerup": begin
+        burst(60, 0, 0);
+        drain(3000);
+        burst(300, 2, 20);
+        drain(3000);
+      end
+      "rate": run_rate();
+      "refill": run_refill();
+      "unrequested_fill": run_unrequested_fill();
+      "slot_overrun": run_slot_overrun();
+      default: begin
+        $error("unknown case %s", test);
+        errors++;
+      end
+    endcase
     if (errors == 0)
       $display("BENCH PASS");
     else
