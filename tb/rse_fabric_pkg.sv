@@ -45,9 +45,11 @@ package rse_fabric_pkg;
   localparam int FILLS_FIRST = 2;
 
   // Latencies count from the AR handshake to the beat at the pins and from the later of the AW
-  // and W handshakes to the B at the pins. A served beat spends transit cycles on its way.
+  // and W handshakes to the B at the pins. A served beat spends transit cycles on its way. A
+  // re-read latency, where set, applies to single-line reads issued while no read is locked.
   typedef struct {
     int     read_latency;
+    int     reread_latency;
     int     fill_latency;
     int     latency_jitter;
     int     transit;
@@ -119,6 +121,7 @@ package rse_fabric_pkg;
     static function fabric_config_t default_fabric();
       fabric_config_t settings;
       settings.read_latency = 40;
+      settings.reread_latency = 0;
       settings.fill_latency = 60;
       settings.latency_jitter = 0;
       settings.transit = 4;
@@ -220,6 +223,8 @@ package rse_fabric_pkg;
           bench::fail($sformatf("port %0d: sweep read with ARLEN %0d", port, pins.arlen));
         end
         latency = settings.read_latency;
+        if (pins.arlen == 8'd0 && !lock_open && settings.reread_latency != 0)
+          latency = settings.reread_latency;
         fabric_events.push_back('{kind: EVENT_READ, line: line, cycle: cycle, single: pins.arlen == 8'd0});
       end else begin
         if (pins.arlen != 8'd0)
@@ -286,6 +291,11 @@ package rse_fabric_pkg;
       beat.resp = OKAY;
       if (read.fill && fill_error.exists(line))
         beat.resp = fill_error[line];
+      if (read.fill && fill_error_once.exists(line)) begin
+        beat.resp = fill_error_once[line];
+        fill_error_once.delete(line);
+        fill_failed_once[line] = cycle + settings.transit;
+      end
       if (!read.fill && read_error.exists(line))
         beat.resp = read_error[line];
       if (beat.resp == OKAY && bench::chance(settings.exokay_percent))
@@ -334,6 +344,8 @@ package rse_fabric_pkg;
         port_first_beat[port] = cycle;
       port_last_beat[port] = cycle;
       beat_cycle[beat.line] = cycle;
+      if (!first_beat_cycle.exists(beat.line))
+        first_beat_cycle[beat.line] = cycle;
       beat_lane[beat.line] = 2 * port + lane_turn[port];
       lane_turn[port] = 1 - lane_turn[port];
       if (beat.last)

@@ -518,12 +518,17 @@ module rse_tb;
   endfunction
 
   task automatic program_window(logic [47:0] base, int regions, logic [47:0] bitmap_address);
-    logic [47:0] limit;
-    limit = base + 48'(regions) * 48'd4096;
+    heap_base = base;
+    heap_limit = base + 48'(regions) * 48'd4096;
+    bitmap_base = bitmap_address[47:6];
+    model::fill_bitmap();
+    write_window(base, heap_limit, bitmap_address);
+  endtask
+
+  task automatic write_window(logic [47:0] base, logic [47:0] limit, logic [47:0] bitmap_address);
     heap_base = base;
     heap_limit = limit;
     bitmap_base = bitmap_address[47:6];
-    model::fill_bitmap();
     reg_write(HEAP_BASE_LO, base[31:0]);
     reg_write(HEAP_BASE_HI, {16'd0, base[47:32]});
     reg_write(HEAP_LIMIT_LO, limit[31:0]);
@@ -605,7 +610,7 @@ module rse_tb;
       bench::fail($sformatf("LINES_READ %0d, expected %0d to %0d", value, lines, lines + observed.hit_responses));
     reg_read(CAPS_REVOKED, value);
     slack = 4 * observed.hit_responses;
-    if (fill_error.num() != 0)
+    if (fill_error.num() != 0 || fill_failed_once.num() != 0)
       slack += 4 * lines;
     if (value < 32'(observed.revoked) || value > 32'(observed.revoked + slack))
       bench::fail($sformatf("CAPS_REVOKED %0d, tags cleared in write-backs %0d", value, observed.revoked));
@@ -795,6 +800,115 @@ module rse_tb;
 
   // the runs
 
+  // The decode examples of the specification, stored as a conforming processor stores them,
+  // first in the window of its bitmap example and then in a 1 MiB window under it that holds the
+  // stack object. Each stated base is freed, and the granule that a decode of the stored bits as
+  // they stand would give is left live, so a wrong decode shows as a missing or extra write-back.
+  task automatic run_stored_examples();
+    logic [127:0]  example [3];
+    logic [63:0]   stated [3];
+    logic [63:0]   unconverted [3];
+    logic [46:0]   offset;
+    line_address_t line;
+    line_t         bitmap;
+    line_address_t checked [$];
+    logic [3:0]    expected_tags [$];
+    bit            expected_write [$];
+    int            window;
+    example = '{{64'hFFFF_0000_0595_B5D4, 64'h0000_0000_8A3C_7600},
+                {64'hFFFF_0000_0081_BE00, 64'h0000_0000_8018_0100},
+                {64'hFFFF_0000_0203_800E, 64'h0000_0000_7FF0_FFE0}};
+    stated = '{64'h8A3C_75D0, 64'h8017_E000, 64'h7FF1_0020};
+    unconverted = '{64'h5D00_0000_0000_0000, 64'h8017_FE00, 64'h7FF1_000E};
+    set_fabric(fabric::default_fabric());
+    for (int index = 0; index < 3; index++)
+      if (model::capability_base(example[index]) != stated[index])
+        bench::fail($sformatf("reference model decodes example %0d to %h, stated %h", index,
+                              model::capability_base(example[index]), stated[index]));
+
+    for (window = 0; window < 2; window++) begin
+      if (window == 0)
+        write_window(48'h0000_8000_0000, 48'h0001_0000_0000, 48'h0000_0400_0000);
+      else
+        write_window(48'h0000_7FF0_0000, 48'h0000_8000_0000, 48'h0000_0400_0000);
+      for (int index = 0; index < 3; index++) begin
+        if (stated[index] >= 64'(heap_base) && stated[index] < 64'(heap_limit)) begin
+          offset = 47'(stated[index] - 64'(heap_base));
+          line = model::fill_line(offset);
+          if (!memory.exists(line)) begin
+            bitmap.tags = '0;
+            bitmap.data = bench::random_line_data();
+            memory[line] = bitmap;
+          end
+          memory[line].data[{offset[12], offset[11:4]}] = 1'b1;
+        end
+        if (unconverted[index] >= 64'(heap_base) && unconverted[index] < 64'(heap_limit)) begin
+          offset = 47'(unconverted[index] - 64'(heap_base));
+          memory[model::fill_line(offset)].data[{offset[12], offset[11:4]}] = 1'b0;
+        end
+      end
+
+      // window 0: small object alone, large object alone, all three, stack alone
+      // window 1: stack alone, stack with the small object
+      for (int page = 60 + 2 * window; page < 62 + 2 * window; page++)
+        for (int index = 0; index < 64; index++)
+          memory[page_line(page, index)] = plain_line();
+      checked.delete();
+      expected_tags.delete();
+      expected_write.delete();
+      if (window == 0) begin
+        line = page_line(60, 5);
+        memory[line].data[127:0] = example[0];
+        memory[line].tags = 4'b0001;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0000);
+        expected_write.push_back(1);
+        line = page_line(60, 9);
+        memory[line].data[255:128] = example[1];
+        memory[line].tags = 4'b0010;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0000);
+        expected_write.push_back(1);
+        line = page_line(61, 5);
+        for (int index = 0; index < 3; index++)
+          memory[line].data[128*index +: 128] = example[index];
+        memory[line].tags = 4'b0111;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0100);
+        expected_write.push_back(1);
+        line = page_line(61, 9);
+        memory[line].data[511:384] = example[2];
+        memory[line].tags = 4'b1000;
+        checked.push_back(line);
+        expected_tags.push_back(4'b1000);
+        expected_write.push_back(0);
+      end else begin
+        line = page_line(62, 5);
+        memory[line].data[511:384] = example[2];
+        memory[line].tags = 4'b1000;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0000);
+        expected_write.push_back(1);
+        line = page_line(63, 9);
+        memory[line].data[127:0] = example[0];
+        memory[line].data[383:256] = example[2];
+        memory[line].tags = 4'b0101;
+        checked.push_back(line);
+        expected_tags.push_back(4'b0001);
+        expected_write.push_back(1);
+      end
+      flush_cache();
+      sweep(60 + 2 * window, 2, 4000);
+      foreach (checked[index]) begin
+        line = checked[index];
+        if (memory[line].tags != expected_tags[index] || write_count.exists(line) != expected_write[index])
+          bench::fail($sformatf("stored decode example, line %h: tags %b and %0d write-backs, expected tags %b and %0d",
+                                line, memory[line].tags, write_count.exists(line) ? write_count[line] : 0,
+                                expected_tags[index], expected_write[index]));
+      end
+    end
+  endtask
+
   task automatic run_workload();
     fabric_config_t settings;
     mix_t           mix;
@@ -837,6 +951,90 @@ module rse_tb;
     $display("FIGURE table_peak_entries %0d", peak);
     if (rate < 1.95)
       bench::fail($sformatf("sustained rate %0.3f lines per cycle, below 1.95", rate));
+    workload_transients();
+  endtask
+
+  // Lines per cycle from a given cycle to the end of the sweep, each port over its own span,
+  // summed. A line counts by its last beat, so a line discarded before the cycle and read again
+  // after it counts once, and every beat discarded after the cycle costs rate.
+  function automatic real rate_after(longint from_cycle);
+    int     lines [2];
+    longint last [2];
+    real    rate;
+    lines = '{0, 0};
+    last = '{from_cycle, from_cycle};
+    foreach (beat_cycle[line])
+      if (beat_cycle[line] >= from_cycle) begin
+        lines[line[6]]++;
+        if (beat_cycle[line] > last[line[6]])
+          last[line[6]] = beat_cycle[line];
+      end
+    rate = 0.0;
+    for (int port = 0; port < 2; port++)
+      rate += line_rate(lines[port], from_cycle, last[port]);
+    return rate;
+  endfunction
+
+  // The workload again after the measured sweep, with the caches still warm. First every lookup
+  // hits but one in each of 12 consecutive lines of port 0 in page 10, each into its own region
+  // that no lane holds, and the rate after the dip must be back at 1.95. We take the dip to end
+  // two fill latencies after the first beat of those lines. Then seven more draws of the
+  // workload, with its misses at random places, each of which must reach 1.95 on its own. The window grows to 256 regions, and
+  // every missed region is used once and lies below 1 MiB, so it evicts no warm region.
+  task automatic workload_transients();
+    mix_t        mix;
+    line_t       bitmap;
+    logic [31:0] peak;
+    longint      dip_end;
+    real         rate;
+    real         lowest;
+    int          below;
+    for (line_address_t line = model::fill_line(47'(128) * 47'd4096); line <= model::fill_line(47'(255) * 47'd4096); line++)
+      if (!memory.exists(line)) begin
+        bitmap.tags = '0;
+        bitmap.data = bench::random_line_data();
+        memory[line] = bitmap;
+      end
+    write_window(heap_base, heap_base + 48'(256) * 48'd4096, {bitmap_base, 6'd0});
+    set_regions(96, 160, cold_regions);
+    cold_next = 0;
+
+    // a burst of misses
+    mix = '{pointers: 50, outside: 0, garbage: 0, changed: 25, clustered: 50, cold_per_mille: 0, revoke_each: 0};
+    fill_pages(2, 24, mix);
+    for (int line = 20; line < 32; line++) begin
+      memory[page_line(12, line)].data[127:0] = model::pointer_into(cold_regions[cold_next], 0);
+      memory[page_line(12, line)].tags[0] = 1'b1;
+      cold_next++;
+    end
+    sweep(2, 24, 20000);
+    dip_end = first_beat_cycle[page_line(12, 20)] + 2 * fabric_config[0].fill_latency;
+    rate = rate_after(dip_end);
+    reg_read(TABLE_PEAK, peak);
+    $display("burst of 12 misses on port 0: %0.3f lines per cycle over the sweep, %0d re-reads, table peak %0d",
+             line_rate(24 * 64, observed.first_beat, observed.last_beat), observed.rereads, peak);
+    $display("FIGURE burst_lines_per_cycle_after_dip %0.3f", rate);
+    if (rate < 1.95)
+      bench::fail($sformatf("rate %0.3f lines per cycle after the dip of a burst of misses, below 1.95", rate));
+
+    // more draws of the workload
+    mix.cold_per_mille = 5;
+    lowest = 2.0;
+    below = 0;
+    for (int draw = 2; draw <= 8; draw++) begin
+      fill_pages(2, 24, mix);
+      sweep(2, 24, 20000);
+      rate = line_rate(24 * 64, observed.first_beat, observed.last_beat);
+      $display("workload draw %0d: %0.3f lines per cycle, %0d fills, %0d re-reads", draw, rate, observed.fills,
+               observed.rereads);
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 1.95)
+        below++;
+    end
+    $display("FIGURE workload_draws_min_lines_per_cycle %0.3f", lowest);
+    if (below != 0)
+      bench::fail($sformatf("%0d of 7 more draws of the workload below 1.95 lines per cycle, lowest %0.3f", below, lowest));
   endtask
 
   task automatic run_latency();
@@ -1348,6 +1546,106 @@ module rse_tb;
     $display("snoops in the lanes: %0d snoops hit, %0d re-reads", observed.hit_responses, observed.rereads);
   endtask
 
+  // A line snooped in its read tracker at each of its first reads, as its beat leaves the home
+  // four cycles from the pins, so that each beat is discarded and the third drop locks the next
+  // read
+  function automatic void snoop_reads(line_address_t line, int reads);
+    triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: line, target: line, delay: 0,
+                         interval: 0, remaining: reads, expect_hit: 1});
+  endfunction
+
+  // The three ways in which a locked read has been seen to hold snp_ready low past the bound of
+  // the integration notes, each with AR, AW and W always ready. The directory model checks every
+  // lock against the bound from the run's own latencies.
+  task automatic run_lock_bounds();
+    fabric_config_t settings;
+    line_t          value;
+    line_address_t  line;
+    int             locks_before;
+    int             region;
+
+    // Every tracker of port 0 busy with a slow re-read when the lock is chosen. Line 2 of the
+    // page is dropped three times and the 48 lines after it twice, and single-line reads other
+    // than the locked one take 300 cycles.
+    settings = fabric::default_fabric();
+    settings.read_latency = 10;
+    settings.reread_latency = 300;
+    settings.fill_latency = 52;
+    settings.b_latency = 10;
+    set_fabric(settings);
+    program_window(heap_aligned, 512, bitmap_address);
+    set_regions(0, 16, warm_regions);
+    set_regions(300, 64, store_regions);
+    store_next = 0;
+    reg_write(CTRL, 32'h1);
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    for (int index = 0; index < 64; index++)
+      memory[page_line(22, index)] = plain_line();
+    for (int index = 2; index < 52; index++) begin
+      if (index == 3)
+        continue;
+      line = page_line(22, index);
+      memory[line] = region_line(index % 16, 1);
+      snoop_reads(line, index == 2 ? 3 : 2);
+    end
+    locks_before = lock_count;
+    sweep(22, 1, 8000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("trackers busy with slow re-reads: no locked read");
+
+    // A cold cache with every lookup of every line in a region of its own. The locked line's
+    // last store points into regions that no lane holds, so its locked read misses behind the
+    // lines parked in its lane.
+    settings = fabric::default_fabric();
+    settings.read_latency = 30;
+    settings.fill_latency = 60;
+    settings.b_latency = 30;
+    set_fabric(settings);
+    flush_cache();
+    region = 0;
+    for (int index = 0; index < 64; index++) begin
+      value.data = bench::random_line_data();
+      value.tags = 4'hF;
+      for (int word = 0; word < 4; word++) begin
+        value.data[128*word +: 128] = model::pointer_into(region, word == 0);
+        region++;
+      end
+      memory[page_line(24, index)] = value;
+    end
+    snoop_reads(page_line(24, 6), 3);
+    locks_before = lock_count;
+    sweep(24, 1, 20000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("locked line parked behind cold lines: no locked read");
+
+    // Every line changed and every lookup hitting, with B 250 cycles after the write, so that the
+    // pending-write lists stay full and the lanes' write-back credits come back slowly. Eight
+    // lines of port 1 are locked in turn.
+    settings = fabric::default_fabric();
+    settings.read_latency = 40;
+    settings.b_latency = 250;
+    set_fabric(settings);
+    set_regions(0, 16, store_regions);
+    store_next = 0;
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    for (int page = 26; page < 32; page++)
+      for (int index = 0; index < 64; index++)
+        memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+    for (int index = 0; index < 8; index++)
+      snoop_reads(page_line(27 + 2 * (index % 3), 5 + 7 * index), 3);
+    locks_before = lock_count;
+    sweep(26, 6, 40000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("write-back credits held by younger lines: no locked read");
+  endtask
+
   task automatic run_bank_conflict();
     fabric_config_t settings;
     line_t          value;
@@ -1577,6 +1875,43 @@ module rse_tb;
     wait_cycles(4);
     if (status != 32'h0 || irq_seen)
       bench::fail($sformatf("STATUS %h and irq %0d after clearing every bit", status, irq_seen));
+
+    // One fill of region 60's bitmap line fails, while lines that look up that region keep
+    // arriving. Lines 2 and 3 of page 8 start a fill in each lane of port 0, and lines 16 to 45
+    // each hold a revoked pointer into the region and a live one into a loaded region. A line
+    // whose beat reaches the pins after the failed beat looks up after the failure, so it must
+    // miss, fill again and be swept. Lines that waited on the failed fill may end either way.
+    settings = fabric::default_fabric();
+    settings.fill_latency = 20;
+    set_fabric(settings);
+    for (int page = 8; page < 11; page++)
+      for (int index = 0; index < 64; index++)
+        memory[page_line(page, index)] = plain_line();
+    for (int index = 2; index < 46; index++) begin
+      if (index >= 4 && index < 16)
+        continue;
+      line = page_line(8, index);
+      memory[line].data[127:0] = model::pointer_into(60, 1);
+      memory[line].data[255:128] = model::pointer_into(index, 0);
+      memory[line].tags = 4'b0011;
+    end
+    offset = 47'(60) * 47'd4096;
+    fill_error_once[model::fill_line(offset)] = DECERR;
+    program_range(8, 3);
+    start_sweep();
+    wait_done(8000);
+    finish_sweep();
+    if (!fill_failed_once.exists(model::fill_line(offset)))
+      bench::fail("the fill of region 60 never failed");
+    else
+      for (int index = 16; index < 46; index++) begin
+        line = page_line(8, index);
+        if (beat_cycle[line] > fill_failed_once[model::fill_line(offset)]
+            && (memory[line] != model::swept(start_value[line]) || !write_count.exists(line)))
+          bench::fail($sformatf("line %h, whose beat came %0d cycles after the failed fill of its bitmap line, was not swept",
+                                line, beat_cycle[line] - fill_failed_once[model::fill_line(offset)]));
+      end
+    reg_write(STATUS, 32'h1E);
   endtask
 
   task automatic run_reset_main();
@@ -2058,9 +2393,15 @@ module rse_tb;
       "workload": run_workload();
       "latency": run_latency();
       "all_changed": run_all_changed();
-      "cold": run_cold();
+      "cold": begin
+        run_cold();
+        run_stored_examples();
+      end
       "commit_race": run_commit_race();
-      "snoop_tracker": run_snoop_tracker();
+      "snoop_tracker": begin
+        run_snoop_tracker();
+        run_lock_bounds();
+      end
       // Sign-off takes twelve runs at most, so the parked-line cases share this one and go
       // first, from reset. Their bitmap differs from the bank cases', so the caches are
       // flushed between the two.

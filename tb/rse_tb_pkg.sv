@@ -39,6 +39,8 @@ package rse_tb_pkg;
   // error injection, by line address
   logic [1:0] read_error [line_address_t];
   logic [1:0] fill_error [line_address_t];
+  logic [1:0] fill_error_once [line_address_t];
+  longint     fill_failed_once [line_address_t];
   logic [1:0] write_error [line_address_t];
 
   // stores of the directory model
@@ -117,6 +119,7 @@ package rse_tb_pkg;
   bit            stored [line_address_t];
   line_t         stored_value [line_address_t];
   longint        beat_cycle [line_address_t];
+  longint        first_beat_cycle [line_address_t];
   longint        reread_cycle [line_address_t];
   longint        page_read_cycle [longint];
   bit            lock_open;
@@ -280,6 +283,7 @@ package rse_tb_pkg;
       stored.delete();
       stored_value.delete();
       beat_cycle.delete();
+      first_beat_cycle.delete();
       reread_cycle.delete();
       page_read_cycle.delete();
       reread_log.delete();
@@ -304,6 +308,8 @@ package rse_tb_pkg;
       fabric_events.delete();
       read_error.delete();
       fill_error.delete();
+      fill_error_once.delete();
+      fill_failed_once.delete();
       write_error.delete();
       snoops_accepted = 0;
       sweep_active = 0;
