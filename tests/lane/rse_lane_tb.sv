@@ -53,6 +53,7 @@ module rse_lane_tb;
     .in_valid        (in_valid),
     .in_fill         (in_fill),
     .in_error        (in_error),
+    .in_locked        (in_locked),
     .in_data         (in_data),
     .in_tags         (in_tags),
     .in_entry        (in_entry),
