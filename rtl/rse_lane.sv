@@ -61,6 +61,11 @@ module rse_lane
   localparam int CONTEXTS = SLOTS + MISS_LINES;
   localparam int WB_SLOTS = rse_pkg::wb_slots(DECODERS);
 
+  // Each bank serves one lookup a decoder in a cycle, so that a line whose lookups all go to
+  // one row of one bank still leaves in 4/DECODERS cycles.
+  localparam int BANK_PORTS = DECODERS;
+  localparam int RESULTS = BANKS * BANK_PORTS;
+
   typedef struct packed {
     logic [SLOT_BITS-1:0]    slot;
     logic [1:0]              word;
@@ -366,9 +371,10 @@ module rse_lane
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rse_bank #(
-      .DECODERS (DECODERS),
-      .DEPTH    (QUEUE_DEPTH),
-      .lookup_t (lookup_t)
+      .DECODERS   (DECODERS),
+      .BANK_PORTS (BANK_PORTS),
+      .DEPTH      (QUEUE_DEPTH),
+      .lookup_t   (lookup_t)
     ) u_bank (
       .clk           (clk),
       .reset_n       (reset_n),
@@ -402,8 +408,9 @@ module rse_lane
   logic [255:0]           view_data;
 
   rse_fill_buffer #(
-    .SLOTS    (SLOTS),
-    .lookup_t (lookup_t)
+    .SLOTS      (SLOTS),
+    .BANK_PORTS (BANK_PORTS),
+    .lookup_t   (lookup_t)
   ) u_fill_buffer (
     .clk           (clk),
     .reset_n       (reset_n),

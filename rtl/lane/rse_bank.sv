@@ -9,6 +9,7 @@ module rse_bank
   import rse_lane_pkg::*;
 #(
   parameter int DECODERS = 2,
+  parameter int BANK_PORTS = DECODERS,
   parameter int DEPTH = DECODERS + 2,
   parameter type lookup_t
 ) (

@@ -10,7 +10,9 @@ module rse_fill_buffer
   import rse_lane_pkg::*;
 #(
   parameter int SLOTS,
+  parameter int BANK_PORTS = 2,
   parameter type lookup_t,
+  localparam int RESULTS = BANKS * BANK_PORTS,
   localparam int SLOT_BITS = $clog2(SLOTS),
   localparam int CONTEXTS = SLOTS + MISS_LINES
 ) (

@@ -7,8 +7,6 @@ package rse_lane_pkg;
 
   // bitmap cache
   localparam int BANKS = 4;
-  localparam int BANK_PORTS = 2;
-  localparam int RESULTS = BANKS * BANK_PORTS;
   localparam int SET_BITS = 6;
   localparam int TAG_BITS = 27;
   localparam int GRANULE_BITS = 8;

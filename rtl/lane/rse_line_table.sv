@@ -10,7 +10,8 @@ module rse_line_table
   parameter int DECODERS = 2,
   parameter int SLOTS,
   parameter type lookup_t,
-  localparam int SLOT_BITS = $clog2(SLOTS)
+  localparam int SLOT_BITS = $clog2(SLOTS),
+  localparam int RESULTS = BANKS * DECODERS
 ) (
   input  logic                                     clk,
   input  logic                                     reset_n,
