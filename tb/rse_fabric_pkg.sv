@@ -44,6 +44,10 @@ package rse_fabric_pkg;
   localparam int ANY_ORDER = 1;
   localparam int FILLS_FIRST = 2;
 
+  // Single-line reads the home accepts on one sweep ARID. A further read on that ID waits with
+  // ARREADY low until the oldest one has returned its beat.
+  localparam int READS_PER_ID = 8;
+
   // Latencies count from the AR handshake to the beat at the pins and from the later of the AW
   // and W handshakes to the B at the pins. A served beat spends transit cycles on its way. A
   // re-read latency, where set, applies to single-line reads issued while no read is locked.
@@ -95,7 +99,9 @@ package rse_fabric_pkg;
 
   read_t       reads [2][$];
   beat_t       beats [2][$];
-  bit          sweep_id_busy [2][8];
+  int          sweep_id_reads [2][8];
+  bit          sweep_id_page [2][8];
+  line_address_t id_lines [2][16][$];
   bit          fill_id_busy [2][8];
   bit          write_id_busy [2][16];
   bit          ar_waiting [2];
@@ -144,11 +150,14 @@ package rse_fabric_pkg;
         reads[port].delete();
         beats[port].delete();
         for (int id = 0; id < 8; id++) begin
-          sweep_id_busy[port][id] = 0;
+          sweep_id_reads[port][id] = 0;
+          sweep_id_page[port][id] = 0;
           fill_id_busy[port][id] = 0;
         end
-        for (int id = 0; id < 16; id++)
+        for (int id = 0; id < 16; id++) begin
           write_id_busy[port][id] = 0;
+          id_lines[port][id].delete();
+        end
         ar_waiting[port] = 0;
         ar_payload[port] = '0;
         presented_write[port] = -1;
@@ -180,8 +189,19 @@ package rse_fabric_pkg;
       return open_store.exists(line) && open_store[line] <= snoops_before;
     endfunction
 
-    static function bit serve_ready(read_t read);
+    // A read is served only once every older read of its ID has left, so beats of one ID keep
+    // AR order whatever the latencies.
+    static function bit serve_ready(int port, int index);
+      read_t read;
+      read = reads[port][index];
+      for (int older = 0; older < index; older++)
+        if (reads[port][older].id == read.id)
+          return 0;
       return read.ready <= cycle && !read_blocked(read.line + line_address_t'(read.next), read.snoops_before);
+    endfunction
+
+    static function bit sweep_id_full(int port, port_outputs_t pins);
+      return !pins.arid[3] && sweep_id_reads[port][pins.arid[2:0]] >= READS_PER_ID;
     endfunction
 
     static function void accept_read(int port, port_outputs_t pins, fabric_config_t settings);
@@ -200,9 +220,13 @@ package rse_fabric_pkg;
       if (!pins.arid[3]) begin
         if (!sweep_active)
           bench::fail($sformatf("port %0d: sweep read of %h with no sweep running", port, line));
-        if (sweep_id_busy[port][pins.arid[2:0]])
-          bench::fail($sformatf("port %0d: ARID %0d reused before its last beat", port, pins.arid));
-        sweep_id_busy[port][pins.arid[2:0]] = 1;
+        if (sweep_id_page[port][pins.arid[2:0]])
+          bench::fail($sformatf("port %0d: ARID %0d reused before the last beat of its page burst", port, pins.arid));
+        else if (pins.arlen == 8'd63 && sweep_id_reads[port][pins.arid[2:0]] != 0)
+          bench::fail($sformatf("port %0d: page burst on ARID %0d, which has %0d single-line reads outstanding", port,
+                         pins.arid, sweep_id_reads[port][pins.arid[2:0]]));
+        sweep_id_reads[port][pins.arid[2:0]]++;
+        sweep_id_page[port][pins.arid[2:0]] = pins.arlen == 8'd63;
         if (!bench::line_in_sweep(line))
           bench::fail($sformatf("port %0d: sweep read of %h outside the range", port, line));
         else if (int'(line[6]) != port)
@@ -241,6 +265,8 @@ package rse_fabric_pkg;
       if (latency < 0)
         latency = 0;
       read.ready = cycle + latency;
+      for (int beat = 0; beat < read.beats; beat++)
+        id_lines[port][pins.arid].push_back(line + line_address_t'(beat));
       bench::trace_line($sformatf("port %0d AR id %h line %h len %0d", port, pins.arid, line, pins.arlen));
       reads[port].push_back(read);
       observed.last_activity = cycle;
@@ -261,21 +287,21 @@ package rse_fabric_pkg;
       chosen = -1;
       case (settings.order)
         IN_ORDER:
-          if (reads[port].size() != 0 && serve_ready(reads[port][0]))
+          if (reads[port].size() != 0 && serve_ready(port, 0))
             chosen = 0;
         ANY_ORDER: begin
           for (int index = 0; index < reads[port].size(); index++)
-            if (serve_ready(reads[port][index]))
+            if (serve_ready(port, index))
               eligible.push_back(index);
           if (eligible.size() != 0)
             chosen = eligible[bench::random_below(eligible.size())];
         end
         default: begin
           for (int index = 0; index < reads[port].size(); index++)
-            if (chosen < 0 && reads[port][index].fill && serve_ready(reads[port][index]))
+            if (chosen < 0 && reads[port][index].fill && serve_ready(port, index))
               chosen = index;
           for (int index = 0; index < reads[port].size(); index++)
-            if (chosen < 0 && serve_ready(reads[port][index]))
+            if (chosen < 0 && serve_ready(port, index))
               chosen = index;
         end
       endcase
@@ -317,6 +343,17 @@ package rse_fabric_pkg;
       observed.last_activity = cycle;
       bench::trace_line($sformatf("port %0d R id %h line %h resp %0d tags %b%s", port, beat.id, beat.line, beat.resp,
                                   beat.value.tags, beat.last ? " last" : ""));
+
+      // beat against the reads of its ID, in AR order
+      if (id_lines[port][beat.id].size() == 0)
+        bench::fail($sformatf("port %0d: R beat of ID %h for line %h with no read outstanding", port, beat.id,
+                       beat.line));
+      else if (id_lines[port][beat.id][0] != beat.line)
+        bench::fail($sformatf("port %0d: R beat of ID %h for line %h out of AR order, line %h is due first", port,
+                       beat.id, beat.line, id_lines[port][beat.id][0]));
+      else
+        void'(id_lines[port][beat.id].pop_front());
+
       if (last_beat_open[port] && beat.id != last_beat_id[port])
         observed.interleaved_beats++;
       last_beat_id[port] = beat.id;
@@ -348,8 +385,10 @@ package rse_fabric_pkg;
         first_beat_cycle[beat.line] = cycle;
       beat_lane[beat.line] = 2 * port + lane_turn[port];
       lane_turn[port] = 1 - lane_turn[port];
-      if (beat.last)
-        sweep_id_busy[port][beat.id[2:0]] = 0;
+      if (beat.last && sweep_id_reads[port][beat.id[2:0]] != 0) begin
+        sweep_id_reads[port][beat.id[2:0]]--;
+        sweep_id_page[port][beat.id[2:0]] = 0;
+      end
       if (beat.resp[1]) begin
         observed.read_error_beats++;
         read_error_lines[beat.line] = 1;
@@ -484,6 +523,11 @@ package rse_fabric_pkg;
 
       // read address
       drive.arready = bench::chance(settings.arready_percent);
+      if (pins.arvalid && sweep_id_full(port, pins)) begin
+        drive.arready = 1'b0;
+        bench::trace_line($sformatf("port %0d AR id %h held, %0d reads of that ID outstanding", port, pins.arid,
+                                    READS_PER_ID));
+      end
       if (pins.arvalid) begin
         if (ar_waiting[port] && {pins.arid, pins.araddr, pins.arlen} != ar_payload[port])
           bench::fail($sformatf("port %0d: AR payload changed before ARREADY", port));
