@@ -1,5 +1,5 @@
 #!/bin/sh
-# Verdict on one run of the lane bench: pass, or the label of the assertion that must fail it
+# Verdict on one run of a unit bench: pass, or a label or message that must fail it
 # Usage: verdict.sh EXPECT LOG STATUS
 expect=$1
 log=$2

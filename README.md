@@ -126,7 +126,7 @@ Open (each is a row of `signoff/pending` with its figure and cause):
 | `rtl/` | SystemVerilog, one module per file: `rse_top.sv` and the spine units in `rtl/top/`, `rse_lane.sv` and its units in `rtl/lane/`, wrappers in `rtl/common/` |
 | `models/` | simulation models of the two SRAM macros and the clock-gate cell |
 | `tb/` | self-checking top-level testbench and reference model (twelve runs) |
-| `tests/` | unit benches (lane, registers, top smoke test), the four-state reset check, the gate-level runs on the flat netlist (`tests/gate/`), bad-input cases for the project's own checks |
+| `tests/` | unit benches (lane, registers, top smoke test, the bench's fabric model), the four-state reset check, the gate-level runs on the flat netlist (`tests/gate/`), bad-input cases for the project's own checks |
 | `model/` | Murphi models of the replay protocol (`make model`, outside CI) |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
 | `flow/` | flow settings and hook scripts of each level, make includes `lane.mk`, `top.mk`, `flat.mk` (flat timing, level figures), `bus.mk` (bus report), `handoff.mk` (hand-off views) and `sizes.mk` (cells by unit) |
@@ -162,3 +162,4 @@ check, and a bad-input case of the floorplan check. The lane's steps and the top
 | `make handoff LANE_RUN=rse_lane-N TOP_RUN=rse_top-N` | the hand-off views of both levels and their manifest in `build/handoff` (after `make signoff`) |
 | `make unit-sizes` | cells and registers of each lane and spine unit from a synthesis that keeps the units |
 | `make model` | the Murphi models (installs the model checker) |
+| `make fabric-check` | the bench's fabric model on its own: beats of one ID in AR order under falling latencies, the depth of single-line reads on one ID, and the beat orders and ID reuse it must refuse |
