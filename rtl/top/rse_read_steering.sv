@@ -187,11 +187,14 @@ module rse_read_steering
       south_valid <= south_next;
     end
 
+  // The data register loads every beat, a discarded one too, because the send decision comes
+  // too late in the cycle for the clock gate's enable. Only the valid flops above say whether
+  // the register holds a line, and every reader takes it in the next cycle.
   logic data_clk;
 
   rse_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (north_next || south_next),
+    .enable      (beat_valid),
     .test_enable (test_mode),
     .gated_clk   (data_clk)
   );
