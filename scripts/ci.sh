@@ -41,6 +41,7 @@ lane_stream() {
     signoff_step lane-early signoff/rse_lane.toml --early build/rse_lane/rse_lane.placed.def
     step floorplan-check-refuses make lane-check-refuses
     step reset-xcheck bash scripts/xcheck_reset.sh
+    step lane-bench make lane-bench
 }
 
 # Top stream: function checks, then synthesis and its constraints. Synthesis reads an abstract
@@ -52,6 +53,7 @@ top_stream() {
     done
     step top-synth make top-synth
     signoff_step top-early signoff/rse_top.toml --early build/rse_top/synth/rse_top.v
+    step fabric-check make fabric-check
 }
 
 lane_stream &
@@ -59,7 +61,7 @@ top_stream &
 wait
 
 steps=(top-function lane-function lane-place lane-check lane-equiv lane-early top-synth top-early
-    floorplan-check-refuses reset-xcheck)
+    floorplan-check-refuses reset-xcheck lane-bench fabric-check)
 passed=0
 failed=0
 for name in "${steps[@]}"; do
