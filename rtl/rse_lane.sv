@@ -6,7 +6,7 @@
 module rse_lane
   import rse_lane_pkg::*;
 #(
-  parameter int DECODERS = 2
+  parameter int DECODERS = rse_pkg::DECODERS
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,

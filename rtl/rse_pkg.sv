@@ -8,6 +8,10 @@ package rse_pkg;
   localparam int ENTRY_BITS = 5;
   localparam int FILL_ID_BITS = 2;
 
+  // Decoders per lane. The lanes are hardened with this value and the top sizes its credit
+  // pools from it, so the two always agree.
+  localparam int DECODERS = 2;
+
   // Credit pools. Each pool holds the lines of its credit round trip of about 12 cycles at
   // the lane's rate of DECODERS/4 lines per cycle.
   function automatic int lane_slots(int decoders);

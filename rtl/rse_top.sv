@@ -6,9 +6,7 @@
 // station further away, down and up.
 module rse_top
   import rse_pkg::*;
-#(
-  parameter int DECODERS = 2
-) (
+(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   lite_rst_n,
@@ -895,9 +893,7 @@ module rse_top
   // lanes
   logic [4*LANE_CHAINS-1:0] lane_scan_out;
 
-  rse_lane #(
-    .DECODERS (DECODERS)
-  ) u_lane0 (
+  rse_lane u_lane0 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -935,9 +931,7 @@ module rse_top
     .idle            (lane_idle[0])
   );
 
-  rse_lane #(
-    .DECODERS (DECODERS)
-  ) u_lane1 (
+  rse_lane u_lane1 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -975,9 +969,7 @@ module rse_top
     .idle            (lane_idle[1])
   );
 
-  rse_lane #(
-    .DECODERS (DECODERS)
-  ) u_lane2 (
+  rse_lane u_lane2 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
@@ -1015,9 +1007,7 @@ module rse_top
     .idle            (lane_idle[2])
   );
 
-  rse_lane #(
-    .DECODERS (DECODERS)
-  ) u_lane3 (
+  rse_lane u_lane3 (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
