@@ -50,3 +50,20 @@ first draw is a lucky draw and not an effect of the floorplan, so rse_lane-20 st
 record and nothing was committed. On rse_lane-20's floorplan the overflow ranges from 9 to 22
 tracks with the draw, always at the south-east slot's west mouth and in a few places of the
 middle band. It stays in ``signoff/pending``. None of the trials was signed off.
+
+Partial blockage at the slot mouths
+-----------------------------------
+
+A later trial (checkout of commit 37ba9f0, whose lane RTL is the frozen one) tried to leave
+routing room where the slots open onto the channel, with a blockage of 40% density over the
+channel's last 6 um next to each east slot (x = 45.79 to 51.79 um, y = 44.04 to 60.20 um and
+119.08 to 135.24 um). As a hard partial blockage it stopped the detailed placer, because 118
+fixed end caps and tap cells lay under it::
+
+    [WARNING DPL-9532] 118 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_161_2_Right_1808.
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+As a soft blockage with the same density the global placer's figures did not move at all
+(final overflow 0.0994 either way), and global routing ended with 88 tracks (23 on M2, 31 on
+M3, 15 on M4 and 19 on M5), tightest at (39.9, 133.4) to (42.2, 135.7) um, in the channel west
+of the blockage. It was not kept.
