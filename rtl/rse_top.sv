@@ -518,8 +518,6 @@ module rse_top
       .reread_accept   (reread_accept[port]),
       .lock_reserve    (lock_reserve[port]),
       .credit_held     (credit_held[port]),
-      .issue_waiting   (issue_waiting[port]),
-      .table_count     (table_count),
       .convert_valid   (convert_valid[port]),
       .convert_line    (convert_line[port]),
       .convert_drops   (convert_drops[port]),

@@ -40,8 +40,6 @@ module rse_read_steering
   output logic                    credit_held,
 
   // tracker lines waiting for an entry
-  input  logic                    issue_waiting,
-  input  logic [5:0]              table_count,
   input  logic                    convert_valid,
   input  logic [41:0]             convert_line,
   input  logic [1:0]              convert_drops,
@@ -129,20 +127,8 @@ module rse_read_steering
   assign reread_beat = is_reread;
   assign reread_accept = reread_send;
 
-  // The allocator serves tracker conversions only in cycles without a page beat. Once half
-  // the table is in use it converts only while none of the port's entries waits for its
-  // re-read AR. A converted line holds its entry until its re-read beat has been through a
-  // lane, so converting faster than the trackers can issue only fills the table against the
-  // page beats of both ports.
-  logic convert_hold;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      convert_hold <= 1'b0;
-    else
-      convert_hold <= issue_waiting && table_count >= 6'd16;
-
-  assign convert_take = convert_valid && !is_page && alloc_ready && !convert_hold;
+  // Tracker conversions take the allocator only in cycles without a page beat.
+  assign convert_take = convert_valid && !is_page && alloc_ready;
   assign alloc_valid = page_send || convert_take;
   assign alloc_read = !is_page;
   assign alloc_line = is_page ? beat_line : convert_line;

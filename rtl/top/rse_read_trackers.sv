@@ -1,10 +1,11 @@
 // Read trackers of one fabric port.
 // A tracker is taken when a sweep AR enters the AR register, and its number is the ARID.
-// Trackers 0 to 2 follow a page burst or a re-read, 3 to 6 only re-reads, and 7 only the locked
-// read, so that a lock never waits for another read's beat. A page tracker
-// counts its 64 beats and covers every line still to come, so that a snoop to such a line
-// marks it and its beat is discarded on arrival, and discarded lines wait in a retry mask
-// until the table has an entry to re-read them from.
+// Trackers 0 to 2 follow a page burst or re-reads, 3 to 6 only re-reads, and 7 only the locked
+// read, so that a lock never waits for another read's beat. A page tracker counts its 64 beats
+// and covers every line still to come, so that a snoop to such a line marks it and its beat is
+// discarded on arrival, and discarded lines wait in a retry mask until the table has an entry
+// to re-read them from. A re-read tracker queues the table entries of up to four single-line
+// reads, whose beats return in AR order, and the entries themselves cover the lines.
 module rse_read_trackers
   import rse_pkg::*;
 #(
@@ -53,6 +54,7 @@ module rse_read_trackers
 
   localparam int TRACKERS = 8;
   localparam int LOCK_TRACKER = TRACKERS - 1;
+  localparam int QUEUE = 4;
 
   logic [PAGES-1:0]                    page_busy;
   logic [PAGES-1:0][47:12]             page;
@@ -60,6 +62,7 @@ module rse_read_trackers
   logic [PAGES-1:0][63:0]              mark;
   logic [PAGES-1:0][63:0]              retry;
   logic [TRACKERS-1:0]                 single_busy;
+  logic [TRACKERS-1:0]                 single_room;
   logic [TRACKERS-1:0][ENTRY_BITS-1:0] single_entry;
   logic [TRACKERS-1:0]                 busy;
 
@@ -99,7 +102,8 @@ module rse_read_trackers
 
   assign busy = single_busy | {{(TRACKERS - PAGES){1'b0}}, page_busy} | taken;
 
-  // free trackers: pages from the bottom, re-reads from the top, the locked read its own
+  // Free trackers: pages from the bottom, re-reads from the top into any tracker with room in
+  // its queue, the locked read its own.
   logic [2:0] reread_index;
 
   always_comb begin
@@ -109,12 +113,12 @@ module rse_read_trackers
         page_index = 3'(tracker);
     reread_index = '0;
     for (int tracker = 0; tracker < LOCK_TRACKER; tracker++)
-      if (!busy[tracker])
+      if (single_room[tracker])
         reread_index = 3'(tracker);
   end
 
   assign page_free = busy[PAGES-1:0] != '1;
-  assign single_free = reread_locked ? !busy[LOCK_TRACKER] : busy[LOCK_TRACKER-1:0] != '1;
+  assign single_free = reread_locked ? !busy[LOCK_TRACKER] : single_room[LOCK_TRACKER-1:0] != '0;
   assign single_index = reread_locked ? 3'(LOCK_TRACKER) : reread_index;
 
   // Snoop compare. Only lines still to come are covered. A discarded line waiting in the retry
@@ -320,23 +324,43 @@ module rse_read_trackers
       end
   end
 
-  // single-line tracker state
+  // single-line tracker state, the locked read's tracker with a queue of one
   for (genvar tracker = 0; tracker < TRACKERS; tracker++) begin : g_single
-    logic take;
+    localparam int DEPTH = tracker == LOCK_TRACKER ? 1 : QUEUE;
+
+    logic                             take;
+    logic                             beat;
+    logic [2:0]                       count;
+    logic [2:0]                       kept;
+    logic [DEPTH-1:0][ENTRY_BITS-1:0] queue;
 
     assign take = single_taken && single_taken_index == 3'(tracker);
+    assign beat = beat_valid && beat_tracker == 3'(tracker) && single_busy[tracker];
+    assign kept = count - 3'(beat);
 
     always_ff @(posedge clk)
       if (!rst_n)
-        single_busy[tracker] <= 1'b0;
-      else if (take)
-        single_busy[tracker] <= 1'b1;
-      else if (beat_valid && beat_tracker == 3'(tracker))
-        single_busy[tracker] <= 1'b0;
+        count <= '0;
+      else
+        count <= kept + 3'(take);
+
+    assign single_busy[tracker] = count != '0;
+
+    // A take still on its way counts against the room, and a page tracker in use has none.
+    if (tracker < PAGES) begin : g_page_room
+      assign single_room[tracker] = !page_busy[tracker] && !taken[tracker] && count < 3'(DEPTH);
+    end else begin : g_room
+      assign single_room[tracker] = count + 3'(taken[tracker]) < 3'(DEPTH);
+    end
 
     always_ff @(posedge clk)
-      if (take)
-        single_entry[tracker] <= single_taken_entry;
+      for (int slot = 0; slot < DEPTH; slot++)
+        if (take && kept == 3'(slot))
+          queue[slot] <= single_taken_entry;
+        else if (beat && slot < DEPTH - 1)
+          queue[slot] <= queue[(slot + 1) % DEPTH];
+
+    assign single_entry[tracker] = queue[0];
   end
 
   assign idle = busy == '0;

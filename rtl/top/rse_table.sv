@@ -208,8 +208,9 @@ module rse_table
 
   // Re-read issue: lines at three drops wait for the lock, nothing issues while it drains, and
   // the locked line then goes ahead of the others. The pick and the offer are registered one
-  // after the other, and a new pick waits until the last take has reached the entries. The
-  // offer shares its line read-out with the address of a failed re-read beat.
+  // after the other, and the next pick is made while the offer waits, from the entries that
+  // are neither picked, offered nor taken in the last cycle. The offer shares its line
+  // read-out with the address of a failed re-read beat.
   logic [1:0][ENTRIES-1:0]    issue_ready;
   logic [1:0][ENTRY_BITS-1:0] issue_pick;
   logic                       issue_turn;
@@ -231,11 +232,18 @@ module rse_table
     else
       lock_first <= lock_state != LOCK_IDLE && state[lock_entry] == WAIT;
 
+  logic [ENTRIES-1:0] in_flight;
+
+  always_comb
+    for (int index = 0; index < ENTRIES; index++)
+      in_flight[index] = (pick_valid && picked_entry == ENTRY_BITS'(index))
+                         || ((offer_valid || taken != 2'b00) && issue_entry == ENTRY_BITS'(index));
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       issue_pick[port] = '0;
       for (int index = 0; index < ENTRIES; index++)
-        issue_ready[port][index] = state[index] == WAIT && line[index][6] == port[0]
+        issue_ready[port][index] = state[index] == WAIT && !in_flight[index] && line[index][6] == port[0]
                                    && ((lock_state == LOCK_HOLD && lock_entry == ENTRY_BITS'(index))
                                        || (drops[index] != 2'd3 && !lock_first));
       for (int index = ENTRIES - 1; index >= 0; index--)
@@ -245,8 +253,8 @@ module rse_table
     pick_port = issue_ready[issue_turn] != '0 ? issue_turn : !issue_turn;
   end
 
-  assign pick_load = !pick_valid && !offer_valid && taken == 2'b00;
   assign offer_load = pick_valid && !offer_valid && !error_valid;
+  assign pick_load = !pick_valid || offer_load;
 
   logic [ENTRY_BITS-1:0] read_out_entry;
   logic [41:0]           read_out_line;
@@ -267,8 +275,6 @@ module rse_table
       end else begin
         if (pick_load)
           pick_valid <= issue_ready != '0;
-        else if (offer_load)
-          pick_valid <= 1'b0;
         if (offer_valid)
           offer_valid <= issue_take == 2'b00;
         else
