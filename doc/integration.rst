@@ -414,9 +414,9 @@ pulses are not verified.
 Fabric IDs
 ----------
 
-Each port has up to 8 sweep reads (single lines or 64-beat page bursts), 8
-fills and 16 writes outstanding, each on its own ID as the interface's ID plan
-gives. The fabric may return R beats of different IDs interleaved and B
+Each port has up to 29 sweep reads (single lines or 64-beat page bursts), 8
+fills and 16 writes outstanding, on the IDs that the interface's ID plan
+gives. A sweep ID carries one page burst or up to four single-line reads. The fabric may return R beats of different IDs interleaved and B
 responses in any order, but must keep the beats of one ID in order. The engine
 holds ``RREADY`` and ``BREADY`` high at all times outside reset and never
 refuses a beat or a response.

@@ -215,16 +215,18 @@ below.
      - meaning
    * - ARID ``0ttt``
      - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 2),
-       a single-line re-read (0 to 6) or the locked read (7)
+       up to four single-line re-reads (0 to 6) or the locked read (7)
    * - ARID ``1Lff``
      - bitmap fill of lane ``L`` of the port's pair (0 is lane 0 or 2, 1 is
        lane 1 or 3), fill buffer slot ``ff``
    * - AWID ``ssss``
      - pending-write slot ``ssss`` (0 to 15) of this port
 
-An ID is reused only after its last beat or its B response has arrived. R
-beats of different IDs may interleave at beat granularity, and beats of one
-ID arrive in order. B responses may arrive in any order. A beat or response
+A page burst's ID, the locked read's ID, a fill's ID and an AWID are reused
+only after the last beat or the B response has arrived. A re-read ID carries
+up to four single-line reads at once, and never while a page burst holds it.
+R beats of different IDs may interleave at beat granularity, and beats of one
+ID arrive in AR order. B responses may arrive in any order. A beat or response
 whose ID has nothing outstanding must never arrive.
 
 

@@ -81,10 +81,11 @@ Units
        and odd pages to port 1, and issues single-line re-reads.
    * - read trackers
      - Eight per port, numbered by ARID. Trackers 0 to 2 can follow a page
-       burst or a re-read, 3 to 6 only single-line re-reads, and 7 only the
-       locked read. Each holds
-       its page or line address, a beat counter, the lines still to come and
-       the lines marked by snoops.
+       burst or re-reads, 3 to 6 only single-line re-reads, and 7 only the
+       locked read. A page tracker holds its page address, a beat counter,
+       the lines still to come and the lines marked by snoops. A re-read
+       tracker holds the table entries of up to four single-line reads in AR
+       order, and the entries cover their lines.
    * - fill arbiter
      - One per port. Merges the fill requests of the port's two lanes into
        its AR channel. AR priority is fill, then re-read, then page burst.
@@ -528,13 +529,19 @@ slot when it sent the request. A lane accepts a beat in every cycle.
 
 A discarded line waits in its tracker's retry mask until the port's allocator
 converts it into a table entry, which then covers its single-line re-read.
-The allocator converts a line only in a cycle without a page beat. Once 16 or
-more entries are in use, it converts only while none of the port's entries
-waits for its re-read AR. A converted line keeps its entry until its re-read
-has been through a lane, so entries converted faster than the trackers can
-issue them would take the entries that the page beats of both ports need.
+The allocator converts a line only in a cycle without a page beat, at most
+one line every other cycle. A converted line keeps its entry until its
+re-read has been through a lane. The table offers one re-read AR every other
+cycle to the two ports in turn, and picks the next one while the offer waits.
+Each re-read takes the highest-numbered tracker of 0 to 6 with room in its
+queue of four, so a port can have up to 16 single-line reads outstanding on
+trackers 3 to 6 and more while trackers 0 to 2 follow no page burst.
+
 A port sends no new page burst while one of its entries waits for its re-read
-AR, while its write-back queue backs up, or while a lock drains.
+AR, while its write-back queue backs up, or while a lock drains. Note that a
+port's page beats arrive back to back while bursts are queued in the home, so
+its discarded lines are converted only once that queue has drained behind
+the hold.
 
 
 Snoops and the commit rule
@@ -781,12 +788,17 @@ would need 40 entries.
 A burst of misses costs more than its entries when a lane has more distinct
 missed bitmap lines than its four fill buffer slots. The lane then stops
 taking lines until its first fill returns, and for about one fill latency the
-beats of its port find no credit and are discarded. Every discarded line is
-read again as a single line, and a port has eight read trackers with a round
-trip of about 46 cycles each, so it re-reads at most about one line every six
-cycles. For example, 12 consecutive lines of port 0 with one lookup each into
-a region that no lane holds discard about 60 lines, and port 0 needs several
-hundred cycles to read them again while port 1 stays near its page rate.
+beats of its port find no credit and are discarded, while the parked lines
+hold about 12 entries and the table runs short for both ports. Every
+discarded line is read again as a single line. The allocator has no free
+cycle for a conversion while page beats arrive, so each port holds its page
+bursts, converts its discarded lines once the bursts already queued in the
+home have arrived, and reads them again in about one read latency. For
+example, 12 consecutive lines of port 0 with one lookup each into a region
+that no lane holds discard about 30 lines of both ports, and each port's R
+channel then carries only re-read beats for about 60 cycles. The testbench's
+burst case measures 1.67 lines per cycle after the dip, below the 1.95 that
+it asks for.
 
 At a quarter of a line per port and cycle, a port uses 8 of its 16
 pending-write slots. A page burst holds its tracker
