@@ -372,6 +372,11 @@ module rse_top
   logic [41:0]                        issue_line;
   logic                               issue_locked;
   logic [1:0]                         reread_issue;
+  logic [1:0]                         direct_valid;
+  logic [1:0][41:0]                   direct_line;
+  logic [1:0][2:0]                    direct_index;
+  logic [1:0]                         direct_issue;
+  logic [1:0]                         read_issue;
   logic [1:0]                         page_valid;
   logic [1:0][47:12]                  page_addr;
   logic [1:0]                         page_issue;
@@ -409,6 +414,7 @@ module rse_top
   logic [1:0]                         done_grant;
   logic                               table_empty;
   logic                               lock_drain;
+  logic                               lock_waiting;
   logic [2**ENTRY_BITS-1:0]           entry_snooped;
 
   logic [1:0]                         line_sent;
@@ -472,6 +478,10 @@ module rse_top
       .reread_locked  (issue_locked),
       .single_free    (single_free[port]),
       .single_index   (single_index[port]),
+      .direct_valid   (direct_valid[port]),
+      .direct_line    (direct_line[port]),
+      .direct_index   (direct_index[port]),
+      .direct_issue   (direct_issue[port]),
       .beat_valid     (sweep_beat[port]),
       .beat_tracker   (sweep_tracker[port]),
       .beat_single    (tracker_single[port]),
@@ -564,10 +574,13 @@ module rse_top
       assign fill_head_id[port][side] = head[FILL_ID_BITS-1:0];
     end
 
-    // A port reads no new page while it has lines to read again or its write-backs back up,
-    // so that a full table is drained and not refilled by page beats that would only be
-    // discarded. No page leaves either while a lock drains the snoop pipeline.
+    // A port reads no new page while table entries wait for their re-reads or its write-backs
+    // back up, so that a full table is drained and not refilled by page beats that would only
+    // be discarded. No page leaves either while a lock drains the snoop pipeline. The page
+    // trackers' own re-reads wait only for the backlog and for a lock's read, because the
+    // locked read must be the first single-line read after snp_ready falls.
     assign page_hold[port] = lock_drain || issue_waiting[port] || backlog[port];
+    assign read_issue[port] = reread_issue[port] || direct_issue[port];
 
     // The locked AR waits until the port holds a lane credit, which the reserve then keeps
     // for its beat, so that the beat is never discarded.
@@ -588,6 +601,10 @@ module rse_top
       .reread_valid     (issue_valid[port]),
       .reread_line      (issue_line),
       .reread_issue     (reread_issue[port]),
+      .direct_valid     (direct_valid[port] && !lock_waiting && !backlog[port]),
+      .direct_line      (direct_line[port]),
+      .direct_index     (direct_index[port]),
+      .direct_issue     (direct_issue[port]),
       .page_valid       (page_valid[port] && !page_hold[port]),
       .page_addr        (page_addr[port]),
       .page_issue       (page_issue[port]),
@@ -811,6 +828,7 @@ module rse_top
     .block          (snoop_block),
     .lock_drain     (lock_drain),
     .lock_reserve   (lock_reserve),
+    .lock_waiting   (lock_waiting),
     .error_valid    (read_error != 2'b00),
     .error_entry    (error_entry),
     .error_line     (error_line),
@@ -860,7 +878,7 @@ module rse_top
     .lanes_idle        (spine_idle),
     .line_sent         (line_sent),
     .line_written      (grant),
-    .reread_issued     (reread_issue),
+    .reread_issued     (read_issue),
     .read_error        (read_error),
     .read_error_line   (error_line),
     .fill_error        (fill_error),

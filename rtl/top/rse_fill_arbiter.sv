@@ -1,6 +1,7 @@
 // AR channel of one fabric port.
-// Bitmap fills from the port's two lanes go first, then single-line re-reads, then page
-// bursts, and every sweep read takes a free read tracker whose number is its ARID.
+// Bitmap fills from the port's two lanes go first, then the table's single-line re-reads,
+// then a page tracker's re-reads of its own lines, then page bursts. Every sweep read carries
+// its read tracker's number as its ARID.
 module rse_fill_arbiter
   import rse_pkg::*;
 (
@@ -22,6 +23,12 @@ module rse_fill_arbiter
   input  logic                    reread_valid,
   input  logic [41:0]             reread_line,
   output logic                    reread_issue,
+
+  // re-read offered by a page tracker, on that tracker's ID
+  input  logic                    direct_valid,
+  input  logic [41:0]             direct_line,
+  input  logic [2:0]              direct_index,
+  output logic                    direct_issue,
 
   // next page
   input  logic                    page_valid,
@@ -52,17 +59,20 @@ module rse_fill_arbiter
   logic fill_south;
   logic fill_prefer_south;
   logic reread_go;
+  logic direct_go;
   logic page_go;
 
   assign ar_free = !arvalid || arready;
   assign fill_any = north_fill_valid || south_fill_valid;
   assign fill_south = south_fill_valid && (!north_fill_valid || fill_prefer_south);
   assign reread_go = !fill_any && reread_valid && single_free;
-  assign page_go = !fill_any && !reread_go && page_valid && page_free;
+  assign direct_go = !fill_any && !reread_go && direct_valid;
+  assign page_go = !fill_any && !reread_go && !direct_go && page_valid && page_free;
 
   assign north_fill_take = ar_free && fill_any && !fill_south;
   assign south_fill_take = ar_free && fill_south;
   assign reread_issue = ar_free && reread_go;
+  assign direct_issue = ar_free && direct_go;
   assign page_issue = ar_free && page_go;
 
   always_ff @(posedge clk)
@@ -76,7 +86,7 @@ module rse_fill_arbiter
     if (!rst_n)
       arvalid <= 1'b0;
     else if (ar_free)
-      arvalid <= fill_any || reread_go || page_go;
+      arvalid <= fill_any || reread_go || direct_go || page_go;
 
   // The payload is clocked through a gate, so that ARREADY drives one enable and not the
   // payload's sixty.
@@ -84,7 +94,7 @@ module rse_fill_arbiter
 
   rse_clock_gate u_payload_gate (
     .clk         (clk),
-    .enable      (ar_free && (fill_any || reread_go || page_go)),
+    .enable      (ar_free && (fill_any || reread_go || direct_go || page_go)),
     .test_enable (test_mode),
     .gated_clk   (payload_clk)
   );
@@ -102,6 +112,10 @@ module rse_fill_arbiter
     end else if (reread_go) begin
       arid_n <= ~{1'b0, single_index};
       araddr_n <= ~{reread_line, 6'b0};
+      arlen_n <= ~8'd0;
+    end else if (direct_go) begin
+      arid_n <= ~{1'b0, direct_index};
+      araddr_n <= ~{direct_line, 6'b0};
       arlen_n <= ~8'd0;
     end else begin
       arid_n <= ~{1'b0, page_index};

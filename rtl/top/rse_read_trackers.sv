@@ -26,6 +26,12 @@ module rse_read_trackers
   output logic                     single_free,
   output logic [2:0]               single_index,
 
+  // a page tracker's own re-reads of lines it discarded
+  output logic                     direct_valid,
+  output logic [41:0]              direct_line,
+  output logic [2:0]               direct_index,
+  input  logic                     direct_issue,
+
   // beat in the port input register
   input  logic                     beat_valid,
   input  logic [2:0]               beat_tracker,
@@ -61,6 +67,11 @@ module rse_read_trackers
   logic [PAGES-1:0][6:0]               count;
   logic [PAGES-1:0][63:0]              mark;
   logic [PAGES-1:0][63:0]              retry;
+  logic [PAGES-1:0][63:0]              again;
+  logic [PAGES-1:0][63:0]              flight;
+  logic [PAGES-1:0][5:0]               head;
+  logic [PAGES-1:0]                    offer_valid;
+  logic [PAGES-1:0][5:0]               offer_index;
   logic [TRACKERS-1:0]                 single_busy;
   logic [TRACKERS-1:0]                 single_room;
   logic [TRACKERS-1:0][ENTRY_BITS-1:0] single_entry;
@@ -73,6 +84,8 @@ module rse_read_trackers
   logic [47:12]          page_taken_addr;
   logic                  single_taken;
   logic [2:0]            single_taken_index;
+  logic                  direct_taken;
+  logic [2:0]            direct_taken_index;
   logic [ENTRY_BITS-1:0] single_taken_entry;
   logic [TRACKERS-1:0]   taken;
 
@@ -80,9 +93,11 @@ module rse_read_trackers
     if (!rst_n) begin
       page_taken <= 1'b0;
       single_taken <= 1'b0;
+      direct_taken <= 1'b0;
     end else begin
       page_taken <= page_issue;
       single_taken <= reread_issue;
+      direct_taken <= direct_issue;
     end
 
   always_ff @(posedge clk) begin
@@ -90,6 +105,7 @@ module rse_read_trackers
     page_taken_addr <= page_addr;
     single_taken_index <= single_index;
     single_taken_entry <= reread_entry;
+    direct_taken_index <= direct_index;
   end
 
   always_comb begin
@@ -121,8 +137,17 @@ module rse_read_trackers
   assign single_free = reread_locked ? !busy[LOCK_TRACKER] : single_room[LOCK_TRACKER-1:0] != '0;
   assign single_index = reread_locked ? 3'(LOCK_TRACKER) : reread_index;
 
-  // Snoop compare. Only lines still to come are covered. A discarded line waiting in the retry
-  // mask has no copy in the engine, so its re-read will see the store.
+  // A page tracker's re-read whose AR left in the previous cycle is on its way to the flight
+  // mask, and its line is still the offer's.
+  logic [PAGES-1:0] sent;
+
+  always_comb
+    for (int tracker = 0; tracker < PAGES; tracker++)
+      sent[tracker] = direct_taken && direct_taken_index == 3'(tracker);
+
+  // Snoop compare. Lines still to come and re-reads in flight are covered. A discarded line
+  // waiting in a retry or re-read mask has no copy in the engine, so its re-read will see the
+  // store.
   logic [PAGES-1:0] page_match;
   logic [PAGES-1:0] match;
   logic [5:0]       snoop_index;
@@ -133,7 +158,9 @@ module rse_read_trackers
   always_comb begin
     for (int tracker = 0; tracker < PAGES; tracker++) begin
       page_match[tracker] = snoop_valid && page_busy[tracker] && page[tracker] == snoop_line[41:6];
-      match[tracker] = page_match[tracker] && {1'b0, snoop_index} >= count[tracker];
+      match[tracker] = page_match[tracker]
+                       && ({1'b0, snoop_index} >= count[tracker] || flight[tracker][snoop_index]
+                           || (sent[tracker] && offer_index[tracker] == snoop_index));
     end
     snoop_select = '0;
     snoop_select[snoop_index] = 1'b1;
@@ -142,6 +169,8 @@ module rse_read_trackers
   // Beat lookup. Each tracker's answer is formed from its own registers first, so that the
   // beat's ID only selects among eight of them. The mark of each page's next line is kept in
   // a register of its own (next_mark), formed a cycle ahead from the mark and count updates.
+  // Once its 64 beats are in, a page tracker's beats are its re-reads, which return in AR
+  // order and so lowest line first (head).
   logic [TRACKERS-1:0][41:0] next_line;
   logic [TRACKERS-1:0]       next_marked;
   logic [TRACKERS-1:0]       next_snooped;
@@ -156,7 +185,11 @@ module rse_read_trackers
       if (tracker < PAGES) begin
         next_line[tracker] = {page[tracker % PAGES], count[tracker % PAGES][5:0]};
         next_marked[tracker] = next_mark[tracker % PAGES];
-        next_compared[tracker] = page_match[tracker % PAGES] && snoop_index == count[tracker % PAGES][5:0];
+        if (count[tracker % PAGES][6]) begin
+          next_line[tracker][5:0] = head[tracker % PAGES];
+          next_marked[tracker] = mark[tracker % PAGES][head[tracker % PAGES]];
+        end
+        next_compared[tracker] = page_match[tracker % PAGES] && snoop_index == next_line[tracker][5:0];
       end
       next_snooped[tracker] = entry_snooped[single_entry[tracker]];
     end
@@ -255,11 +288,16 @@ module rse_read_trackers
 
   // page tracker state
   logic [63:0] beat_select;
+  logic        beat_dropped;
 
   always_comb begin
     beat_select = '0;
     beat_select[next_line[beat_tracker][5:0]] = 1'b1;
   end
+
+  // A discarded line that a snoop marked goes to the table as a drop, and any other is read
+  // again by its own tracker.
+  assign beat_dropped = beat_marked || beat_compared;
 
   for (genvar tracker = 0; tracker < PAGES; tracker++) begin : g_page
     logic         take;
@@ -268,9 +306,23 @@ module rse_read_trackers
     logic         page_clk;
     logic [47:12] page_q;
 
+    logic        page_beat;
+    logic        reread_beat;
+    logic [63:0] head_select;
+    logic [63:0] offer_select;
+
     assign take = page_taken && page_taken_index == 3'(tracker);
     assign beat = beat_valid && beat_tracker == 3'(tracker) && !single_busy[tracker];
+    assign page_beat = beat && !count[tracker][6];
+    assign reread_beat = beat && count[tracker][6];
     assign convert = convert_take && candidate_tracker == 3'(tracker);
+
+    always_comb begin
+      head_select = '0;
+      head_select[head[tracker]] = 1'b1;
+      offer_select = '0;
+      offer_select[offer_index[tracker]] = 1'b1;
+    end
 
     rse_clock_gate u_page_gate (
       .clk         (clk),
@@ -289,13 +341,13 @@ module rse_read_trackers
         page_busy[tracker] <= 1'b0;
       else if (take)
         page_busy[tracker] <= 1'b1;
-      else if (count[tracker] == 7'd64 && retry[tracker] == '0)
+      else if (count[tracker][6] && retry[tracker] == '0 && again[tracker] == '0 && flight[tracker] == '0)
         page_busy[tracker] <= 1'b0;
 
     always_ff @(posedge clk)
       if (take)
         count[tracker] <= '0;
-      else if (beat)
+      else if (page_beat)
         count[tracker] <= count[tracker] + 7'd1;
 
     logic [5:0] following;
@@ -305,7 +357,7 @@ module rse_read_trackers
     always_ff @(posedge clk)
       if (take)
         next_mark[tracker] <= taken_match && snoop_index == 6'd0;
-      else if (beat)
+      else if (page_beat)
         next_mark[tracker] <= mark[tracker][following] || (match[tracker] && snoop_index == following);
       else
         next_mark[tracker] <= next_mark[tracker] || (match[tracker] && snoop_index == count[tracker][5:0]);
@@ -319,10 +371,92 @@ module rse_read_trackers
       end else begin
         if (match[tracker])
           mark[tracker] <= mark[tracker] | snoop_select;
-        retry[tracker] <= (retry[tracker] | (beat && beat_retry ? beat_select : '0))
+        retry[tracker] <= (retry[tracker] | (beat && beat_retry && beat_dropped ? beat_select : '0))
                           & ~(convert ? candidate_select : '0);
       end
+
+    // Re-reads of the tracker's own discards
+    // They leave in ascending line order while any is in flight, so that the lowest line in
+    // flight is always the next to return. A line discarded again below the last one sent
+    // waits until the flight mask is empty. At most four are in flight, as on a re-read ID.
+    logic [2:0]  flight_count;
+    logic [2:0]  flight_count_next;
+    logic [63:0] flight_next;
+    logic [63:0] pending;
+    logic [63:0] above;
+    logic [5:0]  last_sent;
+    logic [5:0]  last;
+    logic        ordered;
+    logic [5:0]  head_next;
+    logic [5:0]  offer_next;
+
+    assign flight_next = (flight[tracker] & ~(reread_beat ? head_select : '0)) | (sent[tracker] ? offer_select : '0);
+    assign flight_count_next = flight_count - 3'(reread_beat) + 3'(sent[tracker]);
+    assign pending = again[tracker] & ~(sent[tracker] ? offer_select : '0);
+    assign last = sent[tracker] ? offer_index[tracker] : last_sent;
+    assign ordered = flight[tracker] != '0 || sent[tracker];
+
+    always_comb begin
+      for (int line = 0; line < 64; line++)
+        above[line] = !ordered || 6'(line) > last;
+      head_next = '0;
+      for (int line = 63; line >= 0; line--)
+        if (flight_next[line])
+          head_next = 6'(line);
+      offer_next = '0;
+      for (int line = 63; line >= 0; line--)
+        if (pending[line] && above[line])
+          offer_next = 6'(line);
+    end
+
+    always_ff @(posedge clk)
+      if (take) begin
+        again[tracker] <= '0;
+        flight[tracker] <= '0;
+      end else begin
+        again[tracker] <= (again[tracker] | (beat && beat_retry && !beat_dropped ? beat_select : '0))
+                          & ~(sent[tracker] ? offer_select : '0);
+        flight[tracker] <= flight_next;
+      end
+
+    always_ff @(posedge clk)
+      if (!rst_n)
+        offer_valid[tracker] <= 1'b0;
+      else
+        offer_valid[tracker] <= page_busy[tracker] && count[tracker][6] && flight_count_next < 3'(QUEUE)
+                                && (pending & above) != '0;
+
+    always_ff @(posedge clk)
+      if (!rst_n || take)
+        flight_count <= '0;
+      else
+        flight_count <= flight_count_next;
+
+    always_ff @(posedge clk) begin
+      head[tracker] <= head_next;
+      offer_index[tracker] <= offer_next;
+      last_sent <= last;
+    end
   end
+
+  // The offer of a tracker whose AR left in the previous cycle still holds the line it sent.
+  logic [PAGES-1:0] offer_live;
+  logic [2:0]       offer_tracker;
+
+  always_comb begin
+    offer_live = offer_valid & ~sent;
+    offer_tracker = '0;
+    for (int tracker = PAGES - 1; tracker >= 0; tracker--)
+      if (offer_live[tracker])
+        offer_tracker = 3'(tracker);
+    direct_line = {page[0], offer_index[0]};
+    for (int tracker = 1; tracker < PAGES; tracker++)
+      if (offer_tracker == 3'(tracker))
+        direct_line = {page[tracker], offer_index[tracker]};
+  end
+
+  assign direct_valid = offer_live != '0;
+  assign direct_index = offer_tracker;
 
   // single-line tracker state, the locked read's tracker with a queue of one
   for (genvar tracker = 0; tracker < TRACKERS; tracker++) begin : g_single

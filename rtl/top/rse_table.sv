@@ -63,6 +63,7 @@ module rse_table
   output logic                        block,
   output logic                        lock_drain,
   output logic [1:0]                  lock_reserve,
+  output logic                        lock_waiting,
 
   // line of a sweep line sent with an error
   input  logic                        error_valid,
@@ -231,6 +232,8 @@ module rse_table
       lock_first <= 1'b0;
     else
       lock_first <= lock_state != LOCK_IDLE && state[lock_entry] == WAIT;
+
+  assign lock_waiting = lock_first;
 
   logic [ENTRIES-1:0] in_flight;
 
