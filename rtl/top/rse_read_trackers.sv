@@ -286,6 +286,11 @@ module rse_read_trackers
   assign convert_line = {candidate_page, candidate_index};
   assign convert_drops = {1'b0, candidate_marks[candidate_index]};
 
+  // The offer of a tracker whose AR left in the previous cycle still holds the line it sent,
+  // and the offer shown to the AR channel is held, because the channel may take it.
+  logic [PAGES-1:0] offer_live;
+  logic [2:0]       offer_tracker;
+
   // page tracker state
   logic [63:0] beat_select;
   logic        beat_dropped;
@@ -434,14 +439,13 @@ module rse_read_trackers
 
     always_ff @(posedge clk) begin
       head[tracker] <= head_next;
-      offer_index[tracker] <= offer_next;
       last_sent <= last;
     end
-  end
 
-  // The offer of a tracker whose AR left in the previous cycle still holds the line it sent.
-  logic [PAGES-1:0] offer_live;
-  logic [2:0]       offer_tracker;
+    always_ff @(posedge clk)
+      if (!(offer_live[tracker] && offer_tracker == 3'(tracker)))
+        offer_index[tracker] <= offer_next;
+  end
 
   always_comb begin
     offer_live = offer_valid & ~sent;
