@@ -1,15 +1,14 @@
 // Read trackers of one fabric port.
 // A tracker is taken when a sweep AR enters the AR register, and its number is the ARID.
-// Trackers 0 to 2 follow a page burst or re-reads, 3 to 6 only re-reads, and 7 only the locked
-// read, so that a lock never waits for another read's beat. A page tracker counts its 64 beats
-// and covers every line still to come, so that a snoop to such a line marks it and its beat is
-// discarded on arrival, and discarded lines wait in a retry mask until the table has an entry
-// to re-read them from. A re-read tracker queues the table entries of up to four single-line
-// reads, whose beats return in AR order, and the entries themselves cover the lines.
+// Trackers 0 to 3 follow a page burst, 0 to 6 carry the table's re-reads when free, and 7 only
+// the locked read, so that a lock never waits for another read's beat. A page tracker covers
+// every line still to come and, once its burst is in, reads the lines it discarded for want of
+// an entry or a credit again on its own ID. Lines that a snoop marked wait in a retry mask for
+// a table entry, which then covers their re-read on a re-read tracker's queue of four.
 module rse_read_trackers
   import rse_pkg::*;
 #(
-  parameter int PAGES = 3
+  parameter int PAGES = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
