@@ -69,6 +69,7 @@ module rse_read_trackers
   logic [PAGES-1:0][63:0]              again;
   logic [PAGES-1:0][63:0]              flight;
   logic [PAGES-1:0][5:0]               head;
+  logic [PAGES-1:0]                    head_mark;
   logic [PAGES-1:0]                    offer_valid;
   logic [PAGES-1:0][5:0]               offer_index;
   logic [TRACKERS-1:0]                 single_busy;
@@ -169,7 +170,7 @@ module rse_read_trackers
   // beat's ID only selects among eight of them. The mark of each page's next line is kept in
   // a register of its own (next_mark), formed a cycle ahead from the mark and count updates.
   // Once its 64 beats are in, a page tracker's beats are its re-reads, which return in AR
-  // order and so lowest line first (head).
+  // order and so lowest line first (head), and the head's mark is kept the same way.
   logic [TRACKERS-1:0][41:0] next_line;
   logic [TRACKERS-1:0]       next_marked;
   logic [TRACKERS-1:0]       next_snooped;
@@ -186,7 +187,7 @@ module rse_read_trackers
         next_marked[tracker] = next_mark[tracker % PAGES];
         if (count[tracker % PAGES][6]) begin
           next_line[tracker][5:0] = head[tracker % PAGES];
-          next_marked[tracker] = mark[tracker % PAGES][head[tracker % PAGES]];
+          next_marked[tracker] = head_mark[tracker % PAGES];
         end
         next_compared[tracker] = page_match[tracker % PAGES] && snoop_index == next_line[tracker][5:0];
       end
@@ -438,6 +439,7 @@ module rse_read_trackers
 
     always_ff @(posedge clk) begin
       head[tracker] <= head_next;
+      head_mark[tracker] <= mark[tracker][head_next] || (match[tracker] && snoop_index == head_next);
       last_sent <= last;
     end
 
