@@ -214,7 +214,7 @@ below.
    * - ID
      - meaning
    * - ARID ``0ttt``
-     - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 2),
+     - sweep read of read tracker ``ttt`` of this port, a page burst (0 to 3),
        up to four single-line re-reads (0 to 6) or the locked read (7)
    * - ARID ``1Lff``
      - bitmap fill of lane ``L`` of the port's pair (0 is lane 0 or 2, 1 is
@@ -225,6 +225,9 @@ below.
 A page burst's ID, the locked read's ID, a fill's ID and an AWID are reused
 only after the last beat or the B response has arrived. A re-read ID carries
 up to four single-line reads at once, and never while a page burst holds it.
+After the last beat of a page burst, its ID may carry up to four single-line
+reads of that page's lines before the next burst, which waits until their
+beats are in.
 R beats of different IDs may interleave at beat granularity, and beats of one
 ID arrive in AR order. B responses may arrive in any order. A beat or response
 whose ID has nothing outstanding must never arrive.
@@ -559,8 +562,8 @@ one cycle earlier.
        a snoop one cycle later, which meets the allocation, or later still,
        which finds the line in its lane. A snoop accepted earlier, while the
        beat is on its way, still marks it, and the beat is discarded and the
-       line re-read. The same holds for a single-line re-read, whose entry the
-       compare finds. In every case no write of that copy reaches the fabric.
+       line re-read. The same holds for a single-line re-read, which its
+       tracker or its table entry covers. In every case no write of that copy reaches the fabric.
    * - A snoop in the commit-grant cycle
      - The grant goes ahead and the response is hit = 1, wb = 1. At the pins
        this is a snoop accepted two cycles before the line's ``AWVALID``

@@ -78,17 +78,20 @@ Units
      - Capture every fabric and snoop input in a flop before any logic.
    * - page streamer
      - Turns the programmed range into 64-beat AR bursts, even pages to port 0
-       and odd pages to port 1, and issues single-line re-reads.
+       and odd pages to port 1.
    * - read trackers
-     - Eight per port, numbered by ARID. Trackers 0 to 2 can follow a page
-       burst or re-reads, 3 to 6 only single-line re-reads, and 7 only the
-       locked read. A page tracker holds its page address, a beat counter,
-       the lines still to come and the lines marked by snoops. A re-read
-       tracker holds the table entries of up to four single-line reads in AR
-       order, and the entries cover their lines.
+     - Eight per port, numbered by ARID. Trackers 0 to 3 can follow a page
+       burst, 0 to 6 carry the table's single-line re-reads while they follow
+       no page, and 7 only the locked read. A page tracker holds its page
+       address, a beat counter, the lines still to come, the lines marked by
+       snoops and the lines it discarded, and reads the unmarked ones again
+       itself once its burst is in. A re-read tracker holds the table entries
+       of up to four single-line reads in AR order, and the entries cover
+       their lines.
    * - fill arbiter
      - One per port. Merges the fill requests of the port's two lanes into
-       its AR channel. AR priority is fill, then re-read, then page burst.
+       its AR channel. AR priority is fill, then the table's re-read, then a
+       page tracker's re-read, then page burst.
    * - read steering
      - Sends each sweep beat to a lane of the port's pair by lane credit and
        each fill beat to the lane named in its RID.
@@ -527,21 +530,35 @@ and discarded, and its line is marked in its tracker for a single-line
 re-read. A fill beat needs neither, because its lane reserved a fill buffer
 slot when it sent the request. A lane accepts a beat in every cycle.
 
-A discarded line waits in its tracker's retry mask until the port's allocator
-converts it into a table entry, which then covers its single-line re-read.
-The allocator converts a line only in a cycle without a page beat, at most
-one line every other cycle. A converted line keeps its entry until its
-re-read has been through a lane. The table offers one re-read AR every other
-cycle to the two ports in turn, and picks the next one while the offer waits.
-Each re-read takes the highest-numbered tracker of 0 to 6 with room in its
-queue of four, so a port can have up to 16 single-line reads outstanding on
-trackers 3 to 6 and more while trackers 0 to 2 follow no page burst.
+A page tracker reads the lines that it discarded for want of an entry or a
+credit again itself, as single-line reads on its own ID, once the last beat
+of its burst is in. It sends them in ascending line order with at
+most four in flight, so the home returns them lowest line first and the
+lowest bit of the tracker's flight mask names each beat's line. A line
+discarded again below the last one sent waits until none is in flight. Such
+a beat is taken like a page beat: it allocates a table entry and takes a lane
+credit, or it is discarded and its line read once more. The tracker covers
+each line from the cycle after its AR is loaded until its beat, so a snoop in
+between marks the line and its beat is then a drop. The tracker takes no new
+page until all of its lines are in. Its re-reads wait while the port's
+write-back queue backs up and while a lock waits for its read.
 
-A port sends no new page burst while one of its entries waits for its re-read
-AR, while its write-back queue backs up, or while a lock drains. Note that a
-port's page beats arrive back to back while bursts are queued in the home, so
-its discarded lines are converted only once that queue has drained behind
-the hold.
+For example, a tracker that discarded lines 5, 9 and 12 of its page sends
+three reads on its ID in that order once its 64th beat is in. If line 9 is
+discarded again, it is sent after line 12's beat has arrived.
+
+A line discarded because a snoop marked it is a drop and goes through the
+table. It waits in its tracker's retry mask until the port's allocator
+converts it into a table entry, in a cycle without a page beat and at most
+one line every other cycle, and the entry covers its single-line re-read
+until the line has been through a lane. The table offers one re-read AR every
+other cycle to the two ports in turn, and picks the next one while the offer
+waits. Each takes the highest-numbered tracker of 0 to 6 that follows no page
+and has room in its queue of four, so a port can have up to 12 of them
+outstanding on trackers 4 to 6 and more on idle page trackers.
+
+A port sends no new page burst while one of its table entries waits for its
+re-read AR, while its write-back queue backs up, or while a lock drains.
 
 
 Snoops and the commit rule
@@ -652,7 +669,9 @@ cycle after one in which ``snp_ready`` was low, so the snoop input register is
 empty and every snoop accepted before has been compared. It takes tracker 7
 of its port, which no other read uses, so it never waits for another read's
 beat, and the tracker starts with that AR. While the lock drains, page bursts and other re-reads wait, and
-fills still go ahead. ``snp_ready`` stays low until the locked line is
+fills still go ahead. A page tracker's own re-reads wait from the cycle after
+the lock is chosen until the locked AR has been loaded, because the locked
+read is the first single-line read after ``snp_ready`` falls. ``snp_ready`` stays low until the locked line is
 granted or released and rises in the next cycle, so no snoop can take the
 line away again. A snoop presented in the grant cycle is accepted one cycle
 later and answers wb = 1. Only one locked read is outstanding at a time, and
@@ -789,21 +808,20 @@ A burst of misses costs more than its entries when a lane has more distinct
 missed bitmap lines than its four fill buffer slots. The lane then stops
 taking lines until its first fill returns, and for about one fill latency the
 beats of its port find no credit and are discarded, while the parked lines
-hold about 12 entries and the table runs short for both ports. Every
-discarded line is read again as a single line. The allocator has no free
-cycle for a conversion while page beats arrive, so each port holds its page
-bursts, converts its discarded lines once the bursts already queued in the
-home have arrived, and reads them again in about one read latency. For
-example, 12 consecutive lines of port 0 with one lookup each into a region
-that no lane holds discard about 30 lines of both ports, and each port's R
-channel then carries only re-read beats for about 60 cycles. The testbench's
-burst case measures 1.67 lines per cycle after the dip, below the 1.95 that
-it asks for.
+hold about 12 entries and the table runs short for both ports. Each page
+tracker reads its discarded lines again as soon as its burst is in, but the
+home returns those reads behind the bursts already queued, so the tracker
+stays busy for up to two more bursts. The fourth page tracker lets the port
+start its next page meanwhile, and the R channel stays full of page beats.
+For example, 12 consecutive lines of port 0 with one lookup each into a
+region that no lane holds cause about 20 re-reads, and the testbench's burst
+case measures 1.99 lines per cycle after the dip.
 
 At a quarter of a line per port and cycle, a port uses 8 of its 16
 pending-write slots. A page burst holds its tracker
 for about 105 cycles and a port starts one every 64 cycles, so a port uses
-about two of the three trackers that can follow a page.
+about two of the four trackers that can follow a page. The other two keep
+pages going while trackers wait for their re-reads after a burst of misses.
 
 With every line changed the pending-write lists set the rate. Two ports with
 16 slots each commit at most one line per cycle in all, and the

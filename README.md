@@ -113,7 +113,7 @@ Open (each is a row of `signoff/pending` with its figure and cause):
   (`runs/bench-01.rst`). The other three survivors of rse_top-28's sign-off now have tests, and
   the whole sign-offs of rse_lane-20 and rse_top-43 ran on that testbench.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198, top 236 of 1,178).
-- With every line changed the engine sweeps only about 0.27 lines per cycle, because a full
+- With every line changed the engine sweeps only about 0.74 lines per cycle, because a full
   table turns beats into single-line re-reads; no target binds this case. The sustained rate
   of 1.95 depends on the fabric returning page bursts back to back (1.87 with beats of
   different IDs interleaved at random in the bench).
