@@ -2,9 +2,12 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through
-it, and the changes that followed were reviewed the same way (S1 to S5). Each
-row gives a case that failed, its severity, what changed, and the bench run or
-flow run that covers it. The bench runs are those of the top-level testbench.
+it, and the changes that followed were reviewed the same way (S1 to S5). The
+later changes to the lane's miss path, the locked read, the re-reads and the
+sizes by decoder count were reviewed once more, by reading the specification,
+the interface and the integration notes only (T1 to T4). Each row gives a case
+that failed, its severity, what changed, and the bench run or flow run that
+covers it. The bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +151,42 @@ flow run that covers it. The bench runs are those of the top-level testbench.
        60 ps of setup on paths into the macros and gives 60 ps to paths out
        of them.
      - first routed lane's hold report
+   * - T1
+     - The locked line misses in four cold bitmap lines while its lane's four
+       fill slots are busy, and other lines join the locked line's last fill.
+       The 21 unchanged lines that this fill resolves leave the lane first,
+       because unchanged lines leave ahead of changed ones, so the locked
+       line reaches its result register 11 to 22 cycles later than the rows
+       of the locked read's stall allow (about 255 to 266 cycles against 244
+       at read, fill and B latencies of 40, 60 and 30).
+     - medium
+     - None yet. The locked line should take the result port as soon as it is
+       resolved. Open, as a known excess over the stated bound.
+     - none
+   * - T2
+     - At four decoders, with every line changed and the pending-write list
+       full, the locked line finds no write-back credit and becomes its
+       port's 19th grant, past the 16 pending-write slots, so it waits for a
+       second B response. The stall is then about Lr + 2Lb - 3, above the
+       bound when Lb > 2Lf + 57.
+     - low
+     - None. The block is built with two decoders, where the locked line is
+       at most the 10th grant and the bound holds.
+     - none
+   * - T3
+     - A bounced line can lose every freed fill slot to newer lines, because
+       only the locked line has an order for re-decodes and freed slots.
+     - low
+     - None. Every line still finishes, since open fill slots always close,
+       and no bound is stated for lines other than the locked line.
+     - none
+   * - T4
+     - Five lines ahead of the locked line, each with four hits in four sets
+       of one bank, take about 18 cycles to decode against the row's 10, and
+       the locked line with the same pattern takes 14 cycles to its commit
+       grant against 12. The total holds only because these cases leave
+       other rows unused.
+     - low
+     - None yet. The rows should state the cost of bank row conflicts, or the
+       locked line's first decode should go ahead of the lines in its slots.
+     - none
