@@ -1,22 +1,24 @@
 name,figure,value
-rse_lane,bench_all_changed_lines_per_cycle,0.268
+rse_lane,bench_all_changed_lines_per_cycle,0.74
 rse_lane,bench_all_changed_table_peak_entries,32
+rse_lane,bench_burst_lines_per_cycle_after_dip,1.988
 rse_lane,bench_lines_per_cycle,1.984
 rse_lane,bench_snoop_latency_cycles,3
-rse_lane,bench_table_peak_entries,28
+rse_lane,bench_table_peak_entries,25
 rse_lane,bench_wb_latency_cycles,13
-rse_lane,cell_area_um2,5886.3
+rse_lane,bench_workload_draws_min_lines_per_cycle,1.982
+rse_lane,cell_area_um2,6061.2
 rse_lane,core_area_um2,18494.4
 rse_lane,die_area_um2,19381.6
 rse_lane,excepted_endpoints,0
 rse_lane,exceptions,4
-rse_lane,hold_slack_ns,0.011005
+rse_lane,hold_slack_ns,0.010721
 rse_lane,period_ns,0.937
-rse_lane,power_mw,57.4149
-rse_lane,setup_slack_ns,0.024019
-rse_lane,synth_cells,28895
-rse_lane,timed_endpoints,36456
-rse_lane,wire_length_um,391405
+rse_lane,power_mw,61.4264
+rse_lane,setup_slack_ns,0.009816
+rse_lane,synth_cells,29920
+rse_lane,timed_endpoints,36646
+rse_lane,wire_length_um,412268
 rse_top,bench_all_changed_lines_per_cycle,0.268
 rse_top,bench_all_changed_table_peak_entries,32
 rse_top,bench_lines_per_cycle,1.984
