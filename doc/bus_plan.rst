@@ -18,25 +18,25 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (Quassia-RSE specification, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-43
-(commit 56ad3d7) with the lanes of run rse_lane-20 (commit 1623785), except the latency, which
-comes from the flat-netlist testbench of run gate-14 on the same layouts. The report traces every
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-44 with
+the lanes of run rse_lane-22, both built from the RTL of commit c290fe0, except the latency, which
+comes from the flat-netlist testbench of run gate-15 on the same layouts. The report traces every
 bit of every bus through the routed netlist and reads the routed wires of the DEF. It is a report
-and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut
-in ``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
+and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut in
+``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
 files.
 
 Buses
 -----
 
-A lane has 1,246 bus pins on its spine-facing edge. The four lanes' write-back buses together
-carry 2,096 wires up the spine, and each read distribution carries 526 wires to each of its
+A lane has 1,247 bus pins on its spine-facing edge. The four lanes' write-back buses together
+carry 2,096 wires up the spine, and each read distribution carries 527 wires to each of its
 two lanes.
 
 ================= =========================================== ================================== ============
 Bus               From                                        To                                 Wires a lane
 ================= =========================================== ================================== ============
-Read distribution R channel pins (``fN_rdata``, ``fN_ruser``) ``in_`` pins of the port's lanes   526
+Read distribution R channel pins (``fN_rdata``, ``fN_ruser``) ``in_`` pins of the port's lanes   527
 Write-back        ``out_`` pins                               W pins of the lane's port          524
 Fill request      ``fill_`` pins                              AR pins of the lane's port         46
 Line credits      read steering and write-back queue          ``in_credit``, ``out_credit``      2
@@ -46,9 +46,9 @@ Snoop             ``snp_`` pins, west edge                    table compare and 
 ================= =========================================== ================================== ============
 
 The read distribution is ``in_data``, ``in_tags``, ``in_entry``, ``in_fill_id``, ``in_valid``,
-``in_fill`` and ``in_error``. The write-back bus is ``out_data``, ``out_tags``, ``out_entry``,
-``out_valid``, ``out_changed`` and ``out_error``, and its AW address comes from the table, not
-from the lane. The fill request counts ``fill_ready``, which runs the other way.
+``in_fill``, ``in_error`` and ``in_locked``. The write-back bus is ``out_data``, ``out_tags``,
+``out_entry``, ``out_valid``, ``out_changed`` and ``out_error``, and its AW address comes from the
+table, not from the lane. The fill request counts ``fill_ready``, which runs the other way.
 
 Stations
 --------
@@ -85,28 +85,30 @@ buffers can still be legalized on the channels' rows.
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      333         69           110         0
-Port 1 down station      306         25           181         0
-Port 0 up station        206         34           272         0
-Port 1 up station        193         10           309         0
+Port 0 down station      435         1            76          0
+Port 1 down station      432         19           61          0
+Port 0 up station        460         2            50          0
+Port 1 up station        309         38           165         0
 ======================== =========== ============ =========== ===========
 
-Both down stations lie mostly in the spine's north half (333 and 306 of their 512 flops), with
-110 and 181 flops in the south half. The up stations lie mostly in the south half (272 and 309),
-with 206 and 193 flops in the north half. The queue slots and the AW and W output registers of
-both ports lie in the spine's north half, and so do the port input and allocation registers.
-Port 0's AR output register lies in the north half too. Port 1's is spread along the spine, with
-31 of its 42 address flops in the north half, 9 in the middle and 2 in the south half, both ID
-flops in the south half and the valid flop in the middle. The fill stations sit in the spine's
-south half. None of these registers has a flop in a channel.
+Both down stations lie mostly in the spine's north half (435 and 432 of their 512 flops), with 76
+and 61 flops in the south half. The up stations lie mostly in the north half as well, port 0's
+with 460 flops there and 50 in the south half, port 1's with 309 there and 165 in the south half.
+The queue slots and the AW and W output registers of both ports lie in the spine's north half, and
+so do the port input and allocation registers. Port 0's write-back tag bits are the exception,
+with two of their four flops in the south half in both the queue slot and the W output register.
+The AR output registers are spread along the spine. Port 0's has 36 of its 42 address flops in the
+north half and 6 in the south half, and port 1's has 22 in the north half, 12 in the middle and 8
+in the south half. The ID and valid flops of both lie in the south half. The fill stations sit in
+the spine's south half. None of these registers has a flop in a channel.
 
 Latency
 -------
 
-A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins,
-with all lookups hitting and no contention. The stations above add the two cycles of the south
-lanes. The flat-netlist testbench of run gate-14 runs the bench's latency test on the routed top
-with the routed lane under every lane instance, 24 lines and two snoops in each lane.
+A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins, with
+all lookups hitting and no contention. The stations above add the two cycles of the south lanes.
+The flat-netlist testbench of run gate-15 runs the bench's latency test on the routed top with the
+routed lane under every lane instance, 24 lines and two snoops in each lane.
 
 ==== ========== ==================== =============== =============== ========== ======
 Lane Corner     Write-back, netlists Write-back, RTL Snoop, netlists Snoop, RTL Bounds
@@ -118,16 +120,15 @@ Lane Corner     Write-back, netlists Write-back, RTL Snoop, netlists Snoop, RTL 
 ==== ========== ==================== =============== =============== ========== ======
 
 The 11 cycles of a north lane are the port input register, the allocation register, the lane's
-input register, five cycles of the lane's pipeline up to its result register, the spine up to
-the queue, the commit grant and the AW and W output register, as the specification's latency
-table has them. A south lane adds the down and up stations. The snoop answer takes its three
-stations. When no bank is asked for two rows, the south lanes keep two cycles of the
-write-back bound, and every lane keeps three of the snoop bound, so a south lane could take one
-more station each way, and the snoop path up to three. A line whose lookups ask one bank for
-several rows takes up to two cycles more, so a south lane can reach the bound of 15. None has been added. Sign-off's slack check of rse_top-43 passed all 36 items, and the
-flat timing of run flat-17 on these layouts passes in every mode and corner, with +23.6 ps of
-setup slack in the functional mode at the slow corner and +11.6 ps of hold slack at the fast
-corner in both modes.
+input register, five cycles of the lane's pipeline up to its result register, the spine up to the
+queue, the commit grant and the AW and W output register, as the specification's latency table has
+them. A south lane adds the down and up stations. The snoop answer takes its three stations. When
+no bank is asked for two rows, the south lanes keep two cycles of the write-back bound, and every
+lane keeps three of the snoop bound, so a south lane could take one more station each way, and the
+snoop path up to three. A line whose lookups ask one bank for several rows takes up to two cycles
+more, so a south lane can reach the bound of 15. None has been added. The flat timing of run
+flat-18 on these layouts passes in every mode and corner, with +8.9 ps of setup slack in the
+functional mode at the slow corner and +10.7 ps of hold slack at the fast corner in both modes.
 
 Layers
 ------
@@ -139,17 +140,17 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       9,433   62,942  19,733  51,521  19,342  36,977  199,949
-Read, port 1       9,577   63,194  18,748  51,744  19,669  37,225  200,158
-Write-back, port 0 7,778   56,189  23,444  68,695  13,542  34,774  204,422
-Write-back, port 1 8,146   56,094  25,307  68,086  15,150  34,009  206,792
-Fill, both ports   2,737   11,856  8,455   14,898  9,807   9,920   57,673
-Configuration      3,627   8,047   9,392   12,558  13,107  6,759   53,491
-Snoop              2,906   4,745   7,269   3,401   10,034  5,591   33,945
-All top nets       107,318 377,976 190,078 343,647 150,134 250,175 1,419,329
+Read, port 0       11,671  62,509  20,934  51,574  23,051  39,317  209,054
+Read, port 1       13,134  62,469  21,356  50,226  23,599  40,501  211,285
+Write-back, port 0 8,156   56,791  22,930  67,824  15,554  33,634  204,889
+Write-back, port 1 11,016  55,583  26,461  68,984  17,642  35,461  215,148
+Fill, both ports   2,625   10,628  7,765   14,071  11,605  14,704  61,397
+Configuration      4,614   8,005   10,101  11,972  12,684  7,976   55,353
+Snoop              3,127   4,629   9,344   4,259   9,541   5,087   35,988
+All top nets       137,376 407,514 210,952 350,906 170,159 258,066 1,534,973
 ================== ======= ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,500 um. The buses thus hold about 68% of the top's wire. A
+The credits and events add about 6,500 um. The buses thus hold about 65% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -165,27 +166,29 @@ on M7 from the north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           7,766 / 9,915    3,208 / 7,323    8,132 / 10,674   3,031 / 6,509
-Write-back     108 / 148        383 / 749        148 / 266        297 / 953
-Fill           2,743 / 697      1 / 18           2,903 / 1,174
-Snoop                           1,869 / 2,085
-All top nets   15,692 / 12,976  5,949 / 11,286   16,081 / 14,266  3,551 / 8,131
+Read           8,369 / 11,321   3,334 / 7,875    9,092 / 12,932   4,722 / 10,310
+Write-back     157 / 142        739 / 1,344      200 / 271        1,452 / 1,995
+Fill           2,884 / 968      150 / 232        3,221 / 1,231    115 / 164
+Snoop                           1,942 / 665
+All top nets   17,180 / 14,654  6,493 / 10,826   18,907 / 17,392  6,768 / 13,430
 ============== ================ ================ ================ ================
 
-Measured from a lane's spine-facing edge, 90% of the configuration wire over the lanes lies
-within 15 um on both M6 and M7. The write-back wire over the lanes lies mostly over the south
-lanes, and 90% of it lies within 15 um on both layers for either port. For the read wire the
-figures are 55 um on M6 and 25 to 40 um on M7, and for the snoop wire 50 um and 45 um. The fill
-wire reaches furthest, 80 to 85 um on M6, because the AR pins lie over the outer part of the
-north lanes.
+Measured from a lane's spine-facing edge, 90% of the configuration wire over the lanes lies within
+15 um on both M6 and M7. The write-back wire over the lanes lies mostly over the south lanes, and
+90% of it lies within 15 um on both layers for port 0 and within 20 um for port 1. For the read
+wire the figures are 50 um on M6 and 25 to 30 um on M7, and for the snoop wire 70 um and 55 um.
+The fill wire reaches furthest, 85 um on M6 for both ports, because the AR pins lie over the outer
+part of the north lanes.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (37 wires near the west edge) and M6 (49 wires), but the snoop unit was placed in
-the spine's south half beside lane 1 (in rse_top-34's placement report its cells' median lay
-about 35 um below the channel), and its input, response and output registers all lie there. So
-its wires leave the channel over lane 1 and reach the spine on M6 and M7, 70 of them across M6
-at x = 106 um. The completion and output registers of ``snp_done_addr`` lie in the spine's south
-half as well (all 42 flops of each). The path still takes three cycles.
+channel, on M4 (48 wires near the west edge) and M6 (37 wires), but the snoop registers lie in the
+spine's south half beside lane 1. The input register has 34 of its 42 address flops there and 8 in
+the middle, and the response and output registers lie there too. Most of the M4 wires stay in
+the channel up to the spine (32 at x = 106 um). Most of the M6 wires leave the channel over lane 1
+and reach the spine on M6 and M7, 46 of them across M6 at x = 106 um. The completion and output
+registers of ``snp_done_addr`` lie mostly in the spine's middle (28 and 26 of their 42 flops),
+with 14 flops of each in the south half and the output register's other 2 in the north half. The
+path still takes three cycles.
 
 Tracks
 ------
@@ -195,23 +198,23 @@ leave free, and 938 free tracks on M7, so 5,072 in all. At some lines a power sh
 the M3 tracks, which leaves 2,372. The report counts the wires that cross a horizontal line
 across the spine every 2.5 um, on each layer. The plan expected about 3,900 wires at the spine's
 north end. The table gives the busiest line of each layer. The busiest line over all three is at
-y = 310 um, in the north half.
+y = 147.5 um, in the south half.
 
 =============================== ======= ================ ===============
 Cut                             Tracks  Used, all nets   Used by buses
 =============================== ======= ================ ===============
-Spine, M3, y = 135 um           2,372   1,326            957
-Spine, M5, y = 307.5 um         1,634   1,206            1,057
-Spine, M7, y = 317.5 um         938     733              550
-Spine, all three, y = 310 um    5,072   3,127            2,528
+Spine, M3, y = 147.5 um         2,500   1,621            993
+Spine, M5, y = 322.5 um         1,634   1,239            1,130
+Spine, M7, y = 145 um           938     700              405
+Spine, all three, y = 147.5 um  5,072   3,437            2,248
 =============================== ======= ================ ===============
 
-At most 62% of the spine's tracks are used at any line, and the buses use 50% at that line. M7
-is the fullest layer at 78%, with 733 wires on its 938 free tracks at y = 317.5 um, and M5
-follows at 74%, with 1,206 wires on its 1,634 tracks at y = 307.5 um. Fewer wires reach
-the spine's north end than the plan expected (2,339 at y = 365 um), because the port registers
-and write-back queues spread over the spine's whole north half beside the north lanes' pins, and
-part of each read distribution comes in over the north lane.
+The busiest line uses 68% of the spine's tracks, and the buses use 44% at that line. M5 is the
+fullest layer at 76%, with 1,239 wires on its 1,634 tracks at y = 322.5 um, and M7 follows at 75%,
+with 700 wires on its 938 free tracks at y = 145 um. Fewer wires reach the spine's north end than
+the plan expected (2,365 at y = 365 um), because the port registers and write-back queues spread
+over the spine's whole north half beside the north lanes' pins, and part of each read distribution
+comes in over the north lane.
 
 The lane columns and the channels have room to spare. The lines there are vertical lines across
 a lane column, every 5 um, for the horizontal layers, and horizontal lines over the column for
@@ -220,27 +223,26 @@ M7. The table gives the busiest line of each region and layer.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 367.5 um      1,136   350              227
-East column, M7, y = 367.5 um      1,136   321              229
-Over lane 0, M6, x = 106 um        2,816   660              539
-Over lane 2, M6, x = 204.12 um     2,816   536              443
-Over lane 1, M6, x = 106 um        2,817   540              499
-Over lane 3, M6, x = 204.12 um     2,817   333              320
-West channel, M2, x = 61 um        229     11               11
-West channel, M4, x = 106 um       201     42               41
-West channel, M6, x = 16 um        151     52               49
-East channel, M2, every line       229     0                0
-East channel, M4, x = 204.12 um    201     18               18
-East channel, M6, x = 204.12 um    151     24               18
+West column, M7, y = 370 um        1,136   299              219
+East column, M7, y = 370 um        1,136   307              220
+Over lane 0, M6, x = 106 um        2,816   790              673
+Over lane 2, M6, x = 204.12 um     2,816   749              625
+Over lane 1, M6, x = 106 um        2,817   485              456
+Over lane 3, M6, x = 204.12 um     2,817   509              475
+West channel, M2, x = 51 um        229     11               11
+West channel, M4, x = 106 um       201     71               69
+West channel, M6, x = 106 um       151     42               36
+East channel, M2, x = 204.12 um    229     3                3
+East channel, M4, x = 204.12 um    201     39               37
+East channel, M6, x = 204.12 um    151     34               28
 ================================== ======= ================ ===============
 
-No line over a lane column uses more than 31% of its free M7 tracks. Both columns are busiest
-near the north edge, where each port's pins over its north lane come in with read and fill
-wires. The fullest channel layer is M6 in the west channel, with 52 of its 151 tracks used,
-nearly all by the snoop bus. The east channel carries wires only within 15 um of the lanes'
-inner edge. No top shape sits on a reserved M7 track. The reserved-track check read the same
-routed DEF and passed on 1,606 reserved tracks, with 946 pin, 94,246 wire and 136,512 supply
-shapes on M7 checked and no instance shapes (run rse_top-43).
+The busiest line over a lane column uses 27% of its free M7 tracks. Both columns are busiest near
+the north edge, where each port's pins over its north lane come in with read and fill wires. The
+fullest channel layer is M4 in the west channel, with 71 of its 201 tracks used at the spine end,
+35 by port 0's read distribution and 32 by the snoop bus. Near the west edge the same layer
+carries 50 wires, 48 of them snoop wires. The east channel carries wires only within 20 um of the
+lanes' inner edge.
 
 What the figures leave out
 --------------------------
@@ -256,5 +258,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-43, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-44, and the report
 must be run again whenever the top is routed again.

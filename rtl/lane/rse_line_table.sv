@@ -144,14 +144,19 @@ module rse_line_table
       parkable[s] = line_valid[s] && none_pending && any_waiting;
     end
 
-  // The check waits until the registered reset has been seen low, since a random power-up
-  // state of the slots can trip it at the first edges. The flag has no reader in the logic,
-  // so synthesis drops it along with the assertion.
+  // The check waits until the registered reset has been seen low in two cycles in a row.
+  // A random power-up state can trip it at the first edges, and a single low cycle of the
+  // registered reset can come from the top's own random state before the top is in reset, so
+  // that the lane's inputs are not yet clean. The flags have no reader in the logic, so
+  // synthesis drops them along with the assertion.
+  logic reset_low = 1'b0;
   logic reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!reset_n)
+  always_ff @(posedge clk) begin
+    reset_low <= !reset_n;
+    if (!reset_n && reset_low)
       reset_seen <= 1'b1;
+  end
 
   line_slot_free: assert property (@(posedge clk) disable iff (!reset_seen || !reset_n)
     arrive |-> line_valid != '1)
