@@ -951,7 +951,6 @@ module rse_tb;
     $display("FIGURE table_peak_entries %0d", peak);
     if (rate < 1.95)
       bench::fail($sformatf("sustained rate %0.3f lines per cycle, below 1.95", rate));
-    workload_transients();
   endtask
 
   // Lines per cycle from a given cycle to the end of the sweep, each port over its own span,
@@ -2387,12 +2386,22 @@ module rse_tb;
     lite_reset_request = 0;
     wait_cycles(8);
 
-    choose_addresses(test == "all_changed" || test == "cold" || test == "errors" || test == "reset_lite"
-                     || test == "hot_line" || test == "registers");
+    choose_addresses(test == "cold" || test == "errors" || test == "reset_lite" || test == "hot_line"
+                     || test == "registers");
     case (test)
       "workload": run_workload();
       "latency": run_latency();
-      "all_changed": run_all_changed();
+      // The workload run gives the activity for power and drop, so it holds the sustained
+      // workload alone. The burst and the further draws start from the caches that the
+      // sustained workload leaves, so this run repeats it first on its addresses, then
+      // flushes and takes the all-changed case on inverted addresses.
+      "all_changed": begin
+        run_workload();
+        workload_transients();
+        flush_cache();
+        choose_addresses(1);
+        run_all_changed();
+      end
       "cold": begin
         run_cold();
         run_stored_examples();
