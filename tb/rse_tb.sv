@@ -1644,6 +1644,51 @@ module rse_tb;
     triggers.delete();
     if (lock_count == locks_before)
       bench::fail("write-back credits held by younger lines: no locked read");
+
+    // The same on port 0, whose locks alternate between lanes 0 and 1. Each locked line hits
+    // throughout, so it finishes in its line slot and must take the lane's next write-back
+    // credit from there.
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    for (int page = 26; page < 32; page++)
+      for (int index = 0; index < 64; index++)
+        memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+    for (int index = 0; index < 8; index++)
+      snoop_reads(page_line(26 + 2 * (index % 3), 5 + 7 * index), 3);
+    locks_before = lock_count;
+    sweep(26, 6, 40000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("changed locked lines of port 0 hitting in their slots: no locked read");
+
+    // The cold case again with B one cycle after the write, which leaves the bound little
+    // room beyond the locked line's own fill rounds. Lines 6 and 7 are locked in turn, one in
+    // each lane of port 0. A locked line whose misses lose a freed fill slot to the parked
+    // lines' misses waits a further fill and overruns the bound.
+    settings = fabric::default_fabric();
+    settings.read_latency = 30;
+    settings.fill_latency = 60;
+    settings.b_latency = 1;
+    set_fabric(settings);
+    flush_cache();
+    region = 0;
+    for (int index = 0; index < 64; index++) begin
+      value.data = bench::random_line_data();
+      value.tags = 4'hF;
+      for (int word = 0; word < 4; word++) begin
+        value.data[128*word +: 128] = model::pointer_into(region, word == 0);
+        region++;
+      end
+      memory[page_line(32, index)] = value;
+    end
+    snoop_reads(page_line(32, 6), 3);
+    snoop_reads(page_line(32, 7), 3);
+    locks_before = lock_count;
+    sweep(32, 1, 20000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("locked lines parked behind cold lines with a short B: no locked read");
   endtask
 
   task automatic run_bank_conflict();
