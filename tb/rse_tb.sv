@@ -1663,8 +1663,8 @@ module rse_tb;
       bench::fail("changed locked lines of port 0 hitting in their slots: no locked read");
 
     // The cold case again with B one cycle after the write, which leaves the bound little
-    // room beyond the locked line's own fill rounds. Lines 6 and 7 are locked in turn, one in
-    // each lane of port 0. A locked line whose misses lose a freed fill slot to the parked
+    // room beyond the locked line's own fill rounds. Lines 6 and 7 are locked in turn, which
+    // port 0 gives to its two lanes. A locked line whose misses lose a freed fill slot to other
     // lines' misses waits a further fill and overruns the bound.
     settings = fabric::default_fabric();
     settings.read_latency = 30;
@@ -1689,6 +1689,36 @@ module rse_tb;
     triggers.delete();
     if (lock_count == locks_before)
       bench::fail("locked lines parked behind cold lines with a short B: no locked read");
+
+    // The cold page once more, with the stores to the locked lines pointing into warm regions.
+    // Each locked line then hits among lines parked on their fills, finishes in whichever line
+    // slot it was given and must take the lane's next write-back credit from there. Twelve
+    // lines in a row are locked in turn, so that the locked lines meet several slots of both
+    // lanes.
+    settings.b_latency = 30;
+    set_fabric(settings);
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    set_regions(0, 16, store_regions);
+    store_next = 0;
+    region = 16;
+    for (int index = 0; index < 64; index++) begin
+      value.data = bench::random_line_data();
+      value.tags = 4'hF;
+      for (int word = 0; word < 4; word++) begin
+        value.data[128*word +: 128] = model::pointer_into(region, word == 0);
+        region++;
+      end
+      memory[page_line(34, index)] = value;
+    end
+    for (int index = 2; index < 14; index++)
+      snoop_reads(page_line(34, index), 3);
+    locks_before = lock_count;
+    sweep(34, 1, 20000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("locked line hitting among parked cold lines: no locked read");
   endtask
 
   task automatic run_bank_conflict();
