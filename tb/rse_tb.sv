@@ -1663,16 +1663,29 @@ module rse_tb;
       bench::fail("changed locked lines of port 0 hitting in their slots: no locked read");
 
     // The cold case again with B one cycle after the write, which leaves the bound little
-    // room beyond the locked line's own fill rounds. Lines 6 and 7 are locked in turn, which
-    // port 0 gives to its two lanes. A locked line whose misses lose a freed fill slot to other
-    // lines' misses waits a further fill and overruns the bound.
+    // room beyond the locked line's own fill rounds. Each store to a locked line points words
+    // 0 and 1 into warm regions and word 2 into a cold region of its own, so the locked line's
+    // last unresolved lookup is word 2, and its miss must still take the next free fill slot
+    // ahead of other lines' misses. Lines 6 and 7 are locked in turn, which port 0 gives
+    // to its two lanes.
     settings = fabric::default_fabric();
     settings.read_latency = 30;
     settings.fill_latency = 60;
     settings.b_latency = 1;
+    settings.order = ANY_ORDER;
+    settings.serve_every = 3;
     set_fabric(settings);
     flush_cache();
-    region = 0;
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    store_regions.delete();
+    for (int index = 0; index < 32; index++) begin
+      store_regions.push_back(index % 16);
+      store_regions.push_back((index + 5) % 16);
+      store_regions.push_back(300 + index);
+    end
+    store_next = 0;
+    region = 16;
     for (int index = 0; index < 64; index++) begin
       value.data = bench::random_line_data();
       value.tags = 4'hF;
