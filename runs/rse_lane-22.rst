@@ -35,14 +35,19 @@ ten tracks of overflow lie where they lay before, at the west mouth of the south
 (x = 53.6 to 54.2 um, y = 49.6 to 52.4 um) and at that tag macro's upper corner (x = 53.0 to
 54.2 um, y = 57.6 to 58.7 um); detailed routing ended with no violation.
 
-The whole sign-off with ``--record`` (``rse_lane-22.signoff.txt``) reads SIGNOFF PASS with 28
-checks passed. Its mutant check passed at its bars with two survivors, both in the new
-locked-line logic::
+The whole sign-off with ``--record`` first ran at commit c290fe0 and read SIGNOFF PASS with 28
+checks, with two mutant survivors in the new locked-line logic. The testbench then gained a case
+that catches the first (``snoop_tracker``), and the lane's assertions a longer reset wait (see
+``rse_top-44.rst``), and the whole sign-off ran again at commit 4f8bedd on the same layout,
+rebuilt with the same figures (``rse_lane-22.signoff.txt``)::
 
-    PASS  mutants      2 of 2 items passed, 530 s
-            note: survivor 26 (all): rtl/lane/rse_result.sv:140: 'locked_slot == SLOT_BITS'(s)' stuck at 0, in the logic of u_result.slot_credit_send
+    PASS  mutants      2 of 2 items passed, 766 s
             note: survivor 96 (control): rtl/rse_lane.sv:523: 'locked_slot_valid && slot_line[locked_slot].caps[w].state == CAP_LOOKUP' stuck at 0 in 'locked_reserve <= 1'b1;', in the logic of locked_reserve
     SIGNOFF PASS rse_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Survivor 96 removes the locked line's fill slot reserve for its word 2 only. The new cases of
+``snoop_tracker`` did not provoke a case where another line's miss arrives while a fill slot
+is free and the locked line waits on word 2 alone, so no test catches it yet.
 
 The setup slack of +9.8 ps is the thinnest the lane has signed off with. Sign-off's design rule
 check ran on 40 of 198 windows.

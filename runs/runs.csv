@@ -144,4 +144,4 @@ rse_lane-20-seed4,2026-12-23,rse_lane,grt,-32.7,-329.4,0.7,13,,6003,36247,9480e2
 rse_lane-21-route,2026-12-23,rse_lane,route,23.4,0.0,12.0,1,0,6059,36933,9480e2f,trial not committed: rse_lane-21 routed with eight threads; no router violation; 1120 hold buffers (rse_lane-20: 712); registers clocked 343.4 ps mean at SS (311.3); flow figures; not signed off
 rse_lane-21-mouth,2026-12-24,rse_lane,grt,-4.7,-8.6,-14.1,88,,5990,36418,37ba9f0,trial not committed: soft blockage of 40% density in the channel at each east slot mouth; global placement unchanged; overflow 88 (23 M2 31 M3 15 M4 19 M5) in the channel west of it; a hard partial blockage stopped the detailed placer on 118 fixed end caps and taps
 rse_lane-22-grt,2026-12-24,rse_lane,grt,-80.5,-1864.8,1.8,25,,6247,38493,82e680e,first global route of the repaired lane RTL before in_locked was constrained: worst paths from the bank result registers through the fill buffer's bounce decision into the answer engine and line table; overflow 25
-rse_lane-22,2026-12-24,rse_lane,signoff,9.8,0.0,10.7,10,0,6061,37396,c290fe0,RTL repairs (XOR undone; failed fill slot not matched; misses bounced; locked line first; pools and bank ports from DECODERS); in_locked pin; whole sign-off --record PASS 28; flow setup +0.7 ps; 891 hold buffers; overflow 10 (5 M2 2 M3 2 M4 1 M5) at the south-east slot mouth; power 61.4 mW; drop 0.51%; two mutant survivors in the locked-line logic
+rse_lane-22,2026-12-24,rse_lane,signoff,9.8,0.0,10.7,10,0,6061,37396,4f8bedd,RTL repairs (XOR undone; failed fill slot not matched; misses bounced; locked line first; pools and bank ports from DECODERS); in_locked pin; whole sign-off --record PASS 28; flow setup +0.7 ps; 891 hold buffers; overflow 10 (5 M2 2 M3 2 M4 1 M5) at the south-east slot mouth; power 61.4 mW; drop 0.51%; first whole sign-off at c290fe0 with two mutant survivors in the locked-line logic; again at 4f8bedd with one (96)
