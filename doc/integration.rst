@@ -55,8 +55,8 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the current layouts rse_lane-20 and rse_top-43 are built on
-it. The final DEF of rse_top-43 has this die and places the four lanes as
+rtl-freeze), and the current layouts rse_lane-22 and rse_top-44 are built on
+it. The final DEF of rse_top-44 has this die and places the four lanes as
 listed, and the pin counts and positions in the second table are taken from
 that DEF.
 
@@ -84,7 +84,7 @@ that DEF.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-43)
+.. list-table:: Pins by edge and layer (rse_top-44)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -164,7 +164,7 @@ that DEF.
 The east edge has no pin. Each fabric port has 299 pins on M7 over its north
 lane (``rdata[511:341]``, ``rid``, ``rresp``, ``ruser``, AR, AW and B), where
 the top can reach the edge only on M7. The other 868, the handshakes,
-``rdata[340:0]`` and the W channel, lie over its half of the spine (x = 109.2
+``rdata[340:0]`` and the W channel, lie over its half of the spine (x = 109.1
 to 150.1 um for ``f0_``), 347 each on M3 and M5 and 174 on M7.
 
 
@@ -182,8 +182,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-43 it found 1,606 reserved tracks across the die and passed
-over the 946 pin shapes, 94,246 wire shapes and 136,512 special (supply)
+DEF of rse_top-44 it found 1,606 reserved tracks across the die and passed
+over the 946 pin shapes, 116,058 wire shapes and 136,512 special (supply)
 shapes on M7. No cell has a shape on M7, and the lanes route no higher than
 M5, so they never reach it.
 
@@ -198,7 +198,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-43 each rail has 42 sites in six columns
+package feeds every site. On rse_top-44 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -215,37 +215,37 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - value
      - run
    * - power of the top with its four lanes, bench workload
-     - 247.4 mW, 353 mA at 0.7 V
-     - rse_top-43 sign-off
+     - 255.1 mW, 364 mA at 0.7 V
+     - rse_top-44 sign-off
    * - power of one lane, bench workload
-     - 57.4 mW, of it 46.9 mW in the SRAM macros
-     - rse_lane-20 sign-off
+     - 58.4 mW, of it 47.0 mW in the SRAM macros
+     - rse_lane-22 sign-off
    * - drop inside a lane (limit 0.8%)
-     - 0.52% VDD, 0.51% VSS
-     - rse_lane-20 sign-off
+     - 0.51% on the worse rail
+     - rse_lane-22 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
-     - 1.50% VDD (10.5 mV), 0.96% VSS (6.7 mV)
-     - rse_top-43, ``make top-drop``
+     - 1.52% VDD (10.7 mV), 0.97% VSS (6.8 mV)
+     - rse_top-44, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
-     - 2.79% VDD, 2.25% VSS, open as a fault of the analysis
-     - rse_top-43 sign-off
+     - 2.84% VDD (19.8 mV), 2.29% VSS (16.0 mV), open as a fault of the
+       analysis
+     - rse_top-44 sign-off
    * - both levels (limit 2.5%)
-     - 2.02% VDD, 1.47% VSS
-     - rse_lane-20 and rse_top-43
+     - 2.03% VDD, 1.48% VSS (the top's own figures plus the lane's 0.51%)
+     - rse_lane-22 and rse_top-44
 
-Both analyses of the top feed the grid at the bump sites and take the
-power above, the top's own cells and each lane at the 57.4 mW of its own
-sign-off. They differ in where a lane draws its current. Sign-off's analysis
-draws a lane's whole current at one node of one M5 strap, while the lane
-draws it along all of its M5 straps, so its figures are left open as a fault
-of the analysis. The drop check is the only one left open in the whole
-sign-off of rse_top-43. The project's own check (``make top-drop``) spreads each
-lane's current along the lane's straps, and it is the figure that the top's
-share of 1.7% is held to. Its refusal case, a supply fed at one bump, fails
-as it must (93.95% on VDD). The drop inside a lane adds to the top's, so the
-two levels together are held to 2.5%.
+Both analyses of the top feed the grid at the bump sites and take the power
+above, the top's own cells and each lane at the 58.4 mW of its own sign-off.
+They differ in where a lane draws its current. Sign-off's analysis draws a
+lane's whole current at one node of one M5 strap, while the lane draws it
+along all of its M5 straps, so its figures are left open as a fault of the
+analysis. In the whole sign-off of rse_top-44 the drop is the only open check. The project's own check (``make top-drop``) spreads each lane's
+current along the lane's straps, and it is the figure that the top's share of
+1.7% is held to. Its refusal case, a supply fed at one bump, must fail, and on
+rse_top-43 it did (93.95% on VDD). The drop inside a lane adds to the top's,
+so the two levels together are held to 2.5%.
 
 Clocks
 ------
@@ -259,52 +259,52 @@ The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
 the neighbours' registers by the insertion delay in the table. On average a
-lane's registers are clocked 20.8 to 36.0 ps after the top's at the slow
-corner (flat-17), the north lanes' by 36.0 ps and the south lanes' by 20.8
-and 20.9 ps. At the fast corner the north lanes' registers are clocked 5.2 ps
-after the top's and the south lanes' 11.5 and 11.6 ps before them. With that
-offset the flat timing of the top with its lanes passes in every mode and
-corner. Its worst setup is +23.6 ps in functional mode at the slow corner, on
-a path inside ``u_lane2`` (``g_bank[2].u_bank.result_hit[0]`` to
-``u_result.data_high[207]``), and hold there has +34.1 ps. The worst hold at
-the fast corner is +11.6 ps in both modes, also inside the lanes, from
-``u_result.data_high[113]`` into the scan input of ``u_result.data_high[115]``
-in ``u_lane1``.
+lane's registers are clocked 35.9 to 44.0 ps after the top's at the slow
+corner (flat-18), the north lanes' (``u_lane0`` and ``u_lane2``) by 44.0 and
+43.7 ps and the south lanes' by 35.9 and 36.0 ps. At the fast corner the north
+lanes' registers are clocked 13.7 and 13.5 ps after the top's and the south
+lanes' 3.3 ps after them. With that offset the flat timing of the top with its
+lanes passes in every mode and corner. Its worst setup is +8.9 ps in
+functional mode at the slow corner, on a path inside ``u_lane0``
+(``g_bank[3].u_bank.result_lookup[91]`` to ``u_line_table.line[254]``), and
+hold there has +37.0 ps. The worst hold at the fast corner is +10.7 ps in both
+modes, also inside the lanes, from ``u_result.data_high[110]`` into the scan
+input of ``u_result.data_high[125]`` in ``u_lane1``.
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-43
-     - slow, flat-17
-     - fast, rse_top-43
-     - fast, flat-17
+     - slow, rse_top-44
+     - slow, flat-18
+     - fast, rse_top-44
+     - fast, flat-18
    * - top's registers on ``clk``
-     - 384.9 to 433.7 ps, mean 398.8
-     - 389.8 to 443.0 ps, mean 404.2
-     - 241.9 to 273.8 ps, mean 254.9
-     - 248.6 to 279.4 ps, mean 259.8
+     - 369.4 to 409.0 ps, mean 382.4
+     - 377.0 to 420.1 ps, mean 390.5
+     - 229.1 to 261.8 ps, mean 241.7
+     - 233.4 to 270.8 ps, mean 248.9
    * - top's registers on ``lite_clk``
      -
-     - 397.2 to 411.0 ps, mean 400.3
+     - 391.6 to 397.7 ps, mean 395.3
      -
-     - 250.9 to 260.9 ps, mean 253.3
+     - 251.7 to 259.4 ps, mean 256.1
    * - lanes' ``clk`` pins
-     - 112.8 to 121.1 ps
-     - 115.8 to 130.8 ps
-     - 73.8 to 84.2 ps
-     - 76.4 to 92.7 ps
+     - 115.5 to 119.0 ps
+     - 120.8 to 129.2 ps
+     - 76.4 to 82.4 ps
+     - 80.7 to 91.3 ps
 
-The rse_top-43 columns are the router's own report after routing, and the
-flat-17 columns come from the flat timing with extracted parasitics of both
+The rse_top-44 columns are the router's own report after routing, and the
+flat-18 columns come from the flat timing with extracted parasitics of both
 levels. In both, the south lanes' pins are reached first at either corner. The
-top's registers lie within 48.8 ps of each other on rse_top-43. Sign-off's
-timing of rse_top-43 puts the mean arrival at the top's ``clk`` registers at
-404.2 ps at the slow corner, 310.2 ps at the typical and 259.7 ps at the fast
-one. In functional mode no port register on ``clk`` is more than 19.2 ps from
+top's registers lie within 39.6 ps of each other on rse_top-44. Sign-off's
+timing of rse_top-44 puts the mean arrival at the top's ``clk`` registers at
+390.4 ps at the slow corner, 298.6 ps at the typical and 248.9 ps at the fast
+one. In functional mode no port register on ``clk`` is more than 20.3 ps from
 that mean at any corner (sign-off's limit is 46.85 ps), and none on
-``lite_clk`` more than 10.7 ps.
+``lite_clk`` more than 4.4 ps.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -363,8 +363,8 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in both modes, in rse_top-43's sign-off and in the
-flat timing of flat-17.
+is met at every corner in both modes, in rse_top-44's sign-off and in the
+flat timing of flat-18.
 
 
 Reset
@@ -416,10 +416,11 @@ Fabric IDs
 
 Each port has up to 29 sweep reads (single lines or 64-beat page bursts), 8
 fills and 16 writes outstanding, on the IDs that the interface's ID plan
-gives. A sweep ID carries one page burst or up to four single-line reads. The fabric may return R beats of different IDs interleaved and B
-responses in any order, but must keep the beats of one ID in order. The engine
-holds ``RREADY`` and ``BREADY`` high at all times outside reset and never
-refuses a beat or a response.
+gives. A sweep ID carries one page burst or up to four single-line reads, and
+ID 7 carries only the locked read. The fabric may return R beats of different
+IDs interleaved and B responses in any order, but must keep the beats of one
+ID in order. The engine holds ``RREADY`` and ``BREADY`` high at all times
+outside reset and never refuses a beat or a response.
 
 
 Locked reads
@@ -472,16 +473,16 @@ closing a loop.
 ``Lr`` is the latency of the locked read at the pins, including any beats of
 other reads that the fabric returns first. ``Lf`` is the fill latency and
 ``Lb`` the B latency. The locked read has a read tracker of its own and goes
-out behind waiting fills only, ahead of other re-reads and page bursts. The
-engine keeps a line credit of the port for the locked beat before it lowers
-``snp_ready``, so a wait for that credit comes before the stall and is not
-part of it. The bound assumes that AR, AW and W
-are never held off, and every cycle in which the fabric holds one of them off
-adds one. Each snoop station added on the west side adds one cycle to the
-first row. With the latencies of the
-sustained workload (40, 60 and 30 cycles) the stall is 55 cycles when the line
-hits and at most 244 cycles (229 ns). A line is locked at most once per sweep,
-and only one lock is outstanding at a time.
+out behind waiting fills only, ahead of page bursts and of every other
+re-read, a page tracker's own re-reads included. The engine keeps a line
+credit of the port for the locked beat before it lowers ``snp_ready``, so a
+wait for that credit comes before the stall and is not part of it. The bound
+assumes that AR, AW and W are never held off, and every cycle in which the
+fabric holds one of them off adds one. Each snoop station added on the west
+side adds one cycle to the first row. With the latencies of the sustained
+workload (40, 60 and 30 cycles) the stall is 55 cycles when the line hits and
+at most 244 cycles (229 ns). A line is locked at most once per sweep, and only
+one lock is outstanding at a time.
 
 
 Figures that are estimates
@@ -492,9 +493,10 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The top's drop of 1.50% and 0.96% is the
-project's own analysis of rse_top-43, while sign-off's analysis of rse_top-43
-reads 2.79% and 2.25% with each lane's current drawn at one node.
+workload draws another current. The top's drop of 1.52% and
+0.97% is the project's own analysis of rse_top-44, while sign-off's
+analysis of rse_top-44 reads 2.84% and 2.29% with each lane's current drawn
+at one node.
 
 
 Scan
@@ -502,9 +504,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(51,052 flops in gate-14).
+(53,053 flops in gate-15).
 
-.. list-table:: Scan chains (gate-14)
+.. list-table:: Scan chains (gate-15)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -515,16 +517,16 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
    * - lane ``k`` (0 to 3)
      - ``16k`` to ``16k+15``
      - 16 each
-     - 504 or 505
+     - 507 or 508
    * - spine
      - 64 to 87
      - 24
-     - 783
+     - 858 or 859
 
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
-10 ns, and every clock gate is open, so the longest chain loads in 7.83 us.
+10 ns, and every clock gate is open, so the longest chain loads in 8.59 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-14 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-15 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.
@@ -541,7 +543,7 @@ never starts a flow, so it can run in the checkout that built them. The layout
 runs are named on the command line, because the manifest traces every file to
 its run::
 
-   make handoff LANE_RUN=rse_lane-13 TOP_RUN=rse_top-18
+   make handoff LANE_RUN=rse_lane-22 TOP_RUN=rse_top-44
 
 Without both names the target stops before it makes anything, and an input
 that is missing or empty stops it too, so no view is ever written empty. The
@@ -661,19 +663,23 @@ hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
 views of the release were not read back.
 
-Views of the current layouts were made with ``make handoff
-LANE_RUN=rse_lane-20 TOP_RUN=rse_top-43`` at commit 9480e2f, and the manifest
-lists the same 22 files. Each Liberty view was written in a session with its
-own corner loaded, and the fast views carry the fast delays (a lane output's
-clock-to-output starts at 224 ps in ``rse_lane_fast.lib`` against 418 ps in
-``rse_lane_slow.lib``). Both netlists with both levels' SPEF and the hand-off
-``rse_top.func.sdc``, with the four SRAM derate lines added, read in sta at
-setup +24.0 ps and hold +34.1 ps at the slow corner and setup +209.2 ps and
-hold +11.6 ps at the fast corner. Flat-17 reads setup +23.6 ps at the slow
-corner and the same hold of +11.6 ps at the fast one. All six Liberty views
-of both levels read in sta, with 1,298 pins on the lane and 2,750 on the top.
-The abstracts, the GDS files and the shift constraints of these views were not
-read back. The read-back below belongs to the earlier views.
+Views of the earlier layouts rse_lane-20 and rse_top-43 were made with ``make
+handoff LANE_RUN=rse_lane-20 TOP_RUN=rse_top-43`` at commit 9480e2f, and the
+manifest lists the same 22 files. Each Liberty view was written in a session
+with its own corner loaded, and the fast views carry the fast delays (a lane
+output's clock-to-output starts at 224 ps in ``rse_lane_fast.lib`` against 418
+ps in ``rse_lane_slow.lib``). Both netlists with both levels' SPEF and the
+hand-off ``rse_top.func.sdc``, with the four SRAM derate lines added, read in
+sta at setup +24.0 ps and hold +34.1 ps at the slow corner and setup +209.2 ps
+and hold +11.6 ps at the fast corner. Flat-17 reads setup +23.6 ps at the slow
+corner and the same hold of +11.6 ps at the fast one. All six Liberty views of
+both levels read in sta, with 1,298 pins on the lane and 2,750 on the top. The
+abstracts, the GDS files and the shift constraints of these views were not
+read back. These figures belong to the layouts of rse_lane-20 and rse_top-43
+and not to the current ones. Views of the current layouts are built by ``make
+handoff LANE_RUN=rse_lane-22 TOP_RUN=rse_top-44`` and have not been read back.
+Their lane has one signal pin more (``in_locked``) than the views above. The
+read-back below belongs to still earlier views.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
 commit f525533), made by ``make handoff`` in a checkout at 97d747b as the

@@ -49,8 +49,9 @@ What changed, in short:
   go through the table, whose single-line trackers queue up to four reads on one ID. Each port
   has four page trackers.
 
-The sustained workload reads 1.984 lines per cycle (1.982 before), and the all-changed run 0.740
-(0.266 before). Two earlier attempts at the burst case are recorded in the commit history: a
+The sustained workload reads 1.984 lines per cycle (1.982 before), and the all-changed run 0.754
+(0.266 before), in the whole sign-offs of rse_lane-22 and rse_top-44 at commits 4f8bedd and
+3b7e3b7, where the burst case and the seven draws run in the ``all_changed`` run. Two earlier attempts at the burst case are recorded in the commit history: a
 conversion hold in the read steering (1.418, and it broke the ``snoop_tracker`` lock case) and
 queued single-line re-reads alone (1.668).
 

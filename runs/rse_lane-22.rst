@@ -25,7 +25,7 @@ Overflow at the end of global route 9 tracks       10 tracks
 Setup, SS, flow (routed)            +16.8 ps       +0.7 ps
 Setup, SS, sign-off                 +24.0 ps       +9.8 ps
 Hold, FF, sign-off                  +11.0 ps       +10.7 ps
-Power, sustained workload           57.4 mW        61.4 mW
+Power, sustained workload           57.4 mW        58.4 mW
 Static drop, sign-off               0.52%          0.51%
 =================================== ============== ==============
 

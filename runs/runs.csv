@@ -145,3 +145,6 @@ rse_lane-21-route,2026-12-23,rse_lane,route,23.4,0.0,12.0,1,0,6059,36933,9480e2f
 rse_lane-21-mouth,2026-12-24,rse_lane,grt,-4.7,-8.6,-14.1,88,,5990,36418,37ba9f0,trial not committed: soft blockage of 40% density in the channel at each east slot mouth; global placement unchanged; overflow 88 (23 M2 31 M3 15 M4 19 M5) in the channel west of it; a hard partial blockage stopped the detailed placer on 118 fixed end caps and taps
 rse_lane-22-grt,2026-12-24,rse_lane,grt,-80.5,-1864.8,1.8,25,,6247,38493,82e680e,first global route of the repaired lane RTL before in_locked was constrained: worst paths from the bank result registers through the fill buffer's bounce decision into the answer engine and line table; overflow 25
 rse_lane-22,2026-12-24,rse_lane,signoff,9.8,0.0,10.7,10,0,6061,37396,4f8bedd,RTL repairs (XOR undone; failed fill slot not matched; misses bounced; locked line first; pools and bank ports from DECODERS); in_locked pin; whole sign-off --record PASS 28; flow setup +0.7 ps; 891 hold buffers; overflow 10 (5 M2 2 M3 2 M4 1 M5) at the south-east slot mouth; power 61.4 mW; drop 0.51%; first whole sign-off at c290fe0 with two mutant survivors in the locked-line logic; again at 4f8bedd with one (96)
+rse_top-44,2026-12-24,rse_top,signoff,34.9,0.0,19.8,1,0,14944,95033,3b7e3b7,after the RTL repairs (four page trackers a port reading their own discards again; tracker 7 for the locked read; steering data gate opens on every beat); whole sign-off --record OPEN 28 passed ir open under its tool row 2.84%/2.29%; own drop 1.52%/0.97%; 255.1 mW; overflow 1 (M3) in the spine; first whole run at 66ede30 FAIL on gatesim (lane assertion at power-up seed 3)
+flat-18,2026-12-24,flat,flat,8.9,0.0,10.7,,,,,c290fe0,flat timing on rse_top-44 with lanes of rse_lane-22: every mode and corner passes; func slow setup +8.9 ps inside lane 0 (bank result_lookup into line table); hold +10.7 ps FF; unconstrained 0; lanes' registers 35.9 to 44.0 ps after the spine's at SS (means); SLVT 7.3% top 0% lane
+gate-15,2026-12-24,flat,gatesim,,,,,,,,c290fe0,flat netlists of rse_top-44 and rse_lane-22: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53053 flops; longest 859) shift as traced; bus report rerun for the bus plan

@@ -50,7 +50,7 @@ decoders takes a line per cycle, and the lane's two assertions are back. Both le
 laid out again on the same outline and floorplan: rse_lane-22 and rse_top-44 (commit c290fe0,
 whose RTL the later commits change only in the assertions' reset wait, which synthesis drops).
 
-The block is **not signed off**. STATUS_PLACEHOLDER
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-22, SIGNOFF PASS, `runs/rse_lane-22.signoff.txt`, at commit 4f8bedd). The top's whole sign-off of rse_top-44 (`runs/rse_top-44.signoff.txt`, at commit 3b7e3b7) reads SIGNOFF OPEN with 28 checks passed: setup +34.9 ps, hold +19.8 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. The project's spread-current drop check passes at 1.52% on VDD and 0.97% on VSS. Flat timing passes in every mode and corner (flat-18), and the flat-netlist latency and scan shift runs pass (gate-15). Global routing ends with 10 tracks in the lane and 1 in the top, which detailed routing clears.
 
 ## Targets and results
 
@@ -62,9 +62,9 @@ figures are in `runs/release-1.0.rst`.
 
 | target (specification) | limit | lane (`rse_lane`, rse_lane-22) | top (`rse_top`, rse_top-44) | flat (top with four lanes) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | LANE_VERDICT | TOP_VERDICT | |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +9.8 ps | +28.9 ps (func, SS) | +8.9 ps (flat-18) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.7 ps at FF | +18.0 ps at FF | +10.7 ps at FF (flat-18) |
+| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **OPEN**: 28 pass, ir open under a `tool:` row | |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +9.8 ps | +34.9 ps (func, SS) | +8.9 ps (flat-18) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.7 ps at FF | +19.8 ps at FF | +10.7 ps at FF (flat-18) |
 | shift mode, 10 ns | >= 0 | met | met | +6.0 ns setup (flat-18) |
 | port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met (slack above) | see setup |
 | die area (locked goal) | lane <= 19,382 um2, top <= 114,102 um2 | 19,382 um2 (108.108 x 179.280 um) | 114,098 um2 (308.232 x 370.170 um) | |
@@ -72,14 +72,14 @@ figures are in `runs/release-1.0.rst`.
 | lane utilization at RTL freeze | 52% | 52% outline at the freeze; 53.8% at placement after the repairs (floorplan check); 59.2% of the core less the macros after routing (flat-18) | | |
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
-| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.51% | TOP_DROP | FLAT_DROP |
+| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.51% | own check 1.52% VDD, 0.97% VSS; **sign-off's lumped-lane analysis 2.84%, 2.29%** (`tool:` row) | 2.03% VDD, 1.48% VSS (sum of the levels' own figures) |
 | global route overflow | none before detailed routing | **10 tracks**, none a whole track short | **1 track** | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload); 1.988 after the dip of a burst of misses | |
 | fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-15) |
 | snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-15) |
 | scan chains | <= 1,000 flops, every chain shifts | 16 chains of at most 508 | 24 chains of 858 or 859 | 88 chains, 53,053 flops, all shift (gate-15) |
-| cells (locked plan) | <= 58,000 lane, 96,000 top | 29,920 synthesized, 37,396 placed | 62,476 synthesized, 99,439 placed (flow report) | |
-| power, sustained workload | | 61.4 mW | 275.5 mW with the lanes | |
+| cells (locked plan) | <= 58,000 lane, 96,000 top | 29,920 synthesized, 37,396 placed | 62,476 synthesized, 95,033 placed (sign-off) | |
+| power, sustained workload | | 58.4 mW | 255.1 mW with the lanes | |
 
 ## Status
 
@@ -88,7 +88,7 @@ RTL was frozen at commit b93b4f9 (`runs/rtl-freeze.rst`) and then changed by the
 52% utilization and meet their die area goals; the top's GDS holds the four lanes merged; the
 hand-off views are built by `make handoff` with a manifest; the bus plan is in
 `doc/bus_plan.rst` (figures of rse_top-44) and the integration notes in `doc/integration.rst`.
-HANDOFF_NOTE
+The hand-off views described in the integration notes were made from rse_lane-20 and rse_top-43 at commit 9480e2f; views of the current layouts are built by `make handoff LANE_RUN=rse_lane-22 TOP_RUN=rse_top-44` and have not been made or read back.
 
 Closed: the lane's whole sign-off (rse_lane-22); the top's setup and hold at both corners in its
 own sign-off (rse_top-44); flat timing in every mode and corner (flat-18); the die area goals;
@@ -97,10 +97,10 @@ and scan shift (gate-15); the six repairs of `runs/bench-02.rst`, each with its 
 
 Open (each sign-off or own-check miss is a row of `signoff/pending` with its figure and cause):
 
-- The top's static drop by sign-off's analysis, TOP_SO_DROP (rse_top-44) against the top's 1.7%
+- The top's static drop by sign-off's analysis, 2.84% VDD and 2.29% VSS (rse_top-44) against the top's 1.7%
   share: the analysis draws each lane's whole current at one node of a strap near the lane's
   centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with each
-  lane's current spread along its straps and reads OWN_DROP on rse_top-44 (`runs/rse_top-44.rst`).
+  lane's current spread along its straps and reads 1.52% and 0.97% on rse_top-44 (`runs/rse_top-44.rst`).
   This own check stands in until the analysis can take a block's current as spread.
 - The lane's global routing leaves 10 tracks of overflow (rse_lane-22; 9 in rse_lane-20 on the
   frozen RTL) that detailed routing clears, none of it a whole track short, at the mouth of the
@@ -122,7 +122,7 @@ Open (each sign-off or own-check miss is a row of `signoff/pending` with its fig
   range of 2^32 - 1 pages. The earlier lane survivor in the locked line's write-back credit now
   has a test in `snoop_tracker`.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198).
-- With every line changed the engine sweeps 0.74 lines per cycle, because a full table turns
+- With every line changed the engine sweeps 0.75 lines per cycle, because a full table turns
   beats into re-reads; no target binds this case. The sustained rate depends on the fabric
   returning page bursts back to back.
 
