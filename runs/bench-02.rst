@@ -7,28 +7,46 @@ was seen to fail on the frozen RTL. The RTL was then mended, and the tests pass 
 commit 3913f9d and later, in the sign-off bench of rse_lane-22 (``build/signoff/rse_lane``, all
 twelve runs) and in ``make lane-bench``.
 
-=============================== ===================== ============================================ ============================
-Case                            Test                  Frozen RTL                                   Now
-=============================== ===================== ============================================ ============================
-Capabilities stored XORed with  ``cold``, the three   ``stored decode example, line 2970fff8f05:   pass
-the null encoding               decode examples       tags 0001 and 0 write-backs, expected tags
-                                stored                0000 and 1``
-Rate after a burst of 12 misses ``workload``          0.553 lines per cycle after the dip (199     1.988 (20 re-reads, table
-                                                      re-reads, table peak 32)                     peak 30); seven draws 1.982
-                                                                                                   at least
-A lookup after a failed fill    ``errors``;           six lines whose beats came 2 to 13 cycles    pass
-                                ``lane-bench``        after the failed fill not swept; ``entry 5
-                                ``refill``            released with an error``
-Locked read, every tracker busy ``snoop_tracker``     229 cycles, bound 178                        168, bound 178
-Locked read, cold cache         ``snoop_tracker``     552 cycles, bound 234                        158, bound 234
-Locked read, all lines changed, ``snoop_tracker``     672 cycles, bound 464                        249 at most, bound 464
-B at 250 cycles
-Lane alone at four decoders     ``lane-bench rate``   fails (six slots, 0.675 lines per cycle      1.000 (0.500 at two)
-                                                      with six credits)
-The lane's two assertions       ``lane-bench``        ``the run passed, fill_beat_requested never  fail on their labels, as
-                                ``unrequested_fill``, fired`` (and the same for                    they must
-                                ``slot_overrun``      ``line_slot_free``)
-=============================== ===================== ============================================ ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 32 22
+
+   * - Case
+     - Test
+     - Frozen RTL
+     - Now
+   * - Capabilities stored XORed with the null encoding
+     - ``cold``, the three decode examples stored
+     - ``stored decode example, line 2970fff8f05: tags 0001 and 0 write-backs, expected tags 0000 and 1``
+     - pass
+   * - Rate after a burst of 12 misses
+     - ``workload`` (now ``all_changed``)
+     - 0.553 lines per cycle after the dip (199 re-reads, table peak 32)
+     - 1.988 (20 re-reads, table peak 30); seven draws 1.982 at least
+   * - A lookup after a failed fill
+     - ``errors``; ``lane-bench`` ``refill``
+     - six lines whose beats came 2 to 13 cycles after the failed fill not swept; ``entry 5 released with an error``
+     - pass
+   * - Locked read, every tracker busy
+     - ``snoop_tracker``
+     - 229 cycles, bound 178
+     - 168, bound 178
+   * - Locked read, cold cache
+     - ``snoop_tracker``
+     - 552 cycles, bound 234
+     - 158, bound 234
+   * - Locked read, all lines changed, B at 250 cycles
+     - ``snoop_tracker``
+     - 672 cycles, bound 464
+     - 249 at most, bound 464
+   * - Lane alone at four decoders
+     - ``lane-bench`` ``rate``
+     - fails (six slots, 0.675 lines per cycle with six credits)
+     - 1.000 (0.500 at two)
+   * - The lane's two assertions
+     - ``lane-bench`` ``unrequested_fill``, ``slot_overrun``
+     - ``the run passed, fill_beat_requested never fired`` (and the same for ``line_slot_free``)
+     - fail on their labels, as they must
 
 What changed, in short:
 
