@@ -159,7 +159,7 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, mutant and coverage checks at both levels, the lane through
 global placement with the floorplan check and an equivalence proof of the placed netlist
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
-check, a bad-input case of the floorplan check, the lane unit bench and the fabric model's own check. The lane's steps and the top's run in two streams side by side, the top's synthesis waiting for the lane's placement. CI passed 12 of 12 steps on a clean checkout of commit 4f8bedd in 793 s, with a whole sign-off of the lane running beside it. Before these two steps were added, CI passed 10 of 10 steps on a clean checkout of commit 8d13a6c in 477 s, of ae386dd in 455 s, of dfd72b5 in 439 s, of f9ebe61 in 697 s, of 73b9267 in 699 s, of 0a2ee75 in 709 s and of 3c27239 in 621 s (two streams); with the steps one after another it took 658 s on 2301fb2 and 1,393 s on 1b611b7 with layout trials and mutant runs beside it. Other targets:
+check, a bad-input case of the floorplan check, the lane unit bench and the fabric model's own check. The lane's steps and the top's run in two streams side by side, the top's synthesis waiting for the lane's placement. CI passed 12 of 12 steps on a clean checkout of commit 70db2f2 in 539 s, and of 4f8bedd in 793 s with a whole sign-off of the lane running beside it. Before these two steps were added, CI passed 10 of 10 steps on a clean checkout of commit 8d13a6c in 477 s, of ae386dd in 455 s, of dfd72b5 in 439 s, of f9ebe61 in 697 s, of 73b9267 in 699 s, of 0a2ee75 in 709 s and of 3c27239 in 621 s (two streams); with the steps one after another it took 658 s on 2301fb2 and 1,393 s on 1b611b7 with layout trials and mutant runs beside it. Other targets:
 
 | target | what it does |
 |---|---|
