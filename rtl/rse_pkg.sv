@@ -9,8 +9,13 @@ package rse_pkg;
   localparam int FILL_ID_BITS = 2;
 
   // Decoders per lane. The lanes are hardened with this value and the top sizes its credit
-  // pools from it, so the two always agree.
+  // pools from it, so the two always agree. Benches of other allowed sizes (2 to 4) define
+  // RSE_DECODERS.
+`ifdef RSE_DECODERS
+  localparam int DECODERS = `RSE_DECODERS;
+`else
   localparam int DECODERS = 2;
+`endif
 
   // Credit pools. Each pool holds the lines of its credit round trip of about 12 cycles at
   // the lane's rate of DECODERS/4 lines per cycle.
