@@ -563,7 +563,11 @@ one cycle earlier.
        which finds the line in its lane. A snoop accepted earlier, while the
        beat is on its way, still marks it, and the beat is discarded and the
        line re-read. The same holds for a single-line re-read, which its
-       tracker or its table entry covers. In every case no write of that copy reaches the fabric.
+       tracker or its table entry covers. If a page tracker's beat (a page
+       beat or one of the tracker's own re-reads) finds no entry or lane
+       credit there, it is discarded and the line is read again with its drop
+       counted, even when the line is unchanged, so three such meetings lock
+       the line. In every case no write of that copy reaches the fabric.
    * - A snoop in the commit-grant cycle
      - The grant goes ahead and the response is hit = 1, wb = 1. At the pins
        this is a snoop accepted two cycles before the line's ``AWVALID``

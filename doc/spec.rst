@@ -480,8 +480,11 @@ Credits and the R and B channels
 Flow control across the spine uses credits, so the stations have no ready
 signal. The top holds one credit for each line slot of a lane, and a lane
 holds one credit for each of its write-back queue slots. Both pools are sized
-from ``DECODERS`` (the ``rse_top`` parameter, which the top passes to its
-lanes) by the functions ``lane_slots`` and ``wb_slots`` of ``rse_pkg``. Each
+from ``DECODERS`` by the functions ``lane_slots`` and ``wb_slots`` of
+``rse_pkg``. ``DECODERS`` is a constant of ``rse_pkg`` (2, or the value of the
+define ``RSE_DECODERS`` where a testbench sets one), the lanes take it as
+their parameter's default, and the top instantiates them without an
+override. Each
 pool holds the lines that arrive in its credit round trip of about 12 cycles
 at the lane's rate of ``DECODERS``/4 lines per cycle, so credits do not limit
 the rate while every lookup hits.
