@@ -22,7 +22,9 @@ The directory and the home must guarantee all four of these.
    message for that line, which can arrive in the same cycle as the response
    or later. The directory takes a response before a ``snp_done`` of the same
    cycle, so a message that arrives together with the response releases the
-   store.
+   store. The engine asserts ``snp_done_valid`` for a write at most 34
+   cycles after that write's B handshake, so no store is held for longer
+   than the write's B latency and those 34 cycles.
 3. An engine read that reaches the home after a snoop of the same line was
    accepted is served only after that snoop's store has been performed.
 4. A store whose snoop has not yet been accepted never blocks an engine read,

@@ -645,11 +645,16 @@ precedes the response with ``snp_rsp_wb`` for the same write. The two can
 leave in the same cycle.
 
 Every committed write-back gets exactly one ``snp_done``, whether or not a
-snoop hit it. At most one message leaves per cycle. When B responses of both
-ports arrive together, one message waits a cycle, and its slot keeps
-answering ``snp_rsp_wb`` until the message has left. Waiting messages leave in
-no fixed order, so a message can wait behind messages of later B responses,
-and its store with it.
+snoop hit it. At most one message leaves per cycle. A message that cannot
+leave in the cycle of its B waits, and its slot keeps answering
+``snp_rsp_wb`` until the message has left. Each port sends its messages in the
+order of its B handshakes, and when both ports have a message they take turns.
+A message can therefore wait behind at most the 15 other slots of its port,
+with a message of the other port between each two of them, and
+``snp_done_valid`` is asserted at the pins at most 34 cycles after the B
+handshake at the pins. For example, a B whose port has no message waiting
+and whose other port is idle gives ``snp_done_valid`` 3 cycles after the
+handshake.
 
 
 Drops and the locked read

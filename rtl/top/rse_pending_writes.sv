@@ -1,8 +1,8 @@
 // Pending-write list of one fabric port.
 // A committed write-back holds a slot, whose number is its AWID, from its grant until its B
 // response has arrived and its snp_done message has left, and every busy slot answers a snoop
-// with hit and wb. When both ports' B responses arrive together, the slot that loses keeps its
-// message for a later cycle.
+// with hit and wb. Messages leave in the order of their B responses. A B that cannot leave in
+// its own cycle queues its slot number behind the others that wait.
 module rse_pending_writes (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,7 +37,6 @@ module rse_pending_writes (
   localparam int SLOTS = 16;
 
   logic [SLOTS-1:0]       busy;
-  logic [SLOTS-1:0]       waiting;
   logic [SLOTS-1:0][41:0] lines;
 
   // A grant fills its slot a cycle later, which keeps the AW and W READY inputs off the list.
@@ -90,23 +89,46 @@ module rse_pending_writes (
     assign lines[slot] = line_q;
   end
 
-  // done message: a waiting slot first, else the B of this cycle
-  logic             any_waiting;
-  logic [3:0]       waiting_index;
-  logic [3:0]       done_index;
-  logic [SLOTS-1:0] failed;
+  // Waiting messages, in B order. Every queued slot is busy and a slot queues at most once, so
+  // the ring of 16 places never overflows.
+  logic [SLOTS-1:0][3:0] order;
+  logic [3:0]            order_write;
+  logic [3:0]            order_read;
+  logic [4:0]            order_count;
+  logic                  any_waiting;
+  logic [3:0]            waiting_index;
+  logic [3:0]            done_index;
+  logic                  push;
+  logic                  pop;
+  logic [SLOTS-1:0]      failed;
 
-  always_comb begin
-    waiting_index = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--)
-      if (waiting[slot])
-        waiting_index = 4'(slot);
-  end
+  assign any_waiting = order_count != '0;
+  assign waiting_index = order[order_read];
 
-  assign any_waiting = waiting != '0;
+  // done message: the oldest waiting slot first, else the B of this cycle
   assign done_index = any_waiting ? waiting_index : write_id;
   assign done_request = any_waiting || write_valid;
   assign done_line = lines[done_index];
+
+  assign push = write_valid && (any_waiting || !done_grant);
+  assign pop = done_grant && any_waiting;
+
+  always_ff @(posedge clk)
+    if (push)
+      order[order_write] <= write_id;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+    end else begin
+      if (push)
+        order_write <= order_write + 4'd1;
+      if (pop)
+        order_read <= order_read + 4'd1;
+      order_count <= order_count + 5'(push) - 5'(pop);
+    end
 
   // A B error is reported with the slot's snp_done, so that one lookup serves both.
   assign write_error = done_grant && (any_waiting ? failed[waiting_index] : write_failed);
@@ -118,22 +140,16 @@ module rse_pending_writes (
 
   // slot state
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       busy <= '0;
-      waiting <= '0;
-    end else
-      for (int slot = 0; slot < SLOTS; slot++) begin
+    else
+      for (int slot = 0; slot < SLOTS; slot++)
         if (granted && granted_slot == 4'(slot))
           busy[slot] <= 1'b1;
-        else if (write_valid && write_id == 4'(slot) && !(done_grant && !any_waiting))
-          waiting[slot] <= 1'b1;
-        else if (write_valid && write_id == 4'(slot))
+        else if (write_valid && write_id == 4'(slot) && !push)
           busy[slot] <= 1'b0;
-        else if (done_grant && any_waiting && waiting_index == 4'(slot)) begin
+        else if (pop && waiting_index == 4'(slot))
           busy[slot] <= 1'b0;
-          waiting[slot] <= 1'b0;
-        end
-      end
 
   // snoop compare over every busy slot
   logic [SLOTS-1:0] match;
