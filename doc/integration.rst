@@ -478,7 +478,11 @@ other reads that the fabric returns first. ``Lf`` is the fill latency and
 out behind waiting fills only, ahead of page bursts and of every other
 re-read, a page tracker's own re-reads included. The engine keeps a line
 credit of the port for the locked beat before it lowers ``snp_ready``, so a
-wait for that credit comes before the stall and is not part of it. The bound
+wait for that credit comes before the stall and is not part of it. In the
+write-back queue the locked line goes ahead of every line that is not yet in
+the request register, so it needs fewer pending-write slots than the list
+holds and waits for at most one B response at any ``DECODERS`` from 2 to 4.
+The bound
 assumes that AR, AW and W are never held off, and every cycle in which the
 fabric holds one of them off adds one. Each snoop station added on the west
 side adds one cycle to the first row. With the latencies of the sustained

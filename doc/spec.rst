@@ -101,8 +101,8 @@ Units
        and all 32 pending writes in one cycle.
    * - write-back queues
      - One per port, holding changed lines from the port's two lanes in
-       arrival order. The head requests the AW and W output register one
-       cycle ahead of its grant.
+       arrival order, with the locked line ahead of them. The head requests
+       the AW and W output register one cycle ahead of its grant.
    * - pending-write lists
      - One per port, 16 slots indexed by AWID. A slot holds a committed
        write-back's line address until its B response and ``snp_done``
@@ -686,8 +686,16 @@ The locked beat reaches its lane with ``in_locked`` set, and the lane keeps whic
 later which miss queue entry, holds the line. While it has lookups to resolve,
 free fill buffer slots go only to its misses and its re-decode goes ahead of
 those of other lines. It takes the next write-back credit ahead of every other
-changed line. The stall that the lock causes is bounded in
-:doc:`integration`.
+changed line. In the write-back queue it does not join the arrival order but
+waits in a register of its own, which goes ahead of every queued line, so only
+the line already in the request register is granted before it. Counted from
+the cycle the locked line finishes in its lane, the lines granted ahead of it
+are the other lane's lines queued before its own lane's oldest one (at most
+that lane's write-back credits), that oldest line, the lines granted while the
+returned credit travels, and the line in the request register. These stay
+below the 16 slots of the pending-write list at every allowed ``DECODERS``,
+so a full list costs the locked line at most one B response. The stall that
+the lock causes is bounded in :doc:`integration`.
 
 
 Errors

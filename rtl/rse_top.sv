@@ -415,6 +415,8 @@ module rse_top
   logic                               table_empty;
   logic                               lock_drain;
   logic                               lock_waiting;
+  logic                               lock_hold;
+  logic [ENTRY_BITS-1:0]              lock_entry;
   logic [2**ENTRY_BITS-1:0]           entry_snooped;
 
   logic [1:0]                         line_sent;
@@ -646,6 +648,8 @@ module rse_top
       .drop          (drop[port]),
       .grant_line    (grant_line[port]),
       .grant_slot    (slot_index[port]),
+      .lock_hold     (lock_hold),
+      .lock_entry    (lock_entry),
       .awvalid       (port_awvalid[port]),
       .awid          (port_awid[port]),
       .awaddr        (port_awaddr[port]),
@@ -829,6 +833,8 @@ module rse_top
     .lock_drain     (lock_drain),
     .lock_reserve   (lock_reserve),
     .lock_waiting   (lock_waiting),
+    .lock_hold      (lock_hold),
+    .lock_entry     (lock_entry),
     .error_valid    (read_error != 2'b00),
     .error_entry    (error_entry),
     .error_line     (error_line),

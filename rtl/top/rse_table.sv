@@ -64,6 +64,8 @@ module rse_table
   output logic                        lock_drain,
   output logic [1:0]                  lock_reserve,
   output logic                        lock_waiting,
+  output logic                        lock_hold,
+  output logic [ENTRY_BITS-1:0]       lock_entry,
 
   // line of a sweep line sent with an error
   input  logic                        error_valid,
@@ -96,7 +98,6 @@ module rse_table
   logic [ENTRIES-1:0]         snooped;
   lock_t                      lock_state;
   logic                       credit_seen;
-  logic [ENTRY_BITS-1:0]      lock_entry;
 
   assign entry_snooped = snooped;
 
@@ -491,6 +492,7 @@ module rse_table
   // held off only once a credit is held, so the wait for a credit never counts in the stall.
   assign block = lock_next == LOCK_DRAIN || lock_next == LOCK_HOLD;
   assign lock_drain = lock_state == LOCK_DRAIN;
+  assign lock_hold = lock_state == LOCK_HOLD;
   assign lock_port = line[lock_entry][6];
 
   // One line credit of the locked line's port stays free until its beat is taken. The reserve

@@ -2,7 +2,8 @@
 // Changed lines from the port's two lanes wait in slots that each lane holds by credit, and
 // leave in arrival order. The oldest line is presented to the table one cycle before its
 // grant, which loads it into the AW and W output register. A line whose write-back was
-// dropped leaves without a write, and either way its slot's credit goes back.
+// dropped leaves without a write, and either way its slot's credit goes back. The locked line
+// skips the arrival order and waits in a register of its own, ahead of every queued line.
 module rse_wb_queue
   import rse_pkg::*;
 #(
@@ -35,6 +36,10 @@ module rse_wb_queue
   input  logic [41:0]           grant_line,
   input  logic [3:0]            grant_slot,
 
+  // locked line
+  input  logic                  lock_hold,
+  input  logic [ENTRY_BITS-1:0] lock_entry,
+
   // AW and W pins
   output logic                  awvalid,
   output logic [3:0]            awid,
@@ -63,6 +68,16 @@ module rse_wb_queue
 
   assign north_push = north_valid && north_changed;
   assign south_push = south_valid && south_changed;
+
+  logic north_locked;
+  logic south_locked;
+  logic north_ordered;
+  logic south_ordered;
+
+  assign north_locked = lock_hold && north_entry == lock_entry;
+  assign south_locked = lock_hold && south_entry == lock_entry;
+  assign north_ordered = north_push && !north_locked;
+  assign south_ordered = south_push && !south_locked;
 
   // The north lane uses slots 0 to LANE_WB_SLOTS-1 and the south lane the rest.
   always_comb begin
@@ -132,30 +147,44 @@ module rse_wb_queue
   logic [COUNT_BITS-1:0]           order_count;
 
   always_ff @(posedge clk)
-    if (north_push && south_push) begin
+    if (north_ordered && south_ordered) begin
       order[order_write] <= north_slot;
       order[advance(order_write, 1)] <= south_slot;
-    end else if (north_push)
+    end else if (north_ordered)
       order[order_write] <= north_slot;
-    else if (south_push)
+    else if (south_ordered)
       order[order_write] <= south_slot;
 
-  // Queue head. A line that finds the list empty is the head in its arrival cycle, so that it
-  // can be granted in the next one. It is written into the list as well and read past at once.
+  // locked line register
+  logic                 locked_valid;
+  logic [SLOT_BITS-1:0] locked_slot;
+
+  // Queue head. The locked line goes first, so that it never waits for pending-write slots
+  // behind lines that arrived before it. A line that finds the list empty is the head in its
+  // arrival cycle, so that it can be granted in the next one. It is written into the list as
+  // well and read past at once, unless it is the locked line.
   logic                  head_valid;
+  logic                  head_ordered;
   logic [SLOT_BITS-1:0]  head_slot;
   logic [ENTRY_BITS-1:0] head_entry;
 
-  assign head_valid = order_count != '0 || north_push || south_push;
+  assign head_valid = locked_valid || order_count != '0 || north_push || south_push;
 
   always_comb
-    if (order_count != '0) begin
+    if (locked_valid) begin
+      head_ordered = 1'b0;
+      head_slot = locked_slot;
+      head_entry = slot_entry[locked_slot];
+    end else if (order_count != '0) begin
+      head_ordered = 1'b1;
       head_slot = order[order_read];
       head_entry = slot_entry[order[order_read]];
     end else if (north_push) begin
+      head_ordered = !north_locked;
       head_slot = north_slot;
       head_entry = north_entry;
     end else begin
+      head_ordered = !south_locked;
       head_slot = south_slot;
       head_entry = south_entry;
     end
@@ -169,7 +198,7 @@ module rse_wb_queue
 
   assign request_done = grant || drop;
   assign head_take = (!request_valid || request_done) && head_valid;
-  assign count_pushed = order_count + COUNT_BITS'(north_push) + COUNT_BITS'(south_push);
+  assign count_pushed = order_count + COUNT_BITS'(north_ordered) + COUNT_BITS'(south_ordered);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -178,13 +207,27 @@ module rse_wb_queue
       order_count <= '0;
       request_valid <= 1'b0;
     end else begin
-      order_write <= advance(order_write, int'(north_push) + int'(south_push));
-      if (head_take)
+      order_write <= advance(order_write, int'(north_ordered) + int'(south_ordered));
+      if (head_take && head_ordered)
         order_read <= advance(order_read, 1);
-      order_count <= head_take ? count_pushed - COUNT_BITS'(1) : count_pushed;
+      order_count <= head_take && head_ordered ? count_pushed - COUNT_BITS'(1) : count_pushed;
       if (!request_valid || request_done)
         request_valid <= head_valid;
     end
+
+  // A locked line that is not taken in its arrival cycle waits in the register.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      locked_valid <= 1'b0;
+    else if (locked_valid)
+      locked_valid <= !head_take;
+    else
+      locked_valid <= (north_push && north_locked && !(head_take && order_count == '0))
+                      || (south_push && south_locked && !(head_take && order_count == '0 && !north_push));
+
+  always_ff @(posedge clk)
+    if (!locked_valid)
+      locked_slot <= north_locked ? north_slot : south_slot;
 
   // The entry is registered with the slot, so that the grant starts from flops.
   always_ff @(posedge clk)
@@ -194,7 +237,8 @@ module rse_wb_queue
     end
 
   // Lines waiting for their grant, against which the port holds back new page bursts.
-  assign backlog = COUNT_BITS'(order_count) + COUNT_BITS'(request_valid) >= COUNT_BITS'(SLOTS - 2);
+  assign backlog = COUNT_BITS'(order_count) + COUNT_BITS'(request_valid) + COUNT_BITS'(locked_valid)
+                   >= COUNT_BITS'(SLOTS - 2);
 
   // slot release and credits
   always_ff @(posedge clk)
