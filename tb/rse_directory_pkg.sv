@@ -46,6 +46,7 @@ package rse_directory_pkg;
   } watch_t;
 
   trigger_t triggers [$];
+  bit       snoop_on_write [line_address_t];
   watch_t   wb_watch [$];
   int       response_queue [$];
   int       offered;
@@ -75,6 +76,15 @@ package rse_directory_pkg;
   longint ready_since_reset;
   int     fill_latency_bound;
   int     b_latency_bound;
+
+  // snp_done order and bound, checked where done_bound is set
+  int     done_bound;
+  int     done_messages;
+  int     done_out_of_order;
+  int     done_overdue;
+  longint done_wait_longest;
+  longint held_store_limit;
+  int     held_overdue;
 
   // coverage of the directory cases
   int missed_then_read;
@@ -107,10 +117,18 @@ package rse_directory_pkg;
 
     static function void directory_clear();
       triggers.delete();
+      snoop_on_write.delete();
       wb_watch.delete();
       response_queue.delete();
       offered = -1;
       perform_delay = 0;
+      done_bound = 0;
+      done_messages = 0;
+      done_out_of_order = 0;
+      done_overdue = 0;
+      done_wait_longest = 0;
+      held_store_limit = 20000;
+      held_overdue = 0;
       background_per_mille = 0;
       periodic_interval = 0;
       periodic_next = 0;
@@ -144,6 +162,7 @@ package rse_directory_pkg;
       store.idle_at_accept = 0;
       store.hit = 0;
       store.wb = 0;
+      store.overdue = 0;
       stores.push_back(store);
       active_stores.push_back(stores.size() - 1);
       return stores.size() - 1;
@@ -265,6 +284,8 @@ package rse_directory_pkg;
         return;
       end
       index = open_writes[found];
+      if (done_bound > 0)
+        check_done_order(index);
       writes[index].done_seen = 1;
       writes[index].done_cycle = cycle;
       open_writes.delete(found);
@@ -281,6 +302,55 @@ package rse_directory_pkg;
           release_store(index);
         end
       end
+    endfunction
+
+    // Each port's messages leave in the order of its B handshakes, each within done_bound
+    // cycles of its B.
+    static function void check_done_order(int index);
+      int     earlier;
+      longint waited;
+      done_messages++;
+      waited = cycle - writes[index].b_cycle;
+      if (waited > done_wait_longest)
+        done_wait_longest = waited;
+      if (waited > done_bound && !writes[index].done_overdue) begin
+        bench::fail($sformatf("snp_done of %h, port %0d, %0d cycles after its B, above the bound of %0d",
+                              writes[index].line, writes[index].port, waited, done_bound));
+        done_overdue++;
+      end
+      earlier = -1;
+      foreach (open_writes[position])
+        if (earlier < 0 && writes[open_writes[position]].port == writes[index].port && writes[open_writes[position]].b_seen
+            && writes[open_writes[position]].b_cycle < writes[index].b_cycle)
+          earlier = open_writes[position];
+      if (earlier >= 0) begin
+        bench::fail($sformatf("snp_done of %h, port %0d, B at %0d, ahead of %h, whose B came at %0d",
+                              writes[index].line, writes[index].port, writes[index].b_cycle, writes[earlier].line,
+                              writes[earlier].b_cycle));
+        done_out_of_order++;
+      end
+    endfunction
+
+    static function void check_done_overdue();
+      foreach (open_writes[position])
+        if (writes[open_writes[position]].b_seen && !writes[open_writes[position]].done_overdue
+            && cycle - writes[open_writes[position]].b_cycle > done_bound) begin
+          bench::fail($sformatf("no snp_done for %h, port %0d, %0d cycles after its B", writes[open_writes[position]].line,
+                                writes[open_writes[position]].port, done_bound + 1));
+          writes[open_writes[position]].done_overdue = 1;
+          done_overdue++;
+        end
+    endfunction
+
+    static function void check_held_stores();
+      foreach (active_stores[position])
+        if (stores[active_stores[position]].state == STORE_HELD && !stores[active_stores[position]].overdue
+            && cycle - stores[active_stores[position]].response_cycle > held_store_limit) begin
+          bench::fail($sformatf("watchdog: store to %h held for %0d cycles since its wb response with no snp_done",
+                                stores[active_stores[position]].line, held_store_limit + 1));
+          stores[active_stores[position]].overdue = 1;
+          held_overdue++;
+        end
     endfunction
 
     // snp_done leaves through as many registers as a response and one message leaves per cycle,
@@ -342,6 +412,10 @@ package rse_directory_pkg;
                 && stores[index].state != STORE_OFFERED && fabric_event.cycle > stores[index].accept_cycle
                 && fabric_event.cycle <= stores[index].accept_cycle + 10)
               read_after_snoop.push_back(index);
+        end
+        if (fabric_event.kind == EVENT_WRITE && snoop_on_write.exists(fabric_event.line)) begin
+          void'(new_store(fabric_event.line, fabric_event.cycle, 1));
+          snoop_on_write.delete(fabric_event.line);
         end
         foreach (triggers[trigger_index])
           if (triggers[trigger_index].kind == fabric_event.kind && triggers[trigger_index].remaining > 0
@@ -437,6 +511,9 @@ package rse_directory_pkg;
       if (pins.done_valid)
         take_done(pins.done_address);
       check_done_flow(pins.done_valid);
+      if (done_bound > 0)
+        check_done_overdue();
+      check_held_stores();
 
       // released stores are performed after the home's delay
       foreach (active_stores[position]) begin

@@ -435,6 +435,7 @@ package rse_fabric_pkg;
       write.done_seen = 0;
       write.done_cycle = 0;
       write.late = 0;
+      write.done_overdue = 0;
       write.bresp = OKAY;
       writes.push_back(write);
       open_writes.push_back(writes.size() - 1);

@@ -1469,6 +1469,52 @@ module rse_tb;
     end
   endtask
 
+  // Every line changed and every lookup hitting, with B two cycles after the write, so that
+  // write-backs and their snp_done messages come at full rate on both ports. Every other line
+  // is stored to from the cycle its AWVALID rises, which answers wb and holds the store until
+  // the line's snp_done.
+  task automatic run_done_order(int pages, int b_latency);
+    fabric_config_t settings;
+    settings = fabric::default_fabric();
+    settings.read_latency = 20;
+    settings.b_latency = b_latency;
+    set_fabric(settings);
+    perform_delay = 0;
+    program_window(heap_aligned, 64, bitmap_address);
+    set_regions(0, 16, warm_regions);
+    store_regions.delete();
+    reg_write(CTRL, 32'h1);
+    flush_cache();
+    fill_warm_pages(60, 2, 4);
+    sweep(60, 2, 6000);
+    sweep(60, 2, 6000);
+
+    for (int page = 64; page < 64 + pages; page++)
+      for (int index = 0; index < 64; index++) begin
+        memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+        if (index % 2 == 0)
+          snoop_on_write[page_line(page, index)] = 1;
+      end
+    done_bound = 36;
+    done_messages = 0;
+    done_out_of_order = 0;
+    done_overdue = 0;
+    done_wait_longest = 0;
+    held_store_limit = 2000;
+    held_overdue = 0;
+    sweep(64, pages, 40 * 64 * pages);
+    $display("snp_done over %0d pages, B after %0d cycles: %0d messages, longest %0d cycles after B, %0d out of order, %0d over %0d cycles, %0d stores held until snp_done, %0d held past %0d cycles",
+             pages, b_latency, done_messages, done_wait_longest, done_out_of_order, done_overdue, done_bound, wb_then_done,
+             held_overdue, held_store_limit);
+    $display("FIGURE snp_done_wait_cycles %0d", done_wait_longest);
+    if (done_messages < 64 * pages)
+      bench::fail($sformatf("%0d snp_done messages checked for %0d write-backs", done_messages, 64 * pages));
+    if (wb_then_done == 0)
+      bench::fail("no store answered wb and held until its snp_done");
+    done_bound = 0;
+    held_store_limit = 20000;
+  endtask
+
   task automatic run_snoop_tracker();
     fabric_config_t settings;
     mix_t           mix;
@@ -2494,7 +2540,10 @@ module rse_tb;
         run_cold();
         run_stored_examples();
       end
-      "commit_race": run_commit_race();
+      "commit_race": begin
+        run_commit_race();
+        run_done_order(128, 2);
+      end
       "snoop_tracker": begin
         run_snoop_tracker();
         run_lock_bounds();

@@ -67,6 +67,7 @@ package rse_tb_pkg;
     bit            idle_at_accept;
     bit            hit;
     bit            wb;
+    bit            overdue;
   } store_t;
 
   store_t stores [$];
@@ -89,6 +90,7 @@ package rse_tb_pkg;
     bit            done_seen;
     longint        done_cycle;
     bit            late;
+    bit            done_overdue;
     logic [1:0]    bresp;
   } write_t;
 
