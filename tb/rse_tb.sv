@@ -1777,6 +1777,32 @@ module rse_tb;
     triggers.delete();
     if (lock_count == locks_before)
       bench::fail("locked line hitting among parked cold lines: no locked read");
+
+    // Every line changed and every lookup hitting again, now with a short fill and a B of 150
+    // cycles, so that the pending-write lists stay full and a locked line that finds no
+    // write-back credit waits for a second B. Lb above 2 Lf + 57 puts that wait past the bound.
+    settings = fabric::default_fabric();
+    settings.read_latency = 40;
+    settings.fill_latency = 20;
+    settings.b_latency = 150;
+    set_fabric(settings);
+    set_regions(0, 16, store_regions);
+    store_next = 0;
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    for (int page = 36; page < 42; page++)
+      for (int index = 0; index < 64; index++)
+        memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+    for (int page = 36; page < 42; page++)
+      for (int index = 3; index < 64; index += 8)
+        triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: page_line(page, index), target: page_line(page, index),
+                             delay: settings.transit + 3, interval: 0, remaining: 6, expect_hit: 1});
+    locks_before = lock_count;
+    sweep(36, 6, 40000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("every line changed with a short fill and a long B: no locked read");
   endtask
 
   task automatic run_bank_conflict();
