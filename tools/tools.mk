@@ -47,6 +47,8 @@ SIM_THREADS := --threads 4 --build-threads 4
 SIM_PARAMETER = -G$(1)=$(2)
 # $(call SIM_RANDOM_START,SEED) starts every register from a value drawn from SEED
 SIM_RANDOM_START = -initreg random:$(1)
+# $(call SIM_DEFINE,NAME,VALUE) sets a preprocessor define in every source
+SIM_DEFINE = +define+$(1)=$(2)
 
 # Equivalence
 # $(EQUIV) WORK_DIR TOP REFERENCE NETLIST STAGES LIBS.., proves NETLIST against REFERENCE.
