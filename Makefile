@@ -11,6 +11,7 @@ include flow/sizes.mk
 -include flow/flat.mk
 -include tests/gate.mk
 include tests/lane.mk
+include tests/top.mk
 include tests/fabric.mk
 -include flow/bus.mk
 include flow/handoff.mk
@@ -22,6 +23,7 @@ help:
 	@echo "make model        Murphi models of the replay protocol (outside CI)"
 	@echo "make sim          the bench in the project simulator"
 	@echo "make lane-bench   the lane unit bench at two and four decoders"
+	@echo "make top-bench-decoders  the top bench runs with locked reads at three and four decoders"
 	@echo "make fabric-check the bench's fabric model on its own, with the orders it must refuse"
 	@echo "make lane-place   lane through placement; top-place likewise"
 	@echo "make signoff      every level to GDS, sign-off and the own checks (outside CI)"
