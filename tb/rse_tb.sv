@@ -1778,6 +1778,43 @@ module rse_tb;
     if (lock_count == locks_before)
       bench::fail("locked line hitting among parked cold lines: no locked read");
 
+    // The cold page with the sustained workload's latencies. The locked line's last store
+    // points into three cold regions, the last of them shared with the unchanged lines parked
+    // around it, so that these join the locked line's last fill while the other lines keep
+    // every fill slot of the lane busy.
+    settings = fabric::default_fabric();
+    set_fabric(settings);
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    store_regions.delete();
+    for (int index = 0; index < 3; index++) begin
+      store_regions.push_back(400 + index);
+      store_regions.push_back(410 + index);
+      store_regions.push_back(420);
+    end
+    store_next = 0;
+    region = 16;
+    for (int index = 0; index < 64; index++) begin
+      value.data = bench::random_line_data();
+      value.tags = 4'hF;
+      for (int word = 0; word < 4; word++) begin
+        if (index > 6 && index % 4 != 0)
+          value.data[128*word +: 128] = model::pointer_into(420, 0);
+        else begin
+          value.data[128*word +: 128] = model::pointer_into(region, word == 0);
+          region++;
+        end
+      end
+      memory[page_line(42, index)] = value;
+    end
+    snoop_reads(page_line(42, 6), 3);
+    locks_before = lock_count;
+    sweep(42, 1, 20000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("locked line whose last fill is joined by unchanged lines: no locked read");
+
     // Every line changed and every lookup hitting again, now with a short fill and a B of 150
     // cycles, so that the pending-write lists stay full and a locked line that finds no
     // write-back credit waits for a second B. Lb above 2 Lf + 57 puts that wait past the bound.
