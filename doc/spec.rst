@@ -101,8 +101,8 @@ Units
        and all 32 pending writes in one cycle.
    * - write-back queues
      - One per port, holding changed lines from the port's two lanes in
-       arrival order. The head requests the AW and W output register one
-       cycle ahead of its grant.
+       arrival order, with the locked line ahead of them. The head requests
+       the AW and W output register one cycle ahead of its grant.
    * - pending-write lists
      - One per port, 16 slots indexed by AWID. A slot holds a committed
        write-back's line address until its B response and ``snp_done``
@@ -648,11 +648,16 @@ precedes the response with ``snp_rsp_wb`` for the same write. The two can
 leave in the same cycle.
 
 Every committed write-back gets exactly one ``snp_done``, whether or not a
-snoop hit it. At most one message leaves per cycle. When B responses of both
-ports arrive together, one message waits a cycle, and its slot keeps
-answering ``snp_rsp_wb`` until the message has left. Waiting messages leave in
-no fixed order, so a message can wait behind messages of later B responses,
-and its store with it.
+snoop hit it. At most one message leaves per cycle. A message that cannot
+leave in the cycle of its B waits, and its slot keeps answering
+``snp_rsp_wb`` until the message has left. Each port sends its messages in the
+order of its B handshakes, and when both ports have a message they take turns.
+A message can therefore wait behind at most the 15 other slots of its port,
+with a message of the other port between each two of them, and
+``snp_done_valid`` is asserted at the pins at most 34 cycles after the B
+handshake at the pins. For example, a B whose port has no message waiting
+and whose other port is idle gives ``snp_done_valid`` 3 cycles after the
+handshake.
 
 
 Drops and the locked read
@@ -684,8 +689,16 @@ The locked beat reaches its lane with ``in_locked`` set, and the lane keeps whic
 later which miss queue entry, holds the line. While it has lookups to resolve,
 free fill buffer slots go only to its misses and its re-decode goes ahead of
 those of other lines. It takes the next write-back credit ahead of every other
-changed line. The stall that the lock causes is bounded in
-:doc:`integration`.
+changed line. In the write-back queue it does not join the arrival order but
+waits in a register of its own, which goes ahead of every queued line, so only
+the line already in the request register is granted before it. Counted from
+the cycle the locked line finishes in its lane, the lines granted ahead of it
+are the other lane's lines queued before its own lane's oldest one (at most
+that lane's write-back credits), that oldest line, the lines granted while the
+returned credit travels, and the line in the request register. These stay
+below the 16 slots of the pending-write list at every allowed ``DECODERS``,
+so a full list costs the locked line at most one B response. The stall that
+the lock causes is bounded in :doc:`integration`.
 
 
 Errors

@@ -1469,6 +1469,52 @@ module rse_tb;
     end
   endtask
 
+  // Every line changed and every lookup hitting, with B two cycles after the write, so that
+  // write-backs and their snp_done messages come at full rate on both ports. Every other line
+  // is stored to from the cycle its AWVALID rises, which answers wb and holds the store until
+  // the line's snp_done.
+  task automatic run_done_order(int pages, int b_latency);
+    fabric_config_t settings;
+    settings = fabric::default_fabric();
+    settings.read_latency = 20;
+    settings.b_latency = b_latency;
+    set_fabric(settings);
+    perform_delay = 0;
+    program_window(heap_aligned, 64, bitmap_address);
+    set_regions(0, 16, warm_regions);
+    store_regions.delete();
+    reg_write(CTRL, 32'h1);
+    flush_cache();
+    fill_warm_pages(60, 2, 4);
+    sweep(60, 2, 6000);
+    sweep(60, 2, 6000);
+
+    for (int page = 64; page < 64 + pages; page++)
+      for (int index = 0; index < 64; index++) begin
+        memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+        if (index % 2 == 0)
+          snoop_on_write[page_line(page, index)] = 1;
+      end
+    done_bound = 36;
+    done_messages = 0;
+    done_out_of_order = 0;
+    done_overdue = 0;
+    done_wait_longest = 0;
+    held_store_limit = 2000;
+    held_overdue = 0;
+    sweep(64, pages, 40 * 64 * pages);
+    $display("snp_done over %0d pages, B after %0d cycles: %0d messages, longest %0d cycles after B, %0d out of order, %0d over %0d cycles, %0d stores held until snp_done, %0d held past %0d cycles",
+             pages, b_latency, done_messages, done_wait_longest, done_out_of_order, done_overdue, done_bound, wb_then_done,
+             held_overdue, held_store_limit);
+    $display("FIGURE snp_done_wait_cycles %0d", done_wait_longest);
+    if (done_messages < 64 * pages)
+      bench::fail($sformatf("%0d snp_done messages checked for %0d write-backs", done_messages, 64 * pages));
+    if (wb_then_done == 0)
+      bench::fail("no store answered wb and held until its snp_done");
+    done_bound = 0;
+    held_store_limit = 20000;
+  endtask
+
   task automatic run_snoop_tracker();
     fabric_config_t settings;
     mix_t           mix;
@@ -1731,6 +1777,69 @@ module rse_tb;
     triggers.delete();
     if (lock_count == locks_before)
       bench::fail("locked line hitting among parked cold lines: no locked read");
+
+    // The cold page with the sustained workload's latencies. The locked line's last store
+    // points into three cold regions, the last of them shared with the unchanged lines parked
+    // around it, so that these join the locked line's last fill while the other lines keep
+    // every fill slot of the lane busy.
+    settings = fabric::default_fabric();
+    set_fabric(settings);
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    store_regions.delete();
+    for (int index = 0; index < 3; index++) begin
+      store_regions.push_back(400 + index);
+      store_regions.push_back(410 + index);
+      store_regions.push_back(420);
+    end
+    store_next = 0;
+    region = 16;
+    for (int index = 0; index < 64; index++) begin
+      value.data = bench::random_line_data();
+      value.tags = 4'hF;
+      for (int word = 0; word < 4; word++) begin
+        if (index > 6 && index % 4 != 0)
+          value.data[128*word +: 128] = model::pointer_into(420, 0);
+        else begin
+          value.data[128*word +: 128] = model::pointer_into(region, word == 0);
+          region++;
+        end
+      end
+      memory[page_line(42, index)] = value;
+    end
+    snoop_reads(page_line(42, 6), 3);
+    locks_before = lock_count;
+    sweep(42, 1, 20000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("locked line whose last fill is joined by unchanged lines: no locked read");
+
+    // Every line changed and every lookup hitting again, now with a short fill and a B of 150
+    // cycles, so that the pending-write lists stay full and a locked line that finds no
+    // write-back credit waits for a second B. Lb above 2 Lf + 57 puts that wait past the bound.
+    settings = fabric::default_fabric();
+    settings.read_latency = 40;
+    settings.fill_latency = 20;
+    settings.b_latency = 150;
+    set_fabric(settings);
+    set_regions(0, 16, store_regions);
+    store_next = 0;
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    for (int page = 36; page < 42; page++)
+      for (int index = 0; index < 64; index++)
+        memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+    for (int page = 36; page < 42; page++)
+      for (int index = 3; index < 64; index += 8)
+        triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: page_line(page, index), target: page_line(page, index),
+                             delay: settings.transit + 3, interval: 0, remaining: 6, expect_hit: 1});
+    locks_before = lock_count;
+    sweep(36, 6, 40000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("every line changed with a short fill and a long B: no locked read");
   endtask
 
   task automatic run_bank_conflict();
@@ -2494,7 +2603,10 @@ module rse_tb;
         run_cold();
         run_stored_examples();
       end
-      "commit_race": run_commit_race();
+      "commit_race": begin
+        run_commit_race();
+        run_done_order(128, 2);
+      end
       "snoop_tracker": begin
         run_snoop_tracker();
         run_lock_bounds();
