@@ -1,10 +1,10 @@
-# Unit bench of one lane at two and four decoders, each case a run of its own
+# Unit bench of one lane at two, three and four decoders, each case a run of its own
 LANE_BENCH_BUILD := $(CURDIR)/build/lane_bench
-LANE_BENCH_DECODERS := 2 4
+LANE_BENCH_DECODERS := 2 3 4
 LANE_BENCH_FILES := tests/lane/bench.f
 
 # case:expected, where expected is pass or the label of the assertion that the case must fire
-LANE_BENCH_CASES := smoke:pass rate:pass refill:pass unrequested_fill:fill_beat_requested \
+LANE_BENCH_CASES := smoke:pass rate:pass rate_spread:pass refill:pass unrequested_fill:fill_beat_requested \
   slot_overrun:line_slot_free
 LANE_BENCH_POWER_UP_SEEDS := 1 2 3
 

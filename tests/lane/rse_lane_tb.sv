@@ -149,7 +149,7 @@ module rse_lane_tb;
 
   // capability words
   int cluster_count = 4;
-  logic [47:0] clusters [8];
+  logic [47:0] clusters [256];
 
   int line_cluster = -1;
 
@@ -657,8 +657,54 @@ module rse_lane_tb;
     rate = real'(sent - start_sent) / real'(cycle - start_cycle);
     $display("FIGURE lane_full_credit_lines_per_cycle %0.3f", rate);
     drain(3000);
-    if (rate < 0.97 * real'(DECODERS) / 4.0) begin
-      $error("%0.3f lines per cycle with every lookup hitting, below 0.97 of %0.2f", rate, real'(DECODERS) / 4.0);
+    if (rate < 0.98 * real'(DECODERS) / 4.0) begin
+      $error("%0.3f lines per cycle with every lookup hitting, below 0.98 of %0.2f", rate, real'(DECODERS) / 4.0);
+      errors++;
+    end
+  endtask
+
+  // The same load over the 256 regions of a 1 MiB window, which fill every set of every bank,
+  // each line's four words in one region drawn at random for that line. The window's bitmap is
+  // cleared, so no line changes and every lookup hits once the cache is warm.
+  task automatic run_rate_spread();
+    int  start_cycle;
+    int  start_sent;
+    int  start_misses;
+    real rate;
+
+    for (int b = 0; b < 128; b++)
+      bitmap[BITMAP_BASE + 42'(b)] = '0;
+
+    // warm-up, one line per region
+    cluster_count = 1;
+    for (int r = 0; r < 256; r++) begin
+      clusters[0] = HEAP_BASE + 48'(r * 4096);
+      burst(1, 4, 0);
+    end
+    drain(5000);
+    $display("rate_spread case: warm-up of 256 regions took %0d fills", fills_accepted);
+
+    // measurement
+    for (int r = 0; r < 256; r++)
+      clusters[r] = HEAP_BASE + 48'(r * 4096);
+    cluster_count = 256;
+    wb_delay_min = 0;
+    wb_delay_max = 0;
+    start_misses = misses;
+    burst(40, 4, 0);
+    start_cycle = cycle;
+    start_sent = sent;
+    burst(2400, 4, 0);
+    rate = real'(sent - start_sent) / real'(cycle - start_cycle);
+    $display("FIGURE lane_spread_lines_per_cycle %0.3f", rate);
+    drain(3000);
+    if (misses != start_misses) begin
+      $error("%0d misses with all 256 regions cached", misses - start_misses);
+      errors++;
+    end
+    if (rate < 0.98 * real'(DECODERS) / 4.0) begin
+      $error("%0.3f lines per cycle over 256 cached regions, below 0.98 of %0.2f", rate,
+             real'(DECODERS) / 4.0);
       errors++;
     end
   endtask
@@ -825,6 +871,7 @@ module rse_lane_tb;
         drain(3000);
       end
       "rate": run_rate();
+      "rate_spread": run_rate_spread();
       "refill": run_refill();
       "unrequested_fill": run_unrequested_fill();
       "slot_overrun": run_slot_overrun();
