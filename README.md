@@ -168,7 +168,7 @@ check, a bad-input case of the floorplan check, the lane unit bench and the fabr
 | `make signoff` | both levels rebuilt to GDS, sign-off of the lane and then of the top, then the own checks (outside CI) |
 | `make own-checks` | flat timing, clock arrivals and level figures (`flow/flat.mk`), the flat-netlist latency bench and scan shift simulation (`tests/gate.mk`), the top's drop with spread lane current, the bus report, and each of these refusing a bad input |
 | `make handoff LANE_RUN=rse_lane-N TOP_RUN=rse_top-N` | the hand-off views of both levels and their manifest in `build/handoff` (after `make signoff`) |
-| `make lane-bench` | the lane unit bench at two and four decoders, one case a run, with the assertion cases that must fail on their labels (in CI) |
+| `make lane-bench` | the lane unit bench at two, three and four decoders, one case a run, with the assertion cases that must fail on their labels (in CI) |
 | `make fabric-check` | the testbench's fabric model checked on its own, including the cases it must refuse (in CI) |
 | `make unit-sizes` | cells and registers of each lane and spine unit from a synthesis that keeps the units |
 | `make model` | the Murphi models (installs the model checker) |
