@@ -130,8 +130,11 @@ Units
        takes one line every 4/``DECODERS`` cycles.
    * - bitmap banks
      - Four banks, each a 64x256 data macro and a 64x28 tag macro, with a
-       short queue in front. A bank serves every lookup to its current row
-       from one read and reads again only for another set or after a write.
+       queue of ``DECODERS`` + 4 lookups in front. The decoders move on
+       while every queue holds at most four, so a bank can hold a whole
+       line's lookups without stopping them. A bank serves every lookup to
+       its current row from one read and reads again only for another set
+       or after a write.
        A bank holds its next read while its result register holds a miss that
        the fill buffer has not yet taken or bounced, which never waits for a
        fill.

@@ -350,7 +350,10 @@ module rse_lane
 
   // The decoders move on only while every bank queue has room for a full set of lookups,
   // judged from the counts alone, so that the stall does not wait for the banks' decode.
-  localparam int QUEUE_DEPTH = DECODERS + 2;
+  // Each queue keeps room for a whole line's lookups above that mark. A line split over two
+  // cycles (three decoders) can leave all four lookups of one row queued behind another row,
+  // and with less room every decoder would stop for that one bank.
+  localparam int QUEUE_DEPTH = DECODERS + rse_pkg::CAPS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic [BANKS-1:0][QUEUE_BITS-1:0] queue_count;

@@ -10,7 +10,7 @@ module rse_bank
 #(
   parameter int DECODERS = 2,
   parameter int BANK_PORTS = DECODERS,
-  parameter int DEPTH = DECODERS + 2,
+  parameter int DEPTH = DECODERS + rse_pkg::CAPS,
   parameter type lookup_t
 ) (
   input  logic                             clk,
