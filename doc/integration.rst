@@ -478,7 +478,9 @@ re-read, a page tracker's own re-reads included. The engine keeps a line
 credit of the port for the locked beat before it lowers ``snp_ready``, so a
 wait for that credit comes before the stall and is not part of it. The bound
 assumes that AR, AW and W are never held off, and every cycle in which the
-fabric holds one of them off adds one. Each snoop station added on the west
+fabric holds one of them off adds one. It does not depend on how many other
+lines wait on the locked line's fills, because the lane answers the locked
+line first and sends it ahead of them. Each snoop station added on the west
 side adds one cycle to the first row. With the latencies of the sustained
 workload (40, 60 and 30 cycles) the stall is 55 cycles when the line hits and
 at most 244 cycles (229 ns). A line is locked at most once per sweep, and only

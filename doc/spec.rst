@@ -155,7 +155,9 @@ Units
        with the other bounced words of its line, once a fill slot is free for
        that line. While the locked line has lookups to resolve, free slots and
        re-decodes are kept for it. A fill beat writes its bank and answers
-       every waiting capability from the fill data itself.
+       every waiting capability from the fill data itself, one a cycle. The
+       locked line's capabilities are answered first, and a fill that it
+       waits on is served ahead of the others.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
        in error. A changed line uses one of (3 x ``DECODERS`` + 1) / 2
@@ -523,7 +525,8 @@ the slot after the last one served, and the miss queue likewise from the entry
 after the last one chosen. Slots and parked lines alternate whenever both have
 a changed line waiting. Unchanged lines need no credit and leave first. While
 the lane holds the locked line, in a slot or parked, no other line takes a
-credit, so the locked line finds one free when it finishes.
+credit, so the locked line finds one free when it finishes. Once resolved,
+the locked line leaves ahead of every other line.
 
 ``RREADY`` and ``BREADY`` are high at all times outside reset. A fill or a B
 response must never wait behind a sweep beat that only it can free, and
@@ -683,9 +686,10 @@ other lines that reach three drops wait for it.
 The locked beat reaches its lane with ``in_locked`` set, and the lane keeps which slot, and
 later which miss queue entry, holds the line. While it has lookups to resolve,
 free fill buffer slots go only to its misses and its re-decode goes ahead of
-those of other lines. It takes the next write-back credit ahead of every other
-changed line. The stall that the lock causes is bounded in
-:doc:`integration`.
+those of other lines. A returning fill answers its capabilities before those of
+other lines, and once resolved it takes the result port ahead of them. It takes
+the next write-back credit ahead of every other changed line. The stall that
+the lock causes is bounded in :doc:`integration`.
 
 
 Errors

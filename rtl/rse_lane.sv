@@ -451,6 +451,8 @@ module rse_lane
     .locked_valid  (locked_slot_valid),
     .locked_slot   (locked_slot),
     .locked_reserve (locked_reserve),
+    .locked_parked_valid (locked_parked_valid),
+    .locked_park   (locked_park),
     .slot_free     (slot_free),
     .parked_valid  (parked_valid),
     .parked_line   (parked_line),

@@ -65,6 +65,8 @@ module rse_fill_buffer
   input  logic                                  locked_valid,
   input  logic [SLOT_BITS-1:0]                  locked_slot,
   input  logic                                  locked_reserve,
+  input  logic                                  locked_parked_valid,
+  input  logic [MISS_BITS-1:0]                  locked_park,
   output logic                                  slot_free,
   input  logic [MISS_LINES-1:0]                 parked_valid,
   input  line_t [MISS_LINES-1:0]                parked_line,
@@ -109,15 +111,33 @@ module rse_fill_buffer
           cap_waiting[c * CAPS + w] = parked_valid[c - SLOTS] && parked_line[c - SLOTS].caps[w].state == CAP_WAIT;
         end
 
-  // slots still waited on
+  // the locked line's context, in a slot or parked
+  logic [CONTEXTS-1:0]  locked_context;
+  logic [CAP_COUNT-1:0] locked_cap;
+
+  always_comb begin
+    locked_context = '0;
+    if (locked_valid)
+      locked_context[locked_slot] = 1'b1;
+    if (locked_parked_valid)
+      locked_context[SLOTS + int'(locked_park)] = 1'b1;
+    for (int i = 0; i < CAP_COUNT; i++)
+      locked_cap[i] = locked_context[i / CAPS];
+  end
+
+  // slots still waited on, by any line and by the locked line
   logic [FILL_SLOTS-1:0] waiting;
+  logic [FILL_SLOTS-1:0] locked_waiting;
 
   always_comb
     for (int f = 0; f < FILL_SLOTS; f++) begin
       waiting[f] = 1'b0;
+      locked_waiting[f] = 1'b0;
       for (int i = 0; i < CAP_COUNT; i++)
-        if (cap_waiting[i] && cap[i].fill == FILL_BITS'(f))
+        if (cap_waiting[i] && cap[i].fill == FILL_BITS'(f)) begin
           waiting[f] = 1'b1;
+          locked_waiting[f] = locked_waiting[f] | locked_cap[i];
+        end
     end
 
   // miss to take, the banks in turn
@@ -346,12 +366,18 @@ module rse_fill_buffer
   // The engine serves one slot at a time and asks for its beat to be read from the park
   // macro whenever the macro's outputs show another row. It goes by a registered copy of
   // which slots are waited on, which may lag a cycle, since a stale choice costs only a cycle.
+  // A slot that the locked line waits on is served first, and takes the engine from another
+  // slot part way through its waiters, so that the stall of snp_ready does not grow with the
+  // number of lines that wait on the same fills.
   logic [FILL_SLOTS-1:0] waiting_seen;
+  logic [FILL_SLOTS-1:0] locked_seen;
   logic [FILL_SLOTS-1:0] serve;
+  logic [FILL_SLOTS-1:0] serve_locked;
   logic                  serve_any;
   logic [FILL_BITS-1:0]  serve_next;
   logic                  engine_busy;
   logic [FILL_BITS-1:0]  engine_slot;
+  logic                  engine_move;
   logic                  engine_view;
 
   always_comb begin
@@ -359,27 +385,36 @@ module rse_fill_buffer
     serve_next = '0;
     for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
       serve[f] = fill_state[f] == FILL_HERE && waiting_seen[f];
+      serve_locked[f] = serve[f] && locked_seen[f];
       if (serve[f]) begin
         serve_any = 1'b1;
         serve_next = FILL_BITS'(f);
       end
     end
+    for (int f = FILL_SLOTS - 1; f >= 0; f--)
+      if (serve_locked[f])
+        serve_next = FILL_BITS'(f);
   end
 
   always_ff @(posedge clk)
-    if (!reset_n)
+    if (!reset_n) begin
       waiting_seen <= '0;
-    else
+      locked_seen <= '0;
+    end else begin
       waiting_seen <= waiting;
+      locked_seen <= locked_waiting;
+    end
+
+  assign engine_move = !engine_busy || !serve[engine_slot] || (serve_locked != '0 && !serve_locked[engine_slot]);
 
   always_ff @(posedge clk)
     if (!reset_n)
       engine_busy <= 1'b0;
-    else if (!engine_busy || !serve[engine_slot])
+    else if (engine_move)
       engine_busy <= serve_any;
 
   always_ff @(posedge clk)
-    if (!engine_busy || !serve[engine_slot])
+    if (engine_move)
       engine_slot <= serve_next;
 
   assign engine_view = view_valid && view_fill == engine_slot;
@@ -389,9 +424,15 @@ module rse_fill_buffer
   // answer engine, choice
   // The engine answers the capabilities that wait on the slot served, once its beat shows on
   // the macro's outputs, or at once and without data when the fill failed. The capability
-  // answered now is left out, because its update shows only next cycle.
+  // answered now is left out, because its update shows only next cycle. The locked line's
+  // capabilities go ahead of the others. They lie in one context, so their own choice is
+  // local and joins the general one at a final select.
   logic                    engine_ready;
   logic [CAP_COUNT-1:0]    candidate;
+  logic [CAP_COUNT-1:0]    locked_candidate;
+  logic                    locked_first;
+  logic [CAP_COUNT-1:0]    locked_chosen;
+  logic [CAP_COUNT-1:0]    general_chosen;
   logic [CAP_COUNT-1:0]    chosen;
   logic                    choose_any;
   logic                    engine_valid;
@@ -413,8 +454,24 @@ module rse_fill_buffer
     below = candidate << 1;
     for (int distance = 1; distance < CAP_COUNT; distance = distance * 2)
       below = below | (below << distance);
-    chosen = candidate & ~below;
+    general_chosen = candidate & ~below;
     choose_any = candidate != '0;
+  end
+
+  // lowest candidate of the locked line
+  always_comb begin
+    locked_candidate = candidate & locked_cap;
+    locked_first = locked_candidate != '0;
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int w = 0; w < CAPS; w++) begin
+        logic lower;
+
+        lower = 1'b0;
+        for (int v = 0; v < w; v++)
+          lower = lower | locked_candidate[c * CAPS + v];
+        locked_chosen[c * CAPS + w] = locked_candidate[c * CAPS + w] && !lower;
+      end
+    chosen = locked_first ? locked_chosen : general_chosen;
   end
 
   always_comb begin

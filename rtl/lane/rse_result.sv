@@ -1,8 +1,9 @@
 // Result stage: sends finished lines to the top and moves lines between their slots and the
 // park macro. A finished line in a slot leaves from the result register in the next cycle.
 // A line that waits on fills parks through the same register, which the park macro then
-// writes as two rows, and a finished parked line comes back the same way. Finished lines in
-// slots go first, so hits pass parked misses. A changed line needs a write-back credit.
+// writes as two rows, and a finished parked line comes back the same way. The locked line
+// goes first once it has finished, and otherwise finished lines in slots go first, so hits
+// pass parked misses. A changed line needs a write-back credit.
 // Rows 32 and up of the park macro hold the fill buffer's beats: a beat is written in the
 // cycle it arrives, ahead of the park sequence, and the fill buffer reads a beat back in a
 // cycle that the sequence leaves free.
@@ -155,8 +156,26 @@ module rse_result
     slot_wants = (slot_finishing & slot_changes) != '0;
   end
 
-  assign send_any = free_any || changed_any;
-  assign send_slot = free_any ? free_slot : changed_slot;
+  // The locked line in a slot is seen finished a cycle late, from registers, and then goes
+  // ahead of the others, so that its priority adds no depth to the choice among the slots. A
+  // finished line stays finished and keeps its slot until it leaves.
+  logic locked_finished;
+  logic locked_changes;
+  logic locked_send;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      locked_finished <= 1'b0;
+    else
+      locked_finished <= locked_slot_valid && slot_finishing[locked_slot];
+
+  always_ff @(posedge clk)
+    locked_changes <= slot_changes[locked_slot];
+
+  assign locked_send = locked_finished && locked_slot_valid && (!locked_changes || credit_available);
+
+  assign send_any = free_any || changed_any || locked_send;
+  assign send_slot = locked_send ? locked_slot : free_any ? free_slot : changed_slot;
 
   // parked line to bring back
   // It is chosen a cycle ahead, since a finished parked line stays as it is, and the line held
@@ -173,12 +192,15 @@ module rse_result
   logic [rse_pkg::ENTRY_BITS-1:0] unpark_entry;
   logic                  unpark_any;
 
-  // The choice goes round the entries from the one after the last chosen. A changed line held
+  // The choice goes round the entries from the one after the last chosen, but the locked line
+  // is taken as soon as it is ready, in place of a line already held. A changed line held
   // while the lane has the locked line gives way, since it can take no credit until then.
   logic [MISS_LINES-1:0] choice_ready;
   logic [MISS_LINES-1:0] choice_upper;
   logic [MISS_BITS-1:0]  choice_pointer;
   logic                  choice_load;
+  logic                  choice_locked;
+  logic                  held_locked;
 
   always_comb begin
     for (int m = 0; m < MISS_LINES; m++) begin
@@ -195,10 +217,13 @@ module rse_result
     for (int m = MISS_LINES - 1; m >= 0; m--)
       if (choice_upper[m])
         choice_index = MISS_BITS'(m);
+    choice_locked = locked_parked_valid && choice_ready[locked_park];
+    if (choice_locked)
+      choice_index = locked_park;
   end
 
-  assign choice_load = !unpark_ready || unpark
-                       || (unpark_changed && lock_present && !(locked_parked_valid && unpark_index == locked_park));
+  assign held_locked = locked_parked_valid && unpark_index == locked_park;
+  assign choice_load = !unpark_ready || unpark || choice_locked || (unpark_changed && lock_present && !held_locked);
 
   always_ff @(posedge clk)
     if (!reset_n) begin
@@ -206,7 +231,7 @@ module rse_result
       choice_pointer <= '0;
     end else if (choice_load) begin
       unpark_ready <= choice_any;
-      if (choice_any)
+      if (choice_any && !choice_locked)
         choice_pointer <= choice_index + 1'b1;
     end
 
@@ -220,8 +245,7 @@ module rse_result
       unpark_entry <= parked_line[choice_index].entry;
     end
 
-  assign parked_credit = credit_available && (lock_present ? locked_parked_valid && unpark_index == locked_park
-                                                           : !slot_wants || credit_turn);
+  assign parked_credit = credit_available && (lock_present ? held_locked : !slot_wants || credit_turn);
   assign unpark_any = unpark_ready && (parked_credit || !unpark_changed);
   assign parked_wants = unpark_ready && unpark_changed;
 
@@ -240,10 +264,13 @@ module rse_result
   end
 
   // choice
+  // A held locked line goes ahead of the slots. The test uses registers only, so the choice
+  // among the slots keeps its depth.
   logic send;
   logic unpark;
   logic stow;
   logic unpark_data;
+  logic unpark_first;
 
   // A parked line whose data must be read waits while a beat or the fill buffer takes the
   // macro.
@@ -254,8 +281,9 @@ module rse_result
   assign sequence_port = phase == PARK_LOW || phase == PARK_HIGH || phase == UNPARK_LOW;
   assign view_read = view_request && !beat_write && !sequence_port;
 
-  assign send = phase == IDLE && send_any;
-  assign unpark_pick = phase == IDLE && !send_any && unpark_any;
+  assign unpark_first = held_locked && unpark_ready && (credit_available || !unpark_changed);
+  assign send = phase == IDLE && send_any && !unpark_first;
+  assign unpark_pick = phase == IDLE && (!send_any || unpark_first) && unpark_any;
   assign unpark = unpark_pick && !(unpark_data && (beat_write || view_read));
   assign stow = phase == IDLE && !send_any && !unpark_pick && stow_any && park_free;
   assign unpark_data = unpark_changed;
