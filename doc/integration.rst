@@ -484,7 +484,9 @@ the request register, so it needs fewer pending-write slots than the list
 holds and waits for at most one B response at any ``DECODERS`` from 2 to 4.
 The bound
 assumes that AR, AW and W are never held off, and every cycle in which the
-fabric holds one of them off adds one. Each snoop station added on the west
+fabric holds one of them off adds one. It does not depend on how many other
+lines wait on the locked line's fills, because the lane answers the locked
+line first and sends it ahead of them. Each snoop station added on the west
 side adds one cycle to the first row. With the latencies of the sustained
 workload (40, 60 and 30 cycles) the stall is 55 cycles when the line hits and
 at most 244 cycles (229 ns). A line is locked at most once per sweep, and only
