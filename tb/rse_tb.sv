@@ -1778,42 +1778,54 @@ module rse_tb;
     if (lock_count == locks_before)
       bench::fail("locked line hitting among parked cold lines: no locked read");
 
-    // The cold page with the sustained workload's latencies. The locked line's last store
-    // points into three cold regions, the last of them shared with the unchanged lines parked
-    // around it, so that these join the locked line's last fill while the other lines keep
-    // every fill slot of the lane busy.
+    // Review row T1. The locked line misses in regions 460, 473, 486 and 499, one bitmap line
+    // each, while its lane's fill slots are busy with the four-region lines near the start of
+    // pages 44, 46 and 48, and the unchanged lines after them point into region 499 and join
+    // that fill. Only every other cycle is served, so that drops are converted between page
+    // beats and the lock falls while the bursts still run, and B comes after one cycle, which
+    // leaves no room from the pending-write row. The excess depends on where the joining lines
+    // start, so five starts are run.
     settings = fabric::default_fabric();
+    settings.order = ANY_ORDER;
+    settings.serve_every = 2;
+    settings.b_latency = 1;
     set_fabric(settings);
-    flush_cache();
-    fill_warm_pages(20, 2, 4);
-    sweep(20, 2, 6000);
-    store_regions.delete();
-    for (int index = 0; index < 3; index++) begin
-      store_regions.push_back(400 + index);
-      store_regions.push_back(410 + index);
-      store_regions.push_back(420);
-    end
-    store_next = 0;
-    region = 16;
-    for (int index = 0; index < 64; index++) begin
+    for (int first_joining = 20; first_joining <= 28; first_joining += 2) begin
+      flush_cache();
+      fill_warm_pages(20, 2, 4);
+      sweep(20, 2, 6000);
+
       value.data = bench::random_line_data();
       value.tags = 4'hF;
-      for (int word = 0; word < 4; word++) begin
-        if (index > 6 && index % 4 != 0)
-          value.data[128*word +: 128] = model::pointer_into(420, 0);
-        else begin
-          value.data[128*word +: 128] = model::pointer_into(region, word == 0);
-          region++;
+      for (int word = 0; word < 4; word++)
+        value.data[128*word +: 128] = model::pointer_into(460 + 13 * word, word == 0);
+      store_value[page_line(42, 6)] = value;
+      region = 16;
+      for (int page = 42; page < 49; page++)
+        for (int index = 0; index < 64; index++) begin
+          value = plain_line();
+          if (page % 2 == 0 && page > 42 && index >= first_joining) begin
+            value.tags = 4'hF;
+            for (int word = 0; word < 4; word++)
+              value.data[128*word +: 128] = model::pointer_into(499, 0);
+          end else if (page % 2 == 0 && page > 42 && index % 8 == 0) begin
+            value.tags = 4'hF;
+            for (int word = 0; word < 4; word++) begin
+              value.data[128*word +: 128] = model::pointer_into(region, 0);
+              region++;
+            end
+          end
+          memory[page_line(page, index)] = value;
         end
-      end
-      memory[page_line(42, index)] = value;
+
+      snoop_reads(page_line(42, 6), 3);
+      locks_before = lock_count;
+      sweep(42, 7, 20000);
+      triggers.delete();
+      store_value.delete();
+      if (lock_count == locks_before)
+        bench::fail($sformatf("locked line whose last fill is joined from line %0d on: no locked read", first_joining));
     end
-    snoop_reads(page_line(42, 6), 3);
-    locks_before = lock_count;
-    sweep(42, 1, 20000);
-    triggers.delete();
-    if (lock_count == locks_before)
-      bench::fail("locked line whose last fill is joined by unchanged lines: no locked read");
 
     // Every line changed and every lookup hitting again, now with a short fill and a B of 150
     // cycles, so that the pending-write lists stay full and a locked line that finds no
