@@ -572,8 +572,10 @@ package rse_directory_pkg;
       suspect_misses.delete();
     endfunction
 
-    // A re-read follows a drop when a snoop hit the line's copy since its previous read, and
-    // the re-read after the third drop must go out under a lock. No line is dropped a fourth time.
+    // A re-read follows a drop when a snoop hit the copy of the line's previous read, and the
+    // re-read after the third drop must go out under a lock. No line is dropped a fourth time.
+    // A snoop accepted in the cycle before an AR is compared as that AR leaves, so it marks the
+    // new read's copy and counts only for the re-read after it.
     static function void check_drops();
       int     drops [line_address_t];
       longint previous;
@@ -587,7 +589,7 @@ package rse_directory_pkg;
         dropped = 0;
         foreach (hit_log[hit])
           if (hit_log[hit].line == reread_log[position].line && hit_log[hit].accept_cycle >= previous - 1
-              && hit_log[hit].accept_cycle < reread_log[position].cycle)
+              && hit_log[hit].accept_cycle < reread_log[position].cycle - 1)
             dropped = 1;
         if (!dropped)
           continue;
