@@ -595,9 +595,12 @@ module rse_lane_tb;
     fill_latency_min = 10;
     fill_latency_max = 40;
     burst(30, 2, 0);
+    // Take out_credit low with the reset, as the top's reset credit flops do, so that no pulse
+    // reaches the lane across it.
     @(negedge clk);
     rst_n <= 1'b0;
     in_valid <= 1'b0;
+    out_credit <= 1'b0;
     repeat (3) @(negedge clk);
     for (int e = 0; e < 32; e++)
       pending[e].busy = 1'b0;
