@@ -130,11 +130,13 @@ Units
        takes one line every 4/``DECODERS`` cycles.
    * - bitmap banks
      - Four banks, each a 64x256 data macro and a 64x28 tag macro, with a
-       queue of ``DECODERS`` + 4 lookups in front. The decoders move on
-       while every queue holds at most four, so a bank can hold a whole
-       line's lookups without stopping them. A bank serves every lookup to
-       its current row from one read and reads again only for another set
-       or after a write.
+       queue of lookups in front. The decoders move on while every queue
+       has room for ``DECODERS`` more. From three decoders on the queue holds
+       ``DECODERS`` + 4, so a bank can hold a whole line's lookups without
+       stopping them. At two decoders it holds four, which already keeps
+       the rate because a line comes two lookups a cycle. A bank serves
+       every lookup to its current row from one read and reads again only
+       for another set or after a write.
        A bank holds its next read while its result register holds a miss that
        the fill buffer has not yet taken or bounced, which never waits for a
        fill.

@@ -350,10 +350,12 @@ module rse_lane
 
   // The decoders move on only while every bank queue has room for a full set of lookups,
   // judged from the counts alone, so that the stall does not wait for the banks' decode.
-  // Each queue keeps room for a whole line's lookups above that mark. A line split over two
-  // cycles (three decoders) can leave all four lookups of one row queued behind another row,
-  // and with less room every decoder would stop for that one bank.
-  localparam int QUEUE_DEPTH = DECODERS + rse_pkg::CAPS;
+  // From three decoders on, each queue keeps room for a whole line's lookups above that mark.
+  // A line split over two cycles can leave all four lookups of one row queued behind another
+  // row, and with less room every decoder would stop for that one bank. At two decoders a line
+  // comes two lookups a cycle and two places above the mark already hold the lane's rate, so
+  // the two more entries per bank (about 370 flops a lane) are left out there.
+  localparam int QUEUE_DEPTH = DECODERS > 2 ? DECODERS + rse_pkg::CAPS : DECODERS + 2;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic [BANKS-1:0][QUEUE_BITS-1:0] queue_count;
