@@ -125,19 +125,27 @@ module rse_fill_buffer
       locked_cap[i] = locked_context[i / CAPS];
   end
 
-  // slots still waited on, by any line and by the locked line
-  logic [FILL_SLOTS-1:0] waiting;
-  logic [FILL_SLOTS-1:0] locked_waiting;
+  // slots still waited on, and how many lines wait on each
+  localparam int WAITER_BITS = $clog2(CONTEXTS + 1);
+
+  logic [FILL_SLOTS-1:0][CONTEXTS-1:0]    context_waiting;
+  logic [FILL_SLOTS-1:0]                  waiting;
+  logic [FILL_SLOTS-1:0]                  locked_waiting;
+  logic [FILL_SLOTS-1:0][WAITER_BITS-1:0] waiters;
 
   always_comb
     for (int f = 0; f < FILL_SLOTS; f++) begin
-      waiting[f] = 1'b0;
-      locked_waiting[f] = 1'b0;
-      for (int i = 0; i < CAP_COUNT; i++)
-        if (cap_waiting[i] && cap[i].fill == FILL_BITS'(f)) begin
-          waiting[f] = 1'b1;
-          locked_waiting[f] = locked_waiting[f] | locked_cap[i];
-        end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        context_waiting[f][c] = 1'b0;
+        for (int w = 0; w < CAPS; w++)
+          if (cap_waiting[c * CAPS + w] && cap[c * CAPS + w].fill == FILL_BITS'(f))
+            context_waiting[f][c] = 1'b1;
+      end
+      waiting[f] = context_waiting[f] != '0;
+      locked_waiting[f] = (context_waiting[f] & locked_context) != '0;
+      waiters[f] = '0;
+      for (int c = 0; c < CONTEXTS; c++)
+        waiters[f] = waiters[f] + WAITER_BITS'(context_waiting[f][c]);
     end
 
   // miss to take, the banks in turn
@@ -226,8 +234,22 @@ module rse_fill_buffer
   // The miss taken is bounced when it cannot attach. Any other miss is bounced when no slot
   // is free for it and no open slot has its bank and set; one that may join waits its turn,
   // which keeps the test to a set compare.
+  // While the locked line has lookups to resolve, only its own misses wait for a turn, because
+  // lines joining one fill would otherwise hold their bank, and the decoders with it, at one
+  // miss a cycle while the locked line waits to be decoded. A miss of the locked line is not
+  // bounced while some slot holds its beat. That slot frees once its waiters are answered and
+  // the miss takes it then, where a bounce would cost another decode for each slot.
+  logic               here_any;
   logic [RESULTS-1:0] may_join;
   logic [RESULTS-1:0] may_open;
+  logic [RESULTS-1:0] hold;
+
+  always_comb begin
+    here_any = 1'b0;
+    for (int f = 0; f < FILL_SLOTS; f++)
+      if (fill_state[f] == FILL_HERE)
+        here_any = 1'b1;
+  end
 
   always_comb
     for (int r = 0; r < RESULTS; r++) begin
@@ -235,9 +257,10 @@ module rse_fill_buffer
       for (int f = 0; f < FILL_SLOTS; f++)
         if (fill_state[f] != FILL_FREE && !(fill_state[f] == FILL_HERE && fill_error[f])
             && fill_bank[f] == 2'(r / BANK_PORTS) && fill_set[f] == result_lookup[r].set)
-          may_join[r] = 1'b1;
+          may_join[r] = !locked_reserve || locked[r];
       may_open[r] = free_any && (!locked_reserve || locked[r]);
-      result_bounce[r] = missing[r] && (miss_first[r] ? !attach_valid : !may_join[r] && !may_open[r]);
+      hold[r] = locked[r] && here_any;
+      result_bounce[r] = missing[r] && !hold[r] && (miss_first[r] ? !attach_valid : !may_join[r] && !may_open[r]);
       result_done[r] = result_valid[r] && (result_hit[r] || (miss_first[r] && attach_valid) || result_bounce[r]);
     end
 
@@ -369,28 +392,40 @@ module rse_fill_buffer
   // A slot that the locked line waits on is served first, and takes the engine from another
   // slot part way through its waiters, so that the stall of snp_ready does not grow with the
   // number of lines that wait on the same fills.
-  logic [FILL_SLOTS-1:0] waiting_seen;
-  logic [FILL_SLOTS-1:0] locked_seen;
-  logic [FILL_SLOTS-1:0] serve;
-  logic [FILL_SLOTS-1:0] serve_locked;
-  logic                  serve_any;
-  logic [FILL_BITS-1:0]  serve_next;
-  logic                  engine_busy;
-  logic [FILL_BITS-1:0]  engine_slot;
-  logic                  engine_move;
-  logic                  engine_view;
+  // While the locked line has lookups to resolve, the engine serves the slot with the fewest
+  // waiting lines first, moving off a fuller one, so that slots free for the locked line as
+  // early as possible. A fill joined by many lines would otherwise keep the slots behind it.
+  logic [FILL_SLOTS-1:0]                  waiting_seen;
+  logic [FILL_SLOTS-1:0]                  locked_seen;
+  logic [FILL_SLOTS-1:0][WAITER_BITS-1:0] waiters_seen;
+  logic [FILL_SLOTS-1:0]                  serve;
+  logic [FILL_SLOTS-1:0]                  serve_locked;
+  logic                                   serve_any;
+  logic [FILL_BITS-1:0]                   serve_lowest;
+  logic [FILL_BITS-1:0]                   serve_fewest;
+  logic [FILL_BITS-1:0]                   serve_next;
+  logic                                   serve_shorter;
+  logic                                   engine_busy;
+  logic [FILL_BITS-1:0]                   engine_slot;
+  logic                                   engine_move;
+  logic                                   engine_view;
 
   always_comb begin
     serve_any = 1'b0;
-    serve_next = '0;
+    serve_lowest = '0;
     for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
       serve[f] = fill_state[f] == FILL_HERE && waiting_seen[f];
       serve_locked[f] = serve[f] && locked_seen[f];
       if (serve[f]) begin
         serve_any = 1'b1;
-        serve_next = FILL_BITS'(f);
+        serve_lowest = FILL_BITS'(f);
       end
     end
+    serve_fewest = serve_lowest;
+    for (int f = 0; f < FILL_SLOTS; f++)
+      if (serve[f] && waiters_seen[f] < waiters_seen[serve_fewest])
+        serve_fewest = FILL_BITS'(f);
+    serve_next = locked_reserve ? serve_fewest : serve_lowest;
     for (int f = FILL_SLOTS - 1; f >= 0; f--)
       if (serve_locked[f])
         serve_next = FILL_BITS'(f);
@@ -405,7 +440,12 @@ module rse_fill_buffer
       locked_seen <= locked_waiting;
     end
 
-  assign engine_move = !engine_busy || !serve[engine_slot] || (serve_locked != '0 && !serve_locked[engine_slot]);
+  always_ff @(posedge clk)
+    waiters_seen <= waiters;
+
+  assign serve_shorter = locked_reserve && serve_locked == '0 && waiters_seen[serve_fewest] < waiters_seen[engine_slot];
+  assign engine_move = !engine_busy || !serve[engine_slot] || (serve_locked != '0 && !serve_locked[engine_slot])
+                       || serve_shorter;
 
   always_ff @(posedge clk)
     if (!reset_n)
