@@ -160,9 +160,15 @@ covers it. The bench runs are those of the top-level testbench.
        of the locked read's stall allow (about 255 to 266 cycles against 244
        at read, fill and B latencies of 40, 60 and 30).
      - medium
-     - None yet. The locked line should take the result port as soon as it is
-       resolved. Open, as a known excess over the stated bound.
-     - none
+     - The locked line is answered first from a fill and takes the result
+       port as soon as it is resolved. While it has lookups to resolve, the
+       slot with the fewest waiting lines is answered first, other lines do
+       not wait to join an open slot, and its misses wait for a slot that
+       holds its beat instead of bouncing. Open: the bench's fabric returns
+       some fills up to 62 cycles after ``Lf``, which the rows do not count,
+       and the run still exceeds the bound at 2, 3 and 4 decoders, by up to
+       36 cycles.
+     - ``snoop_tracker`` (fails)
    * - T2
      - At four decoders, with every line changed and the pending-write list
        full, the locked line finds no write-back credit and becomes its

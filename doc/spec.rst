@@ -154,10 +154,14 @@ Units
        and no open slot has its bank and set. A bounced word is decoded again,
        with the other bounced words of its line, once a fill slot is free for
        that line. While the locked line has lookups to resolve, free slots and
-       re-decodes are kept for it. A fill beat writes its bank and answers
-       every waiting capability from the fill data itself, one a cycle. The
-       locked line's capabilities are answered first, and a fill that it
-       waits on is served ahead of the others.
+       re-decodes are kept for it and other lines' misses are bounced rather
+       than wait to join an open slot. Its own misses are not bounced while
+       some slot holds its beat, and take that slot when it frees. A fill beat
+       writes its bank and answers every waiting capability from the fill
+       data itself, one a cycle. The locked line's capabilities are answered
+       first, and a fill that it waits on is served ahead of the others.
+       While it has lookups to resolve, the slot with the fewest waiting
+       lines is served next, so that slots free for it early.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
        in error. A changed line uses one of (3 x ``DECODERS`` + 1) / 2
@@ -694,8 +698,10 @@ other lines that reach three drops wait for it.
 The locked beat reaches its lane with ``in_locked`` set, and the lane keeps which slot, and
 later which miss queue entry, holds the line. While it has lookups to resolve,
 free fill buffer slots go only to its misses and its re-decode goes ahead of
-those of other lines. A returning fill answers its capabilities before those of
-other lines, and once resolved it takes the result port ahead of them. It takes
+those of other lines. Its misses wait for a slot that holds its beat rather
+than bounce, and a fill that many lines have joined is answered after the
+slots that free sooner. A returning fill answers its capabilities before those
+of other lines, and once resolved it takes the result port ahead of them. It takes
 the next write-back credit ahead of every other changed line. In the write-back
 queue it does not join the arrival order but waits in a register of its own,
 which goes ahead of every queued line, so only the line already in the request

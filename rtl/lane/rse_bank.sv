@@ -4,7 +4,7 @@
 // row read, so a lookup to that row needs no new read. A fill beat writes the bank in the
 // cycle it arrives and blocks a read in that cycle. A result register that holds a miss
 // keeps the bank from issuing until the fill buffer has taken or bounced the miss, which it
-// does within a few cycles, never waiting for a fill.
+// does without waiting for a fill.
 module rse_bank
   import rse_lane_pkg::*;
 #(
