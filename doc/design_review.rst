@@ -176,9 +176,15 @@ covers it. The bench runs are those of the top-level testbench.
        second B response. The stall is then about Lr + 2Lb - 3, above the
        bound when Lb > 2Lf + 57.
      - low
-     - None. The block is built with two decoders, where the locked line is
-       at most the 10th grant and the bound holds.
-     - none
+     - The locked line leaves the write-back queue's arrival order and waits
+       in a register of its own, which is granted right after the line in the
+       request register. Fewer than 16 grants then go ahead of it at every
+       allowed ``DECODERS``, so a full list costs it one B response.
+     - ``snoop_tracker`` (every line changed, fill after 20 cycles, B after
+       150) and ``make top-bench-decoders`` at three and four decoders. The
+       bench did not reach the second B on the RTL before the fix either
+       (closest 279 cycles against 284 at four decoders), so the excess was
+       shown by reading only.
    * - T3
      - A bounced line can lose every freed fill slot to newer lines, because
        only the locked line has an order for re-decodes and freed slots.

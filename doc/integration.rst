@@ -473,8 +473,10 @@ closing a loop.
      - ``Lr + 2Lf + Lb + 54``
 
 ``Lr`` is the latency of the locked read at the pins, including any beats of
-other reads that the fabric returns first. ``Lf`` is the fill latency and
-``Lb`` the B latency. The locked read has a read tracker of its own and goes
+other reads that the fabric returns first. ``Lf`` is measured the same way,
+as the longest latency from AR to R at the pins of the fills of the locked
+line's lane that return while ``snp_ready`` is low, and ``Lb`` is the B
+latency. The locked read has a read tracker of its own and goes
 out behind waiting fills only, ahead of page bursts and of every other
 re-read, a page tracker's own re-reads included. The engine keeps a line
 credit of the port for the locked beat before it lowers ``snp_ready``, so a
