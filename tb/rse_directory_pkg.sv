@@ -66,6 +66,7 @@ package rse_directory_pkg;
     line_address_t line;
     bit            read_seen;
     int            holdoff_cycles;
+    longint        fill_latency [4];
     int            fill_beats_at_open;
     bit            fill_with_store_waiting;
   } lock_t;
@@ -75,7 +76,6 @@ package rse_directory_pkg;
   longint lock_longest;
   longint last_accept_cycle;
   longint ready_since_reset;
-  int     fill_latency_bound;
   int     b_latency_bound;
 
   // snp_done order and bound, checked where done_bound is set
@@ -140,7 +140,6 @@ package rse_directory_pkg;
       lock_longest = 0;
       last_accept_cycle = -100;
       ready_since_reset = 0;
-      fill_latency_bound = 0;
       b_latency_bound = 0;
       missed_then_read = 0;
       read_after_snoop.delete();
@@ -437,11 +436,17 @@ package rse_directory_pkg;
     endfunction
 
     // The locked read must leave after every snoop accepted before snp_ready fell has passed its
-    // compare. The stall is bounded by Lr + 2 Lf + Lb + 54 cycles, with Lr the locked read's own
-    // latency at the pins, plus one for every cycle that the fabric holds AR, AW or W off.
+    // compare. The stall is bounded by Lr + 2 Lf + Lb + 54 cycles, plus one for every cycle that
+    // the fabric holds AR, AW or W off. Lr is the locked read's own latency at the pins and Lf the
+    // longest AR-to-R latency at the pins of the fills of the locked line's lane that returned
+    // while snp_ready was low, or 0 if none did. The lane is the one the bench's turn model gives
+    // the locked beat, because the pins do not show which lane takes a sweep beat.
     static function void close_lock();
       longint length;
       longint bound;
+      longint read_latency;
+      longint fill_latency;
+      int     lane;
       line_t  value;
       length = cycle - lock.since;
       lock_count++;
@@ -466,14 +471,20 @@ package rse_directory_pkg;
       value = bench::memory_read(lock.line);
       if (model::swept(value) != value && open_write_of(lock.line, cycle) < 0)
         bench::fail($sformatf("snp_ready rose before the locked line %h, which the sweep changes, was granted", lock.line));
-      bound = (beat_cycle[lock.line] - lock.read_cycle) + 2 * fill_latency_bound + b_latency_bound + 54
-              + lock.holdoff_cycles;
-      bench::note($sformatf("locked read of %h: snp_ready low for %0d cycles, bound %0d", lock.line, length, bound));
+      lane = beat_lane[lock.line];
+      read_latency = beat_cycle[lock.line] - lock.read_cycle;
+      fill_latency = lock.fill_latency[lane];
+      bound = read_latency + 2 * fill_latency + b_latency_bound + 54 + lock.holdoff_cycles;
+      bench::note($sformatf("locked read of %h in lane %0d: snp_ready low for %0d cycles, bound %0d (Lr %0d, Lf %0d, Lb %0d, hold-off %0d)",
+                            lock.line, lane, length, bound, read_latency, fill_latency, b_latency_bound, lock.holdoff_cycles));
       if (length > bound)
         bench::fail($sformatf("snp_ready low for %0d cycles, above the bound of %0d", length, bound));
     endfunction
 
     static function void watch_ready(bit ready);
+      fill_return_t returned [$];
+      returned = fill_returns;
+      fill_returns.delete();
       ready_since_reset++;
       if (ready_since_reset <= 2)
         return;
@@ -487,11 +498,15 @@ package rse_directory_pkg;
           lock.beat_cycle = 0;
           lock.line = '0;
           lock.holdoff_cycles = 0;
+          lock.fill_latency = '{default: 0};
           lock.fill_beats_at_open = observed.fill_beats;
           lock.fill_with_store_waiting = 0;
         end
         if (holdoff)
           lock.holdoff_cycles++;
+        foreach (returned[index])
+          if (returned[index].latency > lock.fill_latency[returned[index].lane])
+            lock.fill_latency[returned[index].lane] = returned[index].latency;
         if (offered >= 0 && observed.fill_beats > lock.fill_beats_at_open)
           lock.fill_with_store_waiting = 1;
       end else if (lock_open) begin

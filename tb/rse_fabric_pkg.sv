@@ -103,6 +103,7 @@ package rse_fabric_pkg;
   bit          sweep_id_page [2][8];
   line_address_t id_lines [2][16][$];
   bit          fill_id_busy [2][8];
+  longint      fill_ar_cycle [2][8];
   bit          write_id_busy [2][16];
   bit          ar_waiting [2];
   logic [59:0] ar_payload [2];
@@ -182,6 +183,7 @@ package rse_fabric_pkg;
       // follows for a write still open.
       open_writes.delete();
       fabric_events.delete();
+      fill_returns.delete();
       sweep_active = 0;
     endfunction
 
@@ -258,6 +260,7 @@ package rse_fabric_pkg;
         if (fill_id_busy[port][pins.arid[2:0]])
           bench::fail($sformatf("port %0d: fill ARID %h reused before its beat", port, pins.arid));
         fill_id_busy[port][pins.arid[2:0]] = 1;
+        fill_ar_cycle[port][pins.arid[2:0]] = cycle;
         observed.fills++;
         latency = settings.fill_latency;
       end
@@ -361,6 +364,7 @@ package rse_fabric_pkg;
       if (beat.fill) begin
         observed.fill_beats++;
         fill_id_busy[port][beat.id[2:0]] = 0;
+        fill_returns.push_back('{lane: 2 * port + int'(beat.id[2]), latency: cycle - fill_ar_cycle[port][beat.id[2:0]]});
         if (beat.resp[1]) begin
           observed.fill_error_beats++;
           if (!observed.fill_error_seen) begin

@@ -513,7 +513,6 @@ module rse_tb;
   function automatic void set_fabric(fabric_config_t settings);
     fabric_config[0] = settings;
     fabric_config[1] = settings;
-    fill_latency_bound = settings.fill_latency + settings.latency_jitter;
     b_latency_bound = settings.b_latency + settings.b_jitter;
   endfunction
 

@@ -114,6 +114,14 @@ package rse_tb_pkg;
 
   fabric_event_t fabric_events [$];
 
+  // fills whose beat reached the pins this cycle, with the lane from the ARID
+  typedef struct {
+    int     lane;
+    longint latency;
+  } fill_return_t;
+
+  fill_return_t fill_returns [$];
+
   // records of the running sweep
   bit            sweep_active;
   line_t         start_value [line_address_t];
@@ -308,6 +316,7 @@ package rse_tb_pkg;
       writes.delete();
       open_writes.delete();
       fabric_events.delete();
+      fill_returns.delete();
       read_error.delete();
       fill_error.delete();
       fill_error_once.delete();
