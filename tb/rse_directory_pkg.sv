@@ -72,6 +72,8 @@ package rse_directory_pkg;
   } lock_t;
 
   lock_t  lock;
+  fill_request_t lock_fills [$];
+  fill_request_t lock_own_fills [$];
   int     lock_count;
   longint lock_longest;
   longint last_accept_cycle;
@@ -435,18 +437,36 @@ package rse_directory_pkg;
       end
     endfunction
 
+    static function bit needs_bitmap_line(line_t value, line_address_t bitmap_line);
+      logic [46:0] offset;
+      for (int word = 0; word < 4; word++)
+        if (model::lookup_offset(value.data[128*word +: 128], value.tags[word], offset)
+            && model::fill_line(offset) == bitmap_line)
+          return 1;
+      return 0;
+    endfunction
+
     // The locked read must leave after every snoop accepted before snp_ready fell has passed its
     // compare. The stall is bounded by Lr + 2 Lf + Lb + 54 cycles, plus one for every cycle that
     // the fabric holds AR, AW or W off. Lr is the locked read's own latency at the pins and Lf the
     // longest AR-to-R latency at the pins of the fills of the locked line's lane that returned
-    // while snp_ready was low, or 0 if none did. The lane is the one the bench's turn model gives
-    // the locked beat, because the pins do not show which lane takes a sweep beat.
+    // while snp_ready was low, or 0 if none did.
+    //
+    // Sweep beats go to a lane by credit, so the bench's turn model can name the wrong lane. A
+    // bitmap line of the locked line that one lane fetches after the beat, and no other lane
+    // fetches while snp_ready is low, names the lane instead. Where no line or lines of both
+    // lanes name one, the lower Lf of the pair is used, so that the bound is never wider than the
+    // one for the true lane.
     static function void close_lock();
       longint length;
       longint bound;
       longint read_latency;
       longint fill_latency;
+      int     port;
       int     lane;
+      string  lane_name;
+      bit     named [4];
+      bit     single;
       line_t  value;
       length = cycle - lock.since;
       lock_count++;
@@ -471,19 +491,40 @@ package rse_directory_pkg;
       value = bench::memory_read(lock.line);
       if (model::swept(value) != value && open_write_of(lock.line, cycle) < 0)
         bench::fail($sformatf("snp_ready rose before the locked line %h, which the sweep changes, was granted", lock.line));
-      lane = beat_lane[lock.line];
+      named = '{default: 0};
+      foreach (lock_own_fills[index]) begin
+        single = 1;
+        foreach (lock_fills[other])
+          if (lock_fills[other].line == lock_own_fills[index].line && lock_fills[other].lane != lock_own_fills[index].lane)
+            single = 0;
+        if (single)
+          named[lock_own_fills[index].lane] = 1;
+      end
+      port = int'(lock.line[6]);
+      if (named[2 * port] != named[2 * port + 1]) begin
+        lane = 2 * port + int'(named[2 * port + 1]);
+        fill_latency = lock.fill_latency[lane];
+        lane_name = $sformatf("lane %0d", lane);
+      end else begin
+        fill_latency = lock.fill_latency[2 * port] < lock.fill_latency[2 * port + 1]
+                       ? lock.fill_latency[2 * port] : lock.fill_latency[2 * port + 1];
+        lane_name = $sformatf("lane %0d or %0d", 2 * port, 2 * port + 1);
+      end
       read_latency = beat_cycle[lock.line] - lock.read_cycle;
-      fill_latency = lock.fill_latency[lane];
       bound = read_latency + 2 * fill_latency + b_latency_bound + 54 + lock.holdoff_cycles;
-      bench::note($sformatf("locked read of %h in lane %0d: snp_ready low for %0d cycles, bound %0d (Lr %0d, Lf %0d, Lb %0d, hold-off %0d)",
-                            lock.line, lane, length, bound, read_latency, fill_latency, b_latency_bound, lock.holdoff_cycles));
+      bench::note($sformatf("locked read of %h in %s: snp_ready low for %0d cycles, bound %0d (Lr %0d, Lf %0d, Lb %0d, hold-off %0d)",
+                            lock.line, lane_name, length, bound, read_latency, fill_latency, b_latency_bound,
+                            lock.holdoff_cycles));
       if (length > bound)
         bench::fail($sformatf("snp_ready low for %0d cycles, above the bound of %0d", length, bound));
     endfunction
 
     static function void watch_ready(bit ready);
-      fill_return_t returned [$];
+      fill_request_t requested [$];
+      fill_return_t  returned [$];
+      requested = fill_requests;
       returned = fill_returns;
+      fill_requests.delete();
       fill_returns.delete();
       ready_since_reset++;
       if (ready_since_reset <= 2)
@@ -499,6 +540,8 @@ package rse_directory_pkg;
           lock.line = '0;
           lock.holdoff_cycles = 0;
           lock.fill_latency = '{default: 0};
+          lock_fills.delete();
+          lock_own_fills.delete();
           lock.fill_beats_at_open = observed.fill_beats;
           lock.fill_with_store_waiting = 0;
         end
@@ -507,6 +550,12 @@ package rse_directory_pkg;
         foreach (returned[index])
           if (returned[index].latency > lock.fill_latency[returned[index].lane])
             lock.fill_latency[returned[index].lane] = returned[index].latency;
+        foreach (requested[index])
+          lock_fills.push_back(requested[index]);
+        if (lock.read_seen && beat_cycle.exists(lock.line) && beat_cycle[lock.line] >= lock.read_cycle)
+          foreach (requested[index])
+            if (needs_bitmap_line(beat_value[lock.line], requested[index].line))
+              lock_own_fills.push_back(requested[index]);
         if (offered >= 0 && observed.fill_beats > lock.fill_beats_at_open)
           lock.fill_with_store_waiting = 1;
       end else if (lock_open) begin

@@ -183,6 +183,7 @@ package rse_fabric_pkg;
       // follows for a write still open.
       open_writes.delete();
       fabric_events.delete();
+      fill_requests.delete();
       fill_returns.delete();
       sweep_active = 0;
     endfunction
@@ -261,6 +262,7 @@ package rse_fabric_pkg;
           bench::fail($sformatf("port %0d: fill ARID %h reused before its beat", port, pins.arid));
         fill_id_busy[port][pins.arid[2:0]] = 1;
         fill_ar_cycle[port][pins.arid[2:0]] = cycle;
+        fill_requests.push_back('{lane: 2 * port + int'(pins.arid[2]), line: line});
         observed.fills++;
         latency = settings.fill_latency;
       end
@@ -385,6 +387,7 @@ package rse_fabric_pkg;
         port_first_beat[port] = cycle;
       port_last_beat[port] = cycle;
       beat_cycle[beat.line] = cycle;
+      beat_value[beat.line] = beat.value;
       if (!first_beat_cycle.exists(beat.line))
         first_beat_cycle[beat.line] = cycle;
       beat_lane[beat.line] = 2 * port + lane_turn[port];

@@ -114,13 +114,19 @@ package rse_tb_pkg;
 
   fabric_event_t fabric_events [$];
 
-  // fills whose beat reached the pins this cycle, with the lane from the ARID
+  // fills at the pins in this cycle, with the lane from the ARID
+  typedef struct {
+    int            lane;
+    line_address_t line;
+  } fill_request_t;
+
   typedef struct {
     int     lane;
     longint latency;
   } fill_return_t;
 
-  fill_return_t fill_returns [$];
+  fill_request_t fill_requests [$];
+  fill_return_t  fill_returns [$];
 
   // records of the running sweep
   bit            sweep_active;
@@ -129,6 +135,7 @@ package rse_tb_pkg;
   bit            stored [line_address_t];
   line_t         stored_value [line_address_t];
   longint        beat_cycle [line_address_t];
+  line_t         beat_value [line_address_t];
   longint        first_beat_cycle [line_address_t];
   longint        reread_cycle [line_address_t];
   longint        page_read_cycle [longint];
@@ -293,6 +300,7 @@ package rse_tb_pkg;
       stored.delete();
       stored_value.delete();
       beat_cycle.delete();
+      beat_value.delete();
       first_beat_cycle.delete();
       reread_cycle.delete();
       page_read_cycle.delete();
@@ -316,6 +324,7 @@ package rse_tb_pkg;
       writes.delete();
       open_writes.delete();
       fabric_events.delete();
+      fill_requests.delete();
       fill_returns.delete();
       read_error.delete();
       fill_error.delete();
