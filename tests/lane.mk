@@ -4,8 +4,8 @@ LANE_BENCH_DECODERS := 2 3 4
 LANE_BENCH_FILES := tests/lane/bench.f
 
 # case:expected, where expected is pass or the label of the assertion that the case must fire
-LANE_BENCH_CASES := smoke:pass rate:pass rate_spread:pass refill:pass unrequested_fill:fill_beat_requested \
-  slot_overrun:line_slot_free
+LANE_BENCH_CASES := smoke:pass rate:pass rate_spread:pass refill:pass locked_fill:pass \
+  unrequested_fill:fill_beat_requested slot_overrun:line_slot_free
 LANE_BENCH_POWER_UP_SEEDS := 1 2 3
 
 .PHONY: lane-bench

@@ -350,6 +350,7 @@ module rse_lane_tb;
     in_valid <= 1'b0;
     in_fill <= 1'b0;
     in_error <= 1'b0;
+    in_locked <= 1'b0;
     beat_now = 1'b0;
     for (int f = 0; f < 4; f++)
       if (!beat_now && !fill_hold && fills[f].busy && fills[f].due <= cycle) begin
@@ -769,6 +770,170 @@ module rse_lane_tb;
     end
   endtask
 
+  // A line whose four words are given, sent as the locked beat or as an ordinary one
+  task automatic send_words(logic [511:0] data, logic locked);
+    int entry;
+    logic [3:0] revoke;
+
+    entry = free_entry();
+    for (int w = 0; w < 4; w++)
+      revoke[w] = revoked(data[w * 128 +: 128], 1'b1);
+    pending[entry].busy = 1'b1;
+    pending[entry].data = data;
+    pending[entry].tags = 4'hF;
+    pending[entry].revoke = revoke;
+    pending[entry].error = 1'b0;
+    pending[entry].may_fail = 1'b0;
+    pending[entry].sent_at = cycle;
+    in_valid <= 1'b1;
+    in_fill <= 1'b0;
+    in_error <= 1'b0;
+    in_locked <= locked;
+    in_data <= data;
+    in_tags <= 4'hF;
+    in_entry <= 5'(entry);
+    lane_credits--;
+    sent++;
+    last_send = cycle;
+  endtask
+
+  // exact base at one 16-byte granule of a region
+  function automatic logic [127:0] granule_word(logic [47:0] region, int granule);
+    logic [63:0] address;
+    logic [63:0] meta;
+
+    address = {16'd0, region} + 64'(granule * 16);
+    meta = {$urandom, $urandom};
+    meta[26] = 1'b0;
+    meta[13:0] = address[13:0];
+    return memory_form({meta, address});
+  endfunction
+
+  int result_cycle [32];
+
+  always @(posedge clk)
+    if (rst_n && armed && out_valid)
+      result_cycle[out_entry] <= cycle;
+
+  // Unchanged lines fill the lane, every lookup a miss in one cold 4 KiB half of a bitmap
+  // line, and the locked line comes last with the final credit and one revoked word. The one
+  // fill is held until all of them wait on it. Once its beat is back, the locked line's result
+  // must leave ahead of every other line's.
+  task automatic run_locked_fill();
+    logic [47:0]  region;
+    logic [511:0] data;
+    int others;
+    int quiet;
+    int request_cycle;
+    int locked_entry;
+    int locked_sent;
+    int fill_slot;
+    int beat_cycle;
+    int locked_after;
+    int first_other;
+    int ahead;
+
+    region = HEAP_BASE + 48'h0050_0000;
+    watched_fill = BITMAP_BASE + 42'((region - HEAP_BASE) >> 13);
+    bitmap[watched_fill] = '0;
+    bitmap[watched_fill][255] = 1'b1;
+    fill_hold = 1'b1;
+    for (int e = 0; e < 32; e++)
+      result_cycle[e] = -1;
+
+    // unchanged lines while more than one credit is held
+    others = 0;
+    quiet = 0;
+    request_cycle = -1;
+    while (quiet < 40 && cycle < 3000) begin
+      @(negedge clk);
+      send_beat();
+      if (request_cycle < 0 && watched_fills > 0)
+        request_cycle = cycle;
+      if (lane_credits > 1 && free_entry() >= 0) begin
+        for (int w = 0; w < 4; w++)
+          data[w * 128 +: 128] = granule_word(region, $urandom_range(254));
+        send_words(data, 1'b0);
+        others++;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+
+    // the locked line with the last credit
+    @(negedge clk);
+    send_beat();
+    locked_entry = free_entry();
+    if (lane_credits != 1 || locked_entry < 0) begin
+      $error("locked fill case: %0d credits and entry %0d left for the locked line", lane_credits, locked_entry);
+      errors++;
+      return;
+    end
+    data[127:0] = granule_word(region, 255);
+    for (int w = 1; w < 4; w++)
+      data[w * 128 +: 128] = granule_word(region, $urandom_range(254));
+    send_words(data, 1'b1);
+    locked_sent = cycle;
+
+    // hold the beat at least 100 cycles from the request and 40 from the locked line
+    while (cycle < locked_sent + 40 || request_cycle < 0 || cycle < request_cycle + 100) begin
+      step(1'b0, 0, 1'b0);
+      if (request_cycle < 0 && watched_fills > 0)
+        request_cycle = cycle;
+      if (cycle > locked_sent + 1000)
+        break;
+    end
+    fill_slot = -1;
+    for (int f = 0; f < 4; f++)
+      if (fills[f].busy && fills[f].address == watched_fill)
+        fill_slot = f;
+    $display("locked fill case: %0d unchanged lines and the locked line wait, fill held %0d cycles",
+             others, cycle - request_cycle);
+    if (fill_slot < 0 || fills_accepted != 1 || returned != 0 || others <= 20) begin
+      $error("locked fill case: fill slot %0d, %0d fills, %0d results before the beat, %0d unchanged lines",
+             fill_slot, fills_accepted, returned, others);
+      errors++;
+      return;
+    end
+
+    // the fill beat
+    @(negedge clk);
+    in_valid <= 1'b1;
+    in_fill <= 1'b1;
+    in_fill_id <= 2'(fill_slot);
+    in_error <= 1'b0;
+    in_locked <= 1'b0;
+    in_data <= bitmap_line(watched_fill);
+    fills[fill_slot].busy = 1'b0;
+    beat_cycle = cycle;
+    fill_hold = 1'b0;
+    drain(3000);
+
+    // order of the results after the beat
+    locked_after = result_cycle[locked_entry] - beat_cycle;
+    first_other = -1;
+    ahead = 0;
+    for (int e = 0; e < 32; e++)
+      if (e != locked_entry && result_cycle[e] >= 0) begin
+        if (first_other < 0 || result_cycle[e] - beat_cycle < first_other)
+          first_other = result_cycle[e] - beat_cycle;
+        if (result_cycle[e] <= result_cycle[locked_entry])
+          ahead++;
+      end
+    $display("FIGURE lane_locked_result_after_fill_cycles %0d", locked_after);
+    $display("locked fill case: first other result %0d cycles after the beat, %0d of %0d lines ahead of the locked line",
+             first_other, ahead, others);
+    if (result_cycle[locked_entry] < 0) begin
+      $error("locked line never left the lane");
+      errors++;
+    end else if (ahead != 0) begin
+      $error("%0d lines left ahead of the locked line, which left %0d cycles after the fill beat", ahead,
+             locked_after);
+      errors++;
+    end
+  endtask
+
   // bad inputs, each of which must fail the run with its assertion's label
   task automatic run_unrequested_fill();
     int free_slot;
@@ -876,6 +1041,7 @@ module rse_lane_tb;
       "rate": run_rate();
       "rate_spread": run_rate_spread();
       "refill": run_refill();
+      "locked_fill": run_locked_fill();
       "unrequested_fill": run_unrequested_fill();
       "slot_overrun": run_slot_overrun();
       default: begin
