@@ -162,8 +162,9 @@ Units
        writes its bank and answers every waiting capability from the fill
        data itself, one a cycle. The locked line's capabilities are answered
        first, and a fill that it waits on is served ahead of the others.
-       While it has lookups to resolve, the slot with the fewest waiting
-       lines is served next, so that slots free for it early.
+       Among the other fills, while it has lookups to resolve, the slot with
+       the fewest waiting lines is served next, so that slots free for it
+       early.
    * - result
      - Clears the revoked tags and reports the line as changed, unchanged or
        in error. A changed line uses one of (3 x ``DECODERS`` + 1) / 2
@@ -701,8 +702,8 @@ The locked beat reaches its lane with ``in_locked`` set, and the lane keeps whic
 later which miss queue entry, holds the line. While it has lookups to resolve,
 free fill buffer slots go only to its misses and its re-decode goes ahead of
 those of other lines. Its misses wait for a slot that holds its beat rather
-than bounce, and a fill that many lines have joined is answered after the
-slots that free sooner. A returning fill answers its capabilities before those
+than bounce, and among the fills that it does not wait on, one that many
+lines have joined is answered after the slots that free sooner. A returning fill answers its capabilities before those
 of other lines, and once resolved it takes the result port ahead of them. It takes
 the next write-back credit ahead of every other changed line. In the write-back
 queue it does not join the arrival order but waits in a register of its own,
