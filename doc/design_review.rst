@@ -162,13 +162,18 @@ covers it. The bench runs are those of the top-level testbench.
      - medium
      - The locked line is answered first from a fill and takes the result
        port as soon as it is resolved. While it has lookups to resolve, the
-       slot with the fewest waiting lines is answered first, other lines do
-       not wait to join an open slot, and its misses wait for a slot that
-       holds its beat instead of bouncing. Open: the bench's fabric returns
-       some fills up to 62 cycles after ``Lf``, which the rows do not count,
-       and the run still exceeds the bound at 2, 3 and 4 decoders, by up to
-       36 cycles.
-     - ``snoop_tracker`` (fails)
+       fills that it does not wait on are answered fewest waiting lines
+       first, other lines do not wait to join an open slot, and its misses
+       wait for a slot that holds its beat instead of bouncing. ``Lf`` in the
+       bound is the fill latency at the pins. Open: when all four of its
+       fills return together, the last is answered about 15 cycles after its
+       beat against the row's 6, which the other rows have absorbed in every
+       case run.
+     - ``lane-bench`` ``locked_fill`` (22 to 28 lines on one held fill: the
+       locked line left after 5 to 11 others before the fix, first now);
+       ``snoop_tracker`` and ``make top-bench-decoders`` (five placements of
+       the joining lines, within the bound before and after the fix once
+       ``Lf`` is read at the pins)
    * - T2
      - At four decoders, with every line changed and the pending-write list
        full, the locked line finds no write-back credit and becomes its
