@@ -153,7 +153,12 @@ package rse_directory_pkg;
     static function int new_store(line_address_t line, longint not_before, bit expect_hit);
       store_t store;
       store.line = line;
-      store.value = store_value.exists(line) ? store_value[line] : model::make_store_value();
+      // An if rather than a conditional operator: one simulator gave an all-zero value for the
+      // function call as the operator's third operand.
+      if (store_value.exists(line))
+        store.value = store_value[line];
+      else
+        store.value = model::make_store_value();
       store.state = STORE_WAITING;
       store.not_before = not_before;
       store.accept_cycle = 0;
