@@ -1494,7 +1494,7 @@ module rse_tb;
         if (index % 2 == 0)
           snoop_on_write[page_line(page, index)] = 1;
       end
-    done_bound = 36;
+    done_bound = 34;
     done_messages = 0;
     done_out_of_order = 0;
     done_overdue = 0;
@@ -1828,7 +1828,8 @@ module rse_tb;
 
     // Every line changed and every lookup hitting again, now with a short fill and a B of 150
     // cycles, so that the pending-write lists stay full and a locked line that finds no
-    // write-back credit waits for a second B. Lb above 2 Lf + 57 puts that wait past the bound.
+    // write-back credit waits for a second B. No fill returns while snp_ready is low, so Lf at the
+    // pins is 0 and any Lb above 57 puts that wait past the bound.
     settings = fabric::default_fabric();
     settings.read_latency = 40;
     settings.fill_latency = 20;
