@@ -54,6 +54,7 @@ top_stream() {
     step top-synth make top-synth
     signoff_step top-early signoff/rse_top.toml --early build/rse_top/synth/rse_top.v
     step fabric-check make fabric-check
+    step top-bench-decoders make top-bench-decoders
 }
 
 lane_stream &
@@ -61,7 +62,7 @@ top_stream &
 wait
 
 steps=(top-function lane-function lane-place lane-check lane-equiv lane-early top-synth top-early
-    floorplan-check-refuses reset-xcheck lane-bench fabric-check)
+    floorplan-check-refuses reset-xcheck lane-bench fabric-check top-bench-decoders)
 passed=0
 failed=0
 for name in "${steps[@]}"; do
