@@ -57,8 +57,8 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the current layouts rse_lane-22 and rse_top-44 are built on
-it. The final DEF of rse_top-44 has this die and places the four lanes as
+rtl-freeze), and the current layouts rse_lane-23 and rse_top-45 are built on
+it. The final DEF of rse_top-45 has this die and places the four lanes as
 listed, and the pin counts and positions in the second table are taken from
 that DEF.
 
@@ -86,7 +86,7 @@ that DEF.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-44)
+.. list-table:: Pins by edge and layer (rse_top-45)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -184,8 +184,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-44 it found 1,606 reserved tracks across the die and passed
-over the 946 pin shapes, 116,058 wire shapes and 136,512 special (supply)
+DEF of rse_top-45 it found 1,606 reserved tracks across the die and passed
+over the 946 pin shapes, 114,999 wire shapes and 136,512 special (supply)
 shapes on M7. No cell has a shape on M7, and the lanes route no higher than
 M5, so they never reach it.
 
@@ -200,7 +200,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-44 each rail has 42 sites in six columns
+package feeds every site. On rse_top-45 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -217,37 +217,40 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - value
      - run
    * - power of the top with its four lanes, bench workload
-     - 255.1 mW, 364 mA at 0.7 V
-     - rse_top-44 sign-off
+     - 256.1 mW, 366 mA at 0.7 V
+     - rse_top-45 sign-off, summed by ``make top-drop``
    * - power of one lane, bench workload
-     - 58.4 mW, of it 47.0 mW in the SRAM macros
-     - rse_lane-22 sign-off
+     - 58.4 mW, of it 46.9 mW in the SRAM macros
+     - rse_lane-23 sign-off
    * - drop inside a lane (limit 0.8%)
-     - 0.51% on the worse rail
-     - rse_lane-22 sign-off
+     - 0.66% on the worse rail (VSS)
+     - rse_lane-23 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
-     - 1.52% VDD (10.7 mV), 0.97% VSS (6.8 mV)
-     - rse_top-44, ``make top-drop``
+     - 1.53% VDD (10.7 mV), 0.98% VSS (6.8 mV)
+     - rse_top-45, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
-     - 2.84% VDD (19.8 mV), 2.29% VSS (16.0 mV), open as a fault of the
+     - 2.84% VDD (19.9 mV), 2.29% VSS (16.0 mV), open as a fault of the
        analysis
-     - rse_top-44 sign-off
+     - rse_top-45 sign-off
    * - both levels (limit 2.5%)
-     - 2.03% VDD, 1.48% VSS (the top's own figures plus the lane's 0.51%)
-     - rse_lane-22 and rse_top-44
+     - 2.19% VDD, 1.64% VSS (the top's own figures plus the lane's 0.66%)
+     - rse_lane-23 and rse_top-45
 
 Both analyses of the top feed the grid at the bump sites and take the power
 above, the top's own cells and each lane at the 58.4 mW of its own sign-off.
 They differ in where a lane draws its current. Sign-off's analysis draws a
 lane's whole current at one node of one M5 strap, while the lane draws it
 along all of its M5 straps, so its figures are left open as a fault of the
-analysis. In the whole sign-off of rse_top-44 the drop is the only open check. The project's own check (``make top-drop``) spreads each lane's
-current along the lane's straps, and it is the figure that the top's share of
-1.7% is held to. Its refusal case, a supply fed at one bump, must fail, and on
-rse_top-43 it did (93.95% on VDD). The drop inside a lane adds to the top's,
-so the two levels together are held to 2.5%.
+analysis. The sign-off of rse_top-45 also fails its slack check on the
+minimum period at ``u_lane0/clk`` in functional mode at the slow corner
+(-3.3 ps), and its verdict was not read here because the run had not finished.
+The project's own check (``make top-drop``) spreads each lane's current along
+the lane's straps, and it is the figure that the top's share of 1.7% is held
+to. Its refusal case, a supply fed at one bump, must fail, and it was not run
+on rse_top-45. The drop inside a lane adds to the top's, so the two levels
+together are held to 2.5%.
 
 Clocks
 ------
@@ -260,53 +263,50 @@ balances the lanes' clock pins against the lanes' own insertion delay.
 The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
-the neighbours' registers by the insertion delay in the table. On average a
-lane's registers are clocked 35.9 to 44.0 ps after the top's at the slow
-corner (flat-18), the north lanes' (``u_lane0`` and ``u_lane2``) by 44.0 and
-43.7 ps and the south lanes' by 35.9 and 36.0 ps. At the fast corner the north
-lanes' registers are clocked 13.7 and 13.5 ps after the top's and the south
-lanes' 3.3 ps after them. With that offset the flat timing of the top with its
-lanes passes in every mode and corner. Its worst setup is +8.9 ps in
-functional mode at the slow corner, on a path inside ``u_lane0``
-(``g_bank[3].u_bank.result_lookup[91]`` to ``u_line_table.line[254]``), and
-hold there has +37.0 ps. The worst hold at the fast corner is +10.7 ps in both
-modes, also inside the lanes, from ``u_result.data_high[110]`` into the scan
-input of ``u_result.data_high[125]`` in ``u_lane1``.
+the neighbours' registers by the insertion delay in the table. At the slow
+corner a lane's registers are clocked on average within 5 ps of the top's
+(flat-19), the north lanes' (``u_lane0`` and ``u_lane2``) 4.0 ps after them
+and the south lanes' 2.1 and 4.7 ps before them. At the fast corner every
+lane's registers are clocked before the top's, the north lanes' by 24.8 and
+24.9 ps and the south lanes' by 42.8 and 44.0 ps. With that offset the flat
+timing of the top with its lanes passes in every mode and corner. Its worst
+setup is +3.9 ps in functional mode at the slow corner, on a path inside
+``u_lane1`` (``g_bank[2].u_bank.result_hit[1]`` to
+``g_bank[2].u_bank.result_lookup[67]``), and hold there has +23.0 ps. The
+worst hold at the fast corner is +1.2 ps in functional mode, from
+``f1_ruser[1]`` into port 1's input register
+(``g_port[1].u_port_in.beat_user[1]``), and +0.7 ps in shift mode, from
+``lite_araddr[0]`` into ``u_regs.read_addr_q[0]``.
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-44
-     - slow, flat-18
-     - fast, rse_top-44
-     - fast, flat-18
+     - slow, rse_top-45
+     - slow, flat-19
+     - fast, rse_top-45
+     - fast, flat-19
    * - top's registers on ``clk``
-     - 369.4 to 409.0 ps, mean 382.4
-     - 377.0 to 420.1 ps, mean 390.5
-     - 229.1 to 261.8 ps, mean 241.7
-     - 233.4 to 270.8 ps, mean 248.9
+     - 411.6 to 464.5 ps, mean 429.4
+     - 424.1 to 476.5 ps, mean 441.3
+     - 261.5 to 305.6 ps, mean 279.1
+     - 269.5 to 315.8 ps, mean 289.1
    * - top's registers on ``lite_clk``
      -
-     - 391.6 to 397.7 ps, mean 395.3
+     - 436.9 to 445.6 ps, mean 441.7
      -
-     - 251.7 to 259.4 ps, mean 256.1
+     - 285.1 to 294.2 ps, mean 290.1
    * - lanes' ``clk`` pins
-     - 115.5 to 119.0 ps
-     - 120.8 to 129.2 ps
-     - 76.4 to 82.4 ps
-     - 80.7 to 91.3 ps
+     - 132.9 to 136.0 ps
+     - 131.8 to 141.9 ps
+     - 78.2 to 92.5 ps
+     - 76.8 to 96.7 ps
 
-The rse_top-44 columns are the router's own report after routing, and the
-flat-18 columns come from the flat timing with extracted parasitics of both
+The rse_top-45 columns are the router's own report after routing, and the
+flat-19 columns come from the flat timing with extracted parasitics of both
 levels. In both, the south lanes' pins are reached first at either corner. The
-top's registers lie within 39.6 ps of each other on rse_top-44. Sign-off's
-timing of rse_top-44 puts the mean arrival at the top's ``clk`` registers at
-390.4 ps at the slow corner, 298.6 ps at the typical and 248.9 ps at the fast
-one. In functional mode no port register on ``clk`` is more than 20.3 ps from
-that mean at any corner (sign-off's limit is 46.85 ps), and none on
-``lite_clk`` more than 4.4 ps.
+top's registers lie within 52.9 ps of each other on rse_top-45.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -365,8 +365,7 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in both modes, in rse_top-44's sign-off and in the
-flat timing of flat-18.
+is met at every corner in both modes in the flat timing of flat-19.
 
 
 Reset
@@ -503,9 +502,9 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The top's drop of 1.52% and
-0.97% is the project's own analysis of rse_top-44, while sign-off's
-analysis of rse_top-44 reads 2.84% and 2.29% with each lane's current drawn
+workload draws another current. The top's drop of 1.53% and
+0.98% is the project's own analysis of rse_top-45, while sign-off's
+analysis of rse_top-45 reads 2.84% and 2.29% with each lane's current drawn
 at one node.
 
 
@@ -514,9 +513,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(53,053 flops in gate-15).
+(53,287 flops in gate-16).
 
-.. list-table:: Scan chains (gate-15)
+.. list-table:: Scan chains (gate-16)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -527,16 +526,16 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
    * - lane ``k`` (0 to 3)
      - ``16k`` to ``16k+15``
      - 16 each
-     - 507 or 508
+     - 508 or 509
    * - spine
      - 64 to 87
      - 24
-     - 858 or 859
+     - 863 or 864
 
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
-10 ns, and every clock gate is open, so the longest chain loads in 8.59 us.
+10 ns, and every clock gate is open, so the longest chain loads in 8.64 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-15 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-16 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.
@@ -553,7 +552,7 @@ never starts a flow, so it can run in the checkout that built them. The layout
 runs are named on the command line, because the manifest traces every file to
 its run::
 
-   make handoff LANE_RUN=rse_lane-22 TOP_RUN=rse_top-44
+   make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-45
 
 Without both names the target stops before it makes anything, and an input
 that is missing or empty stops it too, so no view is ever written empty. The
@@ -629,8 +628,8 @@ with ``set_driving_cell`` taken out, because the writer would count the
 driver into every arc. ``scan_en`` and ``test_mode`` are left free, so the
 views keep the shift paths, as the lanes' views do. Every arc includes the
 top's clock insertion (the ``max_clock_tree_path`` of ``clk`` starts at
-481 ps at the slow corner, 356 ps at the typical and 286 ps at the fast one,
-rse_top-18), which the chip's tree must make up as described under Clocks.
+463 ps at the slow corner, 365 ps at the typical and 312 ps at the fast one,
+rse_top-45), which the chip's tree must make up as described under Clocks.
 Note that the timer takes that insertion off the arcs while the clock is
 ideal, as it treats the chip's own registers, and uses the arcs as written
 once the clock is propagated. The AXI4-Lite ports are timed against ``clk``
@@ -642,9 +641,9 @@ The constraint files need none of the project's scripts. The committed
 constraints count the port budgets from the mean clock arrival at the
 registers, and the timer turns that into a ``-reference_pin`` on one register
 clock pin of the layout, found at the slow corner. The top's files take that
-pin from the top alone, with the lanes as blocks (in the views of rse_top-18,
-``g_port[0].u_wb_queue.g_slot[4].data_q[273]$_DFF_P_/CLK`` for ``clk`` in
-functional mode and ``u_regs.read_addr_q[3]$_DFFE_PP_/CLK`` for
+pin from the top alone, with the lanes as blocks (in the views of rse_top-45,
+``g_port[1].u_wb_queue.g_slot[2].data_q[16]$_DFF_P_/CLK`` for ``clk`` in
+functional mode and ``u_regs.bitmap_base_lo_q[8]$_DFFE_PP_/CLK`` for
 ``lite_clk``), while flat timing finds it over the flat design with the lanes'
 registers, which moves it later. The three corners' parasitics hold the same
 values, because the platform's extraction rules have a single process model,
@@ -673,23 +672,26 @@ hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
 views of the release were not read back.
 
-Views of the earlier layouts rse_lane-20 and rse_top-43 were made with ``make
-handoff LANE_RUN=rse_lane-20 TOP_RUN=rse_top-43`` at commit 9480e2f, and the
-manifest lists the same 22 files. Each Liberty view was written in a session
-with its own corner loaded, and the fast views carry the fast delays (a lane
-output's clock-to-output starts at 224 ps in ``rse_lane_fast.lib`` against 418
-ps in ``rse_lane_slow.lib``). Both netlists with both levels' SPEF and the
-hand-off ``rse_top.func.sdc``, with the four SRAM derate lines added, read in
-sta at setup +24.0 ps and hold +34.1 ps at the slow corner and setup +209.2 ps
-and hold +11.6 ps at the fast corner. Flat-17 reads setup +23.6 ps at the slow
-corner and the same hold of +11.6 ps at the fast one. All six Liberty views of
-both levels read in sta, with 1,298 pins on the lane and 2,750 on the top. The
-abstracts, the GDS files and the shift constraints of these views were not
-read back. These figures belong to the layouts of rse_lane-20 and rse_top-43
-and not to the current ones. Views of the current layouts are built by ``make
-handoff LANE_RUN=rse_lane-22 TOP_RUN=rse_top-44`` and have not been read back.
-Their lane has one signal pin more (``in_locked``) than the views above. The
-read-back below belongs to still earlier views.
+Views of the current layouts rse_lane-23 and rse_top-45 were made with
+``make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-45`` at commit bdfd7ac in
+40 seconds, and the manifest traces each of the same 22 files to its run and
+that commit. They were read back as text only. Every file matches its sha256
+in the manifest, and both GDS files are byte copies of their flows' GDS. Each
+Liberty view was written in a session with its own corner loaded and names
+that corner in its header (0.63 V and 100 C for slow, 0.70 V and 25 C for
+typical, 0.77 V and 0 C for fast), and the fast views carry the fast delays.
+The lane's ``out_valid``, for example, leaves 239.6 ps after ``clk`` at the
+least slew and load in ``rse_lane_fast.lib``, 313.6 ps in the typical view and
+442.5 ps in the slow one. The lane's views have 1,283 signal pins, one more than
+the 1,282 of the rse_lane-13 views below, and the top's have 2,713.
+The lane abstract is 108.108 by 179.28 um with ``SYMMETRY Y`` and the top
+abstract 308.232 by 370.170 um, both of class BLOCK. The hand-off
+``rse_top.func.sdc`` carries no SRAM derate, and ``rse_lane.func.sdc`` carries
+the four lines. No view of these layouts was read in a timing session, so the
+setup and hold of the hand-off netlists with their parasitics, and the ports
+against the top's Liberty views, have not been checked on them, and the GDS
+files were not checked for DRC or LVS here. The read-back below belongs to
+earlier views.
 
 The views of rse_lane-13 (layout commit 0c4a31d) and rse_top-18 (layout
 commit f525533), made by ``make handoff`` in a checkout at 97d747b as the
@@ -779,5 +781,6 @@ now names its via cells with the prefix ``rse_lane_``, and the top's GDS was
 merged again from it. Read the same way, the flow's GDS of both levels after
 that merge have the same top cells and lane placements as above, and no cell
 of one name differs between them apart from the exact copies of the standard
-cells. The GDS views in ``build/handoff/`` must be made again from these
-before they are handed over.
+cells. The GDS views of rse_lane-23 and rse_top-45 in ``build/handoff/`` are
+copies of these flows' GDS, and both name the lane's via cells with that
+prefix.
