@@ -148,3 +148,9 @@ rse_lane-22,2026-12-24,rse_lane,signoff,9.8,0.0,10.7,10,0,6061,37396,4f8bedd,RTL
 rse_top-44,2026-12-24,rse_top,signoff,34.9,0.0,19.8,1,0,14944,95033,3b7e3b7,after the RTL repairs (four page trackers a port reading their own discards again; tracker 7 for the locked read; steering data gate opens on every beat); whole sign-off --record OPEN 28 passed ir open under its tool row 2.84%/2.29%; own drop 1.52%/0.97%; 255.1 mW; overflow 1 (M3) in the spine; first whole run at 66ede30 FAIL on gatesim (lane assertion at power-up seed 3)
 flat-18,2026-12-24,flat,flat,8.9,0.0,10.7,,,,,c290fe0,flat timing on rse_top-44 with lanes of rse_lane-22: every mode and corner passes; func slow setup +8.9 ps inside lane 0 (bank result_lookup into line table); hold +10.7 ps FF; unconstrained 0; lanes' registers 35.9 to 44.0 ps after the spine's at SS (means); SLVT 7.3% top 0% lane
 gate-15,2026-12-24,flat,gatesim,,,,,,,,c290fe0,flat netlists of rse_top-44 and rse_lane-22: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53053 flops; longest 859) shift as traced; bus report rerun for the bus plan
+rse_lane-23-queue,2026-12-24,rse_lane,grt,-76.4,-24325.5,-6.5,739,,,,7ab98c7,second round of RTL repairs with bank queues of DECODERS + 4 at two decoders too: +368 flops and about 2200 cells; placement slack +3.1 ps; stopped in detailed routing
+rse_lane-23-fill,2026-12-24,rse_lane,grt,-140.4,-19143.4,11.0,151,,,,a660630,bank queues of four at two decoders; before the fill buffer's last change; worst at global route from locked_slot into the fill buffer's locked_seen; stopped in detailed routing at -10.0 ps
+rse_lane-23,2026-12-24,rse_lane,signoff,3.8,0.0,11.2,42,0,6289,39217,c922d39,second round of RTL repairs (locked line answered first from a fill and first to the result port; fill slots for the locked line; bank queues of DECODERS + 4 from three decoders); whole sign-off --record PASS 28 at cbd498c; flow setup -2.8 ps; 880 hold buffers; overflow 42 (24 M2 1 M3 16 M4 1 M5) at the south-east slot mouth and the bank channel's south edge; power 58.4 mW; drop 0.66%; five mutant survivors
+rse_top-45,2026-12-24,rse_top,signoff,35.5,0.0,13.6,0,0,14624,93140,c922d39,second round of RTL repairs (snp_done in B order from a ring per port; the locked line in its own register of the write-back queue); whole sign-off --record FAIL 27 passed at bdfd7ac: slack (min_period of the lane view -3.27 ps), ir open under its tool row 2.84%/2.29%; own drop 1.53%/0.98%; 256.1 mW; flow setup +26.7 ps; 14450 hold buffers; no overflow
+flat-19,2026-12-24,flat,flat,3.9,0.0,1.2,,,,,c922d39,flat timing on rse_top-45 with lanes of rse_lane-23: every mode and corner passes; func slow setup +3.9 ps inside lane 1 (bank result_hit into result_lookup); hold +1.2 ps FF (f1_ruser into the port input register); unconstrained 0
+gate-16,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-45 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun for the bus plan
