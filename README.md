@@ -46,85 +46,98 @@ test that failed on the frozen RTL (`runs/bench-02.rst`): capabilities are decod
 conforming processor stores them (XORed with the null capability's encoding), a lookup after a
 failed fill fills again, a burst of misses no longer collapses the sweep rate, the locked read
 stays within the stall bound of the integration notes in the three cases shown, a lane at four
-decoders takes a line per cycle, and the lane's two assertions are back. Both levels were then
-laid out again on the same outline and floorplan: rse_lane-22 and rse_top-44 (commit c290fe0,
-whose RTL the later commits change only in the assertions' reset wait, which synthesis drops).
+decoders takes a line per cycle, and the lane's two assertions are back. A second round
+(`runs/bench-03.rst`) sends each port's `snp_done` messages in B order, within 34 cycles of the
+B, gives the bank queues room for a whole line from three decoders on, answers the locked line
+first from a returning fill and sends it first to the result port, and lets the locked line pass
+the write-back queue's order. Both levels were then laid out again on the same outline and
+floorplan: rse_lane-23 and rse_top-45, from the RTL of commit c922d39.
 
-The block is **not signed off**. The lane passes its whole sign-off (rse_lane-22, SIGNOFF PASS, `runs/rse_lane-22.signoff.txt`, at commit 4f8bedd). The top's whole sign-off of rse_top-44 (`runs/rse_top-44.signoff.txt`, at commit 3b7e3b7) reads SIGNOFF OPEN with 28 checks passed: setup +34.9 ps, hold +19.8 ps, DRC and LVS pass. Its drop stays open under a `tool:` row of `signoff/pending`, where sign-off's analysis draws each lane's whole current at one node. The project's spread-current drop check passes at 1.52% on VDD and 0.97% on VSS. Flat timing passes in every mode and corner (flat-18), and the flat-netlist latency and scan shift runs pass (gate-15). Global routing ends with 10 tracks in the lane and 1 in the top, which detailed routing clears.
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-23, SIGNOFF PASS, `runs/rse_lane-23.signoff.txt`, at commit cbd498c): setup +3.8 ps, hold +11.2 ps. The top's whole sign-off of rse_top-45 (`runs/rse_top-45.signoff.txt`, at commit bdfd7ac) reads SIGNOFF FAIL with 27 checks passed: setup +35.5 ps, hold +13.6 ps, DRC and LVS pass. It fails one item, the minimum period that the lane's timing view gives its clock pin (940.27 ps, 3.3 ps over the clock), because the lane's flow writes that view from its own extraction, which reads the lane's worst path at -2.8 ps where sign-off reads +3.8 ps. That item is now a row of `signoff/pending`, written after the run started. Its drop stays open under a `tool:` row, where sign-off's analysis draws each lane's whole current at one node; the project's spread-current drop check passes at 1.53% on VDD and 0.98% on VSS. Flat timing passes in every mode and corner (flat-19), and the flat-netlist latency and scan shift runs pass (gate-16). Global routing ends with 42 tracks of overflow in the lane, which detailed routing clears, and none in the top.
 
 ## Targets and results
 
-Lane figures come from run rse_lane-22, top figures from run rse_top-44 with those lanes, flat
-timing and level figures from run flat-18 and the flat-netlist benches from run gate-15 (records
+Lane figures come from run rse_lane-23, top figures from run rse_top-45 with those lanes, flat
+timing and level figures from run flat-19 and the flat-netlist benches from run gate-16 (records
 in `runs/`, the run table in `runs/runs.csv`). Bench figures come from the sign-off runs. SRAM
 figures rest on the kit's typical-only macro views, so they are estimates. The release's own
 figures are in `runs/release-1.0.rst`.
 
-| target (specification) | limit | lane (`rse_lane`, rse_lane-22) | top (`rse_top`, rse_top-44) | flat (top with four lanes) |
+| target (specification) | limit | lane (`rse_lane`, rse_lane-23) | top (`rse_top`, rse_top-45) | flat (top with four lanes) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **OPEN**: 28 pass, ir open under a `tool:` row | |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +9.8 ps | +34.9 ps (func, SS) | +8.9 ps (flat-18) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.7 ps at FF | +19.8 ps at FF | +10.7 ps at FF (flat-18) |
-| shift mode, 10 ns | >= 0 | met | met | +6.0 ns setup (flat-18) |
+| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **FAIL**: 27 pass, slack fails on the lane view's minimum period (-3.3 ps), ir open under a `tool:` row | |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +3.8 ps | +35.5 ps (func, SS) | +3.9 ps (flat-19) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +11.2 ps at FF | +13.6 ps at FF | +1.2 ps at FF (flat-19) |
+| shift mode, 10 ns | >= 0 | met | met | +6.1 ns setup (flat-19) |
 | port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met (slack above) | see setup |
 | die area (locked goal) | lane <= 19,382 um2, top <= 114,102 um2 | 19,382 um2 (108.108 x 179.280 um) | 114,098 um2 (308.232 x 370.170 um) | |
-| SLVT share | <= 28% | 0% (flat-18) | 7.3% (flat-18) | |
-| lane utilization at RTL freeze | 52% | 52% outline at the freeze; 53.8% at placement after the repairs (floorplan check); 59.2% of the core less the macros after routing (flat-18) | | |
+| SLVT share | <= 28% | 0% (flat-19) | 7.8% (flat-19) | |
+| lane utilization at RTL freeze | 52% | 52% outline at the freeze; 55.0% at placement after the repairs (floorplan check); 60.7% of the core less the macros after routing (flat-19) | | |
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
-| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.51% | own check 1.52% VDD, 0.97% VSS; **sign-off's lumped-lane analysis 2.84%, 2.29%** (`tool:` row) | 2.03% VDD, 1.48% VSS (sum of the levels' own figures) |
-| global route overflow | none before detailed routing | **10 tracks**, none a whole track short | **1 track** | |
+| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.66% (VSS; 0.42% VDD) | own check 1.53% VDD, 0.98% VSS; **sign-off's lumped-lane analysis 2.84%, 2.29%** (`tool:` row) | 2.19% VDD, 1.64% VSS (sum of the levels' own figures) |
+| global route overflow | none before detailed routing | **42 tracks**, none a whole track short | none | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload); 1.988 after the dip of a burst of misses | |
-| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-15) |
-| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-15) |
-| scan chains | <= 1,000 flops, every chain shifts | 16 chains of at most 508 | 24 chains of 858 or 859 | 88 chains, 53,053 flops, all shift (gate-15) |
-| cells (locked plan) | <= 58,000 lane, 96,000 top | 29,920 synthesized, 37,396 placed | 62,476 synthesized, 95,033 placed (sign-off) | |
-| power, sustained workload | | 58.4 mW | 255.1 mW with the lanes | |
+| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-16) |
+| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-16) |
+| scan chains | <= 1,000 flops, every chain shifts | 16 chains of at most 509 | 24 chains of 863 or 864 | 88 chains, 53,287 flops, all shift (gate-16) |
+| cells (locked plan) | <= 58,000 lane, 96,000 top | 31,259 synthesized, 39,217 placed | 63,376 synthesized, 93,140 placed (flow) | |
+| power, sustained workload | | 58.4 mW | 256.1 mW with the lanes | |
 
 ## Status
 
 RTL was frozen at commit b93b4f9 (`runs/rtl-freeze.rst`) and then changed by the repairs of
-`runs/bench-02.rst`. Both levels are laid out on the outline that the frozen netlist gave at
-52% utilization and meet their die area goals; the top's GDS holds the four lanes merged; the
-hand-off views are built by `make handoff` with a manifest; the bus plan is in
-`doc/bus_plan.rst` (figures of rse_top-44) and the integration notes in `doc/integration.rst`.
-The hand-off views described in the integration notes were made from rse_lane-20 and rse_top-43 at commit 9480e2f; views of the current layouts are built by `make handoff LANE_RUN=rse_lane-22 TOP_RUN=rse_top-44` and have not been made or read back.
+`runs/bench-02.rst` and `runs/bench-03.rst`. Both levels are laid out on the outline that the
+frozen netlist gave at 52% utilization and meet their die area goals; the top's GDS holds the
+four lanes merged; the hand-off views of rse_lane-23 and rse_top-45 are built by `make handoff
+LANE_RUN=rse_lane-23 TOP_RUN=rse_top-45` with a manifest (made at commit bdfd7ac, whose layouts
+are those of c922d39); the bus plan is in `doc/bus_plan.rst` and the integration notes in
+`doc/integration.rst`. No ECO or metal change is applied to these layouts, and none is kept in the
+tree.
 
-Closed: the lane's whole sign-off (rse_lane-22); the top's setup and hold at both corners in its
-own sign-off (rse_top-44); flat timing in every mode and corner (flat-18); the die area goals;
-the merge of the lanes into the top's GDS, which passes design rule check and LVS; flat latency
-and scan shift (gate-15); the six repairs of `runs/bench-02.rst`, each with its test.
+Closed: the lane's whole sign-off (rse_lane-23); the top's setup and hold at both corners in its own sign-off (rse_top-45); flat timing in every mode and corner
+(flat-19); the die area goals; the merge of the lanes into the top's GDS; flat latency and scan
+shift (gate-16); the repairs of `runs/bench-02.rst` and `runs/bench-03.rst`, each with its test
+(the lane at four decoders excepted, see below).
 
 Open (each sign-off or own-check miss is a row of `signoff/pending` with its figure and cause):
 
-- The top's static drop by sign-off's analysis, 2.84% VDD and 2.29% VSS (rse_top-44) against the top's 1.7%
-  share: the analysis draws each lane's whole current at one node of a strap near the lane's
-  centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with each
-  lane's current spread along its straps and reads 1.52% and 0.97% on rse_top-44 (`runs/rse_top-44.rst`).
-  This own check stands in until the analysis can take a block's current as spread.
-- The lane's global routing leaves 10 tracks of overflow (rse_lane-22; 9 in rse_lane-20 on the
-  frozen RTL) that detailed routing clears, none of it a whole track short, at the mouth of the
-  slot between the south-east tag macro and its data macro. Over four draws of the placer this
-  floorplan gave 9 to 22 tracks on the frozen RTL, and the floorplan trials of
-  `runs/rse_lane-21.rst` (tag macros at the far end of the east data macros, a 40% blockage at
-  the slot mouths) gave more. The top's global routing ends with 1 track on one vertical M3 edge
-  in the spine (rse_top-44; none in rse_top-43), which detailed routing clears.
-- The lanes' registers are clocked 35.9 to 44.0 ps after the spine's at the slow corner (means,
-  flat-18). The top's tree places the lanes' clock pins from their timing views, and the route
-  stage times the inputs 40 ps late to cover the difference that flat timing sees.
-- Review of the changes by reading (`doc/design_review.rst`, T1 to T4): in one constructed case
-  the locked read's stall exceeds its stated bound by up to 22 cycles (T1, unchanged lines
-  resolved by the locked line's fill leave the lane first); the other three are low. None has a
-  fix or a test yet.
-- Mutant survivors: in the lane, one in the locked line's fill slot reserve (`rse_lane.sv` line
-  523, survivor 96 of rse_lane-22) still has no test that catches it; in the top's run, one
-  changes only the order of parked lines, one the locked line's re-decode order, and one needs a
-  range of 2^32 - 1 pages. The earlier lane survivor in the locked line's write-back credit now
-  has a test in `snoop_tracker`.
+- The top's sign-off fails the minimum period of the lanes' clock pins by 3.3 ps (rse_top-45):
+  the lane's timing view carries the flow's extraction of the lane, where its worst path reads
+  -2.8 ps, against +3.8 ps in the lane's own sign-off and +3.9 ps in flat timing (flat-19). A
+  faster flavour on those paths would mend the view, and the top would then be laid out again.
+- The top's static drop by sign-off's analysis, 2.84% VDD and 2.29% VSS (rse_top-45) against the
+  top's 1.7% share: the analysis draws each lane's whole current at one node of a strap near the
+  lane's centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with
+  each lane's current spread along its straps and reads 1.53% and 0.98% on rse_top-45. This own
+  check stands in until the analysis can take a block's current as spread.
+- The lane's global routing leaves 42 tracks of overflow (rse_lane-23; 10 in rse_lane-22) that
+  detailed routing clears, none of it a whole track short, mostly at the mouth of the slot
+  between the south-east tag macro and its data macro and along the bank channel's south edge.
+  The second round of repairs added about 1,300 cells to the lane on the same outline. The
+  floorplan trials of `runs/rse_lane-21.rst` (tag macros at the far end of the east data macros,
+  a 40% blockage at the slot mouths) gave more overflow on the earlier RTL.
+- Thin margins: the lane's setup slack is +3.8 ps at sign-off and +3.9 ps in flat timing, on the
+  bank's path from `result_hit` to `result_lookup`, and the flat fast-corner hold slack is +1.2 ps
+  on `f1_ruser` into port 1's input register (flat-19).
+- The lane rate of 0.733 lines per cycle reported for four decoders with each line in one random
+  region was not reproduced: the lane bench reads 1.000 at four decoders on the RTL before and
+  after the repair. Its loss showed at three decoders (0.730, now 0.747).
+- Review of the changes by reading (`doc/design_review.rst`): T1 keeps one row exceeded, since
+  the last of four fills that return together is answered about 15 cycles after its beat against
+  the row's 6, which the other rows absorbed in every case run; T2's second B wait was not reached
+  in the bench before its mend; T3 and T4 are low and have no fix.
+- Mutant survivors: in the lane's run, five (rse_lane-23: 14, 27, 90, 92 and 97), four of them in
+  the locked line's logic or the fill answer order and one in a parked capability's revoke bit,
+  with no test that catches them yet. In the top's run, three as before: one changes only the order of parked lines, one the locked line's re-decode order, and one needs a range of 2^32 - 1 pages.
+- CI's equivalence step gives no answer on the lane of rse_lane-23 (INCONCLUSIVE after about
+  930 s, and again with the reset named), so CI does not pass; sign-off's own equivalence check
+  of the same lane passes.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198).
 - With every line changed the engine sweeps 0.75 lines per cycle, because a full table turns
   beats into re-reads; no target binds this case. The sustained rate depends on the fabric
   returning page bursts back to back.
+- The protocol models were not run again after these repairs.
 
 ## Layout of the repository
 
@@ -159,7 +172,14 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, mutant and coverage checks at both levels, the lane through
 global placement with the floorplan check and an equivalence proof of the placed netlist
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
-check, a bad-input case of the floorplan check, the lane unit bench and the fabric model's own check. The lane's steps and the top's run in two streams side by side, the top's synthesis waiting for the lane's placement. CI passed 12 of 12 steps on a clean checkout of commit 70db2f2 in 539 s, and of 4f8bedd in 793 s with a whole sign-off of the lane running beside it. Before these two steps were added, CI passed 10 of 10 steps on a clean checkout of commit 8d13a6c in 477 s, of ae386dd in 455 s, of dfd72b5 in 439 s, of f9ebe61 in 697 s, of 73b9267 in 699 s, of 0a2ee75 in 709 s and of 3c27239 in 621 s (two streams); with the steps one after another it took 658 s on 2301fb2 and 1,393 s on 1b611b7 with layout trials and mutant runs beside it. Other targets:
+check, a bad-input case of the floorplan check, the lane unit bench, the fabric model's own check
+and the top bench's locked-read run at three and four decoders. The lane's steps and the top's
+run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit bdfd7ac, CI
+passed 12 of 13 steps in 1,452 s with the top's whole sign-off running beside it: the lane's
+equivalence step (`lane-equiv`) ended with no answer from the equivalence checker, which is a
+row of `signoff/pending`. CI passed 12 of 12 steps on 70db2f2 in 539 s, before the second round
+of repairs and the `top-bench-decoders` step.
+Other targets:
 
 | target | what it does |
 |---|---|
@@ -170,6 +190,6 @@ check, a bad-input case of the floorplan check, the lane unit bench and the fabr
 | `make handoff LANE_RUN=rse_lane-N TOP_RUN=rse_top-N` | the hand-off views of both levels and their manifest in `build/handoff` (after `make signoff`) |
 | `make lane-bench` | the lane unit bench at two, three and four decoders, one case a run, with the assertion cases that must fail on their labels (in CI) |
 | `make fabric-check` | the testbench's fabric model checked on its own, including the cases it must refuse (in CI) |
+| `make top-bench-decoders` | the top bench's `snoop_tracker` run, with the locked-read cases, at three and four decoders (in CI) |
 | `make unit-sizes` | cells and registers of each lane and spine unit from a synthesis that keeps the units |
 | `make model` | the Murphi models (installs the model checker) |
-| `make fabric-check` | the bench's fabric model on its own: beats of one ID in AR order under falling latencies, the depth of single-line reads on one ID, and the beat orders and ID reuse it must refuse |
