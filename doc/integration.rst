@@ -244,8 +244,9 @@ They differ in where a lane draws its current. Sign-off's analysis draws a
 lane's whole current at one node of one M5 strap, while the lane draws it
 along all of its M5 straps, so its figures are left open as a fault of the
 analysis. The sign-off of rse_top-45 also fails its slack check on the
-minimum period at ``u_lane0/clk`` in functional mode at the slow corner
-(-3.3 ps), and its verdict was not read here because the run had not finished.
+minimum period that the lane's timing view gives each lane's clock pin in
+functional mode at the slow corner (-3.3 ps), so its verdict is SIGNOFF FAIL
+with 27 checks passed.
 The project's own check (``make top-drop``) spreads each lane's current along
 the lane's straps, and it is the figure that the top's share of 1.7% is held
 to. Its refusal case, a supply fed at one bump, must fail, and it was not run
