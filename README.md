@@ -174,10 +174,10 @@ global placement with the floorplan check and an equivalence proof of the placed
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
 check, a bad-input case of the floorplan check, the lane unit bench, the fabric model's own check
 and the top bench's locked-read run at three and four decoders. The lane's steps and the top's
-run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit bdfd7ac, CI
-passed 12 of 13 steps in 1,452 s with the top's whole sign-off running beside it: the lane's
-equivalence step (`lane-equiv`) ended with no answer from the equivalence checker, which is a
-row of `signoff/pending`. CI passed 12 of 12 steps on 70db2f2 in 539 s, before the second round
+run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit 36c5132, CI
+passed 12 of 13 steps in 1,150 s (and of bdfd7ac in 1,452 s with the top's whole sign-off
+running beside it): the lane's equivalence step (`lane-equiv`) ended with no answer from the
+equivalence checker, which is a row of `signoff/pending`. CI passed 12 of 12 steps on 70db2f2 in 539 s, before the second round
 of repairs and the `top-bench-decoders` step.
 Other targets:
 
