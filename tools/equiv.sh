@@ -37,6 +37,10 @@ done
 
 boxes=""
 [ -f "$work/in/reference.v.boxes" ] && boxes=", 'in/reference.v.boxes'"
+# The reference holds x where the RTL reads past the end of a six-entry slot array with a
+# three-bit index (a slot that is not valid), and synthesis may put any value there. Under
+# golden_x: free such a register never pairs with its netlist twin, so an x of the reference
+# is taken as a don't-care, as gatesyn's own reference notes ask where its findings name x.
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/reference.v'$boxes]
@@ -45,7 +49,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libs#, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
