@@ -8,10 +8,5 @@
 # the lane alone. Hold is therefore repaired to 12 ps on the extracted wires, at the ends that
 # miss. Its router calls take the step's own options, so that the last one writes the marker
 # report.
-#
-# The top times the lane's clock pin against the minimum period of the timing view, which is
-# written from this step's extraction. Setup is repaired to 6 ps here, and a narrow miss may
-# move the clock of a late register (-all_gains), because the worst bank paths of rse_lane-23
-# were captured 53 ps earlier than they were launched and resizing alone stopped at -2.4 ps.
-repair_routed_timing -setup_margin 6 -all_gains -hold_margin 12 -hold_args $::env(LANE_HOLD_ARGS) \
+repair_routed_timing -hold_margin 12 -hold_args $::env(LANE_HOLD_ARGS) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
