@@ -40,6 +40,7 @@ ci:
 # Sign-off of each level, lane first, on layouts rebuilt from this checkout
 signoff-lane: lane-final
 	signoff run signoff/rse_lane.toml --out build/signoff/rse_lane
+	$(MAKE) --no-print-directory lane-views
 
 signoff-top: signoff-lane top-place top-check top-final
 	signoff run signoff/rse_top.toml --out build/signoff/rse_top

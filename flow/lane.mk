@@ -167,18 +167,24 @@ $(LANE_BUILD)/rse_lane.gds: $(LANE_RESULTS)/6_final.gds flow/lane/gds_names.py
 
 # Views for the top: the abstract and a timing view for each corner, each corner in a session
 # of its own so that no view takes another corner's delays
+# The views are written after the lane's sign-off, from its extraction of each corner, so
+# that the top reads the lane as sign-off timed it. A missing sign-off run stops them.
+LANE_SIGNOFF := $(CURDIR)/build/signoff/rse_lane
 LANE_VIEWS := $(foreach corner,slow typical fast,$(LANE_BUILD)/rse_lane_$(corner).lib)
+lane_view_spef = $(LANE_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef
 lane-views: $(LANE_VIEWS) $(LANE_BUILD)/rse_lane.lef
 
-$(LANE_BUILD)/rse_lane_%.lib: $(LANE_BUILD)/rse_lane.gds flow/lane/views.tcl flow/lane/rse_lane.flow.sdc $(LANE_SDC)
-	$(LANE_VARS) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_BUILD) \
+.SECONDEXPANSION:
+$(LANE_BUILD)/rse_lane_%.lib: $(LANE_BUILD)/rse_lane.gds $$(call lane_view_spef,$$*) flow/lane/views.tcl \
+  flow/lane/rse_lane.flow.sdc $(LANE_SDC)
+	$(LANE_VARS) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_BUILD) LANE_VIEW_SPEF=$(call lane_view_spef,$*) \
 	  $(PNR) flow/lane/views.tcl > $(LANE_LOGS)/lane_view_$*.log 2>&1 \
 	  || { tail -20 $(LANE_LOGS)/lane_view_$*.log; exit 1; }
 
 $(LANE_BUILD)/rse_lane.lef: $(LANE_BUILD)/rse_lane_slow.lib
 
-# Everything from the tree to the views
-lane-final: lane-cts lane-grt lane-route lane-gds lane-views
+# Everything from the tree to the GDS; the views follow the lane's sign-off
+lane-final: lane-cts lane-grt lane-route lane-gds
 
 # Project checks of the placed lane, with the chain count of the shared package
 LANE_CHAINS := $(shell git show HEAD:rtl/rse_pkg.sv | sed -n 's/.*LANE_CHAINS *= *\([0-9]*\).*/\1/p')

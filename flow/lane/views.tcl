@@ -5,7 +5,11 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Parasitics of this corner from the lane's sign-off run. The top's sign-off judges the lane's
+# clock pin by the view's minimum period, and the flow's own extraction reads the worst lane
+# path about 7 ps slower than sign-off does (-2.8 ps against +3.8 ps in rse_lane-23).
+read_spef $::env(LANE_VIEW_SPEF)
 
 # The flow's constraints leave the test controls free, so the view keeps the scan arcs that
 # the top's shift mode times. The driving cells are left out, since the view writer would
