@@ -154,3 +154,4 @@ rse_lane-23,2026-12-24,rse_lane,signoff,3.8,0.0,11.2,42,0,6289,39217,c922d39,sec
 rse_top-45,2026-12-24,rse_top,signoff,35.5,0.0,13.6,0,0,14624,93140,c922d39,second round of RTL repairs (snp_done in B order from a ring per port; the locked line in its own register of the write-back queue); whole sign-off --record FAIL 27 passed at bdfd7ac: slack (min_period of the lane view -3.27 ps), ir open under its tool row 2.84%/2.29%; own drop 1.53%/0.98%; 256.1 mW; flow setup +26.7 ps; 14450 hold buffers; no overflow
 flat-19,2026-12-24,flat,flat,3.9,0.0,1.2,,,,,c922d39,flat timing on rse_top-45 with lanes of rse_lane-23: every mode and corner passes; func slow setup +3.9 ps inside lane 1 (bank result_hit into result_lookup); hold +1.2 ps FF (f1_ruser into the port input register); unconstrained 0
 gate-16,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-45 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun for the bus plan
+rse_lane-24,2026-12-24,rse_lane,route,-5.4,-13.1,12.1,,,6289,39215,c922d39,trial from rse_lane-23's global route with the routed repair aiming setup at +6 ps and moving late registers' clocks: worse than rse_lane-23's -2.8 ps; discarded; no sign-off
