@@ -1710,8 +1710,8 @@ module rse_tb;
     // room beyond the locked line's own fill rounds. Each store to a locked line points words
     // 0 and 1 into warm regions and word 2 into a cold region of its own, so the locked line's
     // last unresolved lookup is word 2, and its miss must still take the next free fill slot
-    // ahead of other lines' misses. Lines 6 and 7 are locked in turn, which port 0 gives
-    // to its two lanes.
+    // ahead of other lines' misses. Lines 6 and 7 are locked in turn, which port 0 gives to its
+    // two lanes. On port 1 the lanes fall the other way, so page 33 locks lines 6 to 9.
     settings = fabric::default_fabric();
     settings.read_latency = 30;
     settings.fill_latency = 60;
@@ -1719,33 +1719,36 @@ module rse_tb;
     settings.order = ANY_ORDER;
     settings.serve_every = 3;
     set_fabric(settings);
-    flush_cache();
-    fill_warm_pages(20, 2, 4);
-    sweep(20, 2, 6000);
-    store_regions.delete();
-    for (int index = 0; index < 32; index++) begin
-      store_regions.push_back(index % 16);
-      store_regions.push_back((index + 5) % 16);
-      store_regions.push_back(300 + index);
-    end
-    store_next = 0;
-    region = 16;
-    for (int index = 0; index < 64; index++) begin
-      value.data = bench::random_line_data();
-      value.tags = 4'hF;
-      for (int word = 0; word < 4; word++) begin
-        value.data[128*word +: 128] = model::pointer_into(region, word == 0);
-        region++;
+    for (int page = 32; page < 34; page++) begin
+      flush_cache();
+      fill_warm_pages(20, 2, 4);
+      sweep(20, 2, 6000);
+      store_regions.delete();
+      for (int index = 0; index < 32; index++) begin
+        store_regions.push_back(index % 16);
+        store_regions.push_back((index + 5) % 16);
+        store_regions.push_back(300 + index);
       end
-      memory[page_line(32, index)] = value;
+      store_next = 0;
+      region = 16;
+      for (int index = 0; index < 64; index++) begin
+        value.data = bench::random_line_data();
+        value.tags = 4'hF;
+        for (int word = 0; word < 4; word++) begin
+          value.data[128*word +: 128] = model::pointer_into(region, word == 0);
+          region++;
+        end
+        memory[page_line(page, index)] = value;
+      end
+      for (int index = 6; index < (page == 32 ? 8 : 10); index++)
+        snoop_reads(page_line(page, index), 3);
+      locks_before = lock_count;
+      sweep(page, 1, 20000);
+      triggers.delete();
+      if (lock_count < locks_before + (page == 32 ? 2 : 4))
+        bench::fail($sformatf("locked lines of page %0d parked behind cold lines with a short B: %0d locked reads",
+                              page, lock_count - locks_before));
     end
-    snoop_reads(page_line(32, 6), 3);
-    snoop_reads(page_line(32, 7), 3);
-    locks_before = lock_count;
-    sweep(32, 1, 20000);
-    triggers.delete();
-    if (lock_count == locks_before)
-      bench::fail("locked lines parked behind cold lines with a short B: no locked read");
 
     // The cold page once more, with the stores to the locked lines pointing into warm regions.
     // Each locked line then hits among lines parked on their fills, finishes in whichever line
