@@ -33,6 +33,16 @@ set_input_delay {*}$outside -max 440 $fabric_in
 set_input_delay {*}$outside -max 540 $snoop_in
 set_input_delay {*}$outside -max 440 [get_ports lite_clken]
 
+# The same mean arrival is earlier at the fast corner in flat timing, because the lanes'
+# registers are clocked up to 38 ps before the top's there. Inputs then reach the top's
+# registers sooner, and f0_rdata[498] into port 0's beat register read -2.1 ps of hold flat
+# where this level read it above the hold margin (runs rse_top-46 and flat-20). The hold
+# repairs below see these inputs 20 ps earlier, and the constraints are set back with the
+# late ones.
+set_input_delay {*}$outside -min -20 $fabric_in
+set_input_delay {*}$outside -min -20 $snoop_in
+set_input_delay {*}$outside -min -20 [get_ports lite_clken]
+
 # Repair on extracted wires. The detailed route step applies no dont-use list, and without it
 # the repair took the barred hold buffers (HB1xp67, HB2xp67), so the list is set first.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -162,6 +172,9 @@ source $::env(TOP_INPUT_REPAIR)
 set_input_delay {*}$outside -max 420 $fabric_in
 set_input_delay {*}$outside -max 520 $snoop_in
 set_input_delay {*}$outside -max 420 [get_ports lite_clken]
+set_input_delay {*}$outside -min 0 $fabric_in
+set_input_delay {*}$outside -min 0 $snoop_in
+set_input_delay {*}$outside -min 0 [get_ports lite_clken]
 
 # Late inputs into early registers
 # A register near the clock root is clocked up to 60 ps before the registers' mean arrival,
