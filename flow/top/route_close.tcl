@@ -34,11 +34,11 @@ set_input_delay {*}$outside -max 540 $snoop_in
 set_input_delay {*}$outside -max 440 [get_ports lite_clken]
 
 # The same mean arrival is earlier at the fast corner in flat timing, because the lanes'
-# registers are clocked up to 38 ps before the top's there. Inputs then reach the top's
-# registers sooner, and f0_rdata[498] into port 0's beat register read -2.1 ps of hold flat
-# where this level read it above the hold margin (runs rse_top-46 and flat-20). The hold
-# repairs below see these inputs 20 ps earlier, and the constraints are set back with the
-# late ones.
+# registers are clocked up to 38 ps before the top's there, so inputs reach the top's
+# registers sooner. The hold repairs below see these inputs 20 ps earlier, and the
+# constraints are set back with the late ones. Because the repair takes only the ends that
+# miss, f0_rdata[498] into port 0's beat register, which this level reads about 30 ps better
+# than flat timing, kept its five buffers and reads -2.6 ps flat (runs rse_top-47, flat-21).
 set_input_delay {*}$outside -min -20 $fabric_in
 set_input_delay {*}$outside -min -20 $snoop_in
 set_input_delay {*}$outside -min -20 [get_ports lite_clken]
