@@ -47,8 +47,8 @@ signoff-top: signoff-lane top-place top-check top-final
 
 # The project's own checks across the levels, each run whatever the others give, and each
 # shown refusing a bad input
-OWN_CHECKS := flat-checks flat-latency scan-shift bus-report
-OWN_REFUSALS := flat-refuses gate-refuses lane-check-refuses
+OWN_CHECKS := flat-checks flat-latency scan-shift top-drop bus-report
+OWN_REFUSALS := flat-refuses gate-refuses top-drop-refuses lane-check-refuses
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_REFUSALS)

@@ -231,3 +231,29 @@ $(TOP_BUILD)/rse_top.routed.png: $(TOP_BUILD)/rse_top.gds flow/top/picture.tcl
 	TOP_DEF=$(TOP_BUILD)/rse_top.final.def TOP_PNG=$(TOP_BUILD)/rse_top.routed.full.png TOP_LEFS='$(TOP_LEFS)' TOP_ROUTED=1 \
 	  $(PICTURE) flow/top/picture.tcl
 	convert $(TOP_BUILD)/rse_top.routed.full.png -resize 640x -colors 32 PNG8:$@
+
+# Static drop with each lane's power spread over its straps, from sign-off's power table
+# (scripts/top_drop.tcl says why this stands beside sign-off's own drop check)
+TOP_DROP_OUT := $(CURDIR)/build/drop
+TOP_DROP_POWER ?= build/signoff/rse_top/power/instances.tsv
+TOP_DROP_LANE_REPORT ?= build/signoff/rse_lane/report.json
+TOP_DROP_SOURCES ?= signoff/rse_top.bumps.toml
+TOP_DROP_LIMIT ?= 1.7
+top_drop = DROP_DEF=$(TOP_BUILD)/rse_top.final.def DROP_LEFS='$(TOP_LEFS)' DROP_POWER=$(TOP_DROP_POWER) \
+  DROP_BLOCK_MW=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(TOP_DROP_LANE_REPORT)) \
+  DROP_SOURCES=$(1) DROP_NET=$(2) DROP_LIMIT_PCT=$(TOP_DROP_LIMIT) DROP_OUT=$(3) \
+  openroad -no_splash -exit scripts/top_drop.tcl > $(3)/$(2).log 2>&1; status=$$?; grep -E '^drop' $(3)/$(2).log; \
+  [ $$status -eq 0 ]
+
+.PHONY: top-drop top-drop-refuses
+top-drop:
+	mkdir -p $(TOP_DROP_OUT)
+	$(call top_drop,$(TOP_DROP_SOURCES),VDD,$(TOP_DROP_OUT))
+	$(call top_drop,$(TOP_DROP_SOURCES),VSS,$(TOP_DROP_OUT))
+
+# A supply fed at one bump must fail
+top-drop-refuses:
+	mkdir -p $(TOP_DROP_OUT)/refuses
+	sh tests/cases/top_drop_one_bump.sh $(TOP_DROP_SOURCES) $(TOP_DROP_OUT)/refuses/one_bump.toml
+	if $(call top_drop,$(TOP_DROP_OUT)/refuses/one_bump.toml,VDD,$(TOP_DROP_OUT)/refuses); then \
+	  echo "drop check passed a supply fed at one bump"; exit 1; fi
