@@ -19,15 +19,17 @@ Hold, FF, flow (routed)             +17.0 ps         +9.5 ps
 Setup, SS, sign-off                 +35.5 ps         +37.4 ps
 Hold, FF, sign-off                  +13.6 ps         +6.2 ps
 Minimum period at the lane pins     -3.27 ps         passes
-Drop, sign-off (VDD / VSS)          2.84% / 2.29%    0.72% / 0.70%
+Drop, sign-off (VDD / VSS)          2.84% / 2.29%    0.72% / 0.70% (lanes' power left out)
 Hold, FF, flat timing               +1.2 ps          -2.1 ps
 =================================== ================ ================
 
 The whole sign-off with ``--record`` ran at commit 02168bb with the lane's run of rse_lane-23
-in place (``rse_top-46.signoff.txt``). Slack and every other check pass, and so does the drop:
-sign-off 1.6d draws each lane's current along its straps, so the ``tool:`` row of the drop was
-removed, and with it the project's own spread-current check that stood in for it. The run
-fails one item::
+in place (``rse_top-46.signoff.txt``). Slack and every other check pass, and the drop reads
+only 0.72% on VDD and 0.70% on VSS. That figure does not hold: with the lane's GDS not judged
+by its own run (below), sign-off took each lane's power from its Liberty view alone, which
+holds almost none, and gave the top 22.0 mW in all. The ``tool:`` row of the drop and the
+project's spread-current check were taken out on this figure and put back once rse_top-47,
+with the lane's run accepted, read 2.84% and 2.29% again. The run fails one item::
 
     FAIL  levels       0 of 1 items passed, 0 s
             fail rse_lane: no run of its own has judged this GDS; see 'signoff help levels'

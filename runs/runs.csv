@@ -155,3 +155,7 @@ rse_top-45,2026-12-24,rse_top,signoff,35.5,0.0,13.6,0,0,14624,93140,c922d39,seco
 flat-19,2026-12-24,flat,flat,3.9,0.0,1.2,,,,,c922d39,flat timing on rse_top-45 with lanes of rse_lane-23: every mode and corner passes; func slow setup +3.9 ps inside lane 1 (bank result_hit into result_lookup); hold +1.2 ps FF (f1_ruser into the port input register); unconstrained 0
 gate-16,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-45 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun for the bus plan
 rse_lane-24,2026-12-24,rse_lane,route,-5.4,-13.1,12.1,,,6289,39215,c922d39,trial from rse_lane-23's global route with the routed repair aiming setup at +6 ps and moving late registers' clocks: worse than rse_lane-23's -2.8 ps; discarded; no sign-off
+rse_top-46,2026-12-24,rse_top,signoff,37.4,0.0,6.2,0,0,14814,96522,c922d39,top laid out again on lane views written from sign-off's extraction (slow view minimum period 933.57 ps from 940.27 ps); whole sign-off --record FAIL 28 passed at 02168bb: levels only (the lane's GDS merged again after its own run); slack passes; ir passes at 0.72%/0.70% only because the lanes' power was left out with levels failing (22.0 mW in all); flow setup +27.8 ps hold +9.5 ps FF; 18283 hold buffers; no overflow
+flat-20,2026-12-24,flat,flat,3.9,0.0,-2.1,,,,,c922d39,flat timing on rse_top-46 with lanes of rse_lane-23: func slow setup +3.9 ps inside lane 2 (bank result_hit into result_lookup); hold -2.1 ps FF at f0_rdata[498] into port 0's beat register (flat counts input budgets from the mean arrival of all registers; the lanes' registers are up to 38 ps earlier than the top's at FF); unconstrained 0
+flat-21,2026-12-24,flat,flat,3.9,0.0,-2.6,,,,,c922d39,flat timing on rse_top-47 with lanes of rse_lane-23: every mode and corner passes except hold at FF, -2.6 ps func and -2.0 ps shift at f0_rdata[498] into port 0's beat register (a row of signoff/pending); func slow setup +3.9 ps; unconstrained 0
+gate-17,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-47 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun
