@@ -1345,7 +1345,9 @@ stack per bar the check read 1.42% on VDD (rse_top-28). The innermost strap of e
 within 5.4 um of the spine, takes no stacks in the north 15 um, where every crossing wire
 passes it, and is fed from the bars below. The check then reads 1.50% on VDD and 0.96% on
 VSS, and with the lane's own 0.52% and 0.51% the levels add to 2.02% and 1.47% (runs
-rse_lane-20 and rse_top-43).
+rse_lane-20 and rse_top-43). On the current layouts the check reads 1.54% on VDD and 0.98% on
+VSS, and with the lane's own 0.66% the levels add to 2.20% and 1.64% (runs rse_lane-23 and
+rse_top-47).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own

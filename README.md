@@ -51,37 +51,39 @@ decoders takes a line per cycle, and the lane's two assertions are back. A secon
 B, gives the bank queues room for a whole line from three decoders on, answers the locked line
 first from a returning fill and sends it first to the result port, and lets the locked line pass
 the write-back queue's order. Both levels were then laid out again on the same outline and
-floorplan: rse_lane-23 and rse_top-45, from the RTL of commit c922d39.
+floorplan: rse_lane-23 and rse_top-47, from the RTL of commit c922d39. The lane's timing views
+are written after its sign-off from sign-off's own extraction of each corner, so that the top
+reads the lane as sign-off timed it (`runs/rse_top-46.rst`).
 
-The block is **not signed off**. The lane passes its whole sign-off (rse_lane-23, SIGNOFF PASS, `runs/rse_lane-23.signoff.txt`, at commit cbd498c): setup +3.8 ps, hold +11.2 ps. The top's whole sign-off of rse_top-45 (`runs/rse_top-45.signoff.txt`, at commit bdfd7ac) reads SIGNOFF FAIL with 27 checks passed: setup +35.5 ps, hold +13.6 ps, DRC and LVS pass. It fails one item, the minimum period that the lane's timing view gives its clock pin (940.27 ps, 3.3 ps over the clock), because the lane's flow writes that view from its own extraction, which reads the lane's worst path at -2.8 ps where sign-off reads +3.8 ps. That item is now a row of `signoff/pending`, written after the run started. Its drop stays open under a `tool:` row, where sign-off's analysis draws each lane's whole current at one node; the project's spread-current drop check passes at 1.53% on VDD and 0.98% on VSS. Flat timing passes in every mode and corner (flat-19), and the flat-netlist latency and scan shift runs pass (gate-16). Global routing ends with 42 tracks of overflow in the lane, which detailed routing clears, and none in the top.
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-23, SIGNOFF PASS, `runs/rse_lane-23b.signoff.txt`, at commit dde0117): setup +3.8 ps, hold +11.2 ps. The top's whole sign-off of rse_top-47 (`runs/rse_top-47.signoff.txt`, at commit aeb8c58) reads SIGNOFF OPEN with 28 checks passed: setup +37.6 ps, hold +5.2 ps, DRC, LVS and the lanes' clock pins pass. Its drop stays open under a `tool:` row, where sign-off's analysis draws each lane's whole current at one node (2.84% on VDD); the project's spread-current drop check passes at 1.54% on VDD and 0.98% on VSS. Flat timing passes in every mode and corner except hold at the fast corner, where one input (`f0_rdata[498]`) misses by 2.6 ps (flat-21), a row of `signoff/pending`. The flat-netlist latency and scan shift runs pass (gate-17). Global routing ends with 42 tracks of overflow in the lane, which detailed routing clears, and none in the top.
 
 ## Targets and results
 
-Lane figures come from run rse_lane-23, top figures from run rse_top-45 with those lanes, flat
-timing and level figures from run flat-19 and the flat-netlist benches from run gate-16 (records
+Lane figures come from run rse_lane-23, top figures from run rse_top-47 with those lanes, flat
+timing and level figures from run flat-21 and the flat-netlist benches from run gate-17 (records
 in `runs/`, the run table in `runs/runs.csv`). Bench figures come from the sign-off runs. SRAM
 figures rest on the kit's typical-only macro views, so they are estimates. The release's own
 figures are in `runs/release-1.0.rst`.
 
-| target (specification) | limit | lane (`rse_lane`, rse_lane-23) | top (`rse_top`, rse_top-45) | flat (top with four lanes) |
+| target (specification) | limit | lane (`rse_lane`, rse_lane-23) | top (`rse_top`, rse_top-47) | flat (top with four lanes) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **FAIL**: 27 pass, slack fails on the lane view's minimum period (-3.3 ps), ir open under a `tool:` row | |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +3.8 ps | +35.5 ps (func, SS) | +3.9 ps (flat-19) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +11.2 ps at FF | +13.6 ps at FF | +1.2 ps at FF (flat-19) |
-| shift mode, 10 ns | >= 0 | met | met | +6.1 ns setup (flat-19) |
+| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **OPEN**: 28 pass, ir open under a `tool:` row | |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +3.8 ps | +37.6 ps (func, SS) | +3.9 ps (flat-21) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +11.2 ps at FF | +5.2 ps at FF | **-2.6 ps** at FF, one input (flat-21) |
+| shift mode, 10 ns | >= 0 | met | met | +6.0 ns setup, hold -2.0 ps at FF on the same input (flat-21) |
 | port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met (slack above) | see setup |
 | die area (locked goal) | lane <= 19,382 um2, top <= 114,102 um2 | 19,382 um2 (108.108 x 179.280 um) | 114,098 um2 (308.232 x 370.170 um) | |
-| SLVT share | <= 28% | 0% (flat-19) | 7.8% (flat-19) | |
-| lane utilization at RTL freeze | 52% | 52% outline at the freeze; 55.0% at placement after the repairs (floorplan check); 60.7% of the core less the macros after routing (flat-19) | | |
+| SLVT share | <= 28% | 0% (flat-21) | 7.9% (flow) | |
+| lane utilization at RTL freeze | 52% | 52% outline at the freeze; 55.0% at placement after the repairs (floorplan check); 60.7% of the core less the macros after routing (flat-21) | | |
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
-| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.66% (VSS; 0.42% VDD) | own check 1.53% VDD, 0.98% VSS; **sign-off's lumped-lane analysis 2.84%, 2.29%** (`tool:` row) | 2.19% VDD, 1.64% VSS (sum of the levels' own figures) |
+| static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.66% (VSS; 0.42% VDD) | own check 1.54% VDD, 0.98% VSS; **sign-off's lumped-lane analysis 2.84%, 2.29%** (`tool:` row) | 2.20% VDD, 1.64% VSS (sum of the levels' own figures) |
 | global route overflow | none before detailed routing | **42 tracks**, none a whole track short | none | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload); 1.988 after the dip of a burst of misses | |
-| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-16) |
-| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-16) |
-| scan chains | <= 1,000 flops, every chain shifts | 16 chains of at most 509 | 24 chains of 863 or 864 | 88 chains, 53,287 flops, all shift (gate-16) |
-| cells (locked plan) | <= 58,000 lane, 96,000 top | 31,259 synthesized, 39,217 placed | 63,376 synthesized, 93,140 placed (flow) | |
+| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-17) |
+| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-17) |
+| scan chains | <= 1,000 flops, every chain shifts | 16 chains of at most 509 | 24 chains of 863 or 864 | 88 chains, 53,287 flops, all shift (gate-17) |
+| cells (locked plan) | <= 58,000 lane, 96,000 top | 31,259 synthesized, 39,217 placed | 63,620 synthesized, 93,082 placed (flow) | |
 | power, sustained workload | | 58.4 mW | 256.1 mW with the lanes | |
 
 ## Status
@@ -89,28 +91,33 @@ figures are in `runs/release-1.0.rst`.
 RTL was frozen at commit b93b4f9 (`runs/rtl-freeze.rst`) and then changed by the repairs of
 `runs/bench-02.rst` and `runs/bench-03.rst`. Both levels are laid out on the outline that the
 frozen netlist gave at 52% utilization and meet their die area goals; the top's GDS holds the
-four lanes merged; the hand-off views of rse_lane-23 and rse_top-45 are built by `make handoff
-LANE_RUN=rse_lane-23 TOP_RUN=rse_top-45` with a manifest (made at commit bdfd7ac, whose layouts
+four lanes merged; the hand-off views of rse_lane-23 and rse_top-47 are built by `make handoff
+LANE_RUN=rse_lane-23 TOP_RUN=rse_top-47` with a manifest (made at commit 81e747d, whose layouts
 are those of c922d39); the bus plan is in `doc/bus_plan.rst` and the integration notes in
 `doc/integration.rst`. No ECO or metal change is applied to these layouts, and none is kept in the
 tree.
 
-Closed: the lane's whole sign-off (rse_lane-23); the top's setup and hold at both corners in its own sign-off (rse_top-45); flat timing in every mode and corner
-(flat-19); the die area goals; the merge of the lanes into the top's GDS; flat latency and scan
-shift (gate-16); the repairs of `runs/bench-02.rst` and `runs/bench-03.rst`, each with its test
-(the lane at four decoders excepted, see below).
+Closed: the lane's whole sign-off (rse_lane-23); every check of the top's sign-off but the drop
+(rse_top-47), the minimum period at the lanes' clock pins included; flat setup in every mode and
+corner and flat hold at the slow and typical corners (flat-21); the die area goals; the merge of
+the lanes into the top's GDS; flat latency and scan shift (gate-17); the repairs of
+`runs/bench-02.rst` and `runs/bench-03.rst`, each with its test (the lane at four decoders
+excepted, see below); CI's equivalence step (`runs/equiv-lane-23.rst`); the protocol models,
+whose 22 runs pass on this commit's models (`make model`, 4 minutes).
 
 Open (each sign-off or own-check miss is a row of `signoff/pending` with its figure and cause):
 
-- The top's sign-off fails the minimum period of the lanes' clock pins by 3.3 ps (rse_top-45):
-  the lane's timing view carries the flow's extraction of the lane, where its worst path reads
-  -2.8 ps, against +3.8 ps in the lane's own sign-off and +3.9 ps in flat timing (flat-19). A
-  faster flavour on those paths would mend the view, and the top would then be laid out again.
-- The top's static drop by sign-off's analysis, 2.84% VDD and 2.29% VSS (rse_top-45) against the
+- The top's static drop by sign-off's analysis, 2.84% VDD and 2.29% VSS (rse_top-47) against the
   top's 1.7% share: the analysis draws each lane's whole current at one node of a strap near the
   lane's centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with
-  each lane's current spread along its straps and reads 1.53% and 0.98% on rse_top-45. This own
+  each lane's current spread along its straps and reads 1.54% and 0.98% on rse_top-47. This own
   check stands in until the analysis can take a block's current as spread.
+- Flat timing misses hold at the fast corner by 2.6 ps (2.0 ps in shift mode) at one input,
+  `f0_rdata[498]` into port 0's beat register (flat-21). Flat timing counts the input budgets from
+  the mean arrival of all registers, and at that corner the lanes' registers are clocked up to
+  38 ps before the top's, so the inputs arrive about 30 ps sooner than the top alone reads them.
+  The route stage's hold repair sees the inputs 20 ps earlier, but repairs only ends that miss,
+  and left this one with its five buffers.
 - The lane's global routing leaves 42 tracks of overflow (rse_lane-23; 10 in rse_lane-22) that
   detailed routing clears, none of it a whole track short, mostly at the mouth of the slot
   between the south-east tag macro and its data macro and along the bank channel's south edge.
@@ -118,8 +125,9 @@ Open (each sign-off or own-check miss is a row of `signoff/pending` with its fig
   floorplan trials of `runs/rse_lane-21.rst` (tag macros at the far end of the east data macros,
   a 40% blockage at the slot mouths) gave more overflow on the earlier RTL.
 - Thin margins: the lane's setup slack is +3.8 ps at sign-off and +3.9 ps in flat timing, on the
-  bank's path from `result_hit` to `result_lookup`, and the flat fast-corner hold slack is +1.2 ps
-  on `f1_ruser` into port 1's input register (flat-19).
+  bank's path from `result_hit` to `result_lookup`, whose capture register is clocked 53 ps before
+  its launch register; a setup target of +6 ps in the route stage's repair made it worse
+  (`runs/rse_lane-24.rst`). The top's hold slack is +5.2 ps at sign-off.
 - The lane rate of 0.733 lines per cycle reported for four decoders with each line in one random
   region was not reproduced: the lane bench reads 1.000 at four decoders on the RTL before and
   after the repair. Its loss showed at three decoders (0.730, now 0.747).
@@ -127,17 +135,19 @@ Open (each sign-off or own-check miss is a row of `signoff/pending` with its fig
   the last of four fills that return together is answered about 15 cycles after its beat against
   the row's 6, which the other rows absorbed in every case run; T2's second B wait was not reached
   in the bench before its mend; T3 and T4 are low and have no fix.
-- Mutant survivors: in the lane's run, five (rse_lane-23: 14, 27, 90, 92 and 97), four of them in
-  the locked line's logic or the fill answer order and one in a parked capability's revoke bit,
-  with no test that catches them yet. In the top's run, three as before: one changes only the order of parked lines, one the locked line's re-decode order, and one needs a range of 2^32 - 1 pages.
-- CI's equivalence step gives no answer on the lane of rse_lane-23 (INCONCLUSIVE after about
-  930 s, and again with the reset named), so CI does not pass; sign-off's own equivalence check
-  of the same lane passes.
+- Mutant survivors: in the lane's run (second sign-off of rse_lane-23), five: 14, 27, 90, 92 and
+  97. In the top's run (rse_top-47), three: 1, 14 and 22. A bench case now locks lines of port 1
+  behind cold lines; it fails in the project's simulator on a copy of the RTL with mutant 14 made
+  by hand in lane 2, but sign-off's run of the same mutant still passes, and why was not found.
+  Survivors 22 (the page count's top bit, which no count can reach with a different outcome) and
+  90 (a parked capability's revoke bit, whose fill always matches while the word waits) were
+  shown equivalent by reading the RTL. The others change a locked line's stall by a few cycles
+  (27, 92, 97, lane 14) or the order in which parked lines leave (top 1), which the bench's bounds
+  leave room for; no test catches them yet.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198).
 - With every line changed the engine sweeps 0.75 lines per cycle, because a full table turns
   beats into re-reads; no target binds this case. The sustained rate depends on the fabric
   returning page bursts back to back.
-- The protocol models were not run again after these repairs.
 
 ## Layout of the repository
 
@@ -174,17 +184,16 @@ global placement with the floorplan check and an equivalence proof of the placed
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
 check, a bad-input case of the floorplan check, the lane unit bench, the fabric model's own check
 and the top bench's locked-read run at three and four decoders. The lane's steps and the top's
-run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit 36c5132, CI
-passed 12 of 13 steps in 1,150 s (and of bdfd7ac in 1,452 s with the top's whole sign-off
-running beside it): the lane's equivalence step (`lane-equiv`) ended with no answer from the
-equivalence checker, which is a row of `signoff/pending`. CI passed 12 of 12 steps on 70db2f2 in 539 s, before the second round
-of repairs and the `top-bench-decoders` step.
+run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit af9fcfc, CI
+passed 13 of 13 steps in 645 s, with the top's whole sign-off running beside it (and of
+02168bb in about 1,140 s, beside another sign-off).
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make lane-place`, `make top-place` | a level through placement |
-| `make lane-final`, `make top-final` | a level through clock tree, routing, GDS and (for the lane) its timing views and abstract |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS |
+| `make lane-views` | the lane's timing views from its sign-off's extraction, and its abstract (after the lane's sign-off) |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the lane and then of the top, then the own checks (outside CI) |
 | `make own-checks` | flat timing, clock arrivals and level figures (`flow/flat.mk`), the flat-netlist latency bench and scan shift simulation (`tests/gate.mk`), the top's drop with spread lane current, the bus report, and each of these refusing a bad input |
 | `make handoff LANE_RUN=rse_lane-N TOP_RUN=rse_top-N` | the hand-off views of both levels and their manifest in `build/handoff` (after `make signoff`) |
