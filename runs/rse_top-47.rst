@@ -39,7 +39,12 @@ power out, and the run failed on the drop alone::
     SIGNOFF FAIL rse_top (not signed off): 28 passed; failed: ir
 
 The row and the project's spread-current check went back, and the whole sign-off was run again
-at commit aeb8c58 (``rse_top-47.signoff.txt``). Power is 256.1 mW with each lane at the
+at commit aeb8c58 (``rse_top-47.signoff.txt``)::
+
+    OPEN  ir           0 of 2 items passed, 1631 s
+    SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir
+
+Setup is +37.6 ps and hold +5.2 ps, as in the first run. Power is 256.1 mW with each lane at the
 58.4 mW of its own run. The project's check reads 1.54% on VDD and 0.98% on VSS and still
 refuses a supply fed at one bump (97.24%). The flat-netlist latency and scan shift runs pass
 (gate-17), and the hand-off views were made at commit 81e747d.

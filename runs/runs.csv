@@ -159,4 +159,4 @@ rse_top-46,2026-12-24,rse_top,signoff,37.4,0.0,6.2,0,0,14814,96522,c922d39,top l
 flat-20,2026-12-24,flat,flat,3.9,0.0,-2.1,,,,,c922d39,flat timing on rse_top-46 with lanes of rse_lane-23: func slow setup +3.9 ps inside lane 2 (bank result_hit into result_lookup); hold -2.1 ps FF at f0_rdata[498] into port 0's beat register (flat counts input budgets from the mean arrival of all registers; the lanes' registers are up to 38 ps earlier than the top's at FF); unconstrained 0
 flat-21,2026-12-24,flat,flat,3.9,0.0,-2.6,,,,,c922d39,flat timing on rse_top-47 with lanes of rse_lane-23: every mode and corner passes except hold at FF, -2.6 ps func and -2.0 ps shift at f0_rdata[498] into port 0's beat register (a row of signoff/pending); func slow setup +3.9 ps; unconstrained 0
 gate-17,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-47 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun
-rse_top-47,2026-12-24,rse_top,signoff,37.6,0.0,5.2,0,0,14570,93082,c922d39,rse_top-46 from its detailed route with the hold repairs reading the inputs 20 ps earlier; first whole sign-off at 81e747d FAIL on ir alone (2.84%/2.29%, the tool row taken out before it); second at aeb8c58 with the row back; own drop 1.54%/0.98%; flow setup +28.4 ps hold +8.3 ps FF; 14843 hold buffers; 256.1 mW; no overflow
+rse_top-47,2026-12-24,rse_top,signoff,37.6,0.0,5.2,0,0,14570,93082,c922d39,rse_top-46 from its detailed route with the hold repairs reading the inputs 20 ps earlier; first whole sign-off at 81e747d FAIL on ir alone (2.84%/2.29%, the tool row taken out before it); second at aeb8c58 with the row back OPEN 28 passed (open: ir); own drop 1.54%/0.98%; flow setup +28.4 ps hold +8.3 ps FF; 14843 hold buffers; 256.1 mW; no overflow
