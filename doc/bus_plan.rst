@@ -18,9 +18,9 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (Quassia-RSE specification, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-45 with
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-47 with
 the lanes of run rse_lane-23, both built from the RTL of commit c922d39, except the latency, which
-comes from the flat-netlist testbench of run gate-16 on the same layouts. The report traces every
+comes from the flat-netlist testbench of run gate-17 on the same layouts. The report traces every
 bit of every bus through the routed netlist and reads the routed wires of the DEF. It is a report
 and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut in
 ``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
@@ -85,28 +85,27 @@ buffers can still be legalized on the channels' rows.
 ======================== =========== ============ =========== ===========
 Station (data bits)      Spine north Spine middle Spine south In a channel
 ======================== =========== ============ =========== ===========
-Port 0 down station      360         32           120         0
-Port 1 down station      341         9            162         0
-Port 0 up station        390         30           92          0
-Port 1 up station        278         14           220         0
+Port 0 down station      418         25           69          0
+Port 1 down station      400         0            112         0
+Port 0 up station        356         20           136         0
+Port 1 up station        280         16           216         0
 ======================== =========== ============ =========== ===========
 
-Both down stations lie mostly in the spine's north half (360 and 341 of their 512 flops), with 120
-and 162 flops in the south half. The up stations lie mostly in the north half as well, port 0's
-with 390 flops there and 92 in the south half, port 1's with 278 there and 220 in the south half.
+Both down stations lie mostly in the spine's north half (418 and 400 of their 512 flops), with 69
+and 112 flops in the south half. The up stations lie mostly in the north half as well, port 0's
+with 356 flops there and 136 in the south half, port 1's with 280 there and 216 in the south half.
 The queue slots and the AW and W output registers of both ports lie in the spine's north half, tag
 bits included, and so do the port input and allocation registers. The AR output registers lie
-further south. Port 0's has 23 of its 42 address flops in the south half, 8 in the middle and 11 in
-the north half, and port 1's has all 42 in the south half. The ID and valid flops of both lie in
-the south half. The fill stations sit in the spine's south half. None of these registers has a
-flop in a channel.
+further south. Port 0's has all 42 of its address flops in the south half, and port 1's has 41
+there and one in the north half. The ID and valid flops of both lie in the south half. The fill
+stations sit in the spine's south half. None of these registers has a flop in a channel.
 
 Latency
 -------
 
 A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins, with
 all lookups hitting and no contention. The stations above add the two cycles of the south lanes.
-The flat-netlist testbench of run gate-16 runs the bench's latency test on the routed top with the
+The flat-netlist testbench of run gate-17 runs the bench's latency test on the routed top with the
 routed lane under every lane instance, 24 lines and two snoops in each lane.
 
 ==== ========== ==================== =============== =============== ========== ======
@@ -126,9 +125,11 @@ no bank is asked for two rows, the south lanes keep two cycles of the write-back
 lane keeps three of the snoop bound, so a south lane could take one more station each way, and the
 snoop path up to three. A line whose lookups ask one bank for several rows takes up to two cycles
 more, so a south lane can reach the bound of 15. None has been added. The flat timing of run
-flat-19 on these layouts passes in every mode and corner, with +3.9 ps of setup slack in the
-functional mode at the slow corner and +1.2 ps (functional) and +0.7 ps (shift) of hold slack at
-the fast corner.
+flat-21 on these layouts has +3.9 ps of setup slack in the functional mode at the slow corner. It
+passes in every mode and corner except hold at the fast corner, which misses by 2.6 ps
+(functional) and 2.0 ps (shift) at one input, ``f0_rdata[498]`` into port 0's input register.
+That miss is a row of ``signoff/pending`` (``flat-hold-fast``), and the integration notes give
+its cause under Clocks.
 
 Layers
 ------
@@ -140,17 +141,17 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       10,259  57,349  20,811  51,347  26,612  43,856  210,234
-Read, port 1       9,601   56,827  20,076  50,775  26,807  45,232  209,317
-Write-back, port 0 8,106   51,860  23,850  68,387  19,132  38,065  209,400
-Write-back, port 1 7,563   49,048  23,530  70,855  19,706  39,993  210,695
-Fill, both ports   2,603   11,215  8,151   16,498  13,384  15,485  67,335
-Configuration      3,867   7,151   9,031   12,945  13,671  8,247   54,914
-Snoop              3,074   3,446   10,147  3,766   9,695   4,273   34,401
-All top nets       127,363 383,320 211,096 357,731 172,906 259,384 1,511,799
+Read, port 0       10,261  59,128  20,950  50,699  22,032  44,178  207,247
+Read, port 1       9,662   59,351  19,345  49,981  21,886  44,319  204,545
+Write-back, port 0 7,102   52,000  20,486  70,418  17,224  40,267  207,498
+Write-back, port 1 7,844   54,384  24,590  70,992  18,252  39,165  215,226
+Fill, both ports   2,239   9,527   7,564   17,700  12,809  17,311  67,149
+Configuration      3,407   8,194   9,121   11,432  14,381  7,820   54,355
+Snoop              3,051   3,638   10,026  4,527   9,591   4,511   35,344
+All top nets       121,228 386,321 204,392 364,959 159,258 259,695 1,495,854
 ================== ======= ======= ======= ======= ======= ======= =========
 
-The credits and events add about 6,100 um. The buses thus hold about 66% of the top's wire. A
+The credits and events add about 6,400 um. The buses thus hold about 67% of the top's wire. A
 bus's length includes every branch of the repeater trees on it, so a configuration bit counts
 its whole fan-out to four lanes.
 
@@ -166,29 +167,30 @@ on M7 from the north edge and turn onto M6 towards the spine.
 ============== ================ ================ ================ ================
 Bus, M6 / M7   Lane 0 (um)      Lane 1 (um)      Lane 2 (um)      Lane 3 (um)
 ============== ================ ================ ================ ================
-Read           9,339 / 12,139   4,326 / 8,986    9,935 / 12,233   4,304 / 9,613
-Write-back     220 / 305        1,378 / 2,556    120 / 226        864 / 1,617
-Fill           3,146 / 903      99 / 136         2,945 / 1,105    125 / 202
-Snoop          284 / 81         1,722 / 491
-All top nets   17,968 / 15,456  7,765 / 12,634   18,463 / 15,833  5,576 / 12,009
+Read           8,028 / 11,981   2,211 / 5,592    8,333 / 12,708   2,777 / 6,594
+Write-back     304 / 694        677 / 2,029      141 / 300        513 / 1,361
+Fill           2,981 / 1,269    104 / 269        2,837 / 1,286    51 / 173
+Snoop          512 / 60         1,066 / 1,010
+All top nets   16,742 / 15,511  4,247 / 9,355    16,495 / 16,684  3,617 / 8,974
 ============== ================ ================ ================ ================
 
 Measured from a lane's spine-facing edge, 90% of the configuration wire over the lanes lies within
-15 um on M6 and 10 um on M7. The write-back wire over the lanes lies mostly over the south lanes,
-and 90% of it lies within 20 um on both layers for port 0 and within 15 um for port 1. For the
-read wire the figures are 45 um on M6 and 25 um on M7, and for the snoop wire 75 um and 65 um. The
-fill wire reaches furthest, 85 um on M6 for port 0 and 80 um for port 1, because the AR pins lie
-over the outer part of the north lanes.
+10 um on both M6 and M7. The write-back wire over the lanes lies mostly over the south lanes, and
+90% of it lies within 15 um on both layers for both ports. For the read wire the figures are
+55 um on M6 and 40 um on M7, and for the snoop wire 65 um and 40 um. The fill wire reaches
+furthest, 85 um on M6 for port 0 and 80 um for port 1, because the AR pins lie over the outer part
+of the north lanes.
 
 The snoop bus was planned to cross the west lanes through their channel only. It does cross the
-channel, on M4 (50 wires near the west edge) and M6 (35 wires), but the snoop registers lie in the
-spine's south half beside lane 1. The input register has 37 of its 42 address flops there and 5 in
+channel, on M4 (47 wires near the west edge) and M6 (36 wires), but the snoop registers lie in the
+spine's south half beside lane 1. The input register has 39 of its 42 address flops there and 3 in
 the middle, and the response and output registers lie there too. Most of the M4 wires and about
-half of the M6 wires leave the channel over lane 1 and reach the spine on M6 and M7, 36 of them
-across M6 at x = 106 um. At the spine end the channel still carries 17 snoop wires on M4 and 19 on
-M6. The completion register of ``snp_done_addr`` is spread along the spine, with 19 of its 42
-flops in the north half, 14 in the middle and 9 in the south half, and its output register has 24
-flops in the middle and 18 in the north half. The path still takes three cycles.
+half of the M6 wires leave the channel over lane 1 and reach the spine on M6 and M7, 37 of them
+across M6 at x = 106 um. At the spine end the channel still carries 18 snoop wires on M4 and 17 on
+M6. The completion register of ``snp_done_addr`` is spread along the spine, with 18 of its 42
+flops in the north half, 9 in the middle and 15 in the south half, and its output register has 15
+flops in the north half, 13 in the middle and 14 in the south half. The path still takes three
+cycles.
 
 Tracks
 ------
@@ -198,21 +200,21 @@ leave free, and 938 free tracks on M7, so 5,072 in all. At some lines a power sh
 the M3 tracks, which leaves 2,372. The report counts the wires that cross a horizontal line
 across the spine every 2.5 um, on each layer. The plan expected about 3,900 wires at the spine's
 north end. The table gives the busiest line of each layer. The busiest line over all three is at
-y = 162.5 um, in the south half.
+y = 190 um, just north of the channels.
 
 =============================== ======= ================ ===============
 Cut                             Tracks  Used, all nets   Used by buses
 =============================== ======= ================ ===============
-Spine, M3, y = 145 um           2,372   1,460            899
-Spine, M5, y = 320 um           1,634   1,281            1,156
-Spine, M7, y = 317.5 um         938     748              614
-Spine, all three, y = 162.5 um  5,072   3,351            2,333
+Spine, M3, y = 145 um           2,372   1,432            954
+Spine, M5, y = 307.5 um         1,634   1,259            1,092
+Spine, M7, y = 297.5 um         938     732              584
+Spine, all three, y = 190 um    5,072   3,327            2,383
 =============================== ======= ================ ===============
 
-The busiest line uses 66% of the spine's tracks, and the buses use 46% at that line. M7 is the
-fullest layer at 80%, with 748 wires on its 938 free tracks at y = 317.5 um, and M5 follows at 78%,
-with 1,281 wires on its 1,634 tracks at y = 320 um. Fewer wires reach the spine's north end than
-the plan expected (2,507 at y = 365 um), because the port registers and write-back queues spread
+The busiest line uses 66% of the spine's tracks, and the buses use 47% at that line. M7 is the
+fullest layer at 78%, with 732 wires on its 938 free tracks at y = 297.5 um, and M5 follows at 77%,
+with 1,259 wires on its 1,634 tracks at y = 307.5 um. Fewer wires reach the spine's north end than
+the plan expected (2,471 at y = 365 um), because the port registers and write-back queues spread
 over the spine's whole north half beside the north lanes' pins, and part of each read distribution
 comes in over the north lane.
 
@@ -223,26 +225,27 @@ M7. The table gives the busiest line of each region and layer.
 ================================== ======= ================ ===============
 Cut                                Tracks  Used, all nets   Used by buses
 ================================== ======= ================ ===============
-West column, M7, y = 370 um        1,136   303              222
-East column, M7, y = 370 um        1,136   305              222
-Over lane 0, M6, x = 106 um        2,816   838              730
-Over lane 2, M6, x = 204.12 um     2,816   742              646
-Over lane 1, M6, x = 106 um        2,817   596              580
-Over lane 3, M6, x = 204.12 um     2,817   473              442
-West channel, M2, x = 106 um       229     10               10
-West channel, M4, x = 106 um       201     65               63
-West channel, M6, x = 106 um       151     67               65
-East channel, M2, every line       229     0                0
-East channel, M4, x = 204.12 um    201     26               26
-East channel, M6, x = 204.12 um    151     39               38
+West column, M7, y = 370 um        1,136   304              219
+East column, M7, y = 370 um        1,136   309              226
+Over lane 0, M6, x = 106 um        2,816   802              710
+Over lane 2, M6, x = 204.12 um     2,816   598              509
+Over lane 1, M6, x = 106 um        2,817   389              378
+Over lane 3, M6, x = 204.12 um     2,817   288              268
+West channel, M2, x = 26 um        229     8                8
+West channel, M4, x = 6 um         201     49               47
+West channel, M6, x = 106 um       151     50               48
+East channel, M2, x = 204.12 um    229     2                2
+East channel, M4, x = 204.12 um    201     18               18
+East channel, M6, x = 204.12 um    151     31               29
 ================================== ======= ================ ===============
 
 The busiest line over a lane column uses 27% of its free M7 tracks. Both columns are busiest near
 the north edge, where each port's pins over its north lane come in with read and fill wires. The
-fullest channel layer is M6 in the west channel, with 67 of its 151 tracks used at the spine end,
-42 by port 0's read distribution and 19 by the snoop bus. M4 there has 65 of its 201 tracks used
-at the spine end, and near the west edge it carries 53 wires, 50 of them snoop wires. The east
-channel carries wires only within 20 um of the lanes' inner edge, and none on M2.
+fullest channel layer is M6 in the west channel, with 50 of its 151 tracks used at the spine end,
+22 by port 0's read distribution and 17 by the snoop bus. M4 there has 41 of its 201 tracks used
+at the spine end, and near the west edge it carries 49 wires, 47 of them snoop wires. Of the buses
+only the snoop bus uses M2 there, with at most 8 wires at a line. The east channel carries wires
+only within 15 um of the lanes' inner edge, and on M2 only two, at the spine end.
 
 What the figures leave out
 --------------------------
@@ -258,5 +261,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-45, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-47, and the report
 must be run again whenever the top is routed again.

@@ -57,8 +57,8 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the current layouts rse_lane-23 and rse_top-45 are built on
-it. The final DEF of rse_top-45 has this die and places the four lanes as
+rtl-freeze), and the current layouts rse_lane-23 and rse_top-47 are built on
+it. The final DEF of rse_top-47 has this die and places the four lanes as
 listed, and the pin counts and positions in the second table are taken from
 that DEF.
 
@@ -86,7 +86,7 @@ that DEF.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-45)
+.. list-table:: Pins by edge and layer (rse_top-47)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -184,8 +184,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-45 it found 1,606 reserved tracks across the die and passed
-over the 946 pin shapes, 114,999 wire shapes and 136,512 special (supply)
+DEF of rse_top-47 it found 1,606 reserved tracks across the die and passed
+over the 946 pin shapes, 103,025 wire shapes and 136,512 special (supply)
 shapes on M7. No cell has a shape on M7, and the lanes route no higher than
 M5, so they never reach it.
 
@@ -200,7 +200,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-45 each rail has 42 sites in six columns
+package feeds every site. On rse_top-47 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -218,7 +218,7 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - run
    * - power of the top with its four lanes, bench workload
      - 256.1 mW, 366 mA at 0.7 V
-     - rse_top-45 sign-off, summed by ``make top-drop``
+     - rse_top-47 sign-off
    * - power of one lane, bench workload
      - 58.4 mW, of it 46.9 mW in the SRAM macros
      - rse_lane-23 sign-off
@@ -227,31 +227,32 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - rse_lane-23 sign-off
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
-     - 1.53% VDD (10.7 mV), 0.98% VSS (6.8 mV)
-     - rse_top-45, ``make top-drop``
+     - 1.54% VDD (10.8 mV), 0.98% VSS (6.8 mV)
+     - rse_top-47, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
      - 2.84% VDD (19.9 mV), 2.29% VSS (16.0 mV), open as a fault of the
        analysis
-     - rse_top-45 sign-off
+     - rse_top-47 sign-off
    * - both levels (limit 2.5%)
-     - 2.19% VDD, 1.64% VSS (the top's own figures plus the lane's 0.66%)
-     - rse_lane-23 and rse_top-45
+     - 2.20% VDD, 1.64% VSS (the top's own figures plus the lane's 0.66%)
+     - rse_lane-23 and rse_top-47
 
 Both analyses of the top feed the grid at the bump sites and take the power
 above, the top's own cells and each lane at the 58.4 mW of its own sign-off.
 They differ in where a lane draws its current. Sign-off's analysis draws a
 lane's whole current at one node of one M5 strap, while the lane draws it
 along all of its M5 straps, so its figures are left open as a fault of the
-analysis. The sign-off of rse_top-45 also fails its slack check on the
-minimum period that the lane's timing view gives each lane's clock pin in
-functional mode at the slow corner (-3.3 ps), so its verdict is SIGNOFF FAIL
-with 27 checks passed.
+analysis. Its worst nodes lie inside lanes 2 and 1. Every other check of the
+whole sign-off of rse_top-47 passes, slack included (+37.6 ps of setup and
++5.2 ps of hold), and the drop stands in ``signoff/pending``, so the verdict
+is SIGNOFF OPEN with 28 checks passed.
+
 The project's own check (``make top-drop``) spreads each lane's current along
 the lane's straps, and it is the figure that the top's share of 1.7% is held
-to. Its refusal case, a supply fed at one bump, must fail, and it was not run
-on rse_top-45. The drop inside a lane adds to the top's, so the two levels
-together are held to 2.5%.
+to. Its refusal case, a supply fed at one bump, must fail, and on rse_top-47
+it does (97.24% on VDD). The drop inside a lane adds to the top's, so the two
+levels together are held to 2.5%.
 
 Clocks
 ------
@@ -264,50 +265,56 @@ balances the lanes' clock pins against the lanes' own insertion delay.
 The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
-the neighbours' registers by the insertion delay in the table. At the slow
-corner a lane's registers are clocked on average within 5 ps of the top's
-(flat-19), the north lanes' (``u_lane0`` and ``u_lane2``) 4.0 ps after them
-and the south lanes' 2.1 and 4.7 ps before them. At the fast corner every
-lane's registers are clocked before the top's, the north lanes' by 24.8 and
-24.9 ps and the south lanes' by 42.8 and 44.0 ps. With that offset the flat
-timing of the top with its lanes passes in every mode and corner. Its worst
-setup is +3.9 ps in functional mode at the slow corner, on a path inside
-``u_lane1`` (``g_bank[2].u_bank.result_hit[1]`` to
-``g_bank[2].u_bank.result_lookup[67]``), and hold there has +23.0 ps. The
-worst hold at the fast corner is +1.2 ps in functional mode, from
-``f1_ruser[1]`` into port 1's input register
-(``g_port[1].u_port_in.beat_user[1]``), and +0.7 ps in shift mode, from
-``lite_araddr[0]`` into ``u_regs.read_addr_q[0]``.
+the neighbours' registers by the insertion delay in the table. In the flat
+timing of flat-21 the north lanes' registers (``u_lane0`` and ``u_lane2``)
+are clocked on average 25.9 and 26.7 ps after the top's at the slow corner,
+and the south lanes' 0.7 and 1.4 ps before them. At the fast corner every
+lane's registers are clocked before the top's, the north lanes' by 11.2 and
+10.4 ps and the south lanes' by 38.3 and 38.7 ps. The worst setup of the top
+with its lanes is +3.9 ps in functional mode at the slow corner, on a path
+inside ``u_lane2`` (``g_bank[2].u_bank.result_hit[1]`` to
+``g_bank[2].u_bank.result_lookup[67]``), and hold there has +23.0 ps.
+
+Flat timing passes in every mode and corner except hold at the fast corner,
+which misses by 2.6 ps in functional mode and 2.0 ps in shift mode at one
+input, ``f0_rdata[498]`` into port 0's input register
+(``g_port[0].u_port_in.beat_data[498]``). Flat timing counts the input
+budgets from the mean arrival of all registers, and the lanes' early
+registers pull that down at the fast corner, where the budgets start at
+244.4 ps against the top's own mean of 275.0 ps on rse_top-47. The inputs
+therefore reach the top's registers about 30 ps earlier there than the top
+alone reads them. The miss is listed in ``signoff/pending`` as
+``flat-hold-fast``.
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-45
-     - slow, flat-19
-     - fast, rse_top-45
-     - fast, flat-19
+     - slow, rse_top-47
+     - slow, flat-21
+     - fast, rse_top-47
+     - fast, flat-21
    * - top's registers on ``clk``
-     - 411.6 to 464.5 ps, mean 429.4
-     - 424.1 to 476.5 ps, mean 441.3
-     - 261.5 to 305.6 ps, mean 279.1
-     - 269.5 to 315.8 ps, mean 289.1
+     - 398.1 to 457.2 ps, mean 411.8
+     - 400.4 to 459.5 ps, mean 415.9
+     - 263.3 to 301.8 ps, mean 275.0
+     - 267.8 to 304.1 ps, mean 278.7
    * - top's registers on ``lite_clk``
      -
-     - 436.9 to 445.6 ps, mean 441.7
+     - 408.3 to 414.6 ps, mean 412.0
      -
-     - 285.1 to 294.2 ps, mean 290.1
+     - 269.2 to 275.8 ps, mean 273.0
    * - lanes' ``clk`` pins
-     - 132.9 to 136.0 ps
-     - 131.8 to 141.9 ps
-     - 78.2 to 92.5 ps
-     - 76.8 to 96.7 ps
+     - 111.2 to 139.1 ps
+     - 107.1 to 134.3 ps
+     - 72.9 to 100.9 ps
+     - 69.3 to 96.4 ps
 
-The rse_top-45 columns are the router's own report after routing, and the
-flat-19 columns come from the flat timing with extracted parasitics of both
+The rse_top-47 columns are the router's own report after routing, and the
+flat-21 columns come from the flat timing with extracted parasitics of both
 levels. In both, the south lanes' pins are reached first at either corner. The
-top's registers lie within 52.9 ps of each other on rse_top-45.
+top's registers lie within 59.1 ps of each other on rse_top-47.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -366,7 +373,9 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in both modes in the flat timing of flat-19.
+is met at every corner in both modes in the flat timing of flat-21, except
+the hold of ``f0_rdata[498]`` at the fast corner, which is 2.6 ps short in
+functional mode and 2.0 ps in shift mode (see Clocks).
 
 
 Reset
@@ -503,10 +512,7 @@ them carries a 10% derate at every corner, and every figure that rests on
 them is an estimate: the lanes' timing views, the flat timing, the power and
 the static drop. Power is measured on the testbench's sustained workload (2
 lines per cycle, 25% of lines changed, 0.5% of lookups missing), so another
-workload draws another current. The top's drop of 1.53% and
-0.98% is the project's own analysis of rse_top-45, while sign-off's
-analysis of rse_top-45 reads 2.84% and 2.29% with each lane's current drawn
-at one node.
+workload draws another current.
 
 
 Scan
@@ -514,9 +520,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(53,287 flops in gate-16).
+(53,287 flops in gate-17).
 
-.. list-table:: Scan chains (gate-16)
+.. list-table:: Scan chains (gate-17)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -536,7 +542,7 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
 10 ns, and every clock gate is open, so the longest chain loads in 8.64 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-16 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-17 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.
@@ -553,7 +559,7 @@ never starts a flow, so it can run in the checkout that built them. The layout
 runs are named on the command line, because the manifest traces every file to
 its run::
 
-   make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-45
+   make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-47
 
 Without both names the target stops before it makes anything, and an input
 that is missing or empty stops it too, so no view is ever written empty. The
@@ -577,7 +583,8 @@ nothing changed, it rewrites only the manifest.
      - copy of the abstract that the lane flow writes
    * - ``rse_lane_slow.lib``, ``rse_lane_typical.lib``, ``rse_lane_fast.lib``
      - lane timing views
-     - copies of the lane flow's views, each written in a session of its own
+     - copies of the lane's views, written after the lane's sign-off from
+       sign-off's extraction of each corner, each in a session of its own
        from constraints without ``set_driving_cell``
    * - ``rse_lane.v``
      - lane final netlist
@@ -629,8 +636,8 @@ with ``set_driving_cell`` taken out, because the writer would count the
 driver into every arc. ``scan_en`` and ``test_mode`` are left free, so the
 views keep the shift paths, as the lanes' views do. Every arc includes the
 top's clock insertion (the ``max_clock_tree_path`` of ``clk`` starts at
-463 ps at the slow corner, 365 ps at the typical and 312 ps at the fast one,
-rse_top-45), which the chip's tree must make up as described under Clocks.
+462 ps at the slow corner, 358 ps at the typical and 304 ps at the fast one,
+rse_top-47), which the chip's tree must make up as described under Clocks.
 Note that the timer takes that insertion off the arcs while the clock is
 ideal, as it treats the chip's own registers, and uses the arcs as written
 once the clock is propagated. The AXI4-Lite ports are timed against ``clk``
@@ -642,9 +649,9 @@ The constraint files need none of the project's scripts. The committed
 constraints count the port budgets from the mean clock arrival at the
 registers, and the timer turns that into a ``-reference_pin`` on one register
 clock pin of the layout, found at the slow corner. The top's files take that
-pin from the top alone, with the lanes as blocks (in the views of rse_top-45,
-``g_port[1].u_wb_queue.g_slot[2].data_q[16]$_DFF_P_/CLK`` for ``clk`` in
-functional mode and ``u_regs.bitmap_base_lo_q[8]$_DFFE_PP_/CLK`` for
+pin from the top alone, with the lanes as blocks (in the views of rse_top-47,
+``g_port[0].u_trackers.candidate_index[0]$_DFFE_PP_/CLK`` for ``clk`` in
+functional mode and ``u_regs.bitmap_base_lo_q[31]$_DFFE_PP_/CLK`` for
 ``lite_clk``), while flat timing finds it over the flat design with the lanes'
 registers, which moves it later. The three corners' parasitics hold the same
 values, because the platform's extraction rules have a single process model,
@@ -673,17 +680,17 @@ hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
 views of the release were not read back.
 
-Views of the current layouts rse_lane-23 and rse_top-45 were made with
-``make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-45`` at commit bdfd7ac in
-40 seconds, and the manifest traces each of the same 22 files to its run and
+Views of the current layouts rse_lane-23 and rse_top-47 were made with
+``make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-47`` at commit 81e747d in
+43 seconds, and the manifest traces each of the same 22 files to its run and
 that commit. They were read back as text only. Every file matches its sha256
 in the manifest, and both GDS files are byte copies of their flows' GDS. Each
 Liberty view was written in a session with its own corner loaded and names
 that corner in its header (0.63 V and 100 C for slow, 0.70 V and 25 C for
 typical, 0.77 V and 0 C for fast), and the fast views carry the fast delays.
-The lane's ``out_valid``, for example, leaves 239.6 ps after ``clk`` at the
-least slew and load in ``rse_lane_fast.lib``, 313.6 ps in the typical view and
-442.5 ps in the slow one. The lane's views have 1,283 signal pins, one more than
+The lane's ``out_valid``, for example, rises 239.8 ps after ``clk`` at the
+least slew and load in ``rse_lane_fast.lib``, 314.6 ps in the typical view and
+446.9 ps in the slow one. The lane's views have 1,283 signal pins, one more than
 the 1,282 of the rse_lane-13 views below, and the top's have 2,713.
 The lane abstract is 108.108 by 179.28 um with ``SYMMETRY Y`` and the top
 abstract 308.232 by 370.170 um, both of class BLOCK. The hand-off
@@ -782,6 +789,6 @@ now names its via cells with the prefix ``rse_lane_``, and the top's GDS was
 merged again from it. Read the same way, the flow's GDS of both levels after
 that merge have the same top cells and lane placements as above, and no cell
 of one name differs between them apart from the exact copies of the standard
-cells. The GDS views of rse_lane-23 and rse_top-45 in ``build/handoff/`` are
+cells. The GDS views of rse_lane-23 and rse_top-47 in ``build/handoff/`` are
 copies of these flows' GDS, and both name the lane's via cells with that
 prefix.
