@@ -670,11 +670,18 @@ module rse_lane_tb;
   // The same load over the 256 regions of a 1 MiB window, which fill every set of every bank,
   // each line's four words in one region drawn at random for that line. The window's bitmap is
   // cleared, so no line changes and every lookup hits once the cache is warm.
-  task automatic run_rate_spread();
-    int  start_cycle;
-    int  start_sent;
-    int  start_misses;
-    real rate;
+  // The scattered form draws a region for each word instead, so a line needs up to four reads
+  // in up to four banks, and at one line per cycle every bank reads in almost every cycle.
+  task automatic run_rate_spread(logic scattered);
+    int    start_cycle;
+    int    start_sent;
+    int    start_misses;
+    int    kind_mix;
+    string name;
+    real   rate;
+
+    kind_mix = scattered ? 3 : 4;
+    name = scattered ? "scatter" : "spread";
 
     for (int b = 0; b < 128; b++)
       bitmap[BITMAP_BASE + 42'(b)] = '0;
@@ -686,7 +693,7 @@ module rse_lane_tb;
       burst(1, 4, 0);
     end
     drain(5000);
-    $display("rate_spread case: warm-up of 256 regions took %0d fills", fills_accepted);
+    $display("rate_%s case: warm-up of 256 regions took %0d fills", name, fills_accepted);
 
     // measurement
     for (int r = 0; r < 256; r++)
@@ -695,12 +702,12 @@ module rse_lane_tb;
     wb_delay_min = 0;
     wb_delay_max = 0;
     start_misses = misses;
-    burst(40, 4, 0);
+    burst(40, kind_mix, 0);
     start_cycle = cycle;
     start_sent = sent;
-    burst(2400, 4, 0);
+    burst(2400, kind_mix, 0);
     rate = real'(sent - start_sent) / real'(cycle - start_cycle);
-    $display("FIGURE lane_spread_lines_per_cycle %0.3f", rate);
+    $display("FIGURE lane_%s_lines_per_cycle %0.3f", name, rate);
     drain(3000);
     if (misses != start_misses) begin
       $error("%0d misses with all 256 regions cached", misses - start_misses);
@@ -1039,7 +1046,8 @@ module rse_lane_tb;
         drain(3000);
       end
       "rate": run_rate();
-      "rate_spread": run_rate_spread();
+      "rate_spread": run_rate_spread(1'b0);
+      "rate_scatter": run_rate_spread(1'b1);
       "refill": run_refill();
       "locked_fill": run_locked_fill();
       "unrequested_fill": run_unrequested_fill();
