@@ -22,7 +22,7 @@ help:
 	@echo "make ci           what CI runs (see README)"
 	@echo "make model        Murphi models of the replay protocol (outside CI)"
 	@echo "make sim          the bench in the project simulator"
-	@echo "make lane-bench   the lane unit bench at two and four decoders"
+	@echo "make lane-bench   the lane unit bench at two to four decoders"
 	@echo "make top-bench-decoders  the top bench runs with locked reads at three and four decoders"
 	@echo "make fabric-check the bench's fabric model on its own, with the orders it must refuse"
 	@echo "make lane-place   lane through placement; top-place likewise"
