@@ -84,7 +84,7 @@ $(HANDOFF_DIR)/rse_top_%.lib: $(HANDOFF_DIR)/rse_top.v $(HANDOFF_DIR)/rse_top_%.
 	  $(call handoff_session,flow/handoff/top_liberty.tcl,rse_top_$*_liberty)
 
 # Abstract of the top
-$(HANDOFF_DIR)/rse_top.lef: $(TOP_RESULTS)/6_final.odb flow/handoff/top_abstract.tcl
+$(HANDOFF_DIR)/rse_top.lef: $(TOP_ECO_RESULTS)/6_final.odb flow/handoff/top_abstract.tcl
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_DB=$< HANDOFF_OUT=$@ $(call handoff_session,flow/handoff/top_abstract.tcl,rse_top_abstract)
 

@@ -212,15 +212,29 @@ $(TOP_BUILD)/rse_top.route.txt: $(TOP_RESULTS)/5_route.odb flow/top/report_timin
 	$(TOP_FLOW) vars > /dev/null
 	$(call top_report,5_route,5_route.sdc,extracted)
 
-# Final database, netlist and parasitics, and the GDS with the lanes' merged in
+# Hold ECO on the routed database, as a flow variant of its own
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/rse_top/eco
+TOP_ECO_LOGS := $(TOP_BUILD)/logs/asap7/rse_top/eco
+TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/rse_top/eco
+TOP_ECO_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/top/eco_hold.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_REPORTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_VARS) TOP_ECO_RESULTS=$(TOP_ECO_RESULTS) TOP_ECO_REPORTS=$(TOP_ECO_REPORTS) \
+	  $(PNR) flow/top/eco_hold.tcl > $(TOP_ECO_LOGS)/5_4_eco_hold.log 2>&1 \
+	  || { tail -30 $(TOP_ECO_LOGS)/5_4_eco_hold.log; exit 1; }
+	grep '^hold eco' $(TOP_ECO_LOGS)/5_4_eco_hold.log
+
+# Final database, netlist and parasitics, and the GDS with the lanes' merged in, from the ECO
 top-gds: $(TOP_BUILD)/rse_top.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/top/final_rc.tcl $(wildcard $(TOP_LANE_VIEW)/rse_lane.gds)
-	$(TOP_FLOW) finish
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb flow/top/final_rc.tcl $(wildcard $(TOP_LANE_VIEW)/rse_lane.gds)
+	$(TOP_ECO_FLOW) do-finish do-gds
 
-$(TOP_BUILD)/rse_top.gds: $(TOP_RESULTS)/6_final.gds
-	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/rse_top.final.def
-	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/rse_top.final.v
+$(TOP_BUILD)/rse_top.gds: $(TOP_ECO_RESULTS)/6_final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/rse_top.final.def
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/rse_top.final.v
 	cp $< $@
 
 # Reserved M7 tracks on the routed wires
