@@ -127,7 +127,14 @@ Units
    * - decoders
      - ``DECODERS`` decoders (2 planned, 2 to 4 allowed) rebuild the base of
        each tagged capability and test it against the heap window. A lane
-       takes one line every 4/``DECODERS`` cycles.
+       takes one line every 4/``DECODERS`` cycles when each bank reads at
+       most once in that time for a line, as when a line's pointers lie in
+       one 4 KiB region or in regions of different banks. Pointers drawn
+       from scattered regions need about ``DECODERS``/4 reads a cycle of
+       every bank. That is half of a bank's read cycles at two decoders and
+       three quarters at three, where the rate holds (0.498 and 0.739 lines
+       a cycle), but all of them at four, where a lane takes 0.826 lines a
+       cycle (lane bench ``rate_scatter``, a listed miss).
    * - bitmap banks
      - Four banks, each a 64x256 data macro and a 64x28 tag macro, with a
        queue of lookups in front. The decoders move on while every queue
