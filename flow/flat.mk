@@ -78,8 +78,8 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call flat_libs,$(call fl
   FLAT_SDC=constraints/rse_top.$(1).sdc FLAT_ROOT=$(CURDIR)
 
 # $(call flat_session,SCRIPT) for a target DIR/MODE_CORNER.txt: the lines the script prints
-# are kept in the target, and a failing session leaves no target.
-flat_session = mkdir -p $(@D); \
+# are kept in the target, and a failing session leaves no target, not even an earlier one.
+flat_session = mkdir -p $(@D); rm -f $@; \
   $(call flat_env,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*))) FLAT_REPORT=$(@D)/$*.paths \
   $(FLAT_TIMER) $(1) > $(@D)/$*.log 2>&1; status=$$?; \
   grep '^flat ' $(@D)/$*.log > $@.part || tail -5 $(@D)/$*.log; cat $@.part; \
