@@ -189,7 +189,14 @@ covers it. The bench runs are those of the top-level testbench.
        150) and ``make top-bench-decoders`` at three and four decoders. The
        bench did not reach the second B on the RTL before the fix either
        (closest 279 cycles against 284 at four decoders), so the excess was
-       shown by reading only.
+       shown by reading only. A directed case with every lookup hitting and
+       B after 150 cycles did not reach it on that RTL either. Lines are
+       handed to a port's two lanes in turn, so the write-back queue's order
+       alternates between them, and the locked line was at most the port's
+       16th grant after its beat (15 seen, longest stall 196 cycles against
+       244 at four decoders). The 19th grant needs all six lines of the
+       other lane queued ahead of all six of its own, which only misses in
+       one lane bring about, and those add ``Lf`` to the bound.
    * - T3
      - A bounced line can lose every freed fill slot to newer lines, because
        only the locked line has an order for re-decodes and freed slots.
