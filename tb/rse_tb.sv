@@ -1855,6 +1855,41 @@ module rse_tb;
     triggers.delete();
     if (lock_count == locks_before)
       bench::fail("every line changed with a short fill and a long B: no locked read");
+
+    // locked line alone in its lane
+    // Page 35 holds no tagged word except in lines 0 and 1, one for each lane of port 1, whose
+    // four lookups take all four fill slots of their lane for 300 cycles. The locked line finds
+    // its lane otherwise empty, so it takes line slot 0, and its misses bounce until a slot frees.
+    settings = fabric::default_fabric();
+    settings.read_latency = 30;
+    settings.fill_latency = 300;
+    settings.b_latency = 30;
+    set_fabric(settings);
+    flush_cache();
+    region = 100;
+    for (int index = 0; index < 64; index++) begin
+      value = plain_line();
+      if (index < 2) begin
+        value.tags = 4'hF;
+        for (int word = 0; word < 4; word++) begin
+          value.data[128*word +: 128] = model::pointer_into(region, 0);
+          region++;
+        end
+      end
+      memory[page_line(35, index)] = value;
+    end
+    value.data = bench::random_line_data();
+    value.tags = 4'hF;
+    for (int word = 0; word < 4; word++)
+      value.data[128*word +: 128] = model::pointer_into(120 + word, word == 0);
+    store_value[page_line(35, 6)] = value;
+    snoop_reads(page_line(35, 6), 3);
+    locks_before = lock_count;
+    sweep(35, 1, 6000);
+    triggers.delete();
+    store_value.delete();
+    if (lock_count == locks_before)
+      bench::fail("locked line alone in its lane behind busy fill slots: no locked read");
   endtask
 
   task automatic run_bank_conflict();
