@@ -1856,6 +1856,40 @@ module rse_tb;
     if (lock_count == locks_before)
       bench::fail("every line changed with a short fill and a long B: no locked read");
 
+    // cold lines among changed ones
+    // The same with B at 250 cycles and every other line of each lane cold, its four lookups in
+    // regions of their own. The port hands its lines to the two lanes in turn, so the pattern
+    // goes by pairs. A cold line leaves its slot with its lookups unresolved, which a locked line
+    // waiting for a write-back credit may then find in the slot beside it.
+    settings.b_latency = 250;
+    set_fabric(settings);
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+    region = 0;
+    for (int page = 36; page < 42; page++)
+      for (int index = 0; index < 64; index++)
+        if (index / 2 % 2 == 1) begin
+          memory[page_line(page, index)] = region_line(bench::random_below(16), 1);
+        end else begin
+          value.data = bench::random_line_data();
+          value.tags = 4'hF;
+          for (int word = 0; word < 4; word++) begin
+            value.data[128*word +: 128] = model::pointer_into(100 + region % 384, word == 0);
+            region++;
+          end
+          memory[page_line(page, index)] = value;
+        end
+    for (int page = 36; page < 42; page++)
+      for (int index = 3; index < 64; index += 8)
+        triggers.push_back('{kind: EVENT_SERVE, bitmap_target: 0, watch: page_line(page, index), target: page_line(page, index),
+                             delay: settings.transit + 3, interval: 0, remaining: 6, expect_hit: 1});
+    locks_before = lock_count;
+    sweep(36, 6, 20000);
+    triggers.delete();
+    if (lock_count == locks_before)
+      bench::fail("cold lines among changed ones with a long B: no locked read");
+
     // locked line alone in its lane
     // Page 35 holds no tagged word except in lines 0 and 1, one for each lane of port 1, whose
     // four lookups take all four fill slots of their lane for 300 cycles. The locked line finds
