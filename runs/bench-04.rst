@@ -1,0 +1,99 @@
+bench-04: the lane rate at four decoders, review row T2 and surviving mutants
+============================================================================
+
+No RTL changed in this round. The RTL is that of commit c922d39 (rse_lane-23, rse_top-48), and
+the RTL before the second round of repairs is that of commit c36aab9. Figures are from simulator
+runs with seed 1 unless stated.
+
+Lane rate at four decoders
+--------------------------
+
+The rate of 0.733 lines per cycle reported for a lane at four decoders, with each line's four
+capabilities in one random region of a warm 1 MiB window, comes back only when each capability
+draws its own region. With one region per line the lane reads 1.000 on both RTL versions, for
+every capability encoding, credit timing and ``DECODERS`` setting tried. With a region per
+capability, c36aab9 reads 0.733 to 0.740 with 11.26 of its 12 lines held and a line staying
+15.2 to 15.4 cycles, which are the three figures of the report. The four-fixed-region figure of
+0.97 and the 7-cycle lone line were not reproduced (1.000 and 6 cycles from the edge that samples
+``in_valid`` to the one that samples ``out_valid``).
+
+The new lane bench case ``rate_scatter`` is that load, held to 0.98 x ``DECODERS``/4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - RTL
+     - two decoders
+     - three
+     - four
+   * - c36aab9
+     - 0.498
+     - 0.697 (fails)
+     - 0.736 (fails)
+   * - c922d39
+     - 0.498
+     - 0.739
+     - 0.826 (fails)
+
+At one line per cycle, four scattered lookups a cycle ask about one read a cycle of every
+bank, and a bank has one single-port macro, so no queue depth brings the rate to 1.000. The
+case is a listed miss at four decoders (``LANE_BENCH_MISSES`` in ``tests/lane.mk``), and the
+specification now states the condition under which a lane takes a line every 4/``DECODERS``
+cycles. The planned two decoders keep the rate under both loads. Seeds 2 to 5 gave 0.738 to
+0.741 at three decoders (limit 0.735) and 0.818 to 0.841 at four.
+
+Review row T2
+-------------
+
+A directed case with every line changed, every lookup hitting and B after 150 cycles was run
+against c36aab9 at three and four decoders with the lock placed at many points of the grant
+bursts. The locked line was at most the 15th grant after its beat (longest stall 196 cycles
+against a bound of 244), and on c922d39 the 6th to 8th. A port hands its lines to its two lanes
+in turn, so the write-back queue's order alternates between them, and only one to three of the
+other lane's lines come in ahead of the locked line. The 19th grant of the review row would need
+all six of the other lane's lines queued ahead of all six of the locked lane's, which only
+misses in one lane bring about, and those add ``Lf`` to the bound. No case was added, so the
+mend of the write-back queue still has no test that fails without it.
+
+The bench's locked-read monitor takes ``Lb`` from the configured B latency and its jitter, not
+from the B latency seen at the pins, so a case that holds B responses back by hand would be held
+to the wrong bound.
+
+Surviving mutants
+-----------------
+
+Sign-off mutates the flattened netlist, so a mutant of a line inside a loop changes one of its
+unrolled copies only. Top mutant 14 inverts the compare of ``retry_open`` for line slot 0 of lane
+2 alone. A hand-made copy that inverted the source line changed all six slots and failed, which
+is why the earlier case seemed to kill it. Two cases were added to the ``lock_bounds`` part of
+the top bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Mutant
+     - Failure on the mutated copy (both simulators)
+   * - Locked line alone in its lane, its misses bouncing while four fills are held for 300
+       cycles
+     - top 14 (slot 0 of lane 2 never retried)
+     - sweep not done after 6000 cycles; the real RTL stalls ``snp_ready`` 524 cycles against
+       a bound of 714
+   * - Locked changed line waiting for a write-back credit beside cold lines, B after 250
+       cycles
+     - lane 92 (the locked slot's change bit read from the wrong slot)
+     - a write-back carries data that memory does not hold, then the sweep does not finish
+
+Still surviving, with what each changes:
+
+- Lane 27 sends a changed locked line in slot 1 one cycle later through its registered path. A
+  south lane's write-back then takes 14 cycles against 15, and the stall bound has room.
+- Lane 97 lets another line take a freed fill slot while the locked line still has a word to look
+  up. Stalls grew (423 against 392 cycles in one probe, bound 485) but none crossed the bound.
+- Lane 14 changes which filled slot is answered first while the locked line holds slots back,
+  delaying the first free slot by at most the answers of about seven lines.
+- Top 1 changes the order in which parked lines leave, which the specification leaves free.
+
+Not run here: sign-off's own mutant runs, which come with the whole runs of both levels.
