@@ -29,15 +29,15 @@ rse_top,bench_snp_done_wait_cycles,30
 rse_top,bench_table_peak_entries,25
 rse_top,bench_wb_latency_cycles,13
 rse_top,bench_workload_draws_min_lines_per_cycle,1.982
-rse_top,cell_area_um2,14427.6
+rse_top,cell_area_um2,14427.8
 rse_top,core_area_um2,113367
 rse_top,die_area_um2,114098
 rse_top,excepted_endpoints,0
 rse_top,exceptions,2
 rse_top,hold_slack_ns,0.00521
 rse_top,period_ns,0.937
-rse_top,power_mw,256.125
+rse_top,power_mw,256.13
 rse_top,setup_slack_ns,0.037629
 rse_top,synth_cells,63616
 rse_top,timed_endpoints,91590
-rse_top,wire_length_um,1.49585e+06
+rse_top,wire_length_um,1.49597e+06
