@@ -18,9 +18,9 @@ the fill requests, and one register for the line credit, the events and ``idle``
 write-back credit to a south lane has no station, because three credits cover a six-cycle round
 trip only without one (Quassia-RSE specification, Credits and the R and B channels).
 
-Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-47 with
+Every figure on this page comes from ``make bus-report`` on the routed top of run rse_top-48 with
 the lanes of run rse_lane-23, both built from the RTL of commit c922d39, except the latency, which
-comes from the flat-netlist testbench of run gate-17 on the same layouts. The report traces every
+comes from the flat-netlist testbench of run gate-18 on the same layouts. The report traces every
 bit of every bus through the routed netlist and reads the routed wires of the DEF. It is a report
 and judges nothing. Its output is ``build/bus/bus_report.txt``, with the track use at every cut in
 ``build/bus/bus_cuts.csv``, and the sums over buses on this page are added up from those two
@@ -105,7 +105,7 @@ Latency
 
 A line's write-back latency runs from the R handshake at the pins to ``AWVALID`` at the pins, with
 all lookups hitting and no contention. The stations above add the two cycles of the south lanes.
-The flat-netlist testbench of run gate-17 runs the bench's latency test on the routed top with the
+The flat-netlist testbench of run gate-18 runs the bench's latency test on the routed top with the
 routed lane under every lane instance, 24 lines and two snoops in each lane.
 
 ==== ========== ==================== =============== =============== ========== ======
@@ -125,11 +125,10 @@ no bank is asked for two rows, the south lanes keep two cycles of the write-back
 lane keeps three of the snoop bound, so a south lane could take one more station each way, and the
 snoop path up to three. A line whose lookups ask one bank for several rows takes up to two cycles
 more, so a south lane can reach the bound of 15. None has been added. The flat timing of run
-flat-21 on these layouts has +3.9 ps of setup slack in the functional mode at the slow corner. It
-passes in every mode and corner except hold at the fast corner, which misses by 2.6 ps
-(functional) and 2.0 ps (shift) at one input, ``f0_rdata[498]`` into port 0's input register.
-That miss is a row of ``signoff/pending`` (``flat-hold-fast``), and the integration notes give
-its cause under Clocks.
+flat-22 on these layouts has +3.9 ps of setup slack in the functional mode at the slow corner and
+passes in every mode and corner. Its least hold slack is +3.3 ps at the fast corner, at
+``f0_ruser[0]`` into port 0's input register, whose read data bits 461, 481 and 498 each have one
+buffer from the hold ECO (the integration notes give the cause under Clocks).
 
 Layers
 ------
@@ -141,14 +140,14 @@ because the lane owns M1 to M5 beneath it.
 ================== ======= ======= ======= ======= ======= ======= =========
 Bus (um)           M2      M3      M4      M5      M6      M7      Total
 ================== ======= ======= ======= ======= ======= ======= =========
-Read, port 0       10,261  59,128  20,950  50,699  22,032  44,178  207,247
+Read, port 0       10,263  59,140  20,982  50,720  22,064  44,191  207,361
 Read, port 1       9,662   59,351  19,345  49,981  21,886  44,319  204,545
 Write-back, port 0 7,102   52,000  20,486  70,418  17,224  40,267  207,498
 Write-back, port 1 7,844   54,384  24,590  70,992  18,252  39,165  215,226
 Fill, both ports   2,239   9,527   7,564   17,700  12,809  17,311  67,149
 Configuration      3,407   8,194   9,121   11,432  14,381  7,820   54,355
 Snoop              3,051   3,638   10,026  4,527   9,591   4,511   35,344
-All top nets       121,228 386,321 204,392 364,959 159,258 259,695 1,495,854
+All top nets       121,230 386,333 204,425 364,981 159,290 259,709 1,495,968
 ================== ======= ======= ======= ======= ======= ======= =========
 
 The credits and events add about 6,400 um. The buses thus hold about 67% of the top's wire. A
@@ -261,5 +260,5 @@ own wiring is not included.
 
 The report does not compare the station counts with the RTL by itself. This page does, from the
 RTL of ``rse_top`` and its station modules. The latency figures are from a functional
-simulation at zero delay, with one seed. All figures belong to run rse_top-47, and the report
+simulation at zero delay, with one seed. All figures belong to run rse_top-48, and the report
 must be run again whenever the top is routed again.
