@@ -57,8 +57,8 @@ Outline and pins
 
 The engine is a rectangle with all of its pins on three edges. The outline
 below comes from the frozen netlist at 52% utilization (run record
-rtl-freeze), and the current layouts rse_lane-23 and rse_top-47 are built on
-it. The final DEF of rse_top-47 has this die and places the four lanes as
+rtl-freeze), and the current layouts rse_lane-23 and rse_top-48 are built on
+it. The final DEF of rse_top-48 has this die and places the four lanes as
 listed, and the pin counts and positions in the second table are taken from
 that DEF.
 
@@ -86,7 +86,7 @@ that DEF.
    * - macros
      - 36, all inside the lanes
 
-.. list-table:: Pins by edge and layer (rse_top-47)
+.. list-table:: Pins by edge and layer (rse_top-48)
    :header-rows: 1
    :widths: 10 30 24 6 6 6 6 6 6
 
@@ -184,8 +184,8 @@ keep clear of them too, which the check below covers.
 
 ``scripts/check_m7_tracks.py`` reads a DEF and fails on any wire, special
 wire, via or pin of the top within spacing of a reserved track. On the final
-DEF of rse_top-47 it found 1,606 reserved tracks across the die and passed
-over the 946 pin shapes, 103,025 wire shapes and 136,512 special (supply)
+DEF of rse_top-48 it found 1,606 reserved tracks across the die and passed
+over the 946 pin shapes, 103,046 wire shapes and 136,512 special (supply)
 shapes on M7. No cell has a shape on M7, and the lanes route no higher than
 M5, so they never reach it.
 
@@ -200,7 +200,7 @@ of sites, which ``flow/top/bump_sites.tcl`` writes to
 offset by 25 um both ways. A bump lands on a 16 um pad, whose via array
 reaches every M9 strap of its rail under the pad. The drop analyses feed the
 mesh at every site and nowhere else, so the drop figures hold only if the
-package feeds every site. On rse_top-47 each rail has 42 sites in six columns
+package feeds every site. On rse_top-48 each rail has 42 sites in six columns
 and seven rows, the last VDD row at y = 312.5 um and the last VSS row at
 y = 337.5 um.
 
@@ -266,7 +266,7 @@ The port budgets below count from the clock edge as it reaches the engine's
 registers, at the mean arrival of the top's tree, and not from the edge at the
 ``clk`` pin. The chip's tree must therefore reach the ``clk`` pin earlier than
 the neighbours' registers by the insertion delay in the table. In the flat
-timing of flat-21 the north lanes' registers (``u_lane0`` and ``u_lane2``)
+timing of flat-22 the north lanes' registers (``u_lane0`` and ``u_lane2``)
 are clocked on average 25.9 and 26.7 ps after the top's at the slow corner,
 and the south lanes' 0.7 and 1.4 ps before them. At the fast corner every
 lane's registers are clocked before the top's, the north lanes' by 11.2 and
@@ -275,26 +275,26 @@ with its lanes is +3.9 ps in functional mode at the slow corner, on a path
 inside ``u_lane2`` (``g_bank[2].u_bank.result_hit[1]`` to
 ``g_bank[2].u_bank.result_lookup[67]``), and hold there has +23.0 ps.
 
-Flat timing passes in every mode and corner except hold at the fast corner,
-which misses by 2.6 ps in functional mode and 2.0 ps in shift mode at one
-input, ``f0_rdata[498]`` into port 0's input register
-(``g_port[0].u_port_in.beat_data[498]``). Flat timing counts the input
-budgets from the mean arrival of all registers, and the lanes' early
-registers pull that down at the fast corner, where the budgets start at
-244.4 ps against the top's own mean of 275.0 ps on rse_top-47. The inputs
+Flat timing counts the input budgets from the mean arrival of all registers,
+and the lanes' early registers pull that down at the fast corner, where the
+budgets start at 244.4 ps against the top's own mean of 275.0 ps. The inputs
 therefore reach the top's registers about 30 ps earlier there than the top
-alone reads them. The miss is listed in ``signoff/pending`` as
-``flat-hold-fast``.
+alone reads them. Port 0's input register is clocked near the late end of
+the top's range, so its inputs need the most delay, and three of its read
+data bits (461, 481 and 498) carry one buffer each from the top's hold ECO.
+Flat timing passes in every mode and corner. Its least hold slack is
++3.3 ps in functional mode and +3.9 ps in shift mode at the fast corner, at
+``f0_ruser[0]`` into the same input register (flat-22).
 
 .. list-table:: Clock arrival from the ``clk`` pin
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - clock pins
-     - slow, rse_top-47
-     - slow, flat-21
-     - fast, rse_top-47
-     - fast, flat-21
+     - slow, rse_top-48
+     - slow, flat-22
+     - fast, rse_top-48
+     - fast, flat-22
    * - top's registers on ``clk``
      - 398.1 to 457.2 ps, mean 411.8
      - 400.4 to 459.5 ps, mean 415.9
@@ -311,10 +311,11 @@ alone reads them. The miss is listed in ``signoff/pending`` as
      - 72.9 to 100.9 ps
      - 69.3 to 96.4 ps
 
-The rse_top-47 columns are the router's own report after routing, and the
-flat-21 columns come from the flat timing with extracted parasitics of both
-levels. In both, the south lanes' pins are reached first at either corner. The
-top's registers lie within 59.1 ps of each other on rse_top-47.
+The rse_top-48 columns are the router's own report after routing, made
+before the hold ECO, which left the clock tree alone. The flat-22 columns
+come from the flat timing with extracted parasitics of both levels. In both,
+the south lanes' pins are reached first at either corner. The top's registers
+lie within 59.1 ps of each other on rse_top-48.
 
 The AXI4-Lite clock is not an input. The chip's clock controller drives
 ``lite_clken`` from one of its ``clk`` registers, and it must arrive at the pin
@@ -373,9 +374,8 @@ Port budgets
 
 The delays are the share of the period that the outside takes, 937 ps on
 ``clk`` and 1,874 ps on ``lite_clk``, and in shift mode 10 ns. Every budget
-is met at every corner in both modes in the flat timing of flat-21, except
-the hold of ``f0_rdata[498]`` at the fast corner, which is 2.6 ps short in
-functional mode and 2.0 ps in shift mode (see Clocks).
+is met at every corner in both modes in the flat timing of flat-22 (see
+Clocks).
 
 
 Reset
@@ -520,9 +520,9 @@ Scan
 
 The scan ports sit at the centre of the south edge. ``scan_in`` and
 ``scan_out`` carry one bit per chain, 88 in all, and every flop is on a chain
-(53,287 flops in gate-17).
+(53,287 flops in gate-18).
 
-.. list-table:: Scan chains (gate-17)
+.. list-table:: Scan chains (gate-18)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -542,7 +542,7 @@ The scan ports sit at the centre of the south edge. ``scan_in`` and
 In shift mode ``scan_en`` and ``test_mode`` are both high, ``clk`` runs at
 10 ns, and every clock gate is open, so the longest chain loads in 8.64 us.
 In functional mode both are low, and a gate on ``scan_en`` holds the lanes'
-bits of ``scan_out`` low. The scan shift simulation of gate-17 shifted every
+bits of ``scan_out`` low. The scan shift simulation of gate-18 shifted every
 chain of the flat netlist as traced, with no bit wrong or unknown. The chip's
 test controller drives ``scan_en`` and ``test_mode`` and supplies the shift
 clock on ``clk``.
