@@ -1926,6 +1926,79 @@ module rse_tb;
       bench::fail("locked line alone in its lane behind busy fill slots: no locked read");
   endtask
 
+  // locked line behind busy fill slots
+  // Every lookup of the joining lines misses in regions 400 to 403, one bitmap line in each
+  // bank, so each lane of port 0 opens all four fill slots for them and every later joining
+  // line waits on all four. The locked line's store points into four more cold regions, so it
+  // needs every slot again after those fills have been answered, one capability a cycle. The
+  // joining lines close the last port 0 page, and with re-reads back after two cycles the lock
+  // falls a few cycles after that page's last beat.
+  task automatic lock_behind_slots(int fill_latency, int first_joining, bit every_line);
+    fabric_config_t settings;
+    line_t          value;
+    line_address_t  locked;
+    int             position;
+    int             locks_before;
+
+    settings = fabric::default_fabric();
+    settings.read_latency = 5;
+    settings.reread_latency = 2;
+    settings.fill_latency = fill_latency;
+    settings.b_latency = 1;
+    set_fabric(settings);
+    flush_cache();
+    fill_warm_pages(20, 2, 4);
+    sweep(20, 2, 6000);
+
+    // locked line
+    locked = page_line(50, 2);
+    value.data = bench::random_line_data();
+    value.tags = 4'hF;
+    for (int word = 0; word < 4; word++)
+      value.data[128*word +: 128] = model::pointer_into(300 + 13 * word, word == 0);
+    store_value[locked] = value;
+
+    // joining lines
+    // Only even lines join unless every_line is set, which loads one lane of the pair more
+    // than the other at three and four decoders.
+    for (int page = 50; page < 66; page++)
+      for (int index = 0; index < 64; index++) begin
+        value = plain_line();
+        position = (page - 50) * 64 + index;
+        if (page % 2 == 0 && position >= first_joining && (every_line || index % 2 == 0)) begin
+          value.tags = 4'hF;
+          for (int word = 0; word < 4; word++)
+            value.data[128*word +: 128] = model::pointer_into(400 + word, word == 0);
+        end
+        memory[page_line(page, index)] = value;
+      end
+
+    snoop_reads(locked, 3);
+    locks_before = lock_count;
+    sweep(50, 16, 40000);
+    triggers.delete();
+    store_value.delete();
+    if (lock_count == locks_before)
+      bench::fail($sformatf("locked line behind slots joined from line %0d on, fill after %0d cycles: no locked read",
+                            first_joining, fill_latency));
+  endtask
+
+  // Fills long and short against the locked line's own read, with the joining lines starting
+  // where the lock found the most of them waiting at each of two to four decoders
+  task automatic run_lock_slots();
+    program_window(heap_aligned, 512, bitmap_address);
+    set_regions(0, 16, warm_regions);
+    set_regions(0, 16, store_regions);
+    reg_write(CTRL, 32'h1);
+
+    for (int first_joining = 904; first_joining <= 928; first_joining += 8)
+      lock_behind_slots(200, first_joining, 0);
+    lock_behind_slots(200, 928, 1);
+    lock_behind_slots(40, 924, 0);
+    lock_behind_slots(40, 932, 0);
+    $display("locked line behind busy fill slots: %0d locked reads, longest stall %0d cycles", lock_count, lock_longest);
+  endtask
+
   task automatic run_bank_conflict();
     fabric_config_t settings;
     line_t          value;
@@ -2708,6 +2781,8 @@ module rse_tb;
       "reset_lite": run_reset_lite();
       "hot_line": run_hot_line();
       "registers": run_registers();
+      // outside sign-off's twelve runs, with make top-bench-lock-slots
+      "lock_slots": run_lock_slots();
       default: bench::fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(16);
