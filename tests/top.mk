@@ -20,3 +20,21 @@ top-bench-decoders:
 	done; \
 	echo "top bench at $(TOP_BENCH_DECODERS) decoders: $$failed runs failed"; \
 	test $$failed -eq 0
+
+# Locked reads behind fill slots that many lines wait on, at two to four decoders. Neither CI
+# nor sign-off runs it, because the stall goes past the locked-read bound at three and four.
+TOP_LOCK_SLOTS_DECODERS := 2 3 4
+
+.PHONY: top-bench-lock-slots
+
+top-bench-lock-slots:
+	@failed=0; \
+	for decoders in $(TOP_LOCK_SLOTS_DECODERS); do \
+	  dir=$(TOP_BENCH_BUILD)/lock_slots.$$decoders; log=$$dir/lock_slots.log; mkdir -p $$dir; \
+	  (cd $$dir && $(SIM) $(SIM_THREADS) --top rse_tb --seed 1 $(call SIM_DEFINE,RSE_DECODERS,$$decoders) \
+	    $(addprefix $(CURDIR)/,$(TOP_BENCH_SOURCES)) +test=lock_slots) > $$log 2>&1; \
+	  sh tests/lane/verdict.sh pass $$log $$? || failed=$$((failed + 1)); \
+	  grep -E 'locked read of|longest stall' $$log | sed 's/^/      /'; \
+	done; \
+	echo "locked reads behind busy fill slots at $(TOP_LOCK_SLOTS_DECODERS) decoders: $$failed runs failed"; \
+	test $$failed -eq 0
