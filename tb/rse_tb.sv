@@ -1959,8 +1959,8 @@ module rse_tb;
     store_value[locked] = value;
 
     // joining lines
-    // Only even lines join unless every_line is set, which loads one lane of the pair more
-    // than the other at three and four decoders.
+    // Only even lines join unless every_line is set. The port hands its lines to its two lanes
+    // in turn, so even lines load one lane more than the other.
     for (int page = 50; page < 66; page++)
       for (int index = 0; index < 64; index++) begin
         value = plain_line();
