@@ -167,13 +167,22 @@ covers it. The bench runs are those of the top-level testbench.
        wait for a slot that holds its beat instead of bouncing. ``Lf`` in the
        bound is the fill latency at the pins. Open: when all four of its
        fills return together, the last is answered about 15 cycles after its
-       beat against the row's 6, which the other rows have absorbed in every
-       case run.
+       beat against the row's 6. A slot also frees only once all of its
+       waiting capabilities are answered, one a cycle, so a locked line that
+       needs all four slots while 15 to 21 lines wait on each waits for
+       about 80 answers. The row "a fill slot frees, then the line's own
+       fill" then takes 445 cycles against 2(Lf + 6) = 412, and the stall
+       exceeds the bound at three and four decoders. Keeping the stall within
+       the bound needs fill IDs that free at the beat, with the beats kept
+       apart from them, and the locked line answered straight from its own
+       beats.
      - ``lane-bench`` ``locked_fill`` (22 to 28 lines on one held fill: the
        locked line left after 5 to 11 others before the fix, first now);
        ``snoop_tracker`` and ``make top-bench-decoders`` (five placements of
        the joining lines, within the bound before and after the fix once
-       ``Lf`` is read at the pins)
+       ``Lf`` is read at the pins); ``make top-bench-lock-slots``, which
+       fails at three and four decoders (462 and 467 cycles against 460,
+       148 against 140) and passes at two (457 against 460)
    * - T2
      - At four decoders, with every line changed and the pending-write list
        full, the locked line finds no write-back credit and becomes its

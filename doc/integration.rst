@@ -495,9 +495,16 @@ the request register, so it needs fewer pending-write slots than the list
 holds and waits for at most one B response at any ``DECODERS`` from 2 to 4.
 The bound
 assumes that AR, AW and W are never held off, and every cycle in which the
-fabric holds one of them off adds one. It does not depend on how many other
-lines wait on the locked line's fills, because the lane answers the locked
-line first and sends it ahead of them. Each snoop station added on the west
+fabric holds one of them off adds one. The lane answers the locked line
+first from a fill and sends it ahead of the lines that wait on the same
+fills. A fill slot frees only once every capability waiting on it has been
+answered, one a cycle, so a locked line that needs all four fill slots of its
+lane while many lines wait on them waits for all of those answers. At three
+and four decoders that can take the stall past the bound: the bench run
+``lock_slots`` (``make top-bench-lock-slots``), with 15 to 21 lines on each
+slot, reads 462 and 467 cycles against 460 with fills after 200 cycles, and
+148 against 140 at four decoders with fills after 40. At two decoders it
+reads at most 457 against 460. This is an open defect of the lane. Each snoop station added on the west
 side adds one cycle to the first row. With the latencies of the sustained
 workload (40, 60 and 30 cycles) the stall is 55 cycles when the line hits and
 at most 244 cycles (229 ns). A line is locked at most once per sweep, and only
