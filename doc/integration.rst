@@ -218,7 +218,7 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
      - run
    * - power of the top with its four lanes, bench workload
      - 256.1 mW, 366 mA at 0.7 V
-     - rse_top-47 sign-off
+     - rse_top-48 sign-off
    * - power of one lane, bench workload
      - 58.4 mW, of it 46.9 mW in the SRAM macros
      - rse_lane-23 sign-off
@@ -228,15 +228,15 @@ a lane or spine strap. M8 and M9 over the whole outline belong to this mesh.
    * - drop in the top, with each lane's current spread along its straps
        (limit 1.7%)
      - 1.54% VDD (10.8 mV), 0.98% VSS (6.8 mV)
-     - rse_top-47, ``make top-drop``
+     - rse_top-48, ``make top-drop``
    * - drop in the top, sign-off's analysis with each lane's current at one
        node
      - 2.84% VDD (19.9 mV), 2.29% VSS (16.0 mV), open as a fault of the
        analysis
-     - rse_top-47 sign-off
+     - rse_top-48 sign-off
    * - both levels (limit 2.5%)
      - 2.20% VDD, 1.64% VSS (the top's own figures plus the lane's 0.66%)
-     - rse_lane-23 and rse_top-47
+     - rse_lane-23 and rse_top-48
 
 Both analyses of the top feed the grid at the bump sites and take the power
 above, the top's own cells and each lane at the 58.4 mW of its own sign-off.
@@ -244,13 +244,13 @@ They differ in where a lane draws its current. Sign-off's analysis draws a
 lane's whole current at one node of one M5 strap, while the lane draws it
 along all of its M5 straps, so its figures are left open as a fault of the
 analysis. Its worst nodes lie inside lanes 2 and 1. Every other check of the
-whole sign-off of rse_top-47 passes, slack included (+37.6 ps of setup and
+whole sign-off of rse_top-48 passes, slack included (+37.6 ps of setup and
 +5.2 ps of hold), and the drop stands in ``signoff/pending``, so the verdict
 is SIGNOFF OPEN with 28 checks passed.
 
 The project's own check (``make top-drop``) spreads each lane's current along
 the lane's straps, and it is the figure that the top's share of 1.7% is held
-to. Its refusal case, a supply fed at one bump, must fail, and on rse_top-47
+to. Its refusal case, a supply fed at one bump, must fail, and on rse_top-48
 it does (97.24% on VDD). The drop inside a lane adds to the top's, so the two
 levels together are held to 2.5%.
 
@@ -566,7 +566,7 @@ never starts a flow, so it can run in the checkout that built them. The layout
 runs are named on the command line, because the manifest traces every file to
 its run::
 
-   make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-47
+   make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-48
 
 Without both names the target stops before it makes anything, and an input
 that is missing or empty stops it too, so no view is ever written empty. The
@@ -644,7 +644,7 @@ driver into every arc. ``scan_en`` and ``test_mode`` are left free, so the
 views keep the shift paths, as the lanes' views do. Every arc includes the
 top's clock insertion (the ``max_clock_tree_path`` of ``clk`` starts at
 462 ps at the slow corner, 358 ps at the typical and 304 ps at the fast one,
-rse_top-47), which the chip's tree must make up as described under Clocks.
+rse_top-48), which the chip's tree must make up as described under Clocks.
 Note that the timer takes that insertion off the arcs while the clock is
 ideal, as it treats the chip's own registers, and uses the arcs as written
 once the clock is propagated. The AXI4-Lite ports are timed against ``clk``
@@ -656,7 +656,7 @@ The constraint files need none of the project's scripts. The committed
 constraints count the port budgets from the mean clock arrival at the
 registers, and the timer turns that into a ``-reference_pin`` on one register
 clock pin of the layout, found at the slow corner. The top's files take that
-pin from the top alone, with the lanes as blocks (in the views of rse_top-47,
+pin from the top alone, with the lanes as blocks (in the views of rse_top-48,
 ``g_port[0].u_trackers.candidate_index[0]$_DFFE_PP_/CLK`` for ``clk`` in
 functional mode and ``u_regs.bitmap_base_lo_q[31]$_DFFE_PP_/CLK`` for
 ``lite_clk``), while flat timing finds it over the flat design with the lanes'
@@ -687,9 +687,9 @@ hand-off ``rse_top.func.sdc`` read in sta in three minutes: worst setup
 rse_top-19's sign-off reported, and worst hold +14.8 ps. The top's Liberty
 views of the release were not read back.
 
-Views of the current layouts rse_lane-23 and rse_top-47 were made with
-``make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-47`` at commit 81e747d in
-43 seconds, and the manifest traces each of the same 22 files to its run and
+Views of the current layouts rse_lane-23 and rse_top-48 were made with
+``make handoff LANE_RUN=rse_lane-23 TOP_RUN=rse_top-48`` at commit 5a3cf2c in
+35 seconds, and the manifest traces each of the same 22 files to its run and
 that commit. They were read back as text only. Every file matches its sha256
 in the manifest, and both GDS files are byte copies of their flows' GDS. Each
 Liberty view was written in a session with its own corner loaded and names
@@ -796,6 +796,6 @@ now names its via cells with the prefix ``rse_lane_``, and the top's GDS was
 merged again from it. Read the same way, the flow's GDS of both levels after
 that merge have the same top cells and lane placements as above, and no cell
 of one name differs between them apart from the exact copies of the standard
-cells. The GDS views of rse_lane-23 and rse_top-47 in ``build/handoff/`` are
+cells. The GDS views of rse_lane-23 and rse_top-48 in ``build/handoff/`` are
 copies of these flows' GDS, and both name the lane's via cells with that
 prefix.

@@ -1354,7 +1354,7 @@ passes it, and is fed from the bars below. The check then reads 1.50% on VDD and
 VSS, and with the lane's own 0.52% and 0.51% the levels add to 2.02% and 1.47% (runs
 rse_lane-20 and rse_top-43). On the current layouts the check reads 1.54% on VDD and 0.98% on
 VSS, and with the lane's own 0.66% the levels add to 2.20% and 1.64% (runs rse_lane-23 and
-rse_top-47).
+rse_top-48).
 
 The clock enters at the south edge on the spine's centre line. The top's tree
 runs up the spine and balances the lanes' clock pins against the lanes' own
