@@ -60,6 +60,45 @@ The bench's locked-read monitor takes ``Lb`` from the configured B latency and i
 from the B latency seen at the pins, so a case that holds B responses back by hand would be held
 to the wrong bound.
 
+The locked read behind busy fill slots
+--------------------------------------
+
+A probe of the locked-read bound as a whole found a case that goes past it. The last port 0
+page of a sweep holds changed lines whose lookups miss in four regions of four banks, so each
+lane opens all four fill slots for them and every later line joins all four, 15 lines on a slot
+at two decoders and about 20 at four, as many as the table lets in. The locked line's store
+points into four more cold regions, so it needs all four slots again. With ``Lr`` 5, B after 1
+cycle and fills after 200 or 40 cycles, seven placements of the joining lines give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Decoders
+     - Fills after 200, worst / bound
+     - Fills after 40, worst / bound
+   * - 2
+     - 457 / 460
+     - 121 / 140
+   * - 3
+     - 462 / 460
+     - 136 / 140
+   * - 4
+     - 467 / 460
+     - 148 / 140
+
+At four decoders with fills after 200 cycles the four slots' beats come 131 cycles after the
+locked line arrives, and answering the 82 capabilities that wait on them takes about 97 cycles,
+since the fourth slot frees only after all of them. The row "a fill slot frees, then the line's
+own fill" takes 445 cycles against 2(Lf + 6) = 412. The other rows used 17 of their 43 cycles.
+The stall does not grow with ``Lr`` (467 cycles at ``Lr`` 5 and at 10), so a short read latency
+leaves the least room. The case is the run ``lock_slots`` (``make top-bench-lock-slots``),
+outside CI and sign-off, and it fails at three and four decoders. The RTL was not changed. The
+mend needs fill IDs that free when their beat arrives, with the beats kept apart from the IDs,
+and the locked line answered straight from its own beats. The case did not fill the
+pending-write list or use the rows for fills ahead of the AR and lines ahead in the lane's
+slots, so a case that also uses them may go past the bound at two decoders.
+
 Surviving mutants
 -----------------
 
@@ -96,4 +135,6 @@ Still surviving, with what each changes:
   delaying the first free slot by at most the answers of about seven lines.
 - Top 1 changes the order in which parked lines leave, which the specification leaves free.
 
-Not run here: sign-off's own mutant runs, which come with the whole runs of both levels.
+In sign-off's own runs, the third whole run of rse_lane-23 at commit 745a63c kills lane mutant 92
+and leaves 14, 27, 90 and 97. The second whole run of rse_top-48 at commit 5a3cf2c kills top
+mutant 14 and leaves 1 and 22.

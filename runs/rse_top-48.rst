@@ -41,3 +41,22 @@ Flat timing (flat-22) now passes in every mode and corner. Its worst hold is
 flat-netlist latency and scan shift runs (gate-18) pass: write-back latency 11, 13, 11 and 13
 cycles for lanes 0 to 3, snoop latency 3 cycles, and 88 chains with 53,287 flops shift as
 traced.
+
+Sign-off ran twice on this layout with ``--record``. The first run at commit 1704f9e
+(``rse_top-48a.signoff.txt``) and the second at commit 5a3cf2c, after the lane's third whole run
+with the bench cases of ``bench-04.rst`` (``rse_top-48.signoff.txt``), read the same::
+
+    PASS  slack        36 of 36 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.8393 % (at most 1.7), 19.9 mV at u_lane2 (250.952, 279.576) [open: tool: ...]
+            fail drop/VSS: 2.2923 % (at most 1.7), 16 mV at u_lane1 (53.072, 90.648) [open: tool: ...]
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN rse_top (not signed off): 28 passed; open: ir
+
+Setup is +37.6 ps and hold +5.2 ps, as on rse_top-47, since the ECO's ends were not the top's
+worst. Power is 256.1 mW. The drop is the figure of rse_top-47 to the last digit, and a run of
+the ir check alone on rse_top-47 at the start of this work gave it too, so sign-off's analysis
+still draws each lane's current at one node and the row stays. The project's spread-current
+check reads 1.54% on VDD and 0.98% on VSS and refuses a supply fed at one bump (97.24%). In the
+second run top mutant 14 is killed and 1 and 22 survive. The hand-off views were made at commit
+5a3cf2c.

@@ -150,7 +150,7 @@ flat-18,2026-12-24,flat,flat,8.9,0.0,10.7,,,,,c290fe0,flat timing on rse_top-44 
 gate-15,2026-12-24,flat,gatesim,,,,,,,,c290fe0,flat netlists of rse_top-44 and rse_lane-22: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53053 flops; longest 859) shift as traced; bus report rerun for the bus plan
 rse_lane-23-queue,2026-12-24,rse_lane,grt,-76.4,-24325.5,-6.5,739,,,,7ab98c7,second round of RTL repairs with bank queues of DECODERS + 4 at two decoders too: +368 flops and about 2200 cells; placement slack +3.1 ps; stopped in detailed routing
 rse_lane-23-fill,2026-12-24,rse_lane,grt,-140.4,-19143.4,11.0,151,,,,a660630,bank queues of four at two decoders; before the fill buffer's last change; worst at global route from locked_slot into the fill buffer's locked_seen; stopped in detailed routing at -10.0 ps
-rse_lane-23,2026-12-24,rse_lane,signoff,3.8,0.0,11.2,42,0,6289,39217,c922d39,second round of RTL repairs (locked line answered first from a fill and first to the result port; fill slots for the locked line; bank queues of DECODERS + 4 from three decoders); whole sign-off --record PASS 28 at cbd498c; flow setup -2.8 ps; 880 hold buffers; overflow 42 (24 M2 1 M3 16 M4 1 M5) at the south-east slot mouth and the bank channel's south edge; power 58.4 mW; drop 0.66%; five mutant survivors
+rse_lane-23,2026-12-24,rse_lane,signoff,3.8,0.0,11.2,42,0,6289,39217,c922d39,second round of RTL repairs (locked line answered first from a fill and first to the result port; fill slots for the locked line; bank queues of DECODERS + 4 from three decoders); whole sign-off --record PASS 28 at cbd498c; flow setup -2.8 ps; 880 hold buffers; overflow 42 (24 M2 1 M3 16 M4 1 M5) at the south-east slot mouth and the bank channel's south edge; power 58.4 mW; drop 0.66%; five mutant survivors; third whole sign-off at 745a63c with the bench cases of bench-04 PASS 28, four survivors (14 27 90 97)
 rse_top-45,2026-12-24,rse_top,signoff,35.5,0.0,13.6,0,0,14624,93140,c922d39,second round of RTL repairs (snp_done in B order from a ring per port; the locked line in its own register of the write-back queue); whole sign-off --record FAIL 27 passed at bdfd7ac: slack (min_period of the lane view -3.27 ps), ir open under its tool row 2.84%/2.29%; own drop 1.53%/0.98%; 256.1 mW; flow setup +26.7 ps; 14450 hold buffers; no overflow
 flat-19,2026-12-24,flat,flat,3.9,0.0,1.2,,,,,c922d39,flat timing on rse_top-45 with lanes of rse_lane-23: every mode and corner passes; func slow setup +3.9 ps inside lane 1 (bank result_hit into result_lookup); hold +1.2 ps FF (f1_ruser into the port input register); unconstrained 0
 gate-16,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-45 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun for the bus plan
@@ -160,3 +160,6 @@ flat-20,2026-12-24,flat,flat,3.9,0.0,-2.1,,,,,c922d39,flat timing on rse_top-46 
 flat-21,2026-12-24,flat,flat,3.9,0.0,-2.6,,,,,c922d39,flat timing on rse_top-47 with lanes of rse_lane-23: every mode and corner passes except hold at FF, -2.6 ps func and -2.0 ps shift at f0_rdata[498] into port 0's beat register (a row of signoff/pending); func slow setup +3.9 ps; unconstrained 0
 gate-17,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-47 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun
 rse_top-47,2026-12-24,rse_top,signoff,37.6,0.0,5.2,0,0,14570,93082,c922d39,rse_top-46 from its detailed route with the hold repairs reading the inputs 20 ps earlier; first whole sign-off at 81e747d FAIL on ir alone (2.84%/2.29%, the tool row taken out before it); second at aeb8c58 with the row back OPEN 28 passed (open: ir); own drop 1.54%/0.98%; flow setup +28.4 ps hold +8.3 ps FF; 14843 hold buffers; 256.1 mW; no overflow
+rse_top-48,2026-12-25,rse_top,signoff,37.6,0.0,5.2,0,0,14570,93085,c922d39,rse_top-47 with a scripted hold ECO on its routed database (one BUFx2 ahead of port 0's beat registers for f0_rdata 461 481 498; top alone hold at those ends +17.4..+21.0 ps before and +46.5..+50.4 ps after; no routing marker); whole sign-off --record OPEN 28 passed at 1704f9e and 5a3cf2c (open: ir under its tool row 2.84%/2.29%); own drop 1.54%/0.98%; 256.1 mW; no overflow
+flat-22,2026-12-25,flat,flat,3.9,0.0,3.3,,,,,c922d39,flat timing on rse_top-48 with lanes of rse_lane-23: every mode and corner passes; func slow setup +3.9 ps inside lane 2; hold +3.3 ps func and +3.9 ps shift at FF (f0_ruser[0] into port 0's beat register); the ECO's three ends above +15.7 ps; unconstrained 0
+gate-18,2026-12-25,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-48 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun

@@ -46,44 +46,48 @@ test that failed on the frozen RTL (`runs/bench-02.rst`): capabilities are decod
 conforming processor stores them (XORed with the null capability's encoding), a lookup after a
 failed fill fills again, a burst of misses no longer collapses the sweep rate, the locked read
 stays within the stall bound of the integration notes in the three cases shown, a lane at four
-decoders takes a line per cycle, and the lane's two assertions are back. A second round
+decoders takes a line per cycle when each line's pointers share a region, and the lane's two
+assertions are back. A second round
 (`runs/bench-03.rst`) sends each port's `snp_done` messages in B order, within 34 cycles of the
 B, gives the bank queues room for a whole line from three decoders on, answers the locked line
 first from a returning fill and sends it first to the result port, and lets the locked line pass
 the write-back queue's order. Both levels were then laid out again on the same outline and
 floorplan: rse_lane-23 and rse_top-47, from the RTL of commit c922d39. The lane's timing views
 are written after its sign-off from sign-off's own extraction of each corner, so that the top
-reads the lane as sign-off timed it (`runs/rse_top-46.rst`).
+reads the lane as sign-off timed it (`runs/rse_top-46.rst`). A scripted hold ECO on the routed
+top then put one buffer ahead of each of three read data registers of port 0 that flat timing
+read short of hold at the fast corner, which gives rse_top-48 (`runs/rse_top-48.rst`). The bench
+gained two locked-read cases and a scattered-pointer rate case at the lane (`runs/bench-04.rst`).
 
-The block is **not signed off**. The lane passes its whole sign-off (rse_lane-23, SIGNOFF PASS, `runs/rse_lane-23b.signoff.txt`, at commit dde0117): setup +3.8 ps, hold +11.2 ps. The top's whole sign-off of rse_top-47 (`runs/rse_top-47.signoff.txt`, at commit aeb8c58) reads SIGNOFF OPEN with 28 checks passed: setup +37.6 ps, hold +5.2 ps, DRC, LVS and the lanes' clock pins pass. Its drop stays open under a `tool:` row, where sign-off's analysis draws each lane's whole current at one node (2.84% on VDD); the project's spread-current drop check passes at 1.54% on VDD and 0.98% on VSS. Flat timing passes in every mode and corner except hold at the fast corner, where one input (`f0_rdata[498]`) misses by 2.6 ps (flat-21), a row of `signoff/pending`. The flat-netlist latency and scan shift runs pass (gate-17). Global routing ends with 42 tracks of overflow in the lane, which detailed routing clears, and none in the top.
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-23, SIGNOFF PASS, `runs/rse_lane-23c.signoff.txt`, at commit 745a63c): setup +3.8 ps, hold +11.2 ps. The top's whole sign-off of rse_top-48 (`runs/rse_top-48.signoff.txt`, at commit 5a3cf2c) reads SIGNOFF OPEN with 28 checks passed: setup +37.6 ps, hold +5.2 ps, DRC, LVS and the lanes' clock pins pass. Its drop stays open under a `tool:` row, where sign-off's analysis draws each lane's whole current at one node (2.84% on VDD, the same when tried again on rse_top-47 and rse_top-48); the project's spread-current drop check passes at 1.54% on VDD and 0.98% on VSS. Flat timing passes in every mode and corner (flat-22), with hold at +3.3 ps at the fast corner. The flat-netlist latency and scan shift runs pass (gate-18). Global routing ends with 42 tracks of overflow in the lane, which detailed routing clears, and none in the top. At three and four decoders, which the built design does not use, one bench case takes the locked read's stall past its bound and a lane misses its rate with scattered pointers (see Open below).
 
 ## Targets and results
 
-Lane figures come from run rse_lane-23, top figures from run rse_top-47 with those lanes, flat
-timing and level figures from run flat-21 and the flat-netlist benches from run gate-17 (records
+Lane figures come from run rse_lane-23, top figures from run rse_top-48 with those lanes, flat
+timing and level figures from run flat-22 and the flat-netlist benches from run gate-18 (records
 in `runs/`, the run table in `runs/runs.csv`). Bench figures come from the sign-off runs. SRAM
 figures rest on the kit's typical-only macro views, so they are estimates. The release's own
 figures are in `runs/release-1.0.rst`.
 
-| target (specification) | limit | lane (`rse_lane`, rse_lane-23) | top (`rse_top`, rse_top-47) | flat (top with four lanes) |
+| target (specification) | limit | lane (`rse_lane`, rse_lane-23) | top (`rse_top`, rse_top-48) | flat (top with four lanes) |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **OPEN**: 28 pass, ir open under a `tool:` row | |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +3.8 ps | +37.6 ps (func, SS) | +3.9 ps (flat-21) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +11.2 ps at FF | +5.2 ps at FF | **-2.6 ps** at FF, one input (flat-21) |
-| shift mode, 10 ns | >= 0 | met | met | +6.0 ns setup, hold -2.0 ps at FF on the same input (flat-21) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +3.8 ps | +37.6 ps (func, SS) | +3.9 ps (flat-22) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +11.2 ps at FF | +5.2 ps at FF | +3.3 ps at FF (flat-22) |
+| shift mode, 10 ns | >= 0 | met | met | +6.0 ns setup, hold +3.9 ps at FF (flat-22) |
 | port budgets (fabric 400 ps, snoop 500 ps, AXI4-Lite 800 ps) | met | partition budgets met | met (slack above) | see setup |
 | die area (locked goal) | lane <= 19,382 um2, top <= 114,102 um2 | 19,382 um2 (108.108 x 179.280 um) | 114,098 um2 (308.232 x 370.170 um) | |
-| SLVT share | <= 28% | 0% (flat-21) | 7.9% (flow) | |
+| SLVT share | <= 28% | 0% (flat-22) | 7.9% (flow) | |
 | lane utilization at RTL freeze | 52% | 52% outline at the freeze; 55.0% at placement after the repairs (floorplan check); 60.7% of the core less the macros after routing (flat-21) | | |
 | channel between lanes | <= 10 um | | 9.648 um (floorplan check) | |
 | reserved M7 tracks | no top shape | | clear on the routed top | |
 | static IR drop | 0.8% lane, 1.7% top, 2.5% in all | 0.66% (VSS; 0.42% VDD) | own check 1.54% VDD, 0.98% VSS; **sign-off's lumped-lane analysis 2.84%, 2.29%** (`tool:` row) | 2.20% VDD, 1.64% VSS (sum of the levels' own figures) |
 | global route overflow | none before detailed routing | **42 tracks**, none a whole track short | none | |
 | throughput | >= 1.95 lines per cycle | | 1.984 (bench workload); 1.988 after the dip of a burst of misses | |
-| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-17) |
-| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-17) |
-| scan chains | <= 1,000 flops, every chain shifts | 16 chains of at most 509 | 24 chains of 863 or 864 | 88 chains, 53,287 flops, all shift (gate-17) |
-| cells (locked plan) | <= 58,000 lane, 96,000 top | 31,259 synthesized, 39,217 placed | 63,620 synthesized, 93,082 placed (flow) | |
+| fabric read to write-back latency | <= 15 cycles | | 13 (bench latency run, RTL) | 11, 13, 11, 13 for lanes 0 to 3 (gate-18) |
+| snoop to response latency | <= 6 cycles | | 3 (bench latency run, RTL) | 3 in every lane (gate-18) |
+| scan chains | <= 1,000 flops, every chain shifts | 16 chains of at most 509 | 24 chains of 863 or 864 | 88 chains, 53,287 flops, all shift (gate-18) |
+| cells (locked plan) | <= 58,000 lane, 96,000 top | 31,259 synthesized, 39,217 placed | 63,620 synthesized, 93,085 placed (flow, with the three ECO buffers) | |
 | power, sustained workload | | 58.4 mW | 256.1 mW with the lanes | |
 
 ## Status
@@ -91,33 +95,26 @@ figures are in `runs/release-1.0.rst`.
 RTL was frozen at commit b93b4f9 (`runs/rtl-freeze.rst`) and then changed by the repairs of
 `runs/bench-02.rst` and `runs/bench-03.rst`. Both levels are laid out on the outline that the
 frozen netlist gave at 52% utilization and meet their die area goals; the top's GDS holds the
-four lanes merged; the hand-off views of rse_lane-23 and rse_top-47 are built by `make handoff
-LANE_RUN=rse_lane-23 TOP_RUN=rse_top-47` with a manifest (made at commit 81e747d, whose layouts
-are those of c922d39); the bus plan is in `doc/bus_plan.rst` and the integration notes in
-`doc/integration.rst`. No ECO or metal change is applied to these layouts, and none is kept in the
-tree.
+four lanes merged; the hand-off views of rse_lane-23 and rse_top-48 are built by `make handoff
+LANE_RUN=rse_lane-23 TOP_RUN=rse_top-48` with a manifest (made at commit 5a3cf2c); the bus
+plan is in `doc/bus_plan.rst` and the integration notes in `doc/integration.rst`. One ECO is
+applied to the routed top, the hold ECO of `flow/top/eco_hold.tcl`, which the flow runs as a
+stage of its own after the route stage (`make top-final`).
 
 Closed: the lane's whole sign-off (rse_lane-23); every check of the top's sign-off but the drop
-(rse_top-47), the minimum period at the lanes' clock pins included; flat setup in every mode and
-corner and flat hold at the slow and typical corners (flat-21); the die area goals; the merge of
-the lanes into the top's GDS; flat latency and scan shift (gate-17); the repairs of
-`runs/bench-02.rst` and `runs/bench-03.rst`, each with its test (the lane at four decoders
-excepted, see below); CI's equivalence step (`runs/equiv-lane-23.rst`); the protocol models,
-whose 22 runs pass on this commit's models (`make model`, 4 minutes).
+(rse_top-48), the minimum period at the lanes' clock pins included; flat setup and hold in every
+mode and corner (flat-22); the die area goals; the merge of the lanes into the top's GDS; flat
+latency and scan shift (gate-18); the repairs of `runs/bench-02.rst` and `runs/bench-03.rst`,
+each with its test; CI's equivalence step (`runs/equiv-lane-23.rst`); the protocol models, whose
+22 runs pass at commit 9be1b77 (`make model`, 4.5 minutes).
 
 Open (each sign-off or own-check miss is a row of `signoff/pending` with its figure and cause):
 
-- The top's static drop by sign-off's analysis, 2.84% VDD and 2.29% VSS (rse_top-47) against the
-  top's 1.7% share: the analysis draws each lane's whole current at one node of a strap near the
-  lane's centre. `make top-drop` (scripts/top_drop.tcl) analyses the same layout and power with
-  each lane's current spread along its straps and reads 1.54% and 0.98% on rse_top-47. This own
-  check stands in until the analysis can take a block's current as spread.
-- Flat timing misses hold at the fast corner by 2.6 ps (2.0 ps in shift mode) at one input,
-  `f0_rdata[498]` into port 0's beat register (flat-21). Flat timing counts the input budgets from
-  the mean arrival of all registers, and at that corner the lanes' registers are clocked up to
-  38 ps before the top's, so the inputs arrive about 30 ps sooner than the top alone reads them.
-  The route stage's hold repair sees the inputs 20 ps earlier, but repairs only ends that miss,
-  and left this one with its five buffers.
+- The top's static drop by sign-off's analysis, 2.84% VDD and 2.29% VSS (rse_top-48, the same on
+  rse_top-47) against the top's 1.7% share: the analysis draws each lane's whole current at one
+  node of a strap near the lane's centre. `make top-drop` (scripts/top_drop.tcl) analyses the same
+  layout and power with each lane's current spread along its straps and reads 1.54% and 0.98%
+  on rse_top-48. This own check stands in until the analysis can take a block's current as spread.
 - The lane's global routing leaves 42 tracks of overflow (rse_lane-23; 10 in rse_lane-22) that
   detailed routing clears, none of it a whole track short, mostly at the mouth of the slot
   between the south-east tag macro and its data macro and along the bank channel's south edge.
@@ -127,23 +124,36 @@ Open (each sign-off or own-check miss is a row of `signoff/pending` with its fig
 - Thin margins: the lane's setup slack is +3.8 ps at sign-off and +3.9 ps in flat timing, on the
   bank's path from `result_hit` to `result_lookup`, whose capture register is clocked 53 ps before
   its launch register; a setup target of +6 ps in the route stage's repair made it worse
-  (`runs/rse_lane-24.rst`). The top's hold slack is +5.2 ps at sign-off.
-- The lane rate of 0.733 lines per cycle reported for four decoders with each line in one random
-  region was not reproduced: the lane bench reads 1.000 at four decoders on the RTL before and
-  after the repair. Its loss showed at three decoders (0.730, now 0.747).
+  (`runs/rse_lane-24.rst`). The top's hold slack is +5.2 ps at sign-off, and flat hold at the fast
+  corner is +3.3 ps at `f0_ruser[0]`, an input of the same register bank as the ECO's three.
+- A lane at four decoders takes 0.826 lines per cycle, against 0.98, when each capability points
+  into its own scattered region (lane bench `rate_scatter`, a listed miss). Four such lookups a
+  cycle ask about one read a cycle of every single-port bank. This load gives the 0.733 reported
+  for the RTL before the second round, which reads 1.000 with one region per line, as does the
+  current RTL. Two and three decoders keep the rate under both loads (`runs/bench-04.rst`).
 - Review of the changes by reading (`doc/design_review.rst`): T1 keeps one row exceeded, since
   the last of four fills that return together is answered about 15 cycles after its beat against
-  the row's 6, which the other rows absorbed in every case run; T2's second B wait was not reached
-  in the bench before its mend; T3 and T4 are low and have no fix.
-- Mutant survivors: in the lane's run (second sign-off of rse_lane-23), five: 14, 27, 90, 92 and
-  97. In the top's run (rse_top-47), three: 1, 14 and 22. A bench case now locks lines of port 1
-  behind cold lines; it fails in the project's simulator on a copy of the RTL with mutant 14 made
-  by hand in lane 2, but sign-off's run of the same mutant still passes, and why was not found.
-  Survivors 22 (the page count's top bit, which no count can reach with a different outcome) and
-  90 (a parked capability's revoke bit, whose fill always matches while the word waits) were
-  shown equivalent by reading the RTL. The others change a locked line's stall by a few cycles
-  (27, 92, 97, lane 14) or the order in which parked lines leave (top 1), which the bench's bounds
-  leave room for; no test catches them yet.
+  the row's 6, which the other rows absorbed in every case run; T2's second B wait was reached in
+  no bench run, before its mend or after, and a directed case found the write-back queue's
+  alternating lane order keeps the locked line at or before the 16th grant; T3 and T4 are low
+  and have no fix.
+- The locked read's stall goes past the bound of the integration notes at three and four
+  decoders when the locked line needs all four fill slots of its lane while 15 to 21 lines wait
+  on each (`make top-bench-lock-slots`: 462 and 467 cycles against 460, and 148 against 140 with
+  short fills). A slot frees only once every capability waiting on it is answered, one a cycle.
+  At two decoders, the built configuration, the same case reads 457 against 460. The mend needs
+  fill IDs that free at the beat, with the beats kept apart from them, and the locked line
+  answered straight from its own beats (`doc/design_review.rst`, T1). The run is outside CI and
+  sign-off and fails there.
+- Mutant survivors: in the lane's run (third sign-off of rse_lane-23), four: 14, 27, 90 and 97. In
+  the top's run (rse_top-48), two: 1 and 22. Sign-off mutates the flattened netlist, so a mutant inside
+  a loop changes one unrolled copy, and the two cases of `runs/bench-04.rst` were built for the
+  copies that survived: lane 92 and top 14 are now killed. Survivors 22 (the page count's top bit,
+  which no count can reach with a different outcome) and 90 (a parked capability's revoke bit,
+  whose fill always matches while the word waits) were shown equivalent by reading the RTL. Lane
+  27 and 97 change a locked line's stall by a few cycles within the bound, lane 14 the order in
+  which filled slots are answered while the locked line holds slots back, and top 1 the order in
+  which parked lines leave, which the specification leaves free; no test catches them yet.
 - Sign-off's design rule check runs on a sample of windows (lane 40 of 198).
 - With every line changed the engine sweeps 0.75 lines per cycle, because a full table turns
   beats into re-reads; no target binds this case. The sustained rate depends on the fabric
@@ -184,21 +194,21 @@ global placement with the floorplan check and an equivalence proof of the placed
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
 check, a bad-input case of the floorplan check, the lane unit bench, the fabric model's own check
 and the top bench's locked-read run at three and four decoders. The lane's steps and the top's
-run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit af9fcfc, CI
-passed 13 of 13 steps in 645 s, with the top's whole sign-off running beside it (and of
-02168bb in about 1,140 s, beside another sign-off).
+run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit 20cf496, CI
+passed 13 of 13 steps in 763 s, with the top's whole sign-off running beside it.
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make lane-place`, `make top-place` | a level through placement |
-| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS, the top with its hold ECO |
 | `make lane-views` | the lane's timing views from its sign-off's extraction, and its abstract (after the lane's sign-off) |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the lane and then of the top, then the own checks (outside CI) |
 | `make own-checks` | flat timing, clock arrivals and level figures (`flow/flat.mk`), the flat-netlist latency bench and scan shift simulation (`tests/gate.mk`), the top's drop with spread lane current, the bus report, and each of these refusing a bad input |
 | `make handoff LANE_RUN=rse_lane-N TOP_RUN=rse_top-N` | the hand-off views of both levels and their manifest in `build/handoff` (after `make signoff`) |
-| `make lane-bench` | the lane unit bench at two, three and four decoders, one case a run, with the assertion cases that must fail on their labels (in CI) |
+| `make lane-bench` | the lane unit bench at two, three and four decoders, one case a run, with the assertion cases that must fail on their labels and the listed misses that must still fail (in CI) |
 | `make fabric-check` | the testbench's fabric model checked on its own, including the cases it must refuse (in CI) |
 | `make top-bench-decoders` | the top bench's `snoop_tracker` run, with the locked-read cases, at three and four decoders (in CI) |
+| `make top-bench-lock-slots` | the locked read behind four busy fill slots at two to four decoders, which fails at three and four (outside CI) |
 | `make unit-sizes` | cells and registers of each lane and spine unit from a synthesis that keeps the units |
 | `make model` | the Murphi models (installs the model checker) |
