@@ -194,8 +194,8 @@ global placement with the floorplan check and an equivalence proof of the placed
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
 check, a bad-input case of the floorplan check, the lane unit bench, the fabric model's own check
 and the top bench's locked-read run at three and four decoders. The lane's steps and the top's
-run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit 20cf496, CI
-passed 13 of 13 steps in 763 s, with the top's whole sign-off running beside it.
+run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit 2ea3718, CI
+passed 13 of 13 steps in 562 s (and of 20cf496 in 763 s, with the top's whole sign-off running beside it).
 Other targets:
 
 | target | what it does |
