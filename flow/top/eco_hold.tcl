@@ -13,7 +13,7 @@ define_process_corner -ext_model_index 0 X
 # most delay. Flat timing of rse_top-47 with the lanes of rse_lane-23 (flat-21) read these
 # three ends at -2.6, +0.2 and +1.7 ps of hold at the fast corner, where the top alone reads
 # them about 30 ps better, so the route stage's repair left them. Each gets one BUFx2 ahead of
-# its data pin, about 11 ps at the fast corner.
+# its data pin, which the report below reads as about 30 ps more hold at the fast corner.
 set ends {
   {g_port\[0\].u_port_in.beat_data\[498\]$_DFF_P_}
   {g_port\[0\].u_port_in.beat_data\[481\]$_DFF_P_}
