@@ -461,13 +461,16 @@ closing a loop.
      - ``Lr``
    * - lines ahead of it in its lane's slots
      - 0
-     - 10
+     - 10 (11 at three and four decoders)
    * - R handshake to the commit grant, south lane
      - 12
      - 12
    * - lookups miss: a fill slot frees, then the line's own fill
      - 0
      - ``2(Lf + 6)``
+   * - answers for the lines of the slots added above two decoders
+     - 0
+     - ``12(DECODERS - 2)``
    * - lines ahead in the write-back queue
      - 0
      - 7
@@ -479,7 +482,28 @@ closing a loop.
      - 1
    * - total
      - ``Lr + 15``
-     - ``Lr + 2Lf + Lb + 54``
+     - ``Lr + 2Lf + Lb + 54 + K``
+
+.. list-table:: Added term ``K`` of the bound
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``DECODERS``
+     - line slots
+     - lines that can wait
+     - ``K``
+   * - 2
+     - 6
+     - 21
+     - 0
+   * - 3
+     - 9
+     - 24
+     - 13
+   * - 4
+     - 12
+     - 27
+     - 25
 
 ``Lr`` is the latency of the locked read at the pins, including any beats of
 other reads that the fabric returns first. ``Lf`` is measured the same way,
@@ -495,20 +519,40 @@ the request register, so it needs fewer pending-write slots than the list
 holds and waits for at most one B response at any ``DECODERS`` from 2 to 4.
 The bound
 assumes that AR, AW and W are never held off, and every cycle in which the
-fabric holds one of them off adds one. The lane answers the locked line
-first from a fill and sends it ahead of the lines that wait on the same
-fills. A fill slot frees only once every capability waiting on it has been
-answered, one a cycle, so a locked line that needs all four fill slots of its
-lane while many lines wait on them waits for all of those answers. At three
-and four decoders that can take the stall past the bound: the bench run
-``lock_slots`` (``make top-bench-lock-slots``), with 15 to 21 lines on each
-slot, reads 462 and 467 cycles against 460 with fills after 200 cycles, and
-148 against 140 at four decoders with fills after 40. At two decoders it
-reads at most 457 against 460. This is an open defect of the lane. Each snoop station added on the west
+fabric holds one of them off adds one. Each snoop station added on the west
 side adds one cycle to the first row. With the latencies of the sustained
 workload (40, 60 and 30 cycles) the stall is 55 cycles when the line hits and
-at most 244 cycles (229 ns). A line is locked at most once per sweep, and only
-one lock is outstanding at a time.
+at most 244 cycles (229 ns) at two decoders. A line is locked at most once
+per sweep, and only one lock is outstanding at a time.
+
+The lane answers the locked line first from a fill and sends it ahead of the
+lines that wait on the same fills. When its lookups miss while all four fill
+slots of its lane are busy, though, it needs a slot to free, and a slot frees
+only once every capability waiting on it has been answered, one a cycle.
+Every other line in the lane can wait there: each line slot but the locked
+line's and each of the 16 parked lines, with four capabilities each. The
+added term counts these answers. Each decoder above two brings three line
+slots, so 12 more capabilities can wait, and the slots ahead of the locked
+line take 11 cycles to decode instead of 10 (eight lines at 4/3 cycles, or
+eleven at one). ``K`` is thus 13 at three decoders and 25 at four.
+
+The worst case that we have run is the locked line's four words in four cold
+bitmap lines while its lane's four fill slots are held by fills that every
+later line joins, with fills after 200 cycles, reads after 5 and B after 1.
+At four decoders 22 or 23 lines waited on each busy slot. The busy fills
+returned 138 to 144 cycles after ``snp_ready`` fell, and the 89 capabilities
+waiting on them were answered by cycle 250, with a few cycles for each change
+of slot. The locked line sent its four fills as the slots freed, at cycles
+177, 197, 223 and 250. The last returned at 457, and ``snp_ready`` rose at
+466, against a bound of 485. The same case reads 457 against 460 at two
+decoders.
+
+In this case the fill row alone takes more than its ``2(Lf + 6)`` (445
+cycles against 412 at four decoders), while the rows for fills ahead of the
+AR, lines ahead in the slots and the write-back queue go unused. The total
+therefore rests on runs, not on each row: ``make top-bench-lock-slots`` runs
+the fixed cases and drawn rounds at each ``DECODERS`` and holds every stall to
+the bound with ``K``.
 
 
 Figures that are estimates
