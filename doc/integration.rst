@@ -461,16 +461,16 @@ closing a loop.
      - ``Lr``
    * - lines ahead of it in its lane's slots
      - 0
-     - 10 (11 at three and four decoders)
+     - 10
    * - R handshake to the commit grant, south lane
      - 12
      - 12
    * - lookups miss: a fill slot frees, then the line's own fill
      - 0
      - ``2(Lf + 6)``
-   * - answers for the lines of the slots added above two decoders
+   * - lookups miss while every fill slot is busy: the answers ahead
      - 0
-     - ``12(DECODERS - 2)``
+     - ``K``
    * - lines ahead in the write-back queue
      - 0
      - 7
@@ -484,26 +484,30 @@ closing a loop.
      - ``Lr + 15``
      - ``Lr + 2Lf + Lb + 54 + K``
 
-.. list-table:: Added term ``K`` of the bound
+.. list-table:: Answers ahead of the locked line's last fill slot
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 20 20 20 20 20
 
    * - ``DECODERS``
      - line slots
-     - lines that can wait
+     - other lines in the lane
+     - their capabilities
      - ``K``
    * - 2
      - 6
      - 21
-     - 0
+     - 84
+     - 150
    * - 3
      - 9
      - 24
-     - 13
+     - 96
+     - 163
    * - 4
      - 12
      - 27
-     - 25
+     - 108
+     - 175
 
 ``Lr`` is the latency of the locked read at the pins, including any beats of
 other reads that the fabric returns first. ``Lf`` is measured the same way,
@@ -522,37 +526,47 @@ assumes that AR, AW and W are never held off, and every cycle in which the
 fabric holds one of them off adds one. Each snoop station added on the west
 side adds one cycle to the first row. With the latencies of the sustained
 workload (40, 60 and 30 cycles) the stall is 55 cycles when the line hits and
-at most 244 cycles (229 ns) at two decoders. A line is locked at most once
+at most 394 cycles (369 ns) at two decoders. A line is locked at most once
 per sweep, and only one lock is outstanding at a time.
 
 The lane answers the locked line first from a fill and sends it ahead of the
 lines that wait on the same fills. When its lookups miss while all four fill
 slots of its lane are busy, though, it needs a slot to free, and a slot frees
 only once every capability waiting on it has been answered, one a cycle.
-Every other line in the lane can wait there: each line slot but the locked
-line's and each of the 16 parked lines, with four capabilities each. The
-added term counts these answers. Each decoder above two brings three line
-slots, so 12 more capabilities can wait, and the slots ahead of the locked
-line take 11 cycles to decode instead of 10 (eight lines at 4/3 cycles, or
-eleven at one). ``K`` is thus 13 at three decoders and 25 at four.
+Every other line in the lane can wait there, in a line slot or among the 16
+parked lines, with four capabilities each, so ``K`` starts from
+``4(3 DECODERS + 15)`` answers. The busy fills were sent before the locked
+line's misses, so the last of their beats arrives within the fill row's first
+``Lf + 6``. From then on the locked line's misses stay in the bank result
+registers and no other miss joins a slot, except in the few cycles that its
+bounced misses take to come back. The rest of ``K`` (66 cycles) is made up
+as follows:
+
+- ten changes of slot in the answer engine at four cycles each, one to each
+  busy slot and one to and from the locked line's own slot for each of its
+  first three fills (40);
+- the locked line's own four answers (4);
+- misses that join while its bounced misses come back (6);
+- each of the two fill round trips waiting behind the fills of the port's
+  other lane (16).
+
+At three and four decoders ``K`` has one cycle more, because the line slots
+ahead of the locked line take 11 cycles to decode (eight lines at 4/3 cycles,
+or eleven at one) against the 10 of the row above.
 
 The worst case that we have run is the locked line's four words in four cold
 bitmap lines while its lane's four fill slots are held by fills that every
 later line joins, with fills after 200 cycles, reads after 5 and B after 1.
 At four decoders 22 or 23 lines waited on each busy slot. The busy fills
 returned 138 to 144 cycles after ``snp_ready`` fell, and the 89 capabilities
-waiting on them were answered by cycle 250, with a few cycles for each change
-of slot. The locked line sent its four fills as the slots freed, at cycles
-177, 197, 223 and 250. The last returned at 457, and ``snp_ready`` rose at
-466, against a bound of 485. The same case reads 457 against 460 at two
-decoders.
-
-In this case the fill row alone takes more than its ``2(Lf + 6)`` (445
-cycles against 412 at four decoders), while the rows for fills ahead of the
-AR, lines ahead in the slots and the write-back queue go unused. The total
-therefore rests on runs, not on each row: ``make top-bench-lock-slots`` runs
-the fixed cases and drawn rounds at each ``DECODERS`` and holds every stall to
-the bound with ``K``.
+waiting on them were answered by cycle 250, about four cycles going to each
+change of slot. The locked line sent its four fills as the slots freed, at
+cycles 177, 197, 223 and 250. The last returned at 457, and ``snp_ready``
+rose at 466, against a bound of 635. Without ``K`` the bound would be 460.
+The same case at two decoders reads 457 cycles, and with the fabric returning
+beats of different reads interleaved a drawn case reached 605 cycles against
+594 without ``K``. ``make top-bench-lock-slots`` runs the fixed cases and
+drawn rounds at each ``DECODERS`` and holds every stall to the bound.
 
 
 Figures that are estimates

@@ -722,8 +722,7 @@ oldest line, the lines granted while the returned credit travels, and the line
 in the request register. These stay below the 16 slots of the pending-write
 list at every allowed ``DECODERS``, so a full list costs the locked line at
 most one B response. The bound on the stall
-that the lock causes, and the case that goes past it at three and four
-decoders, are given in :doc:`integration`.
+that the lock causes is given in :doc:`integration`.
 
 
 Errors
