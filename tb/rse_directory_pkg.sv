@@ -76,6 +76,9 @@ package rse_directory_pkg;
   fill_request_t lock_own_fills [$];
   int     lock_count;
   longint lock_longest;
+  longint lock_least_room;
+  longint lock_least_room_stall;
+  longint lock_least_room_bound;
   longint last_accept_cycle;
   longint ready_since_reset;
   int     b_latency_bound;
@@ -140,6 +143,9 @@ package rse_directory_pkg;
       lock_open = 0;
       lock_count = 0;
       lock_longest = 0;
+      lock_least_room = 64'h7FFF_FFFF_FFFF_FFFF;
+      lock_least_room_stall = 0;
+      lock_least_room_bound = 0;
       last_accept_cycle = -100;
       ready_since_reset = 0;
       b_latency_bound = 0;
@@ -452,10 +458,15 @@ package rse_directory_pkg;
     endfunction
 
     // The locked read must leave after every snoop accepted before snp_ready fell has passed its
-    // compare. The stall is bounded by Lr + 2 Lf + Lb + 54 cycles, plus one for every cycle that
-    // the fabric holds AR, AW or W off. Lr is the locked read's own latency at the pins and Lf the
-    // longest AR-to-R latency at the pins of the fills of the locked line's lane that returned
-    // while snp_ready was low, or 0 if none did.
+    // compare. The stall is bounded by Lr + 2 Lf + Lb + 54 + K cycles, plus one for every cycle
+    // that the fabric holds AR, AW or W off. Lr is the locked read's own latency at the pins and
+    // Lf the longest AR-to-R latency at the pins of the fills of the locked line's lane that
+    // returned while snp_ready was low, or 0 if none did.
+    //
+    // K covers what the line slots added above two decoders cost when the locked line's lookups
+    // miss behind busy fill slots. Every capability of an added slot can wait on those slots and
+    // is answered one a cycle, and the lines in the slots ahead of the locked one take longer to
+    // decode than the 10 cycles of the stall table.
     //
     // Sweep beats go to a lane by credit, so the bench's turn model can name the wrong lane. A
     // bitmap line of the locked line that one lane fetches after the beat, and no other lane
@@ -469,6 +480,8 @@ package rse_directory_pkg;
       longint fill_latency;
       int     port;
       int     lane;
+      longint added;
+      int     slots;
       string  lane_name;
       bit     named [4];
       bit     single;
@@ -515,11 +528,21 @@ package rse_directory_pkg;
                        ? lock.fill_latency[2 * port] : lock.fill_latency[2 * port + 1];
         lane_name = $sformatf("lane %0d or %0d", 2 * port, 2 * port + 1);
       end
+      // added term K
+      slots = rse_pkg::lane_slots(rse_pkg::DECODERS);
+      added = rse_pkg::CAPS * (slots - rse_pkg::lane_slots(2))
+              + (rse_pkg::CAPS * (slots - 1) + rse_pkg::DECODERS - 1) / rse_pkg::DECODERS - 10;
+
       read_latency = beat_cycle[lock.line] - lock.read_cycle;
-      bound = read_latency + 2 * fill_latency + b_latency_bound + 54 + lock.holdoff_cycles;
-      bench::note($sformatf("locked read of %h in %s: snp_ready low for %0d cycles, bound %0d (Lr %0d, Lf %0d, Lb %0d, hold-off %0d)",
+      bound = read_latency + 2 * fill_latency + b_latency_bound + 54 + added + lock.holdoff_cycles;
+      bench::note($sformatf("locked read of %h in %s: snp_ready low for %0d cycles, bound %0d (Lr %0d, Lf %0d, Lb %0d, K %0d, hold-off %0d)",
                             lock.line, lane_name, length, bound, read_latency, fill_latency, b_latency_bound,
-                            lock.holdoff_cycles));
+                            added, lock.holdoff_cycles));
+      if (bound - length < lock_least_room) begin
+        lock_least_room = bound - length;
+        lock_least_room_stall = length;
+        lock_least_room_bound = bound;
+      end
       if (length > bound)
         bench::fail($sformatf("snp_ready low for %0d cycles, above the bound of %0d", length, bound));
     endfunction

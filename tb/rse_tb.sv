@@ -1933,7 +1933,7 @@ module rse_tb;
   // needs every slot again after those fills have been answered, one capability a cycle. The
   // joining lines close the last port 0 page, and with re-reads back after two cycles the lock
   // falls a few cycles after that page's last beat.
-  task automatic lock_behind_slots(int fill_latency, int first_joining, bit every_line);
+  task automatic lock_behind_slots(int fill_latency, int first_joining, bit every_line, int pages);
     fabric_config_t settings;
     line_t          value;
     line_address_t  locked;
@@ -1961,7 +1961,7 @@ module rse_tb;
     // joining lines
     // Only even lines join unless every_line is set. The port hands its lines to its two lanes
     // in turn, so even lines load one lane more than the other.
-    for (int page = 50; page < 66; page++)
+    for (int page = 50; page < 50 + pages; page++)
       for (int index = 0; index < 64; index++) begin
         value = plain_line();
         position = (page - 50) * 64 + index;
@@ -1975,12 +1975,12 @@ module rse_tb;
 
     snoop_reads(locked, 3);
     locks_before = lock_count;
-    sweep(50, 16, 40000);
+    sweep(50, pages, 40000);
     triggers.delete();
     store_value.delete();
     if (lock_count == locks_before)
-      bench::fail($sformatf("locked line behind slots joined from line %0d on, fill after %0d cycles: no locked read",
-                            first_joining, fill_latency));
+      bench::fail($sformatf("locked line behind slots joined from line %0d on, fill after %0d cycles, %0d pages: no locked read",
+                            first_joining, fill_latency, pages));
   endtask
 
   // Fills long and short against the locked line's own read, with the joining lines starting
@@ -1991,12 +1991,30 @@ module rse_tb;
     set_regions(0, 16, store_regions);
     reg_write(CTRL, 32'h1);
 
+    // fixed cases
     for (int first_joining = 904; first_joining <= 928; first_joining += 8)
-      lock_behind_slots(200, first_joining, 0);
-    lock_behind_slots(200, 928, 1);
-    lock_behind_slots(40, 924, 0);
-    lock_behind_slots(40, 932, 0);
-    $display("locked line behind busy fill slots: %0d locked reads, longest stall %0d cycles", lock_count, lock_longest);
+      lock_behind_slots(200, first_joining, 0, 16);
+    lock_behind_slots(200, 928, 1, 16);
+    lock_behind_slots(40, 924, 0, 16);
+    lock_behind_slots(40, 932, 0, 16);
+
+    // drawn rounds
+    // Rounds take 1,500 to 3,400 cycles and about 2,400 on average, so 60 of them end the run
+    // near cycle 158,000, well inside the watchdog's 200,000.
+    for (int round = 0; round < 60; round++) begin
+      int fill_latency;
+      int first_joining;
+      bit every_line;
+      int pages;
+      fill_latency = 40 + bench::random_below(261);
+      first_joining = 880 + bench::random_below(200);
+      every_line = bench::chance(50);
+      pages = 16 + bench::random_below(3);
+      lock_behind_slots(fill_latency, first_joining, every_line, pages);
+    end
+
+    $display("locked line behind busy fill slots: %0d locked reads, longest stall %0d cycles, smallest room under the bound %0d cycles (stall %0d, bound %0d)",
+             lock_count, lock_longest, lock_least_room, lock_least_room_stall, lock_least_room_bound);
   endtask
 
   task automatic run_bank_conflict();

@@ -34,7 +34,7 @@ top-bench-lock-slots:
 	  (cd $$dir && $(SIM) $(SIM_THREADS) --top rse_tb --seed 1 $(call SIM_DEFINE,RSE_DECODERS,$$decoders) \
 	    $(addprefix $(CURDIR)/,$(TOP_BENCH_SOURCES)) +test=lock_slots) > $$log 2>&1; \
 	  sh tests/lane/verdict.sh pass $$log $$? || failed=$$((failed + 1)); \
-	  grep -E 'locked read of|longest stall' $$log | sed 's/^/      /'; \
+	  grep -E 'locked line behind busy fill slots' $$log | sed 's/^/      /'; \
 	done; \
 	echo "locked reads behind busy fill slots at $(TOP_LOCK_SLOTS_DECODERS) decoders: $$failed runs failed"; \
 	test $$failed -eq 0
