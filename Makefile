@@ -24,7 +24,7 @@ help:
 	@echo "make sim          the bench in the project simulator"
 	@echo "make lane-bench   the lane unit bench at two to four decoders"
 	@echo "make top-bench-decoders  the top bench runs with locked reads at three and four decoders"
-	@echo "make top-bench-lock-slots  locked reads behind busy fill slots at two to four decoders (outside CI, fails)"
+	@echo "make top-bench-lock-slots  locked reads behind busy fill slots at two to four decoders"
 	@echo "make fabric-check the bench's fabric model on its own, with the orders it must refuse"
 	@echo "make lane-place   lane through placement; top-place likewise"
 	@echo "make signoff      every level to GDS, sign-off and the own checks (outside CI)"

@@ -55,6 +55,7 @@ top_stream() {
     signoff_step top-early signoff/rse_top.toml --early build/rse_top/synth/rse_top.v
     step fabric-check make fabric-check
     step top-bench-decoders make top-bench-decoders
+    step top-bench-lock-slots make top-bench-lock-slots
 }
 
 lane_stream &
@@ -62,7 +63,7 @@ top_stream &
 wait
 
 steps=(top-function lane-function lane-place lane-check lane-equiv lane-early top-synth top-early
-    floorplan-check-refuses reset-xcheck lane-bench fabric-check top-bench-decoders)
+    floorplan-check-refuses reset-xcheck lane-bench fabric-check top-bench-decoders top-bench-lock-slots)
 passed=0
 failed=0
 for name in "${steps[@]}"; do

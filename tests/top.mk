@@ -21,8 +21,9 @@ top-bench-decoders:
 	echo "top bench at $(TOP_BENCH_DECODERS) decoders: $$failed runs failed"; \
 	test $$failed -eq 0
 
-# Locked reads behind fill slots that many lines wait on, at two to four decoders. Neither CI
-# nor sign-off runs it, because the stall goes past the locked-read bound at three and four.
+# Locked reads behind fill slots that many lines wait on, at two to four decoders, in seven fixed
+# cases and 60 drawn rounds. The bench holds each stall to the locked-read bound with its added
+# term K. CI runs it and sign-off does not.
 TOP_LOCK_SLOTS_DECODERS := 2 3 4
 
 .PHONY: top-bench-lock-slots
