@@ -21,8 +21,9 @@ top-bench-decoders:
 	echo "top bench at $(TOP_BENCH_DECODERS) decoders: $$failed runs failed"; \
 	test $$failed -eq 0
 
-# Locked reads behind fill slots that many lines wait on, at two to four decoders. Neither CI
-# nor sign-off runs it, because the stall goes past the locked-read bound at three and four.
+# Locked reads behind fill slots that many lines wait on, at two to four decoders, in seven fixed
+# cases and 60 drawn rounds. The bench holds each stall to the locked-read bound with its added
+# term K. CI runs it and sign-off does not.
 TOP_LOCK_SLOTS_DECODERS := 2 3 4
 
 .PHONY: top-bench-lock-slots
@@ -34,7 +35,7 @@ top-bench-lock-slots:
 	  (cd $$dir && $(SIM) $(SIM_THREADS) --top rse_tb --seed 1 $(call SIM_DEFINE,RSE_DECODERS,$$decoders) \
 	    $(addprefix $(CURDIR)/,$(TOP_BENCH_SOURCES)) +test=lock_slots) > $$log 2>&1; \
 	  sh tests/lane/verdict.sh pass $$log $$? || failed=$$((failed + 1)); \
-	  grep -E 'locked read of|longest stall' $$log | sed 's/^/      /'; \
+	  grep -E 'locked line behind busy fill slots' $$log | sed 's/^/      /'; \
 	done; \
 	echo "locked reads behind busy fill slots at $(TOP_LOCK_SLOTS_DECODERS) decoders: $$failed runs failed"; \
 	test $$failed -eq 0
