@@ -71,6 +71,10 @@ package rse_directory_pkg;
     bit            fill_with_store_waiting;
   } lock_t;
 
+  // Lines a lane can park in its miss queue. The gate-level benches compile without the lane's
+  // package, so the count is repeated here.
+  localparam int PARKED_LINES = 16;
+
   lock_t  lock;
   fill_request_t lock_fills [$];
   fill_request_t lock_own_fills [$];
@@ -463,10 +467,14 @@ package rse_directory_pkg;
     // Lf the longest AR-to-R latency at the pins of the fills of the locked line's lane that
     // returned while snp_ready was low, or 0 if none did.
     //
-    // K covers what the line slots added above two decoders cost when the locked line's lookups
-    // miss behind busy fill slots. Every capability of an added slot can wait on those slots and
-    // is answered one a cycle, and the lines in the slots ahead of the locked one take longer to
-    // decode than the 10 cycles of the stall table.
+    // K covers the locked line's lookups missing while all four fill slots of its lane are busy.
+    // A slot frees only once every capability waiting on it has been answered, one a cycle, and
+    // every other line of the lane can wait there, in a line slot or parked, so K starts from
+    // 4 (3 DECODERS + 15) answers. 66 cycles follow: ten changes of slot in the answer engine
+    // (40), the locked line's own answers (4), misses that join while its bounced misses come
+    // back (6) and two fill round trips behind the port's other lane (16). At three and four
+    // decoders the line slots ahead of the locked line take 11 cycles to decode against the 10
+    // of the stall table, which adds one. K is 150, 163 and 175 at two, three and four decoders.
     //
     // Sweep beats go to a lane by credit, so the bench's turn model can name the wrong lane. A
     // bitmap line of the locked line that one lane fetches after the beat, and no other lane
@@ -482,6 +490,7 @@ package rse_directory_pkg;
       int     lane;
       longint added;
       int     slots;
+      int     decode;
       string  lane_name;
       bit     named [4];
       bit     single;
@@ -530,8 +539,26 @@ package rse_directory_pkg;
       end
       // added term K
       slots = rse_pkg::lane_slots(rse_pkg::DECODERS);
-      added = rse_pkg::CAPS * (slots - rse_pkg::lane_slots(2))
-              + (rse_pkg::CAPS * (slots - 1) + rse_pkg::DECODERS - 1) / rse_pkg::DECODERS - 10;
+      decode = (rse_pkg::CAPS * (slots - 1) + rse_pkg::DECODERS - 1) / rse_pkg::DECODERS;
+
+      // answers of the lane's other lines, in line slots or parked
+      added = rse_pkg::CAPS * (slots - 1 + PARKED_LINES);
+
+      // ten changes of slot in the answer engine
+      added += 10 * 4;
+
+      // the locked line's own answers
+      added += rse_pkg::CAPS;
+
+      // misses joining while the bounced ones come back
+      added += 6;
+
+      // two fill round trips behind the port's other lane
+      added += 16;
+
+      // decode of the line slots ahead, past the 10 of the stall table
+      if (decode > 10)
+        added += decode - 10;
 
       read_latency = beat_cycle[lock.line] - lock.read_cycle;
       bound = read_latency + 2 * fill_latency + b_latency_bound + 54 + added + lock.holdoff_cycles;
