@@ -80,6 +80,7 @@ package rse_directory_pkg;
   fill_request_t lock_own_fills [$];
   int     lock_count;
   longint lock_longest;
+  longint lock_longest_bound;
   longint lock_least_room;
   longint lock_least_room_stall;
   longint lock_least_room_bound;
@@ -147,6 +148,7 @@ package rse_directory_pkg;
       lock_open = 0;
       lock_count = 0;
       lock_longest = 0;
+      lock_longest_bound = 0;
       lock_least_room = 64'h7FFF_FFFF_FFFF_FFFF;
       lock_least_room_stall = 0;
       lock_least_room_bound = 0;
@@ -565,6 +567,8 @@ package rse_directory_pkg;
       bench::note($sformatf("locked read of %h in %s: snp_ready low for %0d cycles, bound %0d (Lr %0d, Lf %0d, Lb %0d, K %0d, hold-off %0d)",
                             lock.line, lane_name, length, bound, read_latency, fill_latency, b_latency_bound,
                             added, lock.holdoff_cycles));
+      if (length == lock_longest)
+        lock_longest_bound = bound;
       if (bound - length < lock_least_room) begin
         lock_least_room = bound - length;
         lock_least_room_stall = length;

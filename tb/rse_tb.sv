@@ -1927,13 +1927,53 @@ module rse_tb;
   endtask
 
   // locked line behind busy fill slots
+  typedef struct {
+    int fill_latency;
+    int first_joining;
+    bit every_line;
+    int pages;
+    int order;
+    int read_latency;
+    int reread_latency;
+    int b_latency;
+  } slots_case_t;
+
+  function automatic slots_case_t fixed_slots_case(int fill_latency, int first_joining, bit every_line);
+    fabric_config_t defaults;
+    slots_case_t    slots_case;
+    defaults = fabric::default_fabric();
+    slots_case.fill_latency = fill_latency;
+    slots_case.first_joining = first_joining;
+    slots_case.every_line = every_line;
+    slots_case.pages = 16;
+    slots_case.order = defaults.order;
+    slots_case.read_latency = 5;
+    slots_case.reread_latency = 2;
+    slots_case.b_latency = 1;
+    return slots_case;
+  endfunction
+
+  function automatic string slots_case_text(slots_case_t slots_case);
+    string order;
+    case (slots_case.order)
+      IN_ORDER:    order = "in order";
+      ANY_ORDER:   order = "any order";
+      FILLS_FIRST: order = "fills first";
+      default:     order = $sformatf("order %0d", slots_case.order);
+    endcase
+    return $sformatf("fill %0d, read %0d, re-read %0d, B %0d, %s, joining from line %0d, %s, %0d pages",
+                     slots_case.fill_latency, slots_case.read_latency, slots_case.reread_latency,
+                     slots_case.b_latency, order, slots_case.first_joining,
+                     slots_case.every_line ? "every line" : "even lines", slots_case.pages);
+  endfunction
+
   // Every lookup of the joining lines misses in regions 400 to 403, one bitmap line in each
   // bank, so each lane of port 0 opens all four fill slots for them and every later joining
   // line waits on all four. The locked line's store points into four more cold regions, so it
   // needs every slot again after those fills have been answered, one capability a cycle. The
-  // joining lines close the last port 0 page, and with re-reads back after two cycles the lock
+  // joining lines close the last port 0 page, and with re-reads back after a few cycles the lock
   // falls a few cycles after that page's last beat.
-  task automatic lock_behind_slots(int fill_latency, int first_joining, bit every_line, int pages);
+  task automatic lock_behind_slots(slots_case_t slots_case);
     fabric_config_t settings;
     line_t          value;
     line_address_t  locked;
@@ -1941,10 +1981,11 @@ module rse_tb;
     int             locks_before;
 
     settings = fabric::default_fabric();
-    settings.read_latency = 5;
-    settings.reread_latency = 2;
-    settings.fill_latency = fill_latency;
-    settings.b_latency = 1;
+    settings.order = slots_case.order;
+    settings.read_latency = slots_case.read_latency;
+    settings.reread_latency = slots_case.reread_latency;
+    settings.fill_latency = slots_case.fill_latency;
+    settings.b_latency = slots_case.b_latency;
     set_fabric(settings);
     flush_cache();
     fill_warm_pages(20, 2, 4);
@@ -1961,11 +2002,11 @@ module rse_tb;
     // joining lines
     // Only even lines join unless every_line is set. The port hands its lines to its two lanes
     // in turn, so even lines load one lane more than the other.
-    for (int page = 50; page < 50 + pages; page++)
+    for (int page = 50; page < 50 + slots_case.pages; page++)
       for (int index = 0; index < 64; index++) begin
         value = plain_line();
         position = (page - 50) * 64 + index;
-        if (page % 2 == 0 && position >= first_joining && (every_line || index % 2 == 0)) begin
+        if (page % 2 == 0 && position >= slots_case.first_joining && (slots_case.every_line || index % 2 == 0)) begin
           value.tags = 4'hF;
           for (int word = 0; word < 4; word++)
             value.data[128*word +: 128] = model::pointer_into(400 + word, word == 0);
@@ -1975,17 +2016,23 @@ module rse_tb;
 
     snoop_reads(locked, 3);
     locks_before = lock_count;
-    sweep(50, pages, 40000);
+    sweep(50, slots_case.pages, 40000);
     triggers.delete();
     store_value.delete();
     if (lock_count == locks_before)
-      bench::fail($sformatf("locked line behind slots joined from line %0d on, fill after %0d cycles, %0d pages: no locked read",
-                            first_joining, fill_latency, pages));
+      bench::fail($sformatf("locked line behind busy fill slots (%s): no locked read", slots_case_text(slots_case)));
   endtask
 
   // Fills long and short against the locked line's own read, with the joining lines starting
   // where the lock found the most of them waiting at each of two to four decoders
   task automatic run_lock_slots();
+    slots_case_t cases [$];
+    slots_case_t slots_case;
+    slots_case_t least_case;
+    string       least_name;
+    longint      room_before;
+    int          orders [3];
+
     program_window(heap_aligned, 512, bitmap_address);
     set_regions(0, 16, warm_regions);
     set_regions(0, 16, store_regions);
@@ -1993,28 +2040,46 @@ module rse_tb;
 
     // fixed cases
     for (int first_joining = 904; first_joining <= 928; first_joining += 8)
-      lock_behind_slots(200, first_joining, 0, 16);
-    lock_behind_slots(200, 928, 1, 16);
-    lock_behind_slots(40, 924, 0, 16);
-    lock_behind_slots(40, 932, 0, 16);
-
-    // drawn rounds
-    // Rounds take 1,500 to 3,400 cycles and about 2,400 on average, so 60 of them end the run
-    // near cycle 158,000, well inside the watchdog's 200,000.
-    for (int round = 0; round < 60; round++) begin
-      int fill_latency;
-      int first_joining;
-      bit every_line;
-      int pages;
-      fill_latency = 40 + bench::random_below(261);
-      first_joining = 880 + bench::random_below(200);
-      every_line = bench::chance(50);
-      pages = 16 + bench::random_below(3);
-      lock_behind_slots(fill_latency, first_joining, every_line, pages);
+      cases.push_back(fixed_slots_case(200, first_joining, 0));
+    cases.push_back(fixed_slots_case(200, 928, 1));
+    cases.push_back(fixed_slots_case(40, 924, 0));
+    cases.push_back(fixed_slots_case(40, 932, 0));
+    foreach (cases[index]) begin
+      room_before = lock_least_room;
+      lock_behind_slots(cases[index]);
+      if (lock_least_room < room_before) begin
+        least_case = cases[index];
+        least_name = $sformatf("fixed case %0d", index + 1);
+      end
     end
 
-    $display("locked line behind busy fill slots: %0d locked reads, longest stall %0d cycles, smallest room under the bound %0d cycles (stall %0d, bound %0d)",
-             lock_count, lock_longest, lock_least_room, lock_least_room_stall, lock_least_room_bound);
+    // drawn rounds
+    // Rounds take 1,200 to 4,300 cycles and about 2,500 on average, so 50 of them end the run
+    // near cycle 142,000, well inside the watchdog's 200,000. The serve order is drawn as well,
+    // since interleaved beats of different reads gave the stalls closest to the bound.
+    orders = '{IN_ORDER, ANY_ORDER, FILLS_FIRST};
+    for (int round = 0; round < 50; round++) begin
+      slots_case.fill_latency = 40 + bench::random_below(261);
+      slots_case.first_joining = 800 + bench::random_below(288);
+      slots_case.every_line = bench::chance(50);
+      slots_case.pages = 16 + bench::random_below(3);
+      slots_case.order = orders[bench::random_below(3)];
+      slots_case.read_latency = 5 + bench::random_below(6);
+      slots_case.reread_latency = 1 + bench::random_below(10);
+      slots_case.b_latency = 1 + bench::random_below(3);
+      room_before = lock_least_room;
+      lock_behind_slots(slots_case);
+      if (lock_least_room < room_before) begin
+        least_case = slots_case;
+        least_name = $sformatf("drawn round %0d", round + 1);
+      end
+    end
+
+    $display("locked line behind busy fill slots: %0d locked reads, longest stall %0d cycles (bound %0d), smallest room under the bound %0d cycles (stall %0d, bound %0d)",
+             lock_count, lock_longest, lock_longest_bound, lock_least_room, lock_least_room_stall, lock_least_room_bound);
+    if (least_name != "")
+      $display("locked line behind busy fill slots, smallest room in %s: stall %0d, bound %0d (%s)",
+               least_name, lock_least_room_stall, lock_least_room_bound, slots_case_text(least_case));
   endtask
 
   task automatic run_bank_conflict();

@@ -22,7 +22,7 @@ top-bench-decoders:
 	test $$failed -eq 0
 
 # Locked reads behind fill slots that many lines wait on, at two to four decoders, in seven fixed
-# cases and 60 drawn rounds. The bench holds each stall to the locked-read bound with its added
+# cases and 50 drawn rounds. The bench holds each stall to the locked-read bound with its added
 # term K. CI runs it and sign-off does not.
 TOP_LOCK_SLOTS_DECODERS := 2 3 4
 
