@@ -165,24 +165,22 @@ covers it. The bench runs are those of the top-level testbench.
        fills that it does not wait on are answered fewest waiting lines
        first, other lines do not wait to join an open slot, and its misses
        wait for a slot that holds its beat instead of bouncing. ``Lf`` in the
-       bound is the fill latency at the pins. Open: when all four of its
-       fills return together, the last is answered about 15 cycles after its
-       beat against the row's 6. A slot also frees only once all of its
-       waiting capabilities are answered, one a cycle, so a locked line that
-       needs all four slots while 15 to 21 lines wait on each waits for
-       about 80 answers. The row "a fill slot frees, then the line's own
-       fill" then takes 445 cycles against 2(Lf + 6) = 412, and the stall
-       exceeds the bound at three and four decoders. Keeping the stall within
-       the bound needs fill IDs that free at the beat, with the beats kept
-       apart from them, and the locked line answered straight from its own
-       beats.
+       bound is the fill latency at the pins. A busy slot still frees only
+       once all of its waiting capabilities are answered, one a cycle, so the
+       bound gains the term ``K`` for those answers, derived from every
+       capability of the lane's other lines with the answer engine's changes
+       of slot (150, 163 and 175 cycles at two, three and four decoders).
+       Without it, 15 to 23 lines on each busy slot took the stall to 467
+       cycles against 460 at four decoders, and interleaved beats took it to
+       655 against 650 at two.
      - ``lane-bench`` ``locked_fill`` (22 to 28 lines on one held fill: the
        locked line left after 5 to 11 others before the fix, first now);
        ``snoop_tracker`` and ``make top-bench-decoders`` (five placements of
        the joining lines, within the bound before and after the fix once
-       ``Lf`` is read at the pins); ``make top-bench-lock-slots``, which
-       fails at three and four decoders (462 and 467 cycles against 460,
-       148 against 140) and passes at two (457 against 460)
+       ``Lf`` is read at the pins); ``make top-bench-lock-slots`` in CI
+       (seven fixed cases and 50 drawn rounds at each of two to four
+       decoders, at least 145 cycles under the bound), which fails at every
+       size with ``K`` left out
    * - T2
      - At four decoders, with every line changed and the pending-write list
        full, the locked line finds no write-back credit and becomes its

@@ -563,9 +563,9 @@ waiting on them were answered by cycle 250, about four cycles going to each
 change of slot. The locked line sent its four fills as the slots freed, at
 cycles 177, 197, 223 and 250. The last returned at 457, and ``snp_ready``
 rose at 466, against a bound of 635. Without ``K`` the bound would be 460.
-The same case at two decoders reads 457 cycles, and with the fabric returning
-beats of different reads interleaved a drawn case reached 605 cycles against
-594 without ``K``. ``make top-bench-lock-slots`` runs the fixed cases and
+The same case at two decoders reads 457 cycles. There a drawn round with the
+beats of different reads interleaved reached 655 cycles, which is 5 past the
+bound without ``K`` (800 with it). ``make top-bench-lock-slots`` runs the fixed cases and
 drawn rounds at each ``DECODERS`` and holds every stall to the bound.
 
 
