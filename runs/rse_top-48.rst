@@ -60,3 +60,8 @@ still draws each lane's current at one node and the row stays. The project's spr
 check reads 1.54% on VDD and 0.98% on VSS and refuses a supply fed at one bump (97.24%). In the
 second run top mutant 14 is killed and 1 and 22 survive. The hand-off views were made at commit
 5a3cf2c.
+
+A third whole run at commit 72b5da2 (``rse_top-48b.signoff.txt``), with the bench holding the
+locked read's stall to the bound with ``K`` (``bench-05.rst``), reads the same: SIGNOFF OPEN with
+28 checks passed, open only on ir (2.8393% and 2.2923% again), top mutants 1 and 22 surviving, and
+the recorded figures unchanged.

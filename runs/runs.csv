@@ -160,6 +160,7 @@ flat-20,2026-12-24,flat,flat,3.9,0.0,-2.1,,,,,c922d39,flat timing on rse_top-46 
 flat-21,2026-12-24,flat,flat,3.9,0.0,-2.6,,,,,c922d39,flat timing on rse_top-47 with lanes of rse_lane-23: every mode and corner passes except hold at FF, -2.6 ps func and -2.0 ps shift at f0_rdata[498] into port 0's beat register (a row of signoff/pending); func slow setup +3.9 ps; unconstrained 0
 gate-17,2026-12-24,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-47 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun
 rse_top-47,2026-12-24,rse_top,signoff,37.6,0.0,5.2,0,0,14570,93082,c922d39,rse_top-46 from its detailed route with the hold repairs reading the inputs 20 ps earlier; first whole sign-off at 81e747d FAIL on ir alone (2.84%/2.29%, the tool row taken out before it); second at aeb8c58 with the row back OPEN 28 passed (open: ir); own drop 1.54%/0.98%; flow setup +28.4 ps hold +8.3 ps FF; 14843 hold buffers; 256.1 mW; no overflow
-rse_top-48,2026-12-25,rse_top,signoff,37.6,0.0,5.2,0,0,14570,93085,c922d39,rse_top-47 with a scripted hold ECO on its routed database (one BUFx2 ahead of port 0's beat registers for f0_rdata 461 481 498; top alone hold at those ends +17.4..+21.0 ps before and +46.5..+50.4 ps after; no routing marker); whole sign-off --record OPEN 28 passed at 1704f9e and 5a3cf2c (open: ir under its tool row 2.84%/2.29%); own drop 1.54%/0.98%; 256.1 mW; no overflow
+rse_top-48,2026-12-25,rse_top,signoff,37.6,0.0,5.2,0,0,14570,93085,c922d39,rse_top-47 with a scripted hold ECO on its routed database (one BUFx2 ahead of port 0's beat registers for f0_rdata 461 481 498; top alone hold at those ends +17.4..+21.0 ps before and +46.5..+50.4 ps after; no routing marker); whole sign-off --record OPEN 28 passed at 1704f9e and 5a3cf2c (open: ir under its tool row 2.84%/2.29%); own drop 1.54%/0.98%; 256.1 mW; no overflow; third whole sign-off --record at 72b5da2 with the bench's locked-read term K OPEN 28 passed, figures unchanged
 flat-22,2026-12-25,flat,flat,3.9,0.0,3.3,,,,,c922d39,flat timing on rse_top-48 with lanes of rse_lane-23: every mode and corner passes; func slow setup +3.9 ps inside lane 2; hold +3.3 ps func and +3.9 ps shift at FF (f0_ruser[0] into port 0's beat register); the ECO's three ends above +15.7 ps; unconstrained 0
 gate-18,2026-12-25,flat,gatesim,,,,,,,,c922d39,flat netlists of rse_top-48 and rse_lane-23: write-back 11/13/11/13 and snoop 3 cycles; 88 chains (53287 flops; longest 864) shift as traced; bus report rerun
+gate-19,2026-12-25,flat,gatesim,,,,,,,,c922d39,flat-netlist latency run of rse_top-48 and rse_lane-23 with the bench of 72b5da2 (locked-read term K): write-back 11/13/11/13 and snoop 3 cycles; scan shift not rerun (no bench change reaches it)

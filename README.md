@@ -63,7 +63,7 @@ waits for when its lane's four fill slots are busy, from every capability that c
 (150 to 175 cycles at two to four decoders), and CI holds every stall of the locked-read run
 behind busy fill slots to it (`runs/bench-05.rst`).
 
-The block is **not signed off**. The lane passes its whole sign-off (rse_lane-23, SIGNOFF PASS, `runs/rse_lane-23c.signoff.txt`, at commit 745a63c): setup +3.8 ps, hold +11.2 ps. The top's whole sign-off of rse_top-48 (`runs/rse_top-48.signoff.txt`, at commit 5a3cf2c) reads SIGNOFF OPEN with 28 checks passed: setup +37.6 ps, hold +5.2 ps, DRC, LVS and the lanes' clock pins pass. Its drop stays open under a `tool:` row, where sign-off's analysis draws each lane's whole current at one node (2.84% on VDD, the same when tried again on rse_top-47 and rse_top-48); the project's spread-current drop check passes at 1.54% on VDD and 0.98% on VSS. Flat timing passes in every mode and corner (flat-22), with hold at +3.3 ps at the fast corner. The flat-netlist latency and scan shift runs pass (gate-18). Global routing ends with 42 tracks of overflow in the lane, which detailed routing clears, and none in the top. At four decoders, which the built design does not use, a lane misses its rate with scattered pointers (see Open below).
+The block is **not signed off**. The lane passes its whole sign-off (rse_lane-23, SIGNOFF PASS, `runs/rse_lane-23c.signoff.txt`, at commit 745a63c): setup +3.8 ps, hold +11.2 ps. The top's whole sign-off of rse_top-48 (`runs/rse_top-48b.signoff.txt`, at commit 72b5da2, and the same at 5a3cf2c) reads SIGNOFF OPEN with 28 checks passed: setup +37.6 ps, hold +5.2 ps, DRC, LVS and the lanes' clock pins pass. Its drop stays open under a `tool:` row, where sign-off's analysis draws each lane's whole current at one node (2.84% on VDD, the same when tried again on rse_top-47 and rse_top-48); the project's spread-current drop check passes at 1.54% on VDD and 0.98% on VSS. Flat timing passes in every mode and corner (flat-22), with hold at +3.3 ps at the fast corner. The flat-netlist latency and scan shift runs pass (gate-18, and the latency run again with the current bench, gate-19). Global routing ends with 42 tracks of overflow in the lane, which detailed routing clears, and none in the top. At four decoders, which the built design does not use, a lane misses its rate with scattered pointers (see Open below).
 
 ## Targets and results
 
@@ -188,8 +188,8 @@ global placement with the floorplan check and an equivalence proof of the placed
 against the RTL, the early sign-off of both levels, the top's synthesis, the four-state reset
 check, a bad-input case of the floorplan check, the lane unit bench, the fabric model's own check
 the top bench's locked-read run at three and four decoders and the locked reads behind busy fill slots at two to four decoders. The lane's steps and the top's
-run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit 2ea3718, CI
-passed 13 of 13 steps in 562 s (and of 20cf496 in 763 s, with the top's whole sign-off running beside it).
+run in two streams side by side, the top's synthesis waiting for the lane's placement. On a clean checkout of commit 72b5da2, CI
+passed 14 of 14 steps in 572 s.
 Other targets:
 
 | target | what it does |
